@@ -1,0 +1,27 @@
+include = "signoff/llx_port.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/llx_port.v"
+def = "build/flow/final/llx_port.def"
+gds = "build/flow/final/llx_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llx_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llx_port.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
