@@ -5,7 +5,7 @@ const
   MODULUS: 8;          -- the design wraps at 4096; see the specification
   CAPACITY: 3;         -- device receive buffer, blocks
   LARGEST: 2;          -- blocks of the longest packet
-  UPDATE_DELAY: 2;     -- device FCCL at our port to the scheduler's register
+  UPDATE_DELAY: 3;     -- device FCCL at our port to the scheduler's register
   STREAM: 2;           -- packets handed over and not yet on the wire
   WIRE: 3;             -- packets in flight each way
   HALF: MODULUS / 2;
