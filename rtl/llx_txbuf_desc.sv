@@ -1,0 +1,580 @@
+// Transmit descriptor queues, packet ready flags and the placement of scheduled packets.
+module llx_txbuf_desc
+  import llx_pkg::*;
+  import llx_txbuf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [LANES-1:0][7:0]   cfg_desc_base,
+  input  logic [LANES-1:0][8:0]   cfg_desc_size,
+  input  logic [LANES-1:0][8:0]   cfg_region_rows,
+
+  // DESCRIPTORS FROM THE GENERATOR
+  input  logic                    group_push,
+  input  logic [3:0]              group_valid,
+  input  logic [63:0]             group_desc,
+  output logic                    group_room,
+  output logic [LANES-1:0]        desc_room,
+
+  // DATA WRITTEN, IN ROWS SINCE RESET
+  input  logic [LANES-1:0][9:0]   written_rows,
+
+  // SCHEDULER
+  output logic [LANES-1:0]        pkt_ready,
+  output logic [LANES-1:0][10:0]  pkt_granules,
+  input  logic                    sched_fire,
+  input  logic [2:0]              sched_lane,
+  input  logic                    sched_drop,
+  output packet_t                 sched_packet,
+
+  // REGISTER FILES
+  output logic [1:0]              file_write,
+  output logic [1:0][6:0]         file_write_address,
+  output logic [1:0][63:0]        file_write_data,
+  output logic [1:0]              file_read,
+  output logic [1:0][6:0]         file_read_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][63:0]        file_read_data
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  typedef struct packed {
+    logic [9:0]  need;  // rows that must be written, counted since reset
+    logic        new_word;
+    logic [10:0] length;
+  } entry_t;
+
+  localparam int GROUP_INDEX = $clog2(GROUP_DEPTH);
+
+  // Entry p is held in file p[0] ^ p[5], row p[7:1]. Lanes whose regions start 32 entries
+  // apart, and take descriptors in step, so write to both files.
+  function automatic logic file_of(input logic [7:0] place);
+    return place[0] ^ place[5];
+  endfunction
+
+  function automatic logic [GROUP_INDEX-1:0] group_next(input logic [GROUP_INDEX-1:0] pointer);
+    return (pointer == GROUP_INDEX'(GROUP_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // DESCRIPTOR GROUPS
+  // Groups wait in a queue; the one being written sits in its own register, so that the choice
+  // of slots starts from flip-flops.
+  logic [GROUP_DEPTH-1:0][3:0]  group_valid_q;
+  logic [GROUP_DEPTH-1:0][63:0] group_desc_q;
+  logic [GROUP_INDEX-1:0]       group_head;
+  logic [GROUP_INDEX-1:0]       group_tail;
+  logic [GROUP_INDEX:0]         group_count;
+  logic [3:0]                   current_open;
+  logic [63:0]                  current_desc;
+  logic [3:0]                   open_after;
+  logic                         current_next;
+  logic                         group_load;
+  logic                         group_bypass;
+
+  assign current_next = open_after == 4'd0;
+  assign group_load = current_next && group_count != '0;
+  assign group_bypass = current_next && group_count == '0 && group_push;
+
+  // A group taken straight into the register is also written at the tail, where it is left,
+  // so that the write waits for no decision of the slot choice.
+  always_ff @(posedge clk) begin
+    if (group_push) begin
+      group_valid_q[group_tail] <= group_valid;
+      group_desc_q[group_tail] <= group_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_head <= '0;
+      group_tail <= '0;
+      group_count <= '0;
+      current_open <= '0;
+    end else begin
+      if (group_push && !group_bypass) begin
+        group_tail <= group_next(group_tail);
+      end
+      if (group_load) begin
+        group_head <= group_next(group_head);
+      end
+      group_count <= group_count + (GROUP_INDEX+1)'(group_push && !group_bypass) - (GROUP_INDEX+1)'(group_load);
+      if (group_load) begin
+        current_open <= group_valid_q[group_head];
+      end else if (group_bypass) begin
+        current_open <= group_valid;
+      end else begin
+        current_open <= open_after;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_load) begin
+      current_desc <= group_desc_q[group_head];
+    end else if (group_bypass) begin
+      current_desc <= group_desc;
+    end
+  end
+
+  assign group_room = group_count + (GROUP_INDEX+1)'(current_open != 4'd0) <= (GROUP_INDEX+1)'(GROUP_LIMIT);
+
+  // SLOT CHOICE
+  // Up to two descriptors of the head group go to the register files in a cycle, in slot
+  // order, one to each file. Two of one lane go together unless the second has new_word, so
+  // that the placement of the second never waits for the rounding of the first's end.
+  logic [3:0]        slot_open;
+  logic [3:0][2:0]   slot_lane;
+  logic [3:0][10:0]  slot_length;
+  logic [3:0]        slot_new_word;
+  logic              first_valid;
+  logic [1:0]        first_slot;
+  logic              second_valid;
+  logic [1:0]        second_slot;
+  logic              second_issue;
+  logic              same_lane;
+  logic [2:0]        first_lane;
+  logic [2:0]        second_lane;
+  logic [7:0]        first_place;
+  logic [7:0]        second_place;
+  logic              first_file;
+  logic              second_file;
+
+  logic [LANES-1:0][7:0] entry_offset;
+  logic [LANES-1:0][7:0] entry_place;
+
+  function automatic logic [7:0] entry_next(input logic [7:0] place, input logic [7:0] offset, input int lane);
+    return (9'(offset) + 9'd1 == cfg_desc_size[lane]) ? cfg_desc_base[lane] : place + 8'd1;
+  endfunction
+
+  // Two entries on; a region holds sixteen entries at least, or its lane is never ready.
+  function automatic logic [7:0] entry_skip(input logic [7:0] place, input logic [7:0] offset, input int lane);
+    logic [8:0] beyond;
+    beyond = 9'(offset) + 9'd2 - cfg_desc_size[lane];
+    return beyond[8] ? place + 8'd2 : cfg_desc_base[lane] + beyond[7:0];
+  endfunction
+
+  function automatic logic [7:0] offset_skip(input logic [7:0] offset, input int lane);
+    logic [8:0] beyond;
+    beyond = 9'(offset) + 9'd2 - cfg_desc_size[lane];
+    return beyond[8] ? offset + 8'd2 : beyond[7:0];
+  endfunction
+
+  always_comb begin
+    slot_open = current_open;
+    for (int i = 0; i < 4; i++) begin
+      slot_lane[i] = current_desc[16*i +: 3];
+      slot_length[i] = current_desc[16*i+3 +: 11];
+      slot_new_word[i] = current_desc[16*i+14];
+    end
+
+    first_valid = 1'b0;
+    first_slot = '0;
+    second_valid = 1'b0;
+    second_slot = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (slot_open[i]) begin
+        second_valid = first_valid;
+        second_slot = first_slot;
+        first_valid = 1'b1;
+        first_slot = 2'(i);
+      end
+    end
+
+    first_lane = slot_lane[first_slot];
+    second_lane = slot_lane[second_slot];
+    same_lane = second_lane == first_lane;
+    first_place = entry_place[first_lane];
+    second_place = same_lane ? entry_next(first_place, entry_offset[first_lane], int'(first_lane)) : entry_place[second_lane];
+    first_file = file_of(first_place);
+    second_file = file_of(second_place);
+    second_issue = first_valid && second_valid && second_file != first_file && !(same_lane && slot_new_word[second_slot]);
+
+    open_after = slot_open & ~(first_valid ? 4'd1 << first_slot : 4'd0) & ~(second_issue ? 4'd1 << second_slot : 4'd0);
+  end
+
+  // ENTRY ADDRESSES
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic one;
+      logic two;
+      one = (first_valid && first_lane == 3'(lane)) != (second_issue && second_lane == 3'(lane));
+      two = first_valid && first_lane == 3'(lane) && second_issue && second_lane == 3'(lane);
+      if (rst) begin
+        entry_offset[lane] <= '0;
+        entry_place[lane] <= cfg_desc_base[lane];
+      end else if (two) begin
+        entry_offset[lane] <= offset_skip(entry_offset[lane], lane);
+        entry_place[lane] <= entry_skip(entry_place[lane], entry_offset[lane], lane);
+      end else if (one) begin
+        entry_offset[lane] <= (9'(entry_offset[lane]) + 9'd1 == cfg_desc_size[lane]) ? 8'd0 : entry_offset[lane] + 8'd1;
+        entry_place[lane] <= entry_next(entry_place[lane], entry_offset[lane], lane);
+      end
+    end
+  end
+
+  // PLACEMENT AND FILE WRITE
+  // Each descriptor's end is placed behind the previous one of its lane, after the rest of
+  // the word for new_word, so that its packet is known complete by the rows written. The
+  // second of two of one lane adds both lengths to the lane's end.
+  logic [1:0]       place_valid;
+  logic [1:0][2:0]  place_lane;
+  logic [1:0][10:0] place_length;
+  logic [1:0]       place_new_word;
+  logic [1:0]       place_round;
+  logic [1:0][11:0] place_span;
+  logic [1:0]       place_last;
+  logic [1:0][6:0]  place_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_valid <= '0;
+    end else begin
+      place_valid[0] <= (first_valid & ~first_file) | (second_issue & ~second_file);
+      place_valid[1] <= (first_valid & first_file) | (second_issue & second_file);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int file = 0; file < 2; file++) begin
+      if (first_valid && first_file == file[0]) begin
+        place_lane[file] <= first_lane;
+        place_length[file] <= slot_length[first_slot];
+        place_new_word[file] <= slot_new_word[first_slot];
+        place_round[file] <= slot_new_word[first_slot];
+        place_span[file] <= 12'(slot_length[first_slot]);
+        place_last[file] <= !(second_issue && same_lane);
+        place_address[file] <= first_place[7:1];
+      end else begin
+        place_lane[file] <= second_lane;
+        place_length[file] <= slot_length[second_slot];
+        place_new_word[file] <= slot_new_word[second_slot];
+        place_round[file] <= same_lane ? slot_new_word[first_slot] : slot_new_word[second_slot];
+        place_span[file] <= same_lane ? 12'(slot_length[first_slot]) + 12'(slot_length[second_slot])
+                                      : 12'(slot_length[second_slot]);
+        place_last[file] <= 1'b1;
+        place_address[file] <= second_place[7:1];
+      end
+    end
+  end
+
+  logic [LANES-1:0][14:0] write_end;
+  logic [1:0][14:0]       place_start;
+  logic [1:0][14:0]       place_end;
+  logic [1:0][9:0]        place_need;
+
+  always_comb begin
+    for (int file = 0; file < 2; file++) begin
+      place_start[file] = write_end[place_lane[file]];
+      if (place_round[file] && place_start[file][4:0] != 5'd0) begin
+        place_start[file] = {place_start[file][14:5] + 10'd1, 5'd0};
+      end
+      place_end[file] = place_start[file] + 15'(place_span[file]);
+      place_need[file] = place_end[file][14:5] + 10'(place_end[file][4:0] != 5'd0);
+
+      file_write[file] = place_valid[file];
+      file_write_address[file] = place_address[file];
+      file_write_data[file] = {42'd0, place_need[file], place_new_word[file], place_length[file]};
+    end
+  end
+
+  logic [LANES-1:0][8:0] written_count;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        write_end[lane] <= '0;
+        written_count[lane] <= '0;
+      end else begin
+        for (int file = 0; file < 2; file++) begin
+          if (place_valid[file] && place_last[file] && place_lane[file] == 3'(lane)) begin
+            write_end[lane] <= place_end[file];
+          end
+        end
+        written_count[lane] <= written_count[lane] + 9'(place_valid[0] && place_lane[0] == 3'(lane))
+                                                     + 9'(place_valid[1] && place_lane[1] == 3'(lane));
+      end
+    end
+  end
+
+  // ENTRIES IN USE
+  // An entry is taken when its group arrives and given back when its packet is scheduled.
+  logic [LANES-1:0][8:0] desc_used;
+  logic [LANES-1:0]      pop;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pop[lane] = sched_fire && sched_lane == 3'(lane);
+    end
+  end
+
+  // The sums are formed from the descriptors as they stand; the late take of the group and the
+  // scheduler's pop only choose among them.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] arriving;
+      logic [8:0] grown;
+      arriving = '0;
+      for (int i = 0; i < 4; i++) begin
+        arriving = arriving + 3'(group_valid[i] && group_desc[16*i +: 3] == 3'(lane));
+      end
+      grown = desc_used[lane] + 9'(arriving);
+      if (rst) begin
+        desc_used[lane] <= '0;
+      end else begin
+        case ({group_push, pop[lane]})
+          2'b00: desc_used[lane] <= desc_used[lane];
+          2'b01: desc_used[lane] <= desc_used[lane] - 9'd1;
+          2'b10: desc_used[lane] <= grown;
+          default: desc_used[lane] <= grown - 9'd1;
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      desc_room[lane] = 10'(desc_used[lane]) + 10'(DESC_INFLIGHT) <= 10'(cfg_desc_size[lane]);
+    end
+  end
+
+  // PREFETCH READS
+  // Each lane keeps up to four descriptors in registers, so that it can be scheduled in back
+  // to back cycles although a read takes two.
+  entry_t [LANES-1:0][PREFETCH-1:0] queue;
+  logic [LANES-1:0][1:0]            queue_read;
+  logic [LANES-1:0][2:0]            queue_count;
+  logic [LANES-1:0][7:0]            fetch_offset;
+  logic [LANES-1:0][7:0]            fetch_place;
+  logic [LANES-1:0][8:0]            fetched;
+  logic [LANES-1:0]                 in_flight;
+  logic [LANES-1:0]                 wanted;
+  logic [1:0]                       pick_valid;
+  logic [1:0][2:0]                  pick_lane;
+  logic [1:0]                       arriving_valid;
+  logic [1:0][2:0]                  arriving_lane;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      wanted[lane] = (written_count[lane] != fetched[lane]) && (queue_count[lane] + 3'(in_flight[lane]) < 3'(PREFETCH));
+    end
+    for (int file = 0; file < 2; file++) begin
+      pick_valid[file] = 1'b0;
+      pick_lane[file] = '0;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (wanted[lane] && file_of(fetch_place[lane]) == file[0]) begin
+          pick_valid[file] = 1'b1;
+          pick_lane[file] = 3'(lane);
+        end
+      end
+      file_read[file] = pick_valid[file];
+      file_read_address[file] = fetch_place[pick_lane[file]][7:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arriving_valid <= '0;
+    end else begin
+      arriving_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving_lane <= pick_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic picked;
+      picked = (pick_valid[0] && pick_lane[0] == 3'(lane)) || (pick_valid[1] && pick_lane[1] == 3'(lane));
+      if (rst) begin
+        fetch_offset[lane] <= '0;
+        fetch_place[lane] <= cfg_desc_base[lane];
+        fetched[lane] <= '0;
+        in_flight[lane] <= 1'b0;
+      end else begin
+        in_flight[lane] <= picked;
+        if (picked) begin
+          fetched[lane] <= fetched[lane] + 9'd1;
+          if (9'(fetch_offset[lane]) + 9'd1 == cfg_desc_size[lane]) begin
+            fetch_offset[lane] <= '0;
+            fetch_place[lane] <= cfg_desc_base[lane];
+          end else begin
+            fetch_offset[lane] <= fetch_offset[lane] + 8'd1;
+            fetch_place[lane] <= fetch_place[lane] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // LANE QUEUES
+  logic [LANES-1:0] arrive;
+  entry_t [LANES-1:0] arrive_entry;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      arrive[lane] = 1'b0;
+      arrive_entry[lane] = file_read_data[0][21:0];
+      for (int file = 0; file < 2; file++) begin
+        if (arriving_valid[file] && arriving_lane[file] == 3'(lane)) begin
+          arrive[lane] = 1'b1;
+          arrive_entry[lane] = file_read_data[file][21:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (arrive[lane]) begin
+        queue[lane][2'(queue_read[lane] + 2'(queue_count[lane]))] <= arrive_entry[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        queue_read[lane] <= '0;
+        queue_count[lane] <= '0;
+      end else begin
+        queue_read[lane] <= queue_read[lane] + 2'(pop[lane]);
+        queue_count[lane] <= queue_count[lane] + 3'(arrive[lane]) - 3'(pop[lane]);
+      end
+    end
+  end
+
+  // READY FLAGS
+  // The flags are registered. For the lane scheduled in this cycle they already describe the
+  // packet behind it, whose descriptor is the second entry of the queue.
+  entry_t [LANES-1:0] head;
+  entry_t [LANES-1:0] behind;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head[lane] = queue[lane][queue_read[lane]];
+      behind[lane] = queue[lane][2'(queue_read[lane] + 2'd1)];
+    end
+  end
+
+  logic [LANES-1:0] head_complete;
+  logic [LANES-1:0] behind_complete;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [9:0] head_margin;
+      logic [9:0] behind_margin;
+      head_margin = written_rows[lane] - head[lane].need;
+      behind_margin = written_rows[lane] - behind[lane].need;
+      head_complete[lane] = queue_count[lane] >= 3'd1 && !head_margin[9];
+      behind_complete[lane] = queue_count[lane] >= 3'd2 && !behind_margin[9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        pkt_ready[lane] <= 1'b0;
+      end else begin
+        pkt_ready[lane] <= pop[lane] ? behind_complete[lane] : head_complete[lane];
+      end
+      pkt_granules[lane] <= pop[lane] ? behind[lane].length : head[lane].length;
+    end
+  end
+
+  // PLACEMENT OF THE HEAD PACKETS
+  // The same placement as the descriptors' ends, kept per lane from the packets scheduled, in
+  // region rows as well for the reads.
+  logic [LANES-1:0][14:0] base_position;
+  logic [LANES-1:0][7:0]  base_row;
+  logic [LANES-1:0]       tag_valid;
+  logic [LANES-1:0][10:0] tag_half;
+  logic [LANES-1:0][14:0] head_start;
+  logic [LANES-1:0][7:0]  head_start_row;
+  logic [LANES-1:0][14:0] head_end;
+  logic [LANES-1:0][7:0]  head_end_row;
+  logic [LANES-1:0][6:0]  head_touched;
+  logic [LANES-1:0]       head_from_lane;
+  logic [LANES-1:0]       head_follows;
+  logic                   last_valid;
+  logic                   last_drop;
+  logic [2:0]             last_lane;
+  logic [14:0]            last_end;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic        round;
+      logic [11:0] span;
+      logic [8:0]  row_sum;
+      round = head[lane].new_word && base_position[lane][4:0] != 5'd0;
+      head_start[lane] = base_position[lane];
+      head_start_row[lane] = base_row[lane];
+      if (round) begin
+        head_start[lane] = {base_position[lane][14:5] + 10'd1, 5'd0};
+        head_start_row[lane] = (9'(base_row[lane]) + 9'd1 == cfg_region_rows[lane]) ? 8'd0 : base_row[lane] + 8'd1;
+      end
+      span = 12'(head_start[lane][4:0]) + 12'(head[lane].length);
+      head_end[lane] = head_start[lane] + 15'(head[lane].length);
+      row_sum = 9'(head_start_row[lane]) + 9'(span[11:5]);
+      head_end_row[lane] = (row_sum >= cfg_region_rows[lane]) ? 8'(row_sum - cfg_region_rows[lane]) : row_sum[7:0];
+      head_touched[lane] = 7'((12'(head_start[lane][3:0]) + 12'(head[lane].length) + 12'd15) >> 4);
+      head_from_lane[lane] = head_start[lane][3:0] != 4'd0 && tag_valid[lane] && tag_half[lane] == head_start[lane][14:4];
+      head_follows[lane] = last_valid && !last_drop && last_lane == 3'(lane) && last_end == head_start[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        base_position[lane] <= '0;
+        base_row[lane] <= '0;
+        tag_valid[lane] <= 1'b0;
+      end else if (pop[lane]) begin
+        base_position[lane] <= head_end[lane];
+        base_row[lane] <= head_end_row[lane];
+        if (!sched_drop) begin
+          tag_valid[lane] <= head_end[lane][3:0] != 4'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pop[lane] && !sched_drop) begin
+        tag_half[lane] <= head_end[lane][14:4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else if (sched_fire) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sched_fire) begin
+      last_drop <= sched_drop;
+      last_lane <= sched_lane;
+      last_end <= head_end[sched_lane];
+    end
+  end
+
+  // SCHEDULED PACKET
+  always_comb begin
+    sched_packet.lane = sched_lane;
+    sched_packet.drop = sched_drop;
+    sched_packet.length = head[sched_lane].length;
+    sched_packet.start = head_start[sched_lane];
+    sched_packet.start_row = head_start_row[sched_lane];
+    sched_packet.end_row = head_end[sched_lane][14:5];
+    sched_packet.reads = sched_drop ? 7'd0 : head_touched[sched_lane] - 7'(head_from_lane[sched_lane]);
+    sched_packet.from_lane = head_from_lane[sched_lane] & ~sched_drop;
+    sched_packet.follows = head_follows[sched_lane] & ~sched_drop;
+  end
+
+endmodule

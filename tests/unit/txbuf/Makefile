@@ -1,0 +1,70 @@
+# Transmit buffer unit test: make test (every scenario), make faults (the bench must fail), make model
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/txbuf
+SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate.sv llx_txbuf_desc.sv \
+	llx_txbuf_send.sv llx_txbuf_stage.sv llx_txbuf.sv llx_gen_if.sv llx_sram_256x128.sv llx_regfile_128x64.sv \
+	macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv) $(CURDIR)/tb_txbuf.sv
+VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
+	-Wno-TIMESCALEMOD --top-module tb_txbuf
+TB := $(BUILD)/obj/tb
+
+# Full-rate runs, which must not wait: 34-byte packets stored as 7 granules on 1, 2 and 8 lanes,
+# and 66-byte and 4122-byte packets on one lane.
+RATE_1 := +lanes=1 +length_min=7 +length_max=7 +region_rows=128 +max_waits=0
+RATE_2 := +lanes=2 +length_min=7 +length_max=7 +region_rows=64 +max_waits=0
+RATE_8 := +lanes=8 +length_min=7 +length_max=7 +max_waits=0
+RATE_66 := +lanes=1 +length_min=15 +length_max=15 +region_rows=128 +max_waits=0
+RATE_LONG := +lanes=1 +length_min=1029 +length_max=1029 +region_rows=128 +max_waits=0
+# Random runs: stored lengths of every size, new_word, descriptors ahead of and behind the data,
+# drops, an idle generator, small regions and a reset in mid-traffic.
+MIXED_1 := +lanes=1 +length_min=5 +length_max=60 +long_percent=5 +new_word=10 +desc_mode=2 +drop=3 +region_rows=128
+MIXED_2 := +lanes=2 +length_min=5 +length_max=300 +long_percent=5 +new_word=10 +desc_mode=2 +drop=3 +region_rows=128
+MIXED_8 := +lanes=8 +length_min=5 +length_max=200 +long_percent=2 +length_long=800 +new_word=10 +desc_mode=2 \
+	+drop=3 +idle=20
+SMALL := +lanes=8 +length_min=5 +length_max=9 +new_word=20 +desc_mode=1 +drop=5 +region_rows=8 +desc_size=20 +idle=50
+RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3 +reset_at=6000
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_66 RATE_LONG MIXED_1 MIXED_2 MIXED_8 SMALL RESET
+
+.PHONY: test build model faults $(SCENARIOS)
+
+test: $(SCENARIOS)
+
+build: $(TB)
+
+$(TB): $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj -o tb $(SOURCES) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
+
+$(SCENARIOS): build
+	@$(TB) $($@) +seed=1 > $(BUILD)/$@.log 2>&1; status=$$?; grep -h "FIGURE\|PASS\|FAIL\|ERROR" $(BUILD)/$@.log | sed 's/^/$@: /'; exit $$status
+
+model:
+	python3 staging_model.py
+
+# The bench must fail on a corrupted expectation, on a generator that ignores gen_ready, and on
+# a buffer that keeps one row or four descriptors fewer for the transfers in flight.
+MUTANT := $(BUILD)/mutant
+ROWS_MUTANT := $(MUTANT)/rows
+DESC_MUTANT := $(MUTANT)/desc
+
+faults: build
+	! $(TB) $(MIXED_8) +seed=2 +fault=1 > $(BUILD)/fault1.log 2>&1
+	grep -q "expected" $(BUILD)/fault1.log
+	! $(TB) $(RATE_8) +seed=2 +fault=2 > $(BUILD)/fault2.log 2>&1
+	grep -q "overflow" $(BUILD)/fault2.log
+	mkdir -p $(ROWS_MUTANT) $(DESC_MUTANT)
+	sed "s/10'(TX_INFLIGHT_ROWS)/10'(TX_INFLIGHT_ROWS - 1)/" $(ROOT)/rtl/llx_txbuf.sv > $(ROWS_MUTANT)/llx_txbuf.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf.sv $(ROWS_MUTANT)/llx_txbuf.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(ROWS_MUTANT)/obj -o tb $(filter-out %/llx_txbuf.sv,$(SOURCES)) \
+		$(ROWS_MUTANT)/llx_txbuf.sv > $(ROWS_MUTANT)/build.log 2>&1
+	$(TB) +lanes=2 +length_min=30 +length_max=60 +region_rows=7 > $(BUILD)/fault3_good.log 2>&1
+	! $(ROWS_MUTANT)/obj/tb +lanes=2 +length_min=30 +length_max=60 +region_rows=7 > $(BUILD)/fault3.log 2>&1
+	grep -q "region overflow" $(BUILD)/fault3.log
+	sed "s/DESC_INFLIGHT = 16/DESC_INFLIGHT = 12/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(DESC_MUTANT)/llx_txbuf_pkg.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_pkg.sv $(DESC_MUTANT)/llx_txbuf_pkg.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(DESC_MUTANT)/obj -o tb $(ROOT)/rtl/llx_pkg.sv $(DESC_MUTANT)/llx_txbuf_pkg.sv \
+		$(filter-out %/llx_pkg.sv %/llx_txbuf_pkg.sv,$(SOURCES)) > $(DESC_MUTANT)/build.log 2>&1
+	$(TB) +lanes=2 +length_min=5 +length_max=6 +desc_mode=1 +desc_size=17 > $(BUILD)/fault4_good.log 2>&1
+	! $(DESC_MUTANT)/obj/tb +lanes=2 +length_min=5 +length_max=6 +desc_mode=1 +desc_size=17 > $(BUILD)/fault4.log 2>&1
+	grep -q "descriptor region overflow" $(BUILD)/fault4.log
+	grep -h "FAIL" $(BUILD)/fault1.log $(BUILD)/fault2.log $(BUILD)/fault3.log $(BUILD)/fault4.log
