@@ -493,9 +493,9 @@ Capture compares every received and transmitted data packet with the trigger. A 
 enabled, its direction and lane are enabled, and ``(OpCode ^ CAP_OPCODE) & CAP_OPCODE_MASK`` is 0. A match writes a
 record of 64 bytes: the first 56 bytes of the packet (LRH first, zeros past its end), then the link-cycle timestamp
 of its start symbol with the direction in bit 63 (1 for transmit) and the lane in bits 62:60. Records fill rows 0
-to 255 in order and stop there. At most one record per direction and link cycle is taken. A match that finds no
-room in the record queue or the buffer, or is the second of its direction in one link cycle, counts in
-``CAP_MISSED``. Records plus missed matches equal matches.
+to 255 in order and stop there. Each direction takes at most one record every second link cycle, and when both directions match in one cycle
+the receive record takes the lower row. A match that finds no room in the record queue or the buffer, or comes
+within a link cycle of the last record of its direction, counts in ``CAP_MISSED``. Records plus missed matches equal matches.
 
 A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``. ``cap_valid`` is 1 with ``cap_data`` at
 the third rising edge of ``clk_quarter`` after it. ``cap_data`` is bytes 0 to 31 of the record for ``cap_addr[0]``
@@ -507,14 +507,20 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. ``reg_ack`` rises with ``reg_rdata``
 and ``reg_error``, the host then drops ``reg_req``, and ``reg_ack`` falls. A new request may start once ``reg_ack``
-is low. Accesses are performed in the quarter domain in order, one at a time.
+is low. Accesses are performed in the quarter domain in order, one at a time, and take about 65 ns from
+``reg_req`` to ``reg_ack``. ``reg_rdata`` is 0 for a write and for every error.
 
 ``reg_error`` is 1 when:
 
-* the address is not a register, or a write goes to a read-only register (the access has no effect);
-* the quarter domain is in reset when the request arrives (the access has no effect);
-* ``rst_link_n`` or ``rst_reg_n`` was asserted while the request was in flight. The access may or may not have taken
-  effect, and software must read the state back before repeating a write;
+* the address is not a register or not a multiple of 4, a write goes to a read-only register, a read goes to
+  ``SCRIPT_DATA``, or a write gives ``FC_REFRESH_CYCLES`` below 64 or a rows or entries field of 0 or above 256
+  (the access has no effect);
+* the quarter domain is in reset when the request arrives (the access has no effect). The front end sees the end
+  of a link reset about six ``clk_reg`` cycles after ``rst_link_n`` is released, and answers with ``reg_error``
+  until then;
+* ``rst_link_n`` or ``rst_reg_n`` was asserted while the request was in flight, that is, before the quarter side's
+  answer reached ``clk_reg``. The access may or may not have taken effect, and software must read the state back
+  before repeating a write;
 * ``reg_req`` is found high when ``rst_reg_n`` is released (the access has no effect).
 
 After its reset each side accepts a new request only once it has seen ``reg_req`` low, so a write never lands twice.
@@ -576,22 +582,22 @@ engine, 0 or 1.
    * - ``0x0020 + 4v``
      - ``RX_REGION[v]``
      - RW
-     - ``00200000 + 32v``
+     - ``00002000 + 32v``
      - bits 7:0 first row, bits 16:8 rows (1 to 256); a row is 128 bytes
    * - ``0x0040 + 4v``
      - ``TX_REGION[v]``
      - RW
-     - ``00200000 + 32v``
+     - ``00002000 + 32v``
      - as ``RX_REGION``
    * - ``0x0060 + 4v``
      - ``RX_DESC_REGION[v]``
      - RW
-     - ``00200000 + 32v``
+     - ``00002000 + 32v``
      - bits 7:0 first entry, bits 16:8 entries (1 to 256)
    * - ``0x0080 + 4v``
      - ``TX_DESC_REGION[v]``
      - RW
-     - ``00200000 + 32v``
+     - ``00002000 + 32v``
      - as ``RX_DESC_REGION``
    * - ``0x00A0 + 4v``
      - ``RX_CREDIT[v]``

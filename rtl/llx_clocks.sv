@@ -79,10 +79,12 @@ module llx_clocks (
 
   assign next_phase = sync_delay[1] ? 2'd1 : phase + 2'd1;
 
+  // The enables look one cycle further ahead, so a sync that is about to load the counter also
+  // holds back the edge that the old count would have given.
   always_ff @(posedge link_clock) begin
     phase <= next_phase;
-    half_enable <= next_phase[0];
-    quarter_enable <= (next_phase == 2'd3);
+    half_enable <= next_phase[0] & ~sync_delay[0];
+    quarter_enable <= (next_phase == 2'd3) & ~sync_delay[0];
     div_phase <= phase;
   end
 
