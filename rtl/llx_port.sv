@@ -2,7 +2,7 @@
 module llx_port
   import llx_pkg::*;
 #(
-  parameter int CRC_SLOTS = 2
+  parameter int CRC_SLOTS = 1
 ) (
   // LINK CLOCK, RESET AND DIVIDER SYNC
   input  logic           clk_link,

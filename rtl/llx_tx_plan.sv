@@ -1,0 +1,553 @@
+// Beat planner of the transmit path: packet list, flow control packets due and the layout of each beat.
+module llx_tx_plan
+  import llx_pkg::*;
+  import llx_tx_pkg::*;
+#(
+  parameter int CRC_SLOTS = 2,
+  parameter int QUEUE_DEPTH = 8,
+  localparam int POINTER = $clog2(QUEUE_DEPTH),
+  localparam int MAX_NEW = 2
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              beat_request,
+  input  logic [15:0]                       cfg_fc_refresh,
+  input  logic [LANES-1:0][11:0]            our_fccl,
+
+  // PACKET LIST WRITE
+  input  logic                              push_valid,
+  input  logic [10:0]                       push_granules,
+  input  logic [2:0]                        push_lane,
+  input  logic [1:0]                        push_target,
+  input  logic [1:0][1:0]                   push_record,
+  input  logic [1:0][3:0]                   push_keep,
+  input  logic                              push_bad,
+  output logic [POINTER:0]                  queue_count,
+
+  // TAKE STAGE FEEDBACK
+  input  logic [4:0]                        stream_count,
+  input  logic                              cut,
+  input  logic                              commit,
+  input  logic [1:0]                        commit_count,
+
+  // PLAN OF THE NEXT BEAT
+  output logic                              plan_valid,
+  output logic                              plan_squash,
+  output logic [1:0]                        plan_cont_kind,
+  output logic [4:0]                        plan_cont_left,
+  output logic                              plan_cont_bad,
+  output logic                              plan_cont_variant,
+  output logic [1:0]                        plan_cont_variant_granule,
+  output logic [4:0]                        plan_fcp_first,
+  output logic [1:0]                        plan_fcp_count,
+  output logic [1:0][2:0]                   plan_fcp_lane,
+  output logic [1:0][11:0]                  plan_fcp_fccl,
+  output logic [2:0]                        plan_shift,
+  output logic [4:0]                        plan_cont_take,
+  output logic [MAX_NEW-1:0]                plan_start,
+  output logic [MAX_NEW-1:0][3:0]           plan_position,
+  output logic [MAX_NEW-1:0][4:0]           plan_icrc_end,
+  output logic [MAX_NEW-1:0][4:0]           plan_need,
+  output logic [MAX_NEW-1:0][2:0]           plan_lane,
+  output logic [MAX_NEW-1:0][1:0]           plan_target,
+  output logic [MAX_NEW-1:0][1:0][1:0]      plan_record,
+  output logic [MAX_NEW-1:0][1:0][3:0]      plan_keep,
+  output logic [MAX_NEW-1:0]                plan_bad,
+  output logic [MAX_NEW-1:0][10:0]          plan_granules
+);
+
+  // CONTINUING PACKET
+  // The shape of what continues from the last beat is kept in registers, so that the plan
+  // starts from it at once: the granules of the beat that it takes, the stored granules that
+  // it takes, the granules that it adds to them and whether its ICRC end lies in the beat.
+  typedef struct packed {
+    logic       data;
+    logic       link;
+    logic [4:0] granules;
+    logic [4:0] take;
+    logic [1:0] offset;
+    logic       ends;
+  } shape_t;
+
+  function automatic shape_t data_shape(logic [10:0] left);
+    shape_t shape;
+    shape.data = 1'b1;
+    shape.link = 1'b0;
+    shape.granules = (left >= 11'd16) ? 5'd16 : 5'(left);
+    if (left >= 11'd18) begin
+      shape.take = 5'd16;
+      shape.offset = 2'd0;
+    end else if (left >= 11'd2) begin
+      shape.take = 5'(left) - 5'd2;
+      shape.offset = (left == 11'd17) ? 2'd1 : 2'd2;
+    end else begin
+      shape.take = 5'd0;
+      shape.offset = 2'd1;
+    end
+    shape.ends = left >= 11'd2 && left <= 11'd17;
+    return shape;
+  endfunction
+
+  localparam shape_t SHAPE_NONE = '0;
+  localparam shape_t SHAPE_LINK = '{data: 1'b0, link: 1'b1, granules: 5'd1, take: 5'd0, offset: 2'd1, ends: 1'b0};
+
+  shape_t      cont;
+  logic [10:0] cont_left;
+  logic        cont_bad;
+  logic        cont_variant;
+  logic [1:0]  cont_variant_granule;
+
+  // FLOW CONTROL PACKETS DUE
+  // A lane is due every refresh period in turn, and at once when its FCCL has risen by 16
+  // blocks or more since its last packet. The turn advances by an eighth of the period, kept
+  // in eighths of a cycle so that each lane sees the period itself. The rise is registered,
+  // so in the cycle after a lane's packet is placed it still shows the old FCCL and is ignored.
+  logic [LANES-1:0][11:0] our_fccl_seen;
+  logic [LANES-1:0][11:0] last_fccl;
+  logic [LANES-1:0][11:0] fccl_rise;
+  logic [LANES-1:0]       urgent;
+  logic [LANES-1:0]       placed_before;
+  logic [LANES-1:0]       due;
+  logic [15:0]            refresh_phase;
+  logic [16:0]            refresh_step;
+  logic [2:0]             refresh_lane;
+  logic                   refresh_now;
+  logic [LANES-1:0]       refresh_due;
+
+  always_ff @(posedge clk) begin
+    our_fccl_seen <= our_fccl;
+    for (int lane = 0; lane < LANES; lane++) begin
+      urgent[lane] <= (|fccl_rise[lane][10:4]) & ~fccl_rise[lane][11];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fccl_rise[lane] = our_fccl_seen[lane] - last_fccl[lane];
+    end
+    refresh_step = 17'(refresh_phase) + 17'd8;
+    refresh_now = refresh_step >= 17'(cfg_fc_refresh);
+    refresh_due = refresh_now ? LANES'(1) << refresh_lane : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh_phase <= '0;
+      refresh_lane <= '0;
+    end else if (refresh_now) begin
+      refresh_phase <= 16'(refresh_step - 17'(cfg_fc_refresh));
+      refresh_lane <= refresh_lane + 3'd1;
+    end else begin
+      refresh_phase <= 16'(refresh_step);
+    end
+  end
+
+  // FLOW CONTROL PACKETS PLACED
+  // Up to two per beat, at the beat's first packet boundary, taken round robin from the lane
+  // after the last one placed. The second granule of the last one may run into the next beat.
+  // Whether one or two lanes are due is kept in registers beside the flags.
+  logic [2:0]       fcp_next_lane;
+  logic [LANES-1:0] due_turned;
+  logic [LANES-1:0] first_turned;
+  logic [LANES-1:0] rest_turned;
+  logic [LANES-1:0] second_turned;
+  logic [2:0]       first_offset;
+  logic [2:0]       second_offset;
+  logic [2:0]       fcp_lane_first;
+  logic [2:0]       fcp_lane_second;
+  logic             due_any;
+  logic             due_two;
+  logic [LANES-1:0] due_next;
+  logic [1:0]       fcp_count;
+  logic [LANES-1:0] placed;
+
+  always_comb begin
+    due_turned = LANES'({due, due} >> fcp_next_lane);
+    first_turned = due_turned & ~(due_turned - LANES'(1));
+    rest_turned = due_turned & ~first_turned;
+    second_turned = rest_turned & ~(rest_turned - LANES'(1));
+    first_offset = '0;
+    second_offset = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_turned[lane]) begin
+        first_offset = first_offset | 3'(lane);
+      end
+      if (second_turned[lane]) begin
+        second_offset = second_offset | 3'(lane);
+      end
+    end
+    fcp_lane_first = fcp_next_lane + first_offset;
+    fcp_lane_second = fcp_next_lane + second_offset;
+
+    fcp_count = 2'd0;
+    if (beat_request && due_any && cont.granules <= 5'd15) begin
+      fcp_count = (due_two && cont.granules <= 5'd13) ? 2'd2 : 2'd1;
+    end
+
+    placed = '0;
+    if (!cut) begin
+      if (fcp_count != 2'd0) begin
+        placed[fcp_lane_first] = 1'b1;
+      end
+      if (fcp_count == 2'd2) begin
+        placed[fcp_lane_second] = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      due_next[lane] = refresh_due[lane];
+      if (!placed[lane]) begin
+        due_next[lane] = due_next[lane] | due[lane] | (urgent[lane] & ~placed_before[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fcp_next_lane <= '0;
+    end else if (!cut && fcp_count != 2'd0) begin
+      fcp_next_lane <= (fcp_count == 2'd2 ? fcp_lane_second : fcp_lane_first) + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due <= '0;
+      due_any <= 1'b0;
+      due_two <= 1'b0;
+      placed_before <= '0;
+      last_fccl <= '0;
+    end else begin
+      due <= due_next;
+      placed_before <= placed;
+      due_any <= |due_next;
+      due_two <= |(due_next & (due_next - LANES'(1)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (placed[lane]) begin
+          last_fccl[lane] <= our_fccl_seen[lane];
+        end
+      end
+    end
+  end
+
+  // PACKET LIST
+  // Entries keep the wire length in granules saturated at 18, since a packet of 18 or more
+  // granules runs past the beat wherever it starts, and the granules that a packet starting at
+  // granule 0 leaves for the next beat (stored granules less 14, negative when none). The first
+  // two waiting entries are held in registers, so that the plan reads no list entry.
+  typedef struct packed {
+    logic [10:0]      granules;
+    logic [4:0]       span;
+    logic [11:0]      beyond;
+    logic [2:0]       lane;
+    logic [1:0]       target;
+    logic [1:0][1:0]  record;
+    logic [1:0][3:0]  keep;
+    logic             bad;
+  } entry_t;
+
+  entry_t [QUEUE_DEPTH-1:0]     entry;
+  entry_t                       push_entry;
+  logic [POINTER:0]             tail;
+  logic [POINTER:0]             head;
+  logic [POINTER:0]             head_commit;
+  logic [POINTER:0]             head_commit_next;
+  entry_t [1:0]                 ahead;
+  logic [1:0]                   ahead_valid;
+  entry_t [1:0]                 following;
+
+  always_comb begin
+    push_entry.granules = push_granules;
+    push_entry.span = (push_granules >= 11'd16) ? 5'd18 : 5'(push_granules) + 5'd2;
+    push_entry.beyond = 12'(push_granules) - 12'd14;
+    push_entry.lane = push_lane;
+    push_entry.target = push_target;
+    push_entry.record = push_record;
+    push_entry.keep = push_keep;
+    push_entry.bad = push_bad;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      entry[tail[POINTER-1:0]] <= push_entry;
+    end
+  end
+
+  assign head_commit_next = commit ? head_commit + (POINTER + 1)'(commit_count) : head_commit;
+  assign queue_count = tail - head_commit;
+
+  for (genvar i = 0; i < 2; i++) begin : g_following
+    assign following[i] = entry[POINTER'(head + (POINTER + 1)'(i + 2))];
+  end
+
+  // NEW PACKETS
+  // Each packet inserts exactly two granules against its stored granules, so packet j of the
+  // beat reads the stream window shifted by the same base plus 2j granules. The spans of the
+  // packets ahead are summed and turned into bounds apart from the boundary, which comes last.
+  // Packets under 32 bytes can need a third start in a beat, and they run below full rate.
+  logic [4:0]                 boundary;
+  logic [2:0]                 shift;
+  logic [MAX_NEW:0][5:0]      span_sum;
+  logic [MAX_NEW:0][6:0]      start_bound;
+  logic [MAX_NEW:0][6:0]      end_bound;
+  logic [MAX_NEW-1:0][11:0]   beyond_sum;
+  logic [MAX_NEW:0][5:0]      position;
+  logic [MAX_NEW-1:0]         ends_in_beat;
+  logic [MAX_NEW-1:0][2:0]    ends_so_far;
+  logic [MAX_NEW-1:0]         start;
+  logic [MAX_NEW-1:0][5:0]    icrc_end;
+  logic [MAX_NEW-1:0][4:0]    need;
+  logic [MAX_NEW-1:0][11:0]   beyond;
+  logic [MAX_NEW-1:0]         arrived;
+  logic [4:0]                 window_ahead;
+  logic [4:0]                 planned_take;
+  logic [4:0]                 planned_take_next;
+  logic [1:0]                 start_count;
+
+  logic [MAX_NEW-1:0][5:0]    stored_before;
+
+  assign span_sum[0] = '0;
+  assign stored_before[0] = {1'b0, cont.take};
+
+  for (genvar j = 0; j < MAX_NEW; j++) begin : g_span
+    assign span_sum[j+1] = span_sum[j] + {1'b0, ahead[j].span};
+    assign beyond_sum[j] = 12'(span_sum[j]) + ahead[j].beyond;
+    if (j > 0) begin : g_stored
+      assign stored_before[j] = stored_before[j-1] + ((ahead[j-1].granules >= 11'd16) ? 6'd16 : 6'(ahead[j-1].granules));
+    end
+  end
+
+  // The bounds are compared with the granules of the continuing packet for each number of flow
+  // control packets placed, and that number only selects the result.
+  logic [2:0][MAX_NEW-1:0]    start_fits;
+  logic [2:0][MAX_NEW-1:0]    end_fits;
+  logic [MAX_NEW-1:0]         start_fit;
+
+  always_comb begin
+    boundary = cont.granules + {2'd0, fcp_count, 1'b0};
+    shift = {1'b0, cont.offset} + {fcp_count, 1'b0};
+
+    for (int j = 0; j <= MAX_NEW; j++) begin
+      start_bound[j] = 7'd15 - {1'b0, span_sum[j]};
+      end_bound[j] = 7'd17 - {1'b0, span_sum[j]};
+      position[j] = {1'b0, boundary} + span_sum[j];
+    end
+
+    for (int f = 0; f < 3; f++) begin
+      for (int j = 0; j < MAX_NEW; j++) begin
+        start_fits[f][j] = $signed({2'b00, cont.granules}) <= $signed(start_bound[j] - 7'(2 * f));
+        end_fits[f][j] = $signed({2'b00, cont.granules}) <= $signed(end_bound[j+1] - 7'(2 * f));
+      end
+    end
+    start_fit = fcp_count[1] ? start_fits[2] : (fcp_count[0] ? start_fits[1] : start_fits[0]);
+    ends_in_beat = fcp_count[1] ? end_fits[2] : (fcp_count[0] ? end_fits[1] : end_fits[0]);
+
+    for (int j = 0; j < MAX_NEW; j++) begin
+      icrc_end[j] = position[j+1] - 6'd2;
+      need[j] = ((icrc_end[j] >= 6'd16) ? 5'd16 : icrc_end[j][4:0]) - 5'(shift) - 5'(2 * j);
+      beyond[j] = 12'(boundary) + beyond_sum[j];
+    end
+
+    // A packet whose first granule has not reached a window that is not full will most likely
+    // miss the next beat too, so it is not planned: a cut would also waste the beat after it.
+    // The beat in the take stage is taken as it was planned, since a cut squashes this plan.
+    // Packet j starts after the stored granules of the packets before it, all of which a start
+    // of packet j takes in this beat.
+    window_ahead = stream_count - planned_take;
+    for (int j = 0; j < MAX_NEW; j++) begin
+      arrived[j] = stream_count == 5'd16 || 6'(window_ahead) > stored_before[j];
+    end
+
+    for (int j = 0; j < MAX_NEW; j++) begin
+      ends_so_far[j] = 3'(cont.ends) + 3'(ends_in_beat[j]);
+      for (int i = 0; i < j; i++) begin
+        ends_so_far[j] = ends_so_far[j] + 3'(ends_in_beat[i]);
+      end
+      start[j] = beat_request && ahead_valid[j] && arrived[j] && start_fit[j]
+               && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1;
+      if (j > 0) begin
+        start[j] = start[j] && start[j-1];
+      end
+    end
+
+    start_count = '0;
+    planned_take_next = cont.take;
+    for (int j = 0; j < MAX_NEW; j++) begin
+      start_count = start_count + 2'(start[j]);
+      if (start[j]) begin
+        planned_take_next = need[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      planned_take <= '0;
+    end else begin
+      planned_take <= beat_request ? planned_take_next : 5'd0;
+    end
+  end
+
+  // ENTRIES AHEAD
+  // A cut returns to the entries of the beat in the take stage: those it planned, and the one
+  // after them, which the shift of that plan put first. The place of a new entry against the
+  // next head is formed for each number of starts, and the starts only select it.
+  entry_t [MAX_NEW-1:0]       planned_entry;
+  logic [1:0]                 planned_count;
+  logic [POINTER:0]           waiting;
+  logic [POINTER:0]           waiting_after_cut;
+  logic [2:0][POINTER:0]      waiting_after;
+  logic [POINTER:0]           waiting_next;
+  entry_t [1:0]               ahead_shifted;
+  logic [1:0]                 push_slot;
+
+  always_comb begin
+    waiting = tail - head;
+    waiting_after_cut = tail - head_commit_next;
+    for (int k = 0; k < 3; k++) begin
+      waiting_after[k] = waiting - (POINTER + 1)'(k);
+    end
+
+    waiting_next = waiting;
+    ahead_shifted = ahead;
+    if (cut) begin
+      waiting_next = waiting_after_cut;
+      ahead_shifted[0] = (commit_count == 2'd0) ? planned_entry[0] : planned_entry[1];
+      ahead_shifted[1] = (planned_count == 2'd2 && commit_count == 2'd0) ? planned_entry[1] : ahead[0];
+    end else if (beat_request) begin
+      waiting_next = start_count[1] ? waiting_after[2] : (start_count[0] ? waiting_after[1] : waiting_after[0]);
+      case (start_count)
+        2'd0: ahead_shifted = ahead;
+        2'd1: ahead_shifted = {following[0], ahead[1]};
+        default: ahead_shifted = following;
+      endcase
+    end
+    for (int i = 0; i < 2; i++) begin
+      push_slot[i] = push_valid && waiting_next == (POINTER + 1)'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      ahead[i] <= push_slot[i] ? push_entry : ahead_shifted[i];
+    end
+    if (beat_request) begin
+      planned_entry <= ahead;
+      planned_count <= start_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+      head <= '0;
+      head_commit <= '0;
+      ahead_valid <= '0;
+    end else begin
+      if (push_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (cut) begin
+        head <= head_commit_next;
+      end else if (beat_request) begin
+        head <= head + (POINTER + 1)'(start_count);
+      end
+      head_commit <= head_commit_next;
+      for (int i = 0; i < 2; i++) begin
+        ahead_valid[i] <= waiting_next + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
+      end
+    end
+  end
+
+  // NEXT STATE
+  // A cut replaces the state with a plain boundary at the first packet that did not start, and
+  // the beat planned in the same cycle goes out empty.
+  shape_t      cont_next;
+  logic [10:0] cont_left_next;
+  logic        cont_bad_next;
+  logic        cont_variant_next;
+  logic [1:0]  cont_variant_granule_next;
+
+  always_comb begin
+    cont_next = SHAPE_NONE;
+    cont_left_next = cont_left;
+    cont_bad_next = cont_bad;
+    cont_variant_next = 1'b0;
+    cont_variant_granule_next = '0;
+    if (start_count != 2'd0) begin
+      for (int j = 0; j < MAX_NEW; j++) begin
+        if (start_count == 2'(j + 1)) begin
+          if (!beyond[j][11] && beyond[j] != 12'd0) begin
+            cont_next = data_shape(beyond[j][10:0]);
+          end
+          cont_left_next = beyond[j][10:0];
+          cont_bad_next = ahead[j].bad;
+          cont_variant_next = position[j] >= 6'd13;
+          cont_variant_granule_next = 2'(position[j] + 6'd3);
+        end
+      end
+    end else if (cont.data && cont_left >= 11'd17) begin
+      cont_next = data_shape(cont_left - 11'd16);
+      cont_left_next = cont_left - 11'd16;
+    end else if (boundary == 5'd17) begin
+      cont_next = SHAPE_LINK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cont <= SHAPE_NONE;
+    end else if (cut) begin
+      cont <= SHAPE_NONE;
+    end else if (beat_request) begin
+      cont <= cont_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_request && !cut) begin
+      cont_left <= cont_left_next;
+      cont_bad <= cont_bad_next;
+      cont_variant <= cont_variant_next;
+      cont_variant_granule <= cont_variant_granule_next;
+    end
+  end
+
+  // PLAN REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_valid <= 1'b0;
+      plan_squash <= 1'b0;
+      plan_start <= '0;
+    end else begin
+      plan_valid <= beat_request;
+      plan_squash <= cut;
+      plan_start <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_cont_kind <= cont.link ? CONT_LINK : (cont.data ? CONT_DATA : 2'd0);
+    plan_cont_left <= (cont_left >= 11'd18) ? 5'd18 : 5'(cont_left);
+    plan_cont_bad <= cont_bad;
+    plan_cont_variant <= cont_variant;
+    plan_cont_variant_granule <= cont_variant_granule;
+    plan_fcp_first <= cont.granules;
+    plan_fcp_count <= fcp_count;
+    plan_fcp_lane <= {fcp_lane_second, fcp_lane_first};
+    plan_fcp_fccl <= {our_fccl_seen[fcp_lane_second], our_fccl_seen[fcp_lane_first]};
+    plan_shift <= shift;
+    plan_cont_take <= cont.take;
+    for (int j = 0; j < MAX_NEW; j++) begin
+      plan_position[j] <= position[j][3:0];
+      plan_icrc_end[j] <= (icrc_end[j] >= 6'd31) ? 5'd31 : icrc_end[j][4:0];
+      plan_need[j] <= need[j];
+      plan_lane[j] <= ahead[j].lane;
+      plan_target[j] <= ahead[j].target;
+      plan_record[j] <= ahead[j].record;
+      plan_keep[j] <= ahead[j].keep;
+      plan_bad[j] <= ahead[j].bad;
+      plan_granules[j] <= ahead[j].granules;
+    end
+  end
+
+endmodule

@@ -1,0 +1,410 @@
+// Lane scheduler of the transmit path, with credit check, packet numbers and injection matching.
+module llx_tx_sched
+  import llx_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              cfg_tx_enable,
+
+  // TRANSMIT BUFFER
+  input  logic [LANES-1:0]                  pkt_ready,
+  input  logic [LANES-1:0][10:0]            pkt_granules,
+  output logic                              sched_valid,
+  input  logic                              sched_ready,
+  output logic [2:0]                        sched_lane,
+  output logic                              sched_drop,
+
+  // DEVICE CREDITS
+  input  logic [LANES-1:0][11:0]            dev_fccl,
+  input  logic [LANES-1:0]                  dev_fccl_valid,
+  output logic [LANES-1:0][11:0]            tx_credit,
+
+  // PACKET LIST
+  input  logic [$clog2(QUEUE_DEPTH):0]      queue_count,
+  output logic                              push_valid,
+  output logic [10:0]                       push_granules,
+  output logic [2:0]                        push_lane,
+  output logic [1:0]                        push_target,
+  output logic [1:0][1:0]                   push_record,
+  output logic [1:0][3:0]                   push_keep,
+  output logic                              push_bad,
+
+  // SCRIPT ENGINES
+  input  logic [1:0]                        inject_valid,
+  input  logic [1:0][2:0]                   inject_lane,
+  input  logic [1:0][23:0]                  inject_packet,
+  input  logic [1:0][11:0]                  inject_offset,
+  input  logic [1:0][3:0]                   inject_action,
+  input  logic [1:0][31:0]                  inject_mask,
+  output logic [1:0]                        inject_done,
+  output logic [1:0]                        inject_hit,
+
+  // INJECTION RECORDS
+  output logic [1:0][3:0][3:0]              record_action,
+  output logic [1:0][3:0][11:0]             record_offset,
+  output logic [1:0][3:0][31:0]             record_mask,
+  input  logic [1:0][3:0]                   record_release,
+
+  output logic                              dropped
+);
+
+  // INJECTION INPUT REGISTERS
+  logic [1:0]       armed_valid;
+  logic [1:0]       armed_last;
+  logic [1:0][23:0] armed_packet;
+  logic [1:0][23:0] armed_packet_less;
+  logic [1:0][LANES-1:0] armed_hot;
+  logic [1:0][11:0] armed_offset;
+  logic [1:0][3:0]  armed_action;
+  logic [1:0][31:0] armed_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_valid <= '0;
+      armed_last <= '0;
+    end else begin
+      armed_valid <= inject_valid;
+      armed_last <= armed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      armed_hot[e] <= LANES'(1) << inject_lane[e];
+      armed_packet_less[e] <= inject_packet[e] - 24'd1;
+    end
+    armed_packet <= inject_packet;
+    armed_offset <= inject_offset;
+    armed_action <= inject_action;
+    armed_mask <= inject_mask;
+  end
+
+  // OFFER
+  // The offer is registered and held until the buffer takes it. A lane whose offer is taken
+  // in this cycle is not picked again in it, because its pkt_ready and pkt_granules still
+  // describe the packet just taken.
+  logic             offer_valid;
+  logic [2:0]       offer_lane;
+  logic [LANES-1:0] offer_hot;
+  logic             offer_drop;
+  logic [7:0]       offer_blocks;
+  logic [10:0]      offer_granules;
+  logic [1:0]       offer_target;
+  logic             accept;
+
+  assign accept = offer_valid & sched_ready;
+  assign sched_valid = offer_valid;
+  assign sched_lane = offer_lane;
+  assign sched_drop = offer_drop;
+
+  // CREDITS
+  // A packet of n blocks fits a credit c when n <= c, that is granules <= 16c - 2. The
+  // bound is kept per lane, so the pick compares the buffer's length with it directly. Only
+  // the offered lane can change its count in a cycle, so its new bound is formed once, apart.
+  logic [LANES-1:0][11:0] used;
+  logic [LANES-1:0][11:0] credit_now;
+  logic [LANES-1:0]       none_now;
+  logic [LANES-1:0][10:0] limit_now;
+  logic [11:0]            offer_used;
+  logic [11:0]            offer_credit;
+  logic                   offer_none;
+  logic [10:0]            offer_limit;
+  logic [LANES-1:0]       credit_none;
+  logic [LANES-1:0][10:0] credit_limit;
+
+  function automatic logic [10:0] granule_limit(logic [10:0] credit);
+    if (|credit[10:7]) begin
+      return 11'h7FF;
+    end
+    return {credit[6:0], 4'h0} - 11'd2;
+  endfunction
+
+  // A credit of 2048 or more, which no device in order gives, counts as none.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      credit_now[lane] = dev_fccl[lane] - used[lane];
+      none_now[lane] = !dev_fccl_valid[lane] || credit_now[lane] == 12'd0 || credit_now[lane][11];
+      limit_now[lane] = granule_limit(credit_now[lane][10:0]);
+    end
+    offer_used = '0;
+    offer_credit = '0;
+    offer_none = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (offer_hot[lane]) begin
+        offer_used = offer_used | used[lane];
+        offer_credit = offer_credit | credit_now[lane];
+        offer_none = offer_none | !dev_fccl_valid[lane];
+      end
+    end
+    offer_used = offer_used + 12'(offer_blocks);
+    offer_credit = offer_credit - 12'(offer_blocks);
+    offer_none = offer_none || offer_credit == 12'd0 || offer_credit[11];
+    offer_limit = granule_limit(offer_credit[10:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used <= '0;
+      credit_none <= '1;
+      credit_limit <= '0;
+      tx_credit <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (accept && !offer_drop && offer_hot[lane]) begin
+          used[lane] <= offer_used;
+          credit_none[lane] <= offer_none;
+          credit_limit[lane] <= offer_limit;
+          tx_credit[lane] <= dev_fccl_valid[lane] ? offer_credit : 12'd0;
+        end else begin
+          credit_none[lane] <= none_now[lane];
+          credit_limit[lane] <= limit_now[lane];
+          tx_credit[lane] <= dev_fccl_valid[lane] ? credit_now[lane] : 12'd0;
+        end
+      end
+    end
+  end
+
+  // PACKET NUMBERS
+  logic [LANES-1:0][23:0] packet_count;
+  logic [23:0]            offer_count;
+
+  always_comb begin
+    offer_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (offer_hot[lane]) begin
+        offer_count = offer_count | packet_count[lane];
+      end
+    end
+    offer_count = offer_count + 24'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_count <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (accept && offer_hot[lane]) begin
+          packet_count[lane] <= offer_count;
+        end
+      end
+    end
+  end
+
+  // INJECTION MATCH
+  // An engine is looked at only while its inputs show its current injection: after
+  // inject_done they still show the old one for two cycles, and the registered match below
+  // lags them by one more, also after an engine arms from idle. The match is kept for the
+  // count after this cycle's hand-over, which keeps the lane's count and its compare out of
+  // the pick. A change needs a free record of its engine, which keeps the fields until the
+  // packet has passed the CRC insertion.
+  logic [1:0]       done_delayed;
+  logic [1:0]       done_later;
+  logic [1:0]       looking;
+  logic [1:0][23:0] lane_count;
+  logic [1:0]       now_at;
+  logic [1:0]       next_at;
+  logic [1:0]       at_packet;
+  logic [1:0]       past_packet;
+  logic [1:0]       is_drop;
+  logic [1:0]       is_change;
+  logic [1:0][3:0]  record_valid;
+  logic [1:0]       record_free;
+  logic [1:0][1:0]  free_record;
+  logic [LANES-1:0] drop_match;
+
+  always_comb begin
+    drop_match = '0;
+    for (int e = 0; e < 2; e++) begin
+      looking[e] = armed_valid[e] & armed_last[e] & ~inject_done[e] & ~done_delayed[e] & ~done_later[e];
+      lane_count[e] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (armed_hot[e][lane]) begin
+          lane_count[e] = lane_count[e] | packet_count[lane];
+        end
+      end
+      now_at[e] = lane_count[e] == armed_packet[e];
+      next_at[e] = lane_count[e] == armed_packet_less[e];
+      past_packet[e] = lane_count[e] > armed_packet[e];
+      is_drop[e] = armed_action[e] == ACTION_DROP;
+      is_change[e] = armed_action[e] inside {ACTION_DATA, ACTION_DATA_LATE, ACTION_ICRC, ACTION_VCRC, ACTION_BAD_END};
+      record_free[e] = ~&record_valid[e];
+      free_record[e] = 2'd0;
+      for (int i = 3; i >= 0; i--) begin
+        if (!record_valid[e][i]) begin
+          free_record[e] = 2'(i);
+        end
+      end
+      if (looking[e] && is_drop[e] && at_packet[e]) begin
+        drop_match = drop_match | armed_hot[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      at_packet[e] <= (accept && |(offer_hot & armed_hot[e])) ? next_at[e] : now_at[e];
+    end
+  end
+
+  // ROUND ROBIN PICK
+  // The pick is kept one-hot up to the offer registers, which saves the decode of a lane number.
+  logic [LANES-1:0] last_hot;
+  logic             hold;
+  logic             pending_entry;
+  logic             room;
+  logic [LANES-1:0] eligible;
+  logic [LANES-1:0] above;
+  logic [LANES-1:0] candidates;
+  logic [LANES-1:0] pick_hot;
+  logic             pick_valid;
+  logic [2:0]       pick_lane;
+  logic             pick_drop;
+  logic [7:0]       pick_blocks;
+  logic [10:0]      pick_granules;
+  logic [1:0]       pick_target;
+  logic [LANES-1:0][7:0] lane_blocks;
+
+  assign hold = offer_valid & ~sched_ready;
+  assign pending_entry = offer_valid & ~offer_drop;
+  assign room = 32'(queue_count) + 32'(pending_entry) < QUEUE_DEPTH;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_blocks[lane] = 8'((12'(pkt_granules[lane]) + 12'd17) >> 4);
+      eligible[lane] = cfg_tx_enable & pkt_ready[lane] & ~(offer_valid & offer_hot[lane])
+                     & (drop_match[lane] | (room & ~credit_none[lane] & (pkt_granules[lane] <= credit_limit[lane])));
+    end
+    above = ~((last_hot << 1) - LANES'(1));
+    candidates = |(eligible & above) ? eligible & above : eligible;
+    pick_hot = candidates & ~(candidates - LANES'(1));
+    pick_valid = |eligible;
+
+    pick_lane = '0;
+    pick_drop = 1'b0;
+    pick_blocks = '0;
+    pick_granules = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pick_hot[lane]) begin
+        pick_lane = pick_lane | 3'(lane);
+        pick_drop = pick_drop | drop_match[lane];
+        pick_blocks = pick_blocks | lane_blocks[lane];
+        pick_granules = pick_granules | pkt_granules[lane];
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      pick_target[e] = looking[e] & (is_drop[e] | (is_change[e] & record_free[e])) & at_packet[e]
+                     & |(pick_hot & armed_hot[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= 1'b0;
+      last_hot <= LANES'(1) << (LANES - 1);
+    end else if (!hold) begin
+      offer_valid <= pick_valid;
+      if (pick_valid) begin
+        last_hot <= pick_hot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      offer_lane <= pick_lane;
+      offer_hot <= pick_hot;
+      offer_drop <= pick_drop;
+      offer_blocks <= pick_blocks;
+      offer_granules <= pick_granules;
+      offer_target <= pick_target;
+    end
+  end
+
+  // PACKET LIST WRITE
+  // The mask bytes of an engine that fall within the packet's stored data are found here,
+  // where both the length and the offset are at hand.
+  logic [1:0]       offer_bad;
+  logic [1:0][13:0] offer_room;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      offer_bad[e] = offer_target[e] & (armed_action[e] == ACTION_BAD_END);
+      offer_room[e] = {1'b0, offer_granules, 2'd0} - 14'(armed_offset[e]);
+      for (int k = 0; k < 4; k++) begin
+        push_keep[e][k] = $signed(offer_room[e]) > $signed(14'(k));
+      end
+    end
+  end
+
+  assign push_valid = accept & ~offer_drop;
+  assign push_granules = offer_granules;
+  assign push_lane = offer_lane;
+  assign push_target = offer_target;
+  assign push_record = free_record;
+  assign push_bad = |offer_bad;
+
+  // INJECTION ANSWERS
+  // Both a drop and a change are answered when the buffer takes the packet. An injection
+  // whose packet was taken without it is answered once the lane's count has passed it.
+  logic [1:0] done_next;
+  logic [1:0] hit_next;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      done_next[e] = 1'b0;
+      hit_next[e] = 1'b0;
+      if (accept && offer_target[e]) begin
+        done_next[e] = 1'b1;
+        hit_next[e] = offer_drop ? is_drop[e] : 1'b1;
+      end else if (looking[e] && past_packet[e]) begin
+        done_next[e] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_done <= '0;
+      inject_hit <= '0;
+      done_delayed <= '0;
+      done_later <= '0;
+      dropped <= 1'b0;
+    end else begin
+      inject_done <= done_next;
+      inject_hit <= hit_next;
+      done_delayed <= inject_done;
+      done_later <= done_delayed;
+      dropped <= accept & offer_drop;
+    end
+  end
+
+  // RECORDS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (accept && !offer_drop && offer_target[e] && free_record[e] == 2'(i)) begin
+            record_valid[e][i] <= 1'b1;
+          end else if (record_release[e][i]) begin
+            record_valid[e][i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (accept && !offer_drop && offer_target[e]) begin
+        record_action[e][free_record[e]] <= armed_action[e];
+        record_offset[e][free_record[e]] <= armed_offset[e];
+        record_mask[e][free_record[e]] <= armed_mask[e];
+      end
+    end
+  end
+
+endmodule
