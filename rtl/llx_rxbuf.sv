@@ -1,0 +1,342 @@
+// Receive packet buffer: staging, two banks of packet memory, descriptor files and the analyzer read side.
+module llx_rxbuf
+  import llx_pkg::*;
+#(
+  parameter int CRC_SLOTS = 2
+) (
+  input  logic                          link_clock,
+  input  logic                          link_reset,
+  input  logic                          half_clock,
+  input  logic                          half_reset,
+  input  logic [1:0]                    link_phase,
+  input  logic [LANES-1:0][7:0]         cfg_region_base,
+  input  logic [LANES-1:0][8:0]         cfg_region_rows,
+  input  logic [LANES-1:0][7:0]         cfg_desc_base,
+  input  logic [LANES-1:0][8:0]         cfg_desc_size,
+  input  logic [11:0]                   cfg_flush,
+  input  logic                          beat_valid,
+  input  logic [511:0]                  beat_data,
+  input  logic [CRC_SLOTS:0]            seg_valid,
+  input  logic [CRC_SLOTS:0][2:0]       seg_lane,
+  input  logic [CRC_SLOTS:0][3:0]       seg_first,
+  input  logic [CRC_SLOTS:0][3:0]       seg_last,
+  input  logic [CRC_SLOTS:0]            seg_sop,
+  input  logic [CRC_SLOTS:0]            seg_eop,
+  input  logic [CRC_SLOTS-1:0]          end_valid,
+  input  logic [CRC_SLOTS-1:0][2:0]     end_lane,
+  input  logic [CRC_SLOTS-1:0][3:0]     end_status,
+  input  logic [CRC_SLOTS-1:0][15:0]    end_vcrc,
+  input  logic [CRC_SLOTS-1:0][10:0]    end_granules,
+  output logic [LANES-1:0][9:0]         free_blocks,
+  output logic [LANES-1:0][8:0]         free_desc,
+  output logic                          out_valid,
+  input  logic                          out_ready,
+  output logic                          out_word_valid,
+  output logic [2:0]                    out_lane,
+  output logic [1023:0]                 out_data,
+  output logic [3:0]                    out_desc_valid,
+  output logic [255:0]                  out_desc,
+  output logic [3:0][3:0]               stat
+);
+
+  localparam int SEGMENTS = CRC_SLOTS + 1;
+  localparam int POOL = 16;             // half-word registers: one open per lane, the rest waiting
+  localparam int PENDING = 16;          // finished packets awaiting their end record
+  localparam int DESC_QUEUE = 8;         // descriptors waiting per file
+
+  // SLOTS
+  // The memory operation at the end of a cycle follows the phase of the cycle before: after an
+  // even phase it is a read, otherwise a write. After a divider sync stretches a clk_half
+  // cycle, two write slots follow each other and reads keep one slot per clk_half cycle.
+  logic read_slot;
+  logic even_cycle;
+
+  assign even_cycle = ~link_phase[0];
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= even_cycle;
+    end
+  end
+
+  // DESCRIPTOR REGIONS
+  // A lane's descriptors must alternate between the two files to be written in order, so a
+  // region of odd size uses one entry less.
+  logic [LANES-1:0][8:0] desc_entries;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      desc_entries[lane] = (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
+    end
+  end
+
+  // STAGING
+  logic [1:0]                 bank_write;
+  logic [1:0][7:0]            bank_address;
+  logic [1:0][511:0]          bank_data;
+  logic                       release_row;
+  logic [2:0]                 release_row_lane;
+  logic                       release_desc;
+  logic [2:0]                 release_desc_lane;
+  logic [2:0]                 release_desc_count;
+  logic [LANES-1:0][8:0]      written_0;
+  logic [LANES-1:0][8:0]      written_1;
+  logic [LANES-1:0]           marker_valid;
+  logic [LANES-1:0][8:0]      marker_row;
+  logic [LANES-1:0][8:0]      marker_count;
+  logic [SEGMENTS-1:0]        packet_valid;
+  logic [SEGMENTS-1:0]        packet_dropped;
+  logic [SEGMENTS-1:0]        packet_cut;
+  logic [SEGMENTS-1:0]        packet_new_word;
+  logic [SEGMENTS-1:0][10:0]  packet_granules;
+  logic [SEGMENTS-1:0][7:0]   packet_entry;
+
+  llx_rxbuf_stage #(
+    .SEGMENTS (SEGMENTS),
+    .POOL     (POOL)
+  ) u_stage (
+    .clk                (link_clock),
+    .rst                (link_reset),
+    .cfg_region_base    (cfg_region_base),
+    .cfg_region_rows    (cfg_region_rows),
+    .cfg_desc_base      (cfg_desc_base),
+    .cfg_desc_size      (desc_entries),
+    .cfg_flush          (cfg_flush),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_data),
+    .seg_valid          (seg_valid),
+    .seg_lane           (seg_lane),
+    .seg_first          (seg_first),
+    .seg_last           (seg_last),
+    .seg_sop            (seg_sop),
+    .seg_eop            (seg_eop),
+    .write_slot         (~read_slot),
+    .bank_write         (bank_write),
+    .bank_address       (bank_address),
+    .bank_data          (bank_data),
+    .release_row        (release_row),
+    .release_row_lane   (release_row_lane),
+    .release_desc       (release_desc),
+    .release_desc_lane  (release_desc_lane),
+    .release_desc_count (release_desc_count),
+    .written_0          (written_0),
+    .written_1          (written_1),
+    .marker_valid       (marker_valid),
+    .marker_row         (marker_row),
+    .marker_count       (marker_count),
+    .packet_valid       (packet_valid),
+    .packet_dropped     (packet_dropped),
+    .packet_cut         (packet_cut),
+    .packet_new_word    (packet_new_word),
+    .packet_granules    (packet_granules),
+    .packet_entry       (packet_entry),
+    .free_blocks        (free_blocks),
+    .free_desc          (free_desc)
+  );
+
+  // DESCRIPTORS
+  logic [CRC_SLOTS-1:0]        desc_valid;
+  logic [CRC_SLOTS-1:0][7:0]   desc_entry;
+  logic [CRC_SLOTS-1:0][63:0]  desc_data;
+  logic [CRC_SLOTS-1:0][2:0]   desc_lane;
+  logic [1:0]                  file_write;
+  logic [1:0][6:0]             file_write_address;
+  logic [1:0][63:0]            file_write_data;
+  logic [1:0][2:0]             file_write_lane;
+
+  llx_rxbuf_end #(
+    .CRC_SLOTS (CRC_SLOTS),
+    .DEPTH     (PENDING)
+  ) u_end (
+    .clk             (link_clock),
+    .rst             (link_reset),
+    .packet_valid    (packet_valid),
+    .packet_dropped  (packet_dropped),
+    .packet_cut      (packet_cut),
+    .packet_new_word (packet_new_word),
+    .packet_granules (packet_granules),
+    .packet_entry    (packet_entry),
+    .end_valid       (end_valid),
+    .end_lane        (end_lane),
+    .end_status      (end_status),
+    .end_vcrc        (end_vcrc),
+    .desc_valid      (desc_valid),
+    .desc_entry      (desc_entry),
+    .desc_data       (desc_data),
+    .desc_lane       (desc_lane),
+    .stat            (stat)
+  );
+
+  llx_desc_queue #(
+    .PUSHES    (CRC_SLOTS),
+    .DEPTH     (DESC_QUEUE),
+    .TAG_WIDTH (3)
+  ) u_desc_queue (
+    .clk          (link_clock),
+    .rst          (link_reset),
+    .push_valid   (desc_valid),
+    .push_entry   (desc_entry),
+    .push_data    (desc_data),
+    .push_tag     (desc_lane),
+    .file_write   (file_write),
+    .file_address (file_write_address),
+    .file_data    (file_write_data),
+    .file_tag     (file_write_lane)
+  );
+
+  // READ SIDE
+  logic                row_read;
+  logic [7:0]          row_address;
+  logic [1:0][511:0]   bank_read_data;
+  logic [1:0]          file_read;
+  logic [1:0][6:0]     file_read_address;
+  logic [1:0][63:0]    file_read_data;
+
+  llx_rxbuf_read u_read (
+    .link_clock         (link_clock),
+    .link_reset         (link_reset),
+    .half_clock         (half_clock),
+    .half_reset         (half_reset),
+    .even_cycle         (even_cycle),
+    .cfg_region_base    (cfg_region_base),
+    .cfg_region_rows    (cfg_region_rows),
+    .cfg_desc_base      (cfg_desc_base),
+    .cfg_desc_size      (desc_entries),
+    .written_0          (written_0),
+    .written_1          (written_1),
+    .marker_valid       (marker_valid),
+    .marker_row         (marker_row),
+    .marker_count       (marker_count),
+    .done_valid         (file_write),
+    .done_lane          (file_write_lane),
+    .row_read           (row_read),
+    .row_address        (row_address),
+    .bank_read_data     (bank_read_data),
+    .file_read          (file_read),
+    .file_address       (file_read_address),
+    .file_read_data     (file_read_data),
+    .release_row        (release_row),
+    .release_row_lane   (release_row_lane),
+    .release_desc       (release_desc),
+    .release_desc_lane  (release_desc_lane),
+    .release_desc_count (release_desc_count),
+    .out_valid          (out_valid),
+    .out_ready          (out_ready),
+    .out_word_valid     (out_word_valid),
+    .out_lane           (out_lane),
+    .out_data           (out_data),
+    .out_desc_valid     (out_desc_valid),
+    .out_desc           (out_desc)
+  );
+
+  // PACKET MEMORY
+  // Bank 0 holds bytes 0 to 63 of each 128-byte row, bank 1 bytes 64 to 127, each four macros
+  // side by side with one address per bank.
+  logic [1:0]        mem_enable;
+  logic [1:0][7:0]   mem_address;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      mem_enable[b] = read_slot ? row_read : bank_write[b];
+      mem_address[b] = read_slot ? row_address : bank_address[b];
+    end
+  end
+
+  llx_sram_256x128 u_mem_b0_0 (
+    .clk        (link_clock),
+    .enable     (mem_enable[0]),
+    .write      (~read_slot),
+    .address    (mem_address[0]),
+    .write_data (bank_data[0][127:0]),
+    .read_data  (bank_read_data[0][127:0])
+  );
+
+  llx_sram_256x128 u_mem_b0_1 (
+    .clk        (link_clock),
+    .enable     (mem_enable[0]),
+    .write      (~read_slot),
+    .address    (mem_address[0]),
+    .write_data (bank_data[0][255:128]),
+    .read_data  (bank_read_data[0][255:128])
+  );
+
+  llx_sram_256x128 u_mem_b0_2 (
+    .clk        (link_clock),
+    .enable     (mem_enable[0]),
+    .write      (~read_slot),
+    .address    (mem_address[0]),
+    .write_data (bank_data[0][383:256]),
+    .read_data  (bank_read_data[0][383:256])
+  );
+
+  llx_sram_256x128 u_mem_b0_3 (
+    .clk        (link_clock),
+    .enable     (mem_enable[0]),
+    .write      (~read_slot),
+    .address    (mem_address[0]),
+    .write_data (bank_data[0][511:384]),
+    .read_data  (bank_read_data[0][511:384])
+  );
+
+  llx_sram_256x128 u_mem_b1_0 (
+    .clk        (link_clock),
+    .enable     (mem_enable[1]),
+    .write      (~read_slot),
+    .address    (mem_address[1]),
+    .write_data (bank_data[1][127:0]),
+    .read_data  (bank_read_data[1][127:0])
+  );
+
+  llx_sram_256x128 u_mem_b1_1 (
+    .clk        (link_clock),
+    .enable     (mem_enable[1]),
+    .write      (~read_slot),
+    .address    (mem_address[1]),
+    .write_data (bank_data[1][255:128]),
+    .read_data  (bank_read_data[1][255:128])
+  );
+
+  llx_sram_256x128 u_mem_b1_2 (
+    .clk        (link_clock),
+    .enable     (mem_enable[1]),
+    .write      (~read_slot),
+    .address    (mem_address[1]),
+    .write_data (bank_data[1][383:256]),
+    .read_data  (bank_read_data[1][383:256])
+  );
+
+  llx_sram_256x128 u_mem_b1_3 (
+    .clk        (link_clock),
+    .enable     (mem_enable[1]),
+    .write      (~read_slot),
+    .address    (mem_address[1]),
+    .write_data (bank_data[1][511:384]),
+    .read_data  (bank_read_data[1][511:384])
+  );
+
+  // DESCRIPTOR FILES
+  llx_regfile_128x64 u_desc_0 (
+    .write_clk     (link_clock),
+    .write         (file_write[0]),
+    .write_address (file_write_address[0]),
+    .write_data    (file_write_data[0]),
+    .read_clk      (link_clock),
+    .read          (file_read[0]),
+    .read_address  (file_read_address[0]),
+    .read_data     (file_read_data[0])
+  );
+
+  llx_regfile_128x64 u_desc_1 (
+    .write_clk     (link_clock),
+    .write         (file_write[1]),
+    .write_address (file_write_address[1]),
+    .write_data    (file_write_data[1]),
+    .read_clk      (link_clock),
+    .read          (file_read[1]),
+    .read_address  (file_read_address[1]),
+    .read_data     (file_read_data[1])
+  );
+
+endmodule

@@ -1,0 +1,850 @@
+// Receive staging: packs segment granules into half-word registers and writes them to the buffer.
+module llx_rxbuf_stage
+  import llx_pkg::*;
+#(
+  parameter int SEGMENTS = 3,
+  parameter int POOL = 16                  // a power of two
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [LANES-1:0][7:0]         cfg_region_base,
+  input  logic [LANES-1:0][8:0]         cfg_region_rows,
+  input  logic [LANES-1:0][7:0]         cfg_desc_base,
+  input  logic [LANES-1:0][8:0]         cfg_desc_size,
+  input  logic [11:0]                   cfg_flush,
+  input  logic                          beat_valid,
+  input  logic [511:0]                  beat_data,
+  input  logic [SEGMENTS-1:0]           seg_valid,
+  input  logic [SEGMENTS-1:0][2:0]      seg_lane,
+  input  logic [SEGMENTS-1:0][3:0]      seg_first,
+  input  logic [SEGMENTS-1:0][3:0]      seg_last,
+  input  logic [SEGMENTS-1:0]           seg_sop,
+  input  logic [SEGMENTS-1:0]           seg_eop,
+  input  logic                          write_slot,     // the memory writes at the end of this cycle
+  output logic [1:0]                    bank_write,
+  output logic [1:0][7:0]               bank_address,
+  output logic [1:0][511:0]             bank_data,
+  input  logic                          release_row,
+  input  logic [2:0]                    release_row_lane,
+  input  logic                          release_desc,
+  input  logic [2:0]                    release_desc_lane,
+  input  logic [2:0]                    release_desc_count,
+  output logic [LANES-1:0][8:0]         written_0,      // rows of the lane whose first half is written
+  output logic [LANES-1:0][8:0]         written_1,      // rows of the lane whose second half is written
+  output logic [LANES-1:0]              marker_valid,
+  output logic [LANES-1:0][8:0]         marker_row,
+  output logic [LANES-1:0][8:0]         marker_count,
+  output logic [SEGMENTS-1:0]           packet_valid,
+  output logic [SEGMENTS-1:0]           packet_dropped,
+  output logic [SEGMENTS-1:0]           packet_cut,
+  output logic [SEGMENTS-1:0]           packet_new_word,
+  output logic [SEGMENTS-1:0][10:0]     packet_granules,
+  output logic [SEGMENTS-1:0][7:0]      packet_entry,
+  output logic [LANES-1:0][9:0]         free_blocks,
+  output logic [LANES-1:0][8:0]         free_desc
+);
+
+  localparam int INDEX = $clog2(POOL);
+  localparam int COUNT = $clog2(SEGMENTS + 1);   // width of a count of segments
+
+  function automatic logic [7:0] next_offset(input logic [7:0] offset, input logic [8:0] size);
+    return (9'(offset) + 9'd1 >= size) ? 8'd0 : offset + 8'd1;
+  endfunction
+
+  function automatic logic [7:0] add_offset(input logic [7:0] offset, input logic [COUNT-1:0] step, input logic [8:0] size);
+    logic [9:0] sum;
+    sum = 10'(offset) + 10'(step);
+    return (sum >= 10'(size)) ? 8'(sum - 10'(size)) : 8'(sum);
+  endfunction
+
+  // STAGE A
+  // Where each segment goes, and the lane state that the next beat needs at once.
+
+  // Lane position: row offset in the region, granule in that row (0: at a row boundary with no
+  // row open) and the sequence number of that row as the read side counts rows.
+  logic [LANES-1:0][7:0]        write_row;
+  logic [LANES-1:0][4:0]        write_granule;
+  logic [LANES-1:0][8:0]        write_sequence;
+  logic [LANES-1:0][8:0]        rows_used;
+  logic [LANES-1:0]             row_free;          // rows_used below the region size
+  logic [LANES-1:0][8:0]        desc_used;
+  logic [LANES-1:0][COUNT:0]    entries_free;      // free descriptor entries, up to SEGMENTS
+  logic [LANES-1:0]             in_packet;
+  logic [LANES-1:0]             packet_drop;
+  logic [LANES-1:0]             packet_cut_state;
+  logic [LANES-1:0]             next_new_word;
+  logic [LANES-1:0][11:0]       idle_cycles;
+  logic [LANES-1:0]             skip_pending;
+  logic [LANES-1:0][8:0]        skip_row;
+
+  // Pool of half-word registers and the heads of the bank queues
+  logic [POOL-1:0]              pool_free;
+  logic [INDEX:0]               free_count;
+  logic [1:0]                   pop;
+  logic [1:0][INDEX-1:0]        head;
+  logic [1:0]                   head_valid;
+
+  // Stage A registers
+  logic [511:0]                 b_beat_data;
+  logic [SEGMENTS-1:0]          b_on;
+  logic [SEGMENTS-1:0][2:0]     b_lane;
+  logic [SEGMENTS-1:0]          b_sop;
+  logic [SEGMENTS-1:0]          b_eop;
+  logic [SEGMENTS-1:0]          b_packet;           // the segment belongs to a packet that is followed
+  logic [SEGMENTS-1:0]          b_tracked;          // the packet holds a descriptor entry
+  logic [SEGMENTS-1:0]          b_stored;
+  logic [SEGMENTS-1:0]          b_new_word;
+  logic [SEGMENTS-1:0][5:0]     b_start;
+  logic [SEGMENTS-1:0][4:0]     b_count;
+  logic [SEGMENTS-1:0][8:0]     b_sequence;
+  logic [SEGMENTS-1:0]          b_fresh;
+  logic [SEGMENTS-1:0]          b_spill;
+  logic [SEGMENTS-1:0]          b_alloc;
+  logic [SEGMENTS-1:0]          b_complete;
+  logic [SEGMENTS-1:0]          b_complete_bank;
+  logic [SEGMENTS-1:0][3:0]     b_amount;
+  logic [SEGMENTS-1:0][15:0]    b_mask_open;
+  logic [SEGMENTS-1:0][15:0]    b_mask_spill;
+  logic [(1 << COUNT)-1:0][INDEX-1:0] b_free_list;   // indexed by a count of segments
+  logic [SEGMENTS-1:0][COUNT-1:0] b_free_place;       // allocations by earlier segments of the beat
+  logic [SEGMENTS-1:0][7:0]     b_new_row;
+  logic [COUNT-1:0]             b_alloc_count;
+  logic                         b_flush;
+  logic [2:0]                   b_flush_lane;
+  logic                         b_flush_push;
+  logic                         b_flush_bank;
+
+  // Beat and pool room. A lane starts at most one half-word a beat, so a beat needs no more free
+  // registers than it has lanes. pool_room[n] holds when n registers are free for this beat.
+  logic [SEGMENTS-1:0]        seg_on;
+  logic [SEGMENTS-1:0][4:0]   seg_count;
+  logic [COUNT-1:0]           lanes_given;
+  logic [SEGMENTS:0]          pool_room;
+  logic                       pool_ok;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      seg_on[k] = beat_valid & seg_valid[k];
+      seg_count[k] = 5'(seg_last[k] - seg_first[k]) + 5'd1;
+    end
+    lanes_given = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic repeated;
+      repeated = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        repeated = repeated | (seg_on[j] & (seg_lane[j] == seg_lane[k]));
+      end
+      lanes_given = lanes_given + COUNT'(seg_on[k] && !repeated);
+    end
+    pool_ok = pool_room[lanes_given];
+  end
+
+  // Per lane: its segments, the entries they take and how far they reach. A segment is stored
+  // whole when the lane's room takes it and all before it, otherwise its packet is cut there.
+  logic [LANES-1:0][SEGMENTS-1:0]      lane_match;
+  logic [LANES-1:0][SEGMENTS-1:0]      lane_tracked;
+  logic [LANES-1:0][SEGMENTS-1:0]      lane_entry_new;
+  logic [LANES-1:0][SEGMENTS-1:0][COUNT-1:0] lane_entry_step;
+  logic [LANES-1:0][SEGMENTS-1:0]      lane_stored;
+  logic [LANES-1:0][SEGMENTS:0][5:0]   lane_reach;       // granule position before segment k
+  logic [LANES-1:0][5:0]               lane_end;
+  logic [LANES-1:0][COUNT-1:0]         lane_entries;
+  logic [LANES-1:0]                    lane_active;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [COUNT-1:0]      starts;
+      logic [5:0]            room;
+      logic [SEGMENTS-1:0][4:0] request;
+      room = row_free[lane] ? 6'd32
+           : (write_granule[lane] == 5'd0) ? 6'd0 : 6'd32 - 6'(write_granule[lane]);
+      starts = '0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        lane_match[lane][k] = seg_on[k] & (seg_lane[k] == 3'(lane));
+        lane_entry_step[lane][k] = starts;
+        lane_entry_new[lane][k] = lane_match[lane][k] & seg_sop[k] & (entries_free[lane] > (COUNT+1)'(starts));
+        lane_tracked[lane][k] = seg_sop[k] ? lane_entry_new[lane][k]
+                                           : lane_match[lane][k] & in_packet[lane] & ~packet_drop[lane];
+        request[k] = (lane_tracked[lane][k] & (seg_sop[k] | ~packet_cut_state[lane])) ? seg_count[k] : 5'd0;
+        starts = starts + COUNT'(lane_match[lane][k] & seg_sop[k]);
+      end
+      lane_entries[lane] = '0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        lane_entries[lane] = lane_entries[lane] + COUNT'(lane_entry_new[lane][k]);
+      end
+      // Placed as if the pool admits the beat; the admission, known late, applies at the end.
+      lane_reach[lane][0] = 6'(write_granule[lane]);
+      lane_end[lane] = 6'(write_granule[lane]);
+      for (int k = 0; k < SEGMENTS; k++) begin
+        logic [5:0] taken;
+        taken = '0;
+        for (int j = 0; j <= k; j++) begin
+          taken = taken + 6'(request[j]);
+        end
+        lane_stored[lane][k] = pool_ok & (request[k] != 5'd0) & (taken <= room);
+        lane_reach[lane][k+1] = 6'(write_granule[lane]) + taken;
+        if (pool_ok && taken <= room) begin
+          lane_end[lane] = lane_reach[lane][k+1];
+        end
+      end
+      lane_active[lane] = |lane_match[lane];
+    end
+  end
+
+  // Per segment, from the one lane that owns it
+  logic [SEGMENTS-1:0]       seg_stored;
+  logic [SEGMENTS-1:0]       seg_tracked;
+  logic [SEGMENTS-1:0]       seg_packet;
+  logic [SEGMENTS-1:0]       seg_new_word;
+  logic [SEGMENTS-1:0][5:0]  seg_start;
+  logic [SEGMENTS-1:0][7:0]  seg_row;
+  logic [SEGMENTS-1:0][7:0]  seg_next_row;
+  logic [SEGMENTS-1:0][8:0]  seg_sequence;
+  logic [SEGMENTS-1:0][3:0]  seg_offset;
+  logic [SEGMENTS-1:0][4:0]  seg_span;
+  logic [SEGMENTS-1:0]       seg_fresh;
+  logic [SEGMENTS-1:0]       seg_spill;
+  logic [SEGMENTS-1:0]       seg_alloc;
+  logic [SEGMENTS-1:0]       complete_now;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      seg_stored[k] = 1'b0;
+      seg_tracked[k] = 1'b0;
+      seg_packet[k] = 1'b0;
+      seg_new_word[k] = 1'b0;
+      seg_start[k] = '0;
+      seg_row[k] = '0;
+      seg_next_row[k] = '0;
+      seg_sequence[k] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_match[lane][k]) begin
+          seg_stored[k] = lane_stored[lane][k];
+          seg_tracked[k] = lane_tracked[lane][k];
+          seg_packet[k] = seg_sop[k] | in_packet[lane];
+          // Only the lane's first packet after a flush starts a new word
+          seg_new_word[k] = next_new_word[lane] & (lane_entry_step[lane][k] == '0);
+          seg_start[k] = lane_reach[lane][k];
+          seg_row[k] = cfg_region_base[lane] + write_row[lane];
+          seg_next_row[k] = cfg_region_base[lane] + next_offset(write_row[lane], cfg_region_rows[lane]);
+          seg_sequence[k] = write_sequence[lane];
+        end
+      end
+      seg_offset[k] = seg_start[k][3:0];
+      seg_span[k] = 5'(seg_offset[k]) + seg_count[k];
+      seg_fresh[k] = seg_stored[k] & (seg_offset[k] == 4'd0);
+      seg_spill[k] = seg_stored[k] & (seg_offset[k] != 4'd0) & (seg_span[k] > 5'd16);
+      seg_alloc[k] = seg_fresh[k] | seg_spill[k];
+      complete_now[k] = seg_span[k] >= 5'd16;
+    end
+  end
+
+  // Free registers, from the free map less the picks still in flight. The admission above
+  // leaves at least as many as the beat allocates, and each allocating segment takes the next.
+  logic [(1 << COUNT)-1:0][INDEX-1:0] free_list;
+  logic [SEGMENTS-1:0][COUNT-1:0] free_place;
+  logic [SEGMENTS-1:0][INDEX-1:0] b_pick;
+  logic [POOL-1:0]                b_alloc_map;
+
+  // Last cycle's allocations took the head of its free list in order. The k-th free register is
+  // the one with k free registers below it.
+  always_comb begin
+    logic [POOL-1:0] candidates;
+    logic [COUNT:0]  below;
+    b_alloc_map = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      b_pick[k] = b_free_list[b_free_place[k]];
+      if (COUNT'(k) < b_alloc_count) begin
+        b_alloc_map[b_free_list[k]] = 1'b1;
+      end
+    end
+    candidates = pool_free & ~b_alloc_map;
+    free_list = '0;
+    below = '0;
+    for (int r = 0; r < POOL; r++) begin
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (candidates[r] && below == (COUNT+1)'(k)) begin
+          free_list[k] = INDEX'(r);
+        end
+      end
+      if (candidates[r] && below != (COUNT+1)'(SEGMENTS)) begin
+        below = below + (COUNT+1)'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      free_place[k] = '0;
+      for (int j = 0; j < k; j++) begin
+        free_place[k] = free_place[k] + COUNT'(seg_alloc[j]);
+      end
+    end
+  end
+
+  // Flush of one idle lane that ended its packet with a row open
+  logic [LANES-1:0] flush_ready;
+  logic             flush;
+  logic [2:0]       flush_lane;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      flush_ready[lane] = (idle_cycles[lane] >= cfg_flush) & ~in_packet[lane] & ~lane_active[lane]
+                        & (write_granule[lane] != 5'd0)
+                        & ~((write_granule[lane] <= 5'd16) & skip_pending[lane]);
+    end
+    flush = |flush_ready;
+    flush_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (flush_ready[lane]) begin
+        flush_lane = 3'(lane);
+      end
+    end
+  end
+
+  // Lane state
+  logic [LANES-1:0] skip_resolved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_row <= '0;
+      write_granule <= '0;
+      write_sequence <= '0;
+      rows_used <= '0;
+      row_free <= '1;
+      desc_used <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        entries_free[lane] <= (cfg_desc_size[lane] > 9'(SEGMENTS)) ? (COUNT+1)'(SEGMENTS) : (COUNT+1)'(cfg_desc_size[lane]);
+      end
+      in_packet <= '0;
+      packet_drop <= '0;
+      packet_cut_state <= '0;
+      next_new_word <= '0;
+      idle_cycles <= '0;
+      skip_pending <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic       opened;
+        logic       advance;
+        logic       released;
+        logic [8:0] left;
+        logic [(1 << COUNT)-1:0][COUNT:0] free_after;
+        logic [8:0] desc_released;
+
+        opened = 1'b0;
+        advance = 1'b0;
+        if (flush && flush_lane == 3'(lane)) begin
+          advance = 1'b1;
+          write_granule[lane] <= '0;
+          next_new_word[lane] <= 1'b1;
+        end else if (lane_end[lane] != 6'(write_granule[lane])) begin
+          opened = (write_granule[lane] == 5'd0) | (lane_end[lane] > 6'd32);
+          advance = lane_end[lane] >= 6'd32;
+          write_granule[lane] <= lane_end[lane][4:0];
+        end
+        if (advance) begin
+          write_row[lane] <= next_offset(write_row[lane], cfg_region_rows[lane]);
+          write_sequence[lane] <= write_sequence[lane] + 9'd1;
+        end
+
+        // A flushed row without a second half counts as written once the lane's earlier
+        // second halves are, so the lane may not flush such a row again before then.
+        if (flush && flush_lane == 3'(lane) && write_granule[lane] <= 5'd16) begin
+          skip_pending[lane] <= 1'b1;
+          skip_row[lane] <= write_sequence[lane];
+        end else if (skip_resolved[lane]) begin
+          skip_pending[lane] <= 1'b0;
+        end
+
+        // Rows and entries in use, with their limits for the next beat
+        released = release_row & (release_row_lane == 3'(lane));
+        case ({opened, released})
+          2'b10: begin
+            rows_used[lane] <= rows_used[lane] + 9'd1;
+            row_free[lane] <= rows_used[lane] + 9'd1 < cfg_region_rows[lane];
+          end
+          2'b01: begin
+            rows_used[lane] <= rows_used[lane] - 9'd1;
+            row_free[lane] <= rows_used[lane] - 9'd1 < cfg_region_rows[lane];
+          end
+          default: row_free[lane] <= rows_used[lane] < cfg_region_rows[lane];
+        endcase
+        desc_released = (release_desc && release_desc_lane == 3'(lane)) ? 9'(release_desc_count) : 9'd0;
+        desc_used[lane] <= desc_used[lane] + 9'(lane_entries[lane]) - desc_released;
+        left = cfg_desc_size[lane] - desc_used[lane] + desc_released;
+        for (int e = 0; e < (1 << COUNT); e++) begin
+          logic [8:0] after;
+          after = left - 9'(e);
+          free_after[e] = (after > 9'(SEGMENTS)) ? (COUNT+1)'(SEGMENTS) : (COUNT+1)'(after);
+        end
+        entries_free[lane] <= free_after[lane_entries[lane]];
+
+        if (lane_active[lane]) begin
+          idle_cycles[lane] <= '0;
+        end else if (idle_cycles[lane] != 12'hFFF) begin
+          idle_cycles[lane] <= idle_cycles[lane] + 12'd1;
+        end
+
+        // The packet in progress: the lane's last segment of the beat decides
+        for (int k = 0; k < SEGMENTS; k++) begin
+          if (lane_match[lane][k]) begin
+            if (seg_sop[k]) begin
+              next_new_word[lane] <= 1'b0;
+            end
+            in_packet[lane] <= ~seg_eop[k];
+            packet_drop[lane] <= ~lane_tracked[lane][k];
+            packet_cut_state[lane] <= lane_tracked[lane][k]
+                                    & ((~seg_sop[k] & packet_cut_state[lane]) | ~lane_stored[lane][k]);
+          end
+        end
+      end
+    end
+  end
+
+  // The free count of the next cycle is known early; this beat's allocations, late, pick the row.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_room <= '1;
+    end else begin
+      logic [INDEX+1:0] next_free;
+      logic [COUNT-1:0] allocations;
+      next_free = (INDEX+2)'(free_count) - (INDEX+2)'(b_alloc_count) + (INDEX+2)'(pop[0]) + (INDEX+2)'(pop[1]);
+      allocations = '0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        allocations = allocations + COUNT'(seg_alloc[k]);
+      end
+      for (int n = 0; n <= SEGMENTS; n++) begin
+        logic [SEGMENTS:0] room_after;
+        for (int a = 0; a <= SEGMENTS; a++) begin
+          room_after[a] = next_free >= (INDEX+2)'(n + a);
+        end
+        pool_room[n] <= room_after[allocations];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_on <= '0;
+      b_stored <= '0;
+      b_alloc <= '0;
+      b_complete <= '0;
+      b_alloc_count <= '0;
+      b_flush <= 1'b0;
+    end else begin
+      logic [COUNT-1:0] allocations;
+      allocations = '0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        allocations = allocations + COUNT'(seg_alloc[k]);
+      end
+      b_on <= seg_on;
+      b_stored <= seg_stored;
+      b_alloc <= seg_alloc;
+      b_complete <= seg_stored & complete_now;
+      b_alloc_count <= allocations;
+      b_flush <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      b_beat_data <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [1:0] half;
+      half = seg_start[k][5:4];
+      b_lane[k] <= seg_lane[k];
+      b_sop[k] <= seg_sop[k];
+      b_eop[k] <= seg_eop[k];
+      b_packet[k] <= seg_packet[k];
+      b_tracked[k] <= seg_tracked[k];
+      b_new_word[k] <= seg_new_word[k];
+      b_start[k] <= seg_start[k];
+      b_count[k] <= seg_count[k];
+      b_sequence[k] <= seg_sequence[k];
+      b_fresh[k] <= seg_fresh[k];
+      b_spill[k] <= seg_spill[k];
+      b_complete_bank[k] <= half[0];
+      b_amount[k] <= seg_first[k] - seg_offset[k];
+      b_free_place[k] <= free_place[k];
+      for (int g = 0; g < 16; g++) begin
+        b_mask_open[k][g] <= (5'(g) >= 5'(seg_offset[k])) & (5'(g) < seg_span[k]);
+        b_mask_spill[k][g] <= (5'(g) + 5'd16 < seg_span[k]);
+      end
+      // Row of the half-word that a new register starts: the segment's own half when it starts
+      // one, else the half after it.
+      if (seg_offset[k] == 4'd0) begin
+        b_new_row[k] <= half[1] ? seg_next_row[k] : seg_row[k];
+      end else begin
+        b_new_row[k] <= (half != 2'd0) ? seg_next_row[k] : seg_row[k];
+      end
+    end
+    b_free_list <= free_list;
+    b_flush_lane <= flush_lane;
+    b_flush_push <= write_granule[flush_lane][3:0] != 4'd0;
+    b_flush_bank <= write_granule[flush_lane][4];
+  end
+
+  // STAGE B
+  // Registers take their granules, complete half-words join the bank queues, and finished
+  // packets and row markers go out.
+  logic [POOL-1:0][15:0][31:0]      pool_data;
+  logic [POOL-1:0][7:0]             pool_row;
+  logic [POOL-1:0][2:0]             pool_lane;
+  logic [LANES-1:0][INDEX-1:0]      current;          // register of the lane's open half-word
+  logic [SEGMENTS-1:0][511:0]       rotated;
+  logic [SEGMENTS-1:0][INDEX-1:0]   open_register;
+
+  for (genvar k = 0; k < SEGMENTS; k++) begin : g_rotate
+    llx_rxbuf_rotate u_rotate (
+      .data    (b_beat_data),
+      .amount  (b_amount[k]),
+      .rotated (rotated[k])
+    );
+  end
+
+  // The register of a segment's open half-word: its own pick when it starts a half-word, the
+  // pick of an earlier segment of its lane in this beat, or the lane's current register.
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      open_register[k] = current[b_lane[k]];
+      for (int j = 0; j < k; j++) begin
+        if (b_alloc[j] && b_lane[j] == b_lane[k]) begin
+          open_register[k] = b_pick[j];
+        end
+      end
+      if (b_fresh[k]) begin
+        open_register[k] = b_pick[k];
+      end
+    end
+  end
+
+  // The same choice as one-hot rows, which the clock gates of the registers read
+  logic [LANES-1:0][POOL-1:0]     current_hot;
+  logic [SEGMENTS-1:0][POOL-1:0]  pick_hot;
+  logic [SEGMENTS-1:0][POOL-1:0]  open_hot;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      pick_hot[k] = POOL'(1) << b_pick[k];
+    end
+    for (int k = 0; k < SEGMENTS; k++) begin
+      open_hot[k] = current_hot[b_lane[k]];
+      for (int j = 0; j < k; j++) begin
+        if (b_alloc[j] && b_lane[j] == b_lane[k]) begin
+          open_hot[k] = pick_hot[j];
+        end
+      end
+      if (b_fresh[k]) begin
+        open_hot[k] = pick_hot[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_hot <= '0;
+    end else begin
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (b_alloc[k]) begin
+          current_hot[b_lane[k]] <= pick_hot[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < POOL; r++) begin
+      for (int g = 0; g < 16; g++) begin
+        logic [SEGMENTS-1:0] source;
+        for (int k = 0; k < SEGMENTS; k++) begin
+          source[k] = b_stored[k] & ((open_hot[k][r] & b_mask_open[k][g])
+                                   | (b_spill[k] & pick_hot[k][r] & b_mask_spill[k][g]));
+        end
+        if (|source) begin
+          logic [31:0] value;
+          value = '0;
+          for (int k = 0; k < SEGMENTS; k++) begin
+            value = value | ({32{source[k]}} & rotated[k][32*g +: 32]);
+          end
+          pool_data[r][g] <= value;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (b_alloc[k]) begin
+        pool_row[b_pick[k]] <= b_new_row[k];
+        pool_lane[b_pick[k]] <= b_lane[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current <= '0;
+      pool_free <= '1;
+      free_count <= (INDEX+1)'(POOL);
+    end else begin
+      logic [POOL-1:0] next_free;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (b_alloc[k]) begin
+          current[b_lane[k]] <= b_pick[k];
+        end
+      end
+      next_free = pool_free & ~b_alloc_map;
+      for (int b = 0; b < 2; b++) begin
+        if (pop[b]) begin
+          next_free[head[b]] = 1'b1;
+        end
+      end
+      pool_free <= next_free;
+      free_count <= free_count - (INDEX+1)'(b_alloc_count) + (INDEX+1)'(pop[0]) + (INDEX+1)'(pop[1]);
+    end
+  end
+
+  // Bank queues of complete half-words, in completion order
+  logic [1:0][SEGMENTS:0]             push;
+  logic [1:0][SEGMENTS:0][INDEX-1:0]  push_register;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < SEGMENTS; k++) begin
+        push[b][k] = b_complete[k] & (b_complete_bank[k] == b[0]);
+        push_register[b][k] = open_register[k];
+      end
+      push[b][SEGMENTS] = b_flush & b_flush_push & (b_flush_bank == b[0]);
+      push_register[b][SEGMENTS] = current[b_flush_lane];
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_queue
+    logic [POOL-1:0][INDEX-1:0] entry;
+    logic [INDEX-1:0]           read_pointer;
+    logic [INDEX-1:0]           write_pointer;
+    logic [INDEX:0]             count;
+
+    assign head[b] = entry[read_pointer];
+    assign head_valid[b] = count != '0;
+
+    always_ff @(posedge clk) begin
+      logic [INDEX-1:0] slot;
+      slot = write_pointer;
+      for (int k = 0; k <= SEGMENTS; k++) begin
+        if (push[b][k]) begin
+          entry[slot] <= push_register[b][k];
+          slot = slot + INDEX'(1);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        count <= '0;
+      end else begin
+        logic [INDEX:0] pushes;
+        pushes = '0;
+        for (int k = 0; k <= SEGMENTS; k++) begin
+          pushes = pushes + (INDEX+1)'(push[b][k]);
+        end
+        write_pointer <= write_pointer + INDEX'(pushes);
+        read_pointer <= read_pointer + INDEX'(pop[b]);
+        count <= count + pushes - (INDEX+1)'(pop[b]);
+      end
+    end
+  end
+
+  // WRITE PORT
+  // One register mux serves both banks: it fetches the bank-1 head into a write register in the
+  // cycle before a write slot, and gives the bank-0 head in the write slot itself. A head is at
+  // least a cycle old, so its register holds its data. After a divider sync two write slots
+  // follow each other, and the second one writes bank 0 only.
+  logic [511:0]  pool_out;
+  logic [511:0]  bank_1_data;
+  logic          bank_1_ready;
+  logic [7:0]    bank_1_address;
+
+  assign pool_out = pool_data[write_slot ? head[0] : head[1]];
+  assign pop[0] = write_slot & head_valid[0];
+  assign pop[1] = write_slot & bank_1_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_1_ready <= 1'b0;
+    end else if (write_slot) begin
+      bank_1_ready <= 1'b0;
+    end else begin
+      bank_1_ready <= head_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!write_slot && head_valid[1]) begin
+      bank_1_data <= pool_out;
+      bank_1_address <= pool_row[head[1]];
+    end
+  end
+
+  always_comb begin
+    bank_write = pop;
+    bank_address[0] = pool_row[head[0]];
+    bank_address[1] = bank_1_address;
+    bank_data[0] = pool_out;
+    bank_data[1] = bank_1_data;
+  end
+
+  // Rows written, per lane and half
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      skip_resolved[lane] = skip_pending[lane] & (written_1[lane] == skip_row[lane]);
+    end
+  end
+
+  // The halves written reach the counters a cycle later.
+  logic [1:0]       popped;
+  logic [1:0][2:0]  popped_lane;
+  logic [2:0]       bank_1_lane;
+
+  always_ff @(posedge clk) begin
+    if (!write_slot && head_valid[1]) begin
+      bank_1_lane <= pool_lane[head[1]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped <= '0;
+    end else begin
+      popped <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_lane[0] <= pool_lane[head[0]];
+    popped_lane[1] <= bank_1_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_0 <= '0;
+      written_1 <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic done_0;
+        logic done_1;
+        done_0 = popped[0] & (popped_lane[0] == 3'(lane));
+        done_1 = popped[1] & (popped_lane[1] == 3'(lane));
+        written_0[lane] <= written_0[lane] + 9'(done_0);
+        written_1[lane] <= written_1[lane] + 9'(done_1) + 9'(skip_resolved[lane]);
+      end
+    end
+  end
+
+  // Descriptor entries, given to the packets that start with one in the order they start
+  logic [LANES-1:0][7:0]        entry_offset;
+  logic [SEGMENTS-1:0][7:0]     b_entry;
+
+  logic [LANES-1:0][SEGMENTS-1:0][7:0] lane_entry_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int step = 0; step < SEGMENTS; step++) begin
+        lane_entry_next[lane][step] = cfg_desc_base[lane]
+                                    + add_offset(entry_offset[lane], COUNT'(step), cfg_desc_size[lane]);
+      end
+    end
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [COUNT-1:0] step;
+      step = '0;
+      for (int j = 0; j < k; j++) begin
+        step = step + COUNT'(b_sop[j] && b_tracked[j] && b_lane[j] == b_lane[k]);
+      end
+      b_entry[k] = lane_entry_next[b_lane[k]][step];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_offset <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [COUNT-1:0] starts;
+        starts = '0;
+        for (int k = 0; k < SEGMENTS; k++) begin
+          starts = starts + COUNT'(b_on[k] && b_sop[k] && b_tracked[k] && b_lane[k] == 3'(lane));
+        end
+        entry_offset[lane] <= add_offset(entry_offset[lane], starts, cfg_desc_size[lane]);
+      end
+    end
+  end
+
+  // Packets: count, entry and flags of each lane's packet in progress, and a record at its end
+  logic [LANES-1:0][10:0] packet_count;
+  logic [LANES-1:0][7:0]  packet_entry_state;
+  logic [LANES-1:0]       packet_new;
+  logic [LANES-1:0]       packet_cut_seen;
+  logic [LANES-1:0][8:0]  ended;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_valid <= '0;
+      marker_valid <= '0;
+      ended <= '0;
+    end else begin
+      logic [LANES-1:0][COUNT-1:0] closing;
+      closing = '0;
+      marker_valid <= '0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        logic [2:0]  lane;
+        logic [10:0] granules;
+        logic        cut;
+        logic [5:0]  last;
+        lane = b_lane[k];
+        granules = (b_sop[k] ? 11'd0 : packet_count[lane]) + (b_stored[k] ? 11'(b_count[k]) : 11'd0);
+        cut = b_tracked[k] & ((~b_sop[k] & packet_cut_seen[lane]) | ~b_stored[k]);
+        packet_valid[k] <= b_on[k] & b_eop[k] & b_packet[k];
+        packet_dropped[k] <= ~b_tracked[k];
+        packet_cut[k] <= cut;
+        packet_new_word[k] <= b_sop[k] ? b_new_word[k] : packet_new[lane];
+        packet_granules[k] <= granules;
+        packet_entry[k] <= b_sop[k] ? b_entry[k] : packet_entry_state[lane];
+        if (b_on[k]) begin
+          packet_count[lane] <= granules;
+          packet_cut_seen[lane] <= cut;
+          if (b_sop[k]) begin
+            packet_new[lane] <= b_new_word[k];
+            packet_entry_state[lane] <= b_entry[k];
+          end
+        end
+        // Row marker: the row of the last granule stored of each finished packet with an entry
+        last = b_stored[k] ? b_start[k] + 6'(b_count[k]) : b_start[k];
+        if (b_on[k] && b_eop[k] && b_packet[k] && b_tracked[k]) begin
+          closing[lane] = closing[lane] + COUNT'(1);
+          marker_valid[lane] <= 1'b1;
+          marker_row[lane] <= (last == 6'd0) ? b_sequence[k] - 9'd1
+                            : (last > 6'd32) ? b_sequence[k] + 9'd1 : b_sequence[k];
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        ended[lane] <= ended[lane] + 9'(closing[lane]);
+        marker_count[lane] <= ended[lane] + 9'(closing[lane]);
+      end
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      free_blocks[lane] <= {cfg_region_rows[lane] - rows_used[lane], 1'b0};
+      free_desc[lane] <= cfg_desc_size[lane] - desc_used[lane];
+    end
+  end
+
+endmodule

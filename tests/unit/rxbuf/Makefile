@@ -1,0 +1,54 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/rxbuf
+RTL := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_sram_256x128.sv llx_regfile_128x64.sv \
+	macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv llx_rxbuf_rotate.sv llx_rxbuf_stage.sv \
+	llx_rxbuf_end.sv llx_desc_queue.sv llx_rxbuf_read.sv llx_rxbuf.sv llx_ana_if.sv)
+SOURCES := $(RTL) $(CURDIR)/tb_llx_rxbuf.sv
+VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
+	-Wno-BLKSEQ -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module tb_llx_rxbuf
+SLOTS := 1 2 3
+SCENARIOS := $(shell seq 1 15)
+RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
+
+.PHONY: test lint model mutation $(SLOTS:%=lint-%) $(RUNS)
+
+test: lint $(RUNS)
+
+lint: $(SLOTS:%=lint-%)
+	verilator --lint-only -Wall --top-module llx_ana_if $(ROOT)/rtl/llx_ana_if.sv
+
+$(SLOTS:%=lint-%): lint-%:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -GCRC_SLOTS=$* --top-module llx_rxbuf $(CURDIR)/lint.vlt \
+		$(filter-out %llx_ana_if.sv,$(RTL))
+
+$(BUILD)/obj%/tb: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=$* -Mdir $(BUILD)/obj$* -o tb $(SOURCES) > $(BUILD)/build$*.log 2>&1 \
+		|| (cat $(BUILD)/build$*.log; false)
+
+# run-SLOTS-SCENARIO
+define slot_runs
+$(SCENARIOS:%=run-$(1)-%): run-$(1)-%: $(BUILD)/obj$(1)/tb
+	$(BUILD)/obj$(1)/tb +scenario=$$* +seed=$$* > $(BUILD)/run$(1)-$$*.log 2>&1; status=$$$$?; \
+		grep -v "^- " $(BUILD)/run$(1)-$$*.log | sed "s/^/[CRC_SLOTS $(1)] /"; \
+		test $$$$status -eq 0 && grep -q "^PASS scenario $$*$$$$" $(BUILD)/run$(1)-$$*.log
+endef
+$(foreach slots,$(SLOTS),$(eval $(call slot_runs,$(slots))))
+
+model:
+	python3 staging_model.py
+
+# A read side that forgets a transfer dropped in a stretched clk_half cycle must fail.
+mutation:
+	rm -rf $(BUILD)/mutation
+	mkdir -p $(BUILD)/mutation
+	cp -r $(ROOT)/rtl $(BUILD)/mutation/rtl
+	sed -i 's/assign replay = even_cycle & (drop_flag | returning_dropped);/assign replay = even_cycle \& returning_dropped;/' \
+		$(BUILD)/mutation/rtl/llx_rxbuf_read.sv
+	! cmp -s $(ROOT)/rtl/llx_rxbuf_read.sv $(BUILD)/mutation/rtl/llx_rxbuf_read.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/mutation/obj -o tb \
+		$(subst $(ROOT)/rtl,$(BUILD)/mutation/rtl,$(SOURCES)) > $(BUILD)/mutation/build.log 2>&1 \
+		|| (cat $(BUILD)/mutation/build.log; false)
+	! $(BUILD)/mutation/obj/tb +scenario=6 +seed=6 > $(BUILD)/mutation/run.log 2>&1
+	grep -q "^FAIL scenario 6" $(BUILD)/mutation/run.log
+	grep -m 3 "^ERROR" $(BUILD)/mutation/run.log

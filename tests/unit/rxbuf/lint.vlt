@@ -1,0 +1,5 @@
+`verilator_config
+// The port list is fixed by the top: the buffer takes its own count of stored granules, and
+// only the parity of the divider phase.
+lint_off -rule UNUSEDSIGNAL -file "*/llx_rxbuf.sv" -match "*end_granules*"
+lint_off -rule UNUSEDSIGNAL -file "*/llx_rxbuf.sv" -match "*link_phase*"
