@@ -1,0 +1,9 @@
+THREADS := 4
+
+SYNTH := gatesyn tools/synth.tcl
+PNR := laypnr -no_splash -exit -threads $(THREADS)
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
+GDS_MERGE := klayout -zz
+
+FLOW_HOOKS := $(CURDIR)/tools/hooks
+export FLOW_HOOKS
