@@ -1,0 +1,119 @@
+include tools/tools.mk
+
+CRC_SLOTS ?= 2
+FILE_LIST ?= rtl/files.f
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_BUILD := build/flow
+export NETLIST := $(FLOW_BUILD)/synth/llx_port.v
+export SDC_FUNC := constraints/llx_port.func.sdc
+export SDC_SHIFT := constraints/llx_port.shift.sdc
+
+LOGS := $(FLOW_BUILD)/logs
+STAMP := python3 scripts/stamp.py
+SETUP := flow/setup.tcl flow/settings.tcl
+
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures
+
+# SYNTHESIS
+synth:
+	@mkdir -p $(LOGS)
+	@$(STAMP) $(FLOW_BUILD)/synth.stamp \
+	    --input $(FILE_LIST) $$(cat $(FILE_LIST)) tools/synth.tcl $(SDC_FUNC) \
+	    --value CRC_SLOTS=$(CRC_SLOTS) \
+	    --output $(NETLIST) \
+	    -- sh -c '$(SYNTH) $(FILE_LIST) $(SDC_FUNC) $(FLOW_BUILD)/synth $(CRC_SLOTS) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }'
+	@python3 scripts/unit_cells.py $(NETLIST) | tee $(FLOW_BUILD)/synth/units.txt
+	@python3 scripts/vt_mix.py $(NETLIST)
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and is redone only when the
+# content of a script, a setting or the database before it has changed.
+# A stage's database is build/flow/STAGE.odb unless a third argument names
+# its outputs.
+define stage
+	@mkdir -p $(LOGS)
+	@$(STAMP) $(FLOW_BUILD)/$(1).stamp \
+	    --input flow/$(1).tcl $(SETUP) $(2) \
+	    --output $(if $(3),$(3),$(FLOW_BUILD)/$(1).odb) \
+	    -- sh -c '$(PNR) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }'
+endef
+
+floorplan: synth
+	$(call stage,floorplan,$(NETLIST) $(SDC_FUNC))
+	$(call stage,scan,$(FLOW_BUILD)/floorplan.odb)
+	$(call stage,macros,$(FLOW_BUILD)/scan.odb)
+	$(call stage,pins,$(FLOW_BUILD)/macros.odb $(SDC_FUNC))
+	$(call stage,grid,$(FLOW_BUILD)/pins.odb)
+
+# Setup slack by clock pair, port group and memory side, in build/flow/STAGE_timing.txt.
+define timing
+	@$(STAMP) $(FLOW_BUILD)/$(1)_timing.stamp \
+	    --input flow/timing_report.tcl $(SETUP) $(FLOW_BUILD)/$(1).odb $(SDC_FUNC) \
+	    --output $(FLOW_BUILD)/$(1)_timing.txt \
+	    -- sh -c 'REPORT_STAGE=$(1) $(PNR) -log $(LOGS)/$(1)_timing.log flow/timing_report.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/$(1)_timing.log; exit 1; }'
+	@cat $(FLOW_BUILD)/$(1)_timing.txt
+endef
+
+place: floorplan
+	$(call stage,place,$(FLOW_BUILD)/grid.odb $(SDC_FUNC))
+	$(call timing,place)
+	@python3 scripts/vt_mix.py $(FLOW_BUILD)/place.def
+
+# Insertion and skew at each corner, one corner a session.
+define clocks
+	@for corner in SS FF; do \
+	    $(STAMP) $(FLOW_BUILD)/$(1)_clocks_$$corner.stamp \
+	        --input scripts/clock_report.tcl $(SETUP) $(FLOW_BUILD)/$(1).odb $(SDC_FUNC) \
+	        --output $(FLOW_BUILD)/$(1)_clocks_$$corner.txt \
+	        -- sh -c "CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/$(1)_clocks_$$corner.txt \
+	            $(PNR) -log $(LOGS)/$(1)_clocks_$$corner.log scripts/clock_report.tcl > /dev/null 2>&1" || exit 1; \
+	done
+endef
+
+cts: place
+	$(call stage,stitch,$(FLOW_BUILD)/place.odb $(SDC_FUNC))
+	$(call stage,cts,$(FLOW_BUILD)/stitch.odb $(SDC_FUNC))
+	$(call timing,cts)
+	$(call clocks,cts)
+	-@python3 scripts/clock_report.py $(FLOW_BUILD)/cts_clocks_SS.txt $(FLOW_BUILD)/cts_clocks_FF.txt
+
+check-clocks: cts
+	python3 scripts/clock_report.py $(FLOW_BUILD)/cts_clocks_SS.txt $(FLOW_BUILD)/cts_clocks_FF.txt
+
+route: cts
+	$(call stage,route,$(FLOW_BUILD)/cts.odb $(SDC_FUNC))
+	$(call timing,route)
+
+FINAL := $(FLOW_BUILD)/final
+
+gds: route
+	$(call stage,eco,$(FLOW_BUILD)/route.odb $(SDC_FUNC))
+	$(call stage,finish,$(FLOW_BUILD)/eco.odb $(SDC_FUNC),$(FINAL)/llx_port.odb $(FINAL)/llx_port.def $(FINAL)/llx_port.v)
+	@$(STAMP) $(FLOW_BUILD)/gds.stamp \
+	    --input flow/gds.py $(FINAL)/llx_port.def \
+	    --output $(FINAL)/llx_port.gds \
+	    -- sh -c '$(GDS_MERGE) -rd def_file=$(FINAL)/llx_port.def -rd gds_file=$(FINAL)/llx_port.gds -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }'
+
+# CHECKS
+check-floorplan: place
+	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_BUILD)/place.def
+	python3 scripts/utilization.py flow/settings.tcl $(FLOW_BUILD)/floorplan.def
+	python3 scripts/utilization.py flow/settings.tcl $(FLOW_BUILD)/place.def --placed
+	python3 scripts/vt_mix.py $(FLOW_BUILD)/place.def
+
+# Each check must fail on its bad input.
+CASES := tests/cases
+check-cases:
+	python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/good.def
+	python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/good.def
+	python3 scripts/expect_failure.py --says notch python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/cell_in_notch.def
+	python3 scripts/expect_failure.py --says 'not on the notch left edge' python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/pin_on_wrong_edge.def
+	python3 scripts/expect_failure.py --says turned python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/macro_turned.def
+	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def
+	python3 scripts/expect_failure.py --says SLVT python3 scripts/vt_mix.py $(CASES)/slvt_heavy.v
+
+# PICTURES
+pictures: place
+	PICTURE_DEF=$(FLOW_BUILD)/macros.def PICTURE_PNG=$(FLOW_BUILD)/macros.png $(VIEWER) flow/picture.tcl > $(LOGS)/picture_macros.log 2>&1
+	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_PNG=$(FLOW_BUILD)/place.png $(VIEWER) flow/picture.tcl > $(LOGS)/picture_place.log 2>&1

@@ -1,0 +1,85 @@
+set from_db $::env(FLOW_BUILD)/route.odb
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
+time_modes
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]} {
+    source $::env(FLOW_HOOKS)/eco.tcl
+}
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+extracted $build/eco_routed.spef
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Cells as routed: master and place.
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Only a side that misses is repaired, so that a layout that meets is left
+# as routed.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
+
+# Only new and resized cells may move: the others are locked while the
+# placement is legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $routed $inst]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $routed $inst] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] cells new or resized"
+
+# INCREMENTAL ROUTING
+# The wires of every net at a changed cell are taken out and routed anew.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched $net 1
+    }
+}
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+if {[llength $changed]} {
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+check_antennas
+
+write_db $build/eco.odb
+write_def $build/eco.def
+
+# REPORTS
+extracted $build/eco.spef
+puts "eco: after repair"
+report_scenes

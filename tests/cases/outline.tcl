@@ -1,0 +1,10 @@
+set die_width 80.0
+set die_height 100.0
+set notch_x 40.0
+set notch_y 45.0
+set core_margin 1.08
+set notch_clearance 0.5
+set macro_halo 2.16
+set pin_channel 4.32
+set gen_ana_split 40.0
+set signal_layers M2-M7
