@@ -47,6 +47,10 @@ close $channel
 read_rtl -top llx_port -parameter CRC_SLOTS=$crc_slots {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# CLOCK GATES
+# Registers loaded under an enable get a kit clock gate in place of a hold multiplexer.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
+
 synthesize
 report_results
 write_netlist $out_dir/llx_port.v

@@ -4,6 +4,8 @@ SYNTH := gatesyn tools/synth.tcl
 PNR := laypnr -no_splash -exit -threads $(THREADS)
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
 GDS_MERGE := klayout -zz
+SIM4 := poppy sim
+RTL_LINT := gatesyn lint --rules chip --portable
 
 FLOW_HOOKS := $(CURDIR)/tools/hooks
 export FLOW_HOOKS
