@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-CRC_SLOTS ?= 2
+CRC_SLOTS ?= 1
 FILE_LIST ?= rtl/files.f
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -13,7 +13,8 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures \
+	test-model model reset-check bench early equiv signoff ci
 
 # SYNTHESIS
 synth:
@@ -117,3 +118,36 @@ check-cases:
 pictures: place
 	PICTURE_DEF=$(FLOW_BUILD)/macros.def PICTURE_PNG=$(FLOW_BUILD)/macros.png $(VIEWER) flow/picture.tcl > $(LOGS)/picture_macros.log 2>&1
 	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_PNG=$(FLOW_BUILD)/place.png $(VIEWER) flow/picture.tcl > $(LOGS)/picture_place.log 2>&1
+
+# FUNCTION
+test-model:
+	python3 -m unittest tests/model/test_llx_model.py
+
+# The credit models run outside CI; each must pass and each deliberate fault must be found.
+model:
+	MODEL_BUILD=build/model sh model/murphi/check.sh
+
+# Four-state reset check: no control output is unknown once the resets end, with the sync pulsed in reset
+# as integration does; without the sync it must fail.
+RESET_BUILD := build/reset
+reset-check:
+	@mkdir -p $(RESET_BUILD)
+	@cat $(FILE_LIST) > $(RESET_BUILD)/files.f
+	@ls rtl/macros/*.sv tests/models/kit_cells.sv tests/reset/llx_reset_tb.sv >> $(RESET_BUILD)/files.f
+	$(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb > $(RESET_BUILD)/run.log 2>&1 || { tail -20 $(RESET_BUILD)/run.log; exit 1; }
+	@grep "RESET CHECK PASS" $(RESET_BUILD)/run.log
+	@python3 scripts/expect_failure.py --says "RESET CHECK FAIL" $(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb +no_sync
+
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/llx_port.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: cts
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.def --out build/signoff/early
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+ci: test-model check-cases reset-check bench early check-floorplan route
