@@ -263,8 +263,10 @@ reset:
 * receive beats, generator transfers and capture requests are ignored;
 * the register port answers with ``reg_error``, see `Register port`_.
 
-A link reset clears every buffer, queue, credit count, statistic and script, and sets every register to its reset
-value. It does not move the divider phase. The first access on any port may come in the first cycle after the reset
+A link reset empties every buffer and queue, clears every credit count and statistic, stops both script engines,
+and sets every register to its reset value. It does not move the divider phase, and it leaves the contents of the
+script memories and of the capture buffer as they were (both are unknown after power-up, so a script must end with
+an end entry and capture records are read only up to ``CAP_RECORDS``). The first access on any port may come in the first cycle after the reset
 ends. Data packets that were in flight are lost, and the device under test sees the link start again from zero credits.
 
 A reset of the register port alone leaves the rest of the block running.
@@ -493,9 +495,17 @@ Capture compares every received and transmitted data packet with the trigger. A 
 enabled, its direction and lane are enabled, and ``(OpCode ^ CAP_OPCODE) & CAP_OPCODE_MASK`` is 0. A match writes a
 record of 64 bytes: the first 56 bytes of the packet (LRH first, zeros past its end), then the link-cycle timestamp
 of its start symbol with the direction in bit 63 (1 for transmit) and the lane in bits 62:60. Records fill rows 0
-to 255 in order and stop there. Each direction takes at most one record every second link cycle, and when both directions match in one cycle
-the receive record takes the lower row. A match that finds no room in the record queue or the buffer, or comes
-within a link cycle of the last record of its direction, counts in ``CAP_MISSED``. Records plus missed matches equal matches.
+to 255 in order and stop there.
+
+Capture builds one record at a time. A match is taken only while no record is being built and a row is left, and
+every match that is not taken counts in ``CAP_MISSED``, so records plus missed matches equal matches. Building a
+record takes until the next beat of its direction, then up to six link cycles to align the bytes, then the write,
+which a readout request can delay by up to three link cycles (more while a divider sync stretches a quarter cycle).
+A packet whose start symbol is in granule 14 or 15 of its beat has its OpCode in the next beat. When it passes the
+direction and lane filters, it holds capture until that beat arrives, whether it matches or not. Of the packets
+that arrive together, a transmit packet that matches or is held goes before a receive packet, and within a beat the
+first such packet goes first. At the PCS rate of three beats in five, a match is always recorded when a row is left
+and no other match or held packet of either direction has its start symbol within 16 link cycles of its own.
 
 A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``. ``cap_valid`` is 1 with ``cap_data`` at
 the third rising edge of ``clk_quarter`` after it. ``cap_data`` is bytes 0 to 31 of the record for ``cap_addr[0]``

@@ -1,6 +1,5 @@
-// Trigger compare and record assembly for one direction of capture.
+// Trigger compare of one capture direction, and its count of matches.
 module llx_capture_trigger #(
-  parameter int   INPUT_STAGES = 0,
   parameter logic DIRECTION = 1'b0     // 1 for transmit
 ) (
   input  logic          clk,
@@ -8,261 +7,107 @@ module llx_capture_trigger #(
   input  logic          clear,         // quarter pulse, seen on four link edges
   input  logic [31:0]   cfg_control,
 
-  // TAP
-  input  logic          tap_valid,
-  input  logic [511:0]  tap_data,
-  input  logic [15:0]   tap_start,
-  input  logic [59:0]   beat_stamp,    // timestamp to record for the beat that enters the window now
+  // BEAT
+  input  logic          beat_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [511:0]  beat_data,     // byte 1 of every granule is compared
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]   beat_start,
 
-  // MATCHES
-  output logic          want,          // a match can be taken this cycle
-  input  logic          accept,
-  input  logic [7:0]    accept_row,
-  input  logic          accept_after,  // the row is accept_row + 1
-  output logic [15:0]   match,         // matches found this cycle
+  // MATCHES OF THIS CYCLE
+  output logic          match_any,     // a match starts in granules 0 to 13
+  output logic [3:0]    match_first,   // the first of them
+  output logic          late_any,      // a start in granule 14 or 15 passes the lane filter
+  output logic [1:0]    resolved,      // such starts of the last beat that match by this beat's OpCode
 
-  // RECORD
-  output logic          record_valid,
-  output logic [511:0]  record,
-  output logic [7:0]    record_row,
-  input  logic          grant
+  output logic [1:0][3:0] count        // matches of two cycles before, in two halves
 );
 
-  // INPUT STAGES
-  // Link stages for a tap that comes from far away. The beat stamp given by the parent allows for
-  // them.
-  logic         in_valid;
-  logic [511:0] in_data;
-  logic [15:0]  in_start;
-
-  if (INPUT_STAGES == 0) begin : g_direct
-    assign in_valid = tap_valid;
-    assign in_data = tap_data;
-    assign in_start = tap_start;
-  end else begin : g_staged
-    logic [INPUT_STAGES-1:0]          stage_valid;
-    logic [INPUT_STAGES-1:0][511:0]   stage_data;
-    logic [INPUT_STAGES-1:0][15:0]    stage_start;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        stage_valid <= '0;
-      end else begin
-        stage_valid[0] <= tap_valid;
-        for (int i = 1; i < INPUT_STAGES; i++) begin
-          stage_valid[i] <= stage_valid[i-1];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      stage_data[0] <= tap_data;
-      stage_start[0] <= tap_start;
-      for (int i = 1; i < INPUT_STAGES; i++) begin
-        stage_data[i] <= stage_data[i-1];
-        stage_start[i] <= stage_start[i-1];
-      end
-    end
-
-    assign in_valid = stage_valid[INPUT_STAGES-1];
-    assign in_data = stage_data[INPUT_STAGES-1];
-    assign in_start = stage_start[INPUT_STAGES-1];
-  end
-
-  // WINDOW
-  // The newest beat waits in the window until the next valid beat, because a packet that starts
-  // late in it runs on into that beat. The older beat is kept from byte 1 on.
-  logic         window_full;
-  logic [511:0] newer;
-  logic [59:0]  newer_stamp;
-  logic [503:0] older;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_full <= 1'b0;
-    end else if (in_valid) begin
-      window_full <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      newer <= in_data;
-      newer_stamp <= beat_stamp;
-      older <= newer[511:8];
-    end
-  end
-
-  // TRIGGER COMPARE
-  // A packet matches when its start, lane and OpCode pass the trigger. OpCode is packet byte 8, so
-  // it lies in the beat itself for granules 0 to 13, which are compared as the beat arrives. For
-  // granules 14 and 15 it comes from the next beat, when the window is complete. The record fields
-  // are chosen from the candidates alone, and the arrival of the next beat only enables them.
+  // FILTER
   logic        enable;
   logic [7:0]  lane_mask;
   logic [7:0]  opcode;
   logic [7:0]  opcode_mask;
-  logic [15:0] early;
-  logic [15:0] newer_early;
-  logic [15:0] candidate;
-  logic        compare;
 
-  assign enable = cfg_control[0] & cfg_control[1 + int'(DIRECTION)];
+  // The clear empties the counts and every record in progress as a reset does, so the compare
+  // itself need not see it.
+  assign enable = cfg_control[0] & cfg_control[1 + int'(DIRECTION)] & beat_valid;
   assign lane_mask = cfg_control[15:8];
   assign opcode = cfg_control[23:16];
   assign opcode_mask = cfg_control[31:24];
-  assign compare = in_valid & window_full & ~clear;
 
-  for (genvar g = 0; g < 16; g++) begin : g_compare
+  // GRANULE COMPARE
+  // A start in granule g has its lane in byte 1 of the granule and its OpCode (packet byte 8) in
+  // byte 1 of granule g + 2. For granules 14 and 15 that byte is in the next beat.
+  logic [15:0] lane_ok;
+  logic [15:0] opcode_ok;
+  logic [13:0] match;
+
+  for (genvar g = 0; g < 16; g++) begin : g_granule
     logic [3:0] lane_field;
-    logic       lane_ok;
+    logic [7:0] opcode_field;
 
-    assign lane_field = in_data[32*g+15:32*g+12];
-    assign lane_ok = enable & in_start[g] & ~lane_field[3] & lane_mask[lane_field[2:0]];
-
-    if (g < 14) begin : g_inside
-      assign early[g] = lane_ok & (((in_data[32*g+79:32*g+72] ^ opcode) & opcode_mask) == 8'd0);
-      assign candidate[g] = newer_early[g];
-    end else begin : g_next
-      logic [7:0] next_opcode;
-
-      assign early[g] = lane_ok;
-      assign next_opcode = in_data[32*(g-14)+15:32*(g-14)+8];
-      assign candidate[g] = newer_early[g] & (((next_opcode ^ opcode) & opcode_mask) == 8'd0);
-    end
+    assign lane_field = beat_data[32*g+15:32*g+12];
+    assign opcode_field = beat_data[32*g+15:32*g+8];
+    assign lane_ok[g] = enable & beat_start[g] & ~lane_field[3] & lane_mask[lane_field[2:0]];
+    assign opcode_ok[g] = (((opcode_field ^ opcode) & opcode_mask) == 8'd0);
   end
 
-  assign match = candidate & {16{compare}};
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      newer_early <= early;
-    end
-  end
-
-  // FIRST MATCH
-  // The first match of the beat is recorded. Its lane and length are taken along: the length in
-  // 4-byte words up to the ICRC, capped at 14, gives the bytes that the record keeps.
-  logic [15:0] first;
-  logic [3:0]  first_granule;
-  logic [2:0]  first_lane;
-  logic [3:0]  first_words;
+  assign match = lane_ok[13:0] & opcode_ok[15:2];
+  assign match_any = (match != 14'd0);
+  assign late_any = (lane_ok[15:14] != 2'd0);
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      first[g] = candidate[g] & ~|(candidate & ~({16{1'b1}} << g));
-    end
-  end
-
-  always_comb begin
-    first_granule = '0;
-    first_lane = '0;
-    first_words = '0;
-    for (int g = 0; g < 16; g++) begin
-      logic [10:0] words;
-      if (g < 15) begin
-        words = {newer[32*g+42 -: 3], newer[32*g+55 -: 8]};
-      end else begin
-        words = {in_data[10:8], in_data[23:16]};
-      end
-      if (first[g]) begin
-        first_granule = first_granule | 4'(g);
-        first_lane = first_lane | newer[32*g+14 -: 3];
-        first_words = first_words | ((words < 11'd14) ? words[3:0] : 4'd14);
+    match_first = '0;
+    for (int g = 13; g >= 0; g--) begin
+      if (match[g]) begin
+        match_first = 4'(g);
       end
     end
   end
 
-  // A match is taken only if the shift stage is free and the record register will be free when
-  // the shift is done.
-  logic shift_valid;
-
-  assign want = (match != 16'd0) & ~shift_valid & (~record_valid | grant);
-
-  // SHIFT STAGE
-  logic [3:0]  shift;
-  logic [3:0]  shift_words;
-  logic [59:0] shift_stamp;
-  logic [2:0]  shift_lane;
-  logic [7:0]  shift_row;
-  logic        shift_after;
+  // LATE STARTS
+  // Held from one valid beat to the next, which holds their OpCode in granules 0 and 1.
+  logic [1:0] pending;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      shift_valid <= 1'b0;
+      pending <= '0;
+    end else if (beat_valid) begin
+      pending <= lane_ok[15:14];
+    end
+  end
+
+  assign resolved = pending & opcode_ok[1:0] & {2{beat_valid}};
+
+  // MATCH COUNT
+  // The matches of a cycle are registered, then summed in two halves of eight bits, each a tree of
+  // pairs, one cycle later.
+  logic [15:0]     matched;
+  logic [1:0][3:0] next_count;
+
+  assign next_count[0] = ones_count({matched[14], matched[6:0]});
+  assign next_count[1] = ones_count({matched[15], matched[13:7]});
+
+  function automatic logic [3:0] ones_count(input logic [7:0] bits);
+    logic [3:0][1:0] pairs;
+    logic [1:0][2:0] nibbles;
+    for (int k = 0; k < 4; k++) begin
+      pairs[k] = {1'b0, bits[2*k]} + {1'b0, bits[2*k+1]};
+    end
+    for (int k = 0; k < 2; k++) begin
+      nibbles[k] = {1'b0, pairs[2*k]} + {1'b0, pairs[2*k+1]};
+    end
+    ones_count = {1'b0, nibbles[0]} + {1'b0, nibbles[1]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      matched <= '0;
+      count <= '0;
     end else begin
-      shift_valid <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      shift <= first_granule;
-      shift_words <= first_words;
-      shift_stamp <= newer_stamp;
-      shift_lane <= first_lane;
-      shift_row <= accept_row;
-      shift_after <= accept_after;
-    end
-  end
-
-  // RECORD EXTRACTION
-  // Packet byte i is window byte 4s+1+i, where the window is the older beat followed by the newer
-  // one. A log shifter over the 116 bytes that can be reached takes the 56 bytes.
-  logic [115:0][7:0] base;
-  logic [83:0][7:0]  shift_32;
-  logic [67:0][7:0]  shift_16;
-  logic [59:0][7:0]  shift_8;
-  logic [55:0][7:0]  packet;
-
-  assign base = {newer[423:0], older};
-
-  for (genvar j = 0; j < 84; j++) begin : g_shift_32
-    assign shift_32[j] = shift[3] ? base[j+32] : base[j];
-  end
-
-  for (genvar j = 0; j < 68; j++) begin : g_shift_16
-    assign shift_16[j] = shift[2] ? shift_32[j+16] : shift_32[j];
-  end
-
-  for (genvar j = 0; j < 60; j++) begin : g_shift_8
-    assign shift_8[j] = shift[1] ? shift_16[j+8] : shift_16[j];
-  end
-
-  for (genvar j = 0; j < 56; j++) begin : g_shift_4
-    assign packet[j] = shift[0] ? shift_8[j+4] : shift_8[j];
-  end
-
-  // Bytes past the length in the header read as zero. PktLen counts 4-byte words up to the ICRC,
-  // so the packet has 4 * PktLen + 2 bytes.
-  logic [55:0] keep;
-
-  for (genvar i = 0; i < 56; i++) begin : g_keep
-    if (i < 2) begin : g_always
-      assign keep[i] = 1'b1;
-    end else begin : g_length
-      assign keep[i] = (shift_words > 4'((i - 2) / 4));
-    end
-  end
-
-  // RECORD REGISTER
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      record_valid <= 1'b0;
-    end else if (shift_valid) begin
-      record_valid <= 1'b1;
-    end else if (grant) begin
-      record_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      record_row <= shift_row + {7'd0, shift_after};
-      record[511:448] <= {DIRECTION, shift_lane, shift_stamp};
-      for (int i = 0; i < 56; i++) begin
-        record[8*i +: 8] <= keep[i] ? packet[i] : 8'd0;
-      end
+      matched <= {resolved, match};
+      count <= next_count;
     end
   end
 

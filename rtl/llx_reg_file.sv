@@ -50,6 +50,7 @@ module llx_reg_file
   input  logic [LANES-1:0][11:0]   rx_abr,
   input  logic [LANES-1:0][11:0]   tx_credit,
   input  logic [LANES-1:0][11:0]   tx_fctbs,
+  output logic                     count_reading,
   output logic [3:0]               count_select,
   input  logic [31:0]              count_value,
   input  logic [63:0]              timestamp
@@ -295,6 +296,11 @@ module llx_reg_file
   end
 
   // CONTROL REGISTERS
+  // The reset values are loaded one quarter cycle after the reset, from a register of it. A load that
+  // the reset input reached directly would keep a multiplexer on every bit, since that input is timed
+  // as an exception; this way the loads share clock gates with the writes, and the data inputs are
+  // shared by all the registers of a kind.
+  logic                   reset_load;
   logic [10:0]            next_script_addr;
   logic [LANES-1:0][16:0] rx_region;
   logic [LANES-1:0][16:0] tx_region;
@@ -302,10 +308,13 @@ module llx_reg_file
   logic [LANES-1:0][16:0] tx_desc_region;
   logic [1:0]             script_control;
   logic [1:0][10:0]       script_addr;
-  logic [1:0][6:0][31:0]  script_stage;
 
   always_ff @(posedge quarter_clock) begin
-    if (quarter_reset) begin
+    reset_load <= quarter_reset;
+  end
+
+  always_ff @(posedge quarter_clock) begin
+    if (reset_load) begin
       cfg_rx_enable <= 1'b1;
       cfg_tx_enable <= 1'b1;
       cfg_fc_refresh <= 16'h0400;
@@ -400,24 +409,21 @@ module llx_reg_file
   end
 
   // SCRIPT PROGRAMMING
-  // Words 0 to 6 of an entry wait in the engine's staging words. The write of word 7 sends the whole
-  // entry, with word 7 taken from the access register, which holds it until the next access.
+  // Each write of SCRIPT_DATA goes to the engine as one word with its index; the engine keeps the
+  // words and writes the entry on word 7. The word stays in the access register until the next access.
   logic       data_write;
-  logic [2:0] data_word;
+  logic [2:0] prog_word;
 
   assign data_write = write_now && (access_addr[15:6] == 10'h00C) && (access_addr[4:2] == 3'd3);
-  assign data_word = script_addr[engine][10:8];
 
   always_ff @(posedge quarter_clock) begin
-    if (data_write && data_word != 3'd7) begin
-      script_stage[engine][data_word] <= access_wdata;
-    end
     if (data_write) begin
       script_prog_entry <= script_addr[engine][7:0];
+      prog_word <= script_addr[engine][10:8];
     end
   end
 
-  assign script_prog_data = {access_wdata, script_stage[engine]};
+  assign script_prog_data = {221'd0, prog_word, access_wdata};
 
   // PULSES
   // Each lasts one quarter cycle, from the write to the end of the answer.
@@ -438,7 +444,7 @@ module llx_reg_file
       script_start <= '0;
       script_stop <= '0;
       cap_clear <= capture_write & access_wdata[0];
-      if (data_write && data_word == 3'd7) begin
+      if (data_write) begin
         script_prog_write[engine] <= 1'b1;
       end
       if (control_write) begin
@@ -455,6 +461,7 @@ module llx_reg_file
   logic [31:0] timestamp_high;
   logic [31:0] link_mux;
 
+  assign count_reading = (state == DECODE);
   assign count_select = access_addr[5:2];
 
   always_comb begin
@@ -484,7 +491,7 @@ module llx_reg_file
   end
 
   always_ff @(posedge quarter_clock) begin
-    if (quarter_reset) begin
+    if (reset_load) begin
       timestamp_high <= '0;
     end else if (state == DECODE && !access_write && access_addr == REG_TIMESTAMP_LOW) begin
       timestamp_high <= timestamp[63:32];
@@ -550,18 +557,14 @@ module llx_reg_file
   end
 
   // ANSWER
-  // Data registers without reset: they change only in RESPOND, never while the answer is high.
+  // The read data needs no register of its own: every source is a register that changes only by an
+  // access, and the access registers and link_value hold still from DECODE until the next access.
   always_ff @(posedge quarter_clock) begin
     if (state == RESPOND) begin
       answer_error <= access_error;
-      if (access_error || access_write) begin
-        answer_rdata <= '0;
-      end else if (link_source) begin
-        answer_rdata <= link_value;
-      end else begin
-        answer_rdata <= local_value;
-      end
     end
   end
+
+  assign answer_rdata = (access_error || access_write) ? 32'd0 : link_source ? link_value : local_value;
 
 endmodule

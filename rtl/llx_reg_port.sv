@@ -53,10 +53,17 @@ module llx_reg_port #(
   // BOUNDARY INPUTS
   // The request flop has no reset, so that the first cycle after a reset shows whether the host
   // still holds a request. The fields are loaded only while idle and out of reset, so that a quarter
-  // side still acting on a request that a reset cut off sees them unchanged.
+  // side still acting on a request that a reset cut off sees them unchanged. A register of the reset
+  // stops them, so that they share a clock gate: at the first edge of a reset a request in flight
+  // still holds the state out of idle.
   logic capture;
+  logic reset_seen;
 
-  assign capture = (state == IDLE) & ~reg_reset;
+  always_ff @(posedge reg_clock) begin
+    reset_seen <= reg_reset;
+  end
+
+  assign capture = (state == IDLE) & ~reset_seen;
 
   always_ff @(posedge reg_clock) begin
     host_req <= reg_req;

@@ -66,6 +66,7 @@ module llx_regs
   logic        answer_error;
   logic [31:0] answer_rdata;
   logic        quarter_down;
+  logic        count_reading;
   logic [3:0]  count_select;
   logic [31:0] count_value;
 
@@ -130,6 +131,7 @@ module llx_regs
     .rx_abr              (rx_abr),
     .tx_credit           (tx_credit),
     .tx_fctbs            (tx_fctbs),
+    .count_reading       (count_reading),
     .count_select        (count_select),
     .count_value         (count_value),
     .timestamp           (timestamp)
@@ -141,6 +143,7 @@ module llx_regs
     .link_reset     (link_reset),
     .stat_increment (stat_increment),
     .cap_clear      (cap_clear),
+    .reading        (count_reading),
     .select         (count_select),
     .count_value    (count_value),
     .timestamp      (timestamp)

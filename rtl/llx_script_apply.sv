@@ -4,14 +4,13 @@ module llx_script_apply
 (
   input  logic                    link_clock,
   input  logic                    link_reset,
-  input  logic [63:0]             timestamp,
+  input  logic [63:0]             timestamp,     // runs STAMP_LEAD cycles ahead
 
   // QUARTER SIDE
   input  logic                    start,         // quarter pulse
   input  logic                    stop,          // quarter pulse
-  input  logic                    slot_toggle,
-  input  logic [142:0]            slot_entry,    // entry without bit 71
-  input  logic [7:0]              slot_index,
+  input  logic                    fetch_toggle,
+  input  logic [142:0]            fetched_entry, // macro output, entry without bit 71
   output logic                    taken_toggle,
   output logic                    ended,
   output logic [7:0]              entry_index,
@@ -32,19 +31,19 @@ module llx_script_apply
   output logic [LANES-1:0][11:0]  override_credit
 );
 
-  // An entry taken at edge x is compared in cycle x and acts at edge x+2 at the earliest. The compare
-  // therefore uses a copy of the timestamp that runs LEAD cycles ahead.
-  localparam logic [3:0] LEAD = 4'd3;
-
   // QUARTER PULSES
   // Start and stop are seen on the four link edges of their quarter cycle. Both flush the link side.
   logic flush;
 
   assign flush = start | stop;
 
-  // SLOT TAKE
-  logic        slot_full;
+  // TAKE
+  // An entry taken at edge x is compared in cycle x and acts at edge x+2 at the earliest. The
+  // timestamp runs two cycles ahead for this.
+  logic        fetched;
+  logic        load;
   logic        take;
+  logic        taken_any;
   logic        current_valid;
   logic [63:0] current_target;
   logic        is_inject;
@@ -52,9 +51,14 @@ module llx_script_apply
   logic        is_last;
   logic [31:0] current_mask;
   logic        finish;
+  logic [7:0]  next_index;
 
-  assign slot_full = slot_toggle ^ taken_toggle;
-  assign take = slot_full & ~flush & ~ended & (~current_valid | (finish & ~is_last));
+  // The entry registers load whenever they are free, whether an entry is there or not, since only a
+  // take makes them valid. Their clock gates then take an enable of this clock alone.
+  assign fetched = fetch_toggle ^ taken_toggle;
+  assign load = ~ended & (~current_valid | (finish & ~is_last));
+  assign take = load & fetched & ~flush;
+  assign next_index = taken_any ? entry_index + 8'd1 : 8'd0;
 
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
@@ -65,69 +69,34 @@ module llx_script_apply
   end
 
   always_ff @(posedge link_clock) begin
-    if (take) begin
-      current_target <= slot_entry[63:0];
-      is_inject <= (slot_entry[67:64] == STEP_INJECT);
-      is_credit <= (slot_entry[67:64] == STEP_CREDIT);
-      is_last <= (slot_entry[67:64] != STEP_INJECT && slot_entry[67:64] != STEP_CREDIT)
-                 || (slot_index == 8'd255);
-      inject_lane <= slot_entry[70:68];
-      inject_packet <= slot_entry[94:71];
-      inject_offset <= slot_entry[106:95];
-      inject_action <= slot_entry[110:107];
-      current_mask <= slot_entry[142:111];
+    if (load) begin
+      current_target <= fetched_entry[63:0];
+      is_inject <= (fetched_entry[67:64] == STEP_INJECT);
+      is_credit <= (fetched_entry[67:64] == STEP_CREDIT);
+      is_last <= (fetched_entry[67:64] != STEP_INJECT && fetched_entry[67:64] != STEP_CREDIT)
+                 || (next_index == 8'd255);
+      inject_lane <= fetched_entry[70:68];
+      inject_packet <= fetched_entry[94:71];
+      inject_offset <= fetched_entry[106:95];
+      inject_action <= fetched_entry[110:107];
+      current_mask <= fetched_entry[142:111];
     end
   end
 
   assign inject_mask = current_mask;
 
   // TIMESTAMP COMPARE
-  // ahead is loaded with the timestamp of cycle c-1 plus LEAD, so it shows c+2 in cycle c. The
-  // timestamp steps by one every cycle, so the nibble carries of that sum are known a cycle early,
-  // from a timestamp one lower, and are kept in registers.
-  logic [63:0] ahead;
-  logic        low_carry;
-  logic        compare_valid;
-  logic        reached;
-  logic        due;
-
-  assign low_carry = (timestamp[3:0] >= 4'hF - LEAD) && (timestamp[3:0] != 4'hF);
-
-  always_ff @(posedge link_clock) begin
-    ahead[3:0] <= timestamp[3:0] + LEAD;
-  end
-
-  for (genvar n = 1; n < 16; n++) begin : g_ahead
-    logic between;
-    logic carry;
-
-    if (n == 1) begin : g_first
-      assign between = 1'b1;
-    end else begin : g_next
-      assign between = &timestamp[4*n-1:4];
-    end
-
-    always_ff @(posedge link_clock) begin
-      if (link_reset) begin
-        carry <= 1'b0;
-      end else begin
-        carry <= low_carry & between;
-      end
-    end
-
-    always_ff @(posedge link_clock) begin
-      ahead[4*n+3:4*n] <= timestamp[4*n+3:4*n] + {3'd0, carry};
-    end
-  end
-
-  // The compare is taken in 16-bit parts and joined in the next cycle.
+  // Taken in 16-bit parts and joined in the next cycle.
   logic [3:0] part_above;
   logic [3:0] part_equal;
+  logic       compare_valid;
+  logic       reached;
+  logic       due;
 
   always_ff @(posedge link_clock) begin
     for (int k = 0; k < 4; k++) begin
-      part_above[k] <= (ahead[16*k +: 16] > current_target[16*k +: 16]);
-      part_equal[k] <= (ahead[16*k +: 16] == current_target[16*k +: 16]);
+      part_above[k] <= (timestamp[16*k +: 16] > current_target[16*k +: 16]);
+      part_equal[k] <= (timestamp[16*k +: 16] == current_target[16*k +: 16]);
     end
   end
 
@@ -182,10 +151,12 @@ module llx_script_apply
   always_ff @(posedge link_clock) begin
     if (link_reset || start) begin
       entry_index <= '0;
+      taken_any <= 1'b0;
       inject_count <= '0;
     end else begin
       if (take) begin
-        entry_index <= slot_index;
+        entry_index <= next_index;
+        taken_any <= 1'b1;
       end
       if (inject_valid && inject_hit) begin
         inject_count <= next_count;

@@ -39,16 +39,16 @@ $(RUNS): run-%: build
 	$(eval s := $(word 2,$(subst -, ,$*)))
 	$(BUILD)/obj/tb +test=$(t) +verilator+seed+$(s) > $(BUILD)/run-$*.log 2>&1; status=$$?; grep -E "MISMATCH|PASS|FAIL" $(BUILD)/run-$*.log | head -5; exit $$status
 
-# The bench must fail on an engine that acts one link cycle late, on a capture whose receive stamps
-# are one cycle late, on a handshake that takes a request without seeing it low after a reset, and
-# on a counter whose all-ones flag is taken one step late.
+# The bench must fail on an engine that acts one link cycle late, on a capture whose stamps are one
+# cycle late, on a handshake that takes a request without seeing it low after a reset, and on a
+# counter that drops a carry while it waits for its visit.
 MUTANT := $(BUILD)/mutant
 MUTANT_FILES := llx_script_apply.sv llx_capture.sv llx_reg_file.sv llx_reg_port.sv
 
 mutation:
 	mkdir -p $(MUTANT)
-	sed 's/LEAD = 4.d3;/LEAD = 4'"'"'d2;/' $(ROOT)/rtl/llx_script_apply.sv > $(MUTANT)/llx_script_apply.sv
-	sed 's/(stamp_delay\[RX_STAMP_DELAY-1\])/(stamp_delay[1])/' $(ROOT)/rtl/llx_capture.sv > $(MUTANT)/llx_capture.sv
+	sed 's/reached = 1.b1;/reached = 1'"'"'b0;/' $(ROOT)/rtl/llx_script_apply.sv > $(MUTANT)/llx_script_apply.sv
+	sed 's/timestamp\[3:0\] - 4.(STAMP_DELAY)/timestamp[3:0] - 4'"'"'(STAMP_DELAY - 1)/' $(ROOT)/rtl/llx_capture.sv > $(MUTANT)/llx_capture.sv
 	sed 's/if (request_seen \&\& armed) begin/if (request_seen) begin/' $(ROOT)/rtl/llx_reg_file.sv > $(MUTANT)/llx_reg_file.sv
 	sed 's/if (host_req \&\& (!armed || down_seen)) begin/if (host_req \&\& down_seen) begin/' $(ROOT)/rtl/llx_reg_port.sv > $(MUTANT)/llx_reg_port.sv
 	for f in $(MUTANT_FILES); do ! cmp -s $(ROOT)/rtl/$$f $(MUTANT)/$$f || exit 1; done
@@ -61,7 +61,7 @@ mutation:
 	grep -q "MISMATCH.*matches no sent packet" $(BUILD)/run_mutant_capture.log
 	! $(BUILD)/obj_mutant/tb +test=handshake > $(BUILD)/run_mutant_handshake.log 2>&1
 	grep -q "MISMATCH.*SCRIPT_ADDR 00000200" $(BUILD)/run_mutant_handshake.log
-	sed 's/== {{(4\*n-5){1.b1}}, 1.b0});/== {(4*n-4){1'"'"'b1}});/' $(ROOT)/rtl/llx_stats.sv > $(MUTANT)/llx_stats.sv
+	sed 's/carry\[i\] <= (carry\[i\] & ~visited) | low_sum\[LOW_BITS\];/carry[i] <= low_sum[LOW_BITS];/' $(ROOT)/rtl/llx_stats.sv > $(MUTANT)/llx_stats.sv
 	! cmp -s $(ROOT)/rtl/llx_stats.sv $(MUTANT)/llx_stats.sv
 	verilator $(VERILATOR_FLAGS:tb_llx_ctrl=tb_llx_stats) -Mdir $(BUILD)/obj_mutant_stats -o tb \
 		$(ROOT)/rtl/llx_pkg.sv $(MUTANT)/llx_stats.sv $(CURDIR)/tb_llx_stats.sv > $(BUILD)/build_mutant_stats.log 2>&1

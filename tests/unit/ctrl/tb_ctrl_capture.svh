@@ -1,12 +1,16 @@
-// Capture: trigger compare, records against the sent packets, records plus missed, readout timing.
+// Capture: trigger compare, records against the sent packets, records plus missed, the matches that
+// must be recorded, readout timing.
 
 typedef struct {
   bit              transmit;
   longint unsigned stamp;
+  int              granule;
   int              lane;
   bit              match;
   logic [447:0]    bytes;
 } packet_t;
+
+localparam int GUARD_CYCLES = 16;
 
 packet_t         sent [$];
 int              matches_expected;
@@ -21,19 +25,45 @@ function automatic bit trigger_match(input bit transmit, input int lane, input l
   return trigger[0] && trigger[1 + int'(transmit)] && lane < 8 && trigger[8 + lane] && (((opcode ^ trigger[23:16]) & trigger[31:24]) == 8'd0);
 endfunction
 
+// A packet that starts in granule 14 or 15 and passes the direction and lane filters holds capture.
+function automatic bit holds_capture(input packet_t packet);
+  return trigger[0] && trigger[1 + int'(packet.transmit)] && packet.lane < 8 && trigger[8 + packet.lane] &&
+         packet.granule >= 14;
+endfunction
+
+// A match must be recorded when no other match or held packet starts within GUARD_CYCLES of it.
+function automatic bit must_record(input int k);
+  if (!sent[k].match) begin
+    return 1'b0;
+  end
+  foreach (sent[j]) begin
+    longint distance;
+    distance = longint'(sent[j].stamp) - longint'(sent[k].stamp);
+    if (j != k && (sent[j].match || holds_capture(sent[j])) && distance <= GUARD_CYCLES &&
+        distance >= -GUARD_CYCLES) begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
 // One direction of tap traffic. Packets of 26 to max_length bytes go back to back with a few idle
 // granules between them, in beats valid three cycles in five. With spacing set, a packet matches
-// only if the spacing-th packet before it did not, so that matches stay apart.
-task automatic drive_taps(input bit transmit, input int packets, input int max_length, input int spacing);
+// only if the spacing-th packet before it did not, so that matches stay apart. With quiet set, only
+// matches may start in granules 14 and 15, so that other packets never hold capture.
+task automatic drive_taps(input bit transmit, input int packets, input int max_length, input int spacing,
+                         input bit quiet);
   logic [31:0] granules [$];
   bit          starts [$];
   int          owners [$];
   int          made;
   int          since_match;
   int          cycle;
+  int          pushed;
   bit          tail;
 
   made = 0;
+  pushed = 0;
   since_match = spacing;
   cycle = 0;
   tail = 1'b0;
@@ -48,11 +78,6 @@ task automatic drive_taps(input bit transmit, input int packets, input int max_l
       int           wire_bytes;
 
       bytes.delete();
-      repeat ($urandom_range(0, 2)) begin
-        granules.push_back(32'hBCBC_BCBC);
-        starts.push_back(1'b0);
-        owners.push_back(-1);
-      end
       length = 26 + 4 * $urandom_range(0, (max_length - 26) / 4);
       lane = ($urandom_range(0, 15) == 0) ? $urandom_range(8, 15) : $urandom_range(0, 7);
       opcode = 8'($urandom);
@@ -67,6 +92,18 @@ task automatic drive_taps(input bit transmit, input int packets, input int max_l
           since_match++;
         end
       end
+      repeat ($urandom_range(0, 2)) begin
+        granules.push_back(32'hBCBC_BCBC);
+        starts.push_back(1'b0);
+        owners.push_back(-1);
+        pushed++;
+      end
+      while (quiet && !trigger_match(transmit, lane, opcode) && pushed % 16 >= 14) begin
+        granules.push_back(32'hBCBC_BCBC);
+        starts.push_back(1'b0);
+        owners.push_back(-1);
+        pushed++;
+      end
       for (int i = 0; i < length; i++) begin
         bytes.push_back(8'($urandom));
       end
@@ -77,6 +114,7 @@ task automatic drive_taps(input bit transmit, input int packets, input int max_l
 
       packet.transmit = transmit;
       packet.stamp = 0;
+      packet.granule = 0;
       packet.lane = lane;
       packet.match = trigger_match(transmit, lane, opcode);
       packet.bytes = '0;
@@ -93,6 +131,7 @@ task automatic drive_taps(input bit transmit, input int packets, input int max_l
         granules.push_back({bytes[4*g+3], bytes[4*g+2], bytes[4*g+1], bytes[4*g]});
         starts.push_back(g == 0);
         owners.push_back(g == 0 ? sent.size() - 1 : -1);
+        pushed++;
       end
       made++;
     end
@@ -116,7 +155,8 @@ task automatic drive_taps(input bit transmit, input int packets, input int max_l
         start[g] = starts.pop_front();
         owner = owners.pop_front();
         if (owner >= 0) begin
-          sent[owner].stamp = transmit ? timestamp + 64'(TX_CAP_DELAY) : timestamp - 64'(RX_CAP_DELAY);
+          sent[owner].stamp = transmit ? link_cycle + 64'(TX_CAP_DELAY) : link_cycle - 64'(RX_CAP_DELAY);
+          sent[owner].granule = g;
         end
       end
       if (transmit) begin
@@ -201,13 +241,18 @@ task automatic read_records(input int count, output logic [511:0] records [$]);
 endtask
 
 // Each record must be the first matching packet of its beat, in order within its direction.
-task automatic check_records(input logic [511:0] records [$]);
+// The packets that the records hold are marked in recorded.
+task automatic check_records(input logic [511:0] records [$], output bit recorded [$]);
   longint unsigned last [2];
   int              used [2];
   last[0] = 0;
   last[1] = 0;
   used[0] = 0;
   used[1] = 0;
+  recorded.delete();
+  foreach (sent[k]) begin
+    recorded.push_back(1'b0);
+  end
   foreach (records[r]) begin
     bit              transmit;
     longint unsigned stamp;
@@ -222,6 +267,7 @@ task automatic check_records(input logic [511:0] records [$]);
     foreach (sent[k]) begin
       if (!found && sent[k].match && sent[k].transmit == transmit && sent[k].stamp == stamp) begin
         found = 1'b1;
+        recorded[k] = 1'b1;
         check(sent[k].lane == lane, $sformatf("record %0d lane %0d, expected %0d", r, lane, sent[k].lane));
         check(records[r][447:0] == sent[k].bytes, $sformatf("record %0d bytes differ", r));
         used[transmit]++;
@@ -231,18 +277,38 @@ task automatic check_records(input logic [511:0] records [$]);
   end
 endtask
 
+// With read_after set, row 0 is read on every quarter edge while the traffic runs, from that many
+// link cycles on, by when it holds its record, and each answer must equal that record.
 task automatic capture_run(input logic [31:0] control, input int packets, input int max_length,
-                           input int spacing, output int records, output int missed);
-  logic [31:0] data;
+                           input int spacing, input bit quiet, input int read_after, output int records,
+                           output int missed);
+  logic [31:0]  data;
+  logic [511:0] early [$];
+  logic [511:0] final_rows [$];
+  bit           driving;
   sent.delete();
   matches_expected = 0;
   trigger = control;
   write_reg(REG_CAP_CONTROL, control);
   expect_reg(REG_STATS + 16'h30, 32'h0);
   expect_reg(REG_STATS + 16'h34, 32'h0);
+  driving = 1'b1;
   fork
-    drive_taps(1'b0, packets, max_length, spacing);
-    drive_taps(1'b1, packets, max_length, spacing);
+    begin
+      fork
+        drive_taps(1'b0, packets, max_length, spacing, quiet);
+        drive_taps(1'b1, packets, max_length, spacing, quiet);
+      join
+      driving = 1'b0;
+    end
+    if (read_after > 0) begin
+      wait_link(read_after);
+      while (driving) begin
+        logic [511:0] rows [$];
+        read_records(1, rows);
+        early.push_back(rows[0]);
+      end
+    end
   join
   wait_link(20);
   read_reg(REG_STATS + 16'h30, data);
@@ -252,42 +318,75 @@ task automatic capture_run(input logic [31:0] control, input int packets, input 
   $display("  %0d packets, %0d matches, %0d records, %0d missed", sent.size(), matches_expected, records, missed);
   check(records + missed == matches_expected,
         $sformatf("records %0d + missed %0d != matches %0d", records, missed, matches_expected));
+  if (read_after > 0) begin
+    check(early.size() > 5, $sformatf("only %0d reads during the traffic", early.size()));
+    read_records(1, final_rows);
+    foreach (early[n]) begin
+      check(early[n] == final_rows[0], $sformatf("read %0d of row 0 during the traffic differs", n));
+    end
+  end
+endtask
+
+// Every match that must be recorded was; returns how many there were.
+task automatic check_guaranteed(input bit recorded [$], output int count);
+  count = 0;
+  foreach (sent[k]) begin
+    if (must_record(k)) begin
+      count++;
+      check(recorded[k], $sformatf("match %0d (%0d, stamp %0d) stood alone and was not recorded", k, sent[k].transmit,
+                                   sent[k].stamp));
+    end
+  end
 endtask
 
 task automatic test_capture();
-  logic [511:0] records [$];
-  int           count;
-  int           missed;
+  logic [511:0]    records [$];
+  bit              recorded [$];
+  int              count;
+  int              missed;
+  int              alone;
+  longint unsigned span;
 
   $display("capture");
 
   // SPARSE TRIGGER
-  // Matches far enough apart are all recorded.
-  capture_run(32'hFF42_FF07, 300, 120, 6, count, missed);
-  check(missed == 0, $sformatf("%0d sparse matches missed", missed));
-  check(count > 20, $sformatf("only %0d sparse matches", count));
+  // Matches far enough from every other match and held packet are all recorded.
+  capture_run(32'hFF42_FF07, 1500, 120, 30, 1'b1, 600, count, missed);
   read_records(count, records);
-  check_records(records);
+  check_records(records, recorded);
+  check_guaranteed(recorded, alone);
+  $display("  %0d matches stood alone", alone);
+  check(alone > 10, $sformatf("only %0d matches stood alone", alone));
 
   // TRIGGER ON EVERY PACKET
-  capture_run(32'h0000_FF07, 160, 60, 0, count, missed);
-  check(missed > 0 && count > 100, $sformatf("every packet: %0d records, %0d missed", count, missed));
+  // Capture is never idle for long: at least one record per GUARD_CYCLES link cycles of traffic.
+  capture_run(32'h0000_FF07, 300, 60, 0, 1'b0, 100, count, missed);
+  span = 0;
+  foreach (sent[k]) begin
+    if (sent[k].stamp - sent[0].stamp > span && sent[k].stamp > sent[0].stamp) begin
+      span = sent[k].stamp - sent[0].stamp;
+    end
+  end
+  check(missed > 0 && longint'(count) * GUARD_CYCLES >= span,
+        $sformatf("every packet: %0d records, %0d missed over %0d cycles", count, missed, span));
   read_records(count, records);
-  check_records(records);
+  check_records(records, recorded);
+  check_guaranteed(recorded, alone);
 
   // One direction and some lanes only.
-  capture_run(32'h0000_A505, 200, 90, 0, count, missed);
+  capture_run(32'h0000_A505, 200, 90, 0, 1'b0, 0, count, missed);
   read_records(count, records);
-  check_records(records);
+  check_records(records, recorded);
+  check_guaranteed(recorded, alone);
   foreach (records[r]) begin
     check(records[r][511] == 1'b1 && trigger[8 + int'(records[r][510:508])], "direction and lane filter");
   end
 
   // The buffer holds 256 records and then counts misses.
-  capture_run(32'h0000_FF07, 500, 40, 0, count, missed);
+  capture_run(32'h0000_FF07, 2400, 40, 0, 1'b0, 0, count, missed);
   check(count == 256, $sformatf("%0d records in a full buffer", count));
   read_records(4, records);
-  check_records(records);
+  check_records(records, recorded);
 
   // A write with bit 0 clear keeps the records and stops matching.
   write_reg(REG_CAP_CONTROL, 32'h0000_FF06);

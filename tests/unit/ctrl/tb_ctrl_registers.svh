@@ -142,7 +142,7 @@ task automatic test_registers();
   end
 
   // TIMESTAMP
-  stamp_before = timestamp;
+  stamp_before = link_cycle;
   read_reg(REG_TIMESTAMP_LOW, low);
   check(low > stamp_before[31:0] && low < stamp_before[31:0] + 32'd200, $sformatf("timestamp %0d after %0d", low, stamp_before));
   expect_reg(REG_TIMESTAMP_HIGH, 32'h0);

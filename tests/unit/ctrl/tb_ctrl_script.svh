@@ -82,7 +82,7 @@ for (genvar e = 0; e < 2; e++) begin : g_monitor
   always @(negedge link_clock) begin
     if (monitor_on[e]) begin
       longint unsigned now;
-      now = timestamp;
+      now = link_cycle;
       if (monitor_exact[e]) begin
         while (expected_steps[e].size() > 0 && expected_steps[e][0].kind != 1 &&
                (expected_steps[e][0].stamp == now || expected_steps[e][0].kind != 2)) begin
@@ -134,7 +134,7 @@ for (genvar e = 0; e < 2; e++) begin : g_monitor
     end else if (!tracking) begin
       longint unsigned now;
       step_t step;
-      now = timestamp;
+      now = link_cycle;
       tracking <= 1'b1;
       countdown <= $urandom_range(0, done_delay_max);
       injections_armed[e]++;
@@ -173,11 +173,11 @@ endtask
 
 // Entries are programmed before their schedule starts: about 120 link cycles per register access.
 function automatic longint unsigned plan_base(input int entries);
-  return timestamp + 64'(entries * 9 * 120 + 3000);
+  return link_cycle + 64'(entries * 9 * 120 + 3000);
 endfunction
 
 task automatic wait_until_stamp(input longint unsigned stamp);
-  while (timestamp < 64'(stamp)) begin
+  while (link_cycle < 64'(stamp)) begin
     @(negedge link_clock);
   end
 endtask
@@ -218,7 +218,9 @@ task automatic test_script();
     step = '{stamp: stamp, kind: 1, lane: $urandom_range(0, 7), packet: $urandom_range(0, 1 << 24),
              offset: $urandom_range(0, 4095), action: $urandom_range(1, 6), mask: $urandom, override: 0, credit: 0};
     steps[1].push_back(step);
-    stamp += 64'(done_delay_max + 4 + $urandom_range(0, 6));
+    // The fake transmit path answers up to done_delay_max + 2 cycles after the arm, and the next
+    // entry acts three cycles after that answer at the earliest.
+    stamp += 64'(done_delay_max + 5 + $urandom_range(0, 6));
   end
   step = '{stamp: 0, kind: 7, lane: 0, packet: 0, offset: 0, action: 0, mask: 0, override: 0, credit: 0};
   steps[1].push_back(step);
@@ -232,7 +234,7 @@ task automatic test_script();
     monitor_exact[e] = 1'b1;
     monitor_on[e] = 1'b1;
   end
-  check(timestamp < base - 64'd1000, $sformatf("programming took longer than planned: %0d", timestamp));
+  check(link_cycle < base - 64'd1000, $sformatf("programming took longer than planned: %0d", link_cycle));
   hits_before = injection_hits[1];
   write_reg(REG_SCRIPT, 32'h1);
   write_reg(REG_SCRIPT + 16'd32, 32'h1);
@@ -264,10 +266,13 @@ task automatic test_script();
   check(override_valid[0] == '0 && override_valid[1] == '0, "stop releases the overrides");
 
   // SHORTEST EXACT SPACING
-  // Four link cycles apart without a divider sync, five apart with syncs at every phase.
-  for (int spacing = 4; spacing <= 5; spacing++) begin
+  // Four link cycles apart without a divider sync, five apart with syncs at every phase, each at the
+  // four phases of the schedule against the quarter clock.
+  for (int run = 0; run < 8; run++) begin
+    int spacing;
+    spacing = 4 + run / 4;
     steps[0].delete();
-    base = plan_base(61);
+    base = plan_base(61) + 64'(run % 4);
     for (int k = 0; k < 60; k++) begin
       step = '{stamp: base + 64'(spacing * k), kind: 2, lane: k % 8, packet: 0, offset: 0, action: 0, mask: 0,
                override: 1'b1, credit: $urandom_range(0, 4095)};

@@ -76,6 +76,7 @@ module tb_llx_ctrl;
   logic [31:0]                 cfg_cap_control;
   logic                        cap_clear;
   logic [63:0]                 timestamp;
+  logic [63:0]                 link_cycle;
 
   logic [LANES-1:0][11:0]      rx_credit;
   logic [LANES-1:0][11:0]      rx_abr;
@@ -272,6 +273,13 @@ module tb_llx_ctrl;
     read_reg(addr, data);
     check(data == value, $sformatf("read %h: %h, expected %h", addr, data, value));
   endtask
+
+  // LINK-CYCLE COUNT
+  // The count since reset that TIMESTAMP_LOW, script entries and capture stamps refer to: 0 in the
+  // cycle in which the link reset is released.
+  always @(posedge link_clock) begin
+    link_cycle <= link_reset ? 64'd0 : link_cycle + 64'd1;
+  end
 
   // RESETS
   task automatic wait_link(input int cycles);
