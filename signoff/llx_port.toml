@@ -25,3 +25,9 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
