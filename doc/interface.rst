@@ -377,7 +377,8 @@ A packet is cut, stored only up to the cut and marked bad, at the first of these
 * its length reaches the PktLen of its header plus the VCRC, without an end symbol (the rest up to the end symbol is dropped);
 * a start symbol comes before its end symbol;
 * its length reaches ``RX_MAX_BYTES`` without an end symbol;
-* its lane region or the lane's descriptor region is full.
+* its lane region or the lane's descriptor region is full;
+* the receive buffer has no staging register free for the beat that brings it (see below).
 
 A packet whose end symbol is EBP is stored and marked bad. A packet on a lane above 7 is dropped and counted. A packet
 shorter than 26 bytes is stored and marked bad.
@@ -385,6 +386,13 @@ shorter than 26 bytes is stored and marked bad.
 The stored bytes of each lane are packed back to back in 4-byte granules, from the start of the region, wrapping at
 its end. A lane that has received no byte for ``RX_FLUSH_CYCLES`` link cycles flushes its last partial word, and its
 next packet then starts at byte 0 of the next 128-byte word, with ``new_word`` set in its descriptor.
+
+The receive buffer stages the stored bytes in registers of 64 bytes, a half word each: 18 with one CRC slot and 16
+with two or three. A lane that is between two packets and holds part of a half word also flushes, as above, once it
+has received no byte for 16 link cycles while fewer than two staging registers are free. A beat is taken only if as
+many registers are free as it has lanes with bytes to store; otherwise its packets are cut. With one CRC slot the
+staging keeps up with a beat on every link cycle, on any lanes in any order, for packets of 66 bytes and more (the
+staging model found no cut at 66 to 130 bytes on eight lanes); shorter packets at that rate may find it full.
 
 The receive side counts credits for the device under test per lane, as the specification of flow control requires:
 ABR rises by each received packet's blocks and is set to the FCTBS of every good flow control packet of the lane.
@@ -395,9 +403,11 @@ least ``n`` entries as well as ``n`` free blocks. FCCL is ABR plus the advertise
 Link packets are checked on their own path, up to eight per beat, and never take a CRC slot. A flow control packet
 with a bad LPCRC or Op is counted and ignored.
 
-Beats with more packet ends than ``CRC_SLOTS`` wait in a queue of ``RX_SPLIT_DEPTH`` beats and are taken over two
-or more link cycles. A beat that finds the queue full is dropped, every packet that it touches is cut and marked bad,
-and ``RX_OVERFLOW`` counts it. At the PCS's rate of three beats in five the queue never fills.
+Beats with more packet ends than ``CRC_SLOTS`` wait in a queue and are taken over two or more link cycles. The queue
+holds two beats with one CRC slot and ``RX_SPLIT_DEPTH`` beats with two or three. A beat that finds the queue full is
+dropped, every packet that it touches is cut and marked bad, and ``RX_OVERFLOW`` counts it. With two or three slots,
+at the PCS's rate of three beats in five the queue never fills. With one slot, only packets of 62 bytes or less put
+two ends in a beat, and streams of them at full rate or at three beats in five may fill the queue.
 
 Transmit path
 -------------
@@ -459,6 +469,7 @@ Analyzer port
 A transfer takes place on a rising edge of ``clk_half`` where ``ana_valid`` and ``ana_ready`` are both 1. While
 ``ana_valid`` is 1 and ``ana_ready`` is 0 the transfer is held unchanged. A word is sent once all its 128 bytes are
 stored, or on a flush. A packet's descriptor is sent with the word that holds its last byte or in a later transfer.
+With one CRC slot a transfer carries at most two descriptors, and with two or three at most four.
 
 .. list-table:: Receive descriptor (64 bits)
    :header-rows: 1

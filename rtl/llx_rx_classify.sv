@@ -46,7 +46,9 @@ module llx_rx_classify
   assign has_segment = in.run_stored | (|in.stored);
 
   always_comb begin
-    entry.data = in.data;
+    for (int g = 0; g < GRANULES; g++) begin
+      entry.lane[g] = in.data[32*g+12 +: 3];
+    end
     entry.start = in.start;
     entry.crc_start = in.start & in.stored;
     entry.crc_end = in.icrc_end;

@@ -11,11 +11,13 @@ module llx_rx_decode
   input  logic              cfg_rx_enable,
   input  logic [10:0]       max_index,        // last granule index that a packet may reach
   input  logic [15:0][4:0]  max_cut,          // cut position at max_index, per slot
-  output rx_decoded_t       out
+  output rx_decoded_t       out,
+  output logic [511:0]      out_data
 );
 
-  rx_decoded_t decoded;
-  logic        decoded_valid;
+  rx_decoded_t  decoded;
+  logic         decoded_valid;
+  logic [511:0] data_n;                       // the beat, inverted
 
   // SYMBOLS
   logic [15:0]       sdp;
@@ -113,7 +115,7 @@ module llx_rx_decode
 
   always_ff @(posedge clk) begin
     decoded.valid <= in_valid;
-    decoded.data <= in_data;
+    data_n <= ~in_data;
     decoded.sdp <= sdp;
     decoded.start <= start;
     decoded.endsym <= endsym;
@@ -131,9 +133,13 @@ module llx_rx_decode
     decoded.last_pktlen <= last_pktlen;
   end
 
+  // A copy register takes the inverted output of the register before it, so each holds the beat
+  // with the other polarity and neither needs an inverter.
   always_comb begin
     out = decoded;
     out.valid = decoded_valid;
   end
+
+  assign out_data = ~data_n;
 
 endmodule

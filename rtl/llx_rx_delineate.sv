@@ -6,6 +6,7 @@ module llx_rx_delineate
   input  logic            clk,
   input  logic            rst,
   input  rx_decoded_t     in,
+  input  logic [511:0]    in_data,
   input  logic [10:0]     max_index,
   input  logic            drop,               // the beat in the output register is lost
   output rx_delineated_t  out
@@ -115,7 +116,7 @@ module llx_rx_delineate
   logic [10:0] first_cut;
 
   assign last = in.last_start;
-  assign last_lane = in.data[32*last+12 +: 4];
+  assign last_lane = in_data[32*last+12 +: 4];
   logic [15:0][4:0] cut_after;                // cut position of an SDP in the granule
 
   always_comb begin
@@ -129,7 +130,7 @@ module llx_rx_delineate
   assign last_length = (in.last_pktlen == 11'd0) ? 11'd1 : in.last_pktlen;
   assign last_cut = ((last_length <= max_index) ? last_length : max_index) + {7'h7F, last};
   assign last_icrc = (in.last_pktlen >= 11'd6) & (in.last_pktlen <= max_index);
-  assign first_pktlen = {in.data[10:8], in.data[23:16]};
+  assign first_pktlen = {in_data[10:8], in_data[23:16]};
   assign first_length = (first_pktlen == 11'd0) ? 11'd1 : first_pktlen;
   assign first_cut = (first_length <= max_index) ? first_length : max_index;
 
@@ -196,14 +197,14 @@ module llx_rx_delineate
     logic [23:0] head_bytes;                  // bytes 1 to 3 of the SLP granule
 
     if (i == 0) begin : first
-      assign head_bytes = fc_second[i] ? in.data[8 +: 24] : delineated.data[488 +: 24];
+      assign head_bytes = fc_second[i] ? in_data[8 +: 24] : delineated.data[488 +: 24];
     end else begin : other
-      assign head_bytes = fc_second[i] ? in.data[64*i+8 +: 24] : in.data[64*i-24 +: 24];
+      assign head_bytes = fc_second[i] ? in_data[64*i+8 +: 24] : in_data[64*i-24 +: 24];
     end
 
     assign fc_second[i] = slp[2*i];
-    assign packet_bytes = fc_second[i] ? {in.data[64*i+32 +: 8], head_bytes} : {in.data[64*i +: 8], head_bytes};
-    assign crc_bytes = fc_second[i] ? in.data[64*i+40 +: 16] : in.data[64*i+8 +: 16];
+    assign packet_bytes = fc_second[i] ? {in_data[64*i+32 +: 8], head_bytes} : {in_data[64*i +: 8], head_bytes};
+    assign crc_bytes = fc_second[i] ? in_data[64*i+40 +: 16] : in_data[64*i+8 +: 16];
 
     llx_lpcrc u_lpcrc (
       .fc_bytes    (packet_bytes),
@@ -237,7 +238,7 @@ module llx_rx_delineate
 
   always_ff @(posedge clk) begin
     delineated.valid <= in.valid;
-    delineated.data <= in.data;
+    delineated.data <= in_data;
     delineated.sdp <= in.sdp;
     delineated.start <= in.start;
     delineated.endsym <= in.endsym;

@@ -67,45 +67,48 @@ module llx_rx_link
   logic [LANES-1:0][11:0]  lane_fctbs;
   logic [LANES-1:0][4:0]   lane_packets;
   logic [LANES-1:0][7:0]   lane_blocks;
-  logic [LANES-1:0]        step_fc;
-  logic [LANES-1:0][11:0]  step_fctbs;
-  logic [LANES-1:0][8:0]   step_blocks;         // blocks to add, after the last FCTBS
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_fc <= '0;
       lane_packets <= '0;
       lane_blocks <= '0;
-      step_fc <= '0;
-      step_blocks <= '0;
     end else begin
       lane_fc <= beat_fc;
       lane_packets <= beat_packets;
       lane_blocks <= beat_blocks;
-      step_fc <= lane_fc;
-      for (int v = 0; v < LANES; v++) begin
-        step_blocks[v] <= 9'(lane_packets[v]) + (lane_fc[v] ? 9'd0 : 9'(lane_blocks[v]));
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     lane_fctbs <= beat_fctbs;
-    step_fctbs <= lane_fctbs;
   end
 
   // CREDITS
+  // The registers that drive outputs hold their values inverted: the flip-flops have only an
+  // inverted output, which then needs no inverter, and the logic before them inverts for free.
   logic [LANES-1:0][11:0] abr;
+  logic [LANES-1:0][11:0] abr_n;
+  logic [LANES-1:0][11:0] credit_n;
+  logic [LANES-1:0][11:0] fccl_n;
+  logic [LANES-1:0][11:0] device_fccl_n;
 
+  assign abr = ~abr_n;
+  assign rx_abr = abr;
+  assign rx_credit = ~credit_n;
+  assign our_fccl = ~fccl_n;
+  assign dev_fccl = ~device_fccl_n;
+
+  // The last flow control packet of the beat sets ABR; data packets that end after it add to it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      abr <= '0;
+      abr_n <= '1;
     end else begin
       for (int v = 0; v < LANES; v++) begin
-        if (step_fc[v]) begin
-          abr[v] <= step_fctbs[v] + 12'(step_blocks[v]);
+        if (lane_fc[v]) begin
+          abr_n[v] <= ~(lane_fctbs[v] + 12'(lane_packets[v]));
         end else begin
-          abr[v] <= abr[v] + 12'(step_blocks[v]);
+          abr_n[v] <= ~(abr[v] + 12'(lane_packets[v]) + 12'(lane_blocks[v]));
         end
       end
     end
@@ -122,32 +125,23 @@ module llx_rx_link
   always_ff @(posedge clk) begin
     for (int v = 0; v < LANES; v++) begin
       if (beat_fc[v]) begin
-        dev_fccl[v] <= beat_fccl[v];
+        device_fccl_n[v] <= ~beat_fccl[v];
       end
     end
   end
 
-  // The buffer's counts and the advertised credit are registered before the sum, off
-  // the path from the receive buffer. Free descriptor entries are at most 511, so the
-  // cap of 2047 on the credit never applies.
-  logic [LANES-1:0][9:0] room;
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < LANES; v++) begin
-      room[v] <= (free_blocks[v] < 10'(free_desc[v])) ? free_blocks[v] : 10'(free_desc[v]);
-    end
-  end
-
+  // The buffer's counts are registered where they are made. Free descriptor entries are at
+  // most 511, so the cap of 2047 on the credit never applies.
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_credit <= '0;
-      rx_abr <= '0;
-      our_fccl <= '0;
+      credit_n <= '1;
+      fccl_n <= '1;
     end else begin
       for (int v = 0; v < LANES; v++) begin
-        rx_credit[v] <= override_valid[v] ? override_credit[v] : 12'(room[v]);
-        rx_abr[v] <= abr[v];
-        our_fccl[v] <= abr[v] + rx_credit[v];
+        logic [9:0] room;
+        room = (free_blocks[v] < 10'(free_desc[v])) ? free_blocks[v] : 10'(free_desc[v]);
+        credit_n[v] <= ~(override_valid[v] ? override_credit[v] : 12'(room));
+        fccl_n[v] <= ~(abr[v] + rx_credit[v]);
       end
     end
   end

@@ -1,6 +1,7 @@
 // Receive path: delineation, CRC check and credit tracking of the PCS receive beats.
 module llx_rx_path
   import llx_pkg::*;
+  import llx_crc_pkg::*;
   import llx_rx_pkg::*;
 #(
   parameter int CRC_SLOTS = 2
@@ -85,6 +86,7 @@ module llx_rx_path
 
   // DELINEATION
   rx_decoded_t     decoded;
+  logic [511:0]    decoded_data;
   rx_delineated_t  delineated;
   rx_entry_t       entry;
   logic            has_segment;
@@ -99,13 +101,15 @@ module llx_rx_path
     .cfg_rx_enable (cfg_rx_enable),
     .max_index     (max_index),
     .max_cut       (max_cut),
-    .out           (decoded)
+    .out           (decoded),
+    .out_data      (decoded_data)
   );
 
   llx_rx_delineate u_delineate (
     .clk       (clk),
     .rst       (rst),
     .in        (decoded),
+    .in_data   (decoded_data),
     .max_index (max_index),
     .drop      (drop),
     .out       (delineated)
@@ -123,33 +127,46 @@ module llx_rx_path
   assign cap_start = delineated.sdp;
 
   // SPLIT AND CRC ENGINE
-  logic                       part_valid;
-  rx_part_t                   part;
-  logic [SEGMENTS-1:0][15:0]  part_positions;
-  logic                       crc_in_valid;
-  logic [511:0]               crc_icrc_data;
-  logic [511:0]               crc_vcrc_data;
-  logic [15:0]                crc_start;
-  logic [15:0]                crc_end;
-  logic [CRC_SLOTS-1:0]       crc_valid;
-  logic [CRC_SLOTS-1:0][3:0]  crc_granule;
-  logic [CRC_SLOTS-1:0][31:0] crc_icrc;
-  logic [CRC_SLOTS-1:0][15:0] crc_vcrc_state;
+  // One CRC slot takes full rate only from 66-byte packets, which never split, so its queue is short.
+  localparam int SPLIT_DEPTH = (CRC_SLOTS == 1) ? 2 : RX_SPLIT_DEPTH;
 
-  llx_rx_split #(.CRC_SLOTS(CRC_SLOTS)) u_split (
-    .clk           (clk),
-    .rst           (rst),
-    .in_valid      (delineated.valid & has_segment),
-    .in_entry      (entry),
-    .drop          (drop),
-    .crc_valid     (crc_in_valid),
-    .crc_icrc_data (crc_icrc_data),
-    .crc_vcrc_data (crc_vcrc_data),
-    .crc_start     (crc_start),
-    .crc_end       (crc_end),
-    .part_valid    (part_valid),
-    .part          (part),
-    .part_positions(part_positions)
+  logic                        part_valid;
+  logic                        part_last;
+  logic [511:0]                part_data;
+  rx_segment_t [SEGMENTS-1:0]  part_segments;
+  rx_ending_t [SEGMENTS-1:0]   part_endings;
+  logic [10:0]                 part_run_index;
+  logic                        crc_in_valid;
+  logic [511:0]                crc_icrc_data;
+  logic [511:0]                crc_vcrc_data;
+  logic [15:0]                 crc_start;
+  logic [15:0]                 crc_end;
+  logic [CRC_SLOTS-1:0]        crc_valid;
+  logic [CRC_SLOTS-1:0][3:0]   crc_granule;
+  logic [CRC_SLOTS-1:0][31:0]  crc_icrc;
+  logic [CRC_SLOTS-1:0][15:0]  crc_vcrc_state;
+
+  llx_rx_split #(
+    .CRC_SLOTS (CRC_SLOTS),
+    .DEPTH     (SPLIT_DEPTH)
+  ) u_split (
+    .clk            (clk),
+    .rst            (rst),
+    .in_valid       (delineated.valid & has_segment),
+    .in_entry       (entry),
+    .in_data        (delineated.data),
+    .drop           (drop),
+    .crc_valid      (crc_in_valid),
+    .crc_icrc_data  (crc_icrc_data),
+    .crc_vcrc_data  (crc_vcrc_data),
+    .crc_start      (crc_start),
+    .crc_end        (crc_end),
+    .part_valid     (part_valid),
+    .part_last      (part_last),
+    .part_data      (part_data),
+    .part_segments  (part_segments),
+    .part_endings   (part_endings),
+    .part_run_index (part_run_index)
   );
 
   llx_crc_engine #(.CRC_SLOTS(CRC_SLOTS)) u_crc (
@@ -171,8 +188,12 @@ module llx_rx_path
     .clk            (clk),
     .rst            (rst),
     .part_valid     (part_valid),
-    .part           (part),
-    .part_positions (part_positions),
+    .part_last      (part_last),
+    .part_data      (part_data),
+    .part_segments  (part_segments),
+    .part_endings   (part_endings),
+    .part_run_index (part_run_index),
+    .part_crc_end   (crc_end),
     .crc_valid      (crc_valid),
     .crc_granule    (crc_granule),
     .crc_icrc       (crc_icrc),
@@ -211,47 +232,61 @@ module llx_rx_path
   );
 
   // ASSERTIONS
-  logic [SEGMENTS-1:0]                eop_segments;
-  logic [SEGMENTS-1:0]                segment_order;
-  logic [CRC_SLOTS-1:0][2:0]          eop_lane;
-  logic [CRC_SLOTS-1:0]               eop_present;
+  // End records follow the packet ends of the segments in order, at most END_LAG cycles later.
+  localparam int END_LAG = CRC_LATENCY + 1;
+
+  logic [SEGMENTS-1:0]  segment_order;
+  logic [SEGMENTS-1:0]  eop_segments;
+  logic [15:0][2:0]     eop_lane;
+  logic [15:0][7:0]     eop_time;
+  logic [3:0]           eop_write;
+  logic [3:0]           eop_read;
+  logic [7:0]           now;
 
   always_comb begin
-    int count;
     eop_segments = seg_valid & seg_eop;
     segment_order = '1;
-    eop_lane = '0;
-    eop_present = '0;
-    count = 0;
     for (int k = 0; k < SEGMENTS; k++) begin
       segment_order[k] = ~seg_valid[k] | (seg_first[k] <= seg_last[k]);
       if (k > 0) begin
         segment_order[k] = segment_order[k] & (~seg_valid[k] | (seg_valid[k-1] & (seg_last[k-1] < seg_first[k])));
       end
-      if (eop_segments[k]) begin
-        for (int j = 0; j < CRC_SLOTS; j++) begin
-          if (count == j) begin
-            eop_lane[j] = seg_lane[k];
-            eop_present[j] = 1'b1;
-          end
-        end
-        count = count + 1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      now <= '0;
+      eop_write <= '0;
+      eop_read <= '0;
+    end else begin
+      logic [3:0] write;
+      logic [3:0] read;
+      write = eop_write;
+      read = eop_read;
+      now <= now + 8'd1;
       assert (!crc_in_valid || $countones(crc_end) <= CRC_SLOTS)
         else $error("more than %0d ICRC ends in one engine beat", CRC_SLOTS);
       assert (&segment_order)
         else $error("receive segments out of order");
-      assert (eop_present == end_valid && $countones(eop_segments) <= CRC_SLOTS)
-        else $error("end records do not match the segments that end");
+      assert ($countones(eop_segments) <= CRC_SLOTS)
+        else $error("more packet ends than CRC slots in one part");
       for (int j = 0; j < CRC_SLOTS; j++) begin
-        assert (!end_valid[j] || end_lane[j] == eop_lane[j])
-          else $error("end record %0d is not on the lane of its segment", j);
+        if (end_valid[j]) begin
+          assert (read != write && eop_lane[read] == end_lane[j] && 8'(now - eop_time[read]) <= 8'(END_LAG))
+            else $error("end record %0d does not match the oldest packet end", j);
+          read = read + 4'd1;
+        end
       end
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (eop_segments[k]) begin
+          eop_lane[write] <= seg_lane[k];
+          eop_time[write] <= now;
+          write = write + 4'd1;
+        end
+      end
+      eop_write <= write;
+      eop_read <= read;
     end
   end
 

@@ -8,10 +8,10 @@ package llx_rx_pkg;
 
   // DECODED BEAT
   // Slot i of the per-start fields belongs to a start in granule i - 1, slot 0 to the
-  // packet that runs in from the previous beat (its header is in granule 0).
+  // packet that runs in from the previous beat (its header is in granule 0). The beat's
+  // data travels beside it.
   typedef struct packed {
     logic                      valid;
-    logic [511:0]              data;
     logic [15:0]               sdp;
     logic [15:0]               start;             // SDP or SLP in byte 0
     logic [15:0]               endsym;            // EGP or EBP in byte 3
@@ -63,9 +63,10 @@ package llx_rx_pkg;
 
   // SPLIT QUEUE ENTRY
   // Output flags (out_*) are per granule of the realigned beat, where granule x holds the
-  // last three bytes of wire granule x - 1 and byte 0 of wire granule x.
+  // last three bytes of wire granule x - 1 and byte 0 of wire granule x. The beat's data
+  // travels beside the entry.
   typedef struct packed {
-    logic [511:0]              data;
+    logic [15:0][2:0]          lane;              // VL bits 2:0 of each granule's byte 1
     logic [15:0]               start;
     logic [15:0]               crc_start;
     logic [15:0]               crc_end;
@@ -85,20 +86,35 @@ package llx_rx_pkg;
     logic                      cut_at_end;        // the next beat was lost
   } rx_entry_t;
 
-  // PART OF A BEAT, AS THE CHECK STAGES SEE IT
+  // SEGMENT AND END RECORD OF A PART
   typedef struct packed {
-    logic [511:0]              data;
-    logic [15:0]               crc_end;
-    logic [15:0]               out_eop;
-    logic [15:0]               out_ebp;
-    logic [15:0]               out_cut;
-    logic [15:0]               out_crc;
-    logic                      run_first;         // segment 0 is the packet running in
-    logic [2:0]                run_lane;
-    logic [10:0]               run_index;
-    logic                      last;              // last part of the beat
-    logic                      cut_running;       // the packet running out is cut here
-  } rx_part_t;
+    logic                      valid;
+    logic [2:0]                lane;
+    logic [3:0]                first;
+    logic [3:0]                last;
+    logic                      sop;
+    logic                      eop;
+  } rx_segment_t;
+
+  // How the packet of a segment with eop ends
+  typedef struct packed {
+    logic                      running;           // the packet started in an earlier beat
+    logic                      ebp;
+    logic                      cut;
+    logic                      crc;               // the check result is used
+  } rx_ending_t;
+
+  typedef struct packed {
+    logic                      valid;
+    logic [2:0]                lane;
+    logic [3:0]                position;          // last stored granule
+    logic [10:0]               granules;
+    logic                      ebp;
+    logic                      cut;
+    logic                      crc;               // the check result is used
+    logic                      pending;           // the result came with the part before
+    logic [1:0]                slot;              // engine slot of its ICRC end
+  } rx_record_t;
 
   // SCANS
   // y[x] = gen[x] | prop[x] & y[x-1], with y[-1] = init, in four levels.

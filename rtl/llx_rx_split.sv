@@ -1,191 +1,234 @@
-// Split queue: hands each beat to the CRC engine in parts that hold at most CRC_SLOTS ends.
+// Split queue: hands each beat to the CRC engine and the receive buffer in parts that hold at most CRC_SLOTS ends.
 module llx_rx_split
   import llx_pkg::*;
   import llx_rx_pkg::*;
 #(
-  parameter int CRC_SLOTS = 2
+  parameter int CRC_SLOTS = 2,
+  parameter int DEPTH = 4                               // beats, a power of two
 ) (
-  input  logic          clk,
-  input  logic          rst,
-  input  logic          in_valid,
-  input  rx_entry_t     in_entry,
-  output logic          drop,                 // the beat finds the queue full
-  output logic          crc_valid,
-  output logic [511:0]  crc_icrc_data,
-  output logic [511:0]  crc_vcrc_data,
-  output logic [15:0]   crc_start,
-  output logic [15:0]   crc_end,
-  output logic          part_valid,
-  output rx_part_t      part,
-  output logic [CRC_SLOTS:0][15:0] part_positions  // output granules of segment k of the part
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         in_valid,
+  input  rx_entry_t                    in_entry,
+  input  logic [511:0]                 in_data,
+  output logic                         drop,             // the beat finds the queue full
+  output logic                         crc_valid,
+  output logic [511:0]                 crc_icrc_data,
+  output logic [511:0]                 crc_vcrc_data,
+  output logic [15:0]                  crc_start,
+  output logic [15:0]                  crc_end,
+  output logic                         part_valid,
+  output logic                         part_last,        // last part of its beat
+  output logic [511:0]                 part_data,
+  output rx_segment_t [CRC_SLOTS:0]    part_segments,
+  output rx_ending_t [CRC_SLOTS:0]     part_endings,
+  output logic [10:0]                  part_run_index
 );
 
-  localparam int DEPTH = RX_SPLIT_DEPTH;
+  localparam int SEGMENTS = CRC_SLOTS + 1;
+  localparam int INDEX = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  function automatic logic [3:0] encode(logic [15:0] onehot);
+    logic [3:0] position;
+    for (int b = 0; b < 4; b++) begin
+      position[b] = 1'b0;
+      for (int x = 0; x < GRANULES; x++) begin
+        if (((x >> b) & 1) == 1) begin
+          position[b] = position[b] | onehot[x];
+        end
+      end
+    end
+    return position;
+  endfunction
+
   // QUEUE
-  // Entry 0 is the beat being split. A beat within the limits goes in one part; any
-  // other beat goes in parts of CRC_SLOTS segments, which cannot hold more ends.
+  // A ring of beats; each entry is written once and read by the head pointer. A beat within the
+  // limits goes in one part, any other in parts of CRC_SLOTS segments, which cannot hold more ends.
+  // The data is held inverted, taken from the inverted output of the register before.
   rx_entry_t               entries [DEPTH];
+  logic [511:0]            data_n [DEPTH];
+  logic [511:0]            head_data;
+  logic [INDEX-1:0]        read_pointer;
+  logic [INDEX-1:0]        write_pointer;
+  logic [INDEX-1:0]        tail_pointer;
   logic [COUNT_BITS-1:0]   count;
-  logic [4:0]              first_segment;
-  logic [4:0]              next_segment;
-  logic [15:0]             in_part;           // wire granules of the part
-  logic                    last;              // the part is the last of the head
+  logic [4:0]              first_segment;         // of the part at the head
+  logic                    last;
   rx_entry_t               head;
   logic                    head_valid;
   logic                    pop;
   logic                    full;
   logic                    push;
-  logic [COUNT_BITS-1:0]   slot;
-  rx_entry_t               tail;
   logic                    tail_running;
 
-  assign head = entries[0];
+  assign head = entries[read_pointer];
+  assign head_data = ~data_n[read_pointer];
   assign head_valid = count != '0;
-
   assign pop = head_valid & last;
   assign full = (count == COUNT_BITS'(DEPTH)) & ~pop;
   assign push = in_valid & ~full;
   assign drop = in_valid & full;
-  assign slot = count - COUNT_BITS'(pop);
 
   // A lost beat cuts the packet that runs into it at the end of the last kept beat.
-  assign tail = entries[DEPTH-1];
-  assign tail_running = tail.out_valid[15] & ~tail.out_eop[15];
+  assign tail_pointer = write_pointer - INDEX'(1);
+  assign tail_running = entries[tail_pointer].out_valid[15] & ~entries[tail_pointer].out_eop[15];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      first_segment <= 5'd0;
-      next_segment <= 5'(CRC_SLOTS);
+      read_pointer <= '0;
+      write_pointer <= '0;
     end else begin
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      if (pop) begin
-        first_segment <= 5'd0;
-        next_segment <= 5'(CRC_SLOTS);
-      end else if (head_valid) begin
-        first_segment <= next_segment;
-        next_segment <= next_segment + 5'(CRC_SLOTS);
-      end
-    end
-  end
-
-  // The granules of the next part, and whether it is the last, are found a cycle ahead,
-  // off the paths into the engine and the queue: the first part of the next head, or
-  // the next part of this one.
-  rx_entry_t next_head;
-
-  assign next_head = (count >= COUNT_BITS'(2)) ? entries[1] : in_entry;
-
-  always_ff @(posedge clk) begin
-    if (pop || !head_valid) begin
-      last <= next_head.one_part | (next_head.segments <= 5'(CRC_SLOTS));
-    end else begin
-      last <= head.one_part | (next_segment + 5'(CRC_SLOTS) >= head.segments);
-    end
-    for (int x = 0; x < GRANULES; x++) begin
-      if (pop || !head_valid) begin
-        in_part[x] <= next_head.one_part | (next_head.segment[x] < 5'(CRC_SLOTS));
-      end else begin
-        in_part[x] <= (head.segment[x] >= next_segment) & (head.segment[x] < next_segment + 5'(CRC_SLOTS));
-      end
+      read_pointer <= read_pointer + INDEX'(pop);
+      write_pointer <= write_pointer + INDEX'(push);
     end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : entry
-    if (i < DEPTH - 1) begin : inner
-      always_ff @(posedge clk) begin
-        if (push && slot == COUNT_BITS'(i)) begin
-          entries[i] <= in_entry;
-        end else if (pop) begin
-          entries[i] <= entries[i+1];
-        end
-      end
-    end else begin : outer
-      always_ff @(posedge clk) begin
-        if (push && slot == COUNT_BITS'(i)) begin
-          entries[i] <= in_entry;
-        end else if (drop) begin
-          entries[i].cut_at_end <= 1'b1;
-          if (tail_running) begin
-            entries[i].one_part <= tail.one_part_cut;
-          end
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == INDEX'(i)) begin
+        entries[i] <= in_entry;
+        data_n[i] <= ~in_data;
+      end else if (drop && tail_pointer == INDEX'(i)) begin
+        entries[i].cut_at_end <= 1'b1;
+        if (tail_running) begin
+          entries[i].one_part <= entries[i].one_part_cut;
         end
       end
     end
   end
 
-  // CRC ENGINE INPUTS
-  // The engine registers its inputs, so the part is masked straight from the queue head.
-  // Bytes outside the ICRC coverage are zeroed, and VL and Resv8a (byte 1 of the SDP
-  // granule and of the fourth granule) are forced to ones in the ICRC copy.
-  logic [15:0] resv;
+  // NEXT PART
+  // The segments and end records of the next part are found a cycle ahead and registered, so that
+  // the part leaves for the receive buffer straight from the head: the next part of this beat,
+  // the first part of the next beat in the queue, or the first part of the beat coming in.
+  logic        advance;
+  logic        next_valid;
+  rx_entry_t   next;
+  logic [4:0]  next_first;
+  logic        next_last;
+  logic [15:0] next_in_part;
+  logic [15:0] next_crc_end;
+
+  assign advance = pop | ~head_valid;
+  assign next_valid = ~advance | (count >= COUNT_BITS'(2)) | push;
+  assign next = ~advance ? head : (count >= COUNT_BITS'(2)) ? entries[read_pointer + INDEX'(1)] : in_entry;
+  assign next_first = advance ? 5'd0 : first_segment + 5'(CRC_SLOTS);
+  assign next_last = next.one_part | (next_first + 5'(CRC_SLOTS) >= next.segments);
 
   always_comb begin
     for (int x = 0; x < GRANULES; x++) begin
-      if (x >= 3) begin
-        resv[x] = head.crc_start[x-3] & ~head.start[x-2] & ~head.start[x-1] & ~head.start[x];
-      end else begin
-        resv[x] = head.run_stored & (head.run_index == 11'(3 - x)) & ~|(head.start & 16'((32'h2 << x) - 1));
-      end
+      next_in_part[x] = next.one_part | ((next.segment[x] >= next_first) & (next.segment[x] < next_first + 5'(CRC_SLOTS)));
     end
   end
 
-  assign crc_valid = head_valid;
-  assign crc_start = head.crc_start & in_part;
-  assign crc_end = head.crc_end & in_part;
+  assign next_crc_end = next.crc_end & next_in_part;
 
-  always_comb begin
-    for (int g = 0; g < GRANULES; g++) begin
-      logic cover_first;
-      logic cover_rest;
-      cover_first = ((head.covered[g] & ~head.crc_start[g]) | head.crc_end[g]) & in_part[g];
-      cover_rest = head.covered[g] & in_part[g];
-      crc_vcrc_data[32*g +: 8] = head.data[32*g +: 8] & {8{cover_first}};
-      crc_vcrc_data[32*g+8 +: 24] = head.data[32*g+8 +: 24] & {24{cover_rest}};
-      crc_icrc_data[32*g +: 32] = crc_vcrc_data[32*g +: 32];
-      crc_icrc_data[32*g+8 +: 8] = crc_vcrc_data[32*g+8 +: 8] | {{4{crc_start[g]}}, 4'h0}
-                                 | {8{resv[g] & cover_rest}};
-    end
-  end
-
-  // PART REGISTER
   // Output granule x belongs to the kept packet of wire granule x - 1.
-  logic [CRC_SLOTS:0][15:0] positions;
+  rx_segment_t [SEGMENTS-1:0]  segments;
+  rx_ending_t [SEGMENTS-1:0]   endings;
 
   always_comb begin
-    for (int k = 0; k < CRC_SLOTS + 1; k++) begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [15:0] positions;
+      logic [15:0] first_hot;
+      logic [15:0] last_hot;
+      logic [2:0]  lane;
+      logic        running;
+      logic        cut_running;
+      logic [3:0]  first;
+      logic [3:0]  position;
       for (int x = 0; x < GRANULES; x++) begin
         logic [4:0] segment;
-        segment = (x == 0) ? 5'd0 : head.segment[x-1];
-        positions[k][x] = head.out_valid[x] & (segment == first_segment + 5'(k)) & (head.one_part | (k < CRC_SLOTS));
+        segment = (x == 0) ? 5'd0 : next.segment[x-1];
+        positions[x] = next.out_valid[x] & (segment == next_first + 5'(k)) & (next.one_part | (k < CRC_SLOTS));
       end
+      first_hot = positions & ~(positions << 1);
+      last_hot = positions & ~(positions >> 1);
+      running = (k == 0) & next.run_stored & (next_first == 5'd0);
+      lane = 3'd0;
+      for (int x = 1; x < GRANULES; x++) begin
+        lane = lane | (next.lane[x-1] & {3{first_hot[x]}});
+      end
+      cut_running = next_last & next.cut_at_end & next.out_valid[15] & ~next.out_eop[15] & last_hot[15];
+      first = encode(first_hot);
+      position = encode(last_hot);
+
+      segments[k].valid = next_valid & |positions;
+      segments[k].lane = running ? next.run_lane : lane;
+      segments[k].first = first;
+      segments[k].last = position;
+      segments[k].sop = ~running | (next.run_index == 11'd1);
+      segments[k].eop = |(last_hot & next.out_eop) | cut_running;
+
+      endings[k].running = running;
+      endings[k].ebp = |(last_hot & next.out_ebp);
+      endings[k].cut = |(last_hot & next.out_cut) | cut_running;
+      endings[k].crc = |(last_hot & next.out_crc);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      part_valid <= 1'b0;
+      first_segment <= 5'd0;
+      part_segments <= '0;
     end else begin
-      part_valid <= head_valid;
+      first_segment <= next_first;
+      part_segments <= segments;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_valid) begin
-      part.data <= head.data;
-      part.crc_end <= crc_end;
-      part_positions <= positions;
-      part.out_eop <= head.out_eop;
-      part.out_ebp <= head.out_ebp;
-      part.out_cut <= head.out_cut;
-      part.out_crc <= head.out_crc;
-      part.run_first <= head.run_stored & (first_segment == 5'd0);
-      part.run_lane <= head.run_lane;
-      part.run_index <= head.run_index;
-      part.last <= last;
-      part.cut_running <= last & head.cut_at_end & head.out_valid[15] & ~head.out_eop[15];
+    last <= next_last;
+    part_endings <= endings;
+    part_run_index <= next.run_index;
+  end
+
+  assign part_valid = head_valid;
+  assign part_last = last;
+  assign part_data = head_data;
+
+  // CRC ENGINE INPUTS
+  // The engine registers its inputs, so the part is masked straight from the queue head, with
+  // masks found a cycle ahead. Bytes outside the ICRC coverage are zeroed, and VL and Resv8a
+  // (byte 1 of the SDP granule and of the fourth granule) are forced to ones in the ICRC copy.
+  logic [15:0] resv;
+  logic [15:0] cover_first;
+  logic [15:0] cover_rest;
+  logic [15:0] force_lane;
+  logic [15:0] force_resv;
+
+  always_comb begin
+    for (int x = 0; x < GRANULES; x++) begin
+      if (x >= 3) begin
+        resv[x] = next.crc_start[x-3] & ~next.start[x-2] & ~next.start[x-1] & ~next.start[x];
+      end else begin
+        resv[x] = next.run_stored & (next.run_index == 11'(3 - x)) & ~|(next.start & 16'((32'h2 << x) - 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GRANULES; g++) begin
+      cover_first[g] <= ((next.covered[g] & ~next.crc_start[g]) | next.crc_end[g]) & next_in_part[g];
+      cover_rest[g] <= next.covered[g] & next_in_part[g];
+      force_lane[g] <= next.crc_start[g] & next_in_part[g];
+      force_resv[g] <= resv[g] & next.covered[g] & next_in_part[g];
+    end
+    crc_end <= next_crc_end;
+  end
+
+  assign crc_valid = head_valid;
+  assign crc_start = force_lane;
+
+  always_comb begin
+    for (int g = 0; g < GRANULES; g++) begin
+      crc_vcrc_data[32*g +: 8] = head_data[32*g +: 8] & {8{cover_first[g]}};
+      crc_vcrc_data[32*g+8 +: 24] = head_data[32*g+8 +: 24] & {24{cover_rest[g]}};
+      crc_icrc_data[32*g +: 32] = crc_vcrc_data[32*g +: 32];
+      crc_icrc_data[32*g+8 +: 8] = crc_vcrc_data[32*g+8 +: 8] | {{4{force_lane[g]}}, 4'h0} | {8{force_resv[g]}};
     end
   end
 

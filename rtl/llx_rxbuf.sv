@@ -40,26 +40,19 @@ module llx_rxbuf
 );
 
   localparam int SEGMENTS = CRC_SLOTS + 1;
-  localparam int POOL = 16;             // half-word registers: one open per lane, the rest waiting
-  localparam int PENDING = 16;          // finished packets awaiting their end record
-  localparam int DESC_QUEUE = 8;         // descriptors waiting per file
+  localparam int POOL = (CRC_SLOTS == 1) ? 18 : 16;        // half-word registers, open and waiting
+  localparam int PENDING = (CRC_SLOTS == 1) ? 8 : 16;      // packets awaiting their end record
+  localparam int DESC_QUEUE = 8;                           // descriptors waiting per file
 
   // SLOTS
-  // The memory operation at the end of a cycle follows the phase of the cycle before: after an
-  // even phase it is a read, otherwise a write. After a divider sync stretches a clk_half
-  // cycle, two write slots follow each other and reads keep one slot per clk_half cycle.
-  logic read_slot;
+  // The memory operation at the end of a cycle of even phase is a read, and at the end of any other
+  // cycle a write, so the data read is there at the next clk_half edge. After a divider sync stretches
+  // a clk_half cycle, two write slots follow each other; read slots never do.
   logic even_cycle;
+  logic read_slot;
 
   assign even_cycle = ~link_phase[0];
-
-  always_ff @(posedge link_clock) begin
-    if (link_reset) begin
-      read_slot <= 1'b0;
-    end else begin
-      read_slot <= even_cycle;
-    end
-  end
+  assign read_slot = even_cycle;
 
   // DESCRIPTOR REGIONS
   // A lane's descriptors must alternate between the two files to be written in order, so a
@@ -113,6 +106,7 @@ module llx_rxbuf
     .seg_sop            (seg_sop),
     .seg_eop            (seg_eop),
     .write_slot         (~read_slot),
+    .write_next         (even_cycle),
     .bank_write         (bank_write),
     .bank_address       (bank_address),
     .bank_data          (bank_data),
@@ -169,22 +163,32 @@ module llx_rxbuf
     .stat            (stat)
   );
 
-  llx_desc_queue #(
-    .PUSHES    (CRC_SLOTS),
-    .DEPTH     (DESC_QUEUE),
-    .TAG_WIDTH (3)
-  ) u_desc_queue (
-    .clk          (link_clock),
-    .rst          (link_reset),
-    .push_valid   (desc_valid),
-    .push_entry   (desc_entry),
-    .push_data    (desc_data),
-    .push_tag     (desc_lane),
-    .file_write   (file_write),
-    .file_address (file_write_address),
-    .file_data    (file_write_data),
-    .file_tag     (file_write_lane)
-  );
+  // One descriptor a cycle goes straight to its file; more wait in a queue per file.
+  if (CRC_SLOTS == 1) begin : g_direct
+    for (genvar f = 0; f < 2; f++) begin : g_file
+      assign file_write[f] = desc_valid[0] & (desc_entry[0][0] == f[0]);
+      assign file_write_address[f] = desc_entry[0][7:1];
+      assign file_write_data[f] = desc_data[0];
+      assign file_write_lane[f] = desc_lane[0];
+    end
+  end else begin : g_queued
+    llx_desc_queue #(
+      .PUSHES    (CRC_SLOTS),
+      .DEPTH     (DESC_QUEUE),
+      .TAG_WIDTH (3)
+    ) u_desc_queue (
+      .clk          (link_clock),
+      .rst          (link_reset),
+      .push_valid   (desc_valid),
+      .push_entry   (desc_entry),
+      .push_data    (desc_data),
+      .push_tag     (desc_lane),
+      .file_write   (file_write),
+      .file_address (file_write_address),
+      .file_data    (file_write_data),
+      .file_tag     (file_write_lane)
+    );
+  end
 
   // READ SIDE
   logic                row_read;
@@ -194,7 +198,10 @@ module llx_rxbuf
   logic [1:0][6:0]     file_read_address;
   logic [1:0][63:0]    file_read_data;
 
-  llx_rxbuf_read u_read (
+  llx_rxbuf_read #(
+    .PAIRS  ((CRC_SLOTS == 1) ? 1 : 2),
+    .PUSHES (CRC_SLOTS)
+  ) u_read (
     .link_clock         (link_clock),
     .link_reset         (link_reset),
     .half_clock         (half_clock),

@@ -36,7 +36,8 @@ module llx_rxbuf_end
   } packet_t;
 
   // PACKETS AWAITING THEIR END RECORD
-  // End records come in packet order, so the oldest waiting packet is the one that each closes.
+  // End records come in packet order, three or more cycles after the packet's last segment, when
+  // the packet is queued here, so the oldest waiting packet is the one that each closes.
   packet_t [DEPTH-1:0]  pending;
   logic [INDEX-1:0]     read_pointer;
   logic [INDEX-1:0]     write_pointer;
@@ -51,26 +52,6 @@ module llx_rxbuf_end
         slot = slot + INDEX'(1);
       end
     end
-  end
-
-  // End records wait three cycles, so that the packets that they close have been queued.
-  logic [2:0][CRC_SLOTS-1:0]        delayed_valid;
-  logic [2:0][CRC_SLOTS-1:0][2:0]   delayed_lane;
-  logic [2:0][CRC_SLOTS-1:0][3:0]   delayed_status;
-  logic [2:0][CRC_SLOTS-1:0][15:0]  delayed_vcrc;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      delayed_valid <= '0;
-    end else begin
-      delayed_valid <= {delayed_valid[1:0], end_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delayed_lane <= {delayed_lane[1:0], end_lane};
-    delayed_status <= {delayed_status[1:0], end_status};
-    delayed_vcrc <= {delayed_vcrc[1:0], end_vcrc};
   end
 
   // DESCRIPTORS
@@ -109,14 +90,14 @@ module llx_rxbuf_end
       logic [3:0] status;
       logic cut;
       packet = pending[slot];
-      status = delayed_status[2][i];
+      status = end_status[i];
       cut = status[2] | packet.cut;
-      formed_valid[i] = delayed_valid[2][i] & ~packet.dropped;
+      formed_valid[i] = end_valid[i] & ~packet.dropped;
       formed_entry[i] = packet.entry;
-      formed_lane[i] = delayed_lane[2][i];
-      formed_data[i] = {number, delayed_vcrc[2][i], 4'd0, status[3], cut, status[1:0], 1'b0,
-                      packet.granules, packet.new_word, delayed_lane[2][i]};
-      if (delayed_valid[2][i]) begin
+      formed_lane[i] = end_lane[i];
+      formed_data[i] = {number, end_vcrc[i], 4'd0, status[3], cut, status[1:0], 1'b0,
+                      packet.granules, packet.new_word, end_lane[i]};
+      if (end_valid[i]) begin
         slot = slot + INDEX'(1);
       end
       if (formed_valid[i]) begin
@@ -126,7 +107,7 @@ module llx_rxbuf_end
         counted[STAT_RX_BAD_VCRC] = counted[STAT_RX_BAD_VCRC] + 4'(!status[1]);
       end
       // A packet that found no descriptor entry is lost whole and counted as cut.
-      if (delayed_valid[2][i] & (packet.dropped | cut)) begin
+      if (end_valid[i] & (packet.dropped | cut)) begin
         counted[STAT_RX_CUT] = counted[STAT_RX_CUT] + 4'd1;
       end
     end
@@ -148,7 +129,7 @@ module llx_rxbuf_end
         pushes = pushes + INDEX'(packet_valid[k]);
       end
       for (int i = 0; i < CRC_SLOTS; i++) begin
-        pops = pops + INDEX'(delayed_valid[2][i]);
+        pops = pops + INDEX'(end_valid[i]);
         numbered = numbered + 24'(formed_valid[i]);
       end
       write_pointer <= write_pointer + pushes;

@@ -1,7 +1,10 @@
-// Receive buffer read side: chooses rows and descriptors, reads them and hands them to the half domain.
+// Receive buffer read side: chooses rows and descriptors and reads them for the analyzer port.
 module llx_rxbuf_read
   import llx_pkg::*;
-(
+#(
+  parameter int PAIRS = 2,                                // descriptor pairs per transfer, 1 or 2
+  parameter int PUSHES = 2                                // descriptors written per cycle, at most
+) (
   input  logic                          link_clock,
   input  logic                          link_reset,
   input  logic                          half_clock,
@@ -38,17 +41,20 @@ module llx_rxbuf_read
   output logic [255:0]                  out_desc
 );
 
-  // A cycle of even phase starts with a clk_half edge. Transfers are issued in such cycles and
-  // read at the end of the next one, so that the read register is loaded one link period ahead
-  // of a clk_half edge.
+  localparam int MOST = 2 * PAIRS;                        // descriptors per transfer
+
+  // A cycle of even phase starts with a clk_half edge. A transfer is issued in such a cycle and its
+  // row and descriptors are read at the end of it, so the memories hold them through the next cycle,
+  // and the analyzer port's boundary register takes them straight from the memories at the clk_half
+  // edge that ends it. Bank 0 holds the first half of a row for even lanes and the second half for
+  // odd lanes.
   typedef struct packed {
     logic       word;
     logic [2:0] lane;
     logic [7:0] row;
-    logic [2:0] count;         // descriptors, 0 to 4
+    logic [2:0] count;         // descriptors, 0 to MOST
     logic [2:0] desc_lane;
     logic [7:0] entry;         // first descriptor entry
-    logic       set;           // register set of the first descriptor pair
   } transfer_t;
 
   // LANE READ STATE
@@ -57,7 +63,6 @@ module llx_rxbuf_read
   logic [LANES-1:0][7:0]  desc_offset;
   logic [LANES-1:0][8:0]  sent;
   logic [LANES-1:0][8:0]  ready;
-  logic [LANES-1:0][1:0][8:0] done;
   logic [LANES-1:0][1:0]  mark_valid;
   logic [LANES-1:0][1:0][8:0] mark_row;
   logic [LANES-1:0][1:0][8:0] mark_count;
@@ -65,24 +70,54 @@ module llx_rxbuf_read
   logic [LANES-1:0]       readable;
   logic [LANES-1:0][8:0]  sendable;
 
-  // Descriptors written in order: the lane's descriptors alternate files from the parity of its
-  // first entry, and each file writes in order, so the shorter run of the two bounds the prefix.
+  // Descriptors written, in order
   logic [LANES-1:0][8:0]  written;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [8:0] first;
-      logic [8:0] other;
-      logic [8:0] lead;
-      first = done[lane][cfg_desc_base[lane][0]];
-      other = done[lane][~cfg_desc_base[lane][0]];
-      lead = first - other;
-      if (cfg_desc_size[lane] == 9'd1) begin
-        written[lane] = first;
-      end else if (lead != 9'd0 && lead < 9'd256) begin
-        written[lane] = {other[7:0], 1'b1};
+  if (PUSHES == 1) begin : g_in_order
+    // One descriptor a cycle is written a cycle after it comes, whichever file takes it.
+    always_ff @(posedge link_clock) begin
+      if (link_reset) begin
+        written <= '0;
       end else begin
-        written[lane] = {first[7:0], 1'b0};
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic one;
+          one = (done_valid[0] & (done_lane[0] == 3'(lane))) | (done_valid[1] & (done_lane[1] == 3'(lane)));
+          written[lane] <= written[lane] + 9'(one);
+        end
+      end
+    end
+  end else begin : g_two_files
+    // The lane's descriptors alternate files from the parity of its first entry, and each file
+    // writes in order, so the shorter run of the two bounds the prefix.
+    logic [LANES-1:0][1:0][8:0] done;
+
+    always_ff @(posedge link_clock) begin
+      if (link_reset) begin
+        done <= '0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int f = 0; f < 2; f++) begin
+            done[lane][f] <= done[lane][f] + 9'(done_valid[f] & (done_lane[f] == 3'(lane)));
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [8:0] first;
+        logic [8:0] other;
+        logic [8:0] lead;
+        first = done[lane][cfg_desc_base[lane][0]];
+        other = done[lane][~cfg_desc_base[lane][0]];
+        lead = first - other;
+        if (cfg_desc_size[lane] == 9'd1) begin
+          written[lane] = first;
+        end else if (lead != 9'd0 && lead < 9'd256) begin
+          written[lane] = {other[7:0], 1'b1};
+        end else begin
+          written[lane] = {first[7:0], 1'b0};
+        end
       end
     end
   end
@@ -118,10 +153,12 @@ module llx_rxbuf_read
   logic [2:0] word_turn;
   logic [2:0] desc_turn;
 
-  // Each lane's candidate word and descriptor group, then one of each, round robin
-  logic [LANES-1:0][7:0]  lane_row;
-  logic [LANES-1:0][7:0]  lane_entry;
-  logic [LANES-1:0][2:0]  lane_count;
+  // Each lane's candidate word and descriptor group, then one lane for each, round robin
+  logic [LANES-1:0][7:0] lane_row;
+  logic [LANES-1:0][7:0] lane_entry;
+  logic [LANES-1:0][2:0] lane_count;
+  transfer_t             choice;
+  logic                  choice_any;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -131,87 +168,75 @@ module llx_rxbuf_read
       lane_entry[lane] = cfg_desc_base[lane] + desc_offset[lane];
       to_wrap = cfg_desc_size[lane] - 9'(desc_offset[lane]);
       most = (sendable[lane] < to_wrap) ? sendable[lane] : to_wrap;
-      lane_count[lane] = (most > 9'd4) ? 3'd4 : 3'(most);
+      lane_count[lane] = (most > 9'(MOST)) ? 3'(MOST) : 3'(most);
     end
   end
 
+  always_comb begin
+    logic       word_found;
+    logic       desc_found;
+    logic [2:0] word_lane;
+    logic [2:0] desc_lane;
+    word_found = 1'b0;
+    desc_found = 1'b0;
+    word_lane = '0;
+    desc_lane = '0;
+    for (int step = 0; step < LANES; step++) begin
+      logic [2:0] lane;
+      lane = word_turn + 3'(step);
+      if (!word_found && readable[lane]) begin
+        word_found = 1'b1;
+        word_lane = lane;
+      end
+    end
+    for (int step = 0; step < LANES; step++) begin
+      logic [2:0] lane;
+      lane = desc_turn + 3'(step);
+      if (!desc_found && lane_count[lane] != 3'd0) begin
+        desc_found = 1'b1;
+        desc_lane = lane;
+      end
+    end
+    choice.word = word_found;
+    choice.lane = word_lane;
+    choice.row = lane_row[word_lane];
+    choice.desc_lane = desc_lane;
+    choice.entry = lane_entry[desc_lane];
+    choice.count = lane_count[desc_lane];
+    choice_any = word_found | desc_found;
+  end
+
+  // The choice is made in the cycle before an issue, from the state that the last issue left.
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
       selected_any <= 1'b0;
       selected <= '0;
-    end else begin
-      transfer_t choice;
-      logic word_found;
-      logic desc_found;
-      choice = '0;
-      word_found = 1'b0;
-      desc_found = 1'b0;
-      for (int step = 0; step < LANES; step++) begin
-        logic [2:0] lane;
-        lane = word_turn + 3'(step);
-        if (!word_found && readable[lane]) begin
-          word_found = 1'b1;
-          choice.word = 1'b1;
-          choice.lane = lane;
-          choice.row = lane_row[lane];
-        end
-      end
-      for (int step = 0; step < LANES; step++) begin
-        logic [2:0] lane;
-        lane = desc_turn + 3'(step);
-        if (!desc_found && lane_count[lane] != 3'd0) begin
-          desc_found = 1'b1;
-          choice.desc_lane = lane;
-          choice.entry = lane_entry[lane];
-          choice.count = lane_count[lane];
-        end
-      end
+    end else if (!even_cycle) begin
       selected <= choice;
-      selected_any <= word_found | desc_found;
+      selected_any <= choice_any;
     end
   end
 
   // ISSUE AND REPLAY
-  // The read register holds its transfer until the half domain takes it. A transfer that comes
-  // back from the buffer while the register is still full is dropped and issued again at the
-  // next issue cycle, in order; the buffer and the descriptor files are not changed by a read.
-  transfer_t  last;
-  transfer_t  issue;
-  logic       issue_valid;
-  logic       fetch_valid;
-  logic       fetch_word;
-  logic [2:0] fetch_lane;
-  logic [2:0] fetch_count;
-  logic [2:0] fetch_desc_lane;
-  logic       fetch_set;
-  logic       fetch_odd;
-  logic       held_valid;
-  logic       held_word;
-  logic [2:0] held_lane;
-  logic [2:0] held_count;
-  logic [2:0] held_desc_lane;
-  logic       held_set;
-  logic       drop_flag;
-  logic       captured;
-  logic       set_turn;
-
-  logic       register_free;
-  logic       returning_dropped;
+  // A transfer counts as taken once the port's boundary register took it at the clk_half edge after
+  // its read. One that was not taken (the analyzer held its last transfer, or a divider sync put off
+  // the edge) is issued again in the next even cycle, in order; reads change neither the buffer nor
+  // the descriptor files.
+  transfer_t  last;                      // the transfer issued last
+  logic       pending;                   // last was issued and not yet taken
+  logic       presented;                 // last was read at the end of the previous cycle
+  logic       captured;                  // clk_half: the port took the transfer at the last edge
+  logic       taken;
   logic       replay;
   logic       fresh;
+  logic       issue;
   transfer_t  chosen;
 
-  assign register_free = ~held_valid | (even_cycle & captured);
-  assign returning_dropped = fetch_valid & ~register_free;
-  assign replay = even_cycle & (drop_flag | returning_dropped);
+  assign taken = even_cycle & pending & captured;
+  assign replay = even_cycle & pending & ~captured;
   assign fresh = even_cycle & ~replay & selected_any;
-
-  always_comb begin
-    chosen = replay ? last : selected;
-    if (fresh) begin
-      chosen.set = set_turn;
-    end
-  end
+  assign issue = replay | fresh;
+  assign chosen = replay ? last : selected;
 
   always_comb begin
     sent_next = sent;
@@ -232,11 +257,8 @@ module llx_rxbuf_read
 
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
-      issue_valid <= 1'b0;
-      fetch_valid <= 1'b0;
-      held_valid <= 1'b0;
-      drop_flag <= 1'b0;
-      set_turn <= 1'b0;
+      pending <= 1'b0;
+      presented <= 1'b0;
       word_turn <= '0;
       desc_turn <= '0;
       read_row <= '0;
@@ -244,16 +266,11 @@ module llx_rxbuf_read
       desc_offset <= '0;
       sent <= '0;
     end else begin
-      issue_valid <= replay | fresh;
-      fetch_valid <= issue_valid;
-      drop_flag <= even_cycle ? 1'b0 : (drop_flag | returning_dropped);
-      if (fetch_valid & register_free) begin
-        held_valid <= 1'b1;
-      end else if (even_cycle & captured) begin
-        held_valid <= 1'b0;
+      presented <= issue;
+      if (even_cycle) begin
+        pending <= issue;
       end
       if (fresh) begin
-        set_turn <= ~set_turn;
         if (selected.word) begin
           read_row[selected.lane] <= (9'(read_row[selected.lane]) + 9'd1 >= cfg_region_rows[selected.lane])
                                    ? 8'd0 : read_row[selected.lane] + 8'd1;
@@ -270,85 +287,67 @@ module llx_rxbuf_read
   end
 
   always_ff @(posedge link_clock) begin
-    if (replay | fresh) begin
+    if (issue) begin
       last <= chosen;
-      issue <= chosen;
-    end
-    fetch_word <= issue.word;
-    fetch_lane <= issue.lane;
-    fetch_count <= issue.count;
-    fetch_desc_lane <= issue.desc_lane;
-    fetch_set <= issue.set;
-    fetch_odd <= issue.entry[0];
-    if (fetch_valid & register_free) begin
-      held_word <= fetch_word;
-      held_lane <= fetch_lane;
-      held_count <= fetch_count;
-      held_desc_lane <= fetch_desc_lane;
-      held_set <= fetch_set;
     end
   end
 
-  // Descriptor reads: the first pair at the end of the issue cycle, the second one cycle later
+  assign row_read = issue & chosen.word;
+  assign row_address = chosen.row;
+
+  // DESCRIPTOR READS
+  // The last pair of a transfer is read with its row. With two pairs the first is read a cycle
+  // earlier, for the transfer chosen then, and kept while that transfer is issued again.
   function automatic logic [1:0][7:0] pair_entries(input logic [7:0] first);
     return {first + 8'd1, first};
   endfunction
 
+  logic [1:0][63:0] first_descriptors;
+
   always_comb begin
-    logic [1:0][7:0] first_pair;
-    logic [1:0][7:0] second_pair;
-    first_pair = pair_entries(chosen.entry);
-    second_pair = pair_entries(issue.entry + 8'd2);
+    logic [1:0][7:0] early_pair;
+    logic [1:0][7:0] late_pair;
+    logic [2:0]      late_from;
+    early_pair = pair_entries(choice.entry);
+    late_from = 3'(2 * (PAIRS - 1));
+    late_pair = pair_entries(chosen.entry + 8'(late_from));
     file_read = '0;
     file_address = '0;
-    if ((replay | fresh) && chosen.count != 3'd0) begin
+    if (issue) begin
       for (int i = 0; i < 2; i++) begin
-        if (chosen.count > 3'(i)) begin
-          file_read[first_pair[i][0]] = 1'b1;
-          file_address[first_pair[i][0]] = first_pair[i][7:1];
+        if (chosen.count > late_from + 3'(i)) begin
+          file_read[late_pair[i][0]] = 1'b1;
+          file_address[late_pair[i][0]] = late_pair[i][7:1];
         end
       end
-    end else if (issue_valid && issue.count > 3'd2) begin
+    end else if (PAIRS == 2 && !even_cycle && choice.count != 3'd0) begin
       for (int i = 0; i < 2; i++) begin
-        if (issue.count > 3'(i + 2)) begin
-          file_read[second_pair[i][0]] = 1'b1;
-          file_address[second_pair[i][0]] = second_pair[i][7:1];
+        if (choice.count > 3'(i)) begin
+          file_read[early_pair[i][0]] = 1'b1;
+          file_address[early_pair[i][0]] = early_pair[i][7:1];
         end
       end
     end
   end
 
-  assign row_read = issue_valid & issue.word;
-  assign row_address = issue.row;
-
-  // READ REGISTERS
-  // The first descriptor pair has a register per set, because it is loaded one cycle before the
-  // read register and may not overwrite the pair of a transfer still held there.
-  logic [1:0][1:0][63:0] first_descriptors;
-  logic [1:0][63:0]      second_descriptors;
-  logic [1023:0]         read_data;
-
-  always_ff @(posedge link_clock) begin
-    if (issue_valid && issue.count != 3'd0) begin
-      first_descriptors[issue.set] <= issue.entry[0] ? {file_read_data[0], file_read_data[1]}
-                                                     : {file_read_data[1], file_read_data[0]};
-    end
-    if (fetch_valid && register_free) begin
-      second_descriptors <= fetch_odd ? {file_read_data[0], file_read_data[1]}
-                                           : {file_read_data[1], file_read_data[0]};
-      if (fetch_word) begin
-        read_data <= {bank_read_data[1], bank_read_data[0]};
+  if (PAIRS == 2) begin : g_first_pair
+    always_ff @(posedge link_clock) begin
+      if (fresh && selected.count != 3'd0) begin
+        first_descriptors <= selected.entry[0] ? {file_read_data[0], file_read_data[1]}
+                                               : {file_read_data[1], file_read_data[0]};
       end
     end
+  end else begin : g_one_pair
+    assign first_descriptors = '0;
   end
 
-  // Space of a transfer is released once the half domain has taken it.
+  // Space of a transfer is released once the port has taken it.
   always_comb begin
-    release_row = even_cycle & captured & held_valid & held_word;
-    release_row_lane = held_lane;
-    release_desc = even_cycle & captured & held_valid & (held_count != 3'd0);
-    release_desc_lane = held_desc_lane;
-    release_desc_count = held_count;
+    release_row = taken & last.word;
+    release_row_lane = last.lane;
+    release_desc = taken & (last.count != 3'd0);
+    release_desc_lane = last.desc_lane;
+    release_desc_count = last.count;
   end
 
   // DESCRIPTOR READINESS
@@ -357,7 +356,6 @@ module llx_rxbuf_read
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
       ready <= '0;
-      done <= '0;
       mark_valid <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -394,43 +392,33 @@ module llx_rxbuf_read
         mark_valid[lane] <= valid;
         mark_row[lane] <= row;
         mark_count[lane] <= count;
-        for (int f = 0; f < 2; f++) begin
-          done[lane][f] <= done[lane][f] + 9'(done_valid[f] & (done_lane[f] == 3'(lane)));
-        end
       end
     end
   end
 
-  // HALF DOMAIN HOP
-  // The hop reloads whenever it is free or passes its transfer on; with nothing new held it
-  // takes a copy it does not mark valid. So its load depends on the half domain alone.
-  logic free_to_load;
-  logic accept;
-
-  assign free_to_load = ~out_valid | out_ready;
-  assign accept = held_valid & free_to_load;
-
+  // ANALYZER PORT
+  // The transfer read at the end of an even cycle is offered through the next cycle; the port takes it
+  // at the clk_half edge that ends that cycle, if one does.
   always_ff @(posedge half_clock) begin
     if (half_reset) begin
-      out_valid <= 1'b0;
       captured <= 1'b0;
     end else begin
-      captured <= accept;
-      if (accept) begin
-        out_valid <= 1'b1;
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
-      end
+      captured <= presented & out_ready;
     end
   end
 
-  always_ff @(posedge half_clock) begin
-    if (free_to_load) begin
-      out_word_valid <= held_word;
-      out_lane <= held_word ? held_lane : held_desc_lane;
-      out_data <= read_data;
-      out_desc_valid <= 4'((5'b1 << held_count) - 5'd1);
-      out_desc <= {second_descriptors, first_descriptors[held_set]};
+  always_comb begin
+    logic [1:0][63:0] late_descriptors;
+    late_descriptors = last.entry[0] ? {file_read_data[0], file_read_data[1]} : {file_read_data[1], file_read_data[0]};
+    out_valid = presented;
+    out_word_valid = last.word;
+    out_lane = last.word ? last.lane : last.desc_lane;
+    out_data = last.lane[0] ? {bank_read_data[0], bank_read_data[1]} : {bank_read_data[1], bank_read_data[0]};
+    out_desc_valid = 4'((5'b1 << last.count) - 5'd1);
+    if (PAIRS == 2) begin
+      out_desc = {late_descriptors, first_descriptors};
+    end else begin
+      out_desc = {128'd0, late_descriptors};
     end
   end
 

@@ -3,7 +3,8 @@ module llx_rxbuf_stage
   import llx_pkg::*;
 #(
   parameter int SEGMENTS = 3,
-  parameter int POOL = 16                  // a power of two
+  parameter int POOL = 16,
+  parameter int LOW = 2                    // free registers below which partial lanes flush
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -21,6 +22,7 @@ module llx_rxbuf_stage
   input  logic [SEGMENTS-1:0]           seg_sop,
   input  logic [SEGMENTS-1:0]           seg_eop,
   input  logic                          write_slot,     // the memory writes at the end of this cycle
+  input  logic                          write_next,     // and for certain at the end of the next one
   output logic [1:0]                    bank_write,
   output logic [1:0][7:0]               bank_address,
   output logic [1:0][511:0]             bank_data,
@@ -83,6 +85,7 @@ module llx_rxbuf_stage
   logic [1:0]                   pop;
   logic [1:0][INDEX-1:0]        head;
   logic [1:0]                   head_valid;
+  logic [POOL-1:0]              popping;            // registers leaving the pool in this cycle
 
   // Stage A registers
   logic [511:0]                 b_beat_data;
@@ -106,6 +109,8 @@ module llx_rxbuf_stage
   logic [SEGMENTS-1:0][15:0]    b_mask_open;
   logic [SEGMENTS-1:0][15:0]    b_mask_spill;
   logic [(1 << COUNT)-1:0][INDEX-1:0] b_free_list;   // indexed by a count of segments
+  logic [(1 << COUNT)-1:0][POOL-1:0]  b_free_hot;
+  logic [SEGMENTS-1:0][POOL-1:0]      b_current_hot;   // the lane's open register, as stage B will find it
   logic [SEGMENTS-1:0][COUNT-1:0] b_free_place;       // allocations by earlier segments of the beat
   logic [SEGMENTS-1:0][7:0]     b_new_row;
   logic [COUNT-1:0]             b_alloc_count;
@@ -120,6 +125,7 @@ module llx_rxbuf_stage
   logic [SEGMENTS-1:0][4:0]   seg_count;
   logic [COUNT-1:0]           lanes_given;
   logic [SEGMENTS:0]          pool_room;
+  logic                       pool_low;          // fewer than LOW registers free
   logic                       pool_ok;
 
   always_comb begin
@@ -191,6 +197,17 @@ module llx_rxbuf_stage
     end
   end
 
+  // Rows of each lane, ready before the segments are matched to their lanes
+  logic [LANES-1:0][7:0] lane_row;
+  logic [LANES-1:0][7:0] lane_next_row;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_row[lane] = cfg_region_base[lane] + write_row[lane];
+      lane_next_row[lane] = cfg_region_base[lane] + next_offset(write_row[lane], cfg_region_rows[lane]);
+    end
+  end
+
   // Per segment, from the one lane that owns it
   logic [SEGMENTS-1:0]       seg_stored;
   logic [SEGMENTS-1:0]       seg_tracked;
@@ -225,8 +242,8 @@ module llx_rxbuf_stage
           // Only the lane's first packet after a flush starts a new word
           seg_new_word[k] = next_new_word[lane] & (lane_entry_step[lane][k] == '0);
           seg_start[k] = lane_reach[lane][k];
-          seg_row[k] = cfg_region_base[lane] + write_row[lane];
-          seg_next_row[k] = cfg_region_base[lane] + next_offset(write_row[lane], cfg_region_rows[lane]);
+          seg_row[k] = lane_row[lane];
+          seg_next_row[k] = lane_next_row[lane];
           seg_sequence[k] = write_sequence[lane];
         end
       end
@@ -242,15 +259,15 @@ module llx_rxbuf_stage
   // Free registers, from the free map less the picks still in flight. The admission above
   // leaves at least as many as the beat allocates, and each allocating segment takes the next.
   logic [(1 << COUNT)-1:0][INDEX-1:0] free_list;
+  logic [(1 << COUNT)-1:0][POOL-1:0]  free_hot;          // the same, one-hot
   logic [SEGMENTS-1:0][COUNT-1:0] free_place;
   logic [SEGMENTS-1:0][INDEX-1:0] b_pick;
   logic [POOL-1:0]                b_alloc_map;
 
-  // Last cycle's allocations took the head of its free list in order. The k-th free register is
-  // the one with k free registers below it.
+  // Last cycle's allocations took the head of its free list in order. Entry k of the list is the
+  // lowest free register once the k before it are taken.
   always_comb begin
     logic [POOL-1:0] candidates;
-    logic [COUNT:0]  below;
     b_alloc_map = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
       b_pick[k] = b_free_list[b_free_place[k]];
@@ -258,18 +275,17 @@ module llx_rxbuf_stage
         b_alloc_map[b_free_list[k]] = 1'b1;
       end
     end
-    candidates = pool_free & ~b_alloc_map;
+    candidates = (pool_free | popping) & ~b_alloc_map;
     free_list = '0;
-    below = '0;
-    for (int r = 0; r < POOL; r++) begin
-      for (int k = 0; k < SEGMENTS; k++) begin
-        if (candidates[r] && below == (COUNT+1)'(k)) begin
-          free_list[k] = INDEX'(r);
-        end
+    free_hot = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [POOL-1:0] lowest_free;
+      lowest_free = candidates & (~candidates + POOL'(1));
+      free_hot[k] = lowest_free;
+      for (int r = 0; r < POOL; r++) begin
+        free_list[k] = free_list[k] | (INDEX'(r) & {INDEX{lowest_free[r]}});
       end
-      if (candidates[r] && below != (COUNT+1)'(SEGMENTS)) begin
-        below = below + (COUNT+1)'(1);
-      end
+      candidates = candidates & ~lowest_free;
     end
   end
 
@@ -282,14 +298,17 @@ module llx_rxbuf_stage
     end
   end
 
-  // Flush of one idle lane that ended its packet with a row open
+  // Flush of one lane that ended its packet with a row open, when it has been idle for cfg_flush
+  // cycles, or for 16 while the pool runs short: partial half-words of quiet lanes must not starve
+  // the others, and lanes in turn at full rate, idle for fewer cycles, are left alone.
   logic [LANES-1:0] flush_ready;
   logic             flush;
   logic [2:0]       flush_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      flush_ready[lane] = (idle_cycles[lane] >= cfg_flush) & ~in_packet[lane] & ~lane_active[lane]
+      flush_ready[lane] = ((idle_cycles[lane] >= cfg_flush) | (pool_low & |idle_cycles[lane][11:4]))
+                        & ~in_packet[lane] & ~lane_active[lane]
                         & (write_granule[lane] != 5'd0)
                         & ~((write_granule[lane] <= 5'd16) & skip_pending[lane]);
     end
@@ -371,6 +390,8 @@ module llx_rxbuf_stage
         endcase
         desc_released = (release_desc && release_desc_lane == 3'(lane)) ? 9'(release_desc_count) : 9'd0;
         desc_used[lane] <= desc_used[lane] + 9'(lane_entries[lane]) - desc_released;
+        // The free entries after each possible count of this beat's starts are ready before the
+        // count, which comes late.
         left = cfg_desc_size[lane] - desc_used[lane] + desc_released;
         for (int e = 0; e < (1 << COUNT); e++) begin
           logic [8:0] after;
@@ -402,13 +423,20 @@ module llx_rxbuf_stage
   end
 
   // The free count of the next cycle is known early; this beat's allocations, late, pick the row.
+  // A register written in a cycle may be picked in that cycle, since the next beat's data
+  // reaches it a cycle later, so the next cycle's bank-0 write counts as free where it is certain.
+  // A fetch for bank 1 in the next cycle is not: a divider sync may turn its read slot into a write.
+  logic pop_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pool_room <= '1;
+      pool_low <= 1'b0;
     end else begin
       logic [INDEX+1:0] next_free;
       logic [COUNT-1:0] allocations;
-      next_free = (INDEX+2)'(free_count) - (INDEX+2)'(b_alloc_count) + (INDEX+2)'(pop[0]) + (INDEX+2)'(pop[1]);
+      next_free = (INDEX+2)'(free_count) - (INDEX+2)'(b_alloc_count) + (INDEX+2)'(pop[0]) + (INDEX+2)'(pop[1])
+                + (INDEX+2)'(pop_next);
       allocations = '0;
       for (int k = 0; k < SEGMENTS; k++) begin
         allocations = allocations + COUNT'(seg_alloc[k]);
@@ -420,6 +448,7 @@ module llx_rxbuf_stage
         end
         pool_room[n] <= room_after[allocations];
       end
+      pool_low <= next_free < (INDEX+2)'(LOW) + (INDEX+2)'(allocations);
     end
   end
 
@@ -467,7 +496,7 @@ module llx_rxbuf_stage
       b_sequence[k] <= seg_sequence[k];
       b_fresh[k] <= seg_fresh[k];
       b_spill[k] <= seg_spill[k];
-      b_complete_bank[k] <= half[0];
+      b_complete_bank[k] <= half[0] ^ seg_lane[k][0];
       b_amount[k] <= seg_first[k] - seg_offset[k];
       b_free_place[k] <= free_place[k];
       for (int g = 0; g < 16; g++) begin
@@ -483,9 +512,10 @@ module llx_rxbuf_stage
       end
     end
     b_free_list <= free_list;
+    b_free_hot <= free_hot;
     b_flush_lane <= flush_lane;
     b_flush_push <= write_granule[flush_lane][3:0] != 4'd0;
-    b_flush_bank <= write_granule[flush_lane][4];
+    b_flush_bank <= write_granule[flush_lane][4] ^ flush_lane[0];
   end
 
   // STAGE B
@@ -496,6 +526,19 @@ module llx_rxbuf_stage
   logic [POOL-1:0][2:0]             pool_lane;
   logic [LANES-1:0][INDEX-1:0]      current;          // register of the lane's open half-word
   logic [SEGMENTS-1:0][511:0]       rotated;
+
+  // Reads by register index, which never passes the pool
+  function automatic logic [10:0] row_lane(input logic [INDEX-1:0] index, input logic [POOL-1:0][7:0] rows,
+                                           input logic [POOL-1:0][2:0] lanes);
+    logic [10:0] value;
+    value = '0;
+    for (int r = 0; r < POOL; r++) begin
+      if (index == INDEX'(r)) begin
+        value = {lanes[r], rows[r]};
+      end
+    end
+    return value;
+  endfunction
   logic [SEGMENTS-1:0][INDEX-1:0]   open_register;
 
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_rotate
@@ -529,10 +572,10 @@ module llx_rxbuf_stage
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
-      pick_hot[k] = POOL'(1) << b_pick[k];
+      pick_hot[k] = b_free_hot[b_free_place[k]];
     end
     for (int k = 0; k < SEGMENTS; k++) begin
-      open_hot[k] = current_hot[b_lane[k]];
+      open_hot[k] = b_current_hot[k];
       for (int j = 0; j < k; j++) begin
         if (b_alloc[j] && b_lane[j] == b_lane[k]) begin
           open_hot[k] = pick_hot[j];
@@ -553,6 +596,21 @@ module llx_rxbuf_stage
           current_hot[b_lane[k]] <= pick_hot[k];
         end
       end
+    end
+  end
+
+  // Each segment's open register for the next cycle, found now so that the clock gates of stage B
+  // see it early, with this cycle's allocations of stage B forwarded
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [POOL-1:0] found;
+      found = current_hot[seg_lane[k]];
+      for (int j = 0; j < SEGMENTS; j++) begin
+        if (b_alloc[j] && b_lane[j] == seg_lane[k]) begin
+          found = pick_hot[j];
+        end
+      end
+      b_current_hot[k] <= found;
     end
   end
 
@@ -611,6 +669,16 @@ module llx_rxbuf_stage
   // Bank queues of complete half-words, in completion order
   logic [1:0][SEGMENTS:0]             push;
   logic [1:0][SEGMENTS:0][INDEX-1:0]  push_register;
+  logic                               head_valid_next;   // of bank 0
+
+  always_comb begin
+    popping = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (pop[b]) begin
+        popping[head[b]] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -624,13 +692,25 @@ module llx_rxbuf_stage
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_queue
-    logic [POOL-1:0][INDEX-1:0] entry;
+    logic [(1 << INDEX)-1:0][INDEX-1:0] entry;
     logic [INDEX-1:0]           read_pointer;
     logic [INDEX-1:0]           write_pointer;
     logic [INDEX:0]             count;
 
+    logic [INDEX:0]             pushes;
+
     assign head[b] = entry[read_pointer];
     assign head_valid[b] = count != '0;
+    if (b == 0) begin : g_next
+      assign head_valid_next = count + pushes != (INDEX+1)'(pop[b]);
+    end
+
+    always_comb begin
+      pushes = '0;
+      for (int k = 0; k <= SEGMENTS; k++) begin
+        pushes = pushes + (INDEX+1)'(push[b][k]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       logic [INDEX-1:0] slot;
@@ -649,11 +729,6 @@ module llx_rxbuf_stage
         write_pointer <= '0;
         count <= '0;
       end else begin
-        logic [INDEX:0] pushes;
-        pushes = '0;
-        for (int k = 0; k <= SEGMENTS; k++) begin
-          pushes = pushes + (INDEX+1)'(push[b][k]);
-        end
         write_pointer <= write_pointer + INDEX'(pushes);
         read_pointer <= read_pointer + INDEX'(pop[b]);
         count <= count + pushes - (INDEX+1)'(pop[b]);
@@ -664,16 +739,28 @@ module llx_rxbuf_stage
   // WRITE PORT
   // One register mux serves both banks: it fetches the bank-1 head into a write register in the
   // cycle before a write slot, and gives the bank-0 head in the write slot itself. A head is at
-  // least a cycle old, so its register holds its data. After a divider sync two write slots
-  // follow each other, and the second one writes bank 0 only.
+  // least a cycle old, so its register holds its data. A half-word leaves the pool when it is
+  // written to bank 0 or fetched for bank 1; read slots never come twice in a row, so a fetch is
+  // always written in the next cycle. After a divider sync two write slots follow each other, and
+  // the second one writes bank 0 only.
   logic [511:0]  pool_out;
   logic [511:0]  bank_1_data;
   logic          bank_1_ready;
   logic [7:0]    bank_1_address;
 
-  assign pool_out = pool_data[write_slot ? head[0] : head[1]];
+  always_comb begin
+    logic [INDEX-1:0] index;
+    index = write_slot ? head[0] : head[1];
+    pool_out = '0;
+    for (int r = 0; r < POOL; r++) begin
+      if (index == INDEX'(r)) begin
+        pool_out = pool_data[r];
+      end
+    end
+  end
   assign pop[0] = write_slot & head_valid[0];
-  assign pop[1] = write_slot & bank_1_ready;
+  assign pop[1] = ~write_slot & head_valid[1];
+  assign pop_next = write_next & head_valid_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -688,19 +775,21 @@ module llx_rxbuf_stage
   always_ff @(posedge clk) begin
     if (!write_slot && head_valid[1]) begin
       bank_1_data <= pool_out;
-      bank_1_address <= pool_row[head[1]];
+      bank_1_address <= 8'(row_lane(head[1], pool_row, pool_lane));
     end
   end
 
   always_comb begin
-    bank_write = pop;
-    bank_address[0] = pool_row[head[0]];
+    bank_write[0] = pop[0];
+    bank_write[1] = write_slot & bank_1_ready;
+    bank_address[0] = 8'(row_lane(head[0], pool_row, pool_lane));
     bank_address[1] = bank_1_address;
     bank_data[0] = pool_out;
     bank_data[1] = bank_1_data;
   end
 
-  // Rows written, per lane and half
+  // Rows written, per lane and half. Half-word h of a lane is in bank h ^ lane[0], so that lanes in
+  // turn share the banks' write slots.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       skip_resolved[lane] = skip_pending[lane] & (written_1[lane] == skip_row[lane]);
@@ -714,7 +803,7 @@ module llx_rxbuf_stage
 
   always_ff @(posedge clk) begin
     if (!write_slot && head_valid[1]) begin
-      bank_1_lane <= pool_lane[head[1]];
+      bank_1_lane <= 3'(row_lane(head[1], pool_row, pool_lane) >> 8);
     end
   end
 
@@ -722,12 +811,12 @@ module llx_rxbuf_stage
     if (rst) begin
       popped <= '0;
     end else begin
-      popped <= pop;
+      popped <= bank_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    popped_lane[0] <= pool_lane[head[0]];
+    popped_lane[0] <= 3'(row_lane(head[0], pool_row, pool_lane) >> 8);
     popped_lane[1] <= bank_1_lane;
   end
 
@@ -737,12 +826,12 @@ module llx_rxbuf_stage
       written_1 <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        logic done_0;
-        logic done_1;
-        done_0 = popped[0] & (popped_lane[0] == 3'(lane));
-        done_1 = popped[1] & (popped_lane[1] == 3'(lane));
-        written_0[lane] <= written_0[lane] + 9'(done_0);
-        written_1[lane] <= written_1[lane] + 9'(done_1) + 9'(skip_resolved[lane]);
+        logic [1:0] done;
+        for (int b = 0; b < 2; b++) begin
+          done[b ^ (lane & 1)] = popped[b] & (popped_lane[b] == 3'(lane));
+        end
+        written_0[lane] <= written_0[lane] + 9'(done[0]);
+        written_1[lane] <= written_1[lane] + 9'(done[1]) + 9'(skip_resolved[lane]);
       end
     end
   end

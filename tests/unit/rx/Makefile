@@ -32,13 +32,12 @@ $(RUNS): run-%: build
 MUTANT := $(BUILD)/mutant
 mutation:
 	mkdir -p $(MUTANT)
-	sed 's/ | {8{resv\[g\] & cover_rest}}//' $(ROOT)/rtl/llx_rx_split.sv > $(MUTANT)/llx_rx_split.sv
-	! cmp -s $(ROOT)/rtl/llx_rx_split.sv $(MUTANT)/llx_rx_split.sv
-	sed 's/ | (part.cut_running & last\[15\]);/;/' $(ROOT)/rtl/llx_rx_check.sv > $(MUTANT)/llx_rx_check.sv
-	! cmp -s $(ROOT)/rtl/llx_rx_check.sv $(MUTANT)/llx_rx_check.sv
+	sed -e 's/ | {8{force_resv\[g\]}}//' -e 's/segments\[k\].eop = |(last_hot & next.out_eop) | cut_running;/segments[k].eop = |(last_hot \& next.out_eop);/' \
+		$(ROOT)/rtl/llx_rx_split.sv > $(MUTANT)/llx_rx_split.sv
+	test $$(diff $(ROOT)/rtl/llx_rx_split.sv $(MUTANT)/llx_rx_split.sv | grep -c '^>') -eq 2
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=2 -Mdir $(MUTANT)/obj -o tb \
-		$(filter-out %/llx_rx_split.sv %/llx_rx_check.sv %/llx_rx_path.sv %/tb_llx_rx.sv,$(SOURCES)) \
-		$(MUTANT)/llx_rx_split.sv $(MUTANT)/llx_rx_check.sv $(ROOT)/rtl/llx_rx_path.sv $(CURDIR)/tb_llx_rx.sv \
+		$(filter-out %/llx_rx_split.sv %/llx_rx_path.sv %/tb_llx_rx.sv,$(SOURCES)) \
+		$(MUTANT)/llx_rx_split.sv $(ROOT)/rtl/llx_rx_path.sv $(CURDIR)/tb_llx_rx.sv \
 		> $(MUTANT)/build.log 2>&1
 	python3 rx_reference.py gen --case $(MUTANT)/case-mixed --scenario mixed --slots 2 --seed 2
 	$(MUTANT)/obj/tb +case=$(MUTANT)/case-mixed > $(MUTANT)/run-mixed.log 2>&1

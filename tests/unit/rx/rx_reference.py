@@ -18,6 +18,7 @@ import sys
 SDP, SLP, EGP, EBP, IDLE = 0xFB, 0x5C, 0xFD, 0xFE, 0xBC
 LANES = 8
 GRANULES = 16
+END_LAG = 5              # cycles from a packet's last segment to its end record, at most
 
 
 # CRC
@@ -414,6 +415,7 @@ class Model:
 
 def parse_output(path):
     beats = []
+    ends = []
     stats = {}
     lanes = {}
     drops = []
@@ -423,20 +425,19 @@ def parse_output(path):
         if not words:
             continue
         if words[0] == "BEAT":
-            data = int(words[1], 16).to_bytes(64, "little")
+            cycle = int(words[1])
+            data = int(words[2], 16).to_bytes(64, "little")
             segments = []
-            ends = []
-            i = 2
+            i = 3
             while i < len(words):
                 if words[i] == "S":
                     segments.append(tuple(int(w) for w in words[i + 1:i + 6]))
                     i += 6
-                elif words[i] == "E":
-                    ends.append(tuple(int(w) for w in words[i + 1:i + 5]))
-                    i += 5
                 else:
                     raise ValueError(f"unparsed output: {line}")
-            beats.append((data, segments, ends))
+            beats.append((cycle, data, segments))
+        elif words[0] == "END":
+            ends.append(tuple(int(w) for w in words[1:6]))
         elif words[0] == "STAT":
             stats[int(words[1])] = int(words[2])
         elif words[0] == "LANE":
@@ -453,7 +454,7 @@ def parse_output(path):
             raise ValueError(f"unparsed output: {line}")
     if failures is None or parts is None or len(stats) != 4 or len(lanes) != LANES:
         raise ValueError("output.txt is incomplete")
-    return beats, stats, lanes, drops, parts, queued, failures, latency
+    return beats, ends, stats, lanes, drops, parts, queued, failures, latency
 
 
 class Checker:
@@ -472,7 +473,7 @@ class Checker:
 
 def check(case):
     stream = json.loads((case / "stream.json").read_text())
-    beats, stats, lanes, drops, parts, queued, failures, latency = parse_output(case / "output.txt")
+    beats, end_lines, stats, lanes, drops, parts, queued, failures, latency = parse_output(case / "output.txt")
     model = Model(stream, drops).run()
     checker = Checker()
     checker.expect(failures == 0, f"testbench reported {failures} failure(s)")
@@ -482,7 +483,7 @@ def check(case):
     packets = [[] for _ in range(LANES)]
     ends = [[] for _ in range(LANES)]
     eop_cycles = [[] for _ in range(LANES)]
-    for cycle, (data, segments, records) in enumerate(beats):
+    for cycle, data, segments in beats:
         for lane, first, last, sop, eop in segments:
             if sop:
                 checker.expect(lane not in open_packets, f"lane {lane}: SOP while a packet is open (output beat {cycle})")
@@ -494,8 +495,8 @@ def check(case):
             if eop:
                 packets[lane].append((bytes(open_packets.pop(lane)), cycle))
                 eop_cycles[lane].append(cycle)
-        for lane, status, vcrc, granules in records:
-            ends[lane].append((status, vcrc, granules, cycle))
+    for cycle, lane, status, vcrc, granules in end_lines:
+        ends[lane].append((status, vcrc, granules, cycle))
 
     for lane in range(LANES):
         expected = model.records[lane]
@@ -511,9 +512,8 @@ def check(case):
                            f"{where}: {granules} granules ({len(stored)} bytes), model {want['granules']}")
             checker.expect(status == want["status"], f"{where}: status {status:04b}, model {want['status']:04b}")
             checker.expect(vcrc == want["vcrc"], f"{where}: VCRC {vcrc:04x}, model {want['vcrc']:04x}")
-            following = eop_cycles[lane][n + 1] if n + 1 < len(eop_cycles[lane]) else None
-            checker.expect(end_cycle >= eop_cycle and (following is None or end_cycle <= following),
-                           f"{where}: end record at output beat {end_cycle}, EOP at {eop_cycle}")
+            checker.expect(eop_cycle < end_cycle <= eop_cycle + END_LAG,
+                           f"{where}: end record in cycle {end_cycle}, EOP in cycle {eop_cycle}")
         checker.expect(lane not in open_packets, f"lane {lane}: packet left open at the end")
 
     checker.expect(stats[0] == model.link_good, f"RX_LINK_PACKETS {stats[0]}, model {model.link_good}")

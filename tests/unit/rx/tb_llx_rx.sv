@@ -227,22 +227,23 @@ module tb_llx_rx;
         parts = parts + 1;
       end
 
+      // Each output line carries its cycle; end records come a few cycles after their segments.
       if (beat_valid) begin
-        $fwrite(log, "BEAT %0h", beat_data);
+        $fwrite(log, "BEAT %0d %0h", cycle, beat_data);
         for (int k = 0; k < SEGMENTS; k++) begin
           if (seg_valid[k]) begin
             $fwrite(log, " S %0d %0d %0d %0d %0d", seg_lane[k], seg_first[k], seg_last[k], seg_sop[k], seg_eop[k]);
           end
         end
-        for (int j = 0; j < CRC_SLOTS; j++) begin
-          if (end_valid[j]) begin
-            $fwrite(log, " E %0d %0d %0d %0d", end_lane[j], end_status[j], end_vcrc[j], end_granules[j]);
-          end
-        end
         $fwrite(log, "\n");
-      end else if (|seg_valid || |end_valid) begin
+      end else if (|seg_valid) begin
         failures = failures + 1;
-        $display("FAIL segments or end records without a beat");
+        $display("FAIL segments without a beat");
+      end
+      for (int j = 0; j < CRC_SLOTS; j++) begin
+        if (end_valid[j]) begin
+          $fdisplay(log, "END %0d %0d %0d %0d %0d", cycle, end_lane[j], end_status[j], end_vcrc[j], end_granules[j]);
+        end
       end
     end
     history_valid = {history_valid[0], dut.input_valid};

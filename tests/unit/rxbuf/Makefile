@@ -7,7 +7,7 @@ SOURCES := $(RTL) $(CURDIR)/tb_llx_rxbuf.sv
 VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	-Wno-BLKSEQ -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module tb_llx_rxbuf
 SLOTS := 1 2 3
-SCENARIOS := $(shell seq 1 15)
+SCENARIOS := $(shell seq 1 19)
 RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
 .PHONY: test lint model mutation $(SLOTS:%=lint-%) $(RUNS)
@@ -38,12 +38,13 @@ $(foreach slots,$(SLOTS),$(eval $(call slot_runs,$(slots))))
 model:
 	python3 staging_model.py
 
-# A read side that forgets a transfer dropped in a stretched clk_half cycle must fail.
+# A read side that takes a transfer as delivered at a clk_half edge that a divider sync put off
+# must fail.
 mutation:
 	rm -rf $(BUILD)/mutation
 	mkdir -p $(BUILD)/mutation
 	cp -r $(ROOT)/rtl $(BUILD)/mutation/rtl
-	sed -i 's/assign replay = even_cycle & (drop_flag | returning_dropped);/assign replay = even_cycle \& returning_dropped;/' \
+	sed -i 's/captured <= presented & out_ready;/captured <= out_ready;/' \
 		$(BUILD)/mutation/rtl/llx_rxbuf_read.sv
 	! cmp -s $(ROOT)/rtl/llx_rxbuf_read.sv $(BUILD)/mutation/rtl/llx_rxbuf_read.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/mutation/obj -o tb \

@@ -1,17 +1,32 @@
 #!/usr/bin/env python3
+"""Cycle model of the receive buffer staging, used to size its pool of half-word registers.
+
+The model follows the RTL's timing. Stage A places the segments of a beat and picks registers for the half-words
+that they open, stage B writes them and queues the half-words that they complete, and a queued half-word leaves
+the pool in a later cycle: to bank 0 in a write slot, to the bank-1 write register in a read slot (written in the
+next cycle). A register that leaves the pool may be picked again in the same cycle. The memory reads at the end of
+each cycle of even divider phase and writes at the end of the others, so a divider sync gives two write slots in a
+row, of which the second writes bank 0 only. Half-word h of a lane goes to bank h ^ (lane & 1). A beat is taken
+only if as many registers are free as it has lanes, else its packets are cut, and a lane that holds a partial
+half-word between its packets is flushed after MIN_IDLE idle cycles while fewer than LOW registers are free. The
+analyzer takes a row per clk_half edge unless ana_ready is low, and a row may be read once both its halves are
+written.
+"""
+
 import argparse
 import random
 from collections import deque
 
-GRANULES = 16            # granules per beat and per half-word
-ROW_GRANULES = 32
-END_DELAY = 5            # eop to descriptor written: end record, queues
-DESC_PER_TRANSFER = 4
+HALF = 16                # granules in a half-word
+ROW = 32                 # granules in a row
+ROWS = 32                # rows of each lane region
+FLUSH_CYCLES = 64
+MIN_IDLE = 16            # idle cycles before a lane flushes for a short pool
 
 
 # TRAFFIC
-# Stored granules as the receive path gives them: each packet's (L - 2) / 4 stored granules, then
-# the granule that held its VCRC and end symbol.
+# Stored granules as the receive path gives them: each packet's (L - 2) / 4 stored granules, then the granule of
+# its VCRC and end symbol, which is not stored. At most one packet ends in a beat, as at one CRC slot.
 
 def beats(lengths, lane_order, count, offered, rng):
     slots = []
@@ -20,126 +35,144 @@ def beats(lengths, lane_order, count, offered, rng):
     made = 0
     while made < count:
         if not offered(cycle):
+            yield cycle, []
             cycle += 1
             continue
-        while len(slots) < GRANULES:
-            lane = lane_order(packet)
+        while len(slots) < HALF:
             length = lengths(rng)
+            lane = lane_order(packet)
             stored = (length - 2) // 4
             slots.extend((packet, lane, j, stored) for j in range(stored))
             slots.append(None)
             packet += 1
-        beat, slots = slots[:GRANULES], slots[GRANULES:]
+        taken = []
+        ends = 0
+        while len(taken) < HALF and slots:
+            item = slots[0]
+            if item is not None and item[2] == item[3] - 1:
+                if ends == 1:
+                    break
+                ends += 1
+            taken.append(slots.pop(0))
         segments = []
-        for item in beat:
+        for item in taken:
             if item is None:
                 continue
             number, lane, index, total = item
-            if segments and segments[-1][3] == number:
+            if segments and segments[-1][4] == number:
                 segments[-1][1] += 1
-                segments[-1][2] = index == total - 1
+                segments[-1][3] = index == total - 1
             else:
-                segments.append([lane, 1, index == total - 1, number])
-        yield cycle, [(lane, granules, eop) for lane, granules, eop, _ in segments]
+                segments.append([lane, 1, index == 0, index == total - 1, number])
+        yield cycle, [tuple(s[:4]) for s in segments]
         made += 1
         cycle += 1
 
 
 # MODEL
 
-class Buffer:
-    def __init__(self):
-        self.position = [0] * 8                  # stored granules of each lane
-        self.queue = [deque(), deque()]          # complete half-words waiting, per bank
-        self.halves = [dict() for _ in range(8)]
-        self.written = [dict() for _ in range(8)]
-        self.read_row = [0] * 8
-        self.pool_peak = 0
-        self.queue_peak = [0, 0]
-        self.rows_peak = 0
+class Staging:
+    def __init__(self, pool, low):
+        self.pool = pool
+        self.low = low
+        self.position = [0] * 8          # next granule of each lane, unwrapped
+        self.in_packet = [False] * 8
+        self.cut = [False] * 8
+        self.idle = [0] * 8
+        self.in_use = 0
+        self.pushes = []                 # (bank, lane, row) queued at the end of this cycle
+        self.queue = [deque(), deque()]  # (lane, row, visible from)
+        self.bank_1 = None               # half-word in the bank-1 write register
+        self.halves = [dict() for _ in range(8)]   # row: halves written or skipped
+        self.readable_from = [dict() for _ in range(8)]
+        self.rows_used = [0] * 8
+        self.peak_use = 0
+        self.peak_queue = 0
+        self.peak_rows = 0
+        self.refused = 0
+        self.flushes = 0
+        self.pressure_flushes = 0
+        self.packets_cut = 0
 
-    def take(self, cycle, segments, descriptors):
-        for lane, granules, eop in segments:
-            start = self.position[lane]
-            end = start + granules
-            for half in range(start // GRANULES, (end - 1) // GRANULES + 1):
-                if (half + 1) * GRANULES <= end:
-                    # written from the cycle after the half-word's register takes it
-                    self.queue[half % 2].append((lane, half, cycle + 2))
-            self.position[lane] = end
+    def place(self, segments):
+        active = {lane for lane, *_ in segments}
+        admitted = len(active) <= self.pool - self.in_use
+        if segments and not admitted:
+            self.refused += 1
+        for lane, count, sop, eop in segments:
+            if sop or not admitted:
+                self.cut[lane] = not admitted
+            if sop:
+                self.in_packet[lane] = True
+            if not self.cut[lane]:
+                self.write(lane, count)
             if eop:
-                descriptors.end(cycle, lane, (end - 1) // ROW_GRANULES)
-        open_halves = sum(1 for p in self.position if p % GRANULES)
-        waiting = len(self.queue[0]) + len(self.queue[1])
-        self.pool_peak = max(self.pool_peak, open_halves + waiting)
-        for bank in (0, 1):
-            self.queue_peak[bank] = max(self.queue_peak[bank], len(self.queue[bank]))
+                self.in_packet[lane] = False
+                self.packets_cut += int(self.cut[lane])
         for lane in range(8):
-            used = -(-self.position[lane] // ROW_GRANULES) - self.read_row[lane]
-            self.rows_peak = max(self.rows_peak, used)
+            self.idle[lane] = 0 if lane in active else self.idle[lane] + 1
 
-    def write(self, cycle):
-        for bank in (0, 1):
-            if self.queue[bank] and self.queue[bank][0][2] <= cycle:
-                lane, half, _ = self.queue[bank].popleft()
-                row = half // 2
-                self.halves[lane][row] = self.halves[lane].get(row, 0) + 1
-                if self.halves[lane][row] == 2:
-                    self.written[lane][row] = cycle
+        # One lane a cycle: idle past the limit, or any partial lane while the pool is low
+        low = self.pool - self.in_use < self.low
+        for lane in range(8):
+            partial = self.position[lane] % HALF != 0
+            if partial and not self.in_packet[lane] and lane not in active \
+                    and (self.idle[lane] >= FLUSH_CYCLES or (low and self.idle[lane] >= MIN_IDLE)):
+                self.flush(lane)
+                self.pressure_flushes += int(self.idle[lane] < FLUSH_CYCLES)
+                break
+        self.peak_use = max(self.peak_use, self.in_use)
 
-    def readable(self, lane, cycle):
-        return self.written[lane].get(self.read_row[lane], cycle) < cycle
+    def write(self, lane, count):
+        start = self.position[lane]
+        end = start + count
+        if start % HALF == 0 or start % HALF + count > HALF:
+            self.in_use += 1
+        if start % ROW == 0 or start // ROW != (end - 1) // ROW:
+            self.rows_used[lane] += 1
+        for half in range(start // HALF, (end - 1) // HALF + 1):
+            if (half + 1) * HALF <= end:
+                self.pushes.append((half % 2 ^ lane & 1, lane, half // 2))
+        self.position[lane] = end
 
+    def flush(self, lane):
+        start = self.position[lane]
+        half = start // HALF
+        self.pushes.append((half % 2 ^ lane & 1, lane, half // 2))
+        if half % 2 == 0:
+            self.halves[lane][half // 2] = self.halves[lane].get(half // 2, 0) + 1
+        self.position[lane] = (start // ROW + 1) * ROW
+        self.flushes += 1
 
-# Write queues per descriptor file, row markers and the four-per-transfer read side
-class Descriptors:
-    def __init__(self):
-        self.next_entry = [32 * lane for lane in range(8)]
-        self.arrivals = deque()
-        self.files = [deque(), deque()]
-        self.file_peak = [0, 0]
-        self.written = [0] * 8
-        self.ended = [0] * 8
-        self.markers = [deque() for _ in range(8)]
-        self.ready = [0] * 8
-        self.sent = [0] * 8
-        self.pending_peak = 0
+    def written(self, cycle, lane, row):
+        self.halves[lane][row] = self.halves[lane].get(row, 0) + 1
+        if self.halves[lane][row] == 2:
+            self.readable_from[lane][row] = cycle + 3
 
-    def end(self, cycle, lane, row):
-        self.ended[lane] += 1
-        markers = self.markers[lane]
-        if markers and markers[-1][0] == row:
-            markers[-1][1] = self.ended[lane]
-        elif len(markers) < 2:
-            markers.append([row, self.ended[lane]])
-        else:
-            markers[-1] = [row, self.ended[lane]]
-        self.arrivals.append((cycle + END_DELAY, lane))
+    def memory(self, cycle, write, write_before):
+        # The half-words that leave the pool in this cycle may be picked again in it.
+        if write:
+            if self.queue[0] and self.queue[0][0][2] <= cycle:
+                lane, row, _ = self.queue[0].popleft()
+                self.in_use -= 1
+                self.written(cycle, lane, row)
+            if self.bank_1 is not None and not write_before:
+                self.written(cycle, *self.bank_1)
+            self.bank_1 = None
+        elif self.queue[1] and self.queue[1][0][2] <= cycle:
+            lane, row, _ = self.queue[1].popleft()
+            self.in_use -= 1
+            self.bank_1 = (lane, row)
 
-    def step(self, cycle):
-        while self.arrivals and self.arrivals[0][0] <= cycle:
-            _, lane = self.arrivals.popleft()
-            self.files[self.next_entry[lane] % 2].append(lane)
-            self.next_entry[lane] += 1
-        for parity in (0, 1):
-            self.file_peak[parity] = max(self.file_peak[parity], len(self.files[parity]))
-            if self.files[parity]:
-                self.written[self.files[parity].popleft()] += 1
-
-    def row_issued(self, lane, row):
-        markers = self.markers[lane]
-        if markers and markers[0][0] <= row:
-            self.ready[lane] = markers.popleft()[1]
-
-    def sendable(self, lane):
-        return min(self.ready[lane], self.written[lane]) - self.sent[lane]
-
-    def attach(self, lane):
-        self.sent[lane] += min(DESC_PER_TRANSFER, self.sendable(lane))
-        self.pending_peak = max(self.pending_peak, max(e - s for e, s in zip(self.ended, self.sent)))
+    def queue_pushes(self, cycle):
+        for bank, lane, row in self.pushes:
+            self.queue[bank].append((lane, row, cycle + 2))
+        self.pushes = []
+        self.peak_queue = max(self.peak_queue, len(self.queue[0]), len(self.queue[1]))
+        self.peak_rows = max(self.peak_rows, max(self.rows_used))
 
 
-def run(lengths, lanes, order, count, rate, stall, seed):
+def run(lengths, lanes, order, count, rate, stall, sync, pool, low, seed):
     rng = random.Random(seed)
     if order == "rotation":
         lane_order = lambda packet: packet % lanes
@@ -147,68 +180,84 @@ def run(lengths, lanes, order, count, rate, stall, seed):
         lane_order = lambda packet: rng.randrange(lanes)
     offered = (lambda cycle: True) if rate == "full" else (lambda cycle: cycle % 5 < 3)
 
-    buffer = Buffer()
-    descriptors = Descriptors()
-    source = beats(lengths, lane_order, count, offered, rng)
-    upcoming = next(source, None)
-    word_turn = 0
-    desc_turn = 0
-    cycle = 0
-    last = 0
-    while upcoming is not None or cycle < last + 200:
-        if upcoming is not None and upcoming[0] == cycle:
-            buffer.take(cycle, upcoming[1], descriptors)
-            last = cycle
-            upcoming = next(source, None)
-        descriptors.step(cycle)
+    staging = Staging(pool, low)
+    read_row = [0] * 8
+    presented = None                     # row read for the next clk_half edge
+    edge_lost = False                    # a sync put that edge off, so the row is read again
+    turn = 0
+    phase = 0
+    write_before = False
+    edges = 0
+    for cycle, segments in beats(lengths, lane_order, count, offered, rng):
+        even = phase % 2 == 0
+        staging.memory(cycle, not even, write_before)
+        write_before = not even
+        staging.place(segments)
+        staging.queue_pushes(cycle)
 
-        # An even cycle issues a transfer, read at the end of the next cycle; the other cycles write.
-        if cycle % 2 == 0:
-            buffer.write(cycle)
-            if not (stall and (cycle // 2) % stall == stall - 1):
-                sendable = [descriptors.sendable(lane) for lane in range(8)]
+        # A cycle of even phase starts with a clk_half edge: the analyzer takes the row read for it, or it is read
+        # again. A new row is read at the end of the even cycle.
+        if even:
+            edges += 1
+            if presented is not None and not edge_lost and not (stall and edges % stall == 0):
+                staging.rows_used[presented[0]] -= 1
+                presented = None
+            edge_lost = False
+            if presented is None:
                 for step in range(8):
-                    lane = (word_turn + step) % 8
-                    if buffer.readable(lane, cycle):
-                        descriptors.row_issued(lane, buffer.read_row[lane])
-                        buffer.read_row[lane] += 1
-                        word_turn = lane + 1
+                    lane = (turn + step) % 8
+                    if staging.readable_from[lane].get(read_row[lane], cycle + 1) <= cycle:
+                        presented = (lane, read_row[lane])
+                        read_row[lane] += 1
+                        turn = lane + 1
                         break
-                for step in range(8):
-                    lane = (desc_turn + step) % 8
-                    if sendable[lane] > 0:
-                        descriptors.attach(lane)
-                        desc_turn = lane + 1
-                        break
-        cycle += 1
-    return buffer, descriptors
+
+        # A sync makes the next phase 1: after an odd phase, the clk_half edge comes a cycle later.
+        synced = sync and cycle % sync == sync - 1
+        edge_lost = edge_lost or (synced and not even)
+        phase = 1 if synced else (phase + 1) % 4
+    return staging
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--beats", type=int, default=20000)
-    parser.add_argument("--stall", type=int, default=20, help="ana_ready low one clk_half cycle in N, 0 never")
+    parser.add_argument("--stall", type=int, default=20, help="ana_ready low at one clk_half edge in N, 0 never")
+    parser.add_argument("--sync", type=int, default=400, help="a divider sync every N link cycles, 0 never")
+    parser.add_argument("--pool", type=int, default=13)
+    parser.add_argument("--low", type=int, default=2, help="free registers below which partial lanes flush")
+    parser.add_argument("--seeds", type=int, default=4, help="seeds of each random case")
     arguments = parser.parse_args()
 
     traffic = {
-        "34": lambda rng: 34,
-        "4122": lambda rng: 4122,
-        "26-300": lambda rng: (lambda length: length - (length - 2) % 4)(rng.randrange(26, 301)),
+        "66": ("full", lambda rng: 66),
+        "34": ("pcs", lambda rng: 34),
+        "26-300": ("pcs", lambda rng: (lambda length: length - (length - 2) % 4)(rng.randrange(26, 301))),
+        "4122": ("pcs", lambda rng: 4122),
     }
-    print(f"{'bytes':>7} {'rate':>4} {'lanes':>5} {'order':>8} | {'pool':>4} {'bank':>5} {'rows':>4} "
-          f"{'dfile':>5} {'dpend':>5}")
-    for name, lengths in traffic.items():
-        for rate in ("full", "pcs"):
-            for lanes in (1, 2, 8):
-                for order in ("rotation", "random"):
-                    if lanes == 1 and order == "random":
-                        continue
-                    buffer, descriptors = run(lengths, lanes, order, arguments.beats, rate,
-                                              arguments.stall, seed=lanes)
-                    print(f"{name:>7} {rate:>4} {lanes:>5} {order:>8} | {buffer.pool_peak:>4} "
-                          f"{max(buffer.queue_peak):>5} {buffer.rows_peak:>4} "
-                          f"{max(descriptors.file_peak):>5} {descriptors.pending_peak:>5}")
+    print(f"pool {arguments.pool}, flush below {arguments.low} free, beats {arguments.beats}, "
+          f"ana_ready low 1 in {arguments.stall}, a sync every {arguments.sync} cycles")
+    print(f"{'bytes':>7} {'rate':>4} {'lanes':>5} {'order':>8} | {'peak':>4} {'queue':>5} {'rows':>4} | "
+          f"{'refused':>7} {'cut':>5} {'flush':>5} {'short':>5}")
+    failed = False
+    for name, (rate, lengths) in traffic.items():
+        for lanes in (1, 2, 8):
+            for order in ("rotation", "random"):
+                if lanes == 1 and order == "random":
+                    continue
+                runs = [run(lengths, lanes, order, arguments.beats, rate, arguments.stall, arguments.sync,
+                            arguments.pool, arguments.low, seed)
+                        for seed in range(1, 1 + (arguments.seeds if order == "random" else 1))]
+                print(f"{name:>7} {rate:>4} {lanes:>5} {order:>8} | {max(r.peak_use for r in runs):>4} "
+                      f"{max(r.peak_queue for r in runs):>5} {max(r.peak_rows for r in runs):>4} | "
+                      f"{sum(r.refused for r in runs):>7} {sum(r.packets_cut for r in runs):>5} "
+                      f"{sum(r.flushes for r in runs):>5} {sum(r.pressure_flushes for r in runs):>5}")
+                if name == "66" and any(r.refused or r.peak_rows >= ROWS for r in runs):
+                    failed = True
+    if failed:
+        print("FAIL: 66-byte packets at full rate were cut")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    main()
+    raise SystemExit(main())

@@ -16,9 +16,10 @@ module tb_llx_rxbuf;
   int          long_percent;        // share of 4122-byte packets in a mixed run
   int          beat_every;          // 1: every cycle, 5: three beats in five, 0: random gaps
   int          stall_mode;          // 0 never, 1 one half cycle in twenty, 2 random, 3 long stalls
-  bit          syncs;
+  int          syncs;               // 0 none, 1 divider syncs at random, 2 one every SYNC_PERIOD cycles
+  bit          full_rate;           // a beat on every cycle: the source must never wait
   bit          credit_model;
-  int          end_delay;
+  int          end_spread;          // end records come 3 to 3 + end_spread cycles after the packet's last segment
   bit          allow_loss;          // cuts and drops by the buffer are expected
   bit          lone_packets;        // quiet lanes, one packet at a time
   int          reset_at;            // cycle of a reset in mid-traffic, 0: none
@@ -27,6 +28,11 @@ module tb_llx_rxbuf;
   logic [LANES-1:0][8:0] region_rows;
   logic [LANES-1:0][7:0] desc_base;
   logic [LANES-1:0][8:0] desc_size;
+
+  localparam int SYNC_PERIOD = 400;
+
+  // Each slot count has its own shortest packet that runs at full rate.
+  localparam int FULL_RATE_BYTES = (CRC_SLOTS == 1) ? 66 : 34;
 
   int unsigned random_state;
 
@@ -55,14 +61,15 @@ module tb_llx_rxbuf;
     packet_target = 6000;
     lanes_used = 8;
     random_lanes = 0;
-    length_low = 34;
-    length_high = 34;
+    length_low = FULL_RATE_BYTES;
+    length_high = FULL_RATE_BYTES;
     long_percent = 0;
     beat_every = 1;
     stall_mode = 1;
     syncs = 0;
+    full_rate = 0;
     credit_model = 1;
-    end_delay = 0;
+    end_spread = 2;
     allow_loss = 0;
     lone_packets = 0;
     reset_at = 0;
@@ -94,7 +101,7 @@ module tb_llx_rxbuf;
       end
       10: begin
         lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; long_percent = 3;
-        beat_every = 5; stall_mode = 2; syncs = 1; end_delay = 4; packet_target = 8000;
+        beat_every = 5; stall_mode = 2; syncs = 1; packet_target = 8000;
         // Odd descriptor region sizes, and regions that wrap around the end of both spaces
         for (int lane = 0; lane < LANES; lane++) begin
           desc_base[lane] = 8'(32 * lane + 12);
@@ -138,6 +145,12 @@ module tb_llx_rxbuf;
         lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; stall_mode = 2;
         syncs = 1; packet_target = 6000; allow_loss = 1;
       end
+      // 66-byte packets at full rate on every slot count, with ana_ready low one clk_half cycle in
+      // twenty and a divider sync every SYNC_PERIOD cycles
+      16: begin lanes_used = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
+      17: begin lanes_used = 2; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
+      18: begin lanes_used = 8; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
+      19: begin lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
@@ -168,7 +181,11 @@ module tb_llx_rxbuf;
   always @(posedge clk_link) begin
     phase <= phase_next;
     cycle <= cycle + 1;
-    sync_now <= syncs && (next_random() % 400 == 0);
+    case (syncs)
+      1: sync_now <= next_random() % SYNC_PERIOD == 0;
+      2: sync_now <= cycle % SYNC_PERIOD == SYNC_PERIOD - 1;
+      default: sync_now <= 1'b0;
+    endcase
   end
 
   // RESETS
@@ -316,6 +333,7 @@ module tb_llx_rxbuf;
   longint  credited_blocks[LANES];
   longint  credited_packets[LANES];
   longint  credit_waits = 0;
+  longint  starved = 0;
   longint  last_lone_end = 0;
   int      lone_lane = 0;
 
@@ -429,6 +447,10 @@ module tb_llx_rxbuf;
         make_packet();
         if (made == count_before) break;
       end
+      // A full-rate run must offer a full beat on every cycle until its last packets.
+      if (full_rate && made < packet_target && slots.size() < 16) begin
+        starved++;
+      end
     end
 
     case (beat_every)
@@ -479,7 +501,7 @@ module tb_llx_rxbuf;
           next_eop[segment] = 1'b1;
           finished++;
           packet_end_cycle[slot.id] = cycle + 1;
-          ends.push_back('{cycle + 1 + longint'(pick(0, end_delay)), slot.id});
+          ends.push_back('{cycle + 4 + longint'(pick(0, end_spread)), slot.id});
           blocks = (packet_granules[slot.id] * 4 + 2 + 63) / 64;
           credit_queue.push_back('{cycle + 6, packet_lane[slot.id], blocks});
           last_lone_end = cycle;
@@ -762,8 +784,6 @@ module tb_llx_rxbuf;
       free_now = int'(u_rxbuf.u_stage.free_count) - int'(u_rxbuf.u_stage.b_alloc_count);
       if (free_now < pool_low) pool_low = free_now;
       if (beat_valid && !u_rxbuf.u_stage.pool_ok) pool_refusals++;
-      if (int'(u_rxbuf.u_desc_queue.g_file[0].count) > desc_queue_peak) desc_queue_peak = int'(u_rxbuf.u_desc_queue.g_file[0].count);
-      if (int'(u_rxbuf.u_desc_queue.g_file[1].count) > desc_queue_peak) desc_queue_peak = int'(u_rxbuf.u_desc_queue.g_file[1].count);
       for (int lane = 0; lane < LANES; lane++) begin
         int rows_in_use;
         int entries_in_use;
@@ -771,6 +791,20 @@ module tb_llx_rxbuf;
         entries_in_use = int'(desc_size[lane]) - int'(free_desc[lane]);
         if (rows_in_use > rows_peak) rows_peak = rows_in_use;
         if (entries_in_use > entries_peak) entries_peak = entries_in_use;
+      end
+    end
+  end
+
+  // Descriptors wait in a queue per file only with more than one CRC slot.
+  if (CRC_SLOTS > 1) begin : g_queue_peak
+    always @(posedge clk_link) begin
+      if (!link_reset) begin
+        if (int'(u_rxbuf.g_queued.u_desc_queue.g_file[0].count) > desc_queue_peak) begin
+          desc_queue_peak = int'(u_rxbuf.g_queued.u_desc_queue.g_file[0].count);
+        end
+        if (int'(u_rxbuf.g_queued.u_desc_queue.g_file[1].count) > desc_queue_peak) begin
+          desc_queue_peak = int'(u_rxbuf.g_queued.u_desc_queue.g_file[1].count);
+        end
       end
     end
   end
@@ -850,6 +884,10 @@ module tb_llx_rxbuf;
              lost, cut_total, credit_waits, pool_low, int'(u_rxbuf.POOL), pool_refusals);
     $display("  peak per lane: %0d rows and %0d descriptor entries in use; descriptor write queue peak %0d",
              rows_peak, entries_peak, desc_queue_peak);
+    if (full_rate) begin
+      $display("  full rate: %0d cycles with less than a full beat to offer", starved);
+      if (starved != 0) fail("the source waited for credit in a full-rate run");
+    end
     if (lone_packets) begin
       $display("  lone packet: last word %0d and descriptor %0d link cycles after its last segment (flush %0d)",
                lone_data_max, lone_desc_max, flush_cycles);
