@@ -53,7 +53,12 @@ module llx_gen_if
   end
 
   // SECOND STAGE
-  // Placed beside the transmit buffer, so the crossing of the block is half to half.
+  // Placed beside the transmit buffer, so the crossing of the block is half to half. It holds
+  // the word and descriptors inverted: the library's registers have an inverting output, so
+  // two stages of true copies would cost an inverter per bit and stage.
+  logic [1023:0] staged_data_n;
+  logic [63:0]   staged_desc_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -68,8 +73,11 @@ module llx_gen_if
 
   always_ff @(posedge clk) begin
     out_lane <= port_lane;
-    out_data <= port_data;
-    out_desc <= port_desc;
+    staged_data_n <= ~port_data;
+    staged_desc_n <= ~port_desc;
   end
+
+  assign out_data = ~staged_data_n;
+  assign out_desc = ~staged_desc_n;
 
 endmodule

@@ -343,14 +343,17 @@ module llx_port
 
   logic [LANES-1:0]         tx_pkt_ready;
   logic [LANES-1:0][10:0]   tx_pkt_granules;
+  logic [LANES-1:0]         tx_pkt_next_ready;
+  logic [LANES-1:0][10:0]   tx_pkt_next_granules;
   logic                     tx_sched_valid;
   logic                     tx_sched_ready;
   logic [2:0]               tx_sched_lane;
   logic                     tx_sched_drop;
   logic [511:0]             tx_stream_data;
-  logic [4:0]               tx_stream_count;
-  logic [15:0]              tx_stream_sop;
-  logic [15:0]              tx_stream_eop;
+  logic [5:0]               tx_stream_count;
+  logic [5:0]               tx_stream_ahead;
+  logic [3:0]               tx_stream_first;
+  logic [4:0]               tx_stream_second;
   logic [4:0]               tx_stream_take;
 
   llx_txbuf u_txbuf (
@@ -372,14 +375,17 @@ module llx_port
     .lane_room         (gen_lane_room),
     .pkt_ready         (tx_pkt_ready),
     .pkt_granules      (tx_pkt_granules),
+    .pkt_next_ready    (tx_pkt_next_ready),
+    .pkt_next_granules (tx_pkt_next_granules),
     .sched_valid       (tx_sched_valid),
     .sched_ready       (tx_sched_ready),
     .sched_lane        (tx_sched_lane),
     .sched_drop        (tx_sched_drop),
     .stream_data       (tx_stream_data),
     .stream_count      (tx_stream_count),
-    .stream_sop        (tx_stream_sop),
-    .stream_eop        (tx_stream_eop),
+    .stream_ahead      (tx_stream_ahead),
+    .stream_first      (tx_stream_first),
+    .stream_second     (tx_stream_second),
     .stream_take       (tx_stream_take)
   );
 
@@ -469,14 +475,17 @@ module llx_port
     .cfg_fc_refresh   (cfg_fc_refresh),
     .pkt_ready        (tx_pkt_ready),
     .pkt_granules     (tx_pkt_granules),
+    .pkt_next_ready   (tx_pkt_next_ready),
+    .pkt_next_granules (tx_pkt_next_granules),
     .sched_valid      (tx_sched_valid),
     .sched_ready      (tx_sched_ready),
     .sched_lane       (tx_sched_lane),
     .sched_drop       (tx_sched_drop),
     .stream_data      (tx_stream_data),
     .stream_count     (tx_stream_count),
-    .stream_sop       (tx_stream_sop),
-    .stream_eop       (tx_stream_eop),
+    .stream_ahead     (tx_stream_ahead),
+    .stream_first     (tx_stream_first),
+    .stream_second    (tx_stream_second),
     .stream_take      (tx_stream_take),
     .dev_fccl         (dev_fccl),
     .dev_fccl_valid   (dev_fccl_valid),

@@ -1,4 +1,4 @@
-// Beat assembly of the transmit path: stream window, granule map, byte changes and CRC inputs.
+// Beat assembly of the transmit path: placed granules, granule map, byte changes and CRC inputs.
 module llx_tx_assemble
   import llx_pkg::*;
   import llx_tx_pkg::*;
@@ -8,16 +8,12 @@ module llx_tx_assemble
   input  logic                              clk,
   input  logic                              rst,
 
-  // SEND STREAM IN THE TAKE CYCLE
+  // TAKE CYCLE: STORED GRANULES PLACED ON THE WIRE GRANULES, AND THE GRANULE MAP
+  input  logic                              take_valid,
+  input  logic                              take_commit,
   input  logic [511:0]                      stream_data,
-
-  // GRANULE MAP
-  input  logic                              map_valid,
-  input  logic [4:0]                        map_take,
-  input  logic [GRANULES-1:0][2:0]          map_kind,
-  input  logic [GRANULES-1:0][1:0]          map_source,
+  input  logic [GRANULES-1:0][3:0]          map_kind,
   input  logic [GRANULES-1:0]               map_variant,
-  input  logic [2:0]                        map_shift,
   input  logic [1:0][31:0]                  map_fcp_first,
   input  logic [2:0][31:0]                  map_fcp_second,
   input  logic [1:0]                        map_xor_valid,
@@ -37,70 +33,55 @@ module llx_tx_assemble
   // WIRE BEAT WITHOUT CRCS
   output logic                              wire_valid,
   output logic [511:0]                      wire_data,
-  output logic [63:0]                       wire_ctrl,
+  output logic [31:0]                       wire_code,
   output logic [CRC_SLOTS-1:0][1:0]         wire_slot_target,
   output logic [CRC_SLOTS-1:0][1:0][1:0]    wire_slot_record
 );
 
-  // STREAM WINDOW
-  logic [GRANULES-1:0][31:0] window;
+  // WIRE ALIGNMENT
+  // Wire granule w of a packet holds stored byte 4w-1 and stored bytes 4w to 4w+2. The buffer
+  // puts stored granule w on wire granule w, so each granule takes its first byte from the
+  // granule below it, and granule 0 from the last granule of the beat before.
+  logic [GRANULES-1:0][31:0] placed;
   logic [7:0]                carry;
 
+  assign placed = stream_data;
+
   always_ff @(posedge clk) begin
-    window <= stream_data;
-  end
-
-  // Byte 3 of the last granule taken opens the next beat's first wire granule.
-  always_ff @(posedge clk) begin
-    if (map_valid && map_take != 5'd0) begin
-      carry <= window[4'(map_take - 5'd1)][31:24];
-    end
-  end
-
-  // WIRE ALIGNMENT
-  // Wire granule w of a packet holds stored byte 4w-1 and stored bytes 4w to 4w+2, so the
-  // window is moved by one byte once, and each packet then by whole granules.
-  logic [GRANULES-1:0][31:0] aligned;
-  logic [GRANULES-1:0][31:0] shifted;
-  logic [GRANULES-1:0][31:0] by_one;
-  logic [GRANULES-1:0][31:0] by_two;
-
-  always_comb begin
-    for (int g = 0; g < GRANULES; g++) begin
-      aligned[g] = {window[g][23:0], (g == 0) ? carry : window[(g + GRANULES - 1) % GRANULES][31:24]};
-    end
-    for (int g = 0; g < GRANULES; g++) begin
-      by_one[g] = map_shift[0] ? aligned[(g + GRANULES - 1) % GRANULES] : aligned[g];
-    end
-    for (int g = 0; g < GRANULES; g++) begin
-      by_two[g] = map_shift[1] ? by_one[(g + GRANULES - 2) % GRANULES] : by_one[g];
-    end
-    for (int g = 0; g < GRANULES; g++) begin
-      shifted[g] = map_shift[2] ? by_two[(g + GRANULES - 4) % GRANULES] : by_two[g];
+    if (take_commit) begin
+      carry <= placed[GRANULES-1][31:24];
     end
   end
 
   // GRANULES
-  logic [GRANULES-1:0][31:0] data;
   logic [GRANULES-1:0][31:0] granule;
+  logic [GRANULES-1:0][2:0]  kind_class;
 
   always_comb begin
     for (int g = 0; g < GRANULES; g++) begin
-      case (map_source[g])
-        2'd0: data[g] = aligned[g];
-        2'd1: data[g] = shifted[g];
-        2'd2: data[g] = shifted[(g + GRANULES - 2) % GRANULES];
-        default: data[g] = shifted[(g + GRANULES - 4) % GRANULES];
-      endcase
-
+      logic [7:0] previous;
+      previous = (g == 0) ? carry : placed[(g + GRANULES - 1) % GRANULES][31:24];
+      kind_class[g] = map_kind[g][2:0];
       case (map_kind[g])
-        KIND_BODY: granule[g] = data[g];
-        KIND_START: granule[g] = {data[g][31:8], SYM_SDP};
-        KIND_ICRC: granule[g] = {24'h0, data[g][7:0]};
+        KIND_BODY: granule[g] = {placed[g][23:0], previous};
+        KIND_START: granule[g] = {placed[g][23:0], SYM_SDP};
+        KIND_ICRC: granule[g] = {24'h0, previous};
         KIND_LAST: granule[g] = {SYM_EGP, 24'h0};
         KIND_LAST_BAD: granule[g] = {SYM_EBP, 24'h0};
-        KIND_LINK: granule[g] = map_fcp_first[map_source[g][0]];
-        KIND_LINK_END: granule[g] = map_source[g][1] ? map_fcp_second[2] : map_fcp_second[map_source[g][0]];
+        KIND_LINK: granule[g] = map_fcp_first[0];
+        KIND_LINK_2: begin
+          granule[g] = map_fcp_first[1];
+          kind_class[g] = KIND_LINK[2:0];
+        end
+        KIND_LINK_END: granule[g] = map_fcp_second[0];
+        KIND_LINK_END_2: begin
+          granule[g] = map_fcp_second[1];
+          kind_class[g] = KIND_LINK_END[2:0];
+        end
+        KIND_LINK_TAIL: begin
+          granule[g] = map_fcp_second[2];
+          kind_class[g] = KIND_LINK_END[2:0];
+        end
         default: granule[g] = {4{SYM_IDLE}};
       endcase
     end
@@ -144,13 +125,13 @@ module llx_tx_assemble
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= map_valid;
+      beat_valid <= take_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     beat_data <= granule;
-    beat_kind <= map_kind;
+    beat_kind <= kind_class;
     beat_variant <= map_variant;
     beat_xor_valid <= map_xor_valid;
     beat_xor_late <= map_xor_late;
@@ -163,16 +144,18 @@ module llx_tx_assemble
   // CRC STAGE REGISTERS
   // The byte coverage, the variant fields and the control symbols are decoded ahead of these
   // registers, so that the CRC inputs leave them through one gate. Variant bit 0 marks the
-  // VL field (bits 7:4 of byte 1), bit 1 the Resv8a byte (byte 1).
+  // VL field (bits 7:4 of byte 1), bit 1 the Resv8a byte (byte 1). The control code of a
+  // granule is {end, start}: 1 for SDP or SLP in byte 0, 2 for an end symbol in byte 3, 3 for
+  // IDLE.
   logic [GRANULES-1:0][31:0]         early_xor;
   logic [GRANULES-1:0][3:0]          covered;
   logic [GRANULES-1:0][1:0]          variant_ones;
-  logic [63:0]                       control;
+  logic [31:0]                       control;
   logic                              crc_beat_valid;
   logic [GRANULES-1:0][31:0]         crc_beat_data;
   logic [GRANULES-1:0][3:0]          crc_beat_covered;
   logic [GRANULES-1:0][1:0]          crc_beat_variant;
-  logic [63:0]                       crc_beat_control;
+  logic [31:0]                       crc_beat_control;
   logic [GRANULES-1:0]               crc_beat_start;
   logic [GRANULES-1:0]               crc_beat_end;
   logic [1:0]                        crc_beat_xor_valid;
@@ -187,18 +170,18 @@ module llx_tx_assemble
     for (int g = 0; g < GRANULES; g++) begin
       covered[g] = 4'b0000;
       variant_ones[g] = '0;
-      control[4*g +: 4] = 4'b0000;
-      case (beat_kind[g])
+      control[2*g +: 2] = 2'b00;
+      case ({1'b0, beat_kind[g]})
         KIND_BODY: covered[g] = 4'b1111;
         KIND_START: begin
           covered[g] = 4'b1110;
           variant_ones[g][0] = 1'b1;
-          control[4*g +: 4] = 4'b0001;
+          control[2*g +: 2] = 2'b01;
         end
         KIND_ICRC: covered[g] = 4'b0001;
-        KIND_LAST, KIND_LAST_BAD, KIND_LINK_END: control[4*g +: 4] = 4'b1000;
-        KIND_LINK: control[4*g +: 4] = 4'b0001;
-        default: control[4*g +: 4] = 4'b1111;
+        KIND_LAST, KIND_LAST_BAD, KIND_LINK_END: control[2*g +: 2] = 2'b10;
+        KIND_LINK: control[2*g +: 2] = 2'b01;
+        default: control[2*g +: 2] = 2'b11;
       endcase
       variant_ones[g][1] = beat_variant[g];
     end
@@ -218,8 +201,8 @@ module llx_tx_assemble
     crc_beat_variant <= variant_ones;
     crc_beat_control <= control;
     for (int g = 0; g < GRANULES; g++) begin
-      crc_beat_start[g] <= beat_kind[g] == KIND_START;
-      crc_beat_end[g] <= beat_kind[g] == KIND_ICRC;
+      crc_beat_start[g] <= {1'b0, beat_kind[g]} == KIND_START;
+      crc_beat_end[g] <= {1'b0, beat_kind[g]} == KIND_ICRC;
     end
     crc_beat_xor_valid <= beat_xor_valid & beat_xor_late;
     crc_beat_xor_granule <= beat_xor_granule;
@@ -248,7 +231,7 @@ module llx_tx_assemble
   assign crc_start = crc_beat_start;
   assign crc_end = crc_beat_end;
   assign wire_valid = crc_beat_valid;
-  assign wire_ctrl = crc_beat_control;
+  assign wire_code = crc_beat_control;
   assign wire_slot_target = crc_beat_slot_target;
   assign wire_slot_record = crc_beat_slot_record;
 

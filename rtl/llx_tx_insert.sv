@@ -10,7 +10,7 @@ module llx_tx_insert
   // WIRE BEAT, ALIGNED WITH THE CRC OUTPUTS
   input  logic                              in_valid,
   input  logic [511:0]                      in_data,
-  input  logic [63:0]                       in_ctrl,
+  input  logic [31:0]                       in_code,
   input  logic [CRC_SLOTS-1:0][1:0]         in_slot_target,
   input  logic [CRC_SLOTS-1:0][1:0][1:0]    in_slot_record,
 
@@ -26,10 +26,9 @@ module llx_tx_insert
   output logic [1:0][3:0]                   record_release,
   output logic [1:0]                        corrupted,
 
-  // BEAT WITH CRCS
+  // BEAT WITH CRCS, INVERTED: CODE AND DATA
   output logic                              out_valid,
-  output logic [511:0]                      out_data,
-  output logic [63:0]                       out_ctrl
+  output logic [543:0]                      out_beat_n
 );
 
   // SLOT CRCS
@@ -132,8 +131,7 @@ module llx_tx_insert
   end
 
   always_ff @(posedge clk) begin
-    out_data <= filled;
-    out_ctrl <= in_ctrl;
+    out_beat_n <= ~{in_code, filled};
   end
 
 endmodule

@@ -21,14 +21,17 @@ module llx_tx_path
   // TRANSMIT BUFFER
   input  logic [LANES-1:0]                  pkt_ready,
   input  logic [LANES-1:0][10:0]            pkt_granules,
+  input  logic [LANES-1:0]                  pkt_next_ready,
+  input  logic [LANES-1:0][10:0]            pkt_next_granules,
   output logic                              sched_valid,
   input  logic                              sched_ready,
   output logic [2:0]                        sched_lane,
   output logic                              sched_drop,
   input  logic [511:0]                      stream_data,
-  input  logic [4:0]                        stream_count,
-  input  logic [15:0]                       stream_sop,
-  input  logic [15:0]                       stream_eop,
+  input  logic [5:0]                        stream_count,
+  input  logic [5:0]                        stream_ahead,
+  output logic [3:0]                        stream_first,
+  output logic [4:0]                        stream_second,
   output logic [4:0]                        stream_take,
 
   // CREDITS
@@ -60,9 +63,9 @@ module llx_tx_path
   localparam int POINTER = $clog2(QUEUE_DEPTH);
   localparam int MAX_NEW = 2;
 
-  // Registers from the take cycle to the output: map, assembly, CRC stage, CRC_LATENCY delay
-  // stages, insertion, pad stages, capture tap and output.
-  localparam int PAD_STAGES = TX_BUFFER_LATENCY - TX_CAP_DELAY - CRC_LATENCY - 5;
+  // Registers from the take cycle to the output: assembly, CRC stage, CRC_LATENCY delay stages,
+  // insertion, pad stages, capture register and port register.
+  localparam int PAD_STAGES = TX_BUFFER_LATENCY - TX_CAP_DELAY - CRC_LATENCY - 4;
 
   // Registers before the plan register, which starts the take cycle: the boundary register
   // and a delay stage.
@@ -100,6 +103,8 @@ module llx_tx_path
     .cfg_tx_enable  (cfg_tx_enable),
     .pkt_ready      (pkt_ready),
     .pkt_granules   (pkt_granules),
+    .pkt_next_ready    (pkt_next_ready),
+    .pkt_next_granules (pkt_next_granules),
     .sched_valid    (sched_valid),
     .sched_ready    (sched_ready),
     .sched_lane     (sched_lane),
@@ -145,7 +150,6 @@ module llx_tx_path
   logic [1:0]                    plan_fcp_count;
   logic [1:0][2:0]               plan_fcp_lane;
   logic [1:0][11:0]              plan_fcp_fccl;
-  logic [2:0]                    plan_shift;
   logic [4:0]                    plan_cont_take;
   logic [MAX_NEW-1:0]            plan_start;
   logic [MAX_NEW-1:0][3:0]       plan_position;
@@ -172,7 +176,7 @@ module llx_tx_path
     .push_keep                 (push_keep),
     .push_bad                  (push_bad),
     .queue_count               (queue_count),
-    .stream_count              (stream_count),
+    .stream_ahead              (stream_ahead),
     .cut                       (cut),
     .commit                    (commit),
     .commit_count              (commit_count),
@@ -187,7 +191,6 @@ module llx_tx_path
     .plan_fcp_count            (plan_fcp_count),
     .plan_fcp_lane             (plan_fcp_lane),
     .plan_fcp_fccl             (plan_fcp_fccl),
-    .plan_shift                (plan_shift),
     .plan_cont_take            (plan_cont_take),
     .plan_start                (plan_start),
     .plan_position             (plan_position),
@@ -202,12 +205,8 @@ module llx_tx_path
   );
 
   // TAKE STAGE
-  logic                          map_valid;
-  logic [4:0]                    map_take;
-  logic [GRANULES-1:0][2:0]      map_kind;
-  logic [GRANULES-1:0][1:0]      map_source;
+  logic [GRANULES-1:0][3:0]      map_kind;
   logic [GRANULES-1:0]           map_variant;
-  logic [2:0]                    map_shift;
   logic [1:0][31:0]              map_fcp_first;
   logic [2:0][31:0]              map_fcp_second;
   logic [1:0]                    map_xor_valid;
@@ -233,7 +232,6 @@ module llx_tx_path
     .plan_fcp_count            (plan_fcp_count),
     .plan_fcp_lane             (plan_fcp_lane),
     .plan_fcp_fccl             (plan_fcp_fccl),
-    .plan_shift                (plan_shift),
     .plan_cont_take            (plan_cont_take),
     .plan_start                (plan_start),
     .plan_position             (plan_position),
@@ -246,8 +244,8 @@ module llx_tx_path
     .plan_bad                  (plan_bad),
     .plan_granules             (plan_granules),
     .stream_count              (stream_count),
-    .stream_sop                (stream_sop),
-    .stream_eop                (stream_eop),
+    .stream_first              (stream_first),
+    .stream_second             (stream_second),
     .stream_take               (stream_take),
     .cut                       (cut),
     .commit                    (commit),
@@ -255,12 +253,8 @@ module llx_tx_path
     .record_action             (record_action),
     .record_offset             (record_offset),
     .record_mask               (record_mask),
-    .map_valid                 (map_valid),
-    .map_take                  (map_take),
     .map_kind                  (map_kind),
-    .map_source                (map_source),
     .map_variant               (map_variant),
-    .map_shift                 (map_shift),
     .map_fcp_first             (map_fcp_first),
     .map_fcp_second            (map_fcp_second),
     .map_xor_valid             (map_xor_valid),
@@ -282,20 +276,18 @@ module llx_tx_path
   logic [15:0]                   crc_in_end;
   logic                          wire_valid;
   logic [511:0]                  wire_data;
-  logic [63:0]                   wire_ctrl;
+  logic [31:0]                   wire_code;
   logic [CRC_SLOTS-1:0][1:0]     wire_slot_target;
   logic [CRC_SLOTS-1:0][1:0][1:0] wire_slot_record;
 
   llx_tx_assemble #(.CRC_SLOTS(CRC_SLOTS)) u_assemble (
     .clk              (clk),
     .rst              (rst),
+    .take_valid       (plan_valid),
+    .take_commit      (commit),
     .stream_data      (stream_data),
-    .map_valid        (map_valid),
-    .map_take         (map_take),
     .map_kind         (map_kind),
-    .map_source       (map_source),
     .map_variant      (map_variant),
-    .map_shift        (map_shift),
     .map_fcp_first    (map_fcp_first),
     .map_fcp_second   (map_fcp_second),
     .map_xor_valid    (map_xor_valid),
@@ -311,7 +303,7 @@ module llx_tx_path
     .crc_end          (crc_in_end),
     .wire_valid       (wire_valid),
     .wire_data        (wire_data),
-    .wire_ctrl        (wire_ctrl),
+    .wire_code        (wire_code),
     .wire_slot_target (wire_slot_target),
     .wire_slot_record (wire_slot_record)
   );
@@ -337,16 +329,18 @@ module llx_tx_path
   );
 
   // CRC DELAY STAGES
-  // Pure delay stages hold the beat inverted in every second stage. The library's registers
-  // have an inverting output, so a chain of true copies would cost an inverter per bit and stage.
+  // From here on each stage holds the complement of the stage before, so that it loads
+  // straight from that register's output: the library's registers have an inverting output
+  // only. The control symbols travel as a code of two bits a granule, {end, start}, with 3 for
+  // IDLE, and are spread to the four control flags at the port.
   logic [CRC_LATENCY:0]                     delay_valid;
-  logic [CRC_LATENCY:0][575:0]              delay_beat;
+  logic [CRC_LATENCY:0][543:0]              delay_beat;
   logic [CRC_LATENCY:0][CRC_SLOTS-1:0][1:0] delay_slot_target;
   logic [CRC_LATENCY:0][CRC_SLOTS-1:0][1:0][1:0] delay_slot_record;
-  logic [575:0]                             delayed_beat;
+  logic [543:0]                             delayed_beat;
 
   assign delay_valid[0] = wire_valid;
-  assign delay_beat[0] = {wire_ctrl, wire_data};
+  assign delay_beat[0] = {wire_code, wire_data};
   assign delay_slot_target[0] = wire_slot_target;
   assign delay_slot_record[0] = wire_slot_record;
 
@@ -398,9 +392,11 @@ module llx_tx_path
   end
 
   // CRC INSERTION
+  // The insertion register holds the complement of the beat, which the pad stages, the capture
+  // register and the port register then alternate, so that the capture register holds the
+  // complement and its output is the tap. One inverter per bit is left, at the port.
   logic                          filled_valid;
-  logic [511:0]                  filled_data;
-  logic [63:0]                   filled_ctrl;
+  logic [543:0]                  filled_beat_n;
   logic [1:0]                    corrupted;
 
   llx_tx_insert #(.CRC_SLOTS(CRC_SLOTS)) u_insert (
@@ -408,7 +404,7 @@ module llx_tx_path
     .rst            (rst),
     .in_valid       (delay_valid[CRC_LATENCY]),
     .in_data        (delayed_beat[511:0]),
-    .in_ctrl        (delayed_beat[575:512]),
+    .in_code        (delayed_beat[543:512]),
     .in_slot_target (delay_slot_target[CRC_LATENCY]),
     .in_slot_record (delay_slot_record[CRC_LATENCY]),
     .crc_valid      (crc_out_valid),
@@ -420,26 +416,24 @@ module llx_tx_path
     .record_release (record_release),
     .corrupted      (corrupted),
     .out_valid      (filled_valid),
-    .out_data       (filled_data),
-    .out_ctrl       (filled_ctrl)
+    .out_beat_n     (filled_beat_n)
   );
 
   // PAD STAGES
   // These stages only make the latency from the buffer read to the port exact. They load on
-  // every cycle, since a hold mux would cost a cell per bit, and alternate the polarity like
-  // the delay stages. The capture register holds the true beat and the port register its
-  // complement, so that one inverter per bit, at the capture tap, is left.
-  logic [PAD_STAGES:0]           pad_valid;
-  logic [PAD_STAGES:0][575:0]    pad_beat;
-  logic [575:0]                  padded_beat;
-  logic [575:0]                  cap_beat;
-  logic [575:0]                  captured_beat;
+  // every cycle, since a hold mux would cost a cell per bit.
+  localparam int TAP_STAGES = PAD_STAGES + 1;
+
+  logic [TAP_STAGES:0]           pad_valid;
+  logic [TAP_STAGES:0][543:0]    pad_beat;
+  logic [543:0]                  padded_beat;
+  logic [543:0]                  cap_beat_n;
   logic [15:0]                   start_next;
 
   assign pad_valid[0] = filled_valid;
-  assign pad_beat[0] = {filled_ctrl, filled_data};
+  assign pad_beat[0] = filled_beat_n;
 
-  for (genvar i = 1; i <= PAD_STAGES; i++) begin : g_pad
+  for (genvar i = 1; i <= TAP_STAGES; i++) begin : g_pad
     always_ff @(posedge clk) begin
       if (rst) begin
         pad_valid[i] <= 1'b0;
@@ -453,33 +447,28 @@ module llx_tx_path
     end
   end
 
-  assign padded_beat = (PAD_STAGES % 2 == 1) ? ~pad_beat[PAD_STAGES] : pad_beat[PAD_STAGES];
+  // The last stage is the capture register. With an odd count of pad stages it holds the
+  // complement of the beat, as the insertion register does.
+  assign cap_beat_n = pad_beat[TAP_STAGES];
+  assign padded_beat = pad_beat[TAP_STAGES-1];
 
   // CAPTURE TAP
   always_comb begin
     for (int g = 0; g < GRANULES; g++) begin
-      start_next[g] = padded_beat[512 + 4*g] && padded_beat[32*g +: 8] == SYM_SDP;
+      start_next[g] = padded_beat[512 + 2*g +: 2] == 2'b01 && padded_beat[32*g +: 8] == SYM_SDP;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cap_valid <= 1'b0;
-    end else begin
-      cap_valid <= pad_valid[PAD_STAGES];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cap_beat <= ~pad_beat[PAD_STAGES];
     cap_start <= start_next;
   end
 
-  assign captured_beat = (PAD_STAGES % 2 == 1) ? cap_beat : ~cap_beat;
-  assign cap_data = captured_beat[511:0];
+  assign cap_valid = pad_valid[TAP_STAGES];
+  assign cap_data = ~cap_beat_n[511:0];
 
   // PORT REGISTERS
-  logic [575:0] port_beat_inverted;
+  logic [511:0] port_data;
+  logic [63:0]  port_ctrl_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,11 +479,16 @@ module llx_tx_path
   end
 
   always_ff @(posedge clk) begin
-    port_beat_inverted <= ~captured_beat;
+    port_data <= ~cap_beat_n[511:0];
+    for (int g = 0; g < GRANULES; g++) begin
+      logic [1:0] code;
+      code = ~cap_beat_n[512 + 2*g +: 2];
+      port_ctrl_n[4*g +: 4] <= ~{code[1], code[1] & code[0], code[1] & code[0], code[0]};
+    end
   end
 
-  assign pcs_tx_data = ~port_beat_inverted[511:0];
-  assign pcs_tx_ctrl = ~port_beat_inverted[575:512];
+  assign pcs_tx_data = port_data;
+  assign pcs_tx_ctrl = ~port_ctrl_n;
 
   // STATISTICS
   always_ff @(posedge clk) begin

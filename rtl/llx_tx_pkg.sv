@@ -6,13 +6,16 @@ package llx_tx_pkg;
   localparam logic [1:0] CONT_LINK = 2'd2;  // the second granule of a flow control packet
 
   // GRANULE KINDS
-  localparam logic [2:0] KIND_IDLE = 3'd0;
-  localparam logic [2:0] KIND_BODY = 3'd1;  // four data bytes
-  localparam logic [2:0] KIND_START = 3'd2;  // SDP and three data bytes
-  localparam logic [2:0] KIND_ICRC = 3'd3;  // last data byte and ICRC bytes 0 to 2
-  localparam logic [2:0] KIND_LAST = 3'd4;  // ICRC byte 3, VCRC and EGP
-  localparam logic [2:0] KIND_LAST_BAD = 3'd5;  // the same with EBP
-  localparam logic [2:0] KIND_LINK = 3'd6;  // SLP and flow control bytes 0 to 2
-  localparam logic [2:0] KIND_LINK_END = 3'd7;  // flow control byte 3, LPCRC and EGP
+  localparam logic [3:0] KIND_IDLE = 4'd0;
+  localparam logic [3:0] KIND_BODY = 4'd1;  // four data bytes
+  localparam logic [3:0] KIND_START = 4'd2;  // SDP and three data bytes
+  localparam logic [3:0] KIND_ICRC = 4'd3;  // last data byte and ICRC bytes 0 to 2
+  localparam logic [3:0] KIND_LAST = 4'd4;  // ICRC byte 3, VCRC and EGP
+  localparam logic [3:0] KIND_LAST_BAD = 4'd5;  // the same with EBP
+  localparam logic [3:0] KIND_LINK = 4'd6;  // SLP and flow control bytes 0 to 2
+  localparam logic [3:0] KIND_LINK_END = 4'd7;  // flow control byte 3, LPCRC and EGP
+  localparam logic [3:0] KIND_LINK_2 = 4'd8;  // the same of the second flow control packet
+  localparam logic [3:0] KIND_LINK_END_2 = 4'd9;
+  localparam logic [3:0] KIND_LINK_TAIL = 4'd10;  // the end of one that began in the last beat
 
 endpackage

@@ -6,7 +6,8 @@ module llx_tx_plan
   parameter int CRC_SLOTS = 2,
   parameter int QUEUE_DEPTH = 8,
   localparam int POINTER = $clog2(QUEUE_DEPTH),
-  localparam int MAX_NEW = 2
+  localparam int MAX_NEW = 2,
+  localparam int LOOKAHEAD = 48
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -25,7 +26,7 @@ module llx_tx_plan
   output logic [POINTER:0]                  queue_count,
 
   // TAKE STAGE FEEDBACK
-  input  logic [4:0]                        stream_count,
+  input  logic [5:0]                        stream_ahead,
   input  logic                              cut,
   input  logic                              commit,
   input  logic [1:0]                        commit_count,
@@ -42,7 +43,6 @@ module llx_tx_plan
   output logic [1:0]                        plan_fcp_count,
   output logic [1:0][2:0]                   plan_fcp_lane,
   output logic [1:0][11:0]                  plan_fcp_fccl,
-  output logic [2:0]                        plan_shift,
   output logic [4:0]                        plan_cont_take,
   output logic [MAX_NEW-1:0]                plan_start,
   output logic [MAX_NEW-1:0][3:0]           plan_position,
@@ -281,9 +281,10 @@ module llx_tx_plan
 
   // NEW PACKETS
   // Each packet inserts exactly two granules against its stored granules, so packet j of the
-  // beat reads the stream window shifted by the same base plus 2j granules. The spans of the
-  // packets ahead are summed and turned into bounds apart from the boundary, which comes last.
-  // Packets under 32 bytes can need a third start in a beat, and they run below full rate.
+  // beat starts 2j granules after the stored granules before it. The spans of the packets
+  // ahead are summed and turned into bounds apart from the boundary, which comes last. The
+  // transmit buffer shows two packets a beat, so a beat holds the stored granules of two
+  // packets at most, and the stored part of one packet at most ends in it.
   logic [4:0]                 boundary;
   logic [2:0]                 shift;
   logic [MAX_NEW:0][5:0]      span_sum;
@@ -293,17 +294,21 @@ module llx_tx_plan
   logic [MAX_NEW:0][5:0]      position;
   logic [MAX_NEW-1:0]         ends_in_beat;
   logic [MAX_NEW-1:0][2:0]    ends_so_far;
+  logic [MAX_NEW-1:0]         stored_end;
+  logic                       cont_stored;
+  logic                       cont_stored_end;
   logic [MAX_NEW-1:0]         start;
   logic [MAX_NEW-1:0][5:0]    icrc_end;
   logic [MAX_NEW-1:0][4:0]    need;
   logic [MAX_NEW-1:0][11:0]   beyond;
   logic [MAX_NEW-1:0]         arrived;
-  logic [4:0]                 window_ahead;
+  logic [5:0]                 window_ahead;
   logic [4:0]                 planned_take;
   logic [4:0]                 planned_take_next;
   logic [1:0]                 start_count;
 
   logic [MAX_NEW-1:0][5:0]    stored_before;
+  logic [MAX_NEW-1:0][5:0]    look;
 
   assign span_sum[0] = '0;
   assign stored_before[0] = {1'b0, cont.take};
@@ -311,6 +316,7 @@ module llx_tx_plan
   for (genvar j = 0; j < MAX_NEW; j++) begin : g_span
     assign span_sum[j+1] = span_sum[j] + {1'b0, ahead[j].span};
     assign beyond_sum[j] = 12'(span_sum[j]) + ahead[j].beyond;
+    assign look[j] = (ahead[j].granules >= 11'(LOOKAHEAD)) ? 6'(LOOKAHEAD) : 6'(ahead[j].granules);
     if (j > 0) begin : g_stored
       assign stored_before[j] = stored_before[j-1] + ((ahead[j-1].granules >= 11'd16) ? 6'd16 : 6'(ahead[j-1].granules));
     end
@@ -320,6 +326,7 @@ module llx_tx_plan
   // control packets placed, and that number only selects the result.
   logic [2:0][MAX_NEW-1:0]    start_fits;
   logic [2:0][MAX_NEW-1:0]    end_fits;
+  logic [2:0][MAX_NEW-1:0]    stored_fits;
   logic [MAX_NEW-1:0]         start_fit;
 
   always_comb begin
@@ -336,10 +343,12 @@ module llx_tx_plan
       for (int j = 0; j < MAX_NEW; j++) begin
         start_fits[f][j] = $signed({2'b00, cont.granules}) <= $signed(start_bound[j] - 7'(2 * f));
         end_fits[f][j] = $signed({2'b00, cont.granules}) <= $signed(end_bound[j+1] - 7'(2 * f));
+        stored_fits[f][j] = $signed({2'b00, cont.granules}) <= $signed(end_bound[j+1] - 7'(2 * f) + 7'd1);
       end
     end
     start_fit = fcp_count[1] ? start_fits[2] : (fcp_count[0] ? start_fits[1] : start_fits[0]);
     ends_in_beat = fcp_count[1] ? end_fits[2] : (fcp_count[0] ? end_fits[1] : end_fits[0]);
+    stored_end = fcp_count[1] ? stored_fits[2] : (fcp_count[0] ? stored_fits[1] : stored_fits[0]);
 
     for (int j = 0; j < MAX_NEW; j++) begin
       icrc_end[j] = position[j+1] - 6'd2;
@@ -347,23 +356,26 @@ module llx_tx_plan
       beyond[j] = 12'(boundary) + beyond_sum[j];
     end
 
-    // A packet whose first granule has not reached a window that is not full will most likely
-    // miss the next beat too, so it is not planned: a cut would also waste the beat after it.
-    // The beat in the take stage is taken as it was planned, since a cut squashes this plan.
-    // Packet j starts after the stored granules of the packets before it, all of which a start
-    // of packet j takes in this beat.
-    window_ahead = stream_count - planned_take;
+    // A packet is planned only with LOOKAHEAD granules of it, or all of it, in the buffer
+    // beyond the stored granules of the packets before it in the beat, which a start of the
+    // packet takes in this beat. The buffer gives the granules present in the take cycle; the
+    // beat in the take stage now is taken as it was planned, since a cut squashes this plan.
+    window_ahead = stream_ahead - 6'(planned_take);
     for (int j = 0; j < MAX_NEW; j++) begin
-      arrived[j] = stream_count == 5'd16 || 6'(window_ahead) > stored_before[j];
+      arrived[j] = 7'(window_ahead) >= 7'(stored_before[j]) + 7'(look[j]);
     end
 
+    cont_stored = cont.data && cont.take != 5'd0;
+    cont_stored_end = cont.data && cont_left >= 11'd3 && cont_left <= 11'd18;
     for (int j = 0; j < MAX_NEW; j++) begin
       ends_so_far[j] = 3'(cont.ends) + 3'(ends_in_beat[j]);
       for (int i = 0; i < j; i++) begin
         ends_so_far[j] = ends_so_far[j] + 3'(ends_in_beat[i]);
       end
       start[j] = beat_request && ahead_valid[j] && arrived[j] && start_fit[j]
-               && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1;
+               && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1
+               && 32'(cont_stored) + j + 1 <= 2
+               && !((cont_stored_end || j > 0) && stored_end[j]);
       if (j > 0) begin
         start[j] = start[j] && start[j-1];
       end
@@ -535,7 +547,6 @@ module llx_tx_plan
     plan_fcp_count <= fcp_count;
     plan_fcp_lane <= {fcp_lane_second, fcp_lane_first};
     plan_fcp_fccl <= {our_fccl_seen[fcp_lane_second], our_fccl_seen[fcp_lane_first]};
-    plan_shift <= shift;
     plan_cont_take <= cont.take;
     for (int j = 0; j < MAX_NEW; j++) begin
       plan_position[j] <= position[j][3:0];

@@ -11,6 +11,8 @@ module llx_tx_sched
   // TRANSMIT BUFFER
   input  logic [LANES-1:0]                  pkt_ready,
   input  logic [LANES-1:0][10:0]            pkt_granules,
+  input  logic [LANES-1:0]                  pkt_next_ready,
+  input  logic [LANES-1:0][10:0]            pkt_next_granules,
   output logic                              sched_valid,
   input  logic                              sched_ready,
   output logic [2:0]                        sched_lane,
@@ -55,10 +57,10 @@ module llx_tx_sched
   logic [1:0]       armed_last;
   logic [1:0][23:0] armed_packet;
   logic [1:0][23:0] armed_packet_less;
+  logic [1:0][23:0] armed_packet_less2;
   logic [1:0][LANES-1:0] armed_hot;
   logic [1:0][11:0] armed_offset;
   logic [1:0][3:0]  armed_action;
-  logic [1:0][31:0] armed_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,17 +76,17 @@ module llx_tx_sched
     for (int e = 0; e < 2; e++) begin
       armed_hot[e] <= LANES'(1) << inject_lane[e];
       armed_packet_less[e] <= inject_packet[e] - 24'd1;
+      armed_packet_less2[e] <= inject_packet[e] - 24'd2;
     end
     armed_packet <= inject_packet;
     armed_offset <= inject_offset;
     armed_action <= inject_action;
-    armed_mask <= inject_mask;
   end
 
   // OFFER
   // The offer is registered and held until the buffer takes it. A lane whose offer is taken
-  // in this cycle is not picked again in it, because its pkt_ready and pkt_granules still
-  // describe the packet just taken.
+  // in this cycle is judged by the packet behind its head, since its pkt_ready and
+  // pkt_granules still describe the packet just taken.
   logic             offer_valid;
   logic [2:0]       offer_lane;
   logic [LANES-1:0] offer_hot;
@@ -113,6 +115,7 @@ module llx_tx_sched
   logic [10:0]            offer_limit;
   logic [LANES-1:0]       credit_none;
   logic [LANES-1:0][10:0] credit_limit;
+  logic [LANES-1:0]       credit_ample;  // two packets of the longest fit
 
   function automatic logic [10:0] granule_limit(logic [10:0] credit);
     if (|credit[10:7]) begin
@@ -144,11 +147,16 @@ module llx_tx_sched
     offer_limit = granule_limit(offer_credit[10:0]);
   end
 
+  // A lane whose offer is taken may be picked again at once only with ample credit, since the
+  // bound after the packet being taken would need a second subtraction in the pick.
+  localparam logic [11:0] AMPLE = 12'd130;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       used <= '0;
       credit_none <= '1;
       credit_limit <= '0;
+      credit_ample <= '0;
       tx_credit <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -156,10 +164,12 @@ module llx_tx_sched
           used[lane] <= offer_used;
           credit_none[lane] <= offer_none;
           credit_limit[lane] <= offer_limit;
+          credit_ample[lane] <= !offer_none && offer_credit >= AMPLE;
           tx_credit[lane] <= dev_fccl_valid[lane] ? offer_credit : 12'd0;
         end else begin
           credit_none[lane] <= none_now[lane];
           credit_limit[lane] <= limit_now[lane];
+          credit_ample[lane] <= !none_now[lane] && credit_now[lane] >= AMPLE;
           tx_credit[lane] <= dev_fccl_valid[lane] ? credit_now[lane] : 12'd0;
         end
       end
@@ -196,16 +206,18 @@ module llx_tx_sched
   // An engine is looked at only while its inputs show its current injection: after
   // inject_done they still show the old one for two cycles, and the registered match below
   // lags them by one more, also after an engine arms from idle. The match is kept for the
-  // count after this cycle's hand-over, which keeps the lane's count and its compare out of
-  // the pick. A change needs a free record of its engine, which keeps the fields until the
-  // packet has passed the CRC insertion.
+  // head of the lane and the packet behind it, both counted after this cycle's hand-over,
+  // which keeps the lane's count and its compare out of the pick. A change needs a free
+  // record of its engine, which keeps the fields until the packet has passed the CRC insertion.
   logic [1:0]       done_delayed;
   logic [1:0]       done_later;
   logic [1:0]       looking;
   logic [1:0][23:0] lane_count;
   logic [1:0]       now_at;
   logic [1:0]       next_at;
+  logic [1:0]       later_at;
   logic [1:0]       at_packet;
+  logic [1:0]       at_behind;
   logic [1:0]       past_packet;
   logic [1:0]       is_drop;
   logic [1:0]       is_change;
@@ -213,6 +225,7 @@ module llx_tx_sched
   logic [1:0]       record_free;
   logic [1:0][1:0]  free_record;
   logic [LANES-1:0] drop_match;
+  logic [LANES-1:0] taking;
 
   always_comb begin
     drop_match = '0;
@@ -226,6 +239,7 @@ module llx_tx_sched
       end
       now_at[e] = lane_count[e] == armed_packet[e];
       next_at[e] = lane_count[e] == armed_packet_less[e];
+      later_at[e] = lane_count[e] == armed_packet_less2[e];
       past_packet[e] = lane_count[e] > armed_packet[e];
       is_drop[e] = armed_action[e] == ACTION_DROP;
       is_change[e] = armed_action[e] inside {ACTION_DATA, ACTION_DATA_LATE, ACTION_ICRC, ACTION_VCRC, ACTION_BAD_END};
@@ -236,8 +250,8 @@ module llx_tx_sched
           free_record[e] = 2'(i);
         end
       end
-      if (looking[e] && is_drop[e] && at_packet[e]) begin
-        drop_match = drop_match | armed_hot[e];
+      if (looking[e] && is_drop[e]) begin
+        drop_match = drop_match | (armed_hot[e] & ((taking & {LANES{at_behind[e]}}) | (~taking & {LANES{at_packet[e]}})));
       end
     end
   end
@@ -245,6 +259,7 @@ module llx_tx_sched
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       at_packet[e] <= (accept && |(offer_hot & armed_hot[e])) ? next_at[e] : now_at[e];
+      at_behind[e] <= (accept && |(offer_hot & armed_hot[e])) ? later_at[e] : next_at[e];
     end
   end
 
@@ -270,11 +285,19 @@ module llx_tx_sched
   assign pending_entry = offer_valid & ~offer_drop;
   assign room = 32'(queue_count) + 32'(pending_entry) < QUEUE_DEPTH;
 
+  logic [LANES-1:0][10:0] lane_granules;
+  logic [LANES-1:0]       lane_ready;
+  logic [LANES-1:0]       lane_fits;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_blocks[lane] = 8'((12'(pkt_granules[lane]) + 12'd17) >> 4);
-      eligible[lane] = cfg_tx_enable & pkt_ready[lane] & ~(offer_valid & offer_hot[lane])
-                     & (drop_match[lane] | (room & ~credit_none[lane] & (pkt_granules[lane] <= credit_limit[lane])));
+      taking[lane] = accept & offer_hot[lane];
+      lane_granules[lane] = taking[lane] ? pkt_next_granules[lane] : pkt_granules[lane];
+      lane_ready[lane] = taking[lane] ? pkt_next_ready[lane] : pkt_ready[lane];
+      lane_fits[lane] = (taking[lane] && !offer_drop) ? credit_ample[lane]
+                                                      : !credit_none[lane] && lane_granules[lane] <= credit_limit[lane];
+      lane_blocks[lane] = 8'((12'(lane_granules[lane]) + 12'd17) >> 4);
+      eligible[lane] = cfg_tx_enable & lane_ready[lane] & (drop_match[lane] | (room & lane_fits[lane]));
     end
     above = ~((last_hot << 1) - LANES'(1));
     candidates = |(eligible & above) ? eligible & above : eligible;
@@ -290,12 +313,12 @@ module llx_tx_sched
         pick_lane = pick_lane | 3'(lane);
         pick_drop = pick_drop | drop_match[lane];
         pick_blocks = pick_blocks | lane_blocks[lane];
-        pick_granules = pick_granules | pkt_granules[lane];
+        pick_granules = pick_granules | lane_granules[lane];
       end
     end
     for (int e = 0; e < 2; e++) begin
-      pick_target[e] = looking[e] & (is_drop[e] | (is_change[e] & record_free[e])) & at_packet[e]
-                     & |(pick_hot & armed_hot[e]);
+      pick_target[e] = looking[e] & (is_drop[e] | (is_change[e] & record_free[e]))
+                     & |(pick_hot & armed_hot[e] & ((taking & {LANES{at_behind[e]}}) | (~taking & {LANES{at_packet[e]}})));
     end
   end
 
@@ -381,6 +404,7 @@ module llx_tx_sched
   end
 
   // RECORDS
+  // The mask is taken from the engine's inputs, which hold while the injection is armed.
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= '0;
@@ -402,7 +426,7 @@ module llx_tx_sched
       if (accept && !offer_drop && offer_target[e]) begin
         record_action[e][free_record[e]] <= armed_action[e];
         record_offset[e][free_record[e]] <= armed_offset[e];
-        record_mask[e][free_record[e]] <= armed_mask[e];
+        record_mask[e][free_record[e]] <= inject_mask[e];
       end
     end
   end

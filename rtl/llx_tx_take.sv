@@ -21,7 +21,6 @@ module llx_tx_take
   input  logic [1:0]                        plan_fcp_count,
   input  logic [1:0][2:0]                   plan_fcp_lane,
   input  logic [1:0][11:0]                  plan_fcp_fccl,
-  input  logic [2:0]                        plan_shift,
   input  logic [4:0]                        plan_cont_take,
   input  logic [MAX_NEW-1:0]                plan_start,
   input  logic [MAX_NEW-1:0][3:0]           plan_position,
@@ -35,9 +34,9 @@ module llx_tx_take
   input  logic [MAX_NEW-1:0][10:0]          plan_granules,
 
   // SEND STREAM
-  input  logic [4:0]                        stream_count,
-  input  logic [15:0]                       stream_sop,
-  input  logic [15:0]                       stream_eop,
+  input  logic [5:0]                        stream_count,
+  output logic [3:0]                        stream_first,
+  output logic [4:0]                        stream_second,
   output logic [4:0]                        stream_take,
 
   // FEEDBACK TO THE PLANNER
@@ -50,13 +49,9 @@ module llx_tx_take
   input  logic [1:0][3:0][11:0]             record_offset,
   input  logic [1:0][3:0][31:0]             record_mask,
 
-  // GRANULE MAP FOR THE ASSEMBLY
-  output logic                              map_valid,
-  output logic [4:0]                        map_take,
-  output logic [GRANULES-1:0][2:0]          map_kind,
-  output logic [GRANULES-1:0][1:0]          map_source,
+  // GRANULE MAP FOR THE ASSEMBLY, IN THE TAKE CYCLE
+  output logic [GRANULES-1:0][3:0]          map_kind,
   output logic [GRANULES-1:0]               map_variant,
-  output logic [2:0]                        map_shift,
   output logic [1:0][31:0]                  map_fcp_first,
   output logic [2:0][31:0]                  map_fcp_second,
   output logic [1:0]                        map_xor_valid,
@@ -73,18 +68,27 @@ module llx_tx_take
 );
 
   // AVAILABILITY CUT
-  // A new packet starts only if the window holds every stored granule that this beat takes of
-  // it. The planner assumed that all planned packets start, so a cut sends the rest of the beat
+  // A new packet starts only if the buffer holds LOOKAHEAD granules of it, or all of it,
+  // beyond those that the beat takes before it, so that a packet on the wire never waits.
+  // The planner assumed that all planned packets start, so a cut sends the rest of the beat
   // as IDLE and squashes the next plan.
+  localparam int LOOKAHEAD = 48;
+
   logic [MAX_NEW-1:0] available;
   logic [MAX_NEW-1:0] started;
   logic [MAX_NEW:0][4:0] take_at;
+  logic [MAX_NEW-1:0][5:0] look;
 
   assign commit = plan_valid & ~plan_squash;
 
   always_comb begin
+    take_at[0] = plan_cont_take;
     for (int j = 0; j < MAX_NEW; j++) begin
-      available[j] = stream_count >= plan_need[j];
+      take_at[j+1] = plan_need[j];
+    end
+    for (int j = 0; j < MAX_NEW; j++) begin
+      look[j] = (plan_granules[j] >= 11'(LOOKAHEAD)) ? 6'(LOOKAHEAD) : 6'(plan_granules[j]);
+      available[j] = 7'(stream_count) >= 7'(take_at[j]) + 7'(look[j]);
       started[j] = commit & plan_start[j] & available[j];
       if (j > 0) begin
         started[j] = started[j] & started[j-1];
@@ -95,12 +99,17 @@ module llx_tx_take
       commit_count = commit_count + 2'(started[j]);
     end
     cut = commit & |(plan_start & ~started);
-
-    take_at[0] = plan_cont_take;
-    for (int j = 0; j < MAX_NEW; j++) begin
-      take_at[j+1] = plan_need[j];
-    end
     stream_take = commit ? take_at[commit_count] : 5'd0;
+
+    // The buffer places the stored granules of the first two packets of the beat that have
+    // some, from the plan: a cut leaves those granules IDLE.
+    if (plan_cont_take != 5'd0) begin
+      stream_first = 4'd0;
+      stream_second = plan_start[0] ? {1'b0, plan_position[0]} : 5'd16;
+    end else begin
+      stream_first = plan_position[0];
+      stream_second = plan_start[1] ? {1'b0, plan_position[1]} : 5'd16;
+    end
   end
 
   // GRANULE MAP
@@ -108,8 +117,7 @@ module llx_tx_take
   logic                              cont_link;
   logic [5:0]                        link_end;
   logic [MAX_NEW-1:0][5:0]           packet_end;
-  logic [GRANULES-1:0][2:0]          kind;
-  logic [GRANULES-1:0][1:0]          source;
+  logic [GRANULES-1:0][3:0]          kind;
   logic [GRANULES-1:0]               variant;
   logic [GRANULES-1:0][4:0]          remaining;
   logic [GRANULES-1:0][5:0]          link_index;
@@ -126,7 +134,6 @@ module llx_tx_take
       remaining[g] = plan_cont_left - 5'(g);
       link_index[g] = 6'(g) - {1'b0, plan_fcp_first};
       kind[g] = KIND_IDLE;
-      source[g] = 2'd0;
       variant[g] = 1'b0;
 
       if (cont_data && 5'(g) < plan_fcp_first) begin
@@ -139,11 +146,13 @@ module llx_tx_take
         end
         variant[g] = plan_cont_variant && g < 3 && plan_cont_variant_granule == 2'(g);
       end else if (cont_link && g == 0) begin
-        kind[g] = KIND_LINK_END;
-        source[g] = 2'd2;
+        kind[g] = KIND_LINK_TAIL;
       end else if (commit && 6'(g) >= {1'b0, plan_fcp_first} && 6'(g) < link_end) begin
-        kind[g] = link_index[g][0] ? KIND_LINK_END : KIND_LINK;
-        source[g] = {1'b0, link_index[g][1]};
+        if (link_index[g][1]) begin
+          kind[g] = link_index[g][0] ? KIND_LINK_END_2 : KIND_LINK_2;
+        end else begin
+          kind[g] = link_index[g][0] ? KIND_LINK_END : KIND_LINK;
+        end
       end
 
       for (int j = 0; j < MAX_NEW; j++) begin
@@ -157,7 +166,6 @@ module llx_tx_take
           end else begin
             kind[g] = KIND_BODY;
           end
-          source[g] = 2'(j + 1);
           variant[g] = 5'(g) == {1'b0, plan_position[j]} + 5'd3;
         end
       end
@@ -375,49 +383,35 @@ module llx_tx_take
     flight_record <= flight_record_next;
   end
 
-  // MAP REGISTERS
+  // MAP
   always_ff @(posedge clk) begin
     if (rst) begin
-      map_valid <= 1'b0;
       packets_started <= '0;
       link_packets <= '0;
     end else begin
-      map_valid <= plan_valid;
       packets_started <= commit_count;
       link_packets <= commit ? plan_fcp_count : 2'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    map_take <= stream_take;
-    map_kind <= kind;
-    map_source <= source;
-    map_variant <= variant;
-    map_shift <= plan_shift;
-    map_fcp_first <= link_first;
-    map_fcp_second <= {link_tail, link_second};
-    map_xor_valid <= xor_place;
+  always_comb begin
+    map_kind = kind;
+    map_variant = variant;
+    map_fcp_first = link_first;
+    map_fcp_second = {link_tail, link_second};
+    map_xor_valid = xor_place;
     for (int e = 0; e < 2; e++) begin
-      map_xor_late[e] <= xor_now_late[e];
-      map_xor_granule[e] <= xor_now[e][4:0];
+      map_xor_late[e] = xor_now_late[e];
+      map_xor_granule[e] = xor_now[e][4:0];
     end
-    map_xor_pattern <= xor_pattern;
-    map_slot_target <= slot_target;
-    map_slot_record <= slot_record;
+    map_xor_pattern = xor_pattern;
+    map_slot_target = slot_target;
+    map_slot_record = slot_record;
   end
 
-  // STREAM CHECKS
-  // The packet list and the buffer's flags must agree, and a packet on the wire never waits.
+  // STREAM CHECK
+  // A packet on the wire never waits for its granules.
   stream_underrun: assert property (@(posedge clk) disable iff (rst)
-    commit |-> stream_count >= plan_cont_take);
-  cont_stream_end: assert property (@(posedge clk) disable iff (rst)
-    cont_data && plan_cont_left >= 5'd3 && plan_cont_left <= 5'd17 |-> stream_eop[4'(plan_cont_take - 5'd1)]);
-
-  for (genvar j = 0; j < MAX_NEW; j++) begin : g_stream_check
-    packet_stream_start: assert property (@(posedge clk) disable iff (rst)
-      started[j] |-> stream_sop[4'(take_at[j])]);
-    packet_stream_end: assert property (@(posedge clk) disable iff (rst)
-      new_end[j] |-> stream_eop[4'(plan_need[j] - 5'd1)]);
-  end
+    commit |-> stream_count >= 6'(plan_cont_take));
 
 endmodule

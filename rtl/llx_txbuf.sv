@@ -27,6 +27,8 @@ module llx_txbuf
   // SCHEDULER
   output logic [LANES-1:0]        pkt_ready,
   output logic [LANES-1:0][10:0]  pkt_granules,
+  output logic [LANES-1:0]        pkt_next_ready,
+  output logic [LANES-1:0][10:0]  pkt_next_granules,
   input  logic                    sched_valid,
   output logic                    sched_ready,
   input  logic [2:0]              sched_lane,
@@ -34,9 +36,10 @@ module llx_txbuf
 
   // SEND STREAM
   output logic [511:0]            stream_data,
-  output logic [4:0]              stream_count,
-  output logic [15:0]             stream_sop,
-  output logic [15:0]             stream_eop,
+  output logic [5:0]              stream_count,
+  output logic [5:0]              stream_ahead,
+  input  logic [3:0]              stream_first,
+  input  logic [4:0]              stream_second,
   input  logic [4:0]              stream_take
 );
 
@@ -46,14 +49,13 @@ module llx_txbuf
   logic                   accept;
   logic                   word_write;
   logic [LANES-1:0][7:0]  write_offset;
-  logic [LANES-1:0][7:0]  write_place;
   logic [LANES-1:0][9:0]  written_rows;
   logic [7:0]             write_row;
   logic [1:0][511:0]      write_half;
 
   assign accept = in_valid & ~link_phase[0] & ~link_reset & ~half_reset;
   assign word_write = accept & in_word_valid;
-  assign write_row = write_place[in_lane];
+  assign write_row = cfg_region_base[in_lane] + write_offset[in_lane];
 
   // Odd lanes keep the first half of each word in bank 1, so that lanes sent in turn with
   // packets of one length read from both banks.
@@ -64,26 +66,27 @@ module llx_txbuf
     for (int lane = 0; lane < LANES; lane++) begin
       if (link_reset) begin
         write_offset[lane] <= '0;
-        write_place[lane] <= cfg_region_base[lane];
         written_rows[lane] <= '0;
       end else if (word_write && in_lane == 3'(lane)) begin
         written_rows[lane] <= written_rows[lane] + 10'd1;
         if (9'(write_offset[lane]) + 9'd1 == cfg_region_rows[lane]) begin
           write_offset[lane] <= '0;
-          write_place[lane] <= cfg_region_base[lane];
         end else begin
           write_offset[lane] <= write_offset[lane] + 8'd1;
-          write_place[lane] <= write_place[lane] + 8'd1;
         end
       end
     end
   end
 
-  // DESCRIPTORS AND SCHEDULING
+  // DESCRIPTORS AND HAND-OVER
   logic                   group_room;
   logic [LANES-1:0]       desc_room;
   logic                   sched_fire;
   packet_t                sched_packet;
+  logic [1:0]             done_valid;
+  logic [1:0][2:0]        done_lane;
+  logic [1:0][9:0]        done_row;
+  logic [LANES-1:0][9:0]  free_rows;
   logic [1:0]             file_write;
   logic [1:0][6:0]        file_write_address;
   logic [1:0][63:0]       file_write_data;
@@ -98,6 +101,7 @@ module llx_txbuf
     .rst                (link_reset),
     .cfg_desc_base      (cfg_desc_base),
     .cfg_desc_size      (cfg_desc_size),
+    .cfg_region_base    (cfg_region_base),
     .cfg_region_rows    (cfg_region_rows),
     .group_push         (accept & |in_desc_valid),
     .group_valid        (in_desc_valid),
@@ -107,10 +111,16 @@ module llx_txbuf
     .written_rows       (written_rows),
     .pkt_ready          (pkt_ready),
     .pkt_granules       (pkt_granules),
+    .pkt_next_ready     (pkt_next_ready),
+    .pkt_next_granules  (pkt_next_granules),
     .sched_fire         (sched_fire),
     .sched_lane         (sched_lane),
     .sched_drop         (sched_drop),
     .sched_packet       (sched_packet),
+    .done_valid         (done_valid),
+    .done_lane          (done_lane),
+    .done_row           (done_row),
+    .free_rows          (free_rows),
     .file_write         (file_write),
     .file_write_address (file_write_address),
     .file_write_data    (file_write_data),
@@ -141,13 +151,21 @@ module llx_txbuf
     .read_data     (file_read_data[1])
   );
 
-  // SEND QUEUE, READS AND PLAN
-  logic [1:0]             pool_room;
-  logic [1:0]             read_issue;
-  logic [1:0][7:0]        read_row;
-  logic [2:0]             segment_space;
-  logic [1:0]             plan_push;
-  segment_t [1:0]         plan_segment;
+  // SEND QUEUE, READS AND WINDOWS
+  logic [7:0]             read_issue;
+  logic [7:0][7:0]        read_row;
+  logic [7:0]             capture;
+  logic [7:0][1:0]        capture_entry;
+  logic [7:0][1:0]        head_entry;
+  logic [1:0][2:0]        window_lane;
+  logic [1:0][3:0]        window_slot;
+  logic [1:0]             window_half;
+  logic [1:0][3:0]        window_shift;
+  logic [7:0]             window_rank;
+  logic [1:0]             window_rest;
+  logic                   copy_valid;
+  logic [1:0]             copy_quarter;
+  logic [3:1]             copy_beyond;
 
   llx_txbuf_send u_send (
     .clk             (link_clock),
@@ -155,120 +173,137 @@ module llx_txbuf
     .read_slot       (link_phase[0]),
     .cfg_region_base (cfg_region_base),
     .cfg_region_rows (cfg_region_rows),
-    .sched_fire      (sched_fire),
+    .sched_push      (sched_fire & ~sched_drop),
     .sched_packet    (sched_packet),
     .sched_ready     (sched_ready),
-    .pool_room       (pool_room),
     .read_issue      (read_issue),
     .read_row        (read_row),
-    .segment_space   (segment_space),
-    .plan_push       (plan_push),
-    .plan_segment    (plan_segment)
+    .capture         (capture),
+    .capture_entry   (capture_entry),
+    .head_entry      (head_entry),
+    .stream_first    (stream_first),
+    .stream_second   (stream_second),
+    .window_lane     (window_lane),
+    .window_slot     (window_slot),
+    .window_half     (window_half),
+    .window_shift    (window_shift),
+    .window_rank     (window_rank),
+    .window_rest     (window_rest),
+    .copy_valid      (copy_valid),
+    .copy_quarter    (copy_quarter),
+    .copy_beyond     (copy_beyond),
+    .stream_count    (stream_count),
+    .stream_ahead    (stream_ahead),
+    .stream_take     (stream_take),
+    .done_valid      (done_valid),
+    .done_lane       (done_lane),
+    .done_row        (done_row)
   );
 
   // BUFFER MACROS
   // Write slots are the link cycles of phases 0 and 2, read slots those of phases 1 and 3.
-  logic [1:0]             bank_enable;
-  logic [1:0][7:0]        bank_address;
+  // A row is written whole; each macro reads a quarter row of its own address.
+  logic [7:0]             macro_enable;
+  logic [7:0][7:0]        macro_address;
   logic [1:0][511:0]      bank_read;
 
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      bank_enable[bank] = link_phase[0] ? read_issue[bank] : word_write;
-      bank_address[bank] = link_phase[0] ? read_row[bank] : write_row;
+    for (int m = 0; m < 8; m++) begin
+      macro_enable[m] = link_phase[0] ? read_issue[m] : word_write;
+      macro_address[m] = link_phase[0] ? read_row[m] : write_row;
     end
   end
 
   llx_sram_256x128 u_mem_b0_0 (
     .clk        (link_clock),
-    .enable     (bank_enable[0]),
+    .enable     (macro_enable[0]),
     .write      (~link_phase[0]),
-    .address    (bank_address[0]),
+    .address    (macro_address[0]),
     .write_data (write_half[0][127:0]),
     .read_data  (bank_read[0][127:0])
   );
 
   llx_sram_256x128 u_mem_b0_1 (
     .clk        (link_clock),
-    .enable     (bank_enable[0]),
+    .enable     (macro_enable[1]),
     .write      (~link_phase[0]),
-    .address    (bank_address[0]),
+    .address    (macro_address[1]),
     .write_data (write_half[0][255:128]),
     .read_data  (bank_read[0][255:128])
   );
 
   llx_sram_256x128 u_mem_b0_2 (
     .clk        (link_clock),
-    .enable     (bank_enable[0]),
+    .enable     (macro_enable[2]),
     .write      (~link_phase[0]),
-    .address    (bank_address[0]),
+    .address    (macro_address[2]),
     .write_data (write_half[0][383:256]),
     .read_data  (bank_read[0][383:256])
   );
 
   llx_sram_256x128 u_mem_b0_3 (
     .clk        (link_clock),
-    .enable     (bank_enable[0]),
+    .enable     (macro_enable[3]),
     .write      (~link_phase[0]),
-    .address    (bank_address[0]),
+    .address    (macro_address[3]),
     .write_data (write_half[0][511:384]),
     .read_data  (bank_read[0][511:384])
   );
 
   llx_sram_256x128 u_mem_b1_0 (
     .clk        (link_clock),
-    .enable     (bank_enable[1]),
+    .enable     (macro_enable[4]),
     .write      (~link_phase[0]),
-    .address    (bank_address[1]),
+    .address    (macro_address[4]),
     .write_data (write_half[1][127:0]),
     .read_data  (bank_read[1][127:0])
   );
 
   llx_sram_256x128 u_mem_b1_1 (
     .clk        (link_clock),
-    .enable     (bank_enable[1]),
+    .enable     (macro_enable[5]),
     .write      (~link_phase[0]),
-    .address    (bank_address[1]),
+    .address    (macro_address[5]),
     .write_data (write_half[1][255:128]),
     .read_data  (bank_read[1][255:128])
   );
 
   llx_sram_256x128 u_mem_b1_2 (
     .clk        (link_clock),
-    .enable     (bank_enable[1]),
+    .enable     (macro_enable[6]),
     .write      (~link_phase[0]),
-    .address    (bank_address[1]),
+    .address    (macro_address[6]),
     .write_data (write_half[1][383:256]),
     .read_data  (bank_read[1][383:256])
   );
 
   llx_sram_256x128 u_mem_b1_3 (
     .clk        (link_clock),
-    .enable     (bank_enable[1]),
+    .enable     (macro_enable[7]),
     .write      (~link_phase[0]),
-    .address    (bank_address[1]),
+    .address    (macro_address[7]),
     .write_data (write_half[1][511:384]),
     .read_data  (bank_read[1][511:384])
   );
 
-  // STAGING AND SEND WINDOW
-  logic [LANES-1:0][9:0]  free_rows;
-
+  // STAGING AND SEND WINDOWS
   llx_txbuf_stage u_stage (
     .clk           (link_clock),
-    .rst           (link_reset),
-    .read_issue    (read_issue),
     .read_data     (bank_read),
-    .pool_room     (pool_room),
-    .plan_push     (plan_push),
-    .plan_segment  (plan_segment),
-    .segment_space (segment_space),
-    .free_rows     (free_rows),
-    .stream_data   (stream_data),
-    .stream_count  (stream_count),
-    .stream_sop    (stream_sop),
-    .stream_eop    (stream_eop),
-    .stream_take   (stream_take)
+    .capture       (capture),
+    .capture_entry (capture_entry),
+    .head_entry    (head_entry),
+    .window_lane   (window_lane),
+    .window_slot   (window_slot),
+    .window_half   (window_half),
+    .window_shift  (window_shift),
+    .window_rank   (window_rank),
+    .window_rest   (window_rest),
+    .stream_second (stream_second),
+    .copy_valid    (copy_valid),
+    .copy_quarter  (copy_quarter),
+    .copy_beyond   (copy_beyond),
+    .stream_data   (stream_data)
   );
 
   // LANE ROOM

@@ -1,4 +1,4 @@
-// Transmit descriptor queues, packet ready flags and the placement of scheduled packets.
+// Transmit descriptor queues, packet ready flags and the placement of handed-over packets.
 module llx_txbuf_desc
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
@@ -7,6 +7,7 @@ module llx_txbuf_desc
   input  logic                    rst,
   input  logic [LANES-1:0][7:0]   cfg_desc_base,
   input  logic [LANES-1:0][8:0]   cfg_desc_size,
+  input  logic [LANES-1:0][7:0]   cfg_region_base,
   input  logic [LANES-1:0][8:0]   cfg_region_rows,
 
   // DESCRIPTORS FROM THE GENERATOR
@@ -22,10 +23,20 @@ module llx_txbuf_desc
   // SCHEDULER
   output logic [LANES-1:0]        pkt_ready,
   output logic [LANES-1:0][10:0]  pkt_granules,
+  output logic [LANES-1:0]        pkt_next_ready,
+  output logic [LANES-1:0][10:0]  pkt_next_granules,
   input  logic                    sched_fire,
   input  logic [2:0]              sched_lane,
   input  logic                    sched_drop,
   output packet_t                 sched_packet,
+
+  // PACKETS TAKEN WHOLE, ONE CYCLE LATE
+  input  logic [1:0]              done_valid,
+  input  logic [1:0][2:0]         done_lane,
+  input  logic [1:0][9:0]         done_row,
+
+  // SPACE GIVEN BACK, IN ROWS SINCE RESET
+  output logic [LANES-1:0][9:0]   free_rows,
 
   // REGISTER FILES
   output logic [1:0]              file_write,
@@ -37,12 +48,6 @@ module llx_txbuf_desc
   input  logic [1:0][63:0]        file_read_data
   /* verilator lint_on UNUSEDSIGNAL */
 );
-
-  typedef struct packed {
-    logic [9:0]  need;  // rows that must be written, counted since reset
-    logic        new_word;
-    logic [10:0] length;
-  } entry_t;
 
   localparam int GROUP_INDEX = $clog2(GROUP_DEPTH);
 
@@ -84,6 +89,21 @@ module llx_txbuf_desc
     end
   end
 
+  // The group at the head, read without passing the end of the queue.
+  logic [3:0]  head_valid;
+  logic [63:0] head_desc;
+
+  always_comb begin
+    head_valid = group_valid_q[0];
+    head_desc = group_desc_q[0];
+    for (int g = 1; g < GROUP_DEPTH; g++) begin
+      if (group_head == GROUP_INDEX'(g)) begin
+        head_valid = group_valid_q[g];
+        head_desc = group_desc_q[g];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       group_head <= '0;
@@ -99,7 +119,7 @@ module llx_txbuf_desc
       end
       group_count <= group_count + (GROUP_INDEX+1)'(group_push && !group_bypass) - (GROUP_INDEX+1)'(group_load);
       if (group_load) begin
-        current_open <= group_valid_q[group_head];
+        current_open <= head_valid;
       end else if (group_bypass) begin
         current_open <= group_valid;
       end else begin
@@ -110,7 +130,7 @@ module llx_txbuf_desc
 
   always_ff @(posedge clk) begin
     if (group_load) begin
-      current_desc <= group_desc_q[group_head];
+      current_desc <= head_desc;
     end else if (group_bypass) begin
       current_desc <= group_desc;
     end
@@ -208,6 +228,9 @@ module llx_txbuf_desc
       end else if (one) begin
         entry_offset[lane] <= (9'(entry_offset[lane]) + 9'd1 == cfg_desc_size[lane]) ? 8'd0 : entry_offset[lane] + 8'd1;
         entry_place[lane] <= entry_next(entry_place[lane], entry_offset[lane], lane);
+      end else begin
+        // follows a region set after the reset
+        entry_place[lane] <= cfg_desc_base[lane] + entry_offset[lane];
       end
     end
   end
@@ -338,11 +361,11 @@ module llx_txbuf_desc
   end
 
   // PREFETCH READS
-  // Each lane keeps up to four descriptors in registers, so that it can be scheduled in back
-  // to back cycles although a read takes two.
-  entry_t [LANES-1:0][PREFETCH-1:0] queue;
-  logic [LANES-1:0][1:0]            queue_read;
-  logic [LANES-1:0][2:0]            queue_count;
+  // Each lane keeps up to three descriptors in registers. With the one behind the head shown
+  // to the scheduler, a lane can be handed over in back to back cycles although a read takes
+  // one cycle and is issued in the cycle of the hand-over.
+  desc_t [LANES-1:0][PREFETCH-1:0]  queue;  // entry 0 is the head
+  logic [LANES-1:0][1:0]            queue_count;
   logic [LANES-1:0][7:0]            fetch_offset;
   logic [LANES-1:0][7:0]            fetch_place;
   logic [LANES-1:0][8:0]            fetched;
@@ -355,7 +378,8 @@ module llx_txbuf_desc
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      wanted[lane] = (written_count[lane] != fetched[lane]) && (queue_count[lane] + 3'(in_flight[lane]) < 3'(PREFETCH));
+      wanted[lane] = (written_count[lane] != fetched[lane])
+                     && (3'(queue_count[lane]) + 3'(in_flight[lane]) - 3'(pop[lane]) < 3'(PREFETCH));
     end
     for (int file = 0; file < 2; file++) begin
       pick_valid[file] = 1'b0;
@@ -403,14 +427,21 @@ module llx_txbuf_desc
             fetch_offset[lane] <= fetch_offset[lane] + 8'd1;
             fetch_place[lane] <= fetch_place[lane] + 8'd1;
           end
+        end else begin
+          fetch_place[lane] <= cfg_desc_base[lane] + fetch_offset[lane];
         end
       end
     end
   end
 
   // LANE QUEUES
-  logic [LANES-1:0] arrive;
-  entry_t [LANES-1:0] arrive_entry;
+  // A descriptor read lands behind the ones kept, after this cycle's hand-over.
+  logic [LANES-1:0]                 arrive;
+  desc_t [LANES-1:0]                arrive_entry;
+  logic [LANES-1:0][1:0]            kept;
+  logic [LANES-1:0][1:0]            count_next;
+  desc_t [LANES-1:0]                head_next;
+  desc_t [LANES-1:0]                behind_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -422,119 +453,26 @@ module llx_txbuf_desc
           arrive_entry[lane] = file_read_data[file][21:0];
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (arrive[lane]) begin
-        queue[lane][2'(queue_read[lane] + 2'(queue_count[lane]))] <= arrive_entry[lane];
+      kept[lane] = queue_count[lane] - 2'(pop[lane]);
+      count_next[lane] = kept[lane] + 2'(arrive[lane]);
+      head_next[lane] = pop[lane] ? queue[lane][1] : queue[lane][0];
+      behind_next[lane] = pop[lane] ? queue[lane][2] : queue[lane][1];
+      if (arrive[lane] && kept[lane] == 2'd0) begin
+        head_next[lane] = arrive_entry[lane];
+      end
+      if (arrive[lane] && kept[lane] == 2'd1) begin
+        behind_next[lane] = arrive_entry[lane];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
-        queue_read[lane] <= '0;
-        queue_count[lane] <= '0;
-      end else begin
-        queue_read[lane] <= queue_read[lane] + 2'(pop[lane]);
-        queue_count[lane] <= queue_count[lane] + 3'(arrive[lane]) - 3'(pop[lane]);
-      end
-    end
-  end
-
-  // READY FLAGS
-  // The flags are registered. For the lane scheduled in this cycle they already describe the
-  // packet behind it, whose descriptor is the second entry of the queue.
-  entry_t [LANES-1:0] head;
-  entry_t [LANES-1:0] behind;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head[lane] = queue[lane][queue_read[lane]];
-      behind[lane] = queue[lane][2'(queue_read[lane] + 2'd1)];
-    end
-  end
-
-  logic [LANES-1:0] head_complete;
-  logic [LANES-1:0] behind_complete;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [9:0] head_margin;
-      logic [9:0] behind_margin;
-      head_margin = written_rows[lane] - head[lane].need;
-      behind_margin = written_rows[lane] - behind[lane].need;
-      head_complete[lane] = queue_count[lane] >= 3'd1 && !head_margin[9];
-      behind_complete[lane] = queue_count[lane] >= 3'd2 && !behind_margin[9];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
-        pkt_ready[lane] <= 1'b0;
-      end else begin
-        pkt_ready[lane] <= pop[lane] ? behind_complete[lane] : head_complete[lane];
-      end
-      pkt_granules[lane] <= pop[lane] ? behind[lane].length : head[lane].length;
-    end
-  end
-
-  // PLACEMENT OF THE HEAD PACKETS
-  // The same placement as the descriptors' ends, kept per lane from the packets scheduled, in
-  // region rows as well for the reads.
-  logic [LANES-1:0][14:0] base_position;
-  logic [LANES-1:0][7:0]  base_row;
-  logic [LANES-1:0]       tag_valid;
-  logic [LANES-1:0][10:0] tag_half;
-  logic [LANES-1:0][14:0] head_start;
-  logic [LANES-1:0][7:0]  head_start_row;
-  logic [LANES-1:0][14:0] head_end;
-  logic [LANES-1:0][7:0]  head_end_row;
-  logic [LANES-1:0][6:0]  head_touched;
-  logic [LANES-1:0]       head_from_lane;
-  logic [LANES-1:0]       head_follows;
-  logic                   last_valid;
-  logic                   last_drop;
-  logic [2:0]             last_lane;
-  logic [14:0]            last_end;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic        round;
-      logic [11:0] span;
-      logic [8:0]  row_sum;
-      round = head[lane].new_word && base_position[lane][4:0] != 5'd0;
-      head_start[lane] = base_position[lane];
-      head_start_row[lane] = base_row[lane];
-      if (round) begin
-        head_start[lane] = {base_position[lane][14:5] + 10'd1, 5'd0};
-        head_start_row[lane] = (9'(base_row[lane]) + 9'd1 == cfg_region_rows[lane]) ? 8'd0 : base_row[lane] + 8'd1;
-      end
-      span = 12'(head_start[lane][4:0]) + 12'(head[lane].length);
-      head_end[lane] = head_start[lane] + 15'(head[lane].length);
-      row_sum = 9'(head_start_row[lane]) + 9'(span[11:5]);
-      head_end_row[lane] = (row_sum >= cfg_region_rows[lane]) ? 8'(row_sum - cfg_region_rows[lane]) : row_sum[7:0];
-      head_touched[lane] = 7'((12'(head_start[lane][3:0]) + 12'(head[lane].length) + 12'd15) >> 4);
-      head_from_lane[lane] = head_start[lane][3:0] != 4'd0 && tag_valid[lane] && tag_half[lane] == head_start[lane][14:4];
-      head_follows[lane] = last_valid && !last_drop && last_lane == 3'(lane) && last_end == head_start[lane];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
-        base_position[lane] <= '0;
-        base_row[lane] <= '0;
-        tag_valid[lane] <= 1'b0;
-      end else if (pop[lane]) begin
-        base_position[lane] <= head_end[lane];
-        base_row[lane] <= head_end_row[lane];
-        if (!sched_drop) begin
-          tag_valid[lane] <= head_end[lane][3:0] != 4'd0;
+      for (int i = 0; i < PREFETCH; i++) begin
+        if (arrive[lane] && kept[lane] == 2'(i)) begin
+          queue[lane][i] <= arrive_entry[lane];
+        end else if (pop[lane] && i < PREFETCH - 1) begin
+          queue[lane][i] <= queue[lane][(i + 1) % PREFETCH];
         end
       end
     end
@@ -542,39 +480,148 @@ module llx_txbuf_desc
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (pop[lane] && !sched_drop) begin
-        tag_half[lane] <= head_end[lane][14:4];
+      if (rst) begin
+        queue_count[lane] <= '0;
+      end else begin
+        queue_count[lane] <= count_next[lane];
       end
     end
   end
 
+  // READY FLAGS
+  // The flags are registered from the queues after this cycle's hand-over and arrivals; the
+  // lengths are those of the queue entries themselves.
+  function automatic logic complete(input logic [9:0] rows, input logic [9:0] need);
+    logic [9:0] margin;
+    margin = rows - need;
+    return !margin[9];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        pkt_ready[lane] <= 1'b0;
+        pkt_next_ready[lane] <= 1'b0;
+      end else begin
+        pkt_ready[lane] <= count_next[lane] >= 2'd1 && complete(written_rows[lane], head_next[lane].need);
+        pkt_next_ready[lane] <= count_next[lane] >= 2'd2 && complete(written_rows[lane], behind_next[lane].need);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pkt_granules[lane] = queue[lane][0].length;
+      pkt_next_granules[lane] = queue[lane][1].length;
+    end
+  end
+
+  // PLACEMENT OF THE HANDED-OVER PACKET
+  // Each lane keeps the granule after its last packet, counted since reset, and the row of
+  // the region that holds it. The packet after a new_word one starts at the next row.
+  logic [LANES-1:0][14:0] cursor;
+  logic [LANES-1:0][7:0]  cursor_row;
+  logic [LANES-1:0]       rest_valid;  // the last packet sent ended inside a quarter
+  logic                   last_valid;
+  logic [2:0]             last_lane;
+  desc_t                  head;
+  logic [14:0]            position;
+  logic [7:0]             position_row;
+  logic [8:0]             rows;
+  logic                   rounded;
+  logic [14:0]            start;
+  logic [7:0]             start_row;
+  logic [14:0]            finish;
+  logic [8:0]             finish_sum;
+  logic [7:0]             finish_row;
+  logic                   follows;
+
+  function automatic logic [7:0] row_after(input logic [7:0] row, input logic [8:0] count);
+    return (9'(row) + 9'd1 == count) ? 8'd0 : row + 8'd1;
+  endfunction
+
+  always_comb begin
+    head = queue[sched_lane][0];
+    position = cursor[sched_lane];
+    position_row = cursor_row[sched_lane];
+    rows = cfg_region_rows[sched_lane];
+    rounded = head.new_word && position[4:0] != 5'd0;
+    start = rounded ? {position[14:5] + 10'd1, 5'd0} : position;
+    start_row = rounded ? row_after(position_row, rows) : position_row;
+    finish = start + 15'(head.length);
+    finish_sum = 9'(start_row) + 9'(finish[14:5] - start[14:5]);
+    finish_row = (finish_sum >= rows) ? 8'(finish_sum - rows) : finish_sum[7:0];
+    follows = last_valid && last_lane == sched_lane && !rounded;
+
+    sched_packet.lane = sched_lane;
+    sched_packet.row = cfg_region_base[sched_lane] + start_row;
+    sched_packet.offset = start[4:0];
+    sched_packet.length = head.length;
+    sched_packet.end_row = finish[14:5];
+    sched_packet.from_lane = rest_valid[sched_lane] && !rounded && !follows;
+    sched_packet.follows = follows;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        cursor[lane] <= '0;
+        cursor_row[lane] <= '0;
+        rest_valid[lane] <= 1'b0;
+      end else if (pop[lane]) begin
+        cursor[lane] <= finish;
+        cursor_row[lane] <= finish_row;
+        rest_valid[lane] <= !sched_drop && finish[1:0] != 2'd0;
+      end
+    end
+  end
+
+  // A drop breaks the run of its lane in the send queue, since the next packet of the lane
+  // no longer starts where the last one sent ends.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_valid <= 1'b0;
-    end else if (sched_fire) begin
+    end else if (sched_fire && !sched_drop) begin
       last_valid <= 1'b1;
+    end else if (sched_fire && last_lane == sched_lane) begin
+      last_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sched_fire) begin
-      last_drop <= sched_drop;
+    if (sched_fire && !sched_drop) begin
       last_lane <= sched_lane;
-      last_end <= head_end[sched_lane];
     end
   end
 
-  // SCHEDULED PACKET
-  always_comb begin
-    sched_packet.lane = sched_lane;
-    sched_packet.drop = sched_drop;
-    sched_packet.length = head[sched_lane].length;
-    sched_packet.start = head_start[sched_lane];
-    sched_packet.start_row = head_start_row[sched_lane];
-    sched_packet.end_row = head_end[sched_lane][14:5];
-    sched_packet.reads = sched_drop ? 7'd0 : head_touched[sched_lane] - 7'(head_from_lane[sched_lane]);
-    sched_packet.from_lane = head_from_lane[sched_lane] & ~sched_drop;
-    sched_packet.follows = head_follows[sched_lane] & ~sched_drop;
+  // SPACE GIVEN BACK
+  // Rows are given back as packets are taken. A lane with no packet left in the send queue
+  // gives back everything before its cursor, which covers the packets dropped behind the last
+  // one taken.
+  logic [LANES-1:0][3:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0]  done_count;
+      logic [3:0]  left;
+      logic [14:0] cursor_next;
+      logic [9:0]  done_last;
+      done_count = 2'(done_valid[0] && done_lane[0] == 3'(lane)) + 2'(done_valid[1] && done_lane[1] == 3'(lane));
+      left = outstanding[lane] + 4'(pop[lane] && !sched_drop) - 4'(done_count);
+      cursor_next = pop[lane] ? finish : cursor[lane];
+      done_last = (done_valid[1] && done_lane[1] == 3'(lane)) ? done_row[1] : done_row[0];
+      if (rst) begin
+        outstanding[lane] <= '0;
+        free_rows[lane] <= '0;
+      end else begin
+        outstanding[lane] <= left;
+        if (left == 4'd0) begin
+          free_rows[lane] <= cursor_next[14:5];
+        end else if (done_count != 2'd0) begin
+          free_rows[lane] <= done_last;
+        end
+      end
+    end
   end
 
 endmodule

@@ -2,42 +2,34 @@
 package llx_txbuf_pkg;
 
   // SIZES
-  localparam int SEND_DEPTH = 8;  // scheduled packets not yet planned and walked
-  localparam int SEGMENT_DEPTH = 4;
-  localparam int REQUEST_DEPTH = 2;  // per bank
-  localparam int GROUP_DEPTH = 8;  // descriptor groups of up to four
-  localparam int GROUP_LIMIT = 4;  // groups queued while the generator may send
-  localparam int PREFETCH = 4;  // descriptors per lane
+  localparam int SEND_DEPTH = 8;  // packets handed over and not yet taken whole
+  localparam int POOL_DEPTH = 3;  // quarter rows held per macro
+  localparam int GROUP_DEPTH = 6;  // descriptor groups of up to four
+  localparam int GROUP_LIMIT = 2;  // groups queued while the generator may send
+  localparam int PREFETCH = 3;  // descriptors per lane
   localparam int DESC_INFLIGHT = 16;  // four transfers of four descriptors
+  localparam int LOOKAHEAD = 48;  // granules of a packet present before it starts
 
-  // SCHEDULED PACKET
+  // A quarter is the 128-bit word of one macro: four granules of a row. Quarter q of a row
+  // lies in macro 4 * (q[2] ^ lane[0]) + q[1:0], so the quarters of a lane visit the eight
+  // macros in turn.
+
+  // DESCRIPTOR IN A LANE QUEUE
   typedef struct packed {
-    logic [2:0]  lane;
-    logic        drop;
+    logic [9:0]  need;      // rows that must be written, counted since reset
+    logic        new_word;
     logic [10:0] length;
-    logic [14:0] start;      // granule position in the lane region, counted since reset
-    logic [7:0]  start_row;  // row of the start in the lane region
-    logic [9:0]  end_row;    // rows below it are free once the packet has gone
-    logic [6:0]  reads;      // half-words to read, without the one in the lane register
-    logic        from_lane;  // the first half-word is in the lane register
-    logic        follows;    // continues the previous packet of the queue in its lane
-  } packet_t;
+  } desc_t;
 
-  // SEGMENT
-  // A segment is the part of one half-word that a run of packets uses. The masks flag packet
-  // starts and ends by granule of the half-word.
+  // HANDED-OVER PACKET
   typedef struct packed {
-    logic        fresh;  // from the pool, else from the lane register (none at length 0)
     logic [2:0]  lane;
-    logic        half;
-    logic [3:0]  offset;
-    logic [4:0]  length;
-    logic        joins;  // continues the run of the fresh segment before it
-    logic        copy;   // keeps the rest of the half-word in the lane register
-    logic        free;
-    logic [9:0]  free_row;
-    logic [15:0] starts;
-    logic [15:0] ends;
-  } segment_t;
+    logic [7:0]  row;        // row of the first granule
+    logic [4:0]  offset;     // granule in that row
+    logic [10:0] length;
+    logic [9:0]  end_row;    // rows below it are free once the packet has gone
+    logic        from_lane;  // the rest of the first quarter is in the lane register
+    logic        follows;    // continues the packet before it in the send queue
+  } packet_t;
 
 endpackage

@@ -1,4 +1,4 @@
-// Send queue of scheduled packets, their half-word reads and the plan of their segments.
+// Send queue of handed-over packets, their quarter reads and the two packet windows of each take.
 module llx_txbuf_send
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
@@ -9,353 +9,596 @@ module llx_txbuf_send
   input  logic [LANES-1:0][7:0]  cfg_region_base,
   input  logic [LANES-1:0][8:0]  cfg_region_rows,
 
-  // SCHEDULER
-  input  logic                   sched_fire,
+  // HAND-OVER
+  input  logic                   sched_push,
   input  packet_t                sched_packet,
   output logic                   sched_ready,
 
-  // READS, IN THE READ SLOT
-  input  logic [1:0]             pool_room,
-  output logic [1:0]             read_issue,
-  output logic [1:0][7:0]        read_row,
+  // QUARTER READS, IN THE READ SLOT
+  output logic [7:0]             read_issue,
+  output logic [7:0][7:0]        read_row,
 
-  // SEGMENTS
-  input  logic [2:0]             segment_space,
-  output logic [1:0]             plan_push,
-  output segment_t [1:0]         plan_segment
+  // POOL CONTROL
+  output logic [7:0]             capture,
+  output logic [7:0][1:0]        capture_entry,
+  output logic [7:0][1:0]        head_entry,
+
+  // WINDOWS OF THIS TAKE: the head packet (0) and the one after it (1)
+  input  logic [3:0]             stream_first,
+  input  logic [4:0]             stream_second,
+  output logic [1:0][2:0]        window_lane,
+  output logic [1:0][3:0]        window_slot,
+  output logic [1:0]             window_half,
+  output logic [1:0][3:0]        window_shift,
+  output logic [7:0]             window_rank,
+  output logic [1:0]             window_rest,
+  output logic                   copy_valid,
+  output logic [1:0]             copy_quarter,
+  output logic [3:1]             copy_beyond,
+
+  // TAKE
+  output logic [5:0]             stream_count,
+  output logic [5:0]             stream_ahead,
+  input  logic [4:0]             stream_take,
+
+  // PACKETS TAKEN WHOLE, ONE CYCLE LATE
+  output logic [1:0]             done_valid,
+  output logic [1:0][2:0]        done_lane,
+  output logic [1:0][9:0]        done_row
 );
 
   localparam int INDEX = $clog2(SEND_DEPTH);
 
-  function automatic logic [7:0] row_next(input logic [7:0] row, input logic [8:0] rows);
-    return (9'(row) + 9'd1 == rows) ? 8'd0 : row + 8'd1;
+  function automatic logic [7:0] row_after(input logic [7:0] row, input logic [2:0] lane);
+    return (9'(row) + 9'd1 == 9'(cfg_region_base[lane]) + cfg_region_rows[lane]) ? cfg_region_base[lane] : row + 8'd1;
+  endfunction
+
+  // Macro of a quarter, counted from the first row of its packet.
+  function automatic logic [2:0] macro_of(input logic [2:0] quarter, input logic [2:0] lane);
+    return {quarter[2] ^ lane[0], quarter[1:0]};
+  endfunction
+
+  // A mask of count macros in turn from a first one.
+  function automatic logic [7:0] macro_run(input logic [2:0] macro, input logic [3:0] count);
+    logic [15:0] ones;
+    if (count == 4'd0) begin
+      return 8'h00;
+    end
+    ones = (count >= 4'd8) ? 16'h00FF : 16'((17'h1 << count) - 17'd1);
+    ones = ones << macro;
+    return ones[15:8] | ones[7:0];
+  endfunction
+
+  // First quarter to read: the rest of the first quarter of a packet is in its lane register,
+  // or in the pool with the packet before it.
+  function automatic logic [8:0] first_quarter(input packet_t item);
+    return 9'(item.offset[4:2]) + 9'(item.from_lane || (item.follows && item.offset[1:0] != 2'd0));
+  endfunction
+
+  function automatic logic [8:0] last_quarter(input packet_t item);
+    return 9'((11'(item.offset) + item.length - 11'd1) >> 2);
+  endfunction
+
+  // The packet ends within a quarter.
+  function automatic logic ends_inside(input packet_t item);
+    return 2'(item.offset) + 2'(item.length) != 2'd0;
+  endfunction
+
+  // Leading ones of a vector, at most a limit.
+  function automatic logic [3:0] leading(input logic [7:0] bits, input logic [3:0] limit);
+    logic [3:0] count;
+    count = 4'd8;
+    for (int i = 7; i >= 0; i--) begin
+      if (!bits[i]) begin
+        count = 4'(i);
+      end
+    end
+    return (count > limit) ? limit : count;
   endfunction
 
   // SEND QUEUE
-  // An entry stays until both the walk of its reads and the plan of its segments have passed it.
   packet_t [SEND_DEPTH-1:0] queue;
   logic [INDEX:0]           tail;
   logic [INDEX:0]           walk;
-  logic [INDEX:0]           plan;
-  logic [1:0]               plan_advance;
-  logic                     walk_advance;
+  logic [INDEX:0]           head;
+  logic [1:0]               advance;
 
   always_ff @(posedge clk) begin
-    if (sched_fire) begin
+    if (sched_push) begin
       queue[tail[INDEX-1:0]] <= sched_packet;
     end
   end
 
-  // The ready flag counts the entries as they are before this cycle's walk and plan, since
-  // these only free entries; a late decision of the plan so stays off its path.
+  // The ready flag leaves out this cycle's take, which only frees entries, so the late take
+  // stays off its path.
   always_ff @(posedge clk) begin
-    logic [INDEX:0] walk_next;
-    logic [INDEX:0] plan_next;
     logic [INDEX:0] tail_next;
-    logic [INDEX:0] behind_walk;
-    logic [INDEX:0] behind_plan;
-    walk_next = walk + (INDEX+1)'(walk_advance);
-    plan_next = plan + (INDEX+1)'(plan_advance);
-    tail_next = tail + (INDEX+1)'(sched_fire);
-    behind_walk = tail_next - walk;
-    behind_plan = tail_next - plan;
+    tail_next = tail + (INDEX+1)'(sched_push);
     if (rst) begin
       tail <= '0;
-      walk <= '0;
-      plan <= '0;
+      head <= '0;
       sched_ready <= 1'b0;
     end else begin
       tail <= tail_next;
-      walk <= walk_next;
-      plan <= plan_next;
-      sched_ready <= behind_walk < (INDEX+1)'(SEND_DEPTH) && behind_plan < (INDEX+1)'(SEND_DEPTH);
+      head <= head + (INDEX+1)'(advance);
+      sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH);
     end
   end
 
-  // WALK
-  // The walk lists the half-words of each packet that are not in its lane register, up to two
-  // a cycle (one of each half), and queues them by bank.
-  logic                 walk_active;
-  logic [2:0]           walk_lane;
-  logic                 walk_half;
-  logic [7:0]           walk_row;
-  logic [6:0]           walk_left;
-  packet_t              walk_entry;
-  logic                 walk_open;
-  logic                 source_valid;
-  logic [2:0]           source_lane;
-  logic                 source_half;
-  logic [7:0]           source_row;
-  logic [6:0]           source_left;
-  logic [1:0]           request_room;
-  logic [1:0]           push;
-  logic [1:0]           push_bank;
-  logic [1:0][10:0]     push_request;
-  logic [6:0]           left_after;
+  // POOL OCCUPANCY
+  // Each macro holds up to three quarters in read order, in a ring of entries. A read
+  // issued in a read slot is captured at the end of the write slot after it. Each entry keeps
+  // the send queue place of its packet.
+  logic [7:0][1:0]             held;
+  logic [7:0][1:0]             read_pointer;
+  logic [7:0][1:0]             write_pointer;
+  logic [7:0][1:0]             pops;
+  logic [7:0]                  issued;
+  logic [7:0][INDEX-1:0]       read_owner_next;
+  logic [7:0][INDEX-1:0]       issued_owner;
+  logic [7:0][POOL_DEPTH-1:0][INDEX-1:0] owner;
+  logic [7:0][INDEX-1:0]       read_owner;
 
-  always_comb begin
-    walk_entry = queue[walk[INDEX-1:0]];
-    walk_open = walk != tail;
-
-    source_valid = walk_active;
-    source_lane = walk_lane;
-    source_half = walk_half;
-    source_row = walk_row;
-    source_left = walk_left;
-    if (!walk_active) begin
-      source_valid = walk_open && walk_entry.reads != 7'd0;
-      source_lane = walk_entry.lane;
-      source_half = walk_entry.start[4] ^ walk_entry.from_lane;
-      source_row = walk_entry.start_row;
-      if (walk_entry.from_lane && walk_entry.start[4]) begin
-        source_row = row_next(walk_entry.start_row, cfg_region_rows[walk_entry.lane]);
-      end
-      source_left = walk_entry.reads;
-    end
-
-    // Half-words of a lane alternate between the banks, and odd lanes store their first
-    // half in bank 1.
-    push_bank[0] = source_half ^ source_lane[0];
-    push_bank[1] = ~push_bank[0];
-    push_request[0] = {source_lane, source_row};
-    push_request[1] = {source_lane, source_half ? row_next(source_row, cfg_region_rows[source_lane]) : source_row};
-    push[0] = source_valid && request_room[push_bank[0]];
-    push[1] = push[0] && source_left >= 7'd2 && request_room[push_bank[1]];
-    left_after = source_left - 7'(push[0]) - 7'(push[1]);
-
-    walk_advance = walk_open && ((!walk_active && (walk_entry.drop || walk_entry.reads == 7'd0))
-                                 || (source_valid && push[0] && left_after == 7'd0));
-  end
+  function automatic logic [1:0] ring_next(input logic [1:0] pointer, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = 3'(pointer) + 3'(step);
+    return (sum >= 3'(POOL_DEPTH)) ? 2'(sum - 3'(POOL_DEPTH)) : sum[1:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_active <= 1'b0;
-    end else if (push[0]) begin
-      walk_active <= left_after != 7'd0;
+      issued <= '0;
+    end else begin
+      issued <= read_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push[0]) begin
-      walk_lane <= source_lane;
-      walk_left <= left_after;
-      if (push[1]) begin
-        walk_half <= source_half;
-        walk_row <= row_next(source_row, cfg_region_rows[source_lane]);
+    issued_owner <= read_owner_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (rst) begin
+        held[m] <= '0;
+        read_pointer[m] <= '0;
+        write_pointer[m] <= '0;
       end else begin
-        walk_half <= ~source_half;
-        walk_row <= push_request[1][7:0];
+        held[m] <= held[m] + 2'(issued[m]) - pops[m];
+        read_pointer[m] <= ring_next(read_pointer[m], pops[m]);
+        write_pointer[m] <= ring_next(write_pointer[m], 2'(issued[m]));
       end
     end
   end
 
-  // REQUESTS BY BANK
-  localparam int REQUEST_INDEX = $clog2(REQUEST_DEPTH);
-
-  logic [1:0][REQUEST_DEPTH-1:0][10:0]  request;
-  logic [1:0][REQUEST_INDEX:0]          request_count;
-  logic [1:0][REQUEST_INDEX-1:0]        request_read;
-  logic [1:0]                          issue;
-
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      request_room[bank] = request_count[bank] < (REQUEST_INDEX+1)'(REQUEST_DEPTH);
-      issue[bank] = read_slot && request_count[bank] != '0 && pool_room[bank];
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (issued[m]) begin
+        owner[m][write_pointer[m]] <= issued_owner[m];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (push[slot] && push_bank[slot] == bank[0]) begin
-          request[bank][REQUEST_INDEX'(request_read[bank] + request_count[bank][REQUEST_INDEX-1:0])] <= push_request[slot];
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      read_owner[m] = owner[m][0];
+      for (int e = 1; e < POOL_DEPTH; e++) begin
+        if (read_pointer[m] == 2'(e)) begin
+          read_owner[m] = owner[m][e];
         end
       end
     end
   end
 
+  assign capture = issued;
+  assign capture_entry = write_pointer;
+  assign head_entry = read_pointer;
+
+  // WALK
+  // The walk holds the next three packets whose quarters are not all read, each with the
+  // quarters read among its next eight. In each read slot every macro with room reads its
+  // next quarter in send order, if that lies among them: the packet ahead of the others on
+  // a macro keeps it until its quarters there are read, so each macro's pool stays in send
+  // order. A packet leaves the walk once all its quarters are read and the ones ahead of it
+  // have left. A packet enters in the write slot; a second read slot in turn (after a divider
+  // sync) goes on with the packets held.
+  localparam int WALK = 3;
+
+  typedef struct packed {
+    logic        open;
+    logic [2:0]  lane;
+    logic [2:0]  macro;      // macro of the first quarter
+    logic [8:0]  left;       // quarters left from the first
+    logic [7:0]  done;       // of the eight quarters from the first, those read
+    logic [8:0]  quarter;    // first quarter not read in turn
+    logic [7:0]  row;
+    logic [7:0]  row_next;
+    logic [11:0] base;       // granules of the packet before the first quarter, signed
+    logic [10:0] length;
+    logic [INDEX-1:0] owner;
+  } run_t;
+
+  function automatic logic [3:0] reach_of(input run_t run);
+    return (run.left >= 9'd8) ? 4'd8 : 4'(run.left);
+  endfunction
+
+  // The packet as it enters the walk.
+  function automatic run_t run_of(input packet_t item, input logic open, input logic [INDEX-1:0] place);
+    run_t run;
+    run.open = open;
+    run.lane = item.lane;
+    run.quarter = first_quarter(item);
+    run.row = (run.quarter >= 9'd8) ? row_after(item.row, item.lane) : item.row;
+    run.row_next = row_after(run.row, item.lane);
+    run.macro = macro_of(run.quarter[2:0], item.lane);
+    run.left = last_quarter(item) + 9'd1 - run.quarter;
+    run.done = '0;
+    run.base = {1'b0, run.quarter, 2'b00} - 12'(item.offset);
+    run.length = item.length;
+    run.owner = place;
+    return run;
+  endfunction
+
+  // Granules of a packet before a quarter a number of quarters on from the first.
+  function automatic logic [10:0] granules_at(input run_t item, input logic [3:0] count);
+    logic [11:0] span;
+    span = item.base + {6'd0, count, 2'b00};
+    if (span[11]) begin
+      return '0;
+    end
+    return (span[10:0] > item.length) ? item.length : span[10:0];
+  endfunction
+
+  // The packet after a number of its first quarters have been read.
+  function automatic run_t run_after(input run_t run, input logic [7:0] done, input logic [3:0] count);
+    run_t rest;
+    rest = run;
+    rest.quarter = run.quarter + 9'(count);
+    rest.macro = run.macro + 3'(count);
+    rest.left = run.left - 9'(count);
+    rest.done = 8'({8'h00, done} >> count);
+    rest.base = run.base + {6'd0, count, 2'b00};
+    if ({1'b0, run.quarter[2:0]} + count >= 4'd8) begin
+      rest.row = run.row_next;
+      rest.row_next = row_after(run.row_next, run.lane);
+    end
+    return rest;
+  endfunction
+
+  run_t [WALK-1:0]       run;
+  run_t [WALK-1:0]       run_ready;
+  logic [7:0]            free;
+  logic [WALK-1:0][7:0]  read_by;        // macros that read a quarter of each packet
+  logic [WALK-1:0][7:0]  done_next;
+  logic [WALK-1:0][3:0]  in_turn;        // quarters read in turn from the first
+  logic [WALK-1:0]       finished;
+  logic [1:0]            leaving;
+
+  // Packets enter the walk in the write slot, after the last one held.
+  always_comb begin
+    for (int k = 0; k < WALK; k++) begin
+      logic [INDEX:0] place;
+      place = walk + (INDEX+1)'(k);
+      run_ready[k] = run[k].open ? run[k]
+                                 : run_of((place == tail) ? sched_packet : queue[place[INDEX-1:0]],
+                                          (INDEX+1)'(k) < tail - walk || ((INDEX+1)'(k) == tail - walk && sched_push),
+                                          place[INDEX-1:0]);
+    end
+  end
+
+  always_comb begin
+    logic [WALK-1:0][7:0] wants;     // has the macro's next quarter among its eight
+    logic [WALK-1:0][7:0] holds;     // has a quarter left on the macro
+    logic [WALK-1:0][7:0] covered;    // of the eight quarters from the first, those of the packet
+    // a read of the cycle before counts once it is captured, and two read slots come in turn
+    // after a divider sync
+    for (int m = 0; m < 8; m++) begin
+      free[m] = 3'(held[m]) + 3'(issued[m]) < 3'(POOL_DEPTH);
+    end
+    for (int k = 0; k < WALK; k++) begin
+      covered[k] = (run[k].left >= 9'd8) ? 8'hFF : 8'(~(9'h1FF << run[k].left));
+      for (int m = 0; m < 8; m++) begin
+        logic [2:0] index;
+        index = 3'(m) - run[k].macro;
+        wants[k][m] = run[k].open && covered[k][index] && !run[k].done[index];
+        holds[k][m] = wants[k][m] || (run[k].open && 9'(index) + 9'd8 < run[k].left);
+      end
+    end
+
+    for (int m = 0; m < 8; m++) begin
+      read_by[0][m] = read_slot && free[m] && wants[0][m];
+      read_by[1][m] = read_slot && free[m] && !holds[0][m] && wants[1][m];
+      read_by[2][m] = read_slot && free[m] && !holds[0][m] && !holds[1][m] && wants[2][m];
+      read_issue[m] = read_by[0][m] || read_by[1][m] || read_by[2][m];
+      read_row[m] = run[2].row;
+      read_owner_next[m] = run[2].owner;
+      for (int k = WALK - 1; k >= 0; k--) begin
+        if (holds[k][m]) begin
+          read_row[m] = ({1'b0, run[k].quarter[2:0]} + {1'b0, 3'(m) - run[k].macro} >= 4'd8) ? run[k].row_next
+                                                                                               : run[k].row;
+          read_owner_next[m] = run[k].owner;
+        end
+      end
+    end
+
+    // quarters read in turn, and the packets that leave
+    for (int k = 0; k < WALK; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        done_next[k][i] = run[k].done[i] || read_by[k][3'(i) + run[k].macro];
+      end
+      in_turn[k] = leading(done_next[k], reach_of(run[k]));
+      finished[k] = run[k].open && run[k].left <= 9'd8 && (done_next[k] | ~covered[k]) == 8'hFF;
+    end
+    leaving = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : !finished[2] ? 2'd2 : 2'd3;
+  end
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (rst) begin
-        request_read[bank] <= '0;
-        request_count[bank] <= '0;
-      end else begin
-        logic pushed;
-        pushed = (push[0] && push_bank[0] == bank[0]) || (push[1] && push_bank[1] == bank[0]);
-        request_read[bank] <= request_read[bank] + REQUEST_INDEX'(issue[bank]);
-        request_count[bank] <= request_count[bank] + (REQUEST_INDEX+1)'(pushed) - (REQUEST_INDEX+1)'(issue[bank]);
+    if (rst) begin
+      walk <= '0;
+    end else if (read_slot) begin
+      walk <= walk + (INDEX+1)'(leaving);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < WALK; k++) begin
+        run[k].open <= 1'b0;
+      end
+    end else if (!read_slot) begin
+      run <= run_ready;
+    end else begin
+      run_t [WALK-1:0] moved;
+      for (int k = 0; k < WALK; k++) begin
+        moved[k] = run_after(run[k], done_next[k], in_turn[k]);
+      end
+      for (int k = 0; k < WALK; k++) begin
+        run[k] <= moved[k];
+        run[k].open <= 1'b0;
+        for (int j = 0; j < WALK; j++) begin
+          if (j == k + int'(leaving)) begin
+            run[k] <= moved[j];
+          end
+        end
       end
     end
   end
 
-  // READ ISSUE
+  // PRESENT GRANULES
+  // The granules read count one cycle after the read slot, so that they stay off its paths,
+  // and present one cycle later, when the reads are captured: those of the packets that left
+  // the walk, and those of the first packet before its first quarter not read in turn (with
+  // the rest of its first quarter, which is at hand in its lane register or in the pool).
+  logic [6:0]  issued_position;
+  logic [6:0]  taken_position;
+  logic [10:0] front_counted;   // granules of the first packet counted
+  logic [10:0] front_reach;
+  logic [6:0]  catch_up;
+  logic [6:0]  left_gain;       // granules of the packets that left in the last read slot
+  logic [3:0][6:0] leave_sum;
+  logic [6:0]  present;
+  logic [6:0]  present_next;
+
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      logic [10:0] head;
-      head = request[bank][request_read[bank]];
-      read_issue[bank] = issue[bank];
-      read_row[bank] = cfg_region_base[head[10:8]] + head[7:0];
+    front_reach = granules_at(run[0], 4'd0);
+    catch_up = run[0].open ? 7'(front_reach - front_counted) : 7'd0;
+    leave_sum[0] = '0;
+    leave_sum[1] = 7'(run[0].length - front_reach);
+    leave_sum[2] = leave_sum[1] + 7'(run[1].length);
+    leave_sum[3] = leave_sum[2] + 7'(run[2].length);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_position <= '0;
+      taken_position <= '0;
+      left_gain <= '0;
+      front_counted <= '0;
+    end else begin
+      issued_position <= issued_position + left_gain + catch_up;
+      taken_position <= taken_position + 7'(stream_take);
+      left_gain <= read_slot ? leave_sum[leaving] : 7'd0;
+      front_counted <= (!run[0].open || (read_slot && leaving != 2'd0)) ? 11'd0 : front_reach;
     end
   end
 
-  // PLAN
-  // The plan cuts the queued packets into segments of one half-word each, in the send order.
-  // A segment runs on into the next packet when that packet follows in its lane, so a lane
-  // streams at 16 granules a cycle. A second segment in the same cycle is only the next
-  // half-word of a packet whose first segment came from its lane register.
+  assign present = issued_position - taken_position;
+  assign present_next = issued_position + left_gain + catch_up - taken_position;
+  assign stream_count = present[6] ? 6'd63 : present[5:0];
+  assign stream_ahead = present_next[6] ? 6'd63 : present_next[5:0];
+
+  // HEAD AND THE PACKET AFTER IT
+  // Both are kept in registers with the head's position and the granules left of it, so that
+  // the windows start from flip-flops. The rest of a packet's last quarter stays in the pool
+  // when the next packet of the queue follows it there; otherwise it is copied to the lane
+  // register as the quarter leaves.
   packet_t        first;
   packet_t        second;
   logic           first_open;
   logic           second_open;
-  logic           head_started;
-  logic [10:0]    head_left;
-  logic [4:0]     head_position;
-  logic           last_full;
-  logic [10:0]    left;
-  logic [4:0]     position;
-  logic           lane_kind;
-  logic [4:0]     to_end;
-  logic           continues;
-  logic           reaches_end;
-  logic [4:0]     joined;
-  logic [4:0]     length;
-  logic           first_done;
-  logic [4:0]     second_part;
-  logic           second_done;
-  logic [10:0]    left_second;
-  logic           plan_second;
-  logic [4:0]     second_length;
-  logic           second_segment_done;
-  segment_t       segment_one;
-  segment_t       segment_two;
-  logic           plan_one;
+  logic           third_follows;
+  logic [10:0]    first_position;
+  logic [10:0]    first_left;
+  logic [8:0]     first_end;
+  logic [8:0]     second_end;
+  logic           kept;          // the head's first quarter was kept in the pool for it
+  logic           first_rest;
+  logic           second_rest;
+  logic [8:0]     first_pool;    // first quarter of the head in the pool
+  logic [8:0]     second_pool;
+  logic           first_shares;  // the next packet starts in the head's last quarter
+  logic           second_shares;
 
   always_comb begin
-    first = queue[plan[INDEX-1:0]];
-    second = queue[INDEX'(plan[INDEX-1:0] + INDEX'(1))];
-    first_open = plan != tail;
-    second_open = first_open && (plan + (INDEX+1)'(1)) != tail;
+    first_rest = (first.from_lane || (first.follows && !kept && first.offset[1:0] != 2'd0))
+                 && first_position[10:2] == 9'(first.offset[4:2]);
+    second_rest = second.from_lane;
+    first_pool = first_position[10:2] + 9'(first_rest);
+    second_pool = 9'(second.offset[4:2]) + 9'(second_rest);
+    first_shares = second_open && second.follows && ends_inside(first);
+    second_shares = third_follows && ends_inside(second);
 
-    left = head_started ? head_left : first.length;
-    position = head_started ? head_position : first.start[4:0];
-    lane_kind = !head_started && first.from_lane;
-    to_end = 5'd16 - 5'(position[3:0]);
-    continues = second_open && second.follows;
-    reaches_end = left >= 11'(to_end);
-
-    // granules of the segment when the first packet ends inside this half-word
-    joined = to_end;
-    if (second.length < 11'(to_end) - 11'(left)) begin
-      joined = 5'(left) + 5'(second.length);
+    // The second packet's quarters wait behind the head's on the macros whose first quarter
+    // belongs to another packet, except for a quarter that the two share.
+    for (int m = 0; m < 8; m++) begin
+      window_rank[m] = read_owner[m] != INDEX'(head[INDEX-1:0] + INDEX'(1));
+    end
+    if (second.follows && second.offset[1:0] != 2'd0) begin
+      window_rank[macro_of(second.offset[4:2], second.lane)] = 1'b0;
     end
 
-    length = to_end;
-    if (!reaches_end) begin
-      length = continues ? joined : 5'(left);
-    end
-    first_done = left <= 11'(length);
-    second_part = (continues && !reaches_end) ? length - 5'(left) : 5'd0;
-    second_done = continues && !reaches_end && 11'(second_part) == second.length;
+    window_lane = {second.lane, first.lane};
+    window_slot = {second.offset[3:0], first_position[3:0]};
+    window_half = {second.offset[4], first_position[4]};
+    window_shift = {second.offset[3:0] - stream_second[3:0], first_position[3:0] - stream_first};
+    window_rest = {second_rest, first_rest};
+  end
 
-    segment_one = '0;
-    segment_one.fresh = !lane_kind;
-    segment_one.lane = first.lane;
-    segment_one.half = position[4];
-    segment_one.offset = position[3:0];
-    segment_one.length = first.drop ? 5'd0 : length;
-    segment_one.joins = !lane_kind && last_full && (head_started || first.follows);
-    segment_one.copy = !lane_kind && length < to_end;
-    segment_one.free = first.drop || first_done;
-    segment_one.free_row = second_done ? second.end_row : first.end_row;
-    if (!head_started) begin
-      segment_one.starts[position[3:0]] = 1'b1;
-    end
-    if (first_done) begin
-      segment_one.ends[4'(position[3:0] + 4'(left) - 4'd1)] = 1'b1;
-    end
-    if (second_part != 5'd0) begin
-      segment_one.starts[4'(position[3:0] + 4'(left))] = 1'b1;
-    end
-    if (second_done) begin
-      segment_one.ends[4'(position[3:0] + 4'(left) + 4'(second.length) - 4'd1)] = 1'b1;
-    end
-    if (first.drop) begin
-      segment_one.fresh = 1'b0;
-      segment_one.copy = 1'b0;
-      segment_one.starts = '0;
-      segment_one.ends = '0;
-    end
+  // TAKE
+  logic [10:0] first_taken;
+  logic [10:0] second_taken;
+  logic        first_ends;
+  logic        second_ends;
+  logic [8:0]  first_passed;
+  logic [8:0]  second_passed;
+  logic [7:0]  first_pops;
+  logic [7:0]  second_pops;
+  logic [10:0] second_position;
+  logic        first_copies;
+  logic        second_copies;
 
-    // the packet's next half-word, after its part in the lane register
-    left_second = left - 11'(to_end);
-    second_length = (left_second >= 11'd16) ? 5'd16 : 5'(left_second);
-    second_segment_done = left_second <= 11'd16;
-    segment_two = '0;
-    segment_two.fresh = 1'b1;
-    segment_two.lane = first.lane;
-    segment_two.half = ~position[4];
-    segment_two.offset = 4'd0;
-    segment_two.length = second_length;
-    segment_two.copy = left_second < 11'd16;
-    segment_two.free = second_segment_done;
-    segment_two.free_row = first.end_row;
-    if (second_segment_done) begin
-      segment_two.ends[4'(left_second - 11'd1)] = 1'b1;
+  always_comb begin
+    first_ends = first_open && 11'(stream_take) >= first_left;
+    first_taken = first_ends ? first_left : 11'(stream_take);
+    second_taken = first_ends ? 11'(stream_take) - first_left : 11'd0;
+    second_ends = first_ends && second_open && second_taken == second.length;
+    second_position = 11'(second.offset) + second_taken;
+
+    // quarters passed, and the last one when its packet ends and no follower keeps it
+    first_passed = 9'((first_position + first_taken) >> 2);
+    first_passed = (first_passed > first_pool) ? first_passed - first_pool : 9'd0;
+    if (first_ends && ends_inside(first) && !first_shares && first_end >= first_pool) begin
+      first_passed = first_passed + 9'd1;
+    end
+    second_passed = second_position[10:2];
+    second_passed = (second_passed > second_pool) ? second_passed - second_pool : 9'd0;
+    if (second_ends && ends_inside(second) && !second_shares && second_end >= second_pool) begin
+      second_passed = second_passed + 9'd1;
+    end
+    first_pops = first_open ? macro_run(macro_of(first_pool[2:0], first.lane), 4'(first_passed)) : 8'h00;
+    second_pops = first_ends ? macro_run(macro_of(second_pool[2:0], second.lane), 4'(second_passed)) : 8'h00;
+    for (int m = 0; m < 8; m++) begin
+      pops[m] = 2'(first_pops[m]) + 2'(second_pops[m]);
     end
 
-    plan_one = first_open && segment_space != 3'd0;
-    plan_second = plan_one && !first.drop && lane_kind && left > 11'(to_end) && segment_space >= 3'd2;
+    // The rest of an ending packet's last quarter goes to its lane register. The second packet
+    // of a beat never ends in it: its stored part would end after the head's in the same beat.
+    // The rest lies in the head's window up to its sixteenth granule, and beyond that in the
+    // same slots of the other bank.
+    first_copies = first_ends && ends_inside(first) && !first_shares;
+    second_copies = second_ends && ends_inside(second) && !second_shares;
+    copy_valid = first_copies;
+    copy_quarter = first_end[1:0];
+    for (int o = 1; o < 4; o++) begin
+      copy_beyond[o] = {first_end, 2'(o)} >= first_position + 11'd16;
+    end
 
-    plan_push[0] = plan_one;
-    plan_push[1] = plan_second;
-    plan_segment[0] = segment_one;
-    plan_segment[1] = segment_two;
+    advance = second_ends ? 2'd2 : 2'(first_ends);
+  end
 
-    plan_advance = '0;
-    if (plan_one) begin
-      if (first.drop) begin
-        plan_advance = 2'd1;
-      end else if (plan_second) begin
-        plan_advance = 2'(second_segment_done);
-      end else if (first_done) begin
-        plan_advance = second_done ? 2'd2 : 2'd1;
+  // NEXT HEAD
+  // The packets from the head on, as they stand after this cycle's hand-over.
+  logic [INDEX:0]     count;
+  packet_t [4:0]      ahead;
+  logic [4:0]         ahead_open;
+  packet_t [2:0]      next;            // the head and the two after it, as they stand after this cycle
+  logic [2:0]         next_open;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      next[k] = ahead[k];
+      next_open[k] = ahead_open[k];
+      if (advance == 2'd1) begin
+        next[k] = ahead[k + 1];
+        next_open[k] = ahead_open[k + 1];
+      end else if (advance != 2'd0) begin
+        next[k] = ahead[k + 2];
+        next_open[k] = ahead_open[k + 2];
       end
     end
   end
 
-  // A fresh segment that reaches the end of its half-word may be joined by the next one, when
-  // that one continues its packet or starts the packet that follows in the lane.
+  always_comb begin
+    count = tail - head;
+    ahead[0] = first;
+    ahead[1] = second;
+    for (int k = 2; k < 5; k++) begin
+      ahead[k] = queue[INDEX'(head[INDEX-1:0] + INDEX'(k))];
+    end
+    for (int k = 0; k < 5; k++) begin
+      ahead_open[k] = (INDEX+1)'(k) < count;
+      if ((INDEX+1)'(k) == count && sched_push) begin
+        ahead[k] = sched_packet;
+        ahead_open[k] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_started <= 1'b0;
-      last_full <= 1'b0;
-    end else if (plan_one) begin
-      if (first.drop) begin
-        head_started <= 1'b0;
-        last_full <= 1'b0;
-      end else if (plan_second) begin
-        head_started <= !second_segment_done;
-        last_full <= second_length == 5'd16;
-      end else begin
-        head_started <= !first_done || (second_part != 5'd0 && !second_done);
-        last_full <= !lane_kind && length == to_end;
+      first_open <= 1'b0;
+      second_open <= 1'b0;
+      third_follows <= 1'b0;
+      kept <= 1'b0;
+    end else begin
+      first_open <= next_open[0];
+      second_open <= next_open[1];
+      third_follows <= next_open[2] && next[2].follows;
+      if (second_ends) begin
+        kept <= second_shares;
+      end else if (first_ends) begin
+        kept <= first_shares;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (plan_one) begin
-      if (plan_second) begin
-        head_left <= left_second - 11'd16;
-        head_position <= {position[4], 4'd0};
-      end else if (first_done) begin
-        head_left <= second.length - 11'(second_part);
-        head_position <= {~position[4], 4'd0};
-      end else begin
-        head_left <= left - 11'(length);
-        head_position <= {~position[4], 4'd0};
-      end
+    first <= next[0];
+    second <= next[1];
+    first_end <= last_quarter(next[0]);
+    second_end <= last_quarter(next[1]);
+    if (advance == 2'd0 && first_open) begin
+      first_position <= first_position + 11'(stream_take);
+      first_left <= first_left - 11'(stream_take);
+    end else if (advance == 2'd1) begin
+      first_position <= 11'(ahead[1].offset) + second_taken;
+      first_left <= ahead[1].length - second_taken;
+    end else begin
+      first_position <= 11'(next[0].offset);
+      first_left <= next[0].length;
     end
+  end
+
+  // DONE PACKETS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= '0;
+    end else begin
+      done_valid <= {second_ends, first_ends};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_lane <= {second.lane, first.lane};
+    done_row <= {second.end_row, first.end_row};
+  end
+
+  // CHECKS
+  take_present: assert property (@(posedge clk) disable iff (rst) 6'(stream_take) <= stream_count);
+  one_copy: assert property (@(posedge clk) disable iff (rst) !(first_copies && second_copies));
+
+  for (genvar m = 0; m < 8; m++) begin : g_check
+    pool_underflow: assert property (@(posedge clk) disable iff (rst) pops[m] <= held[m]);
   end
 
 endmodule

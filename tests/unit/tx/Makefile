@@ -1,3 +1,4 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../../../tools/tools.mk
 # Transmit path unit test: make lint, make test (1, 2 and 3 slots), make rate, make mutation (must see the checks fail)
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/tx
@@ -19,39 +20,40 @@ CASE_credit_zero := +lanes=8 +packets=500 +credit_mode=3 +enable_after=300
 CASE_refresh := +lanes=4 +packets=4000 +fccl_mode=1 +refresh=64 +refresh_slack=64 +min_length=34 +max_length=66
 CASE_reset := +lanes=4 +packets=1500 +reset_at=777 +fccl_mode=1 +long_percent=5
 CASE_reset_inject := +inject_plan=2 +lanes=2 +packets=800 +reset_at=500 +request_mode=1
-CASE_inject := +inject_plan=1 +lanes=1
+CASE_inject := +inject_plan=1 +lanes=1 +ready_percent=25
 CASE_inject_random := +inject_plan=2 +lanes=4 +packets=1500 +long_percent=10 +request_mode=2
-CASE_pack1 := +lanes=1 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 \
-	+request_mode=3 +request_period=4 +stream_delay=2 +fccl_mode=1 +min_rate=100
-CASE_pack2 := +lanes=2 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 \
-	+request_mode=3 +request_period=2 +stream_delay=2 +fccl_mode=1 +min_rate=100
-CASE_pack8 := +lanes=8 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 \
-	+request_mode=3 +request_period=2 +stream_delay=2 +fccl_mode=1 +min_rate=100
-CASE_pack8_66 := +lanes=8 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 \
-	+stream_delay=2 +fccl_mode=1 +min_rate=100
+CASE_pack1 := +lanes=1 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 \
+	+stream_delay=4 +fccl_mode=1 +min_rate=100
+CASE_pack2 := +lanes=2 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 \
+	+stream_delay=4 +fccl_mode=1 +min_rate=100
+CASE_pack8 := +lanes=8 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 \
+	+stream_delay=4 +fccl_mode=1 +min_rate=100
+CASE_short := +lanes=8 +min_length=26 +max_length=62 +packets=4000 +stream_delay=6 +fccl_mode=1
 
-CASES_2 := smoke random8 random3 long credit_tight credit_late credit_zero refresh reset reset_inject inject inject_random \
-	pack1 pack2 pack8 pack8_66
-CASES_1 := smoke random8 random3 inject pack8_66
-CASES_3 := smoke random8 random3 inject pack8
+CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero refresh reset reset_inject inject inject_random \
+	pack1 pack2 pack8 short
+CASES_2 := smoke random8 random3 long inject inject_random pack8 short
+CASES_3 := smoke random8 random3 inject pack8 short
 
-# Full rate at a request on every cycle, which one hand-over per cycle limits (figures only).
-RATE_1 := +lanes=1 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 +stream_delay=2
-RATE_2 := +lanes=2 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 +stream_delay=2
-RATE_8 := +lanes=8 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 +stream_delay=2
+# Full rate at 66 bytes with a request on every cycle on 1, 2 and 8 lanes, and the shorter packets
+# that a beat of one CRC slot cannot hold at full rate (figures only).
+RATE_1 := +lanes=1 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 +stream_delay=4
+RATE_2 := +lanes=2 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 +stream_delay=4
+RATE_8 := +lanes=8 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 +stream_delay=4
 RATE_8_PCS := $(RATE_8) +request_mode=1
+RATE_34 := +lanes=8 +min_length=34 +max_length=34 +packets=20000 +measure_start=300 +measure_beats=4000 +stream_delay=4
 
 .PHONY: lint test rate mutation build-1 build-2 build-3 $(foreach s,1 2 3,test-$(s))
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module llx_tx_path $(RTL)
-	gatesyn lint --top llx_tx_path --rules chip --portable $(RTL)
+	$(RTL_LINT) --top llx_tx_path $(RTL)
 
 build-1 build-2 build-3: build-%:
 	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=$* -Mdir $(BUILD)/obj$* -o tb $(RTL) $(BENCH) > $(BUILD)/build$*.log
 
-test: test-2 test-1 test-3
+test: test-1 test-2 test-3
 
 test-1 test-2 test-3: test-%: build-%
 	@status=0; for name in $(CASES_$*); do \
@@ -62,23 +64,24 @@ run:
 	@$(BUILD)/obj$(SLOTS)/tb +test=$(NAME)_s$(SLOTS) +seed=$(SLOTS) $(CASE_$(NAME)) > $(BUILD)/run_$(NAME)_s$(SLOTS).log 2>&1; \
 	    status=$$?; grep -E "^(test|FIGURE|PASS|FAIL|ERROR)|Assertion" $(BUILD)/run_$(NAME)_s$(SLOTS).log | head -8; exit $$status
 
-rate: build-2
-	$(BUILD)/obj2/tb +test=rate1 $(RATE_1) | grep -E "FIGURE|PASS|FAIL"
-	$(BUILD)/obj2/tb +test=rate2 $(RATE_2) | grep -E "FIGURE|PASS|FAIL"
-	$(BUILD)/obj2/tb +test=rate8 $(RATE_8) | grep -E "FIGURE|PASS|FAIL"
-	$(BUILD)/obj2/tb +test=rate8_pcs $(RATE_8_PCS) | grep -E "FIGURE|PASS|FAIL"
+rate: build-1
+	$(BUILD)/obj1/tb +test=rate1 $(RATE_1) | grep -E "FIGURE|PASS|FAIL"
+	$(BUILD)/obj1/tb +test=rate2 $(RATE_2) | grep -E "FIGURE|PASS|FAIL"
+	$(BUILD)/obj1/tb +test=rate8 $(RATE_8) | grep -E "FIGURE|PASS|FAIL"
+	$(BUILD)/obj1/tb +test=rate8_pcs $(RATE_8_PCS) | grep -E "FIGURE|PASS|FAIL"
+	$(BUILD)/obj1/tb +test=rate34 $(RATE_34) | grep -E "FIGURE|PASS|FAIL"
 
-# Each mutation must end the run with a failure: a wrong start flag from the buffer, a changed
-# stream byte, a beat recorded one cycle late, and one pad stage too many in the RTL.
+# Each mutation must end the run with a failure: a buffer that counts granules it does not hold, a
+# changed stream byte, a beat recorded one cycle late, and one pad stage too many in the RTL.
 mutation: build-2
-	! $(BUILD)/obj2/tb +test=mutation_flag +lanes=2 +packets=200 +mutate=1 > $(BUILD)/mutation1.log 2>&1
-	grep -q "packet_stream_start" $(BUILD)/mutation1.log
+	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 > $(BUILD)/mutation1.log 2>&1
+	grep -q "stream_underrun\|stream take past the stream\|byte [0-9]* is" $(BUILD)/mutation1.log
 	! $(BUILD)/obj2/tb +test=mutation_byte +lanes=2 +packets=200 +mutate=2 > $(BUILD)/mutation2.log 2>&1
 	grep -q "byte 5 is" $(BUILD)/mutation2.log
 	! $(BUILD)/obj2/tb +test=mutation_request +lanes=2 +packets=200 +mutate=3 > $(BUILD)/mutation3.log 2>&1
 	grep -q "beat without a request" $(BUILD)/mutation3.log
 	@mkdir -p $(BUILD)/mutant
-	sed 's/CRC_LATENCY - 5;/CRC_LATENCY - 4;/' $(ROOT)/rtl/llx_tx_path.sv > $(BUILD)/mutant/llx_tx_path.sv
+	sed 's/CRC_LATENCY - 4;/CRC_LATENCY - 3;/' $(ROOT)/rtl/llx_tx_path.sv > $(BUILD)/mutant/llx_tx_path.sv
 	! cmp -s $(ROOT)/rtl/llx_tx_path.sv $(BUILD)/mutant/llx_tx_path.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj_mutant -o tb $(filter-out %/llx_tx_path.sv,$(RTL)) \
 	    $(BUILD)/mutant/llx_tx_path.sv $(BENCH) > $(BUILD)/build_mutant.log

@@ -18,14 +18,17 @@ module tb_llx_tx_path;
   logic [15:0]                cfg_fc_refresh;
   logic [LANES-1:0]           pkt_ready;
   logic [LANES-1:0][10:0]     pkt_granules;
+  logic [LANES-1:0]           pkt_next_ready;
+  logic [LANES-1:0][10:0]     pkt_next_granules;
   logic                       sched_valid;
   logic                       sched_ready;
   logic [2:0]                 sched_lane;
   logic                       sched_drop;
   logic [511:0]               stream_data;
-  logic [4:0]                 stream_count;
-  logic [15:0]                stream_sop;
-  logic [15:0]                stream_eop;
+  logic [5:0]                 stream_count;
+  logic [5:0]                 stream_ahead;
+  logic [3:0]                 stream_first;
+  logic [4:0]                 stream_second;
   logic [4:0]                 stream_take;
   logic [LANES-1:0][11:0]     dev_fccl;
   logic [LANES-1:0]           dev_fccl_valid;
@@ -74,7 +77,7 @@ module tb_llx_tx_path;
   int    inject_plan = 0;
   int    run_limit = 200000;
   int    min_rate = 0;
-  int    mutate = 0;             // 1 wrong start flag, 2 changed stream byte, 3 late request record
+  int    mutate = 0;             // 1 count too high, 2 changed stream byte, 3 late request record
   int    reset_at = 0;           // a link reset of five cycles in mid-traffic
 
   // COUNTERS
@@ -265,7 +268,8 @@ module tb_llx_tx_path;
   function automatic void load_injection_plan();
     if (inject_plan == 1) begin
       // One lane, the lengths below. An engine needs a few cycles to arm its next injection
-      // after an answer, so each engine's targets lie four packets apart.
+      // after an answer, so each engine's targets lie four packets apart, and the case takes
+      // hand-overs in about one cycle of four.
       add_injection(0, 10, 0, 3, 5, 1, 32'h11223344, 1);
       add_injection(0, 10, 0, 7, 0, 3, 32'h00000001, 1);
       add_injection(0, 10, 0, 11, 0, 5, 32'h0, 1);
@@ -302,8 +306,6 @@ module tb_llx_tx_path;
   // STREAM MODEL
   typedef struct packed {
     logic [31:0] data;
-    logic        sop;
-    logic        eop;
     logic [31:0] id;
     logic [15:0] index;
     logic [31:0] visible;
@@ -478,10 +480,8 @@ module tb_llx_tx_path;
   logic         cap_seen_valid;
   logic [511:0] cap_seen_data;
   logic [15:0]  cap_seen_start;
-  logic [511:0] next_data;
-  logic [15:0]  next_sop;
-  logic [15:0]  next_eop;
   int           visible_count;
+  int           ahead_count;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
@@ -573,8 +573,6 @@ module tb_llx_tx_path;
               stream_entry_t entry;
               entry.data = {packet.data[4*j+3], packet.data[4*j+2], packet.data[4*j+1], packet.data[4*j]};
               if (mutate == 2 && id == 5 && j == 1) entry.data = entry.data ^ 32'h00000100;
-              entry.sop = (j == 0) != (mutate == 1 && id == 5);
-              entry.eop = j == packet.granules() - 1;
               entry.id = id;
               entry.index = 16'(j);
               entry.visible = last_visible;
@@ -585,7 +583,7 @@ module tb_llx_tx_path;
       end
 
       // stream take
-      if (stream_take > stream_count) fail("stream take above the count");
+      if (6'(stream_take) > stream_count) fail("stream take above the count");
       for (int i = 0; i < 32'(stream_take); i++) begin
         stream_entry_t entry;
         if (stream_fifo.size() == 0) begin
@@ -634,29 +632,31 @@ module tb_llx_tx_path;
       for (int lane = 0; lane < LANES; lane++) begin
         pkt_ready[lane] <= lane_waiting[lane].size() > 0;
         pkt_granules[lane] <= lane_waiting[lane].size() > 0 ? 11'(packets[lane_waiting[lane][0]].granules()) : 11'd0;
+        pkt_next_ready[lane] <= lane_waiting[lane].size() > 1;
+        pkt_next_granules[lane] <= lane_waiting[lane].size() > 1 ? 11'(packets[lane_waiting[lane][1]].granules()) : 11'd0;
       end
       sched_ready <= 32'($urandom_range(99)) < ready_percent;
       cfg_tx_enable <= edge_count >= enable_after;
 
-      // stream window for the next cycle
-      next_data = '0;
-      next_sop = '0;
-      next_eop = '0;
+      // stream counts for the next cycle and the one after
       visible_count = 0;
-      for (int i = 0; i < GRANULES && i < stream_fifo.size(); i++) begin
+      ahead_count = 0;
+      for (int i = 0; i < 63 && i < stream_fifo.size(); i++) begin
         if (32'(stream_fifo[i].visible) <= edge_count) begin
-          next_data[32*i +: 32] = stream_fifo[i].data;
-          next_sop[i] = stream_fifo[i].sop;
-          next_eop[i] = stream_fifo[i].eop;
           visible_count = i + 1;
+        end
+        if (32'(stream_fifo[i].visible) <= edge_count + 1) begin
+          ahead_count = i + 1;
         end else begin
           break;
         end
       end
-      stream_data <= next_data;
-      stream_sop <= next_sop;
-      stream_eop <= next_eop;
-      stream_count <= 5'(visible_count);
+      if (mutate == 1 && handed > 40 && visible_count > 0) begin
+        visible_count = (visible_count + 8 > 63) ? 63 : visible_count + 8;
+        ahead_count = (ahead_count + 8 > 63) ? 63 : ahead_count + 8;
+      end
+      stream_count <= 6'(visible_count);
+      stream_ahead <= 6'(ahead_count);
 
       // device credits
       for (int lane = 0; lane < LANES; lane++) begin
@@ -712,6 +712,37 @@ module tb_llx_tx_path;
     end
   end
 
+  // PLACED STREAM
+  // The buffer puts the stored granules of the head packet from wire granule stream_first on,
+  // and those of the packet after it from stream_second on. Other granules, and granules that
+  // are not yet present, hold junk.
+  always @(negedge clk) begin
+    logic [511:0] placed;
+    int head_left;
+    for (int g = 0; g < GRANULES; g++) begin
+      placed[32*g +: 32] = $urandom;
+    end
+    head_left = 0;
+    if (stream_fifo.size() > 0) begin
+      while (head_left < stream_fifo.size() && stream_fifo[head_left].id == stream_fifo[0].id) begin
+        head_left++;
+      end
+    end
+    for (int g = 0; g < GRANULES; g++) begin
+      int i;
+      if (5'(g) >= stream_second) begin
+        i = head_left + g - int'(stream_second);
+      end else begin
+        i = g - int'(stream_first);
+      end
+      if (g >= int'(stream_first) && i >= 0 && i < stream_fifo.size() && (5'(g) >= stream_second || i < head_left)
+          && 32'(stream_fifo[i].visible) <= edge_count) begin
+        placed[32*g +: 32] = stream_fifo[i].data;
+      end
+    end
+    stream_data = placed;
+  end
+
   function automatic void apply_injection(injection_t item);
     Packet packet;
     if (item.number >= lane_handed[item.lane].size()) begin
@@ -750,10 +781,10 @@ module tb_llx_tx_path;
 
   always @(posedge clk) begin
     if (edge_count < trace_until) begin
-      $display("%0d req=%b plan v=%b sq=%b start=%b pos=%h need=%h ck=%0d cl=%0d | count=%0d take=%0d cut=%b | sched v=%b r=%b l=%0d | out v=%b ctrl=%h",
+      $display("%0d req=%b plan v=%b sq=%b start=%b pos=%h need=%h ck=%0d cl=%0d | count=%0d take=%0d first=%0d second=%0d cut=%b | sched v=%b r=%b l=%0d | out v=%b ctrl=%h",
                edge_count, pcs_tx_req, dut.plan_valid, dut.plan_squash, dut.plan_start, dut.plan_position, dut.plan_need,
-               dut.plan_cont_kind, dut.plan_cont_left, stream_count, stream_take, dut.cut, sched_valid, sched_ready,
-               sched_lane, pcs_tx_valid, pcs_tx_ctrl);
+               dut.plan_cont_kind, dut.plan_cont_left, stream_count, stream_take, stream_first, stream_second, dut.cut,
+               sched_valid, sched_ready, sched_lane, pcs_tx_valid, pcs_tx_ctrl);
       if (inject_plan != 0) begin
         $display("   inject v=%b pkt=%0d/%0d act=%0d/%0d done=%b hit=%b armed=%b look=%b cnt0=%0d recv=%b%b tag=%b drop=%b",
                  inject_valid, inject_packet[0], inject_packet[1], inject_action[0], inject_action[1], inject_done,
@@ -836,11 +867,11 @@ module tb_llx_tx_path;
     cfg_fc_refresh = 16'(refresh);
     pkt_ready = '0;
     pkt_granules = '0;
+    pkt_next_ready = '0;
+    pkt_next_granules = '0;
     sched_ready = 1'b0;
-    stream_data = '0;
     stream_count = '0;
-    stream_sop = '0;
-    stream_eop = '0;
+    stream_ahead = '0;
     dev_fccl = '0;
     dev_fccl_valid = '0;
     our_fccl = '0;

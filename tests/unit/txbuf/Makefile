@@ -1,4 +1,5 @@
-# Transmit buffer unit test: make test (every scenario), make faults (the bench must fail), make model
+include $(dir $(lastword $(MAKEFILE_LIST)))../../../tools/tools.mk
+# Transmit buffer unit test: make test (every scenario), make faults (the bench must fail), make model, make lint
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/txbuf
 SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate.sv llx_txbuf_desc.sv \
@@ -8,24 +9,40 @@ VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno
 	-Wno-TIMESCALEMOD --top-module tb_txbuf
 TB := $(BUILD)/obj/tb
 
-# Full-rate runs, which must not wait: 34-byte packets stored as 7 granules on 1, 2 and 8 lanes,
-# and 66-byte and 4122-byte packets on one lane.
-RATE_1 := +lanes=1 +length_min=7 +length_max=7 +region_rows=128 +max_waits=0
-RATE_2 := +lanes=2 +length_min=7 +length_max=7 +region_rows=64 +max_waits=0
-RATE_8 := +lanes=8 +length_min=7 +length_max=7 +max_waits=0
-RATE_66 := +lanes=1 +length_min=15 +length_max=15 +region_rows=128 +max_waits=0
-RATE_LONG := +lanes=1 +length_min=1029 +length_max=1029 +region_rows=128 +max_waits=0
+# Full-rate runs, which must not wait and must take 14.1 granules a cycle (16 wire granules a beat
+# for 15 stored ones of 17): 66-byte packets on 1, 2 and 8 lanes, with flow control packets, divider
+# syncs, and two lanes whose first packets move them apart in the macros.
+FULL := +length_min=15 +length_max=15 +max_waits=0 +min_rate=14.1
+RATE_1 := +lanes=1 +region_rows=128 $(FULL)
+RATE_2 := +lanes=2 +region_rows=64 $(FULL)
+RATE_8 := +lanes=8 $(FULL)
+RATE_8_FC := +lanes=8 +length_min=15 +length_max=15 +fc=10 +max_waits=0
+RATE_1_SYNC := $(RATE_1) +sync=37
+RATE_2_APART := +lanes=2 +region_rows=64 +skew $(FULL)
+# Eight lanes whose first packets move them apart fall short of full rate (a figure only): the quarters
+# of a round of packets can load some macros more than the read slots allow.
+RATE_8_APART := +lanes=8 +length_min=15 +length_max=15 +skew
+# Lengths of 66 to 194 bytes with beats requested three cycles in five.
+MIXED_8_3IN5 := +lanes=8 +length_min=15 +length_max=47 +request_mode=1
+
 # Random runs: stored lengths of every size, new_word, descriptors ahead of and behind the data,
-# drops, an idle generator, small regions and a reset in mid-traffic.
+# drops, an idle generator, small regions, divider syncs and a reset in mid-traffic, after which
+# the regions move.
 MIXED_1 := +lanes=1 +length_min=5 +length_max=60 +long_percent=5 +new_word=10 +desc_mode=2 +drop=3 +region_rows=128
 MIXED_2 := +lanes=2 +length_min=5 +length_max=300 +long_percent=5 +new_word=10 +desc_mode=2 +drop=3 +region_rows=128
 MIXED_8 := +lanes=8 +length_min=5 +length_max=200 +long_percent=2 +length_long=800 +new_word=10 +desc_mode=2 \
 	+drop=3 +idle=20
 SMALL := +lanes=8 +length_min=5 +length_max=9 +new_word=20 +desc_mode=1 +drop=5 +region_rows=8 +desc_size=20 +idle=50
-RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3 +reset_at=6000
-SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_66 RATE_LONG MIXED_1 MIXED_2 MIXED_8 SMALL RESET
+SYNC_8 := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +desc_mode=2 +drop=3 +sync=29 +sync_hold=2
+RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3 +reset_at=6000 +region_move
+# Short and long packets, which may wait: a long packet starts only with 48 of its granules in
+# the buffer.
+LONG_1 := +lanes=1 +length_min=1029 +length_max=1029 +region_rows=128
+SHORT_8 := +lanes=8 +length_min=5 +length_max=7 +fc=10
+LONG_4 := +lanes=4 +length_min=1029 +length_max=1029 +region_rows=64 +sync=41
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL SYNC_8 RESET
 
-.PHONY: test build model faults $(SCENARIOS)
+.PHONY: test build model faults lint $(SCENARIOS)
 
 test: $(SCENARIOS)
 
@@ -40,6 +57,11 @@ $(SCENARIOS): build
 
 model:
 	python3 staging_model.py
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module llx_txbuf $(filter-out %tb_txbuf.sv %llx_gen_if.sv,$(SOURCES))
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module llx_gen_if $(ROOT)/rtl/llx_pkg.sv $(ROOT)/rtl/llx_gen_if.sv
+	$(RTL_LINT) --top llx_txbuf $(filter-out %tb_txbuf.sv %llx_gen_if.sv,$(SOURCES))
 
 # The bench must fail on a corrupted expectation, on a generator that ignores gen_ready, and on
 # a buffer that keeps one row or four descriptors fewer for the transfers in flight.

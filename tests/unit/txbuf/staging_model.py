@@ -1,336 +1,263 @@
 #!/usr/bin/env python3
-"""Cycle model of the transmit buffer staging, used to size its queues.
+"""Cycle model of the transmit buffer staging, used to size the walk and the pools.
 
-The model follows the RTL stage by stage: the send queue of scheduled packets, the walk of their reads and the
-request queues by bank, read slots every second cycle with data two cycles later, the pool of two half-words per
-bank, the plan of segments and the segment queue, the execution of a lane-register segment and a fresh window in
-one cycle, the 48-granule ring and the 16-granule window. The transmit path takes up to 16 granules per cycle minus
-2 per packet start, and at most MAX_STARTS packet starts, because the scheduler hands over one packet per cycle.
-Every decision uses the state at the start of the cycle, as the registers do.
+The model follows the RTL: packets handed over one a cycle into a send queue of SEND_DEPTH, the walk that reads
+their quarters (one 128-bit macro row, four granules) in the read slot of every second cycle, the pool of quarters
+held per macro, the lane registers that keep the rest of a lane's last quarter, and the take of the transmit path.
+A quarter read in one cycle counts as present two cycles later. In each read slot every macro with room reads its
+next quarter in send order if that quarter belongs to one of the first WALK packets not yet read whole, and lies
+among the eight quarters from that packet's first one not read; a packet ahead of the others keeps a macro until its
+quarters there are read, so each macro's pool stays in send order. With --in-order the walk instead reads quarters
+strictly in send order, at most two packets a slot, and stops at the first macro that is busy or full.
+
+The take follows the transmit path: a beat of 16 wire granules holds the rest of the head packet and the start of the
+next one, a packet takes two more wire granules than stored ones, the stored part of at most one packet ends in a
+beat, and a packet starts only with LOOKAHEAD granules of it, or all of it, present.
+
+Lane positions start at the beginning of each region unless --skew is given, in which case each lane starts at a
+random granule, which moves the lanes apart in the macros as uneven hand-overs do.
 """
 
 import argparse
 import random
 import sys
 
-HALF = 16  # granules in a half-word
-RING = 48
+
+def macro_of(lane, quarter):
+    # odd lanes keep the first half of each word in the upper four macros
+    return (((quarter >> 2) ^ lane) & 1) * 4 + (quarter & 3)
 
 
 class Packet:
-    def __init__(self, lane, start, length):
-        self.lane = lane
-        self.start = start  # source granule offset in the lane region, unwrapped
-        self.length = length
-        self.end = start + length
-        self.from_lane_word = False
+    pass
 
 
-class Model:
-    def __init__(self, lanes, lengths, send_depth, request_depth, pool_depth, max_starts, sched_per_cycle, seed):
-        self.rng = random.Random(seed)
-        self.lanes = lanes
-        self.lengths = lengths
-        self.send_depth = send_depth
-        self.request_depth = request_depth
-        self.pool_depth = pool_depth
-        self.max_starts = max_starts
-        self.sched_per_cycle = sched_per_cycle
-        self.swizzle = False
+class Quarter:
+    def __init__(self, packet, macro, granules):
+        self.packet = packet
+        self.macro = macro  # None for granules already at hand (lane register or shared quarter)
+        self.granules = granules
+        self.issued = False
+        self.ready = 0
 
-        self.lane_next = [0] * lanes
-        self.lane_tag = [None] * lanes  # half-word that the lane register will hold
-        self.rr = 0
 
-        self.send = []  # scheduled packets not yet aligned
-        self.walk_list = []  # scheduled packets not yet walked
-        self.walk_next = None  # next fresh half-word of the walked packet
-        self.walk_left = 0
-        self.requests = [[], []]  # per bank: half-words to read
-        self.pool = [[], []]  # per bank: [half-word, ready cycle]
+def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, requests=None, perfect=False):
+    rng = random.Random(seed)
+    position = [rng.randrange(5, 37) if skew else 0 for _ in range(lanes)]
+    rest = [False] * lanes
+    send = []
+    quarters = []
+    held = [0] * 8
+    head = 0
+    offset = 0
+    trailing = 0
+    turn = 0
+    last = None
+    first_unread = 0
+    head_quarter = 0
+    head_taken = 0
+    taken = 0
+    waits = 0
+    lost = 0
+    underruns = 0
+    measured = 0
 
-        self.align_done = 0  # granules of self.send[0] already in the ring
-        self.segments = []
-        self.segment_depth = 4
-        self.run = 0
-        self.last_end = None
-
-        self.ring_count = 0
-        self.ring_start = 0  # stream position of the oldest granule
-        self.stream = []  # (packet start flag) per stream granule, index = stream position
-        self.scheduled_granules = 0
-        self.taken = 0
-
-        self.waits = 0
-        self.lost = 0
-        self.sched_stalls = 0
-        self.max_ring = 0
-
-    def new_packet(self, lane):
-        length = self.rng.choice(self.lengths)
-        packet = Packet(lane, self.lane_next[lane], length)
-        self.lane_next[lane] += length
-        return packet
-
-    # SEGMENTS
-    def continues(self, packet, following):
-        return following is not None and following.lane == packet.lane and following.start == packet.end
-
-    def segment(self, index, done):
-        """Next segment from packet index at offset done: (kind, source, length).
-
-        A lane segment is the part of the packet's first half-word that the lane register holds. A fresh segment is
-        a window of up to 16 source granules over the heads of both bank pools, which the funnel merges. Either one
-        runs on into the next packet of the queue when that packet follows on in the lane and in the stream.
-        """
-        packet = self.send[index]
-        following = self.send[index + 1] if index + 1 < len(self.send) else None
-        source = packet.start + done
-        extent = packet.end
-        if index == 0 and self.continues(packet, following):
-            extent = following.end
-        if packet.from_lane_word and source // HALF == packet.start // HALF:
-            stop = min((source // HALF + 1) * HALF, extent)
-            return 'lane', source, stop - source, stop == extent
-        stop = min(source + HALF, extent)
-        return 'fresh', source, stop - source, stop == extent
-
-    def bank(self, lane, half):
-        return (half + (lane if self.swizzle else 0)) % 2
-
-    def fresh_ready(self, bank, half_word, cycle):
-        entries = self.pool[bank]
-        return bool(entries) and entries[0][0] == half_word and entries[0][1] <= cycle
-
-    # PATH
-    def take(self, flags, limit):
-        taken = 0
-        starts = 0
-        for flag in flags[:limit]:
-            cost = 1 + (2 if flag else 0)
-            if taken + 2 * starts + cost > 16 or (flag and starts == self.max_starts):
+    def beat(available, cycle):
+        """Granules taken by one beat with `available` granules present; None gives the ideal beat, which takes
+        every packet handed over at least `delay` cycles before."""
+        shorts = []
+        place = trailing
+        took = 0
+        windows = 0
+        ended = False
+        packet = head
+        done = offset
+        left_over = 0
+        while windows < 2 and packet < len(send) and place < 16:
+            left = send[packet].length - done
+            if done == 0 and available is not None and available - took < min(left, args.lookahead):
                 break
-            taken += 1
-            starts += flag
-        return taken
-
-    def step(self, cycle, warm):
-        # transmit path on the window
-        visible = min(self.ring_count, 16)
-        window = self.stream[self.ring_start:self.ring_start + visible]
-        took = self.take(window, visible)
-        backlog = self.scheduled_granules - self.taken
-        ideal_flags = self.stream[self.ring_start:self.ring_start + min(16, backlog)]
-        ideal = self.take(ideal_flags, len(ideal_flags))
-        if cycle >= warm and took < ideal:
-            self.waits += 1
-            self.lost += ideal - took
-
-        # scheduler
-        pushed = []
-        for _ in range(self.sched_per_cycle):
-            if max(len(self.send), len(self.walk_list)) + len(pushed) >= self.send_depth:
-                if cycle >= warm:
-                    self.sched_stalls += 1
+            if done == 0 and available is None and send[packet].ready > cycle:
                 break
-            lane = self.rr % self.lanes
-            self.rr += 1
-            packet = self.new_packet(lane)
-            start_half = packet.start // HALF
-            packet.from_lane_word = packet.start % HALF != 0 and self.lane_tag[lane] == start_half
-            self.lane_tag[lane] = (packet.end // HALF) if packet.end % HALF else None
-            pushed.append(packet)
-
-        # executor: a lane segment and a window of up to 16 fresh granules over at most two half-words
-        written = 0
-        room = 16 if self.ring_count <= RING - 16 else 0
-        pops = []
-        index = 0
-        lane_used = False
-        fresh_used = False
-        fresh_lane = None
-        while index < len(self.segments) and room > 0 and not (lane_used and fresh_used):
-            segment = self.segments[index]
-            if segment['kind'] == 'lane':
-                if lane_used:
-                    break
-                if fresh_used and fresh_lane == segment['lane']:
-                    break
-                part = min(segment['length'], room)
-                lane_used = True
-                room -= part
-                written += part
-                if part < segment['length']:
-                    segment['offset'] += part
-                    segment['length'] -= part
-                    break
-                index += 1
-                continue
-            if fresh_used:
+            part = min(left, 16 - place)
+            if done == 0 and ended and part == left:
                 break
-            # a fresh window: this segment and the next one of its run
-            window = []
-            take = min(room, HALF)
-            probe = index
-            while probe < len(self.segments) and take > 0 and len(window) < 2:
-                candidate = self.segments[probe]
-                if candidate['kind'] != 'fresh':
-                    break
-                if window and not (candidate['run'] == window[-1]['run']):
-                    break
-                if not self.fresh_ready(self.bank(candidate['lane'], candidate['half']), candidate['half'], cycle):
-                    break
-                part = min(candidate['length'], take)
-                window.append(candidate)
-                take -= part
-                if part < candidate['length']:
-                    break
-                probe += 1
-            if not window:
+            short = available is not None and available - took < part
+            if short:
+                part = available - took
+            shorts.append(short)
+            windows += 1
+            took += part
+            place += part
+            if part < left:
                 break
-            fresh_used = True
-            fresh_lane = window[0]['lane']
-            span = min(room, HALF)
-            for candidate in window:
-                part = min(candidate['length'], span)
-                span -= part
-                room -= part
-                written += part
-                if part == candidate['length']:
-                    pops.append(self.bank(candidate['lane'], candidate['half']))
-                    index += 1
-                else:
-                    candidate['offset'] += part
-                    candidate['length'] -= part
-                    break
-            if any(c['length'] and c is self.segments[index] for c in window if index < len(self.segments)):
-                break
-        del self.segments[:index]
-        for bank in pops:
-            self.pool[bank].pop(0)
+            ended = True
+            if place + 2 > 16:
+                left_over = place + 2 - 16
+                place = 16
+            else:
+                place += 2
+            packet += 1
+            done = 0
+        return took, left_over, any(shorts)
 
-        # segmenter: plans one segment a half-word, up to two a cycle
-        planned = 0
-        while self.send and planned < 2 and len(self.segments) < self.segment_depth and \
-                (planned == 0 or (self.segments[-1]['kind'] == 'lane' and self.align_done > 0)):
-            packet = self.send[0]
-            following = self.send[1] if len(self.send) > 1 else None
-            done = self.align_done
-            source = packet.start + done
-            extent = packet.end
-            if self.continues(packet, following) and planned == 0:
-                extent = following.end
-            half = source // HALF
-            offset = source % HALF
-            kind = 'lane' if packet.from_lane_word and done == 0 else 'fresh'
-            if kind == 'lane' or (packet.lane, source) != self.last_end:
-                self.run += 1
-            stop = min((half + 1) * HALF, extent)
-            length = stop - source
-            self.segments.append(dict(kind=kind, lane=packet.lane, half=half, offset=offset, length=length,
-                                      run=self.run))
-            planned += 1
-            self.last_end = (packet.lane, stop)
-            remaining = length
-            while remaining:
-                available = self.send[0].length - self.align_done
-                if remaining >= available:
-                    remaining -= available
-                    self.send.pop(0)
-                    self.align_done = 0
-                else:
-                    self.align_done += remaining
-                    remaining = 0
-
-        # read slot
-        if cycle % 2 == 0:
-            for bank in range(2):
-                if self.requests[bank] and len(self.pool[bank]) < self.pool_depth:
-                    half_word = self.requests[bank].pop(0)
-                    self.pool[bank].append([half_word, cycle + 2])
-
-        # read walker
-        pushes = 0
-        while self.walk_list and pushes < 2:
-            packet = self.walk_list[0]
-            if self.walk_next is None:
-                first_half = packet.start // HALF + (1 if packet.from_lane_word else 0)
-                last_half = (packet.end - 1) // HALF
-                self.walk_next = first_half
-                self.walk_left = max(0, last_half - first_half + 1)
-            bank = self.bank(packet.lane, self.walk_next)
-            if self.walk_left and len(self.requests[bank]) >= self.request_depth:
-                break
-            if self.walk_left:
-                self.requests[bank].append(self.walk_next)
-                self.walk_next += 1
-                self.walk_left -= 1
-                pushes += 1
-            if self.walk_left == 0:
-                self.walk_list.pop(0)
-                self.walk_next = None
-                break
-
-        # state update
-        for packet in pushed:
-            for granule in range(packet.length):
-                self.stream.append(granule == 0)
-            self.scheduled_granules += packet.length
-            self.send.append(packet)
-            self.walk_list.append(packet)
-        self.taken += took
-        self.ring_start += took
-        self.ring_count += written - took
-        self.max_ring = max(self.max_ring, self.ring_count)
-        return took
-
-
-def run(args, lanes, lengths, cycles=4000, warm=200):
-    model = Model(lanes, lengths, args.send_depth, args.request_depth, args.pool_depth, args.max_starts,
-                  args.sched_per_cycle, args.seed)
-    model.swizzle = args.swizzle
-    model.segment_depth = args.segment_depth
-    total = 0
     for cycle in range(cycles + warm):
-        took = model.step(cycle, warm)
-        if cycle >= warm:
-            total += took
-    return model, total / cycles
+        # hand-over, one packet a cycle while the send queue has room
+        if len(send) - head < args.send_depth:
+            lane = turn % lanes if order == 'rr' else rng.randrange(lanes)
+            turn += 1
+            packet = Packet()
+            packet.lane = lane
+            packet.length = rng.choice(lengths)
+            packet.start = position[lane]
+            packet.end = packet.start + packet.length
+            packet.ready = cycle + args.delay
+            position[lane] = packet.end
+            follows = last is not None and last.lane == lane and last.end == packet.start
+            index = len(send)
+            first = packet.start // 4
+            if packet.start % 4 and (follows or rest[lane]):
+                quarters.append(Quarter(index, None, min(4 - packet.start % 4, packet.length)))
+                first += 1
+            for quarter in range(first, (packet.end - 1) // 4 + 1):
+                granules = min((quarter + 1) * 4, packet.end) - max(quarter * 4, packet.start)
+                quarters.append(Quarter(index, macro_of(lane, quarter), granules))
+            rest[lane] = packet.end % 4 != 0
+            send.append(packet)
+            last = packet
+
+        # reads in the read slot; a perfect buffer has every quarter at once
+        if perfect:
+            for q in quarters[first_unread:]:
+                q.issued = True
+            first_unread = len(quarters)
+        if cycle % 2 == 1:
+            if args.in_order:
+                used = set()
+                packets = set()
+                i = first_unread
+                while i < len(quarters):
+                    q = quarters[i]
+                    packets.add(q.packet)
+                    if len(packets) > 2:
+                        break
+                    if q.macro is not None:
+                        if q.macro in used or held[q.macro] >= args.pool_depth:
+                            break
+                        used.add(q.macro)
+                        held[q.macro] += 1
+                    q.issued = True
+                    q.ready = cycle + 2
+                    i += 1
+            else:
+                claimed = set()
+                base = {}
+                i = first_unread
+                front = quarters[first_unread].packet if first_unread < len(quarters) else None
+                while i < len(quarters):
+                    q = quarters[i]
+                    i += 1
+                    if q.issued:
+                        continue
+                    if q.packet - front >= args.walk:
+                        break
+                    base.setdefault(q.packet, i - 1)
+                    if q.macro is None:
+                        q.issued = True
+                        q.ready = cycle + 2
+                        continue
+                    if q.macro in claimed:
+                        continue
+                    claimed.add(q.macro)
+                    if i - 1 - base[q.packet] < 8 and held[q.macro] < args.pool_depth:
+                        held[q.macro] += 1
+                        q.issued = True
+                        q.ready = cycle + 2
+            while first_unread < len(quarters) and quarters[first_unread].issued:
+                first_unread += 1
+
+        # take
+        present = -head_taken
+        for q in quarters[head_quarter:]:
+            if not (q.issued and q.ready <= cycle):
+                break
+            present += q.granules
+        requested = requests is None or requests(cycle)
+        took, left_over, short = beat(present, cycle) if requested else (0, trailing, False)
+        if requested:
+            ideal, _, _ = beat(None, cycle)
+            if cycle >= warm:
+                measured += 1
+                taken += took
+                if took < ideal:
+                    waits += 1
+                    lost += ideal - took
+            underruns += short
+            trailing = left_over
+        # consume
+        head_taken += took
+        while head_quarter < len(quarters):
+            q = quarters[head_quarter]
+            if not (q.issued and q.ready <= cycle and head_taken >= q.granules):
+                break
+            head_taken -= q.granules
+            if q.macro is not None:
+                held[q.macro] -= 1
+            head_quarter += 1
+        while took:
+            step = min(send[head].length - offset, took)
+            took -= step
+            offset += step
+            if offset == send[head].length:
+                head += 1
+                offset = 0
+    return taken / max(measured, 1), waits, lost, underruns
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--send-depth', type=int, default=8)
-    parser.add_argument('--request-depth', type=int, default=2)
-    parser.add_argument('--pool-depth', type=int, default=2)
-    parser.add_argument('--max-starts', type=int, default=1)
-    parser.add_argument('--sched-per-cycle', type=int, default=1)
-    parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--no-swizzle', dest='swizzle', action='store_false')
-    parser.add_argument('--segment-depth', type=int, default=4)
+    parser.add_argument('--walk', type=int, default=3, help='packets in the walk')
+    parser.add_argument('--pool-depth', type=int, default=3, help='quarters held per macro')
+    parser.add_argument('--lookahead', type=int, default=48)
+    parser.add_argument('--in-order', action='store_true', help='read quarters strictly in send order')
+    parser.add_argument('--delay', type=int, default=8, help='cycles from hand-over to a fair take')
+    parser.add_argument('--seeds', type=int, default=8)
     args = parser.parse_args()
 
-    # The first five must not wait; the others show where the staging falls short.
+    three_in_five = lambda cycle: cycle % 5 < 3
+    # name, lanes, stored lengths, skew, requests, must not wait
     cases = [
-        ('34-byte, 1 lane', 1, [7], True),
-        ('34-byte, 2 lanes', 2, [7], True),
-        ('34-byte, 8 lanes', 8, [7], True),
-        ('66-byte, 1 lane', 1, [15], True),
-        ('4122-byte, 1 lane', 1, [1029], True),
-        ('66-byte, 8 lanes', 8, [15], False),
-        ('74-byte, 8 lanes', 8, [17], False),
-        ('130-byte, 8 lanes', 8, [31], False),
-        ('4122-byte, 8 lanes', 8, [1029], False),
-        ('mixed, 8 lanes', 8, list(range(5, 40)) + [257, 1029], False),
+        ('66-byte, 1 lane', 1, [15], False, None, True),
+        ('66-byte, 2 lanes', 2, [15], False, None, True),
+        ('66-byte, 8 lanes', 8, [15], False, None, True),
+        ('66-byte, 2 lanes apart', 2, [15], True, None, True),
+        ('66-byte, 3 lanes apart', 3, [15], True, None, False),
+        ('66-byte, 8 lanes apart', 8, [15], True, None, False),
+        ('4122-byte, 1 lane', 1, [1029], False, None, False),
+        ('66-194-byte, 8 lanes, 3 in 5', 8, list(range(15, 48)), False, three_in_five, False),
+        ('mixed, 8 lanes', 8, list(range(5, 60)) + [257], False, None, False),
     ]
+    print(f"send queue {args.send_depth}, walk {'in order' if args.in_order else args.walk}, "
+          f"pool {args.pool_depth} per macro, look-ahead {args.lookahead}")
+    print("Rates are granules a cycle of the worst seed, and in percent of the same traffic from a buffer that")
+    print("holds every packet at once; waits and underruns are summed over the seeds.")
+    print(f"{'case':30} {'rate':>7} {'perfect':>8} {'percent':>8} {'waits':>6} {'underruns':>10}")
     failed = False
-    print(f"send queue {args.send_depth}, request queue {args.request_depth}, pool {args.pool_depth} per bank, "
-          f"{args.sched_per_cycle} schedule and {args.max_starts} start per cycle")
-    print(f"{'case':22} {'granules/cycle':>15} {'waits':>6} {'lost':>6} {'sched stalls':>13} {'ring max':>9}")
-    for name, lanes, lengths, required in cases:
-        model, rate = run(args, lanes, lengths)
-        print(f"{name:22} {rate:15.2f} {model.waits:6d} {model.lost:6d} {model.sched_stalls:13d} {model.max_ring:9d}")
-        failed |= required and model.waits != 0
+    for name, lanes, lengths, skew, requests, required in cases:
+        worst = None
+        waits = 0
+        underruns = 0
+        for seed in range(args.seeds):
+            rate, wait_count, _, underrun_count = run(lanes, lengths, args, seed, skew, requests=requests)
+            perfect = run(lanes, lengths, args, seed, skew, requests=requests, perfect=True)[0]
+            waits += wait_count
+            underruns += underrun_count
+            if worst is None or rate / perfect < worst[0] / worst[1]:
+                worst = (rate, perfect)
+        percent = 100.0 * worst[0] / worst[1]
+        print(f"{name:30} {worst[0]:7.3f} {worst[1]:8.3f} {percent:8.2f} {waits:6d} {underruns:10d}")
+        failed |= underruns != 0 or (required and (waits != 0 or percent < 99.99))
     return 1 if failed else 0
 
 

@@ -17,15 +17,22 @@ module tb_txbuf;
   int new_word_percent = 0;
   int drop_percent = 0;
   int desc_mode = 0;  // 0 after the data, 1 ahead of it, 2 either
-  int max_starts = 1;  // packet starts the transmit path takes in a cycle
+  int fc_percent = 0;  // beats that begin with flow control packets
   int region_rows = 32;
   int desc_size = 32;
   int idle_percent = 0;  // generator transfers left out at random
   int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready
-  int trace = 0;  // cycles to trace
-  int lead = 8;  // cycles from scheduling after which a packet counts in the ideal window
+  int trace = 0;  // cycles to trace, up to this one
+  int trace_from = 0;  // first cycle to trace
+  int ideal_delay = 8;  // cycles from scheduling after which a packet counts in the ideal window
   int max_waits = -1;  // waits allowed, -1 for any
+  real min_rate = 0.0;  // granules a cycle required, 0 for none
   int reset_at = 0;  // link cycle of a reset in mid-traffic, 0 for none
+  bit skew = 1'b0;  // each lane's first packet has a random length
+  bit region_move = 1'b0;  // the reset in mid-traffic is followed by new region bases
+  int request_mode = 0;  // 0: a beat in every cycle, 1: three cycles in five
+  int sync_period = 0;  // link cycles between divider syncs, 0 for none
+  int sync_hold = 1;  // link cycles of each sync
   bit in_reset = 1'b0;  // from a reset in mid-traffic to its release
 
   // CLOCKS AND RESETS
@@ -39,13 +46,18 @@ module tb_txbuf;
 
   always #1 clk_link = ~clk_link;
 
+  // A divider sync loads phase 1, which can follow a read slot; the half clock then skips an edge,
+  // as on the port, so that no half cycle is shortened.
+  logic       sync_load = 1'b0;
+
   always @(posedge clk_link) begin
-    link_phase <= link_phase + 2'd1;
+    link_phase <= sync_load ? 2'd1 : link_phase + 2'd1;
     cycle <= cycle + 1;
+    sync_load <= sync_period != 0 && cycle % sync_period >= sync_period - sync_hold;
   end
 
   always @(negedge clk_link) begin
-    half_enable <= link_phase[0];
+    half_enable <= link_phase[0] && !sync_load;
   end
 
   assign half_clock = clk_link & half_enable;
@@ -71,14 +83,17 @@ module tb_txbuf;
   logic [LANES-1:0][8:0]   cfg_desc_size;
   logic [LANES-1:0]        pkt_ready;
   logic [LANES-1:0][10:0]  pkt_granules;
+  logic [LANES-1:0]        pkt_next_ready;
+  logic [LANES-1:0][10:0]  pkt_next_granules;
   logic                    sched_valid = 1'b0;
   logic                    sched_ready;
   logic [2:0]              sched_lane = '0;
   logic                    sched_drop = 1'b0;
   logic [511:0]            stream_data;
-  logic [4:0]              stream_count;
-  logic [15:0]             stream_sop;
-  logic [15:0]             stream_eop;
+  logic [5:0]              stream_count;
+  logic [5:0]              stream_ahead;
+  logic [3:0]              stream_first = '0;
+  logic [4:0]              stream_second = 5'd16;
   logic [4:0]              stream_take = '0;
 
   llx_gen_if u_gen (
@@ -117,17 +132,20 @@ module tb_txbuf;
     .in_desc_valid   (stream_desc_valid),
     .in_desc         (stream_desc),
     .lane_room       (lane_room),
-    .pkt_ready       (pkt_ready),
-    .pkt_granules    (pkt_granules),
-    .sched_valid     (sched_valid),
-    .sched_ready     (sched_ready),
-    .sched_lane      (sched_lane),
-    .sched_drop      (sched_drop),
-    .stream_data     (stream_data),
-    .stream_count    (stream_count),
-    .stream_sop      (stream_sop),
-    .stream_eop      (stream_eop),
-    .stream_take     (stream_take)
+    .pkt_ready         (pkt_ready),
+    .pkt_granules      (pkt_granules),
+    .pkt_next_ready    (pkt_next_ready),
+    .pkt_next_granules (pkt_next_granules),
+    .sched_valid       (sched_valid),
+    .sched_ready       (sched_ready),
+    .sched_lane        (sched_lane),
+    .sched_drop        (sched_drop),
+    .stream_data       (stream_data),
+    .stream_count      (stream_count),
+    .stream_ahead      (stream_ahead),
+    .stream_first      (stream_first),
+    .stream_second     (stream_second),
+    .stream_take       (stream_take)
   );
 
   // PACKET CONTENT
@@ -163,6 +181,10 @@ module tb_txbuf;
     int new_word;
     int start;
     length = pick_length();
+    // a first packet of another length moves the lanes apart in the macros
+    if (skew && created[lane] == 0) begin
+      length = $urandom_range(5, 36);
+    end
     new_word = (new_word_percent != 0 && $urandom_range(99) < new_word_percent) ? 1 : 0;
     start = lane_position[lane];
     if (new_word != 0 && start % 32 != 0) begin
@@ -269,7 +291,9 @@ module tb_txbuf;
   end
 
   // SCHEDULER
-  // Round robin over the lanes with a ready packet, one packet a cycle.
+  // Round robin over the lanes with a ready packet, one hand-over a cycle, with the offer held
+  // in a register as in the transmit path: the choice made at an edge sees the flags before
+  // it, so the lane whose offer is taken there is judged by the packet behind its head.
   int          scheduled[LANES];
   int          stream_lane_of[$];
   int          stream_packet_of[$];
@@ -281,24 +305,10 @@ module tb_txbuf;
   int          sched_stalls = 0;
   int          errors = 0;
 
-  always @(negedge clk_link) begin
-    int choice;
-    choice = -1;
-    for (int i = 0; i < lanes_used; i++) begin
-      int lane;
-      lane = (sched_turn + i) % lanes_used;
-      if (choice < 0 && pkt_ready[lane]) begin
-        choice = lane;
-      end
-    end
-    sched_valid <= choice >= 0 && !link_reset;
-    if (choice >= 0) begin
-      sched_lane <= 3'(choice);
-      sched_drop <= drop_percent != 0 && $urandom_range(99) < drop_percent;
-    end
-  end
-
   always @(posedge clk_link) begin
+    int  choice;
+    bit  fire;
+    fire = !link_reset && sched_valid && sched_ready;
     if (!link_reset && sched_valid) begin
       int lane;
       lane = sched_lane;
@@ -329,73 +339,167 @@ module tb_txbuf;
         sched_turn = (lane + 1) % lanes_used;
       end
     end
+    if (link_reset) begin
+      sched_valid <= 1'b0;
+    end else if (!(sched_valid && !sched_ready)) begin
+      choice = -1;
+      for (int i = 0; i < lanes_used; i++) begin
+        int lane;
+        bit ready;
+        lane = (sched_turn + i) % lanes_used;
+        ready = (fire && sched_lane == 3'(lane)) ? pkt_next_ready[lane] : pkt_ready[lane];
+        if (fire && sched_lane == 3'(lane) && pkt_next_ready[lane]
+            && (scheduled[lane] >= desc_sent[lane] || pkt_next_granules[lane] != 11'(packet_length[lane][scheduled[lane]]))) begin
+          $display("ERROR: lane %0d packet %0d: pkt_next_granules %0d, expected %0d", lane, scheduled[lane],
+                   pkt_next_granules[lane], packet_length[lane][scheduled[lane]]);
+          errors++;
+        end
+        if (choice < 0 && ready) begin
+          choice = lane;
+        end
+      end
+      sched_valid <= choice >= 0 && !link_reset;
+      if (choice >= 0) begin
+        sched_lane <= 3'(choice);
+        sched_drop <= drop_percent != 0 && $urandom_range(99) < drop_percent;
+      end
+    end
   end
 
   // TRANSMIT PATH
-  // The path takes as many granules as fit 16 wire granules, each packet start costing two
-  // more, and at most max_starts starts a cycle. The ideal take is the one that a window
-  // holding every granule scheduled at least lead cycles before would give; a take below it
-  // is a wait.
+  // A beat holds at most two packets with stored granules: the rest of the head packet and the
+  // start of the next. The stored part of one packet at most ends in a beat. A packet takes two
+  // more wire granules than stored ones, a beat may begin with flow control packets, and a
+  // packet starts only with LOOKAHEAD granules of it, or all of it, present. The ideal take is
+  // the same rule applied to every granule scheduled at least ideal_delay cycles before; a take below
+  // it is a wait.
   int          stream_head = 0;  // packets of the stream fully taken
   int          stream_offset = 0;  // granules taken of the packet at stream_head
+  int          trailing = 0;  // wire granules of the last packet still to come
   longint      taken = 0;
-  longint      lost = 0;
   int          waits = 0;
+  longint      lost = 0;
   int          checked_packets = 0;
   int          measured = 0;
   longint      measured_granules = 0;
+  int          beat_first;
+  int          beat_second;
+  int          beat_take;
+  int          beat_head_take;
+  int          beat_fc;
+  bit          beat_request;
+  int          beat_trailing;
+  int          underruns = 0;
 
-  function automatic int take_rule(logic [15:0] starts, int available);
-    int count;
-    int wire_used;
-    int started;
-    count = 0;
-    wire_used = 0;
-    started = 0;
-    while (count < available) begin
-      int cost;
-      cost = starts[count] ? 3 : 1;
-      if (wire_used + cost > 16 || (starts[count] && started == max_starts)) begin
-        break;
-      end
-      wire_used += cost;
-      started += starts[count];
-      count++;
-    end
-    return count;
-  endfunction
-
-  function automatic logic [15:0] ideal_starts(output int available);
+  // One beat from a stream head: returns the granules taken, and the wire granules of the two
+  // windows. available < 0 stands for all scheduled granules.
+  function automatic int plan_beat(int available, int fc, output int first, output int second, output int head_take,
+                                   output int wire_left);
+    int place;
+    int took;
     int packet;
     int offset;
-    logic [15:0] starts;
-    starts = '0;
-    available = 0;
+    int windows;
+    bit ended;
+    place = trailing;
+    ended = 0;
+    took = 0;
     packet = stream_head;
     offset = stream_offset;
-    while (available < 16 && packet < stream_length_of.size() && stream_cycle_of[packet] + lead <= cycle) begin
-      starts[available] = offset == 0;
-      available++;
-      offset++;
-      if (offset == stream_length_of[packet]) begin
-        packet++;
-        offset = 0;
-      end
+    windows = 0;
+    first = 0;
+    second = 16;
+    head_take = 0;
+    wire_left = 0;
+    if (offset == 0 && place + 2 * fc <= 14) begin
+      place = place + 2 * fc;
     end
-    return starts;
+    while (windows < 2 && packet < stream_length_of.size() && place < 16) begin
+      int left;
+      int part;
+      left = stream_length_of[packet] - offset;
+      if (offset == 0) begin
+        int need;
+        need = (left < llx_txbuf_pkg::LOOKAHEAD) ? left : llx_txbuf_pkg::LOOKAHEAD;
+        if (available >= 0 && available - took < need) begin
+          break;
+        end
+        if (available < 0 && stream_cycle_of[packet] + ideal_delay > cycle) begin
+          break;
+        end
+        if (place > 15) begin
+          break;
+        end
+      end
+      part = (left < 16 - place) ? left : 16 - place;
+      if (offset == 0 && ended && part == left) begin
+        break;
+      end
+      if (available >= 0 && available - took < part) begin
+        // a packet on the place cannot wait
+        if (cycle < trace || underruns < 5) begin
+          $display("ERROR: cycle %0d: packet on the wire underruns, %0d of %0d granules present", cycle, available - took,
+                   part);
+        end
+        underruns++;
+        part = available - took;
+      end
+      if (windows == 0) begin
+        first = place;
+        head_take = part;
+      end else begin
+        second = place;
+      end
+      windows++;
+      took += part;
+      place += part;
+      if (part < left) begin
+        break;
+      end
+      ended = 1;
+      // the ICRC and last granules of the packet
+      if (place + 2 > 16) begin
+        wire_left = place + 2 - 16;
+        place = 16;
+      end else begin
+        place += 2;
+      end
+      packet++;
+      offset = 0;
+    end
+    return took;
   endfunction
 
   always @(negedge clk_link) begin
-    stream_take <= link_reset ? 5'd0 : 5'(take_rule(stream_sop, int'(stream_count)));
+    if (link_reset) begin
+      stream_take <= '0;
+      beat_take = 0;
+      beat_trailing = 0;
+    end else begin
+      beat_fc = (fc_percent != 0 && $urandom_range(99) < fc_percent) ? $urandom_range(1, 2) : 0;
+      beat_request = request_mode == 0 || (cycle + 1) % 5 < 3;
+      if (beat_request) begin
+        beat_take = plan_beat(int'(stream_count) == 63 ? 1000 : int'(stream_count), beat_fc, beat_first, beat_second,
+                              beat_head_take, beat_trailing);
+      end else begin
+        beat_take = 0;
+        beat_first = 0;
+        beat_second = 16;
+      end
+      stream_take <= 5'(beat_take);
+      stream_first <= 4'(beat_first);
+      stream_second <= 5'(beat_second);
+    end
   end
 
   always @(posedge clk_link) begin
-    int ideal_available;
-    logic [15:0] starts;
     int ideal;
+    int first;
+    int second;
+    int head_take;
+    int left;
     if (!link_reset) begin
-      starts = ideal_starts(ideal_available);
-      ideal = take_rule(starts, ideal_available);
+      ideal = beat_request ? plan_beat(-1, beat_fc, first, second, head_take, left) : 0;
       if (cycle >= warm) begin
         measured++;
         measured_granules += stream_take;
@@ -410,6 +514,7 @@ module tb_txbuf;
       for (int g = 0; g < int'(stream_take); g++) begin
         int lane;
         int packet;
+        int place;
         logic [31:0] expected;
         if (stream_head >= stream_lane_of.size()) begin
           $display("ERROR: cycle %0d: granule taken beyond the scheduled packets", cycle);
@@ -418,16 +523,15 @@ module tb_txbuf;
         end
         lane = stream_lane_of[stream_head];
         packet = stream_packet_of[stream_head];
+        place = (g < beat_head_take) ? beat_first + g : beat_second + g - beat_head_take;
         expected = granule_value(lane, packet, stream_offset);
         if (fault == 1 && checked_packets == 100 && stream_offset == 1) begin
           expected = ~expected;
         end
-        if (stream_data[32*g +: 32] !== expected || stream_sop[g] !== (stream_offset == 0)
-            || stream_eop[g] !== (stream_offset == stream_length_of[stream_head] - 1)) begin
+        if (stream_data[32*place +: 32] !== expected) begin
           if (errors < 10) begin
-            $display("ERROR: cycle %0d granule %0d: lane %0d packet %0d granule %0d: got %h sop %b eop %b, expected %h",
-                   cycle, g, lane, packet, stream_offset, stream_data[32*g +: 32], stream_sop[g], stream_eop[g],
-                   expected);
+            $display("ERROR: cycle %0d wire granule %0d: lane %0d packet %0d granule %0d: got %h, expected %h",
+                   cycle, place, lane, packet, stream_offset, stream_data[32*place +: 32], expected);
           end
           errors++;
         end
@@ -439,42 +543,29 @@ module tb_txbuf;
           checked_packets++;
         end
       end
+      trailing = beat_trailing;
     end
   end
 
   // TRACE
   always @(posedge clk_link) begin
-    if (!link_reset && cycle < trace) begin
-      $display("%0d phase %0d: sched %b%b lane %0d drop %b ready %b | count %0d take %0d sop %h eop %h g0 %h | in %b%b lane %0d desc %b",
-               cycle, link_phase, sched_valid, sched_ready, sched_lane, sched_drop, pkt_ready, stream_count, stream_take,
-               stream_sop, stream_eop, stream_data[31:0], stream_valid, stream_word_valid, stream_lane, stream_desc_valid);
-    end
-  end
-
-  always @(posedge clk_link) begin
-    if (!link_reset && cycle < trace && u_txbuf.u_stage.segment_count != 0) begin
-      for (int i = 0; i < 3; i++) begin
-        if (u_txbuf.u_stage.segment_valid[i]) begin
-          $display("    seg%0d fresh %b lane %0d half %b off %0d len %0d joins %b copy %b free %b/%0d st %h en %h done %b",
-                   i, u_txbuf.u_stage.segment[i].fresh, u_txbuf.u_stage.segment[i].lane, u_txbuf.u_stage.segment[i].half,
-                   u_txbuf.u_stage.segment[i].offset, u_txbuf.u_stage.segment[i].length, u_txbuf.u_stage.segment[i].joins,
-                   u_txbuf.u_stage.segment[i].copy, u_txbuf.u_stage.segment[i].free, u_txbuf.u_stage.segment[i].free_row,
-                   u_txbuf.u_stage.segment[i].starts, u_txbuf.u_stage.segment[i].ends, u_txbuf.u_stage.done[i]);
-        end
-      end
-      $display("    lane0: queue %0d written %0d fetched %0d used %0d rows %0d need %0d room %b ready %b gen_ready %b desc_sent %0d words %0d",
-               u_txbuf.u_queues.queue_count[0], u_txbuf.u_queues.written_count[0], u_txbuf.u_queues.fetched[0],
-               u_txbuf.u_queues.desc_used[0], u_txbuf.written_rows[0], u_txbuf.u_queues.head[0].need, lane_room[0],
-               pkt_ready[0], gen_ready[0], desc_sent[0], words_sent[0]);
-      $display("    groups %0d room %b", u_txbuf.u_queues.group_count, lane_room);
-      $display("    send: tail %0d walk %0d plan %0d active %b left %0d requests %0d/%0d issue %b rows %0d/%0d space %0d",
-               u_txbuf.u_send.tail, u_txbuf.u_send.walk, u_txbuf.u_send.plan, u_txbuf.u_send.walk_active,
-               u_txbuf.u_send.walk_left, u_txbuf.u_send.request_count[0], u_txbuf.u_send.request_count[1],
-               u_txbuf.u_send.issue, u_txbuf.u_send.read_row[0], u_txbuf.u_send.read_row[1], u_txbuf.u_stage.segment_space);
-      $display("    fill %0d/%0d count %0d total %0d pool %b%b/%b%b", u_txbuf.u_stage.fill_group, u_txbuf.u_stage.fill_offset,
-               u_txbuf.u_stage.ring_count, u_txbuf.u_stage.total,
-               u_txbuf.u_stage.pool_valid[0][1], u_txbuf.u_stage.pool_valid[0][0], u_txbuf.u_stage.pool_valid[1][1],
-               u_txbuf.u_stage.pool_valid[1][0]);
+    if (!link_reset && cycle >= trace_from && cycle < trace) begin
+      $display("%0d phase %0d: sched %b%b lane %0d drop %b ready %b next %b | count %0d take %0d first %0d second %0d | in %b%b lane %0d desc %b",
+               cycle, link_phase, sched_valid, sched_ready, sched_lane, sched_drop, pkt_ready, pkt_next_ready, stream_count,
+               stream_take, stream_first, stream_second, stream_valid, stream_word_valid, stream_lane, stream_desc_valid);
+      $display("    send: tail %0d walk %0d head %0d present %0d issue %b held %p pops %p",
+               u_txbuf.u_send.tail, u_txbuf.u_send.walk, u_txbuf.u_send.head,
+               u_txbuf.u_send.present, u_txbuf.u_send.read_issue, u_txbuf.u_send.held, u_txbuf.u_send.pops);
+      $display("    first %p position %0d left %0d pool %0d end %0d rest %b kept %b shares %b | second %p pool %0d end %0d",
+               u_txbuf.u_send.first, u_txbuf.u_send.first_position, u_txbuf.u_send.first_left, u_txbuf.u_send.first_pool,
+               u_txbuf.u_send.first_end, u_txbuf.u_send.first_rest, u_txbuf.u_send.kept, u_txbuf.u_send.first_shares,
+               u_txbuf.u_send.second, u_txbuf.u_send.second_pool, u_txbuf.u_send.second_end);
+      $display("    walk %b/%0d/%0d/%b %b/%0d/%0d/%b %b/%0d/%0d/%b | leaving %0d gain %0d",
+               u_txbuf.u_send.run[0].open, u_txbuf.u_send.run[0].quarter, u_txbuf.u_send.run[0].left,
+               u_txbuf.u_send.run[0].done, u_txbuf.u_send.run[1].open, u_txbuf.u_send.run[1].quarter,
+               u_txbuf.u_send.run[1].left, u_txbuf.u_send.run[1].done, u_txbuf.u_send.run[2].open,
+               u_txbuf.u_send.run[2].quarter, u_txbuf.u_send.run[2].left, u_txbuf.u_send.run[2].done,
+               u_txbuf.u_send.leaving, u_txbuf.u_send.left_gain + u_txbuf.u_send.catch_up);
     end
   end
 
@@ -507,7 +598,7 @@ module tb_txbuf;
       end
     end
     // gen_ready is registered on the half clock, so it falls at the second half edge of a reset.
-    if (reset_cycles >= 4 && (gen_ready != '0 || pkt_ready != '0 || stream_count != '0)) begin
+    if (reset_cycles >= 4 && (gen_ready != '0 || pkt_ready != '0 || pkt_next_ready != '0 || stream_count != '0)) begin
       $display("ERROR: cycle %0d: gen_ready %b pkt_ready %b stream_count %0d in reset", cycle, gen_ready, pkt_ready,
                stream_count);
       errors++;
@@ -537,6 +628,7 @@ module tb_txbuf;
     stream_cycle_of.delete();
     stream_head = 0;
     stream_offset = 0;
+    trailing = 0;
   endtask
 
   // RUN
@@ -552,15 +644,22 @@ module tb_txbuf;
     void'($value$plusargs("new_word=%d", new_word_percent));
     void'($value$plusargs("drop=%d", drop_percent));
     void'($value$plusargs("desc_mode=%d", desc_mode));
-    void'($value$plusargs("max_starts=%d", max_starts));
+    void'($value$plusargs("fc=%d", fc_percent));
     void'($value$plusargs("region_rows=%d", region_rows));
     void'($value$plusargs("desc_size=%d", desc_size));
     void'($value$plusargs("idle=%d", idle_percent));
     void'($value$plusargs("fault=%d", fault));
     void'($value$plusargs("trace=%d", trace));
-    void'($value$plusargs("lead=%d", lead));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("ideal_delay=%d", ideal_delay));
     void'($value$plusargs("max_waits=%d", max_waits));
+    void'($value$plusargs("min_rate=%f", min_rate));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("sync=%d", sync_period));
+    void'($value$plusargs("request_mode=%d", request_mode));
+    region_move = $test$plusargs("region_move");
+    skew = $test$plusargs("skew");
+    void'($value$plusargs("sync_hold=%d", sync_hold));
     void'($urandom(seed));
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -587,6 +686,13 @@ module tb_txbuf;
         link_reset = 1'b0;
         in_reset = 1'b0;
         clear_state();
+        // regions set anew after the reset, while the lanes are empty
+        if (region_move) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            cfg_region_base[lane] = 8'(((lane + 1) % LANES) * region_rows);
+            cfg_desc_base[lane] = 8'(((lane + 3) % LANES) * desc_size);
+          end
+        end
         repeat (3) @(negedge clk_link);
         half_reset = 1'b0;
         resets++;
@@ -605,6 +711,14 @@ module tb_txbuf;
     $display("FIGURE transfers %0d words %0d descriptors %0d", transfers, words, descriptors);
     if (reset_at > 0) begin
       $display("FIGURE resets %0d", resets);
+    end
+    $display("FIGURE underruns %0d", underruns);
+    if (underruns != 0) begin
+      errors++;
+    end
+    if (min_rate > 0.0 && real'(measured_granules) / real'(measured) < min_rate) begin
+      $display("ERROR: %0.3f granules a cycle, %0.3f required", real'(measured_granules) / real'(measured), min_rate);
+      errors++;
     end
     if (max_waits >= 0 && waits > max_waits) begin
       $display("ERROR: %0d waits, %0d allowed", waits, max_waits);
