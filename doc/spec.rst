@@ -113,8 +113,9 @@ The receive path takes every beat that the PCS offers; it has no back-pressure. 
 
 #. the port registers;
 #. the split queue. A beat with more ICRC ends than ``CRC_SLOTS`` is passed on in parts over two or more cycles,
-   each with at most ``CRC_SLOTS`` ends. The PCS offers beats three cycles in five, so the queue of four beats empties
-   between bursts. Only 26-byte packets (seven granules) give three ends in one beat;
+   each with at most ``CRC_SLOTS`` ends. The queue holds two beats at one slot and four at two or three. At one slot
+   only packets of 62 bytes or less put two ends in a beat, and the specification asks full rate at one slot only for
+   packets of 64 bytes and up;
 #. delineation of data packets (start, ICRC end, end symbol, lane and length from the LRH) and the cut rules;
 #. the CRC engine (below), then the comparison with the received ICRC and the VCRC finished over the received ICRC
    bytes;
@@ -184,6 +185,53 @@ Each of these has a case in the testbench (see the design review table).
 Register port synchronizers
 ---------------------------
 
-The request and the acknowledge each pass a two-stage synchronizer (``llx_sync``). The mean time between failures of
-the port is computed by scripts/mtbf.py with the formula of the reference document on the MTBF flow based on
-SpyGlass CDC, and recorded here with its inputs when the run is made.
+The request, the answer and the front end's copy of the quarter reset each pass a two-stage synchronizer
+(``llx_sync``). scripts/mtbf.py computes the mean time between failures with the formula of "MTBF Flow Based on
+SpyGlass CDC" (section 3), ``MTBF = exp(t_r / tau) / (T_w * f_clock * f_data)``, where the resolution time ``t_r``
+is the capturing period less setup (35 ps), clock-to-output (135 ps) and skew (60 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - tau
+     - 21 ps
+     - ngspice on the kit's DFFHQNx1 netlist at SS, 0.63 V, 100 C: 20.3 ps rising and 20.6 ps falling, rounded up
+   * - metastability window ``T_w``
+     - 50 ps
+     - largest setup plus hold of the SS Liberty tables up to 80 ps slew
+   * - request into ``clk_quarter``
+     - 10^42.8 years
+     - 337.5 MHz sampling 100 MHz data
+   * - answer and reset flag into ``clk_reg``
+     - 10^188.3 years
+     - 100 MHz sampling
+   * - four ports on the chip
+     - 10^42.2 years
+     - target 10^9 years
+
+Two stages are therefore enough. The script fails when a figure falls below the target, and was seen to fail with tau
+set to 60 ps.
+
+Size and the CRC slots
+----------------------
+
+The first synthesis of the whole RTL gave 221,000 cells at one slot and 239,000 at two, against the specification's
+80,000 (runs/trial_synthesis.rst). The kit's flip-flops have only an inverted output and synthesis keeps each
+register in its own polarity, so a register bit costs a flop and an inverter, and the block is dominated by wide
+registers: the 512-bit beats, the 1024-bit words and the staging. ``CRC_SLOTS`` is therefore 1, the setting nearest
+the target, and the workload runs 66-byte packets. A second pass cut each unit to about 173,000 cells in all (runs/),
+still twice the specification's figure, which stays an open item.
+
+Staging
+-------
+
+* Receive: 18 half-word registers at one slot (16 at two or three), shared between the lanes' accumulating words and
+  the words that wait for a write slot. The staging model (tests/unit/rxbuf/staging_model.py) found no cut at 66 to
+  130 bytes on eight lanes at a beat every cycle with 18, and 2.5 to 3% of packets cut with 13.
+* Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
+  shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
+  (tests/unit/txbuf/staging_model.py).
+* A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 16 link cycles of its last beat.

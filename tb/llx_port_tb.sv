@@ -307,7 +307,7 @@ module llx_port_tb;
     endcase
   endfunction
 
-  // Expected sent bytes of a generator packet, with the script's changes.
+  // Expected wire bytes of a generator packet, with the script's changes
   function automatic void tx_expected(tx_packet packet, output octets_t sent, output byte unsigned end_symbol,
                                       output bit dropped, output bit changed);
     octets_t body;
@@ -2238,7 +2238,7 @@ module llx_port_tb;
     reg_expect(A_CAP_CONTROL, 32'hF00F_5506);
     reg_write_ok(A_CAP_CONTROL, 32'h0);
 
-    // Errors: read-only registers and holes in the map
+    // Errors without effect
     reg_expect_error(1'b1, A_ID, 32'h0);
     reg_expect_error(1'b1, A_TIMESTAMP_LOW, 32'h0);
     reg_expect_error(1'b1, A_SCRIPT_STATUS, 32'h1);
@@ -2521,9 +2521,10 @@ module llx_port_tb;
     tx_mode = 0;
     cap_paced = 1'b0;
 
+    // Capture builds one record at a time, so matches on every packet need about four times as long to fill it.
     set_capture(1'b1, 1'b1, 1'b1, 8'hFF, 8'h00, 8'h00);
     traffic(8'hFF, 8'hFF, short_length, short_length);
-    cycles(300);
+    cycles(1200);
     drain(2000);
     capture_check(1'b1);
   endtask
