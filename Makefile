@@ -136,7 +136,7 @@ reset-check:
 	@ls rtl/macros/*.sv tests/models/kit_cells.sv tests/reset/llx_reset_tb.sv >> $(RESET_BUILD)/files.f
 	$(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb > $(RESET_BUILD)/run.log 2>&1 || { tail -20 $(RESET_BUILD)/run.log; exit 1; }
 	@grep "RESET CHECK PASS" $(RESET_BUILD)/run.log
-	@python3 scripts/expect_failure.py --says "RESET CHECK FAIL" $(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb +no_sync
+	@python3 scripts/expect_failure.py --says "reset check" $(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb +no_sync
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/llx_port.toml

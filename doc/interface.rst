@@ -385,20 +385,22 @@ shorter than 26 bytes is stored and marked bad.
 
 The stored bytes of each lane are packed back to back in 4-byte granules, from the start of the region, wrapping at
 its end. A lane that has received no byte for ``RX_FLUSH_CYCLES`` link cycles flushes its last partial word, and its
-next packet then starts at byte 0 of the next 128-byte word, with ``new_word`` set in its descriptor.
+next packet then starts at byte 0 of the next 128-byte word, with ``new_word`` set in its descriptor. No other
+condition flushes a lane. A packet that comes sooner is packed behind the lane's last one, with ``new_word`` clear.
 
 The receive buffer stages the stored bytes in registers of 64 bytes, a half word each: 18 with one CRC slot and 16
-with two or three. A lane that is between two packets and holds part of a half word also flushes, as above, once it
-has received no byte for 16 link cycles while fewer than two staging registers are free. A beat is taken only if as
-many registers are free as it has lanes with bytes to store; otherwise its packets are cut. With one CRC slot the
-staging keeps up with a beat on every link cycle, on any lanes in any order, for packets of 66 bytes and more (the
-staging model found no cut at 66 to 130 bytes on eight lanes); shorter packets at that rate may find it full.
+with two or three. A beat is taken only if as many registers are free as it has lanes with bytes to store; otherwise
+its packets are cut. With one CRC slot the staging keeps up with a beat on every link cycle, on any lanes in any
+order, for packets of 66 bytes and more (the staging model found no cut at 66 to 130 bytes on eight lanes); shorter
+packets at that rate may find it full.
 
 The receive side counts credits for the device under test per lane, as the specification of flow control requires:
 ABR rises by each received packet's blocks and is set to the FCTBS of every good flow control packet of the lane.
 The advertised credit is ``min(free blocks of the lane region, free descriptor entries of the lane, 2047)`` blocks
 unless a script overrides it. A lane that must take packets of ``n`` blocks therefore needs a descriptor region of at
-least ``n`` entries as well as ``n`` free blocks. FCCL is ABR plus the advertised credit, modulo 4096.
+least ``n`` entries as well as ``n`` free blocks. FCCL is ABR plus the advertised credit, modulo 4096. A received
+packet counts in ABR a few link cycles before its rows and descriptor entry leave the free counts. The FCCL that we
+send therefore takes ABR from those cycles back, and never offers room that a received packet holds.
 
 Link packets are checked on their own path, up to eight per beat, and never take a CRC slot. A flow control packet
 with a bad LPCRC or Op is counted and ignored.
@@ -462,6 +464,13 @@ granules across words.
 Descriptors of one lane are taken in the order of their slots in a transfer (0 first), and a descriptor may come
 before, with or after its packet's data. A lane region must hold the largest packet of its traffic plus
 ``TX_INFLIGHT_ROWS`` = 4 rows, or that lane can stop with ``gen_ready`` low and an incomplete packet.
+
+A descriptor holds an entry of its lane's descriptor region from its transfer until its packet is scheduled. Because
+a transfer may bring four descriptors of a lane, the lane keeps four entries free for every transfer that
+``gen_ready`` may still let through. While the rows allow it, ``gen_ready`` is therefore 1 in at least one half
+cycle of every four as long as no more than the region's entries less 4 are in use, and in every half cycle as long
+as no more than the entries less 16 are in use. A descriptor region needs at least 4 entries, and 4 more than the
+descriptors that the generator sends ahead of their packets' data, or that lane can stop with ``gen_ready`` low.
 
 Analyzer port
 -------------

@@ -31,11 +31,19 @@ module llx_ana_if (
   end
 
   always_ff @(posedge clk) begin
-    if (in_ready & in_valid) begin
+    if (rst) begin
+      ana_word_valid <= 1'b0;
+      ana_desc_valid <= '0;
+    end else if (in_ready & in_valid) begin
       ana_word_valid <= in_word_valid;
+      ana_desc_valid <= in_desc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready & in_valid) begin
       ana_lane <= in_lane;
       ana_data <= in_data;
-      ana_desc_valid <= in_desc_valid;
       ana_desc <= in_desc;
     end
   end

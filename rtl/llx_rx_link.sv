@@ -7,6 +7,7 @@ module llx_rx_link
   input  logic                    rst,
   input  rx_delineated_t          in,
   input  logic                    overflow,
+  input  logic                    split_waiting,
   input  logic [LANES-1:0][9:0]   free_blocks,
   input  logic [LANES-1:0][8:0]   free_desc,
   input  logic [LANES-1:0]        override_valid,
@@ -135,13 +136,39 @@ module llx_rx_link
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_n <= '1;
-      fccl_n <= '1;
     end else begin
       for (int v = 0; v < LANES; v++) begin
         logic [9:0] room;
         room = (free_blocks[v] < 10'(free_desc[v])) ? free_blocks[v] : 10'(free_desc[v]);
         credit_n[v] <= ~(override_valid[v] ? override_credit[v] : 12'(room));
-        fccl_n[v] <= ~(abr[v] + rx_credit[v]);
+      end
+    end
+  end
+
+  // FCCL
+  // A packet counts in ABR up to two cycles before the rows and the descriptor entry that it takes
+  // leave the buffer's free counts, and more while its beat waits in the split queue. FCCL therefore
+  // takes ABR from two cycles back and holds while such a beat waits, so that it never advertises
+  // room that a received packet already holds.
+  logic [1:0][LANES-1:0][11:0] abr_history;
+  logic [2:0]                  waited;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abr_history <= '0;
+      waited <= '0;
+    end else begin
+      abr_history <= {abr_history[0], abr};
+      waited <= {waited[1:0], split_waiting};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fccl_n <= '1;
+    end else if (!waited[2]) begin
+      for (int v = 0; v < LANES; v++) begin
+        fccl_n[v] <= ~(abr_history[1][v] + rx_credit[v]);
       end
     end
   end

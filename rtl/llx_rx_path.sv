@@ -91,6 +91,7 @@ module llx_rx_path
   rx_entry_t       entry;
   logic            has_segment;
   logic            drop;
+  logic            split_waiting;
 
   llx_rx_decode u_decode (
     .clk           (clk),
@@ -156,6 +157,7 @@ module llx_rx_path
     .in_entry       (entry),
     .in_data        (delineated.data),
     .drop           (drop),
+    .waiting        (split_waiting),
     .crc_valid      (crc_in_valid),
     .crc_icrc_data  (crc_icrc_data),
     .crc_vcrc_data  (crc_vcrc_data),
@@ -219,6 +221,7 @@ module llx_rx_path
     .rst             (rst),
     .in              (delineated),
     .overflow        (drop),
+    .split_waiting   (split_waiting),
     .free_blocks     (free_blocks),
     .free_desc       (free_desc),
     .override_valid  (override_valid),

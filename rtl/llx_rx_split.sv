@@ -12,6 +12,7 @@ module llx_rx_split
   input  rx_entry_t                    in_entry,
   input  logic [511:0]                 in_data,
   output logic                         drop,             // the beat finds the queue full
+  output logic                         waiting,          // a beat stays in the queue past this cycle
   output logic                         crc_valid,
   output logic [511:0]                 crc_icrc_data,
   output logic [511:0]                 crc_vcrc_data,
@@ -69,6 +70,7 @@ module llx_rx_split
   assign full = (count == COUNT_BITS'(DEPTH)) & ~pop;
   assign push = in_valid & ~full;
   assign drop = in_valid & full;
+  assign waiting = count > COUNT_BITS'(pop);
 
   // A lost beat cuts the packet that runs into it at the end of the last kept beat.
   assign tail_pointer = write_pointer - INDEX'(1);

@@ -3,8 +3,7 @@ module llx_rxbuf_stage
   import llx_pkg::*;
 #(
   parameter int SEGMENTS = 3,
-  parameter int POOL = 16,
-  parameter int LOW = 2                    // free registers below which partial lanes flush
+  parameter int POOL = 16
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -125,7 +124,6 @@ module llx_rxbuf_stage
   logic [SEGMENTS-1:0][4:0]   seg_count;
   logic [COUNT-1:0]           lanes_given;
   logic [SEGMENTS:0]          pool_room;
-  logic                       pool_low;          // fewer than LOW registers free
   logic                       pool_ok;
 
   always_comb begin
@@ -298,17 +296,14 @@ module llx_rxbuf_stage
     end
   end
 
-  // Flush of one lane that ended its packet with a row open, when it has been idle for cfg_flush
-  // cycles, or for 16 while the pool runs short: partial half-words of quiet lanes must not starve
-  // the others, and lanes in turn at full rate, idle for fewer cycles, are left alone.
+  // Flush of one lane that ended its packet with a row open, once it has been idle for cfg_flush cycles
   logic [LANES-1:0] flush_ready;
   logic             flush;
   logic [2:0]       flush_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      flush_ready[lane] = ((idle_cycles[lane] >= cfg_flush) | (pool_low & |idle_cycles[lane][11:4]))
-                        & ~in_packet[lane] & ~lane_active[lane]
+      flush_ready[lane] = (idle_cycles[lane] >= cfg_flush) & ~in_packet[lane] & ~lane_active[lane]
                         & (write_granule[lane] != 5'd0)
                         & ~((write_granule[lane] <= 5'd16) & skip_pending[lane]);
     end
@@ -409,7 +404,7 @@ module llx_rxbuf_stage
         // The packet in progress: the lane's last segment of the beat decides
         for (int k = 0; k < SEGMENTS; k++) begin
           if (lane_match[lane][k]) begin
-            if (seg_sop[k]) begin
+            if (seg_sop[k] && lane_tracked[lane][k]) begin
               next_new_word[lane] <= 1'b0;
             end
             in_packet[lane] <= ~seg_eop[k];
@@ -431,7 +426,6 @@ module llx_rxbuf_stage
   always_ff @(posedge clk) begin
     if (rst) begin
       pool_room <= '1;
-      pool_low <= 1'b0;
     end else begin
       logic [INDEX+1:0] next_free;
       logic [COUNT-1:0] allocations;
@@ -448,7 +442,6 @@ module llx_rxbuf_stage
         end
         pool_room[n] <= room_after[allocations];
       end
-      pool_low <= next_free < (INDEX+2)'(LOW) + (INDEX+2)'(allocations);
     end
   end
 

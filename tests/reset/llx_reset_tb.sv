@@ -117,7 +117,8 @@ module llx_reset_tb;
     if (errors == 0) begin
       $display("RESET CHECK PASS");
     end else begin
-      $error("RESET CHECK FAIL: %0d unknown samples", errors);
+      $display("FAIL reset check: %0d unknown samples", errors);
+      $error("RESET CHECK FAIL");
     end
     $finish;
   end

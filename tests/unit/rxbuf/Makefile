@@ -10,7 +10,7 @@ SLOTS := 1 2 3
 SCENARIOS := $(shell seq 1 19)
 RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
-.PHONY: test lint model mutation $(SLOTS:%=lint-%) $(RUNS)
+.PHONY: test lint model mutation mutation-flush $(SLOTS:%=lint-%) $(RUNS)
 
 test: lint $(RUNS)
 
@@ -53,3 +53,18 @@ mutation:
 	! $(BUILD)/mutation/obj/tb +scenario=6 +seed=6 > $(BUILD)/mutation/run.log 2>&1
 	grep -q "^FAIL scenario 6" $(BUILD)/mutation/run.log
 	grep -m 3 "^ERROR" $(BUILD)/mutation/run.log
+
+# A lane that flushes its partial word before the flush time, with new_word on its next packet, must fail.
+mutation-flush:
+	rm -rf $(BUILD)/mutation-flush
+	mkdir -p $(BUILD)/mutation-flush
+	cp -r $(ROOT)/rtl $(BUILD)/mutation-flush/rtl
+	sed -i "s/(idle_cycles\[lane\] >= cfg_flush)/(idle_cycles[lane] >= 12'd16)/" \
+		$(BUILD)/mutation-flush/rtl/llx_rxbuf_stage.sv
+	! cmp -s $(ROOT)/rtl/llx_rxbuf_stage.sv $(BUILD)/mutation-flush/rtl/llx_rxbuf_stage.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=1 -Mdir $(BUILD)/mutation-flush/obj -o tb \
+		$(subst $(ROOT)/rtl,$(BUILD)/mutation-flush/rtl,$(SOURCES)) > $(BUILD)/mutation-flush/build.log 2>&1 \
+		|| (cat $(BUILD)/mutation-flush/build.log; false)
+	! $(BUILD)/mutation-flush/obj/tb +scenario=10 +seed=10 > $(BUILD)/mutation-flush/run.log 2>&1
+	grep -q "^FAIL scenario 10" $(BUILD)/mutation-flush/run.log
+	grep -m 3 "^ERROR" $(BUILD)/mutation-flush/run.log

@@ -8,9 +8,8 @@ next cycle). A register that leaves the pool may be picked again in the same cyc
 each cycle of even divider phase and writes at the end of the others, so a divider sync gives two write slots in a
 row, of which the second writes bank 0 only. Half-word h of a lane goes to bank h ^ (lane & 1). A beat is taken
 only if as many registers are free as it has lanes, else its packets are cut, and a lane that holds a partial
-half-word between its packets is flushed after MIN_IDLE idle cycles while fewer than LOW registers are free. The
-analyzer takes a row per clk_half edge unless ana_ready is low, and a row may be read once both its halves are
-written.
+half-word between its packets is flushed after FLUSH_CYCLES idle cycles. The analyzer takes a row per clk_half
+edge unless ana_ready is low, and a row may be read once both its halves are written.
 """
 
 import argparse
@@ -21,7 +20,6 @@ HALF = 16                # granules in a half-word
 ROW = 32                 # granules in a row
 ROWS = 32                # rows of each lane region
 FLUSH_CYCLES = 64
-MIN_IDLE = 16            # idle cycles before a lane flushes for a short pool
 
 
 # TRAFFIC
@@ -72,9 +70,8 @@ def beats(lengths, lane_order, count, offered, rng):
 # MODEL
 
 class Staging:
-    def __init__(self, pool, low):
+    def __init__(self, pool):
         self.pool = pool
-        self.low = low
         self.position = [0] * 8          # next granule of each lane, unwrapped
         self.in_packet = [False] * 8
         self.cut = [False] * 8
@@ -91,7 +88,6 @@ class Staging:
         self.peak_rows = 0
         self.refused = 0
         self.flushes = 0
-        self.pressure_flushes = 0
         self.packets_cut = 0
 
     def place(self, segments):
@@ -112,14 +108,11 @@ class Staging:
         for lane in range(8):
             self.idle[lane] = 0 if lane in active else self.idle[lane] + 1
 
-        # One lane a cycle: idle past the limit, or any partial lane while the pool is low
-        low = self.pool - self.in_use < self.low
+        # One lane a cycle, idle past the limit
         for lane in range(8):
             partial = self.position[lane] % HALF != 0
-            if partial and not self.in_packet[lane] and lane not in active \
-                    and (self.idle[lane] >= FLUSH_CYCLES or (low and self.idle[lane] >= MIN_IDLE)):
+            if partial and not self.in_packet[lane] and lane not in active and self.idle[lane] >= FLUSH_CYCLES:
                 self.flush(lane)
-                self.pressure_flushes += int(self.idle[lane] < FLUSH_CYCLES)
                 break
         self.peak_use = max(self.peak_use, self.in_use)
 
@@ -172,7 +165,7 @@ class Staging:
         self.peak_rows = max(self.peak_rows, max(self.rows_used))
 
 
-def run(lengths, lanes, order, count, rate, stall, sync, pool, low, seed):
+def run(lengths, lanes, order, count, rate, stall, sync, pool, seed):
     rng = random.Random(seed)
     if order == "rotation":
         lane_order = lambda packet: packet % lanes
@@ -180,7 +173,7 @@ def run(lengths, lanes, order, count, rate, stall, sync, pool, low, seed):
         lane_order = lambda packet: rng.randrange(lanes)
     offered = (lambda cycle: True) if rate == "full" else (lambda cycle: cycle % 5 < 3)
 
-    staging = Staging(pool, low)
+    staging = Staging(pool)
     read_row = [0] * 8
     presented = None                     # row read for the next clk_half edge
     edge_lost = False                    # a sync put that edge off, so the row is read again
@@ -225,7 +218,6 @@ def main():
     parser.add_argument("--stall", type=int, default=20, help="ana_ready low at one clk_half edge in N, 0 never")
     parser.add_argument("--sync", type=int, default=400, help="a divider sync every N link cycles, 0 never")
     parser.add_argument("--pool", type=int, default=13)
-    parser.add_argument("--low", type=int, default=2, help="free registers below which partial lanes flush")
     parser.add_argument("--seeds", type=int, default=4, help="seeds of each random case")
     arguments = parser.parse_args()
 
@@ -235,10 +227,10 @@ def main():
         "26-300": ("pcs", lambda rng: (lambda length: length - (length - 2) % 4)(rng.randrange(26, 301))),
         "4122": ("pcs", lambda rng: 4122),
     }
-    print(f"pool {arguments.pool}, flush below {arguments.low} free, beats {arguments.beats}, "
+    print(f"pool {arguments.pool}, beats {arguments.beats}, "
           f"ana_ready low 1 in {arguments.stall}, a sync every {arguments.sync} cycles")
     print(f"{'bytes':>7} {'rate':>4} {'lanes':>5} {'order':>8} | {'peak':>4} {'queue':>5} {'rows':>4} | "
-          f"{'refused':>7} {'cut':>5} {'flush':>5} {'short':>5}")
+          f"{'refused':>7} {'cut':>5} {'flush':>5}")
     failed = False
     for name, (rate, lengths) in traffic.items():
         for lanes in (1, 2, 8):
@@ -246,12 +238,12 @@ def main():
                 if lanes == 1 and order == "random":
                     continue
                 runs = [run(lengths, lanes, order, arguments.beats, rate, arguments.stall, arguments.sync,
-                            arguments.pool, arguments.low, seed)
+                            arguments.pool, seed)
                         for seed in range(1, 1 + (arguments.seeds if order == "random" else 1))]
                 print(f"{name:>7} {rate:>4} {lanes:>5} {order:>8} | {max(r.peak_use for r in runs):>4} "
                       f"{max(r.peak_queue for r in runs):>5} {max(r.peak_rows for r in runs):>4} | "
                       f"{sum(r.refused for r in runs):>7} {sum(r.packets_cut for r in runs):>5} "
-                      f"{sum(r.flushes for r in runs):>5} {sum(r.pressure_flushes for r in runs):>5}")
+                      f"{sum(r.flushes for r in runs):>5}")
                 if name == "66" and any(r.refused or r.peak_rows >= ROWS for r in runs):
                     failed = True
     if failed:

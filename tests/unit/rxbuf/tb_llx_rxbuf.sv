@@ -302,7 +302,9 @@ module tb_llx_rxbuf;
   int      packet_granules[$];
   int      packet_status[$];
   int      packet_vcrc[$];
+  longint  packet_start_cycle[$];
   longint  packet_end_cycle[$];
+  int      packet_previous[$];      // the lane's packet before, -1 for its first
   longint  packet_word_cycle[$];
   longint  packet_desc_cycle[$];
   int      packet_number_seen[$];
@@ -336,6 +338,7 @@ module tb_llx_rxbuf;
   longint  starved = 0;
   longint  last_lone_end = 0;
   int      lone_lane = 0;
+  int      lane_last_made[LANES] = '{default: -1};
 
   typedef struct packed {
     longint due;
@@ -394,7 +397,10 @@ module tb_llx_rxbuf;
     packet_granules.push_back((length - 2) / 4);
     packet_status.push_back(status);
     packet_vcrc.push_back(int'(next_random() & 32'hFFFF));
+    packet_start_cycle.push_back(0);
     packet_end_cycle.push_back(0);
+    packet_previous.push_back(lane_last_made[lane]);
+    lane_last_made[lane] = id;
     packet_word_cycle.push_back(0);
     packet_desc_cycle.push_back(0);
     packet_number_seen.push_back(-1);
@@ -496,6 +502,9 @@ module tb_llx_rxbuf;
           next_sop[segment] = slot.index == 0;
         end
         next_last[segment] = 4'(g);
+        if (slot.index == 0) begin
+          packet_start_cycle[slot.id] = cycle + 1;
+        end
         if (slot.index == packet_granules[slot.id] - 1) begin
           int blocks;
           next_eop[segment] = 1'b1;
@@ -639,6 +648,7 @@ module tb_llx_rxbuf;
     int    status;
     bit    cut;
     longint start;
+    bit    partial;
     lane = int'(desc[2:0]);
     new_word = desc[3];
     length = int'(desc[14:4]);
@@ -649,6 +659,7 @@ module tb_llx_rxbuf;
     cut_total += cut;
     if (desc[15] || desc[23:20] != 4'd0) fail("reserved descriptor bits set");
     start = lane_position[lane];
+    partial = (start % 32) != 0;
     if (new_word && (start % 32) != 0) start = start + 32 - (start % 32);
     if (start + longint'(length) > lane_base[lane] + longint'(lane_stream[lane].size())) begin
       fail($sformatf("lane %0d descriptor before the word that holds its last byte", lane));
@@ -690,6 +701,11 @@ module tb_llx_rxbuf;
     end
     void'(expected[lane].pop_front());
     status = packet_status[id];
+    // A lane flushes its partial word only after flush_cycles idle cycles.
+    if (new_word && partial && flush_cycles != 0 && packet_previous[id] >= 0
+        && packet_start_cycle[id] - packet_end_cycle[packet_previous[id]] < longint'(flush_cycles))
+      fail($sformatf("packet %0d starts a new word %0d cycles after the lane's last packet", id,
+                     packet_start_cycle[id] - packet_end_cycle[packet_previous[id]]));
     if (!cut && length != packet_granules[id]) fail($sformatf("packet %0d length %0d of %0d", id, length, packet_granules[id]));
     if (cut && !status[2] && !allow_loss) fail($sformatf("packet %0d cut by the buffer", id));
     if (cut && !status[2] && length >= packet_granules[id]) fail($sformatf("packet %0d cut but whole", id));
