@@ -13,8 +13,8 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures \
-	test-model model reset-check bench early equiv signoff ci
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures layout-picture \
+	test-model model reset-check bench early equiv signoff slack-gate ci
 
 # SYNTHESIS
 synth:
@@ -113,6 +113,7 @@ check-cases:
 	python3 scripts/expect_failure.py --says turned python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/macro_turned.def
 	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def
 	python3 scripts/expect_failure.py --says SLVT python3 scripts/vt_mix.py $(CASES)/slvt_heavy.v
+	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
 
 # PICTURES
 pictures: place
@@ -150,4 +151,12 @@ early: cts
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
-ci: test-model check-cases reset-check bench early check-floorplan route
+# Negative slack of the routed layout fails unless signoff/pending lists it.
+slack-gate: gds
+	python3 scripts/slack_gate.py $(LOGS)/finish.log signoff/pending
+
+ci: test-model check-cases reset-check bench gds slack-gate early check-floorplan
+
+# The README's picture of the routed layout.
+layout-picture: gds
+	PICTURE_DEF=$(FINAL)/llx_port.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=1.0 $(VIEWER) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1

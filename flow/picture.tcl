@@ -9,5 +9,9 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # The supply grid would hide the cells.
-save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     [file normalize $::env(PICTURE_PNG)]
