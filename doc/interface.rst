@@ -623,7 +623,8 @@ engine, 0 or 1.
      - ``RX_DESC_REGION[v]``
      - RW
      - ``00002000 + 32v``
-     - bits 7:0 first entry, bits 16:8 entries (1 to 256)
+     - bits 7:0 first entry, bits 16:8 entries (1 to 256); entries alternate between two register files, so a lane
+       uses an even number of them and an odd count leaves its last entry unused
    * - ``0x0080 + 4v``
      - ``TX_DESC_REGION[v]``
      - RW

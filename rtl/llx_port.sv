@@ -351,7 +351,7 @@ module llx_port
   logic                     tx_sched_drop;
   logic [511:0]             tx_stream_data;
   logic [5:0]               tx_stream_count;
-  logic [5:0]               tx_stream_ahead;
+  logic [6:0]               tx_stream_ahead;
   logic [3:0]               tx_stream_first;
   logic [4:0]               tx_stream_second;
   logic [4:0]               tx_stream_take;

@@ -29,7 +29,7 @@ module llx_tx_path
   output logic                              sched_drop,
   input  logic [511:0]                      stream_data,
   input  logic [5:0]                        stream_count,
-  input  logic [5:0]                        stream_ahead,
+  input  logic [6:0]                        stream_ahead,
   output logic [3:0]                        stream_first,
   output logic [4:0]                        stream_second,
   output logic [4:0]                        stream_take,

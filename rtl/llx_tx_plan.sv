@@ -26,7 +26,7 @@ module llx_tx_plan
   output logic [POINTER:0]                  queue_count,
 
   // TAKE STAGE FEEDBACK
-  input  logic [5:0]                        stream_ahead,
+  input  logic [6:0]                        stream_ahead,
   input  logic                              cut,
   input  logic                              commit,
   input  logic [1:0]                        commit_count,
@@ -302,7 +302,7 @@ module llx_tx_plan
   logic [MAX_NEW-1:0][4:0]    need;
   logic [MAX_NEW-1:0][11:0]   beyond;
   logic [MAX_NEW-1:0]         arrived;
-  logic [5:0]                 window_ahead;
+  logic [6:0]                 window_ahead;
   logic [4:0]                 planned_take;
   logic [4:0]                 planned_take_next;
   logic [1:0]                 start_count;
@@ -360,9 +360,9 @@ module llx_tx_plan
     // beyond the stored granules of the packets before it in the beat, which a start of the
     // packet takes in this beat. The buffer gives the granules present in the take cycle; the
     // beat in the take stage now is taken as it was planned, since a cut squashes this plan.
-    window_ahead = stream_ahead - 6'(planned_take);
+    window_ahead = stream_ahead - 7'(planned_take);
     for (int j = 0; j < MAX_NEW; j++) begin
-      arrived[j] = 7'(window_ahead) >= 7'(stored_before[j]) + 7'(look[j]);
+      arrived[j] = 8'(window_ahead) >= 8'(stored_before[j]) + 8'(look[j]);
     end
 
     cont_stored = cont.data && cont.take != 5'd0;

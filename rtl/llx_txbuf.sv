@@ -37,7 +37,7 @@ module llx_txbuf
   // SEND STREAM
   output logic [511:0]            stream_data,
   output logic [5:0]              stream_count,
-  output logic [5:0]              stream_ahead,
+  output logic [6:0]              stream_ahead,
   input  logic [3:0]              stream_first,
   input  logic [4:0]              stream_second,
   input  logic [4:0]              stream_take
@@ -80,7 +80,7 @@ module llx_txbuf
 
   // DESCRIPTORS AND HAND-OVER
   logic                   group_room;
-  logic [LANES-1:0]       desc_room;
+  logic [LANES-1:0][8:0]  desc_used;
   logic                   sched_fire;
   packet_t                sched_packet;
   logic [1:0]             done_valid;
@@ -107,7 +107,7 @@ module llx_txbuf
     .group_valid        (in_desc_valid),
     .group_desc         (in_desc),
     .group_room         (group_room),
-    .desc_room          (desc_room),
+    .desc_used          (desc_used),
     .written_rows       (written_rows),
     .pkt_ready          (pkt_ready),
     .pkt_granules       (pkt_granules),
@@ -307,17 +307,26 @@ module llx_txbuf
   );
 
   // LANE ROOM
-  // A lane takes transfers while it has room for four more rows and sixteen more descriptors,
-  // which covers every transfer that can still arrive after this flag drops: the one in each
-  // generator port stage and the two sent while gen_ready follows the flag.
+  // A lane takes transfers while it has room for four more rows, which covers every transfer
+  // that can still arrive after this flag drops: the one in each generator port stage and the
+  // two sent while gen_ready follows the flag. Descriptors are reserved, four a transfer, only
+  // for the transfers that the flag let through at the last three half edges and this one.
+  logic [LANES-1:0][1:0] room_before;  // the flag at the two half edges before the last
+
   always_ff @(posedge half_clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [9:0] used_rows;
+      logic [2:0] windows;
       used_rows = written_rows[lane] - free_rows[lane];
+      windows = 3'(lane_room[lane]) + 3'(room_before[lane][0]) + 3'(room_before[lane][1]) + 3'd1;
       if (half_reset || link_reset) begin
         lane_room[lane] <= 1'b0;
+        room_before[lane] <= '0;
       end else begin
-        lane_room[lane] <= used_rows + 10'(TX_INFLIGHT_ROWS) <= 10'(cfg_region_rows[lane]) && desc_room[lane] && group_room;
+        room_before[lane] <= {room_before[lane][0], lane_room[lane]};
+        lane_room[lane] <= used_rows + 10'(TX_INFLIGHT_ROWS) <= 10'(cfg_region_rows[lane])
+                           && 10'(desc_used[lane]) + 10'(windows) * 10'(DESC_PER_TRANSFER) <= 10'(cfg_desc_size[lane])
+                           && group_room;
       end
     end
   end

@@ -15,7 +15,7 @@ module llx_txbuf_desc
   input  logic [3:0]              group_valid,
   input  logic [63:0]             group_desc,
   output logic                    group_room,
-  output logic [LANES-1:0]        desc_room,
+  output logic [LANES-1:0][8:0]   desc_used,
 
   // DATA WRITTEN, IN ROWS SINCE RESET
   input  logic [LANES-1:0][9:0]   written_rows,
@@ -166,7 +166,7 @@ module llx_txbuf_desc
     return (9'(offset) + 9'd1 == cfg_desc_size[lane]) ? cfg_desc_base[lane] : place + 8'd1;
   endfunction
 
-  // Two entries on; a region holds sixteen entries at least, or its lane is never ready.
+  // Two entries on; a region holds four entries at least, or its lane is never ready.
   function automatic logic [7:0] entry_skip(input logic [7:0] place, input logic [7:0] offset, input int lane);
     logic [8:0] beyond;
     beyond = 9'(offset) + 9'd2 - cfg_desc_size[lane];
@@ -321,7 +321,6 @@ module llx_txbuf_desc
 
   // ENTRIES IN USE
   // An entry is taken when its group arrives and given back when its packet is scheduled.
-  logic [LANES-1:0][8:0] desc_used;
   logic [LANES-1:0]      pop;
 
   always_comb begin
@@ -351,12 +350,6 @@ module llx_txbuf_desc
           default: desc_used[lane] <= grown - 9'd1;
         endcase
       end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      desc_room[lane] = 10'(desc_used[lane]) + 10'(DESC_INFLIGHT) <= 10'(cfg_desc_size[lane]);
     end
   end
 

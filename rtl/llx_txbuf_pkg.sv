@@ -3,11 +3,11 @@ package llx_txbuf_pkg;
 
   // SIZES
   localparam int SEND_DEPTH = 8;  // packets handed over and not yet taken whole
-  localparam int POOL_DEPTH = 3;  // quarter rows held per macro
+  localparam int POOL_DEPTH = 4;  // quarter rows held per macro
   localparam int GROUP_DEPTH = 6;  // descriptor groups of up to four
   localparam int GROUP_LIMIT = 2;  // groups queued while the generator may send
   localparam int PREFETCH = 3;  // descriptors per lane
-  localparam int DESC_INFLIGHT = 16;  // four transfers of four descriptors
+  localparam int DESC_PER_TRANSFER = 4;  // descriptors of one lane in a generator transfer
   localparam int LOOKAHEAD = 48;  // granules of a packet present before it starts
 
   // A quarter is the 128-bit word of one macro: four granules of a row. Quarter q of a row

@@ -38,7 +38,7 @@ module llx_txbuf_send
 
   // TAKE
   output logic [5:0]             stream_count,
-  output logic [5:0]             stream_ahead,
+  output logic [6:0]             stream_ahead,
   input  logic [4:0]             stream_take,
 
   // PACKETS TAKEN WHOLE, ONE CYCLE LATE
@@ -48,6 +48,7 @@ module llx_txbuf_send
 );
 
   localparam int INDEX = $clog2(SEND_DEPTH);
+  localparam int HELD = $clog2(POOL_DEPTH + 1);
 
   function automatic logic [7:0] row_after(input logic [7:0] row, input logic [2:0] lane);
     return (9'(row) + 9'd1 == 9'(cfg_region_base[lane]) + cfg_region_rows[lane]) ? cfg_region_base[lane] : row + 8'd1;
@@ -126,10 +127,10 @@ module llx_txbuf_send
   end
 
   // POOL OCCUPANCY
-  // Each macro holds up to three quarters in read order, in a ring of entries. A read
+  // Each macro holds up to four quarters in read order, in a ring of entries. A read
   // issued in a read slot is captured at the end of the write slot after it. Each entry keeps
   // the send queue place of its packet.
-  logic [7:0][1:0]             held;
+  logic [7:0][HELD-1:0]        held;
   logic [7:0][1:0]             read_pointer;
   logic [7:0][1:0]             write_pointer;
   logic [7:0][1:0]             pops;
@@ -164,7 +165,7 @@ module llx_txbuf_send
         read_pointer[m] <= '0;
         write_pointer[m] <= '0;
       end else begin
-        held[m] <= held[m] + 2'(issued[m]) - pops[m];
+        held[m] <= held[m] + HELD'(issued[m]) - HELD'(pops[m]);
         read_pointer[m] <= ring_next(read_pointer[m], pops[m]);
         write_pointer[m] <= ring_next(write_pointer[m], 2'(issued[m]));
       end
@@ -293,7 +294,7 @@ module llx_txbuf_send
     // a read of the cycle before counts once it is captured, and two read slots come in turn
     // after a divider sync
     for (int m = 0; m < 8; m++) begin
-      free[m] = 3'(held[m]) + 3'(issued[m]) < 3'(POOL_DEPTH);
+      free[m] = (HELD+1)'(held[m]) + (HELD+1)'(issued[m]) < (HELD+1)'(POOL_DEPTH);
     end
     for (int k = 0; k < WALK; k++) begin
       covered[k] = (run[k].left >= 9'd8) ? 8'hFF : 8'(~(9'h1FF << run[k].left));
@@ -369,23 +370,24 @@ module llx_txbuf_send
   // and present one cycle later, when the reads are captured: those of the packets that left
   // the walk, and those of the first packet before its first quarter not read in turn (with
   // the rest of its first quarter, which is at hand in its lane register or in the pool).
-  logic [6:0]  issued_position;
-  logic [6:0]  taken_position;
+  // The pools and the walk can hold more than 128 granules ahead of the take.
+  logic [7:0]  issued_position;
+  logic [7:0]  taken_position;
   logic [10:0] front_counted;   // granules of the first packet counted
   logic [10:0] front_reach;
-  logic [6:0]  catch_up;
-  logic [6:0]  left_gain;       // granules of the packets that left in the last read slot
-  logic [3:0][6:0] leave_sum;
-  logic [6:0]  present;
-  logic [6:0]  present_next;
+  logic [7:0]  catch_up;
+  logic [7:0]  left_gain;       // granules of the packets that left in the last read slot
+  logic [3:0][7:0] leave_sum;
+  logic [7:0]  present;
+  logic [7:0]  present_next;
 
   always_comb begin
     front_reach = granules_at(run[0], 4'd0);
-    catch_up = run[0].open ? 7'(front_reach - front_counted) : 7'd0;
+    catch_up = run[0].open ? 8'(front_reach - front_counted) : 8'd0;
     leave_sum[0] = '0;
-    leave_sum[1] = 7'(run[0].length - front_reach);
-    leave_sum[2] = leave_sum[1] + 7'(run[1].length);
-    leave_sum[3] = leave_sum[2] + 7'(run[2].length);
+    leave_sum[1] = 8'(run[0].length - front_reach);
+    leave_sum[2] = leave_sum[1] + 8'(run[1].length);
+    leave_sum[3] = leave_sum[2] + 8'(run[2].length);
   end
 
   always_ff @(posedge clk) begin
@@ -396,16 +398,16 @@ module llx_txbuf_send
       front_counted <= '0;
     end else begin
       issued_position <= issued_position + left_gain + catch_up;
-      taken_position <= taken_position + 7'(stream_take);
-      left_gain <= read_slot ? leave_sum[leaving] : 7'd0;
+      taken_position <= taken_position + 8'(stream_take);
+      left_gain <= read_slot ? leave_sum[leaving] : 8'd0;
       front_counted <= (!run[0].open || (read_slot && leaving != 2'd0)) ? 11'd0 : front_reach;
     end
   end
 
   assign present = issued_position - taken_position;
   assign present_next = issued_position + left_gain + catch_up - taken_position;
-  assign stream_count = present[6] ? 6'd63 : present[5:0];
-  assign stream_ahead = present_next[6] ? 6'd63 : present_next[5:0];
+  assign stream_count = present[7:6] != 2'd0 ? 6'd63 : present[5:0];
+  assign stream_ahead = present_next[7] ? 7'd127 : present_next[6:0];
 
   // HEAD AND THE PACKET AFTER IT
   // Both are kept in registers with the head's position and the granules left of it, so that
@@ -486,7 +488,10 @@ module llx_txbuf_send
       second_passed = second_passed + 9'd1;
     end
     first_pops = first_open ? macro_run(macro_of(first_pool[2:0], first.lane), 4'(first_passed)) : 8'h00;
-    second_pops = first_ends ? macro_run(macro_of(second_pool[2:0], second.lane), 4'(second_passed)) : 8'h00;
+    // A closed second packet pops nothing whatever its register holds, which is unknown until
+    // the send queue place behind the head has been written once after power-up.
+    second_pops = (first_ends && second_open) ? macro_run(macro_of(second_pool[2:0], second.lane), 4'(second_passed))
+                                              : 8'h00;
     for (int m = 0; m < 8; m++) begin
       pops[m] = 2'(first_pops[m]) + 2'(second_pops[m]);
     end
@@ -598,7 +603,7 @@ module llx_txbuf_send
   one_copy: assert property (@(posedge clk) disable iff (rst) !(first_copies && second_copies));
 
   for (genvar m = 0; m < 8; m++) begin : g_check
-    pool_underflow: assert property (@(posedge clk) disable iff (rst) pops[m] <= held[m]);
+    pool_underflow: assert property (@(posedge clk) disable iff (rst) HELD'(pops[m]) <= held[m]);
   end
 
 endmodule

@@ -2649,9 +2649,12 @@ module llx_port_tb;
     rx_packet packet;
     watchdog_edges = 6000;
     set_refresh(64);
+    // Receive descriptor regions use an even number of entries, so lanes 1 and 2 get 16 for 15-block packets.
     lane_regions(0, 0, 66);
     lane_regions(1, 66, 15);
-    lane_regions(2, 81, 15);
+    lane_regions(2, 82, 15);
+    set_region(A_RX_DESC_REGION, 1, 66, 16);
+    set_region(A_RX_DESC_REGION, 2, 82, 16);
     for (int k = 0; k < 3; k++) begin
       dev_directed.push_back(rx_good(0, 4122, -1));
       dev_directed.push_back(rx_good(1 + k % 2, 34 + 32 * k, -1));

@@ -74,7 +74,7 @@ rate: build-1
 # Each mutation must end the run with a failure: a buffer that counts granules it does not hold, a
 # changed stream byte, a beat recorded one cycle late, and one pad stage too many in the RTL.
 mutation: build-2
-	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 > $(BUILD)/mutation1.log 2>&1
+	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 +seed=2 > $(BUILD)/mutation1.log 2>&1
 	grep -q "stream_underrun\|stream take past the stream\|byte [0-9]* is" $(BUILD)/mutation1.log
 	! $(BUILD)/obj2/tb +test=mutation_byte +lanes=2 +packets=200 +mutate=2 > $(BUILD)/mutation2.log 2>&1
 	grep -q "byte 5 is" $(BUILD)/mutation2.log

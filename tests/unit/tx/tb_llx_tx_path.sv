@@ -26,7 +26,7 @@ module tb_llx_tx_path;
   logic                       sched_drop;
   logic [511:0]               stream_data;
   logic [5:0]                 stream_count;
-  logic [5:0]                 stream_ahead;
+  logic [6:0]                 stream_ahead;
   logic [3:0]                 stream_first;
   logic [4:0]                 stream_second;
   logic [4:0]                 stream_take;
@@ -641,7 +641,7 @@ module tb_llx_tx_path;
       // stream counts for the next cycle and the one after
       visible_count = 0;
       ahead_count = 0;
-      for (int i = 0; i < 63 && i < stream_fifo.size(); i++) begin
+      for (int i = 0; i < 127 && i < stream_fifo.size(); i++) begin
         if (32'(stream_fifo[i].visible) <= edge_count) begin
           visible_count = i + 1;
         end
@@ -653,10 +653,10 @@ module tb_llx_tx_path;
       end
       if (mutate == 1 && handed > 40 && visible_count > 0) begin
         visible_count = (visible_count + 8 > 63) ? 63 : visible_count + 8;
-        ahead_count = (ahead_count + 8 > 63) ? 63 : ahead_count + 8;
+        ahead_count = (ahead_count + 8 > 127) ? 127 : ahead_count + 8;
       end
-      stream_count <= 6'(visible_count);
-      stream_ahead <= 6'(ahead_count);
+      stream_count <= (visible_count > 63) ? 6'd63 : 6'(visible_count);
+      stream_ahead <= 7'(ahead_count);
 
       // device credits
       for (int lane = 0; lane < LANES; lane++) begin

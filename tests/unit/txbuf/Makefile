@@ -33,6 +33,10 @@ MIXED_2 := +lanes=2 +length_min=5 +length_max=300 +long_percent=5 +new_word=10 +
 MIXED_8 := +lanes=8 +length_min=5 +length_max=200 +long_percent=2 +length_long=800 +new_word=10 +desc_mode=2 \
 	+drop=3 +idle=20
 SMALL := +lanes=8 +length_min=5 +length_max=9 +new_word=20 +desc_mode=1 +drop=5 +region_rows=8 +desc_size=20 +idle=50
+# Descriptor regions of 15 entries, and of 8 with descriptors sent up to four ahead of their data:
+# a lane takes transfers while four entries are free for each transfer still allowed.
+DESC_15 := +lanes=3 +length_min=5 +length_max=40 +desc_mode=2 +desc_size=15
+DESC_8 := +lanes=2 +length_min=5 +length_max=9 +desc_mode=1 +desc_size=8
 SYNC_8 := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +desc_mode=2 +drop=3 +sync=29 +sync_hold=2
 RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3 +reset_at=6000 +region_move
 # Short and long packets, which may wait: a long packet starts only with 48 of its granules in
@@ -40,7 +44,7 @@ RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3
 LONG_1 := +lanes=1 +length_min=1029 +length_max=1029 +region_rows=128
 SHORT_8 := +lanes=8 +length_min=5 +length_max=7 +fc=10
 LONG_4 := +lanes=4 +length_min=1029 +length_max=1029 +region_rows=64 +sync=41
-SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL SYNC_8 RESET
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET
 
 .PHONY: test build model faults lint $(SCENARIOS)
 
@@ -64,7 +68,7 @@ lint:
 	$(RTL_LINT) --top llx_txbuf $(filter-out %tb_txbuf.sv %llx_gen_if.sv,$(SOURCES))
 
 # The bench must fail on a corrupted expectation, on a generator that ignores gen_ready, and on
-# a buffer that keeps one row or four descriptors fewer for the transfers in flight.
+# a buffer that keeps one row fewer, or three descriptors instead of four a transfer, for the transfers in flight.
 MUTANT := $(BUILD)/mutant
 ROWS_MUTANT := $(MUTANT)/rows
 DESC_MUTANT := $(MUTANT)/desc
@@ -82,11 +86,11 @@ faults: build
 	$(TB) +lanes=2 +length_min=30 +length_max=60 +region_rows=7 > $(BUILD)/fault3_good.log 2>&1
 	! $(ROWS_MUTANT)/obj/tb +lanes=2 +length_min=30 +length_max=60 +region_rows=7 > $(BUILD)/fault3.log 2>&1
 	grep -q "region overflow" $(BUILD)/fault3.log
-	sed "s/DESC_INFLIGHT = 16/DESC_INFLIGHT = 12/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(DESC_MUTANT)/llx_txbuf_pkg.sv
+	sed "s/DESC_PER_TRANSFER = 4/DESC_PER_TRANSFER = 3/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(DESC_MUTANT)/llx_txbuf_pkg.sv
 	! cmp -s $(ROOT)/rtl/llx_txbuf_pkg.sv $(DESC_MUTANT)/llx_txbuf_pkg.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(DESC_MUTANT)/obj -o tb $(ROOT)/rtl/llx_pkg.sv $(DESC_MUTANT)/llx_txbuf_pkg.sv \
 		$(filter-out %/llx_pkg.sv %/llx_txbuf_pkg.sv,$(SOURCES)) > $(DESC_MUTANT)/build.log 2>&1
-	$(TB) +lanes=2 +length_min=5 +length_max=6 +desc_mode=1 +desc_size=17 > $(BUILD)/fault4_good.log 2>&1
-	! $(DESC_MUTANT)/obj/tb +lanes=2 +length_min=5 +length_max=6 +desc_mode=1 +desc_size=17 > $(BUILD)/fault4.log 2>&1
+	$(TB) +lanes=1 +length_min=5 +length_max=5 +desc_size=9 > $(BUILD)/fault4_good.log 2>&1
+	! $(DESC_MUTANT)/obj/tb +lanes=1 +length_min=5 +length_max=5 +desc_size=9 > $(BUILD)/fault4.log 2>&1
 	grep -q "descriptor region overflow" $(BUILD)/fault4.log
 	grep -h "FAIL" $(BUILD)/fault1.log $(BUILD)/fault2.log $(BUILD)/fault3.log $(BUILD)/fault4.log

@@ -218,7 +218,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--send-depth', type=int, default=8)
     parser.add_argument('--walk', type=int, default=3, help='packets in the walk')
-    parser.add_argument('--pool-depth', type=int, default=3, help='quarters held per macro')
+    parser.add_argument('--pool-depth', type=int, default=4, help='quarters held per macro')
     parser.add_argument('--lookahead', type=int, default=48)
     parser.add_argument('--in-order', action='store_true', help='read quarters strictly in send order')
     parser.add_argument('--delay', type=int, default=8, help='cycles from hand-over to a fair take')

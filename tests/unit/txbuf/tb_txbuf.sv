@@ -91,7 +91,7 @@ module tb_txbuf;
   logic                    sched_drop = 1'b0;
   logic [511:0]            stream_data;
   logic [5:0]              stream_count;
-  logic [5:0]              stream_ahead;
+  logic [6:0]              stream_ahead;
   logic [3:0]              stream_first = '0;
   logic [4:0]              stream_second = 5'd16;
   logic [4:0]              stream_take = '0;
