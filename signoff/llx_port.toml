@@ -31,3 +31,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["gen_desc[15]", "gen_desc[31]", "gen_desc[47]", "gen_desc[63]"]
+reason = "bit 15 of each transmit descriptor is reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["pcs_rx_ctrl[1]", "pcs_rx_ctrl[2]", "pcs_rx_ctrl[5]", "pcs_rx_ctrl[6]", "pcs_rx_ctrl[9]", "pcs_rx_ctrl[10]", "pcs_rx_ctrl[13]", "pcs_rx_ctrl[14]", "pcs_rx_ctrl[17]", "pcs_rx_ctrl[18]", "pcs_rx_ctrl[21]", "pcs_rx_ctrl[22]", "pcs_rx_ctrl[25]", "pcs_rx_ctrl[26]", "pcs_rx_ctrl[29]", "pcs_rx_ctrl[30]", "pcs_rx_ctrl[33]", "pcs_rx_ctrl[34]", "pcs_rx_ctrl[37]", "pcs_rx_ctrl[38]", "pcs_rx_ctrl[41]", "pcs_rx_ctrl[42]", "pcs_rx_ctrl[45]", "pcs_rx_ctrl[46]", "pcs_rx_ctrl[49]", "pcs_rx_ctrl[50]", "pcs_rx_ctrl[53]", "pcs_rx_ctrl[54]", "pcs_rx_ctrl[57]", "pcs_rx_ctrl[58]", "pcs_rx_ctrl[61]", "pcs_rx_ctrl[62]"]
+reason = "a control symbol delimits a packet only in byte 0 (start) or byte 3 (end) of a granule, so the flags of bytes 1 and 2 are never needed"
