@@ -2231,6 +2231,10 @@ module llx_port_tb;
     reg_expect(A_RX_FLUSH, 32'h30);
     reg_write_ok(A_RX_MAX_BYTES, 32'h0FFE);
     reg_expect(A_RX_MAX_BYTES, 32'h0FFE);
+    reg_write_ok(A_RX_MAX_BYTES, 32'h0FFC);
+    reg_expect(A_RX_MAX_BYTES, 32'h0FFC);
+    reg_write_ok(A_RX_MAX_BYTES, 32'h0002);
+    reg_expect(A_RX_MAX_BYTES, 32'h0002);
     reg_write_ok(A_RX_MAX_BYTES, 32'h101A);
     set_region(A_TX_DESC_REGION, 6, 8'hC8, 24);
     reg_expect(A_TX_DESC_REGION + 24, 32'h0000_18C8);
@@ -2246,6 +2250,7 @@ module llx_port_tb;
     reg_expect_error(1'b0, 16'h0138);
     reg_expect_error(1'b1, 16'h0204, 32'h1);
     reg_expect_error(1'b0, 16'h0310);
+    reg_expect_error(1'b0, 16'h0330);
     reg_expect_error(1'b0, 16'h00E0);
     reg_expect_error(1'b0, 16'h0002);
     reg_expect_error(1'b0, A_SCRIPT_DATA);
@@ -2333,8 +2338,9 @@ module llx_port_tb;
     write_entry(0, inject_entry(0, 0, 2, 21, ACT_DATA, 32'h5A3C_0FF1));
     write_entry(0, inject_entry(0, 0, 4, 24, ACT_DATA_LATE, 32'h0000_8001));
     write_entry(0, inject_entry(0, 0, 6, 0, ACT_ICRC, 32'h0102_0304));
+    write_entry(0, inject_entry(0, 0, 12, 0, ACT_EBP, 32'h0));
     write_entry(0, end_entry(0));
-    reg_expect(A_SCRIPT_ADDR, 32'h0000_0004);
+    reg_expect(A_SCRIPT_ADDR, 32'h0000_0005);
     reg_write_ok(A_SCRIPT_ADDR + 32, 0);
     write_entry(1, inject_entry(0, 1, 1, 10, ACT_DATA, 32'hFFFF_FFFF));
     write_entry(1, inject_entry(0, 0, 6, 0, ACT_VCRC, 32'h0000_4002));
@@ -2347,26 +2353,29 @@ module llx_port_tb;
     add_injection(0, 6, 0, ACT_VCRC, 32'h0000_4002);
     add_injection(0, 8, 0, ACT_DROP, 32'h0);
     add_injection(0, 10, 0, ACT_EBP, 32'h0);
+    add_injection(0, 12, 0, ACT_EBP, 32'h0);
     reg_write_ok(A_SCRIPT_CONTROL, 1);
     reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
 
     // The engines wait for their packets; their entries refuse writes meanwhile.
     reg_expect(A_SCRIPT_STATUS, 32'h0000_0001);
-    reg_expect_error(1'b1, A_SCRIPT_ADDR, 32'h0000_0005);
+    reg_expect_error(1'b1, A_SCRIPT_ADDR, 32'h0000_0009);
     reg_expect_error(1'b1, A_SCRIPT_DATA + 32, 32'h0);
-    reg_expect(A_SCRIPT_ADDR, 32'h0000_0004);
+    reg_expect(A_SCRIPT_ADDR, 32'h0000_0005);
 
-    // One packet of each lane every 60 cycles, lengths mixed
+    // One packet of each lane every 60 cycles, lengths mixed. Lane 0 sends alone in rounds 7 and 8, so
+    // that its drop follows a packet of its own lane. Its packet 12 (EBP) spans several beats.
     for (int k = 0; k < 13; k++) begin
-      push_tx(0, 34 + 8 * (k % 5));
-      if (k < 12) push_tx(1, 34 + 4 * (k % 7));
+      push_tx(0, k == 12 ? 130 : 34 + 8 * (k % 5));
+      if (k < 12 && k != 7 && k != 8) push_tx(1, 34 + 4 * (k % 7));
+      if (k == 9 || k == 12) push_tx(1, 62);
       cycles(60);
     end
     drain(1500);
-    reg_expect(A_SCRIPT_STATUS, 32'h0003_0000, 32'hFFFF_0001);
+    reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
     reg_expect(A_SCRIPT_STATUS + 32, 32'h0003_0000, 32'hFFFF_0001);
     reg_expect(A_TX_DROPPED, 1);
-    reg_expect(A_TX_CORRUPTED, 4);
+    reg_expect(A_TX_CORRUPTED, 5);
     reg_expect(A_TX_PACKETS, tx_data_seen);
     if (tx_data_seen != 26) fail($sformatf("%0d packets transmitted, expected 26", tx_data_seen));
   endtask
@@ -2687,6 +2696,19 @@ module llx_port_tb;
     dev_directed.push_back(rx_good(1, 34, -1));
     dev_directed.push_back(rx_good(2, 34, -1));
     push_tx(1, 34);
+    wait_directed();
+    drain(1000);
+
+    // With the analyzer stalled, the credit of lane 5 stops at its four descriptor entries.
+    set_region(A_RX_DESC_REGION, 5, 160, 4);
+    cycles(100);
+    ana_mode = 2;
+    for (int k = 0; k < 8; k++) dev_directed.push_back(rx_good(5, 34, -1));
+    cycles(400);
+    note($sformatf("lane 5 with four descriptor entries took %0d of 8 one-block packets with the analyzer stalled",
+                   8 - dev_directed.size()));
+    if (dev_directed.size() == 0) fail("lane 5 took eight packets on four descriptor entries with the analyzer stalled");
+    ana_mode = 0;
     wait_directed();
     drain(1000);
   endtask
