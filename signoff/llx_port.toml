@@ -41,3 +41,13 @@ reason = "bit 15 of each transmit descriptor is reserved"
 what = "unread_input"
 names = ["pcs_rx_ctrl[1]", "pcs_rx_ctrl[2]", "pcs_rx_ctrl[5]", "pcs_rx_ctrl[6]", "pcs_rx_ctrl[9]", "pcs_rx_ctrl[10]", "pcs_rx_ctrl[13]", "pcs_rx_ctrl[14]", "pcs_rx_ctrl[17]", "pcs_rx_ctrl[18]", "pcs_rx_ctrl[21]", "pcs_rx_ctrl[22]", "pcs_rx_ctrl[25]", "pcs_rx_ctrl[26]", "pcs_rx_ctrl[29]", "pcs_rx_ctrl[30]", "pcs_rx_ctrl[33]", "pcs_rx_ctrl[34]", "pcs_rx_ctrl[37]", "pcs_rx_ctrl[38]", "pcs_rx_ctrl[41]", "pcs_rx_ctrl[42]", "pcs_rx_ctrl[45]", "pcs_rx_ctrl[46]", "pcs_rx_ctrl[49]", "pcs_rx_ctrl[50]", "pcs_rx_ctrl[53]", "pcs_rx_ctrl[54]", "pcs_rx_ctrl[57]", "pcs_rx_ctrl[58]", "pcs_rx_ctrl[61]", "pcs_rx_ctrl[62]"]
 reason = "a control symbol delimits a packet only in byte 0 (start) or byte 3 (end) of a granule, so the flags of bytes 1 and 2 are never needed"
+
+[[coverage.exclude]]
+module = "llx_rx_check"
+text = ["if (found == j) begin"]
+reason = "the else arm needs a second packet end in one part, and with one CRC slot a beat goes whole only with one end at most, else as parts of one segment each"
+
+[[coverage.exclude]]
+module = "llx_tx_sched"
+text = ["tx_credit[lane] <= dev_fccl_valid[lane] ? offer_credit : 12'd0;"]
+reason = "the 0 arm needs an offer taken on a lane with no flow control packet yet, and a packet that is not dropped is offered only within the device's credit, which such a lane does not have"
