@@ -143,7 +143,7 @@ reset-check:
 SIGNOFF_CONFIG := signoff/llx_port.toml
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: cts
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.def --out build/signoff/early
