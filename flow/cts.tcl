@@ -81,8 +81,13 @@ foreach clock [concat $ratio_clocks clk_reg] {
 # cost of the same lead in their setup. The delay from net to pin is
 # foretold per buffer and per micron, fitted to what each round measures,
 # and a memory keeps the net of its best round. A price per micron of wire
-# makes a near net win over a far one that is a little closer in time.
+# makes a near net win over a far one that is a little closer in time. No
+# memory is clocked more than macro_clock_skew ahead of its domain's latest
+# register, since memory pins count in the domain's skew. That bound is well
+# inside the skew limit because routing brings the memory clocks 10 to 30 ps
+# earlier than the placement's estimate, the more the longer their chain.
 set macro_clock_lead 25.0
+set macro_clock_skew 20.0
 set macro_clock_segment 100.0
 set macro_clock_wire_price 0.3
 set buffer_delay 50.0
@@ -200,6 +205,14 @@ proc unhang {chain} {
 }
 
 estimate_parasitics -placement
+set latest {}
+foreach clock $ratio_clocks {
+    set most 0.0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set most [expr {max($most, [get_property $pin arrival_max_rise])}]
+    }
+    dict set latest $clock $most
+}
 set macro_entries {}
 set index 0
 foreach entry $macro_clock_pins {
@@ -214,8 +227,9 @@ foreach entry $macro_clock_pins {
     if {$earliest eq ""} {
         error "no register of $clock drives [clean_name $inst]"
     }
+    set target [expr {max($earliest - $macro_clock_lead, [dict get $latest $clock] - $macro_clock_skew)}]
     lappend macro_entries [dict create index $index pin $iterm clock $clock chain {} source NULL \
-        target [expr {$earliest - $macro_clock_lead}] best NULL best_miss 1e9]
+        earliest $earliest target $target best NULL best_miss 1e9 correction 0.0]
     incr index
 }
 
@@ -227,7 +241,8 @@ for {set round 0} {$round < 4} {incr round} {
         set best_cost ""
         foreach source [dict get $tree_pins [dict get $entry clock]] {
             set length [distance [location $source] $place]
-            set foretold [expr {[arrival $source] + $buffer_delay * [segments $length] + $wire_delay * $length}]
+            set foretold [expr {[arrival $source] + $buffer_delay * [segments $length] + $wire_delay * $length \
+                + [dict get $entry correction]}]
             set cost [expr {abs($foretold - [dict get $entry target]) + $macro_clock_wire_price * $length}]
             if {$best_cost eq "" || $cost < $best_cost} {
                 set best_cost $cost
@@ -243,14 +258,16 @@ for {set round 0} {$round < 4} {incr round} {
         lappend chosen $entry
     }
 
-    # Least squares fit of the buffer and wire delays.
+    # Least squares fit of the buffer and wire delays, measured once the new
+    # buffers stand on legal sites.
+    detailed_placement
     estimate_parasitics -placement
     set macro_entries {}
     set sums {0.0 0.0 0.0 0.0 0.0}
     set leads {}
     foreach entry $chosen {
         set reached [arrival [dict get $entry pin]]
-        lappend leads [expr {[dict get $entry target] + $macro_clock_lead - $reached}]
+        lappend leads [expr {[dict get $entry earliest] - $reached}]
         set miss [expr {abs($reached - [dict get $entry target])}]
         if {$miss < [dict get $entry best_miss]} {
             dict set entry best [dict get $entry source]
@@ -262,6 +279,7 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $sums nn nl ll nd ld
         set sums [list [expr {$nn + $count * $count}] [expr {$nl + $count * $length}] \
             [expr {$ll + $length * $length}] [expr {$nd + $count * $delay}] [expr {$ld + $length * $delay}]]
+        dict set entry measured [list $count $length $delay]
         lappend macro_entries $entry
     }
     lassign $sums nn nl ll nd ld
@@ -270,6 +288,15 @@ for {set round 0} {$round < 4} {incr round} {
         set buffer_delay [expr {($nd * $ll - $ld * $nl) / $determinant}]
         set wire_delay [expr {max(0.0, ($nn * $ld - $nl * $nd) / $determinant)}]
     }
+    # What the fit leaves over stays with each memory: mostly the wire from
+    # the last buffer, which legalization may have moved away from the pin.
+    set corrected {}
+    foreach entry $macro_entries {
+        lassign [dict get $entry measured] count length delay
+        dict set entry correction [expr {$delay - $buffer_delay * $count - $wire_delay * $length}]
+        lappend corrected $entry
+    }
+    set macro_entries $corrected
     puts [format "macro clocks: round %d moved %d, lead %.1f to %.1f ps, fit %.1f ps a buffer and %.2f ps/um" \
         $round $moved [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $buffer_delay $wire_delay]
     if {$moved == 0} break
@@ -286,6 +313,7 @@ foreach entry $macro_entries {
     lappend kept $entry
 }
 set macro_entries $kept
+detailed_placement
 
 # Each chain then takes the one of the tree's buffer sizes that brings its
 # edge nearest the target.
@@ -305,11 +333,12 @@ foreach entry $macro_entries {
     set master [lindex [lsort -real -index 0 [dict get $misses [dict get $entry index]]] 0 1]
     foreach buffer [dict get $entry chain] { $buffer swapMaster $master }
 }
+detailed_placement
 estimate_parasitics -placement
 set leads {}
 set buffers 0
 foreach entry $macro_entries {
-    lappend leads [expr {[dict get $entry target] + $macro_clock_lead - [arrival [dict get $entry pin]]}]
+    lappend leads [expr {[dict get $entry earliest] - [arrival [dict get $entry pin]]}]
     incr buffers [llength [dict get $entry chain]]
 }
 puts [format "macro clocks: %d buffers, lead %.1f to %.1f ps" $buffers \

@@ -5,6 +5,7 @@ time_modes
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set setup_repair_options {}
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]} {
     source $::env(FLOW_HOOKS)/eco.tcl
 }
@@ -23,14 +24,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only a side that misses is repaired, so that a layout that meets is left
-# as routed.
+# Only a side that misses its margin is repaired, so that a layout that
+# meets is left as routed. Hold is judged after the setup repair, which can
+# take hold slack.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 }
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
