@@ -102,8 +102,10 @@ set setup_margin 0
 
 # CLOCK TREE
 set clock_estimate_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# In LVT the clk_link tree came to 403 ps of insertion at SS, over its 380 ps;
+# SLVT buffers brought it to 366.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 set hold_margin 8
