@@ -5,6 +5,7 @@ PNR := laypnr -no_splash -exit -threads $(THREADS)
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
 GDS_MERGE := klayout -zz
 SIM4 := poppy sim
+SIM2 := poppy verilate
 RTL_LINT := gatesyn lint --rules chip --portable
 
 FLOW_HOOKS := $(CURDIR)/tools/hooks
