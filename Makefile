@@ -13,7 +13,7 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures layout-picture \
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
 	test-model model reset-check bench early equiv signoff slack-gate ci
 
 # SYNTHESIS
@@ -114,6 +114,17 @@ check-cases:
 	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def
 	python3 scripts/expect_failure.py --says SLVT python3 scripts/vt_mix.py $(CASES)/slvt_heavy.v
 	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
+	$(SCAN_SHIFT) $(CASES)/scan_shift_good.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_good
+	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_broken.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_broken
+
+# SCAN
+# Random data shifted through every chain of the final netlist, in shift mode
+# with only the shift paths simulated; each chain must deliver it after as
+# many cycles as it has registers.
+SCAN_SHIFT := python3 scripts/scan_shift.py --simulator '$(SIM2)' --jobs $(THREADS)
+
+scan-shift: gds
+	$(SCAN_SHIFT) $(FINAL)/llx_port.v --chains $(FLOW_BUILD)/scan_chains.txt --models rtl/macros/*.sv --work build/scan_shift
 
 # PICTURES
 pictures: place

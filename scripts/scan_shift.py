@@ -5,6 +5,7 @@ import os
 import pathlib
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -85,6 +86,103 @@ def scan_registers(netlist):
     return len(re.findall(r"^\s*SDFH\w+\s", pathlib.Path(netlist).read_text(), re.M))
 
 
+def port_directions(text):
+    """{module: {pin: direction}} of the cell and memory models."""
+    directions = {}
+    for match in re.finditer(r"^module\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*?)^endmodule", text, re.M | re.S):
+        pins = {}
+        for direction, name in re.findall(r"\b(input|output)\b\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)*(\w+)",
+                                           match.group(2)):
+            pins[name] = direction
+        directions[match.group(1)] = pins
+    return directions
+
+
+def nets_of(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        expression = expression[1:-1]
+    return [net.strip() for net in expression.split(",") if net.strip()]
+
+
+def shift_cone(netlist, top, models, pruned):
+    """Writes the part of the netlist that shift mode exercises.
+
+    With SE high every scan register takes SI, so the logic that only feeds
+    register D inputs and the memories is left out and each D is tied low.
+    Kept are the cones of the scan inputs, clocks and scan enables of the
+    scan registers and of the scan outputs."""
+    text = pathlib.Path(netlist).read_text()
+    match = re.search(rf"^module {re.escape(top)}\b.*?^endmodule", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"{netlist} has no module {top}")
+    body = match.group(0)
+    directions = port_directions("\n".join(pathlib.Path(path).read_text() for path in models))
+
+    # Each instance or assign is (cell, inputs, outputs, statement).
+    statements = []
+    head_end = None
+    for statement in re.finditer(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);\s*$", body, re.M | re.S):
+        cell, name, pins_text = statement.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        head_end = statement.start() if head_end is None else head_end
+        # Taps and fillers have no pins and no model.
+        if not pins_text.strip():
+            continue
+        if cell not in directions:
+            raise SystemExit(f"no model gives the pins of {cell}")
+        inputs, outputs = [], []
+        for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins_text):
+            direction = directions[cell].get(pin)
+            if direction is None:
+                raise SystemExit(f"{cell} has no pin {pin}")
+            (outputs if direction == "output" else inputs).extend(nets_of(expression))
+        statements.append((cell, inputs, outputs, statement.group(0)))
+    if not statements:
+        raise SystemExit(f"{netlist} has no instance in {top}")
+    head = body[:head_end]
+    # Assigns join nets, a port to an inner net for one: they stay in the
+    # cone like buffers.
+    for statement in re.finditer(r"^\s*assign\s+(.+?)\s*=\s*(.+?);\s*$", body, re.M):
+        statements.append(("assign", nets_of(statement.group(2)), nets_of(statement.group(1)), statement.group(0)))
+        head = head.replace(statement.group(0), "")
+
+    driver = {}
+    for index, (cell, inputs, outputs, _) in enumerate(statements):
+        for net in outputs:
+            driver[net] = index
+    kept = set()
+    pending = [net for net in re.findall(r"\bscan_out\[\d+\]", body)]
+    for index, (cell, inputs, outputs, statement) in enumerate(statements):
+        if cell.startswith("SDFH"):
+            kept.add(index)
+            pins = dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", statement))
+            pending += [net for pin in ("SI", "CLK", "SE") for net in nets_of(pins.get(pin, ""))]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        # A bit of a bus may be driven by a pin that takes the whole bus.
+        index = driver.get(net, driver.get(re.sub(r"\[\d+\]$", "", net)))
+        if index is None or index in kept:
+            continue
+        kept.add(index)
+        pending += statements[index][1]
+
+    lines = [head.rstrip() + "\n"]
+    for index in sorted(kept):
+        cell, inputs, outputs, statement = statements[index]
+        if cell.startswith("SDFH"):
+            statement = re.sub(r"\.D\s*\([^()]*\)", ".D(1'b0)", statement)
+        lines.append(statement.rstrip() + "\n")
+    lines.append("endmodule\n")
+    pathlib.Path(pruned).write_text("".join(lines))
+    return len(kept), len(statements)
+
+
 def read_chain_lengths(path):
     lengths = {}
     for line in pathlib.Path(path).read_text().splitlines():
@@ -162,6 +260,8 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="Verilog models of the macros")
     parser.add_argument("--work", required=True, help="folder for the bench and the simulator's build")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default="verilator", help="command that takes Verilator's options")
+    parser.add_argument("--jobs", type=int, default=1, help="threads of the simulator's build")
     options = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR")
@@ -193,12 +293,18 @@ def main():
 
     # SIMULATION
     models = cell_models(platform, work)
+    cone = work / "shift_cone.v"
+    kept, total = shift_cone(options.netlist, options.top, [models, *options.models], cone)
+    print(f"shift cone: {kept} of {total} instances")
     bench_file = work / "scan_bench.sv"
     bench_file.write_text(bench(options.top, ports, chains, cycles, stimulus, response))
     build = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_bench",
+    # The generated model is large: it is compiled without optimization,
+    # which takes a fraction of the time and runs fast enough.
+    command = [*shlex.split(options.simulator), "--binary", "--timing", "-j", str(options.jobs),
+               "--top-module", "scan_bench", "--MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--x-initial", "unique",
-               "--Mdir", str(build), str(bench_file), str(models), *options.models, options.netlist]
+               "--Mdir", str(build), str(bench_file), str(models), *options.models, str(cone)]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f"the simulator's build failed:\n{result.stderr[-3000:]}")
