@@ -116,6 +116,8 @@ check-cases:
 	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
 	$(SCAN_SHIFT) $(CASES)/scan_shift_good.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_good
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_broken.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_broken
+	python3 scripts/bench_figures.py $(CASES)/bench_figures --require $(BENCH_FIGURES)
+	python3 scripts/expect_failure.py --says tx_rate_pct python3 scripts/bench_figures.py $(CASES)/bench_figures_missing --require $(BENCH_FIGURES)
 
 # SCAN
 # Random data shifted through every chain of the final netlist, in shift mode
@@ -159,8 +161,26 @@ bench:
 early: cts
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.def --out build/signoff/early
 
+SIGNOFF_OUT := build/signoff/llx_port
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan check-clocks reset-check scan-shift
+# Throughput of the workload run; the bench prints no transmit latency.
+BENCH_FIGURES := rx_rate_pct tx_rate_pct
+
+# Every check runs even when one before it has failed, and the target fails
+# if any did. The project's own checks come first, since the sign-off run
+# takes most of the memory. They are called through MAKE_COMMAND rather than
+# MAKE, so that make -n prints this recipe instead of running it.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE_COMMAND) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	python3 scripts/mtbf.py || failed="$$failed mtbf"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	python3 scripts/bench_figures.py $(SIGNOFF_OUT) --require $(BENCH_FIGURES) || failed="$$failed bench-figures"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # Negative slack of the routed layout fails unless signoff/pending lists it.
 slack-gate: gds
