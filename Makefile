@@ -186,7 +186,7 @@ signoff: gds
 slack-gate: gds
 	python3 scripts/slack_gate.py $(LOGS)/finish.log signoff/pending
 
-ci: test-model check-cases reset-check bench gds slack-gate early check-floorplan
+ci: test-model check-cases reset-check bench gds scan-shift slack-gate early check-floorplan
 
 # The README's picture of the routed layout.
 layout-picture: gds

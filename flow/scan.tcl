@@ -40,6 +40,40 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped, $kept reset synchronizer flops kept plain"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties SE low on the clock gates that it infers, so the registers
+# behind them would shift only while their functional enable is high. Each
+# such SE takes scan_en, and its tie cell goes once nothing else uses it.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    dict set ties $net [$driver getInst]
+    incr opened
+}
+dict for {net tie} $ties {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan swap: $opened clock gates take scan_en on SE"
+
+# Every clock gate must now open with scan_en.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        error "clock gate [$inst getName] does not take scan_en on SE"
+    }
+}
+
 # Flops that no scan twin matches stay out of the chains and are listed.
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
