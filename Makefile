@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv signoff slack-gate ci
+	test-model model reset-check bench early equiv signoff slack-gate ci handoff
 
 # SYNTHESIS
 synth:
@@ -187,6 +187,34 @@ slack-gate: gds
 	python3 scripts/slack_gate.py $(LOGS)/finish.log signoff/pending
 
 ci: test-model check-cases reset-check bench gds scan-shift slack-gate early check-floorplan
+
+# HAND-OFF
+# Views of the routed block for the chip, each corner's timing view and
+# SPEF written in a session of its own. The views are timed without the
+# set_driving_cell line, since the timing model would count that driver into
+# every arc and the chip times its own drivers.
+HANDOFF := build/handoff
+HANDOFF_SDC := $(FLOW_BUILD)/handoff.sdc
+
+handoff: gds
+	@mkdir -p $(HANDOFF) $(LOGS)
+	sed '/^set_driving_cell /d' $(SDC_FUNC) > $(HANDOFF_SDC)
+	@if grep -q set_driving_cell $(HANDOFF_SDC); then echo "handoff: set_driving_cell left in $(HANDOFF_SDC)"; exit 1; fi
+	@for corner in SS FF; do \
+	    $(STAMP) $(FLOW_BUILD)/handoff_$$corner.stamp \
+	        --input flow/handoff.tcl $(FINAL)/llx_port.odb $(HANDOFF_SDC) \
+	        --output $(HANDOFF)/llx_port.$$corner.lib $(HANDOFF)/llx_port.$$corner.spef \
+	        -- sh -c "HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF=$(HANDOFF) \
+	            $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/handoff_$$corner.log; exit 1; }" || exit 1; \
+	done
+	@$(STAMP) $(FLOW_BUILD)/abstract.stamp \
+	    --input flow/abstract.tcl flow/settings.tcl $(FINAL)/llx_port.odb \
+	    --output $(HANDOFF)/llx_port.lef \
+	    -- sh -c 'HANDOFF=$(HANDOFF) $(PNR) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/abstract.log; exit 1; }'
+	cp $(FINAL)/llx_port.gds $(FINAL)/llx_port.v $(HANDOFF)/
+	cp $(SDC_FUNC) $(HANDOFF)/llx_port.sdc
+	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/llx_port.scan_chains.txt
+	@ls -l $(HANDOFF)
 
 # The README's picture of the routed layout.
 layout-picture: gds

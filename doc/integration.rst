@@ -82,3 +82,33 @@ timing assumes the specification's budgets, drivers and loads:
 
 Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loads 5 fF. The budgets count from the mean clock
 arrival at the block's port registers.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``llx_port.gds``
+     - layout with the drawn cells merged in and the memories as their abstracts (outline and pins)
+   * - ``llx_port.lef``
+     - abstract with the pins and the block's own shapes, merged and grown on each layer, none of them in the notch
+   * - ``llx_port.SS.lib``, ``llx_port.FF.lib``
+     - timing views at the slow and the fast corner
+   * - ``llx_port.SS.spef``, ``llx_port.FF.spef``
+     - parasitics extracted from the routed layout
+   * - ``llx_port.v``
+     - netlist of the routed block, without fill and tap cells
+   * - ``llx_port.sdc``
+     - functional constraints that the block was timed with
+   * - ``llx_port.scan_chains.txt``
+     - each chain with its ports, clock tree, length and registers in shift order
+
+Each timing view is written in a session that holds only its own corner's libraries, because a session with both
+gives the fast view the slow clock-to-output. The views are timed in functional mode, from the functional
+constraints without the ``set_driving_cell`` line, so the chip's own drivers time the block's inputs. The kit's
+extraction rules hold a single model, so both SPEF files come from the same rules.
