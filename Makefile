@@ -116,6 +116,7 @@ check-cases:
 	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
 	$(SCAN_SHIFT) $(CASES)/scan_shift_good.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_good
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_broken.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_broken
+	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_gate_closed.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_gate_closed
 	python3 scripts/bench_figures.py $(CASES)/bench_figures --require $(BENCH_FIGURES)
 	python3 scripts/expect_failure.py --says tx_rate_pct python3 scripts/bench_figures.py $(CASES)/bench_figures_missing --require $(BENCH_FIGURES)
 

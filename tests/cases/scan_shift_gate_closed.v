@@ -1,0 +1,22 @@
+// The same chains with the clock gate of chain 1 tied shut in test, as synthesis leaves an inferred gate.
+module scan_case (scan_clk, scan_mode, scan_en, scan_in, scan_out, data_in);
+  input scan_clk;
+  input scan_mode;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input data_in;
+  wire clock_a;
+  wire clock_b;
+  wire [2:0] chain_a;
+  wire [1:0] chain_b;
+  BUFx4_ASAP7_75t_L root_a (.A(scan_clk), .Y(clock_a));
+  ICGx2_ASAP7_75t_L gate_b (.CLK(scan_clk), .ENA(1'b0), .SE(1'b0), .GCLK(clock_b));
+  SDFHx1_ASAP7_75t_R a0 (.CLK(clock_a), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(chain_a[0]));
+  SDFHx1_ASAP7_75t_R a1 (.CLK(clock_a), .D(chain_a[0]), .SE(scan_en), .SI(chain_a[0]), .QN(chain_a[1]));
+  SDFHx1_ASAP7_75t_R a2 (.CLK(clock_a), .D(chain_a[1]), .SE(scan_en), .SI(chain_a[1]), .QN(chain_a[2]));
+  SDFHx1_ASAP7_75t_R b0 (.CLK(clock_b), .D(data_in), .SE(scan_en), .SI(scan_in[1]), .QN(chain_b[0]));
+  SDFHx1_ASAP7_75t_R b1 (.CLK(clock_b), .D(chain_a[2]), .SE(scan_en), .SI(chain_b[0]), .QN(chain_b[1]));
+  BUFx2_ASAP7_75t_R out_a (.A(chain_a[2]), .Y(scan_out[0]));
+  BUFx2_ASAP7_75t_R out_b (.A(chain_b[1]), .Y(scan_out[1]));
+endmodule
