@@ -13,8 +13,8 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures layout-picture \
-	test-model model reset-check bench early equiv signoff slack-gate ci
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
+	test-model model reset-check bench early equiv signoff slack-gate ci handoff
 
 # SYNTHESIS
 synth:
@@ -114,6 +114,20 @@ check-cases:
 	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def
 	python3 scripts/expect_failure.py --says SLVT python3 scripts/vt_mix.py $(CASES)/slvt_heavy.v
 	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
+	$(SCAN_SHIFT) $(CASES)/scan_shift_good.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_good
+	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_broken.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_broken
+	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_gate_closed.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_gate_closed
+	python3 scripts/bench_figures.py $(CASES)/bench_figures --require $(BENCH_FIGURES)
+	python3 scripts/expect_failure.py --says tx_rate_pct python3 scripts/bench_figures.py $(CASES)/bench_figures_missing --require $(BENCH_FIGURES)
+
+# SCAN
+# Random data shifted through every chain of the final netlist, in shift mode
+# with only the shift paths simulated; each chain must deliver it after as
+# many cycles as it has registers.
+SCAN_SHIFT := python3 scripts/scan_shift.py --simulator '$(SIM2)' --jobs $(THREADS)
+
+scan-shift: gds
+	$(SCAN_SHIFT) $(FINAL)/llx_port.v --chains $(FLOW_BUILD)/scan_chains.txt --models rtl/macros/*.sv --work build/scan_shift
 
 # PICTURES
 pictures: place
@@ -148,14 +162,60 @@ bench:
 early: cts
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.def --out build/signoff/early
 
+SIGNOFF_OUT := build/signoff/llx_port
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan check-clocks reset-check scan-shift
+# Throughput of the workload run; the bench prints no transmit latency.
+BENCH_FIGURES := rx_rate_pct tx_rate_pct
+
+# Every check runs even when one before it has failed, and the target fails
+# if any did. The project's own checks come first, since the sign-off run
+# takes most of the memory. They are called through MAKE_COMMAND rather than
+# MAKE, so that make -n prints this recipe instead of running it.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE_COMMAND) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	python3 scripts/mtbf.py || failed="$$failed mtbf"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	python3 scripts/bench_figures.py $(SIGNOFF_OUT) --require $(BENCH_FIGURES) || failed="$$failed bench-figures"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # Negative slack of the routed layout fails unless signoff/pending lists it.
 slack-gate: gds
 	python3 scripts/slack_gate.py $(LOGS)/finish.log signoff/pending
 
-ci: test-model check-cases reset-check bench gds slack-gate early check-floorplan
+ci: test-model check-cases reset-check bench gds scan-shift slack-gate early check-floorplan
+
+# HAND-OFF
+# Views of the routed block for the chip, each corner's timing view and
+# SPEF written in a session of its own. The views are timed without the
+# set_driving_cell line, since the timing model would count that driver into
+# every arc and the chip times its own drivers.
+HANDOFF := build/handoff
+HANDOFF_SDC := $(FLOW_BUILD)/handoff.sdc
+
+handoff: gds
+	@mkdir -p $(HANDOFF) $(LOGS)
+	sed '/^set_driving_cell /d' $(SDC_FUNC) > $(HANDOFF_SDC)
+	@if grep -q set_driving_cell $(HANDOFF_SDC); then echo "handoff: set_driving_cell left in $(HANDOFF_SDC)"; exit 1; fi
+	@for corner in SS FF; do \
+	    $(STAMP) $(FLOW_BUILD)/handoff_$$corner.stamp \
+	        --input flow/handoff.tcl $(FINAL)/llx_port.odb $(HANDOFF_SDC) \
+	        --output $(HANDOFF)/llx_port.$$corner.lib $(HANDOFF)/llx_port.$$corner.spef \
+	        -- sh -c "HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF=$(HANDOFF) \
+	            $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/handoff_$$corner.log; exit 1; }" || exit 1; \
+	done
+	@$(STAMP) $(FLOW_BUILD)/abstract.stamp \
+	    --input flow/abstract.tcl flow/settings.tcl $(FINAL)/llx_port.odb \
+	    --output $(HANDOFF)/llx_port.lef \
+	    -- sh -c 'HANDOFF=$(HANDOFF) $(PNR) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/abstract.log; exit 1; }'
+	cp $(FINAL)/llx_port.gds $(FINAL)/llx_port.v $(HANDOFF)/
+	cp $(SDC_FUNC) $(HANDOFF)/llx_port.sdc
+	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/llx_port.scan_chains.txt
+	@ls -l $(HANDOFF)
 
 # The README's picture of the routed layout.
 layout-picture: gds
