@@ -69,6 +69,9 @@ module llx_regs
   logic        count_reading;
   logic [3:0]  count_select;
   logic [31:0] count_value;
+  logic [LANES-1:0][7:0] tx_desc_base;
+  logic [LANES-1:0][8:0] tx_desc_size;
+  logic [31:0]           cap_control;
 
   // FRONT END
   llx_reg_port #(.SYNC_STAGES(SYNC_STAGES)) u_port (
@@ -115,9 +118,9 @@ module llx_regs
     .cfg_tx_region_rows  (cfg_tx_region_rows),
     .cfg_rx_desc_base    (cfg_rx_desc_base),
     .cfg_rx_desc_size    (cfg_rx_desc_size),
-    .cfg_tx_desc_base    (cfg_tx_desc_base),
-    .cfg_tx_desc_size    (cfg_tx_desc_size),
-    .cfg_cap_control     (cfg_cap_control),
+    .cfg_tx_desc_base    (tx_desc_base),
+    .cfg_tx_desc_size    (tx_desc_size),
+    .cfg_cap_control     (cap_control),
     .cap_clear           (cap_clear),
     .script_prog_write   (script_prog_write),
     .script_prog_entry   (script_prog_entry),
@@ -136,6 +139,15 @@ module llx_regs
     .count_value         (count_value),
     .timestamp           (timestamp)
   );
+
+  // LINK COPIES
+  // Registers that only link logic reads far from here are copied on every link cycle, so that
+  // the paths of that logic start from link registers. A write takes effect one link cycle later.
+  always_ff @(posedge link_clock) begin
+    cfg_tx_desc_base <= tx_desc_base;
+    cfg_tx_desc_size <= tx_desc_size;
+    cfg_cap_control <= cap_control;
+  end
 
   // COUNTERS
   llx_stats u_stats (

@@ -54,15 +54,25 @@ module llx_rxbuf
   assign even_cycle = ~link_phase[0];
   assign read_slot = even_cycle;
 
-  // DESCRIPTOR REGIONS
-  // A lane's descriptors must alternate between the two files to be written in order, so a
-  // region of odd size uses one entry less.
+  // CONFIGURATION
+  // The quarter-clock registers are copied on every link cycle, so that the paths of the buffer
+  // start from registers beside it. A change takes effect one link cycle later. A lane's
+  // descriptors must alternate between the two files to be written in order, so a region of odd
+  // size uses one entry less.
+  logic [LANES-1:0][7:0] region_base;
+  logic [LANES-1:0][8:0] region_rows;
+  logic [LANES-1:0][7:0] desc_base;
   logic [LANES-1:0][8:0] desc_entries;
+  logic [11:0]           flush_cycles;
 
-  always_comb begin
+  always_ff @(posedge link_clock) begin
+    region_base <= cfg_region_base;
+    region_rows <= cfg_region_rows;
+    desc_base <= cfg_desc_base;
     for (int lane = 0; lane < LANES; lane++) begin
-      desc_entries[lane] = (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
+      desc_entries[lane] <= (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
     end
+    flush_cycles <= cfg_flush;
   end
 
   // STAGING
@@ -92,11 +102,11 @@ module llx_rxbuf
   ) u_stage (
     .clk                (link_clock),
     .rst                (link_reset),
-    .cfg_region_base    (cfg_region_base),
-    .cfg_region_rows    (cfg_region_rows),
-    .cfg_desc_base      (cfg_desc_base),
+    .cfg_region_base    (region_base),
+    .cfg_region_rows    (region_rows),
+    .cfg_desc_base      (desc_base),
     .cfg_desc_size      (desc_entries),
-    .cfg_flush          (cfg_flush),
+    .cfg_flush          (flush_cycles),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .seg_valid          (seg_valid),
@@ -207,9 +217,9 @@ module llx_rxbuf
     .half_clock         (half_clock),
     .half_reset         (half_reset),
     .even_cycle         (even_cycle),
-    .cfg_region_base    (cfg_region_base),
-    .cfg_region_rows    (cfg_region_rows),
-    .cfg_desc_base      (cfg_desc_base),
+    .cfg_region_base    (region_base),
+    .cfg_region_rows    (region_rows),
+    .cfg_desc_base      (desc_base),
     .cfg_desc_size      (desc_entries),
     .written_0          (written_0),
     .written_1          (written_1),

@@ -160,14 +160,30 @@ module llx_rxbuf_read
   transfer_t             choice;
   logic                  choice_any;
 
+  // The row and entry of each lane and the entries left before its region wraps are kept in
+  // registers, formed from the offsets as they are written.
+  logic [LANES-1:0][8:0] to_wrap;
+  logic [LANES-1:0][7:0] read_row_next;
+  logic [LANES-1:0][7:0] desc_offset_next;
+
+  always_ff @(posedge link_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (link_reset) begin
+        lane_row[lane] <= cfg_region_base[lane];
+        lane_entry[lane] <= cfg_desc_base[lane];
+        to_wrap[lane] <= cfg_desc_size[lane];
+      end else begin
+        lane_row[lane] <= cfg_region_base[lane] + read_row_next[lane];
+        lane_entry[lane] <= cfg_desc_base[lane] + desc_offset_next[lane];
+        to_wrap[lane] <= cfg_desc_size[lane] - 9'(desc_offset_next[lane]);
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [8:0] to_wrap;
       logic [8:0] most;
-      lane_row[lane] = cfg_region_base[lane] + read_row[lane];
-      lane_entry[lane] = cfg_desc_base[lane] + desc_offset[lane];
-      to_wrap = cfg_desc_size[lane] - 9'(desc_offset[lane]);
-      most = (sendable[lane] < to_wrap) ? sendable[lane] : to_wrap;
+      most = (sendable[lane] < to_wrap[lane]) ? sendable[lane] : to_wrap[lane];
       lane_count[lane] = (most > 9'(MOST)) ? 3'(MOST) : 3'(most);
     end
   end
@@ -255,6 +271,18 @@ module llx_rxbuf_read
                                                                    : 8'(sum);
   end
 
+  always_comb begin
+    read_row_next = read_row;
+    desc_offset_next = desc_offset;
+    if (fresh && selected.word) begin
+      read_row_next[selected.lane] = (9'(read_row[selected.lane]) + 9'd1 >= cfg_region_rows[selected.lane])
+                                   ? 8'd0 : read_row[selected.lane] + 8'd1;
+    end
+    if (fresh && selected.count != 3'd0) begin
+      desc_offset_next[selected.desc_lane] = desc_advance;
+    end
+  end
+
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
       pending <= 1'b0;
@@ -270,15 +298,14 @@ module llx_rxbuf_read
       if (even_cycle) begin
         pending <= issue;
       end
+      read_row <= read_row_next;
+      desc_offset <= desc_offset_next;
       if (fresh) begin
         if (selected.word) begin
-          read_row[selected.lane] <= (9'(read_row[selected.lane]) + 9'd1 >= cfg_region_rows[selected.lane])
-                                   ? 8'd0 : read_row[selected.lane] + 8'd1;
           read_sequence[selected.lane] <= read_sequence[selected.lane] + 9'd1;
           word_turn <= selected.lane + 3'd1;
         end
         if (selected.count != 3'd0) begin
-          desc_offset[selected.desc_lane] <= desc_advance;
           sent <= sent_next;
           desc_turn <= selected.desc_lane + 3'd1;
         end

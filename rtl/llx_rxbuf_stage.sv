@@ -111,7 +111,8 @@ module llx_rxbuf_stage
   logic [(1 << COUNT)-1:0][POOL-1:0]  b_free_hot;
   logic [SEGMENTS-1:0][POOL-1:0]      b_current_hot;   // the lane's open register, as stage B will find it
   logic [SEGMENTS-1:0][COUNT-1:0] b_free_place;       // allocations by earlier segments of the beat
-  logic [SEGMENTS-1:0][7:0]     b_new_row;
+  logic [SEGMENTS-1:0][7:0]     b_row;
+  logic [SEGMENTS-1:0][7:0]     b_next_row;
   logic [COUNT-1:0]             b_alloc_count;
   logic                         b_flush;
   logic [2:0]                   b_flush_lane;
@@ -195,16 +196,11 @@ module llx_rxbuf_stage
     end
   end
 
-  // Rows of each lane, ready before the segments are matched to their lanes
+  // Rows of each lane, ready before the segments are matched to their lanes. They are kept in
+  // registers beside the row offset, with the sums for an advance formed ahead of it.
   logic [LANES-1:0][7:0] lane_row;
   logic [LANES-1:0][7:0] lane_next_row;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_row[lane] = cfg_region_base[lane] + write_row[lane];
-      lane_next_row[lane] = cfg_region_base[lane] + next_offset(write_row[lane], cfg_region_rows[lane]);
-    end
-  end
+  logic [LANES-1:0]      row_advance;
 
   // Per segment, from the one lane that owns it
   logic [SEGMENTS-1:0]       seg_stored;
@@ -312,6 +308,31 @@ module llx_rxbuf_stage
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (flush_ready[lane]) begin
         flush_lane = 3'(lane);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_advance[lane] = (flush && flush_lane == 3'(lane)) || lane_end[lane] >= 6'd32;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [7:0] row_after;
+      logic [7:0] row_after_next;
+      row_after = next_offset(write_row[lane], cfg_region_rows[lane]);
+      row_after_next = next_offset(row_after, cfg_region_rows[lane]);
+      if (rst) begin
+        lane_row[lane] <= cfg_region_base[lane];
+        lane_next_row[lane] <= cfg_region_base[lane] + next_offset(8'd0, cfg_region_rows[lane]);
+      end else if (row_advance[lane]) begin
+        lane_row[lane] <= cfg_region_base[lane] + row_after;
+        lane_next_row[lane] <= cfg_region_base[lane] + row_after_next;
+      end else begin
+        lane_row[lane] <= cfg_region_base[lane] + write_row[lane];
+        lane_next_row[lane] <= cfg_region_base[lane] + row_after;
       end
     end
   end
@@ -476,8 +497,8 @@ module llx_rxbuf_stage
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SEGMENTS; k++) begin
-      logic [1:0] half;
-      half = seg_start[k][5:4];
+      logic half;
+      half = seg_start[k][4];
       b_lane[k] <= seg_lane[k];
       b_sop[k] <= seg_sop[k];
       b_eop[k] <= seg_eop[k];
@@ -489,20 +510,15 @@ module llx_rxbuf_stage
       b_sequence[k] <= seg_sequence[k];
       b_fresh[k] <= seg_fresh[k];
       b_spill[k] <= seg_spill[k];
-      b_complete_bank[k] <= half[0] ^ seg_lane[k][0];
+      b_complete_bank[k] <= half ^ seg_lane[k][0];
       b_amount[k] <= seg_first[k] - seg_offset[k];
       b_free_place[k] <= free_place[k];
       for (int g = 0; g < 16; g++) begin
         b_mask_open[k][g] <= (5'(g) >= 5'(seg_offset[k])) & (5'(g) < seg_span[k]);
         b_mask_spill[k][g] <= (5'(g) + 5'd16 < seg_span[k]);
       end
-      // Row of the half-word that a new register starts: the segment's own half when it starts
-      // one, else the half after it.
-      if (seg_offset[k] == 4'd0) begin
-        b_new_row[k] <= half[1] ? seg_next_row[k] : seg_row[k];
-      end else begin
-        b_new_row[k] <= (half != 2'd0) ? seg_next_row[k] : seg_row[k];
-      end
+      b_row[k] <= seg_row[k];
+      b_next_row[k] <= seg_next_row[k];
     end
     b_free_list <= free_list;
     b_free_hot <= free_hot;
@@ -627,6 +643,20 @@ module llx_rxbuf_stage
     end
   end
 
+  // Row of the half-word that a new register starts: the segment's own half when it starts one,
+  // else the half after it.
+  logic [SEGMENTS-1:0][7:0] b_new_row;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (b_start[k][3:0] == 4'd0) begin
+        b_new_row[k] = b_start[k][5] ? b_next_row[k] : b_row[k];
+      end else begin
+        b_new_row[k] = (b_start[k][5:4] != 2'd0) ? b_next_row[k] : b_row[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < SEGMENTS; k++) begin
       if (b_alloc[k]) begin
@@ -684,6 +714,11 @@ module llx_rxbuf_stage
     end
   end
 
+  // The head of each queue is also kept one-hot in a register, for the write port's register mux,
+  // with a copy for each quarter of the word: the head after this cycle's pop is the next entry,
+  // or, once the queue runs empty, the first register pushed.
+  logic [1:0][3:0][POOL-1:0]          head_hot;
+
   for (genvar b = 0; b < 2; b++) begin : g_queue
     logic [(1 << INDEX)-1:0][INDEX-1:0] entry;
     logic [INDEX-1:0]           read_pointer;
@@ -693,6 +728,21 @@ module llx_rxbuf_stage
     logic [INDEX:0]             pushes;
 
     assign head[b] = entry[read_pointer];
+
+    always_ff @(posedge clk) begin
+      logic [INDEX-1:0] next_head;
+      next_head = entry[read_pointer + INDEX'(pop[b])];
+      if (count == (INDEX+1)'(pop[b])) begin
+        for (int k = SEGMENTS; k >= 0; k--) begin
+          if (push[b][k]) begin
+            next_head = push_register[b][k];
+          end
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        head_hot[b][c] <= POOL'(1) << next_head;
+      end
+    end
     assign head_valid[b] = count != '0;
     if (b == 0) begin : g_next
       assign head_valid_next = count + pushes != (INDEX+1)'(pop[b]);
@@ -742,12 +792,12 @@ module llx_rxbuf_stage
   logic [7:0]    bank_1_address;
 
   always_comb begin
-    logic [INDEX-1:0] index;
-    index = write_slot ? head[0] : head[1];
     pool_out = '0;
-    for (int r = 0; r < POOL; r++) begin
-      if (index == INDEX'(r)) begin
-        pool_out = pool_data[r];
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < POOL; r++) begin
+        if (write_slot ? head_hot[0][c][r] : head_hot[1][c][r]) begin
+          pool_out[128*c +: 128] = pool_out[128*c +: 128] | pool_data[r][4*c +: 4];
+        end
       end
     end
   end
@@ -775,7 +825,12 @@ module llx_rxbuf_stage
   always_comb begin
     bank_write[0] = pop[0];
     bank_write[1] = write_slot & bank_1_ready;
-    bank_address[0] = 8'(row_lane(head[0], pool_row, pool_lane));
+    bank_address[0] = '0;
+    for (int r = 0; r < POOL; r++) begin
+      if (head_hot[0][0][r]) begin
+        bank_address[0] = bank_address[0] | pool_row[r];
+      end
+    end
     bank_address[1] = bank_1_address;
     bank_data[0] = pool_out;
     bank_data[1] = bank_1_data;
@@ -834,12 +889,28 @@ module llx_rxbuf_stage
   logic [SEGMENTS-1:0][7:0]     b_entry;
 
   logic [LANES-1:0][SEGMENTS-1:0][7:0] lane_entry_next;
+  logic [LANES-1:0][SEGMENTS-1:0][9:0] wrap_bound;   // region size less the step, signed
+
+  // The offset of each step wraps where the offset reaches the bound, which is kept in a
+  // register, so the comparison and both sums are formed side by side.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int step = 0; step < SEGMENTS; step++) begin
+        wrap_bound[lane][step] <= 10'(cfg_desc_size[lane]) - 10'(step);
+      end
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int step = 0; step < SEGMENTS; step++) begin
-        lane_entry_next[lane][step] = cfg_desc_base[lane]
-                                    + add_offset(entry_offset[lane], COUNT'(step), cfg_desc_size[lane]);
+        logic [7:0] offset;
+        if ($signed({2'b00, entry_offset[lane]}) >= $signed(wrap_bound[lane][step])) begin
+          offset = 8'(10'(entry_offset[lane]) - wrap_bound[lane][step]);
+        end else begin
+          offset = entry_offset[lane] + 8'(step);
+        end
+        lane_entry_next[lane][step] = cfg_desc_base[lane] + offset;
       end
     end
     for (int k = 0; k < SEGMENTS; k++) begin

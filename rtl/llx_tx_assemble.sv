@@ -54,32 +54,39 @@ module llx_tx_assemble
   end
 
   // GRANULES
+  // The take cycle only registers the placed granules and the map; the granules are formed from
+  // them in the assembly cycle, ahead of the early byte changes.
+  logic [GRANULES-1:0][31:0] beat_placed;
+  logic [GRANULES-1:0][3:0]  beat_map_kind;
+  logic [1:0][31:0]          beat_fcp_first;
+  logic [2:0][31:0]          beat_fcp_second;
+  logic [7:0]                beat_carry;
   logic [GRANULES-1:0][31:0] granule;
   logic [GRANULES-1:0][2:0]  kind_class;
 
   always_comb begin
     for (int g = 0; g < GRANULES; g++) begin
       logic [7:0] previous;
-      previous = (g == 0) ? carry : placed[(g + GRANULES - 1) % GRANULES][31:24];
-      kind_class[g] = map_kind[g][2:0];
-      case (map_kind[g])
-        KIND_BODY: granule[g] = {placed[g][23:0], previous};
-        KIND_START: granule[g] = {placed[g][23:0], SYM_SDP};
+      previous = (g == 0) ? beat_carry : beat_placed[(g + GRANULES - 1) % GRANULES][31:24];
+      kind_class[g] = beat_map_kind[g][2:0];
+      case (beat_map_kind[g])
+        KIND_BODY: granule[g] = {beat_placed[g][23:0], previous};
+        KIND_START: granule[g] = {beat_placed[g][23:0], SYM_SDP};
         KIND_ICRC: granule[g] = {24'h0, previous};
         KIND_LAST: granule[g] = {SYM_EGP, 24'h0};
         KIND_LAST_BAD: granule[g] = {SYM_EBP, 24'h0};
-        KIND_LINK: granule[g] = map_fcp_first[0];
+        KIND_LINK: granule[g] = beat_fcp_first[0];
         KIND_LINK_2: begin
-          granule[g] = map_fcp_first[1];
+          granule[g] = beat_fcp_first[1];
           kind_class[g] = KIND_LINK[2:0];
         end
-        KIND_LINK_END: granule[g] = map_fcp_second[0];
+        KIND_LINK_END: granule[g] = beat_fcp_second[0];
         KIND_LINK_END_2: begin
-          granule[g] = map_fcp_second[1];
+          granule[g] = beat_fcp_second[1];
           kind_class[g] = KIND_LINK_END[2:0];
         end
         KIND_LINK_TAIL: begin
-          granule[g] = map_fcp_second[2];
+          granule[g] = beat_fcp_second[2];
           kind_class[g] = KIND_LINK_END[2:0];
         end
         default: granule[g] = {4{SYM_IDLE}};
@@ -111,8 +118,6 @@ module llx_tx_assemble
 
   // ASSEMBLY REGISTERS
   logic                              beat_valid;
-  logic [GRANULES-1:0][31:0]         beat_data;
-  logic [GRANULES-1:0][2:0]          beat_kind;
   logic [GRANULES-1:0]               beat_variant;
   logic [1:0]                        beat_xor_valid;
   logic [1:0]                        beat_xor_late;
@@ -130,8 +135,11 @@ module llx_tx_assemble
   end
 
   always_ff @(posedge clk) begin
-    beat_data <= granule;
-    beat_kind <= kind_class;
+    beat_placed <= placed;
+    beat_map_kind <= map_kind;
+    beat_fcp_first <= map_fcp_first;
+    beat_fcp_second <= map_fcp_second;
+    beat_carry <= carry;
     beat_variant <= map_variant;
     beat_xor_valid <= map_xor_valid;
     beat_xor_late <= map_xor_late;
@@ -171,7 +179,7 @@ module llx_tx_assemble
       covered[g] = 4'b0000;
       variant_ones[g] = '0;
       control[2*g +: 2] = 2'b00;
-      case ({1'b0, beat_kind[g]})
+      case ({1'b0, kind_class[g]})
         KIND_BODY: covered[g] = 4'b1111;
         KIND_START: begin
           covered[g] = 4'b1110;
@@ -196,13 +204,13 @@ module llx_tx_assemble
   end
 
   always_ff @(posedge clk) begin
-    crc_beat_data <= beat_data ^ early_xor;
+    crc_beat_data <= granule ^ early_xor;
     crc_beat_covered <= covered;
     crc_beat_variant <= variant_ones;
     crc_beat_control <= control;
     for (int g = 0; g < GRANULES; g++) begin
-      crc_beat_start[g] <= {1'b0, beat_kind[g]} == KIND_START;
-      crc_beat_end[g] <= {1'b0, beat_kind[g]} == KIND_ICRC;
+      crc_beat_start[g] <= {1'b0, kind_class[g]} == KIND_START;
+      crc_beat_end[g] <= {1'b0, kind_class[g]} == KIND_ICRC;
     end
     crc_beat_xor_valid <= beat_xor_valid & beat_xor_late;
     crc_beat_xor_granule <= beat_xor_granule;

@@ -113,6 +113,7 @@ module llx_tx_plan
   logic [2:0]             refresh_lane;
   logic                   refresh_now;
   logic [LANES-1:0]       refresh_due;
+  logic [15:0]            refresh_period;
 
   always_ff @(posedge clk) begin
     our_fccl_seen <= our_fccl;
@@ -126,19 +127,24 @@ module llx_tx_plan
       fccl_rise[lane] = our_fccl_seen[lane] - last_fccl[lane];
     end
     refresh_step = 17'(refresh_phase) + 17'd8;
-    refresh_now = refresh_step >= 17'(cfg_fc_refresh);
     refresh_due = refresh_now ? LANES'(1) << refresh_lane : '0;
   end
 
+  // The period is taken a cycle late, and whether the next step reaches it is found a cycle
+  // ahead from the period as it will be then, so that the turn leaves a register.
   always_ff @(posedge clk) begin
+    refresh_period <= cfg_fc_refresh;
     if (rst) begin
       refresh_phase <= '0;
       refresh_lane <= '0;
+      refresh_now <= 17'd8 >= 17'(cfg_fc_refresh);
     end else if (refresh_now) begin
-      refresh_phase <= 16'(refresh_step - 17'(cfg_fc_refresh));
+      refresh_phase <= 16'(refresh_step - 17'(refresh_period));
       refresh_lane <= refresh_lane + 3'd1;
+      refresh_now <= 18'(refresh_phase) + 18'd16 >= 18'(refresh_period) + 18'(cfg_fc_refresh);
     end else begin
       refresh_phase <= 16'(refresh_step);
+      refresh_now <= 18'(refresh_phase) + 18'd16 >= 18'(cfg_fc_refresh);
     end
   end
 
@@ -302,7 +308,8 @@ module llx_tx_plan
   logic [MAX_NEW-1:0][4:0]    need;
   logic [MAX_NEW-1:0][11:0]   beyond;
   logic [MAX_NEW-1:0]         arrived;
-  logic [6:0]                 window_ahead;
+  logic [MAX_NEW-1:0][7:0]    arrived_bound;
+  logic [MAX_NEW-1:0]         start_other;
   logic [4:0]                 planned_take;
   logic [4:0]                 planned_take_next;
   logic [1:0]                 start_count;
@@ -360,9 +367,12 @@ module llx_tx_plan
     // beyond the stored granules of the packets before it in the beat, which a start of the
     // packet takes in this beat. The buffer gives the granules present in the take cycle; the
     // beat in the take stage now is taken as it was planned, since a cut squashes this plan.
-    window_ahead = stream_ahead - 7'(planned_take);
+    // The window is counted modulo 128, so it also holds when the buffer shows fewer granules
+    // than the planned take. The buffer's count comes late: it meets two bounds formed from
+    // registers, and every other term of a start is formed apart from it.
     for (int j = 0; j < MAX_NEW; j++) begin
-      arrived[j] = 8'(window_ahead) >= 8'(stored_before[j]) + 8'(look[j]);
+      arrived_bound[j] = 8'(planned_take) + 8'(stored_before[j]) + 8'(look[j]);
+      arrived[j] = 8'(stream_ahead) >= arrived_bound[j] || stream_ahead < 7'(planned_take);
     end
 
     cont_stored = cont.data && cont.take != 5'd0;
@@ -372,23 +382,19 @@ module llx_tx_plan
       for (int i = 0; i < j; i++) begin
         ends_so_far[j] = ends_so_far[j] + 3'(ends_in_beat[i]);
       end
-      start[j] = beat_request && ahead_valid[j] && arrived[j] && start_fit[j]
-               && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1
-               && 32'(cont_stored) + j + 1 <= 2
-               && !((cont_stored_end || j > 0) && stored_end[j]);
+      start_other[j] = beat_request && ahead_valid[j] && start_fit[j]
+                     && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1
+                     && 32'(cont_stored) + j + 1 <= 2
+                     && !((cont_stored_end || j > 0) && stored_end[j]);
       if (j > 0) begin
-        start[j] = start[j] && start[j-1];
+        start_other[j] = start_other[j] && start_other[j-1];
       end
     end
+    start[0] = start_other[0] && arrived[0];
+    start[1] = start_other[1] && arrived[0] && arrived[1];
 
-    start_count = '0;
-    planned_take_next = cont.take;
-    for (int j = 0; j < MAX_NEW; j++) begin
-      start_count = start_count + 2'(start[j]);
-      if (start[j]) begin
-        planned_take_next = need[j];
-      end
-    end
+    start_count = {start[1], start[0] & ~start[1]};
+    planned_take_next = start[1] ? need[1] : (start[0] ? need[0] : cont.take);
   end
 
   always_ff @(posedge clk) begin
@@ -401,47 +407,48 @@ module llx_tx_plan
 
   // ENTRIES AHEAD
   // A cut returns to the entries of the beat in the take stage: those it planned, and the one
-  // after them, which the shift of that plan put first. The place of a new entry against the
-  // next head is formed for each number of starts, and the starts only select it.
+  // after them, which the shift of that plan put first. The next entries, their flags and the
+  // head are formed for each number of starts, and the starts, which come late, only select.
   entry_t [MAX_NEW-1:0]       planned_entry;
   logic [1:0]                 planned_count;
   logic [POINTER:0]           waiting;
   logic [POINTER:0]           waiting_after_cut;
-  logic [2:0][POINTER:0]      waiting_after;
-  logic [POINTER:0]           waiting_next;
-  entry_t [1:0]               ahead_shifted;
-  logic [1:0]                 push_slot;
+  entry_t [1:0]               cut_shifted;
+  logic [2:0][POINTER:0]      waiting_by;
+  entry_t [2:0][1:0]          ahead_by;
+  logic [2:0][1:0]            ahead_valid_by;
+  logic [2:0][POINTER:0]      head_by;
 
   always_comb begin
     waiting = tail - head;
     waiting_after_cut = tail - head_commit_next;
-    for (int k = 0; k < 3; k++) begin
-      waiting_after[k] = waiting - (POINTER + 1)'(k);
-    end
+    cut_shifted[0] = (commit_count == 2'd0) ? planned_entry[0] : planned_entry[1];
+    cut_shifted[1] = (planned_count == 2'd2 && commit_count == 2'd0) ? planned_entry[1] : ahead[0];
 
-    waiting_next = waiting;
-    ahead_shifted = ahead;
-    if (cut) begin
-      waiting_next = waiting_after_cut;
-      ahead_shifted[0] = (commit_count == 2'd0) ? planned_entry[0] : planned_entry[1];
-      ahead_shifted[1] = (planned_count == 2'd2 && commit_count == 2'd0) ? planned_entry[1] : ahead[0];
-    end else if (beat_request) begin
-      waiting_next = start_count[1] ? waiting_after[2] : (start_count[0] ? waiting_after[1] : waiting_after[0]);
-      case (start_count)
-        2'd0: ahead_shifted = ahead;
-        2'd1: ahead_shifted = {following[0], ahead[1]};
-        default: ahead_shifted = following;
+    for (int n = 0; n < 3; n++) begin
+      entry_t [1:0] shifted;
+      case (n)
+        0: shifted = ahead;
+        1: shifted = {following[0], ahead[1]};
+        default: shifted = following;
       endcase
-    end
-    for (int i = 0; i < 2; i++) begin
-      push_slot[i] = push_valid && waiting_next == (POINTER + 1)'(i);
+      if (cut) begin
+        shifted = cut_shifted;
+        waiting_by[n] = waiting_after_cut;
+        head_by[n] = head_commit_next;
+      end else begin
+        waiting_by[n] = waiting - (POINTER + 1)'(n);
+        head_by[n] = head + (POINTER + 1)'(n);
+      end
+      for (int i = 0; i < 2; i++) begin
+        ahead_by[n][i] = (push_valid && waiting_by[n] == (POINTER + 1)'(i)) ? push_entry : shifted[i];
+        ahead_valid_by[n][i] = waiting_by[n] + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      ahead[i] <= push_slot[i] ? push_entry : ahead_shifted[i];
-    end
+    ahead <= start[1] ? ahead_by[2] : (start[0] ? ahead_by[1] : ahead_by[0]);
     if (beat_request) begin
       planned_entry <= ahead;
       planned_count <= start_count;
@@ -458,15 +465,9 @@ module llx_tx_plan
       if (push_valid) begin
         tail <= tail + 1'b1;
       end
-      if (cut) begin
-        head <= head_commit_next;
-      end else if (beat_request) begin
-        head <= head + (POINTER + 1)'(start_count);
-      end
+      head <= start[1] ? head_by[2] : (start[0] ? head_by[1] : head_by[0]);
       head_commit <= head_commit_next;
-      for (int i = 0; i < 2; i++) begin
-        ahead_valid[i] <= waiting_next + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
-      end
+      ahead_valid <= start[1] ? ahead_valid_by[2] : (start[0] ? ahead_valid_by[1] : ahead_valid_by[0]);
     end
   end
 

@@ -227,16 +227,29 @@ module llx_tx_sched
   logic [LANES-1:0] drop_match;
   logic [LANES-1:0] taking;
 
+  // The count of the engine's lane is read a cycle ahead, from the counts after this cycle's
+  // hand-over, and kept in a register beside the engine's own.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      lane_count[e] <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (inject_lane[e] == 3'(lane)) begin
+          if (rst) begin
+            lane_count[e] <= '0;
+          end else if (accept && offer_hot[lane]) begin
+            lane_count[e] <= offer_count;
+          end else begin
+            lane_count[e] <= packet_count[lane];
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     drop_match = '0;
     for (int e = 0; e < 2; e++) begin
       looking[e] = armed_valid[e] & armed_last[e] & ~inject_done[e] & ~done_delayed[e] & ~done_later[e];
-      lane_count[e] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (armed_hot[e][lane]) begin
-          lane_count[e] = lane_count[e] | packet_count[lane];
-        end
-      end
       now_at[e] = lane_count[e] == armed_packet[e];
       next_at[e] = lane_count[e] == armed_packet_less[e];
       later_at[e] = lane_count[e] == armed_packet_less2[e];
@@ -289,14 +302,23 @@ module llx_tx_sched
   logic [LANES-1:0]       lane_ready;
   logic [LANES-1:0]       lane_fits;
 
+  assign taking = {LANES{accept}} & offer_hot;
+
+  // Both packets of a lane are judged and sized before the hand-over selects one of them.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      taking[lane] = accept & offer_hot[lane];
+      logic       head_fits;
+      logic       next_fits;
+      logic [7:0] head_blocks;
+      logic [7:0] next_blocks;
+      head_fits = !credit_none[lane] && pkt_granules[lane] <= credit_limit[lane];
+      next_fits = !credit_none[lane] && pkt_next_granules[lane] <= credit_limit[lane];
+      head_blocks = 8'((12'(pkt_granules[lane]) + 12'd17) >> 4);
+      next_blocks = 8'((12'(pkt_next_granules[lane]) + 12'd17) >> 4);
       lane_granules[lane] = taking[lane] ? pkt_next_granules[lane] : pkt_granules[lane];
       lane_ready[lane] = taking[lane] ? pkt_next_ready[lane] : pkt_ready[lane];
-      lane_fits[lane] = (taking[lane] && !offer_drop) ? credit_ample[lane]
-                                                      : !credit_none[lane] && lane_granules[lane] <= credit_limit[lane];
-      lane_blocks[lane] = 8'((12'(lane_granules[lane]) + 12'd17) >> 4);
+      lane_fits[lane] = taking[lane] ? (offer_drop ? next_fits : credit_ample[lane]) : head_fits;
+      lane_blocks[lane] = taking[lane] ? next_blocks : head_blocks;
       eligible[lane] = cfg_tx_enable & lane_ready[lane] & (drop_match[lane] | (room & lane_fits[lane]));
     end
     above = ~((last_hot << 1) - LANES'(1));
