@@ -29,13 +29,13 @@ synth:
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and is redone only when the
-# content of a script, a setting or the database before it has changed.
+# content of a script, a setting, a hook or the database before it has changed.
 # A stage's database is build/flow/STAGE.odb unless a third argument names
 # its outputs.
 define stage
 	@mkdir -p $(LOGS)
 	@$(STAMP) $(FLOW_BUILD)/$(1).stamp \
-	    --input flow/$(1).tcl $(SETUP) $(2) \
+	    --input flow/$(1).tcl $(SETUP) $(wildcard $(FLOW_HOOKS)/$(1).tcl) $(2) \
 	    --output $(if $(3),$(3),$(FLOW_BUILD)/$(1).odb) \
 	    -- sh -c '$(PNR) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }'
 endef
