@@ -69,6 +69,8 @@ module llx_regs
   logic        count_reading;
   logic [3:0]  count_select;
   logic [31:0] count_value;
+  logic [LANES-1:0][7:0] tx_region_base;
+  logic [LANES-1:0][8:0] tx_region_rows;
   logic [LANES-1:0][7:0] tx_desc_base;
   logic [LANES-1:0][8:0] tx_desc_size;
   logic [31:0]           cap_control;
@@ -114,8 +116,8 @@ module llx_regs
     .cfg_rx_flush        (cfg_rx_flush),
     .cfg_rx_region_base  (cfg_rx_region_base),
     .cfg_rx_region_rows  (cfg_rx_region_rows),
-    .cfg_tx_region_base  (cfg_tx_region_base),
-    .cfg_tx_region_rows  (cfg_tx_region_rows),
+    .cfg_tx_region_base  (tx_region_base),
+    .cfg_tx_region_rows  (tx_region_rows),
     .cfg_rx_desc_base    (cfg_rx_desc_base),
     .cfg_rx_desc_size    (cfg_rx_desc_size),
     .cfg_tx_desc_base    (tx_desc_base),
@@ -144,6 +146,8 @@ module llx_regs
   // Registers that only link logic reads far from here are copied on every link cycle, so that
   // the paths of that logic start from link registers. A write takes effect one link cycle later.
   always_ff @(posedge link_clock) begin
+    cfg_tx_region_base <= tx_region_base;
+    cfg_tx_region_rows <= tx_region_rows;
     cfg_tx_desc_base <= tx_desc_base;
     cfg_tx_desc_size <= tx_desc_size;
     cfg_cap_control <= cap_control;

@@ -65,7 +65,10 @@ module llx_rx_split
 
   assign head = entries[read_pointer];
   assign head_data = ~data_n[read_pointer];
-  assign head_valid = count != '0;
+  // Whether the queue holds a beat is kept in a register of its own, beside the count.
+  logic                    present;
+
+  assign head_valid = present;
   assign pop = head_valid & last;
   assign full = (count == COUNT_BITS'(DEPTH)) & ~pop;
   assign push = in_valid & ~full;
@@ -79,10 +82,12 @@ module llx_rx_split
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+      present <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
     end else begin
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      present <= count + COUNT_BITS'(push) - COUNT_BITS'(pop) != '0;
       read_pointer <= read_pointer + INDEX'(pop);
       write_pointer <= write_pointer + INDEX'(push);
     end

@@ -160,57 +160,51 @@ module llx_rxbuf_read
   transfer_t             choice;
   logic                  choice_any;
 
-  // The row and entry of each lane and the entries left before its region wraps are kept in
-  // registers, formed from the offsets as they are written.
+  // The entries left before each lane's region wraps are kept in a register, formed for every
+  // lane from its own offset, so that the choice starts from registers.
   logic [LANES-1:0][8:0] to_wrap;
-  logic [LANES-1:0][7:0] read_row_next;
-  logic [LANES-1:0][7:0] desc_offset_next;
-
-  always_ff @(posedge link_clock) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (link_reset) begin
-        lane_row[lane] <= cfg_region_base[lane];
-        lane_entry[lane] <= cfg_desc_base[lane];
-        to_wrap[lane] <= cfg_desc_size[lane];
-      end else begin
-        lane_row[lane] <= cfg_region_base[lane] + read_row_next[lane];
-        lane_entry[lane] <= cfg_desc_base[lane] + desc_offset_next[lane];
-        to_wrap[lane] <= cfg_desc_size[lane] - 9'(desc_offset_next[lane]);
-      end
-    end
-  end
+  logic [LANES-1:0]      desc_waiting;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [8:0] most;
+      lane_row[lane] = cfg_region_base[lane] + read_row[lane];
+      lane_entry[lane] = cfg_desc_base[lane] + desc_offset[lane];
       most = (sendable[lane] < to_wrap[lane]) ? sendable[lane] : to_wrap[lane];
       lane_count[lane] = (most > 9'(MOST)) ? 3'(MOST) : 3'(most);
+      desc_waiting[lane] = sendable[lane] != 9'd0 && to_wrap[lane] != 9'd0;
     end
   end
 
+  // Round robin from the lane after the last one served: the lowest candidate at or above the
+  // turn, else the lowest of all.
+  function automatic logic [LANES-1:0] first_from(logic [LANES-1:0] candidates, logic [2:0] turn);
+    logic [LANES-1:0] above;
+    logic [LANES-1:0] pool;
+    above = candidates & ({LANES{1'b1}} << turn);
+    pool = (above != '0) ? above : candidates;
+    return pool & ~(pool - LANES'(1));
+  endfunction
+
   always_comb begin
-    logic       word_found;
-    logic       desc_found;
-    logic [2:0] word_lane;
-    logic [2:0] desc_lane;
-    word_found = 1'b0;
-    desc_found = 1'b0;
+    logic [LANES-1:0] word_hot;
+    logic [LANES-1:0] desc_hot;
+    logic             word_found;
+    logic             desc_found;
+    logic [2:0]       word_lane;
+    logic [2:0]       desc_lane;
+    word_hot = first_from(readable, word_turn);
+    desc_hot = first_from(desc_waiting, desc_turn);
+    word_found = readable != '0;
+    desc_found = desc_waiting != '0;
     word_lane = '0;
     desc_lane = '0;
-    for (int step = 0; step < LANES; step++) begin
-      logic [2:0] lane;
-      lane = word_turn + 3'(step);
-      if (!word_found && readable[lane]) begin
-        word_found = 1'b1;
-        word_lane = lane;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word_hot[lane]) begin
+        word_lane = word_lane | 3'(lane);
       end
-    end
-    for (int step = 0; step < LANES; step++) begin
-      logic [2:0] lane;
-      lane = desc_turn + 3'(step);
-      if (!desc_found && lane_count[lane] != 3'd0) begin
-        desc_found = 1'b1;
-        desc_lane = lane;
+      if (desc_hot[lane]) begin
+        desc_lane = desc_lane | 3'(lane);
       end
     end
     choice.word = word_found;
@@ -271,15 +265,19 @@ module llx_rxbuf_read
                                                                    : 8'(sum);
   end
 
-  always_comb begin
-    read_row_next = read_row;
-    desc_offset_next = desc_offset;
-    if (fresh && selected.word) begin
-      read_row_next[selected.lane] = (9'(read_row[selected.lane]) + 9'd1 >= cfg_region_rows[selected.lane])
-                                   ? 8'd0 : read_row[selected.lane] + 8'd1;
-    end
-    if (fresh && selected.count != 3'd0) begin
-      desc_offset_next[selected.desc_lane] = desc_advance;
+  always_ff @(posedge link_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [9:0] sum;
+      logic [7:0] advanced;
+      sum = 10'(desc_offset[lane]) + 10'(selected.count);
+      advanced = (sum >= 10'(cfg_desc_size[lane])) ? 8'(sum - 10'(cfg_desc_size[lane])) : 8'(sum);
+      if (link_reset) begin
+        to_wrap[lane] <= cfg_desc_size[lane];
+      end else if (fresh && selected.count != 3'd0 && selected.desc_lane == 3'(lane)) begin
+        to_wrap[lane] <= cfg_desc_size[lane] - 9'(advanced);
+      end else begin
+        to_wrap[lane] <= cfg_desc_size[lane] - 9'(desc_offset[lane]);
+      end
     end
   end
 
@@ -298,14 +296,15 @@ module llx_rxbuf_read
       if (even_cycle) begin
         pending <= issue;
       end
-      read_row <= read_row_next;
-      desc_offset <= desc_offset_next;
       if (fresh) begin
         if (selected.word) begin
+          read_row[selected.lane] <= (9'(read_row[selected.lane]) + 9'd1 >= cfg_region_rows[selected.lane])
+                                   ? 8'd0 : read_row[selected.lane] + 8'd1;
           read_sequence[selected.lane] <= read_sequence[selected.lane] + 9'd1;
           word_turn <= selected.lane + 3'd1;
         end
         if (selected.count != 3'd0) begin
+          desc_offset[selected.desc_lane] <= desc_advance;
           sent <= sent_next;
           desc_turn <= selected.desc_lane + 3'd1;
         end

@@ -196,11 +196,16 @@ module llx_rxbuf_stage
     end
   end
 
-  // Rows of each lane, ready before the segments are matched to their lanes. They are kept in
-  // registers beside the row offset, with the sums for an advance formed ahead of it.
+  // Rows of each lane, ready before the segments are matched to their lanes
   logic [LANES-1:0][7:0] lane_row;
   logic [LANES-1:0][7:0] lane_next_row;
-  logic [LANES-1:0]      row_advance;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_row[lane] = cfg_region_base[lane] + write_row[lane];
+      lane_next_row[lane] = cfg_region_base[lane] + next_offset(write_row[lane], cfg_region_rows[lane]);
+    end
+  end
 
   // Per segment, from the one lane that owns it
   logic [SEGMENTS-1:0]       seg_stored;
@@ -308,31 +313,6 @@ module llx_rxbuf_stage
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (flush_ready[lane]) begin
         flush_lane = 3'(lane);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      row_advance[lane] = (flush && flush_lane == 3'(lane)) || lane_end[lane] >= 6'd32;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [7:0] row_after;
-      logic [7:0] row_after_next;
-      row_after = next_offset(write_row[lane], cfg_region_rows[lane]);
-      row_after_next = next_offset(row_after, cfg_region_rows[lane]);
-      if (rst) begin
-        lane_row[lane] <= cfg_region_base[lane];
-        lane_next_row[lane] <= cfg_region_base[lane] + next_offset(8'd0, cfg_region_rows[lane]);
-      end else if (row_advance[lane]) begin
-        lane_row[lane] <= cfg_region_base[lane] + row_after;
-        lane_next_row[lane] <= cfg_region_base[lane] + row_after_next;
-      end else begin
-        lane_row[lane] <= cfg_region_base[lane] + write_row[lane];
-        lane_next_row[lane] <= cfg_region_base[lane] + row_after;
       end
     end
   end

@@ -313,6 +313,9 @@ module llx_tx_plan
   logic [4:0]                 planned_take;
   logic [4:0]                 planned_take_next;
   logic [1:0]                 start_count;
+  logic [2:0][4:0]            take_by;
+  logic [4:0]                 take_first;
+  logic [4:0]                 take_both;
 
   logic [MAX_NEW-1:0][5:0]    stored_before;
   logic [MAX_NEW-1:0][5:0]    look;
@@ -335,6 +338,7 @@ module llx_tx_plan
   logic [2:0][MAX_NEW-1:0]    end_fits;
   logic [2:0][MAX_NEW-1:0]    stored_fits;
   logic [MAX_NEW-1:0]         start_fit;
+  logic [2:0][MAX_NEW-1:0][11:0] beyond_fits;
 
   always_comb begin
     boundary = cont.granules + {2'd0, fcp_count, 1'b0};
@@ -357,10 +361,14 @@ module llx_tx_plan
     ends_in_beat = fcp_count[1] ? end_fits[2] : (fcp_count[0] ? end_fits[1] : end_fits[0]);
     stored_end = fcp_count[1] ? stored_fits[2] : (fcp_count[0] ? stored_fits[1] : stored_fits[0]);
 
+    // The granules left beyond the beat are summed for each number of flow control packets.
     for (int j = 0; j < MAX_NEW; j++) begin
       icrc_end[j] = position[j+1] - 6'd2;
       need[j] = ((icrc_end[j] >= 6'd16) ? 5'd16 : icrc_end[j][4:0]) - 5'(shift) - 5'(2 * j);
-      beyond[j] = 12'(boundary) + beyond_sum[j];
+      for (int f = 0; f < 3; f++) begin
+        beyond_fits[f][j] = 12'(cont.granules) + 12'(2 * f) + beyond_sum[j];
+      end
+      beyond[j] = fcp_count[1] ? beyond_fits[2][j] : (fcp_count[0] ? beyond_fits[1][j] : beyond_fits[0][j]);
     end
 
     // A packet is planned only with LOOKAHEAD granules of it, or all of it, in the buffer
@@ -393,8 +401,14 @@ module llx_tx_plan
     start[0] = start_other[0] && arrived[0];
     start[1] = start_other[1] && arrived[0] && arrived[1];
 
+    // Each state that the starts select is formed for every count of starts. The counts with
+    // both packets arrived and with the first alone are picked from the other terms, and the
+    // arrivals pick between them last.
     start_count = {start[1], start[0] & ~start[1]};
-    planned_take_next = start[1] ? need[1] : (start[0] ? need[0] : cont.take);
+    take_by = {need[1], need[0], cont.take};
+    take_first = start_other[0] ? take_by[1] : take_by[0];
+    take_both = start_other[1] ? take_by[2] : take_first;
+    planned_take_next = arrived[0] ? (arrived[1] ? take_both : take_first) : take_by[0];
   end
 
   always_ff @(posedge clk) begin
@@ -418,6 +432,12 @@ module llx_tx_plan
   entry_t [2:0][1:0]          ahead_by;
   logic [2:0][1:0]            ahead_valid_by;
   logic [2:0][POINTER:0]      head_by;
+  entry_t [1:0]               ahead_first;
+  entry_t [1:0]               ahead_both;
+  logic [1:0]                 ahead_valid_first;
+  logic [1:0]                 ahead_valid_both;
+  logic [POINTER:0]           head_first;
+  logic [POINTER:0]           head_both;
 
   always_comb begin
     waiting = tail - head;
@@ -445,10 +465,17 @@ module llx_tx_plan
         ahead_valid_by[n][i] = waiting_by[n] + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
       end
     end
+
+    ahead_first = start_other[0] ? ahead_by[1] : ahead_by[0];
+    ahead_both = start_other[1] ? ahead_by[2] : ahead_first;
+    ahead_valid_first = start_other[0] ? ahead_valid_by[1] : ahead_valid_by[0];
+    ahead_valid_both = start_other[1] ? ahead_valid_by[2] : ahead_valid_first;
+    head_first = start_other[0] ? head_by[1] : head_by[0];
+    head_both = start_other[1] ? head_by[2] : head_first;
   end
 
   always_ff @(posedge clk) begin
-    ahead <= start[1] ? ahead_by[2] : (start[0] ? ahead_by[1] : ahead_by[0]);
+    ahead <= arrived[0] ? (arrived[1] ? ahead_both : ahead_first) : ahead_by[0];
     if (beat_request) begin
       planned_entry <= ahead;
       planned_count <= start_count;
@@ -465,45 +492,66 @@ module llx_tx_plan
       if (push_valid) begin
         tail <= tail + 1'b1;
       end
-      head <= start[1] ? head_by[2] : (start[0] ? head_by[1] : head_by[0]);
+      head <= arrived[0] ? (arrived[1] ? head_both : head_first) : head_by[0];
       head_commit <= head_commit_next;
-      ahead_valid <= start[1] ? ahead_valid_by[2] : (start[0] ? ahead_valid_by[1] : ahead_valid_by[0]);
+      ahead_valid <= arrived[0] ? (arrived[1] ? ahead_valid_both : ahead_valid_first)
+                                : ahead_valid_by[0];
     end
   end
 
   // NEXT STATE
   // A cut replaces the state with a plain boundary at the first packet that did not start, and
-  // the beat planned in the same cycle goes out empty.
-  shape_t      cont_next;
-  logic [10:0] cont_left_next;
-  logic        cont_bad_next;
-  logic        cont_variant_next;
-  logic [1:0]  cont_variant_granule_next;
+  // the beat planned in the same cycle goes out empty. The next state is formed for each number
+  // of starts, as the entries ahead are.
+  shape_t [2:0]      cont_by;
+  logic [2:0][10:0]  cont_left_by;
+  logic [2:0]        cont_bad_by;
+  logic [2:0]        cont_variant_by;
+  logic [2:0][1:0]   cont_variant_granule_by;
+  shape_t            cont_first;
+  shape_t            cont_both;
+  logic [10:0]       cont_left_first;
+  logic [10:0]       cont_left_both;
+  logic              cont_bad_first;
+  logic              cont_bad_both;
+  logic              cont_variant_first;
+  logic              cont_variant_both;
+  logic [1:0]        cont_variant_granule_first;
+  logic [1:0]        cont_variant_granule_both;
 
   always_comb begin
-    cont_next = SHAPE_NONE;
-    cont_left_next = cont_left;
-    cont_bad_next = cont_bad;
-    cont_variant_next = 1'b0;
-    cont_variant_granule_next = '0;
-    if (start_count != 2'd0) begin
-      for (int j = 0; j < MAX_NEW; j++) begin
-        if (start_count == 2'(j + 1)) begin
-          if (!beyond[j][11] && beyond[j] != 12'd0) begin
-            cont_next = data_shape(beyond[j][10:0]);
-          end
-          cont_left_next = beyond[j][10:0];
-          cont_bad_next = ahead[j].bad;
-          cont_variant_next = position[j] >= 6'd13;
-          cont_variant_granule_next = 2'(position[j] + 6'd3);
-        end
-      end
-    end else if (cont.data && cont_left >= 11'd17) begin
-      cont_next = data_shape(cont_left - 11'd16);
-      cont_left_next = cont_left - 11'd16;
+    cont_by[0] = SHAPE_NONE;
+    cont_left_by[0] = cont_left;
+    cont_bad_by[0] = cont_bad;
+    cont_variant_by[0] = 1'b0;
+    cont_variant_granule_by[0] = '0;
+    if (cont.data && cont_left >= 11'd17) begin
+      cont_by[0] = data_shape(cont_left - 11'd16);
+      cont_left_by[0] = cont_left - 11'd16;
     end else if (boundary == 5'd17) begin
-      cont_next = SHAPE_LINK;
+      cont_by[0] = SHAPE_LINK;
     end
+    for (int j = 0; j < MAX_NEW; j++) begin
+      cont_by[j+1] = SHAPE_NONE;
+      if (!beyond[j][11] && beyond[j] != 12'd0) begin
+        cont_by[j+1] = data_shape(beyond[j][10:0]);
+      end
+      cont_left_by[j+1] = beyond[j][10:0];
+      cont_bad_by[j+1] = ahead[j].bad;
+      cont_variant_by[j+1] = position[j] >= 6'd13;
+      cont_variant_granule_by[j+1] = 2'(position[j] + 6'd3);
+    end
+
+    cont_first = start_other[0] ? cont_by[1] : cont_by[0];
+    cont_both = start_other[1] ? cont_by[2] : cont_first;
+    cont_left_first = start_other[0] ? cont_left_by[1] : cont_left_by[0];
+    cont_left_both = start_other[1] ? cont_left_by[2] : cont_left_first;
+    cont_bad_first = start_other[0] ? cont_bad_by[1] : cont_bad_by[0];
+    cont_bad_both = start_other[1] ? cont_bad_by[2] : cont_bad_first;
+    cont_variant_first = start_other[0] ? cont_variant_by[1] : cont_variant_by[0];
+    cont_variant_both = start_other[1] ? cont_variant_by[2] : cont_variant_first;
+    cont_variant_granule_first = start_other[0] ? cont_variant_granule_by[1] : cont_variant_granule_by[0];
+    cont_variant_granule_both = start_other[1] ? cont_variant_granule_by[2] : cont_variant_granule_first;
   end
 
   always_ff @(posedge clk) begin
@@ -512,16 +560,20 @@ module llx_tx_plan
     end else if (cut) begin
       cont <= SHAPE_NONE;
     end else if (beat_request) begin
-      cont <= cont_next;
+      cont <= arrived[0] ? (arrived[1] ? cont_both : cont_first) : cont_by[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_request && !cut) begin
-      cont_left <= cont_left_next;
-      cont_bad <= cont_bad_next;
-      cont_variant <= cont_variant_next;
-      cont_variant_granule <= cont_variant_granule_next;
+      cont_left <= arrived[0] ? (arrived[1] ? cont_left_both : cont_left_first)
+                              : cont_left_by[0];
+      cont_bad <= arrived[0] ? (arrived[1] ? cont_bad_both : cont_bad_first)
+                             : cont_bad_by[0];
+      cont_variant <= arrived[0] ? (arrived[1] ? cont_variant_both : cont_variant_first)
+                                 : cont_variant_by[0];
+      cont_variant_granule <= arrived[0] ? (arrived[1] ? cont_variant_granule_both : cont_variant_granule_first)
+                                         : cont_variant_granule_by[0];
     end
   end
 
