@@ -265,16 +265,20 @@ module llx_rxbuf_read
                                                                    : 8'(sum);
   end
 
+  // After an advance the entries left are the size less the offset and the count, or, where
+  // that is not above zero and the offset wraps, the size less the wrapped offset.
   always_ff @(posedge link_clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [9:0] sum;
-      logic [7:0] advanced;
-      sum = 10'(desc_offset[lane]) + 10'(selected.count);
-      advanced = (sum >= 10'(cfg_desc_size[lane])) ? 8'(sum - 10'(cfg_desc_size[lane])) : 8'(sum);
+      logic [10:0] left;
+      logic [7:0]  wrapped;
+      logic [8:0]  left_wrapped;
+      left = 11'(cfg_desc_size[lane]) - 11'(desc_offset[lane]) - 11'(selected.count);
+      wrapped = desc_offset[lane] + 8'(selected.count) - 8'(cfg_desc_size[lane]);
+      left_wrapped = cfg_desc_size[lane] - 9'(wrapped);
       if (link_reset) begin
         to_wrap[lane] <= cfg_desc_size[lane];
       end else if (fresh && selected.count != 3'd0 && selected.desc_lane == 3'(lane)) begin
-        to_wrap[lane] <= cfg_desc_size[lane] - 9'(advanced);
+        to_wrap[lane] <= ($signed(left) <= 11'sd0) ? left_wrapped : 9'(left);
       end else begin
         to_wrap[lane] <= cfg_desc_size[lane] - 9'(desc_offset[lane]);
       end

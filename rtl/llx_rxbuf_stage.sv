@@ -424,14 +424,19 @@ module llx_rxbuf_stage
   // A fetch for bank 1 in the next cycle is not: a divider sync may turn its read slot into a write.
   logic pop_next;
 
+  // The free count is compared with each bound before the certain write of the next cycle,
+  // which comes later, adds its register, and the allocations of this beat, later still, pick.
   always_ff @(posedge clk) begin
     if (rst) begin
       pool_room <= '1;
     end else begin
-      logic [INDEX+1:0] next_free;
-      logic [COUNT-1:0] allocations;
-      next_free = (INDEX+2)'(free_count) - (INDEX+2)'(b_alloc_count) + (INDEX+2)'(pop[0]) + (INDEX+2)'(pop[1])
-                + (INDEX+2)'(pop_next);
+      logic [INDEX+1:0]       free_now;
+      logic [2*SEGMENTS+1:0]  at_least;
+      logic [COUNT-1:0]       allocations;
+      free_now = (INDEX+2)'(free_count) - (INDEX+2)'(b_alloc_count) + (INDEX+2)'(pop[0]) + (INDEX+2)'(pop[1]);
+      for (int m = 0; m <= 2 * SEGMENTS + 1; m++) begin
+        at_least[m] = free_now >= (INDEX+2)'(m);
+      end
       allocations = '0;
       for (int k = 0; k < SEGMENTS; k++) begin
         allocations = allocations + COUNT'(seg_alloc[k]);
@@ -439,7 +444,11 @@ module llx_rxbuf_stage
       for (int n = 0; n <= SEGMENTS; n++) begin
         logic [SEGMENTS:0] room_after;
         for (int a = 0; a <= SEGMENTS; a++) begin
-          room_after[a] = next_free >= (INDEX+2)'(n + a);
+          if (n + a == 0) begin
+            room_after[a] = 1'b1;
+          end else begin
+            room_after[a] = pop_next ? at_least[n + a - 1] : at_least[n + a];
+          end
         end
         pool_room[n] <= room_after[allocations];
       end
