@@ -292,7 +292,6 @@ module llx_tx_plan
   // transmit buffer shows two packets a beat, so a beat holds the stored granules of two
   // packets at most, and the stored part of one packet at most ends in it.
   logic [4:0]                 boundary;
-  logic [2:0]                 shift;
   logic [MAX_NEW:0][5:0]      span_sum;
   logic [MAX_NEW:0][6:0]      start_bound;
   logic [MAX_NEW:0][6:0]      end_bound;
@@ -307,15 +306,17 @@ module llx_tx_plan
   logic [MAX_NEW-1:0][5:0]    icrc_end;
   logic [MAX_NEW-1:0][4:0]    need;
   logic [MAX_NEW-1:0][11:0]   beyond;
-  logic [MAX_NEW-1:0]         arrived;
+  // The arrivals, which the buffer's late count decides, are kept as nets and select last,
+  // between states that are formed for both and for the first alone.
+  (* keep *) logic [MAX_NEW-1:0]         arrived;
   logic [MAX_NEW-1:0][7:0]    arrived_bound;
   logic [MAX_NEW-1:0]         start_other;
   logic [4:0]                 planned_take;
   logic [4:0]                 planned_take_next;
   logic [1:0]                 start_count;
   logic [2:0][4:0]            take_by;
-  logic [4:0]                 take_first;
-  logic [4:0]                 take_both;
+  (* keep *) logic [4:0]                 take_first;
+  (* keep *) logic [4:0]                 take_both;
 
   logic [MAX_NEW-1:0][5:0]    stored_before;
   logic [MAX_NEW-1:0][5:0]    look;
@@ -338,11 +339,20 @@ module llx_tx_plan
   logic [2:0][MAX_NEW-1:0]    end_fits;
   logic [2:0][MAX_NEW-1:0]    stored_fits;
   logic [MAX_NEW-1:0]         start_fit;
-  logic [2:0][MAX_NEW-1:0][11:0] beyond_fits;
+  // Synthesis would otherwise add the count of flow control packets into one sum ahead of
+  // these, which puts the count's compares in front of the adders.
+  (* keep *) logic [2:0][MAX_NEW-1:0][11:0] beyond_fits;
+  (* keep *) logic [2:0][MAX_NEW-1:0][6:0]  short_fits;
+  (* keep *) logic [2:0][MAX_NEW-1:0]       over_fits;
+  (* keep *) logic [2:0][MAX_NEW-1:0][4:0]  need_fits;
+  logic [2:0][MAX_NEW-1:0]       need_full;
+  logic [MAX_NEW-1:0][4:0]       need_part;
+  logic [MAX_NEW-1:0]            beyond_long;     // the entry leaves 18 or more from granule 0
+  logic [MAX_NEW-1:0][6:0]       beyond_short;    // the sum, where the entry does not
+  logic [MAX_NEW-1:0]            beyond_over;     // the sum of a long entry reaches 2048
 
   always_comb begin
     boundary = cont.granules + {2'd0, fcp_count, 1'b0};
-    shift = {1'b0, cont.offset} + {fcp_count, 1'b0};
 
     for (int j = 0; j <= MAX_NEW; j++) begin
       start_bound[j] = 7'd15 - {1'b0, span_sum[j]};
@@ -362,13 +372,35 @@ module llx_tx_plan
     stored_end = fcp_count[1] ? stored_fits[2] : (fcp_count[0] ? stored_fits[1] : stored_fits[0]);
 
     // The granules left beyond the beat are summed for each number of flow control packets.
+    // The shape of a packet that runs on needs the sum only up to 18: an entry that leaves 18
+    // or more from granule 0 leaves at least as many here, and only its top bits can carry
+    // into the sign, so the shape is formed from a narrow sum and a carry.
+    // The granules that a start takes from the buffer are those up to its ICRC end, at most 16,
+    // less the shift. Below 16 the flow control packets drop out of the difference, so only
+    // the bound depends on their number.
     for (int j = 0; j < MAX_NEW; j++) begin
+      logic [5:0] reach;
       icrc_end[j] = position[j+1] - 6'd2;
-      need[j] = ((icrc_end[j] >= 6'd16) ? 5'd16 : icrc_end[j][4:0]) - 5'(shift) - 5'(2 * j);
+      reach = {1'b0, cont.granules} + span_sum[j+1];
       for (int f = 0; f < 3; f++) begin
+        need_full[f][j] = reach + 6'(2 * f) >= 6'd18;
+      end
+      need_part[j] = 5'(reach) - 5'(cont.offset) - 5'(2 * j + 2);
+      for (int f = 0; f < 3; f++) begin
+        need_fits[f][j] = need_full[f][j] ? 5'd16 - 5'(cont.offset) - 5'(2 * f) - 5'(2 * j) : need_part[j];
+      end
+      need[j] = fcp_count[1] ? need_fits[2][j] : (fcp_count[0] ? need_fits[1][j] : need_fits[0][j]);
+      beyond_long[j] = !ahead[j].beyond[11] && ahead[j].beyond >= 12'd18;
+      for (int f = 0; f < 3; f++) begin
+        logic [6:0] added;
+        added = 7'(cont.granules) + 7'(2 * f) + 7'(span_sum[j]);
         beyond_fits[f][j] = 12'(cont.granules) + 12'(2 * f) + beyond_sum[j];
+        short_fits[f][j] = ahead[j].beyond[6:0] + added;
+        over_fits[f][j] = ahead[j].beyond[10:6] == 5'h1F && 7'(ahead[j].beyond[5:0]) + added >= 7'd64;
       end
       beyond[j] = fcp_count[1] ? beyond_fits[2][j] : (fcp_count[0] ? beyond_fits[1][j] : beyond_fits[0][j]);
+      beyond_short[j] = fcp_count[1] ? short_fits[2][j] : (fcp_count[0] ? short_fits[1][j] : short_fits[0][j]);
+      beyond_over[j] = fcp_count[1] ? over_fits[2][j] : (fcp_count[0] ? over_fits[1][j] : over_fits[0][j]);
     end
 
     // A packet is planned only with LOOKAHEAD granules of it, or all of it, in the buffer
@@ -432,12 +464,12 @@ module llx_tx_plan
   entry_t [2:0][1:0]          ahead_by;
   logic [2:0][1:0]            ahead_valid_by;
   logic [2:0][POINTER:0]      head_by;
-  entry_t [1:0]               ahead_first;
-  entry_t [1:0]               ahead_both;
-  logic [1:0]                 ahead_valid_first;
-  logic [1:0]                 ahead_valid_both;
-  logic [POINTER:0]           head_first;
-  logic [POINTER:0]           head_both;
+  (* keep *) entry_t [1:0]               ahead_first;
+  (* keep *) entry_t [1:0]               ahead_both;
+  (* keep *) logic [1:0]                 ahead_valid_first;
+  (* keep *) logic [1:0]                 ahead_valid_both;
+  (* keep *) logic [POINTER:0]           head_first;
+  (* keep *) logic [POINTER:0]           head_both;
 
   always_comb begin
     waiting = tail - head;
@@ -508,16 +540,16 @@ module llx_tx_plan
   logic [2:0]        cont_bad_by;
   logic [2:0]        cont_variant_by;
   logic [2:0][1:0]   cont_variant_granule_by;
-  shape_t            cont_first;
-  shape_t            cont_both;
-  logic [10:0]       cont_left_first;
-  logic [10:0]       cont_left_both;
-  logic              cont_bad_first;
-  logic              cont_bad_both;
-  logic              cont_variant_first;
-  logic              cont_variant_both;
-  logic [1:0]        cont_variant_granule_first;
-  logic [1:0]        cont_variant_granule_both;
+  (* keep *) shape_t            cont_first;
+  (* keep *) shape_t            cont_both;
+  (* keep *) logic [10:0]       cont_left_first;
+  (* keep *) logic [10:0]       cont_left_both;
+  (* keep *) logic              cont_bad_first;
+  (* keep *) logic              cont_bad_both;
+  (* keep *) logic              cont_variant_first;
+  (* keep *) logic              cont_variant_both;
+  (* keep *) logic [1:0]        cont_variant_granule_first;
+  (* keep *) logic [1:0]        cont_variant_granule_both;
 
   always_comb begin
     cont_by[0] = SHAPE_NONE;
@@ -533,8 +565,12 @@ module llx_tx_plan
     end
     for (int j = 0; j < MAX_NEW; j++) begin
       cont_by[j+1] = SHAPE_NONE;
-      if (!beyond[j][11] && beyond[j] != 12'd0) begin
-        cont_by[j+1] = data_shape(beyond[j][10:0]);
+      if (beyond_long[j]) begin
+        if (!beyond_over[j]) begin
+          cont_by[j+1] = data_shape(11'd18);
+        end
+      end else if (!beyond_short[j][6] && beyond_short[j] != 7'd0) begin
+        cont_by[j+1] = data_shape(11'(beyond_short[j]));
       end
       cont_left_by[j+1] = beyond[j][10:0];
       cont_bad_by[j+1] = ahead[j].bad;
