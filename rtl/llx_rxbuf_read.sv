@@ -160,41 +160,51 @@ module llx_rxbuf_read
   transfer_t             choice;
   logic                  choice_any;
 
+  // The entries left before each lane's region wraps are kept in a register, formed for every
+  // lane from its own offset, so that the choice starts from registers.
+  logic [LANES-1:0][8:0] to_wrap;
+  logic [LANES-1:0]      desc_waiting;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [8:0] to_wrap;
       logic [8:0] most;
       lane_row[lane] = cfg_region_base[lane] + read_row[lane];
       lane_entry[lane] = cfg_desc_base[lane] + desc_offset[lane];
-      to_wrap = cfg_desc_size[lane] - 9'(desc_offset[lane]);
-      most = (sendable[lane] < to_wrap) ? sendable[lane] : to_wrap;
+      most = (sendable[lane] < to_wrap[lane]) ? sendable[lane] : to_wrap[lane];
       lane_count[lane] = (most > 9'(MOST)) ? 3'(MOST) : 3'(most);
+      desc_waiting[lane] = sendable[lane] != 9'd0 && to_wrap[lane] != 9'd0;
     end
   end
 
+  // Round robin from the lane after the last one served: the lowest candidate at or above the
+  // turn, else the lowest of all.
+  function automatic logic [LANES-1:0] first_from(logic [LANES-1:0] candidates, logic [2:0] turn);
+    logic [LANES-1:0] above;
+    logic [LANES-1:0] pool;
+    above = candidates & ({LANES{1'b1}} << turn);
+    pool = (above != '0) ? above : candidates;
+    return pool & ~(pool - LANES'(1));
+  endfunction
+
   always_comb begin
-    logic       word_found;
-    logic       desc_found;
-    logic [2:0] word_lane;
-    logic [2:0] desc_lane;
-    word_found = 1'b0;
-    desc_found = 1'b0;
+    logic [LANES-1:0] word_hot;
+    logic [LANES-1:0] desc_hot;
+    logic             word_found;
+    logic             desc_found;
+    logic [2:0]       word_lane;
+    logic [2:0]       desc_lane;
+    word_hot = first_from(readable, word_turn);
+    desc_hot = first_from(desc_waiting, desc_turn);
+    word_found = readable != '0;
+    desc_found = desc_waiting != '0;
     word_lane = '0;
     desc_lane = '0;
-    for (int step = 0; step < LANES; step++) begin
-      logic [2:0] lane;
-      lane = word_turn + 3'(step);
-      if (!word_found && readable[lane]) begin
-        word_found = 1'b1;
-        word_lane = lane;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word_hot[lane]) begin
+        word_lane = word_lane | 3'(lane);
       end
-    end
-    for (int step = 0; step < LANES; step++) begin
-      logic [2:0] lane;
-      lane = desc_turn + 3'(step);
-      if (!desc_found && lane_count[lane] != 3'd0) begin
-        desc_found = 1'b1;
-        desc_lane = lane;
+      if (desc_hot[lane]) begin
+        desc_lane = desc_lane | 3'(lane);
       end
     end
     choice.word = word_found;
@@ -253,6 +263,26 @@ module llx_rxbuf_read
     sum = 10'(desc_offset[selected.desc_lane]) + 10'(selected.count);
     desc_advance = (sum >= 10'(cfg_desc_size[selected.desc_lane])) ? 8'(sum - 10'(cfg_desc_size[selected.desc_lane]))
                                                                    : 8'(sum);
+  end
+
+  // After an advance the entries left are the size less the offset and the count, or, where
+  // that is not above zero and the offset wraps, the size less the wrapped offset.
+  always_ff @(posedge link_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [10:0] left;
+      logic [7:0]  wrapped;
+      logic [8:0]  left_wrapped;
+      left = 11'(cfg_desc_size[lane]) - 11'(desc_offset[lane]) - 11'(selected.count);
+      wrapped = desc_offset[lane] + 8'(selected.count) - 8'(cfg_desc_size[lane]);
+      left_wrapped = cfg_desc_size[lane] - 9'(wrapped);
+      if (link_reset) begin
+        to_wrap[lane] <= cfg_desc_size[lane];
+      end else if (fresh && selected.count != 3'd0 && selected.desc_lane == 3'(lane)) begin
+        to_wrap[lane] <= ($signed(left) <= 11'sd0) ? left_wrapped : 9'(left);
+      end else begin
+        to_wrap[lane] <= cfg_desc_size[lane] - 9'(desc_offset[lane]);
+      end
+    end
   end
 
   always_ff @(posedge link_clock) begin

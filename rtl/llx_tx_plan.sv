@@ -113,6 +113,7 @@ module llx_tx_plan
   logic [2:0]             refresh_lane;
   logic                   refresh_now;
   logic [LANES-1:0]       refresh_due;
+  logic [15:0]            refresh_period;
 
   always_ff @(posedge clk) begin
     our_fccl_seen <= our_fccl;
@@ -126,19 +127,24 @@ module llx_tx_plan
       fccl_rise[lane] = our_fccl_seen[lane] - last_fccl[lane];
     end
     refresh_step = 17'(refresh_phase) + 17'd8;
-    refresh_now = refresh_step >= 17'(cfg_fc_refresh);
     refresh_due = refresh_now ? LANES'(1) << refresh_lane : '0;
   end
 
+  // The period is taken a cycle late, and whether the next step reaches it is found a cycle
+  // ahead from the period as it will be then, so that the turn leaves a register.
   always_ff @(posedge clk) begin
+    refresh_period <= cfg_fc_refresh;
     if (rst) begin
       refresh_phase <= '0;
       refresh_lane <= '0;
+      refresh_now <= 17'd8 >= 17'(cfg_fc_refresh);
     end else if (refresh_now) begin
-      refresh_phase <= 16'(refresh_step - 17'(cfg_fc_refresh));
+      refresh_phase <= 16'(refresh_step - 17'(refresh_period));
       refresh_lane <= refresh_lane + 3'd1;
+      refresh_now <= 18'(refresh_phase) + 18'd16 >= 18'(refresh_period) + 18'(cfg_fc_refresh);
     end else begin
       refresh_phase <= 16'(refresh_step);
+      refresh_now <= 18'(refresh_phase) + 18'd16 >= 18'(cfg_fc_refresh);
     end
   end
 
@@ -286,7 +292,6 @@ module llx_tx_plan
   // transmit buffer shows two packets a beat, so a beat holds the stored granules of two
   // packets at most, and the stored part of one packet at most ends in it.
   logic [4:0]                 boundary;
-  logic [2:0]                 shift;
   logic [MAX_NEW:0][5:0]      span_sum;
   logic [MAX_NEW:0][6:0]      start_bound;
   logic [MAX_NEW:0][6:0]      end_bound;
@@ -301,11 +306,17 @@ module llx_tx_plan
   logic [MAX_NEW-1:0][5:0]    icrc_end;
   logic [MAX_NEW-1:0][4:0]    need;
   logic [MAX_NEW-1:0][11:0]   beyond;
-  logic [MAX_NEW-1:0]         arrived;
-  logic [6:0]                 window_ahead;
+  // The arrivals, which the buffer's late count decides, are kept as nets and select last,
+  // between states that are formed for both and for the first alone.
+  (* keep *) logic [MAX_NEW-1:0]         arrived;
+  logic [MAX_NEW-1:0][7:0]    arrived_bound;
+  logic [MAX_NEW-1:0]         start_other;
   logic [4:0]                 planned_take;
   logic [4:0]                 planned_take_next;
   logic [1:0]                 start_count;
+  logic [2:0][4:0]            take_by;
+  (* keep *) logic [4:0]                 take_first;
+  (* keep *) logic [4:0]                 take_both;
 
   logic [MAX_NEW-1:0][5:0]    stored_before;
   logic [MAX_NEW-1:0][5:0]    look;
@@ -328,10 +339,20 @@ module llx_tx_plan
   logic [2:0][MAX_NEW-1:0]    end_fits;
   logic [2:0][MAX_NEW-1:0]    stored_fits;
   logic [MAX_NEW-1:0]         start_fit;
+  // Synthesis would otherwise add the count of flow control packets into one sum ahead of
+  // these, which puts the count's compares in front of the adders.
+  (* keep *) logic [2:0][MAX_NEW-1:0][11:0] beyond_fits;
+  (* keep *) logic [2:0][MAX_NEW-1:0][6:0]  short_fits;
+  (* keep *) logic [2:0][MAX_NEW-1:0]       over_fits;
+  (* keep *) logic [2:0][MAX_NEW-1:0][4:0]  need_fits;
+  logic [2:0][MAX_NEW-1:0]       need_full;
+  logic [MAX_NEW-1:0][4:0]       need_part;
+  logic [MAX_NEW-1:0]            beyond_long;     // the entry leaves 18 or more from granule 0
+  logic [MAX_NEW-1:0][6:0]       beyond_short;    // the sum, where the entry does not
+  logic [MAX_NEW-1:0]            beyond_over;     // the sum of a long entry reaches 2048
 
   always_comb begin
     boundary = cont.granules + {2'd0, fcp_count, 1'b0};
-    shift = {1'b0, cont.offset} + {fcp_count, 1'b0};
 
     for (int j = 0; j <= MAX_NEW; j++) begin
       start_bound[j] = 7'd15 - {1'b0, span_sum[j]};
@@ -350,19 +371,48 @@ module llx_tx_plan
     ends_in_beat = fcp_count[1] ? end_fits[2] : (fcp_count[0] ? end_fits[1] : end_fits[0]);
     stored_end = fcp_count[1] ? stored_fits[2] : (fcp_count[0] ? stored_fits[1] : stored_fits[0]);
 
+    // The granules left beyond the beat are summed for each number of flow control packets.
+    // The shape of a packet that runs on needs the sum only up to 18: an entry that leaves 18
+    // or more from granule 0 leaves at least as many here, and only its top bits can carry
+    // into the sign, so the shape is formed from a narrow sum and a carry.
+    // The granules that a start takes from the buffer are those up to its ICRC end, at most 16,
+    // less the shift. Below 16 the flow control packets drop out of the difference, so only
+    // the bound depends on their number.
     for (int j = 0; j < MAX_NEW; j++) begin
+      logic [5:0] reach;
       icrc_end[j] = position[j+1] - 6'd2;
-      need[j] = ((icrc_end[j] >= 6'd16) ? 5'd16 : icrc_end[j][4:0]) - 5'(shift) - 5'(2 * j);
-      beyond[j] = 12'(boundary) + beyond_sum[j];
+      reach = {1'b0, cont.granules} + span_sum[j+1];
+      for (int f = 0; f < 3; f++) begin
+        need_full[f][j] = reach + 6'(2 * f) >= 6'd18;
+      end
+      need_part[j] = 5'(reach) - 5'(cont.offset) - 5'(2 * j + 2);
+      for (int f = 0; f < 3; f++) begin
+        need_fits[f][j] = need_full[f][j] ? 5'd16 - 5'(cont.offset) - 5'(2 * f) - 5'(2 * j) : need_part[j];
+      end
+      need[j] = fcp_count[1] ? need_fits[2][j] : (fcp_count[0] ? need_fits[1][j] : need_fits[0][j]);
+      beyond_long[j] = !ahead[j].beyond[11] && ahead[j].beyond >= 12'd18;
+      for (int f = 0; f < 3; f++) begin
+        logic [6:0] added;
+        added = 7'(cont.granules) + 7'(2 * f) + 7'(span_sum[j]);
+        beyond_fits[f][j] = 12'(cont.granules) + 12'(2 * f) + beyond_sum[j];
+        short_fits[f][j] = ahead[j].beyond[6:0] + added;
+        over_fits[f][j] = ahead[j].beyond[10:6] == 5'h1F && 7'(ahead[j].beyond[5:0]) + added >= 7'd64;
+      end
+      beyond[j] = fcp_count[1] ? beyond_fits[2][j] : (fcp_count[0] ? beyond_fits[1][j] : beyond_fits[0][j]);
+      beyond_short[j] = fcp_count[1] ? short_fits[2][j] : (fcp_count[0] ? short_fits[1][j] : short_fits[0][j]);
+      beyond_over[j] = fcp_count[1] ? over_fits[2][j] : (fcp_count[0] ? over_fits[1][j] : over_fits[0][j]);
     end
 
     // A packet is planned only with LOOKAHEAD granules of it, or all of it, in the buffer
     // beyond the stored granules of the packets before it in the beat, which a start of the
     // packet takes in this beat. The buffer gives the granules present in the take cycle; the
     // beat in the take stage now is taken as it was planned, since a cut squashes this plan.
-    window_ahead = stream_ahead - 7'(planned_take);
+    // The window is counted modulo 128, so it also holds when the buffer shows fewer granules
+    // than the planned take. The buffer's count comes late: it meets two bounds formed from
+    // registers, and every other term of a start is formed apart from it.
     for (int j = 0; j < MAX_NEW; j++) begin
-      arrived[j] = 8'(window_ahead) >= 8'(stored_before[j]) + 8'(look[j]);
+      arrived_bound[j] = 8'(planned_take) + 8'(stored_before[j]) + 8'(look[j]);
+      arrived[j] = 8'(stream_ahead) >= arrived_bound[j] || stream_ahead < 7'(planned_take);
     end
 
     cont_stored = cont.data && cont.take != 5'd0;
@@ -372,23 +422,25 @@ module llx_tx_plan
       for (int i = 0; i < j; i++) begin
         ends_so_far[j] = ends_so_far[j] + 3'(ends_in_beat[i]);
       end
-      start[j] = beat_request && ahead_valid[j] && arrived[j] && start_fit[j]
-               && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1
-               && 32'(cont_stored) + j + 1 <= 2
-               && !((cont_stored_end || j > 0) && stored_end[j]);
+      start_other[j] = beat_request && ahead_valid[j] && start_fit[j]
+                     && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1
+                     && 32'(cont_stored) + j + 1 <= 2
+                     && !((cont_stored_end || j > 0) && stored_end[j]);
       if (j > 0) begin
-        start[j] = start[j] && start[j-1];
+        start_other[j] = start_other[j] && start_other[j-1];
       end
     end
+    start[0] = start_other[0] && arrived[0];
+    start[1] = start_other[1] && arrived[0] && arrived[1];
 
-    start_count = '0;
-    planned_take_next = cont.take;
-    for (int j = 0; j < MAX_NEW; j++) begin
-      start_count = start_count + 2'(start[j]);
-      if (start[j]) begin
-        planned_take_next = need[j];
-      end
-    end
+    // Each state that the starts select is formed for every count of starts. The counts with
+    // both packets arrived and with the first alone are picked from the other terms, and the
+    // arrivals pick between them last.
+    start_count = {start[1], start[0] & ~start[1]};
+    take_by = {need[1], need[0], cont.take};
+    take_first = start_other[0] ? take_by[1] : take_by[0];
+    take_both = start_other[1] ? take_by[2] : take_first;
+    planned_take_next = arrived[0] ? (arrived[1] ? take_both : take_first) : take_by[0];
   end
 
   always_ff @(posedge clk) begin
@@ -401,47 +453,61 @@ module llx_tx_plan
 
   // ENTRIES AHEAD
   // A cut returns to the entries of the beat in the take stage: those it planned, and the one
-  // after them, which the shift of that plan put first. The place of a new entry against the
-  // next head is formed for each number of starts, and the starts only select it.
+  // after them, which the shift of that plan put first. The next entries, their flags and the
+  // head are formed for each number of starts, and the starts, which come late, only select.
   entry_t [MAX_NEW-1:0]       planned_entry;
   logic [1:0]                 planned_count;
   logic [POINTER:0]           waiting;
   logic [POINTER:0]           waiting_after_cut;
-  logic [2:0][POINTER:0]      waiting_after;
-  logic [POINTER:0]           waiting_next;
-  entry_t [1:0]               ahead_shifted;
-  logic [1:0]                 push_slot;
+  entry_t [1:0]               cut_shifted;
+  logic [2:0][POINTER:0]      waiting_by;
+  entry_t [2:0][1:0]          ahead_by;
+  logic [2:0][1:0]            ahead_valid_by;
+  logic [2:0][POINTER:0]      head_by;
+  (* keep *) entry_t [1:0]               ahead_first;
+  (* keep *) entry_t [1:0]               ahead_both;
+  (* keep *) logic [1:0]                 ahead_valid_first;
+  (* keep *) logic [1:0]                 ahead_valid_both;
+  (* keep *) logic [POINTER:0]           head_first;
+  (* keep *) logic [POINTER:0]           head_both;
 
   always_comb begin
     waiting = tail - head;
     waiting_after_cut = tail - head_commit_next;
-    for (int k = 0; k < 3; k++) begin
-      waiting_after[k] = waiting - (POINTER + 1)'(k);
+    cut_shifted[0] = (commit_count == 2'd0) ? planned_entry[0] : planned_entry[1];
+    cut_shifted[1] = (planned_count == 2'd2 && commit_count == 2'd0) ? planned_entry[1] : ahead[0];
+
+    for (int n = 0; n < 3; n++) begin
+      entry_t [1:0] shifted;
+      case (n)
+        0: shifted = ahead;
+        1: shifted = {following[0], ahead[1]};
+        default: shifted = following;
+      endcase
+      if (cut) begin
+        shifted = cut_shifted;
+        waiting_by[n] = waiting_after_cut;
+        head_by[n] = head_commit_next;
+      end else begin
+        waiting_by[n] = waiting - (POINTER + 1)'(n);
+        head_by[n] = head + (POINTER + 1)'(n);
+      end
+      for (int i = 0; i < 2; i++) begin
+        ahead_by[n][i] = (push_valid && waiting_by[n] == (POINTER + 1)'(i)) ? push_entry : shifted[i];
+        ahead_valid_by[n][i] = waiting_by[n] + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
+      end
     end
 
-    waiting_next = waiting;
-    ahead_shifted = ahead;
-    if (cut) begin
-      waiting_next = waiting_after_cut;
-      ahead_shifted[0] = (commit_count == 2'd0) ? planned_entry[0] : planned_entry[1];
-      ahead_shifted[1] = (planned_count == 2'd2 && commit_count == 2'd0) ? planned_entry[1] : ahead[0];
-    end else if (beat_request) begin
-      waiting_next = start_count[1] ? waiting_after[2] : (start_count[0] ? waiting_after[1] : waiting_after[0]);
-      case (start_count)
-        2'd0: ahead_shifted = ahead;
-        2'd1: ahead_shifted = {following[0], ahead[1]};
-        default: ahead_shifted = following;
-      endcase
-    end
-    for (int i = 0; i < 2; i++) begin
-      push_slot[i] = push_valid && waiting_next == (POINTER + 1)'(i);
-    end
+    ahead_first = start_other[0] ? ahead_by[1] : ahead_by[0];
+    ahead_both = start_other[1] ? ahead_by[2] : ahead_first;
+    ahead_valid_first = start_other[0] ? ahead_valid_by[1] : ahead_valid_by[0];
+    ahead_valid_both = start_other[1] ? ahead_valid_by[2] : ahead_valid_first;
+    head_first = start_other[0] ? head_by[1] : head_by[0];
+    head_both = start_other[1] ? head_by[2] : head_first;
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      ahead[i] <= push_slot[i] ? push_entry : ahead_shifted[i];
-    end
+    ahead <= arrived[0] ? (arrived[1] ? ahead_both : ahead_first) : ahead_by[0];
     if (beat_request) begin
       planned_entry <= ahead;
       planned_count <= start_count;
@@ -458,51 +524,70 @@ module llx_tx_plan
       if (push_valid) begin
         tail <= tail + 1'b1;
       end
-      if (cut) begin
-        head <= head_commit_next;
-      end else if (beat_request) begin
-        head <= head + (POINTER + 1)'(start_count);
-      end
+      head <= arrived[0] ? (arrived[1] ? head_both : head_first) : head_by[0];
       head_commit <= head_commit_next;
-      for (int i = 0; i < 2; i++) begin
-        ahead_valid[i] <= waiting_next + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
-      end
+      ahead_valid <= arrived[0] ? (arrived[1] ? ahead_valid_both : ahead_valid_first)
+                                : ahead_valid_by[0];
     end
   end
 
   // NEXT STATE
   // A cut replaces the state with a plain boundary at the first packet that did not start, and
-  // the beat planned in the same cycle goes out empty.
-  shape_t      cont_next;
-  logic [10:0] cont_left_next;
-  logic        cont_bad_next;
-  logic        cont_variant_next;
-  logic [1:0]  cont_variant_granule_next;
+  // the beat planned in the same cycle goes out empty. The next state is formed for each number
+  // of starts, as the entries ahead are.
+  shape_t [2:0]      cont_by;
+  logic [2:0][10:0]  cont_left_by;
+  logic [2:0]        cont_bad_by;
+  logic [2:0]        cont_variant_by;
+  logic [2:0][1:0]   cont_variant_granule_by;
+  (* keep *) shape_t            cont_first;
+  (* keep *) shape_t            cont_both;
+  (* keep *) logic [10:0]       cont_left_first;
+  (* keep *) logic [10:0]       cont_left_both;
+  (* keep *) logic              cont_bad_first;
+  (* keep *) logic              cont_bad_both;
+  (* keep *) logic              cont_variant_first;
+  (* keep *) logic              cont_variant_both;
+  (* keep *) logic [1:0]        cont_variant_granule_first;
+  (* keep *) logic [1:0]        cont_variant_granule_both;
 
   always_comb begin
-    cont_next = SHAPE_NONE;
-    cont_left_next = cont_left;
-    cont_bad_next = cont_bad;
-    cont_variant_next = 1'b0;
-    cont_variant_granule_next = '0;
-    if (start_count != 2'd0) begin
-      for (int j = 0; j < MAX_NEW; j++) begin
-        if (start_count == 2'(j + 1)) begin
-          if (!beyond[j][11] && beyond[j] != 12'd0) begin
-            cont_next = data_shape(beyond[j][10:0]);
-          end
-          cont_left_next = beyond[j][10:0];
-          cont_bad_next = ahead[j].bad;
-          cont_variant_next = position[j] >= 6'd13;
-          cont_variant_granule_next = 2'(position[j] + 6'd3);
-        end
-      end
-    end else if (cont.data && cont_left >= 11'd17) begin
-      cont_next = data_shape(cont_left - 11'd16);
-      cont_left_next = cont_left - 11'd16;
+    cont_by[0] = SHAPE_NONE;
+    cont_left_by[0] = cont_left;
+    cont_bad_by[0] = cont_bad;
+    cont_variant_by[0] = 1'b0;
+    cont_variant_granule_by[0] = '0;
+    if (cont.data && cont_left >= 11'd17) begin
+      cont_by[0] = data_shape(cont_left - 11'd16);
+      cont_left_by[0] = cont_left - 11'd16;
     end else if (boundary == 5'd17) begin
-      cont_next = SHAPE_LINK;
+      cont_by[0] = SHAPE_LINK;
     end
+    for (int j = 0; j < MAX_NEW; j++) begin
+      cont_by[j+1] = SHAPE_NONE;
+      if (beyond_long[j]) begin
+        if (!beyond_over[j]) begin
+          cont_by[j+1] = data_shape(11'd18);
+        end
+      end else if (!beyond_short[j][6] && beyond_short[j] != 7'd0) begin
+        cont_by[j+1] = data_shape(11'(beyond_short[j]));
+      end
+      cont_left_by[j+1] = beyond[j][10:0];
+      cont_bad_by[j+1] = ahead[j].bad;
+      cont_variant_by[j+1] = position[j] >= 6'd13;
+      cont_variant_granule_by[j+1] = 2'(position[j] + 6'd3);
+    end
+
+    cont_first = start_other[0] ? cont_by[1] : cont_by[0];
+    cont_both = start_other[1] ? cont_by[2] : cont_first;
+    cont_left_first = start_other[0] ? cont_left_by[1] : cont_left_by[0];
+    cont_left_both = start_other[1] ? cont_left_by[2] : cont_left_first;
+    cont_bad_first = start_other[0] ? cont_bad_by[1] : cont_bad_by[0];
+    cont_bad_both = start_other[1] ? cont_bad_by[2] : cont_bad_first;
+    cont_variant_first = start_other[0] ? cont_variant_by[1] : cont_variant_by[0];
+    cont_variant_both = start_other[1] ? cont_variant_by[2] : cont_variant_first;
+    cont_variant_granule_first = start_other[0] ? cont_variant_granule_by[1] : cont_variant_granule_by[0];
+    cont_variant_granule_both = start_other[1] ? cont_variant_granule_by[2] : cont_variant_granule_first;
   end
 
   always_ff @(posedge clk) begin
@@ -511,16 +596,20 @@ module llx_tx_plan
     end else if (cut) begin
       cont <= SHAPE_NONE;
     end else if (beat_request) begin
-      cont <= cont_next;
+      cont <= arrived[0] ? (arrived[1] ? cont_both : cont_first) : cont_by[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_request && !cut) begin
-      cont_left <= cont_left_next;
-      cont_bad <= cont_bad_next;
-      cont_variant <= cont_variant_next;
-      cont_variant_granule <= cont_variant_granule_next;
+      cont_left <= arrived[0] ? (arrived[1] ? cont_left_both : cont_left_first)
+                              : cont_left_by[0];
+      cont_bad <= arrived[0] ? (arrived[1] ? cont_bad_both : cont_bad_first)
+                             : cont_bad_by[0];
+      cont_variant <= arrived[0] ? (arrived[1] ? cont_variant_both : cont_variant_first)
+                                 : cont_variant_by[0];
+      cont_variant_granule <= arrived[0] ? (arrived[1] ? cont_variant_granule_both : cont_variant_granule_first)
+                                         : cont_variant_granule_by[0];
     end
   end
 
