@@ -106,6 +106,17 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] 10000
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # SCAN
-# The scan outputs carry no function in this mode, only the last flop of each
-# chain, which the shift mode times.
+# With scan_en held low the chains' data carries no function in this mode. The
+# tester holds the scan inputs still, and each chain's first register may sit
+# in any clock tree, so the inputs are bounded as asynchronous inputs are, to
+# one period of the fastest clock, with no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 740.7
+set_false_path -hold -from [get_ports scan_in*]
+# The scan outputs show only the last register of each chain, which the shift
+# mode times. They get a delay so that every output is constrained, and their
+# paths are then taken out.
+set outside [at_mean_arrival clk_link]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# No function reaches the scan outputs in this mode.
 set_false_path -to [get_ports scan_out*]
