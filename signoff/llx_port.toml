@@ -1,5 +1,8 @@
 include = "signoff/llx_port.limits.toml"
 design = "design.json"
+# The block has about 180,000 cells, about twice the size that the tools' time-outs
+# are set for.
+patience = 3
 
 [files]
 synth = "build/flow/synth/llx_port.v"
