@@ -59,7 +59,9 @@ module llx_tx_path
   output logic [3:0][3:0]                   stat
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // The packet list keeps up with the transmit buffer's send queue, which reads up to sixteen
+  // packets ahead of the wire.
+  localparam int QUEUE_DEPTH = 16;
   localparam int POINTER = $clog2(QUEUE_DEPTH);
   localparam int MAX_NEW = 2;
 

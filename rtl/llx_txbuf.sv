@@ -155,8 +155,8 @@ module llx_txbuf
   logic [7:0]             read_issue;
   logic [7:0][7:0]        read_row;
   logic [7:0]             capture;
-  logic [7:0][1:0]        capture_entry;
-  logic [7:0][1:0]        head_entry;
+  logic [7:0][ENTRY_BITS-1:0] capture_entry;
+  logic [7:0][ENTRY_BITS-1:0] head_entry;
   logic [1:0][2:0]        window_lane;
   logic [1:0][3:0]        window_slot;
   logic [1:0]             window_half;

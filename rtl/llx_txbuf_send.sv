@@ -20,8 +20,8 @@ module llx_txbuf_send
 
   // POOL CONTROL
   output logic [7:0]             capture,
-  output logic [7:0][1:0]        capture_entry,
-  output logic [7:0][1:0]        head_entry,
+  output logic [7:0][ENTRY_BITS-1:0] capture_entry,
+  output logic [7:0][ENTRY_BITS-1:0] head_entry,
 
   // WINDOWS OF THIS TAKE: the head packet (0) and the one after it (1)
   input  logic [3:0]             stream_first,
@@ -110,8 +110,8 @@ module llx_txbuf_send
     end
   end
 
-  // The ready flag leaves out this cycle's take, which only frees entries, so the late take
-  // stays off its path.
+  // An entry freed by this cycle's take raises the ready flag at once. The queue never holds
+  // more than SEND_DEPTH packets, so the late take only reaches the flag's last gate.
   always_ff @(posedge clk) begin
     logic [INDEX:0] tail_next;
     tail_next = tail + (INDEX+1)'(sched_push);
@@ -122,17 +122,17 @@ module llx_txbuf_send
     end else begin
       tail <= tail_next;
       head <= head + (INDEX+1)'(advance);
-      sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH);
+      sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH) || advance != 2'd0;
     end
   end
 
   // POOL OCCUPANCY
-  // Each macro holds up to four quarters in read order, in a ring of entries. A read
+  // Each macro holds up to POOL_DEPTH quarters in read order, in a ring of entries. A read
   // issued in a read slot is captured at the end of the write slot after it. Each entry keeps
   // the send queue place of its packet.
   logic [7:0][HELD-1:0]        held;
-  logic [7:0][1:0]             read_pointer;
-  logic [7:0][1:0]             write_pointer;
+  logic [7:0][ENTRY_BITS-1:0]  read_pointer;
+  logic [7:0][ENTRY_BITS-1:0]  write_pointer;
   logic [7:0][1:0]             pops;
   logic [7:0]                  issued;
   logic [7:0][INDEX-1:0]       read_owner_next;
@@ -140,10 +140,10 @@ module llx_txbuf_send
   logic [7:0][POOL_DEPTH-1:0][INDEX-1:0] owner;
   logic [7:0][INDEX-1:0]       read_owner;
 
-  function automatic logic [1:0] ring_next(input logic [1:0] pointer, input logic [1:0] step);
-    logic [2:0] sum;
-    sum = 3'(pointer) + 3'(step);
-    return (sum >= 3'(POOL_DEPTH)) ? 2'(sum - 3'(POOL_DEPTH)) : sum[1:0];
+  function automatic logic [ENTRY_BITS-1:0] ring_next(input logic [ENTRY_BITS-1:0] pointer, input logic [1:0] step);
+    logic [ENTRY_BITS:0] sum;
+    sum = (ENTRY_BITS+1)'(pointer) + (ENTRY_BITS+1)'(step);
+    return (sum >= (ENTRY_BITS+1)'(POOL_DEPTH)) ? ENTRY_BITS'(sum - (ENTRY_BITS+1)'(POOL_DEPTH)) : ENTRY_BITS'(sum);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -184,7 +184,7 @@ module llx_txbuf_send
     for (int m = 0; m < 8; m++) begin
       read_owner[m] = owner[m][0];
       for (int e = 1; e < POOL_DEPTH; e++) begin
-        if (read_pointer[m] == 2'(e)) begin
+        if (read_pointer[m] == ENTRY_BITS'(e)) begin
           read_owner[m] = owner[m][e];
         end
       end
@@ -196,14 +196,17 @@ module llx_txbuf_send
   assign head_entry = read_pointer;
 
   // WALK
-  // The walk holds the next three packets whose quarters are not all read, each with the
+  // The walk holds the next WALK packets whose quarters are not all read, each with the
   // quarters read among its next eight. In each read slot every macro with room reads its
   // next quarter in send order, if that lies among them: the packet ahead of the others on
   // a macro keeps it until its quarters there are read, so each macro's pool stays in send
   // order. A packet leaves the walk once all its quarters are read and the ones ahead of it
   // have left. A packet enters in the write slot; a second read slot in turn (after a divider
   // sync) goes on with the packets held.
-  localparam int WALK = 3;
+  // Lanes a packet apart put up to five successive packets on the same macros, so the walk
+  // reaches past them to packets on the idle macros.
+  localparam int WALK = 5;
+  localparam int LEAVE = $clog2(WALK + 1);
 
   typedef struct packed {
     logic        open;
@@ -273,7 +276,7 @@ module llx_txbuf_send
   logic [WALK-1:0][7:0]  done_next;
   logic [WALK-1:0][3:0]  in_turn;        // quarters read in turn from the first
   logic [WALK-1:0]       finished;
-  logic [1:0]            leaving;
+  logic [LEAVE-1:0]      leaving;
 
   // Packets enter the walk in the write slot, after the last one held.
   always_comb begin
@@ -307,12 +310,16 @@ module llx_txbuf_send
     end
 
     for (int m = 0; m < 8; m++) begin
-      read_by[0][m] = read_slot && free[m] && wants[0][m];
-      read_by[1][m] = read_slot && free[m] && !holds[0][m] && wants[1][m];
-      read_by[2][m] = read_slot && free[m] && !holds[0][m] && !holds[1][m] && wants[2][m];
-      read_issue[m] = read_by[0][m] || read_by[1][m] || read_by[2][m];
-      read_row[m] = run[2].row;
-      read_owner_next[m] = run[2].owner;
+      logic ahead_holds;
+      ahead_holds = 1'b0;
+      read_issue[m] = 1'b0;
+      for (int k = 0; k < WALK; k++) begin
+        read_by[k][m] = read_slot && free[m] && !ahead_holds && wants[k][m];
+        read_issue[m] = read_issue[m] || read_by[k][m];
+        ahead_holds = ahead_holds || holds[k][m];
+      end
+      read_row[m] = run[WALK-1].row;
+      read_owner_next[m] = run[WALK-1].owner;
       for (int k = WALK - 1; k >= 0; k--) begin
         if (holds[k][m]) begin
           read_row[m] = ({1'b0, run[k].quarter[2:0]} + {1'b0, 3'(m) - run[k].macro} >= 4'd8) ? run[k].row_next
@@ -330,7 +337,12 @@ module llx_txbuf_send
       in_turn[k] = leading(done_next[k], reach_of(run[k]));
       finished[k] = run[k].open && run[k].left <= 9'd8 && (done_next[k] | ~covered[k]) == 8'hFF;
     end
-    leaving = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : !finished[2] ? 2'd2 : 2'd3;
+    leaving = LEAVE'(WALK);
+    for (int k = WALK - 1; k >= 0; k--) begin
+      if (!finished[k]) begin
+        leaving = LEAVE'(k);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -377,17 +389,28 @@ module llx_txbuf_send
   logic [10:0] front_reach;
   logic [7:0]  catch_up;
   logic [7:0]  left_gain;       // granules of the packets that left in the last read slot
-  logic [3:0][7:0] leave_sum;
+  logic [WALK:0][7:0] leave_sum;
+  logic [7:0]  gain;
   logic [7:0]  present;
   logic [7:0]  present_next;
 
   always_comb begin
+    logic [7:0] sum;
     front_reach = granules_at(run[0], 4'd0);
     catch_up = run[0].open ? 8'(front_reach - front_counted) : 8'd0;
+    sum = 8'(run[0].length - front_reach);
     leave_sum[0] = '0;
-    leave_sum[1] = 8'(run[0].length - front_reach);
-    leave_sum[2] = leave_sum[1] + 8'(run[1].length);
-    leave_sum[3] = leave_sum[2] + 8'(run[2].length);
+    leave_sum[1] = sum;
+    for (int k = 1; k < WALK; k++) begin
+      sum = sum + 8'(run[k].length);
+      leave_sum[k+1] = sum;
+    end
+    gain = '0;
+    for (int k = 1; k <= WALK; k++) begin
+      if (leaving == LEAVE'(k)) begin
+        gain = leave_sum[k];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -399,8 +422,8 @@ module llx_txbuf_send
     end else begin
       issued_position <= issued_position + left_gain + catch_up;
       taken_position <= taken_position + 8'(stream_take);
-      left_gain <= read_slot ? leave_sum[leaving] : 8'd0;
-      front_counted <= (!run[0].open || (read_slot && leaving != 2'd0)) ? 11'd0 : front_reach;
+      left_gain <= read_slot ? gain : 8'd0;
+      front_counted <= (!run[0].open || (read_slot && leaving != '0)) ? 11'd0 : front_reach;
     end
   end
 

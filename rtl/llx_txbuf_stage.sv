@@ -8,8 +8,8 @@ module llx_txbuf_stage
   // MACRO OUTPUTS, HELD FOR THE CYCLE AFTER A READ
   input  logic [1:0][511:0]      read_data,
   input  logic [7:0]             capture,
-  input  logic [7:0][1:0]        capture_entry,
-  input  logic [7:0][1:0]        head_entry,
+  input  logic [7:0][ENTRY_BITS-1:0] capture_entry,
+  input  logic [7:0][ENTRY_BITS-1:0] head_entry,
 
   // WINDOWS
   input  logic [1:0][2:0]        window_lane,
@@ -34,7 +34,7 @@ module llx_txbuf_stage
   always_ff @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
       for (int e = 0; e < POOL_DEPTH; e++) begin
-        if (capture[m] && capture_entry[m] == 2'(e)) begin
+        if (capture[m] && capture_entry[m] == ENTRY_BITS'(e)) begin
           pool[m][e] <= read_data[m / 4][128 * (m % 4) +: 128];
         end
       end
@@ -55,8 +55,8 @@ module llx_txbuf_stage
   logic [1:0][15:0][31:0] placed;
   logic [1:0][3:1][31:0]  window_rest_data;
 
-  function automatic logic [1:0] entry_after(input logic [1:0] entry, input logic rank);
-    return (rank && entry == 2'(POOL_DEPTH - 1)) ? 2'd0 : entry + 2'(rank);
+  function automatic logic [ENTRY_BITS-1:0] entry_after(input logic [ENTRY_BITS-1:0] entry, input logic rank);
+    return (rank && entry == ENTRY_BITS'(POOL_DEPTH - 1)) ? '0 : entry + ENTRY_BITS'(rank);
   endfunction
 
   always_comb begin
@@ -66,14 +66,14 @@ module llx_txbuf_stage
         logic       next;
         logic [2:0] macro;
         logic       rank;
-        logic [1:0] entry;
+        logic [ENTRY_BITS-1:0] entry;
         next = 4'(p) < window_slot[w];
         macro = {window_half[w] ^ next ^ window_lane[w][0], 2'(p / 4)};
         rank = (w == 1) && window_rank[macro];
         entry = entry_after(head_entry[macro], rank);
         merged[w][p] = pool[macro][0][p % 4];
         for (int e = 1; e < POOL_DEPTH; e++) begin
-          if (entry == 2'(e)) begin
+          if (entry == ENTRY_BITS'(e)) begin
             merged[w][p] = pool[macro][e][p % 4];
           end
         end
@@ -108,7 +108,7 @@ module llx_txbuf_stage
     beyond_macro = {~window_half[0] ^ window_lane[0][0], copy_quarter};
     beyond = pool[beyond_macro][0];
     for (int e = 1; e < POOL_DEPTH; e++) begin
-      if (head_entry[beyond_macro] == 2'(e)) begin
+      if (head_entry[beyond_macro] == ENTRY_BITS'(e)) begin
         beyond = pool[beyond_macro][e];
       end
     end

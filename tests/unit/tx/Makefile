@@ -20,7 +20,7 @@ CASE_credit_zero := +lanes=8 +packets=500 +credit_mode=3 +enable_after=300
 CASE_refresh := +lanes=4 +packets=4000 +fccl_mode=1 +refresh=64 +refresh_slack=64 +min_length=34 +max_length=66
 CASE_reset := +lanes=4 +packets=1500 +reset_at=777 +fccl_mode=1 +long_percent=5
 CASE_reset_inject := +inject_plan=2 +lanes=2 +packets=800 +reset_at=500 +request_mode=1
-CASE_inject := +inject_plan=1 +lanes=1 +ready_percent=25
+CASE_inject := +inject_plan=1 +lanes=1 +ready_period=4
 CASE_inject_random := +inject_plan=2 +lanes=4 +packets=1500 +long_percent=10 +request_mode=2
 CASE_pack1 := +lanes=1 +min_length=66 +max_length=66 +packets=12000 +measure_start=300 +measure_beats=4000 \
 	+stream_delay=4 +fccl_mode=1 +min_rate=100
@@ -72,9 +72,11 @@ rate: build-1
 	$(BUILD)/obj1/tb +test=rate34 $(RATE_34) | grep -E "FIGURE|PASS|FAIL"
 
 # Each mutation must end the run with a failure: a buffer that counts granules it does not hold, a
-# changed stream byte, a beat recorded one cycle late, and one pad stage too many in the RTL.
+# changed stream byte, a beat recorded one cycle late, and one pad stage too many in the RTL. The count
+# runs with few hand-overs, since a full packet list keeps more than its error in the stream.
 mutation: build-2
-	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 +seed=2 > $(BUILD)/mutation1.log 2>&1
+	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 +ready_percent=30 \
+	    +seed=2 > $(BUILD)/mutation1.log 2>&1
 	grep -q "stream_underrun\|stream take past the stream\|byte [0-9]* is" $(BUILD)/mutation1.log
 	! $(BUILD)/obj2/tb +test=mutation_byte +lanes=2 +packets=200 +mutate=2 > $(BUILD)/mutation2.log 2>&1
 	grep -q "byte 5 is" $(BUILD)/mutation2.log

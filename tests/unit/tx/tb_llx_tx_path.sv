@@ -63,6 +63,7 @@ module tb_llx_tx_path;
   int    request_mode = 0;       // 0 every cycle, 1 three in five, 2 random half, 3 one in a period
   int    request_period = 2;
   int    ready_percent = 100;
+  int    ready_period = 0;       // 0 ready at random by ready_percent, else one cycle in a period
   int    stream_delay = 4;
   int    stream_jitter = 0;
   int    credit_mode = 0;        // 0 plenty, 1 three blocks per lane, 2 late, 3 none then plenty
@@ -269,7 +270,8 @@ module tb_llx_tx_path;
     if (inject_plan == 1) begin
       // One lane, the lengths below. An engine needs a few cycles to arm its next injection
       // after an answer, so each engine's targets lie four packets apart, and the case takes
-      // hand-overs in about one cycle of four.
+      // a hand-over one cycle in four. Random ready cycles would let the packet list, which
+      // holds sixteen packets, take several in a row.
       add_injection(0, 10, 0, 3, 5, 1, 32'h11223344, 1);
       add_injection(0, 10, 0, 7, 0, 3, 32'h00000001, 1);
       add_injection(0, 10, 0, 11, 0, 5, 32'h0, 1);
@@ -635,7 +637,7 @@ module tb_llx_tx_path;
         pkt_next_ready[lane] <= lane_waiting[lane].size() > 1;
         pkt_next_granules[lane] <= lane_waiting[lane].size() > 1 ? 11'(packets[lane_waiting[lane][1]].granules()) : 11'd0;
       end
-      sched_ready <= 32'($urandom_range(99)) < ready_percent;
+      sched_ready <= (ready_period != 0) ? edge_count % ready_period == 0 : 32'($urandom_range(99)) < ready_percent;
       cfg_tx_enable <= edge_count >= enable_after;
 
       // stream counts for the next cycle and the one after
@@ -839,6 +841,7 @@ module tb_llx_tx_path;
     void'($value$plusargs("request_mode=%d", request_mode));
     void'($value$plusargs("request_period=%d", request_period));
     void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("ready_period=%d", ready_period));
     void'($value$plusargs("stream_delay=%d", stream_delay));
     void'($value$plusargs("stream_jitter=%d", stream_jitter));
     void'($value$plusargs("credit_mode=%d", credit_mode));
