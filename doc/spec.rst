@@ -144,12 +144,13 @@ a script has changed it).
 Transmit path
 -------------
 
-The scheduler hands packets from the transmit buffer to the send stream in round-robin order of the lanes that have
-a complete packet and enough credit. The beat assembly takes granules from the stream when the PCS asks for a beat,
-places the start symbol, the stored bytes shifted by one byte, room for both CRCs and the end symbol of up to
-``CRC_SLOTS + 1`` packets, and the flow control packets that are due. The CRC engine and the insertion of both CRCs
-follow at fixed latency, so the beat that a request asks for leaves the port 14 link cycles after it, and the bytes of
-a beat leave the transmit buffer unit 12 link cycles before the port. Scripts count on these figures.
+The scheduler hands packets from the transmit buffer to the send stream in round-robin order of the lanes that have a
+complete packet and enough credit, up to 16 packets ahead of the wire, and an injection matches a packet at its
+hand-over. The beat assembly takes granules from the stream when the PCS asks for a beat, places the start symbol, the
+stored bytes shifted by one byte, room for both CRCs and the end symbol of up to ``CRC_SLOTS + 1`` packets, and the
+flow control packets that are due. The CRC engine and the insertion of both CRCs follow at fixed latency, so the beat
+that a request asks for leaves the port 14 link cycles after it, and the bytes of a beat leave the transmit buffer
+unit 12 link cycles before the port. Scripts count on these figures.
 
 Credit protocol
 ---------------
@@ -234,4 +235,11 @@ Staging
 * Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
   shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
   (tests/unit/txbuf/staging_model.py).
+* Transmit with lanes a packet apart: a 66-byte packet covers almost half a row, so a lane one packet ahead of
+  another reads the other half of its row, and the half swap of odd lanes puts the two on the same macros. Lanes
+  served unevenly at start-up stay that way under round robin, and up to five successive packets then share four
+  macros while the other four idle. The buffer therefore reads far ahead of the take: the send queue and the
+  transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, and each
+  macro holds five quarters. The staging model gives full rate for seven and eight lanes a packet apart and 97% for
+  eight lanes at random granules, against 93%, 85% and 71% with eight packets, a walk of three and four quarters.
 * A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 16 link cycles of its last beat.

@@ -14,8 +14,10 @@ The take follows the transmit path: a beat of 16 wire granules holds the rest of
 next one, a packet takes two more wire granules than stored ones, the stored part of at most one packet ends in a
 beat, and a packet starts only with LOOKAHEAD granules of it, or all of it, present.
 
-Lane positions start at the beginning of each region unless --skew is given, in which case each lane starts at a
-random granule, which moves the lanes apart in the macros as uneven hand-overs do.
+Lane positions start at the beginning of each region. In the cases 'apart' each lane starts at a random granule, as
+uneven hand-overs leave the lanes, and in the cases 'packet apart' a random set of lanes starts one packet on, as
+lanes served once more at start-up do. With 66-byte packets such a lane reads the other half of its row, so the half
+swap of odd lanes puts it on the same macros as a lane of the other parity.
 """
 
 import argparse
@@ -43,7 +45,10 @@ class Quarter:
 
 def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, requests=None, perfect=False):
     rng = random.Random(seed)
-    position = [rng.randrange(5, 37) if skew else 0 for _ in range(lanes)]
+    if skew == 'packet':
+        position = [lengths[0] * rng.randrange(2) for _ in range(lanes)]
+    else:
+        position = [rng.randrange(5, 37) if skew else 0 for _ in range(lanes)]
     rest = [False] * lanes
     send = []
     quarters = []
@@ -216,9 +221,9 @@ def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, req
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--send-depth', type=int, default=8)
-    parser.add_argument('--walk', type=int, default=3, help='packets in the walk')
-    parser.add_argument('--pool-depth', type=int, default=4, help='quarters held per macro')
+    parser.add_argument('--send-depth', type=int, default=16)
+    parser.add_argument('--walk', type=int, default=5, help='packets in the walk')
+    parser.add_argument('--pool-depth', type=int, default=5, help='quarters held per macro')
     parser.add_argument('--lookahead', type=int, default=48)
     parser.add_argument('--in-order', action='store_true', help='read quarters strictly in send order')
     parser.add_argument('--delay', type=int, default=8, help='cycles from hand-over to a fair take')
@@ -234,6 +239,8 @@ def main():
         ('66-byte, 2 lanes apart', 2, [15], True, None, True),
         ('66-byte, 3 lanes apart', 3, [15], True, None, False),
         ('66-byte, 8 lanes apart', 8, [15], True, None, False),
+        ('66-byte, 7 lanes packet apart', 7, [15], 'packet', None, True),
+        ('66-byte, 8 lanes packet apart', 8, [15], 'packet', None, True),
         ('4122-byte, 1 lane', 1, [1029], False, None, False),
         ('66-194-byte, 8 lanes, 3 in 5', 8, list(range(15, 48)), False, three_in_five, False),
         ('mixed, 8 lanes', 8, list(range(5, 60)) + [257], False, None, False),
