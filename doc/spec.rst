@@ -237,7 +237,7 @@ Staging
   (tests/unit/txbuf/staging_model.py).
 * Transmit with lanes a packet apart: a 66-byte packet covers almost half a row, so a lane one packet ahead of
   another reads the other half of its row, and the half swap of odd lanes puts the two on the same macros. Lanes
-  served unevenly at start-up stay that way under round robin, and up to five successive packets then share four
+  served unevenly at start-up stay that way under round robin, and up to five packets of a round then share four
   macros while the other four idle. The buffer therefore reads far ahead of the take: the send queue and the
   transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, and each
   macro holds five quarters. The staging model gives full rate for seven and eight lanes a packet apart and 97% for

@@ -203,7 +203,7 @@ module llx_txbuf_send
   // order. A packet leaves the walk once all its quarters are read and the ones ahead of it
   // have left. A packet enters in the write slot; a second read slot in turn (after a divider
   // sync) goes on with the packets held.
-  // Lanes a packet apart put up to five successive packets on the same macros, so the walk
+  // Lanes a packet apart put up to five packets of a round on the same macros, so the walk
   // reaches past them to packets on the idle macros.
   localparam int WALK = 5;
   localparam int LEAVE = $clog2(WALK + 1);
