@@ -19,8 +19,9 @@ RATE_8 := +lanes=8 $(FULL)
 RATE_8_FC := +lanes=8 +length_min=15 +length_max=15 +fc=10 +max_waits=0
 RATE_1_SYNC := $(RATE_1) +sync=37
 RATE_2_APART := +lanes=2 +region_rows=64 +skew $(FULL)
-# Eight lanes whose first packets move them apart fall short of full rate (a figure only): the quarters
-# of a round of packets can load some macros more than the read slots allow.
+# Eight lanes whose first packets move them apart can fall short of full rate (a figure only): the
+# quarters of a round of packets can load some macros more than the read slots allow for longer than
+# the buffer reads ahead.
 RATE_8_APART := +lanes=8 +length_min=15 +length_max=15 +skew
 # Lengths of 66 to 194 bytes with beats requested three cycles in five.
 MIXED_8_3IN5 := +lanes=8 +length_min=15 +length_max=47 +request_mode=1
