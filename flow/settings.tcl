@@ -2,10 +2,10 @@
 # Outline in um: the bounding box, and the lower left corner of the notch in
 # its upper right corner. The core keeps core_margin from every die edge,
 # the notch's inner edges included.
-set die_width 414.6
-set die_height 373.1
-set notch_x 128.1
-set notch_y 185.6
+set die_width 424.9
+set die_height 375.6
+set notch_x 138.4
+set notch_y 188.1
 set core_margin 1.08
 # Routing keep-out over the notch starts this far inside it, so that the pins
 # on its inner edges keep their spacing to the keep-out.
