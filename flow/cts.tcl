@@ -147,10 +147,36 @@ proc launching_registers {inst} {
     dict keys $found
 }
 
-# Load pins of each clock's tree nets.
+# Whether a tree buffer stands behind a clock gate that synthesis inferred.
+# Such a net carries the clock only while the gate's enable is high, though
+# the timer gives it the same clock, so no memory may hang on it. The search
+# stops at the root cells, the divider gates among them.
+proc behind_gate {inst} {
+    global clock_root_cells
+    set cell $inst
+    while {1} {
+        set name [clean_name $cell]
+        foreach pattern $clock_root_cells {
+            if {[string match $pattern $name]} { return 0 }
+        }
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return 0 }
+        set cell [[$net getFirstOutput] getInst]
+    }
+}
+
+# Load pins of each clock's ungated tree nets.
 set tree_pins {}
+set gated_buffers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_buffers || [$inst isDoNotTouch]} continue
+    if {[behind_gate $inst]} {
+        incr gated_buffers
+        continue
+    }
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL"} continue
     set clocks [clocks_at $output]
@@ -159,6 +185,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} { dict lappend tree_pins $clocks $iterm }
     }
 }
+puts "macro clocks: $gated_buffers tree buffers behind inferred clock gates left out"
 
 # Hangs a memory pin on the net of a tree pin through a chain of buffers
 # along x, then y, the last beside the memory pin, since the memory loads its
@@ -343,6 +370,12 @@ foreach entry $macro_entries {
 }
 puts [format "macro clocks: %d buffers, lead %.1f to %.1f ps" $buffers \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+foreach entry $macro_entries {
+    set chain [dict get $entry chain]
+    if {[llength $chain] && [behind_gate [lindex $chain 0]]} {
+        error "a memory clock pin hangs behind an inferred clock gate: [[[dict get $entry pin] getInst] getName]"
+    }
+}
 
 # SCAN CLOCK
 # In shift mode scan_clk enters the link root through its select and reaches
