@@ -54,3 +54,48 @@ reason = "the else arm needs a second packet end in one part, and with one CRC s
 module = "llx_tx_sched"
 text = ["tx_credit[lane] <= dev_fccl_valid[lane] ? offer_credit : 12'd0;"]
 reason = "the 0 arm needs an offer taken on a lane with no flow control packet yet, and a packet that is not dropped is offered only within the device's credit, which such a lane does not have"
+
+# CROSSINGS
+# The link reset enters each ratio domain, and the register port reset the
+# register side, through a reset synchronizer.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_clocks.u_reset_half.stage", "u_clocks.u_reset_link.stage", "u_clocks.u_reset_quarter.stage"]
+reason = "asynchronous link reset, asserted at once and released through a two-stage synchronizer in each ratio domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_clocks.u_reset_reg.stage"]
+reason = "asynchronous register port reset, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_file.answer", "u_regs.u_file.quarter_down", "u_regs.u_port.request"]
+reason = "the handshake's request and answer, and the quarter side's reset flag, are levels that each enter a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.request_write", "u_regs.u_port.request_wdata", "u_regs.u_port.request_addr"]
+to = ["u_regs.u_file.access_write", "u_regs.u_file.access_wdata", "u_regs.u_file.access_addr"]
+reason = "held stable while the request is high; the quarter side loads them only once its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.access_addr", "u_regs.u_file.access_error", "u_regs.u_file.access_write", "u_regs.u_file.cfg_cap_control", "u_regs.u_file.cfg_fc_refresh", "u_regs.u_file.cfg_rx_enable", "u_regs.u_file.cfg_rx_flush", "u_regs.u_file.cfg_rx_max_bytes", "u_regs.u_file.cfg_tx_enable", "u_regs.u_file.link_value", "u_regs.u_file.rx_desc_region", "u_regs.u_file.rx_region", "u_regs.u_file.script_addr", "u_regs.u_file.script_control", "u_regs.u_file.timestamp_high", "u_regs.u_file.tx_desc_region", "u_regs.u_file.tx_region"]
+to = ["u_regs.u_port.reg_rdata"]
+reason = "the answer's read data is held stable while the answer is high; the register side samples it only once its synchronized answer has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.answer_error"]
+to = ["u_regs.u_port.reg_error"]
+reason = "held stable while the answer is high and sampled only once the synchronized answer has risen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_port.host_req"]
+to = ["scan_out"]
+reason = "the last register of the register side's scan chain drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk"
