@@ -51,8 +51,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Registers loaded under an enable get a kit clock gate in place of a hold multiplexer.
 set_clock_gating -cells ICGx2_ASAP7_75t_L
 
-synthesize
+# The inner stages and the hints guide the equivalence check and leave the
+# netlist as it is.
+synthesize -stages $out_dir/stages
 report_results
 write_netlist $out_dir/llx_port.v
+write_hints $out_dir/hints
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_design_area > $out_dir/area.rpt
