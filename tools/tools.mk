@@ -6,6 +6,7 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS
 GDS_MERGE := klayout -zz
 SIM4 := poppy sim
 RTL_LINT := gatesyn lint --rules chip --portable
+EQUIV = FILE_LIST=$(FILE_LIST) CRC_SLOTS=$(CRC_SLOTS) EQUIV_THREADS=$(THREADS) sh tools/equiv.sh
 
 FLOW_HOOKS := $(CURDIR)/tools/hooks
 export FLOW_HOOKS
