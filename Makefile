@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases pictures layout-picture \
-	test-model model reset-check bench early equiv signoff slack-gate ci
+	test-model model reset-check bench early equiv equiv-synth signoff slack-gate ci
 
 # SYNTHESIS
 synth:
@@ -139,6 +139,15 @@ reset-check:
 	@grep "RESET CHECK PASS" $(RESET_BUILD)/run.log
 	@python3 scripts/expect_failure.py --says "reset check" $(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb +no_sync
 
+# EQUIVALENCE
+# The routed netlist, and for a quicker look the synthesized one, against the
+# RTL, guided by the hints that synthesis leaves.
+equiv: gds
+	$(EQUIV) final $(FINAL)/llx_port.v $(FLOW_BUILD)/synth/hints
+
+equiv-synth: synth
+	$(EQUIV) synth $(NETLIST) $(FLOW_BUILD)/synth/hints
+
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/llx_port.toml
 
@@ -155,7 +164,7 @@ signoff: gds
 slack-gate: gds
 	python3 scripts/slack_gate.py $(LOGS)/finish.log signoff/pending
 
-ci: test-model check-cases reset-check bench gds slack-gate early check-floorplan
+ci: test-model check-cases reset-check bench gds equiv slack-gate early check-floorplan
 
 # The README's picture of the routed layout.
 layout-picture: gds
