@@ -376,7 +376,10 @@ A packet is cut, stored only up to the cut and marked bad, at the first of these
 
 * its length reaches the PktLen of its header plus the VCRC, without an end symbol (the rest up to the end symbol is dropped);
 * a start symbol comes before its end symbol;
-* its length reaches ``RX_MAX_BYTES`` without an end symbol;
+* it passes the longest legal length not above ``RX_MAX_BYTES`` (the largest ``4n + 2``) without an end symbol: it
+  is cut at the end of granule ``floor((RX_MAX_BYTES + 2) / 4) - 1``, counting its start symbol's granule as 0,
+  where that longest packet's end symbol would be. Limits of 62, 63 and 64 therefore all cut at granule 15, and a
+  limit of 66 at granule 16;
 * its lane region or the lane's descriptor region is full;
 * the receive buffer has no staging register free for the beat that brings it (see below).
 
@@ -603,7 +606,8 @@ engine, 0 or 1.
      - ``RX_MAX_BYTES``
      - RW
      - ``0000101A``
-     - bits 12:0 longest received packet in bytes (4122)
+     - bits 12:0 longest received packet in bytes (4122); a data packet is ``4n + 2`` bytes, so a value with bit 1
+       clear admits packets up to the next lower such length
    * - ``0x001C``
      - ``RX_FLUSH_CYCLES``
      - RW

@@ -223,8 +223,9 @@ The first synthesis of the whole RTL gave 221,000 cells at one slot and 239,000 
 80,000 (runs/trial_synthesis.rst). The kit's flip-flops have only an inverted output and synthesis keeps each
 register in its own polarity, so a register bit costs a flop and an inverter, and the block is dominated by wide
 registers: the 512-bit beats, the 1024-bit words and the staging. ``CRC_SLOTS`` is therefore 1, the setting nearest
-the target, and the workload runs 66-byte packets. A second pass cut each unit to about 173,000 cells in all (runs/),
-still twice the specification's figure, which stays an open item.
+the target, and the workload runs 66-byte packets. A second pass cut each unit to about 173,000 cells in all (runs/). The
+pipelining for the link clock and the deeper transmit staging then brought it to 192,074 (``make synth`` on the
+commit that sized the outline), still well over twice the specification's figure, which stays an open item.
 
 Staging
 -------
