@@ -50,30 +50,34 @@ module llx_txbuf_send
   localparam int INDEX = $clog2(SEND_DEPTH);
   localparam int HELD = $clog2(POOL_DEPTH + 1);
 
+  // REGION ENDS
+  // The row after each region, and the row after its base, are kept in registers so that the
+  // row steps of the walk start from flip-flops. The regions are static during traffic.
+  logic [LANES-1:0][8:0] region_end;
+  logic [LANES-1:0][7:0] base_after;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      region_end[lane] <= 9'(cfg_region_base[lane]) + cfg_region_rows[lane];
+      base_after[lane] <= (cfg_region_rows[lane] == 9'd1) ? cfg_region_base[lane] : cfg_region_base[lane] + 8'd1;
+    end
+  end
+
   function automatic logic [7:0] row_after(input logic [7:0] row, input logic [2:0] lane);
-    return (9'(row) + 9'd1 == 9'(cfg_region_base[lane]) + cfg_region_rows[lane]) ? cfg_region_base[lane] : row + 8'd1;
+    return (9'(row) + 9'd1 == region_end[lane]) ? cfg_region_base[lane] : row + 8'd1;
+  endfunction
+
+  // Two rows on, with both compares made at once.
+  function automatic logic [7:0] row_after_two(input logic [7:0] row, input logic [2:0] lane);
+    if (9'(row) + 9'd1 == region_end[lane]) begin
+      return base_after[lane];
+    end
+    return (9'(row) + 9'd2 == region_end[lane]) ? cfg_region_base[lane] : row + 8'd2;
   endfunction
 
   // Macro of a quarter, counted from the first row of its packet.
   function automatic logic [2:0] macro_of(input logic [2:0] quarter, input logic [2:0] lane);
     return {quarter[2] ^ lane[0], quarter[1:0]};
-  endfunction
-
-  // A mask of count macros in turn from a first one.
-  function automatic logic [7:0] macro_run(input logic [2:0] macro, input logic [3:0] count);
-    logic [15:0] ones;
-    if (count == 4'd0) begin
-      return 8'h00;
-    end
-    ones = (count >= 4'd8) ? 16'h00FF : 16'((17'h1 << count) - 17'd1);
-    ones = ones << macro;
-    return ones[15:8] | ones[7:0];
-  endfunction
-
-  // First quarter to read: the rest of the first quarter of a packet is in its lane register,
-  // or in the pool with the packet before it.
-  function automatic logic [8:0] first_quarter(input packet_t item);
-    return 9'(item.offset[4:2]) + 9'(item.from_lane || (item.follows && item.offset[1:0] != 2'd0));
   endfunction
 
   function automatic logic [8:0] last_quarter(input packet_t item);
@@ -158,15 +162,29 @@ module llx_txbuf_send
     issued_owner <= read_owner_next;
   end
 
+  // The late pops select among counts and pointers formed beforehand.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
+      logic [HELD-1:0] filled;
+      filled = held[m] + HELD'(issued[m]);
       if (rst) begin
         held[m] <= '0;
         read_pointer[m] <= '0;
         write_pointer[m] <= '0;
       end else begin
-        held[m] <= held[m] + HELD'(issued[m]) - HELD'(pops[m]);
-        read_pointer[m] <= ring_next(read_pointer[m], pops[m]);
+        case (pops[m])
+          2'd0: begin
+            held[m] <= filled;
+          end
+          2'd1: begin
+            held[m] <= filled - HELD'(1);
+            read_pointer[m] <= ring_next(read_pointer[m], 2'd1);
+          end
+          default: begin
+            held[m] <= filled - HELD'(2);
+            read_pointer[m] <= ring_next(read_pointer[m], 2'd2);
+          end
+        endcase
         write_pointer[m] <= ring_next(write_pointer[m], 2'(issued[m]));
       end
     end
@@ -226,18 +244,25 @@ module llx_txbuf_send
     return (run.left >= 9'd8) ? 4'd8 : 4'(run.left);
   endfunction
 
-  // The packet as it enters the walk.
+  // The packet as it enters the walk. The first quarter lies at most one on from the quarter of
+  // the offset, so the quarters left and the granules before it follow from the offset's low
+  // bits alone.
   function automatic run_t run_of(input packet_t item, input logic open, input logic [INDEX-1:0] place);
     run_t run;
+    logic skip;
+    logic wraps;
+    // the rest of the first quarter is in the lane register, or in the pool with the packet before it
+    skip = item.from_lane || (item.follows && item.offset[1:0] != 2'd0);
+    wraps = skip && item.offset[4:2] == 3'd7;
     run.open = open;
     run.lane = item.lane;
-    run.quarter = first_quarter(item);
-    run.row = (run.quarter >= 9'd8) ? row_after(item.row, item.lane) : item.row;
-    run.row_next = row_after(run.row, item.lane);
+    run.quarter = 9'(item.offset[4:2]) + 9'(skip);
+    run.row = wraps ? row_after(item.row, item.lane) : item.row;
+    run.row_next = wraps ? row_after_two(item.row, item.lane) : row_after(item.row, item.lane);
     run.macro = macro_of(run.quarter[2:0], item.lane);
-    run.left = last_quarter(item) + 9'd1 - run.quarter;
+    run.left = 9'((11'(item.offset[1:0]) + item.length - 11'd1) >> 2) + 9'd1 - 9'(skip);
     run.done = '0;
-    run.base = {1'b0, run.quarter, 2'b00} - 12'(item.offset);
+    run.base = {9'd0, skip, 2'b00} - 12'(item.offset[1:0]);
     run.length = item.length;
     run.owner = place;
     return run;
@@ -382,9 +407,8 @@ module llx_txbuf_send
   // and present one cycle later, when the reads are captured: those of the packets that left
   // the walk, and those of the first packet before its first quarter not read in turn (with
   // the rest of its first quarter, which is at hand in its lane register or in the pool).
-  // The pools and the walk can hold more than 128 granules ahead of the take.
-  logic [7:0]  issued_position;
-  logic [7:0]  taken_position;
+  // The pools and the walk can hold more than 128 granules ahead of the take. The count
+  // present is kept in its own register, so that the take's count leaves a flip-flop.
   logic [10:0] front_counted;   // granules of the first packet counted
   logic [10:0] front_reach;
   logic [7:0]  catch_up;
@@ -413,22 +437,20 @@ module llx_txbuf_send
     end
   end
 
+  assign present_next = present + left_gain + catch_up;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      issued_position <= '0;
-      taken_position <= '0;
+      present <= '0;
       left_gain <= '0;
       front_counted <= '0;
     end else begin
-      issued_position <= issued_position + left_gain + catch_up;
-      taken_position <= taken_position + 8'(stream_take);
+      present <= present_next - 8'(stream_take);
       left_gain <= read_slot ? gain : 8'd0;
       front_counted <= (!run[0].open || (read_slot && leaving != '0)) ? 11'd0 : front_reach;
     end
   end
 
-  assign present = issued_position - taken_position;
-  assign present_next = issued_position + left_gain + catch_up - taken_position;
   assign stream_count = present[7:6] != 2'd0 ? 6'd63 : present[5:0];
   assign stream_ahead = present_next[7] ? 7'd127 : present_next[6:0];
 
@@ -480,42 +502,57 @@ module llx_txbuf_send
   end
 
   // TAKE
-  logic [10:0] first_taken;
+  // Every term that does not depend on the take is formed from registers, so that the late take
+  // only meets small compares. A quarter d macros on from a packet's first one in the pool is
+  // passed once the take reaches the granule after it: for the head at 4 (d + 1) less the
+  // granules of its first pool quarter before its position, and for the second packet at the
+  // same count from its offset plus the head's granules left.
   logic [10:0] second_taken;
   logic        first_ends;
   logic        second_ends;
-  logic [8:0]  first_passed;
-  logic [8:0]  second_passed;
   logic [7:0]  first_pops;
   logic [7:0]  second_pops;
-  logic [10:0] second_position;
   logic        first_copies;
   logic        second_copies;
+  logic        first_short;              // the head ends within a take
+  logic [11:0] second_total;             // granules to the end of the second packet
+  logic [7:0][5:0] first_reach;          // take that passes the head's quarter on each macro
+  logic [7:0]  first_fits;               // that quarter ends within the head
+  logic [7:0][6:0] second_reach;
+  logic [7:0]  first_last;               // macro of the head's last quarter, when it pops on the end
+  logic [7:0]  second_last;
+  logic [10:0] second_start;             // the second packet's offset less the head's granules left
 
   always_comb begin
-    first_ends = first_open && 11'(stream_take) >= first_left;
-    first_taken = first_ends ? first_left : 11'(stream_take);
-    second_taken = first_ends ? 11'(stream_take) - first_left : 11'd0;
-    second_ends = first_ends && second_open && second_taken == second.length;
-    second_position = 11'(second.offset) + second_taken;
-
-    // quarters passed, and the last one when its packet ends and no follower keeps it
-    first_passed = 9'((first_position + first_taken) >> 2);
-    first_passed = (first_passed > first_pool) ? first_passed - first_pool : 9'd0;
-    if (first_ends && ends_inside(first) && !first_shares && first_end >= first_pool) begin
-      first_passed = first_passed + 9'd1;
-    end
-    second_passed = second_position[10:2];
-    second_passed = (second_passed > second_pool) ? second_passed - second_pool : 9'd0;
-    if (second_ends && ends_inside(second) && !second_shares && second_end >= second_pool) begin
-      second_passed = second_passed + 9'd1;
-    end
-    first_pops = first_open ? macro_run(macro_of(first_pool[2:0], first.lane), 4'(first_passed)) : 8'h00;
-    // A closed second packet pops nothing whatever its register holds, which is unknown until
-    // the send queue place behind the head has been written once after power-up.
-    second_pops = (first_ends && second_open) ? macro_run(macro_of(second_pool[2:0], second.lane), 4'(second_passed))
-                                              : 8'h00;
+    first_short = first_left[10:5] == 6'd0;
+    second_total = 12'(first_left) + 12'(second.length);
+    second_start = 11'(second.offset) - first_left;
     for (int m = 0; m < 8; m++) begin
+      logic [2:0] first_step;
+      logic [2:0] second_step;
+      first_step = 3'(m) - macro_of(first_pool[2:0], first.lane);
+      second_step = 3'(m) - macro_of(second_pool[2:0], second.lane);
+      first_reach[m] = {1'b0, first_step, 2'b00} + 6'd4 + {3'd0, first_rest, 2'b00} - 6'(first_position[1:0]);
+      first_fits[m] = first_left >= 11'(first_reach[m]);
+      second_reach[m] = {2'b00, second_step, 2'b00} + 7'd4
+                        + {4'd0, second_rest, 2'b00} - 7'(second.offset[1:0]) + 7'(first_left[4:0]);
+      first_last[m] = macro_of(first_end[2:0], first.lane) == 3'(m) && ends_inside(first) && !first_shares
+                      && first_end >= first_pool;
+      second_last[m] = macro_of(second_end[2:0], second.lane) == 3'(m) && ends_inside(second) && !second_shares
+                       && second_end >= second_pool;
+    end
+  end
+
+  always_comb begin
+    first_ends = first_open && first_short && stream_take >= first_left[4:0];
+    second_ends = first_ends && second_open && 12'(stream_take) == second_total;
+    second_taken = first_ends ? 11'(stream_take) - first_left : 11'd0;
+
+    for (int m = 0; m < 8; m++) begin
+      first_pops[m] = first_open && ((6'(stream_take) >= first_reach[m] && first_fits[m]) || (first_ends && first_last[m]));
+      // A closed second packet pops nothing whatever its register holds, which is unknown until
+      // the send queue place behind the head has been written once after power-up.
+      second_pops[m] = first_ends && second_open && (7'(stream_take) >= second_reach[m] || (second_ends && second_last[m]));
       pops[m] = 2'(first_pops[m]) + 2'(second_pops[m]);
     end
 
@@ -539,8 +576,11 @@ module llx_txbuf_send
   logic [INDEX:0]     count;
   packet_t [4:0]      ahead;
   logic [4:0]         ahead_open;
+  logic [3:0][8:0]    ahead_end;       // last quarters, formed ahead of the advance
+  logic               second_fresh;    // the packet after the head is handed over in this cycle
   packet_t [2:0]      next;            // the head and the two after it, as they stand after this cycle
   logic [2:0]         next_open;
+  logic [1:0][8:0]    next_end;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -554,14 +594,29 @@ module llx_txbuf_send
         next_open[k] = ahead_open[k + 2];
       end
     end
+    for (int k = 0; k < 2; k++) begin
+      next_end[k] = ahead_end[k];
+      if (advance == 2'd1) begin
+        next_end[k] = ahead_end[k + 1];
+      end else if (advance != 2'd0) begin
+        next_end[k] = ahead_end[k + 2];
+      end
+    end
   end
 
   always_comb begin
+    logic [8:0] pushed_end;
+    pushed_end = last_quarter(sched_packet);
     count = tail - head;
     ahead[0] = first;
     ahead[1] = second;
+    ahead_end[0] = first_end;
+    ahead_end[1] = second_end;
     for (int k = 2; k < 5; k++) begin
       ahead[k] = queue[INDEX'(head[INDEX-1:0] + INDEX'(k))];
+    end
+    for (int k = 2; k < 4; k++) begin
+      ahead_end[k] = last_quarter(ahead[k]);
     end
     for (int k = 0; k < 5; k++) begin
       ahead_open[k] = (INDEX+1)'(k) < count;
@@ -570,6 +625,12 @@ module llx_txbuf_send
         ahead_open[k] = 1'b1;
       end
     end
+    for (int k = 0; k < 4; k++) begin
+      if ((INDEX+1)'(k) == count && sched_push) begin
+        ahead_end[k] = pushed_end;
+      end
+    end
+    second_fresh = count == (INDEX+1)'(1) && sched_push;
   end
 
   always_ff @(posedge clk) begin
@@ -593,14 +654,17 @@ module llx_txbuf_send
   always_ff @(posedge clk) begin
     first <= next[0];
     second <= next[1];
-    first_end <= last_quarter(next[0]);
-    second_end <= last_quarter(next[1]);
+    first_end <= next_end[0];
+    second_end <= next_end[1];
     if (advance == 2'd0 && first_open) begin
       first_position <= first_position + 11'(stream_take);
       first_left <= first_left - 11'(stream_take);
+    end else if (advance == 2'd1 && second_fresh) begin
+      first_position <= 11'(sched_packet.offset) + second_taken;
+      first_left <= sched_packet.length - second_taken;
     end else if (advance == 2'd1) begin
-      first_position <= 11'(ahead[1].offset) + second_taken;
-      first_left <= ahead[1].length - second_taken;
+      first_position <= second_start + 11'(stream_take);
+      first_left <= 11'(second_total - 12'(stream_take));
     end else begin
       first_position <= 11'(next[0].offset);
       first_left <= next[0].length;
