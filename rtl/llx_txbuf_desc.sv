@@ -518,8 +518,6 @@ module llx_txbuf_desc
   logic                   last_valid;
   logic [2:0]             last_lane;
   desc_t                  head;
-  logic [14:0]            position;
-  logic [7:0]             position_row;
   logic [8:0]             rows;
   logic                   rounded;
   logic [14:0]            start;
@@ -533,21 +531,35 @@ module llx_txbuf_desc
     return (9'(row) + 9'd1 == count) ? 8'd0 : row + 8'd1;
   endfunction
 
+  // Each lane's start and first row are formed from its registers, so that the late lane
+  // choice only selects them.
+  logic [LANES-1:0]       lane_rounded;
+  logic [LANES-1:0][14:0] lane_start;
+  logic [LANES-1:0][7:0]  lane_start_row;
+  logic [LANES-1:0][7:0]  lane_row;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rounded[lane] = queue[lane][0].new_word && cursor[lane][4:0] != 5'd0;
+      lane_start[lane] = lane_rounded[lane] ? {cursor[lane][14:5] + 10'd1, 5'd0} : cursor[lane];
+      lane_start_row[lane] = lane_rounded[lane] ? row_after(cursor_row[lane], cfg_region_rows[lane]) : cursor_row[lane];
+      lane_row[lane] = cfg_region_base[lane] + lane_start_row[lane];
+    end
+  end
+
   always_comb begin
     head = queue[sched_lane][0];
-    position = cursor[sched_lane];
-    position_row = cursor_row[sched_lane];
     rows = cfg_region_rows[sched_lane];
-    rounded = head.new_word && position[4:0] != 5'd0;
-    start = rounded ? {position[14:5] + 10'd1, 5'd0} : position;
-    start_row = rounded ? row_after(position_row, rows) : position_row;
+    rounded = lane_rounded[sched_lane];
+    start = lane_start[sched_lane];
+    start_row = lane_start_row[sched_lane];
     finish = start + 15'(head.length);
     finish_sum = 9'(start_row) + 9'(finish[14:5] - start[14:5]);
     finish_row = (finish_sum >= rows) ? 8'(finish_sum - rows) : finish_sum[7:0];
     follows = last_valid && last_lane == sched_lane && !rounded;
 
     sched_packet.lane = sched_lane;
-    sched_packet.row = cfg_region_base[sched_lane] + start_row;
+    sched_packet.row = lane_row[sched_lane];
     sched_packet.offset = start[4:0];
     sched_packet.length = head.length;
     sched_packet.end_row = finish[14:5];
