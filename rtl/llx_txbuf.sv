@@ -156,7 +156,7 @@ module llx_txbuf
   logic [7:0][7:0]        read_row;
   logic [7:0]             capture;
   logic [7:0][ENTRY_BITS-1:0] capture_entry;
-  logic [7:0][ENTRY_BITS-1:0] head_entry;
+  logic [7:0][POOL_DEPTH-1:0] head_entry;
   logic [1:0][2:0]        window_lane;
   logic [1:0][3:0]        window_slot;
   logic [1:0]             window_half;

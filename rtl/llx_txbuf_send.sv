@@ -21,7 +21,7 @@ module llx_txbuf_send
   // POOL CONTROL
   output logic [7:0]             capture,
   output logic [7:0][ENTRY_BITS-1:0] capture_entry,
-  output logic [7:0][ENTRY_BITS-1:0] head_entry,
+  output logic [7:0][POOL_DEPTH-1:0] head_entry,
 
   // WINDOWS OF THIS TAKE: the head packet (0) and the one after it (1)
   input  logic [3:0]             stream_first,
@@ -106,6 +106,7 @@ module llx_txbuf_send
   logic [INDEX:0]           tail;
   logic [INDEX:0]           walk;
   logic [INDEX:0]           head;
+  logic [INDEX-1:0]         head_after;   // send queue place of the packet after the head
   logic [1:0]               advance;
 
   always_ff @(posedge clk) begin
@@ -122,10 +123,12 @@ module llx_txbuf_send
     if (rst) begin
       tail <= '0;
       head <= '0;
+      head_after <= INDEX'(1);
       sched_ready <= 1'b0;
     end else begin
       tail <= tail_next;
       head <= head + (INDEX+1)'(advance);
+      head_after <= head_after + INDEX'(advance);
       sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH) || advance != 2'd0;
     end
   end
@@ -135,7 +138,7 @@ module llx_txbuf_send
   // issued in a read slot is captured at the end of the write slot after it. Each entry keeps
   // the send queue place of its packet.
   logic [7:0][HELD-1:0]        held;
-  logic [7:0][ENTRY_BITS-1:0]  read_pointer;
+  logic [7:0][POOL_DEPTH-1:0]  read_pointer;   // one-hot
   logic [7:0][ENTRY_BITS-1:0]  write_pointer;
   logic [7:0][1:0]             pops;
   logic [7:0]                  issued;
@@ -169,7 +172,7 @@ module llx_txbuf_send
       filled = held[m] + HELD'(issued[m]);
       if (rst) begin
         held[m] <= '0;
-        read_pointer[m] <= '0;
+        read_pointer[m] <= POOL_DEPTH'(1);
         write_pointer[m] <= '0;
       end else begin
         case (pops[m])
@@ -178,11 +181,11 @@ module llx_txbuf_send
           end
           2'd1: begin
             held[m] <= filled - HELD'(1);
-            read_pointer[m] <= ring_next(read_pointer[m], 2'd1);
+            read_pointer[m] <= {read_pointer[m][POOL_DEPTH-2:0], read_pointer[m][POOL_DEPTH-1]};
           end
           default: begin
             held[m] <= filled - HELD'(2);
-            read_pointer[m] <= ring_next(read_pointer[m], 2'd2);
+            read_pointer[m] <= {read_pointer[m][POOL_DEPTH-3:0], read_pointer[m][POOL_DEPTH-1:POOL_DEPTH-2]};
           end
         endcase
         write_pointer[m] <= ring_next(write_pointer[m], 2'(issued[m]));
@@ -200,11 +203,9 @@ module llx_txbuf_send
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      read_owner[m] = owner[m][0];
-      for (int e = 1; e < POOL_DEPTH; e++) begin
-        if (read_pointer[m] == ENTRY_BITS'(e)) begin
-          read_owner[m] = owner[m][e];
-        end
+      read_owner[m] = '0;
+      for (int e = 0; e < POOL_DEPTH; e++) begin
+        read_owner[m] = read_owner[m] | (owner[m][e] & {INDEX{read_pointer[m][e]}});
       end
     end
   end
@@ -488,7 +489,7 @@ module llx_txbuf_send
     // The second packet's quarters wait behind the head's on the macros whose first quarter
     // belongs to another packet, except for a quarter that the two share.
     for (int m = 0; m < 8; m++) begin
-      window_rank[m] = read_owner[m] != INDEX'(head[INDEX-1:0] + INDEX'(1));
+      window_rank[m] = read_owner[m] != head_after;
     end
     if (second.follows && second.offset[1:0] != 2'd0) begin
       window_rank[macro_of(second.offset[4:2], second.lane)] = 1'b0;

@@ -9,7 +9,7 @@ module llx_txbuf_stage
   input  logic [1:0][511:0]      read_data,
   input  logic [7:0]             capture,
   input  logic [7:0][ENTRY_BITS-1:0] capture_entry,
-  input  logic [7:0][ENTRY_BITS-1:0] head_entry,
+  input  logic [7:0][POOL_DEPTH-1:0] head_entry,   // one-hot
 
   // WINDOWS
   input  logic [1:0][2:0]        window_lane,
@@ -55,8 +55,8 @@ module llx_txbuf_stage
   logic [1:0][15:0][31:0] placed;
   logic [1:0][3:1][31:0]  window_rest_data;
 
-  function automatic logic [ENTRY_BITS-1:0] entry_after(input logic [ENTRY_BITS-1:0] entry, input logic rank);
-    return (rank && entry == ENTRY_BITS'(POOL_DEPTH - 1)) ? '0 : entry + ENTRY_BITS'(rank);
+  function automatic logic [POOL_DEPTH-1:0] entry_after(input logic [POOL_DEPTH-1:0] entry, input logic rank);
+    return rank ? {entry[POOL_DEPTH-2:0], entry[POOL_DEPTH-1]} : entry;
   endfunction
 
   always_comb begin
@@ -66,16 +66,14 @@ module llx_txbuf_stage
         logic       next;
         logic [2:0] macro;
         logic       rank;
-        logic [ENTRY_BITS-1:0] entry;
+        logic [POOL_DEPTH-1:0] entry;
         next = 4'(p) < window_slot[w];
         macro = {window_half[w] ^ next ^ window_lane[w][0], 2'(p / 4)};
         rank = (w == 1) && window_rank[macro];
         entry = entry_after(head_entry[macro], rank);
-        merged[w][p] = pool[macro][0][p % 4];
-        for (int e = 1; e < POOL_DEPTH; e++) begin
-          if (entry == ENTRY_BITS'(e)) begin
-            merged[w][p] = pool[macro][e][p % 4];
-          end
+        merged[w][p] = '0;
+        for (int e = 0; e < POOL_DEPTH; e++) begin
+          merged[w][p] = merged[w][p] | (pool[macro][e][p % 4] & {32{entry[e]}});
         end
         if (window_rest[w] && !next && 2'(p / 4) == window_slot[w][3:2] && p % 4 != 0) begin
           merged[w][p] = window_rest_data[w][p % 4];
@@ -106,11 +104,9 @@ module llx_txbuf_stage
   always_comb begin
     logic [3:0][31:0] beyond;
     beyond_macro = {~window_half[0] ^ window_lane[0][0], copy_quarter};
-    beyond = pool[beyond_macro][0];
-    for (int e = 1; e < POOL_DEPTH; e++) begin
-      if (head_entry[beyond_macro] == ENTRY_BITS'(e)) begin
-        beyond = pool[beyond_macro][e];
-      end
+    beyond = '0;
+    for (int e = 0; e < POOL_DEPTH; e++) begin
+      beyond = beyond | (pool[beyond_macro][e] & {128{head_entry[beyond_macro][e]}});
     end
     for (int o = 1; o < 4; o++) begin
       copy[o] = copy_beyond[o] ? beyond[o] : merged[0][4 * copy_quarter + 4'(o)];
