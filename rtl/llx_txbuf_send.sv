@@ -89,8 +89,8 @@ module llx_txbuf_send
     return 2'(item.offset) + 2'(item.length) != 2'd0;
   endfunction
 
-  // Leading ones of a vector, at most a limit.
-  function automatic logic [3:0] leading(input logic [7:0] bits, input logic [3:0] limit);
+  // Leading ones of a vector.
+  function automatic logic [3:0] leading(input logic [7:0] bits);
     logic [3:0] count;
     count = 4'd8;
     for (int i = 7; i >= 0; i--) begin
@@ -98,7 +98,7 @@ module llx_txbuf_send
         count = 4'(i);
       end
     end
-    return (count > limit) ? limit : count;
+    return count;
   endfunction
 
   // SEND QUEUE
@@ -241,10 +241,6 @@ module llx_txbuf_send
     logic [INDEX-1:0] owner;
   } run_t;
 
-  function automatic logic [3:0] reach_of(input run_t run);
-    return (run.left >= 9'd8) ? 4'd8 : 4'(run.left);
-  endfunction
-
   // The packet as it enters the walk. The first quarter lies at most one on from the quarter of
   // the offset, so the quarters left and the granules before it follow from the offset's low
   // bits alone.
@@ -360,7 +356,8 @@ module llx_txbuf_send
       for (int i = 0; i < 8; i++) begin
         done_next[k][i] = run[k].done[i] || read_by[k][3'(i) + run[k].macro];
       end
-      in_turn[k] = leading(done_next[k], reach_of(run[k]));
+      // quarters read never lie past the packet's last one, so no cap is needed
+      in_turn[k] = leading(done_next[k]);
       finished[k] = run[k].open && run[k].left <= 9'd8 && (done_next[k] | ~covered[k]) == 8'hFF;
     end
     leaving = LEAVE'(WALK);
@@ -419,16 +416,28 @@ module llx_txbuf_send
   logic [7:0]  present;
   logic [7:0]  present_next;
 
+  // Lengths of the packets from the first on, summed in a tree.
+  function automatic logic [WALK:0][7:0] length_sums(input run_t [WALK-1:0] item);
+    logic [WALK:0][7:0] sums;
+    logic [7:0] pair;
+    pair = 8'(item[2].length) + 8'(item[3].length);
+    sums[0] = '0;
+    sums[1] = 8'(item[0].length);
+    sums[2] = sums[1] + 8'(item[1].length);
+    sums[3] = sums[2] + 8'(item[2].length);
+    sums[4] = sums[2] + pair;
+    sums[5] = sums[4] + 8'(item[4].length);
+    return sums;
+  endfunction
+
   always_comb begin
-    logic [7:0] sum;
+    logic [WALK:0][7:0] sums;
     front_reach = granules_at(run[0], 4'd0);
     catch_up = run[0].open ? 8'(front_reach - front_counted) : 8'd0;
-    sum = 8'(run[0].length - front_reach);
+    sums = length_sums(run);
     leave_sum[0] = '0;
-    leave_sum[1] = sum;
-    for (int k = 1; k < WALK; k++) begin
-      sum = sum + 8'(run[k].length);
-      leave_sum[k+1] = sum;
+    for (int k = 1; k <= WALK; k++) begin
+      leave_sum[k] = sums[k] - 8'(front_reach);
     end
     gain = '0;
     for (int k = 1; k <= WALK; k++) begin
@@ -438,7 +447,9 @@ module llx_txbuf_send
     end
   end
 
-  assign present_next = present + left_gain + catch_up;
+  // The first packet's granules counted are none while it is closed, so they are taken off
+  // ahead of its reach.
+  assign present_next = (present - 8'(front_counted) + left_gain) + (run[0].open ? 8'(front_reach) : 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
