@@ -51,28 +51,28 @@ module llx_txbuf_send
   localparam int HELD = $clog2(POOL_DEPTH + 1);
 
   // REGION ENDS
-  // The row after each region, and the row after its base, are kept in registers so that the
-  // row steps of the walk start from flip-flops. The regions are static during traffic.
-  logic [LANES-1:0][8:0] region_end;
-  logic [LANES-1:0][7:0] base_after;
+  // The last two rows of each region are kept in registers, so that a row step of the walk is
+  // a compare with a flip-flop. The regions are static during traffic.
+  logic [LANES-1:0][8:0] region_last;
+  logic [LANES-1:0][8:0] region_before_last;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      region_end[lane] <= 9'(cfg_region_base[lane]) + cfg_region_rows[lane];
-      base_after[lane] <= (cfg_region_rows[lane] == 9'd1) ? cfg_region_base[lane] : cfg_region_base[lane] + 8'd1;
+      region_last[lane] <= 9'(cfg_region_base[lane]) + cfg_region_rows[lane] - 9'd1;
+      region_before_last[lane] <= 9'(cfg_region_base[lane]) + cfg_region_rows[lane] - 9'd2;
     end
   end
 
   function automatic logic [7:0] row_after(input logic [7:0] row, input logic [2:0] lane);
-    return (9'(row) + 9'd1 == region_end[lane]) ? cfg_region_base[lane] : row + 8'd1;
+    return (9'(row) == region_last[lane]) ? cfg_region_base[lane] : row + 8'd1;
   endfunction
 
   // Two rows on, with both compares made at once.
   function automatic logic [7:0] row_after_two(input logic [7:0] row, input logic [2:0] lane);
-    if (9'(row) + 9'd1 == region_end[lane]) begin
-      return base_after[lane];
+    if (9'(row) == region_last[lane]) begin
+      return (cfg_region_rows[lane] == 9'd1) ? cfg_region_base[lane] : cfg_region_base[lane] + 8'd1;
     end
-    return (9'(row) + 9'd2 == region_end[lane]) ? cfg_region_base[lane] : row + 8'd2;
+    return (9'(row) == region_before_last[lane]) ? cfg_region_base[lane] : row + 8'd2;
   endfunction
 
   // Macro of a quarter, counted from the first row of its packet.
