@@ -540,19 +540,10 @@ module llx_txbuf_desc
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic wraps;
-      wraps = 9'(cursor_row[lane]) == cfg_region_rows[lane] - 9'd1;
       lane_rounded[lane] = queue[lane][0].new_word && cursor[lane][4:0] != 5'd0;
       lane_start[lane] = lane_rounded[lane] ? {cursor[lane][14:5] + 10'd1, 5'd0} : cursor[lane];
       lane_start_row[lane] = lane_rounded[lane] ? row_after(cursor_row[lane], cfg_region_rows[lane]) : cursor_row[lane];
-      // the row in the region and the one after it are summed side by side
-      if (!lane_rounded[lane]) begin
-        lane_row[lane] = cfg_region_base[lane] + cursor_row[lane];
-      end else if (wraps) begin
-        lane_row[lane] = cfg_region_base[lane];
-      end else begin
-        lane_row[lane] = cfg_region_base[lane] + cursor_row[lane] + 8'd1;
-      end
+      lane_row[lane] = cfg_region_base[lane] + lane_start_row[lane];
     end
   end
 
