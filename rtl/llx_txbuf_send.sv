@@ -526,7 +526,7 @@ module llx_txbuf_send
   logic [7:0]  second_pops;
   logic        first_copies;
   logic        second_copies;
-  logic        first_short;              // the head ends within a take
+  logic        first_short;              // the head has fewer granules left than a take can reach
   logic [11:0] second_total;             // granules to the end of the second packet
   logic [7:0][5:0] first_reach;          // take that passes the head's quarter on each macro
   logic [7:0]  first_fits;               // that quarter ends within the head
