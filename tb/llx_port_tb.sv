@@ -676,6 +676,7 @@ module llx_port_tb;
     packet.check_crc = 1'b1;
     packet.icrc_good = 1'b1;
     packet.vcrc_good = 1'b1;
+    packet.judge_vcrc = 1'b1;
     packet.check_vcrc_field = 1'b1;
     packet.vcrc_field = {packet.packet[length - 1], packet.packet[length - 2]};
     packet.ignore_credit = 1'b0;
@@ -996,7 +997,7 @@ module llx_port_tb;
     end
     if (desc[18] != packet.cut) fail($sformatf("lane %0d packet %0d cut flag %0d", v, packet.number, desc[18]));
     if (desc[19] != packet.ebp) fail($sformatf("lane %0d packet %0d EBP flag %0d", v, packet.number, desc[19]));
-    if (packet.check_crc && (desc[16] != packet.icrc_good || desc[17] != packet.vcrc_good))
+    if (packet.check_crc && (desc[16] != packet.icrc_good || (packet.judge_vcrc && desc[17] != packet.vcrc_good)))
       fail($sformatf("lane %0d packet %0d ICRC good %0d VCRC good %0d, expected %0d %0d", v, packet.number, desc[16],
                      desc[17], packet.icrc_good, packet.vcrc_good));
     if (packet.check_vcrc_field && desc[39:24] != packet.vcrc_field)
@@ -1802,6 +1803,34 @@ module llx_port_tb;
     end
   endtask
 
+  // A packet longer than the limit is cut at the end of granule (limit + 2) / 4 - 1 of its frame.
+  function automatic rx_packet rx_over_limit(int lane, int length, int limit);
+    rx_packet packet;
+    int last;
+    last = (limit + 2) / 4 - 1;
+    packet = rx_good(lane, length, -1);
+    packet.cut = 1'b1;
+    packet.length_low = last;
+    packet.length_high = last + 1;
+    packet.compare_bytes = 4 * last + 3;
+    packet.check_crc = 1'b0;
+    packet.check_vcrc_field = 1'b0;
+    return packet;
+  endfunction
+
+  // Sends a frame from the given granule of a fresh beat, with a flow control packet of its lane
+  // right behind it if asked, then idles to the end of the beat and one beat more.
+  task automatic send_at(rx_packet packet, int granule, bit link_after);
+    int ending;
+    wait_directed();
+    rx_granule = 0;
+    repeat (granule) push_idle();
+    dev_send(packet);
+    if (link_after) dev_push_fc(packet.lane);
+    ending = wire_q.size();
+    repeat ((16 - ending % 16) % 16 + 16) push_idle();
+  endtask
+
   task automatic push_tx(int lane, int length, bit new_word = 1'b0);
     tx_packet packet;
     packet = tx_new(lane, length, -1);
@@ -2378,6 +2407,7 @@ module llx_port_tb;
     reg_expect(A_TX_CORRUPTED, 5);
     reg_expect(A_TX_PACKETS, tx_data_seen);
     if (tx_data_seen != 26) fail($sformatf("%0d packets transmitted, expected 26", tx_data_seen));
+
   endtask
 
   // CAPTURE
@@ -2542,8 +2572,12 @@ module llx_port_tb;
   task automatic test_receive();
     int saved;
     int base_seen[LANES];
+    int cuts_sent;
+    int limits[5] = '{40, 42, 64, 66, 78};
+    int short_lengths[2] = '{22, 14};
     rx_packet packet;
-    watchdog_edges = 6000;
+    watchdog_edges = 12000;
+    cuts_sent = 3;
     set_refresh(64);
 
     // Eight flow control packets in one beat: each lane gets one block of credit.
@@ -2587,20 +2621,42 @@ module llx_port_tb;
     wait_directed();
     drain(1000);
 
-    // Cut at RX_MAX_BYTES, and a packet of exactly that length
+    // Packets shorter than 26 bytes are stored and marked bad, from every start granule. A flow control
+    // packet follows each, so that the beat holds a second end symbol close behind.
+    for (int g = 0; g < 16; g++) begin
+      foreach (short_lengths[i]) begin
+        packet = rx_good((g + 3 * i) % 8, short_lengths[i], -1);
+        packet.icrc_good = 1'b0;
+        packet.judge_vcrc = 1'b0;
+        send_at(packet, g, 1'b1);
+      end
+    end
+    wait_directed();
+    drain(1000);
+
+    // Cut at RX_MAX_BYTES, and a packet of exactly that length. With bit 1 of the limit clear, the longest
+    // packet within it is two bytes shorter.
     reg_write_ok(A_RX_MAX_BYTES, 66);
-    packet = rx_good(3, 98, -1);
-    packet.cut = 1'b1;
-    packet.length_low = 16;
-    packet.length_high = 17;
-    packet.compare_bytes = 66;
-    packet.check_crc = 1'b0;
-    packet.check_vcrc_field = 1'b0;
-    dev_directed.push_back(packet);
+    dev_directed.push_back(rx_over_limit(3, 98, 66));
     dev_directed.push_back(rx_good(3, 66, -1));
     dev_directed.push_back(rx_good(4, 34, -1));
     wait_directed();
     drain(1000);
+    reg_write_ok(A_RX_MAX_BYTES, 64);
+    dev_directed.push_back(rx_over_limit(5, 98, 64));
+    dev_directed.push_back(rx_good(5, 62, -1));
+    wait_directed();
+    drain(1000);
+    cuts_sent += 1;
+
+    // Cuts at RX_MAX_BYTES from every start granule
+    foreach (limits[i]) begin
+      reg_write_ok(A_RX_MAX_BYTES, limits[i]);
+      for (int g = 0; g < 16; g++) send_at(rx_over_limit((g + i) % 8, 98, limits[i]), g, 1'b0);
+      wait_directed();
+      drain(1000);
+      cuts_sent += 16;
+    end
     reg_write_ok(A_RX_MAX_BYTES, 32'h101A);
 
     // 26-byte packets: isolated beats with three packet ends, then a stream at three beats in five
@@ -2642,8 +2698,8 @@ module llx_port_tb;
     reg_expect(A_RX_PACKETS, rx_stored_sent);
     reg_expect(A_RX_BAD_ICRC, desc_bad_icrc);
     reg_expect(A_RX_BAD_VCRC, desc_bad_vcrc);
-    reg_expect(A_RX_CUT, 3);
-    if (desc_cut != 3) fail($sformatf("%0d descriptors marked cut, expected 3", desc_cut));
+    reg_expect(A_RX_CUT, cuts_sent);
+    if (desc_cut != cuts_sent) fail($sformatf("%0d descriptors marked cut, expected %0d", desc_cut, cuts_sent));
     check_counter(A_RX_LINK_PACKETS, dev_fc_good_sent - 8 * reset_settle_edges, dev_fc_good_sent, "RX_LINK_PACKETS");
     reg_expect(A_RX_BAD_LINK, 2);
     reg_expect(A_RX_DROPPED, rx_dropped_sent);

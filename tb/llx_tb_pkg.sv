@@ -138,7 +138,7 @@ package llx_tb_pkg;
     body[1] = {body[1][7:4], 4'h2};
     body[4] = {5'b0, 3'(words >> 8)};
     body[5] = 8'(words);
-    body[8] = opcode;
+    if (body.size() > 8) body[8] = opcode;
     return body;
   endfunction
 
@@ -230,6 +230,7 @@ package llx_tb_pkg;
     bit check_crc;
     bit icrc_good;
     bit vcrc_good;
+    bit judge_vcrc;         // 0: only the ICRC flag is judged
     bit cut;
     bit ebp;
     bit check_vcrc_field;
