@@ -2236,7 +2236,7 @@ module llx_port_tb;
     int saved;
     int low;
     int high;
-    watchdog_edges = 11000;
+    watchdog_edges = 18000;
 
     // Reset values
     reg_expect(A_ID, BLOCK_ID);
@@ -2288,6 +2288,24 @@ module llx_port_tb;
     reg_expect_error(1'b1, A_TX_DESC_REGION + 8, 32'h0001_0140);
     reg_expect(A_FC_REFRESH, 128);
     reg_expect(A_RX_REGION + 20, 32'h0000_20A0);
+
+    // The advertised credit is the smaller of the free blocks and the free descriptor entries.
+    set_region(A_RX_REGION, 3, 96, 80);
+    set_region(A_RX_DESC_REGION, 3, 96, 140);
+    reg_expect(A_RX_CREDIT + 12, 32'd140, 32'h0000_0FFF);
+    set_region(A_RX_DESC_REGION, 3, 40, 200);
+    reg_expect(A_RX_CREDIT + 12, 32'd160, 32'h0000_0FFF);
+    set_region(A_RX_DESC_REGION, 3, 96, 32);
+    set_region(A_RX_REGION, 3, 96, 32);
+    reg_expect(A_RX_CREDIT + 12, 32'd32, 32'h0000_0FFF);
+
+    // Neighbouring lanes swap their regions, so that a lane that used another's would collide with it.
+    for (int v = 0; v < LANES; v++) begin
+      set_region(A_RX_REGION, v, 32 * (v ^ 1), 32);
+      set_region(A_TX_REGION, v, 32 * (v ^ 1), 32);
+      set_region(A_RX_DESC_REGION, v, 32 * (v ^ 1), 32);
+      set_region(A_TX_DESC_REGION, v, 32 * (v ^ 1), 32);
+    end
 
     // Statistics after traffic
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 130));
