@@ -35,7 +35,8 @@ covers it.
      - serious
      - The buffer stores packets without the VCRC (11% spare), staging is at half-word grain, depths come from the
        staging cycle model.
-     - ``stress`` (``ana_ready`` low one half cycle in twenty, periodic ``div_sync``), rxbuf unit bench and model
+     - ``stress`` (``ana_ready`` low one half cycle in twenty, periodic ``div_sync``), ``receive`` (bursts on the
+       even lanes with a flush time of one cycle), rxbuf unit bench and model
    * - R4
      - The staging registers alone came to about 100,000 cells.
      - serious
@@ -69,7 +70,8 @@ covers it.
        analyzer stall.
      - serious
      - The advertised credit is the smaller of free blocks and free descriptor entries.
-     - ``backpressure`` (analyzer stall, credits reach zero, nothing lost)
+     - ``backpressure`` (analyzer stall, credits reach zero, nothing lost), ``registers`` (``RX_CREDIT`` with
+       either bound the smaller)
    * - R10
      - A link reset restarted the divider at a random phase against the neighbors.
      - serious

@@ -2714,6 +2714,21 @@ module llx_port_tb;
     end
     reg_write_ok(A_RX_MAX_BYTES, 32'h101A);
 
+    // A lane whose flush time is one cycle starts every packet in a new word, so bursts of 66-byte packets
+    // on the even lanes load the staging registers heavily. Each burst starts at another granule.
+    reg_write_ok(A_RX_FLUSH, 1);
+    cfg_flush = 1;
+    for (int b = 0; b < 3; b++) begin
+      wait_directed();
+      rx_granule = 0;
+      repeat (5 * b) push_idle();
+      for (int k = 0; k < 30; k++) dev_send(rx_good(2 * (k % 4), 66, -1));
+      wait_directed();
+      drain(1000);
+    end
+    reg_write_ok(A_RX_FLUSH, 32'h40);
+    cfg_flush = 64;
+
     // 26-byte packets: isolated beats with three packet ends, then a stream at three beats in five
     for (int k = 0; k < 8; k++) begin
       burst_lanes = '{k % 8, (k + 3) % 8, (k + 5) % 8};
