@@ -13,7 +13,7 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/place.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # REPAIR
 estimate_parasitics -placement
