@@ -157,8 +157,8 @@ Credit protocol
 
 Flow control follows the InfiniBand Architecture Specification, Volume 1, chapter 7 (link layer), section on flow
 control: per lane, the sender counts the blocks it has sent (FCTBS), the receiver counts the blocks it has received
-(ABR) and advertises a limit (FCCL = ABR + free blocks), all modulo 4096. We checked the protocol with two Murphi
-models before the RTL was written (model/murphi, run by ``make model``):
+(ABR) and advertises a limit (FCCL = ABR + free blocks), all modulo 4096. The protocol is checked with two Murphi
+models, written before the RTL (model/murphi, run by ``make model``):
 
 * a message model of both sides on two lanes, with the packets of each direction on one in-order wire, in which a
   flow control packet whose FCTBS disagrees with the blocks received is an error;

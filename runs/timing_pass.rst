@@ -1,7 +1,7 @@
 Placed setup pass on the link clock
 ===================================
 
-We pipelined and restructured the longest link paths outside the transmit buffer and judged each round by
+The longest link paths outside the transmit buffer were pipelined and restructured, each round judged by
 setup slack at SS after placement (``make place``, ``build/flow/place_timing.txt``). No timing exception was
 added. Every round kept the twelve top-level bench runs as before (all pass but ``backpressure``, which stays at
 94.53% for its own reason) and the unit benches of the units changed (``rx``, ``rxbuf``, ``tx``, ``ctrl``); the

@@ -5,7 +5,7 @@ The transmit buffer's send queue holds the packets handed over by the scheduler,
 quarters are not all read to issue the macro reads, and counts the granules present for the transmit path's take.
 The take comes back late in the same cycle and retires quarters from the pools and packets from the queue. Since the
 first setup pass (Placed setup pass on the link clock) the buffer reads further ahead for lanes a packet apart: a
-send queue of 16 packets, a walk of five and pools of five quarters, with a ready flag that sees the take. We judged
+send queue of 16 packets, a walk of five and pools of five quarters, with a ready flag that sees the take. Each round was judged
 each round, as before, by setup slack at SS after placement (``make place``), at 4 threads. No timing exception was
 added.
 
@@ -156,7 +156,7 @@ walk entry. Round 2 (616661d) adds the lanes' starts, the one-hot head entries a
 eight adders of the lane's first row back out.
 
 Between rounds 3 and 4 the transmit buffer lost 282 cells, yet the block gained 681 and placement ended with an
-eighth of the negative slack. We read the placed figures of one round as good to a few tens of ps and the cell
+eighth of the negative slack. The placed figures of one round are good to a few tens of ps and the cell
 counts to about 1,000 cells.
 
 The cell count missed the bound of about 2%: it grew by 5,802 cells (3.0%). The transmit buffer grew by 3,661
