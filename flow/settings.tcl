@@ -95,7 +95,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.68
-set cell_padding 1
+set cell_padding 2
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
