@@ -56,9 +56,18 @@ the outline leaves lay elsewhere. The standard cells grew by 21% from synthesis 
 buffers, timing repair) and by 13,448 hold buffers after it, so the free room that the 62% outline gives at the
 floorplan is about a third less by routing.
 
-Fix
----
+What followed
+-------------
 
-Placement is now routability-driven as well (``global_placement -routability_driven``): it swells cells in the
-congested bins and spreads the transmit buffer's logic into the free room of the arm. The result is in the runs
-table.
+Two placement changes were tried on this RTL from the same floorplan:
+
+* ``global_placement -routability_driven`` gave the same placement, figure for figure, because the placer had
+  already run its routability rounds (the log's routing estimate and ``New target density``) for routes this
+  overfull. The run was stopped after placement.
+* Two sites of padding in global placement (``cell_padding 2``) took the placer's routing estimate in the top 5% of
+  bins from 1.09 and 1.23 of capacity to 1.03 and 1.01 (horizontal, vertical) and placed WNS from -289.9 to
+  -278.6 ps, but the first global route then had 3,256 gcell edges over their adjusted capacity against 2,583. The
+  run was stopped there.
+
+The transmit buffer's setup pass (``timing_pass_2.rst``) then took most of the timing repair away, and with it
+much of the cell growth that crowded the arm. Both placement settings were run on that RTL: see full pass 3.

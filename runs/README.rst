@@ -1,0 +1,121 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the routed layout's at SS after the ECO stage, from the
+flow's final report (``make gds``), unless the stage says otherwise; hold is at FF. Overflow is the global
+router's count of gcell edges over their adjusted capacity. Area is the standard cells and macros as placed or
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - before 85387c0
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - trial_synthesis.rst
+   * - second pass on size
+     - a9034b6
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slim_pass.rst
+   * - first routed layout
+     - a9034b6
+     - GDS
+     - -294
+     - not recorded
+     - +1.7
+     - not recorded
+     - 0
+     - not recorded
+     - slim_pass.rst
+   * - full pass 1
+     - 7df1b70 with the memory clock bound of 6ccedac
+     - GDS
+     - -334.0
+     - -443.4
+     - +0.9
+     - 1,188 edges, all with free tracks
+     - 0
+     - 71,726
+     - full_pass_1.rst
+   * - SLVT clock trees
+     - eed9f36, on full pass 1's placement
+     - clock tree
+     - -371.8 (after the tree, placement parasitics)
+     - -400.5
+     - 
+     - 
+     - 
+     - 
+     - full_pass_1.rst
+   * - timing pass 1
+     - 594f3ef
+     - placement
+     - -217.7
+     - -42.0
+     - 
+     - 
+     - 
+     - 70,798
+     - timing_pass.rst
+   * - full pass 2
+     - 2d707c4
+     - ECO (GDS stopped on rule violations)
+     - -324.5
+     - -224.0
+     - +2.1
+     - 3,251 edges after repair, all with free tracks
+     - 424
+     - 74,659
+     - full_pass_2.rst
+   * - timing pass 2
+     - 1b54243
+     - placement
+     - -76.4
+     - -0.9
+     - 
+     - 
+     - 
+     - 
+     - timing_pass_2.rst
+   * - two sites of padding
+     - b74a49d with padding 2, full pass 2's RTL
+     - placement
+     - -278.6
+     - -153.2
+     - 
+     - 
+     - 
+     - 
+     - full_pass_2.rst
+   * - full pass 3
+     - 9562a10, as f04f50b
+     - GDS
+     - -23.2
+     - -0.38
+     - +4.1
+     - 861 edges after repair, all with free tracks
+     - 0
+     - 76,079
+     - full_pass_3.rst
