@@ -36,7 +36,7 @@ specification's uncertainty, hold at FF.
 | mutants caught >= 85% (all), >= 70% (control) | 30 of 30 (100%), 18 of 20 (90%) | full pass 3, `make bench` | met |
 | sign-off's early check on the placed layout | placement, exceptions, constrained and sdc pass | full pass 3, `make early` | met |
 | whole sign-off run | not completed: size, bench, structure, design, grid, coverage and equiv pass so far | full pass 3's layout, `signoff run` | open |
-| netlist equivalent to the RTL | no answer on the whole synthesized netlist; 10 of 11 units proved alone | `tools/equiv_runs.rst` | open |
+| netlist equivalent to the RTL | the sign-off's `equiv` (final netlist against the synthesized one) passes; the synthesized netlist against the RTL gives no answer whole, 10 of 11 units prove alone | full pass 3's layout; `tools/equiv_runs.rst` | open |
 
 
 ## Status
@@ -78,7 +78,8 @@ commit message, the report, review case or failing test that calls for it. The o
 (`flow/settings.tcl`):
 the die's bounding box is 424.9 um wide and 375.6 um high, with the notch cut from its upper right corner above
 y = 188.1 um and right of x = 138.4 um (286.5 by 187.5 um). The left arm is 138.4 um wide over the full height and
-the bottom arm 188.1 um high over the full width, 105,873 um2 of L in all, for 62% starting utilization.
+the bottom arm 188.1 um high over the full width, 105,873 um2 of L in all, sized for 62% starting utilization
+(63.7% with full pass 3's netlist).
 
 
 ## Using the repository
@@ -90,8 +91,8 @@ The test command, which CI runs from a clean checkout (`.ci/run`), is:
 It runs the reference model's tests, the own checks' bad-input cases, the four-state reset check, the sign-off
 command's lock, design, bench, mutant and coverage checks (`make bench`), the flow at full size through detailed
 routing to GDS, the scan shift of the final netlist, the gate on negative slack that `signoff/pending` does not list,
-the sign-off command's early check on the placed layout and the floorplan targets. It takes about 100 minutes at four
-threads. Other targets:
+the sign-off command's early check on the placed layout and the floorplan targets. It took 97 and 116 minutes at four
+threads in full passes 2 and 3, each beside other runs. Other targets:
 
 | target | what it does |
 |---|---|
