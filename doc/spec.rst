@@ -225,7 +225,8 @@ register in its own polarity, so a register bit costs a flop and an inverter, an
 registers: the 512-bit beats, the 1024-bit words and the staging. ``CRC_SLOTS`` is therefore 1, the setting nearest
 the target, and the workload runs 66-byte packets. A second pass cut each unit to about 173,000 cells in all (runs/). The
 pipelining for the link clock and the deeper transmit staging then brought it to 192,074 (``make synth`` on the
-commit that sized the outline), still well over twice the specification's figure, which stays an open item.
+commit that sized the outline), and the transmit buffer's setup pass to 197,876 (full pass 3 in runs/), still well
+over twice the specification's figure, which stays an open item.
 
 Staging
 -------
