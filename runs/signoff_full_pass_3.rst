@@ -29,12 +29,21 @@ notes left out:
    PASS  power        4 of 4 items passed, 5490 s
    PASS  drc          3 of 3 items passed, 6349 s
    PASS  macros       15 of 15 items passed, 6481 s
+   FAIL  electrical   10 of 13 items passed, 6916 s
+           fail slew/func/SS: 47 pins over; worst u_rxbuf/u_stage/bank_1_data[425]$_DFFE_PP_/SE 0.3806 ns (at most 0.32)
+           fail slew/shift/SS: 47 pins over; the same pins
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_link_n
+   PASS  parasitics   3 of 3 items passed, 6926 s
+   FAIL  slack        38 of 39 items passed, 6952 s
+           fail setup/func/SS: -0.017426 ns (at least 0), u_tx/u_plan/plan_granules[18]$_DFF_P_/QN to u_tx/u_plan/ahead[39]$_DFF_P_/D; 25 of 104039 endpoints miss, by 0.1866 ns in all
+   PASS  corners      11 of 11 items passed, 6958 s
+   FAIL  ir           0 of 2 items passed, 6992 s
+           fail drop/VDD: 4.084 % (at most 3), 25.7 mV at u_txbuf/u_desc_0/u_macro (89.516, 206.112)
+           fail drop/VSS: 4.3917 % (at most 3), 27.7 mV at u_txbuf/u_desc_0/u_macro (89.516, 205.728)
 
 The run had not ended when the session's time for runs was over, about two hours after it began, and it was
-stopped: ir, routing, the timing group (corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions), levels, goals, faults and record did not report. Slack is known to fail from the layout's own timing
-(setup -23.2 ps at SS, listed in ``signoff/pending``); the others are not known. No ``runs/signoff.csv`` was
-written.
+stopped: routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record did not report. The misses
+above are in ``signoff/pending`` with their figures; no ``runs/signoff.csv`` was written.
 
 The lock reads as not applicable because the run was made in a clone outside the project's usual place; CI's bench
 target compares it.

@@ -35,7 +35,7 @@ specification's uncertainty, hold at FF.
 | coverage >= 90% of lines and branches | passes, 2 exclusions with reasons | full pass 3, `make bench` | met |
 | mutants caught >= 85% (all), >= 70% (control) | 30 of 30 (100%), 18 of 20 (90%) | full pass 3, `make bench` | met |
 | sign-off's early check on the placed layout | placement, exceptions, constrained and sdc pass | full pass 3, `make early` | met |
-| whole sign-off run | not completed in the session: 15 checks pass (size, bench, structure, design, grid, coverage, equiv, lvs, gatesim, rtl, mutants, placement, power, drc, macros), crossings failed on one stale entry since mended; ir, routing and the timing group did not report | full pass 3's layout, `runs/signoff_full_pass_3.rst` | open |
+| whole sign-off run | not completed in the session: 17 checks pass (size, bench, structure, design, grid, coverage, equiv, lvs, gatesim, rtl, mutants, placement, power, drc, macros, parasitics, corners); slack (setup -17.4 ps), electrical (47 scan enable slews, one port buffer) and ir (4.4%) fail; crossings failed on one stale entry since mended; routing, clocks, sdc, constrained, exceptions and the project checks did not report | full pass 3's layout, `runs/signoff_full_pass_3.rst` | open |
 | netlist equivalent to the RTL | the sign-off's `equiv` (final against synthesized netlist) and `rtl` (final netlist against the RTL) pass; the equivalence tool gives no answer on the whole synthesized netlist, 10 of 11 units prove alone | full pass 3's layout; `tools/equiv_runs.rst` | open (equivalence tool) |
 
 
@@ -54,8 +54,8 @@ check passes. The lock is copied unchanged and included. The credit protocol is 
 - `clk_link` insertion at SS: 380.7 ps against 380 ps, after 16,360 hold buffers (`runs/full_pass_3.rst`);
 - size: 197,876 cells against the specification's 80,000, because the kit's flops have only an inverted output, so
   each wide register bit costs a flop and an inverter (`runs/trial_synthesis.rst`);
-- the whole sign-off run on full pass 3's layout did not complete: ir, routing and the timing checks did not
-  report (`runs/signoff_full_pass_3.rst`);
+- the whole sign-off run on full pass 3's layout did not complete, and its slack, electrical (scan enable slew,
+  `rst_link_n` port buffer) and ir (4.4% against 3%) checks fail (`runs/signoff_full_pass_3.rst`);
 - equivalence: the sign-off's rtl check passes, but the equivalence tool has not proved the routed netlist equal to
   the RTL (see `tools/equiv_runs.rst`); `make equiv` is outside CI because it gives no answer at full size;
 
