@@ -511,7 +511,7 @@ time_modes 0
 # REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 
 set cells_before [llength [$block getInsts]]
@@ -521,6 +521,7 @@ puts "hold repair: $hold_buffers buffers added after the tree"
 set channel [open $build/cts_hold.txt w]
 puts $channel "hold_buffers $hold_buffers"
 close $channel
+buffer_lost_ports
 
 detailed_placement
 check_placement -verbose

@@ -28,13 +28,14 @@ foreach inst [$block getInsts] {
 # meets is left as routed. Hold is judged after the setup repair, which can
 # take hold slack.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 }
 if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
+buffer_lost_ports
 
 # Only new and resized cells may move: the others are locked while the
 # placement is legalized.

@@ -17,8 +17,9 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
+buffer_lost_ports
 
 # DETAILED PLACEMENT
 detailed_placement

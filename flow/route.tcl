@@ -22,11 +22,12 @@ check_antennas
 # Changed cells are legalized and their nets routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "hold repair: [expr {[llength [$block getInsts]] - $cells_before}] buffers added on global routes"
+buffer_lost_ports
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/route_congestion_incremental.rpt

@@ -23,6 +23,7 @@ lappend fast_libraries {*}$memories
 proc time_modes {{functional_scenes 1}} {
     global slow_libraries fast_libraries
     set ::clock_tree_built 1
+    set ::scan_enable_cases {func 0 shift 1}
     set_mode func
     if {$functional_scenes} {
         define_scene SS -mode func -liberty $slow_libraries

@@ -30,3 +30,5 @@ foreach flavour $vt_flavours {
 foreach memory $memories {
     read_liberty $lib_dir/$memory.lib
 }
+
+source [file dirname [info script]]/repairs.tcl

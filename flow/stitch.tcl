@@ -369,7 +369,7 @@ puts "scan enable: $removed repair buffers removed, [llength $sinks] pins under 
 # other long net.
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 detailed_placement
 check_placement -verbose
 
