@@ -34,9 +34,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # MACRO GRID
 # The memories' supply pins are M4 bars across their width. M5 straps cross
-# every memory at the core pitch and drop onto each bar.
+# every memory at half the core pitch and drop onto each bar.
 define_pdn_grid -name memories -macro -cells $memories -halo [list $memory_grid_halo $memory_grid_halo]
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $memory_m5_offset
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing -pitch $memory_m5_pitch -offset $memory_m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -75,14 +75,22 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+# The memories' straps stand at half the core pitch: at the core pitch the
+# 8.36 um wide register files met only two of them, and in full pass 3 the
+# transmit descriptor register file read 4.1% of static drop against 3%.
+set memory_m5_pitch 2.7
 set memory_m5_offset 2.0
 set memory_grid_halo 1.08
 set m7_width 0.544
 set m7_spacing 2.656
 set m7_offset 5.528
+# The upper mesh at 12.5 um: the grid of full pass 3, rebuilt on its routed
+# layout with the sign-off's layer resistances and cell powers, dropped 19 mV
+# at worst with this pitch and the memories' straps above, against 36 mV as
+# built.
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 25.0
+set mesh_pitch 12.5
 set mesh_offset 5.0
 set upper_cut_pitch 0.08
 set top_cut_pitch 0.114
