@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv equiv-synth signoff slack-gate ci handoff
+	test-model model reset-check bench early equiv equiv-synth signoff slack-gate ci ci-parts handoff
 
 # SYNTHESIS
 synth:
@@ -165,8 +165,9 @@ equiv-synth: synth
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/llx_port.toml
 
+BENCH_JOBS ?= 4
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/signoff/bench
 
 early: cts
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.def --out build/signoff/early
@@ -196,7 +197,12 @@ signoff: gds
 slack-gate: gds
 	python3 scripts/slack_gate.py $(LOGS)/finish.log signoff/pending
 
-ci: test-model check-cases reset-check bench gds scan-shift slack-gate early check-floorplan
+# The parts run side by side: the bench and its mutants beside the flow.
+CI_JOBS ?= 3
+ci:
+	$(MAKE_COMMAND) --no-print-directory -j $(CI_JOBS) ci-parts
+
+ci-parts: test-model check-cases reset-check bench gds scan-shift slack-gate early check-floorplan
 
 # HAND-OFF
 # Views of the routed block for the chip, each corner's timing view and
