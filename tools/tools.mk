@@ -1,4 +1,4 @@
-THREADS := 4
+THREADS := 8
 
 SYNTH := gatesyn tools/synth.tcl
 PNR := laypnr -no_splash -exit -threads $(THREADS)
