@@ -119,3 +119,13 @@ routed.
      - 0
      - 76,079
      - full_pass_3.rst
+   * - full pass 4
+     - 797fb28, ECO stage again on 6659972
+     - GDS
+     - -17.4
+     - -0.97
+     - +9.9
+     - 1,340 edges after repair, all with free tracks
+     - 0
+     - 75,834
+     - full_pass_4.rst
