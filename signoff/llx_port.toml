@@ -96,6 +96,6 @@ reason = "held stable while the answer is high and sampled only once the synchro
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_port.reg_rdata"]
+from = ["u_regs.u_port.request_addr"]
 to = ["scan_out"]
-reason = "the last register of the register side's scan chain drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk. The chains are stitched by place, so this register is the one that the layout of full pass 3 puts last"
+reason = "the last register of the register side's scan chain drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk. The chains are stitched by place, so this register is the one that the layout of full pass 4 puts last"
