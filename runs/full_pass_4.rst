@@ -96,3 +96,12 @@ memory pin             305     355
 A chain that ends on pins of several kinds counts under each. About a third of the buffers pad the scan chains'
 shift paths, where neighbours on a chain sit on different leaves of the tree; output ports need theirs because
 their hold budget counts from the tree's mean arrival with no delay outside. Neither was looked into further.
+
+Rerun from a clean checkout
+---------------------------
+
+The test command ran again (``make -k ci``) on a clean checkout of 70b955b with an empty home folder, on a new
+machine with 15 cores, whose flow up to the ECO stage is full pass 4's and whose ECO stage is 6659972's. It passed
+every part in 42 minutes and gave the same layout: placed -22.3 ps, the same clock tree figures at both corners,
+final -17.4 ps with a TNS of -0.973 ns and hold +9.9 ps, and the same sixteen chains (49,304 registers in 7,144
+cycles). The whole sign-off run (``signoff_full_pass_4.rst``) reads this layout.
