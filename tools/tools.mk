@@ -8,6 +8,7 @@ SIM4 := poppy sim
 SIM2 := poppy verilate
 RTL_LINT := gatesyn lint --rules chip --portable
 EQUIV = FILE_LIST=$(FILE_LIST) CRC_SLOTS=$(CRC_SLOTS) EQUIV_THREADS=$(THREADS) sh tools/equiv.sh
+EQUIV_UNITS = env FILE_LIST=$(FILE_LIST) CRC_SLOTS=$(CRC_SLOTS) EQUIV_THREADS=4 sh tools/equiv_units.sh
 
 FLOW_HOOKS := $(CURDIR)/tools/hooks
 export FLOW_HOOKS
