@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv equiv-synth signoff slack-gate ci ci-parts handoff
+	test-model model reset-check bench early equiv equiv-synth equiv-units signoff slack-gate ci ci-parts handoff
 
 # SYNTHESIS
 synth:
@@ -161,6 +161,12 @@ equiv: gds
 
 equiv-synth: synth
 	$(EQUIV) synth $(NETLIST) $(FLOW_BUILD)/synth/hints
+
+# Each unit that synthesis keeps against its RTL module, then the top's own
+# wiring with every unit as a box. The clock unit with one gate changed must fail.
+equiv-units: synth
+	$(EQUIV_UNITS) units $(NETLIST)
+	python3 scripts/expect_failure.py --says 'u_clocks: differs' $(EQUIV_UNITS) case_clocks $(NETLIST) u_clocks $(CASES)/clocks_nand_swapped.v
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/llx_port.toml
