@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv equiv-synth equiv-units signoff slack-gate ci ci-parts handoff
+	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff
 
 # SYNTHESIS
 synth:
@@ -163,13 +163,21 @@ equiv-synth: synth
 	$(EQUIV) synth $(NETLIST) $(FLOW_BUILD)/synth/hints
 
 # Each unit that synthesis keeps against its RTL module, then the top's own
-# wiring with every unit as a box. The clock unit with one gate changed must fail.
+# wiring with every unit as a box. The clock unit with its first NAND2 turned
+# into an AND2 must fail.
 equiv-units: synth
 	$(EQUIV_UNITS) units $(NETLIST)
-	python3 scripts/expect_failure.py --says 'u_clocks: differs' $(EQUIV_UNITS) case_clocks $(NETLIST) u_clocks $(CASES)/clocks_nand_swapped.v
+	@mkdir -p build/cases
+	python3 scripts/equiv_units.py break $(NETLIST) llx_clocks build/cases/clocks_nand_swapped.v
+	python3 scripts/expect_failure.py --says 'u_clocks: differs' $(EQUIV_UNITS) case_clocks $(NETLIST) u_clocks build/cases/clocks_nand_swapped.v
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/llx_port.toml
+
+# The sign-off's own proof of the final netlist against the synthesized one,
+# which equiv-units proves against the RTL
+equiv-final: gds
+	signoff run $(SIGNOFF_CONFIG) --only equiv -j 2 --out build/signoff/equiv
 
 BENCH_JOBS ?= 4
 bench:
@@ -208,7 +216,7 @@ CI_JOBS ?= 3
 ci:
 	$(MAKE_COMMAND) --no-print-directory -j $(CI_JOBS) ci-parts
 
-ci-parts: test-model check-cases reset-check bench gds scan-shift slack-gate early check-floorplan
+ci-parts: test-model check-cases reset-check bench equiv-units gds equiv-final scan-shift slack-gate early check-floorplan
 
 # HAND-OFF
 # Views of the routed block for the chip, each corner's timing view and

@@ -713,6 +713,21 @@ def replace_module(args):
     Path(args.output).write_text(text)
 
 
+def break_module(args):
+    """One module of the netlist, alone, with its first NAND2 turned into an AND2."""
+    modules = read_netlist(args.netlist)
+    if args.module not in modules:
+        raise SystemExit(f"{args.netlist}: no module {args.module}")
+    text = modules[args.module].text
+    match = re.search(r"^(\s*)NAND2\w*?_ASAP7_75t_(\w+)(\s+" + IDENTIFIER + r"\s*\()", text, re.M)
+    if not match:
+        raise SystemExit(f"{args.netlist}: module {args.module} has no NAND2")
+    text = text[:match.start()] + match.group(1) + "AND2x2_ASAP7_75t_" + match.group(2) + match.group(3) \
+        + text[match.end():]
+    header = f"// Written by scripts/equiv_units.py break from {args.netlist}: the first NAND2 is an AND2\n"
+    Path(args.output).write_text(header + text + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sets up the unit by unit equivalence of a netlist with the RTL.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -733,6 +748,11 @@ def main():
     command.add_argument("module_file")
     command.add_argument("output")
     command.set_defaults(run=replace_module)
+    command = commands.add_parser("break", help="one module with its first NAND2 turned into an AND2")
+    command.add_argument("netlist")
+    command.add_argument("module")
+    command.add_argument("output")
+    command.set_defaults(run=break_module)
     command = commands.add_parser("plan", help="wrappers for the units and shells for the top")
     command.add_argument("--netlist", required=True)
     command.add_argument("--top", required=True)
