@@ -1,4 +1,4 @@
-# Control unit test: make test (registers, handshake, script, capture, stats), make lint, make mutation
+# Control unit test: make test (registers, handshake, script, capture, readout, stats), make lint, make mutation
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/ctrl
 CLOCKS := llx_pkg.sv llx_sync.sv llx_reset_sync.sv llx_clock_gate.sv llx_clock_buffer.sv llx_clock_mux.sv llx_clocks.sv
@@ -10,7 +10,7 @@ BENCH := $(CURDIR)/tb_llx_ctrl.sv $(wildcard $(CURDIR)/tb_ctrl_*.svh)
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps --assert -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
 	-I$(CURDIR) --top-module tb_llx_ctrl
 STATS_SOURCES := $(ROOT)/rtl/llx_pkg.sv $(ROOT)/rtl/llx_stats.sv $(CURDIR)/tb_llx_stats.sv
-TESTS := registers handshake script capture
+TESTS := registers handshake script capture readout
 SEEDS := 1 2
 RUNS := $(foreach t,$(TESTS),$(SEEDS:%=run-$(t)-%))
 

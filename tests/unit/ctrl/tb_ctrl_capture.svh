@@ -409,3 +409,83 @@ task automatic test_capture();
   repeat (12) @(posedge clk_reg);
   expect_reg(REG_STATS + 16'h30, 32'd0);
 endtask
+
+// Rows 0 to 3 are read on every quarter edge while every packet matches and divider syncs come at
+// random, and CAP_RECORDS is polled meanwhile. A read requested after an answer of n must return
+// the record of its row if the row is below n.
+task automatic test_readout();
+  bit           driving;
+  int           known;
+  int           request_known [$];
+  int           request_half [$];
+  logic [255:0] answers [$];
+  int           answer_known [$];
+  int           answer_half [$];
+  logic [511:0] final_rows [$];
+  logic [31:0]  data;
+  int           checked;
+
+  $display("readout");
+  sent.delete();
+  matches_expected = 0;
+  trigger = 32'h0000_FF07;
+  write_reg(REG_CAP_CONTROL, trigger);
+  known = 0;
+  driving = 1'b1;
+  fork
+    begin
+      fork
+        drive_taps(1'b0, 300, 60, 0, 1'b0);
+        drive_taps(1'b1, 300, 60, 0, 1'b0);
+      join
+      wait_link(100);
+      driving = 1'b0;
+    end
+    while (driving) begin
+      read_reg(REG_STATS + 16'h30, data);
+      known = int'(data);
+    end
+    while (driving) begin
+      wait_link($urandom_range(20, 60));
+      @(negedge clk_link);
+      div_sync = 1'b1;
+      repeat ($urandom_range(1, 2)) @(negedge clk_link);
+      div_sync = 1'b0;
+    end
+    begin
+      int n;
+      n = 0;
+      while (driving) begin
+        @(negedge quarter_clock);
+        if (cap_valid) begin
+          answers.push_back(cap_data);
+          answer_known.push_back(request_known.pop_front());
+          answer_half.push_back(request_half.pop_front());
+        end
+        cap_req = 1'b1;
+        cap_addr = 9'(n % 8);
+        request_known.push_back(known);
+        request_half.push_back(n % 8);
+        n++;
+      end
+      cap_req = 1'b0;
+    end
+  join
+
+  // The rows are written once, so a last read after the traffic gives their records.
+  repeat (6) @(negedge quarter_clock);
+  read_records(4, final_rows);
+  checked = 0;
+  foreach (answers[i]) begin
+    int row;
+    row = answer_half[i] / 2;
+    if (row < answer_known[i]) begin
+      checked++;
+      check(answers[i] == (answer_half[i] % 2 == 1 ? final_rows[row][511:256] : final_rows[row][255:0]),
+            $sformatf("read %0d of half %0d after CAP_RECORDS %0d differs from the record", i, answer_half[i],
+                      answer_known[i]));
+    end
+  end
+  $display("  %0d reads, %0d of written rows", answers.size(), checked);
+  check(checked > 50, $sformatf("only %0d reads of written rows", checked));
+endtask

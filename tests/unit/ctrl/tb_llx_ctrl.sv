@@ -341,6 +341,9 @@ module tb_llx_ctrl;
     if (only == "all" || only == "capture") begin
       test_capture();
     end
+    if (only == "all" || only == "readout") begin
+      test_readout();
+    end
     if (failures != 0) begin
       $fatal(1, "FAIL: %0d of %0d checks failed", failures, checks);
     end
