@@ -534,6 +534,11 @@ A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``. ``cap_v
 the third rising edge of ``clk_quarter`` after it. ``cap_data`` is bytes 0 to 31 of the record for ``cap_addr[0]``
 = 0 and bytes 32 to 63 for 1. A request may come on every edge.
 
+The row is read three link cycles after the second rising edge of ``clk_quarter`` after the request, and capture
+writes no row from then until the third edge. A read therefore returns the record of every row below a
+``CAP_RECORDS`` value that was read before the request. A row that capture writes while the read is in flight
+returns either its old contents or the new record.
+
 Register port
 -------------
 
