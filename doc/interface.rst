@@ -395,7 +395,11 @@ The receive buffer stages the stored bytes in registers of 64 bytes, a half word
 with two or three. A beat is taken only if as many registers are free as it has lanes with bytes to store; otherwise
 its packets are cut. With one CRC slot the staging keeps up with a beat on every link cycle, on any lanes in any
 order, for packets of 66 bytes and more (the staging model found no cut at 66 to 130 bytes on eight lanes); shorter
-packets at that rate may find it full.
+packets at that rate may find it full. The model flushed a lane after 64 idle cycles. A flush time short enough
+that lanes flush between back-to-back packets voids that bound: each 66-byte packet then fills the first half of a
+new word, every even lane's half word goes to the same bank, and packets can be cut (seen at ``RX_FLUSH_CYCLES`` =
+1 with 66-byte packets on lanes 0, 2, 4 and 6). Only one lane flushes in a cycle, so a flush may also come some
+cycles after its idle count is reached.
 
 The receive side counts credits for the device under test per lane, as the specification of flow control requires:
 ABR rises by each received packet's blocks and is set to the FCTBS of every good flow control packet of the lane.
