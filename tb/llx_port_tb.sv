@@ -2374,7 +2374,7 @@ module llx_port_tb;
   // SCRIPT INJECTIONS
   task automatic test_inject();
     int first[2];
-    watchdog_edges = 28000;
+    watchdog_edges = 40000;
     set_refresh(64);
 
     // Packets 0 and 1 of lane 1 pass before the scripts start.
@@ -2427,6 +2427,39 @@ module llx_port_tb;
     reg_expect(A_TX_PACKETS, tx_data_seen);
     if (tx_data_seen != 26) fail($sformatf("%0d packets transmitted, expected 26", tx_data_seen));
 
+    // Four changes of each engine on consecutive packets of its lane wait in flight while the PCS asks for
+    // no beat, then leave back to back. A change that runs on into the next beat can meet the next change
+    // of its engine there.
+    first[0] = gen_number[0];
+    first[1] = gen_number[1];
+    reg_write_ok(A_SCRIPT_ADDR, 0);
+    reg_write_ok(A_SCRIPT_ADDR + 32, 0);
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        bit [31:0] mask;
+        int action;
+        mask = rand32() | 32'h0101_0101;
+        action = k == 2 - e ? ACT_DATA_LATE : ACT_DATA;
+        write_entry(e, inject_entry(0, e, first[e] + k, 24 - 4 * k - e, action, mask));
+        add_injection(e, first[e] + k, 24 - 4 * k - e, action, mask);
+      end
+    end
+    reg_write_ok(A_SCRIPT_CONTROL, 1);
+    reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
+    tx_mode = 2;
+    for (int k = 0; k < 4; k++) begin
+      for (int v = 0; v < 2; v++) push_tx(v, 34);
+      cycles(60);
+    end
+    tx_mode = 0;
+    for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+    drain(1500);
+    reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
+    reg_expect(A_SCRIPT_STATUS + 32, 32'h0004_0000, 32'hFFFF_0001);
+    reg_expect(A_TX_CORRUPTED, 13);
+    reg_expect(A_TX_PACKETS, tx_data_seen);
+    if (tx_data_seen != 34) fail($sformatf("%0d packets transmitted, expected 34", tx_data_seen));
+
     // Four changes of each engine wait in flight together while the PCS asks for no beat, then leave
     // back to back. Each lane sends an unchanged packet between two changed ones, so that no change that
     // runs on into the next beat meets the next change of its engine there. Entry 4 of each engine
@@ -2460,9 +2493,9 @@ module llx_port_tb;
     drain(1500);
     reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
     reg_expect(A_SCRIPT_STATUS + 32, 32'h0004_0000, 32'hFFFF_0001);
-    reg_expect(A_TX_CORRUPTED, 13);
+    reg_expect(A_TX_CORRUPTED, 21);
     reg_expect(A_TX_PACKETS, tx_data_seen);
-    if (tx_data_seen != 40) fail($sformatf("%0d packets transmitted, expected 40", tx_data_seen));
+    if (tx_data_seen != 48) fail($sformatf("%0d packets transmitted, expected 48", tx_data_seen));
   endtask
 
   // CAPTURE
