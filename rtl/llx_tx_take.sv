@@ -67,6 +67,43 @@ module llx_tx_take
   output logic [1:0]                        link_packets
 );
 
+  // CHANGE CLASHES
+  // The take places one byte change per engine in a beat and carries it into the next. A packet
+  // whose change would meet another change of its engine in its beat, carried or of the packet
+  // that starts ahead of it, starts in the next beat through the cut. The actions are decoded a
+  // cycle ahead, so that the clash reaches the start gates ahead of the stream compare. That is
+  // safe because a packet reaches the plan registers one cycle after its record is set, or later.
+  logic [1:0]              xor_active;
+  logic [1:0][3:0]         record_change;
+  logic [1:0][MAX_NEW-1:0] start_change;
+  logic [MAX_NEW-1:0]      clash;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int r = 0; r < 4; r++) begin
+        record_change[e][r] <= (record_action[e][r] == ACTION_DATA)
+                             || (record_action[e][r] == ACTION_DATA_LATE);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int j = 0; j < MAX_NEW; j++) begin
+        start_change[e][j] = plan_target[j][e] & record_change[e][plan_record[j][e]];
+      end
+    end
+    for (int j = 0; j < MAX_NEW; j++) begin
+      clash[j] = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        clash[j] = clash[j] | (start_change[e][j] & xor_active[e]);
+        if (j > 0) begin
+          clash[j] = clash[j] | (start_change[e][j] & start_change[e][j-1]);
+        end
+      end
+    end
+  end
+
   // AVAILABILITY CUT
   // A new packet starts only if the buffer holds LOOKAHEAD granules of it, or all of it,
   // beyond those that the beat takes before it, so that a packet on the wire never waits.
@@ -89,7 +126,7 @@ module llx_tx_take
     for (int j = 0; j < MAX_NEW; j++) begin
       look[j] = (plan_granules[j] >= 11'(LOOKAHEAD)) ? 6'(LOOKAHEAD) : 6'(plan_granules[j]);
       available[j] = 7'(stream_count) >= 7'(take_at[j]) + 7'(look[j]);
-      started[j] = commit & plan_start[j] & available[j];
+      started[j] = commit & plan_start[j] & ~clash[j] & available[j];
       if (j > 0) begin
         started[j] = started[j] & started[j-1];
       end
@@ -237,7 +274,6 @@ module llx_tx_take
   // (offset + 1) bytes after the SDP, so the byte within the granule stays fixed and the
   // granule falls by 16 with each beat after the packet starts. Mask bytes past the packet's
   // stored data are dropped. Each candidate is formed ahead of the cut, which only selects.
-  logic [1:0]                    xor_active;
   logic [1:0][1:0]               xor_record;
   logic [1:0][11:0]              xor_granule;
   logic [1:0][3:0]               xor_bytes;
@@ -279,7 +315,7 @@ module llx_tx_take
 
       candidate_use[e][0] = xor_active[e];
       for (int j = 0; j < MAX_NEW; j++) begin
-        candidate_use[e][j+1] = started[j] && plan_target[j][e];
+        candidate_use[e][j+1] = started[j] && start_change[e][j];
       end
 
       xor_apply[e] = 1'b0;
