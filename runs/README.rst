@@ -129,3 +129,13 @@ routed.
      - 0
      - 75,834
      - full_pass_4.rst
+   * - full pass 5
+     - f432cf0
+     - GDS
+     - -21.7
+     - -1.98
+     - +9.0
+     - 10,301 edges after repair, all with free tracks
+     - 0 after the ECO stage (69 after detailed routing)
+     - 76,036
+     - full_pass_5.rst
