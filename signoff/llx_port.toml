@@ -96,6 +96,6 @@ reason = "held stable while the answer is high and sampled only once the synchro
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_port.request_addr"]
+from = ["u_regs.u_port.u_sync_answer.stage"]
 to = ["scan_out"]
-reason = "the last register of the register side's scan chain drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk. The chains are stitched by place, so this register is the one that the layout of full pass 4 puts last"
+reason = "the last register of the register side's scan chain, the answer synchronizer's second stage, drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk. The chains are stitched by place, so this register is the one that the layout of full pass 5 puts last (full pass 4 put request_addr there)"
