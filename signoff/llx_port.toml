@@ -1,8 +1,9 @@
 include = "signoff/llx_port.limits.toml"
 design = "design.json"
-# The block has about 180,000 cells, about twice the size that the tools' time-outs
-# are set for.
-patience = 3
+# The routed layout has about 260,000 instances. At patience 3 the constraint
+# audit of func at SS (exceptions, constrained, clocks) ran out of its 180
+# minutes in the whole run on full pass 4, two thirds of the way through.
+patience = 6
 
 [files]
 synth = "build/flow/synth/llx_port.v"
