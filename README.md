@@ -48,14 +48,14 @@ with 5% OCV and the specification's uncertainty, hold at FF.
 coverage and the mutant check in CI. The flow reaches GDS in CI with no router violation, with sixteen scan chains
 that shift in the final netlist, and clock trees within the specification's insertion and skew limits at both
 corners, on every crossing too. The scan enable tree meets the slew limit, and every input port has its buffer. The
-final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the sign-off's own equiv check. The lock is copied unchanged and included. The credit protocol is
-model-checked (`make model`).
+final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the sign-off's own equiv check. The
+lock is copied unchanged and included. The credit protocol is model-checked (`make model`).
 
 **Open**, each listed in `signoff/pending` with its figure:
 
 - setup at SS: -21.7 ps by the flow after the ECO stage in full pass 5 (2.9% of the period), and -17.4 ps by the
-  flow and -11.8 ps by the sign-off on full pass 4; the worst paths run into the transmit plan's look-ahead registers and through the transmit buffer's queues and walk,
-  with 420 to 620 ps of logic each. Skew on purpose in the tree builder, evening out the routed tree, a higher price
+  flow and -11.8 ps by the sign-off on full pass 4; the worst paths run into the transmit plan's look-ahead
+  registers and through the transmit buffer's queues and walk, with 420 to 620 ps of logic each. Skew on purpose in the tree builder, evening out the routed tree, a higher price
   of area in placement repair and repair rounds on partial extractions were tried and gained nothing; repair rounds
   on full extractions, now in the ECO stage, gained 4 ps (`runs/full_pass_4.rst`);
 - placed timing: -41.2 ps in full pass 5 against -22.3 ps in full pass 4, past the 5% of the period, after the
