@@ -13,7 +13,7 @@ file_list=${FILE_LIST:-rtl/files.f}
 crc_slots=${CRC_SLOTS:-1}
 top=llx_port
 clocks="clk_link clk_reg scan_clk"
-helper="python3 scripts/equiv_units.py"
+plan_script="python3 scripts/equiv_units.py"
 
 # WORKING FOLDER
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
@@ -41,7 +41,7 @@ lib_flags=$(for lib in $libs; do printf ' --lib %s' $lib; done)
 # NETLIST
 # A module file replaces the unit's module in a copy of the netlist.
 if [ -n "$module_file" ]; then
-    $helper replace "$netlist" "$module_file" "$work/netlist.v"
+    $plan_script replace "$netlist" "$module_file" "$work/netlist.v"
 else
     cp "$netlist" "$work/netlist.v"
 fi
@@ -49,7 +49,7 @@ fi
 # RTL TOP WITH THE UNITS AS BOXES
 # The boxes' pins give the top's constants and drivers, and their comments
 # the parameters of each unit.
-modules=$($helper modules "$work/netlist.v" --top $top)
+modules=$($plan_script modules "$work/netlist.v" --top $top)
 mkdir -p "$work/analysis/probes"
 gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
     $(for module in $modules; do printf ' --blackbox %s' $module; done) --boxes-by-parameters \
@@ -59,7 +59,7 @@ gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
 
 # UNIT PROBES
 # The reference of each RTL unit alone shows the outputs that it ties.
-for box in $($helper probes --boxed-json "$work/analysis/boxed.json" --out "$work/analysis/probes"); do
+for box in $($plan_script probes --boxed-json "$work/analysis/boxed.json" --out "$work/analysis/probes"); do
     gatesyn ref --top probe $lib_flags --threads $threads --json "$work/analysis/probes/$box.json" \
         -o "$work/analysis/probes/$box.v" -f $file_list "$work/analysis/probes/$box.sv" \
         > "$work/analysis/probes/$box.log" 2>&1 || {
@@ -67,7 +67,7 @@ for box in $($helper probes --boxed-json "$work/analysis/boxed.json" --out "$wor
 done
 
 # WRAPPERS AND SHELLS
-$helper plan --netlist "$work/netlist.v" --top $top --boxed-json "$work/analysis/boxed.json" \
+$plan_script plan --netlist "$work/netlist.v" --top $top --boxed-json "$work/analysis/boxed.json" \
     --probes "$work/analysis/probes" --liberty $libs --clock $clocks --hold scan_en=0 \
     --out "$work/plan" > "$work/plan.txt" || { cat "$work/plan.txt"; echo "FAIL set-up: no wrappers"; exit 1; }
 
@@ -155,7 +155,7 @@ if [ -z "$only" ] || [ "$only" = top ]; then
     mkdir -p "$folder/in"
     echo "top wiring $top_plan"
     box_modules=$(cat "$work/plan/top/boxes.txt")
-    { $helper sources $file_list $modules; echo "$work/plan/top/shells.sv"; } > "$folder/files.f"
+    { $plan_script sources $file_list $modules; echo "$work/plan/top/shells.sv"; } > "$folder/files.f"
     if [ "${top_plan%%:*}" != ready ]; then
         echo "FAIL top wiring: not proved, ${top_plan#problem }" | tee -a "$summary"
     elif gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
