@@ -3,11 +3,12 @@ Whole sign-off on full pass 3
 
 ``signoff run signoff/llx_port.toml -j 8 --record`` ran on the routed layout of full pass 3 (the clean checkout of
 9562a10, with the open items and crossing entries of main at that time), beside other runs, from 16:26. Its results as printed, with the
-notes left out:
+notes left out and the lock line reworded, since it named a folder outside the checkout:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the line named the lock folder that the command looks for beside the
+                        checkout; there was none, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
