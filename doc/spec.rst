@@ -245,3 +245,289 @@ Staging
   macro holds five quarters. The staging model gives full rate for seven and eight lanes a packet apart and 97% for
   eight lanes at random granules, against 93%, 85% and 71% with eight packets, a walk of three and four quarters.
 * A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 16 link cycles of its last beat.
+
+Floorplan
+---------
+
+The block is an L. The notch in the upper right corner of the bounding box is left for the port's FEC decoder, and
+the two PCS interfaces enter on its inner edges, so each side of the block is laid out along the path of its data:
+the receive side in the bottom arm under the notch, the transmit side in the left arm beside it, and the clock
+roots, script engines and generator stages in the elbow where the arms meet. The sizes below are derived once here.
+flow/settings.tcl holds them, and ``make check-floorplan`` (scripts/check_floorplan.py and scripts/utilization.py)
+holds the layout to them.
+
+Outline
+~~~~~~~
+
+Each arm gets the memories and the cells of the units that it holds, and the L as a whole is made just large enough
+for the specification's 62% starting utilization (cells and macros over the L). scripts/size_outline.py does the
+arithmetic from the synthesized unit table. The outline was sized from the netlist of 192,074 cells (30,809 um2 of
+cells) and has been frozen since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arm
+     - units
+     - macros
+     - macros with halos (um2)
+   * - left arm
+     - ``u_tx``, ``u_txbuf``
+     - 8 fakeram_256x128, 2 fakeregfile_128x64
+     - 15,828
+   * - elbow
+     - ``u_clocks``, ``u_script0``, ``u_script1``, ``u_gen``
+     - 8 fakeram_256x64
+     - 7,797
+   * - bottom arm
+     - ``u_rx``, ``u_rxbuf``, ``u_ana``, ``u_capture``, ``u_regs``
+     - 12 fakeram_256x128, 2 fakeregfile_128x64
+     - 23,261
+
+The macros are 16.72 by 84.0 um (256x128), 16.72 by 42.0 um (256x64) and 8.36 by 33.6 um (register file) in the
+kit's LEF, 34,831 um2 in all, and each keeps a halo of 2.16 um. The core keeps 1.08 um from every die edge, the
+notch's inner edges included. The outline follows in five steps:
+
+#. The L needs (30,809 + 34,831) / 0.62 = 105,871 um2.
+#. The macros with their halos take 46,885 um2 of it, so the cells fill the rest at 52.2%.
+#. The notch is as wide as the bottom arm's row of memories under it: two register files with their 10.8 um
+   channel, six pairs of 256x128 macros with a 4.32 um pin channel each, seven gaps of 4.32 um and the two core
+   margins, 286.5 um in all.
+#. The bottom arm holds its 23,261 um2 of macros and halos and its cells at 52.2%, about 53,900 um2, which over
+   286.5 um is 188.1 um high. The left arm must stack the transmit buffer's two rows of 84 um with a 17.28 um row
+   gap and the core margins, 187.4 um, above it, so the die is 375.6 um high. That is more than the 372.9 um at
+   which the notch would be exactly a third of the bounding box, and the notch comes to 33.7% of it.
+#. The left arm takes the rest of the area over that height, 138.4 um, and the die is 424.9 um wide.
+
+The notch is therefore 286.5 by 187.5 um, above y = 188.1 um and right of x = 138.4 um, and the L covers
+105,873 um2. Full pass 5's netlist (197,729 cells, 31,421 um2) fills it to 62.6%. The check measures the core's L
+inside the margin (104,149 um2) with the tie cells of the floorplan, and reads 63.7% at the floorplan, within its
+2 points of the target, and 70.0% placed (full pass 5). The outline script gives 427.1 by 375.9 um for full pass
+5's unit table, and the frozen outline stays.
+
+Memories
+~~~~~~~~
+
+flow/macros.tcl places each group as a row of mirrored pairs: in a pair the left macro is flipped, so that both pin
+edges face one channel, and pairs follow each other at 4.32 um. Channels and gaps are two halos wide, so no row of
+cells is left between macros. Origins snap vertically to the M4 pitch, and across so that each pin column lies
+midway between M5 tracks. With the pins on an M5 track the router dropped vias on the register files' pins that
+broke spacing to their own M4 supply bars. The positions below are those of full pass 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (um)
+     - reason
+   * - transmit buffer, bank 1 (4 x 256x128)
+     - x 1.1 to 81.0, y 290.4 to 374.4
+     - top of the left arm, flush with the left and top core edges, so the column between the macros and the notch
+       stays free for the transmit path
+   * - transmit buffer, bank 0 (4 x 256x128)
+     - x 1.1 to 81.0, y 189.2 to 273.2
+     - under bank 1 with a 17.28 um row gap, which holds the transmit staging between the two banks
+   * - transmit descriptors (2 register files)
+     - x 85.3 to 112.9, y 189.2 to 222.8
+     - at the end of bank 0's row, next to the scheduler and the send queue in the upper elbow, with a 10.8 um
+       channel because their pins stand twice as dense
+   * - script engines (2 x 4 x 256x64)
+     - x 1.1 to 81.0, y 11.9 to 53.9 and 71.1 to 113.1
+     - lower left of the elbow, the one place far from both PCS edges. Their traffic is on ``clk_quarter``, which
+       has time for the distance to the transmit path and to the register block
+   * - receive descriptors (2 register files)
+     - x 138.4 to 166.0, y 11.9 to 45.5
+     - left end of the bottom row, under the notch corner, next to the analyzer read side in the lower elbow
+   * - receive buffer, banks 0 and 1 (8 x 256x128)
+     - x 170.3 to 334.5, y 11.9 to 95.9
+     - one row under the receive path, with the staging above it and the analyzer pins below it
+   * - capture buffer (4 x 256x128)
+     - x 343.9 to 423.8, y 11.9 to 95.9
+     - right end of the bottom arm, beside the readout pins on the short right edge
+
+The bottom row stands 10.8 um above the core's lower edge, as does the lower script row. The strip under them holds
+the generator's and analyzer's boundary registers next to their pins. Rows of cells in a halo are removed, and so
+are row pieces under 14 um, which would get no tap cell.
+
+Data flow across the L
+~~~~~~~~~~~~~~~~~~~~~~
+
+The placement of full pass 5 (its clock tree database) puts the units as follows.
+
+* Receive. The port registers lie in a band just under the notch's lower edge (y 177 to 187 um). The split queue
+  and delineation fill the bottom arm's upper half, with the CRC engine at its right end (x 346 to 415 um). The
+  staging's 18 half-word registers lie between them and the receive buffer row (y 98 to 161 um), and the rows go
+  down into the macros. The analyzer side reads rows from the macros straight into the analyzer's boundary
+  registers on the strip under them (y 1 to 9 um), above the analyzer pins. The receive data never crosses the
+  elbow.
+* Transmit. The generator's words enter on the bottom edge left of x = 123 um, and the generator's boundary
+  registers sit on the strip and between the script rows. The words then cross the elbow to the transmit buffer's
+  write ports in the left arm. The quarter rows read from the buffer go into the pool in the row gap and under
+  bank 0 (y 133 to 321 um), the send queue and scheduler sit in the upper elbow, and the beat assembly, the CRC
+  engine (at the top, y 316 to 374 um) and the fixed stages fill the column along the notch's left edge, ending at
+  the transmit pins.
+
+Both CRC engines therefore sit by the notch, each next to its own PCS edge, and the buffers fill the arms.
+
+Half-to-link buses
+~~~~~~~~~~~~~~~~~~
+
+Each buffer meets its half-rate port on a 1024-bit bus. The transmit bus runs from the generator port's second
+``clk_half`` stage, through the odd lanes' half swap, into the transmit buffer's write data, and is captured by the
+macros at the link edge that follows the half edge, one link cycle later (see `Clocking`_). Of the 475 ps that
+`Link cycle budget`_ leaves for a crossing, the macros' setup takes 30 ps more than a register's, so about 445 ps
+remain for the half swap and the wire.
+
+The second stage was meant to stand beside the transmit buffer, so that the crossing of the elbow would be half to
+half with a full half period and the half-to-link hop would stay local. The placer has no region for it, and in
+full pass 5 it left 875 of the 1,024 data bits below y = 75 um, next to the first stage. The one-cycle hop then
+carries the crossing, over up to about 320 um. The flow's report of full pass 5 gives the ``clk_half`` to
+``clk_link`` paths (2,473, this bus among them) -32.1 ps placed and +2.7 ps routed, before the ECO stage. The
+receive bus, from the receive buffer's macros into the analyzer's boundary registers on ``clk_half``, stays under
+the row, and the ``clk_link`` to ``clk_half`` paths met by 14.3 ps after routing.
+
+Pins
+~~~~
+
+flow/pins.tcl places the PCS pins itself, in order and on the layer's tracks, because the router's pin placer
+serves only the die edges. It keeps the bytes together: the eight data bits of byte ``k`` and then its control
+flag, so that each byte reaches its granule's logic without crossing the others. The router's pin placer puts the
+other ports in the regions below. The counts are those of full pass 5 (3,943 pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span (um)
+     - pins
+   * - notch, lower inner edge (y = 188.1)
+     - ``clk_link`` at the corner, ``pcs_rx_valid``, ``pcs_rx_data`` and ``pcs_rx_ctrl`` by byte
+     - M5
+     - x 139.7 to 416.7
+     - 578, one every 10 M5 tracks (0.48 um)
+   * - notch, left inner edge (x = 138.4)
+     - ``pcs_tx_req``, ``pcs_tx_valid``, ``pcs_tx_data`` and ``pcs_tx_ctrl`` by byte
+     - M4
+     - y 189.3 to 355.5
+     - 578, one every 6 M4 tracks (0.288 um)
+   * - bottom edge, left of x = 123.0
+     - ``gen_*``
+     - M5, M7
+     - x 1.2 to 122.9
+     - 1,105
+   * - bottom edge, right of x = 123.0
+     - ``ana_*``
+     - M5, M7
+     - x 169.2 to 372.6
+     - 1,290
+   * - right edge of the bottom arm (y < 188.1)
+     - ``cap_*``, ``reg_*``, ``div_*``, ``scan_*``, ``clk_reg``, ``rst_link_n``, ``rst_reg_n``
+     - M4, M6
+     - y 1.2 to 188.1
+     - 392
+
+No pin is placed on the left edge, the top edge or the notch's outer edges. A notch pin is 0.3 um long and ends on
+the notch edge, and every routing layer is blocked over the notch from 0.5 um inside its edges, so that the
+neighbour in the notch sees an L.
+
+Power grid
+~~~~~~~~~~
+
+flow/grid.tcl builds the grid below. The supply enters on the M9 straps, where the chip's grid meets the block, and
+signals keep to M1 through M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - row height
+   * - M5
+     - straps, a VDD and VSS pair
+     - 0.12
+     - 5.4
+   * - M5 over the memories
+     - straps onto the macros' M4 supply bars
+     - 0.12
+     - 2.7
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - short straps under the M9 straps, joining M6 to M8
+     - 0.544
+     - 12.5
+   * - M8, M9
+     - mesh
+     - 1.6
+     - 12.5
+
+Two pitches are set by the static drop. At the core pitch of 5.4 um the register files (8.36 um wide) met only two
+M5 straps, and full pass 3's transmit descriptor file read 4.1% of drop, so the memories' straps stand at half that
+pitch. The mesh at 12.5 um comes from a rebuild of full pass 3's routed grid with the sign-off's layer resistances
+and cell powers, which dropped 19 mV at worst against 36 mV as built. The sign-off's ir check on full pass 4, whose
+grid is the one above, read 1.84% on VDD (11.6 mV) and 1.64% on VSS (10.3 mV) against the 3% limit, with the
+specification's macro powers (92 mW of the block's 375 mW in that run), where full pass 3 had read 4.08% and
+4.39%.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_link`` enters at the notch corner, where the two PCS edges and the two arms meet. flow/macros.tcl holds the
+root cells of `Clocking`_ (the scan clock select, the link root buffer and the two divider gates) in a region of
+8 um at the inner corner of the core, so that the three trees start from one point. From there the farthest sink,
+in the lower right corner of the bottom arm, is about 470 um away along x and y, and the top of the left arm about
+330 um.
+
+flow/cts.tcl builds ``clk_link``, ``clk_half`` and ``clk_quarter`` in one run from the scan clock select, with the
+divided clocks behind their gates at the root, so the tree builder balances the three against each other as
+`Clocking`_ asks. The trees use SLVT buffers, because in LVT the
+link tree came to 403 ps of insertion. The memories' clock pins are taken off before the build and hung back on a
+register tree net afterwards, chosen so that each memory's edge comes about 25 ps ahead of the registers that drive
+it (the memories' input hold) and never more than 20 ps ahead of its domain's latest register.
+
+``clk_reg`` gets a tree of its own from its pin on the short right edge. It is asynchronous to the other three and is
+not balanced against them. In shift mode the register port's clock select takes ``scan_clk`` from the link tree net
+whose edge comes closest to the register tree's own insertion, so that the shift-mode trees stay balanced too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion (ps)
+     - skew (ps)
+     - limit (ps)
+   * - ``clk_link``, SS
+     - 365.9
+     - 40.8
+     - 380 and 60
+   * - ``clk_half``, SS
+     - 337.1
+     - 36.6
+     - 450 and 60
+   * - ``clk_quarter``, SS
+     - 340.4
+     - 36.3
+     - 450 and 60
+   * - ``clk_link``, FF
+     - 247.9
+     - 45.3
+     - 380 and 60
+   * - worst crossing, SS (``clk_half`` to ``clk_link``)
+     -
+     - 55.8
+     - 60
+   * - worst crossing, FF
+     -
+     - 53.5
+     - 60
+
+The figures are full pass 5's, after the clock tree, from ``make check-clocks``.
