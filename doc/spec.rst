@@ -616,9 +616,10 @@ notch's inner edges included. The outline follows in five steps:
    channel, six pairs of 256x128 macros with a 4.32 um pin channel each, seven gaps of 4.32 um and the two core
    margins, 286.5 um in all.
 #. The bottom arm holds its 23,261 um2 of macros and halos and its cells at 52.2%, about 53,900 um2, which over
-   286.5 um is 188.1 um high. The left arm must stack the transmit buffer's two rows of 84 um with a 17.28 um row
-   gap and the core margins, 187.4 um, above it, so the die is 375.6 um high. That is more than the 372.9 um at
-   which the notch would be exactly a third of the bounding box, and the notch comes to 33.7% of it.
+   286.5 um is 188.1 um high (188.14 before rounding). The left arm must stack the transmit buffer's two rows of
+   84 um with a 17.28 um row gap and the core margins, 187.44 um, above it, so the die is 375.6 um high. That is
+   more than the 372.9 um at which the notch would be exactly a third of the bounding box, and the notch comes to
+   33.7% of it.
 #. The left arm takes the rest of the area over that height, 138.4 um, and the die is 424.9 um wide.
 
 The notch is therefore 286.5 by 187.5 um, above y = 188.1 um and right of x = 138.4 um, and the L covers
@@ -655,8 +656,8 @@ broke spacing to their own M4 supply bars. The positions below are those of full
        channel because their pins stand twice as dense
    * - script engines (2 x 4 x 256x64)
      - x 1.1 to 81.0, y 11.9 to 53.9 and 71.1 to 113.1
-     - lower left of the elbow, the one place far from both PCS edges. Their traffic is on ``clk_quarter``, which
-       has time for the distance to the transmit path and to the register block
+     - lower left of the elbow, the one place far from both PCS edges, below the transmit scheduler that their
+       steps feed. Register traffic reaches them on ``clk_quarter``, which has time for it
    * - receive descriptors (2 register files)
      - x 138.4 to 166.0, y 11.9 to 45.5
      - left end of the bottom row, under the notch corner, next to the analyzer read side in the lower elbow
@@ -685,9 +686,9 @@ The placement of full pass 5 (its clock tree database) puts the units as follows
 * Transmit. The generator's words enter on the bottom edge left of x = 123 um, and the generator's boundary
   registers sit on the strip and between the script rows. The words then cross the elbow to the transmit buffer's
   write ports in the left arm. The quarter rows read from the buffer go into the pool in the row gap and under
-  bank 0 (y 133 to 321 um), the send queue and scheduler sit in the upper elbow, and the beat assembly, the CRC
-  engine (at the top, y 316 to 374 um) and the fixed stages fill the column along the notch's left edge, ending at
-  the transmit pins.
+  bank 0 (y 133 to 321 um), the send queue and scheduler sit in the elbow above the script rows, and the beat
+  assembly, the CRC engine (at the top, y 316 to 374 um) and the fixed stages fill the column along the notch's
+  left edge, ending at the transmit pins.
 
 Both CRC engines therefore sit by the notch, each next to its own PCS edge, and the buffers fill the arms.
 
@@ -703,7 +704,7 @@ remain for the half swap and the wire.
 The second stage was meant to stand beside the transmit buffer, so that the crossing of the elbow would be half to
 half with a full half period and the half-to-link hop would stay local. The placer has no region for it, and in
 full pass 5 it left 875 of the 1,024 data bits below y = 75 um, next to the first stage. The one-cycle hop then
-carries the crossing, over up to about 320 um. The flow's report of full pass 5 gives the ``clk_half`` to
+carries the crossing, over 190 to 370 um. The flow's report of full pass 5 gives the ``clk_half`` to
 ``clk_link`` paths (2,473, this bus among them) -32.1 ps placed and +2.7 ps routed, before the ECO stage. The
 receive bus, from the receive buffer's macros into the analyzer's boundary registers on ``clk_half``, stays under
 the row, and the ``clk_link`` to ``clk_half`` paths met by 14.3 ps after routing.
@@ -818,7 +819,8 @@ it (the memories' input hold) and never more than 20 ps ahead of its domain's la
 
 ``clk_reg`` gets a tree of its own from its pin on the short right edge. It is asynchronous to the other three and is
 not balanced against them. In shift mode the register port's clock select takes ``scan_clk`` from the link tree net
-whose edge comes closest to the register tree's own insertion, so that the shift-mode trees stay balanced too.
+that brings the edge to the register tree's sinks when the link tree's sinks see it, so that the shift-mode trees
+stay balanced too.
 
 .. list-table::
    :header-rows: 1
