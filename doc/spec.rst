@@ -712,10 +712,10 @@ the row, and the ``clk_link`` to ``clk_half`` paths met by 14.3 ps after routing
 Pins
 ~~~~
 
-flow/pins.tcl places the PCS pins itself, in order and on the layer's tracks, because the router's pin placer
-serves only the die edges. It keeps the bytes together: the eight data bits of byte ``k`` and then its control
-flag, so that each byte reaches its granule's logic without crossing the others. The router's pin placer puts the
-other ports in the regions below. The counts are those of full pass 5 (3,943 pins).
+flow/pins.tcl places the PCS pins itself, in order and on the layer's tracks, because the pin placer serves
+only the die edges. It keeps the bytes together: the eight data bits of byte ``k`` and then its control
+flag, so that each byte reaches its granule's logic without crossing the others. The pin placer puts the other
+ports in the regions below. The counts are those of full pass 5 (3,943 pins).
 
 .. list-table::
    :header-rows: 1
