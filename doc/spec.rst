@@ -9,7 +9,7 @@ invariant CRC of a packet, change its bytes, end it badly, drop it, and starve t
 The port faces the PCS with a 64-byte beat each way on the 1.35 GHz link clock, and the packet generator and
 analyzer with 128-byte words at half rate. Between them lie the receive and transmit paths, a 32 KB packet buffer
 for each direction, two script engines and a trigger and capture unit. The block is hardened once, flat, on ASAP7.
-What is seen at its ports and registers is given in the interface specification (doc/interface.rst); this note
+What is seen at its ports and registers is given in *Interface of llx_port*; this note
 gives how the block is built and why.
 
 Units
@@ -237,7 +237,7 @@ Staging
 Planned size
 ------------
 
-The first synthesis of the whole RTL gave 221,000 cells at one slot and 239,000 at two (runs/trial_synthesis.rst).
+The first synthesis of the whole RTL gave 221,000 cells at one slot and 239,000 at two (run record *Trial synthesis of the whole RTL*).
 ``CRC_SLOTS`` is therefore 1, the setting with the fewest cells, and the workload runs 66-byte packets. The earlier
 estimate of about 80,000 cells is replaced by the planned size below, derived from what the function needs at one
 slot. The register bits alone, at a flop and an inverter each, come to almost 100,000 cells.
@@ -565,7 +565,7 @@ size is what its function needs. Its parts differ more, as
 * ``u_ana`` has no clock gate. Synthesis put a hold multiplexer on each of its 1,289 boundary bits, which is why it
   comes to half again its plan.
 
-Synthesis counts before full pass 5 are in runs/trial_synthesis.rst and runs/slim_pass.rst. The sign-off's limit of
+Synthesis counts before full pass 5 are in the run records *Trial synthesis of the whole RTL* and *Second pass on size*. The sign-off's limit of
 160,000 cells stays and is not met.
 
 Floorplan
