@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff
+	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
 synth:
@@ -246,6 +246,10 @@ handoff: gds
 	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/llx_port.scan_chains.txt
 	@ls -l $(HANDOFF)
 
-# The README's picture of the routed layout.
+# The README's floorplan: cells coloured by unit, memories and the L.
+floorplan-picture: gds
+	python3 scripts/floorplan_picture.py flow/settings.tcl $(FINAL)/llx_port.def doc/floorplan.png --pixel 0.75
+
+# The routed layout with its wires.
 layout-picture: gds
 	PICTURE_DEF=$(FINAL)/llx_port.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=1.0 $(VIEWER) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
