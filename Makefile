@@ -219,31 +219,71 @@ ci:
 ci-parts: test-model check-cases reset-check bench equiv-units gds equiv-final scan-shift slack-gate early check-floorplan
 
 # HAND-OFF
-# Views of the routed block for the chip, each corner's timing view and
-# SPEF written in a session of its own. The views are timed without the
-# set_driving_cell line, since the timing model would count that driver into
-# every arc and the chip times its own drivers.
+# Views of the routed block for the chip, from the database that the sign-off
+# reads. Every timing session holds one corner's libraries: with both loaded,
+# the fast view takes the slow clock-to-output. The hand-off SDC gives each
+# port budget as a number at the block's port, for each corner, from the
+# register arrivals that the sign-off's helper picks in a session of the
+# project's SDC; each is then timed against the project's SDC, figure by
+# figure. The timing views are written without set_driving_cell, which the
+# model would count into every arc.
 HANDOFF := build/handoff
-HANDOFF_SDC := $(FLOW_BUILD)/handoff.sdc
+HANDOFF_WORK := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TIMER := sta -no_splash -exit -threads $(THREADS)
+
+define handoff_session
+$(STAMP) $(HANDOFF_WORK)/$(1).$$mode.$$corner.stamp \
+    --input flow/handoff.tcl $(FINAL)/llx_port.odb $(2) \
+    --output $(3) \
+    -- sh -c "HANDOFF_STEP=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(2) \
+        HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF=$(HANDOFF) \
+        $(PNR) -log $(LOGS)/handoff_$(1)_$${mode}_$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
+        || { tail -30 $(LOGS)/handoff_$(1)_$${mode}_$$corner.log; exit 1; }"
+endef
 
 handoff: gds
-	@mkdir -p $(HANDOFF) $(LOGS)
-	sed '/^set_driving_cell /d' $(SDC_FUNC) > $(HANDOFF_SDC)
-	@if grep -q set_driving_cell $(HANDOFF_SDC); then echo "handoff: set_driving_cell left in $(HANDOFF_SDC)"; exit 1; fi
-	@for corner in SS FF; do \
-	    $(STAMP) $(FLOW_BUILD)/handoff_$$corner.stamp \
-	        --input flow/handoff.tcl $(FINAL)/llx_port.odb $(HANDOFF_SDC) \
-	        --output $(HANDOFF)/llx_port.$$corner.lib $(HANDOFF)/llx_port.$$corner.spef \
-	        -- sh -c "HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF=$(HANDOFF) \
-	            $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/handoff_$$corner.log; exit 1; }" || exit 1; \
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS) build/cases
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_session,resolve,constraints/llx_port.$$mode.sdc,$(HANDOFF_WORK)/reference.$$mode.$$corner.txt) || exit 1; \
+	    python3 scripts/handoff_sdc.py write constraints/llx_port.$$mode.sdc $(HANDOFF_WORK)/reference.$$mode.$$corner.txt \
+	        $(HANDOFF)/llx_port.$$mode.$$corner.sdc --corner $$corner || exit 1; \
+	    $(call handoff_session,check,$(HANDOFF)/llx_port.$$mode.$$corner.sdc,$(HANDOFF_WORK)/slack.handoff.$$mode.$$corner.txt) || exit 1; \
+	    python3 scripts/handoff_sdc.py compare $(HANDOFF_WORK)/slack.project.$$mode.$$corner.txt \
+	        $(HANDOFF_WORK)/slack.handoff.$$mode.$$corner.txt || exit 1; \
+	done; done
+	python3 scripts/expect_failure.py --says 'no reference register for clk_link' python3 scripts/handoff_sdc.py write \
+	    $(SDC_FUNC) $(HANDOFF_WORK)/reference.shift.SS.txt build/cases/handoff_func.sdc --corner SS
+	python3 scripts/expect_failure.py --says differ python3 scripts/handoff_sdc.py compare \
+	    $(HANDOFF_WORK)/slack.project.func.SS.txt $(HANDOFF_WORK)/slack.handoff.func.FF.txt
+	@for corner in $(HANDOFF_CORNERS); do mode=func; \
+	    sed '/^set_driving_cell /d' $(HANDOFF)/llx_port.func.$$corner.sdc > $(HANDOFF_WORK)/views.$$corner.sdc; \
+	    if grep -q set_driving_cell $(HANDOFF_WORK)/views.$$corner.sdc; then echo "handoff: set_driving_cell left"; exit 1; fi; \
+	    $(call handoff_session,views,$(HANDOFF_WORK)/views.$$corner.sdc,$(HANDOFF)/llx_port.$$corner.lib $(HANDOFF)/llx_port.$$corner.spef) || exit 1; \
 	done
-	@$(STAMP) $(FLOW_BUILD)/abstract.stamp \
+	@$(STAMP) $(HANDOFF_WORK)/abstract.stamp \
 	    --input flow/abstract.tcl flow/settings.tcl $(FINAL)/llx_port.odb \
-	    --output $(HANDOFF)/llx_port.lef \
-	    -- sh -c 'HANDOFF=$(HANDOFF) $(PNR) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/abstract.log; exit 1; }'
-	cp $(FINAL)/llx_port.gds $(FINAL)/llx_port.v $(HANDOFF)/
-	cp $(SDC_FUNC) $(HANDOFF)/llx_port.sdc
-	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/llx_port.scan_chains.txt
+	    --output $(HANDOFF_WORK)/llx_port.lef \
+	    -- sh -c 'HANDOFF=$(HANDOFF_WORK) $(PNR) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/abstract.log; exit 1; }'
+	python3 scripts/handoff_lef.py finish $(HANDOFF_WORK)/llx_port.lef $(HANDOFF)/llx_port.lef --settings flow/settings.tcl --tech $(TECH_LEF)
+	python3 scripts/handoff_lef.py check $(HANDOFF)/llx_port.lef --settings flow/settings.tcl --tech $(TECH_LEF) --netlist $(FINAL)/llx_port.v
+	python3 scripts/expect_failure.py --says 'not blocked on V1' python3 scripts/handoff_lef.py check $(HANDOFF_WORK)/llx_port.lef \
+	    --settings flow/settings.tcl --tech $(TECH_LEF) --netlist $(FINAL)/llx_port.v
+	python3 scripts/handoff_scan.py $(FLOW_BUILD)/scan_chains.txt $(FINAL)/llx_port.v $(HANDOFF)/llx_port.scan_chains.txt
+	python3 scripts/handoff_scan.py $(CASES)/scan_shift_chains.txt $(CASES)/scan_shift_good.v build/cases/handoff_scan_good.txt
+	python3 scripts/expect_failure.py --says 'b1/SI comes from' python3 scripts/handoff_scan.py \
+	    $(CASES)/scan_shift_chains.txt $(CASES)/scan_shift_broken.v build/cases/handoff_scan_broken.txt
+	cp $(FINAL)/llx_port.odb $(FINAL)/llx_port.def $(FINAL)/llx_port.gds $(FINAL)/llx_port.v $(HANDOFF)/
+	python3 scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --timer '$(TIMER)' \
+	    --flow-log $(LOGS)/finish.log --output $(HANDOFF)/llx_port.integration.txt
+	$(call clocks,eco)
+	python3 scripts/clock_report.py $(FLOW_BUILD)/eco_clocks_SS.txt $(FLOW_BUILD)/eco_clocks_FF.txt > $(HANDOFF)/llx_port.clocks.txt \
+	    || { cat $(HANDOFF)/llx_port.clocks.txt; exit 1; }
+	@cat $(HANDOFF)/llx_port.clocks.txt
+	python3 scripts/mtbf.py > $(HANDOFF)/llx_port.mtbf.txt || { cat $(HANDOFF)/llx_port.mtbf.txt; exit 1; }
+	@cat $(HANDOFF)/llx_port.mtbf.txt
 	@ls -l $(HANDOFF)
 
 # The README's picture of the routed layout.

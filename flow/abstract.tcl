@@ -2,27 +2,37 @@ source [file dirname [info script]]/settings.tcl
 read_db $::env(FLOW_BUILD)/final/llx_port.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set notch_left [expr {round($notch_x * $dbu)}]
-set notch_bottom [expr {round($notch_y * $dbu)}]
 
 # NOTCH
-# The keep-outs over the notch only held the block's own placer and router
-# out of it. They are left out of the abstract, which would otherwise block
-# the notch on every layer for the decoder that the chip places there.
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMin] >= $notch_left && [$box yMin] >= $notch_bottom} {
-        odb::dbObstruction_destroy $obstruction
+# The abstract's outline is the bounding box, since the kit's technology LEF
+# defines no overlap layer for the L. The notch is therefore blocked on every
+# routing and cut layer, so that nothing of the chip's own is placed or
+# routed there except the decoder, which the chip places by hand.
+set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer {*}$notch
     }
 }
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] >= $notch_left && [$box yMin] >= $notch_bottom} {
-        odb::dbBlockage_destroy $blockage
+
+# SUPPLY PINS
+# The grid gives the supply nets pins on M9 only. The M8 straps become pins
+# too, so that the chip's grid can meet the block on either layer.
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set bpin [odb::dbBPin_create $bterm]
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
+                odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+            }
+        }
     }
+    $bpin setPlacementStatus FIRM
 }
 
 # ABSTRACT
-# The block's shapes, merged and grown layer by layer, so that the chip can
-# route in the notch and meet the supply pins on M8 and M9.
+# The block's shapes, merged and grown layer by layer, with the supply pins
+# on M8 and M9.
 write_abstract_lef $::env(HANDOFF)/llx_port.lef
