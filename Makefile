@@ -252,11 +252,12 @@ handoff: gds
 	        $(HANDOFF)/llx_port.$$mode.$$corner.sdc --corner $$corner || exit 1; \
 	    $(call handoff_session,check,$(HANDOFF)/llx_port.$$mode.$$corner.sdc,$(HANDOFF_WORK)/slack.handoff.$$mode.$$corner.txt) || exit 1; \
 	    python3 scripts/handoff_sdc.py compare $(HANDOFF_WORK)/slack.project.$$mode.$$corner.txt \
-	        $(HANDOFF_WORK)/slack.handoff.$$mode.$$corner.txt || exit 1; \
+	        $(HANDOFF_WORK)/slack.handoff.$$mode.$$corner.txt --constraints $(HANDOFF_WORK)/project.$$mode.$$corner.sdc \
+	        $(HANDOFF_WORK)/handoff.$$mode.$$corner.sdc || exit 1; \
 	done; done
 	python3 scripts/expect_failure.py --says 'no reference register for clk_link' python3 scripts/handoff_sdc.py write \
 	    $(SDC_FUNC) $(HANDOFF_WORK)/reference.shift.SS.txt build/cases/handoff_func.sdc --corner SS
-	python3 scripts/expect_failure.py --says differ python3 scripts/handoff_sdc.py compare \
+	python3 scripts/expect_failure.py --says 'with the hand-off SDC' python3 scripts/handoff_sdc.py compare \
 	    $(HANDOFF_WORK)/slack.project.func.SS.txt $(HANDOFF_WORK)/slack.handoff.func.FF.txt
 	@for corner in $(HANDOFF_CORNERS); do mode=func; \
 	    sed '/^set_driving_cell /d' $(HANDOFF)/llx_port.func.$$corner.sdc > $(HANDOFF_WORK)/views.$$corner.sdc; \

@@ -97,7 +97,19 @@ switch $step {
         report_worst_slack -max
         report_worst_slack -min
         slack_report $work/slack.views.$corner.txt
-        write_timing_model -library_name llx_port_$corner -cell_name llx_port $::env(HANDOFF)/llx_port.$corner.lib
+        set view $::env(HANDOFF)/llx_port.$corner.lib
+        write_timing_model -library_name llx_port_$corner -cell_name llx_port $view
+
+        # The memories have a typical view only, which every arc through them
+        # takes at this corner too. The view says so in its first lines.
+        set channel [open $view]
+        set text [read $channel]
+        close $channel
+        set channel [open $view w]
+        puts $channel "/* Estimate: the arcs through the block's SRAM macros rest on their typical-only timing,"
+        puts $channel "   derated by 10% early and late, at the $corner corner of the standard cells. */"
+        puts -nonewline $channel $text
+        close $channel
     }
     default {
         error "unknown step $step"

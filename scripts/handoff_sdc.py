@@ -42,9 +42,10 @@ def write(arguments):
     lines = source.read_text().splitlines()
     output = [f"# Written by scripts/handoff_sdc.py from {arguments.name} for the {arguments.corner} corner of the "
               f"routed layout.",
-              "# Each port budget is given from the clock's edge at the block's port. The clock's arrival at the sink",
-              "# nearest its mean arrival is added to an input's budget, late for -max and early for -min, and taken",
-              "# from an output's, early for -max and late for -min.",
+              "# Each port budget counts from the clock's arrival at the sink nearest its mean arrival, found on this",
+              "# layout at this corner. The arrival there is given above each group, so that a chip that times the",
+              "# block by its timing view can add it to an input's budget (late for -max, early for -min) and take",
+              "# it from an output's (early for -max, late for -min).",
               ""]
     faults = []
     clock = None
@@ -77,17 +78,8 @@ def write(arguments):
                 continue
             pin, early, late = found[clock]
 
-            # An input's data leaves with the launching clock, late for setup and early for hold. An
-            # output's is captured by the clock's arrival, early for setup and late for hold.
-            output_delay = stripped.startswith("set_output_delay")
-
             def resolve(match):
-                side, value = match.group(1), float(match.group(2))
-                if output_delay:
-                    total = value - (early if side == "max" else late)
-                else:
-                    total = value + (late if side == "max" else early)
-                return f"-clock {clock} -{side} {total:.3f}"
+                return f"-clock {clock} -reference_pin [get_pins {{{pin}}}] -{match.group(1)} {match.group(2)}"
 
             resolved, count = re.subn(r"\{\*\}\$outside\s+-(max|min)\s+([-\d.]+)", resolve, stripped)
             if count != 1:
@@ -103,6 +95,7 @@ def write(arguments):
         if command not in EXCEPTIONS:
             comment = []
         output.extend(lines[first:last + 1])
+    output += ["", "# The block's clock trees are built.", "set_propagated_clock [all_clocks]"]
     for index, line in enumerate(output):
         if any(word in line for word in ("at_mean_arrival", "mean_clock_arrival")) and not line.lstrip().startswith("#"):
             faults.append(f"{arguments.output}:{index + 1}: the helper is still used: {line.strip()}")
@@ -143,6 +136,20 @@ def compare(arguments):
         if not same:
             faults.append(f"{key}: {left} with the project's SDC, {right} with the hand-off SDC")
     print(f"{arguments.project} against {arguments.handoff}: {len(project)} figures, {len(faults)} differ")
+    if arguments.constraints:
+        # The constraints as each session resolved and wrote them, comments and stamps aside.
+        written = [[line for line in pathlib.Path(path).read_text().splitlines() if not line.startswith("#")]
+                   for path in arguments.constraints]
+        if not written[0]:
+            faults.append(f"{arguments.constraints[0]} holds no constraint")
+        for number, (left, right) in enumerate(zip(*written), 1):
+            if left != right:
+                faults.append(f"constraint {number} differs: {left} against {right}")
+                break
+        if len(written[0]) != len(written[1]):
+            faults.append(f"{len(written[0])} constraints written from the project's SDC, {len(written[1])} from the hand-off's")
+        print(f"{arguments.constraints[0]} against {arguments.constraints[1]}: {len(written[0])} constraints, "
+              f"{'the same' if not faults else 'not the same'}")
     for fault in faults:
         print(f"FAIL {fault}")
     return 1 if faults else 0
@@ -160,6 +167,8 @@ def main():
     comparing = steps.add_parser("compare")
     comparing.add_argument("project")
     comparing.add_argument("handoff")
+    comparing.add_argument("--constraints", nargs=2, metavar=("PROJECT", "HANDOFF"),
+                           help="the constraints that each session wrote")
     arguments = parser.parse_args()
     if arguments.step == "write":
         arguments.name = arguments.name or arguments.sdc
