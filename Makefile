@@ -280,12 +280,14 @@ handoff: gds
 	python3 scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --timer '$(TIMER)' \
 	    --flow-log $(LOGS)/finish.log --output $(HANDOFF)/llx_port.integration.txt
 	$(call clocks,eco)
-	python3 scripts/clock_report.py $(FLOW_BUILD)/eco_clocks_SS.txt $(FLOW_BUILD)/eco_clocks_FF.txt > $(HANDOFF)/llx_port.clocks.txt \
-	    || { cat $(HANDOFF)/llx_port.clocks.txt; exit 1; }
-	@cat $(HANDOFF)/llx_port.clocks.txt
-	python3 scripts/mtbf.py > $(HANDOFF)/llx_port.mtbf.txt || { cat $(HANDOFF)/llx_port.mtbf.txt; exit 1; }
-	@cat $(HANDOFF)/llx_port.mtbf.txt
-	@ls -l $(HANDOFF)
+	@status=0; \
+	python3 scripts/clock_report.py $(FLOW_BUILD)/eco_clocks_SS.txt $(FLOW_BUILD)/eco_clocks_FF.txt > $(HANDOFF)/llx_port.clocks.txt || status=1; \
+	cat $(HANDOFF)/llx_port.clocks.txt; \
+	python3 scripts/mtbf.py > $(HANDOFF)/llx_port.mtbf.txt || status=1; \
+	cat $(HANDOFF)/llx_port.mtbf.txt; \
+	ls -l $(HANDOFF); \
+	if [ $$status -ne 0 ]; then echo "handoff: the views are written, but the clock report or the MTBF fails"; fi; \
+	exit $$status
 
 # The README's picture of the routed layout.
 layout-picture: gds

@@ -100,14 +100,25 @@ switch $step {
         set view $::env(HANDOFF)/llx_port.$corner.lib
         write_timing_model -library_name llx_port_$corner -cell_name llx_port $view
 
-        # The memories have a typical view only, which every arc through them
-        # takes at this corner too. The view says so in its first lines.
+        # The memories have a typical view only. The view says in its first
+        # lines whether any of its arcs runs through one.
+        set memory_pins [get_pins -of_objects [get_cells -filter "is_memory || is_macro"]]
+        set through 0
+        foreach side {max min} {
+            incr through [llength [find_timing_paths -path_delay $side -from [all_inputs] -through $memory_pins]]
+            incr through [llength [find_timing_paths -path_delay $side -through $memory_pins -to [all_outputs]]]
+        }
         set channel [open $view]
         set text [read $channel]
         close $channel
         set channel [open $view w]
-        puts $channel "/* Estimate: the arcs through the block's SRAM macros rest on their typical-only timing,"
-        puts $channel "   derated by 10% early and late, at the $corner corner of the standard cells. */"
+        if {$through} {
+            puts $channel "/* Estimate: arcs of this view run through the SRAM macros, whose timing is typical only,"
+            puts $channel "   derated by 10% early and late, at the $corner corner of the standard cells. */"
+        } else {
+            puts $channel "/* No arc of this view runs through an SRAM macro. The macros' typical-only timing enters"
+            puts $channel "   only as their clock pins' load on the clock trees, so the insertion in the arcs is an estimate. */"
+        }
         puts -nonewline $channel $text
         close $channel
     }

@@ -54,12 +54,16 @@ def kit_libraries(corner):
     if not platform:
         raise SystemExit("PLATFORM_DIR is not set, so the kit's Liberty cannot be found")
     libraries = []
+    # The slow files name the cell releases, as in the flow, since the kit holds two fast releases of some.
     for vt in ("RVT", "LVT", "SLVT"):
         for family in ("SEQ", "INVBUF", "SIMPLE", "AO", "OA"):
-            found = glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_{family}_{vt}_{corner}_nldm_*.lib*")
+            found = glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_{family}_{vt}_SS_nldm_*.lib*")
             if len(found) != 1:
-                raise SystemExit(f"{len(found)} Liberty files for {family} {vt} {corner}")
-            libraries.append(found[0])
+                raise SystemExit(f"{len(found)} slow Liberty files for {family} {vt}")
+            library = found[0].replace("_SS_", f"_{corner}_")
+            if not os.path.isfile(library):
+                raise SystemExit(f"{library} is missing")
+            libraries.append(library)
     return libraries, [f"{platform}/lib/NLDM/{memory}.lib" for memory in MEMORIES]
 
 
@@ -128,13 +132,15 @@ def black_box_sdc(handoff_sdc, path):
     pathlib.Path(path).write_text("\n".join(output) + "\n")
 
 
-def run_timer(timer, script, log):
+def run_timer(timer, script, log, result, inputs, reuse):
+    if reuse and result.is_file() and all(result.stat().st_mtime > pathlib.Path(name).stat().st_mtime for name in inputs):
+        return
     command = shlex.split(timer) + [str(script)]
     with open(log, "w") as stream:
-        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
+        finished = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+    if finished.returncode != 0:
         tail = pathlib.Path(log).read_text().splitlines()[-20:]
-        raise SystemExit(f"{' '.join(command)} exited {result.returncode}:\n" + "\n".join(tail))
+        raise SystemExit(f"{' '.join(command)} exited {finished.returncode}:\n" + "\n".join(tail))
 
 
 def figures(path):
@@ -167,6 +173,8 @@ def main():
     parser.add_argument("--timer", required=True, help="the open timer's command, taking a script")
     parser.add_argument("--flow-log", required=True, help="the flow's final report")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--reuse", action="store_true",
+                        help="keep a session's figures where they are newer than its inputs")
     arguments = parser.parse_args()
     handoff = pathlib.Path(arguments.handoff)
     work = pathlib.Path(arguments.work)
@@ -191,7 +199,8 @@ def main():
             f"{SLACK_PROCS}\n"
             "set memory_pins [get_pins -of_objects [get_cells -filter {ref_name =~ fake*}]]\n"
             f"slack_report {work}/integration_flat.{corner}.txt $memory_pins\n")
-        run_timer(arguments.timer, flat, work / f"integration_flat.{corner}.log")
+        run_timer(arguments.timer, flat, work / f"integration_flat.{corner}.log", work / f"integration_flat.{corner}.txt",
+                  [netlist, handoff / f"llx_port.{corner}.spef", handoff / f"llx_port.func.{corner}.sdc"], arguments.reuse)
 
         black_box_sdc(handoff / f"llx_port.func.{corner}.sdc", work / f"llx_chip.func.{corner}.sdc")
         box = work / f"integration_view.{corner}.tcl"
@@ -201,7 +210,8 @@ def main():
             f"read_sdc {work}/llx_chip.func.{corner}.sdc\n"
             f"{SLACK_PROCS}\n"
             f"slack_report {work}/integration_view.{corner}.txt\n")
-        run_timer(arguments.timer, box, work / f"integration_view.{corner}.log")
+        run_timer(arguments.timer, box, work / f"integration_view.{corner}.log", work / f"integration_view.{corner}.txt",
+                  [handoff / f"llx_port.{corner}.lib", handoff / f"llx_port.func.{corner}.sdc"], arguments.reuse)
 
         flat_values = figures(work / f"integration_flat.{corner}.txt")
         view_values = figures(work / f"integration_view.{corner}.txt")
