@@ -121,8 +121,9 @@ Floorplan
 
 The decoder goes into the notch as follows. The chip places each copy of ``llx_port`` and then places the decoder
 ``FIXED`` in the notch, at (138.4, 188.1) um from the block's origin plus the spacing that the two abstracts need.
-The two bounding boxes then overlap on purpose, and the chip's placement check reports that overlap, which is waived
-for this pair. Because the whole notch is obstructed, the chip's router can't enter it: nothing of the chip may be
+The two bounding boxes then overlap on purpose, and the decoder's own shapes lie under the block's notch
+obstruction, so the chip's placement and abstract checks will report both for this pair, and the chip waives them
+there alone. Because the whole notch is obstructed, the chip's router can't enter it: nothing of the chip may be
 routed over the notch, and the 1,156 pins on the notch's edges can't be reached through this abstract from that side.
 The decoder must therefore meet them by abutment, its own pins on the same tracks and layers on its left and lower
 edges, or the chip must route them inside a copy of the abstract whose notch obstruction is cut back from the inner
