@@ -221,12 +221,12 @@ ci-parts: test-model check-cases reset-check bench equiv-units gds equiv-final s
 # HAND-OFF
 # Views of the routed block for the chip, from the database that the sign-off
 # reads. Every timing session holds one corner's libraries: with both loaded,
-# the fast view takes the slow clock-to-output. The hand-off SDC gives each
-# port budget as a number at the block's port, for each corner, from the
-# register arrivals that the sign-off's helper picks in a session of the
-# project's SDC; each is then timed against the project's SDC, figure by
-# figure. The timing views are written without set_driving_cell, which the
-# model would count into every arc.
+# the fast view takes the slow clock-to-output. The hand-off SDC of each mode
+# and corner names the reference registers that the sign-off's helper picks
+# in a session of the project's SDC, and must then time the layout exactly as
+# the project's SDC does. The timing views are written without
+# set_driving_cell, which the model would count into every arc. The target
+# fails at its end while the clock report on the routed layout fails.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := SS FF
