@@ -202,7 +202,7 @@ signoff: gds
 	    $(MAKE_COMMAND) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/mtbf.py || failed="$$failed mtbf"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	python3 scripts/bench_figures.py $(SIGNOFF_OUT) --require $(BENCH_FIGURES) || failed="$$failed bench-figures"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

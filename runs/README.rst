@@ -139,3 +139,13 @@ routed.
      - 0 after the ECO stage (69 after detailed routing)
      - 76,036
      - full_pass_5.rst
+   * - release 1.0
+     - 63e71da, ``make signoff`` on a clean checkout
+     - GDS and the whole sign-off (SIGNOFF FAIL, 23 checks pass)
+     - -21.7 (flow), -17.2 (sign-off)
+     - -1.98 (flow), -0.60 (sign-off)
+     - +9.0
+     - 10,407 edges before repair
+     - 0 after the ECO stage (69 after detailed routing)
+     - 76,036
+     - release_1_0.rst

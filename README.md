@@ -10,8 +10,7 @@ in an L-shaped outline with 32 SRAM macros and three ratio clocks made on the bl
 ![Floorplan of the release layout: placed cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
 
 **Release 1.0** is commit 63e71da (tag `v1.0`). It is **not signed off**: the sign-off's slack check fails on setup
-at SS, the routed clock trees miss three of the specification's clock limits at SS, and the routed clock trees
-miss three clock limits at SS. What is open is listed in [Status](#status) and in `signoff/pending`.
+at SS, and the routed clock trees miss three of the specification's clock limits at SS. What is open is listed in [Status](#status) and in `signoff/pending`.
 
 ## Targets and results
 
