@@ -1231,6 +1231,14 @@ module llx_port_tb;
   int cap_holders[$];        // start edges of packets that hold capture for their next beat
   bit cap_paced = 1'b0;      // both directions at three beats in five
   int cap_isolated = 0;
+  bit cap_watch = 1'b0;      // rows 0 to 3 read in turn on every quarter edge
+  int cap_watch_next = 0;
+  int cap_known = 0;         // CAP_RECORDS as last read
+  int cap_watch_addr[$];     // watch reads in flight
+  int cap_watch_known[$];
+  int cap_log_addr[$];       // watch answers
+  int cap_log_known[$];
+  bit [255:0] cap_log_data[$];
 
   function automatic void capture_note(bit transmit, int lane, int at_edge, int granule, octets_t bytes);
     seen_packet seen;
@@ -1272,11 +1280,23 @@ module llx_port_tb;
       cap_lenient = 1'b0;
       cap_result[expected_addr] = cap_data;
       cap_answers++;
+      if (cap_watch_addr.size() > 0) begin
+        if (cap_watch_addr[0] != expected_addr) fail("capture watch answers out of order");
+        cap_log_addr.push_back(cap_watch_addr.pop_front());
+        cap_log_known.push_back(cap_watch_known.pop_front());
+        cap_log_data.push_back(cap_data);
+      end
     end
   endfunction
 
   function automatic void drive_capture();
-    if (cap_read_q.size() > 0) begin
+    if (cap_watch) begin
+      cap_req = 1'b1;
+      cap_addr = 9'(cap_watch_next % 8);
+      cap_watch_addr.push_back(cap_watch_next % 8);
+      cap_watch_known.push_back(cap_known);
+      cap_watch_next++;
+    end else if (cap_read_q.size() > 0) begin
       cap_req = 1'b1;
       cap_addr = 9'(cap_read_q.pop_front());
     end else if (cap_dummy) begin
@@ -1372,6 +1392,8 @@ module llx_port_tb;
     cap_pipe_req.delete();
     cap_pipe_addr.delete();
     cap_read_q.delete();
+    cap_watch_addr.delete();
+    cap_watch_known.delete();
     injections.delete();
     shadows_reset();
     tx_link_seen = 0;
@@ -2610,7 +2632,7 @@ module llx_port_tb;
   endtask
 
   task automatic test_capture();
-    watchdog_edges = 9000;
+    watchdog_edges = 11000;
     set_refresh(64);
     set_capture(1'b1, 1'b1, 1'b1, 8'hFF, 8'h00, 8'h00);
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 66));
@@ -2648,12 +2670,84 @@ module llx_port_tb;
     tx_mode = 0;
     cap_paced = 1'b0;
 
-    // Capture builds one record at a time, so matches on every packet need about four times as long to fill it.
+    // Capture builds one record at a time, so matches on every packet fill it with some wait. Meanwhile
+    // rows 0 to 3 are read on every quarter edge, CAP_RECORDS is polled and div_sync comes at random.
+    capture_watch_fill();
+  endtask
+
+  // A sync can stretch a quarter cycle after a read of the capture buffer, and the read must still
+  // hold the buffer's port until the quarter edge, against the writes of new records. A watch read
+  // of a row below the CAP_RECORDS read before it must give that row's final record, and any other
+  // watch read the row's final or earlier record.
+  task automatic capture_watch_fill();
+    bit [255:0] earlier[8];
+    bit filling;
+    int judged;
+    int stale;
+    for (int a = 0; a < 8; a++) begin
+      if (!cap_result.exists(a)) begin
+        fail($sformatf("capture watch: address %0d was not read before the fill", a));
+        return;
+      end
+      earlier[a] = cap_result[a];
+    end
     set_capture(1'b1, 1'b1, 1'b1, 8'hFF, 8'h00, 8'h00);
+    cap_known = 0;
+    cap_log_addr.delete();
+    cap_log_known.delete();
+    cap_log_data.delete();
+    cap_watch = 1'b1;
     traffic(8'hFF, 8'hFF, short_length, short_length);
-    cycles(1200);
+    filling = 1'b1;
+    fork
+      begin
+        int start;
+        start = edge_num;
+        while (cap_known < 256 && edge_num - start < 2500) @(tick);
+        dev_mode = 0;
+        gen_mode = 0;
+        filling = 1'b0;
+      end
+      while (filling) begin
+        logic [31:0] value;
+        reg_read_ok(A_CAP_RECORDS, value);
+        cap_known = int'(value);
+      end
+      while (filling) begin
+        cycles(20 + below(41));
+        if (!filling) break;
+        div_sync = 1'b1;
+        cycles(1 + below(2));
+        div_sync = 1'b0;
+      end
+    join
+    cap_watch = 1'b0;
     drain(2000);
     capture_check(1'b1);
+    judged = 0;
+    stale = 0;
+    foreach (cap_log_addr[i]) begin
+      int a;
+      a = cap_log_addr[i];
+      if (cap_log_known[i] > a / 2) begin
+        judged++;
+        if (cap_log_data[i] !== cap_result[a]) begin
+          fail($sformatf("capture watch read %0d of address %0d after CAP_RECORDS %0d is %h, the record reads %h", i,
+                         a, cap_log_known[i], cap_log_data[i], cap_result[a]));
+          return;
+        end
+      end else if (cap_log_data[i] !== cap_result[a]) begin
+        stale++;
+        if (cap_log_data[i] !== earlier[a]) begin
+          fail($sformatf("capture watch read %0d of address %0d before its record is %h, neither record", i, a,
+                         cap_log_data[i]));
+          return;
+        end
+      end
+    end
+    note($sformatf("capture watch: %0d reads, %0d of written rows, %0d of rows not yet written", cap_log_addr.size(),
+                   judged, stale));
+    if (judged < 200) fail("capture watch: fewer than 200 reads of written rows");
   endtask
 
   // RECEIVE CHECKS
