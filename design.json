@@ -99,10 +99,10 @@
       "+test=lanes",
       "+test=stress",
       "+test=sync",
-      "+test=reset_link",
-      "+test=reset_reg",
+      "+test=resets",
       "+test=registers",
       "+test=inject",
+      "+test=take",
       "+test=capture",
       "+test=receive",
       "+test=mtu",

@@ -77,13 +77,13 @@ covers it.
      - serious
      - Only ``div_sync`` sets the phase counter; ``div_phase`` is an output; integration pulses the sync at
        power-up.
-     - ``reset_link`` (reset at each phase), ``sync``, the four-state reset check
+     - ``resets`` (link reset at each phase), ``sync``, the four-state reset check
    * - R11
      - The register handshake performed a write twice across a reset.
      - serious
      - The front end sees the quarter reset, answers with ``reg_error``, and each side takes a new request only
        after seeing the request low.
-     - ``reset_link`` and ``reset_reg`` (each handshake phase), ctrl unit bench
+     - ``resets`` (each reset at each handshake phase), ctrl unit bench
    * - R12
      - The macro groups did not fit the arms of the first outline.
      - serious
@@ -154,4 +154,4 @@ covers it.
      - A write answered with ``reg_error`` after a reset in flight may have landed.
      - minor
      - The interface states that such an access may have taken effect and must be read back.
-     - ``reset_reg``
+     - ``resets``

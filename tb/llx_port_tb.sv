@@ -293,6 +293,15 @@ module llx_port_tb;
   typedef struct {
     int lane;
     int number;
+    int edge_seen;
+    int granule;
+  } tx_start_t;
+  tx_start_t tx_starts[$];
+  bit tx_start_logging = 1'b0;
+
+  typedef struct {
+    int lane;
+    int number;
     int offset;
     int action;
     bit [31:0] mask;
@@ -459,6 +468,7 @@ module llx_port_tb;
       return;
     end
     tx_current = tx_expect[lane].pop_front();
+    if (tx_start_logging) tx_starts.push_back('{lane, tx_current.number, tx_start_edge, tx_start_granule});
     tx_expected(tx_current, tx_expect_wire, tx_expect_end, dropped, changed);
     if (changed) tx_changed_seen++;
     tx_need = tx_expect_wire.size();
@@ -2077,7 +2087,7 @@ module llx_port_tb;
   task automatic test_reset_link();
     logic [31:0] rdata;
     bit error;
-    watchdog_edges = 7000;
+    watchdog_edges = edge_num + 7000;
     set_refresh(64);
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 98));
     for (int p = 0; p < 4; p++) begin
@@ -2157,7 +2167,7 @@ module llx_port_tb;
     bit error;
     int landed;
     int index;
-    watchdog_edges = 6000;
+    watchdog_edges = edge_num + 6000;
     set_refresh(64);
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 66));
     reg_write_ok(A_SCRIPT_ADDR, 0);
@@ -2518,6 +2528,92 @@ module llx_port_tb;
     reg_expect(A_TX_CORRUPTED, 21);
     reg_expect(A_TX_PACKETS, tx_data_seen);
     if (tx_data_seen != 48) fail($sformatf("%0d packets transmitted, expected 48", tx_data_seen));
+  endtask
+
+  // TRANSMIT TAKE
+  // One engine changes the data of a packet and targets the next packet of its lane for its ICRC, its
+  // VCRC or its end, twice a round. The packets wait in flight while the PCS asks for no beat and then
+  // leave back to back, so that the target packet often starts in the beat that holds the change.
+  function automatic int tx_start_index(int lane, int number);
+    foreach (tx_starts[i]) if (tx_starts[i].lane == lane && tx_starts[i].number == number) return i;
+    return -1;
+  endfunction
+
+  task automatic test_take();
+    int targets[3] = '{ACT_ICRC, ACT_VCRC, ACT_EBP};
+    int shared;
+    int pairs;
+    watchdog_edges = 34000;
+    set_refresh(64);
+    tx_start_logging = 1'b1;
+    shared = 0;
+    pairs = 0;
+    for (int r = 0; r < 3; r++) begin
+      int first[2];
+      int lengths[2][4];
+      int offsets[2][4];
+
+      // Entries 0 to 3 of each engine; entry 4 keeps the end entry written in the first round.
+      for (int e = 0; e < 2; e++) begin
+        first[e] = gen_number[e];
+        reg_write_ok(A_SCRIPT_ADDR + 16'(32 * e), 0);
+        for (int k = 0; k < 4; k++) begin
+          bit [31:0] mask;
+          int action;
+          mask = rand32() | 32'h0101_0101;
+          lengths[e][k] = 34 + 4 * below(9);
+          if (k % 2 == 0) begin
+            action = below(2) == 0 ? ACT_DATA : ACT_DATA_LATE;
+            offsets[e][k] = lengths[e][k] - 10 - below(5);
+          end else begin
+            action = targets[below(3)];
+            offsets[e][k] = 0;
+          end
+          write_entry(e, inject_entry(0, e, first[e] + k, offsets[e][k], action, mask));
+          add_injection(e, first[e] + k, offsets[e][k], action, mask);
+        end
+        if (r == 0) write_entry(e, end_entry(0));
+      end
+      reg_write_ok(A_SCRIPT_CONTROL, 1);
+      reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
+
+      // Each engine's lane in turn, so that its packets leave one behind the other.
+      tx_starts.delete();
+      for (int e = 0; e < 2; e++) begin
+        tx_mode = 2;
+        for (int k = 0; k < 4; k++) begin
+          push_tx(e, lengths[e][k]);
+          cycles(60);
+        end
+        tx_mode = 0;
+        for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+        drain(1500);
+      end
+      reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
+      reg_expect(A_SCRIPT_STATUS + 32, 32'h0004_0000, 32'hFFFF_0001);
+
+      // A target packet shares a beat with the change before it when it starts in the beat of the
+      // change's last byte.
+      for (int e = 0; e < 2; e++) begin
+        for (int k = 1; k < 4; k += 2) begin
+          int changed;
+          int target;
+          int last_beat;
+          changed = tx_start_index(e, first[e] + k - 1);
+          target = tx_start_index(e, first[e] + k);
+          if (changed < 0 || target < 0) continue;
+          pairs++;
+          last_beat = tx_starts[changed].edge_seen + (4 * tx_starts[changed].granule + offsets[e][k - 1] + 4) / 64;
+          if (tx_starts[target].edge_seen == last_beat) shared++;
+        end
+      end
+    end
+    tx_start_logging = 1'b0;
+    reg_expect(A_TX_CORRUPTED, 24);
+    reg_expect(A_TX_PACKETS, tx_data_seen);
+    if (tx_data_seen != 24) fail($sformatf("%0d packets transmitted, expected 24", tx_data_seen));
+    note($sformatf("take: %0d of %0d target packets started in the beat of the change before them", shared, pairs));
+    if (shared < 4) fail("fewer than 4 target packets started in the beat of the change before them");
   endtask
 
   // CAPTURE
@@ -3028,10 +3124,13 @@ module llx_port_tb;
       "lanes": test_lanes();
       "stress": test_stress();
       "sync": test_sync();
-      "reset_link": test_reset_link();
-      "reset_reg": test_reset_reg();
+      "resets": begin
+        test_reset_link();
+        test_reset_reg();
+      end
       "registers": test_registers();
       "inject": test_inject();
+      "take": test_take();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
