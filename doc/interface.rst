@@ -395,11 +395,13 @@ The receive buffer stages the stored bytes in registers of 64 bytes, a half word
 with two or three. A beat is taken only if as many registers are free as it has lanes with bytes to store; otherwise
 its packets are cut. With one CRC slot the staging keeps up with a beat on every link cycle, on any lanes in any
 order, for packets of 66 bytes and more (the staging model found no cut at 66 to 130 bytes on eight lanes); shorter
-packets at that rate may find it full. The model flushed a lane after 64 idle cycles. A flush time short enough
-that lanes flush between back-to-back packets voids that bound: each 66-byte packet then fills the first half of a
-new word, every even lane's half word goes to the same bank, and packets can be cut (seen at ``RX_FLUSH_CYCLES`` =
-1 with 66-byte packets on lanes 0, 2, 4 and 6). Only one lane flushes in a cycle, so a flush may also come some
-cycles after its idle count is reached.
+packets at that rate may find it full. The model flushed a lane after 64 idle cycles. ``RX_FLUSH_CYCLES`` must
+be at least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more
+away, so each 66-byte packet fills the first half of a new word and every even lane's half word goes to the same
+bank. The staging registers then run out under back-to-back 66-byte packets on the even lanes, and packets are cut,
+some with no granule stored. The testbench saw this at 1 and found no cut at 2 under the same bursts (the
+``receive`` run). Only one lane flushes in a cycle, so a flush may also come some cycles after its idle count is
+reached.
 
 The receive side counts credits for the device under test per lane, as the specification of flow control requires:
 ABR rises by each received packet's blocks and is set to the FCTBS of every good flow control packet of the lane.
@@ -621,7 +623,8 @@ engine, 0 or 1.
      - ``RX_FLUSH_CYCLES``
      - RW
      - ``00000040``
-     - bits 11:0 idle link cycles before a lane flushes its partial word
+     - bits 11:0 idle link cycles before a lane flushes its partial word, 2 to 4095; 0 and 1 are taken without
+       ``reg_error`` but can cut packets at full rate (see Receive path)
    * - ``0x0020 + 4v``
      - ``RX_REGION[v]``
      - RW

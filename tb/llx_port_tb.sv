@@ -589,6 +589,7 @@ module llx_port_tb;
   int rx_valid_mode = 0;         // 0 every cycle, 1 three in five
   int rx_number = 0;
   int lane_last_end[LANES];
+  int lane_queued_end[LANES];
   int rx_stored_sent = 0;
   int rx_dropped_sent = 0;
   int beats_three_ends = 0;
@@ -731,16 +732,23 @@ module llx_port_tb;
     return !in_flush_zone(packet.lane);
   endfunction
 
+  // A packet queued behind another of its lane is judged from that packet's end, not from the lane's last
+  // end on the wire.
   function automatic void dev_send(rx_packet packet);
+    int last_end;
+    int frame_granules;
     packet.start_edge = edge_num + 1 + (rx_granule + wire_q.size()) / 16;
     packet.counted = rx_window ? rx_window_id : 0;
     if (packet.lane < LANES && cfg_rx_enable) begin
       packet.stored = 1'b1;
       packet.number = rx_number++;
-      if (lane_last_end[packet.lane] < 0) packet.flush = 2;
-      else if (packet.start_edge - lane_last_end[packet.lane] > cfg_flush + 6) packet.flush = 1;
-      else if (packet.start_edge - lane_last_end[packet.lane] < cfg_flush - 6) packet.flush = 0;
+      last_end = max2(lane_last_end[packet.lane], lane_queued_end[packet.lane]);
+      if (last_end < 0) packet.flush = 2;
+      else if (packet.start_edge - last_end > cfg_flush + 6) packet.flush = 1;
+      else if (packet.start_edge - last_end < cfg_flush - 6) packet.flush = 0;
       else packet.flush = 2;
+      frame_granules = (packet.sent.size() + 1 + (packet.end_symbol != 0 ? 1 : 0) + 3) / 4;
+      lane_queued_end[packet.lane] = edge_num + 1 + (rx_granule + wire_q.size() + frame_granules - 1) / 16;
       rx_expect[packet.lane].push_back(packet);
       rx_stored_sent++;
     end else begin
@@ -1377,6 +1385,7 @@ module llx_port_tb;
       dev_fccl_max[v] = 0;
       dut_sent_blocks[v] = 0;
       lane_last_end[v] = -1;
+      lane_queued_end[v] = -1;
       rx_expect[v].delete();
       ana_bytes[v].delete();
       ana_base[v] = 0;
@@ -2847,6 +2856,8 @@ module llx_port_tb;
   endtask
 
   // RECEIVE CHECKS
+  int burst_flush = 2;       // smallest legal RX_FLUSH_CYCLES
+
   task automatic test_receive();
     int saved;
     int base_seen[LANES];
@@ -2937,15 +2948,16 @@ module llx_port_tb;
     end
     reg_write_ok(A_RX_MAX_BYTES, 32'h101A);
 
-    // A lane whose flush time is one cycle starts every packet in a new word, so bursts of 66-byte packets
-    // on the even lanes load the staging registers heavily. Each burst starts at another granule.
-    reg_write_ok(A_RX_FLUSH, 1);
-    cfg_flush = 1;
-    for (int b = 0; b < 3; b++) begin
+    // Bursts of 66-byte packets back to back on two to four even lanes and then on every lane in turn, at
+    // the smallest legal flush time, load the staging registers most. Each burst starts at another granule.
+    reg_write_ok(A_RX_FLUSH, burst_flush);
+    cfg_flush = burst_flush;
+    for (int b = 0; b < 6; b++) begin
       wait_directed();
       rx_granule = 0;
-      repeat (5 * b) push_idle();
-      for (int k = 0; k < 30; k++) dev_send(rx_good(2 * (k % 4), 66, -1));
+      repeat (3 * b) push_idle();
+      for (int k = 0; k < 30; k++) dev_send(rx_good(2 * (k % (2 + b % 3)), 66, -1));
+      for (int k = 0; k < 30; k++) dev_send(rx_good((k + b) % 8, 66, -1));
       wait_directed();
       drain(1000);
     end
@@ -3117,6 +3129,7 @@ module llx_port_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     verbose = $test$plusargs("verbose");
+    if ($value$plusargs("burst_flush=%d", burst_flush)) ;
     rand_seed(seed + test_name.len() * 7919);
     power_up();
     case (test_name)
