@@ -1,5 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../../../tools/tools.mk
-# Transmit buffer unit test: make test (every scenario), make faults (the bench must fail), make model, make lint
+# Transmit buffer unit test: make test (every scenario), make faults (the bench must fail), make model, make lint,
+# make walk-proof
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/txbuf
 SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate.sv llx_txbuf_desc.sv \
@@ -47,7 +48,7 @@ SHORT_8 := +lanes=8 +length_min=5 +length_max=7 +fc=10
 LONG_4 := +lanes=4 +length_min=1029 +length_max=1029 +region_rows=64 +sync=41
 SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET
 
-.PHONY: test build model faults lint $(SCENARIOS)
+.PHONY: test build model faults lint walk-proof $(SCENARIOS)
 
 test: $(SCENARIOS)
 
@@ -95,3 +96,11 @@ faults: build
 	! $(DESC_MUTANT)/obj/tb +lanes=1 +length_min=5 +length_max=5 +desc_size=9 > $(BUILD)/fault4.log 2>&1
 	grep -q "descriptor region overflow" $(BUILD)/fault4.log
 	grep -h "FAIL" $(BUILD)/fault1.log $(BUILD)/fault2.log $(BUILD)/fault3.log $(BUILD)/fault4.log
+
+# The walk's open packets are always its first ones, so a closed packet's hold on a macro never
+# decides a read: any open packet that reads there lies ahead of it. This is why the sign-off's
+# control mutant on run[k].open in the walk's hold (stuck at 1) survives every bench. The proof must
+# fail with the implication turned round.
+walk-proof:
+	python3 $(CURDIR)/walk_proof.py $(BUILD)/walk_proof
+	! python3 $(CURDIR)/walk_proof.py --reverse $(BUILD)/walk_proof_reverse
