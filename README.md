@@ -74,14 +74,14 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 - when both script engines change consecutive packets of one lane, the second change is lost (packet 21 in the inject
   run on every seed). The interface allows a lost change but gives no least spacing;
-- with `RX_FLUSH_CYCLES` = 1, 66-byte packets back to back on the even lanes and then on every lane in turn left three
-  packets stored cut with no granule (a bench probe, not committed as a run); the interface states no legal range for
-  the register;
-- an earlier capture readout probe returned zeros for the first re-reads after `CAP_RECORDS` reached 4, not seen
-  again and not explained. Two control mutants survive, in the capture read hold and in the transmit walk's
-  `run[k].open` term;
-- the transmit take's fix has a second half (a packet targeted for its CRCs or its end keeps a carried change) with
-  no run of its own;
+- `RX_FLUSH_CYCLES` of 0 or 1 can cut packets under 66-byte packets back to back on the even lanes; the interface
+  now gives 2 to 4095 as its range, the receive run's bursts run at 2, and no cut was seen there. The bound at 2 rests
+  on the bench's bursts, not on the staging model;
+- the capture readout zeros that an earlier probe saw after `CAP_RECORDS` reached 4 were not seen again: the capture
+  run reads rows 0 to 3 on every quarter edge with random syncs while the buffer fills, and catches the capture read
+  hold mutant. The transmit walk's `run[k].open` mutant survives and cannot be caught, because the walk's open packets
+  are always its first ones (proved by `make walk-proof` in `tests/unit/txbuf`); `tick_seen` reset to 1 in the
+  capture also survives, read as changing nothing but not proved;
 - the scan output crossing entry names the register that the stitch by place puts last on the register side's chain,
   so a new layout can break the crossings check until the entry is renamed;
 - global routing left 10,407 gcell edges over their adjusted capacity and detailed routing alone 69 violations, which
