@@ -52,7 +52,7 @@ Lines from the mutant run::
    110,control,caught,test=capture,"rtl/llx_capture.sv:151: the value after 'if (link_reset) begin' inverted ..."
 
 Each new case was also seen to fail on its fault, planted in a copy of the RTL and built with the bench's
-Verilator options (``tb/README.rst``, Faults seen caught): the capture run on the read hold, the take run with
+Verilator options (*Testbench of llx_port*, Faults seen caught): the capture run on the read hold, the take run with
 the take's second half undone, and the receive run at ``RX_FLUSH_CYCLES`` = 1.
 
 Not checked
