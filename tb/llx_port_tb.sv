@@ -293,6 +293,15 @@ module llx_port_tb;
   typedef struct {
     int lane;
     int number;
+    int edge_seen;
+    int granule;
+  } tx_start_t;
+  tx_start_t tx_starts[$];
+  bit tx_start_logging = 1'b0;
+
+  typedef struct {
+    int lane;
+    int number;
     int offset;
     int action;
     bit [31:0] mask;
@@ -459,6 +468,7 @@ module llx_port_tb;
       return;
     end
     tx_current = tx_expect[lane].pop_front();
+    if (tx_start_logging) tx_starts.push_back('{lane, tx_current.number, tx_start_edge, tx_start_granule});
     tx_expected(tx_current, tx_expect_wire, tx_expect_end, dropped, changed);
     if (changed) tx_changed_seen++;
     tx_need = tx_expect_wire.size();
@@ -579,6 +589,7 @@ module llx_port_tb;
   int rx_valid_mode = 0;         // 0 every cycle, 1 three in five
   int rx_number = 0;
   int lane_last_end[LANES];
+  int lane_queued_end[LANES];
   int rx_stored_sent = 0;
   int rx_dropped_sent = 0;
   int beats_three_ends = 0;
@@ -721,16 +732,23 @@ module llx_port_tb;
     return !in_flush_zone(packet.lane);
   endfunction
 
+  // A packet queued behind another of its lane is judged from that packet's end, not from the lane's last
+  // end on the wire.
   function automatic void dev_send(rx_packet packet);
+    int last_end;
+    int frame_granules;
     packet.start_edge = edge_num + 1 + (rx_granule + wire_q.size()) / 16;
     packet.counted = rx_window ? rx_window_id : 0;
     if (packet.lane < LANES && cfg_rx_enable) begin
       packet.stored = 1'b1;
       packet.number = rx_number++;
-      if (lane_last_end[packet.lane] < 0) packet.flush = 2;
-      else if (packet.start_edge - lane_last_end[packet.lane] > cfg_flush + 6) packet.flush = 1;
-      else if (packet.start_edge - lane_last_end[packet.lane] < cfg_flush - 6) packet.flush = 0;
+      last_end = max2(lane_last_end[packet.lane], lane_queued_end[packet.lane]);
+      if (last_end < 0) packet.flush = 2;
+      else if (packet.start_edge - last_end > cfg_flush + 6) packet.flush = 1;
+      else if (packet.start_edge - last_end < cfg_flush - 6) packet.flush = 0;
       else packet.flush = 2;
+      frame_granules = (packet.sent.size() + 1 + (packet.end_symbol != 0 ? 1 : 0) + 3) / 4;
+      lane_queued_end[packet.lane] = edge_num + 1 + (rx_granule + wire_q.size() + frame_granules - 1) / 16;
       rx_expect[packet.lane].push_back(packet);
       rx_stored_sent++;
     end else begin
@@ -1231,6 +1249,14 @@ module llx_port_tb;
   int cap_holders[$];        // start edges of packets that hold capture for their next beat
   bit cap_paced = 1'b0;      // both directions at three beats in five
   int cap_isolated = 0;
+  bit cap_watch = 1'b0;      // rows 0 to 3 read in turn on every quarter edge
+  int cap_watch_next = 0;
+  int cap_known = 0;         // CAP_RECORDS as last read
+  int cap_watch_addr[$];     // watch reads in flight
+  int cap_watch_known[$];
+  int cap_log_addr[$];       // watch answers
+  int cap_log_known[$];
+  bit [255:0] cap_log_data[$];
 
   function automatic void capture_note(bit transmit, int lane, int at_edge, int granule, octets_t bytes);
     seen_packet seen;
@@ -1272,11 +1298,23 @@ module llx_port_tb;
       cap_lenient = 1'b0;
       cap_result[expected_addr] = cap_data;
       cap_answers++;
+      if (cap_watch_addr.size() > 0) begin
+        if (cap_watch_addr[0] != expected_addr) fail("capture watch answers out of order");
+        cap_log_addr.push_back(cap_watch_addr.pop_front());
+        cap_log_known.push_back(cap_watch_known.pop_front());
+        cap_log_data.push_back(cap_data);
+      end
     end
   endfunction
 
   function automatic void drive_capture();
-    if (cap_read_q.size() > 0) begin
+    if (cap_watch) begin
+      cap_req = 1'b1;
+      cap_addr = 9'(cap_watch_next % 8);
+      cap_watch_addr.push_back(cap_watch_next % 8);
+      cap_watch_known.push_back(cap_known);
+      cap_watch_next++;
+    end else if (cap_read_q.size() > 0) begin
       cap_req = 1'b1;
       cap_addr = 9'(cap_read_q.pop_front());
     end else if (cap_dummy) begin
@@ -1347,6 +1385,7 @@ module llx_port_tb;
       dev_fccl_max[v] = 0;
       dut_sent_blocks[v] = 0;
       lane_last_end[v] = -1;
+      lane_queued_end[v] = -1;
       rx_expect[v].delete();
       ana_bytes[v].delete();
       ana_base[v] = 0;
@@ -1372,6 +1411,8 @@ module llx_port_tb;
     cap_pipe_req.delete();
     cap_pipe_addr.delete();
     cap_read_q.delete();
+    cap_watch_addr.delete();
+    cap_watch_known.delete();
     injections.delete();
     shadows_reset();
     tx_link_seen = 0;
@@ -2055,7 +2096,7 @@ module llx_port_tb;
   task automatic test_reset_link();
     logic [31:0] rdata;
     bit error;
-    watchdog_edges = 7000;
+    watchdog_edges = edge_num + 7000;
     set_refresh(64);
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 98));
     for (int p = 0; p < 4; p++) begin
@@ -2135,7 +2176,7 @@ module llx_port_tb;
     bit error;
     int landed;
     int index;
-    watchdog_edges = 6000;
+    watchdog_edges = edge_num + 6000;
     set_refresh(64);
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 66));
     reg_write_ok(A_SCRIPT_ADDR, 0);
@@ -2498,6 +2539,92 @@ module llx_port_tb;
     if (tx_data_seen != 48) fail($sformatf("%0d packets transmitted, expected 48", tx_data_seen));
   endtask
 
+  // TRANSMIT TAKE
+  // One engine changes the data of a packet and targets the next packet of its lane for its ICRC, its
+  // VCRC or its end, twice a round. The packets wait in flight while the PCS asks for no beat and then
+  // leave back to back, so that the target packet often starts in the beat that holds the change.
+  function automatic int tx_start_index(int lane, int number);
+    foreach (tx_starts[i]) if (tx_starts[i].lane == lane && tx_starts[i].number == number) return i;
+    return -1;
+  endfunction
+
+  task automatic test_take();
+    int targets[3] = '{ACT_ICRC, ACT_VCRC, ACT_EBP};
+    int shared;
+    int pairs;
+    watchdog_edges = 34000;
+    set_refresh(64);
+    tx_start_logging = 1'b1;
+    shared = 0;
+    pairs = 0;
+    for (int r = 0; r < 3; r++) begin
+      int first[2];
+      int lengths[2][4];
+      int offsets[2][4];
+
+      // Entries 0 to 3 of each engine; entry 4 keeps the end entry written in the first round.
+      for (int e = 0; e < 2; e++) begin
+        first[e] = gen_number[e];
+        reg_write_ok(A_SCRIPT_ADDR + 16'(32 * e), 0);
+        for (int k = 0; k < 4; k++) begin
+          bit [31:0] mask;
+          int action;
+          mask = rand32() | 32'h0101_0101;
+          lengths[e][k] = 34 + 4 * below(9);
+          if (k % 2 == 0) begin
+            action = below(2) == 0 ? ACT_DATA : ACT_DATA_LATE;
+            offsets[e][k] = lengths[e][k] - 10 - below(5);
+          end else begin
+            action = targets[below(3)];
+            offsets[e][k] = 0;
+          end
+          write_entry(e, inject_entry(0, e, first[e] + k, offsets[e][k], action, mask));
+          add_injection(e, first[e] + k, offsets[e][k], action, mask);
+        end
+        if (r == 0) write_entry(e, end_entry(0));
+      end
+      reg_write_ok(A_SCRIPT_CONTROL, 1);
+      reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
+
+      // Each engine's lane in turn, so that its packets leave one behind the other.
+      tx_starts.delete();
+      for (int e = 0; e < 2; e++) begin
+        tx_mode = 2;
+        for (int k = 0; k < 4; k++) begin
+          push_tx(e, lengths[e][k]);
+          cycles(60);
+        end
+        tx_mode = 0;
+        for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+        drain(1500);
+      end
+      reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
+      reg_expect(A_SCRIPT_STATUS + 32, 32'h0004_0000, 32'hFFFF_0001);
+
+      // A target packet shares a beat with the change before it when it starts in the beat of the
+      // change's last byte.
+      for (int e = 0; e < 2; e++) begin
+        for (int k = 1; k < 4; k += 2) begin
+          int changed;
+          int target;
+          int last_beat;
+          changed = tx_start_index(e, first[e] + k - 1);
+          target = tx_start_index(e, first[e] + k);
+          if (changed < 0 || target < 0) continue;
+          pairs++;
+          last_beat = tx_starts[changed].edge_seen + (4 * tx_starts[changed].granule + offsets[e][k - 1] + 4) / 64;
+          if (tx_starts[target].edge_seen == last_beat) shared++;
+        end
+      end
+    end
+    tx_start_logging = 1'b0;
+    reg_expect(A_TX_CORRUPTED, 24);
+    reg_expect(A_TX_PACKETS, tx_data_seen);
+    if (tx_data_seen != 24) fail($sformatf("%0d packets transmitted, expected 24", tx_data_seen));
+    note($sformatf("take: %0d of %0d target packets started in the beat of the change before them", shared, pairs));
+    if (shared < 4) fail("fewer than 4 target packets started in the beat of the change before them");
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -2610,7 +2737,7 @@ module llx_port_tb;
   endtask
 
   task automatic test_capture();
-    watchdog_edges = 9000;
+    watchdog_edges = 11000;
     set_refresh(64);
     set_capture(1'b1, 1'b1, 1'b1, 8'hFF, 8'h00, 8'h00);
     traffic(8'hFF, 8'hFF, short_length, max2(short_length, 66));
@@ -2648,15 +2775,89 @@ module llx_port_tb;
     tx_mode = 0;
     cap_paced = 1'b0;
 
-    // Capture builds one record at a time, so matches on every packet need about four times as long to fill it.
+    // Capture builds one record at a time, so matches on every packet fill it with some wait. Meanwhile
+    // rows 0 to 3 are read on every quarter edge, CAP_RECORDS is polled and div_sync comes at random.
+    capture_watch_fill();
+  endtask
+
+  // A sync can stretch a quarter cycle after a read of the capture buffer, and the read must still
+  // hold the buffer's port until the quarter edge, against the writes of new records. A watch read
+  // of a row below the CAP_RECORDS read before it must give that row's final record, and any other
+  // watch read the row's final or earlier record.
+  task automatic capture_watch_fill();
+    bit [255:0] earlier[8];
+    bit filling;
+    int judged;
+    int stale;
+    for (int a = 0; a < 8; a++) begin
+      if (!cap_result.exists(a)) begin
+        fail($sformatf("capture watch: address %0d was not read before the fill", a));
+        return;
+      end
+      earlier[a] = cap_result[a];
+    end
     set_capture(1'b1, 1'b1, 1'b1, 8'hFF, 8'h00, 8'h00);
+    cap_known = 0;
+    cap_log_addr.delete();
+    cap_log_known.delete();
+    cap_log_data.delete();
+    cap_watch = 1'b1;
     traffic(8'hFF, 8'hFF, short_length, short_length);
-    cycles(1200);
+    filling = 1'b1;
+    fork
+      begin
+        int start;
+        start = edge_num;
+        while (cap_known < 256 && edge_num - start < 2500) @(tick);
+        dev_mode = 0;
+        gen_mode = 0;
+        filling = 1'b0;
+      end
+      while (filling) begin
+        logic [31:0] value;
+        reg_read_ok(A_CAP_RECORDS, value);
+        cap_known = int'(value);
+      end
+      while (filling) begin
+        cycles(20 + below(41));
+        if (!filling) break;
+        div_sync = 1'b1;
+        cycles(1 + below(2));
+        div_sync = 1'b0;
+      end
+    join
+    cap_watch = 1'b0;
     drain(2000);
     capture_check(1'b1);
+    judged = 0;
+    stale = 0;
+    foreach (cap_log_addr[i]) begin
+      int a;
+      a = cap_log_addr[i];
+      if (cap_log_known[i] > a / 2) begin
+        judged++;
+        if (cap_log_data[i] !== cap_result[a]) begin
+          fail($sformatf("capture watch read %0d of address %0d after CAP_RECORDS %0d is %h, the record reads %h", i,
+                         a, cap_log_known[i], cap_log_data[i], cap_result[a]));
+          return;
+        end
+      end else if (cap_log_data[i] !== cap_result[a]) begin
+        stale++;
+        if (cap_log_data[i] !== earlier[a]) begin
+          fail($sformatf("capture watch read %0d of address %0d before its record is %h, neither record", i, a,
+                         cap_log_data[i]));
+          return;
+        end
+      end
+    end
+    note($sformatf("capture watch: %0d reads, %0d of written rows, %0d of rows not yet written", cap_log_addr.size(),
+                   judged, stale));
+    if (judged < 200) fail("capture watch: fewer than 200 reads of written rows");
   endtask
 
   // RECEIVE CHECKS
+  int burst_flush = 2;       // smallest legal RX_FLUSH_CYCLES
+
   task automatic test_receive();
     int saved;
     int base_seen[LANES];
@@ -2747,15 +2948,16 @@ module llx_port_tb;
     end
     reg_write_ok(A_RX_MAX_BYTES, 32'h101A);
 
-    // A lane whose flush time is one cycle starts every packet in a new word, so bursts of 66-byte packets
-    // on the even lanes load the staging registers heavily. Each burst starts at another granule.
-    reg_write_ok(A_RX_FLUSH, 1);
-    cfg_flush = 1;
-    for (int b = 0; b < 3; b++) begin
+    // Bursts of 66-byte packets back to back on two to four even lanes and then on every lane in turn, at
+    // the smallest legal flush time, load the staging registers most. Each burst starts at another granule.
+    reg_write_ok(A_RX_FLUSH, burst_flush);
+    cfg_flush = burst_flush;
+    for (int b = 0; b < 6; b++) begin
       wait_directed();
       rx_granule = 0;
-      repeat (5 * b) push_idle();
-      for (int k = 0; k < 30; k++) dev_send(rx_good(2 * (k % 4), 66, -1));
+      repeat (3 * b) push_idle();
+      for (int k = 0; k < 30; k++) dev_send(rx_good(2 * (k % (2 + b % 3)), 66, -1));
+      for (int k = 0; k < 30; k++) dev_send(rx_good((k + b) % 8, 66, -1));
       wait_directed();
       drain(1000);
     end
@@ -2927,6 +3129,7 @@ module llx_port_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     verbose = $test$plusargs("verbose");
+    if ($value$plusargs("burst_flush=%d", burst_flush)) ;
     rand_seed(seed + test_name.len() * 7919);
     power_up();
     case (test_name)
@@ -2934,10 +3137,13 @@ module llx_port_tb;
       "lanes": test_lanes();
       "stress": test_stress();
       "sync": test_sync();
-      "reset_link": test_reset_link();
-      "reset_reg": test_reset_reg();
+      "resets": begin
+        test_reset_link();
+        test_reset_reg();
+      end
       "registers": test_registers();
       "inject": test_inject();
+      "take": test_take();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
