@@ -2374,7 +2374,8 @@ module llx_port_tb;
   // SCRIPT INJECTIONS
   task automatic test_inject();
     int first[2];
-    watchdog_edges = 40000;
+    int base[LANES];
+    watchdog_edges = 72000;
     set_refresh(64);
 
     // Packets 0 and 1 of lane 1 pass before the scripts start.
@@ -2496,6 +2497,101 @@ module llx_port_tb;
     reg_expect(A_TX_CORRUPTED, 21);
     reg_expect(A_TX_PACKETS, tx_data_seen);
     if (tx_data_seen != 48) fail($sformatf("%0d packets transmitted, expected 48", tx_data_seen));
+
+    // Both engines change consecutive packets of lane 0 in turn. The eight packets are ready together, so
+    // the scheduler would hand them over in consecutive cycles if it did not wait for the engines.
+    first[0] = gen_number[0];
+    reg_write_ok(A_SCRIPT_ADDR, 0);
+    reg_write_ok(A_SCRIPT_ADDR + 32, 0);
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        bit [31:0] mask;
+        mask = rand32() | 32'h0101_0101;
+        write_entry(e, inject_entry(0, 0, first[0] + 2 * k + e, 24 - 4 * k - e, ACT_DATA, mask));
+        add_injection(0, first[0] + 2 * k + e, 24 - 4 * k - e, ACT_DATA, mask);
+      end
+    end
+    reg_write_ok(A_SCRIPT_CONTROL, 1);
+    reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
+    tx_mode = 2;
+    for (int k = 0; k < 8; k++) push_tx(0, 34);
+    cycles(240);
+    tx_mode = 0;
+    for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+    drain(1500);
+    reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
+    reg_expect(A_SCRIPT_STATUS + 32, 32'h0004_0000, 32'hFFFF_0001);
+    reg_expect(A_TX_CORRUPTED, 29);
+    reg_expect(A_TX_PACKETS, tx_data_seen);
+    if (tx_data_seen != 56) fail($sformatf("%0d packets transmitted, expected 56", tx_data_seen));
+
+    // Each engine changes packets of two lanes in turn, engine 0 on lanes 1 and 2 and engine 1 on lanes
+    // 3 and 4, so that its next change is due on another lane than the last one. The packets wait with
+    // transmit disabled and are then picked in lane order, since lane 0 was picked last.
+    for (int v = 1; v < 5; v++) base[v] = gen_number[v];
+    reg_write_ok(A_SCRIPT_ADDR, 0);
+    reg_write_ok(A_SCRIPT_ADDR + 32, 0);
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        bit [31:0] mask;
+        int lane;
+        mask = rand32() | 32'h0101_0101;
+        lane = 1 + 2 * e + k % 2;
+        write_entry(e, inject_entry(0, lane, base[lane] + k / 2, 24 - 4 * k - e, ACT_DATA, mask));
+        add_injection(lane, base[lane] + k / 2, 24 - 4 * k - e, ACT_DATA, mask);
+      end
+    end
+    reg_write_ok(A_SCRIPT_CONTROL, 1);
+    reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
+    reg_write_ok(A_CONTROL, 32'h1);
+    cfg_tx_enable = 1'b0;
+    for (int k = 0; k < 2; k++)
+      for (int v = 1; v < 5; v++) push_tx(v, 34);
+    cycles(400);
+    reg_write_ok(A_CONTROL, 32'h3);
+    cfg_tx_enable = 1'b1;
+    drain(1500);
+    reg_expect(A_SCRIPT_STATUS, 32'h0004_0000, 32'hFFFF_0001);
+    reg_expect(A_SCRIPT_STATUS + 32, 32'h0004_0000, 32'hFFFF_0001);
+    reg_expect(A_TX_CORRUPTED, 37);
+    reg_expect(A_TX_PACKETS, tx_data_seen);
+    if (tx_data_seen != 64) fail($sformatf("%0d packets transmitted, expected 64", tx_data_seen));
+
+    // Engine 0 changes six consecutive packets of lane 1 while the PCS asks for no beat. It has four
+    // records, so its fifth change waits until the PCS asks again and the first changed packet passes the
+    // CRC insertion. Engine 1 changes one packet of lane 2 and then waits for a timestamp that never
+    // comes, which must not hold the scheduler.
+    first[0] = gen_number[1];
+    first[1] = gen_number[2];
+    reg_write_ok(A_SCRIPT_ADDR, 0);
+    reg_write_ok(A_SCRIPT_ADDR + 32, 0);
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] mask;
+      mask = rand32() | 32'h0101_0101;
+      write_entry(0, inject_entry(0, 1, first[0] + k, 24 - 2 * k, k == 3 ? ACT_DATA_LATE : ACT_DATA, mask));
+      add_injection(1, first[0] + k, 24 - 2 * k, k == 3 ? ACT_DATA_LATE : ACT_DATA, mask);
+    end
+    write_entry(0, end_entry(0));
+    write_entry(1, inject_entry(0, 2, first[1], 16, ACT_DATA, 32'h0F0F_F0F0));
+    add_injection(2, first[1], 16, ACT_DATA, 32'h0F0F_F0F0);
+    write_entry(1, inject_entry(64'hFFFF_0000_0000_0000, 2, first[1] + 1, 16, ACT_DATA, 32'hFFFF_FFFF));
+    reg_write_ok(A_SCRIPT_CONTROL, 1);
+    reg_write_ok(A_SCRIPT_CONTROL + 32, 1);
+    tx_mode = 2;
+    push_tx(2, 34);
+    for (int k = 0; k < 6; k++) push_tx(1, 34);
+    push_tx(2, 34);
+    cycles(240);
+    tx_mode = 0;
+    for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+    drain(1500);
+    reg_expect(A_SCRIPT_STATUS, 32'h0006_0000, 32'hFFFF_0001);
+    reg_expect(A_SCRIPT_STATUS + 32, 32'h0001_0101);
+    reg_write_ok(A_SCRIPT_CONTROL + 32, 0);
+    reg_expect(A_SCRIPT_STATUS + 32, 32'h0001_0100);
+    reg_expect(A_TX_CORRUPTED, 44);
+    reg_expect(A_TX_PACKETS, tx_data_seen);
+    if (tx_data_seen != 72) fail($sformatf("%0d packets transmitted, expected 72", tx_data_seen));
   endtask
 
   // CAPTURE
