@@ -398,6 +398,7 @@ module llx_port
   logic [1:0][31:0]         inject_mask;
   logic [1:0]               inject_done;
   logic [1:0]               inject_hit;
+  logic [1:0]               inject_pending;
   logic [1:0][LANES-1:0]    engine_override_valid;
   logic [1:0][LANES-1:0][11:0] engine_override_credit;
 
@@ -423,6 +424,7 @@ module llx_port
     .inject_mask     (inject_mask[0]),
     .inject_done     (inject_done[0]),
     .inject_hit      (inject_hit[0]),
+    .inject_pending  (inject_pending[0]),
     .override_valid  (engine_override_valid[0]),
     .override_credit (engine_override_credit[0])
   );
@@ -449,6 +451,7 @@ module llx_port
     .inject_mask     (inject_mask[1]),
     .inject_done     (inject_done[1]),
     .inject_hit      (inject_hit[1]),
+    .inject_pending  (inject_pending[1]),
     .override_valid  (engine_override_valid[1]),
     .override_credit (engine_override_credit[1])
   );
@@ -500,6 +503,7 @@ module llx_port
     .inject_mask      (inject_mask),
     .inject_done      (inject_done),
     .inject_hit       (inject_hit),
+    .inject_pending   (inject_pending),
     .cap_valid        (tx_cap_valid),
     .cap_data         (tx_cap_data),
     .cap_start        (tx_cap_start),

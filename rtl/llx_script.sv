@@ -29,6 +29,7 @@ module llx_script
   output logic [31:0]             inject_mask,
   input  logic                    inject_done,
   input  logic                    inject_hit,
+  output logic                    inject_pending,
 
   // CREDIT OVERRIDE (link domain)
   output logic [LANES-1:0]        override_valid,
@@ -192,6 +193,7 @@ module llx_script
     .inject_mask     (inject_mask),
     .inject_done     (inject_done),
     .inject_hit      (inject_hit),
+    .inject_pending  (inject_pending),
     .override_valid  (override_valid),
     .override_credit (override_credit)
   );

@@ -25,6 +25,7 @@ module llx_script_apply
   output logic [31:0]             inject_mask,
   input  logic                    inject_done,
   input  logic                    inject_hit,
+  output logic                    inject_pending, // next entry not yet settled
 
   // CREDIT OVERRIDE
   output logic [LANES-1:0]        override_valid,
@@ -136,6 +137,20 @@ module llx_script_apply
       if (finish && is_last) begin
         ended <= 1'b1;
       end
+    end
+  end
+
+  // PENDING ENTRY
+  // From the end of each entry but the last until the next entry is armed, is found not yet due
+  // or ends the script. The scheduler picks no packet meanwhile, because the entry may target the
+  // next packet of any lane.
+  always_ff @(posedge link_clock) begin
+    if (link_reset || flush) begin
+      inject_pending <= 1'b0;
+    end else if (finish && !is_last) begin
+      inject_pending <= 1'b1;
+    end else if (arm || finish || (compare_valid && !reached)) begin
+      inject_pending <= 1'b0;
     end
   end
 

@@ -50,6 +50,7 @@ module llx_tx_path
   input  logic [1:0][31:0]                  inject_mask,
   output logic [1:0]                        inject_done,
   output logic [1:0]                        inject_hit,
+  input  logic [1:0]                        inject_pending,
 
   // CAPTURE TAP
   output logic                              cap_valid,
@@ -130,6 +131,7 @@ module llx_tx_path
     .inject_mask    (inject_mask),
     .inject_done    (inject_done),
     .inject_hit     (inject_hit),
+    .inject_pending (inject_pending),
     .record_action  (record_action),
     .record_offset  (record_offset),
     .record_mask    (record_mask),

@@ -42,6 +42,7 @@ module llx_tx_sched
   input  logic [1:0][31:0]                  inject_mask,
   output logic [1:0]                        inject_done,
   output logic [1:0]                        inject_hit,
+  input  logic [1:0]                        inject_pending,
 
   // INJECTION RECORDS
   output logic [1:0][3:0][3:0]              record_action,
@@ -276,6 +277,33 @@ module llx_tx_sched
     end
   end
 
+  // SCRIPT HOLD
+  // No packet is picked from the offer of a targeted packet, or an answer, until each engine is
+  // looked at again or has no injection due, so that its next injection cannot miss a packet
+  // that passes meanwhile. An engine also holds the pick while it waits for a free record. The
+  // hold is formed from registers and enters the pick beside the lane enable, which keeps it off
+  // the buffer's path through the credit compare.
+  logic [1:0] settling;
+  logic       hold_later;
+  logic       held;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      settling[e] = inject_pending[e] | (inject_valid[e] & ~looking[e])
+                  | (looking[e] & is_change[e] & ~record_free[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_later <= 1'b0;
+    end else begin
+      hold_later <= |settling;
+    end
+  end
+
+  assign held = |offer_target | |inject_done | hold_later;
+
   // ROUND ROBIN PICK
   // The pick is kept one-hot up to the offer registers, which saves the decode of a lane number.
   logic [LANES-1:0] last_hot;
@@ -319,7 +347,7 @@ module llx_tx_sched
       lane_ready[lane] = taking[lane] ? pkt_next_ready[lane] : pkt_ready[lane];
       lane_fits[lane] = taking[lane] ? (offer_drop ? next_fits : credit_ample[lane]) : head_fits;
       lane_blocks[lane] = taking[lane] ? next_blocks : head_blocks;
-      eligible[lane] = cfg_tx_enable & lane_ready[lane] & (drop_match[lane] | (room & lane_fits[lane]));
+      eligible[lane] = cfg_tx_enable & ~held & lane_ready[lane] & (drop_match[lane] | (room & lane_fits[lane]));
     end
     above = ~((last_hot << 1) - LANES'(1));
     candidates = |(eligible & above) ? eligible & above : eligible;

@@ -105,6 +105,7 @@ module tb_llx_ctrl;
   logic [1:0][31:0]            inject_mask;
   logic [1:0]                  inject_done = '0;
   logic [1:0]                  inject_hit = '0;
+  logic [1:0]                  inject_pending;
   logic [1:0][LANES-1:0]       override_valid;
   logic [1:0][LANES-1:0][11:0] override_credit;
 
@@ -188,6 +189,7 @@ module tb_llx_ctrl;
       .inject_mask     (inject_mask[e]),
       .inject_done     (inject_done[e]),
       .inject_hit      (inject_hit[e]),
+      .inject_pending  (inject_pending[e]),
       .override_valid  (override_valid[e]),
       .override_credit (override_credit[e])
     );

@@ -43,10 +43,14 @@ module tb_llx_tx_path;
   logic [1:0][31:0]           inject_mask;
   logic [1:0]                 inject_done;
   logic [1:0]                 inject_hit;
+  logic [1:0]                 inject_pending;
   logic                       cap_valid;
   logic [511:0]               cap_data;
   logic [15:0]                cap_start;
   logic [3:0][3:0]            stat;
+
+  // The engine model arms its next injection in the cycle after an answer.
+  assign inject_pending = '0;
 
   llx_tx_path #(.CRC_SLOTS(CRC_SLOTS)) dut (.*);
 
