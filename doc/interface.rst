@@ -803,3 +803,14 @@ timestamp in link cycles, exactly at that cycle for a credit step, and from that
 An injection waits for its packet. The engine goes on to the next entry once the packet has passed, or at once if
 the packet had passed before the entry took effect (the injection is then lost and not counted). Kind 0 stops the
 engine. The two engines are alike and independent; where both act on one packet both changes are made.
+
+An engine takes its entries in order, and its injections must follow the order in which their packets reach the
+scheduler, over all lanes. A packet that reaches the scheduler while an earlier entry of the engine still waits is
+not changed by that engine. From the end of each entry until the next entry is armed, found not yet due or ends the
+script, the scheduler hands over no packet. An injection can therefore target the packet right behind the one that
+the engine changed last, on the same lane or on another. In the inject run of the testbench this pause took 7 link
+cycles after an answered injection and 5 where the next entry was the end or not yet due (seed 1).
+
+Each engine keeps the fields of up to four packets that it changes (actions 1, 2, 3, 4 and 6) until they have
+passed the CRC insertion. While an engine is armed with a fifth such change, the scheduler hands over no packet
+until the first of the four has passed, and that needs beats from the PCS.
