@@ -71,8 +71,10 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 **Known weaknesses**, not mended:
 
-- when both script engines change consecutive packets of one lane, the second change is lost (packet 21 in the inject
-  run on every seed). The interface allows a lost change but gives no least spacing;
+- the scheduler now holds its pick while a script engine moves to its next entry, so changes of both engines on
+  consecutive packets of one lane land (the inject run's new parts). The price is a pause of 5 to 7 link cycles in
+  transmit after each entry that ends, which no rate figure measures with scripts running, and an engine armed with
+  a fifth change in flight stops transmit until one of its four records frees;
 - `RX_FLUSH_CYCLES` of 0 or 1 can cut packets under 66-byte packets back to back on the even lanes; the interface
   now gives 2 to 4095 as its range, the receive run's bursts run at 2, and no cut was seen there. The bound at 2 rests
   on the bench's bursts, not on the staging model;
