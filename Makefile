@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
+	synth-timing test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
 synth:
@@ -26,6 +26,13 @@ synth:
 	    -- sh -c '$(SYNTH) $(FILE_LIST) $(SDC_FUNC) $(FLOW_BUILD)/synth $(CRC_SLOTS) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }'
 	@python3 scripts/unit_cells.py $(NETLIST) | tee $(FLOW_BUILD)/synth/units.txt
 	@python3 scripts/vt_mix.py $(NETLIST)
+
+# Worst clk_link endpoints of the synthesized netlist at SS, with no wire
+# parasitics, by register bus and with their logic depth.
+synth-timing: synth
+	@$(PNR) -log $(LOGS)/synth_timing.log flow/synth_timing.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/synth_timing.log; exit 1; }
+	@sed -n '1,/^$$/d; 1,/^$$/p' $(FLOW_BUILD)/synth/timing_link.txt
+	@tail -2 $(LOGS)/synth_timing.log
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and is redone only when the
