@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	synth-timing test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
+	synth-timing place-endpoints test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
 synth:
@@ -30,9 +30,14 @@ synth:
 # Worst clk_link endpoints of the synthesized netlist at SS, with no wire
 # parasitics, by register bus and with their logic depth.
 synth-timing: synth
-	@$(PNR) -log $(LOGS)/synth_timing.log flow/synth_timing.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/synth_timing.log; exit 1; }
+	@$(PNR) -log $(LOGS)/synth_timing.log flow/endpoints.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/synth_timing.log; exit 1; }
 	@sed -n '1,/^$$/d; 1,/^$$/p' $(FLOW_BUILD)/synth/timing_link.txt
 	@tail -2 $(LOGS)/synth_timing.log
+
+# The same of the placed layout, with the wire estimate of its placement.
+place-endpoints: place
+	@ENDPOINT_STAGE=place $(PNR) -log $(LOGS)/place_endpoints.log flow/endpoints.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/place_endpoints.log; exit 1; }
+	@sed -n '1,/^$$/d; 1,/^$$/p' $(FLOW_BUILD)/place_endpoints.txt
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and is redone only when the

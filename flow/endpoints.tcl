@@ -1,10 +1,27 @@
-source [file dirname [info script]]/setup.tcl
-read_verilog $::env(NETLIST)
-link_design llx_port
-read_sdc $::env(SDC_FUNC)
-
 # The netlist is timed as synthesis left it: ideal clocks, no wire parasitics
 # and no repair, so a slow path shows its logic and its unbuffered fanout.
+# With ENDPOINT_STAGE set, the database of that stage before the tree is
+# timed instead, with the wire estimate of its placement.
+if {[info exists ::env(ENDPOINT_STAGE)]} {
+    set stage $::env(ENDPOINT_STAGE)
+    set from_db $::env(FLOW_BUILD)/$stage.odb
+    source [file dirname [info script]]/setup.tcl
+    read_sdc $::env(SDC_FUNC)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set source $from_db
+    set report $::env(FLOW_BUILD)/${stage}_endpoints.txt
+    set parasitics "placement parasitics"
+} else {
+    source [file dirname [info script]]/setup.tcl
+    read_verilog $::env(NETLIST)
+    link_design llx_port
+    read_sdc $::env(SDC_FUNC)
+    set source $::env(NETLIST)
+    set report $::env(FLOW_BUILD)/synth/timing_link.txt
+    set parasitics "no wire parasitics"
+}
+
 set clock [get_clocks clk_link]
 set endpoint_count 200
 if {[info exists ::env(SYNTH_TIMING_ENDPOINTS)]} {
@@ -58,7 +75,6 @@ proc path_shape {pins} {
 }
 
 # REPORT
-set report $::env(FLOW_BUILD)/synth/timing_link.txt
 set channel [open $report w]
 set rows {}
 set groups [dict create]
@@ -78,7 +94,7 @@ foreach path_end $paths {
     dict set groups $end [list $worst $count [expr {max($deepest, $depth)}] $worst_start]
 }
 
-puts $channel "Worst $endpoint_count clk_link endpoints of $::env(NETLIST), SS, no wire parasitics"
+puts $channel "Worst $endpoint_count clk_link endpoints of $source, SS, $parasitics"
 puts $channel ""
 puts $channel [format "%-44s %10s %6s %6s  %s" "register bus" "WNS (ps)" ends depth "worst start"]
 dict for {end values} $groups {
