@@ -168,6 +168,7 @@ module llx_tx_path
     .clk                       (clk),
     .rst                       (rst),
     .beat_request              (request[REQUEST_STAGES-1]),
+    .next_request              (request[REQUEST_STAGES-2]),
     .cfg_fc_refresh            (cfg_fc_refresh),
     .our_fccl                  (our_fccl),
     .push_valid                (push_valid),

@@ -12,6 +12,7 @@ module llx_tx_plan
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              beat_request,
+  input  logic                              next_request,     // beat_request a cycle ahead
   input  logic [15:0]                       cfg_fc_refresh,
   input  logic [LANES-1:0][11:0]            our_fccl,
 
@@ -151,7 +152,9 @@ module llx_tx_plan
   // FLOW CONTROL PACKETS PLACED
   // Up to two per beat, at the beat's first packet boundary, taken round robin from the lane
   // after the last one placed. The second granule of the last one may run into the next beat.
-  // Whether one or two lanes are due is kept in registers beside the flags.
+  // The count placed is registered, formed a cycle ahead from the request, the flags and the
+  // continuing packet as they will stand, so that every term of the plan that it selects
+  // starts from a flip-flop.
   logic [2:0]       fcp_next_lane;
   logic [LANES-1:0] due_turned;
   logic [LANES-1:0] first_turned;
@@ -161,11 +164,19 @@ module llx_tx_plan
   logic [2:0]       second_offset;
   logic [2:0]       fcp_lane_first;
   logic [2:0]       fcp_lane_second;
-  logic             due_any;
-  logic             due_two;
   logic [LANES-1:0] due_next;
+  logic             due_any_next;
+  logic             due_two_next;
   logic [1:0]       fcp_count;
   logic [LANES-1:0] placed;
+
+  function automatic logic [1:0] fcp_count_of(input logic request, input logic due_one, input logic due_two,
+                                               input logic [4:0] granules);
+    if (request && due_one && granules <= 5'd15) begin
+      return (due_two && granules <= 5'd13) ? 2'd2 : 2'd1;
+    end
+    return 2'd0;
+  endfunction
 
   always_comb begin
     due_turned = LANES'({due, due} >> fcp_next_lane);
@@ -185,11 +196,6 @@ module llx_tx_plan
     fcp_lane_first = fcp_next_lane + first_offset;
     fcp_lane_second = fcp_next_lane + second_offset;
 
-    fcp_count = 2'd0;
-    if (beat_request && due_any && cont.granules <= 5'd15) begin
-      fcp_count = (due_two && cont.granules <= 5'd13) ? 2'd2 : 2'd1;
-    end
-
     placed = '0;
     if (!cut) begin
       if (fcp_count != 2'd0) begin
@@ -205,6 +211,8 @@ module llx_tx_plan
         due_next[lane] = due_next[lane] | due[lane] | (urgent[lane] & ~placed_before[lane]);
       end
     end
+    due_any_next = |due_next;
+    due_two_next = |(due_next & (due_next - LANES'(1)));
   end
 
   always_ff @(posedge clk) begin
@@ -218,15 +226,11 @@ module llx_tx_plan
   always_ff @(posedge clk) begin
     if (rst) begin
       due <= '0;
-      due_any <= 1'b0;
-      due_two <= 1'b0;
       placed_before <= '0;
       last_fccl <= '0;
     end else begin
       due <= due_next;
       placed_before <= placed;
-      due_any <= |due_next;
-      due_two <= |(due_next & (due_next - LANES'(1)));
       for (int lane = 0; lane < LANES; lane++) begin
         if (placed[lane]) begin
           last_fccl[lane] <= our_fccl_seen[lane];
@@ -597,6 +601,36 @@ module llx_tx_plan
       cont <= SHAPE_NONE;
     end else if (beat_request) begin
       cont <= arrived[0] ? (arrived[1] ? cont_both : cont_first) : cont_by[0];
+    end
+  end
+
+  // The count of the next beat is formed for each state that the continuing packet can take,
+  // and the late arrivals select last, as for the state itself.
+  logic             request_coming;
+  logic [1:0]       fcp_count_hold;
+  logic [1:0]       fcp_count_none;
+  logic [2:0][1:0]  fcp_count_by;
+  logic [1:0]       fcp_count_first;
+  logic [1:0]       fcp_count_both;
+
+  always_comb begin
+    request_coming = next_request && !rst;
+    fcp_count_hold = fcp_count_of(request_coming, due_any_next, due_two_next, cont.granules);
+    fcp_count_none = fcp_count_of(request_coming, due_any_next, due_two_next, SHAPE_NONE.granules);
+    for (int n = 0; n < 3; n++) begin
+      fcp_count_by[n] = fcp_count_of(request_coming, due_any_next, due_two_next, cont_by[n].granules);
+    end
+    fcp_count_first = start_other[0] ? fcp_count_by[1] : fcp_count_by[0];
+    fcp_count_both = start_other[1] ? fcp_count_by[2] : fcp_count_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || cut) begin
+      fcp_count <= fcp_count_none;
+    end else if (beat_request) begin
+      fcp_count <= arrived[0] ? (arrived[1] ? fcp_count_both : fcp_count_first) : fcp_count_by[0];
+    end else begin
+      fcp_count <= fcp_count_hold;
     end
   end
 
