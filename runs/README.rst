@@ -139,3 +139,13 @@ routed.
      - 0 after the ECO stage (69 after detailed routing)
      - 76,036
      - full_pass_5.rst
+   * - timing pass 3
+     - f08a5ea
+     - placement
+     - -20.3
+     - -0.20
+     - 
+     - 
+     - 
+     - 72,584
+     - timing_pass_3.rst
