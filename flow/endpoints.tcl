@@ -1,7 +1,8 @@
-# The netlist is timed as synthesis left it: ideal clocks, no wire parasitics
-# and no repair, so a slow path shows its logic and its unbuffered fanout.
-# With ENDPOINT_STAGE set, the database of that stage before the tree is
-# timed instead, with the wire estimate of its placement.
+# TIMED DESIGN
+# A stage before the tree is timed with the wire estimate of its placement.
+# The netlist is timed as synthesis left it, with ideal clocks, no wire
+# parasitics and no repair, so a slow path shows its logic and its
+# unbuffered fanout.
 if {[info exists ::env(ENDPOINT_STAGE)]} {
     set stage $::env(ENDPOINT_STAGE)
     set from_db $::env(FLOW_BUILD)/$stage.odb
@@ -22,10 +23,11 @@ if {[info exists ::env(ENDPOINT_STAGE)]} {
     set parasitics "no wire parasitics"
 }
 
+# WORST ENDS
 set clock [get_clocks clk_link]
 set endpoint_count 200
-if {[info exists ::env(SYNTH_TIMING_ENDPOINTS)]} {
-    set endpoint_count $::env(SYNTH_TIMING_ENDPOINTS)
+if {[info exists ::env(ENDPOINT_COUNT)]} {
+    set endpoint_count $::env(ENDPOINT_COUNT)
 }
 set paths [find_timing_paths -path_delay max -from $clock -to $clock \
     -group_path_count $endpoint_count -endpoint_path_count 1 -unique_paths_to_endpoint]
