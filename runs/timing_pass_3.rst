@@ -56,9 +56,9 @@ Spread between draws
 
 Synthesis takes the link clock as out of reach on every netlist of this pass, and then lets every path miss by as
 much as the worst, so the netlist is drawn anew by any change of the logic. We synthesized each RTL again with other
-seeds, from a copy of the synthesis script outside the repository, and placed some of the draws:
+seeds, from a copy of the synthesis script outside the repository, and placed the draws:
 
-.. list-table:: Clock missed by synthesis's estimate / placed clk_link WNS (ps)
+.. list-table:: Clock missed by synthesis's estimate / placed clk_link WNS / placed TNS (ps)
    :header-rows: 1
 
    * - RTL
@@ -67,24 +67,26 @@ seeds, from a copy of the synthesis script outside the repository, and placed so
      - seed 2
      - seed 3
    * - main, 6f4f242
-     - 193 / -41.2
-     - 194 / -70.6
-     - 252
-     - 202
+     - 193 / -41.2 / -799
+     - 194 / -70.6 / -18,022
+     - 252 / -145.5 / -99,433
+     - 202 / -58.7 / -2,180
    * - f08a5ea
-     - 181 / -20.3
-     - 220 / -51.0
-     - 230
-     - 188 / -56.6
+     - 181 / -20.3 / -203
+     - 220 / -51.0 / -6,100
+     - 230 / -37.1 / -1,576
+     - 188 / -56.6 / -5,734
    * - 21c13be (below)
-     - 134 / -59.0
-     - 244 / -76.6
-     - 248 / -9.4
+     - 134 / -59.0 / -12,023
+     - 244 / -76.6 / -3,411
+     - 248 / -9.4 / -173
      - 
 
-The placed TNS of the same draws ranges from -173 ps to -18,022 ps. Two draws of one RTL differ by up to 67 ps
-placed, more than any RTL change of this pass moved the mean. The -20.3 ps of f08a5ea is its default draw, and the
-mean of its three placed draws (-42.6 ps) is 13 ps better than that of main's two (-55.9 ps).
+Two draws of one RTL differ by up to 104 ps placed, more than any RTL change of this pass moved the mean, and
+synthesis's estimate ranks the draws only loosely. The -20.3 ps of f08a5ea is its default draw. Over its four draws
+the placed WNS averages -41.3 ps against -79.0 ps for main's four, and each of its draws is better than main's draw
+of the same seed, so we take the plan count as a gain. A single placement does not decide a change of a few tens of
+picoseconds.
 
 Walk rows, kept apart
 ---------------------
@@ -112,5 +114,5 @@ the eleven units and the top wiring equal to the RTL and sees the swapped gate f
 17 items. The branch passes the same buffer bench with the same figures, ``make equiv-units`` and the sign-off bench.
 
 Not run: clock tree, routing and sign-off of any of these netlists, the transmit path's bench at two and three CRC
-slots, and the buffer bench's fault cases. The spread between draws was measured on three draws at most for each
-RTL.
+slots, and the buffer bench's fault cases. The draws with seeds come from a copy of the synthesis script that also
+writes no stages or hints, and their estimates lie above those of the default draws.
