@@ -11,6 +11,7 @@ INSTANCE = re.compile(r"^\s*(" + IDENTIFIER + r")\s+(" + IDENTIFIER + r")\s*\((.
 CONNECTION = re.compile(r"\.(" + IDENTIFIER + r")\s*\(")
 ASSIGN = re.compile(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*$", re.S)
 CONSTANT = re.compile(r"^(\d+)'[bB]([01]+)$")
+COPY = re.compile(r"(.+)_(copy|inverse)\d+")
 
 
 def plain(name):
@@ -195,6 +196,7 @@ class Top:
     def __init__(self, module, modules, cells):
         self.module = module
         self.cells = cells
+        self.aliases = {}
         self.driver = {}
         for port, (direction, _) in module.ports.items():
             if direction == "input":
@@ -216,6 +218,10 @@ class Top:
         seen = set()
         while bit not in ("0", "1") and bit not in seen:
             seen.add(bit)
+            if bit in self.aliases:
+                bit, flip = self.aliases[bit]
+                inverted ^= flip
+                continue
             driver = self.driver.get(bit)
             if not driver or driver[0] == "port":
                 break
@@ -318,6 +324,22 @@ def plan(args):
                 for index, bit in enumerate(bits):
                     rtl_driver[bit] = (name, pin, index)
 
+    # An output named BASE_copyN or BASE_inverseN, where BASE is another output
+    # of the unit, carries that bit or its complement. The unit proof compares
+    # it with the RTL bit, and the top takes it as the base bit from the box.
+    for kind, instance, pins in top_module.instances:
+        if kind not in modules:
+            continue
+        module = modules[kind]
+        for port, _, netlist_port, _, direction in module.port_bits():
+            copy = COPY.fullmatch(netlist_port)
+            if direction != "output" or not copy or copy.group(1) not in module.ports:
+                continue
+            source = {p: top_module.bits(e) for p, e in pins.items()}
+            copy_bits, base_bits = source.get(netlist_port, []), source.get(copy.group(1), [])
+            if len(copy_bits) == 1 and len(base_bits) == 1:
+                top.aliases[copy_bits[0]] = (base_bits[0], copy.group(2) == "inverse")
+
     units = []
     for kind, instance, pins in top_module.instances:
         if kind not in modules:
@@ -334,7 +356,7 @@ def plan(args):
         unit = {"instance": instance, "netlist_module": kind, "module": rtl_name(box_type),
                 "box_type": box_type, "parameters": parameters.get(box_type, ""),
                 "rtl_ports": [[port, widths[port], directions[port]] for port in rtl_cell["connections"]],
-                "ports": [], "tied": {}, "free": [], "extra": {}, "dropped": {}, "problems": []}
+                "ports": [], "tied": {}, "free": [], "extra": {}, "dropped": {}, "copies": {}, "problems": []}
 
         # RTL ports bit by bit
         for port in rtl_cell["connections"]:
@@ -386,6 +408,12 @@ def plan(args):
                 if net is not None:
                     roots.setdefault(top.root(net), entry["name"])
         for (port, index), (netlist_port, net, direction) in present.items():
+            copy = COPY.fullmatch(netlist_port)
+            base = next((e for e in unit["ports"] if copy and e["netlist_port"] == copy.group(1)), None)
+            if direction == "output" and base is not None and base["direction"] == "output":
+                unit["copies"][netlist_port] = {"name": re.sub(r"\W", "_", netlist_port), "base": base["name"],
+                                                "inverted": copy.group(2) == "inverse"}
+                continue
             if direction != "input":
                 unit["problems"].append(f"output {netlist_port} has no RTL port")
                 continue
@@ -400,6 +428,8 @@ def plan(args):
                 unit["extra"][netlist_port] = {"copy": roots[(root, inverted)], "inverted": False}
             elif (root, not inverted) in roots:
                 unit["extra"][netlist_port] = {"copy": roots[(root, not inverted)], "inverted": True}
+            elif root in held:
+                unit["extra"][netlist_port] = {"value": int(held[root]) ^ inverted}
             else:
                 unit["problems"].append(f"input {netlist_port} carries {root} from the top, "
                                         "which no input of the unit carries")
@@ -418,10 +448,11 @@ def plan(args):
                 unit["held"][entry["name"]] = int(held[root])
         units.append(unit)
 
-    # The golden shell of a module serves every instance, so these must agree.
+    # The golden shell of a module serves every instance, so these must agree;
+    # the shell takes the extra inputs of them all.
     by_module = {}
     for unit in units:
-        shape = json.dumps([unit["ports"], unit["tied"], unit["extra"], unit["dropped"]], sort_keys=True)
+        shape = json.dumps([unit["ports"], unit["tied"], unit["dropped"]], sort_keys=True)
         shape = re.sub(r'"net": "[^"]*"', "", shape)
         first = by_module.setdefault(unit["box_type"], (unit["instance"], shape))
         if first[1] != shape:
@@ -436,20 +467,32 @@ def plan(args):
                 write_unit(out / unit["instance"], unit, modules, cells)
             except SystemExit as error:
                 unit["problems"].append(str(error))
+    # With --keep, a unit that cannot be cut out stays in the proof of the
+    # top as it is, against its RTL module, with every instance of its module.
+    kept_types = {unit["box_type"] for unit in units if unit["problems"]} if args.keep else set()
+    for unit in units:
+        unit["kept"] = unit["box_type"] in kept_types
     write_top(out / "top", units, modules, probes, top_module, cells)
     for unit in units:
+        if unit["kept"]:
+            reason = "; ".join(unit["problems"]) or "another instance of its module is kept"
+            print(f"{unit['instance']} {unit['module']} kept: in the proof of the top, {reason}")
+            continue
         if unit["problems"]:
             print(f"{unit['instance']} {unit['module']} problem {'; '.join(unit['problems'])}")
             continue
         copies = sum("copy" in extra for extra in unit["extra"].values())
         print(f"{unit['instance']} {unit['module']} ready: {len(unit['free'])} inputs free, "
               f"{len(unit['tied'])} tied, {len(unit['extra']) - copies} extra tied and {copies} extra copied, "
-              f"{len(unit['dropped'])} outputs dropped, clocks {' '.join(unit['clocks'])}")
-    missing = [unit["instance"] for unit in units if unit["problems"]]
+              f"{len(unit['dropped'])} outputs dropped, {len(unit['copies'])} output copies, "
+              f"clocks {' '.join(unit['clocks'])}")
+    missing = [unit["instance"] for unit in units if unit["problems"] and not unit["kept"]]
+    kept = [unit["instance"] for unit in units if unit["kept"]]
     if missing:
         print(f"top {args.top} problem no box for {', '.join(missing)}")
     else:
-        print(f"top {args.top} ready: {len(units)} units as boxes")
+        print(f"top {args.top} ready: {len(units) - len(kept)} units as boxes"
+              + (f", {' '.join(kept)} kept" if kept else ""))
 
 
 def inverter(cells):
@@ -459,6 +502,15 @@ def inverter(cells):
             output = next(p for p, a in cells[name]["pins"].items() if a.get("direction") == "output")
             return name, passing[0], output
     raise SystemExit("no inverter in the libraries")
+
+
+def buffer(cells):
+    for name in sorted(cells):
+        passing = single_input(cells[name])
+        if passing and not passing[1] and not cells[name]["clock_gate"]:
+            output = next(p for p, a in cells[name]["pins"].items() if a.get("direction") == "output")
+            return name, passing[0], output
+    raise SystemExit("no buffer in the libraries")
 
 
 def port_declarations(entries, language):
@@ -480,7 +532,8 @@ def write_unit(folder, unit, modules, cells):
         unit["problems"].append("two port bits get one name")
 
     # golden
-    lines = [f"module unit_wrapper (", port_declarations(ports, "sv"), ");"]
+    wrapper_ports = ports + [{"direction": "output", "name": copy["name"]} for copy in unit["copies"].values()]
+    lines = [f"module unit_wrapper (", port_declarations(wrapper_ports, "sv"), ");"]
     connections = []
     by_port = {}
     for entry in ports:
@@ -503,6 +556,8 @@ def write_unit(folder, unit, modules, cells):
     lines.append(f"  {unit['module']} {unit['parameters']} {unit['instance']} (")
     lines.append(",\n".join(connections))
     lines.append("  );")
+    for copy in unit["copies"].values():
+        lines.append(f"  assign {copy['name']} = {'~' if copy['inverted'] else ''}{copy['base']};")
     lines.append("endmodule")
     (folder / "golden.sv").write_text("\n".join(lines) + "\n")
     (folder / "clocks.txt").write_text(" ".join(unit["clocks"]) + "\n")
@@ -511,7 +566,7 @@ def write_unit(folder, unit, modules, cells):
     # candidate
     module = modules[unit["netlist_module"]]
     cell, cell_input, cell_output = inverter(cells)
-    lines = [f"module unit_wrapper (", port_declarations(ports, "v"), ");"]
+    lines = [f"module unit_wrapper (", port_declarations(wrapper_ports, "v"), ");"]
     lines += write_netlist_side(unit, module, cell, cell_input, cell_output)
     lines.append("endmodule")
     (folder / "candidate.v").write_text("\n".join(lines) + "\n" + module.text + "\n")
@@ -525,13 +580,15 @@ def write_netlist_side(unit, module, cell, cell_input, cell_output):
         if entry["netlist_port"]:
             vector = module.ports[entry["netlist_port"]][1]
             source[(entry["netlist_port"], entry["index"] if vector else 0)] = entry["name"]
+    for port, copy in unit["copies"].items():
+        source[(port, 0)] = copy["name"]
     for port, extra in unit["extra"].items():
         if "value" in extra:
             source[(port, 0)] = f"1'b{extra['value']}"
         elif extra["inverted"]:
-            wire = f"{port}_inverted"
+            wire = f"{pin_name(port)}_inverted"
             body.append(f"  wire {wire};")
-            body.append(f"  {cell} {port}_inverter (.{cell_input}({extra['copy']}), .{cell_output}({wire}));")
+            body.append(f"  {cell} {pin_name(port)}_inverter (.{cell_input}({extra['copy']}), .{cell_output}({wire}));")
             source[(port, 0)] = wire
         else:
             source[(port, 0)] = extra["copy"]
@@ -555,101 +612,154 @@ def write_netlist_side(unit, module, cell, cell_input, cell_output):
 # in the netlist, and one for each input that its proof took as tied, so that
 # the top must show the tie. The golden shells keep the RTL ports and give
 # the dropped outputs the constant that the RTL unit drives, or a box pin.
+# Instances of one RTL module share a golden shell, which has the pins of
+# them all. An instance without one of these pins feeds it as the shell
+# reads it (a constant, or a copy of one of its own inputs), and an output
+# copy is taken from the box pin of its base bit.
+def pin_name(port):
+    return re.sub(r"\W", "_", port)
+
+
+def box_pins(unit, probe):
+    """Pins of a unit's box: name, direction, golden assignment and meaning."""
+    pins = {}
+    for entry in unit["ports"]:
+        if not entry["netlist_port"]:
+            continue
+        bit = f"{entry['port']}[{entry['index']}]"
+        if entry["direction"] == "input":
+            pins[entry["name"]] = ("input", f"assign {entry['name']}_pin = {bit};", ("bit", bit))
+        else:
+            pins[entry["name"]] = ("output", f"assign {bit} = {entry['name']}_pin;", ("bit", bit))
+    for name, tie in unit["tied"].items():
+        bit = f"{tie['port']}[{tie['index']}]"
+        pins[name] = ("input", f"assign {name}_pin = {bit};", ("bit", bit))
+    for port, extra in unit["extra"].items():
+        name = pin_name(port)
+        if "value" in extra:
+            pins[name] = ("input", f"assign {name}_pin = 1'b{extra['value']};", ("value", extra["value"]))
+        else:
+            source = next(e for e in unit["ports"] if e["name"] == extra["copy"])
+            invert = "~" if extra["inverted"] else ""
+            bit = f"{source['port']}[{source['index']}]"
+            pins[name] = ("input", f"assign {name}_pin = {invert}{bit};", ("copy", bit, extra["inverted"]))
+    constants = []
+    for name, drop in unit["dropped"].items():
+        bit = f"{drop['port']}[{drop['index']}]"
+        driven = probe["ports"][drop["port"]]["bits"][drop["index"]] if probe else None
+        if driven not in ("0", "1"):
+            pins[name] = ("output", f"assign {bit} = {name}_pin;", ("open", bit))
+        else:
+            constants.append(f"assign {bit} = 1'b{driven};")
+    return pins, constants
+
+
 def write_top(folder, units, modules, probes, top_module, cells):
     folder.mkdir(parents=True, exist_ok=True)
     cell, cell_input, cell_output = inverter(cells)
-    done = set()
+    buffer_cell, buffer_input, buffer_output = buffer(cells)
     golden, boxes, candidate = [], [], []
-    for unit in units:
-        if unit["problems"]:
-            continue
+    ready = [unit for unit in units if not unit["problems"] and not unit.get("kept")]
+
+    # shared shells
+    shells = {}
+    for unit in ready:
+        pins, constants = box_pins(unit, probes.get(unit["box_type"]))
+        unit["pins"] = pins
+        shell = shells.setdefault(unit["box_type"], {"unit": unit, "pins": {}, "constants": set()})
+        for name, pin in pins.items():
+            if shell["pins"].setdefault(name, pin) != pin:
+                unit["problems"].append(f"box pin {name} differs from that of {shell['unit']['instance']}")
+        shell["constants"] |= set(constants)
+    for box_type, shell in shells.items():
+        lines = [pin[1] for pin in shell["pins"].values()] + sorted(shell["constants"])
+        targets = [re.match(r"assign (\S+) =", line).group(1) for line in lines
+                   if not re.match(r"assign \w+_pin =", line)]
+        if len(targets) != len(set(targets)):
+            shell["unit"]["problems"].append("the instances of its module drive one RTL bit differently")
+
+    for box_type, shell in shells.items():
+        unit = shell["unit"]
         box = f"{unit['module']}_box"
-        probe = probes.get(unit["box_type"])
-        pins = []
-        for entry in unit["ports"]:
-            if entry["netlist_port"]:
-                pins.append((entry["direction"], entry["name"]))
-        for name in unit["tied"]:
-            pins.append(("input", name))
-        for port in unit["extra"]:
-            pins.append(("input", port))
-        open_outputs = []
-        for name, drop in unit["dropped"].items():
-            driven = probe["ports"][drop["port"]]["bits"][drop["index"]] if probe else None
-            if driven not in ("0", "1"):
-                pins.append(("output", name))
-                open_outputs.append(name)
+        pins = shell["pins"]
+        boxes.append(f"module {box} (" + ", ".join(pins) + ");")
+        boxes += [f"  {pin[0]} {name};" for name, pin in pins.items()]
+        boxes.append("endmodule")
+        parameter_names = re.findall(r"\.(\w+)\(", unit["parameters"])
+        header = f"module {unit['module']}"
+        if parameter_names:
+            header += " #(" + ", ".join(f"parameter {p} = 0" for p in parameter_names) + ")"
+        golden.append(header + " (")
+        golden.append(",\n".join(f"  {direction} logic [{width - 1}:0] {port}"
+                                 for port, width, direction in unit["rtl_ports"]) + ");")
+        golden += [f"  logic {name}_pin;" for name in pins]
+        golden += [f"  {pin[1]}" for pin in pins.values()]
+        golden += [f"  {line}" for line in sorted(shell["constants"])]
+        golden.append(f"  {box} u_box (")
+        golden.append(",\n".join(f"    .{name}({name}_pin)" for name in pins))
+        golden.append("  );")
+        golden.append("endmodule")
 
-        if unit["box_type"] not in done:
-            done.add(unit["box_type"])
-            boxes.append(f"module {box} (" + ", ".join(name for _, name in pins) + ");")
-            boxes += [f"  {direction} {name};" for direction, name in pins]
-            boxes.append("endmodule")
-
-            # golden shell with the RTL ports
-            parameter_names = re.findall(r"\.(\w+)\(", unit["parameters"])
-            header = f"module {unit['module']}"
-            if parameter_names:
-                header += " #(" + ", ".join(f"parameter {p} = 0" for p in parameter_names) + ")"
-            golden.append(header + " (")
-            golden.append(",\n".join(f"  {direction} logic [{width - 1}:0] {port}"
-                                     for port, width, direction in unit["rtl_ports"]) + ");")
-            links = []
-            for direction, name in pins:
-                links.append(f"    .{name}({name}_pin)")
-                golden.append(f"  logic {name}_pin;")
-            for entry in unit["ports"]:
-                if entry["netlist_port"]:
-                    if entry["direction"] == "input":
-                        golden.append(f"  assign {entry['name']}_pin = {entry['port']}[{entry['index']}];")
-                    else:
-                        golden.append(f"  assign {entry['port']}[{entry['index']}] = {entry['name']}_pin;")
-            for name, tie in unit["tied"].items():
-                golden.append(f"  assign {name}_pin = {tie['port']}[{tie['index']}];")
-            for port, extra in unit["extra"].items():
-                if "value" in extra:
-                    golden.append(f"  assign {port}_pin = 1'b{extra['value']};")
-                else:
-                    source = next(e for e in unit["ports"] if e["name"] == extra["copy"])
-                    invert = "~" if extra["inverted"] else ""
-                    golden.append(f"  assign {port}_pin = {invert}{source['port']}[{source['index']}];")
-            for name, drop in unit["dropped"].items():
-                if name in open_outputs:
-                    golden.append(f"  assign {drop['port']}[{drop['index']}] = {name}_pin;")
-                else:
-                    driven = probe["ports"][drop["port"]]["bits"][drop["index"]]
-                    golden.append(f"  assign {drop['port']}[{drop['index']}] = 1'b{driven};")
-            golden.append(f"  {box} u_box (")
-            golden.append(",\n".join(links))
-            golden.append("  );")
-            golden.append("endmodule")
-
-        # candidate shell with the netlist ports
+    # candidate shells with the netlist ports
+    for unit in ready:
         module = modules[unit["netlist_module"]]
+        shell = shells[unit["box_type"]]
         candidate.append(f"module {escaped(module.name)} (" + ", ".join(escaped(p) for p in module.order) + ");")
         for port in module.order:
             direction, width = module.ports[port]
             span = f"[{width[0]}:{width[1]}] " if width else ""
             candidate.append(f"  {direction} {span}{escaped(port)};")
-        links = []
+        nets = {}
         for entry in unit["ports"]:
             if entry["netlist_port"]:
-                net = entry["net"] if module.ports[entry["netlist_port"]][1] else escaped(entry["netlist_port"])
-                links.append(f"    .{entry['name']}({net})")
-        for name, tie in unit["tied"].items():
-            links.append(f"    .{name}(1'b{tie['value']})")
-        for port in unit["extra"]:
-            links.append(f"    .{port}({port})")
-        for name in open_outputs:
-            links.append(f"    .{name}()")
-        candidate.append(f"  {box} u_box (")
+                nets[entry["name"]] = entry["net"] if module.ports[entry["netlist_port"]][1] \
+                    else escaped(entry["netlist_port"])
+        by_bit = {f"{e['port']}[{e['index']}]": nets[e["name"]] for e in unit["ports"] if e["name"] in nets}
+        tied_bits = {f"{t['port']}[{t['index']}]": t["value"] for t in unit["tied"].values()}
+        links = []
+        for name, pin in shell["pins"].items():
+            if name in unit["pins"]:
+                if name in nets:
+                    links.append(f"    .{name}({nets[name]})")
+                elif name in unit["tied"]:
+                    links.append(f"    .{name}(1'b{unit['tied'][name]['value']})")
+                elif pin[0] == "input":
+                    port = next(p for p in unit["extra"] if pin_name(p) == name)
+                    links.append(f"    .{name}({escaped(port)})")
+                else:
+                    links.append(f"    .{name}()")
+                continue
+            meaning = pin[2]
+            if pin[0] == "output":
+                links.append(f"    .{name}()")
+            elif meaning[0] == "value":
+                links.append(f"    .{name}(1'b{meaning[1]})")
+            elif meaning[0] == "copy" and meaning[1] in by_bit:
+                source = by_bit[meaning[1]]
+                if meaning[2]:
+                    candidate.append(f"  wire {name}_inverted;")
+                    candidate.append(f"  {cell} {name}_inverter (.{cell_input}({source}), .{cell_output}({name}_inverted));")
+                    source = f"{name}_inverted"
+                links.append(f"    .{name}({source})")
+            elif meaning[0] == "bit" and meaning[1] in tied_bits:
+                links.append(f"    .{name}(1'b{tied_bits[meaning[1]]})")
+            else:
+                raise SystemExit(f"{unit['instance']}: no source for the box pin {name} of its module")
+        for port, copy in unit["copies"].items():
+            base = nets[copy["base"]]
+            kind, input_pin, output_pin = (cell, cell_input, cell_output) if copy["inverted"] \
+                else (buffer_cell, buffer_input, buffer_output)
+            candidate.append(f"  {kind} {copy['name']}_driver (.{input_pin}({base}), .{output_pin}({escaped(port)}));")
+        candidate.append(f"  {unit['module']}_box u_box (")
         candidate.append(",\n".join(links))
         candidate.append("  );")
         candidate.append("endmodule")
 
+    kept = [modules[unit["netlist_module"]].text for unit in units if unit.get("kept")]
     (folder / "shells.sv").write_text("\n".join(golden + boxes) + "\n")
-    (folder / "candidate.v").write_text(top_module.text + "\n" + "\n".join(candidate) + "\n")
-    (folder / "boxes.txt").write_text("\n".join(sorted({f"{u['module']}_box" for u in units})) + "\n")
+    (folder / "candidate.v").write_text("\n".join([top_module.text] + kept + candidate) + "\n")
+    (folder / "boxes.txt").write_text("\n".join(sorted({f"{u['module']}_box" for u in ready})) + "\n")
+    (folder / "shelled.txt").write_text(" ".join(sorted({u["module"] for u in ready})) + "\n")
 
 
 # PROBES
@@ -761,6 +871,7 @@ def main():
     command.add_argument("--liberty", nargs="+", required=True)
     command.add_argument("--clock", nargs="*", default=[])
     command.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE")
+    command.add_argument("--keep", action="store_true", help="keep units that cannot be cut out in the top's proof")
     command.add_argument("--out", required=True)
     command.set_defaults(run=plan)
     args = parser.parse_args()
