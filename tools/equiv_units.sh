@@ -8,6 +8,8 @@ only=${3:-}
 module_file=${4:-}
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_UNIT_WALL_S:-900}
+top_wall=${EQUIV_TOP_WALL_S:-$wall}
+keep=${EQUIV_KEEP:+--keep}
 memory=${EQUIV_MEMORY_GB:-8}
 file_list=${FILE_LIST:-rtl/files.f}
 crc_slots=${CRC_SLOTS:-1}
@@ -68,7 +70,7 @@ done
 
 # WRAPPERS AND SHELLS
 $plan_script plan --netlist "$work/netlist.v" --top $top --boxed-json "$work/analysis/boxed.json" \
-    --probes "$work/analysis/probes" --liberty $libs --clock $clocks --hold scan_en=0 \
+    --probes "$work/analysis/probes" --liberty $libs --clock $clocks --hold scan_en=0 $keep \
     --out "$work/plan" > "$work/plan.txt" || { cat "$work/plan.txt"; echo "FAIL set-up: no wrappers"; exit 1; }
 
 # JOB
@@ -79,6 +81,7 @@ write_job() {
     top_name=$2
     clock_list=$3
     held=$4
+    budget=${5:-$wall}
     {
         echo "input_paths:"
         echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -94,7 +97,7 @@ write_job() {
         echo "clock_gates: as_enables"
         [ -n "$held" ] && echo "constants: {$held}"
         echo "threads: $threads"
-        echo "budget_wall_s: $wall"
+        echo "budget_wall_s: $budget"
         echo "budget_rss_gb: $memory"
         echo "report_json: report.json"
         echo "log_file: eqcheck.log"
@@ -107,8 +110,9 @@ write_job() {
 prove() {
     label=$1
     folder=$2
+    budget=${3:-$wall}
     status=0
-    (cd "$folder" && EQCHECK_VERBOSE=1 timeout $((wall + 300)) eqcheck --config job.yaml > run.log 2>&1 < /dev/null) || status=$?
+    (cd "$folder" && EQCHECK_VERBOSE=1 timeout $((budget + 300)) eqcheck --config job.yaml > run.log 2>&1 < /dev/null) || status=$?
     python3 - "$label" "$status" "$folder/report.json" >> "$summary" <<'EOF'
 import json, sys
 label, status, path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
@@ -131,6 +135,10 @@ while read -r instance module state reason; do
     [ "$instance" = top ] && continue
     [ -n "$only" ] && [ "$instance" != "$only" ] && continue
     echo "$instance ($module) $state $reason"
+    if [ "$state" = "kept:" ]; then
+        echo "KEPT $instance: in the proof of the top" | tee -a "$summary"
+        continue
+    fi
     if [ "$state" != "ready:" ]; then
         echo "FAIL $instance: not proved, $reason" | tee -a "$summary"
         continue
@@ -155,15 +163,15 @@ if [ -z "$only" ] || [ "$only" = top ]; then
     mkdir -p "$folder/in"
     echo "top wiring $top_plan"
     box_modules=$(cat "$work/plan/top/boxes.txt")
-    { $plan_script sources $file_list $modules; echo "$work/plan/top/shells.sv"; } > "$folder/files.f"
+    { $plan_script sources $file_list $(cat "$work/plan/top/shelled.txt"); echo "$work/plan/top/shells.sv"; } > "$folder/files.f"
     if [ "${top_plan%%:*}" != ready ]; then
         echo "FAIL top wiring: not proved, ${top_plan#problem }" | tee -a "$summary"
     elif gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
         $(for box in $box_modules; do printf ' --blackbox %s' $box; done) --threads $threads \
         --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" -f "$folder/files.f" > "$folder/ref.log" 2>&1; then
         cp "$work/plan/top/candidate.v" "$folder/in/candidate.v"
-        write_job "$folder" $top "$clocks" "scan_en: 0"
-        prove "top wiring" "$folder"
+        write_job "$folder" $top "$clocks" "scan_en: 0" $top_wall
+        prove "top wiring" "$folder" $top_wall
     else
         echo "FAIL top wiring: no reference, $(tail -1 "$folder/ref.log")" | tee -a "$summary"
     fi
