@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import json
 import re
 import subprocess
@@ -436,7 +437,11 @@ def plan(args):
 
         # clocks and held inputs
         clocks = set(clock_ports(module, cells))
-        unit["clocks"], unit["held"] = [], {}
+        unit["clocks"], unit["held"], unit["roots"] = [], {}, {}
+        for entry in unit["ports"]:
+            net = top_net(entry["netlist_port"], entry["index"]) if entry["netlist_port"] else None
+            if net is not None:
+                unit["roots"][entry["name"]] = top.root(net)[0]
         for entry in unit["ports"]:
             if entry["direction"] != "input" or not entry["netlist_port"]:
                 continue
@@ -467,16 +472,29 @@ def plan(args):
                 write_unit(out / unit["instance"], unit, modules, cells)
             except SystemExit as error:
                 unit["problems"].append(str(error))
-    # With --keep, a unit that cannot be cut out stays in the proof of the
-    # top as it is, against its RTL module, with every instance of its module.
-    kept_types = {unit["box_type"] for unit in units if unit["problems"]} if args.keep else set()
+    # With --keep, units that cannot be cut out are grouped by the nets that
+    # join their unnamed ports, and each group is proved with the top as it
+    # is, against its RTL modules, while the other units are boxes. A boxed
+    # unit of another group leaves its unnamed ports out of its box, since
+    # they join only units of its own group, whose proof checks them.
+    groups = keep_groups(units, top, top_module, modules) if args.keep else []
     for unit in units:
-        unit["kept"] = unit["box_type"] in kept_types
-    write_top(out / "top", units, modules, probes, top_module, cells)
+        unit["kept"] = any(unit["instance"] in group for group in groups)
+
+    # The unit that drives the clocks of a group stays with it as well, since
+    # the checker takes clocks from inputs and clock gates, not from boxes.
+    for group in groups:
+        clock_roots = {unit["roots"].get(name) for unit in units if unit["instance"] in group
+                       for name in unit["clocks"]}
+        group |= {unit["instance"] for unit in units if not unit["problems"] and any(
+            entry["direction"] == "output" and unit["roots"].get(entry["name"]) in clock_roots
+            for entry in unit["ports"])}
+    proofs = [("top", set())] if not groups else [(f"top_{index}", group) for index, group in enumerate(groups, 1)]
+    for folder, group in proofs:
+        write_top(out / folder, units, modules, probes, top_module, cells, group)
     for unit in units:
         if unit["kept"]:
-            reason = "; ".join(unit["problems"]) or "another instance of its module is kept"
-            print(f"{unit['instance']} {unit['module']} kept: in the proof of the top, {reason}")
+            print(f"{unit['instance']} {unit['module']} kept: with the top, {'; '.join(unit['problems'])}")
             continue
         if unit["problems"]:
             print(f"{unit['instance']} {unit['module']} problem {'; '.join(unit['problems'])}")
@@ -486,13 +504,75 @@ def plan(args):
               f"{len(unit['tied'])} tied, {len(unit['extra']) - copies} extra tied and {copies} extra copied, "
               f"{len(unit['dropped'])} outputs dropped, {len(unit['copies'])} output copies, "
               f"clocks {' '.join(unit['clocks'])}")
-    missing = [unit["instance"] for unit in units if unit["problems"] and not unit["kept"]]
-    kept = [unit["instance"] for unit in units if unit["kept"]]
-    if missing:
-        print(f"top {args.top} problem no box for {', '.join(missing)}")
-    else:
-        print(f"top {args.top} ready: {len(units) - len(kept)} units as boxes"
-              + (f", {' '.join(kept)} kept" if kept else ""))
+    for folder, group in proofs:
+        missing = [unit["instance"] for unit in units
+                   if unit["problems"] and unit["instance"] not in group and not unit.get("boxable")]
+        if missing:
+            print(f"top {folder} problem no box for {', '.join(missing)}")
+        else:
+            print(f"top {folder} ready: {len(units) - len(group)} units as boxes"
+                  + (f", {' '.join(sorted(group))} kept" if group else ""))
+
+
+def keep_groups(units, top, top_module, modules):
+    """Groups of the units with problems, joined where a problem port of one
+    reaches a port of another through the top's buffers and inverters."""
+    problem = {unit["instance"] for unit in units if unit["problems"]}
+    if not problem:
+        return []
+    named = {}
+    for unit in units:
+        named[unit["instance"]] = {entry["netlist_port"] for entry in unit["ports"] if entry["netlist_port"]} \
+            | set(unit["extra"]) | set(unit["copies"])
+    owner = {}
+    leaving = {}
+    ends = collections.defaultdict(set)
+    for kind, instance, pins in top_module.instances:
+        if kind not in modules:
+            continue
+        module = modules[kind]
+        for port, _, netlist_port, net, direction in module.port_bits():
+            position = module.ports[netlist_port][1]
+            bits = top_module.bits(pins.get(netlist_port, "")) if netlist_port in pins else []
+            index = position[0] - int(net[net.rindex("[") + 1:-1]) if position else 0
+            if not 0 <= index < len(bits):
+                continue
+            root = top.root(bits[index])[0]
+            ends[root].add(instance)
+            if netlist_port not in named[instance]:
+                owner.setdefault(instance, set()).add(root)
+                if direction == "output":
+                    leaving.setdefault(instance, set()).add(root)
+    for bit, direction in ((net, direction) for _, _, _, net, direction in top_module.port_bits()):
+        if direction == "output":
+            ends[top.root(bit)[0]].add("top")
+    parent = {name: name for name in problem}
+
+    def find(name):
+        while parent[name] != name:
+            name = parent[name]
+        return name
+
+    for instance, roots in owner.items():
+        if instance not in problem:
+            continue
+        for root in roots:
+            for other in ends[root]:
+                if other in problem:
+                    parent[find(other)] = find(instance)
+    groups = collections.defaultdict(set)
+    for name in problem:
+        groups[find(name)].add(name)
+    # A problem port that reaches a clean unit or the top's ports can only be
+    # checked with its unit in every proof, so then all groups become one.
+    reaches_out = any(other not in problem for instance, roots in leaving.items() if instance in problem
+                      for root in roots for other in ends[root])
+    for unit in units:
+        unit["boxable"] = unit["instance"] in problem and all(
+            re.match(r"(input|output) ", text) for text in unit["problems"])
+    if reaches_out or not all(unit["boxable"] for unit in units if unit["instance"] in problem):
+        return [problem]
+    return sorted(groups.values(), key=lambda group: sorted(group))
 
 
 def inverter(cells):
@@ -654,12 +734,14 @@ def box_pins(unit, probe):
     return pins, constants
 
 
-def write_top(folder, units, modules, probes, top_module, cells):
+def write_top(folder, units, modules, probes, top_module, cells, group=frozenset()):
     folder.mkdir(parents=True, exist_ok=True)
     cell, cell_input, cell_output = inverter(cells)
     buffer_cell, buffer_input, buffer_output = buffer(cells)
     golden, boxes, candidate = [], [], []
-    ready = [unit for unit in units if not unit["problems"] and not unit.get("kept")]
+    kept_types = {unit["box_type"] for unit in units if unit["instance"] in group}
+    ready = [unit for unit in units if unit["box_type"] not in kept_types
+             and (not unit["problems"] or unit.get("boxable"))]
 
     # shared shells
     shells = {}
@@ -669,14 +751,14 @@ def write_top(folder, units, modules, probes, top_module, cells):
         shell = shells.setdefault(unit["box_type"], {"unit": unit, "pins": {}, "constants": set()})
         for name, pin in pins.items():
             if shell["pins"].setdefault(name, pin) != pin:
-                unit["problems"].append(f"box pin {name} differs from that of {shell['unit']['instance']}")
+                raise SystemExit(f"{unit['instance']}: box pin {name} differs from that of {shell['unit']['instance']}")
         shell["constants"] |= set(constants)
     for box_type, shell in shells.items():
         lines = [pin[1] for pin in shell["pins"].values()] + sorted(shell["constants"])
         targets = [re.match(r"assign (\S+) =", line).group(1) for line in lines
                    if not re.match(r"assign \w+_pin =", line)]
         if len(targets) != len(set(targets)):
-            shell["unit"]["problems"].append("the instances of its module drive one RTL bit differently")
+            raise SystemExit(f"{shell['unit']['instance']}: the instances of its module drive one RTL bit differently")
 
     for box_type, shell in shells.items():
         unit = shell["unit"]
@@ -755,11 +837,12 @@ def write_top(folder, units, modules, probes, top_module, cells):
         candidate.append("  );")
         candidate.append("endmodule")
 
-    kept = [modules[unit["netlist_module"]].text for unit in units if unit.get("kept")]
+    kept = [modules[unit["netlist_module"]].text for unit in units if unit["box_type"] in kept_types]
     (folder / "shells.sv").write_text("\n".join(golden + boxes) + "\n")
     (folder / "candidate.v").write_text("\n".join([top_module.text] + kept + candidate) + "\n")
     (folder / "boxes.txt").write_text("\n".join(sorted({f"{u['module']}_box" for u in ready})) + "\n")
     (folder / "shelled.txt").write_text(" ".join(sorted({u["module"] for u in ready})) + "\n")
+
 
 
 # PROBES

@@ -174,11 +174,12 @@ def read_routed(path, cells_info):
 def load_libraries(paths):
     cells = read_liberty(paths)
     for path in paths:
-        if path.endswith(".gz"):
+        text = "" if path.endswith(".gz") else Path(path).read_text()
+        if not re.search(r"^\s*bus\s*\(", text, re.M):
             continue
         cell = None
         group = None
-        for line in Path(path).read_text().splitlines():
+        for line in text.splitlines():
             opening = re.match(r"\s*(cell|bus|pin)\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
             if opening:
                 kind, name = opening.groups()
@@ -265,7 +266,9 @@ def matching_key(routed, synthesized, net, found):
 
 
 def port_functions(modules, top, synthesized):
-    """For each unit, its port bits by direction and function key."""
+    """For each unit, its RTL port bits by direction and function key. The
+    inputs that synthesis added (_port3_) are left out, so that a net of
+    theirs is named as a copy of the RTL bit."""
     top_module = modules[top]
     functions = {}
     for kind, name, pins in top_module.instances:
@@ -279,6 +282,8 @@ def port_functions(modules, top, synthesized):
             width = module.ports[pin][1]
             indexes = list(range(width[0], width[1] - 1, -1)) if width else [None]
             direction = module.ports[pin][0]
+            if re.fullmatch(r"_port\d+_", pin):
+                continue
             for bit, index in zip(bits, indexes):
                 bit_name = pin if index is None else f"{pin}[{index}]"
                 if bit in ("0", "1"):
@@ -303,6 +308,11 @@ def owners(routed, synthesized, units):
     for name in routed.cells:
         head = name.split("/")[0] if "/" in name else None
         owner[name] = head if head in units else "top"
+
+        # The clock tree builder clones a root cell as clone_4_u_clocks_u_mux_reg_u_select.
+        clone = re.match(r"clone_\d+_(.+)$", name)
+        if clone and "/" not in name:
+            owner[name] = next((unit for unit in units if clone.group(1).startswith(unit + "_")), "top")
     moved = collections.Counter()
     for name, (kind, pins) in routed.cells.items():
         if owner[name] != "top" or name in synthesized.cells or routed.passing(name) \
