@@ -156,25 +156,31 @@ while read -r instance module state reason; do
 done < "$work/plan.txt"
 
 # TOP WIRING
-# The top against the RTL top with every unit as a box on both sides.
-top_plan=$(grep '^top ' "$work/plan.txt" | cut -d' ' -f3-)
+# The top against the RTL top with every unit as a box on both sides, or
+# once for each group of kept units with those units as they are.
 if [ -z "$only" ] || [ "$only" = top ]; then
-    folder=$work/top
-    mkdir -p "$folder/in"
-    echo "top wiring $top_plan"
-    box_modules=$(cat "$work/plan/top/boxes.txt")
-    { $plan_script sources $file_list $(cat "$work/plan/top/shelled.txt"); echo "$work/plan/top/shells.sv"; } > "$folder/files.f"
-    if [ "${top_plan%%:*}" != ready ]; then
-        echo "FAIL top wiring: not proved, ${top_plan#problem }" | tee -a "$summary"
-    elif gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
-        $(for box in $box_modules; do printf ' --blackbox %s' $box; done) --threads $threads \
-        --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" -f "$folder/files.f" > "$folder/ref.log" 2>&1; then
-        cp "$work/plan/top/candidate.v" "$folder/in/candidate.v"
-        write_job "$folder" $top "$clocks" "scan_en: 0" $top_wall
-        prove "top wiring" "$folder" $top_wall
-    else
-        echo "FAIL top wiring: no reference, $(tail -1 "$folder/ref.log")" | tee -a "$summary"
-    fi
+    grep '^top ' "$work/plan.txt" | while read -r _ proof top_plan; do
+        folder=$work/$proof
+        label="top wiring"
+        case "$top_plan" in
+            *kept) group=${top_plan##*boxes, }; label="top wiring with ${group% kept}" ;;
+        esac
+        mkdir -p "$folder/in"
+        echo "$label: $top_plan"
+        box_modules=$(cat "$work/plan/$proof/boxes.txt")
+        { $plan_script sources $file_list $(cat "$work/plan/$proof/shelled.txt"); echo "$work/plan/$proof/shells.sv"; } > "$folder/files.f"
+        if [ "${top_plan%%:*}" != ready ]; then
+            echo "FAIL $label: not proved, ${top_plan#problem }" | tee -a "$summary"
+        elif gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
+            $(for box in $box_modules; do printf ' --blackbox %s' $box; done) --threads $threads \
+            --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" -f "$folder/files.f" > "$folder/ref.log" 2>&1 < /dev/null; then
+            cp "$work/plan/$proof/candidate.v" "$folder/in/candidate.v"
+            write_job "$folder" $top "$clocks" "scan_en: 0" $top_wall
+            prove "$label" "$folder" $top_wall
+        else
+            echo "FAIL $label: no reference, $(tail -1 "$folder/ref.log")" | tee -a "$summary"
+        fi
+    done
 fi
 
 # VERDICT
