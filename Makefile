@@ -14,7 +14,7 @@ STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
-	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
+	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-routed equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
 synth:
@@ -170,6 +170,24 @@ equiv-units: synth
 	@mkdir -p build/cases
 	python3 scripts/equiv_units.py break $(NETLIST) llx_clocks build/cases/clocks_nand_swapped.v
 	python3 scripts/expect_failure.py --says 'u_clocks: differs' $(EQUIV_UNITS) case_clocks $(NETLIST) u_clocks build/cases/clocks_nand_swapped.v
+
+# The final netlist cut back into the synthesized units: each unit against
+# its RTL module, then the top's wiring with the units as boxes. Units that
+# share gates across their border stay in the top's proof. The clock unit
+# with its first NAND2 turned into an AND2 must fail.
+ROUTED_UNITS := build/equiv_routed
+SLOW_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+	$(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib)
+
+equiv-routed: gds
+	@mkdir -p $(ROUTED_UNITS) build/cases
+	python3 scripts/routed_units.py --synthesized $(NETLIST) --routed $(FINAL)/llx_port.v --top llx_port \
+	    --liberty $(SLOW_LIBERTY) --output $(ROUTED_UNITS)/llx_port.v --report $(ROUTED_UNITS)/cut.json
+	$(EQUIV_ROUTED) routed $(ROUTED_UNITS)/llx_port.v
+	python3 scripts/equiv_units.py break $(ROUTED_UNITS)/llx_port.v llx_clocks build/cases/routed_clocks_nand_swapped.v
+	python3 scripts/expect_failure.py --says 'u_clocks: differs' $(EQUIV_ROUTED) case_routed_clocks \
+	    $(ROUTED_UNITS)/llx_port.v u_clocks build/cases/routed_clocks_nand_swapped.v
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/llx_port.toml
