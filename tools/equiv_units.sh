@@ -9,6 +9,8 @@ module_file=${4:-}
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_UNIT_WALL_S:-900}
 top_wall=${EQUIV_TOP_WALL_S:-$wall}
+top_reset=${EQUIV_TOP_RESET:-}
+top_reset_cycles=${EQUIV_TOP_RESET_CYCLES:-8}
 keep=${EQUIV_KEEP:+--keep}
 memory=${EQUIV_MEMORY_GB:-8}
 file_list=${FILE_LIST:-rtl/files.f}
@@ -82,6 +84,7 @@ write_job() {
     clock_list=$3
     held=$4
     budget=${5:-$wall}
+    reset=${6:-}
     {
         echo "input_paths:"
         echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -96,6 +99,7 @@ write_job() {
         [ $(echo $clock_list | wc -w) -gt 1 ] && echo "control_rule: off"
         echo "clock_gates: as_enables"
         [ -n "$held" ] && echo "constants: {$held}"
+        [ -n "$reset" ] && echo "reset: {$reset}" && echo "reset_cycles: $top_reset_cycles"
         echo "threads: $threads"
         echo "budget_wall_s: $budget"
         echo "budget_rss_gb: $memory"
@@ -175,7 +179,7 @@ if [ -z "$only" ] || [ "$only" = top ]; then
             $(for box in $box_modules; do printf ' --blackbox %s' $box; done) --threads $threads \
             --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" -f "$folder/files.f" > "$folder/ref.log" 2>&1 < /dev/null; then
             cp "$work/plan/$proof/candidate.v" "$folder/in/candidate.v"
-            write_job "$folder" $top "$clocks" "scan_en: 0" $top_wall
+            write_job "$folder" $top "$clocks" "scan_en: 0" $top_wall "$top_reset"
             prove "$label" "$folder" $top_wall
         else
             echo "FAIL $label: no reference, $(tail -1 "$folder/ref.log")" | tee -a "$summary"
