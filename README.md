@@ -68,7 +68,9 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 - the whole sign-off has not yet run with `--record` after the constraint audit's pending rows were removed (the
   audit took 4.5 hours and passed every item in the release run);
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
-  so `make equiv` is outside CI.
+  so `make equiv` is outside CI. Cut back into units (`make equiv-routed`, outside CI), the final netlist proves seven
+  of the eleven units against their RTL modules; the transmit and receive paths and their buffers share gates that
+  the repairs merged across their borders, and their proofs with the top's wiring end without an answer.
 
 **Known weaknesses**, not mended:
 
@@ -119,6 +121,7 @@ which gave full pass 4's figures again. Other targets:
 | `make equiv`, `make equiv-synth` | equivalence of the whole routed or synthesized netlist with the RTL (outside CI) |
 | `make equiv-units` | equivalence of each synthesized unit with its RTL module and of the top's wiring, with a broken unit that must fail (in CI) |
 | `make equiv-final` | the sign-off's `equiv` check alone: the final netlist against the synthesized one (in CI) |
+| `make equiv-routed` | the final netlist cut back into units: each unit against its RTL module, the units that cannot be cut out with the top's wiring, and a broken unit that must fail (outside CI) |
 | `make scan-shift` | shifts random data through every scan chain of the final netlist |
 | `make check-clocks` | insertion and skew per domain and on every crossing, at SS and FF |
 | `make model` | model-checks the credit protocol (outside CI) |
