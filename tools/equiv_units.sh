@@ -8,6 +8,10 @@ only=${3:-}
 module_file=${4:-}
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_UNIT_WALL_S:-900}
+top_wall=${EQUIV_TOP_WALL_S:-$wall}
+top_reset=${EQUIV_TOP_RESET:-}
+top_reset_cycles=${EQUIV_TOP_RESET_CYCLES:-8}
+keep=${EQUIV_KEEP:+--keep}
 memory=${EQUIV_MEMORY_GB:-8}
 file_list=${FILE_LIST:-rtl/files.f}
 crc_slots=${CRC_SLOTS:-1}
@@ -68,7 +72,7 @@ done
 
 # WRAPPERS AND SHELLS
 $plan_script plan --netlist "$work/netlist.v" --top $top --boxed-json "$work/analysis/boxed.json" \
-    --probes "$work/analysis/probes" --liberty $libs --clock $clocks --hold scan_en=0 \
+    --probes "$work/analysis/probes" --liberty $libs --clock $clocks --hold scan_en=0 $keep \
     --out "$work/plan" > "$work/plan.txt" || { cat "$work/plan.txt"; echo "FAIL set-up: no wrappers"; exit 1; }
 
 # JOB
@@ -79,6 +83,8 @@ write_job() {
     top_name=$2
     clock_list=$3
     held=$4
+    budget=${5:-$wall}
+    reset=${6:-}
     {
         echo "input_paths:"
         echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -93,8 +99,9 @@ write_job() {
         [ $(echo $clock_list | wc -w) -gt 1 ] && echo "control_rule: off"
         echo "clock_gates: as_enables"
         [ -n "$held" ] && echo "constants: {$held}"
+        [ -n "$reset" ] && echo "reset: {$reset}" && echo "reset_cycles: $top_reset_cycles"
         echo "threads: $threads"
-        echo "budget_wall_s: $wall"
+        echo "budget_wall_s: $budget"
         echo "budget_rss_gb: $memory"
         echo "report_json: report.json"
         echo "log_file: eqcheck.log"
@@ -107,8 +114,9 @@ write_job() {
 prove() {
     label=$1
     folder=$2
+    budget=${3:-$wall}
     status=0
-    (cd "$folder" && EQCHECK_VERBOSE=1 timeout $((wall + 300)) eqcheck --config job.yaml > run.log 2>&1 < /dev/null) || status=$?
+    (cd "$folder" && EQCHECK_VERBOSE=1 timeout $((budget + 300)) eqcheck --config job.yaml > run.log 2>&1 < /dev/null) || status=$?
     python3 - "$label" "$status" "$folder/report.json" >> "$summary" <<'EOF'
 import json, sys
 label, status, path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
@@ -131,6 +139,10 @@ while read -r instance module state reason; do
     [ "$instance" = top ] && continue
     [ -n "$only" ] && [ "$instance" != "$only" ] && continue
     echo "$instance ($module) $state $reason"
+    if [ "$state" = "kept:" ]; then
+        echo "KEPT $instance: in the proof of the top" | tee -a "$summary"
+        continue
+    fi
     if [ "$state" != "ready:" ]; then
         echo "FAIL $instance: not proved, $reason" | tee -a "$summary"
         continue
@@ -148,25 +160,31 @@ while read -r instance module state reason; do
 done < "$work/plan.txt"
 
 # TOP WIRING
-# The top against the RTL top with every unit as a box on both sides.
-top_plan=$(grep '^top ' "$work/plan.txt" | cut -d' ' -f3-)
+# The top against the RTL top with every unit as a box on both sides, or
+# once for each group of kept units with those units as they are.
 if [ -z "$only" ] || [ "$only" = top ]; then
-    folder=$work/top
-    mkdir -p "$folder/in"
-    echo "top wiring $top_plan"
-    box_modules=$(cat "$work/plan/top/boxes.txt")
-    { $plan_script sources $file_list $modules; echo "$work/plan/top/shells.sv"; } > "$folder/files.f"
-    if [ "${top_plan%%:*}" != ready ]; then
-        echo "FAIL top wiring: not proved, ${top_plan#problem }" | tee -a "$summary"
-    elif gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
-        $(for box in $box_modules; do printf ' --blackbox %s' $box; done) --threads $threads \
-        --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" -f "$folder/files.f" > "$folder/ref.log" 2>&1; then
-        cp "$work/plan/top/candidate.v" "$folder/in/candidate.v"
-        write_job "$folder" $top "$clocks" "scan_en: 0"
-        prove "top wiring" "$folder"
-    else
-        echo "FAIL top wiring: no reference, $(tail -1 "$folder/ref.log")" | tee -a "$summary"
-    fi
+    grep '^top ' "$work/plan.txt" | while read -r _ proof top_plan; do
+        folder=$work/$proof
+        label="top wiring"
+        case "$top_plan" in
+            *kept) group=${top_plan##*boxes, }; label="top wiring with ${group% kept}" ;;
+        esac
+        mkdir -p "$folder/in"
+        echo "$label: $top_plan"
+        box_modules=$(cat "$work/plan/$proof/boxes.txt")
+        { $plan_script sources $file_list $(cat "$work/plan/$proof/shelled.txt"); echo "$work/plan/$proof/shells.sv"; } > "$folder/files.f"
+        if [ "${top_plan%%:*}" != ready ]; then
+            echo "FAIL $label: not proved, ${top_plan#problem }" | tee -a "$summary"
+        elif gatesyn ref --top $top -G CRC_SLOTS=$crc_slots $lib_flags \
+            $(for box in $box_modules; do printf ' --blackbox %s' $box; done) --threads $threads \
+            --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" -f "$folder/files.f" > "$folder/ref.log" 2>&1 < /dev/null; then
+            cp "$work/plan/$proof/candidate.v" "$folder/in/candidate.v"
+            write_job "$folder" $top "$clocks" "scan_en: 0" $top_wall "$top_reset"
+            prove "$label" "$folder" $top_wall
+        else
+            echo "FAIL $label: no reference, $(tail -1 "$folder/ref.log")" | tee -a "$summary"
+        fi
+    done
 fi
 
 # VERDICT
