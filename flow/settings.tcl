@@ -16,6 +16,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # SCAN
 # Reset synchronizers stay plain flops and out of the chains.
 set scan_keep_plain {u_clocks/u_reset_*}
+# The register side's chain always ends on the answer synchronizer's second
+# stage, so that the crossing entry for scan_out names one register whatever
+# the placement. It sits on the clk_reg tree and no other tree feeds it.
+set scan_chain_end {u_regs/u_port/u_sync_answer/stage\[1\]*}
 
 # MACROS
 # Each group is a row of mirrored pairs: {instances start_x bottom_y step

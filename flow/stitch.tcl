@@ -157,6 +157,22 @@ foreach inst [concat {*}[dict values $scan_registers]] {
     }
 }
 
+# FIXED CHAIN END
+set chain_end {}
+foreach inst [concat {*}[dict values $scan_registers]] {
+    if {[string match $scan_chain_end [clean_name $inst]]} { lappend chain_end $inst }
+}
+if {[llength $chain_end] != 1} {
+    error "[llength $chain_end] scan registers match the chain end $scan_chain_end, not one"
+}
+set end_clocks [lmap clock [get_property [sta::db_to_sta_pin [$chain_end findITerm CLK]] clocks] {get_full_name $clock}]
+if {$end_clocks ne "clk_reg"} {
+    error "chain end [clean_name $chain_end] is clocked by '$end_clocks', not clk_reg alone"
+}
+if {[dict exists $first_stages $chain_end]} {
+    error "chain end [clean_name $chain_end] is fed straight from another tree"
+}
+
 # CHAINS PER TREE
 # Every tree gets one chain, and each further chain goes to the tree whose
 # chains are longest, so that the longest chain is as short as it can be.
@@ -193,9 +209,13 @@ dict for {tree registers} $scan_registers {
     }
     foreach group [split_items $items [dict get $chains_of $tree]] {
         set order [lmap item [serpentine $group] {lindex $item 2}]
-        # Move the last register that is no first stage to the end.
-        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![dict exists $first_stages [lindex $order $index]]} break
+        # Move the fixed end, or else the last register that is no first
+        # stage, to the end.
+        set index [lsearch -exact $order $chain_end]
+        if {$index < 0} {
+            for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+                if {![dict exists $first_stages [lindex $order $index]]} break
+            }
         }
         if {$index < 0} {
             error "a chain of tree $tree holds first stages alone"
@@ -284,6 +304,7 @@ foreach chain $chains {
 }
 close $report
 puts "scan stitch: [dict size $first_stages] registers fed straight from another tree kept off the chain ends"
+puts "scan stitch: the register side's chain ends on [clean_name $chain_end]"
 
 # Each SI was tied to its register's own QN until now: none may be left.
 foreach inst [concat {*}[dict values $scan_registers]] {

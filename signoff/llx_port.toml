@@ -97,6 +97,6 @@ reason = "held stable while the answer is high and sampled only once the synchro
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_port.u_sync_answer.stage"]
+from = ["u_regs.u_port.u_sync_answer.stage[1]"]
 to = ["scan_out"]
-reason = "the last register of the register side's scan chain, the answer synchronizer's second stage, drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk. The chains are stitched by place, so this register is the one that the layout of full pass 5 puts last (full pass 4 put request_addr there)"
+reason = "the answer synchronizer's second stage ends the register side's scan chain and drives its scan output, which has no function with scan_en low; the shift mode times it against scan_clk. The stitch keeps this register last in every layout (scan_chain_end in the layout settings), because its input comes from the first stage on the same tree and never from another domain"

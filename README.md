@@ -84,8 +84,6 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
   run reads rows 0 to 3 on every quarter edge with random syncs while the buffer fills, and catches the capture read
   hold and `tick_seen` mutants. The transmit walk's `run[k].open` mutant survives and cannot be caught, because the walk's open packets
   are always its first ones (proved by `make walk-proof` in `tests/unit/txbuf`);
-- the scan output crossing entry names the register that the stitch by place puts last on the register side's chain,
-  so a new layout can break the crossings check until the entry is renamed;
 - global routing left 10,407 gcell edges over their adjusted capacity and detailed routing alone 69 violations, which
   the ECO stage's routing cleared;
 - 20,275 hold buffers, a third on the scan chains' shift paths, where neighbours on a chain sit on different leaves
