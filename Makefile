@@ -13,7 +13,7 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift hold-buffers pictures layout-picture \
 	synth-timing place-endpoints test-model model reset-check bench early equiv equiv-synth equiv-units equiv-routed equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
@@ -129,6 +129,8 @@ check-cases:
 	$(SCAN_SHIFT) $(CASES)/scan_shift_good.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_good
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_broken.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_broken
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_gate_closed.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_gate_closed
+	python3 scripts/hold_buffers.py $(CASES)/hold_classes.def --clocks $(CASES)/hold_classes_clocks.txt
+	python3 scripts/expect_failure.py --says 'has no sink' python3 scripts/hold_buffers.py $(CASES)/hold_classes.def --clocks $(CASES)/hold_classes_clocks_missing.txt
 	python3 scripts/bench_figures.py $(CASES)/bench_figures --require $(BENCH_FIGURES)
 	python3 scripts/expect_failure.py --says tx_rate_pct python3 scripts/bench_figures.py $(CASES)/bench_figures_missing --require $(BENCH_FIGURES)
 
@@ -140,6 +142,12 @@ SCAN_SHIFT := python3 scripts/scan_shift.py --simulator '$(SIM2)' --jobs $(THREA
 
 scan-shift: gds
 	$(SCAN_SHIFT) $(FINAL)/llx_port.v --chains $(FLOW_BUILD)/scan_chains.txt --models rtl/macros/*.sv --work build/scan_shift
+
+# HOLD BUFFERS
+# By padded pin, and by the clocks that launch and capture the paths through
+# them, with the clock tree stage's arrivals at FF.
+hold-buffers: gds
+	python3 scripts/hold_buffers.py $(FINAL)/llx_port.def --clocks $(FLOW_BUILD)/cts_clocks_FF.txt
 
 # PICTURES
 pictures: place
