@@ -13,7 +13,7 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture \
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift pictures layout-picture congestion \
 	test-model model reset-check bench early equiv equiv-synth equiv-units equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
@@ -85,6 +85,13 @@ check-clocks: cts
 route: cts
 	$(call stage,route,$(FLOW_BUILD)/cts.odb $(SDC_FUNC))
 	$(call timing,route)
+
+# Overflow of the first global route by layer, direction and region, and the
+# hold buffers of the routed layout by region.
+congestion:
+	CONGESTION_REPORT=$(FLOW_BUILD)/route_congestion.rpt CONGESTION_LOG=$(LOGS)/route.log CONGESTION_DB=$(FLOW_BUILD)/route.odb \
+	    $(PNR) -log $(LOGS)/congestion.log flow/congestion.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/congestion.log; exit 1; }
+	@sed -n '/^layer /,$$p' $(LOGS)/congestion.log | tee $(FLOW_BUILD)/congestion.txt
 
 FINAL := $(FLOW_BUILD)/final
 

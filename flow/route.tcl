@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # GLOBAL ROUTING
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $build/route_congestion.rpt
+global_route -verbose -congestion_report_file $build/route_congestion.rpt
 
 # ANTENNAS
 repair_antennas
