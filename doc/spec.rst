@@ -627,7 +627,9 @@ The notch is therefore 286.5 by 187.5 um, above y = 188.1 um and right of x = 13
 105,873 um2. Full pass 5's netlist (197,729 cells, 31,421 um2) fills it to 62.6%. The check measures the core's L
 inside the margin (104,149 um2) with the tie cells of the floorplan, and reads 63.7% at the floorplan, within its
 2 points of the target, and 70.0% placed (full pass 5). The outline script gives 427.1 by 375.9 um for full pass
-5's unit table, and the frozen outline stays.
+5's unit table, and the frozen outline stays. The transmit buffer's two register files were counted in the left
+arm when the outline was sized, and now stand in the elbow (see `Memories`_). The L holds the same macros, so
+the outline is not changed by the move.
 
 Memories
 ~~~~~~~~
@@ -636,7 +638,8 @@ flow/macros.tcl places each group as a row of mirrored pairs: in a pair the left
 edges face one channel, and pairs follow each other at 4.32 um. Channels and gaps are two halos wide, so no row of
 cells is left between macros. Origins snap vertically to the M4 pitch, and across so that each pin column lies
 midway between M5 tracks. With the pins on an M5 track the router dropped vias on the register files' pins that
-broke spacing to their own M4 supply bars. The positions below are those of full pass 5.
+broke spacing to their own M4 supply bars. The positions below are those of the run record *Routing overflow and
+violations*.
 
 .. list-table::
    :header-rows: 1
@@ -651,14 +654,16 @@ broke spacing to their own M4 supply bars. The positions below are those of full
    * - transmit buffer, bank 0 (4 x 256x128)
      - x 1.1 to 81.0, y 189.2 to 273.2
      - under bank 1 with a 17.28 um row gap, which holds the transmit staging between the two banks
-   * - transmit descriptors (2 register files)
-     - x 85.3 to 112.9, y 189.2 to 222.8
-     - at the end of bank 0's row, next to the scheduler and the send queue in the upper elbow, with a 10.8 um
-       channel because their pins stand twice as dense
    * - script engines (2 x 4 x 256x64)
      - x 1.1 to 81.0, y 11.9 to 53.9 and 71.1 to 113.1
      - lower left of the elbow, the one place far from both PCS edges, below the transmit scheduler that their
        steps feed. Register traffic reaches them on ``clk_quarter``, which has time for it
+   * - transmit descriptors (2 register files)
+     - x 85.3 to 112.9, y 71.1 to 104.7
+     - at the end of the upper script row, under the descriptor logic of the send queue, with a 10.8 um channel
+       because their pins stand twice as dense. They stood at the end of bank 0's row until the run record
+       *Routing overflow and violations*, where they blocked M1 to M4 in the only column that crosses into the left
+       arm
    * - receive descriptors (2 register files)
      - x 138.4 to 166.0, y 11.9 to 45.5
      - left end of the bottom row, under the notch corner, next to the analyzer read side in the lower elbow

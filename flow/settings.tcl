@@ -38,10 +38,10 @@ set macro_groups {
         {$core_left} {$core_top - $height} +1}
     {{u_txbuf/u_mem_b0_*/u_macro}
         {$core_left} {$core_top - 2 * $height - $row_gap} +1}
-    {{u_txbuf/u_desc_*/u_macro}
-        {$last_edge} {$last_bottom} +1 {$regfile_channel}}
     {{u_script0/u_mem_*/u_macro}
         {$core_left} {$core_bottom + $analyzer_strip + $height + $row_gap} +1}
+    {{u_txbuf/u_desc_*/u_macro}
+        {$last_edge} {$last_bottom} +1 {$regfile_channel}}
     {{u_script1/u_mem_*/u_macro}
         {$core_left} {$core_bottom + $analyzer_strip} +1}
     {{u_rxbuf/u_desc_*/u_macro}
