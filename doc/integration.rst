@@ -110,7 +110,9 @@ Floorplan
 * The die's bounding box is 424.9 by 375.6 um. The notch is its upper right corner above y = 188.1 um and right of
   x = 138.4 um (286.5 by 187.5 um), so the L covers 105,873 um2. The core keeps 1.08 um from every die edge, the
   notch's edges included. The notch is left for the FEC decoder and holds no pin, cell, wire or supply strap of the
-  block. The block's own placement and routing kept out of it, with the routing keep-out 0.5 um inside its edges.
+  block. The block's own placement and routing kept out of it. The routing keep-out starts at the notch's edges,
+  except on the pin layer of each inner edge (M4 on the left edge, M5 on the lower edge), where it starts 0.5 um
+  inside them.
 * The PCS pins are on the notch's two inner edges: receive on the lower edge (M5, 577 pins with ``clk_link`` at the
   notch corner) and transmit on the left edge (M4, 578 pins), each 0.3 um long. The generator and analyzer pins are on
   the long bottom edge, and the capture readout, register port, divider sync, resets, ``clk_reg`` and scan pins on the

@@ -638,7 +638,8 @@ flow/macros.tcl places each group as a row of mirrored pairs: in a pair the left
 edges face one channel, and pairs follow each other at 4.32 um. Channels and gaps are two halos wide, so no row of
 cells is left between macros. Origins snap vertically to the M4 pitch, and across so that each pin column lies
 midway between M5 tracks. With the pins on an M5 track the router dropped vias on the register files' pins that
-broke spacing to their own M4 supply bars. The positions below are those of the run record *Routing overflow and
+broke spacing to their own M4 supply bars. Half a pitch off, it still did so at the receive files, so M5 is also
+kept 0.1 um clear on each side of every register file's pin edge. The positions below are those of the run record *Routing overflow and
 violations*.
 
 .. list-table::
@@ -758,8 +759,10 @@ ports in the regions below. The counts are those of full pass 5 (3,943 pins).
      - 392
 
 No pin is placed on the left edge, the top edge or the notch's outer edges. A notch pin is 0.3 um long and ends on
-the notch edge, and every routing layer is blocked over the notch from 0.5 um inside its edges, so that the
-neighbour in the notch sees an L.
+the notch edge. Every routing layer is blocked over the notch from its edges, so that the neighbour in the notch
+sees an L. Only the pin layer of each edge is blocked from 0.5 um inside it, which keeps the pins' spacing to
+the keep-out. With that gap on every layer, the router had run wires of 217 nets inside the notch along both
+edges.
 
 Power grid
 ~~~~~~~~~~

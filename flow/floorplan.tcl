@@ -38,12 +38,17 @@ set die_top [expr {round($die_height * $dbu)}]
 odb::dbBlockage_create $block $notch_left $notch_bottom $die_right $die_top
 
 # Nothing of the block is drawn in the notch on any metal, so the neighbour
-# that sits there sees the block as an L.
+# that sits there sees the block as an L. The keep-out leaves its clearance
+# only on the pin layer of each edge. Where every layer had it, the router ran
+# wires of 217 nets along both edges inside the notch and left 25 violations
+# at the corner.
 set clearance [expr {round($notch_clearance * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    odb::dbObstruction_create $block $layer [expr {$notch_left + $clearance}] \
-        [expr {$notch_bottom + $clearance}] $die_right $die_top
+    set left_gap [expr {[$layer getName] eq $notch_pin_layer_horizontal ? $clearance : 0}]
+    set bottom_gap [expr {[$layer getName] eq $notch_pin_layer_vertical ? $clearance : 0}]
+    odb::dbObstruction_create $block $layer [expr {$notch_left + $left_gap}] \
+        [expr {$notch_bottom + $bottom_gap}] $die_right $die_top
 }
 
 # TIE CELLS

@@ -100,6 +100,21 @@ if {$placed != $total} {
     error "$placed of $total macros placed: the groups leave some out or name some twice"
 }
 
+# REGISTER FILE PIN COLUMNS
+# M5 is kept off the register files' pin columns. The router otherwise drops
+# vias onto the pins from M5 tracks over the column, and the M4 patch under
+# each via reaches the file's own supply bars 0.024 um inside the pins: 44
+# violations at the receive files in full pass 5. Each pin is then entered
+# on M4 from the channel.
+set keepout [expr {round($regfile_pin_keepout * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    odb::dbObstruction_create $block $m5 [expr {$edge - $keepout}] [$box yMin] [expr {$edge + $keepout}] [$box yMax]
+}
+
 # CLOCK ROOTS
 # The scan clock select, the link root buffer and the two divider gates stay
 # together in a small region at the notch corner, where clk_link enters, so

@@ -7,8 +7,8 @@ set die_height 375.6
 set notch_x 138.4
 set notch_y 188.1
 set core_margin 1.08
-# Routing keep-out over the notch starts this far inside it, so that the pins
-# on its inner edges keep their spacing to the keep-out.
+# On the pin layer of each inner edge, the routing keep-out over the notch
+# starts this far inside it, so that the pins keep their spacing to it.
 set notch_clearance 0.5
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -32,6 +32,7 @@ set pin_channel 4.32
 set pair_gap 4.32
 set row_gap 17.28
 set regfile_channel 10.8
+set regfile_pin_keepout 0.1
 set analyzer_strip 10.8
 set macro_groups {
     {{u_txbuf/u_mem_b1_*/u_macro}
