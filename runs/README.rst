@@ -139,3 +139,13 @@ routed.
      - 0 after the ECO stage (69 after detailed routing)
      - 76,036
      - full_pass_5.rst
+   * - routing overflow and violations
+     - 013a090
+     - routing
+     - -25.3 (routed and extracted, before the ECO stage)
+     - -0.36
+     - -7.2 (before the ECO stage)
+     - 9,723 edges after repair, all with free tracks
+     - 0 after detailed routing
+     - not recorded
+     - routing.rst
