@@ -7,8 +7,8 @@ set die_height 375.6
 set notch_x 138.4
 set notch_y 188.1
 set core_margin 1.08
-# Routing keep-out over the notch starts this far inside it, so that the pins
-# on its inner edges keep their spacing to the keep-out.
+# On the pin layer of each inner edge, the routing keep-out over the notch
+# starts this far inside it, so that the pins keep their spacing to it.
 set notch_clearance 0.5
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -36,16 +36,17 @@ set pin_channel 4.32
 set pair_gap 4.32
 set row_gap 17.28
 set regfile_channel 10.8
+set regfile_pin_keepout 0.1
 set analyzer_strip 10.8
 set macro_groups {
     {{u_txbuf/u_mem_b1_*/u_macro}
         {$core_left} {$core_top - $height} +1}
     {{u_txbuf/u_mem_b0_*/u_macro}
         {$core_left} {$core_top - 2 * $height - $row_gap} +1}
-    {{u_txbuf/u_desc_*/u_macro}
-        {$last_edge} {$last_bottom} +1 {$regfile_channel}}
     {{u_script0/u_mem_*/u_macro}
         {$core_left} {$core_bottom + $analyzer_strip + $height + $row_gap} +1}
+    {{u_txbuf/u_desc_*/u_macro}
+        {$last_edge} {$last_bottom} +1 {$regfile_channel}}
     {{u_script1/u_mem_*/u_macro}
         {$core_left} {$core_bottom + $analyzer_strip} +1}
     {{u_rxbuf/u_desc_*/u_macro}

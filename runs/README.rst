@@ -159,3 +159,13 @@ routed.
      - 
      - 72,584
      - timing_pass_3.rst
+   * - routing overflow and violations
+     - 013a090
+     - routing
+     - -25.3 (routed and extracted, before the ECO stage)
+     - -0.36
+     - -7.2 (before the ECO stage)
+     - 9,723 edges after repair, all with free tracks
+     - 0 after detailed routing
+     - not recorded
+     - routing.rst
