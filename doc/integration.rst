@@ -58,6 +58,8 @@ Scan
 * The chains invert, because the kit's scan flip-flop has only an inverted output. A pattern leaves a chain
   complemented where the chain has an odd number of flip-flops. The hand-off's chain list was traced in the final
   netlist from each scan input to its scan output, and gives the parity below.
+* The chains are ordered by place after placement. The register side's chain always ends on the answer
+  synchronizer's second stage (``u_regs/u_port/u_sync_answer/stage[1]``), which drives ``scan_out`` of that chain.
 * Shift is timed at 100 MHz (``scan_clk`` period 10 ns, 300 ps of setup uncertainty), with 3 ns budgets on every
   other port against the mean arrival of ``scan_clk``. On full pass 5 the shift mode's worst setup slack is 5,598 ps
   at SS and its worst hold slack 9.8 ps at FF, each corner timed alone.

@@ -169,3 +169,13 @@ routed.
      - 0 after detailed routing
      - not recorded
      - routing.rst
+   * - scan restitch by leaf (not taken)
+     - 6f4f242 with the restitch in the clock tree stage
+     - GDS
+     - -35.1
+     - -3.19
+     - +8.4
+     - 9,324 edges before repair
+     - 0 after the ECO stage (34 after detailed routing)
+     - 75,564
+     - hold_buffers.rst
