@@ -1,0 +1,64 @@
+Routed clock trees at SS
+========================
+
+The clock tree stage of full pass 5 meets every clock limit on estimated wires, but the routed layout does not.
+With the release layout rebuilt at 8 threads from 6f4f242 (the same figures to the picosecond), the project's clock
+report on the ECO stage's extracted layout reads:
+
+::
+
+    clk_link         44458         28   318.1     393.1  380.0   423.6   75.1   60.0
+    clk_half -> clk_link           2361           69.3          -6.1  u_txbuf/u_mem_b0_3/u_macro/wd_in[57]
+    FAIL SS: clk_link insertion 393.1 ps is over 380 ps
+    FAIL SS: clk_link skew 75.1 ps is over 60 ps (farthest u_txbuf/u_stage/pool[4327]$_DFFE_PP_/CLK)
+
+Diagnosis
+---------
+
+Matching each clock pin's nominal arrival at the tree stage against the routed one, the median pin moved by
+-3.7 ps and 99% of them by less than +28 ps. The late tail is local. Of the 632 link pins later than 373 ps,
+491 are transmit staging registers (``u_txbuf/u_stage/pool``), and the latest lie at x 80 to 87 um, y 162 to
+175 um, in the elbow where global routing overflows. Each gained up to 42 ps over its estimate.
+
+Tracing one of them back to the root shows why. Its clock gate stands at y 226 um beside 10 of its 14 registers,
+and the gated tree runs 126 um down to the other four. Above the gate the tree's upper levels cross the elbow three
+times on nets of 118 to 166 um with no non-default rule. Those long nets through the most crowded region are where
+routing adds the delay. Registers of one clock gate lie far apart because the staging pool places its bits by data
+flow (62 clock gates have their registers' median more than 40 um away, 1,026 registers behind them).
+
+The half to link crossing at the transmit memories' write data pins is already 55.8 ps at the tree stage, since the
+memory clocks are hung on the link tree ahead of their registers to meet the memories' hold.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt, on the release placement
+     - tree stage: insertion / skew / worst crossing (ps)
+     - routed: insertion / skew / worst crossing (ps)
+   * - none (release layout)
+     - 365.9 / 40.8 / 55.8
+     - 393.1 / 75.1 / 69.3
+   * - tree builder's skew bound at 40 ps, reserve for routing included, and copies of clock gates allowed
+     - 375.9 / 40.7 / 47.7
+     - 402.5 / 74.6 / 71.1 (quarter to link 62.6)
+   * - the non-default rule on every tree level above the register nets
+     - 365.9 / 40.8 / 55.8
+     - 485.2 / 169.1 / 65.4
+   * - routing fixes in the elbow (``routing.rst``) with the plan's registered count and the engines' hold
+     - see the runs table, this pass's CI run
+     - see the runs table, this pass's CI run
+
+The first made only ten copies of gates, all of them the scan clock selects, and a deeper tree. The second left the
+tree stage as it was and made routing far worse: the ruled nets, twice as wide and spaced, took the long way round
+the crowded elbow. Both were run by hand on a copy of the release database, stages tree, route and ECO at 4
+threads, and neither is in the repository. The third attempt treats the cause, the crowding that the long clock
+nets cross.
+
+Open
+----
+
+- The routed limits stay in ``signoff/pending`` (``clock_routed``) until a routed layout meets them.
+- Placing the staging pool's gated registers together, or gating them in smaller groups, was not tried.
