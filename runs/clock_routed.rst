@@ -47,7 +47,7 @@ Attempts
    * - the non-default rule on every tree level above the register nets
      - 365.9 / 40.8 / 55.8
      - 485.2 / 169.1 / 65.4
-   * - routing fixes in the elbow (``routing.rst``) with the plan's registered count and the engines' hold
+   * - routing fixes in the elbow (Routing record) with the plan's registered count and the engines' hold
      - see the runs table, this pass's CI run
      - see the runs table, this pass's CI run
 
