@@ -179,3 +179,13 @@ routed.
      - 0 after the ECO stage (34 after detailed routing)
      - 75,564
      - hold_buffers.rst
+   * - full pass 6
+     - 609bfd7
+     - GDS
+     - -21.1
+     - -1.72
+     - +10.0
+     - 17,328 edges before repair, all with free tracks
+     - 0 after detailed routing alone
+     - 76,121
+     - full_pass_6.rst
