@@ -47,18 +47,22 @@ Attempts
    * - the non-default rule on every tree level above the register nets
      - 365.9 / 40.8 / 55.8
      - 485.2 / 169.1 / 65.4
-   * - routing fixes in the elbow (Routing record) with the plan's registered count and the engines' hold
-     - see the runs table, this pass's CI run
-     - see the runs table, this pass's CI run
+   * - routing fixes in the elbow (Routing record), in full pass 6 with its new netlist and placement
+     - 355.2 / 35.5 / 43.2
+     - 380.1 / 68.7 / 66.9
 
 The first made only ten copies of gates, all of them the scan clock selects, and a deeper tree. The second left the
 tree stage as it was and made routing far worse: the ruled nets, twice as wide and spaced, took the long way round
 the crowded elbow. Both were run by hand on a copy of the release database, stages tree, route and ECO at 4
 threads, and neither is in the repository. The third attempt treats the cause, the crowding that the long clock
-nets cross.
+nets cross. It is in main and took 13 ps off the routed insertion and 6 ps off the skew, but it also came with a new
+netlist and placement, and routing still adds 25 to 33 ps to the tree stage's figures. The latest pins are again
+staging pool registers (``u_txbuf/u_stage/pool[4029]``).
 
 Open
 ----
 
-- The routed limits stay in ``signoff/pending`` (``clock_routed``) until a routed layout meets them.
+- The routed limits stay in ``signoff/pending`` (``clock_routed``) with full pass 6's figures: ``clk_link``
+  insertion 380.1 ps against 380, skew 68.7 ps against 60, half to link 66.9 ps against 60 at SS. FF meets
+  every limit (250.4 ps, 45.6 ps, 47.2 ps).
 - Placing the staging pool's gated registers together, or gating them in smaller groups, was not tried.
