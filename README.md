@@ -7,46 +7,47 @@ each way at the 1.35 GHz link clock and the packet generator and analyzer with 1
 holds a 32 KB packet buffer each way, two script engines and a trigger and capture unit. It is built flat on ASAP7
 in an L-shaped outline with 32 SRAM macros and three ratio clocks made on the block.
 
-![Floorplan of the release layout: placed cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
+![Floorplan of full pass 6 on 609bfd7: the final layout's cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
 
 **Release 1.0** is commit 63e71da (tag `v1.0`). It is **not signed off**: the sign-off's slack check fails on setup
-at SS, and the routed clock trees miss three of the specification's clock limits at SS. What is open is listed in [Status](#status) and in `signoff/pending`.
+at SS, and the routed clock trees miss three of the specification's clock limits at SS. Main has moved on since
+then, and is not signed off either. What is open is listed in [Status](#status) and in `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from the release run (`runs/release_1_0.rst`): `make signoff` on a clean checkout of 63e71da,
-whose flow at eight threads gave full pass 5's figures again to the picosecond (`runs/full_pass_5.rst`), so full
-pass 5's flow figures are quoted where the release run printed none of its own. The boundary and routed clock figures
-come from `make handoff` on a copy of the release run's routed database at 8e9fc56, whose flow inputs are those of
-63e71da. Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
+The flow figures come from full pass 6 (`runs/full_pass_6.rst`): the test command on a clean checkout of main at
+609bfd7, with the routed clock report run on that layout's ECO stage. The whole sign-off has not run on that layout,
+so its figures come from the release run (`runs/release_1_0.rst`, `make signoff` on a clean checkout of 63e71da),
+and the boundary slack from `make handoff` on the release layout (`runs/handoff.rst`). Each row names its run.
+Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| `clk_link` 740.7 ps, setup slack >= 0 at SS | the sign-off's slack check: -17.2 ps at 113 of 104,055 endpoints, -0.60 ns in all (u_tx/u_plan/plan_granules[5] to u_tx/u_plan/ahead[72]); the flow after the ECO stage: -21.7 ps, TNS -1.98 ns | release run | open |
-| hold slack >= 0 at FF | +9.0 ps by the flow; the sign-off's hold items pass | release run | met |
-| placed timing within about 5% of the period (WNS about -37 ps) | -41.2 ps on `clk_link`, TNS -0.80 ns | release run, `place` | open |
-| port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS: `pcs_*` inputs -10.2 ps, every other group +38 ps or more; hold at FF +5.8 ps worst (`gen_*` inputs) | `make handoff` on the release layout, `runs/handoff.rst` | open (`pcs_*` inputs) |
-| transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench, 16 of 16 cases passing; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1` at 8e9fc56; release run, `bench` | met |
-| about 80,000 cells (lock: at most 160,000 at the specification's size) | 197,729 synthesized, 3.8% under the 205,500 that the specification's planned size derives at one CRC slot; the sign-off's size check passes | release run, `synth`; `doc/spec.rst`, Planned size | met against the planned size |
-| utilization over the L 62% at the start | 63.7% at the floorplan (70.0% placed) | release run, `check-floorplan` | met |
-| `clk_link` insertion <= 380 ps, skew <= 60 ps | routed: 393.1 ps and 75.1 ps at SS, 253.6 ps and 53.2 ps at FF; at the clock tree stage on estimated wires 365.9 ps and 40.8 ps | `make handoff` clock report; release run, `check-clocks` | open (routed, SS) |
-| divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 324.7 / 30.1 ps, quarter 329.2 / 33.4 ps at SS | `make handoff` clock report | met |
-| skew on every crossing among link, half and quarter <= 60 ps | routed: 69.3 ps worst (half to link at a transmit buffer macro pin, SS), 50.1 ps quarter to link; 36.6 ps worst at the clock tree stage | `make handoff` clock report; release run, `check-clocks` | open (routed, SS) |
-| SLVT at most 32% of cells | 23.6% of the routed layout's cells | full pass 5 (same layout) | met |
-| router DRC violations 0 | 0 after the ECO stage (69 left by detailed routing alone); the sign-off's drc passes | release run | met, with the ECO stage closing routing |
+| `clk_link` 740.7 ps, setup slack >= 0 at SS | the flow after the ECO stage: -21.1 ps, TNS -1.72 ns (u_tx/u_assemble/beat_placed[171]); the sign-off's slack check on the release layout: -17.2 ps at 113 of 104,055 endpoints | full pass 6; release run | open |
+| hold slack >= 0 at FF | +10.0 ps by the flow; the sign-off's hold items pass on the release layout | full pass 6; release run | met |
+| placed timing within about 5% of the period (WNS about -37 ps) | -70.9 ps on `clk_link`, TNS -4.87 ns; -20.3 ps with the plan's count alone in timing pass 3 | full pass 6, `place` | open |
+| port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS: `pcs_*` inputs -10.2 ps, every other group +38 ps or more; hold at FF +5.8 ps worst (`gen_*` inputs) | `make handoff` on the release layout | open (`pcs_*` inputs) |
+| transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench, 16 of 16 cases passing; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1` on main's RTL; full pass 6, `bench` | met |
+| about 80,000 cells (lock: at most 160,000 at the specification's size) | 197,286 synthesized, 4.0% under the 205,500 that the specification's planned size derives at one CRC slot; the sign-off's size check passes on the release layout | full pass 6, `synth`; `doc/spec.rst`, Planned size | met against the planned size |
+| utilization over the L 62% at the start | 63.7% at the floorplan (70.2% placed) | full pass 6, `check-floorplan` | met |
+| `clk_link` insertion <= 380 ps, skew <= 60 ps | routed: 380.1 ps and 68.7 ps at SS, 250.4 ps and 45.6 ps at FF; at the clock tree stage on estimated wires 355.2 ps and 35.5 ps | full pass 6, routed clock report (`runs/clock_routed.rst`) | open (routed, SS) |
+| divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 306.8 / 18.4 ps, quarter 327.9 / 30.6 ps at SS | full pass 6, routed clock report | met |
+| skew on every crossing among link, half and quarter <= 60 ps | routed: 66.9 ps worst (half to link at a transmit buffer macro pin, SS), 54.8 ps link to half, 49.1 ps quarter to link; 46.4 ps worst at the clock tree stage | full pass 6, routed clock report | open (routed, SS) |
+| SLVT at most 32% of cells | 24.9% of the final netlist's cells | full pass 6 | met |
+| router DRC violations 0 | 0 after detailed routing alone, and 0 after the ECO stage; the sign-off's drc passes on the release layout | full pass 6; release run | met |
 | static IR drop <= 3% per rail | the sign-off's `ir` check passes, 2 of 2 items | release run | met |
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | release run, `scripts/mtbf.py` | met |
-| 16 scan chains shift | 16 chains, 49,312 registers, in 7,144 cycles | release run, `scan-shift` | met |
-| four-state reset check | passes | release run, `reset-check` | met |
-| sustained receive and transmit rate (workload) | 100% and 100% | release run, `bench` | met |
-| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items, coverage 5 of 5, mutants 2 of 2 items (85% of control mutants, 17 of 20) | release run | met |
-| whole sign-off run | SIGNOFF FAIL: 23 checks pass; slack open; sdc, exceptions, constrained and clocks pass every item but fail on their own pending rows, now removed; record fails as the run had no --record | release run | open |
-| netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, in CI), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist | release run; `tools/equiv_runs.rst` | met in two steps; the tool's own whole proof open |
+| 16 scan chains shift | 16 chains, 49,315 registers, in 7,144 cycles | full pass 6, `scan-shift` | met |
+| four-state reset check | passes | full pass 6, `reset-check` | met |
+| sustained receive and transmit rate (workload) | 100% and 100% | full pass 6, `bench` | met |
+| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items, coverage 5 of 5, mutants 2 of 2 items (95% of control mutants, 19 of 20; the survivor is proved unreachable by `make walk-proof`) | full pass 6 | met |
+| whole sign-off run | SIGNOFF FAIL: 23 checks pass; slack open; sdc, exceptions, constrained and clocks pass every item but fail on their own pending rows, now removed; record fails as the run had no --record, which `make signoff` now gives | release run | open |
+| netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist, and proves 7 of its 11 units cut back (`make equiv-routed`) | full pass 6; `tools/equiv_runs.rst` | met in two steps; the tool's own whole proof open |
 
 ## Status
 
 **Closed.** The whole RTL with every unit and all 32 macros at full size; the bench's runs pass, with coverage and
-the mutant check in CI. The flow reaches GDS in CI with no router violation, sixteen scan chains that shift in the
+the mutant check in CI. The flow reaches GDS in CI with no router violation after detailed routing alone, sixteen scan chains that shift in the
 final netlist, and the hand-off views (`make handoff`: GDS, LEF with the notch blocked on every layer, Liberty at SS
 and FF, SPEF, netlist, stand-alone SDC by mode and corner, scan chain list), loaded once as the chip would
 (`runs/handoff.rst`). The final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the
@@ -55,17 +56,19 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 **Open**, each listed in `signoff/pending` with its figure:
 
-- setup at SS: -17.2 ps by the sign-off (113 endpoints) and -21.7 ps by the flow, 2.9% of the period; the worst paths
-  run into the transmit plan's look-ahead registers and through the transmit buffer's queues and walk, with 420 to
-  620 ps of logic each, and the `pcs_*` inputs miss by 10.2 ps. Three kinds of flow setting were tried
-  (`runs/full_pass_4.rst`); the cause is in the RTL, which is not yet restructured;
-- placed timing: -41.2 ps, past 5% of the period;
-- routed clock trees at SS: `clk_link` insertion 393.1 ps against 380, its skew 75.1 ps against 60, and the half to
-  link crossing 69.3 ps against 60 (`doc/integration.rst`, Clocks). The clock tree stage on estimated wires reads
-  365.9 ps, 40.8 ps and 36.6 ps, so the project's clock check at that stage passes, and the routed clock report in
-  `make handoff` fails;
-- the whole sign-off has not yet run with `--record` after the constraint audit's pending rows were removed (the
-  audit took 4.5 hours and passed every item in the release run);
+- setup at SS: -21.1 ps by the flow in full pass 6 and -17.2 ps by the sign-off on the release layout, 2.8% of the
+  period. The worst ends are the transmit assembly's placed beat and the plan's look-ahead, fed from the transmit
+  buffer's walk and queues. Flow settings (`runs/full_pass_4.rst`), an RTL restructure of the plan
+  (`runs/timing_pass_3.rst`) and the routing fixes (`runs/full_pass_6.rst`) each left it near -21 ps. Synthesis
+  reports the clock 175 ps out of reach on its own estimate and then lets every path miss by as much as the worst,
+  so draws of one RTL placed up to 104 ps apart;
+- placed timing: -70.9 ps in full pass 6 (-20.3 ps with the plan's count alone in timing pass 3);
+- routed clock trees at SS: `clk_link` insertion 380.1 ps against 380, its skew 68.7 ps against 60, and the half to
+  link crossing 66.9 ps against 60. The late pins are the transmit staging pool's gated registers behind long nets
+  across the elbow; a tighter skew bound and a non-default rule on every level both made it worse, the routing
+  fixes better (`runs/clock_routed.rst`). The tree stage on estimated wires meets every limit;
+- the whole sign-off has not run on main's layout, nor with `--record` (the release run's constraint audit took 4.5
+  hours and passed every item);
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
   so `make equiv` is outside CI. Cut back into units (`make equiv-routed`, outside CI), the final netlist proves seven
   of the eleven units against their RTL modules; the transmit and receive paths and their buffers share gates that
@@ -82,13 +85,15 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
   on the bench's bursts, not on the staging model;
 - the capture readout zeros that an earlier probe saw after `CAP_RECORDS` reached 4 were not seen again: the capture
   run reads rows 0 to 3 on every quarter edge with random syncs while the buffer fills, and catches the capture read
-  hold and `tick_seen` mutants. The transmit walk's `run[k].open` mutant survives and cannot be caught, because the walk's open packets
-  are always its first ones (proved by `make walk-proof` in `tests/unit/txbuf`);
-- global routing left 10,407 gcell edges over their adjusted capacity and detailed routing alone 69 violations, which
-  the ECO stage's routing cleared;
-- 20,275 hold buffers, a third on the scan chains' shift paths, where neighbours on a chain sit on different leaves
-  of the tree; the chains are not yet stitched with the tree in view;
-- the test command took 42 to 66 minutes in full passes 4 and 5, against the aim of 30.
+  hold and `tick_seen` mutants. The transmit walk's `run[k].open` mutant survives and cannot be caught, because the
+  walk's open packets are always its first ones (proved by `make walk-proof` in `tests/unit/txbuf`);
+- 18,294 hold buffers in full pass 6, 7,147 of them on the scan chains' shift paths, which are stitched by place
+  before the tree. A restitch by leaf after the tree took the scan class to 1,959 buffers but cost 13 ps of setup, and
+  is not in main (`runs/hold_buffers.rst`);
+- global routing's count of gcell edges over the adjusted capacity rose to 17,328 in full pass 6, every one with free
+  tracks, and detailed routing ends clean;
+- the transmit buffer's bench is built without assertions, so its own assertions are not checked by `make test`
+  there.
 
 **RTL freeze.** The RTL is frozen at commit 043cd7a, the transmit buffer's setup pass. A later RTL change names, in its
 commit message, the report, review case or failing test that calls for it; the transmit take's fix at f432cf0 names
@@ -108,8 +113,9 @@ routing to GDS, the equivalence proofs (`make equiv-units`, `make equiv-final`),
 netlist, the gate on negative slack that `signoff/pending` does not list,
 the sign-off command's early check on the placed layout and the floorplan targets. It took 97 and 116 minutes at four
 threads in full passes 2 and 3, each beside other runs, 66 minutes at eight threads with its parts three at a
-time in full pass 4, and 42 minutes for the same parts on a clean checkout of 70b955b on a machine with 15 cores,
-which gave full pass 4's figures again. Other targets:
+time in full pass 4, 42 minutes for the same parts on a clean checkout of 70b955b on a machine with 15 cores,
+which gave full pass 4's figures again, and 37 minutes in full pass 6 on 609bfd7 with nothing else running. Other
+targets:
 
 | target | what it does |
 |---|---|
@@ -117,6 +123,10 @@ which gave full pass 4's figures again. Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (outside CI) |
 | `make handoff` | the views for the chip: GDS, LEF, SS and FF timing views, SPEF, netlist, SDC and scan chain list |
 | `make equiv`, `make equiv-synth` | equivalence of the whole routed or synthesized netlist with the RTL (outside CI) |
+| `make equiv-routed` | the final netlist cut back into units, each proved against its RTL module, then the top's wiring (outside CI; 7 of 11 units prove) |
+| `make hold-buffers` | the final layout's hold buffers by padded pin and by the clocks that launch and capture through them |
+| `make congestion` | the first global route's overflow by layer, direction and region |
+| `make synth-timing`, `make place-endpoints` | the worst `clk_link` endpoints of the synthesized netlist, or of the placed layout, by register bus |
 | `make equiv-units` | equivalence of each synthesized unit with its RTL module and of the top's wiring, with a broken unit that must fail (in CI) |
 | `make equiv-final` | the sign-off's `equiv` check alone: the final netlist against the synthesized one (in CI) |
 | `make equiv-routed` | the final netlist cut back into units: each unit against its RTL module, the units that cannot be cut out with the top's wiring, and a broken unit that must fail (outside CI) |
