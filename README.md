@@ -123,7 +123,6 @@ targets:
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (outside CI) |
 | `make handoff` | the views for the chip: GDS, LEF, SS and FF timing views, SPEF, netlist, SDC and scan chain list |
 | `make equiv`, `make equiv-synth` | equivalence of the whole routed or synthesized netlist with the RTL (outside CI) |
-| `make equiv-routed` | the final netlist cut back into units, each proved against its RTL module, then the top's wiring (outside CI; 7 of 11 units prove) |
 | `make hold-buffers` | the final layout's hold buffers by padded pin and by the clocks that launch and capture through them |
 | `make congestion` | the first global route's overflow by layer, direction and region |
 | `make synth-timing`, `make place-endpoints` | the worst `clk_link` endpoints of the synthesized netlist, or of the placed layout, by register bus |
