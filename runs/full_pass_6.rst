@@ -75,3 +75,6 @@ buffers are counted by ``make hold-buffers``: scan shift 7,147, input ports 4,71
 link 1,698, within ``clk_link`` 1,494, half to link 399, output ports 230, other classes 131.
 
 Not run on this layout: the whole sign-off, the hand-off views and the crossings check.
+
+A second run of the test command on a clean checkout of bede7c6, which differs from 609bfd7 only in documents, the
+picture and ``signoff/pending``, passed every part in 37 minutes and gave the same final slack (-21.1 ps).
