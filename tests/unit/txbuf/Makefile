@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build/txbuf
 SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate.sv llx_txbuf_desc.sv \
 	llx_txbuf_send.sv llx_txbuf_stage.sv llx_txbuf.sv llx_gen_if.sv llx_sram_256x128.sv llx_regfile_128x64.sv \
 	macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv) $(CURDIR)/tb_txbuf.sv
-VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
+VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	-Wno-TIMESCALEMOD --top-module tb_txbuf
 TB := $(BUILD)/obj/tb
 
@@ -69,8 +69,10 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module llx_gen_if $(ROOT)/rtl/llx_pkg.sv $(ROOT)/rtl/llx_gen_if.sv
 	$(RTL_LINT) --top llx_txbuf $(filter-out %tb_txbuf.sv %llx_gen_if.sv,$(SOURCES))
 
-# The bench must fail on a corrupted expectation, on a generator that ignores gen_ready, and on
-# a buffer that keeps one row fewer, or three descriptors instead of four a transfer, for the transfers in flight.
+# The bench must fail on a corrupted expectation, on a generator that ignores gen_ready, on a take
+# past the window (caught by the buffer's own take_present assertion, so the build must keep assertions
+# on), and on a buffer that keeps one row fewer, or three descriptors instead of four a transfer, for the
+# transfers in flight.
 MUTANT := $(BUILD)/mutant
 ROWS_MUTANT := $(MUTANT)/rows
 DESC_MUTANT := $(MUTANT)/desc
@@ -80,6 +82,8 @@ faults: build
 	grep -q "expected" $(BUILD)/fault1.log
 	! $(TB) $(RATE_8) +seed=2 +fault=2 > $(BUILD)/fault2.log 2>&1
 	grep -q "overflow" $(BUILD)/fault2.log
+	! $(TB) $(MIXED_8) +seed=2 +fault=3 > $(BUILD)/fault5.log 2>&1
+	grep -q "Assertion failed in .*take_present" $(BUILD)/fault5.log
 	mkdir -p $(ROWS_MUTANT) $(DESC_MUTANT)
 	sed "s/10'(TX_INFLIGHT_ROWS)/10'(TX_INFLIGHT_ROWS - 1)/" $(ROOT)/rtl/llx_txbuf.sv > $(ROWS_MUTANT)/llx_txbuf.sv
 	! cmp -s $(ROOT)/rtl/llx_txbuf.sv $(ROWS_MUTANT)/llx_txbuf.sv

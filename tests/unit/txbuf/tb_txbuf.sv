@@ -21,7 +21,7 @@ module tb_txbuf;
   int region_rows = 32;
   int desc_size = 32;
   int idle_percent = 0;  // generator transfers left out at random
-  int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready
+  int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready, 3 takes past the window once
   int trace = 0;  // cycles to trace, up to this one
   int trace_from = 0;  // first cycle to trace
   int ideal_delay = 8;  // cycles from scheduling after which a packet counts in the ideal window
@@ -34,6 +34,7 @@ module tb_txbuf;
   int sync_period = 0;  // link cycles between divider syncs, 0 for none
   int sync_hold = 1;  // link cycles of each sync
   bit in_reset = 1'b0;  // from a reset in mid-traffic to its release
+  bit fault_taken = 1'b0;
 
   // CLOCKS AND RESETS
   logic       clk_link = 1'b0;
@@ -485,6 +486,10 @@ module tb_txbuf;
         beat_take = 0;
         beat_first = 0;
         beat_second = 16;
+      end
+      if (fault == 3 && !fault_taken && cycle >= warm && int'(stream_count) < 31) begin
+        beat_take = int'(stream_count) + 1;
+        fault_taken = 1'b1;
       end
       stream_take <= 5'(beat_take);
       stream_first <= 4'(beat_first);
