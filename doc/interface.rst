@@ -435,7 +435,9 @@ FCTBS then rises by ``n``.
 
 Flow control packets are sent for every lane: one lane each ``FC_REFRESH_CYCLES / 8`` link cycles in turn, and at
 once (ahead of waiting data) for a lane whose FCCL has risen by 16 blocks or more since its last one. Each carries
-the lane's FCTBS of our transmit side and FCCL of our receive side.
+the lane's FCTBS of our transmit side and FCCL of our receive side. A beat takes up to two of the lanes due, at its
+first packet boundary, in turn from the lane after the last one sent. Two fit when the packet running on from the
+beat before fills at most 13 granules of the beat, and one when it fills 14 or 15.
 
 ``pcs_tx_req`` asks for one beat. If ``pcs_tx_req`` is 1 at rising edge ``k``, ``pcs_tx_valid`` is 1 at edge
 ``k + TX_REQ_LATENCY`` (``TX_REQ_LATENCY`` = 14) with that beat, and 0 otherwise. A beat holds packets, flow control

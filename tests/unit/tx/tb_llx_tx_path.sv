@@ -84,6 +84,11 @@ module tb_llx_tx_path;
   int    min_rate = 0;
   int    mutate = 0;             // 1 count too high, 2 changed stream byte, 3 late request record
   int    reset_at = 0;           // a link reset of five cycles in mid-traffic
+  int    gap_at = 0;             // no request from this edge for gap_length cycles
+  int    gap_length = 0;
+  string rises = "";             // FCCL steps of 16 blocks, LANE@EDGE, comma separated
+  int    expect_first = -1;      // flow control packets that lead the first beat after the gap
+  int    expect_second = -1;
 
   // COUNTERS
   int errors;
@@ -332,9 +337,17 @@ module tb_llx_tx_path;
   int fcp_last_edge [LANES];
   int urgent_since [LANES];
 
+  int rise_lane [$];
+  int rise_edge [$];
+
   // REQUESTS
   int request_edges [$];
   int requested_beats;
+  int beat_request_edge;
+
+  // FIRST BEAT AFTER THE GAP
+  bit gap_beat_seen;
+  int gap_beat_starts [$];     // lane of each flow control packet, -1 for a data packet
 
   // RECEIVER
   int         rx_state = 0;            // 0 between packets, 1 data packet, 2 link packet
@@ -410,6 +423,8 @@ module tb_llx_tx_path;
   endfunction
 
   function automatic void receive_beat();
+    bit gap_beat;
+    gap_beat = expect_first >= 0 && !gap_beat_seen && gap_length > 0 && beat_request_edge > gap_at;
     for (int g = 0; g < GRANULES; g++) begin
       logic [31:0] granule;
       logic [3:0] ctrl;
@@ -430,10 +445,12 @@ module tb_llx_tx_path;
             rx_packet = send_order.size() > 0 ? send_order[0] : -1;
             for (int k = 1; k < 4; k++) rx_bytes.push_back(granule[8*k +: 8]);
             check_take(0);
+            if (gap_beat) gap_beat_starts.push_back(-1);
           end else if (ctrl == 4'h1 && granule[7:0] == SYM_SLP) begin
             rx_state = 2;
             rx_bytes.delete();
             for (int k = 1; k < 4; k++) rx_bytes.push_back(granule[8*k +: 8]);
+            if (gap_beat) gap_beat_starts.push_back(32'(granule[31:28]));
           end else begin
             fail($sformatf("granule %0d between packets is %08x with control %b", g, granule, ctrl));
           end
@@ -463,6 +480,22 @@ module tb_llx_tx_path;
         end
       endcase
     end
+    if (gap_beat) begin
+      gap_beat_seen = 1;
+      check_gap_beat();
+    end
+  endfunction
+
+  // The two lanes due when requests resume must lead the beat in turn from the lane after the
+  // last flow control packet sent, ahead of every data packet that starts in it.
+  function automatic void check_gap_beat();
+    string order;
+    order = "";
+    foreach (gap_beat_starts[i]) order = {order, gap_beat_starts[i] < 0 ? " data" : $sformatf(" fc%0d", gap_beat_starts[i])};
+    $display("test %s: beat of request edge %0d after the gap starts%s", test_name, beat_request_edge, order);
+    if (gap_beat_starts.size() < 2 || gap_beat_starts[0] != expect_first || gap_beat_starts[1] != expect_second) begin
+      fail($sformatf("beat after the gap starts%s, expected fc%0d fc%0d first", order, expect_first, expect_second));
+    end
   endfunction
 
   // Stored granule w of a packet fills bytes 1 to 3 of its expect_bytes granule w, which must reach the
@@ -488,6 +521,7 @@ module tb_llx_tx_path;
   logic [15:0]  cap_seen_start;
   int           visible_count;
   int           ahead_count;
+  bit           in_gap;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
@@ -524,8 +558,9 @@ module tb_llx_tx_path;
       if (pcs_tx_valid) begin
         if (request_edges.size() == 0 || request_edges[0] + TX_REQ_LATENCY + 1 != edge_count) begin
           fail("beat without a request fourteen cycles before");
+          beat_request_edge = -1;
         end else begin
-          void'(request_edges.pop_front());
+          beat_request_edge = request_edges.pop_front();
         end
         receive_beat();
         if (requested_beats >= measure_start && measured_beats < measure_beats) measured_beats++;
@@ -692,6 +727,9 @@ module tb_llx_tx_path;
         rise = 0;
         if (fccl_mode == 1 && $urandom_range(99) < 1) rise = 32'($urandom_range(24));
         if (fccl_mode == 2 && edge_count % 1500 == 0) rise = 100;
+        foreach (rise_edge[i]) begin
+          if (rise_edge[i] == edge_count && rise_lane[i] == lane) rise = 16;
+        end
         fccl_value[lane] = (fccl_value[lane] + rise) % 4096;
         our_fccl[lane] <= 12'(fccl_value[lane]);
         fccl_history[lane].push_back(fccl_value[lane]);
@@ -709,11 +747,12 @@ module tb_llx_tx_path;
       end
 
       // requests for the next cycle
+      in_gap = edge_count >= gap_at && edge_count < gap_at + gap_length;
       case (request_mode)
-        1: pcs_tx_req <= (edge_count % 5) < 3 && !requests_stopped;
-        2: pcs_tx_req <= $urandom_range(1) == 1 && !requests_stopped;
-        3: pcs_tx_req <= (edge_count % request_period) == 0 && !requests_stopped;
-        default: pcs_tx_req <= !requests_stopped;
+        1: pcs_tx_req <= (edge_count % 5) < 3 && !requests_stopped && !in_gap;
+        2: pcs_tx_req <= $urandom_range(1) == 1 && !requests_stopped && !in_gap;
+        3: pcs_tx_req <= (edge_count % request_period) == 0 && !requests_stopped && !in_gap;
+        default: pcs_tx_req <= !requests_stopped && !in_gap;
       endcase
     end
   end
@@ -834,7 +873,31 @@ module tb_llx_tx_path;
     in_reset = 0;
   endfunction
 
+  // DIRECTED FCCL STEPS
+  function automatic void parse_rises();
+    string item;
+    int lane;
+    int at;
+    item = "";
+    for (int i = 0; i <= rises.len(); i++) begin
+      if (i == rises.len() || rises.getc(i) == ",") begin
+        if (item.len() > 0) begin
+          if ($sscanf(item, "%d@%d", lane, at) != 2 || lane < 0 || lane >= LANES) begin
+            $fatal(1, "FAIL %s: rise '%s' is not LANE@EDGE", test_name, item);
+          end
+          rise_lane.push_back(lane);
+          rise_edge.push_back(at);
+        end
+        item = "";
+      end else begin
+        item = {item, rises.substr(i, i)};
+      end
+    end
+  endfunction
+
   // TEST SEQUENCE
+  string expect_text;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -862,6 +925,15 @@ module tb_llx_tx_path;
     void'($value$plusargs("min_rate=%d", min_rate));
     void'($value$plusargs("mutate=%d", mutate));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("gap_at=%d", gap_at));
+    void'($value$plusargs("gap_length=%d", gap_length));
+    void'($value$plusargs("rises=%s", rises));
+    if ($value$plusargs("expect_fcp=%s", expect_text)) begin
+      if ($sscanf(expect_text, "%d,%d", expect_first, expect_second) != 2) begin
+        $fatal(1, "FAIL %s: expect_fcp is not two lanes", test_name);
+      end
+    end
+    parse_rises();
     trace_until = 0;
     requests_stopped = 0;
     in_reset = 0;
@@ -916,6 +988,8 @@ module tb_llx_tx_path;
     inject_misses = 0;
     last_visible = 0;
     requested_beats = 0;
+    beat_request_edge = -1;
+    gap_beat_seen = 0;
 
     if (inject_plan == 1) begin
       for (int i = 0; i < planned_lengths.size(); i++) begin
@@ -950,6 +1024,7 @@ module tb_llx_tx_path;
     // CLOSING CHECKS
     if (edge_count >= run_limit) fail($sformatf("run limit reached: %0d of %0d handed, %0d waiting for the wire",
                                                 handed, packets.size(), send_order.size()));
+    if (expect_first >= 0 && !gap_beat_seen) fail("no beat after the gap");
     if (stat_sum[0] != data_received) fail($sformatf("TX_PACKETS %0d, received %0d", stat_sum[0], data_received));
     if (stat_sum[1] != dropped_count) fail($sformatf("TX_DROPPED %0d, dropped %0d", stat_sum[1], dropped_count));
     if (stat_sum[2] != corrupted_expect) fail($sformatf("TX_CORRUPTED %0d, expected %0d", stat_sum[2], corrupted_expect));
