@@ -816,6 +816,11 @@ script, the scheduler hands over no packet. An injection can therefore target th
 the engine changed last, on the same lane or on another. In the inject run of the testbench this pause took 7 link
 cycles after an answered injection and 5 where the next entry was the end or not yet due (seed 1).
 
+A script whose injections each target the packet right behind the last one therefore gets a packet handed over at
+least once every 8 link cycles, the hand-over and a pause of 7. With a beat requested on every link cycle and short
+packets, at least one data packet per 8 beats then leaves the port. The transmit path's unit case ``script_rate``
+measured 8.00 link cycles per packet with 66-byte packets over 1600 beats (seed 1, one CRC slot).
+
 Each engine keeps the fields of up to four packets that it changes (actions 1, 2, 3, 4 and 6) until they have
 passed the CRC insertion. While an engine is armed with a fifth such change, the scheduler hands over no packet
 until the first of the four has passed, and that needs beats from the PCS.

@@ -32,13 +32,19 @@ CASE_short := +lanes=8 +min_length=26 +max_length=62 +packets=4000 +stream_delay
 # Lane 2's refresh turn and a rise of lane 6 fall due while requests stop, after lane 5's rise has
 # moved the turn to lane 6. The first beat after the gap must carry lane 6, then lane 2, wrapping
 # round, ahead of the waiting data. Packets of 50 bytes at most leave room for both.
+# One engine runs a full script, 255 data changes each on the packet behind the last, then the end. The
+# engine model arms as the script engine does, so that no packet passes between entries. The bound of
+# one packet per 8 link cycles is the one given in *Interface of llx_port*, Scripts.
+SCRIPT_RATE := +inject_plan=3 +lanes=1 +packets=255 +min_length=66 +max_length=66 +measure_start=100 \
+	+measure_beats=1600 +stream_delay=4
+CASE_script_rate := $(SCRIPT_RATE) +arm_delay=2 +max_cycles_per_packet=8
 CASE_refresh_second := +lanes=8 +packets=800 +min_length=26 +max_length=50 +refresh=512 +rises=5@150,6@200 \
 	+gap_at=170 +gap_length=70 +expect_fcp=6,2
 
 CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero refresh reset reset_inject inject inject_random \
-	pack1 pack2 pack8 short refresh_second
-CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second
-CASES_3 := smoke random8 random3 inject pack8 short refresh_second
+	pack1 pack2 pack8 short refresh_second script_rate
+CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate
+CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate
 
 # Full rate at 66 bytes with a request on every cycle on 1, 2 and 8 lanes, and the shorter packets
 # that a beat of one CRC slot cannot hold at full rate (figures only).
@@ -77,9 +83,10 @@ rate: build-1
 	$(BUILD)/obj1/tb +test=rate34 $(RATE_34) | grep -E "FIGURE|PASS|FAIL"
 
 # Each mutation must end the run with a failure: a buffer that counts granules it does not hold, a
-# changed stream byte, a beat recorded one cycle late, one pad stage too many in the RTL, and a turn of
-# flow control packets that does not wrap round past lane 7. The count runs with few hand-overs, since a
-# full packet list keeps more than its error in the stream.
+# changed stream byte, a beat recorded one cycle late, one pad stage too many in the RTL, a turn of
+# flow control packets that does not wrap round past lane 7, a script rate held to one cycle less than
+# its bound, and an engine that arms a cycle later. The count runs with few hand-overs, since a full
+# packet list keeps more than its error in the stream.
 mutation: build-2
 	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 +ready_percent=30 \
 	    +seed=2 > $(BUILD)/mutation1.log 2>&1
@@ -103,4 +110,10 @@ mutation: build-2
 	    $(BUILD)/mutant_turn/llx_tx_plan.sv $(BENCH) > $(BUILD)/build_turn.log
 	! $(BUILD)/obj_turn/tb +test=mutation_turn $(CASE_refresh_second) > $(BUILD)/mutation5.log 2>&1
 	grep -q "beat after the gap starts fc6 fc6" $(BUILD)/mutation5.log
+	! $(BUILD)/obj2/tb +test=mutation_script_bound $(SCRIPT_RATE) +arm_delay=2 +max_cycles_per_packet=7 \
+	    > $(BUILD)/mutation6.log 2>&1
+	grep -q "fewer than one per 7" $(BUILD)/mutation6.log
+	! $(BUILD)/obj2/tb +test=mutation_script_arm $(SCRIPT_RATE) +arm_delay=3 +max_cycles_per_packet=8 \
+	    > $(BUILD)/mutation7.log 2>&1
+	grep -q "fewer than one per 8" $(BUILD)/mutation7.log
 	@echo "mutation: every check failed as it must"

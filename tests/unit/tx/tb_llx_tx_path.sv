@@ -49,9 +49,6 @@ module tb_llx_tx_path;
   logic [15:0]                cap_start;
   logic [3:0][3:0]            stat;
 
-  // The engine model arms its next injection in the cycle after an answer.
-  assign inject_pending = '0;
-
   llx_tx_path #(.CRC_SLOTS(CRC_SLOTS)) dut (.*);
 
   initial clk = 1'b0;
@@ -89,6 +86,8 @@ module tb_llx_tx_path;
   string rises = "";             // FCCL steps of 16 blocks, LANE@EDGE, comma separated
   int    expect_first = -1;      // flow control packets that lead the first beat after the gap
   int    expect_second = -1;
+  int    arm_delay = 1;          // cycles from an answer to the next arm, above 1 with inject_pending meanwhile
+  int    max_cycles_per_packet = 0;  // 0 for no check
 
   // COUNTERS
   int errors;
@@ -101,6 +100,10 @@ module tb_llx_tx_path;
   longint rate_total;
   longint rate_busy;
   int measured_beats;
+  int window_packets;
+  int last_handover;
+  int pause_min;
+  int pause_max;
 
   function automatic void fail(string message);
     errors++;
@@ -259,6 +262,7 @@ module tb_llx_tx_path;
   injection_t plan_queue [2][$];
   injection_t armed [2];
   bit         armed_active [2];
+  int         arm_after [2];
   int         inject_hits;
   int         inject_misses;
 
@@ -306,6 +310,12 @@ module tb_llx_tx_path;
           add_injection(e, 10, 32'($urandom_range(lane_count - 1)), 4 + 12 * i + 6 * e, 32'($urandom_range(300)),
                         32'($urandom_range(1, 6)), $urandom, 1);
         end
+      end
+    end else if (inject_plan == 3) begin
+      // A full script of one engine: 255 data changes on the first packets of lane 0, each right
+      // behind the last, then the end.
+      for (int i = 0; i < 255; i++) begin
+        add_injection(0, 10, 0, i, 8, 1, 32'h01010101, 1);
       end
     end
   endfunction
@@ -458,6 +468,7 @@ module tb_llx_tx_path;
         1: begin
           rx_granule++;
           if (ctrl == 4'h8 && (granule[31:24] == SYM_EGP || granule[31:24] == SYM_EBP)) begin
+            if (measured_beats < measure_beats && requested_beats >= measure_start) window_packets++;
             for (int k = 0; k < 3; k++) rx_bytes.push_back(granule[8*k +: 8]);
             receive_data_end(granule[31:24] == SYM_EBP);
             rx_state = 0;
@@ -587,6 +598,11 @@ module tb_llx_tx_path;
         int lane;
         int id;
         Packet packet;
+        if (last_handover > 0 && measured_beats < measure_beats && requested_beats >= measure_start) begin
+          if (pause_min < 0 || edge_count - last_handover - 1 < pause_min) pause_min = edge_count - last_handover - 1;
+          if (edge_count - last_handover - 1 > pause_max) pause_max = edge_count - last_handover - 1;
+        end
+        last_handover = edge_count;
         lane = 32'(sched_lane);
         if (!pkt_ready[lane] || lane_waiting[lane].size() == 0) begin
           fail($sformatf("hand-over on lane %0d without a ready packet", lane));
@@ -636,7 +652,13 @@ module tb_llx_tx_path;
       end
 
       // injection engines
+      // At arm_delay 1 the model arms in the cycle after an answer and never sets inject_pending, so a
+      // packet can pass between two entries. At 2 it keeps inject_pending and arms as the script engine
+      // does when its next entry is already fetched.
       for (int e = 0; e < 2; e++) begin
+        if (arm_delay > 1 && edge_count == arm_after[e]) begin
+          inject_pending[e] <= 1'b0;
+        end
         if (inject_done[e]) begin
           if (!armed_active[e]) begin
             fail($sformatf("engine %0d answered with nothing armed", e));
@@ -656,7 +678,10 @@ module tb_llx_tx_path;
           end
           armed_active[e] = 0;
           inject_valid[e] <= 1'b0;
-        end else if (!armed_active[e] && plan_queue[e].size() > 0 && plan_queue[e][0].arm_edge <= edge_count) begin
+          arm_after[e] = edge_count + arm_delay;
+          if (arm_delay > 1) inject_pending[e] <= 1'b1;
+        end else if (!armed_active[e] && plan_queue[e].size() > 0 && plan_queue[e][0].arm_edge <= edge_count
+                     && edge_count >= arm_after[e]) begin
           armed[e] = plan_queue[e].pop_front();
           armed_active[e] = 1;
           inject_valid[e] <= 1'b1;
@@ -867,7 +892,9 @@ module tb_llx_tx_path;
     for (int e = 0; e < 2; e++) begin
       plan_queue[e].delete();
       armed_active[e] = 0;
+      arm_after[e] = 0;
       inject_valid[e] <= 1'b0;
+      inject_pending[e] <= 1'b0;
     end
     cap_seen_valid = 0;
     in_reset = 0;
@@ -928,6 +955,8 @@ module tb_llx_tx_path;
     void'($value$plusargs("gap_at=%d", gap_at));
     void'($value$plusargs("gap_length=%d", gap_length));
     void'($value$plusargs("rises=%s", rises));
+    void'($value$plusargs("arm_delay=%d", arm_delay));
+    void'($value$plusargs("max_cycles_per_packet=%d", max_cycles_per_packet));
     if ($value$plusargs("expect_fcp=%s", expect_text)) begin
       if ($sscanf(expect_text, "%d,%d", expect_first, expect_second) != 2) begin
         $fatal(1, "FAIL %s: expect_fcp is not two lanes", test_name);
@@ -960,6 +989,8 @@ module tb_llx_tx_path;
     inject_offset = '0;
     inject_action = '0;
     inject_mask = '0;
+    inject_pending = '0;
+    arm_after = '{0, 0};
     for (int lane = 0; lane < LANES; lane++) begin
       lane_used[lane] = 0;
       lane_received_blocks[lane] = 0;
@@ -990,6 +1021,10 @@ module tb_llx_tx_path;
     requested_beats = 0;
     beat_request_edge = -1;
     gap_beat_seen = 0;
+    window_packets = 0;
+    last_handover = 0;
+    pause_min = -1;
+    pause_max = 0;
 
     if (inject_plan == 1) begin
       for (int i = 0; i < planned_lengths.size(); i++) begin
@@ -1042,12 +1077,21 @@ module tb_llx_tx_path;
 
     $display("test %s: %0d data packets, %0d flow control packets, %0d dropped, %0d changed, %0d hits, %0d misses, %0d cuts",
              test_name, data_received, link_received, dropped_count, corrupted_expect, inject_hits, inject_misses, cut_count);
+    if (max_cycles_per_packet > 0 && measure_beats == 0) fail("a bound on cycles per packet needs measure_beats");
     if (reset_at > 0) $display("test %s: %0d packets lost in the reset at edge %0d", test_name, lost, reset_at);
     if (measure_beats > 0) begin
       $display("FIGURE %s_rate_pct %0.2f (%0d of %0d granules over %0d beats)", test_name,
                100.0 * real'(rate_busy) / real'(rate_total), rate_busy, rate_total, measured_beats);
       if (measured_beats < measure_beats) fail("measurement window not reached");
       if (100.0 * real'(rate_busy) < real'(min_rate) * real'(rate_total)) fail($sformatf("rate below %0d%%", min_rate));
+      $display("FIGURE %s_cycles_per_packet %0.2f (%0d data packets over %0d beats, pauses of %0d to %0d cycles)",
+               test_name, real'(measured_beats) / real'(window_packets), window_packets, measured_beats, pause_min,
+               pause_max);
+      // One packet of slack covers a window edge that cuts a packet.
+      if (max_cycles_per_packet > 0 && (window_packets + 1) * max_cycles_per_packet < measured_beats) begin
+        fail($sformatf("%0d data packets in %0d beats, fewer than one per %0d", window_packets, measured_beats,
+                       max_cycles_per_packet));
+      end
     end
     if (errors == 0) begin
       $display("PASS %s", test_name);
