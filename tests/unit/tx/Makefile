@@ -75,6 +75,9 @@ run:
 	@$(BUILD)/obj$(SLOTS)/tb +test=$(NAME)_s$(SLOTS) +seed=$(SLOTS) $(CASE_$(NAME)) > $(BUILD)/run_$(NAME)_s$(SLOTS).log 2>&1; \
 	    status=$$?; grep -E "^(test|FIGURE|PASS|FAIL|ERROR)|Assertion" $(BUILD)/run_$(NAME)_s$(SLOTS).log | head -8; exit $$status
 
+# A failing run fails the target, not only the filter after it.
+rate: SHELL := /bin/bash
+rate: .SHELLFLAGS := -o pipefail -ec
 rate: build-1
 	$(BUILD)/obj1/tb +test=rate1 $(RATE_1) | grep -E "FIGURE|PASS|FAIL"
 	$(BUILD)/obj1/tb +test=rate2 $(RATE_2) | grep -E "FIGURE|PASS|FAIL"
