@@ -78,8 +78,10 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 - the scheduler now holds its pick while a script engine moves to its next entry, so changes of both engines on
   consecutive packets of one lane land (the inject run's new parts). The price is a pause of 5 to 7 link cycles in
-  transmit after each entry that ends, which no rate figure measures with scripts running, and an engine armed with
-  a fifth change in flight stops transmit until one of its four records frees;
+  transmit after each entry that ends (the transmit path's case `script_rate` measures 8.00 link cycles per packet
+  with a change on every packet, against the interface's bound of 8), and an engine armed with a fifth change in
+  flight stops transmit until one of its four records frees. The transmit path's bench models the engine's timing
+  faithfully only in `script_rate` (`+arm_delay=2`); its other inject cases space their targets four packets apart;
 - `RX_FLUSH_CYCLES` of 0 or 1 can cut packets under 66-byte packets back to back on the even lanes; the interface
   now gives 2 to 4095 as its range, the receive run's bursts run at 2, and no cut was seen there. The bound at 2 rests
   on the bench's bursts, not on the staging model;
@@ -92,8 +94,8 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
   is not in main (`runs/hold_buffers.rst`);
 - global routing's count of gcell edges over the adjusted capacity rose to 17,328 in full pass 6, every one with free
   tracks, and detailed routing ends clean;
-- the transmit buffer's bench is built without assertions, so its own assertions are not checked by `make test`
-  there.
+- the transmit buffer's bench now builds with assertions on, and its `make faults` sees one fire; with the
+  simulator's version on the path they were already checked, so no earlier run changes.
 
 **RTL freeze.** The RTL is frozen at commit 043cd7a, the transmit buffer's setup pass. A later RTL change names, in its
 commit message, the report, review case or failing test that calls for it; the transmit take's fix at f432cf0 names
