@@ -3,8 +3,9 @@ Integration notes
 
 The chip places four copies of ``llx_port``, one per tester port, each with the port's FEC decoder in the notch of
 its L. This note lists what the chip must do for each copy. Port timing and behaviour are in the interface
-specification, and the hand-off views come from ``make handoff``. Figures name the run that made them. Until the
-release layout is rebuilt they come from full pass 5, whose routed database the hand-off reads.
+specification, and the hand-off views come from ``make handoff``. Figures name the run that made them. They come
+from release 1.1, whose layout the release run rebuilt from a clean checkout (full pass 6's layout, with the same
+figures), and whose routed database the hand-off reads.
 
 Clocks and the divider sync
 ---------------------------
@@ -61,10 +62,10 @@ Scan
 * The chains are ordered by place after placement. The register side's chain always ends on the answer
   synchronizer's second stage (``u_regs/u_port/u_sync_answer/stage[1]``), which drives ``scan_out`` of that chain.
 * Shift is timed at 100 MHz (``scan_clk`` period 10 ns, 300 ps of setup uncertainty), with 3 ns budgets on every
-  other port against the mean arrival of ``scan_clk``. On full pass 5 the shift mode's worst setup slack is 5,598 ps
-  at SS and its worst hold slack 9.8 ps at FF, each corner timed alone.
+  other port against the mean arrival of ``scan_clk``. On release 1.1 the shift mode's worst setup slack is
+  5,780.6 ps at SS and its worst hold slack 9.98 ps at FF, each corner timed alone in the hand-off.
 
-.. list-table:: Scan chains of full pass 5
+.. list-table:: Scan chains of release 1.1
    :header-rows: 1
 
    * - chains
@@ -75,14 +76,14 @@ Scan
      - ``clk_half``
      - 3,508
      - as shifted in
-   * - 1, 3, 6, 9
-     - ``clk_link``
-     - 3,419
-     - complemented
-   * - 2, 4, 5, 7, 8, 10, 12, 14, 15
+   * - 1, 2, 3, 5 to 10, 12, 14, 15
      - ``clk_link``
      - 3,420
      - as shifted in
+   * - 4
+     - ``clk_link``
+     - 3,419
+     - complemented
    * - 11
      - ``clk_quarter``
      - 1,255
@@ -92,7 +93,7 @@ Scan
      - 93
      - complemented
 
-The sixteen chains hold 49,312 registers, so a full load takes 3,508 shift cycles, 35.1 us at 100 MHz.
+The sixteen chains hold 49,315 registers, so a full load takes 3,508 shift cycles, 35.1 us at 100 MHz.
 
 Power
 -----
@@ -176,13 +177,14 @@ clock's setup uncertainty on them. The reason is the ratio of the clocks, which 
 generated clocks. The view's arcs carry the block's 5% derates already, so the chip gives the view's cell no derate
 of its own.
 
-Loaded that way in the open timer on full pass 5, the view gave no boundary miss at either corner but the PCS
-inputs' setup at SS (-11.9 ps, the block's open setup miss). Against flat timing of the netlist and its SPEF in the
-same timer, the view reads the ``clk_link`` inputs within 2.1 ps, the other outputs and the divided-clock ports 4 to
-27 ps worse, since it earns no common clock path credit, and the register port 7.6 to 18.7 ps better. The chip should
-therefore keep about 12 ps of margin on the register port's inputs and outputs when it times by the view, or time the
-block flat. The worst hold through the view at FF is +7.8 ps, on the generator inputs. The run record of the
-hand-off (``runs/handoff.rst``) has the figures and what was not checked.
+Loaded that way in the open timer on release 1.1, the view gave no boundary miss at either corner. The least setup
+slack at a port is +11.9 ps flat and +13.4 ps through the view, on the PCS inputs at SS. Against flat timing of the
+netlist and its SPEF in the same timer, the view reads the ``clk_link`` inputs within 4.2 ps, the outputs and the
+divided-clock ports up to 31.3 ps worse, since it earns no common clock path credit, and the register port from
+1.5 ps worse to 11.5 ps better. The chip should therefore keep about 12 ps of margin on the register port's inputs and outputs when
+it times by the view, or time the block flat. The worst hold through the view at FF is +11.8 ps, on the generator
+inputs. The run records of the hand-off (``runs/handoff.rst`` for release 1.0, ``runs/handoff_release_1_1.rst``)
+have the figures and what was not checked.
 
 Constraints
 -----------
@@ -244,12 +246,12 @@ Crossing skew and synchronizer MTBF
 
 Both are hand-off items, which ``make handoff`` writes as ``llx_port.clocks.txt`` and ``llx_port.mtbf.txt``.
 
-The crossing report comes from the project's clock script on the routed layout of full pass 5 after its ECO stage
+The crossing report comes from the project's clock script on the routed layout of release 1.1 after its ECO stage
 (the released layout without its filler cells), extracted, at each corner in a session of its own. Skew on a crossing
 is the spread of nominal clock arrivals, halfway between early and late, between the launching registers of a
 capturing pin and the capturing register, against 60 ps:
 
-.. list-table:: Crossings of full pass 5, routed and extracted
+.. list-table:: Crossings of release 1.1, routed and extracted
    :header-rows: 1
 
    * - corner
@@ -260,37 +262,48 @@ capturing pin and the capturing register, against 60 ps:
    * - SS
      - ``clk_half``
      - ``clk_link``
-     - 69.3 ps, capture later (fails)
-     - ``u_txbuf/u_mem_b0_3/u_macro/wd_in[57]``
-   * - SS
-     - ``clk_quarter``
-     - ``clk_link``
-     - 50.1 ps, capture later
-     - ``u_script0/u_apply/current_target[25]``
+     - 66.9 ps, capture later (fails)
+     - ``u_txbuf/u_mem_b0_2/u_macro/ce_in``
    * - SS
      - ``clk_link``
      - ``clk_half``
-     - 44.1 ps, launch later
-     - ``u_ana/ana_data[187]``
+     - 54.8 ps, launch later
+     - ``u_ana/ana_desc[191]``
+   * - SS
+     - ``clk_quarter``
+     - ``clk_link``
+     - 49.1 ps, capture later
+     - ``u_script0/u_apply/is_credit``
    * - SS
      - ``clk_link``
      - ``clk_quarter``
-     - 39.8 ps, launch later
-     - ``u_regs/u_file/link_value[29]``
+     - 36.4 ps, launch later
+     - ``u_script0/u_mem_1/u_macro/ce_in``
    * - FF
      - ``clk_half``
      - ``clk_link``
-     - 46.2 ps, capture later
-     - ``u_txbuf/u_queues/group_desc_q[262]``
+     - 47.2 ps, capture later
+     - ``u_txbuf/u_mem_b0_2/u_macro/ce_in``
+   * - FF
+     - ``clk_link``
+     - ``clk_half``
+     - 42.8 ps, launch later
+     - ``u_ana/ana_data[110]``
    * - FF
      - ``clk_quarter``
      - ``clk_link``
-     - 35.0 ps, capture later
-     - ``u_script0/u_apply/current_target[25]``
+     - 32.7 ps, capture later
+     - ``u_script1/u_apply/current_mask[30]``
+   * - FF
+     - ``clk_link``
+     - ``clk_quarter``
+     - 29.2 ps, launch later
+     - ``u_regs/u_file/link_value[6]``
 
-The same script failed three limits at SS on this layout: ``clk_link`` insertion 393.1 ps against 380 and its skew
-75.1 ps against 60, besides the crossing above. The clock tree stage of the same run, on estimated wires, had read
-365.9 ps, 40.8 ps and a worst crossing of 55.8 ps. The release layout must be measured again.
+The same script failed three limits at SS on this layout: ``clk_link`` insertion 380.1 ps against 380 and its skew
+68.7 ps against 60 (latest at the transmit staging pool's gated registers), besides the crossing above. The clock
+tree stage of the same run, on estimated wires, had read 355.2 ps, 35.5 ps and a worst crossing of 46.4 ps. At FF
+every clock and crossing is within its limit (``clk_link`` 250.4 ps and 45.6 ps).
 
 The MTBF of the register port's synchronizers comes from ``scripts/mtbf.py``, whose inputs are constants of the
 script and do not come from a layout:
@@ -326,7 +339,7 @@ script and do not come from a layout:
      - 10^42.2 years
      - target 10^9 years, passes
 
-The figure was computed in the hand-off of full pass 5. It does not depend on the layout, except through the skew
+The figure was computed in the hand-off of release 1.1. It does not depend on the layout, except through the skew
 limit that it assumes, which the crossing of ``clk_reg`` and ``clk_quarter`` does not check.
 
 Hand-off views
@@ -385,8 +398,8 @@ Estimates
   of a slow or fast view, so it is an estimate. No boundary path runs through a memory, so the timing views rest on
   the memories only through their clock pins' load on the trees, which their first lines say. At SS the
   ``clk_quarter`` budgets count from a memory's clock pin.
-* The two timers disagree on the flat block: the open timer reads worst setup at SS 2.8 ps better than the flow's
-  timer and up to 36.6 ps more slack on the block's outputs. The block was closed with the flow's timer.
+* The two timers disagree on the flat block: on release 1.1 the open timer reads worst setup at SS within 0.1 ps of
+  the flow's timer, but up to 36.1 ps more slack on the block's outputs. The block was closed with the flow's timer.
 * One set of extraction rules serves both corners.
 * The static drop is full pass 4's, taken by the sign-off, not full pass 5's.
 * The MTBF rests on a time constant from an own simulation of one flip-flop and on the skew limit.
