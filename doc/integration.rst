@@ -102,9 +102,9 @@ Power
   straps of each net on M9 and 30 horizontal ones on M8, over the whole L. The chip's grid must meet them at its own
   pitch. The mesh is not in the notch.
 * The block's static drop limit of 3% per rail is its own, measured from its supply pins down at the slow corner with
-  the specification's macro powers and the supplies fed at the M9 pins. The sign-off's ``ir`` check read 1.84% on
-  ``VDD`` (11.6 mV) and 1.64% on ``VSS`` (10.3 mV) on full pass 4. No drop figure has been taken on full pass 5,
-  whose grid is the same. The drop in the chip's grid down to the pins is the chip's budget and adds to it.
+  the specification's macro powers and the supplies fed at the M9 pins. The sign-off's ``ir`` check of the release
+  1.1 run read 2.45% on ``VDD`` (15.4 mV) and 1.79% on ``VSS`` (11.3 mV). The drop in the chip's grid down to the
+  pins is the chip's budget and adds to it.
 * The block routes signals on M1 to M7 only. M8 and M9 over the block carry the supply mesh.
 
 Floorplan
@@ -401,5 +401,5 @@ Estimates
 * The two timers disagree on the flat block: on release 1.1 the open timer reads worst setup at SS within 0.1 ps of
   the flow's timer, but up to 36.1 ps more slack on the block's outputs. The block was closed with the flow's timer.
 * One set of extraction rules serves both corners.
-* The static drop is full pass 4's, taken by the sign-off, not full pass 5's.
+* The static drop is taken with ideal supplies at the block's M9 pin shapes, as the sign-off's ``ir`` check takes it.
 * The MTBF rests on a time constant from an own simulation of one flip-flop and on the skew limit.
