@@ -58,4 +58,5 @@ report_results
 write_netlist $out_dir/llx_port.v
 write_hints $out_dir/hints
 report_checks -path_count 20 > $out_dir/timing.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_design_area > $out_dir/area.rpt
