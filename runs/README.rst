@@ -189,3 +189,13 @@ routed.
      - 0 after detailed routing alone
      - 76,121
      - full_pass_6.rst
+   * - timing pass 4
+     - 6a91079
+     - placement
+     - -8.6
+     - -0.05
+     - 
+     - 
+     - 
+     - 72,951
+     - timing_pass_4.rst
