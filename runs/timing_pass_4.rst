@@ -40,7 +40,8 @@ receive decoder, with misses of 190 to 204 ps. Mending the named path only moved
 latest path moved to the send walk and the miss grew to 254 ps.
 
 A build of the same RTL for speed, from a copy of the synthesis script outside the repository, reached a period
-of 705 ps by the same estimate, inside the 740.7 ps clock (below). By that estimate the RTL of ad4d19e is within
+of 705 ps by the same estimate, inside the 740.7 ps clock (below). A higher effort at the default goal kept the
+default build, netlist and placement unchanged. By that estimate the RTL of ad4d19e is within
 reach of synthesis. The miss of 175 ps is the default build's, and the paths it names are not what holds the clock.
 
 RTL changes
@@ -247,6 +248,9 @@ Checks
    * - units against the RTL
      - ``make equiv-units``
      - 12 of 12 proofs pass, but the target fails (below)
+   * - transmit buffer unit with its first NAND2 turned into an AND2
+     - ``tools/equiv_units.sh case_txbuf NETLIST u_txbuf FILE``, the file from ``scripts/equiv_units.py break``
+     - differs, as it must (273 s)
 
 The walk's leaving count was also compared with its former form by an assertion on three transmit buffer
 scenarios, which held there and fired on a form that we broke on purpose. That assertion is not committed.
@@ -256,7 +260,8 @@ Misses and weaknesses
 
 - ``make equiv-units`` fails on 6a91079 after its proofs, because the case that must fail cannot be formed. It
   turns the clock unit's first NAND2 into an AND2, and this draw maps the clock unit, whose RTL is unchanged,
-  without a NAND2. The case depends on the draw.
+  without a NAND2. The case depends on the draw. The same fault in the transmit buffer unit was run by hand and
+  seen to differ.
 - One placement does not decide a step. The per-step figures are single draws, and only f53ba4c and 6a91079 were
   drawn four times (three times with the goal for speed).
 - The walk start adds 560 registers and a hand-over net of 144 pins, and the region copies with the walk's region
