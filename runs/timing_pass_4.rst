@@ -214,7 +214,9 @@ On f53ba4c the build for speed has 6% more cells (209,283) and an SLVT share of 
 the limit of 32%. Its first draw placed in 73,164 um2 and met setup on every clock pair, port group and memory
 side. The draws that miss do so at the memories' pins (enables and addresses muxed by the link phase, and the
 walk's read rows). Under this goal the RTL of 6a91079 came out worse than f53ba4c on two draws of three, so its
-changes would have to be judged again if synthesis built for speed. Without the walk start (fd49491 reverted on
+changes would have to be judged again if synthesis built for speed. The unit proofs do not yet hold for such a
+netlist. On f53ba4c they proved 8 of their 12 parts, and could not follow the logic that the build had moved
+across the borders of the capture, transmit and transmit buffer units. Without the walk start (fd49491 reverted on
 6a91079) one draw of each goal gave -62.9 ps (default goal) and -52.0 ps (speed), so that change alone does not
 explain the difference.
 
@@ -273,6 +275,6 @@ Not run
 -------
 
 The clock tree, routing, the ECO stage and sign-off of any of these netlists. The transmit path bench at two and
-three CRC slots and the buffer benches' fault cases. The equivalence proofs and the sign-off's RTL check on the
-netlists built for speed. The draws with seeds and for speed come from copies of the synthesis script outside
+three CRC slots and the buffer benches' fault cases. The proof of the whole netlist and the sign-off's RTL check on
+the netlists built for speed. The draws with seeds and for speed come from copies of the synthesis script outside
 the repository.
