@@ -35,20 +35,20 @@ Start                                  End                                      
 
 Once synthesis takes the clock as out of reach, it builds every path to the worst miss, so such paths end
 together. The latest path is whichever one the relaxed build left last. Three other synthesis seeds of the same
-RTL name three other latest paths, from the send queue's head to the assembly, in the receive read side and in the
-receive decoder, with misses of 190 to 204 ps. Mending the named path only moved the name. With the descriptor count mended (7eb2c10) the
-latest path moved to the send walk and the miss grew to 254 ps.
+RTL name three other latest paths, from the send queue's head to the assembly, in the receive read side and in
+the receive decoder, with misses of 190 to 204 ps. Mending the named path only moved the name. With the
+descriptor count mended (7eb2c10) the latest path moved to the send walk and the miss grew to 254 ps.
 
 A build of the same RTL for speed, from a copy of the synthesis script outside the repository, reached a period
 of 705 ps by the same estimate, inside the 740.7 ps clock (below). A higher effort at the default goal kept the
-default build, netlist and placement unchanged. By that estimate the RTL of ad4d19e is within
-reach of synthesis. The miss of 175 ps is the default build's, and the paths it names are not what holds the clock.
+default build, netlist and placement unchanged. By that estimate the RTL of ad4d19e is within reach of
+synthesis. The miss of 175 ps is the default build's, and the paths it names are not what holds the clock.
 
 RTL changes
 -----------
 
-Each change answers one report line of the reports above. Every one keeps the cycle behaviour, and the buffer
-benches give the same figures before and after it.
+Each change answers one report line of the reports above. Every one keeps the cycle behaviour while the regions
+stay as they are, and the buffer benches give the same figures before and after it.
 
 - Descriptors in use (7eb2c10): each lane's count for every outcome of the cycle is formed from the register,
   and the arriving group's lane matches and the pop only select. Called for by ``u_gen/staged_desc_n[17]`` to
@@ -188,8 +188,7 @@ Synthesis built for speed
 -------------------------
 
 The same synthesis script with the build's goal set to speed, from a copy outside the repository, finds a period
-of its own below the clock and builds every path for it. It kept the registers, the hierarchy and the cell
-choices of the project's script.
+of its own below the clock and builds every path for it. Only the goal differs from the project's script.
 
 .. list-table:: Build for speed: period by the estimate / placed clk_link WNS / TNS / failing ends (ps)
    :header-rows: 1
@@ -198,27 +197,30 @@ choices of the project's script.
      - default
      - seed 1
      - seed 2
+     - seed 3
      - mean placed WNS
    * - f53ba4c
      - 705 / +2.4 / 0 / 0
      - 708 / -45.3 / -140 / 7
      - 701 / -27.2 / -55 / 7
-     - -23.4
+     - 686 / -22.1 / -836 / 132
+     - -23.1
    * - 6a91079
      - 702 / -55.5 / -440 / 19
      - 703 / -36.8 / -73 / 3
      - 718 / -59.2 / -846 / 90
-     - -50.5
+     - 714 / -57.4 / -412 / 19
+     - -52.2
 
-On f53ba4c the build for speed has 6% more cells (209,283) and an SLVT share of 24 to 29% at synthesis, below
-the limit of 32%. Its first draw placed in 73,164 um2 and met setup on every clock pair, port group and memory
-side. The draws that miss do so at the memories' pins (enables and addresses muxed by the link phase, and the
-walk's read rows). Under this goal the RTL of 6a91079 came out worse than f53ba4c on two draws of three, so its
-changes would have to be judged again if synthesis built for speed. The unit proofs do not yet hold for such a
-netlist. On f53ba4c they proved 8 of their 12 parts, and could not follow the logic that the build had moved
-across the borders of the capture, transmit and transmit buffer units. Without the walk start (fd49491 reverted on
-6a91079) one draw of each goal gave -62.9 ps (default goal) and -52.0 ps (speed), so that change alone does not
-explain the difference.
+On f53ba4c the build for speed has 5 to 7% more cells (206,430 to 211,183) and an SLVT share of 24 to 29% at
+synthesis, below the limit of 32%. Its first draw placed in 73,164 um2 and met setup on every clock pair, port group
+and memory side. Most draws that miss do so at the memories' pins (enables and addresses muxed by the link phase,
+and the walk's read rows). Under this goal the RTL of 6a91079 came out worse than f53ba4c on three draws of four, so
+its changes would have to be judged again if synthesis built for speed. The unit proofs do not yet hold for such a
+netlist. On f53ba4c they proved 8 of their 12 parts, and could not follow the logic that the build had moved across
+the borders of the capture, transmit and transmit buffer units. Without the walk start (fd49491 reverted on 6a91079)
+one draw of each goal gave -62.9 ps (default goal) and -52.0 ps (speed), so that change alone does not explain the
+difference.
 
 Checks
 ------
@@ -265,11 +267,13 @@ Misses and weaknesses
   without a NAND2. The case depends on the draw. The same fault in the transmit buffer unit was run by hand and
   seen to differ.
 - One placement does not decide a step. The per-step figures are single draws, and only f53ba4c and 6a91079 were
-  drawn four times (three times with the goal for speed).
+  drawn four times at each goal.
 - The walk start adds 560 registers and a hand-over net of 144 pins, and the region copies with the walk's region
   rows 400 more, with no gain that a single step shows.
 - The region copies and the registered receive rows follow a region written during traffic one cycle later than
   before.
+- Since 07a8405 the walk registers its first rows from the buffer's own copies, so the region bases are held twice
+  (64 registers), where one copy would do.
 
 Not run
 -------
