@@ -47,6 +47,14 @@ synthesis. The miss of 175 ps is the default build's, and the paths it names are
 RTL changes
 -----------
 
+The RTL steps below are not in main. They were made on a branch from f53ba4c (the estimate report on ad4d19e's
+RTL, 6794a41 in main) and are kept as ``runs/timing_pass_4.patch``, written by ``git format-patch`` from commits
+7eb2c10 to 6a91079, so that a later pass can apply them with ``git am``. They stay out for three reasons: their
+gain is smaller than the spread between synthesis draws and reverses under the build for speed (below), the
+fault case of ``make equiv-units`` depends on the draw and fails on 6a91079, where the clock unit maps without a
+NAND2, and three of them take the transmit and receive regions as static during traffic, which the interface
+does not yet say.
+
 Each change answers one report line of the reports above. Every one keeps the cycle behaviour while the regions
 stay as they are, and the buffer benches give the same figures before and after it.
 
@@ -180,7 +188,7 @@ We synthesized f53ba4c and 6a91079 again with seeds 1 to 3 and placed every draw
      - -24.4
 
 Three of the four draws of 6a91079 are within 2% of the period (-14.8 ps) or close to it, and one misses by
-65.6 ps. f53ba4c has no such draw. We keep the changes for that. The estimate, though, puts 6a91079 further from
+65.6 ps. f53ba4c has no such draw. The estimate, though, puts 6a91079 further from
 the clock on three of the four draws, so these changes do not bring the clock into the default build's reach. The
 draws of 7eb2c10 alone (-14.8, -152.8, -31.0 and -58.9 ps) were no better than those of f53ba4c.
 
