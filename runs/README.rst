@@ -190,7 +190,7 @@ routed.
      - 76,121
      - full_pass_6.rst
    * - timing pass 4
-     - 6a91079
+     - 6a91079 (``timing_pass_4.patch``, not in main)
      - placement
      - -8.6
      - -0.05
