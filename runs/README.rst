@@ -199,3 +199,13 @@ routed.
      - 
      - 72,951
      - timing_pass_4.rst
+   * - useful skew in the ECO stage (not taken)
+     - ``useful_skew.patch`` on full pass 6's routed database, four threads
+     - GDS database (ECO stage)
+     - -8.81
+     - -0.08
+     - +10.0
+     - 
+     - 0 after the ECO stage
+     - not recorded
+     - useful_skew.rst

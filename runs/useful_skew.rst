@@ -1,0 +1,75 @@
+Useful skew in the ECO stage
+============================
+
+The sign-off's slack check on the release 1.1 layout fails setup at SS by 13.8 ps, on paths from the transmit
+walk's read pointers to the assembly's placed beat:
+
+::
+
+    fail setup/func/SS: -0.01381 ns, u_txbuf/u_send/read_pointer[14]$_SDFFE_PP0P_/QN to
+        u_tx/u_assemble/beat_placed[452]$_DFF_P_/D; 85 of 104061 endpoints miss, by 0.4028 ns in all
+
+The path's launch clock reaches ``read_pointer[14]`` at 378.2 ps, behind two leaf buffers, and its capture
+clock reaches ``beat_placed[452]`` at 311.3 ps, so the path loses 66.9 ps to skew, of which the common path
+credit gives back 22.9 ps. The five worst ends lose 65.6 to 69.9 ps the same way. In the flow's own timing of full
+pass 6's final layout, the 263 failing ends are launched by only 11 registers, four of them the walk's read
+pointers, and each of those has 12 to 43 ps of setup slack at its own data input. Moving their clocks earlier,
+and the capturing registers' clocks later, trades that slack against the failing paths.
+
+Method
+------
+
+A section of the ECO stage, ahead of its repairs, moves the clock pin of each register at either end of a failing
+path to a nearby net of the same tree (within 40 um): a launching register to the input net of its leaf buffer,
+a sibling leaf, or a leaf of the next branch up, and a capturing register to a sibling leaf. Only nets driven by
+plain buffers are tried, so no clock gate is passed by. Each move is timed in all four scenes and undone unless it
+lowers the total negative slack without making the worst slack worse and keeps hold at every pin of the register.
+The new pin has no extracted wire until the stage routes it, so a launch slack is taken 5 ps short. Three rounds
+run while setup misses. The moved nets are routed again with the repairs' changes.
+
+Run
+---
+
+We applied ``runs/useful_skew.patch`` (written by ``git diff`` of ``flow/eco.tcl``) to a checkout of main and
+ran the ECO stage alone at four threads on full pass 6's routed database, which release 1.1 rebuilt unchanged.
+It took 54 minutes, 40 of them in the moves. It is not in main: there was no time left in this pass for the test
+command on it, and the flow's own figure for the stage without it comes from eight threads.
+
+.. list-table:: ECO stage on the same routed database (flow's timing, SS setup, FF hold)
+   :header-rows: 1
+
+   * - ECO stage
+     - before repair (ps)
+     - registers moved
+     - after repair, WNS / TNS (ps)
+     - hold (ps)
+     - router violations at the end
+   * - main (full pass 6 and release 1.1, eight threads)
+     - -32.2
+     - none
+     - -21.08 / -1,719
+     - +9.95
+     - 0
+   * - with useful skew (four threads)
+     - -32.2
+     - 135 (138 moves: 121, 16 and 1 in three rounds)
+     - -8.81 / -84
+     - +9.98
+     - 0
+
+The moves alone, before repair, took the worst slack from -32.2 to -24.2 ps and the total negative slack from
+-1,932 ps after the first move to -201 ps after the last. The worst stayed at -24.2 ps through the rounds, on an end whose registers found no net that kept hold.
+The repairs and the extracted rounds then reached -8.81 ps (29 ends miss). A trial of the moves alone on the final
+layout of full pass 6 (-21.0 ps) reached -12.8 ps with 112 moves and left three shift-mode hold misses of up to
+-1.2 ps at scan inputs next to moved registers, which the stage's hold repair clears.
+
+Not checked
+-----------
+
+* The routed clock report, the sign-off's slack and constraint checks, and the test command were not run on this
+  layout. Moving registers between leaves changes no tree level, but the sign-off's clock checks have not seen it.
+* The run at four threads is not the flow's pinned eight, so its figures are not those that the flow would give.
+* The moves took 40 minutes. A register whose launch and capture slack already meet need not be tried, which
+  should shorten later rounds; that change was not run.
+* Setup still misses by 8.81 ps. Combined with the build for speed of timing pass 4, or with repair ahead of the
+  moves, it was not tried.
