@@ -57,11 +57,12 @@ command on it, and the flow's own figure for the stage without it comes from eig
      - +9.98
      - 0
 
-The moves alone, before repair, took the worst slack from -32.2 to -24.2 ps and the total negative slack from
--1,932 ps after the first move to -201 ps after the last. The worst stayed at -24.2 ps through the rounds, on an end whose registers found no net that kept hold.
-The repairs and the extracted rounds then reached -8.81 ps (29 ends miss). A trial of the moves alone on the final
-layout of full pass 6 (-21.0 ps) reached -12.8 ps with 112 moves and left three shift-mode hold misses of up to
--1.2 ps at scan inputs next to moved registers, which the stage's hold repair clears.
+The moves alone, before repair, took the worst slack from -32.2 to -24.2 ps and the total negative slack from -1,932
+ps after the first move to -201 ps after the last. The worst stayed at -24.2 ps through the rounds, on an end whose
+registers found no net that kept hold. The repairs and the extracted rounds then reached -8.81 ps (29 ends miss). A
+trial of the moves alone on the final layout of full pass 6 (-21.0 ps) reached -12.8 ps with 112 moves and left
+three shift-mode hold misses of up to -1.2 ps at scan inputs next to moved registers, which the stage's hold repair
+clears.
 
 Not checked
 -----------
