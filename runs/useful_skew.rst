@@ -61,8 +61,8 @@ The moves alone, before repair, took the worst slack from -32.2 to -24.2 ps and 
 ps after the first move to -201 ps after the last. The worst stayed at -24.2 ps through the rounds, on an end whose
 registers found no net that kept hold. The repairs and the extracted rounds then reached -8.81 ps (29 ends miss). A
 trial of the moves alone on the final layout of full pass 6 (-21.0 ps) reached -12.8 ps with 112 moves and left
-three shift-mode hold misses of up to -1.2 ps at scan inputs next to moved registers, which the stage's hold repair
-clears.
+three shift-mode hold misses of up to -1.2 ps at scan inputs next to moved registers. In the whole stage, hold
+ended at +9.98 ps after its repair.
 
 Not checked
 -----------
