@@ -1,11 +1,13 @@
 Hand-off views of release 1.1
 =============================
 
-We built the hand-off views from the routed database of the release 1.1 run (a clean checkout of ad4d19e, whose
-flow gave full pass 6's figures again) with ``make THREADS=4 -o gds handoff`` in that run's build folder, beside the
-run's sign-off. No flow stage ran again. Every timing session held one corner. The target took 16 minutes and failed
-at its end, as it must while the routed clock report fails (below). Every view was written. The method is that of
-the release 1.0 hand-off (``runs/handoff.rst``).
+We built the hand-off views from the routed database of a first start of the release 1.1 run, on a clean checkout of
+ad4d19e, whose flow gave full pass 6's figures again, with ``make THREADS=4 -o gds handoff`` in that run's build
+folder, beside the run's sign-off. That start was cut off with its machine before its sign-off ended, and the
+release run was made again on 79979e1 (``release_1_1.rst``), whose flow gave the same figures from the same layout
+inputs; the views were not built again from it. The target ran no flow stage again. Every timing session held one
+corner. The target took 16 minutes and failed at its end, as it must while the routed clock report fails (below).
+Every view was written. The method is that of the release 1.0 hand-off (``runs/handoff.rst``).
 
 Stand-alone constraints
 -----------------------

@@ -64,13 +64,64 @@ trial of the moves alone on the final layout of full pass 6 (-21.0 ps) reached -
 three shift-mode hold misses of up to -1.2 ps at scan inputs next to moved registers. In the whole stage, hold
 ended at +9.98 ps after its repair.
 
+Second trial: in main
+---------------------
+
+The section went into main's ECO stage with two changes. A register that was tried in a round and not moved is not
+tried again in a later one, which had found no move for it before. And a capturing ``clk_link`` register that still
+misses after the moves may be put behind a clock buffer of its own (a group of one leaf's failing registers takes
+one buffer, of the tree's three buffer sizes the best, placed at their centre), on the same terms as a move (total
+negative slack lower, worst slack no worse, hold kept with the same allowance) and with its clock arrival no later
+than the latest ``clk_link`` arrival of the tree less the allowance, so that neither the tree's insertion delay nor
+its skew grows.
+
+We ran it on a checkout of main at b60799e, at the flow's eight threads, from release 1.1's routed database (the
+same as full pass 6's), beside the release's sign-off. The ECO stage took 81 minutes, most of them in the moves.
+The rounds found 318, 62 and 42 failing ends and moved registers 121, 16 and 0 times (134 registers); the capture
+delay then found 42 failing ends on 30 leaf nets and kept 18 buffers. Before the repairs the worst slack read
+-24.2 ps after the moves and -7.2 ps after the capture delay, both on estimated wires at the moved pins.
+
+.. list-table:: ECO stage on the same routed database, eight threads (flow's timing, SS setup, FF hold)
+   :header-rows: 1
+
+   * - step
+     - WNS (ps)
+     - TNS (ps)
+   * - routed, before repair
+     - -32.2
+     - 
+   * - after moves and capture delay (moved pins not yet routed)
+     - -7.2
+     - -32.7
+   * - after the first repair (not yet routed)
+     - -3.4
+     - -5.3
+   * - routed and extracted
+     - -16.0
+     - -690.1
+   * - after the repair on extracted wires
+     - -11.3
+     - -197.8
+   * - final layout (``finish``)
+     - -11.41
+     - -202.5
+
+Hold ended at +9.98 ps, the router left no violation, and the final checks found no antenna violation. The routing
+of the moved pins and the new buffers took 12.6 ps back: the moves are judged with a flat 5 ps allowance for wire
+that is not yet there, which is too little on the leaf nets that took many pins. The worst end is again a placed beat
+(``u_tx/u_assemble/beat_placed[421]``), launched by ``u_txbuf/u_send/read_pointer[12]`` at 370.8 ps behind two
+leaf buffers in series, and captured at 320.8 ps on a leaf (``clknet_leaf_1611``) that its moves gave 14 loads and a
+47.5 ps slew. The launching register found no earlier net that kept hold.
+
+Against the first trial (-8.81 ps at four threads, moves alone) this one ends 2.6 ps worse. The two differ both in
+thread count and in the capture delay, and the run that would part them (moves alone at eight threads) was not
+made.
+
 Not checked
 -----------
 
-* The routed clock report, the sign-off's slack and constraint checks, and the test command were not run on this
-  layout. Moving registers between leaves changes no tree level, but the sign-off's clock checks have not seen it.
-* The run at four threads is not the flow's pinned eight, so its figures are not those that the flow would give.
-* The moves took 40 minutes. A register whose launch and capture slack already meet need not be tried, which
-  should shorten later rounds; that change was not run.
-* Setup still misses by 8.81 ps. Combined with the build for speed of timing pass 4, or with repair ahead of the
-  moves, it was not tried.
+* The first trial's figures come from four threads, not the flow's pinned eight.
+* Moving registers between leaves and adding leaf buffers changes no tree level; the routed clock report of the
+  second trial is in the release record. The sign-off's constraint and clock checks have not seen this layout.
+* Setup still misses. Judging moves with each moved pin routed, or with the leaf's new load estimated, and
+  combining with the build for speed of timing pass 4, were not tried.
