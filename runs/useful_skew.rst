@@ -113,6 +113,27 @@ that is not yet there, which is too little on the leaf nets that took many pins.
 leaf buffers in series, and captured at 320.8 ps on a leaf (``clknet_leaf_1611``) that its moves gave 14 loads and a
 47.5 ps slew. The launching register found no earlier net that kept hold.
 
+The project's clock report on the second trial's ECO stage (extracted) reads, at SS, against full pass 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - full pass 6
+     - second trial
+   * - ``clk_link`` insertion, 380 ps
+     - 380.1
+     - 381.9
+   * - ``clk_link`` skew, 60 ps
+     - 68.7
+     - 72.3 (farthest ``u_tx/u_assemble/beat_placed[174]``)
+   * - half to link crossing, 60 ps
+     - 66.9
+     - 65.1
+
+The moves are useful skew, and they widen the spread of ``clk_link`` arrivals that the clock limits measure; all
+three stay over their limits, as they were. At FF every limit is met (``clk_link`` 249.2 and 46.6 ps).
+
 Against the first trial (-8.81 ps at four threads, moves alone) this one ends 2.6 ps worse. The two differ both in
 thread count and in the capture delay, and the run that would part them (moves alone at eight threads) was not
 made.
@@ -121,7 +142,6 @@ Not checked
 -----------
 
 * The first trial's figures come from four threads, not the flow's pinned eight.
-* Moving registers between leaves and adding leaf buffers changes no tree level; the routed clock report of the
-  second trial is in the release record. The sign-off's constraint and clock checks have not seen this layout.
+* The sign-off's constraint and clock checks have not seen this layout.
 * Setup still misses. Judging moves with each moved pin routed, or with the leaf's new load estimated, and
   combining with the build for speed of timing pass 4, were not tried.
