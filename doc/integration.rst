@@ -4,8 +4,10 @@ Integration notes
 The chip places four copies of ``llx_port``, one per tester port, each with the port's FEC decoder in the notch of
 its L. This note lists what the chip must do for each copy. Port timing and behaviour are in the interface
 specification, and the hand-off views come from ``make handoff``. Figures name the run that made them. They come
-from release 1.1, whose layout the release run rebuilt from a clean checkout (full pass 6's layout, with the same
-figures), and whose routed database the hand-off reads.
+from release 1.1 (full pass 6's layout). The release was run twice from clean checkouts with the same layout inputs
+and the same flow figures: a first start on ad4d19e, whose routed database the hand-off read and whose ``ir`` check
+gave the drop below before its machine was replaced, and the release run of 79979e1, whose sign-off was stopped
+before its constraint audit ended (``runs/release_1_1.rst``).
 
 Clocks and the divider sync
 ---------------------------
@@ -102,8 +104,8 @@ Power
   straps of each net on M9 and 30 horizontal ones on M8, over the whole L. The chip's grid must meet them at its own
   pitch. The mesh is not in the notch.
 * The block's static drop limit of 3% per rail is its own, measured from its supply pins down at the slow corner with
-  the specification's macro powers and the supplies fed at the M9 pins. The sign-off's ``ir`` check of the release
-  1.1 run read 2.45% on ``VDD`` (15.4 mV) and 1.79% on ``VSS`` (11.3 mV). The drop in the chip's grid down to the
+  the specification's macro powers and the supplies fed at the M9 pins. The sign-off's ``ir`` check of the first start
+  of release 1.1 read 2.45% on ``VDD`` (15.4 mV) and 1.79% on ``VSS`` (11.3 mV). The drop in the chip's grid down to the
   pins is the chip's budget and adds to it.
 * The block routes signals on M1 to M7 only. M8 and M9 over the block carry the supply mesh.
 

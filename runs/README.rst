@@ -199,12 +199,32 @@ routed.
      - 
      - 72,951
      - timing_pass_4.rst
-   * - useful skew in the ECO stage (not taken)
+   * - useful skew in the ECO stage, first trial
      - ``useful_skew.patch`` on full pass 6's routed database, four threads
      - GDS database (ECO stage)
      - -8.81
      - -0.08
      - +10.0
+     - 
+     - 0 after the ECO stage
+     - not recorded
+     - useful_skew.rst
+   * - release 1.1
+     - 79979e1, ``make signoff`` on a clean checkout
+     - GDS and the sign-off until stopped (15 checks pass, slack open, 13 not reported)
+     - -21.08 (flow), -13.8 (sign-off)
+     - -1.72 (flow), -0.40 (sign-off)
+     - +9.95
+     - 
+     - 0 after detailed routing alone and after the ECO stage
+     - not recorded
+     - release_1_1.rst
+   * - useful skew in the ECO stage, second trial (main)
+     - b60799e, ECO stage at eight threads on release 1.1's routed database
+     - GDS
+     - -11.41
+     - -0.20
+     - +9.98
      - 
      - 0 after the ECO stage
      - not recorded
