@@ -113,6 +113,16 @@ that is not yet there, which is too little on the leaf nets that took many pins.
 leaf buffers in series, and captured at 320.8 ps on a leaf (``clknet_leaf_1611``) that its moves gave 14 loads and a
 47.5 ps slew. The launching register found no earlier net that kept hold.
 
+The sign-off's slack check alone (``signoff run signoff/llx_port.toml --only slack``) on the second trial's final
+layout passed 38 of its 39 items::
+
+    OPEN  slack        38 of 39 items passed, 5916 s
+            fail setup/func/SS: -0.006175 ns (at least 0), u_txbuf/u_send/read_pointer[12]$_SDFFE_PP0P_/QN to
+            u_tx/u_assemble/beat_placed[421]$_DFF_P_/D; 10 of 104061 endpoints miss, by 0.03533 ns in all
+    figures: period_ns=0.7407 setup_slack_ns=-0.006175 hold_slack_ns=0.009717
+
+against -13.8 ps at 85 endpoints (-0.403 ns) on the same layout before useful skew, in the release 1.1 run.
+
 The project's clock report on the second trial's ECO stage (extracted) reads, at SS, against full pass 6:
 
 .. list-table::

@@ -27,7 +27,7 @@ specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| `clk_link` 740.7 ps, setup slack >= 0 at SS | main: -11.4 ps by the flow after the ECO stage, TNS -0.20 ns (u_tx/u_assemble/beat_placed[421]), and -6.2 ps (u_txbuf/u_send/read_pointer[12] to beat_placed[421]) by the sign-off's slack check; release 1.1: -21.1 ps by the flow (TNS -1.72 ns) and -13.8 ps at 85 of 104,061 endpoints, -0.40 ns in all by the sign-off | useful skew, second trial; release 1.1 run | open |
+| `clk_link` 740.7 ps, setup slack >= 0 at SS | main: -11.4 ps by the flow after the ECO stage, TNS -0.20 ns (u_tx/u_assemble/beat_placed[421]), and -6.2 ps at 10 of 104,061 endpoints, -0.035 ns in all (u_txbuf/u_send/read_pointer[12] to beat_placed[421]), by the sign-off's slack check; release 1.1: -21.1 ps by the flow (TNS -1.72 ns) and -13.8 ps at 85 of 104,061 endpoints, -0.40 ns in all by the sign-off | useful skew, second trial; release 1.1 run | open |
 | hold slack >= 0 at FF | +10.0 ps by the flow on main and on release 1.1; the sign-off's hold items pass on both layouts | useful skew, second trial; release 1.1 run | met |
 | placed timing within about 5% of the period (WNS about -37 ps) | -70.9 ps on `clk_link`, TNS -4.87 ns; -20.3 ps with the plan's count alone in timing pass 3 | full pass 6, `place` | open |
 | port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS: `pcs_*` inputs +13.1 ps, `pcs_*` outputs +25.8 ps, every other group +69 ps or more; hold at FF +6.7 ps worst (`gen_*` inputs); release 1.0 missed on the `pcs_*` inputs by 10.2 ps | `make handoff` on the release 1.1 layout | met |
@@ -60,7 +60,7 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 **Open**, each listed in `signoff/pending` with its figure:
 
-- setup at SS: on main -11.4 ps by the flow and -6.2 ps (u_txbuf/u_send/read_pointer[12] to beat_placed[421]) by the sign-off's slack check, 1.5% of the period; on
+- setup at SS: on main -11.4 ps by the flow and -6.2 ps at 10 endpoints by the sign-off's slack check, 0.8% of the period (the flow's 1.5%); on
   release 1.1 -21.1 ps and -13.8 ps at 85 of 104,061 endpoints, -0.40 ns in all. The worst ends are the transmit assembly's placed beat, fed from the transmit
   buffer's walk. Flow settings (`runs/full_pass_4.rst`), an RTL restructure of the plan (`runs/timing_pass_3.rst`)
   and the routing fixes (`runs/full_pass_6.rst`) each left it near -21 ps; useful skew in the ECO stage
