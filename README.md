@@ -43,8 +43,8 @@ specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | release 1.1 run, `scripts/mtbf.py` | met |
 | 16 scan chains shift | 16 chains, 49,315 registers, in 7,144 cycles | release 1.1 run, `scan-shift` | met |
 | four-state reset check | passes | release 1.1 run, `reset-check` | met |
-| sustained receive and transmit rate (workload) | 100% and 100% | full pass 6, `bench` | met |
-| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items, coverage 5 of 5, mutants 2 of 2 items (95% of control mutants, 19 of 20; the survivor is proved unreachable by `make walk-proof`) | full pass 6 | met |
+| sustained receive and transmit rate (workload) | 100% and 100% | the test command on a clean checkout of e6a5656, `bench` | met |
+| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items, coverage 5 of 5, mutants 2 of 2 items (95% of control mutants, 19 of 20; the survivor is proved unreachable by `make walk-proof`) | the test command on a clean checkout of e6a5656 (bench, coverage, mutants); release 1.1 run (bench, coverage) | met |
 | whole sign-off run | release 1.1's run stopped after four hours of sign-off: 15 checks pass (lock, design, size, structure, bench, equiv, coverage, placement, rtl, grid, crossings, lvs, electrical, parasitics, corners), slack open (-13.8 ps), and gatesim, power, macros, ir, mutants, drc, routing, goals, sdc, exceptions, constrained, clocks and record not reported; release 1.0's run: SIGNOFF FAIL with 23 checks passing, slack open and the constraint audit passing every item in 4.5 hours | release 1.1 run | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist, and proves 7 of its 11 units cut back (`make equiv-routed`) | full pass 6; `tools/equiv_runs.rst` | met in two steps; the tool's own whole proof open |
 
