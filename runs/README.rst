@@ -219,11 +219,11 @@ routed.
      - 0 after detailed routing alone and after the ECO stage
      - not recorded
      - release_1_1.rst
-   * - useful skew in the ECO stage, second trial (main)
-     - b60799e, ECO stage at eight threads on release 1.1's routed database
+   * - useful skew in the ECO stage, second trial (not in main)
+     - b60799e (``useful_skew_2.patch``), ECO stage at eight threads on release 1.1's routed database
      - GDS
-     - -11.41
-     - -0.20
+     - -11.41 (flow), -6.2 (sign-off's slack check)
+     - -0.20 (flow), -0.035 (sign-off)
      - +9.98
      - 
      - 0 after the ECO stage

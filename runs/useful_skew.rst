@@ -64,10 +64,11 @@ trial of the moves alone on the final layout of full pass 6 (-21.0 ps) reached -
 three shift-mode hold misses of up to -1.2 ps at scan inputs next to moved registers. In the whole stage, hold
 ended at +9.98 ps after its repair.
 
-Second trial: in main
----------------------
+Second trial
+------------
 
-The section went into main's ECO stage with two changes. A register that was tried in a round and not moved is not
+The section went into main's ECO stage at b60799e with two changes, and was taken out again at c51e53f; it is kept as
+``runs/useful_skew_2.patch`` (``git diff`` of ``flow/eco.tcl`` from 79979e1 to b60799e). A register that was tried in a round and not moved is not
 tried again in a later one, which had found no move for it before. And a capturing ``clk_link`` register that still
 misses after the moves may be put behind a clock buffer of its own (a group of one leaf's failing registers takes
 one buffer, of the tree's three buffer sizes the best, placed at their centre), on the same terms as a move (total
@@ -147,6 +148,15 @@ three stay over their limits, as they were. At FF every limit is met (``clk_link
 Against the first trial (-8.81 ps at four threads, moves alone) this one ends 2.6 ps worse. The two differ both in
 thread count and in the capture delay, and the run that would part them (moves alone at eight threads) was not
 made.
+
+Not in main
+-----------
+
+The second trial's ECO stage took 81 minutes, most of them in the moves, against 27 for the stage without them in
+the release run beside it. The test command from a clean build (on e6a5656, alone on the machine but for the slack
+check) reached the end of routing in 50 minutes; with the moves, the final layout, the final equivalence check and
+the scan shift after them it would come near its 180-minute limit, so the section is not in main. A faster search (fewer candidates a register, timing only the
+pins that a move changes) comes first.
 
 Not checked
 -----------

@@ -7,38 +7,39 @@ each way at the 1.35 GHz link clock and the packet generator and analyzer with 1
 holds a 32 KB packet buffer each way, two script engines and a trigger and capture unit. It is built flat on ASAP7
 in an L-shaped outline with 32 SRAM macros and three ratio clocks made on the block.
 
-![Floorplan of main's layout (useful skew in the ECO stage, from the routed database of release 1.1): the final layout's cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
+![Floorplan of main's layout, which is release 1.1's and full pass 6's: the final layout's cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
 
 **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout; **release 1.0** is 63e71da (tag `v1.0`).
 Neither is **signed off**: the sign-off's slack check fails on setup at SS, and the routed clock trees miss three of
-the specification's clock limits at SS. Release 1.1's run (`make signoff` on a clean checkout, `runs/release_1_1.rst`) gave 15 passing sign-off checks and the slack check open before it was stopped, with the constraint audit and nine other checks not yet reported, so it gave no verdict. Main has moved on since release 1.1 with useful skew in the
-ECO stage, which takes the flow's setup miss from -21.1 to -11.4 ps; it is not signed off either. What is open is
+the specification's clock limits at SS. Release 1.1's run (`make signoff` on a clean checkout, `runs/release_1_1.rst`) gave 15 passing sign-off checks and the slack check open before it was stopped, with the constraint audit and nine other checks not yet reported, so it gave no verdict. Main's layout is release 1.1's. Useful skew in the ECO
+stage took the same layout's setup miss from -21.1 to -11.4 ps by the flow and from -13.8 to -6.2 ps by the
+sign-off's slack check, but its moves made the ECO stage too slow for the test command, and it is kept as a patch
+(`runs/useful_skew.rst`), not in main. What is open is
 listed in [Status](#status) and in `signoff/pending`.
 
 ## Targets and results
 
-The figures of main's layout come from the useful skew record's second trial (`runs/useful_skew.rst`): main's ECO
-stage at b60799e, at the flow's eight threads, on release 1.1's routed database, which main's earlier stages rebuild
-unchanged; a run of the test command on a clean checkout of main was made to confirm it, and its outcome is in [Status](#status). The sign-off's slack check on that layout ran alone (`signoff run --only slack`). The
-whole sign-off ran on release 1.1's layout (`runs/release_1_1.rst`, `make signoff` on a clean checkout of 79979e1),
-whose flow figures are full pass 6's (`runs/full_pass_6.rst`), and the boundary slack comes from `make handoff` on
-that layout (`runs/handoff_release_1_1.rst`). Each row names its run. Timing is at SS with 5% OCV and the
-specification's uncertainty, hold at FF. `runs/README.rst` has every run.
+The figures come from release 1.1 (`runs/release_1_1.rst`, `make signoff` on a clean checkout of 79979e1), whose
+flow gave full pass 6's figures again (`runs/full_pass_6.rst`) and whose layout main's flow rebuilds, and the
+boundary slack from `make handoff` on that layout (`runs/handoff_release_1_1.rst`). Figures of the useful skew trial
+(`runs/useful_skew.rst`: its second trial ran the ECO stage of b60799e on release 1.1's routed database, and the
+sign-off's slack check alone on the result) are given beside them and marked as not in main. Each row names its run.
+Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| `clk_link` 740.7 ps, setup slack >= 0 at SS | main: -11.4 ps by the flow after the ECO stage, TNS -0.20 ns (u_tx/u_assemble/beat_placed[421]), and -6.2 ps at 10 of 104,061 endpoints, -0.035 ns in all (u_txbuf/u_send/read_pointer[12] to beat_placed[421]), by the sign-off's slack check; release 1.1: -21.1 ps by the flow (TNS -1.72 ns) and -13.8 ps at 85 of 104,061 endpoints, -0.40 ns in all by the sign-off | useful skew, second trial; release 1.1 run | open |
-| hold slack >= 0 at FF | +10.0 ps by the flow on main and on release 1.1; the sign-off's hold items pass on both layouts | useful skew, second trial; release 1.1 run | met |
+| `clk_link` 740.7 ps, setup slack >= 0 at SS | main and release 1.1: -21.1 ps by the flow after the ECO stage (TNS -1.72 ns) and -13.8 ps at 85 of 104,061 endpoints, -0.40 ns in all, by the sign-off (u_txbuf/u_send/read_pointer[14] to u_tx/u_assemble/beat_placed[452]); useful skew, not in main: -11.4 ps by the flow (TNS -0.20 ns) and -6.2 ps at 10 endpoints by the sign-off's slack check | release 1.1 run; useful skew, second trial | open |
+| hold slack >= 0 at FF | +10.0 ps by the flow; the sign-off's hold items pass (and on the useful skew trial's layout, +9.7 ps) | release 1.1 run | met |
 | placed timing within about 5% of the period (WNS about -37 ps) | -70.9 ps on `clk_link`, TNS -4.87 ns; -20.3 ps with the plan's count alone in timing pass 3 | full pass 6, `place` | open |
 | port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS: `pcs_*` inputs +13.1 ps, `pcs_*` outputs +25.8 ps, every other group +69 ps or more; hold at FF +6.7 ps worst (`gen_*` inputs); release 1.0 missed on the `pcs_*` inputs by 10.2 ps | `make handoff` on the release 1.1 layout | met |
 | transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench, 18 of 18 cases passing; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1` on main's RTL; full pass 6, `bench` | met |
 | about 80,000 cells (lock: at most 160,000 at the specification's size) | 197,286 synthesized, 4.0% under the 205,500 that the specification's planned size derives at one CRC slot; the sign-off's size check passes on the release 1.1 layout | full pass 6 and release 1.1, `synth`; `doc/spec.rst`, Planned size | met against the planned size |
 | utilization over the L 62% at the start | 63.7% at the floorplan (70.2% placed) | full pass 6, `check-floorplan` | met |
-| `clk_link` insertion <= 380 ps, skew <= 60 ps | routed, main: 381.9 ps and 72.3 ps at SS, 249.2 ps and 46.6 ps at FF; release 1.1: 380.1 ps and 68.7 ps at SS; at the clock tree stage on estimated wires 355.2 ps and 35.5 ps | useful skew, second trial; full pass 6 (`runs/clock_routed.rst`) | open (routed, SS) |
-| divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 306.8 / 18.4 ps, quarter 327.9 / 30.6 ps at SS, on main and on release 1.1 | useful skew, second trial; full pass 6 | met |
-| skew on every crossing among link, half and quarter <= 60 ps | routed, main: 65.1 ps worst (half to link at a transmit buffer macro pin, SS), 54.8 ps link to half, 49.1 ps quarter to link; release 1.1: 66.9 ps worst; 46.4 ps worst at the clock tree stage | useful skew, second trial; full pass 6 | open (routed, SS) |
-| SLVT at most 32% of cells | 24.8% of the final netlist's cells on main, 24.9% on release 1.1 | useful skew, second trial; release 1.1 run | met |
-| router DRC violations 0 | 0 after detailed routing alone, and 0 after the ECO stage on main and on release 1.1; the sign-off's drc passed on release 1.0's layout (release 1.1's run was stopped before it reported) | useful skew, second trial; release 1.1 run | met |
+| `clk_link` insertion <= 380 ps, skew <= 60 ps | routed: 380.1 ps and 68.7 ps at SS, 250.4 ps and 45.6 ps at FF (381.9 and 72.3 ps at SS with useful skew, not in main); at the clock tree stage on estimated wires 355.2 ps and 35.5 ps | full pass 6 (`runs/clock_routed.rst`) | open (routed, SS) |
+| divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 306.8 / 18.4 ps, quarter 327.9 / 30.6 ps at SS | full pass 6, routed clock report | met |
+| skew on every crossing among link, half and quarter <= 60 ps | routed: 66.9 ps worst (half to link at a transmit buffer macro pin, SS), 54.8 ps link to half, 49.1 ps quarter to link (65.1 ps worst with useful skew, not in main); 46.4 ps worst at the clock tree stage | full pass 6, routed clock report | open (routed, SS) |
+| SLVT at most 32% of cells | 24.9% of the final netlist's cells | release 1.1 run | met |
+| router DRC violations 0 | 0 after detailed routing alone, and 0 after the ECO stage; the sign-off's drc passed on release 1.0's layout (release 1.1's run was stopped before it reported) | release 1.1 run; release 1.0 run | met |
 | static IR drop <= 3% per rail | the sign-off's `ir` check passed 2 of 2 items on release 1.0, and read 2.45% on VDD and 1.79% on VSS in the first start of release 1.1 (its logs were lost with its machine); release 1.1's run was stopped before it reported | release 1.1 run | met |
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | release 1.1 run, `scripts/mtbf.py` | met |
 | 16 scan chains shift | 16 chains, 49,315 registers, in 7,144 cycles | release 1.1 run, `scan-shift` | met |
@@ -60,22 +61,22 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 **Open**, each listed in `signoff/pending` with its figure:
 
-- setup at SS: on main -11.4 ps by the flow and -6.2 ps at 10 endpoints by the sign-off's slack check, 0.8% of the period (the flow's 1.5%); on
-  release 1.1 -21.1 ps and -13.8 ps at 85 of 104,061 endpoints, -0.40 ns in all. The worst ends are the transmit assembly's placed beat, fed from the transmit
-  buffer's walk. Flow settings (`runs/full_pass_4.rst`), an RTL restructure of the plan (`runs/timing_pass_3.rst`)
-  and the routing fixes (`runs/full_pass_6.rst`) each left it near -21 ps; useful skew in the ECO stage
-  (`runs/useful_skew.rst`) took it to -11.4 ps by moving 134 registers between leaves and putting 18 groups of
-  capturing registers behind buffers of their own, at the price of a wider spread of `clk_link` arrivals. A build
-  for speed reached +2.4 ps placed on one synthesis draw (`runs/timing_pass_4.rst`) and is not in main. Synthesis
-  reports the clock 175 ps out of reach on its own estimate and then lets every path miss by as much as the worst,
-  so draws of one RTL placed up to 104 ps apart;
+- setup at SS: -21.1 ps by the flow and -13.8 ps at 85 endpoints by the sign-off on main's layout (release 1.1),
+  2.8% and 1.9% of the period. The worst ends are the transmit assembly's placed beat, fed from the transmit buffer's
+  walk. Flow settings (`runs/full_pass_4.rst`), an RTL restructure of the plan (`runs/timing_pass_3.rst`) and the
+  routing fixes (`runs/full_pass_6.rst`) each left it near -21 ps. Useful skew in the ECO stage (`runs/useful_skew.rst`,
+  `runs/useful_skew_2.patch`, not in main) took the same layout to -11.4 ps by the flow and -6.2 ps at 10 endpoints by
+  the sign-off's slack check, by moving 134 registers between leaves and putting 18 groups of capturing registers
+  behind buffers of their own, at the price of a wider spread of `clk_link` arrivals; its moves took 81 minutes,
+  which the test command from a clean build cannot afford. A build for speed reached +2.4 ps placed on one synthesis
+  draw (`runs/timing_pass_4.rst`) and is not in main. Synthesis reports the clock 175 ps out of reach on its own
+  estimate and then lets every path miss by as much as the worst, so draws of one RTL placed up to 104 ps apart;
 - placed timing: -70.9 ps in full pass 6 (-20.3 ps with the plan's count alone in timing pass 3);
-- routed clock trees at SS: `clk_link` insertion 381.9 ps against 380, its skew 72.3 ps against 60, and the half to
-  link crossing 65.1 ps against 60 on main (380.1, 68.7 and 66.9 ps on release 1.1, before useful skew). On release 1.1 the late pins are the transmit
-  staging pool's gated registers behind long nets across the elbow, and on main the farthest is a placed beat register
-  that useful skew moved; a tighter skew bound and a non-default rule on every level both made it worse, the routing
+- routed clock trees at SS: `clk_link` insertion 380.1 ps against 380, its skew 68.7 ps against 60, and the half to
+  link crossing 66.9 ps against 60 (381.9, 72.3 and 65.1 ps with useful skew). The late pins are the transmit
+  staging pool's gated registers behind long nets across the elbow; a tighter skew bound and a non-default rule on every level both made it worse, the routing
   fixes better (`runs/clock_routed.rst`). The tree stage on estimated wires meets every limit;
-- the whole sign-off: it has not run on main's layout, where only its slack check ran (-6.2 ps). Release 1.1's run reported 15 passing checks and slack open, and was stopped after four hours, before the constraint audit and nine other checks reported, so that the test command could run alone (`runs/release_1_1.rst`); the audit took 4.5 hours in the release 1.0 run, where it passed every item;
+- the whole sign-off: release 1.1's run, on main's layout, reported 15 passing checks and slack open, and was stopped after four hours, before the constraint audit and nine other checks reported, so that the test command could run alone (`runs/release_1_1.rst`); the audit took 4.5 hours in the release 1.0 run, where it passed every item;
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
   so `make equiv` is outside CI. Cut back into units (`make equiv-routed`, outside CI), the final netlist proves seven
   of the eleven units against their RTL modules; the transmit and receive paths and their buffers share gates that
@@ -83,10 +84,9 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
 
 **Known weaknesses**, not mended:
 
-- useful skew judges each move with a flat 5 ps allowance for the wire that the moved pin does not yet have; the
-  routing of the moves took 12.6 ps of the gain back in the second trial. Its two trials differ in thread count and in
-  the capture delay, and no run parts the two. The moves take most of the ECO stage's 81 minutes, which lengthens the
-  test command;
+- useful skew (not in main) judges each move with a flat 5 ps allowance for the wire that the moved pin does not yet
+  have; the routing of the moves took 12.6 ps of the gain back in its second trial. Its two trials differ in thread
+  count and in the capture delay, and no run parts the two;
 
 - the scheduler now holds its pick while a script engine moves to its next entry, so changes of both engines on
   consecutive packets of one lane land (the inject run's new parts). The price is a pause of 5 to 7 link cycles in
