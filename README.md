@@ -128,8 +128,10 @@ netlist, the gate on negative slack that `signoff/pending` does not list,
 the sign-off command's early check on the placed layout and the floorplan targets. It took 97 and 116 minutes at four
 threads in full passes 2 and 3, each beside other runs, 66 minutes at eight threads with its parts three at a
 time in full pass 4, 42 minutes for the same parts on a clean checkout of 70b955b on a machine with 15 cores,
-which gave full pass 4's figures again, and 37 minutes in full pass 6 on 609bfd7 with nothing else running. Other
-targets:
+which gave full pass 4's figures again, and 37 minutes in full pass 6 on 609bfd7 with nothing else running. On a clean checkout of e6a5656, with an empty
+home folder, its parts up to the end of routing passed in 50 minutes; that checkout was then moved to de2f1e9, which
+takes useful skew back out of the ECO stage, and the test command passed on its build in 43 minutes more, reusing
+the stages through routing and giving release 1.1's final figures (-21.08 ps, hold +9.95 ps). Other targets:
 
 | target | what it does |
 |---|---|
