@@ -59,7 +59,7 @@ the run's audit holding 16 GB, the test command's clock tree stage had been kill
 ``power``, ``macros``, ``ir``, ``mutants``, ``drc``, ``routing``, ``goals``, the constraint audit's four checks
 (``sdc``, ``exceptions``, ``constrained``, ``clocks``) and ``record`` had not reported, so this run gave no verdict
 and wrote no record (``runs/signoff.csv`` is not from it). The audit took 4.5 hours in the release 1.0 run, where it
-passed every item; at the pace measured there it would have ended after the time left for this session. The
+passed every item; at the pace measured there it would have ended past the time that this run had. The
 README quotes those checks from the release 1.0 run, or the drop from the first start, and says so.
 
 Hand-off
