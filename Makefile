@@ -133,6 +133,9 @@ check-cases:
 	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def
 	python3 scripts/expect_failure.py --says SLVT python3 scripts/vt_mix.py $(CASES)/slvt_heavy.v
 	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
+	python3 scripts/slack_gate.py $(CASES)/finish_setup_listed.log $(CASES)/pending_setup_row
+	python3 scripts/expect_failure.py --says 'worse than' python3 scripts/slack_gate.py $(CASES)/finish_setup_worse.log $(CASES)/pending_setup_row
+	python3 scripts/expect_failure.py --says 'no figure' python3 scripts/slack_gate.py $(CASES)/finish_setup_listed.log $(CASES)/pending_setup_no_figure
 	$(SCAN_SHIFT) $(CASES)/scan_shift_good.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_good
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_broken.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_broken
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_gate_closed.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_gate_closed
