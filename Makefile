@@ -13,7 +13,7 @@ LOGS := $(FLOW_BUILD)/logs
 STAMP := python3 scripts/stamp.py
 SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-cases scan-shift hold-buffers pictures layout-picture congestion \
+.PHONY: synth floorplan place cts route gds check-floorplan check-clocks check-clocks-routed check-cases scan-shift hold-buffers pictures layout-picture congestion \
 	synth-timing place-endpoints test-model model reset-check bench early equiv equiv-synth equiv-units equiv-routed equiv-final signoff slack-gate ci ci-parts handoff floorplan-picture
 
 # SYNTHESIS
@@ -73,15 +73,18 @@ place: floorplan
 	$(call timing,place)
 	@python3 scripts/vt_mix.py $(FLOW_BUILD)/place.def
 
-# Insertion and skew at each corner, one corner a session.
+# Insertion and skew at each corner, one corner a session, in the functional
+# mode and, where a second argument says shift, in the shift mode too.
 define clocks
-	@for corner in SS FF; do \
-	    $(STAMP) $(FLOW_BUILD)/$(1)_clocks_$$corner.stamp \
-	        --input scripts/clock_report.tcl $(SETUP) $(FLOW_BUILD)/$(1).odb $(SDC_FUNC) \
-	        --output $(FLOW_BUILD)/$(1)_clocks_$$corner.txt \
-	        -- sh -c "CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/$(1)_clocks_$$corner.txt \
-	            $(PNR) -log $(LOGS)/$(1)_clocks_$$corner.log scripts/clock_report.tcl > /dev/null 2>&1" || exit 1; \
-	done
+	@for mode in func $(2); do for corner in SS FF; do \
+	    suffix=$$( [ $$mode = func ] || echo _$$mode ); \
+	    $(STAMP) $(FLOW_BUILD)/$(1)_clocks$${suffix}_$$corner.stamp \
+	        --input scripts/clock_report.tcl $(SETUP) $(FLOW_BUILD)/$(1).odb $(SDC_FUNC) $(SDC_SHIFT) \
+	        --value mode=$$mode \
+	        --output $(FLOW_BUILD)/$(1)_clocks$${suffix}_$$corner.txt \
+	        -- sh -c "CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_REPORT=$(FLOW_BUILD)/$(1)_clocks$${suffix}_$$corner.txt \
+	            $(PNR) -log $(LOGS)/$(1)_clocks$${suffix}_$$corner.log scripts/clock_report.tcl > /dev/null 2>&1" || exit 1; \
+	done; done
 endef
 
 cts: place
@@ -93,6 +96,12 @@ cts: place
 
 check-clocks: cts
 	python3 scripts/clock_report.py $(FLOW_BUILD)/cts_clocks_SS.txt $(FLOW_BUILD)/cts_clocks_FF.txt
+
+# The same of the routed layout with its extraction, in both modes.
+ROUTED_CLOCKS := $(foreach mode,clocks clocks_shift,$(FLOW_BUILD)/eco_$(mode)_SS.txt $(FLOW_BUILD)/eco_$(mode)_FF.txt)
+check-clocks-routed: gds
+	$(call clocks,eco,shift)
+	python3 scripts/clock_report.py $(ROUTED_CLOCKS)
 
 route: cts
 	$(call stage,route,$(FLOW_BUILD)/cts.odb $(SDC_FUNC))
@@ -141,6 +150,10 @@ check-cases:
 	python3 scripts/expect_failure.py --says 'chain 1 does not deliver' $(SCAN_SHIFT) $(CASES)/scan_shift_gate_closed.v --top scan_case --chains $(CASES)/scan_shift_chains.txt --work build/cases/scan_shift_gate_closed
 	python3 scripts/hold_buffers.py $(CASES)/hold_classes.def --clocks $(CASES)/hold_classes_clocks.txt
 	python3 scripts/expect_failure.py --says 'has no sink' python3 scripts/hold_buffers.py $(CASES)/hold_classes.def --clocks $(CASES)/hold_classes_clocks_missing.txt
+	python3 scripts/clock_report.py $(CASES)/clock_report_good.txt $(CASES)/clock_report_shift_good.txt
+	python3 scripts/expect_failure.py --says 'clk_half -> clk_link skew' python3 scripts/clock_report.py $(CASES)/clock_report_skewed.txt
+	python3 scripts/expect_failure.py --says 'clk_reg skew' python3 scripts/clock_report.py $(CASES)/clock_report_reg_skewed.txt
+	python3 scripts/expect_failure.py --says 'scan_clk skew' python3 scripts/clock_report.py $(CASES)/clock_report_shift_skewed.txt
 	python3 scripts/bench_figures.py $(CASES)/bench_figures --require $(BENCH_FIGURES)
 	python3 scripts/expect_failure.py --says tx_rate_pct python3 scripts/bench_figures.py $(CASES)/bench_figures_missing --require $(BENCH_FIGURES)
 
@@ -236,7 +249,7 @@ early: cts
 
 SIGNOFF_OUT := build/signoff/llx_port
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-floorplan check-clocks reset-check scan-shift
+OWN_CHECKS := check-floorplan check-clocks check-clocks-routed reset-check scan-shift
 # Throughput of the workload run; the bench prints no transmit latency.
 BENCH_FIGURES := rx_rate_pct tx_rate_pct
 
@@ -327,9 +340,9 @@ handoff: gds
 	cp $(FINAL)/llx_port.odb $(FINAL)/llx_port.def $(FINAL)/llx_port.gds $(FINAL)/llx_port.v $(HANDOFF)/
 	python3 scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --timer '$(TIMER)' \
 	    --flow-log $(LOGS)/finish.log --output $(HANDOFF)/llx_port.integration.txt
-	$(call clocks,eco)
+	$(call clocks,eco,shift)
 	@status=0; \
-	python3 scripts/clock_report.py $(FLOW_BUILD)/eco_clocks_SS.txt $(FLOW_BUILD)/eco_clocks_FF.txt > $(HANDOFF)/llx_port.clocks.txt || status=1; \
+	python3 scripts/clock_report.py $(ROUTED_CLOCKS) > $(HANDOFF)/llx_port.clocks.txt || status=1; \
 	cat $(HANDOFF)/llx_port.clocks.txt; \
 	python3 scripts/mtbf.py > $(HANDOFF)/llx_port.mtbf.txt || status=1; \
 	cat $(HANDOFF)/llx_port.mtbf.txt; \

@@ -6,11 +6,13 @@ import sys
 INSERTION_LIMIT = {"clk_link": 380.0, "clk_half": 450.0, "clk_quarter": 450.0}
 SKEW_LIMIT = 60.0
 RATIO_CLOCKS = ("clk_link", "clk_half", "clk_quarter")
+MODE_CLOCKS = {"func": RATIO_CLOCKS + ("clk_reg",), "shift": ("scan_clk",)}
 
 
 def read_dump(path):
     """Sinks and crossings of one corner, as written by clock_report.tcl."""
-    dump = {"sinks": [], "crossings": [], "unclocked": [], "unordered": None, "corner": None, "stage": None}
+    dump = {"sinks": [], "crossings": [], "unclocked": [], "unordered": None, "corner": None, "stage": None,
+            "mode": None}
     lines = pathlib.Path(path).read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise ValueError(f"{path} is cut short: no end line")
@@ -18,7 +20,7 @@ def read_dump(path):
         fields = line.split()
         try:
             kind = fields[0]
-            if kind in ("stage", "corner"):
+            if kind in ("stage", "corner", "mode"):
                 dump[kind] = fields[1]
             elif kind == "sink":
                 clock, role, early, late, pin = fields[1:]
@@ -34,8 +36,10 @@ def read_dump(path):
                 raise ValueError
         except ValueError:
             raise ValueError(f"{path}:{number}: unreadable line: {line}") from None
-    if dump["corner"] is None or dump["unordered"] is None:
-        raise ValueError(f"{path} has no corner or unordered line")
+    if dump["corner"] is None or dump["mode"] not in MODE_CLOCKS:
+        raise ValueError(f"{path} has no corner or no known mode line")
+    if dump["mode"] == "func" and dump["unordered"] is None:
+        raise ValueError(f"{path} has no unordered line")
     return dump
 
 
@@ -43,14 +47,15 @@ def judge(dump, faults):
     """Insertion and skew go by the nominal arrival, halfway between the early
     and the late one, since the derates are a margin of the timing checks."""
     corner = dump["corner"]
-    print(f"Corner {corner}, stage {dump['stage']}")
+    mode = dump["mode"]
+    print(f"Corner {corner}, mode {mode}, stage {dump['stage']}")
     print()
     print(f"{'clock':12s} {'registers':>9s} {'macro pins':>10s} {'least':>7s} {'insertion':>9s} {'limit':>6s} "
           f"{'late':>7s} {'skew':>6s} {'limit':>6s}")
-    for clock in RATIO_CLOCKS + ("clk_reg",):
+    for clock in MODE_CLOCKS[mode]:
         sinks = [sink for sink in dump["sinks"] if sink[0] == clock]
         if not sinks:
-            faults.append(f"{corner}: no sink of {clock}")
+            faults.append(f"{corner} {mode}: no sink of {clock}")
             continue
         nominal = [(early + late) / 2 for _, _, early, late, _ in sinks]
         insertion = max(nominal)
@@ -58,16 +63,21 @@ def judge(dump, faults):
         skew = max(nominal) - min(nominal)
         registers = sum(1 for sink in sinks if sink[1] == "register")
         limit = INSERTION_LIMIT.get(clock)
-        skew_limit = SKEW_LIMIT if clock in RATIO_CLOCKS else None
+        skew_limit = SKEW_LIMIT
         print(f"{clock:12s} {registers:9d} {len(sinks) - registers:10d} {min(nominal):7.1f} {insertion:9.1f} "
-              f"{limit if limit else '-':>6} {late:7.1f} {skew:6.1f} {skew_limit if skew_limit else '-':>6}")
+              f"{limit if limit else '-':>6} {late:7.1f} {skew:6.1f} {skew_limit:>6}")
         if limit and insertion > limit:
-            faults.append(f"{corner}: {clock} insertion {insertion:.1f} ps is over {limit:.0f} ps")
-        if skew_limit and skew > skew_limit:
+            faults.append(f"{corner} {mode}: {clock} insertion {insertion:.1f} ps is over {limit:.0f} ps")
+        if skew > skew_limit:
             worst = max(sinks, key=lambda sink: abs((sink[2] + sink[3]) / 2 - sum(nominal) / len(nominal)))
-            faults.append(f"{corner}: {clock} skew {skew:.1f} ps is over {skew_limit:.0f} ps (farthest {worst[4]})")
+            faults.append(f"{corner} {mode}: {clock} skew {skew:.1f} ps is over {skew_limit:.0f} ps (farthest {worst[4]})")
 
     print()
+    if mode != "func":
+        if dump["unclocked"]:
+            faults.append(f"{corner} {mode}: {len(dump['unclocked'])} sinks without exactly one clock, "
+                          f"first {dump['unclocked'][0]}")
+        return
     print(f"{'crossing':28s} {'pins':>6s} {'capture later':>14s} {'launch later':>13s}  worst pin")
     for launch in RATIO_CLOCKS:
         for capture in RATIO_CLOCKS:
@@ -85,14 +95,14 @@ def judge(dump, faults):
             worst = later_capture if hold_side >= setup_side else later_launch
             print(f"{name:28s} {len(paths):6d} {hold_side:14.1f} {setup_side:13.1f}  {worst[5]}")
             if max(hold_side, setup_side) > SKEW_LIMIT:
-                faults.append(f"{corner}: {name} skew {max(hold_side, setup_side):.1f} ps at {worst[5]} "
+                faults.append(f"{corner} {mode}: {name} skew {max(hold_side, setup_side):.1f} ps at {worst[5]} "
                               f"is over {SKEW_LIMIT:.0f} ps")
     print()
     if dump["unclocked"]:
-        faults.append(f"{corner}: {len(dump['unclocked'])} sinks without exactly one clock, "
+        faults.append(f"{corner} {mode}: {len(dump['unclocked'])} sinks without exactly one clock, "
                       f"first {dump['unclocked'][0]}")
     if dump["unordered"]:
-        faults.append(f"{corner}: {dump['unordered']} cells left out of the order of the logic, "
+        faults.append(f"{corner} {mode}: {dump['unordered']} cells left out of the order of the logic, "
                       "so crossings behind them were not traced")
 
 

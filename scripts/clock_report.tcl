@@ -1,5 +1,6 @@
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set from_db $::env(FLOW_BUILD)/$stage.odb
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/../flow/scenes.tcl
@@ -13,7 +14,11 @@ switch $corner {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+switch $mode {
+    func { read_sdc $::env(SDC_FUNC) }
+    shift { read_sdc $::env(SDC_SHIFT) }
+    default { error "unknown mode $mode" }
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # Routed layouts are extracted, placed ones estimated as the clock tree
@@ -31,6 +36,7 @@ set block [ord::get_db_block]
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "stage $stage"
 puts $report "corner $corner"
+puts $report "mode $mode"
 
 proc clocks_at {iterm} {
     lmap object [get_property [sta::db_to_sta_pin $iterm] clocks] {get_full_name $object}
@@ -67,6 +73,13 @@ foreach inst [$block getInsts] {
         puts $report [format "sink %s %s %.2f %.2f %s" $clocks [expr {[$master isBlock] ? "macro" : "register"}] \
             $early $late [clean_name $inst]/[[$iterm getMTerm] getName]]
     }
+}
+
+# In shift mode scan_clk drives every tree, so there is no crossing to trace.
+if {$mode eq "shift"} {
+    puts $report "end"
+    close $report
+    return
 }
 
 # CROSSINGS

@@ -146,7 +146,8 @@ the stages through routing and giving release 1.1's final figures (-21.08 ps, ho
 | `make equiv-final` | the sign-off's `equiv` check alone: the final netlist against the synthesized one (in CI) |
 | `make equiv-routed` | the final netlist cut back into units: each unit against its RTL module, the units that cannot be cut out with the top's wiring, and a broken unit that must fail (outside CI) |
 | `make scan-shift` | shifts random data through every scan chain of the final netlist |
-| `make check-clocks` | insertion and skew per domain and on every crossing, at SS and FF |
+| `make check-clocks` | insertion and skew per domain and on every crossing, at SS and FF, at the clock tree stage |
+| `make check-clocks-routed` | the same of the routed layout with its extraction, and the shift mode's `scan_clk` tree against the skew limit |
 | `make model` | model-checks the credit protocol (outside CI) |
 | `make reset-check` | four-state reset check with `div_sync` pulsed during reset |
 | `make floorplan-picture` | the README's picture of the floorplan |
