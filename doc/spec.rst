@@ -238,9 +238,10 @@ Planned size
 ------------
 
 The first synthesis of the whole RTL gave 221,000 cells at one slot and 239,000 at two (run record *Trial synthesis of the whole RTL*).
-``CRC_SLOTS`` is therefore 1, the setting with the fewest cells, and the workload runs 66-byte packets. The earlier
-estimate of about 80,000 cells is replaced by the planned size below, derived from what the function needs at one
-slot. The register bits alone, at a flop and an inverter each, come to almost 100,000 cells.
+``CRC_SLOTS`` is therefore 1, the setting with the fewest cells, and the workload runs 66-byte packets. The block
+misses the requirements' size of about 80,000 cells and the specification's limit of 160,000. The planned size below,
+derived from what the function needs at one slot, gives the reason. The register bits alone, at a flop and an
+inverter each, come to almost 100,000 cells.
 
 Register bits
 ~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `ru
 | placed timing within about 5% of the period (WNS about -37 ps) | -70.9 ps on `clk_link`, TNS -4.87 ns; -20.3 ps with the plan's count alone in timing pass 3 | full pass 6, `place` | open |
 | port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS: `pcs_*` inputs +13.1 ps, `pcs_*` outputs +25.8 ps, every other group +69 ps or more; hold at FF +6.7 ps worst (`gen_*` inputs); release 1.0 missed on the `pcs_*` inputs by 10.2 ps | `make handoff` on the release 1.1 layout | met |
 | transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench, 18 of 18 cases passing; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1` on main's RTL; full pass 6, `bench` | met |
-| about 80,000 cells (lock: at most 160,000 at the specification's size) | 197,286 synthesized, 4.0% under the 205,500 that the specification's planned size derives at one CRC slot; the sign-off's size check passes on the release 1.1 layout | full pass 6 and release 1.1, `synth`; `doc/spec.rst`, Planned size | met against the planned size |
+| about 80,000 cells (the specification's limit: 160,000) | 197,286 synthesized at one CRC slot, above both; the specification's Planned size derives about 205,500 from what the function needs | full pass 6 and release 1.1, `synth`; `doc/spec.rst`, Planned size | missed |
 | utilization over the L 62% at the start | 63.7% at the floorplan (70.2% placed) | full pass 6, `check-floorplan` | met |
 | `clk_link` insertion <= 380 ps, skew <= 60 ps | routed: 380.1 ps and 68.7 ps at SS, 250.4 ps and 45.6 ps at FF (381.9 and 72.3 ps at SS with useful skew, not in main); at the clock tree stage on estimated wires 355.2 ps and 35.5 ps | full pass 6 (`runs/clock_routed.rst`) | open (routed, SS) |
 | divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 306.8 / 18.4 ps, quarter 327.9 / 30.6 ps at SS | full pass 6, routed clock report | met |
