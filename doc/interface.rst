@@ -4,7 +4,9 @@ Interface of llx_port
 ``llx_port`` is one InfiniBand 4x link-layer port. It faces the PCS with a 64-byte beat each way on ``clk_link``
 (1.35 GHz), the packet generator and analyzer with 128-byte words on ``clk_half``, the capture readout on
 ``clk_quarter`` and a register port on ``clk_reg``. This note gives what is seen at the ports and in the registers,
-fully enough to verify from. Figures in link cycles count rising edges of ``clk_link``.
+fully enough to verify from. Figures in link cycles count rising edges of ``clk_link``. An input at edge ``n`` is
+the value that edge ``n`` samples, and an output at edge ``n`` is the value that it holds in the cycle that edge ``n``
+starts.
 
 Ports
 -----
@@ -243,8 +245,9 @@ Divided clocks
 ``clk_link`` counts 0, 1, 2, 3. ``clk_quarter`` rises with the ``clk_link`` edge that starts a cycle of phase 0, and
 ``clk_half`` with the edges that start phases 0 and 2. Each divided clock is high for one half of a link period.
 
-``div_phase`` is the phase counter registered once more on ``clk_link``: it shows at edge ``n`` the phase of the cycle
-that edge ``n`` starts minus one (so ``div_phase`` is 3 in the cycle in which ``clk_quarter`` has just risen).
+``div_phase`` is the phase counter registered once more on ``clk_link``: at edge ``n`` it shows the phase of the cycle
+that edge ``n`` ends, which is the phase of the cycle that it starts minus one except at the edge ``s + 3`` of a sync
+(so ``div_phase`` is 3 in the cycle in which ``clk_quarter`` has just risen).
 
 ``div_sync`` realigns the counter. When ``div_sync`` is 1 at edge ``s``, the cycle started by edge ``s + 3`` has
 phase 1, so ``clk_quarter`` rises next at edge ``s + 6`` and ``clk_half`` at edge ``s + 4``. A sync stretches a divided
@@ -383,8 +386,12 @@ A packet is cut, stored only up to the cut and marked bad, at the first of these
 * its lane region or the lane's descriptor region is full;
 * the receive buffer has no staging register free for the beat that brings it (see below).
 
+A packet that finds its lane's descriptor region full is not stored: it gets no descriptor and no packet number,
+and counts in ``RX_CUT`` only.
+
 A packet whose end symbol is EBP is stored and marked bad. A packet on a lane above 7 is dropped and counted. A packet
-shorter than 26 bytes is stored and marked bad.
+whose end symbol comes before the length that its PktLen gives is stored as received with both CRC good bits clear.
+A packet shorter than 26 bytes is stored with both CRC good bits clear and cut clear.
 
 The stored bytes of each lane are packed back to back in 4-byte granules, from the start of the region, wrapping at
 its end. A lane that has received no byte for ``RX_FLUSH_CYCLES`` link cycles flushes its last partial word, and its
@@ -417,8 +424,10 @@ with a bad LPCRC or Op is counted and ignored.
 Beats with more packet ends than ``CRC_SLOTS`` wait in a queue and are taken over two or more link cycles. The queue
 holds two beats with one CRC slot and ``RX_SPLIT_DEPTH`` beats with two or three. A beat that finds the queue full is
 dropped, every packet that it touches is cut and marked bad, and ``RX_OVERFLOW`` counts it. With two or three slots,
-at the PCS's rate of three beats in five the queue never fills. With one slot, only packets of 62 bytes or less put
-two ends in a beat, and streams of them at full rate or at three beats in five may fill the queue.
+at the PCS's rate of three beats in five the queue never fills. A beat with more ends than ``CRC_SLOTS`` is taken in
+one link cycle for every ``CRC_SLOTS`` packets that it touches, a packet that starts in it counted. With one slot a
+beat that touches three packets therefore fills the queue when beats follow it in the next two link cycles; only
+packets of 62 bytes or less put two ends in a beat.
 
 Transmit path
 -------------
@@ -435,8 +444,8 @@ FCTBS then rises by ``n``.
 
 Flow control packets are sent for every lane: one lane each ``FC_REFRESH_CYCLES / 8`` link cycles in turn, and at
 once (ahead of waiting data) for a lane whose FCCL has risen by 16 blocks or more since its last one. Each carries
-the lane's FCTBS of our transmit side and FCCL of our receive side. A beat takes up to two of the lanes due, at its
-first packet boundary, in turn from the lane after the last one sent. Two fit when the packet running on from the
+the lane's FCTBS of our transmit side and FCCL of our receive side, and has Op 0. A beat takes up to two of the lanes due, at its
+first packet boundary (granule 0 when no packet runs on into the beat), in turn from the lane after the last one sent. Two fit when the packet running on from the
 beat before fills at most 13 granules of the beat, and one when it fills 14 or 15.
 
 ``pcs_tx_req`` asks for one beat. If ``pcs_tx_req`` is 1 at rising edge ``k``, ``pcs_tx_valid`` is 1 at edge
@@ -468,19 +477,24 @@ granules across words.
    * - 13:3
      - stored length in granules (LRH, BTH and payload), 5 to 1029
    * - 14
-     - ``new_word``: the packet starts at byte 0 of the lane's next word; the rest of the current word is not used
+     - ``new_word``: the packet starts at byte 0 of the lane's next word; the rest of the current word is not used.
+       With the lane's last word full the packet starts at the next word, as without the flag
    * - 15
      - reserved, 0
 
 Descriptors of one lane are taken in the order of their slots in a transfer (0 first), and a descriptor may come
-before, with or after its packet's data. A lane region must hold the largest packet of its traffic plus
+before, with or after its packet's data. A descriptor may come after its packet's data only while the lane's data of
+packets without a descriptor leaves ``TX_INFLIGHT_ROWS`` rows of the region free, or the lane can stop with
+``gen_ready`` low. A lane region must hold the largest packet of its traffic plus
 ``TX_INFLIGHT_ROWS`` = 4 rows, or that lane can stop with ``gen_ready`` low and an incomplete packet.
 
 A descriptor holds an entry of its lane's descriptor region from its transfer until its packet is scheduled. Because
 a transfer may bring four descriptors of a lane, the lane keeps four entries free for every transfer that
 ``gen_ready`` may still let through. While the rows allow it, ``gen_ready`` is therefore 1 in at least one half
 cycle of every four as long as no more than the region's entries less 4 are in use, and in every half cycle as long
-as no more than the entries less 16 are in use. A descriptor region needs at least 4 entries, and 4 more than the
+as no more than the entries less 16 are in use. Both hold as long as the generator sends at most two descriptors a
+transfer. Transfers with more are taken at up to two descriptors a link cycle, and every lane's ``gen_ready`` may drop while the
+descriptors of two transfers wait. A descriptor region needs at least 4 entries, and 4 more than the
 descriptors that the generator sends ahead of their packets' data, or that lane can stop with ``gen_ready`` low.
 
 Analyzer port
@@ -517,14 +531,16 @@ With one CRC slot a transfer carries at most two descriptors, and with two or th
    * - 39:24
      - received VCRC
    * - 63:40
-     - packet number: count of stored packets on all lanes since reset, modulo 2^24
+     - packet number: count of stored packets on all lanes since reset, from 0, modulo 2^24
 
 Capture
 -------
 
-Capture compares every received and transmitted data packet with the trigger. A packet matches when capture is
+Capture compares every received data packet, also one that a disabled receive does not take, and every
+transmitted one with the trigger. A packet matches when capture is
 enabled, its direction and lane are enabled, and ``(OpCode ^ CAP_OPCODE) & CAP_OPCODE_MASK`` is 0. A match writes a
-record of 64 bytes: the first 56 bytes of the packet (LRH first, zeros past its end), then the link-cycle timestamp
+record of 64 bytes: the first 56 bytes of the packet (on transmit as sent, after any script change; LRH first,
+zeros past its end), then the link-cycle timestamp
 of its start symbol with the direction in bit 63 (1 for transmit) and the lane in bits 62:60. Records fill rows 0
 to 255 in order and stop there.
 
@@ -567,14 +583,16 @@ is low. Accesses are performed in the quarter domain in order, one at a time, an
 * ``rst_link_n`` or ``rst_reg_n`` was asserted while the request was in flight, that is, before the quarter side's
   answer reached ``clk_reg``. The access may or may not have taken effect, and software must read the state back
   before repeating a write;
-* ``reg_req`` is found high when ``rst_reg_n`` is released (the access has no effect).
+* ``reg_req`` is found high when ``rst_reg_n`` is released, or rises in the first ``clk_reg`` cycle after it (the
+  access has no effect).
 
 After its reset each side accepts a new request only once it has seen ``reg_req`` low, so a write never lands twice.
 
 Registers
 ---------
 
-All registers are 32 bits wide. Reset values are given in hexadecimal. ``v`` is a lane, 0 to 7, and ``e`` a script
+All registers are 32 bits wide. Reset values are given in hexadecimal. Bits outside a register's fields read as 0,
+except bits 7:3 of ``CAP_CONTROL``, which read back as written. ``v`` is a lane, 0 to 7, and ``e`` a script
 engine, 0 or 1.
 
 .. list-table::
@@ -642,7 +660,7 @@ engine, 0 or 1.
      - RW
      - ``00002000 + 32v``
      - bits 7:0 first entry, bits 16:8 entries (1 to 256); entries alternate between two register files, so a lane
-       uses an even number of them and an odd count leaves its last entry unused
+       uses an even number of them and an odd count above 1 leaves its last entry unused
    * - ``0x0080 + 4v``
      - ``TX_DESC_REGION[v]``
      - RW
@@ -657,7 +675,7 @@ engine, 0 or 1.
      - ``TX_CREDIT[v]``
      - RO
      -
-     - bits 11:0 credit from the device, bits 27:16 FCTBS
+     - bits 11:0 FCCL - FCTBS modulo 4096 (above 2048 it is no credit), bits 27:16 FCTBS
    * - ``0x0100``
      - ``RX_PACKETS``
      - RO
@@ -682,7 +700,7 @@ engine, 0 or 1.
      - ``RX_LINK_PACKETS``
      - RO
      -
-     - good flow control packets
+     - good flow control packets, of any lane
    * - ``0x0114``
      - ``RX_BAD_LINK``
      - RO
@@ -747,7 +765,8 @@ engine, 0 or 1.
      - ``SCRIPT_ADDR[e]``
      - RW
      - ``00000000``
-     - bits 7:0 entry, bits 10:8 word; auto-increments with each write of ``SCRIPT_DATA``
+     - bits 7:0 entry, bits 10:8 word; each write of ``SCRIPT_DATA`` steps the word, and after word 7 the entry,
+       with the word back at 0
    * - ``0x030C + 32e``
      - ``SCRIPT_DATA[e]``
      - WO
@@ -807,7 +826,10 @@ timestamp in link cycles, exactly at that cycle for a credit step, and from that
 
 An injection waits for its packet. The engine goes on to the next entry once the packet has passed, or at once if
 the packet had passed before the entry took effect (the injection is then lost and not counted). Kind 0 stops the
-engine. The two engines are alike and independent; where both act on one packet both changes are made.
+engine. The two engines are alike and independent; where both act on one packet both changes are made. Where one engine
+drops a packet that the other changes, the packet is dropped, and the change counts neither in that engine's
+injections done nor in ``TX_CORRUPTED``. Where both engines override one lane's credit, engine 1's credit is
+advertised.
 
 An engine takes its entries in order, and its injections must follow the order in which their packets reach the
 scheduler, over all lanes. A packet that reaches the scheduler while an earlier entry of the engine still waits is

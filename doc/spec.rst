@@ -232,7 +232,8 @@ Staging
   transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, and each
   macro holds five quarters. The staging model gives full rate for seven and eight lanes a packet apart and 97% for
   eight lanes at random granules, against 93%, 85% and 71% with eight packets, a walk of three and four quarters.
-* A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 16 link cycles of its last beat.
+* A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 20 link cycles of its last beat,
+  from the edge that samples that beat to the ``clk_half`` edge that takes its descriptor with ``ana_ready`` at 1.
 
 Planned size
 ------------
