@@ -118,19 +118,21 @@ module llx_tx_sched
   logic [LANES-1:0][10:0] credit_limit;
   logic [LANES-1:0]       credit_ample;  // two packets of the longest fit
 
-  function automatic logic [10:0] granule_limit(logic [10:0] credit);
-    if (|credit[10:7]) begin
+  function automatic logic [10:0] granule_limit(logic [11:0] credit);
+    if (|credit[11:7]) begin
       return 11'h7FF;
     end
     return {credit[6:0], 4'h0} - 11'd2;
   endfunction
 
-  // A credit of 2048 or more, which no device in order gives, counts as none.
+  // A credit above 2048 means that the device took credit back and counts as none. Exactly 2048
+  // is what a device with a large buffer advertises whenever the lane has caught up.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       credit_now[lane] = dev_fccl[lane] - used[lane];
-      none_now[lane] = !dev_fccl_valid[lane] || credit_now[lane] == 12'd0 || credit_now[lane][11];
-      limit_now[lane] = granule_limit(credit_now[lane][10:0]);
+      none_now[lane] = !dev_fccl_valid[lane] || credit_now[lane] == 12'd0
+                       || (credit_now[lane][11] && |credit_now[lane][10:0]);
+      limit_now[lane] = granule_limit(credit_now[lane]);
     end
     offer_used = '0;
     offer_credit = '0;
@@ -144,8 +146,8 @@ module llx_tx_sched
     end
     offer_used = offer_used + 12'(offer_blocks);
     offer_credit = offer_credit - 12'(offer_blocks);
-    offer_none = offer_none || offer_credit == 12'd0 || offer_credit[11];
-    offer_limit = granule_limit(offer_credit[10:0]);
+    offer_none = offer_none || offer_credit == 12'd0 || (offer_credit[11] && |offer_credit[10:0]);
+    offer_limit = granule_limit(offer_credit);
   end
 
   // A lane whose offer is taken may be picked again at once only with ample credit, since the

@@ -17,6 +17,8 @@ CASE_long := +lanes=2 +packets=300 +min_length=2000 +max_length=4122 +request_mo
 CASE_credit_tight := +lanes=2 +packets=800 +credit_mode=1 +fccl_mode=2 +max_length=190
 CASE_credit_late := +lanes=8 +packets=400 +credit_mode=2 +max_length=190
 CASE_credit_zero := +lanes=8 +packets=500 +credit_mode=3 +enable_after=300
+# The device advertises ABR + 2048, so the credit is exactly 2048 blocks whenever the lane has caught up.
+CASE_credit_2048 := +lanes=8 +packets=16 +credit_mode=4 +min_length=26 +max_length=266 +run_limit=20000
 CASE_refresh := +lanes=4 +packets=4000 +fccl_mode=1 +refresh=64 +refresh_slack=64 +min_length=34 +max_length=66
 CASE_reset := +lanes=4 +packets=1500 +reset_at=777 +fccl_mode=1 +long_percent=5
 CASE_reset_inject := +inject_plan=2 +lanes=2 +packets=800 +reset_at=500 +request_mode=1
@@ -41,7 +43,7 @@ CASE_script_rate := $(SCRIPT_RATE) +arm_delay=2 +max_cycles_per_packet=8
 CASE_refresh_second := +lanes=8 +packets=800 +min_length=26 +max_length=50 +refresh=512 +rises=5@150,6@200 \
 	+gap_at=170 +gap_length=70 +expect_fcp=6,2
 
-CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero refresh reset reset_inject inject inject_random \
+CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero credit_2048 refresh reset reset_inject inject inject_random \
 	pack1 pack2 pack8 short refresh_second script_rate
 CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate
 CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate

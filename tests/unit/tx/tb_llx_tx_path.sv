@@ -67,7 +67,7 @@ module tb_llx_tx_path;
   int    ready_period = 0;       // 0 ready at random by ready_percent, else one cycle in a period
   int    stream_delay = 4;
   int    stream_jitter = 0;
-  int    credit_mode = 0;        // 0 plenty, 1 three blocks per lane, 2 late, 3 none then plenty
+  int    credit_mode = 0;        // 0 plenty, 1 three blocks per lane, 2 late, 3 none then plenty, 4 ABR + 2048
   int    packet_total = 400;
   int    measure_start = 300;
   int    measure_beats = 0;
@@ -738,6 +738,11 @@ module tb_llx_tx_path;
           3: begin
             dev_fccl_valid[lane] <= edge_count > 20;
             dev_fccl[lane] <= edge_count > 800 ? 12'(lane_received_blocks[lane] + 1000) : 12'd0;
+          end
+          // a device with 2048 blocks or more free
+          4: begin
+            dev_fccl_valid[lane] <= edge_count > 20;
+            dev_fccl[lane] <= 12'(lane_received_blocks[lane] + 2048);
           end
           default: begin
             dev_fccl_valid[lane] <= edge_count > 20;
