@@ -50,6 +50,7 @@ module llx_txbuf_desc
 );
 
   localparam int GROUP_INDEX = $clog2(GROUP_DEPTH);
+  localparam int SENDING = $clog2(SEND_DEPTH + 1);  // width of a lane's count in the send queue
 
   // Entry p is held in file p[0] ^ p[5], row p[7:1]. Lanes whose regions start 32 entries
   // apart, and take descriptors in step, so write to both files.
@@ -603,16 +604,16 @@ module llx_txbuf_desc
   // Rows are given back as packets are taken. A lane with no packet left in the send queue
   // gives back everything before its cursor, which covers the packets dropped behind the last
   // one taken.
-  logic [LANES-1:0][3:0] outstanding;
+  logic [LANES-1:0][SENDING-1:0] outstanding;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0]  done_count;
-      logic [3:0]  left;
+      logic [SENDING-1:0] left;
       logic [14:0] cursor_next;
       logic [9:0]  done_last;
       done_count = 2'(done_valid[0] && done_lane[0] == 3'(lane)) + 2'(done_valid[1] && done_lane[1] == 3'(lane));
-      left = outstanding[lane] + 4'(pop[lane] && !sched_drop) - 4'(done_count);
+      left = outstanding[lane] + SENDING'(pop[lane] && !sched_drop) - SENDING'(done_count);
       cursor_next = pop[lane] ? finish : cursor[lane];
       done_last = (done_valid[1] && done_lane[1] == 3'(lane)) ? done_row[1] : done_row[0];
       if (rst) begin
@@ -620,7 +621,7 @@ module llx_txbuf_desc
         free_rows[lane] <= '0;
       end else begin
         outstanding[lane] <= left;
-        if (left == 4'd0) begin
+        if (left == '0) begin
           free_rows[lane] <= cursor_next[14:5];
         end else if (done_count != 2'd0) begin
           free_rows[lane] <= done_last;

@@ -46,7 +46,12 @@ RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3
 LONG_1 := +lanes=1 +length_min=1029 +length_max=1029 +region_rows=128
 SHORT_8 := +lanes=8 +length_min=5 +length_max=7 +fc=10
 LONG_4 := +lanes=4 +length_min=1029 +length_max=1029 +region_rows=64 +sync=41
-SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET
+# One lane that keeps the send queue full, so that sixteen of its packets wait there at once: with
+# beats requested three cycles in five, and with 200 rows and entries at a beat every cycle.
+SEND_FULL := +lanes=1 +length_min=5 +length_max=50 +request_mode=1
+SEND_FULL_200 := +lanes=1 +region_rows=200 +desc_size=200 +length_min=42 +length_max=50
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET \
+	SEND_FULL SEND_FULL_200
 
 .PHONY: test build model faults lint walk-proof $(SCENARIOS)
 
