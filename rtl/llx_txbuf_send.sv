@@ -52,27 +52,28 @@ module llx_txbuf_send
 
   // REGION ENDS
   // The last two rows of each region are kept in registers, so that a row step of the walk is
-  // a compare with a flip-flop. The regions are static during traffic.
-  logic [LANES-1:0][8:0] region_last;
-  logic [LANES-1:0][8:0] region_before_last;
+  // a compare with a flip-flop. The regions are static during traffic. A region may run past
+  // row 255 and go on at row 0, so the ends are kept modulo 256, as the write row is.
+  logic [LANES-1:0][7:0] region_last;
+  logic [LANES-1:0][7:0] region_before_last;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      region_last[lane] <= 9'(cfg_region_base[lane]) + cfg_region_rows[lane] - 9'd1;
-      region_before_last[lane] <= 9'(cfg_region_base[lane]) + cfg_region_rows[lane] - 9'd2;
+      region_last[lane] <= cfg_region_base[lane] + 8'(cfg_region_rows[lane] - 9'd1);
+      region_before_last[lane] <= cfg_region_base[lane] + 8'(cfg_region_rows[lane] - 9'd2);
     end
   end
 
   function automatic logic [7:0] row_after(input logic [7:0] row, input logic [2:0] lane);
-    return (9'(row) == region_last[lane]) ? cfg_region_base[lane] : row + 8'd1;
+    return (row == region_last[lane]) ? cfg_region_base[lane] : row + 8'd1;
   endfunction
 
   // Two rows on, with both compares made at once.
   function automatic logic [7:0] row_after_two(input logic [7:0] row, input logic [2:0] lane);
-    if (9'(row) == region_last[lane]) begin
+    if (row == region_last[lane]) begin
       return (cfg_region_rows[lane] == 9'd1) ? cfg_region_base[lane] : cfg_region_base[lane] + 8'd1;
     end
-    return (9'(row) == region_before_last[lane]) ? cfg_region_base[lane] : row + 8'd2;
+    return (row == region_before_last[lane]) ? cfg_region_base[lane] : row + 8'd2;
   endfunction
 
   // Macro of a quarter, counted from the first row of its packet.

@@ -50,8 +50,13 @@ LONG_4 := +lanes=4 +length_min=1029 +length_max=1029 +region_rows=64 +sync=41
 # beats requested three cycles in five, and with 200 rows and entries at a beat every cycle.
 SEND_FULL := +lanes=1 +length_min=5 +length_max=50 +request_mode=1
 SEND_FULL_200 := +lanes=1 +region_rows=200 +desc_size=200 +length_min=42 +length_max=50
+# Regions that run past row 255 and entry 255 and go on at 0: lane 0 of 24 rows from row 240, and one
+# lane of 256 rows from row 100.
+REGION_WRAP := +lanes=8 +region_rows=24 +region_start=240 +desc_size=24 +desc_start=240 +length_min=5 +length_max=250
+REGION_256 := +lanes=1 +region_rows=256 +region_start=100 +desc_size=256 +desc_start=100 +length_min=5 +length_max=300 \
+	+request_mode=1
 SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET \
-	SEND_FULL SEND_FULL_200
+	SEND_FULL SEND_FULL_200 REGION_WRAP REGION_256
 
 .PHONY: test build model faults lint walk-proof $(SCENARIOS)
 

@@ -20,6 +20,8 @@ module tb_txbuf;
   int fc_percent = 0;  // beats that begin with flow control packets
   int region_rows = 32;
   int desc_size = 32;
+  int region_start = 0;  // first row of lane 0, the other lanes following it round the buffer
+  int desc_start = 0;  // first descriptor entry of lane 0
   int idle_percent = 0;  // generator transfers left out at random
   int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready, 3 takes past the window once
   int trace = 0;  // cycles to trace, up to this one
@@ -652,6 +654,8 @@ module tb_txbuf;
     void'($value$plusargs("fc=%d", fc_percent));
     void'($value$plusargs("region_rows=%d", region_rows));
     void'($value$plusargs("desc_size=%d", desc_size));
+    void'($value$plusargs("region_start=%d", region_start));
+    void'($value$plusargs("desc_start=%d", desc_start));
     void'($value$plusargs("idle=%d", idle_percent));
     void'($value$plusargs("fault=%d", fault));
     void'($value$plusargs("trace=%d", trace));
@@ -668,9 +672,9 @@ module tb_txbuf;
     void'($urandom(seed));
 
     for (int lane = 0; lane < LANES; lane++) begin
-      cfg_region_base[lane] = 8'(lane * region_rows);
+      cfg_region_base[lane] = 8'(region_start + lane * region_rows);
       cfg_region_rows[lane] = 9'(region_rows);
-      cfg_desc_base[lane] = 8'(lane * desc_size);
+      cfg_desc_base[lane] = 8'(desc_start + lane * desc_size);
       cfg_desc_size[lane] = 9'(desc_size);
     end
 
