@@ -115,6 +115,7 @@ module llx_port
   logic [LANES-1:0][8:0]    cfg_rx_desc_size;
   logic [LANES-1:0][7:0]    cfg_tx_desc_base;
   logic [LANES-1:0][8:0]    cfg_tx_desc_size;
+  logic [LANES-1:0]         cfg_tx_region_written;
   logic [31:0]              cfg_cap_control;
   logic                     cap_clear;
   logic [63:0]              timestamp;
@@ -170,6 +171,7 @@ module llx_port
     .cfg_rx_desc_size    (cfg_rx_desc_size),
     .cfg_tx_desc_base    (cfg_tx_desc_base),
     .cfg_tx_desc_size    (cfg_tx_desc_size),
+    .cfg_tx_region_written (cfg_tx_region_written),
     .cfg_cap_control     (cfg_cap_control),
     .cap_clear           (cap_clear),
     .script_prog_write   (script_prog_write),

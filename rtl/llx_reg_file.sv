@@ -32,6 +32,7 @@ module llx_reg_file
   output logic [LANES-1:0][8:0]    cfg_rx_desc_size,
   output logic [LANES-1:0][7:0]    cfg_tx_desc_base,
   output logic [LANES-1:0][8:0]    cfg_tx_desc_size,
+  output logic [LANES-1:0]         tx_region_written,
   output logic [31:0]              cfg_cap_control,
   output logic                     cap_clear,
 
@@ -450,6 +451,20 @@ module llx_reg_file
       if (control_write) begin
         script_start[engine] <= access_wdata[0];
         script_stop[engine] <= ~access_wdata[0];
+      end
+    end
+  end
+
+  // TRANSMIT REGIONS WRITTEN
+  // A lane's flag is set in the quarter cycle in which its new TX_REGION or TX_DESC_REGION shows,
+  // so that the transmit buffer starts the lane empty in the new regions.
+  always_ff @(posedge quarter_clock) begin
+    for (int v = 0; v < LANES; v++) begin
+      if (quarter_reset) begin
+        tx_region_written[v] <= 1'b0;
+      end else begin
+        tx_region_written[v] <= write_now && (access_addr[15:5] == 11'h002 || access_addr[15:5] == 11'h004)
+                                && lane == 3'(v);
       end
     end
   end

@@ -33,6 +33,7 @@ module llx_regs
   output logic [LANES-1:0][8:0]    cfg_rx_desc_size,
   output logic [LANES-1:0][7:0]    cfg_tx_desc_base,
   output logic [LANES-1:0][8:0]    cfg_tx_desc_size,
+  output logic [LANES-1:0]         cfg_tx_region_written,
   output logic [31:0]              cfg_cap_control,
   output logic                     cap_clear,
 
@@ -73,6 +74,7 @@ module llx_regs
   logic [LANES-1:0][8:0] tx_region_rows;
   logic [LANES-1:0][7:0] tx_desc_base;
   logic [LANES-1:0][8:0] tx_desc_size;
+  logic [LANES-1:0]      tx_region_written;
   logic [31:0]           cap_control;
 
   // FRONT END
@@ -122,6 +124,7 @@ module llx_regs
     .cfg_rx_desc_size    (cfg_rx_desc_size),
     .cfg_tx_desc_base    (tx_desc_base),
     .cfg_tx_desc_size    (tx_desc_size),
+    .tx_region_written   (tx_region_written),
     .cfg_cap_control     (cap_control),
     .cap_clear           (cap_clear),
     .script_prog_write   (script_prog_write),
@@ -150,6 +153,7 @@ module llx_regs
     cfg_tx_region_rows <= tx_region_rows;
     cfg_tx_desc_base <= tx_desc_base;
     cfg_tx_desc_size <= tx_desc_size;
+    cfg_tx_region_written <= tx_region_written;
     cfg_cap_control <= cap_control;
   end
 

@@ -103,6 +103,15 @@ task automatic test_registers();
   expect_reg(REG_CAP_CONTROL, capture);
   check_config_outputs(control, refresh, max_bytes, flush, regions, capture);
 
+  // A lane's transmit flag rises once for each write of its TX_REGION and TX_DESC_REGION, and the
+  // last rise shows both new regions.
+  for (int v = 0; v < LANES; v++) begin
+    check(tx_region_flags[v] == 2, $sformatf("lane %0d transmit region flag rose %0d times, expected 2", v,
+                                             tx_region_flags[v]));
+    check(tx_region_at_flag[v] == regions[1][v][16:0] && tx_desc_at_flag[v] == regions[3][v][16:0],
+          $sformatf("lane %0d transmit regions at the flag", v));
+  end
+
   // LIMITS
   write_reg(REG_FC_REFRESH_CYCLES, 32'd63, 1'b1);
   write_reg(REG_RX_REGION, 32'h0000_0005, 1'b1);
@@ -115,6 +124,9 @@ task automatic test_registers();
   expect_reg(REG_FC_REFRESH_CYCLES, 32'd64);
   expect_reg(REG_RX_REGION, 32'h0001_0003);
   check(cfg_rx_region_rows[0] == 9'd256 && cfg_rx_region_base[0] == 8'd3, "256-row region");
+  for (int v = 0; v < LANES; v++) begin
+    check(tx_region_flags[v] == 2, $sformatf("lane %0d transmit region flag rose on a refused or receive write", v));
+  end
 
   // ERRORS
   write_reg(REG_ID, 32'h1, 1'b1);

@@ -73,6 +73,7 @@ module tb_llx_ctrl;
   logic [LANES-1:0][8:0]       cfg_rx_desc_size;
   logic [LANES-1:0][7:0]       cfg_tx_desc_base;
   logic [LANES-1:0][8:0]       cfg_tx_desc_size;
+  logic [LANES-1:0]            cfg_tx_region_written;
   logic [31:0]                 cfg_cap_control;
   logic                        cap_clear;
   logic [63:0]                 timestamp;
@@ -148,6 +149,7 @@ module tb_llx_ctrl;
     .cfg_rx_desc_size    (cfg_rx_desc_size),
     .cfg_tx_desc_base    (cfg_tx_desc_base),
     .cfg_tx_desc_size    (cfg_tx_desc_size),
+    .cfg_tx_region_written (cfg_tx_region_written),
     .cfg_cap_control     (cfg_cap_control),
     .cap_clear           (cap_clear),
     .script_prog_write   (script_prog_write),
@@ -275,6 +277,24 @@ module tb_llx_ctrl;
     read_reg(addr, data);
     check(data == value, $sformatf("read %h: %h, expected %h", addr, data, value));
   endtask
+
+  // TRANSMIT REGION FLAGS
+  // Each rise of a lane's flag is counted, with the regions that the link side shows at it.
+  int               tx_region_flags [LANES];
+  logic [LANES-1:0] tx_region_flag_before = '0;
+  logic [LANES-1:0][16:0] tx_region_at_flag;
+  logic [LANES-1:0][16:0] tx_desc_at_flag;
+
+  always @(posedge link_clock) begin
+    for (int v = 0; v < LANES; v++) begin
+      if (cfg_tx_region_written[v] === 1'b1 && tx_region_flag_before[v] !== 1'b1) begin
+        tx_region_flags[v]++;
+        tx_region_at_flag[v] = {cfg_tx_region_rows[v], cfg_tx_region_base[v]};
+        tx_desc_at_flag[v] = {cfg_tx_desc_size[v], cfg_tx_desc_base[v]};
+      end
+    end
+    tx_region_flag_before <= cfg_tx_region_written;
+  end
 
   // LINK-CYCLE COUNT
   // The count since reset that TIMESTAMP_LOW, script entries and capture stamps refer to: 0 in the
