@@ -368,6 +368,7 @@ module llx_port
     .cfg_region_rows   (cfg_tx_region_rows),
     .cfg_desc_base     (cfg_tx_desc_base),
     .cfg_desc_size     (cfg_tx_desc_size),
+    .cfg_region_written (cfg_tx_region_written),
     .in_valid          (gen_stream_valid),
     .in_word_valid     (gen_stream_word_valid),
     .in_lane           (gen_stream_lane),

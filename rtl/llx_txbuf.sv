@@ -14,6 +14,7 @@ module llx_txbuf
   input  logic [LANES-1:0][8:0]   cfg_region_rows,
   input  logic [LANES-1:0][7:0]   cfg_desc_base,
   input  logic [LANES-1:0][8:0]   cfg_desc_size,
+  input  logic [LANES-1:0]        cfg_region_written,  // either region of the lane written
 
   // GENERATOR TRANSFERS, ON THE HALF CLOCK
   input  logic                    in_valid,
@@ -64,7 +65,7 @@ module llx_txbuf
 
   always_ff @(posedge link_clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (link_reset) begin
+      if (link_reset || cfg_region_written[lane]) begin
         write_offset[lane] <= '0;
         written_rows[lane] <= '0;
       end else if (word_write && in_lane == 3'(lane)) begin
@@ -103,6 +104,7 @@ module llx_txbuf
     .cfg_desc_size      (cfg_desc_size),
     .cfg_region_base    (cfg_region_base),
     .cfg_region_rows    (cfg_region_rows),
+    .region_written     (cfg_region_written),
     .group_push         (accept & |in_desc_valid),
     .group_valid        (in_desc_valid),
     .group_desc         (in_desc),

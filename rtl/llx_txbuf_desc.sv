@@ -9,6 +9,7 @@ module llx_txbuf_desc
   input  logic [LANES-1:0][8:0]   cfg_desc_size,
   input  logic [LANES-1:0][7:0]   cfg_region_base,
   input  logic [LANES-1:0][8:0]   cfg_region_rows,
+  input  logic [LANES-1:0]        region_written,  // starts the lane empty in its regions
 
   // DESCRIPTORS FROM THE GENERATOR
   input  logic                    group_push,
@@ -220,7 +221,7 @@ module llx_txbuf_desc
       logic two;
       one = (first_valid && first_lane == 3'(lane)) != (second_issue && second_lane == 3'(lane));
       two = first_valid && first_lane == 3'(lane) && second_issue && second_lane == 3'(lane);
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         entry_offset[lane] <= '0;
         entry_place[lane] <= cfg_desc_base[lane];
       end else if (two) begin
@@ -305,7 +306,7 @@ module llx_txbuf_desc
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         write_end[lane] <= '0;
         written_count[lane] <= '0;
       end else begin
@@ -405,7 +406,7 @@ module llx_txbuf_desc
     for (int lane = 0; lane < LANES; lane++) begin
       logic picked;
       picked = (pick_valid[0] && pick_lane[0] == 3'(lane)) || (pick_valid[1] && pick_lane[1] == 3'(lane));
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         fetch_offset[lane] <= '0;
         fetch_place[lane] <= cfg_desc_base[lane];
         fetched[lane] <= '0;
@@ -570,7 +571,7 @@ module llx_txbuf_desc
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         cursor[lane] <= '0;
         cursor_row[lane] <= '0;
         rest_valid[lane] <= 1'b0;
@@ -590,6 +591,8 @@ module llx_txbuf_desc
     end else if (sched_fire && !sched_drop) begin
       last_valid <= 1'b1;
     end else if (sched_fire && last_lane == sched_lane) begin
+      last_valid <= 1'b0;
+    end else if (region_written[last_lane]) begin
       last_valid <= 1'b0;
     end
   end
@@ -616,7 +619,7 @@ module llx_txbuf_desc
       left = outstanding[lane] + SENDING'(pop[lane] && !sched_drop) - SENDING'(done_count);
       cursor_next = pop[lane] ? finish : cursor[lane];
       done_last = (done_valid[1] && done_lane[1] == 3'(lane)) ? done_row[1] : done_row[0];
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         outstanding[lane] <= '0;
         free_rows[lane] <= '0;
       end else begin

@@ -55,8 +55,13 @@ SEND_FULL_200 := +lanes=1 +region_rows=200 +desc_size=200 +length_min=42 +length
 REGION_WRAP := +lanes=8 +region_rows=24 +region_start=240 +desc_size=24 +desc_start=240 +length_min=5 +length_max=250
 REGION_256 := +lanes=1 +region_rows=256 +region_start=100 +desc_size=256 +desc_start=100 +length_min=5 +length_max=300 \
 	+request_mode=1
+# Every lane drains, and then its regions are written to 10 rows and 4 entries (5 on odd lanes), and
+# in REWRITE_MOVE to 12 rows and 6 entries (7) that start 20 rows and entries further on.
+REWRITE := +lanes=8 +length_min=5 +length_max=160 +rewrite_at=5000 +cycles=30000
+REWRITE_MOVE := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +drop=3 +rewrite_at=5000 +rewrite_rows=12 \
+	+rewrite_desc=6 +rewrite_shift=20 +cycles=30000
 SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET \
-	SEND_FULL SEND_FULL_200 REGION_WRAP REGION_256
+	SEND_FULL SEND_FULL_200 REGION_WRAP REGION_256 REWRITE REWRITE_MOVE
 
 .PHONY: test build model faults lint walk-proof $(SCENARIOS)
 

@@ -22,6 +22,10 @@ module tb_txbuf;
   int desc_size = 32;
   int region_start = 0;  // first row of lane 0, the other lanes following it round the buffer
   int desc_start = 0;  // first descriptor entry of lane 0
+  int rewrite_at = 0;  // link cycle from which the lanes drain before their regions are written, 0 for none
+  int rewrite_rows = 10;  // rows of every region after the write
+  int rewrite_desc = 4;  // entries of every descriptor region after the write, one more on odd lanes
+  int rewrite_shift = 0;  // rows and entries by which every region moves in the write
   int idle_percent = 0;  // generator transfers left out at random
   int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready, 3 takes past the window once
   int trace = 0;  // cycles to trace, up to this one
@@ -36,6 +40,7 @@ module tb_txbuf;
   int sync_period = 0;  // link cycles between divider syncs, 0 for none
   int sync_hold = 1;  // link cycles of each sync
   bit in_reset = 1'b0;  // from a reset in mid-traffic to its release
+  bit draining = 1'b0;  // no new packet is created, and each lane's last word is padded
   bit fault_taken = 1'b0;
 
   // CLOCKS AND RESETS
@@ -84,6 +89,7 @@ module tb_txbuf;
   logic [LANES-1:0][8:0]   cfg_region_rows;
   logic [LANES-1:0][7:0]   cfg_desc_base;
   logic [LANES-1:0][8:0]   cfg_desc_size;
+  logic [LANES-1:0]        cfg_region_written = '0;
   logic [LANES-1:0]        pkt_ready;
   logic [LANES-1:0][10:0]  pkt_granules;
   logic [LANES-1:0]        pkt_next_ready;
@@ -128,6 +134,7 @@ module tb_txbuf;
     .cfg_region_rows (cfg_region_rows),
     .cfg_desc_base   (cfg_desc_base),
     .cfg_desc_size   (cfg_desc_size),
+    .cfg_region_written (cfg_region_written),
     .in_valid        (stream_valid),
     .in_word_valid   (stream_word_valid),
     .in_lane         (stream_lane),
@@ -252,10 +259,10 @@ module tb_txbuf;
       for (int i = 0; i < lanes_used; i++) begin
         int lane;
         lane = (word_turn + i) % lanes_used;
-        while (lane_fill[lane].size() < 64) begin
+        while (!draining && lane_fill[lane].size() < 64) begin
           create_packet(lane);
         end
-        if (word_lane < 0 && ready[lane] && complete_packets(lane) - desc_sent[lane] <= 3) begin
+        if (word_lane < 0 && ready[lane] && lane_fill[lane].size() >= 32 && complete_packets(lane) - desc_sent[lane] <= 3) begin
           word_lane = lane;
         end
       end
@@ -638,6 +645,18 @@ module tb_txbuf;
     trailing = 0;
   endtask
 
+  int rewrites = 0;
+  int checked_before = 0;  // packets checked up to the write
+
+  function automatic bit drained();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_fill[lane].size() != 0 || desc_sent[lane] != created[lane] || scheduled[lane] != created[lane]) begin
+        return 0;
+      end
+    end
+    return stream_head == stream_lane_of.size();
+  endfunction
+
   // RUN
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -656,6 +675,10 @@ module tb_txbuf;
     void'($value$plusargs("desc_size=%d", desc_size));
     void'($value$plusargs("region_start=%d", region_start));
     void'($value$plusargs("desc_start=%d", desc_start));
+    void'($value$plusargs("rewrite_at=%d", rewrite_at));
+    void'($value$plusargs("rewrite_rows=%d", rewrite_rows));
+    void'($value$plusargs("rewrite_desc=%d", rewrite_desc));
+    void'($value$plusargs("rewrite_shift=%d", rewrite_shift));
     void'($value$plusargs("idle=%d", idle_percent));
     void'($value$plusargs("fault=%d", fault));
     void'($value$plusargs("trace=%d", trace));
@@ -708,6 +731,40 @@ module tb_txbuf;
       end
     join_none
 
+    // REGIONS WRITTEN AFTER TRAFFIC
+    // Every lane is drained, with its last word padded, and then gets smaller regions, moved on by
+    // rewrite_shift. The generator starts each lane again from an empty region.
+    fork
+      if (rewrite_at > 0) begin
+        wait (cycle == rewrite_at);
+        @(negedge clk_link);
+        draining = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (lane_fill[lane].size() % 32 != 0) begin
+            lane_fill[lane].push_back(32'hDEAD_0000 | 32'(lane_position[lane]));
+            lane_position[lane]++;
+          end
+        end
+        while (!drained()) begin
+          @(posedge clk_link);
+        end
+        repeat (50) @(negedge clk_link);
+        for (int lane = 0; lane < LANES; lane++) begin
+          cfg_region_base[lane] = cfg_region_base[lane] + 8'(rewrite_shift);
+          cfg_desc_base[lane] = cfg_desc_base[lane] + 8'(rewrite_shift);
+          cfg_region_rows[lane] = 9'(rewrite_rows);
+          cfg_desc_size[lane] = 9'(rewrite_desc + lane % 2);
+        end
+        cfg_region_written = '1;
+        repeat (4) @(negedge clk_link);
+        cfg_region_written = '0;
+        checked_before = checked_packets;
+        clear_state();
+        draining = 1'b0;
+        rewrites++;
+      end
+    join_none
+
     repeat (cycles) @(posedge clk_link);
     @(negedge clk_link);
 
@@ -736,6 +793,13 @@ module tb_txbuf;
     if (reset_at > 0 && resets == 0) begin
       $display("ERROR: the reset in mid-traffic did not happen");
       errors++;
+    end
+    if (rewrite_at > 0) begin
+      $display("FIGURE rewrites %0d, packets checked after it %0d", rewrites, checked_packets - checked_before);
+      if (rewrites == 0 || checked_packets - checked_before < 100) begin
+        $display("ERROR: the regions were not written, or too few packets followed");
+        errors++;
+      end
     end
     if (errors != 0 || checked_packets == 0) begin
       $fatal(1, "FAIL: %0d errors, %0d packets checked", errors, checked_packets);
