@@ -9,6 +9,7 @@ module llx_txbuf_desc
   input  logic [LANES-1:0][8:0]   cfg_desc_size,
   input  logic [LANES-1:0][7:0]   cfg_region_base,
   input  logic [LANES-1:0][8:0]   cfg_region_rows,
+  input  logic [LANES-1:0]        region_written,  // starts the lane empty in its regions
 
   // DESCRIPTORS FROM THE GENERATOR
   input  logic                    group_push,
@@ -50,6 +51,7 @@ module llx_txbuf_desc
 );
 
   localparam int GROUP_INDEX = $clog2(GROUP_DEPTH);
+  localparam int SENDING = $clog2(SEND_DEPTH + 1);  // width of a lane's count in the send queue
 
   // Entry p is held in file p[0] ^ p[5], row p[7:1]. Lanes whose regions start 32 entries
   // apart, and take descriptors in step, so write to both files.
@@ -219,7 +221,7 @@ module llx_txbuf_desc
       logic two;
       one = (first_valid && first_lane == 3'(lane)) != (second_issue && second_lane == 3'(lane));
       two = first_valid && first_lane == 3'(lane) && second_issue && second_lane == 3'(lane);
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         entry_offset[lane] <= '0;
         entry_place[lane] <= cfg_desc_base[lane];
       end else if (two) begin
@@ -304,7 +306,7 @@ module llx_txbuf_desc
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         write_end[lane] <= '0;
         written_count[lane] <= '0;
       end else begin
@@ -404,7 +406,7 @@ module llx_txbuf_desc
     for (int lane = 0; lane < LANES; lane++) begin
       logic picked;
       picked = (pick_valid[0] && pick_lane[0] == 3'(lane)) || (pick_valid[1] && pick_lane[1] == 3'(lane));
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         fetch_offset[lane] <= '0;
         fetch_place[lane] <= cfg_desc_base[lane];
         fetched[lane] <= '0;
@@ -569,7 +571,7 @@ module llx_txbuf_desc
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         cursor[lane] <= '0;
         cursor_row[lane] <= '0;
         rest_valid[lane] <= 1'b0;
@@ -590,6 +592,8 @@ module llx_txbuf_desc
       last_valid <= 1'b1;
     end else if (sched_fire && last_lane == sched_lane) begin
       last_valid <= 1'b0;
+    end else if (region_written[last_lane]) begin
+      last_valid <= 1'b0;
     end
   end
 
@@ -603,24 +607,24 @@ module llx_txbuf_desc
   // Rows are given back as packets are taken. A lane with no packet left in the send queue
   // gives back everything before its cursor, which covers the packets dropped behind the last
   // one taken.
-  logic [LANES-1:0][3:0] outstanding;
+  logic [LANES-1:0][SENDING-1:0] outstanding;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0]  done_count;
-      logic [3:0]  left;
+      logic [SENDING-1:0] left;
       logic [14:0] cursor_next;
       logic [9:0]  done_last;
       done_count = 2'(done_valid[0] && done_lane[0] == 3'(lane)) + 2'(done_valid[1] && done_lane[1] == 3'(lane));
-      left = outstanding[lane] + 4'(pop[lane] && !sched_drop) - 4'(done_count);
+      left = outstanding[lane] + SENDING'(pop[lane] && !sched_drop) - SENDING'(done_count);
       cursor_next = pop[lane] ? finish : cursor[lane];
       done_last = (done_valid[1] && done_lane[1] == 3'(lane)) ? done_row[1] : done_row[0];
-      if (rst) begin
+      if (rst || region_written[lane]) begin
         outstanding[lane] <= '0;
         free_rows[lane] <= '0;
       end else begin
         outstanding[lane] <= left;
-        if (left == 4'd0) begin
+        if (left == '0) begin
           free_rows[lane] <= cursor_next[14:5];
         end else if (done_count != 2'd0) begin
           free_rows[lane] <= done_last;
