@@ -170,7 +170,8 @@ model:
 	MODEL_BUILD=build/model sh model/murphi/check.sh
 
 # Four-state reset check: no control output is unknown once the resets end, with the sync pulsed in reset
-# as integration does; without the sync it must fail.
+# as integration does; without the sync it must fail. The second bench holds the handshake outputs at 0
+# from each reset's assertion on, power-up included.
 RESET_BUILD := build/reset
 reset-check:
 	@mkdir -p $(RESET_BUILD)
@@ -179,6 +180,10 @@ reset-check:
 	$(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb > $(RESET_BUILD)/run.log 2>&1 || { tail -20 $(RESET_BUILD)/run.log; exit 1; }
 	@grep "RESET CHECK PASS" $(RESET_BUILD)/run.log
 	@python3 scripts/expect_failure.py --says "reset check" $(SIM4) -f $(RESET_BUILD)/files.f --top llx_reset_tb +no_sync
+	@cat $(FILE_LIST) > $(RESET_BUILD)/ports.f
+	@ls rtl/macros/*.sv tests/models/kit_cells.sv tests/reset/llx_reset_ports_tb.sv >> $(RESET_BUILD)/ports.f
+	$(SIM4) -f $(RESET_BUILD)/ports.f --top llx_reset_ports_tb > $(RESET_BUILD)/ports.log 2>&1 || { tail -20 $(RESET_BUILD)/ports.log; exit 1; }
+	@grep "RESET PORTS PASS" $(RESET_BUILD)/ports.log
 
 # EQUIVALENCE
 # The routed netlist, and for a quicker look the synthesized one, against the
