@@ -20,15 +20,21 @@ module llx_ana_if (
 
   // The boundary registers take a new transfer when empty or when the analyzer takes theirs,
   // so ana_ready reaches their load enable and the ready of the stage behind them.
-  assign in_ready = ~ana_valid | ana_ready;
+  logic held_valid;
+
+  assign in_ready = ~held_valid | ana_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ana_valid <= 1'b0;
+      held_valid <= 1'b0;
     end else if (in_ready) begin
-      ana_valid <= in_valid;
+      held_valid <= in_valid;
     end
   end
+
+  // The port valid drops with the reset's assertion, not at the next half edge, so that no
+  // transfer completes while the port is in reset.
+  assign ana_valid = held_valid & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

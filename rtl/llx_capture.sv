@@ -104,6 +104,7 @@ module llx_capture
   logic       request_0;
   logic       request_1;
   logic       request_2;
+  logic       read_valid;
   logic       quarter_tick;
   logic [8:0] address_0;
   logic [8:0] address_1;
@@ -114,16 +115,19 @@ module llx_capture
       request_0 <= 1'b0;
       request_1 <= 1'b0;
       request_2 <= 1'b0;
-      cap_valid <= 1'b0;
+      read_valid <= 1'b0;
       quarter_tick <= 1'b0;
     end else begin
       request_0 <= cap_req;
       request_1 <= request_0;
       request_2 <= request_1;
-      cap_valid <= request_2;
+      read_valid <= request_2;
       quarter_tick <= ~quarter_tick;
     end
   end
+
+  // The port valid drops with the reset's assertion, not at the next quarter edge.
+  assign cap_valid = read_valid & ~quarter_reset;
 
   always_ff @(posedge quarter_clock) begin
     address_0 <= cap_addr;

@@ -31,20 +31,25 @@ module llx_gen_if
   logic [1023:0]  port_data;
   logic [3:0]     port_desc_valid;
   logic [63:0]    port_desc;
+  logic [LANES-1:0] port_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
       port_word_valid <= 1'b0;
       port_desc_valid <= '0;
-      gen_ready <= '0;
+      port_ready <= '0;
     end else begin
       port_valid <= gen_valid;
       port_word_valid <= gen_valid & gen_word_valid;
       port_desc_valid <= gen_desc_valid & {4{gen_valid}};
-      gen_ready <= lane_room;
+      port_ready <= lane_room;
     end
   end
+
+  // The readies drop with the reset's assertion, not at the next half edge, so that no transfer
+  // completes while the port is in reset.
+  assign gen_ready = port_ready & ~{LANES{rst}};
 
   always_ff @(posedge clk) begin
     port_lane <= gen_lane;

@@ -36,6 +36,7 @@ module llx_reg_port #(
   logic   armed;
   logic   answer_seen;
   logic   down_seen;
+  logic   host_ack;
 
   // SYNCHRONIZERS
   llx_sync #(.STAGES(SYNC_STAGES)) u_sync_answer (
@@ -80,7 +81,7 @@ module llx_reg_port #(
       state <= IDLE;
       request <= 1'b0;
       armed <= 1'b0;
-      reg_ack <= 1'b0;
+      host_ack <= 1'b0;
       reg_error <= 1'b0;
     end else begin
       if (!host_req) begin
@@ -90,7 +91,7 @@ module llx_reg_port #(
       case (state)
         IDLE: begin
           if (host_req && (!armed || down_seen)) begin
-            reg_ack <= 1'b1;
+            host_ack <= 1'b1;
             reg_error <= 1'b1;
             state <= DONE;
           end else if (host_req && !answer_seen) begin
@@ -102,12 +103,12 @@ module llx_reg_port #(
         WAIT: begin
           if (down_seen) begin
             request <= 1'b0;
-            reg_ack <= 1'b1;
+            host_ack <= 1'b1;
             reg_error <= 1'b1;
             state <= DONE;
           end else if (answer_seen) begin
             request <= 1'b0;
-            reg_ack <= 1'b1;
+            host_ack <= 1'b1;
             reg_error <= answer_error;
             state <= DONE;
           end
@@ -115,13 +116,17 @@ module llx_reg_port #(
 
         default: begin
           if (!host_req) begin
-            reg_ack <= 1'b0;
+            host_ack <= 1'b0;
             state <= IDLE;
           end
         end
       endcase
     end
   end
+
+  // The acknowledge drops with the reset's assertion. A reset pulse shorter than a clk_reg period
+  // would otherwise leave it high after the reset has ended.
+  assign reg_ack = host_ack & ~reg_reset;
 
   // READ DATA
   // Sampled only once the synchronized answer is high, when the quarter side holds it stable.

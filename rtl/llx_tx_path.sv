@@ -472,14 +472,15 @@ module llx_tx_path
   assign cap_data = ~cap_beat_n[511:0];
 
   // PORT REGISTERS
+  logic         port_valid;
   logic [511:0] port_data;
   logic [63:0]  port_ctrl_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pcs_tx_valid <= 1'b0;
+      port_valid <= 1'b0;
     end else begin
-      pcs_tx_valid <= cap_valid;
+      port_valid <= cap_valid;
     end
   end
 
@@ -492,6 +493,9 @@ module llx_tx_path
     end
   end
 
+  // The valid drops with the reset's assertion, not at the next link edge, so that the PCS sees
+  // no beat while the path is in reset.
+  assign pcs_tx_valid = port_valid & ~rst;
   assign pcs_tx_data = port_data;
   assign pcs_tx_ctrl = ~port_ctrl_n;
 
