@@ -13,6 +13,7 @@ module llx_clocks (
   output logic       quarter_clock,
   output logic       reg_clock,
   output logic       link_reset,
+  output logic       link_port_reset,
   output logic       half_reset,
   output logic       quarter_reset,
   output logic       reg_reset,
@@ -91,32 +92,36 @@ module llx_clocks (
   assign link_phase = phase;
 
   // RESET SYNCHRONIZERS
-  llx_reset_sync u_reset_link (
-    .clk       (link_clock),
-    .reset_n   (rst_link_n),
-    .scan_mode (scan_mode),
-    .reset     (link_reset)
+  llx_reset_sync #(.PORT_COPY(1'b1)) u_reset_link (
+    .clk        (link_clock),
+    .reset_n    (rst_link_n),
+    .scan_mode  (scan_mode),
+    .reset      (link_reset),
+    .port_reset (link_port_reset)
   );
 
   llx_reset_sync u_reset_half (
-    .clk       (half_clock),
-    .reset_n   (rst_link_n),
-    .scan_mode (scan_mode),
-    .reset     (half_reset)
+    .clk        (half_clock),
+    .reset_n    (rst_link_n),
+    .scan_mode  (scan_mode),
+    .reset      (half_reset),
+    .port_reset ()
   );
 
   llx_reset_sync u_reset_quarter (
-    .clk       (quarter_clock),
-    .reset_n   (rst_link_n),
-    .scan_mode (scan_mode),
-    .reset     (quarter_reset)
+    .clk        (quarter_clock),
+    .reset_n    (rst_link_n),
+    .scan_mode  (scan_mode),
+    .reset      (quarter_reset),
+    .port_reset ()
   );
 
   llx_reset_sync u_reset_reg (
-    .clk       (reg_clock),
-    .reset_n   (rst_reg_n),
-    .scan_mode (scan_mode),
-    .reset     (reg_reset)
+    .clk        (reg_clock),
+    .reset_n    (rst_reg_n),
+    .scan_mode  (scan_mode),
+    .reset      (reg_reset),
+    .port_reset ()
   );
 
 endmodule

@@ -72,30 +72,32 @@ module llx_port
   logic quarter_clock;
   logic reg_clock;
   logic link_reset;
+  logic link_port_reset;
   logic half_reset;
   logic quarter_reset;
   logic reg_reset;
   logic [1:0] link_phase;
 
   llx_clocks u_clocks (
-    .clk_link      (clk_link),
-    .clk_reg       (clk_reg),
-    .scan_clk      (scan_clk),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .rst_link_n    (rst_link_n),
-    .rst_reg_n     (rst_reg_n),
-    .div_sync      (div_sync),
-    .link_clock    (link_clock),
-    .half_clock    (half_clock),
-    .quarter_clock (quarter_clock),
-    .reg_clock     (reg_clock),
-    .link_reset    (link_reset),
-    .half_reset    (half_reset),
-    .quarter_reset (quarter_reset),
-    .reg_reset     (reg_reset),
-    .link_phase    (link_phase),
-    .div_phase     (div_phase)
+    .clk_link        (clk_link),
+    .clk_reg         (clk_reg),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .rst_link_n      (rst_link_n),
+    .rst_reg_n       (rst_reg_n),
+    .div_sync        (div_sync),
+    .link_clock      (link_clock),
+    .half_clock      (half_clock),
+    .quarter_clock   (quarter_clock),
+    .reg_clock       (reg_clock),
+    .link_reset      (link_reset),
+    .link_port_reset (link_port_reset),
+    .half_reset      (half_reset),
+    .quarter_reset   (quarter_reset),
+    .reg_reset       (reg_reset),
+    .link_phase      (link_phase),
+    .div_phase       (div_phase)
   );
 
   // Scan chains are stitched in the layout.
@@ -473,6 +475,7 @@ module llx_port
   llx_tx_path #(.CRC_SLOTS(CRC_SLOTS)) u_tx (
     .clk              (link_clock),
     .rst              (link_reset),
+    .port_reset       (link_port_reset),
     .pcs_tx_req       (pcs_tx_req),
     .pcs_tx_valid     (pcs_tx_valid),
     .pcs_tx_data      (pcs_tx_data),

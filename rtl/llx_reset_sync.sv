@@ -1,25 +1,39 @@
 // Reset synchronizer: asserts at once, releases on the second clock edge.
-module llx_reset_sync (
+module llx_reset_sync #(
+  parameter bit PORT_COPY = 1'b0   // a separate stage for port_reset
+) (
   input  logic clk,
   input  logic reset_n,      // asynchronous, active low
   input  logic scan_mode,
-  output logic reset         // synchronous, active high
+  output logic reset,        // synchronous, active high
+  output logic port_reset    // the same, for the port outputs alone
 );
 
-  logic       release_n;
-  logic [1:0] stage;
+  localparam int STAGES = PORT_COPY ? 3 : 2;
+
+  logic              release_n;
+  logic [STAGES-1:0] stage;
 
   // Scan mode holds the reset inactive so that shift is never disturbed.
   assign release_n = reset_n | scan_mode;
 
   always_ff @(posedge clk or negedge release_n) begin
     if (!release_n) begin
-      stage <= 2'b00;
+      stage <= '0;
     end else begin
-      stage <= {stage[0], 1'b1};
+      stage[1:0] <= {stage[0], 1'b1};
+      if (PORT_COPY) stage[STAGES-1] <= stage[0];
     end
   end
 
   assign reset = ~stage[1] & ~scan_mode;
+
+  // Stage 2 is a copy of stage 1 that drives only the gates on the port outputs, so that the
+  // domain's reset tree is not on their path.
+  if (PORT_COPY) begin : g_port_copy
+    assign port_reset = ~stage[STAGES-1] & ~scan_mode;
+  end else begin : g_no_copy
+    assign port_reset = reset;
+  end
 
 endmodule

@@ -7,6 +7,7 @@ module llx_tx_path
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              port_reset,  // rst for the port valid alone
 
   // PCS TRANSMIT
   input  logic                              pcs_tx_req,
@@ -495,7 +496,7 @@ module llx_tx_path
 
   // The valid drops with the reset's assertion, not at the next link edge, so that the PCS sees
   // no beat while the path is in reset.
-  assign pcs_tx_valid = port_valid & ~rst;
+  assign pcs_tx_valid = port_valid & ~port_reset;
   assign pcs_tx_data = port_data;
   assign pcs_tx_ctrl = ~port_ctrl_n;
 

@@ -10,6 +10,7 @@ module tb_llx_tx_path;
   // DESIGN UNDER TEST
   logic                       clk;
   logic                       rst;
+  logic                       port_reset;
   logic                       pcs_tx_req;
   logic                       pcs_tx_valid;
   logic [511:0]               pcs_tx_data;
@@ -48,6 +49,8 @@ module tb_llx_tx_path;
   logic [511:0]               cap_data;
   logic [15:0]                cap_start;
   logic [3:0][3:0]            stat;
+
+  assign port_reset = rst;
 
   llx_tx_path #(.CRC_SLOTS(CRC_SLOTS)) dut (.*);
 
