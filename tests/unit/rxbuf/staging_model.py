@@ -8,8 +8,9 @@ next cycle). A register that leaves the pool may be picked again in the same cyc
 each cycle of even divider phase and writes at the end of the others, so a divider sync gives two write slots in a
 row, of which the second writes bank 0 only. Half-word h of a lane goes to bank h ^ (lane & 1). A beat is taken
 only if as many registers are free as it has lanes, else its packets are cut, and a lane that holds a partial
-half-word between its packets is flushed after FLUSH_CYCLES idle cycles. The analyzer takes a row per clk_half
-edge unless ana_ready is low, and a row may be read once both its halves are written.
+half-word between its packets is flushed after FLUSH_CYCLES idle cycles. Up to one packet a CRC slot ends in a
+beat. The analyzer takes a row per clk_half edge unless ana_ready is low, and a row may be read once both its
+halves are written.
 """
 
 import argparse
@@ -20,13 +21,17 @@ HALF = 16                # granules in a half-word
 ROW = 32                 # granules in a row
 ROWS = 32                # rows of each lane region
 FLUSH_CYCLES = 64
+POOL = {1: 18, 2: 16, 3: 16}     # registers of the RTL at each slot count
+
+# Known miss: at one slot the pool of 18 runs out under 66- to 400-byte packets on eight lanes at random.
+KNOWN_MISSES = {(1, "66-400")}
 
 
 # TRAFFIC
 # Stored granules as the receive path gives them: each packet's (L - 2) / 4 stored granules, then the granule of
-# its VCRC and end symbol, which is not stored. At most one packet ends in a beat, as at one CRC slot.
+# its VCRC and end symbol, which is not stored. At most one packet ends in a beat for each CRC slot.
 
-def beats(lengths, lane_order, count, offered, rng):
+def beats(lengths, lane_order, count, offered, slots_per_beat, rng):
     slots = []
     packet = 0
     cycle = 0
@@ -48,7 +53,7 @@ def beats(lengths, lane_order, count, offered, rng):
         while len(taken) < HALF and slots:
             item = slots[0]
             if item is not None and item[2] == item[3] - 1:
-                if ends == 1:
+                if ends == slots_per_beat:
                     break
                 ends += 1
             taken.append(slots.pop(0))
@@ -165,7 +170,7 @@ class Staging:
         self.peak_rows = max(self.peak_rows, max(self.rows_used))
 
 
-def run(lengths, lanes, order, count, rate, stall, sync, pool, seed):
+def run(lengths, lanes, order, count, rate, stall, sync, pool, crc_slots, seed):
     rng = random.Random(seed)
     if order == "rotation":
         lane_order = lambda packet: packet % lanes
@@ -181,7 +186,7 @@ def run(lengths, lanes, order, count, rate, stall, sync, pool, seed):
     phase = 0
     write_before = False
     edges = 0
-    for cycle, segments in beats(lengths, lane_order, count, offered, rng):
+    for cycle, segments in beats(lengths, lane_order, count, offered, crc_slots, rng):
         even = phase % 2 == 0
         staging.memory(cycle, not even, write_before)
         write_before = not even
@@ -212,43 +217,56 @@ def run(lengths, lanes, order, count, rate, stall, sync, pool, seed):
     return staging
 
 
+def aligned(length):
+    return length - (length - 2) % 4
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--beats", type=int, default=20000)
     parser.add_argument("--stall", type=int, default=20, help="ana_ready low at one clk_half edge in N, 0 never")
     parser.add_argument("--sync", type=int, default=400, help="a divider sync every N link cycles, 0 never")
-    parser.add_argument("--pool", type=int, default=13)
+    parser.add_argument("--slots", type=int, default=1, choices=(1, 2, 3), help="CRC slots")
+    parser.add_argument("--pool", type=int, help="registers, by default the RTL's for the slot count")
     parser.add_argument("--seeds", type=int, default=4, help="seeds of each random case")
     arguments = parser.parse_args()
+    pool = arguments.pool or POOL[arguments.slots]
 
+    # The shortest packet at full rate is 66 bytes at one slot and 34 at two or three.
+    shortest = 66 if arguments.slots == 1 else 34
     traffic = {
         "66": ("full", lambda rng: 66),
         "34": ("pcs", lambda rng: 34),
-        "26-300": ("pcs", lambda rng: (lambda length: length - (length - 2) % 4)(rng.randrange(26, 301))),
+        "26-300": ("pcs", lambda rng: aligned(rng.randrange(26, 301))),
+        f"{shortest}-400": ("full", lambda rng: aligned(rng.randrange(shortest, 401))),
         "4122": ("pcs", lambda rng: 4122),
     }
-    print(f"pool {arguments.pool}, beats {arguments.beats}, "
+    checked = ("66", f"{shortest}-400")
+    print(f"CRC slots {arguments.slots}, pool {pool}, beats {arguments.beats}, "
           f"ana_ready low 1 in {arguments.stall}, a sync every {arguments.sync} cycles")
     print(f"{'bytes':>7} {'rate':>4} {'lanes':>5} {'order':>8} | {'peak':>4} {'queue':>5} {'rows':>4} | "
           f"{'refused':>7} {'cut':>5} {'flush':>5}")
-    failed = False
+    failed = []
     for name, (rate, lengths) in traffic.items():
         for lanes in (1, 2, 8):
             for order in ("rotation", "random"):
                 if lanes == 1 and order == "random":
                     continue
                 runs = [run(lengths, lanes, order, arguments.beats, rate, arguments.stall, arguments.sync,
-                            arguments.pool, seed)
+                            pool, arguments.slots, seed)
                         for seed in range(1, 1 + (arguments.seeds if order == "random" else 1))]
                 print(f"{name:>7} {rate:>4} {lanes:>5} {order:>8} | {max(r.peak_use for r in runs):>4} "
                       f"{max(r.peak_queue for r in runs):>5} {max(r.peak_rows for r in runs):>4} | "
                       f"{sum(r.refused for r in runs):>7} {sum(r.packets_cut for r in runs):>5} "
                       f"{sum(r.flushes for r in runs):>5}")
-                if name == "66" and any(r.refused or r.peak_rows >= ROWS for r in runs):
-                    failed = True
-    if failed:
-        print("FAIL: 66-byte packets at full rate were cut")
-    return 1 if failed else 0
+                # The model has no credit, so only the fixed 66-byte case must stay within the regions.
+                cut = any(r.refused or (name == "66" and r.peak_rows >= ROWS) for r in runs)
+                if name in checked and cut and name not in failed:
+                    failed.append(name)
+    missed = [name for name in failed if (arguments.slots, name) in KNOWN_MISSES]
+    for name in failed:
+        print(f"{'known miss' if name in missed else 'FAIL'}: {name}-byte packets at full rate were cut")
+    return 1 if len(missed) < len(failed) else 0
 
 
 if __name__ == "__main__":

@@ -151,6 +151,9 @@ module tb_llx_rxbuf;
       17: begin lanes_used = 2; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       18: begin lanes_used = 8; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       19: begin lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
+      // Mixed lengths from the shortest full-rate packet up on random lanes, with the analyzer
+      // always ready: nothing may be cut, and the source never waits.
+      20: begin lanes_used = 8; random_lanes = 1; length_high = 400; stall_mode = 0; full_rate = 1; end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
