@@ -42,7 +42,7 @@ module llx_rxbuf
   localparam int SEGMENTS = CRC_SLOTS + 1;
   // A beat at two or three slots may bring four lanes, and each must find a free register on top
   // of the open and queued half-words, so those slot counts need the larger pool.
-  localparam int POOL = (CRC_SLOTS == 1) ? 18 : 24;        // half-word registers, open and waiting
+  localparam int POOL = 24;                                  // half-word registers, open and waiting
   localparam int PENDING = (CRC_SLOTS == 1) ? 8 : 16;      // packets awaiting their end record
   localparam int DESC_QUEUE = 8;                           // descriptors waiting per file
 

@@ -8,12 +8,9 @@ VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGN
 	-Wno-BLKSEQ -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module tb_llx_rxbuf
 SLOTS := 1 2 3
 SCENARIOS := $(shell seq 1 20)
-# Known miss: at one slot, 66- to 400-byte packets on eight lanes at random run the pool of 18
-# registers out, and some are cut. It is left out of test and runs by name.
-MISSES := run-1-20
-RUNS := $(filter-out $(MISSES),$(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%)))
+RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
-.PHONY: test lint model mutation mutation-flush misses $(SLOTS:%=lint-%) $(RUNS) $(MISSES)
+.PHONY: test lint model mutation mutation-flush $(SLOTS:%=lint-%) $(RUNS)
 
 test: lint $(RUNS)
 
@@ -37,8 +34,6 @@ $(SCENARIOS:%=run-$(1)-%): run-$(1)-%: $(BUILD)/obj$(1)/tb
 		test $$$$status -eq 0 && grep -q "^PASS scenario $$*$$$$" $(BUILD)/run$(1)-$$*.log
 endef
 $(foreach slots,$(SLOTS),$(eval $(call slot_runs,$(slots))))
-
-misses: $(MISSES)
 
 model:
 	python3 staging_model.py --slots 1

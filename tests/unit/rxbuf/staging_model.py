@@ -21,10 +21,9 @@ HALF = 16                # granules in a half-word
 ROW = 32                 # granules in a row
 ROWS = 32                # rows of each lane region
 FLUSH_CYCLES = 64
-POOL = {1: 18, 2: 24, 3: 24}     # registers of the RTL at each slot count
+POOL = {1: 24, 2: 24, 3: 24}     # registers of the RTL at each slot count
 
-# Known miss: at one slot the pool of 18 runs out under 66- to 400-byte packets on eight lanes at random.
-KNOWN_MISSES = {(1, "66-400")}
+KNOWN_MISSES = set()
 
 
 # TRAFFIC
