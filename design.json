@@ -105,6 +105,7 @@
       "+test=take",
       "+test=capture",
       "+test=receive",
+      "+test=credit_flush",
       "+test=mtu",
       "+test=backpressure"
     ]

@@ -3170,6 +3170,68 @@ module llx_port_tb;
     drain(1000);
   endtask
 
+  // RECEIVE CREDIT ACROSS FLUSHES
+  // The analyzer stays stalled while the device spends the credit of a small lane region on one-block
+  // packets that each come after a flush. Each packet waits 50 to 90 cycles and then for the lane's next
+  // flow control packet. The device sends against the largest FCCL of the lane since the region was set,
+  // not the latest one, because the link layer lets it use any FCCL that it was sent.
+  task automatic credit_flush_case(int rows);
+    int lengths[4] = '{46, 30, 58, 50};
+    rx_packet sent[$];
+    int granted;
+    int release_edge;
+    int next_edge;
+    int taken;
+
+    // Small region, stalled analyzer
+    set_refresh(64);
+    set_region(A_RX_REGION, 0, 0, rows);
+    set_region(A_RX_DESC_REGION, 0, 0, 8);
+    reg_write_ok(A_RX_FLUSH, 20);
+    cfg_flush = 20;
+    ana_mode = 2;
+    cycles(200);
+
+    // Four packets, each after a flush
+    granted = dut_fccl[0];
+    release_edge = edge_num + 600;
+    next_edge = edge_num;
+    foreach (lengths[k]) begin
+      rx_packet packet;
+      packet = rx_good(0, lengths[k], -1);
+      packet.ignore_credit = 1'b1;
+      sent.push_back(packet);
+      while (edge_num < next_edge || last_fc_edge[0] < next_edge || granted - dev_fctbs[0] < packet.blocks) begin
+        @(tick);
+        granted = max2(granted, dut_fccl[0]);
+        if (edge_num >= release_edge) ana_mode = 0;
+      end
+      dev_directed.push_back(packet);
+      while (dev_directed.size() > 0) begin
+        @(tick);
+        granted = max2(granted, dut_fccl[0]);
+        if (edge_num >= release_edge) ana_mode = 0;
+      end
+      next_edge = packet.start_edge + 50 + below(41);
+    end
+    while (edge_num < release_edge) @(tick);
+    ana_mode = 0;
+
+    // Analyzer released, every packet judged
+    taken = 0;
+    foreach (sent[k]) if (sent[k].start_edge < release_edge) taken++;
+    note($sformatf("lane 0 with %0d rows took %0d of 4 one-block packets with the analyzer stalled, FCCL up to %0d",
+                   rows, taken, granted));
+    drain(2000);
+  endtask
+
+  task automatic test_credit_flush();
+    watchdog_edges = 8000;
+    credit_flush_case(2);
+    relink(0);
+    credit_flush_case(1);
+  endtask
+
   // LANE AND ANALYZER BACK-PRESSURE
   task automatic test_backpressure();
     int seen_before[LANES];
@@ -3242,6 +3304,7 @@ module llx_port_tb;
       "take": test_take();
       "capture": test_capture();
       "receive": test_receive();
+      "credit_flush": test_credit_flush();
       "mtu": test_mtu();
       "backpressure": test_backpressure();
       default: fail($sformatf("unknown test %0s", test_name));
