@@ -106,6 +106,7 @@
       "+test=capture",
       "+test=receive",
       "+test=credit_flush",
+      "+test=region_move_rx",
       "+test=mtu",
       "+test=backpressure"
     ]

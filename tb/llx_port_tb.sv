@@ -3232,6 +3232,70 @@ module llx_port_tb;
     credit_flush_case(1);
   endtask
 
+  // REGIONS WRITTEN AFTER TRAFFIC
+  task automatic rx_packets(bit [7:0] lanes, int count);
+    traffic(lanes, 8'h00, short_length, max2(short_length, 258));
+    count += rx_stored_sent;
+    while (rx_stored_sent < count) @(tick);
+    drain(3000);
+  endtask
+
+  task automatic test_region_move_rx();
+    int rows[LANES];
+    int entries[LANES];
+    int row_total;
+    int entry_total;
+    int row;
+    int entry;
+    watchdog_edges = 30000;
+
+    // Default layout
+    set_refresh(64);
+    rx_packets(8'hFF, 150);
+
+    // Every lane moves, the lanes side by side from a random first row and entry.
+    row_total = 0;
+    entry_total = 0;
+    for (int v = 0; v < LANES; v++) begin
+      rows[v] = 8 + below(21);
+      entries[v] = 8 + 2 * below(11);
+      row_total += rows[v];
+      entry_total += entries[v];
+    end
+    row = 1 + below(256 - row_total);
+    entry = 2 + 2 * below((256 - entry_total) / 2);
+    for (int v = 0; v < LANES; v++) begin
+      set_region(A_RX_REGION, v, row, rows[v]);
+      set_region(A_RX_DESC_REGION, v, entry, entries[v]);
+      note($sformatf("lane %0d moved to rows %0d to %0d and entries %0d to %0d", v, row, row + rows[v] - 1, entry,
+                     entry + entries[v] - 1));
+      row += rows[v];
+      entry += entries[v];
+    end
+    cycles(200);
+    rx_packets(8'hFF, 150);
+
+    // After 6 to 25 packets on lane 3, more than its next region holds, lane 3 gets four descriptor
+    // entries, which fill while the analyzer stalls and then drain. The region is then written back to
+    // 32 entries.
+    relink(2);
+    set_refresh(64);
+    rx_packets(8'h08, 6 + below(20));
+    set_region(A_RX_DESC_REGION, 3, 96, 4);
+    cycles(200);
+    ana_mode = 2;
+    for (int k = 0; k < 7; k++) dev_directed.push_back(rx_good(3, 34, -1));
+    cycles(400);
+    note($sformatf("lane 3 with four descriptor entries took %0d of 7 packets with the analyzer stalled",
+                   7 - dev_directed.size()));
+    ana_mode = 0;
+    wait_directed();
+    drain(1000);
+    set_region(A_RX_DESC_REGION, 3, 96, 32);
+    cycles(200);
+    rx_packets(8'hFF, 150);
+  endtask
+
   // LANE AND ANALYZER BACK-PRESSURE
   task automatic test_backpressure();
     int seen_before[LANES];
@@ -3305,6 +3369,7 @@ module llx_port_tb;
       "capture": test_capture();
       "receive": test_receive();
       "credit_flush": test_credit_flush();
+      "region_move_rx": test_region_move_rx();
       "mtu": test_mtu();
       "backpressure": test_backpressure();
       default: fail($sformatf("unknown test %0s", test_name));
