@@ -107,6 +107,7 @@
       "+test=receive",
       "+test=credit_flush",
       "+test=region_move_rx",
+      "+test=overflow",
       "+test=mtu",
       "+test=backpressure"
     ]

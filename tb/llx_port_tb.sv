@@ -990,6 +990,13 @@ module llx_port_tb;
       fail($sformatf("lane %0d descriptor carries packet number %0d, expected %0d", v, number,
                      packet.number + number_offset));
     if (desc[15] !== 1'b0 || desc[23:20] !== 4'h0) fail($sformatf("receive descriptor %h with reserved bits set", desc));
+    // Cut by a dropped beat
+    if (packet.cut_allowed && desc[18]) begin
+      packet.cut = 1'b1;
+      packet.length_low = 0;
+      packet.check_crc = 1'b0;
+      packet.check_vcrc_field = 1'b0;
+    end
     position = ana_pos[v];
     if (position % WORD_BYTES != 0 && packet.flush != 2 && desc[3] != packet.flush[0])
       fail($sformatf("lane %0d packet %0d new_word is %0d, expected %0d", v, packet.number, desc[3], packet.flush));
@@ -3296,6 +3303,52 @@ module llx_port_tb;
     rx_packets(8'hFF, 150);
   endtask
 
+  // SPLIT QUEUE OVERFLOW
+  // A packet that a dropped beat touches must still be stored up to its cut, marked cut and numbered.
+  // Which beats are dropped is not known here, so every packet of the bursts may arrive cut.
+  function automatic void overflow_send(int length);
+    int lanes[$];
+    rx_packet packet;
+    for (int v = 0; v < LANES; v++) if (dev_available(v) >= blocks_of(length)) lanes.push_back(v);
+    if (lanes.size() == 0) return;
+    packet = rx_good(lanes[below(lanes.size())], length, -1);
+    packet.cut_allowed = 1'b1;
+    dev_send(packet);
+    packet.flush = 2;
+  endfunction
+
+  task automatic test_overflow();
+    logic [31:0] overflows;
+    int saved;
+    watchdog_edges = 20000;
+    set_refresh(64);
+    cycles(200);
+
+    // Bursts
+    for (int b = 0; b < 60; b++) begin
+      int count;
+      wait_directed();
+      rx_granule = 0;
+      repeat (below(16)) push_idle();
+      count = 6 + below(9);
+      for (int k = 0; k < count; k++) begin
+        overflow_send(26 + 4 * below(2));
+        if (below(10) == 0) overflow_send(66 + 4 * below(59));
+      end
+      wait_directed();
+      cycles(40 + below(81));
+    end
+    drain(2000);
+
+    // Counters
+    quiet_link_packets(saved);
+    reg_read_ok(A_RX_OVERFLOW, overflows);
+    note($sformatf("overflow: %0d beats dropped, %0d of %0d packets cut", overflows, desc_cut, rx_stored_sent));
+    reg_expect(A_RX_PACKETS, rx_stored_sent);
+    reg_expect(A_RX_CUT, desc_cut);
+    dev_fc_period = saved;
+  endtask
+
   // LANE AND ANALYZER BACK-PRESSURE
   task automatic test_backpressure();
     int seen_before[LANES];
@@ -3370,6 +3423,7 @@ module llx_port_tb;
       "receive": test_receive();
       "credit_flush": test_credit_flush();
       "region_move_rx": test_region_move_rx();
+      "overflow": test_overflow();
       "mtu": test_mtu();
       "backpressure": test_backpressure();
       default: fail($sformatf("unknown test %0s", test_name));

@@ -232,6 +232,7 @@ package llx_tb_pkg;
     bit vcrc_good;
     bit judge_vcrc;         // 0: only the ICRC flag is judged
     bit cut;
+    bit cut_allowed;        // may also arrive cut, anywhere
     bit ebp;
     bit check_vcrc_field;
     bit [15:0] vcrc_field;
