@@ -105,6 +105,9 @@
       "+test=take",
       "+test=capture",
       "+test=receive",
+      "+test=credit_flush",
+      "+test=region_move_rx",
+      "+test=overflow",
       "+test=mtu",
       "+test=backpressure"
     ]

@@ -990,6 +990,13 @@ module llx_port_tb;
       fail($sformatf("lane %0d descriptor carries packet number %0d, expected %0d", v, number,
                      packet.number + number_offset));
     if (desc[15] !== 1'b0 || desc[23:20] !== 4'h0) fail($sformatf("receive descriptor %h with reserved bits set", desc));
+    // Cut by a dropped beat
+    if (packet.cut_allowed && desc[18]) begin
+      packet.cut = 1'b1;
+      packet.length_low = 0;
+      packet.check_crc = 1'b0;
+      packet.check_vcrc_field = 1'b0;
+    end
     position = ana_pos[v];
     if (position % WORD_BYTES != 0 && packet.flush != 2 && desc[3] != packet.flush[0])
       fail($sformatf("lane %0d packet %0d new_word is %0d, expected %0d", v, packet.number, desc[3], packet.flush));
@@ -3170,6 +3177,178 @@ module llx_port_tb;
     drain(1000);
   endtask
 
+  // RECEIVE CREDIT ACROSS FLUSHES
+  // The analyzer stays stalled while the device spends the credit of a small lane region on one-block
+  // packets that each come after a flush. Each packet waits 50 to 90 cycles and then for the lane's next
+  // flow control packet. The device sends against the largest FCCL of the lane since the region was set,
+  // not the latest one, because the link layer lets it use any FCCL that it was sent.
+  task automatic credit_flush_case(int rows);
+    int lengths[4] = '{46, 30, 58, 50};
+    rx_packet sent[$];
+    int granted;
+    int release_edge;
+    int next_edge;
+    int taken;
+
+    // Small region, stalled analyzer
+    set_refresh(64);
+    set_region(A_RX_REGION, 0, 0, rows);
+    set_region(A_RX_DESC_REGION, 0, 0, 8);
+    reg_write_ok(A_RX_FLUSH, 20);
+    cfg_flush = 20;
+    ana_mode = 2;
+    cycles(200);
+
+    // Four packets, each after a flush
+    granted = dut_fccl[0];
+    release_edge = edge_num + 600;
+    next_edge = edge_num;
+    foreach (lengths[k]) begin
+      rx_packet packet;
+      packet = rx_good(0, lengths[k], -1);
+      packet.ignore_credit = 1'b1;
+      sent.push_back(packet);
+      while (edge_num < next_edge || last_fc_edge[0] < next_edge || granted - dev_fctbs[0] < packet.blocks) begin
+        @(tick);
+        granted = max2(granted, dut_fccl[0]);
+        if (edge_num >= release_edge) ana_mode = 0;
+      end
+      dev_directed.push_back(packet);
+      while (dev_directed.size() > 0) begin
+        @(tick);
+        granted = max2(granted, dut_fccl[0]);
+        if (edge_num >= release_edge) ana_mode = 0;
+      end
+      next_edge = packet.start_edge + 50 + below(41);
+    end
+    while (edge_num < release_edge) @(tick);
+    ana_mode = 0;
+
+    // Analyzer released, every packet judged
+    taken = 0;
+    foreach (sent[k]) if (sent[k].start_edge < release_edge) taken++;
+    note($sformatf("lane 0 with %0d rows took %0d of 4 one-block packets with the analyzer stalled, FCCL up to %0d",
+                   rows, taken, granted));
+    drain(2000);
+  endtask
+
+  task automatic test_credit_flush();
+    watchdog_edges = 8000;
+    credit_flush_case(2);
+    relink(0);
+    credit_flush_case(1);
+  endtask
+
+  // REGIONS WRITTEN AFTER TRAFFIC
+  task automatic rx_packets(bit [7:0] lanes, int count);
+    traffic(lanes, 8'h00, short_length, max2(short_length, 258));
+    count += rx_stored_sent;
+    while (rx_stored_sent < count) @(tick);
+    drain(3000);
+  endtask
+
+  task automatic test_region_move_rx();
+    int rows[LANES];
+    int entries[LANES];
+    int row_total;
+    int entry_total;
+    int row;
+    int entry;
+    watchdog_edges = 30000;
+
+    // Default layout
+    set_refresh(64);
+    rx_packets(8'hFF, 150);
+
+    // Every lane moves, the lanes side by side from a random first row and entry.
+    row_total = 0;
+    entry_total = 0;
+    for (int v = 0; v < LANES; v++) begin
+      rows[v] = 8 + below(21);
+      entries[v] = 8 + 2 * below(11);
+      row_total += rows[v];
+      entry_total += entries[v];
+    end
+    row = 1 + below(256 - row_total);
+    entry = 2 + 2 * below((256 - entry_total) / 2);
+    for (int v = 0; v < LANES; v++) begin
+      set_region(A_RX_REGION, v, row, rows[v]);
+      set_region(A_RX_DESC_REGION, v, entry, entries[v]);
+      note($sformatf("lane %0d moved to rows %0d to %0d and entries %0d to %0d", v, row, row + rows[v] - 1, entry,
+                     entry + entries[v] - 1));
+      row += rows[v];
+      entry += entries[v];
+    end
+    cycles(200);
+    rx_packets(8'hFF, 150);
+
+    // After 6 to 25 packets on lane 3, more than its next region holds, lane 3 gets four descriptor
+    // entries, which fill while the analyzer stalls and then drain. The region is then written back to
+    // 32 entries.
+    relink(2);
+    set_refresh(64);
+    rx_packets(8'h08, 6 + below(20));
+    set_region(A_RX_DESC_REGION, 3, 96, 4);
+    cycles(200);
+    ana_mode = 2;
+    for (int k = 0; k < 7; k++) dev_directed.push_back(rx_good(3, 34, -1));
+    cycles(400);
+    note($sformatf("lane 3 with four descriptor entries took %0d of 7 packets with the analyzer stalled",
+                   7 - dev_directed.size()));
+    ana_mode = 0;
+    wait_directed();
+    drain(1000);
+    set_region(A_RX_DESC_REGION, 3, 96, 32);
+    cycles(200);
+    rx_packets(8'hFF, 150);
+  endtask
+
+  // SPLIT QUEUE OVERFLOW
+  // A packet that a dropped beat touches must still be stored up to its cut, marked cut and numbered.
+  // Which beats are dropped is not known here, so every packet of the bursts may arrive cut.
+  function automatic void overflow_send(int length);
+    int lanes[$];
+    rx_packet packet;
+    for (int v = 0; v < LANES; v++) if (dev_available(v) >= blocks_of(length)) lanes.push_back(v);
+    if (lanes.size() == 0) return;
+    packet = rx_good(lanes[below(lanes.size())], length, -1);
+    packet.cut_allowed = 1'b1;
+    dev_send(packet);
+    packet.flush = 2;
+  endfunction
+
+  task automatic test_overflow();
+    logic [31:0] overflows;
+    int saved;
+    watchdog_edges = 20000;
+    set_refresh(64);
+    cycles(200);
+
+    // Bursts
+    for (int b = 0; b < 60; b++) begin
+      int count;
+      wait_directed();
+      rx_granule = 0;
+      repeat (below(16)) push_idle();
+      count = 6 + below(9);
+      for (int k = 0; k < count; k++) begin
+        overflow_send(26 + 4 * below(2));
+        if (below(10) == 0) overflow_send(66 + 4 * below(59));
+      end
+      wait_directed();
+      cycles(40 + below(81));
+    end
+    drain(2000);
+
+    // Counters
+    quiet_link_packets(saved);
+    reg_read_ok(A_RX_OVERFLOW, overflows);
+    note($sformatf("overflow: %0d beats dropped, %0d of %0d packets cut", overflows, desc_cut, rx_stored_sent));
+    reg_expect(A_RX_PACKETS, rx_stored_sent);
+    reg_expect(A_RX_CUT, desc_cut);
+    dev_fc_period = saved;
+  endtask
+
   // LANE AND ANALYZER BACK-PRESSURE
   task automatic test_backpressure();
     int seen_before[LANES];
@@ -3242,6 +3421,9 @@ module llx_port_tb;
       "take": test_take();
       "capture": test_capture();
       "receive": test_receive();
+      "credit_flush": test_credit_flush();
+      "region_move_rx": test_region_move_rx();
+      "overflow": test_overflow();
       "mtu": test_mtu();
       "backpressure": test_backpressure();
       default: fail($sformatf("unknown test %0s", test_name));
