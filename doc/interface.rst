@@ -262,7 +262,8 @@ Resets
 the register port front end. Both are asynchronous on assertion and synchronized on release. While a domain is in
 reset:
 
-* ``pcs_tx_valid`` is 0, ``gen_ready`` is 0, ``ana_valid`` is 0 and ``cap_valid`` is 0;
+* ``pcs_tx_valid`` is 0, ``gen_ready`` is 0, ``ana_valid`` is 0 and ``cap_valid`` is 0, from the assertion itself
+  (between edges of their clock), power-up included;
 * receive beats, generator transfers and capture requests are ignored;
 * the register port answers with ``reg_error``, see `Register port`_.
 
@@ -398,13 +399,12 @@ its end. A lane that has received no byte for ``RX_FLUSH_CYCLES`` link cycles fl
 next packet then starts at byte 0 of the next 128-byte word, with ``new_word`` set in its descriptor. No other
 condition flushes a lane. A packet that comes sooner is packed behind the lane's last one, with ``new_word`` clear.
 
-The receive buffer stages the stored bytes in registers of 64 bytes, a half word each: 18 with one CRC slot and 16
-with two or three. A beat is taken only if as many registers are free as it has lanes with bytes to store; otherwise
-its packets are cut. With one CRC slot the staging keeps up with a beat on every link cycle, on any lanes in any
-order, for packets of 66 bytes and more (the staging model found no cut at 66 to 130 bytes on eight lanes); shorter
-packets at that rate may find it full. The model flushed a lane after 64 idle cycles. ``RX_FLUSH_CYCLES`` must
-be at least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more
-away, so each 66-byte packet fills the first half of a new word and every even lane's half word goes to the same
+The receive buffer stages the stored bytes in registers of 64 bytes, a half word each, 24 of them. A beat is taken
+only if as many registers are free as it has lanes with bytes to store; otherwise its packets are cut. The staging
+keeps up with a beat on every link cycle, on any lanes in any order, for packets of 66 bytes and more with one CRC
+slot and of 34 bytes and more with two or three (the receive buffer's unit bench found no cut at 66 or 34 to 400
+bytes on eight lanes at random). Shorter packets at that rate may find it full. ``RX_FLUSH_CYCLES`` must be at
+least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away, so each 66-byte packet fills the first half of a new word and every even lane's half word goes to the same
 bank. The staging registers then run out under back-to-back 66-byte packets on the even lanes, and packets are cut,
 some with no granule stored. The testbench saw this at 1 and found no cut at 2 under the same bursts (the
 ``receive`` run). Only one lane flushes in a cycle, so a flush may also come some cycles after its idle count is
@@ -439,8 +439,9 @@ credit from the device under test. Lanes with a packet ready are served round ro
 adds the delimiters and sends the packet, unless a script changes it.
 
 Our credits per lane are ``FCCL - FCTBS`` modulo 4096 from the device's latest good flow control packet; they are 0
-after reset until the first one arrives. A packet of ``n`` blocks is sent only when ``n`` is at most the credit, and
-FCTBS then rises by ``n``.
+after reset until the first one arrives. A difference above 2048 blocks is no credit, because the device has then
+taken credit back, and a difference of exactly 2048 is usable. A packet of ``n`` blocks is sent only when ``n`` is at
+most the credit, and FCTBS then rises by ``n``.
 
 Flow control packets are sent for every lane: one lane each ``FC_REFRESH_CYCLES / 8`` link cycles in turn, and at
 once (ahead of waiting data) for a lane whose FCCL has risen by 16 blocks or more since its last one. Each carries
@@ -570,7 +571,8 @@ The register port is a four-phase handshake on ``clk_reg``. The host raises ``re
 ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. ``reg_ack`` rises with ``reg_rdata``
 and ``reg_error``, the host then drops ``reg_req``, and ``reg_ack`` falls. A new request may start once ``reg_ack``
 is low. Accesses are performed in the quarter domain in order, one at a time, and take about 65 ns from
-``reg_req`` to ``reg_ack``. ``reg_rdata`` is 0 for a write and for every error.
+``reg_req`` to ``reg_ack``. ``reg_rdata`` is 0 for a write and for every error. ``reg_ack`` is 0 from the assertion of
+``rst_reg_n`` on.
 
 ``reg_error`` is 1 when:
 
@@ -591,7 +593,10 @@ After its reset each side accepts a new request only once it has seen ``reg_req`
 Registers
 ---------
 
-All registers are 32 bits wide. Reset values are given in hexadecimal. Bits outside a register's fields read as 0,
+All registers are 32 bits wide. Reset values are given in hexadecimal. A lane's regions (``RX_REGION``,
+``TX_REGION``, ``RX_DESC_REGION``, ``TX_DESC_REGION``) are written only while the lane holds no packet in that
+direction. A write starts the lane empty at its new first row and entry, and its next packet starts at byte 0 of a
+word. Bits outside a register's fields read as 0,
 except bits 7:3 of ``CAP_CONTROL``, which read back as written. ``v`` is a lane, 0 to 7, and ``e`` a script
 engine, 0 or 1.
 
@@ -649,7 +654,8 @@ engine, 0 or 1.
      - ``RX_REGION[v]``
      - RW
      - ``00002000 + 32v``
-     - bits 7:0 first row, bits 16:8 rows (1 to 256); a row is 128 bytes
+     - bits 7:0 first row, bits 16:8 rows (1 to 256); a row is 128 bytes, and a region that runs past row 255
+       continues at row 0
    * - ``0x0040 + 4v``
      - ``TX_REGION[v]``
      - RW

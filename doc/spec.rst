@@ -219,9 +219,11 @@ set to 60 ps.
 Staging
 -------
 
-* Receive: 18 half-word registers at one slot (16 at two or three), shared between the lanes' accumulating words and
-  the words that wait for a write slot. The staging model (tests/unit/rxbuf/staging_model.py) found no cut at 66 to
-  130 bytes on eight lanes at a beat every cycle with 18, and 2.5 to 3% of packets cut with 13.
+* Receive: 24 half-word registers at every slot count, shared between the lanes' accumulating words and the words
+  that wait for a write slot. The receive buffer's unit bench cut packets of 66 to 400 bytes on eight lanes at
+  random, a beat every cycle, with 18 at one slot (17 of 20 seeds) and 34 to 400 bytes with 16 at two or three, and
+  found no cut with 24, which left at least 5 free. The staging model (tests/unit/rxbuf/staging_model.py) gives the
+  same picture.
 * Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
   shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
   (tests/unit/txbuf/staging_model.py).
@@ -248,7 +250,8 @@ Register bits
 ~~~~~~~~~~~~~
 
 The bits below are the RTL's register widths at one slot, by unit and by kind, counted from an elaboration of the
-RTL. They include the few registers that only assertions read.
+RTL of release 1.1. They include the few registers that only assertions read. The receive staging has since grown by
+six half-words (3,072 bits), which the synthesis counts in the README include.
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +691,7 @@ The placement of full pass 5 (its clock tree database) puts the units as follows
 
 * Receive. The port registers lie in a band just under the notch's lower edge (y 177 to 187 um). The split queue
   and delineation fill the bottom arm's upper half, with the CRC engine at its right end (x 346 to 415 um). The
-  staging's 18 half-word registers lie between them and the receive buffer row (y 98 to 161 um), and the rows go
+  staging's half-word registers lie between them and the receive buffer row (y 98 to 161 um), and the rows go
   down into the macros. The analyzer side reads rows from the macros straight into the analyzer's boundary
   registers on the strip under them (y 1 to 9 um), above the analyzer pins. The receive data never crosses the
   elbow.
