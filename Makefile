@@ -169,8 +169,9 @@ test-model:
 model:
 	MODEL_BUILD=build/model sh model/murphi/check.sh
 
-# Four-state reset check: no control output is unknown once the resets end, with the sync pulsed in reset
-# as integration does; without the sync it must fail.
+# Four-state reset check: the valid, ready and acknowledge outputs are 0 while the resets are held at
+# power-up, before any clock edge, and no control output is unknown once the resets end, with the sync
+# pulsed in reset as integration does; without the sync it must fail.
 RESET_BUILD := build/reset
 reset-check:
 	@mkdir -p $(RESET_BUILD)

@@ -1,11 +1,11 @@
-// Four-state reset check: no control output of the block is unknown once both resets have ended.
+// Four-state reset check: the handshake outputs are 0 in reset and no control output is unknown after it.
 `timescale 1ns/1ps
 module llx_reset_tb;
 
   logic           clk_link = 1'b0;
   logic           clk_reg = 1'b0;
-  logic           rst_link_n = 1'b0;
-  logic           rst_reg_n = 1'b0;
+  logic           rst_link_n;
+  logic           rst_reg_n;
   logic           div_sync = 1'b0;
   logic [1:0]     div_phase;
   logic           pcs_tx_valid;
@@ -76,6 +76,13 @@ module llx_reset_tb;
     .scan_out       (scan_out)
   );
 
+  task automatic expect_low(string name, logic [7:0] value);
+    if (value !== 8'h00) begin
+      $display("RESET CHECK: %s is %0b while the resets are held, before any clock edge", name, value);
+      errors++;
+    end
+  endtask
+
   task automatic expect_known(string name, logic [1023:0] value);
     if ($isunknown(value)) begin
       $display("RESET CHECK: %s is unknown after reset: %b", name, value[15:0]);
@@ -86,6 +93,20 @@ module llx_reset_tb;
   // SEQUENCE
   // Integration pulses div_sync while the link reset is asserted; +no_sync leaves it out.
   initial begin
+    // The resets fall from unknown just after time 0, so that their assertion is an event to every
+    // process, as at power-up.
+    #0.01;
+    rst_link_n = 1'b0;
+    rst_reg_n = 1'b0;
+
+    // OUTPUTS IN RESET BEFORE THE FIRST EDGE
+    #0.2;
+    expect_low("pcs_tx_valid", 8'(pcs_tx_valid));
+    expect_low("gen_ready", gen_ready);
+    expect_low("ana_valid", 8'(ana_valid));
+    expect_low("cap_valid", 8'(cap_valid));
+    expect_low("reg_ack", 8'(reg_ack));
+
     repeat (8) @(posedge clk_link);
     if (!$test$plusargs("no_sync")) begin
       div_sync <= 1'b1;
@@ -117,7 +138,7 @@ module llx_reset_tb;
     if (errors == 0) begin
       $display("RESET CHECK PASS");
     end else begin
-      $display("FAIL reset check: %0d unknown samples", errors);
+      $display("FAIL reset check: %0d bad samples", errors);
       $error("RESET CHECK FAIL");
     end
     $finish;
