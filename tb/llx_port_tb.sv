@@ -1057,7 +1057,8 @@ module llx_port_tb;
   function automatic void divided_outputs_hold();
     ana_view_t view;
     view = ana_now();
-    if (checks_on && phase_prev >= 0) begin
+    // A link reset clears these outputs at its assertion, which falls between edges.
+    if (checks_on && phase_prev >= 0 && !link_in_reset) begin
       if (!half_edge && (!ana_same(view, ana_prev_cycle) || gen_ready !== gen_ready_prev))
         fail("a half-rate output changed at a link edge that is no clk_half edge");
       if (!quarter_edge && (cap_valid !== cap_valid_prev || cap_data !== cap_data_prev))
