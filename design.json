@@ -100,6 +100,7 @@
       "+test=stress",
       "+test=sync",
       "+test=resets",
+      "+test=reset_outputs",
       "+test=registers",
       "+test=inject",
       "+test=take",

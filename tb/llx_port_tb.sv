@@ -2272,6 +2272,137 @@ module llx_port_tb;
     drain(2500);
   endtask
 
+  // OUTPUTS FROM THE ASSERTION OF EACH RESET
+  bit link_watch = 1'b0;          // from just after the fall of rst_link_n to the first link edge after its rise
+  bit reg_watch = 1'b0;           // the same for rst_reg_n and clk_reg
+  realtime link_fall_time = 0.0;
+  realtime reg_fall_time = 0.0;
+  int link_cases = 0;
+  int link_high[4];               // cases with pcs_tx_valid, gen_ready, ana_valid and cap_valid at 1
+  int reg_cases = 0;
+
+  function automatic string after_fall(realtime fall, string reset);
+    return $sformatf("%0.3f ns after the assertion of %0s", $realtime - fall, reset);
+  endfunction
+
+  function automatic void link_outputs_low(string when);
+    if (pcs_tx_valid !== 1'b0) fail($sformatf("pcs_tx_valid is %b %0s", pcs_tx_valid, when));
+    if (gen_ready !== 8'h00) fail($sformatf("gen_ready is %b %0s", gen_ready, when));
+    if (ana_valid !== 1'b0) fail($sformatf("ana_valid is %b %0s", ana_valid, when));
+    if (cap_valid !== 1'b0) fail($sformatf("cap_valid is %b %0s", cap_valid, when));
+  endfunction
+
+  function automatic void reg_ack_low(string when);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack is %b %0s", reg_ack, when));
+  endfunction
+
+  always @(pcs_tx_valid or gen_ready or ana_valid or cap_valid)
+    if (link_watch) link_outputs_low(after_fall(link_fall_time, "rst_link_n"));
+
+  always @(reg_ack)
+    if (reg_watch) reg_ack_low(after_fall(reg_fall_time, "rst_reg_n"));
+
+  function automatic bit link_outputs_high();
+    return pcs_tx_valid === 1'b1 && !$isunknown(gen_ready) && gen_ready !== 8'h00 && ana_valid === 1'b1 &&
+           cap_valid === 1'b1;
+  endfunction
+
+  // The assertion comes the given time after a falling link edge whose next rising edge starts the phase.
+  task automatic link_reset_between_edges(int at_phase, realtime offset);
+    int waited;
+    waited = 0;
+    do begin
+      @(tick);
+      waited++;
+    end while ((next_phase != at_phase || !link_outputs_high()) && waited < 1500);
+    if (waited >= 1500) fail($sformatf("the link outputs were not all 1 at phase %0d within 1500 cycles", at_phase));
+    #(offset);
+
+    link_cases++;
+    link_high[0] += pcs_tx_valid === 1'b1;
+    link_high[1] += gen_ready !== 8'h00 && !$isunknown(gen_ready);
+    link_high[2] += ana_valid === 1'b1;
+    link_high[3] += cap_valid === 1'b1;
+    link_reset_assert();
+    link_fall_time = $realtime;
+    #0.02;
+    link_outputs_low(after_fall(link_fall_time, "rst_link_n"));
+    link_watch = 1'b1;
+
+    cycles(12);
+    link_reset_release();
+    @(posedge clk_link);
+    link_watch = 1'b0;
+  endtask
+
+  // The assertion comes the given time after a falling clk_reg edge at which reg_ack answers a held read.
+  // With host_resets the host drops reg_req at the assertion and raises no request for four cycles.
+  task automatic reg_reset_between_edges(realtime offset, realtime width, bit host_resets);
+    logic [31:0] rdata;
+    bit error;
+    reg_raise(1'b0, A_CONFIG, 32'h0);
+    reg_wait_ack(rdata, error);
+    reg_guard = 1'b1;
+    #(offset);
+
+    reg_cases++;
+    if (reg_ack !== 1'b1) fail("reg_ack is not 1 before the assertion of rst_reg_n");
+    rst_reg_n = 1'b0;
+    reg_in_reset = 1'b1;
+    reg_fall_time = $realtime;
+    if (host_resets) reg_req = 1'b0;
+    #0.1;
+    reg_ack_low(after_fall(reg_fall_time, "rst_reg_n"));
+    reg_watch = 1'b1;
+    #(width - 0.1);
+    rst_reg_n = 1'b1;
+    #0.1;
+    reg_ack_low($sformatf("0.100 ns after the release of rst_reg_n, %0s", after_fall(reg_fall_time, "rst_reg_n")));
+    if (host_resets) repeat (4) @(negedge clk_reg);
+    else @(posedge clk_reg);
+    reg_watch = 1'b0;
+
+    // A request held across the release is answered with reg_error.
+    if (!host_resets) begin
+      reg_wait_ack(rdata, error);
+      if (!error) fail("a request held across rst_reg_n returned no reg_error");
+      @(negedge clk_reg);
+      reg_lower();
+    end
+    reg_in_reset = 1'b0;
+    reg_guard = 1'b0;
+    reg_expect(A_ID, BLOCK_ID);
+  endtask
+
+  task automatic test_reset_outputs();
+    realtime link_offsets[4] = '{0.05, 0.2, 0.45, 0.6};
+    string link_names[4] = '{"pcs_tx_valid", "gen_ready", "ana_valid", "cap_valid"};
+    watchdog_edges = edge_num + 20000;
+    traffic(8'hFF, 8'hFF, short_length, short_length);
+    cap_dummy = 1'b1;
+    ana_mode = 2;
+    for (int p = 0; p < 4; p++)
+      foreach (link_offsets[k]) link_reset_between_edges(p, link_offsets[k]);
+    ana_mode = 0;
+    cap_dummy = 1'b0;
+    note($sformatf("%0d link resets with pcs_tx_valid at 1 in %0d, gen_ready in %0d, ana_valid in %0d, cap_valid in %0d",
+                   link_cases, link_high[0], link_high[1], link_high[2], link_high[3]));
+    foreach (link_high[i])
+      if (link_high[i] < link_cases / 2)
+        fail($sformatf("%0s was 1 at only %0d of %0d link resets", link_names[i], link_high[i], link_cases));
+
+    // Pulses within one clk_reg period, one across an edge, and longer ones
+    reg_reset_between_edges(1.0, 3.0, 1'b0);
+    reg_reset_between_edges(5.5, 8.0, 1'b0);
+    reg_reset_between_edges(4.0, 2.0, 1'b0);
+    reg_reset_between_edges(3.0, 1.5, 1'b1);
+    reg_reset_between_edges(7.0, 6.0, 1'b1);
+    reg_reset_between_edges(2.0, 25.0, 1'b0);
+    reg_reset_between_edges(9.0, 22.0, 1'b1);
+    note($sformatf("%0d register port resets with reg_ack at 1", reg_cases));
+    drain(2500);
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] value;
@@ -3238,6 +3369,7 @@ module llx_port_tb;
         test_reset_link();
         test_reset_reg();
       end
+      "reset_outputs": test_reset_outputs();
       "registers": test_registers();
       "inject": test_inject();
       "take": test_take();
