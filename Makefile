@@ -185,9 +185,10 @@ test-model:
 model:
 	MODEL_BUILD=build/model sh model/murphi/check.sh
 
-# Four-state reset check: no control output is unknown once the resets end, with the sync pulsed in reset
-# as integration does; without the sync it must fail. The second bench holds the handshake outputs at 0
-# from each reset's assertion on, power-up included.
+# Four-state reset check: the valid, ready and acknowledge outputs are 0 while the resets are held at
+# power-up, before any clock edge, and no control output is unknown once the resets end, with the sync
+# pulsed in reset as integration does; without the sync it must fail. The second bench holds the
+# handshake outputs at 0 from each reset's assertion on.
 RESET_BUILD := build/reset
 reset-check:
 	@mkdir -p $(RESET_BUILD)
