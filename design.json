@@ -103,6 +103,7 @@
       "+test=registers",
       "+test=inject",
       "+test=take",
+      "+test=credit_2048",
       "+test=capture",
       "+test=receive",
       "+test=mtu",

@@ -2721,6 +2721,35 @@ module llx_port_tb;
     if (shared < 4) fail("fewer than 4 target packets started in the beat of the change before them");
   endtask
 
+  // TRANSMIT CREDIT, QUEUE AND REGION CASES
+  task automatic queue_tx(int count, bit [7:0] lanes, int length_low, int length_high, bit descriptor_behind = 1'b0);
+    int choices[$];
+    for (int v = 0; v < LANES; v++) if (lanes[v]) choices.push_back(v);
+    repeat (count) begin
+      tx_packet packet;
+      int v;
+      v = choices[below(choices.size())];
+      packet = tx_new(v, length_low + 4 * below((length_high - length_low) / 4 + 1), -1);
+      if (descriptor_behind) packet.descriptor_mode = 1 + below(2);
+      gen_plan[v].push_back(packet);
+    end
+  endtask
+
+  // A device with a large buffer advertises ABR + 2048 whenever our lane has caught up.
+  task automatic test_credit_2048();
+    watchdog_edges = edge_num + 14000;
+    for (int v = 0; v < LANES; v++) dev_grant[v] = 2048;
+    relink(1);
+    cycles(100);
+    for (int round = 0; round < 2; round++) begin
+      queue_tx(16, 8'hFF, 26, 266);
+      drain(4000);
+      cycles(200);
+      for (int v = 0; v < LANES; v++)
+        reg_expect(A_TX_CREDIT + 16'(4 * v), {4'h0, 12'(dut_sent_blocks[v]), 4'h0, 12'd2048});
+    end
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3240,6 +3269,7 @@ module llx_port_tb;
       "registers": test_registers();
       "inject": test_inject();
       "take": test_take();
+      "credit_2048": test_credit_2048();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
