@@ -104,6 +104,7 @@
       "+test=inject",
       "+test=take",
       "+test=credit_2048",
+      "+test=send_queue",
       "+test=capture",
       "+test=receive",
       "+test=mtu",

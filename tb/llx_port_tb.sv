@@ -2750,6 +2750,28 @@ module llx_port_tb;
     end
   endtask
 
+  task automatic device_credit(int blocks);
+    for (int v = 0; v < LANES; v++) begin
+      dev_grant[v] = blocks;
+      dev_fc_q.push_back(v);
+    end
+  endtask
+
+  // One lane keeps the send queue full while the PCS takes three beats in five.
+  task automatic test_send_queue();
+    int lane;
+    watchdog_edges = edge_num + 30000;
+    lane = below(LANES);
+    device_credit(2000);
+    cycles(100);
+    tx_mode = 1;
+    traffic(8'h00, 8'(1 << lane), 26, 206);
+    while (tx_lane_seen[lane] < 2000) @(tick);
+    drain(3000);
+    tx_mode = 0;
+    note($sformatf("send queue: lane %0d sent %0d packets", lane, tx_lane_seen[lane]));
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3270,6 +3292,7 @@ module llx_port_tb;
       "inject": test_inject();
       "take": test_take();
       "credit_2048": test_credit_2048();
+      "send_queue": test_send_queue();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
