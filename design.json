@@ -105,6 +105,7 @@
       "+test=take",
       "+test=credit_2048",
       "+test=send_queue",
+      "+test=region_wrap",
       "+test=capture",
       "+test=receive",
       "+test=mtu",

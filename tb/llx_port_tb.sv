@@ -2772,6 +2772,29 @@ module llx_port_tb;
     note($sformatf("send queue: lane %0d sent %0d packets", lane, tx_lane_seen[lane]));
   endtask
 
+  // The region of one lane runs past row 255 and entry 255, and the other lanes keep clear of its wrapped part.
+  task automatic test_region_wrap();
+    int lane;
+    int first;
+    int next;
+    watchdog_edges = edge_num + 12000;
+    lane = below(LANES);
+    first = 233 + below(12);
+    next = 12;
+    for (int v = 0; v < LANES; v++) begin
+      if (v == lane) continue;
+      set_region(A_TX_REGION, v, next, 31);
+      set_region(A_TX_DESC_REGION, v, next, 31);
+      next += 31;
+    end
+    set_region(A_TX_REGION, lane, first, 24);
+    set_region(A_TX_DESC_REGION, lane, first, 24);
+    note($sformatf("region wrap: lane %0d from row and entry %0d, %0d of 24 past 255", lane, first, first - 232));
+    traffic(8'h00, 8'(1 << lane), 26, 998);
+    while (tx_lane_seen[lane] < 300) @(tick);
+    drain(3000);
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3293,6 +3316,7 @@ module llx_port_tb;
       "take": test_take();
       "credit_2048": test_credit_2048();
       "send_queue": test_send_queue();
+      "region_wrap": test_region_wrap();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
