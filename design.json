@@ -106,6 +106,7 @@
       "+test=credit_2048",
       "+test=send_queue",
       "+test=region_wrap",
+      "+test=region_move_tx",
       "+test=capture",
       "+test=receive",
       "+test=mtu",

@@ -2795,6 +2795,21 @@ module llx_port_tb;
     drain(3000);
   endtask
 
+  // Regions written once the block is idle after traffic. A region of four descriptor entries has no room for a
+  // descriptor sent ahead of its data, so each one goes with or after its packet's last word.
+  task automatic test_region_move_tx();
+    watchdog_edges = edge_num + 24000;
+    queue_tx(200, 8'hFF, 26, 646);
+    drain(6000);
+    cycles(50);
+    for (int v = 0; v < LANES; v++) begin
+      set_region(A_TX_REGION, v, 32 * v, 10);
+      set_region(A_TX_DESC_REGION, v, 32 * v, v % 2 == 1 ? 5 : 4);
+    end
+    queue_tx(400, 8'hFF, 26, 646, 1'b1);
+    drain(12000);
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3317,6 +3332,7 @@ module llx_port_tb;
       "credit_2048": test_credit_2048();
       "send_queue": test_send_queue();
       "region_wrap": test_region_wrap();
+      "region_move_tx": test_region_move_tx();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
