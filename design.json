@@ -107,6 +107,7 @@
       "+test=send_queue",
       "+test=region_wrap",
       "+test=region_move_tx",
+      "+test=mixed_rate",
       "+test=capture",
       "+test=receive",
       "+test=mtu",

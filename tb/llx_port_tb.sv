@@ -2810,6 +2810,48 @@ module llx_port_tb;
     drain(12000);
   endtask
 
+  // Packets of a lane whose words and descriptor have all been sent
+  function automatic int complete_waiting(int v);
+    int count;
+    count = 0;
+    for (int i = 0; i < tx_expect[v].size() - gen_desc_q[v].size(); i++)
+      if (tx_expect[v][i].last_word < gen_words_sent[v]) count++;
+    return count;
+  endfunction
+
+  // Mixed lengths with every lane backlogged, filled while the PCS asks for no beat.
+  task automatic test_mixed_rate();
+    int fewest;
+    watchdog_edges = edge_num + 12000;
+    device_credit(2000);
+    tx_mode = 2;
+    traffic(8'h00, 8'hFF, 66, 306);
+    cycles(800);
+    tx_mode = 0;
+    for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+
+    // The bar is the workload's 100% of granules, because the requirements ask a beat every cycle at one slot
+    // for every packet of 64 bytes and up, not only for the shortest.
+    fewest = 1 << 30;
+    fork
+      begin
+        wait_window(100, 4000);
+        expect_rates("mixed lengths, 66 to 306 bytes", 1'b0, 1'b1);
+      end
+      begin
+        wait (tx_window);
+        while (tx_window) begin
+          for (int v = 0; v < LANES; v++) fewest = min2(fewest, complete_waiting(v));
+          @(tick);
+        end
+      end
+    join
+    note($sformatf("mixed rate: every lane held %0d complete packets or more in the window", fewest));
+    if (fewest < 6)
+      fail($sformatf("a lane held only %0d complete packets in the window, too few to measure the rate", fewest));
+    drain(3000);
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3333,6 +3375,7 @@ module llx_port_tb;
       "send_queue": test_send_queue();
       "region_wrap": test_region_wrap();
       "region_move_tx": test_region_move_tx();
+      "mixed_rate": test_mixed_rate();
       "capture": test_capture();
       "receive": test_receive();
       "mtu": test_mtu();
