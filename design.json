@@ -104,6 +104,11 @@
       "+test=registers",
       "+test=inject",
       "+test=take",
+      "+test=credit_2048",
+      "+test=send_queue",
+      "+test=region_wrap",
+      "+test=region_move_tx",
+      "+test=mixed_rate",
       "+test=capture",
       "+test=receive",
       "+test=credit_flush",

@@ -2860,6 +2860,137 @@ module llx_port_tb;
     if (shared < 4) fail("fewer than 4 target packets started in the beat of the change before them");
   endtask
 
+  // TRANSMIT CREDIT, QUEUE AND REGION CASES
+  task automatic queue_tx(int count, bit [7:0] lanes, int length_low, int length_high, bit descriptor_behind = 1'b0);
+    int choices[$];
+    for (int v = 0; v < LANES; v++) if (lanes[v]) choices.push_back(v);
+    repeat (count) begin
+      tx_packet packet;
+      int v;
+      v = choices[below(choices.size())];
+      packet = tx_new(v, length_low + 4 * below((length_high - length_low) / 4 + 1), -1);
+      if (descriptor_behind) packet.descriptor_mode = 1 + below(2);
+      gen_plan[v].push_back(packet);
+    end
+  endtask
+
+  // A device with a large buffer advertises ABR + 2048 whenever our lane has caught up.
+  task automatic test_credit_2048();
+    watchdog_edges = edge_num + 14000;
+    for (int v = 0; v < LANES; v++) dev_grant[v] = 2048;
+    relink(1);
+    cycles(100);
+    for (int round = 0; round < 2; round++) begin
+      queue_tx(16, 8'hFF, 26, 266);
+      drain(4000);
+      cycles(200);
+      for (int v = 0; v < LANES; v++)
+        reg_expect(A_TX_CREDIT + 16'(4 * v), {4'h0, 12'(dut_sent_blocks[v]), 4'h0, 12'd2048});
+    end
+  endtask
+
+  task automatic device_credit(int blocks);
+    for (int v = 0; v < LANES; v++) begin
+      dev_grant[v] = blocks;
+      dev_fc_q.push_back(v);
+    end
+  endtask
+
+  // One lane keeps the send queue full while the PCS takes three beats in five.
+  task automatic test_send_queue();
+    int lane;
+    watchdog_edges = edge_num + 30000;
+    lane = below(LANES);
+    device_credit(2000);
+    cycles(100);
+    tx_mode = 1;
+    traffic(8'h00, 8'(1 << lane), 26, 206);
+    while (tx_lane_seen[lane] < 2000) @(tick);
+    drain(3000);
+    tx_mode = 0;
+    note($sformatf("send queue: lane %0d sent %0d packets", lane, tx_lane_seen[lane]));
+  endtask
+
+  // The region of one lane runs past row 255 and entry 255, and the other lanes keep clear of its wrapped part.
+  task automatic test_region_wrap();
+    int lane;
+    int first;
+    int next;
+    watchdog_edges = edge_num + 12000;
+    lane = below(LANES);
+    first = 233 + below(12);
+    next = 12;
+    for (int v = 0; v < LANES; v++) begin
+      if (v == lane) continue;
+      set_region(A_TX_REGION, v, next, 31);
+      set_region(A_TX_DESC_REGION, v, next, 31);
+      next += 31;
+    end
+    set_region(A_TX_REGION, lane, first, 24);
+    set_region(A_TX_DESC_REGION, lane, first, 24);
+    note($sformatf("region wrap: lane %0d from row and entry %0d, %0d of 24 past 255", lane, first, first - 232));
+    traffic(8'h00, 8'(1 << lane), 26, 998);
+    while (tx_lane_seen[lane] < 300) @(tick);
+    drain(3000);
+  endtask
+
+  // Regions written once the block is idle after traffic. A region of four descriptor entries has no room for a
+  // descriptor sent ahead of its data, so each one goes with or after its packet's last word.
+  task automatic test_region_move_tx();
+    watchdog_edges = edge_num + 24000;
+    queue_tx(200, 8'hFF, 26, 646);
+    drain(6000);
+    cycles(50);
+    for (int v = 0; v < LANES; v++) begin
+      set_region(A_TX_REGION, v, 32 * v, 10);
+      set_region(A_TX_DESC_REGION, v, 32 * v, v % 2 == 1 ? 5 : 4);
+    end
+    queue_tx(400, 8'hFF, 26, 646, 1'b1);
+    drain(12000);
+  endtask
+
+  // Packets of a lane whose words and descriptor have all been sent
+  function automatic int complete_waiting(int v);
+    int count;
+    count = 0;
+    for (int i = 0; i < tx_expect[v].size() - gen_desc_q[v].size(); i++)
+      if (tx_expect[v][i].last_word < gen_words_sent[v]) count++;
+    return count;
+  endfunction
+
+  // Mixed lengths with every lane backlogged, filled while the PCS asks for no beat.
+  task automatic test_mixed_rate();
+    int fewest;
+    watchdog_edges = edge_num + 12000;
+    device_credit(2000);
+    tx_mode = 2;
+    traffic(8'h00, 8'hFF, 66, 306);
+    cycles(800);
+    tx_mode = 0;
+    for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
+
+    // The bar is the workload's 100% of granules, because the requirements ask a beat every cycle at one slot
+    // for every packet of 64 bytes and up, not only for the shortest.
+    fewest = 1 << 30;
+    fork
+      begin
+        wait_window(100, 4000);
+        expect_rates("mixed lengths, 66 to 306 bytes", 1'b0, 1'b1);
+      end
+      begin
+        wait (tx_window);
+        while (tx_window) begin
+          for (int v = 0; v < LANES; v++) fewest = min2(fewest, complete_waiting(v));
+          @(tick);
+        end
+      end
+    join
+    note($sformatf("mixed rate: every lane held %0d complete packets or more in the window", fewest));
+    if (fewest < 6)
+      fail($sformatf("a lane held only %0d complete packets in the window, too few to measure the rate", fewest));
+    drain(3000);
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3552,6 +3683,11 @@ module llx_port_tb;
       "registers": test_registers();
       "inject": test_inject();
       "take": test_take();
+      "credit_2048": test_credit_2048();
+      "send_queue": test_send_queue();
+      "region_wrap": test_region_wrap();
+      "region_move_tx": test_region_move_tx();
+      "mixed_rate": test_mixed_rate();
       "capture": test_capture();
       "receive": test_receive();
       "credit_flush": test_credit_flush();
