@@ -81,6 +81,7 @@ module llx_rxbuf
   logic [1:0][511:0]          bank_data;
   logic                       release_row;
   logic [2:0]                 release_row_lane;
+  logic                       release_short;
   logic                       release_desc;
   logic [2:0]                 release_desc_lane;
   logic [2:0]                 release_desc_count;
@@ -89,6 +90,9 @@ module llx_rxbuf
   logic [LANES-1:0]           marker_valid;
   logic [LANES-1:0][8:0]      marker_row;
   logic [LANES-1:0][8:0]      marker_count;
+  logic                       short_valid;
+  logic [7:0]                 short_row;
+  logic                       short_half;
   logic [SEGMENTS-1:0]        packet_valid;
   logic [SEGMENTS-1:0]        packet_dropped;
   logic [SEGMENTS-1:0]        packet_cut;
@@ -122,6 +126,7 @@ module llx_rxbuf
     .bank_data          (bank_data),
     .release_row        (release_row),
     .release_row_lane   (release_row_lane),
+    .release_short      (release_short),
     .release_desc       (release_desc),
     .release_desc_lane  (release_desc_lane),
     .release_desc_count (release_desc_count),
@@ -130,6 +135,9 @@ module llx_rxbuf
     .marker_valid       (marker_valid),
     .marker_row         (marker_row),
     .marker_count       (marker_count),
+    .short_valid        (short_valid),
+    .short_row          (short_row),
+    .short_half         (short_half),
     .packet_valid       (packet_valid),
     .packet_dropped     (packet_dropped),
     .packet_cut         (packet_cut),
@@ -202,7 +210,7 @@ module llx_rxbuf
 
   // READ SIDE
   logic                row_read;
-  logic [7:0]          row_address;
+  logic [1:0][7:0]     row_address;
   logic [1:0][511:0]   bank_read_data;
   logic [1:0]          file_read;
   logic [1:0][6:0]     file_read_address;
@@ -226,6 +234,9 @@ module llx_rxbuf
     .marker_valid       (marker_valid),
     .marker_row         (marker_row),
     .marker_count       (marker_count),
+    .short_valid        (short_valid),
+    .short_row          (short_row),
+    .short_half         (short_half),
     .done_valid         (file_write),
     .done_lane          (file_write_lane),
     .row_read           (row_read),
@@ -236,6 +247,7 @@ module llx_rxbuf
     .file_read_data     (file_read_data),
     .release_row        (release_row),
     .release_row_lane   (release_row_lane),
+    .release_short      (release_short),
     .release_desc       (release_desc),
     .release_desc_lane  (release_desc_lane),
     .release_desc_count (release_desc_count),
@@ -257,7 +269,7 @@ module llx_rxbuf
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       mem_enable[b] = read_slot ? row_read : bank_write[b];
-      mem_address[b] = read_slot ? row_address : bank_address[b];
+      mem_address[b] = read_slot ? row_address[b] : bank_address[b];
     end
   end
 

@@ -19,16 +19,20 @@ module llx_rxbuf_read
   input  logic [LANES-1:0]              marker_valid,
   input  logic [LANES-1:0][8:0]         marker_row,
   input  logic [LANES-1:0][8:0]         marker_count,
+  input  logic                          short_valid,      // a word flushed in its first half starts here
+  input  logic [7:0]                    short_row,
+  input  logic                          short_half,
   input  logic [1:0]                    done_valid,       // file f wrote a descriptor of done_lane[f]
   input  logic [1:0][2:0]               done_lane,
   output logic                          row_read,
-  output logic [7:0]                    row_address,
+  output logic [1:0][7:0]               row_address,      // per bank
   input  logic [1:0][511:0]             bank_read_data,
   output logic [1:0]                    file_read,
   output logic [1:0][6:0]               file_address,
   input  logic [1:0][63:0]              file_read_data,
   output logic                          release_row,
   output logic [2:0]                    release_row_lane,
+  output logic                          release_short,
   output logic                          release_desc,
   output logic [2:0]                    release_desc_lane,
   output logic [2:0]                    release_desc_count,
@@ -47,11 +51,13 @@ module llx_rxbuf_read
   // row and descriptors are read at the end of it, so the memories hold them through the next cycle,
   // and the analyzer port's boundary register takes them straight from the memories at the clk_half
   // edge that ends it. Bank 0 holds the first half of a row for even lanes and the second half for
-  // odd lanes.
+  // odd lanes. A word that starts in the second half of a row ends in the first half of the next.
   typedef struct packed {
     logic       word;
     logic [2:0] lane;
     logic [7:0] row;
+    logic [7:0] row_second;    // row of the word's second half
+    logic       phase;         // the word starts in the second half of its row
     logic [2:0] count;         // descriptors, 0 to MOST
     logic [2:0] desc_lane;
     logic [7:0] entry;         // first descriptor entry
@@ -59,6 +65,8 @@ module llx_rxbuf_read
 
   // LANE READ STATE
   logic [LANES-1:0][7:0]  read_row;
+  logic [LANES-1:0][7:0]  read_second;
+  logic [LANES-1:0]       read_phase;
   logic [LANES-1:0][8:0]  read_sequence;
   logic [LANES-1:0][7:0]  desc_offset;
   logic [LANES-1:0][8:0]  sent;
@@ -155,6 +163,7 @@ module llx_rxbuf_read
 
   // Each lane's candidate word and descriptor group, then one lane for each, round robin
   logic [LANES-1:0][7:0] lane_row;
+  logic [LANES-1:0][7:0] lane_row_second;
   logic [LANES-1:0][7:0] lane_entry;
   logic [LANES-1:0][2:0] lane_count;
   transfer_t             choice;
@@ -169,6 +178,7 @@ module llx_rxbuf_read
     for (int lane = 0; lane < LANES; lane++) begin
       logic [8:0] most;
       lane_row[lane] = cfg_region_base[lane] + read_row[lane];
+      lane_row_second[lane] = cfg_region_base[lane] + read_second[lane];
       lane_entry[lane] = cfg_desc_base[lane] + desc_offset[lane];
       most = (sendable[lane] < to_wrap[lane]) ? sendable[lane] : to_wrap[lane];
       lane_count[lane] = (most > 9'(MOST)) ? 3'(MOST) : 3'(most);
@@ -210,6 +220,8 @@ module llx_rxbuf_read
     choice.word = word_found;
     choice.lane = word_lane;
     choice.row = lane_row[word_lane];
+    choice.row_second = lane_row_second[word_lane];
+    choice.phase = read_phase[word_lane];
     choice.desc_lane = desc_lane;
     choice.entry = lane_entry[desc_lane];
     choice.count = lane_count[desc_lane];
@@ -285,6 +297,31 @@ module llx_rxbuf_read
     end
   end
 
+  // WORDS FLUSHED IN THEIR FIRST HALF
+  // Such a word gives back only its first half, and the lane's next word starts in the half after
+  // it. The mark is set by the flush, before the word counts as written, and cleared by its issue.
+  logic [255:0][1:0] short_mark;
+  logic              short_now;
+
+  assign short_now = short_mark[selected.row][selected.phase];
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      short_mark <= '0;
+    end else begin
+      if (fresh && selected.word) begin
+        short_mark[selected.row][selected.phase] <= 1'b0;
+      end
+      if (short_valid) begin
+        short_mark[short_row][short_half] <= 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [7:0] next_row(input logic [7:0] row, input logic [8:0] rows);
+    return (9'(row) + 9'd1 >= rows) ? 8'd0 : row + 8'd1;
+  endfunction
+
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
       pending <= 1'b0;
@@ -292,6 +329,8 @@ module llx_rxbuf_read
       word_turn <= '0;
       desc_turn <= '0;
       read_row <= '0;
+      read_second <= '0;
+      read_phase <= '0;
       read_sequence <= '0;
       desc_offset <= '0;
       sent <= '0;
@@ -302,8 +341,29 @@ module llx_rxbuf_read
       end
       if (fresh) begin
         if (selected.word) begin
-          read_row[selected.lane] <= (9'(read_row[selected.lane]) + 9'd1 >= cfg_region_rows[selected.lane])
-                                   ? 8'd0 : read_row[selected.lane] + 8'd1;
+          logic [7:0] row;
+          logic [7:0] second;
+          logic [8:0] rows;
+          row = read_row[selected.lane];
+          second = read_second[selected.lane];
+          rows = cfg_region_rows[selected.lane];
+          case ({short_now, selected.phase})
+            2'b00: begin
+              read_row[selected.lane] <= next_row(row, rows);
+              read_second[selected.lane] <= next_row(row, rows);
+            end
+            2'b01: begin
+              read_row[selected.lane] <= second;
+              read_second[selected.lane] <= next_row(second, rows);
+            end
+            2'b10: begin
+              read_second[selected.lane] <= next_row(row, rows);
+            end
+            default: begin
+              read_row[selected.lane] <= second;
+            end
+          endcase
+          read_phase[selected.lane] <= selected.phase ^ short_now;
           read_sequence[selected.lane] <= read_sequence[selected.lane] + 9'd1;
           word_turn <= selected.lane + 3'd1;
         end
@@ -316,14 +376,24 @@ module llx_rxbuf_read
     end
   end
 
+  logic last_short;
+
   always_ff @(posedge link_clock) begin
     if (issue) begin
       last <= chosen;
     end
+    if (fresh) begin
+      last_short <= short_now;
+    end
   end
 
   assign row_read = issue & chosen.word;
-  assign row_address = chosen.row;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      row_address[b] = (b[0] == (chosen.phase ^ chosen.lane[0])) ? chosen.row : chosen.row_second;
+    end
+  end
 
   // DESCRIPTOR READS
   // The last pair of a transfer is read with its row. With two pairs the first is read a cycle
@@ -375,6 +445,7 @@ module llx_rxbuf_read
   always_comb begin
     release_row = taken & last.word;
     release_row_lane = last.lane;
+    release_short = last_short;
     release_desc = taken & (last.count != 3'd0);
     release_desc_lane = last.desc_lane;
     release_desc_count = last.count;
@@ -443,7 +514,8 @@ module llx_rxbuf_read
     out_valid = presented;
     out_word_valid = last.word;
     out_lane = last.word ? last.lane : last.desc_lane;
-    out_data = last.lane[0] ? {bank_read_data[0], bank_read_data[1]} : {bank_read_data[1], bank_read_data[0]};
+    out_data = (last.lane[0] ^ last.phase) ? {bank_read_data[0], bank_read_data[1]}
+                                           : {bank_read_data[1], bank_read_data[0]};
     out_desc_valid = 4'((5'b1 << last.count) - 5'd1);
     if (PAIRS == 2) begin
       out_desc = {late_descriptors, first_descriptors};

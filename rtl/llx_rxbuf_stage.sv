@@ -27,6 +27,7 @@ module llx_rxbuf_stage
   output logic [1:0][511:0]             bank_data,
   input  logic                          release_row,
   input  logic [2:0]                    release_row_lane,
+  input  logic                          release_short,   // the word released had its first half only
   input  logic                          release_desc,
   input  logic [2:0]                    release_desc_lane,
   input  logic [2:0]                    release_desc_count,
@@ -35,6 +36,9 @@ module llx_rxbuf_stage
   output logic [LANES-1:0]              marker_valid,
   output logic [LANES-1:0][8:0]         marker_row,
   output logic [LANES-1:0][8:0]         marker_count,
+  output logic                          short_valid,     // a word flushed in its first half
+  output logic [7:0]                    short_row,
+  output logic                          short_half,
   output logic [SEGMENTS-1:0]           packet_valid,
   output logic [SEGMENTS-1:0]           packet_dropped,
   output logic [SEGMENTS-1:0]           packet_cut,
@@ -61,13 +65,17 @@ module llx_rxbuf_stage
   // STAGE A
   // Where each segment goes, and the lane state that the next beat needs at once.
 
-  // Lane position: row offset in the region, granule in that row (0: at a row boundary with no
-  // row open) and the sequence number of that row as the read side counts rows.
+  // Lane position: the word being filled, granule in that word (0: at a word boundary with no
+  // half open) and the sequence number of that word as the read side counts words. A word starts
+  // in the first half of row write_row, or in its second half when write_phase is set. A flush in
+  // the first half of a word starts the next word in the half after it, so that the half-rows
+  // used, and so the blocks, never exceed the blocks of the packets stored.
   logic [LANES-1:0][7:0]        write_row;
+  logic [LANES-1:0]             write_phase;
   logic [LANES-1:0][4:0]        write_granule;
   logic [LANES-1:0][8:0]        write_sequence;
-  logic [LANES-1:0][8:0]        rows_used;
-  logic [LANES-1:0]             row_free;          // rows_used below the region size
+  logic [LANES-1:0][9:0]        halves_used;
+  logic [LANES-1:0]             half_free;         // halves_used below twice the region size
   logic [LANES-1:0][8:0]        desc_used;
   logic [LANES-1:0][COUNT:0]    entries_free;      // free descriptor entries, up to SEGMENTS
   logic [LANES-1:0]             in_packet;
@@ -76,6 +84,7 @@ module llx_rxbuf_stage
   logic [LANES-1:0]             next_new_word;
   logic [LANES-1:0][11:0]       idle_cycles;
   logic [LANES-1:0]             skip_pending;
+  logic [LANES-1:0]             skip_half;         // the row half that the skipped half-word would take
   logic [LANES-1:0][8:0]        skip_row;
 
   // Pool of half-word registers and the heads of the bank queues
@@ -113,6 +122,7 @@ module llx_rxbuf_stage
   logic [SEGMENTS-1:0][COUNT-1:0] b_free_place;       // allocations by earlier segments of the beat
   logic [SEGMENTS-1:0][7:0]     b_row;
   logic [SEGMENTS-1:0][7:0]     b_next_row;
+  logic [SEGMENTS-1:0]          b_phase;
   logic [COUNT-1:0]             b_alloc_count;
   logic                         b_flush;
   logic [2:0]                   b_flush_lane;
@@ -161,8 +171,8 @@ module llx_rxbuf_stage
       logic [COUNT-1:0]      starts;
       logic [5:0]            room;
       logic [SEGMENTS-1:0][4:0] request;
-      room = row_free[lane] ? 6'd32
-           : (write_granule[lane] == 5'd0) ? 6'd0 : 6'd32 - 6'(write_granule[lane]);
+      room = half_free[lane] ? 6'd32
+           : (write_granule[lane][3:0] == 4'd0) ? 6'd0 : 6'd16 - 6'(write_granule[lane][3:0]);
       starts = '0;
       for (int k = 0; k < SEGMENTS; k++) begin
         lane_match[lane][k] = seg_on[k] & (seg_lane[k] == 3'(lane));
@@ -215,6 +225,7 @@ module llx_rxbuf_stage
   logic [SEGMENTS-1:0][5:0]  seg_start;
   logic [SEGMENTS-1:0][7:0]  seg_row;
   logic [SEGMENTS-1:0][7:0]  seg_next_row;
+  logic [SEGMENTS-1:0]       seg_phase;
   logic [SEGMENTS-1:0][8:0]  seg_sequence;
   logic [SEGMENTS-1:0][3:0]  seg_offset;
   logic [SEGMENTS-1:0][4:0]  seg_span;
@@ -232,6 +243,7 @@ module llx_rxbuf_stage
       seg_start[k] = '0;
       seg_row[k] = '0;
       seg_next_row[k] = '0;
+      seg_phase[k] = 1'b0;
       seg_sequence[k] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_match[lane][k]) begin
@@ -243,6 +255,7 @@ module llx_rxbuf_stage
           seg_start[k] = lane_reach[lane][k];
           seg_row[k] = lane_row[lane];
           seg_next_row[k] = lane_next_row[lane];
+          seg_phase[k] = write_phase[lane];
           seg_sequence[k] = write_sequence[lane];
         end
       end
@@ -323,10 +336,11 @@ module llx_rxbuf_stage
   always_ff @(posedge clk) begin
     if (rst) begin
       write_row <= '0;
+      write_phase <= '0;
       write_granule <= '0;
       write_sequence <= '0;
-      rows_used <= '0;
-      row_free <= '1;
+      halves_used <= '0;
+      half_free <= '1;
       desc_used <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         entries_free[lane] <= (cfg_desc_size[lane] > 9'(SEGMENTS)) ? (COUNT+1)'(SEGMENTS) : (COUNT+1)'(cfg_desc_size[lane]);
@@ -341,48 +355,68 @@ module llx_rxbuf_stage
       for (int lane = 0; lane < LANES; lane++) begin
         logic       opened;
         logic       advance;
+        logic       row_step;
         logic       released;
+        logic       short;
         logic [8:0] left;
         logic [(1 << COUNT)-1:0][COUNT:0] free_after;
         logic [8:0] desc_released;
 
+        // Halves are counted as they are entered
         opened = 1'b0;
         advance = 1'b0;
+        row_step = 1'b0;
+        short = write_granule[lane] <= 5'd16;
         if (flush && flush_lane == 3'(lane)) begin
           advance = 1'b1;
+          row_step = ~short | write_phase[lane];
+          write_phase[lane] <= write_phase[lane] ^ short;
           write_granule[lane] <= '0;
           next_new_word[lane] <= 1'b1;
         end else if (lane_end[lane] != 6'(write_granule[lane])) begin
-          opened = (write_granule[lane] == 5'd0) | (lane_end[lane] > 6'd32);
+          opened = (write_granule[lane][3:0] == 4'd0) | (lane_end[lane] > (write_granule[lane][4] ? 6'd32 : 6'd16));
           advance = lane_end[lane] >= 6'd32;
+          row_step = advance;
           write_granule[lane] <= lane_end[lane][4:0];
         end
-        if (advance) begin
+        if (row_step) begin
           write_row[lane] <= next_offset(write_row[lane], cfg_region_rows[lane]);
+        end
+        if (advance) begin
           write_sequence[lane] <= write_sequence[lane] + 9'd1;
         end
 
-        // A flushed row without a second half counts as written once the lane's earlier
-        // second halves are, so the lane may not flush such a row again before then.
-        if (flush && flush_lane == 3'(lane) && write_granule[lane] <= 5'd16) begin
+        // A flushed word without a second half counts as written once the lane's earlier
+        // second halves are, so the lane may not flush such a word again before then.
+        if (flush && flush_lane == 3'(lane) && short) begin
           skip_pending[lane] <= 1'b1;
+          skip_half[lane] <= ~write_phase[lane];
           skip_row[lane] <= write_sequence[lane];
         end else if (skip_resolved[lane]) begin
           skip_pending[lane] <= 1'b0;
         end
 
-        // Rows and entries in use, with their limits for the next beat
+        // Halves and entries in use, with their limits for the next beat. A word read releases
+        // both its halves, or its first only when it was flushed there.
         released = release_row & (release_row_lane == 3'(lane));
-        case ({opened, released})
-          2'b10: begin
-            rows_used[lane] <= rows_used[lane] + 9'd1;
-            row_free[lane] <= rows_used[lane] + 9'd1 < cfg_region_rows[lane];
+        case ({opened, released, release_short})
+          3'b100, 3'b101: begin
+            halves_used[lane] <= halves_used[lane] + 10'd1;
+            half_free[lane] <= halves_used[lane] + 10'd1 < {cfg_region_rows[lane], 1'b0};
           end
-          2'b01: begin
-            rows_used[lane] <= rows_used[lane] - 9'd1;
-            row_free[lane] <= rows_used[lane] - 9'd1 < cfg_region_rows[lane];
+          3'b011: begin
+            halves_used[lane] <= halves_used[lane] - 10'd1;
+            half_free[lane] <= halves_used[lane] - 10'd1 < {cfg_region_rows[lane], 1'b0};
           end
-          default: row_free[lane] <= rows_used[lane] < cfg_region_rows[lane];
+          3'b010: begin
+            halves_used[lane] <= halves_used[lane] - 10'd2;
+            half_free[lane] <= halves_used[lane] - 10'd2 < {cfg_region_rows[lane], 1'b0};
+          end
+          3'b110: begin
+            halves_used[lane] <= halves_used[lane] - 10'd1;
+            half_free[lane] <= halves_used[lane] - 10'd1 < {cfg_region_rows[lane], 1'b0};
+          end
+          default: half_free[lane] <= halves_used[lane] < {cfg_region_rows[lane], 1'b0};
         endcase
         desc_released = (release_desc && release_desc_lane == 3'(lane)) ? 9'(release_desc_count) : 9'd0;
         desc_used[lane] <= desc_used[lane] + 9'(lane_entries[lane]) - desc_released;
@@ -499,7 +533,7 @@ module llx_rxbuf_stage
       b_sequence[k] <= seg_sequence[k];
       b_fresh[k] <= seg_fresh[k];
       b_spill[k] <= seg_spill[k];
-      b_complete_bank[k] <= half ^ seg_lane[k][0];
+      b_complete_bank[k] <= half ^ seg_lane[k][0] ^ seg_phase[k];
       b_amount[k] <= seg_first[k] - seg_offset[k];
       b_free_place[k] <= free_place[k];
       for (int g = 0; g < 16; g++) begin
@@ -508,12 +542,24 @@ module llx_rxbuf_stage
       end
       b_row[k] <= seg_row[k];
       b_next_row[k] <= seg_next_row[k];
+      b_phase[k] <= seg_phase[k];
     end
     b_free_list <= free_list;
     b_free_hot <= free_hot;
     b_flush_lane <= flush_lane;
     b_flush_push <= write_granule[flush_lane][3:0] != 4'd0;
-    b_flush_bank <= write_granule[flush_lane][4] ^ flush_lane[0];
+    b_flush_bank <= write_granule[flush_lane][4] ^ flush_lane[0] ^ write_phase[flush_lane];
+  end
+
+  // Where a word flushed in its first half starts, for the read side
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_valid <= 1'b0;
+    end else begin
+      short_valid <= flush & (write_granule[flush_lane] <= 5'd16);
+    end
+    short_row <= lane_row[flush_lane];
+    short_half <= write_phase[flush_lane];
   end
 
   // STAGE B
@@ -633,15 +679,16 @@ module llx_rxbuf_stage
   end
 
   // Row of the half-word that a new register starts: the segment's own half when it starts one,
-  // else the half after it.
+  // else the half after it. The second half of a word that starts in the second half of a row
+  // lies in the next row.
   logic [SEGMENTS-1:0][7:0] b_new_row;
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
       if (b_start[k][3:0] == 4'd0) begin
-        b_new_row[k] = b_start[k][5] ? b_next_row[k] : b_row[k];
+        b_new_row[k] = (b_start[k][5] | (b_phase[k] & b_start[k][4])) ? b_next_row[k] : b_row[k];
       end else begin
-        b_new_row[k] = (b_start[k][5:4] != 2'd0) ? b_next_row[k] : b_row[k];
+        b_new_row[k] = ((b_start[k][5:4] != 2'd0) | b_phase[k]) ? b_next_row[k] : b_row[k];
       end
     end
   end
@@ -825,11 +872,13 @@ module llx_rxbuf_stage
     bank_data[1] = bank_1_data;
   end
 
-  // Rows written, per lane and half. Half-word h of a lane is in bank h ^ lane[0], so that lanes in
+  // Words written, per lane and row half: each word has one half-word in each half of a row, or a
+  // skipped one in place of its second. Row half h of a lane is in bank h ^ lane[0], so that lanes in
   // turn share the banks' write slots.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      skip_resolved[lane] = skip_pending[lane] & (written_1[lane] == skip_row[lane]);
+      skip_resolved[lane] = skip_pending[lane]
+                          & ((skip_half[lane] ? written_1[lane] : written_0[lane]) == skip_row[lane]);
     end
   end
 
@@ -867,8 +916,8 @@ module llx_rxbuf_stage
         for (int b = 0; b < 2; b++) begin
           done[b ^ (lane & 1)] = popped[b] & (popped_lane[b] == 3'(lane));
         end
-        written_0[lane] <= written_0[lane] + 9'(done[0]);
-        written_1[lane] <= written_1[lane] + 9'(done[1]) + 9'(skip_resolved[lane]);
+        written_0[lane] <= written_0[lane] + 9'(done[0]) + 9'(skip_resolved[lane] && !skip_half[lane]);
+        written_1[lane] <= written_1[lane] + 9'(done[1]) + 9'(skip_resolved[lane] && skip_half[lane]);
       end
     end
   end
@@ -984,7 +1033,7 @@ module llx_rxbuf_stage
   // CREDITS
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      free_blocks[lane] <= {cfg_region_rows[lane] - rows_used[lane], 1'b0};
+      free_blocks[lane] <= {cfg_region_rows[lane], 1'b0} - halves_used[lane];
       free_desc[lane] <= cfg_desc_size[lane] - desc_used[lane];
     end
   end

@@ -15,7 +15,7 @@ module tb_llx_rxbuf;
   int          length_high;
   int          long_percent;        // share of 4122-byte packets in a mixed run
   int          beat_every;          // 1: every cycle, 5: three beats in five, 0: random gaps
-  int          stall_mode;          // 0 never, 1 one half cycle in twenty, 2 random, 3 long stalls
+  int          stall_mode;          // 0 never, 1 one half cycle in twenty, 2 random, 3 long stalls, 4 to the end
   int          syncs;               // 0 none, 1 divider syncs at random, 2 one every SYNC_PERIOD cycles
   bit          full_rate;           // a beat on every cycle: the source must never wait
   bit          credit_model;
@@ -23,6 +23,10 @@ module tb_llx_rxbuf;
   bit          allow_loss;          // cuts and drops by the buffer are expected
   bit          lone_packets;        // quiet lanes, one packet at a time
   int          reset_at;            // cycle of a reset in mid-traffic, 0: none
+  bit          credit_frozen;       // the device keeps the credit of the first flow control packet
+  int          lone_gap_low;        // idle link cycles between lone packets
+  int          lone_gap_high;
+  int          directed[$];         // wire lengths in turn, in place of random ones
   logic [11:0] flush_cycles;
   logic [LANES-1:0][7:0] region_base;
   logic [LANES-1:0][8:0] region_rows;
@@ -73,6 +77,9 @@ module tb_llx_rxbuf;
     allow_loss = 0;
     lone_packets = 0;
     reset_at = 0;
+    credit_frozen = 0;
+    lone_gap_low = -1;
+    lone_gap_high = -1;
     flush_cycles = 12'd64;
     for (int lane = 0; lane < LANES; lane++) begin
       region_base[lane] = 8'(32 * lane);
@@ -151,11 +158,25 @@ module tb_llx_rxbuf;
       17: begin lanes_used = 2; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       18: begin lanes_used = 8; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       19: begin lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
+      // One-block packets far enough apart that the lane flushes after each, with the analyzer
+      // stalled, within the credit of a two-row region
+      20: begin
+        lanes_used = 1; lone_packets = 1; lone_gap_low = 50; lone_gap_high = 90; stall_mode = 4;
+        credit_frozen = 1; flush_cycles = 12'd20; packet_target = 4;
+        directed = '{46, 30, 58, 50};
+        region_base[0] = 8'd0; region_rows[0] = 9'd2;
+        desc_size[0] = 9'd8;
+      end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
       end
     endcase
+    if (lone_gap_low < 0) begin
+      lone_gap_low = int'(flush_cycles) + 150;
+      lone_gap_high = lone_gap_low;
+    end
+    lone_gap = lone_gap_low;
   end
 
   // CLOCKS
@@ -339,6 +360,18 @@ module tb_llx_rxbuf;
   longint  last_lone_end = 0;
   int      lone_lane = 0;
   int      lane_last_made[LANES] = '{default: -1};
+  int      lone_gap;
+  int      frozen_blocks[LANES];
+  int      frozen_desc[LANES];
+
+  always @(posedge clk_link) begin
+    if (cycle == 20) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        frozen_blocks[lane] = int'(free_blocks[lane]);
+        frozen_desc[lane] = int'(free_desc[lane]);
+      end
+    end
+  end
 
   typedef struct packed {
     longint due;
@@ -349,6 +382,9 @@ module tb_llx_rxbuf;
 
   function automatic int wire_length();
     int length;
+    if (directed.size() != 0) begin
+      return directed[made % directed.size()];
+    end
     if (long_percent != 0 && pick(1, 100) <= long_percent) begin
       return 4122;
     end
@@ -362,6 +398,10 @@ module tb_llx_rxbuf;
     if (!credit_model) return 1'b1;
     limit_blocks = credited_blocks[lane] + longint'(free_blocks[lane]);
     limit_packets = credited_packets[lane] + longint'(free_desc[lane]);
+    if (credit_frozen) begin
+      limit_blocks = longint'(frozen_blocks[lane]);
+      limit_packets = longint'(frozen_desc[lane]);
+    end
     return (sent_blocks[lane] + longint'(blocks) <= limit_blocks) && (sent_packets[lane] + 1 <= limit_packets);
   endfunction
 
@@ -374,7 +414,7 @@ module tb_llx_rxbuf;
     length = wire_length();
     blocks = (length + 63) / 64;
     if (lone_packets) begin
-      if (cycle < last_lone_end + longint'(flush_cycles) + 150 || slots.size() != 0) return;
+      if (cycle < last_lone_end + longint'(lone_gap) || slots.size() != 0) return;
       lane = pick(0, lanes_used - 1);
     end else if (random_lanes) begin
       lane = pick(0, lanes_used - 1);
@@ -388,6 +428,7 @@ module tb_llx_rxbuf;
     rotation++;
     id = made;
     made++;
+    if (lone_gap_high != lone_gap_low) lone_gap = pick(lone_gap_low, lone_gap_high);
     status = 0;
     status[0] = (pick(1, 20) != 1);
     status[1] = (pick(1, 20) != 1);
@@ -592,6 +633,7 @@ module tb_llx_rxbuf;
     bit next_ready;
     case (stall_mode)
       0: next_ready = 1'b1;
+      4: next_ready = made >= packet_target && slots.size() == 0 && cycle > last_lone_end + 300;
       1: next_ready = (cycle / 2) % 20 != 19;
       2: next_ready = pick(1, 20) != 1;
       default: begin
