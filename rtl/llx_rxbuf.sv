@@ -64,13 +64,20 @@ module llx_rxbuf
   logic [LANES-1:0][7:0] desc_base;
   logic [LANES-1:0][8:0] desc_entries;
   logic [11:0]           flush_cycles;
+  logic [LANES-1:0]      restart;          // the lane's regions changed in the last cycle
 
+  // A lane whose region or descriptor region changes starts again empty at its new first row and
+  // entry. Its regions are written only while it holds no packet, so nothing is lost.
   always_ff @(posedge link_clock) begin
     region_base <= cfg_region_base;
     region_rows <= cfg_region_rows;
     desc_base <= cfg_desc_base;
     for (int lane = 0; lane < LANES; lane++) begin
-      desc_entries[lane] <= (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
+      logic [8:0] entries;
+      entries = (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
+      desc_entries[lane] <= entries;
+      restart[lane] <= (cfg_region_base[lane] != region_base[lane]) | (cfg_region_rows[lane] != region_rows[lane])
+                     | (cfg_desc_base[lane] != desc_base[lane]) | (entries != desc_entries[lane]);
     end
     flush_cycles <= cfg_flush;
   end
@@ -106,6 +113,7 @@ module llx_rxbuf
   ) u_stage (
     .clk                (link_clock),
     .rst                (link_reset),
+    .restart            (restart),
     .cfg_region_base    (region_base),
     .cfg_region_rows    (region_rows),
     .cfg_desc_base      (desc_base),
@@ -225,6 +233,7 @@ module llx_rxbuf
     .half_clock         (half_clock),
     .half_reset         (half_reset),
     .even_cycle         (even_cycle),
+    .restart            (restart),
     .cfg_region_base    (region_base),
     .cfg_region_rows    (region_rows),
     .cfg_desc_base      (desc_base),

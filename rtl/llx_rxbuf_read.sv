@@ -10,6 +10,7 @@ module llx_rxbuf_read
   input  logic                          half_clock,
   input  logic                          half_reset,
   input  logic                          even_cycle,
+  input  logic [LANES-1:0]              restart,          // the lane starts again at its region's start
   input  logic [LANES-1:0][7:0]         cfg_region_base,
   input  logic [LANES-1:0][8:0]         cfg_region_rows,
   input  logic [LANES-1:0][7:0]         cfg_desc_base,
@@ -90,7 +91,7 @@ module llx_rxbuf_read
         for (int lane = 0; lane < LANES; lane++) begin
           logic one;
           one = (done_valid[0] & (done_lane[0] == 3'(lane))) | (done_valid[1] & (done_lane[1] == 3'(lane)));
-          written[lane] <= written[lane] + 9'(one);
+          written[lane] <= restart[lane] ? 9'd0 : written[lane] + 9'(one);
         end
       end
     end
@@ -105,7 +106,7 @@ module llx_rxbuf_read
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
           for (int f = 0; f < 2; f++) begin
-            done[lane][f] <= done[lane][f] + 9'(done_valid[f] & (done_lane[f] == 3'(lane)));
+            done[lane][f] <= restart[lane] ? 9'd0 : done[lane][f] + 9'(done_valid[f] & (done_lane[f] == 3'(lane)));
           end
         end
       end
@@ -287,7 +288,7 @@ module llx_rxbuf_read
       left = 11'(cfg_desc_size[lane]) - 11'(desc_offset[lane]) - 11'(selected.count);
       wrapped = desc_offset[lane] + 8'(selected.count) - 8'(cfg_desc_size[lane]);
       left_wrapped = cfg_desc_size[lane] - 9'(wrapped);
-      if (link_reset) begin
+      if (link_reset || restart[lane]) begin
         to_wrap[lane] <= cfg_desc_size[lane];
       end else if (fresh && selected.count != 3'd0 && selected.desc_lane == 3'(lane)) begin
         to_wrap[lane] <= ($signed(left) <= 11'sd0) ? left_wrapped : 9'(left);
@@ -371,6 +372,16 @@ module llx_rxbuf_read
           desc_offset[selected.desc_lane] <= desc_advance;
           sent <= sent_next;
           desc_turn <= selected.desc_lane + 3'd1;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (restart[lane]) begin
+          read_row[lane] <= '0;
+          read_second[lane] <= '0;
+          read_phase[lane] <= 1'b0;
+          read_sequence[lane] <= '0;
+          desc_offset[lane] <= '0;
+          sent[lane] <= '0;
         end
       end
     end
@@ -489,6 +500,10 @@ module llx_rxbuf_read
             row[0] = marker_row[lane];
             count[0] = marker_count[lane];
           end
+        end
+        if (restart[lane]) begin
+          ready[lane] <= '0;
+          valid = '0;
         end
         mark_valid[lane] <= valid;
         mark_row[lane] <= row;

@@ -7,6 +7,7 @@ module llx_rxbuf_stage
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic [LANES-1:0]              restart,        // the lane starts again at its region's start
   input  logic [LANES-1:0][7:0]         cfg_region_base,
   input  logic [LANES-1:0][8:0]         cfg_region_rows,
   input  logic [LANES-1:0][7:0]         cfg_desc_base,
@@ -447,6 +448,18 @@ module llx_rxbuf_stage
             packet_cut_state[lane] <= lane_tracked[lane][k]
                                     & ((~seg_sop[k] & packet_cut_state[lane]) | ~lane_stored[lane][k]);
           end
+        end
+
+        // New regions: the flush state is kept, so the next packet still starts a new word
+        if (restart[lane]) begin
+          write_row[lane] <= '0;
+          write_phase[lane] <= 1'b0;
+          write_granule[lane] <= '0;
+          write_sequence[lane] <= '0;
+          halves_used[lane] <= '0;
+          half_free[lane] <= 1'b1;
+          desc_used[lane] <= '0;
+          skip_pending[lane] <= 1'b0;
         end
       end
     end
@@ -916,8 +929,13 @@ module llx_rxbuf_stage
         for (int b = 0; b < 2; b++) begin
           done[b ^ (lane & 1)] = popped[b] & (popped_lane[b] == 3'(lane));
         end
-        written_0[lane] <= written_0[lane] + 9'(done[0]) + 9'(skip_resolved[lane] && !skip_half[lane]);
-        written_1[lane] <= written_1[lane] + 9'(done[1]) + 9'(skip_resolved[lane] && skip_half[lane]);
+        if (restart[lane]) begin
+          written_0[lane] <= '0;
+          written_1[lane] <= '0;
+        end else begin
+          written_0[lane] <= written_0[lane] + 9'(done[0]) + 9'(skip_resolved[lane] && !skip_half[lane]);
+          written_1[lane] <= written_1[lane] + 9'(done[1]) + 9'(skip_resolved[lane] && skip_half[lane]);
+        end
       end
     end
   end
@@ -971,7 +989,7 @@ module llx_rxbuf_stage
         for (int k = 0; k < SEGMENTS; k++) begin
           starts = starts + COUNT'(b_on[k] && b_sop[k] && b_tracked[k] && b_lane[k] == 3'(lane));
         end
-        entry_offset[lane] <= add_offset(entry_offset[lane], starts, cfg_desc_size[lane]);
+        entry_offset[lane] <= restart[lane] ? 8'd0 : add_offset(entry_offset[lane], starts, cfg_desc_size[lane]);
       end
     end
   end
@@ -1024,7 +1042,7 @@ module llx_rxbuf_stage
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        ended[lane] <= ended[lane] + 9'(closing[lane]);
+        ended[lane] <= restart[lane] ? 9'd0 : ended[lane] + 9'(closing[lane]);
         marker_count[lane] <= ended[lane] + 9'(closing[lane]);
       end
     end

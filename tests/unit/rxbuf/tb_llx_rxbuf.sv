@@ -27,6 +27,7 @@ module tb_llx_rxbuf;
   int          lone_gap_low;        // idle link cycles between lone packets
   int          lone_gap_high;
   int          directed[$];         // wire lengths in turn, in place of random ones
+  int          move_at;             // packets made before the regions are written again, 0: never
   logic [11:0] flush_cycles;
   logic [LANES-1:0][7:0] region_base;
   logic [LANES-1:0][8:0] region_rows;
@@ -80,6 +81,7 @@ module tb_llx_rxbuf;
     credit_frozen = 0;
     lone_gap_low = -1;
     lone_gap_high = -1;
+    move_at = 0;
     flush_cycles = 12'd64;
     for (int lane = 0; lane < LANES; lane++) begin
       region_base[lane] = 8'(32 * lane);
@@ -166,6 +168,11 @@ module tb_llx_rxbuf;
         directed = '{46, 30, 58, 50};
         region_base[0] = 8'd0; region_rows[0] = 9'd2;
         desc_size[0] = 9'd8;
+      end
+      // Regions written once the block is idle after traffic: all lanes move to new places
+      21: begin
+        lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; stall_mode = 2;
+        beat_every = 5; packet_target = 800; move_at = 150;
       end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
@@ -363,6 +370,13 @@ module tb_llx_rxbuf;
   int      lone_gap;
   int      frozen_blocks[LANES];
   int      frozen_desc[LANES];
+  bit      moved = 0;
+  longint  moved_cycle = 0;
+
+  // Traffic stops for the write, and goes on once the register access would have ended.
+  function automatic bit moving();
+    return move_at != 0 && made >= move_at && (!moved || cycle < moved_cycle + 100);
+  endfunction
 
   always @(posedge clk_link) begin
     if (cycle == 20) begin
@@ -487,8 +501,37 @@ module tb_llx_rxbuf;
       void'(credit_queue.pop_front());
     end
 
+    // Regions written again once every packet has reached the analyzer and the space is back
+    if (!in_reset && moving() && !moved && slots.size() == 0 && ends.size() == 0) begin
+      bit idle;
+      idle = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [8:0] entries;
+        entries = (desc_size[lane] > 9'd1) ? {desc_size[lane][8:1], 1'b0} : desc_size[lane];
+        if (expected[lane].size() != 0 || free_blocks[lane] != {region_rows[lane], 1'b0}
+            || free_desc[lane] != entries) idle = 1'b0;
+      end
+      if (idle) begin
+        int row;
+        int entry;
+        row = 7;
+        entry = 5;
+        for (int lane = 0; lane < LANES; lane++) begin
+          region_rows[lane] = 9'(pick(8, 28));
+          region_base[lane] = 8'(row);
+          row += int'(region_rows[lane]);
+          desc_size[lane] = 9'(pick(8, 28));
+          desc_base[lane] = 8'(entry);
+          entry += int'(desc_size[lane]);
+        end
+        moved = 1'b1;
+        moved_cycle = cycle;
+        $display("regions written after %0d packets at cycle %0d", made, cycle);
+      end
+    end
+
     if (!in_reset) begin
-      while (slots.size() < 48 && made < packet_target) begin
+      while (slots.size() < 48 && made < packet_target && !moving()) begin
         int count_before;
         count_before = made;
         make_packet();
