@@ -197,6 +197,7 @@ module llx_port
   logic [SEGMENTS-1:0][3:0]      rx_seg_last;
   logic [SEGMENTS-1:0]           rx_seg_sop;
   logic [SEGMENTS-1:0]           rx_seg_eop;
+  logic [SEGMENTS-1:0]           rx_seg_empty;
   logic [CRC_SLOTS-1:0]          rx_end_valid;
   logic [CRC_SLOTS-1:0][2:0]     rx_end_lane;
   logic [CRC_SLOTS-1:0][3:0]     rx_end_status;
@@ -229,6 +230,7 @@ module llx_port
     .seg_last        (rx_seg_last),
     .seg_sop         (rx_seg_sop),
     .seg_eop         (rx_seg_eop),
+    .seg_empty       (rx_seg_empty),
     .end_valid       (rx_end_valid),
     .end_lane        (rx_end_lane),
     .end_status      (rx_end_status),
@@ -277,6 +279,7 @@ module llx_port
     .seg_last          (rx_seg_last),
     .seg_sop           (rx_seg_sop),
     .seg_eop           (rx_seg_eop),
+    .seg_empty         (rx_seg_empty),
     .end_valid         (rx_end_valid),
     .end_lane          (rx_end_lane),
     .end_status        (rx_end_status),

@@ -27,6 +27,7 @@ module llx_rx_check
   output logic [CRC_SLOTS:0][3:0]      seg_last,
   output logic [CRC_SLOTS:0]           seg_sop,
   output logic [CRC_SLOTS:0]           seg_eop,
+  output logic [CRC_SLOTS:0]           seg_empty,
   output logic [CRC_SLOTS-1:0]         end_valid,
   output logic [CRC_SLOTS-1:0][2:0]    end_lane,
   output logic [CRC_SLOTS-1:0][3:0]    end_status,
@@ -71,6 +72,7 @@ module llx_rx_check
       seg_last[k] = part_segments[k].last;
       seg_sop[k] = part_segments[k].sop;
       seg_eop[k] = part_segments[k].eop;
+      seg_empty[k] = part_segments[k].empty;
     end
   end
 
@@ -92,7 +94,8 @@ module llx_rx_check
       candidates[k].valid = part_valid & segment.valid & segment.eop;
       candidates[k].lane = segment.lane;
       candidates[k].position = segment.last;
-      candidates[k].granules = ending.running ? part_run_index + 11'(segment.last)
+      candidates[k].granules = segment.empty ? 11'd0
+                             : ending.running ? part_run_index + 11'(segment.last)
                                               : 11'(segment.last) - 11'(segment.first) + 11'd1;
       candidates[k].ebp = ending.ebp;
       candidates[k].cut = ending.cut;

@@ -94,6 +94,7 @@ package llx_rx_pkg;
     logic [3:0]                last;
     logic                      sop;
     logic                      eop;
+    logic                      empty;             // a packet of a lost beat: nothing is stored
   } rx_segment_t;
 
   // How the packet of a segment with eop ends

@@ -29,6 +29,8 @@ module llx_rx_split
   localparam int SEGMENTS = CRC_SLOTS + 1;
   localparam int INDEX = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int LOST = 32;                             // packets of lost beats awaiting their records
+  localparam int LOST_INDEX = $clog2(LOST);
 
   function automatic logic [3:0] encode(logic [15:0] onehot);
     logic [3:0] position;
@@ -107,10 +109,70 @@ module llx_rx_split
     end
   end
 
+  // LOST PACKETS
+  // Each packet that starts in a lost beat still gets a record, cut with nothing stored. Their
+  // lanes wait in a ring, in wire order, and the tail entry counts those that follow it; its parts
+  // then go on with parts of such packets before the queue moves on.
+  logic [LOST-1:0][2:0]        lost_lane;
+  logic [LOST_INDEX-1:0]       lost_write;
+  logic [LOST_INDEX-1:0]       lost_read;             // first lost packet of the head entry
+  logic [LOST_INDEX:0]         lost_count;
+  logic [DEPTH-1:0][LOST_INDEX:0] lost_after;         // lost packets that follow each entry
+  logic [15:0][4:0]            lost_rank;             // kept starts of the beat before each granule
+  logic [LOST_INDEX:0]         lost_taken;            // of the lost beat, as many as the ring takes
+  logic [LOST_INDEX:0]         lost_freed;
+
+  always_comb begin
+    logic [LOST_INDEX:0] room;
+    logic [4:0]          starts;
+    room = (LOST_INDEX+1)'(LOST) - lost_count;
+    starts = '0;
+    for (int g = 0; g < GRANULES; g++) begin
+      lost_rank[g] = starts;
+      starts = starts + 5'(in_entry.crc_start[g]);
+    end
+    if (!drop) begin
+      lost_taken = '0;
+    end else if ((LOST_INDEX+1)'(starts) > room) begin
+      lost_taken = room;
+    end else begin
+      lost_taken = (LOST_INDEX+1)'(starts);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GRANULES; g++) begin
+      if (in_entry.crc_start[g] && (LOST_INDEX+1)'(lost_rank[g]) < lost_taken) begin
+        lost_lane[lost_write + LOST_INDEX'(lost_rank[g])] <= in_entry.lane[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_write <= '0;
+      lost_read <= '0;
+      lost_count <= '0;
+      lost_after <= '0;
+    end else begin
+      lost_write <= lost_write + LOST_INDEX'(lost_taken);
+      lost_read <= lost_read + LOST_INDEX'(lost_freed);
+      lost_count <= lost_count + lost_taken - lost_freed;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && write_pointer == INDEX'(i)) begin
+          lost_after[i] <= '0;
+        end else if (drop && tail_pointer == INDEX'(i)) begin
+          lost_after[i] <= lost_after[i] + lost_taken;
+        end
+      end
+    end
+  end
+
   // NEXT PART
   // The segments and end records of the next part are found a cycle ahead and registered, so that
   // the part leaves for the receive buffer straight from the head: the next part of this beat,
-  // the first part of the next beat in the queue, or the first part of the beat coming in.
+  // the first part of the next beat in the queue, or the first part of the beat coming in. After
+  // the last part of a beat come the parts of the lost packets that follow it, if any.
   logic        advance;
   logic        next_valid;
   rx_entry_t   next;
@@ -118,6 +180,14 @@ module llx_rx_split
   logic        next_last;
   logic [15:0] next_in_part;
   logic [15:0] next_crc_end;
+  logic        real_last;                              // the head part is the beat's last
+  logic        lost_part;                              // the head part holds lost packets
+  logic [LOST_INDEX:0] lost_done;                      // lost packets of the head entry given out
+  logic [LOST_INDEX:0] head_lost;
+  logic [LOST_INDEX:0] next_lost_after;
+  logic        next_lost_part;
+  logic [LOST_INDEX:0] next_lost_base;
+  logic        next_entry_last;
 
   assign advance = pop | ~head_valid;
   assign next_valid = ~advance | (count >= COUNT_BITS'(2)) | push;
@@ -125,9 +195,19 @@ module llx_rx_split
   assign next_first = advance ? 5'd0 : first_segment + 5'(CRC_SLOTS);
   assign next_last = next.one_part | (next_first + 5'(CRC_SLOTS) >= next.segments);
 
+  assign head_lost = lost_after[read_pointer];
+  assign next_lost_after = ~advance ? head_lost
+                         : (count >= COUNT_BITS'(2)) ? lost_after[read_pointer + INDEX'(1)] : '0;
+  assign next_lost_part = ~advance & (lost_part | real_last);
+  assign next_lost_base = lost_part ? lost_done : '0;
+  assign next_entry_last = next_lost_part ? (next_lost_base + (LOST_INDEX+1)'(CRC_SLOTS) >= head_lost)
+                                          : next_last & (next_lost_after == '0);
+  assign lost_freed = pop ? head_lost : '0;
+
   always_comb begin
     for (int x = 0; x < GRANULES; x++) begin
-      next_in_part[x] = next.one_part | ((next.segment[x] >= next_first) & (next.segment[x] < next_first + 5'(CRC_SLOTS)));
+      next_in_part[x] = ~next_lost_part & (next.one_part | ((next.segment[x] >= next_first)
+                                                          & (next.segment[x] < next_first + 5'(CRC_SLOTS))));
     end
   end
 
@@ -136,6 +216,8 @@ module llx_rx_split
   // Output granule x belongs to the kept packet of wire granule x - 1.
   rx_segment_t [SEGMENTS-1:0]  segments;
   rx_ending_t [SEGMENTS-1:0]   endings;
+  rx_segment_t [SEGMENTS-1:0]  beat_segments;
+  rx_ending_t [SEGMENTS-1:0]   beat_endings;
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
@@ -163,17 +245,42 @@ module llx_rx_split
       first = encode(first_hot);
       position = encode(last_hot);
 
-      segments[k].valid = next_valid & |positions;
-      segments[k].lane = running ? next.run_lane : lane;
-      segments[k].first = first;
-      segments[k].last = position;
-      segments[k].sop = ~running | (next.run_index == 11'd1);
-      segments[k].eop = |(last_hot & next.out_eop) | cut_running;
+      beat_segments[k].valid = next_valid & |positions;
+      beat_segments[k].lane = running ? next.run_lane : lane;
+      beat_segments[k].first = first;
+      beat_segments[k].last = position;
+      beat_segments[k].sop = ~running | (next.run_index == 11'd1);
+      beat_segments[k].eop = |(last_hot & next.out_eop) | cut_running;
+      beat_segments[k].empty = 1'b0;
 
-      endings[k].running = running;
-      endings[k].ebp = |(last_hot & next.out_ebp);
-      endings[k].cut = |(last_hot & next.out_cut) | cut_running;
-      endings[k].crc = |(last_hot & next.out_crc);
+      beat_endings[k].running = running;
+      beat_endings[k].ebp = |(last_hot & next.out_ebp);
+      beat_endings[k].cut = |(last_hot & next.out_cut) | cut_running;
+      beat_endings[k].crc = |(last_hot & next.out_crc);
+    end
+  end
+
+  // A part of lost packets: one empty segment each, in wire order, at rising positions
+  rx_segment_t [SEGMENTS-1:0]  lost_segments;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [LOST_INDEX:0] index;
+      index = next_lost_base + (LOST_INDEX+1)'(k);
+      lost_segments[k].valid = (k < CRC_SLOTS) & (index < head_lost);
+      lost_segments[k].lane = lost_segments[k].valid ? lost_lane[lost_read + LOST_INDEX'(index)] : 3'd0;
+      lost_segments[k].first = 4'(k);
+      lost_segments[k].last = 4'(k);
+      lost_segments[k].sop = 1'b1;
+      lost_segments[k].eop = 1'b1;
+      lost_segments[k].empty = 1'b1;
+    end
+  end
+
+  always_comb begin
+    segments = next_lost_part ? lost_segments : beat_segments;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      endings[k] = next_lost_part ? '{running: 1'b0, ebp: 1'b0, cut: 1'b1, crc: 1'b0} : beat_endings[k];
     end
   end
 
@@ -181,14 +288,19 @@ module llx_rx_split
     if (rst) begin
       first_segment <= 5'd0;
       part_segments <= '0;
+      lost_part <= 1'b0;
+      real_last <= 1'b0;
     end else begin
       first_segment <= next_first;
       part_segments <= segments;
+      lost_part <= next_lost_part;
+      real_last <= next_last & ~next_lost_part;
     end
   end
 
   always_ff @(posedge clk) begin
-    last <= next_last;
+    last <= next_entry_last;
+    lost_done <= next_lost_base + (LOST_INDEX+1)'(CRC_SLOTS);
     part_endings <= endings;
     part_run_index <= next.run_index;
   end

@@ -21,6 +21,7 @@ module llx_rxbuf_stage
   input  logic [SEGMENTS-1:0][3:0]      seg_last,
   input  logic [SEGMENTS-1:0]           seg_sop,
   input  logic [SEGMENTS-1:0]           seg_eop,
+  input  logic [SEGMENTS-1:0]           seg_empty,      // a packet of a lost beat, stored empty and cut
   input  logic                          write_slot,     // the memory writes at the end of this cycle
   input  logic                          write_next,     // and for certain at the end of the next one
   output logic [1:0]                    bank_write,
@@ -181,7 +182,8 @@ module llx_rxbuf_stage
         lane_entry_new[lane][k] = lane_match[lane][k] & seg_sop[k] & (entries_free[lane] > (COUNT+1)'(starts));
         lane_tracked[lane][k] = seg_sop[k] ? lane_entry_new[lane][k]
                                            : lane_match[lane][k] & in_packet[lane] & ~packet_drop[lane];
-        request[k] = (lane_tracked[lane][k] & (seg_sop[k] | ~packet_cut_state[lane])) ? seg_count[k] : 5'd0;
+        request[k] = (lane_tracked[lane][k] & (seg_sop[k] | ~packet_cut_state[lane]) & ~seg_empty[k])
+                   ? seg_count[k] : 5'd0;
         starts = starts + COUNT'(lane_match[lane][k] & seg_sop[k]);
       end
       lane_entries[lane] = '0;

@@ -7,7 +7,7 @@ SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_crc_pkg.sv llx_rx_pkg.sv llx_
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	--top-module tb_llx_rx
 SLOTS := 1 2 3
-SCENARIOS := mixed back_to_back split overflow link tiny limit
+SCENARIOS := mixed back_to_back split overflow bursts link tiny limit
 RUNS := $(foreach n,$(SLOTS),$(foreach s,$(SCENARIOS),run-$(n)-$(s)))
 
 .PHONY: test build mutation $(RUNS)

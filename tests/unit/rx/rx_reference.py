@@ -159,6 +159,15 @@ def back_to_back(stream, rng, length, count=40):
         stream.pad_to_beat()
 
 
+def bursts(stream, rng, lengths, longest, count=60):
+    for _ in range(count):
+        for _ in range(rng.randint(6, longest)):
+            stream.data(rng.randrange(8), rng.choice(lengths))
+            if rng.random() < 0.1:
+                stream.data(rng.randrange(8), 66 + 4 * rng.randrange(59))
+        stream.idle(GRANULES * rng.randint(40, 120))
+
+
 def link_heavy(stream, rng):
     for round_ in range(24):
         offset = round_ % 3
@@ -220,6 +229,8 @@ SCENARIOS = {
     "back_to_back": (lambda s, r, slots: back_to_back(s, r, 66 if slots == 1 else 34), "full", 4122, "full-rate"),
     "split": (lambda s, r, slots: back_to_back(s, r, split_length(slots), 30), "three-in-five", 4122, "split"),
     "overflow": (lambda s, r, slots: back_to_back(s, r, split_length(slots), 30), "full", 4122, "drop"),
+    "bursts": (lambda s, r, slots: bursts(s, r, [26, 30] if slots == 1 else [6, 10], 14 if slots < 3 else 30),
+               "full", 4122, "drop"),
     "link": (lambda s, r, slots: link_heavy(s, r), "full", 4122, "no-drop"),
     "tiny": (lambda s, r, slots: tiny(s, r, 1500), "three-in-five", 4122, "any"),
     "limit": (lambda s, r, slots: long_packets(s, r, 200), "random", 101, "no-drop"),
@@ -401,6 +412,9 @@ class Model:
                 else:
                     packet = {"start": index, "lane": lane, "stored": not dropped and beat not in self.dropped_beats,
                               "pktlen": None, "cut": self.max_index, "icrc": False}
+                    # A packet that starts in a lost beat is cut there with nothing stored.
+                    if not dropped and beat in self.dropped_beats:
+                        self.records[lane].append({"bytes": b"", "granules": 0, "status": 4, "vcrc": None})
             previous = granule
         return self
 
@@ -431,8 +445,8 @@ def parse_output(path):
             i = 3
             while i < len(words):
                 if words[i] == "S":
-                    segments.append(tuple(int(w) for w in words[i + 1:i + 6]))
-                    i += 6
+                    segments.append(tuple(int(w) for w in words[i + 1:i + 7]))
+                    i += 7
                 else:
                     raise ValueError(f"unparsed output: {line}")
             beats.append((cycle, data, segments))
@@ -484,14 +498,15 @@ def check(case):
     ends = [[] for _ in range(LANES)]
     eop_cycles = [[] for _ in range(LANES)]
     for cycle, data, segments in beats:
-        for lane, first, last, sop, eop in segments:
+        for lane, first, last, sop, eop, empty in segments:
             if sop:
                 checker.expect(lane not in open_packets, f"lane {lane}: SOP while a packet is open (output beat {cycle})")
                 open_packets[lane] = bytearray()
             if lane not in open_packets:
                 checker.expect(False, f"lane {lane}: segment without SOP (output beat {cycle})")
                 open_packets[lane] = bytearray()
-            open_packets[lane] += data[4 * first:4 * (last + 1)]
+            if not empty:
+                open_packets[lane] += data[4 * first:4 * (last + 1)]
             if eop:
                 packets[lane].append((bytes(open_packets.pop(lane)), cycle))
                 eop_cycles[lane].append(cycle)
@@ -511,7 +526,8 @@ def check(case):
             checker.expect(granules == want["granules"] and len(stored) == 4 * granules,
                            f"{where}: {granules} granules ({len(stored)} bytes), model {want['granules']}")
             checker.expect(status == want["status"], f"{where}: status {status:04b}, model {want['status']:04b}")
-            checker.expect(vcrc == want["vcrc"], f"{where}: VCRC {vcrc:04x}, model {want['vcrc']:04x}")
+            if want["vcrc"] is not None:
+                checker.expect(vcrc == want["vcrc"], f"{where}: VCRC {vcrc:04x}, model {want['vcrc']:04x}")
             checker.expect(eop_cycle < end_cycle <= eop_cycle + END_LAG,
                            f"{where}: end record in cycle {end_cycle}, EOP in cycle {eop_cycle}")
         checker.expect(lane not in open_packets, f"lane {lane}: packet left open at the end")

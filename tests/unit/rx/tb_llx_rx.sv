@@ -25,6 +25,7 @@ module tb_llx_rx;
   logic [SEGMENTS-1:0][3:0]      seg_last;
   logic [SEGMENTS-1:0]           seg_sop;
   logic [SEGMENTS-1:0]           seg_eop;
+  logic [SEGMENTS-1:0]           seg_empty;
   logic [CRC_SLOTS-1:0]          end_valid;
   logic [CRC_SLOTS-1:0][2:0]     end_lane;
   logic [CRC_SLOTS-1:0][3:0]     end_status;
@@ -60,6 +61,7 @@ module tb_llx_rx;
     .seg_last        (seg_last),
     .seg_sop         (seg_sop),
     .seg_eop         (seg_eop),
+    .seg_empty       (seg_empty),
     .end_valid       (end_valid),
     .end_lane        (end_lane),
     .end_status      (end_status),
@@ -232,7 +234,8 @@ module tb_llx_rx;
         $fwrite(log, "BEAT %0d %0h", cycle, beat_data);
         for (int k = 0; k < SEGMENTS; k++) begin
           if (seg_valid[k]) begin
-            $fwrite(log, " S %0d %0d %0d %0d %0d", seg_lane[k], seg_first[k], seg_last[k], seg_sop[k], seg_eop[k]);
+            $fwrite(log, " S %0d %0d %0d %0d %0d %0d", seg_lane[k], seg_first[k], seg_last[k], seg_sop[k], seg_eop[k],
+                    seg_empty[k]);
           end
         end
         $fwrite(log, "\n");

@@ -14,6 +14,7 @@ module tb_llx_rxbuf;
   int          length_low;          // wire bytes
   int          length_high;
   int          long_percent;        // share of 4122-byte packets in a mixed run
+  int          empty_percent;       // share of packets of lost beats, which come as one empty segment
   int          beat_every;          // 1: every cycle, 5: three beats in five, 0: random gaps
   int          stall_mode;          // 0 never, 1 one half cycle in twenty, 2 random, 3 long stalls, 4 to the end
   int          syncs;               // 0 none, 1 divider syncs at random, 2 one every SYNC_PERIOD cycles
@@ -69,6 +70,7 @@ module tb_llx_rxbuf;
     length_low = FULL_RATE_BYTES;
     length_high = FULL_RATE_BYTES;
     long_percent = 0;
+    empty_percent = 0;
     beat_every = 1;
     stall_mode = 1;
     syncs = 0;
@@ -174,6 +176,11 @@ module tb_llx_rxbuf;
         lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; stall_mode = 2;
         beat_every = 5; packet_target = 800; move_at = 150;
       end
+      // Packets of lost beats among mixed traffic: each is stored empty, cut and numbered
+      22: begin
+        lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; beat_every = 5;
+        stall_mode = 2; syncs = 1; packet_target = 4000; empty_percent = 5;
+      end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
@@ -247,6 +254,7 @@ module tb_llx_rxbuf;
   logic [SEGMENTS-1:0][3:0]    seg_last;
   logic [SEGMENTS-1:0]         seg_sop;
   logic [SEGMENTS-1:0]         seg_eop;
+  logic [SEGMENTS-1:0]         seg_empty;
   logic [CRC_SLOTS-1:0]        end_valid;
   logic [CRC_SLOTS-1:0][2:0]   end_lane;
   logic [CRC_SLOTS-1:0][3:0]   end_status;
@@ -289,6 +297,7 @@ module tb_llx_rxbuf;
     .seg_last        (seg_last),
     .seg_sop         (seg_sop),
     .seg_eop         (seg_eop),
+    .seg_empty       (seg_empty),
     .end_valid       (end_valid),
     .end_lane        (end_lane),
     .end_status      (end_status),
@@ -328,6 +337,7 @@ module tb_llx_rxbuf;
   // PACKETS
   int      packet_lane[$];
   int      packet_granules[$];
+  bit      packet_empty[$];
   int      packet_status[$];
   int      packet_vcrc[$];
   longint  packet_start_cycle[$];
@@ -425,8 +435,10 @@ module tb_llx_rxbuf;
     int blocks;
     int id;
     int status;
+    bit empty;
     length = wire_length();
-    blocks = (length + 63) / 64;
+    empty = empty_percent != 0 && pick(1, 100) <= empty_percent;
+    blocks = empty ? 1 : (length + 63) / 64;
     if (lone_packets) begin
       if (cycle < last_lone_end + longint'(lone_gap) || slots.size() != 0) return;
       lane = pick(0, lanes_used - 1);
@@ -448,8 +460,10 @@ module tb_llx_rxbuf;
     status[1] = (pick(1, 20) != 1);
     status[2] = (pick(1, 40) == 1);
     status[3] = (pick(1, 40) == 1);
+    status[2] = status[2] | empty;
     packet_lane.push_back(lane);
-    packet_granules.push_back((length - 2) / 4);
+    packet_granules.push_back(empty ? 1 : (length - 2) / 4);
+    packet_empty.push_back(empty);
     packet_status.push_back(status);
     packet_vcrc.push_back(int'(next_random() & 32'hFFFF));
     packet_start_cycle.push_back(0);
@@ -462,7 +476,7 @@ module tb_llx_rxbuf;
     expected[lane].push_back(id);
     sent_blocks[lane] += longint'(blocks);
     sent_packets[lane] += 1;
-    for (int j = 0; j < (length - 2) / 4; j++) begin
+    for (int j = 0; j < packet_granules[id]; j++) begin
       slots.push_back('{id, j});
     end
     slots.push_back('{-1, 0});
@@ -484,6 +498,7 @@ module tb_llx_rxbuf;
     logic [SEGMENTS-1:0][3:0]    next_last;
     logic [SEGMENTS-1:0]         next_sop;
     logic [SEGMENTS-1:0]         next_eop;
+    logic [SEGMENTS-1:0]         next_empty;
     logic [CRC_SLOTS-1:0]        next_end_valid;
     logic [CRC_SLOTS-1:0][2:0]   next_end_lane;
     logic [CRC_SLOTS-1:0][3:0]   next_end_status;
@@ -558,6 +573,7 @@ module tb_llx_rxbuf;
     next_last = '0;
     next_sop = '0;
     next_eop = '0;
+    next_empty = '0;
     for (int g = 0; g < 16; g++) begin
       next_data[32*g +: 32] = next_random();
     end
@@ -584,6 +600,7 @@ module tb_llx_rxbuf;
           next_lane[segment] = 3'(packet_lane[slot.id]);
           next_first[segment] = 4'(g);
           next_sop[segment] = slot.index == 0;
+          next_empty[segment] = packet_empty[slot.id];
         end
         next_last[segment] = 4'(g);
         if (slot.index == 0) begin
@@ -627,6 +644,7 @@ module tb_llx_rxbuf;
     seg_last <= next_last;
     seg_sop <= next_sop;
     seg_eop <= next_eop;
+    seg_empty <= next_empty;
     end_valid <= next_end_valid;
     end_lane <= next_end_lane;
     end_status <= next_end_status;
@@ -791,6 +809,7 @@ module tb_llx_rxbuf;
         && packet_start_cycle[id] - packet_end_cycle[packet_previous[id]] < longint'(flush_cycles))
       fail($sformatf("packet %0d starts a new word %0d cycles after the lane's last packet", id,
                      packet_start_cycle[id] - packet_end_cycle[packet_previous[id]]));
+    if (packet_empty[id] && length != 0) fail($sformatf("packet %0d of a lost beat has %0d granules", id, length));
     if (!cut && length != packet_granules[id]) fail($sformatf("packet %0d length %0d of %0d", id, length, packet_granules[id]));
     if (cut && !status[2] && !allow_loss) fail($sformatf("packet %0d cut by the buffer", id));
     if (cut && !status[2] && length >= packet_granules[id]) fail($sformatf("packet %0d cut but whole", id));
