@@ -57,7 +57,7 @@ module llx_rxbuf_read
     logic       word;
     logic [2:0] lane;
     logic [7:0] row;
-    logic [7:0] row_second;    // row of the word's second half
+    logic [1:0][7:0] bank_row; // row read in each bank
     logic       phase;         // the word starts in the second half of its row
     logic [2:0] count;         // descriptors, 0 to MOST
     logic [2:0] desc_lane;
@@ -165,6 +165,7 @@ module llx_rxbuf_read
   // Each lane's candidate word and descriptor group, then one lane for each, round robin
   logic [LANES-1:0][7:0] lane_row;
   logic [LANES-1:0][7:0] lane_row_second;
+  logic [LANES-1:0][1:0][7:0] lane_bank_row;
   logic [LANES-1:0][7:0] lane_entry;
   logic [LANES-1:0][2:0] lane_count;
   transfer_t             choice;
@@ -180,6 +181,9 @@ module llx_rxbuf_read
       logic [8:0] most;
       lane_row[lane] = cfg_region_base[lane] + read_row[lane];
       lane_row_second[lane] = cfg_region_base[lane] + read_second[lane];
+      for (int b = 0; b < 2; b++) begin
+        lane_bank_row[lane][b] = (b[0] == (read_phase[lane] ^ lane[0])) ? lane_row[lane] : lane_row_second[lane];
+      end
       lane_entry[lane] = cfg_desc_base[lane] + desc_offset[lane];
       most = (sendable[lane] < to_wrap[lane]) ? sendable[lane] : to_wrap[lane];
       lane_count[lane] = (most > 9'(MOST)) ? 3'(MOST) : 3'(most);
@@ -221,7 +225,7 @@ module llx_rxbuf_read
     choice.word = word_found;
     choice.lane = word_lane;
     choice.row = lane_row[word_lane];
-    choice.row_second = lane_row_second[word_lane];
+    choice.bank_row = lane_bank_row[word_lane];
     choice.phase = read_phase[word_lane];
     choice.desc_lane = desc_lane;
     choice.entry = lane_entry[desc_lane];
@@ -400,11 +404,7 @@ module llx_rxbuf_read
 
   assign row_read = issue & chosen.word;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      row_address[b] = (b[0] == (chosen.phase ^ chosen.lane[0])) ? chosen.row : chosen.row_second;
-    end
-  end
+  assign row_address = chosen.bank_row;
 
   // DESCRIPTOR READS
   // The last pair of a transfer is read with its row. With two pairs the first is read a cycle
