@@ -22,6 +22,7 @@ module llx_rxbuf
   input  logic [CRC_SLOTS:0][3:0]       seg_last,
   input  logic [CRC_SLOTS:0]            seg_sop,
   input  logic [CRC_SLOTS:0]            seg_eop,
+  input  logic [CRC_SLOTS:0]            seg_empty,
   input  logic [CRC_SLOTS-1:0]          end_valid,
   input  logic [CRC_SLOTS-1:0][2:0]     end_lane,
   input  logic [CRC_SLOTS-1:0][3:0]     end_status,
@@ -66,13 +67,20 @@ module llx_rxbuf
   logic [LANES-1:0][7:0] desc_base;
   logic [LANES-1:0][8:0] desc_entries;
   logic [11:0]           flush_cycles;
+  logic [LANES-1:0]      restart;          // the lane's regions changed in the last cycle
 
+  // A lane whose region or descriptor region changes starts again empty at its new first row and
+  // entry. Its regions are written only while it holds no packet, so nothing is lost.
   always_ff @(posedge link_clock) begin
     region_base <= cfg_region_base;
     region_rows <= cfg_region_rows;
     desc_base <= cfg_desc_base;
     for (int lane = 0; lane < LANES; lane++) begin
-      desc_entries[lane] <= (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
+      logic [8:0] entries;
+      entries = (cfg_desc_size[lane] > 9'd1) ? {cfg_desc_size[lane][8:1], 1'b0} : cfg_desc_size[lane];
+      desc_entries[lane] <= entries;
+      restart[lane] <= (cfg_region_base[lane] != region_base[lane]) | (cfg_region_rows[lane] != region_rows[lane])
+                     | (cfg_desc_base[lane] != desc_base[lane]) | (entries != desc_entries[lane]);
     end
     flush_cycles <= cfg_flush;
   end
@@ -83,6 +91,7 @@ module llx_rxbuf
   logic [1:0][511:0]          bank_data;
   logic                       release_row;
   logic [2:0]                 release_row_lane;
+  logic                       release_short;
   logic                       release_desc;
   logic [2:0]                 release_desc_lane;
   logic [2:0]                 release_desc_count;
@@ -91,6 +100,9 @@ module llx_rxbuf
   logic [LANES-1:0]           marker_valid;
   logic [LANES-1:0][8:0]      marker_row;
   logic [LANES-1:0][8:0]      marker_count;
+  logic                       short_valid;
+  logic [7:0]                 short_row;
+  logic                       short_half;
   logic [SEGMENTS-1:0]        packet_valid;
   logic [SEGMENTS-1:0]        packet_dropped;
   logic [SEGMENTS-1:0]        packet_cut;
@@ -104,6 +116,7 @@ module llx_rxbuf
   ) u_stage (
     .clk                (link_clock),
     .rst                (link_reset),
+    .restart            (restart),
     .cfg_region_base    (region_base),
     .cfg_region_rows    (region_rows),
     .cfg_desc_base      (desc_base),
@@ -117,6 +130,7 @@ module llx_rxbuf
     .seg_last           (seg_last),
     .seg_sop            (seg_sop),
     .seg_eop            (seg_eop),
+    .seg_empty          (seg_empty),
     .write_slot         (~read_slot),
     .write_next         (even_cycle),
     .bank_write         (bank_write),
@@ -124,6 +138,7 @@ module llx_rxbuf
     .bank_data          (bank_data),
     .release_row        (release_row),
     .release_row_lane   (release_row_lane),
+    .release_short      (release_short),
     .release_desc       (release_desc),
     .release_desc_lane  (release_desc_lane),
     .release_desc_count (release_desc_count),
@@ -132,6 +147,9 @@ module llx_rxbuf
     .marker_valid       (marker_valid),
     .marker_row         (marker_row),
     .marker_count       (marker_count),
+    .short_valid        (short_valid),
+    .short_row          (short_row),
+    .short_half         (short_half),
     .packet_valid       (packet_valid),
     .packet_dropped     (packet_dropped),
     .packet_cut         (packet_cut),
@@ -204,7 +222,7 @@ module llx_rxbuf
 
   // READ SIDE
   logic                row_read;
-  logic [7:0]          row_address;
+  logic [1:0][7:0]     row_address;
   logic [1:0][511:0]   bank_read_data;
   logic [1:0]          file_read;
   logic [1:0][6:0]     file_read_address;
@@ -219,6 +237,7 @@ module llx_rxbuf
     .half_clock         (half_clock),
     .half_reset         (half_reset),
     .even_cycle         (even_cycle),
+    .restart            (restart),
     .cfg_region_base    (region_base),
     .cfg_region_rows    (region_rows),
     .cfg_desc_base      (desc_base),
@@ -228,6 +247,9 @@ module llx_rxbuf
     .marker_valid       (marker_valid),
     .marker_row         (marker_row),
     .marker_count       (marker_count),
+    .short_valid        (short_valid),
+    .short_row          (short_row),
+    .short_half         (short_half),
     .done_valid         (file_write),
     .done_lane          (file_write_lane),
     .row_read           (row_read),
@@ -238,6 +260,7 @@ module llx_rxbuf
     .file_read_data     (file_read_data),
     .release_row        (release_row),
     .release_row_lane   (release_row_lane),
+    .release_short      (release_short),
     .release_desc       (release_desc),
     .release_desc_lane  (release_desc_lane),
     .release_desc_count (release_desc_count),
@@ -259,7 +282,7 @@ module llx_rxbuf
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       mem_enable[b] = read_slot ? row_read : bank_write[b];
-      mem_address[b] = read_slot ? row_address : bank_address[b];
+      mem_address[b] = read_slot ? row_address[b] : bank_address[b];
     end
   end
 

@@ -14,8 +14,9 @@ module tb_llx_rxbuf;
   int          length_low;          // wire bytes
   int          length_high;
   int          long_percent;        // share of 4122-byte packets in a mixed run
+  int          empty_percent;       // share of packets of lost beats, which come as one empty segment
   int          beat_every;          // 1: every cycle, 5: three beats in five, 0: random gaps
-  int          stall_mode;          // 0 never, 1 one half cycle in twenty, 2 random, 3 long stalls
+  int          stall_mode;          // 0 never, 1 one half cycle in twenty, 2 random, 3 long stalls, 4 to the end
   int          syncs;               // 0 none, 1 divider syncs at random, 2 one every SYNC_PERIOD cycles
   bit          full_rate;           // a beat on every cycle: the source must never wait
   bit          credit_model;
@@ -23,6 +24,11 @@ module tb_llx_rxbuf;
   bit          allow_loss;          // cuts and drops by the buffer are expected
   bit          lone_packets;        // quiet lanes, one packet at a time
   int          reset_at;            // cycle of a reset in mid-traffic, 0: none
+  bit          credit_frozen;       // the device keeps the credit of the first flow control packet
+  int          lone_gap_low;        // idle link cycles between lone packets
+  int          lone_gap_high;
+  int          directed[$];         // wire lengths in turn, in place of random ones
+  int          move_at;             // packets made before the regions are written again, 0: never
   logic [11:0] flush_cycles;
   logic [LANES-1:0][7:0] region_base;
   logic [LANES-1:0][8:0] region_rows;
@@ -64,6 +70,7 @@ module tb_llx_rxbuf;
     length_low = FULL_RATE_BYTES;
     length_high = FULL_RATE_BYTES;
     long_percent = 0;
+    empty_percent = 0;
     beat_every = 1;
     stall_mode = 1;
     syncs = 0;
@@ -73,6 +80,10 @@ module tb_llx_rxbuf;
     allow_loss = 0;
     lone_packets = 0;
     reset_at = 0;
+    credit_frozen = 0;
+    lone_gap_low = -1;
+    lone_gap_high = -1;
+    move_at = 0;
     flush_cycles = 12'd64;
     for (int lane = 0; lane < LANES; lane++) begin
       region_base[lane] = 8'(32 * lane);
@@ -151,14 +162,38 @@ module tb_llx_rxbuf;
       17: begin lanes_used = 2; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       18: begin lanes_used = 8; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
       19: begin lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 66; syncs = 2; full_rate = 1; end
+      // One-block packets far enough apart that the lane flushes after each, with the analyzer
+      // stalled, within the credit of a two-row region
+      20: begin
+        lanes_used = 1; lone_packets = 1; lone_gap_low = 50; lone_gap_high = 90; stall_mode = 4;
+        credit_frozen = 1; flush_cycles = 12'd20; packet_target = 4;
+        directed = '{46, 30, 58, 50};
+        region_base[0] = 8'd0; region_rows[0] = 9'd2;
+        desc_size[0] = 9'd8;
+      end
+      // Regions written once the block is idle after traffic: all lanes move to new places
+      21: begin
+        lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; stall_mode = 2;
+        beat_every = 5; packet_target = 800; move_at = 150;
+      end
+      // Packets of lost beats among mixed traffic: each is stored empty, cut and numbered
+      22: begin
+        lanes_used = 8; random_lanes = 1; length_low = 26; length_high = 300; beat_every = 5;
+        stall_mode = 2; syncs = 1; packet_target = 4000; empty_percent = 5;
+      end
       // Mixed lengths from the shortest full-rate packet up on random lanes, with the analyzer
       // always ready: nothing may be cut, and the source never waits.
-      20: begin lanes_used = 8; random_lanes = 1; length_high = 400; stall_mode = 0; full_rate = 1; end
+      23: begin lanes_used = 8; random_lanes = 1; length_high = 400; stall_mode = 0; full_rate = 1; end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
       end
     endcase
+    if (lone_gap_low < 0) begin
+      lone_gap_low = int'(flush_cycles) + 150;
+      lone_gap_high = lone_gap_low;
+    end
+    lone_gap = lone_gap_low;
   end
 
   // CLOCKS
@@ -222,6 +257,7 @@ module tb_llx_rxbuf;
   logic [SEGMENTS-1:0][3:0]    seg_last;
   logic [SEGMENTS-1:0]         seg_sop;
   logic [SEGMENTS-1:0]         seg_eop;
+  logic [SEGMENTS-1:0]         seg_empty;
   logic [CRC_SLOTS-1:0]        end_valid;
   logic [CRC_SLOTS-1:0][2:0]   end_lane;
   logic [CRC_SLOTS-1:0][3:0]   end_status;
@@ -264,6 +300,7 @@ module tb_llx_rxbuf;
     .seg_last        (seg_last),
     .seg_sop         (seg_sop),
     .seg_eop         (seg_eop),
+    .seg_empty       (seg_empty),
     .end_valid       (end_valid),
     .end_lane        (end_lane),
     .end_status      (end_status),
@@ -303,6 +340,7 @@ module tb_llx_rxbuf;
   // PACKETS
   int      packet_lane[$];
   int      packet_granules[$];
+  bit      packet_empty[$];
   int      packet_status[$];
   int      packet_vcrc[$];
   longint  packet_start_cycle[$];
@@ -342,6 +380,25 @@ module tb_llx_rxbuf;
   longint  last_lone_end = 0;
   int      lone_lane = 0;
   int      lane_last_made[LANES] = '{default: -1};
+  int      lone_gap;
+  int      frozen_blocks[LANES];
+  int      frozen_desc[LANES];
+  bit      moved = 0;
+  longint  moved_cycle = 0;
+
+  // Traffic stops for the write, and goes on once the register access would have ended.
+  function automatic bit moving();
+    return move_at != 0 && made >= move_at && (!moved || cycle < moved_cycle + 100);
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (cycle == 20) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        frozen_blocks[lane] = int'(free_blocks[lane]);
+        frozen_desc[lane] = int'(free_desc[lane]);
+      end
+    end
+  end
 
   typedef struct packed {
     longint due;
@@ -352,6 +409,9 @@ module tb_llx_rxbuf;
 
   function automatic int wire_length();
     int length;
+    if (directed.size() != 0) begin
+      return directed[made % directed.size()];
+    end
     if (long_percent != 0 && pick(1, 100) <= long_percent) begin
       return 4122;
     end
@@ -365,6 +425,10 @@ module tb_llx_rxbuf;
     if (!credit_model) return 1'b1;
     limit_blocks = credited_blocks[lane] + longint'(free_blocks[lane]);
     limit_packets = credited_packets[lane] + longint'(free_desc[lane]);
+    if (credit_frozen) begin
+      limit_blocks = longint'(frozen_blocks[lane]);
+      limit_packets = longint'(frozen_desc[lane]);
+    end
     return (sent_blocks[lane] + longint'(blocks) <= limit_blocks) && (sent_packets[lane] + 1 <= limit_packets);
   endfunction
 
@@ -374,10 +438,12 @@ module tb_llx_rxbuf;
     int blocks;
     int id;
     int status;
+    bit empty;
     length = wire_length();
-    blocks = (length + 63) / 64;
+    empty = empty_percent != 0 && pick(1, 100) <= empty_percent;
+    blocks = empty ? 1 : (length + 63) / 64;
     if (lone_packets) begin
-      if (cycle < last_lone_end + longint'(flush_cycles) + 150 || slots.size() != 0) return;
+      if (cycle < last_lone_end + longint'(lone_gap) || slots.size() != 0) return;
       lane = pick(0, lanes_used - 1);
     end else if (random_lanes) begin
       lane = pick(0, lanes_used - 1);
@@ -391,13 +457,16 @@ module tb_llx_rxbuf;
     rotation++;
     id = made;
     made++;
+    if (lone_gap_high != lone_gap_low) lone_gap = pick(lone_gap_low, lone_gap_high);
     status = 0;
     status[0] = (pick(1, 20) != 1);
     status[1] = (pick(1, 20) != 1);
     status[2] = (pick(1, 40) == 1);
     status[3] = (pick(1, 40) == 1);
+    status[2] = status[2] | empty;
     packet_lane.push_back(lane);
-    packet_granules.push_back((length - 2) / 4);
+    packet_granules.push_back(empty ? 1 : (length - 2) / 4);
+    packet_empty.push_back(empty);
     packet_status.push_back(status);
     packet_vcrc.push_back(int'(next_random() & 32'hFFFF));
     packet_start_cycle.push_back(0);
@@ -410,7 +479,7 @@ module tb_llx_rxbuf;
     expected[lane].push_back(id);
     sent_blocks[lane] += longint'(blocks);
     sent_packets[lane] += 1;
-    for (int j = 0; j < (length - 2) / 4; j++) begin
+    for (int j = 0; j < packet_granules[id]; j++) begin
       slots.push_back('{id, j});
     end
     slots.push_back('{-1, 0});
@@ -432,6 +501,7 @@ module tb_llx_rxbuf;
     logic [SEGMENTS-1:0][3:0]    next_last;
     logic [SEGMENTS-1:0]         next_sop;
     logic [SEGMENTS-1:0]         next_eop;
+    logic [SEGMENTS-1:0]         next_empty;
     logic [CRC_SLOTS-1:0]        next_end_valid;
     logic [CRC_SLOTS-1:0][2:0]   next_end_lane;
     logic [CRC_SLOTS-1:0][3:0]   next_end_status;
@@ -449,8 +519,37 @@ module tb_llx_rxbuf;
       void'(credit_queue.pop_front());
     end
 
+    // Regions written again once every packet has reached the analyzer and the space is back
+    if (!in_reset && moving() && !moved && slots.size() == 0 && ends.size() == 0) begin
+      bit idle;
+      idle = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [8:0] entries;
+        entries = (desc_size[lane] > 9'd1) ? {desc_size[lane][8:1], 1'b0} : desc_size[lane];
+        if (expected[lane].size() != 0 || free_blocks[lane] != {region_rows[lane], 1'b0}
+            || free_desc[lane] != entries) idle = 1'b0;
+      end
+      if (idle) begin
+        int row;
+        int entry;
+        row = 7;
+        entry = 5;
+        for (int lane = 0; lane < LANES; lane++) begin
+          region_rows[lane] = 9'(pick(8, 28));
+          region_base[lane] = 8'(row);
+          row += int'(region_rows[lane]);
+          desc_size[lane] = 9'(pick(8, 28));
+          desc_base[lane] = 8'(entry);
+          entry += int'(desc_size[lane]);
+        end
+        moved = 1'b1;
+        moved_cycle = cycle;
+        $display("regions written after %0d packets at cycle %0d", made, cycle);
+      end
+    end
+
     if (!in_reset) begin
-      while (slots.size() < 48 && made < packet_target) begin
+      while (slots.size() < 48 && made < packet_target && !moving()) begin
         int count_before;
         count_before = made;
         make_packet();
@@ -477,6 +576,7 @@ module tb_llx_rxbuf;
     next_last = '0;
     next_sop = '0;
     next_eop = '0;
+    next_empty = '0;
     for (int g = 0; g < 16; g++) begin
       next_data[32*g +: 32] = next_random();
     end
@@ -503,6 +603,7 @@ module tb_llx_rxbuf;
           next_lane[segment] = 3'(packet_lane[slot.id]);
           next_first[segment] = 4'(g);
           next_sop[segment] = slot.index == 0;
+          next_empty[segment] = packet_empty[slot.id];
         end
         next_last[segment] = 4'(g);
         if (slot.index == 0) begin
@@ -546,6 +647,7 @@ module tb_llx_rxbuf;
     seg_last <= next_last;
     seg_sop <= next_sop;
     seg_eop <= next_eop;
+    seg_empty <= next_empty;
     end_valid <= next_end_valid;
     end_lane <= next_end_lane;
     end_status <= next_end_status;
@@ -595,6 +697,7 @@ module tb_llx_rxbuf;
     bit next_ready;
     case (stall_mode)
       0: next_ready = 1'b1;
+      4: next_ready = made >= packet_target && slots.size() == 0 && cycle > last_lone_end + 300;
       1: next_ready = (cycle / 2) % 20 != 19;
       2: next_ready = pick(1, 20) != 1;
       default: begin
@@ -709,6 +812,7 @@ module tb_llx_rxbuf;
         && packet_start_cycle[id] - packet_end_cycle[packet_previous[id]] < longint'(flush_cycles))
       fail($sformatf("packet %0d starts a new word %0d cycles after the lane's last packet", id,
                      packet_start_cycle[id] - packet_end_cycle[packet_previous[id]]));
+    if (packet_empty[id] && length != 0) fail($sformatf("packet %0d of a lost beat has %0d granules", id, length));
     if (!cut && length != packet_granules[id]) fail($sformatf("packet %0d length %0d of %0d", id, length, packet_granules[id]));
     if (cut && !status[2] && !allow_loss) fail($sformatf("packet %0d cut by the buffer", id));
     if (cut && !status[2] && length >= packet_granules[id]) fail($sformatf("packet %0d cut but whole", id));
