@@ -404,10 +404,8 @@ only if as many registers are free as it has lanes with bytes to store; otherwis
 keeps up with a beat on every link cycle, on any lanes in any order, for packets of 66 bytes and more with one CRC
 slot and of 34 bytes and more with two or three (the receive buffer's unit bench found no cut at 66 or 34 to 400
 bytes on eight lanes at random). Shorter packets at that rate may find it full. ``RX_FLUSH_CYCLES`` must be at
-least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away, so each 66-byte packet fills the first half of a new word and every even lane's half word goes to the same
-bank. The staging registers then run out under back-to-back 66-byte packets on the even lanes, and packets are cut,
-some with no granule stored. The testbench saw this at 1 and found no cut at 2 under the same bursts (the
-``receive`` run). Only one lane flushes in a cycle, so a flush may also come some cycles after its idle count is
+least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away,
+and the staging was not sized for that. Only one lane flushes in a cycle, so a flush may also come some cycles after its idle count is
 reached.
 
 The receive side counts credits for the device under test per lane, as the specification of flow control requires:
@@ -423,7 +421,10 @@ with a bad LPCRC or Op is counted and ignored.
 
 Beats with more packet ends than ``CRC_SLOTS`` wait in a queue and are taken over two or more link cycles. The queue
 holds two beats with one CRC slot and ``RX_SPLIT_DEPTH`` beats with two or three. A beat that finds the queue full is
-dropped, every packet that it touches is cut and marked bad, and ``RX_OVERFLOW`` counts it. With two or three slots,
+dropped and ``RX_OVERFLOW`` counts it. The packet that runs into it is cut at the end of the beat before. Each packet
+that starts in it gets a descriptor with no granule stored, its cut bit set and a packet number, and counts in
+``RX_CUT``, while no more than 32 such packets wait; a packet that starts in a dropped beat beyond those is lost
+without a descriptor. With two or three slots,
 at the PCS's rate of three beats in five the queue never fills. A beat with more ends than ``CRC_SLOTS`` is taken in
 one link cycle for every ``CRC_SLOTS`` packets that it touches, a packet that starts in it counted. With one slot a
 beat that touches three packets therefore fills the queue when beats follow it in the next two link cycles; only
@@ -595,8 +596,8 @@ Registers
 
 All registers are 32 bits wide. Reset values are given in hexadecimal. A lane's regions (``RX_REGION``,
 ``TX_REGION``, ``RX_DESC_REGION``, ``TX_DESC_REGION``) are written only while the lane holds no packet in that
-direction. A write starts the lane empty at its new first row and entry, and its next packet starts at byte 0 of a
-word. Bits outside a register's fields read as 0,
+direction. A write that changes a region starts the lane empty at its new first row and entry, and its next packet
+starts at byte 0 of a word. Bits outside a register's fields read as 0,
 except bits 7:3 of ``CAP_CONTROL``, which read back as written. ``v`` is a lane, 0 to 7, and ``e`` a script
 engine, 0 or 1.
 
@@ -649,7 +650,7 @@ engine, 0 or 1.
      - RW
      - ``00000040``
      - bits 11:0 idle link cycles before a lane flushes its partial word, 2 to 4095; 0 and 1 are taken without
-       ``reg_error`` but can cut packets at full rate (see Receive path)
+       ``reg_error`` (see Receive path)
    * - ``0x0020 + 4v``
      - ``RX_REGION[v]``
      - RW

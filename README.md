@@ -94,9 +94,8 @@ sign-off's own equiv check. The lock is copied unchanged and included. The credi
   with a change on every packet, against the interface's bound of 8), and an engine armed with a fifth change in
   flight stops transmit until one of its four records frees. The transmit path's bench models the engine's timing
   faithfully only in `script_rate` (`+arm_delay=2`); its other inject cases space their targets four packets apart;
-- `RX_FLUSH_CYCLES` of 0 or 1 can cut packets under 66-byte packets back to back on the even lanes; the interface
-  now gives 2 to 4095 as its range, the receive run's bursts run at 2, and no cut was seen there. The bound at 2 rests
-  on the bench's bursts, not on the staging model;
+- `RX_FLUSH_CYCLES` of 0 or 1 is outside the interface's range of 2 to 4095, and the staging was not sized for a
+  flush after every packet;
 - the capture readout zeros that an earlier probe saw after `CAP_RECORDS` reached 4 were not seen again: the capture
   run reads rows 0 to 3 on every quarter edge with random syncs while the buffer fills, and catches the capture read
   hold and `tick_seen` mutants. The transmit walk's `run[k].open` mutant survives and cannot be caught, because the
