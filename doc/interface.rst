@@ -554,9 +554,12 @@ that arrive together, a transmit packet that matches or is held goes before a re
 first such packet goes first. At the PCS rate of three beats in five, a match is always recorded when a row is left
 and no other match or held packet of either direction has its start symbol within 16 link cycles of its own.
 
-A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``. ``cap_valid`` is 1 with ``cap_data`` at
-the third rising edge of ``clk_quarter`` after it. ``cap_data`` is bytes 0 to 31 of the record for ``cap_addr[0]``
-= 0 and bytes 32 to 63 for 1. A request may come on every edge.
+A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``, and a request may come on every edge.
+``cap_valid`` is 1 with ``cap_data`` at the third rising edge of ``clk_quarter`` after the request. ``cap_data`` is
+bytes 0 to 31 of the record for ``cap_addr[0]`` = 0 and bytes 32 to 63 for 1. Record byte ``k`` is bits ``8k+7:8k``
+of ``cap_data`` for its half, and the timestamp word is bytes 56 to 63, least significant byte first. The timestamp
+is the ``TIMESTAMP`` count of the link cycle that edge ``n`` starts, where ``n`` is the edge of the beat that holds
+the start symbol (the edge that samples it on receive, the edge at which ``pcs_tx_valid`` presents it on transmit).
 
 The row is read three link cycles after the second rising edge of ``clk_quarter`` after the request, and capture
 writes no row from then until the third edge. A read therefore returns the record of every row below a
