@@ -575,6 +575,25 @@ and ``reg_error``, the host then drops ``reg_req``, and ``reg_ack`` falls. A new
 is low. Accesses are performed in the quarter domain in order, one at a time, and take about 65 ns from
 ``reg_req`` to ``reg_ack``. ``reg_rdata`` is 0 for a write and for every error.
 
+A write takes effect in the link logic that uses it 31 to 36 link cycles after the first ``clk_link`` edge after
+``reg_req`` rises, and at least 36 link cycles before ``reg_ack`` rises. ``RX_FLUSH_CYCLES`` passes one more link
+register and takes effect one link cycle later. Counted from the first ``clk_link`` edge after the ``clk_reg`` edge
+that samples ``reg_req``, a write takes effect after 27 to 31 link cycles (the testbench raises ``reg_req`` 4 ns
+before that edge). These figures come from simulation at random phases of ``clk_reg``, where every synchronizer
+takes its input at the first edge. In silicon the request synchronizer can add one quarter cycle, and the answer
+synchronizer only delays ``reg_ack``.
+
+Clearing the transmit enable stops the hand-over of data packets from the link cycle in which the write takes
+effect, but the packets handed over before are still sent. A packet's buffer read comes at least two link cycles
+after its hand-over, later by the beats of the packets ahead of it in the packet list, which holds 16, and its start
+symbol reaches the port ``TX_BUFFER_LATENCY`` = 12 link cycles after that. The last hand-over is the offer that the
+scheduler made before the write took effect, which waits while the transmit buffer's send queue is full. With
+66-byte packets on all lanes and a beat requested in every link cycle, the 15 packets ahead and the flow control
+packets between them fill at most 17 beats. The last data packet therefore starts at most 31 link cycles after the
+write takes effect, before ``reg_ack`` rises. Simulation gave 26 or 27 link cycles after the write took effect and 9
+or more before ``reg_ack``. Longer packets ahead of the last one delay it by their beats, and it can then start well
+after ``reg_ack`` rises.
+
 ``reg_error`` is 1 when:
 
 * the address is not a register or not a multiple of 4, a write goes to a read-only register, a read goes to
