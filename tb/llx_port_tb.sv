@@ -2730,7 +2730,6 @@ module llx_port_tb;
     return stamp;
   endfunction
 
-  int stamp_order = -1;      // 1 little-endian, 0 big-endian
   longint stamp_offset = 0;
   bit stamp_known = 1'b0;
 
@@ -2765,19 +2764,20 @@ module llx_port_tb;
       for (int order = 1; order >= 0 && !found; order--) begin
         bit [63:0] stamp;
         bit transmit;
-        if (stamp_order >= 0 && order != stamp_order) continue;
         stamp = stamp_of(upper, order[0]);
         transmit = stamp[63];
         for (int i = next_index[transmit]; i < cap_seen.size(); i++) begin
           seen_packet seen;
           seen = cap_seen[i];
           if (seen.transmit != transmit || seen.recorded || seen.lane != stamp[62:60] || seen.head != head) continue;
+          if (!order) begin
+            fail($sformatf("capture record %0d holds its timestamp most significant byte first", r));
+            return;
+          end
           if (!stamp_known) begin
             stamp_known = 1'b1;
-            stamp_order = order;
             stamp_offset = longint'(stamp[59:0]) - seen.edge_seen;
-            note($sformatf("capture timestamps are edge %0d, stored %0s", stamp_offset,
-                           order ? "least significant byte first" : "most significant byte first"));
+            note($sformatf("capture timestamps are edge %0d", stamp_offset));
           end
           if (longint'(stamp[59:0]) - seen.edge_seen != stamp_offset) begin
             fail($sformatf("capture record %0d (%0s lane %0d) has timestamp %0d, expected %0d", r,
