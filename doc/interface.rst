@@ -556,9 +556,12 @@ that arrive together, a transmit packet that matches or is held goes before a re
 first such packet goes first. At the PCS rate of three beats in five, a match is always recorded when a row is left
 and no other match or held packet of either direction has its start symbol within 16 link cycles of its own.
 
-A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``. ``cap_valid`` is 1 with ``cap_data`` at
-the third rising edge of ``clk_quarter`` after it. ``cap_data`` is bytes 0 to 31 of the record for ``cap_addr[0]``
-= 0 and bytes 32 to 63 for 1. A request may come on every edge.
+A read starts when ``cap_req`` is 1 at a rising edge of ``clk_quarter``, and a request may come on every edge.
+``cap_valid`` is 1 with ``cap_data`` at the third rising edge of ``clk_quarter`` after the request. ``cap_data`` is
+bytes 0 to 31 of the record for ``cap_addr[0]`` = 0 and bytes 32 to 63 for 1. Record byte ``k`` is bits ``8k+7:8k``
+of ``cap_data`` for its half, and the timestamp word is bytes 56 to 63, least significant byte first. The timestamp
+is the ``TIMESTAMP`` count of the link cycle that edge ``n`` starts, where ``n`` is the edge of the beat that holds
+the start symbol (the edge that samples it on receive, the edge at which ``pcs_tx_valid`` presents it on transmit).
 
 The row is read three link cycles after the second rising edge of ``clk_quarter`` after the request, and capture
 writes no row from then until the third edge. A read therefore returns the record of every row below a
@@ -574,6 +577,25 @@ and ``reg_error``, the host then drops ``reg_req``, and ``reg_ack`` falls. A new
 is low. Accesses are performed in the quarter domain in order, one at a time, and take about 65 ns from
 ``reg_req`` to ``reg_ack``. ``reg_rdata`` is 0 for a write and for every error. ``reg_ack`` is 0 from the assertion of
 ``rst_reg_n`` on.
+
+A write takes effect in the link logic that uses it 31 to 36 link cycles after the first ``clk_link`` edge after
+``reg_req`` rises, and at least 36 link cycles before ``reg_ack`` rises. ``RX_FLUSH_CYCLES`` passes one more link
+register and takes effect one link cycle later. Counted from the first ``clk_link`` edge after the ``clk_reg`` edge
+that samples ``reg_req``, a write takes effect after 27 to 31 link cycles (the testbench raises ``reg_req`` 4 ns
+before that edge). These figures come from simulation at random phases of ``clk_reg``, where every synchronizer
+takes its input at the first edge. In silicon the request synchronizer can add one quarter cycle, and the answer
+synchronizer only delays ``reg_ack``.
+
+Clearing the transmit enable stops the hand-over of data packets from the link cycle in which the write takes
+effect, but the packets handed over before are still sent. A packet's buffer read comes at least two link cycles
+after its hand-over, later by the beats of the packets ahead of it in the packet list, which holds 16, and its start
+symbol reaches the port ``TX_BUFFER_LATENCY`` = 12 link cycles after that. The last hand-over is the offer that the
+scheduler made before the write took effect, which waits while the transmit buffer's send queue is full. With
+66-byte packets on all lanes and a beat requested in every link cycle, the 15 packets ahead and the flow control
+packets between them fill at most 17 beats. The last data packet therefore starts at most 31 link cycles after the
+write takes effect, before ``reg_ack`` rises. Simulation gave 26 or 27 link cycles after the write took effect and 9
+or more before ``reg_ack``. Longer packets ahead of the last one delay it by their beats, and it can then start well
+after ``reg_ack`` rises.
 
 ``reg_error`` is 1 when:
 
