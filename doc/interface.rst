@@ -574,8 +574,8 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. ``reg_ack`` rises with ``reg_rdata``
 and ``reg_error``, the host then drops ``reg_req``, and ``reg_ack`` falls. A new request may start once ``reg_ack``
-is low. Accesses are performed in the quarter domain in order, one at a time, and take about 65 ns from
-``reg_req`` to ``reg_ack``. ``reg_rdata`` is 0 for a write and for every error. ``reg_ack`` is 0 from the assertion of
+is low. Accesses are performed in the quarter domain in order, one at a time, and take 50 to 60 ns from
+``reg_req`` to ``reg_ack`` (68 to 79 link cycles in simulation). ``reg_rdata`` is 0 for a write and for every error. ``reg_ack`` is 0 from the assertion of
 ``rst_reg_n`` on.
 
 A write takes effect in the link logic that uses it 31 to 36 link cycles after the first ``clk_link`` edge after
