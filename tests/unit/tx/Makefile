@@ -41,10 +41,18 @@ CASE_script_rate := $(SCRIPT_RATE) +arm_delay=2 +max_cycles_per_packet=8
 CASE_refresh_second := +lanes=8 +packets=800 +min_length=26 +max_length=50 +refresh=512 +rises=5@150,6@200 \
 	+gap_at=170 +gap_length=70 +expect_fcp=6,2
 
+# Eight lanes of 34-byte and 26-byte packets with a beat requested every cycle. Two and three CRC
+# slots must carry 34 bytes at full rate, and three slots 26 bytes. Two slots hold two ends of
+# 26-byte packets a beat, which fills 14 of its 16 granules.
+SHORT_RATE := +lanes=8 +packets=20000 +measure_start=300 +measure_beats=4000 +stream_delay=4
+CASE_rate34 := $(SHORT_RATE) +min_length=34 +max_length=34 +min_rate=100
+CASE_rate26 := $(SHORT_RATE) +min_length=26 +max_length=26 +min_rate=100
+CASE_rate26_two_ends := $(SHORT_RATE) +min_length=26 +max_length=26 +min_rate=87
+
 CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero refresh reset reset_inject inject inject_random \
 	pack1 pack2 pack8 short refresh_second script_rate
-CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate
-CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate
+CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate rate34 rate26_two_ends
+CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate rate34 rate26
 
 # Full rate at 66 bytes with a request on every cycle on 1, 2 and 8 lanes, and the shorter packets
 # that a beat of one CRC slot cannot hold at full rate (figures only).
