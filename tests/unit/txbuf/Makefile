@@ -24,6 +24,10 @@ RATE_2_APART := +lanes=2 +region_rows=64 +skew $(FULL)
 # quarters of a round of packets can load some macros more than the read slots allow for longer than
 # the buffer reads ahead.
 RATE_8_APART := +lanes=8 +length_min=15 +length_max=15 +skew
+# Lengths of 66 to 306 bytes at random on eight lanes, with a beat requested every cycle, must
+# reach full rate: 15.32 granules a cycle from the mean of 45 stored granules in 47 on the wire, less
+# 1% for the mix of each run.
+MIXED_RATE_8 := +lanes=8 +length_min=15 +length_max=75 +min_rate=15.16
 # Lengths of 66 to 194 bytes with beats requested three cycles in five.
 MIXED_8_3IN5 := +lanes=8 +length_min=15 +length_max=47 +request_mode=1
 
@@ -46,7 +50,7 @@ RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3
 LONG_1 := +lanes=1 +length_min=1029 +length_max=1029 +region_rows=128
 SHORT_8 := +lanes=8 +length_min=5 +length_max=7 +fc=10
 LONG_4 := +lanes=4 +length_min=1029 +length_max=1029 +region_rows=64 +sync=41
-SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_RATE_8 MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET
 
 .PHONY: test build model faults lint walk-proof $(SCENARIOS)
 
