@@ -90,12 +90,12 @@ module llx_txbuf_send
   endfunction
 
   // Leading ones of a vector.
-  function automatic logic [3:0] leading(input logic [7:0] bits);
-    logic [3:0] count;
-    count = 4'd8;
-    for (int i = 7; i >= 0; i--) begin
+  function automatic logic [4:0] leading(input logic [15:0] bits);
+    logic [4:0] count;
+    count = 5'd16;
+    for (int i = 15; i >= 0; i--) begin
       if (!bits[i]) begin
-        count = 4'(i);
+        count = 5'(i);
       end
     end
     return count;
@@ -216,14 +216,17 @@ module llx_txbuf_send
 
   // WALK
   // The walk holds the next WALK packets whose quarters are not all read, each with the
-  // quarters read among its next eight. In each read slot every macro with room reads its
+  // quarters read among its next sixteen. In each read slot every macro with room reads its
   // next quarter in send order, if that lies among them: the packet ahead of the others on
   // a macro keeps it until its quarters there are read, so each macro's pool stays in send
   // order. A packet leaves the walk once all its quarters are read and the ones ahead of it
-  // have left. A packet enters in the write slot; a second read slot in turn (after a divider
-  // sync) goes on with the packets held.
+  // have left.
   // Lanes a packet apart put up to five packets of a round on the same macros, so the walk
   // reaches past them to packets on the idle macros.
+  // A packet reaches two quarters on each macro. With one, a macro that has read its quarter
+  // of the packet waits for the packet's first quarter not read, which a macro still busy with
+  // the packet before holds back, and packets of 66 to 306 bytes at random reach 90% of full
+  // rate.
   localparam int WALK = 5;
   localparam int LEAVE = $clog2(WALK + 1);
 
@@ -232,34 +235,33 @@ module llx_txbuf_send
     logic [2:0]  lane;
     logic [2:0]  macro;      // macro of the first quarter
     logic [8:0]  left;       // quarters left from the first
-    logic [7:0]  done;       // of the eight quarters from the first, those read
+    logic [15:0] done;       // of the sixteen quarters from the first, those read
     logic [8:0]  quarter;    // first quarter not read in turn
     logic [7:0]  row;
     logic [7:0]  row_next;
+    logic [7:0]  row_far;    // two rows on
     logic [11:0] base;       // granules of the packet before the first quarter, signed
     logic [10:0] length;
     logic [INDEX-1:0] owner;
   } run_t;
 
-  // The packet as it enters the walk. The first quarter lies at most one on from the quarter of
-  // the offset, so the quarters left and the granules before it follow from the offset's low
-  // bits alone.
+  // The packet as it enters the walk, from the quarter of its offset. A first quarter whose
+  // rest is at hand counts as read, so that the rows follow from the packet's row alone.
   function automatic run_t run_of(input packet_t item, input logic open, input logic [INDEX-1:0] place);
     run_t run;
     logic skip;
-    logic wraps;
     // the rest of the first quarter is in the lane register, or in the pool with the packet before it
     skip = item.from_lane || (item.follows && item.offset[1:0] != 2'd0);
-    wraps = skip && item.offset[4:2] == 3'd7;
     run.open = open;
     run.lane = item.lane;
-    run.quarter = 9'(item.offset[4:2]) + 9'(skip);
-    run.row = wraps ? row_after(item.row, item.lane) : item.row;
-    run.row_next = wraps ? row_after_two(item.row, item.lane) : row_after(item.row, item.lane);
-    run.macro = macro_of(run.quarter[2:0], item.lane);
-    run.left = 9'((11'(item.offset[1:0]) + item.length - 11'd1) >> 2) + 9'd1 - 9'(skip);
-    run.done = '0;
-    run.base = {9'd0, skip, 2'b00} - 12'(item.offset[1:0]);
+    run.quarter = 9'(item.offset[4:2]);
+    run.row = item.row;
+    run.row_next = row_after(item.row, item.lane);
+    run.row_far = row_after_two(item.row, item.lane);
+    run.macro = macro_of(item.offset[4:2], item.lane);
+    run.left = 9'((11'(item.offset[1:0]) + item.length - 11'd1) >> 2) + 9'd1;
+    run.done = 16'(skip);
+    run.base = -12'(item.offset[1:0]);
     run.length = item.length;
     run.owner = place;
     return run;
@@ -276,58 +278,92 @@ module llx_txbuf_send
   endfunction
 
   // The packet after a number of its first quarters have been read.
-  function automatic run_t run_after(input run_t run, input logic [7:0] done, input logic [3:0] count);
+  function automatic run_t run_after(input run_t run, input logic [15:0] done, input logic [4:0] count);
     run_t rest;
+    logic [4:0] reach;
     rest = run;
+    reach = {2'b00, run.quarter[2:0]} + count;
     rest.quarter = run.quarter + 9'(count);
     rest.macro = run.macro + 3'(count);
     rest.left = run.left - 9'(count);
-    rest.done = 8'({8'h00, done} >> count);
-    rest.base = run.base + {6'd0, count, 2'b00};
-    if ({1'b0, run.quarter[2:0]} + count >= 4'd8) begin
+    rest.done = 16'({16'h0000, done} >> count);
+    rest.base = run.base + {5'd0, count, 2'b00};
+    if (reach >= 5'd16) begin
+      rest.row = run.row_far;
+      rest.row_next = row_after(run.row_far, run.lane);
+      rest.row_far = row_after_two(run.row_far, run.lane);
+    end else if (reach >= 5'd8) begin
       rest.row = run.row_next;
-      rest.row_next = row_after(run.row_next, run.lane);
+      rest.row_next = run.row_far;
+      rest.row_far = row_after(run.row_far, run.lane);
     end
     return rest;
   endfunction
 
   run_t [WALK-1:0]       run;
   run_t [WALK-1:0]       run_ready;
+  run_t [WALK-1:0]       entering;
   logic [7:0]            free;
   logic [WALK-1:0][7:0]  read_by;        // macros that read a quarter of each packet
-  logic [WALK-1:0][7:0]  done_next;
-  logic [WALK-1:0][3:0]  in_turn;        // quarters read in turn from the first
+  logic [WALK-1:0][15:0] done_next;
   logic [WALK-1:0]       finished;
   logic [LEAVE-1:0]      leaving;
+  logic                  read_before;    // the cycle before was a read slot
+  logic                  first_read;     // a read slot after a write slot
+  logic [LEAVE-1:0]      left_count;     // packets that left in the last first read
 
-  // Packets enter the walk in the write slot, after the last one held.
+  assign first_read = read_slot && !read_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_before <= 1'b0;
+      left_count <= '0;
+    end else begin
+      read_before <= read_slot;
+      if (first_read) begin
+        left_count <= leaving;
+      end else if (!read_slot) begin
+        left_count <= '0;
+      end
+    end
+  end
+
+  // Packets enter the walk after the last one held, in the first read slot and in the write
+  // slot, and read from the next read slot.
   always_comb begin
     for (int k = 0; k < WALK; k++) begin
       logic [INDEX:0] place;
       place = walk + (INDEX+1)'(k);
-      run_ready[k] = run[k].open ? run[k]
-                                 : run_of((place == tail) ? sched_packet : queue[place[INDEX-1:0]],
-                                          (INDEX+1)'(k) < tail - walk || ((INDEX+1)'(k) == tail - walk && sched_push),
-                                          place[INDEX-1:0]);
+      entering[k] = run_of((place == tail) ? sched_packet : queue[place[INDEX-1:0]],
+                           (INDEX+1)'(k) < tail - walk || ((INDEX+1)'(k) == tail - walk && sched_push),
+                           place[INDEX-1:0]);
+      run_ready[k] = run[k];
+      run_ready[k].done = done_next[k];
+      if (!run[k].open && first_read) begin
+        run_ready[k] = entering[k];
+      end
     end
   end
 
   always_comb begin
-    logic [WALK-1:0][7:0] wants;     // has the macro's next quarter among its eight
+    logic [WALK-1:0][7:0] wants;     // has the macro's next quarter among its sixteen
     logic [WALK-1:0][7:0] holds;     // has a quarter left on the macro
-    logic [WALK-1:0][7:0] covered;    // of the eight quarters from the first, those of the packet
+    logic [WALK-1:0][7:0] later;     // the macro's first quarter of the sixteen is read
+    logic [WALK-1:0][15:0] covered;  // of the sixteen quarters from the first, those of the packet
     // a read of the cycle before counts once it is captured, and two read slots come in turn
     // after a divider sync
     for (int m = 0; m < 8; m++) begin
       free[m] = (HELD+1)'(held[m]) + (HELD+1)'(issued[m]) < (HELD+1)'(POOL_DEPTH);
     end
     for (int k = 0; k < WALK; k++) begin
-      covered[k] = (run[k].left >= 9'd8) ? 8'hFF : 8'(~(9'h1FF << run[k].left));
+      covered[k] = (run[k].left >= 9'd16) ? 16'hFFFF : 16'(~(17'h1FFFF << run[k].left));
       for (int m = 0; m < 8; m++) begin
         logic [2:0] index;
         index = 3'(m) - run[k].macro;
-        wants[k][m] = run[k].open && covered[k][index] && !run[k].done[index];
-        holds[k][m] = wants[k][m] || (run[k].open && 9'(index) + 9'd8 < run[k].left);
+        later[k][m] = run[k].done[{1'b0, index}];
+        wants[k][m] = run[k].open && (later[k][m] ? covered[k][{1'b1, index}] && !run[k].done[{1'b1, index}]
+                                                  : covered[k][{1'b0, index}]);
+        holds[k][m] = wants[k][m] || (run[k].open && 9'(index) + 9'd16 < run[k].left);
       end
     end
 
@@ -344,21 +380,23 @@ module llx_txbuf_send
       read_owner_next[m] = run[WALK-1].owner;
       for (int k = WALK - 1; k >= 0; k--) begin
         if (holds[k][m]) begin
-          read_row[m] = ({1'b0, run[k].quarter[2:0]} + {1'b0, 3'(m) - run[k].macro} >= 4'd8) ? run[k].row_next
-                                                                                               : run[k].row;
+          if ({1'b0, run[k].quarter[2:0]} + {1'b0, 3'(m) - run[k].macro} >= 4'd8) begin
+            read_row[m] = later[k][m] ? run[k].row_far : run[k].row_next;
+          end else begin
+            read_row[m] = later[k][m] ? run[k].row_next : run[k].row;
+          end
           read_owner_next[m] = run[k].owner;
         end
       end
     end
 
-    // quarters read in turn, and the packets that leave
+    // quarters read, and the packets that leave
     for (int k = 0; k < WALK; k++) begin
       for (int i = 0; i < 8; i++) begin
         done_next[k][i] = run[k].done[i] || read_by[k][3'(i) + run[k].macro];
+        done_next[k][i + 8] = run[k].done[i + 8] || (run[k].done[i] && read_by[k][3'(i) + run[k].macro]);
       end
-      // quarters read never lie past the packet's last one, so no cap is needed
-      in_turn[k] = leading(done_next[k]);
-      finished[k] = run[k].open && run[k].left <= 9'd8 && (done_next[k] | ~covered[k]) == 8'hFF;
+      finished[k] = run[k].open && run[k].left <= 9'd16 && (done_next[k] | ~covered[k]) == 16'hFFFF;
     end
     leaving = LEAVE'(WALK);
     for (int k = WALK - 1; k >= 0; k--) begin
@@ -371,28 +409,32 @@ module llx_txbuf_send
   always_ff @(posedge clk) begin
     if (rst) begin
       walk <= '0;
-    end else if (read_slot) begin
+    end else if (first_read) begin
       walk <= walk + (INDEX+1)'(leaving);
     end
   end
 
+  // The quarters read are recorded in the read slot, and the write slot after it moves each
+  // packet on by those read in turn and the walk on by the packets that left, so that neither
+  // step lies behind the other in one cycle. A second read slot in turn (after a divider sync)
+  // goes on with the packets where they stand, takes in none and lets none leave.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < WALK; k++) begin
         run[k].open <= 1'b0;
       end
-    end else if (!read_slot) begin
+    end else if (read_slot) begin
       run <= run_ready;
     end else begin
       run_t [WALK-1:0] moved;
+      // quarters read never lie past the packet's last one, so no cap is needed
       for (int k = 0; k < WALK; k++) begin
-        moved[k] = run_after(run[k], done_next[k], in_turn[k]);
+        moved[k] = run_after(run[k], run[k].done, leading(run[k].done));
       end
       for (int k = 0; k < WALK; k++) begin
-        run[k] <= moved[k];
-        run[k].open <= 1'b0;
+        run[k] <= entering[k];
         for (int j = 0; j < WALK; j++) begin
-          if (j == k + int'(leaving)) begin
+          if (j == k + int'(left_count) && run[j].open) begin
             run[k] <= moved[j];
           end
         end
@@ -405,12 +447,14 @@ module llx_txbuf_send
   // and present one cycle later, when the reads are captured: those of the packets that left
   // the walk, and those of the first packet before its first quarter not read in turn (with
   // the rest of its first quarter, which is at hand in its lane register or in the pool).
+  // The first packet's count follows a cycle later, once the walk has moved on, and is none
+  // in the cycle that moves a packet that left out of the first place.
   // The pools and the walk can hold more than 128 granules ahead of the take. The count
   // present is kept in its own register, so that the take's count leaves a flip-flop.
   logic [10:0] front_counted;   // granules of the first packet counted
   logic [10:0] front_reach;
   logic [7:0]  catch_up;
-  logic [7:0]  left_gain;       // granules of the packets that left in the last read slot
+  logic [7:0]  left_gain;       // granules of the packets that left in the last read
   logic [WALK:0][7:0] leave_sum;
   logic [7:0]  gain;
   logic [7:0]  present;
@@ -449,7 +493,8 @@ module llx_txbuf_send
 
   // The first packet's granules counted are none while it is closed, so they are taken off
   // ahead of its reach.
-  assign present_next = (present - 8'(front_counted) + left_gain) + (run[0].open ? 8'(front_reach) : 8'd0);
+  assign present_next = (present - 8'(front_counted) + left_gain)
+                        + ((run[0].open && left_count == '0) ? 8'(front_reach) : 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -458,8 +503,8 @@ module llx_txbuf_send
       front_counted <= '0;
     end else begin
       present <= present_next - 8'(stream_take);
-      left_gain <= read_slot ? gain : 8'd0;
-      front_counted <= (!run[0].open || (read_slot && leaving != '0)) ? 11'd0 : front_reach;
+      left_gain <= first_read ? gain : 8'd0;
+      front_counted <= (!run[0].open || left_count != '0 || (first_read && leaving != '0)) ? 11'd0 : front_reach;
     end
   end
 
