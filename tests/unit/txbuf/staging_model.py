@@ -6,7 +6,7 @@ their quarters (one 128-bit macro row, four granules) in the read slot of every 
 held per macro, the lane registers that keep the rest of a lane's last quarter, and the take of the transmit path.
 A quarter read in one cycle counts as present two cycles later. In each read slot every macro with room reads its
 next quarter in send order if that quarter belongs to one of the first WALK packets not yet read whole, and lies
-among the eight quarters from that packet's first one not read; a packet ahead of the others keeps a macro until its
+among the WINDOW quarters from that packet's first one not read; a packet ahead of the others keeps a macro until its
 quarters there are read, so each macro's pool stays in send order. With --in-order the walk instead reads quarters
 strictly in send order, at most two packets a slot, and stops at the first macro that is busy or full.
 
@@ -174,7 +174,7 @@ def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, req
                     if q.macro in claimed:
                         continue
                     claimed.add(q.macro)
-                    if i - 1 - base[q.packet] < 8 and held[q.macro] < args.pool_depth:
+                    if i - 1 - base[q.packet] < args.window and held[q.macro] < args.pool_depth:
                         held[q.macro] += 1
                         q.issued = True
                         q.ready = cycle + 2
@@ -223,7 +223,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--send-depth', type=int, default=16)
     parser.add_argument('--walk', type=int, default=5, help='packets in the walk')
-    parser.add_argument('--pool-depth', type=int, default=5, help='quarters held per macro')
+    parser.add_argument('--window', type=int, default=16, help='quarters from a packet\'s first one not read')
+    parser.add_argument('--pool-depth', type=int, default=6, help='quarters held per macro')
     parser.add_argument('--lookahead', type=int, default=48)
     parser.add_argument('--in-order', action='store_true', help='read quarters strictly in send order')
     parser.add_argument('--delay', type=int, default=8, help='cycles from hand-over to a fair take')
@@ -243,10 +244,11 @@ def main():
         ('66-byte, 8 lanes packet apart', 8, [15], 'packet', None, True),
         ('4122-byte, 1 lane', 1, [1029], False, None, False),
         ('66-194-byte, 8 lanes, 3 in 5', 8, list(range(15, 48)), False, three_in_five, False),
+        ('66-306-byte, 8 lanes', 8, list(range(15, 76)), False, None, False),
         ('mixed, 8 lanes', 8, list(range(5, 60)) + [257], False, None, False),
     ]
     print(f"send queue {args.send_depth}, walk {'in order' if args.in_order else args.walk}, "
-          f"pool {args.pool_depth} per macro, look-ahead {args.lookahead}")
+          f"window {args.window}, pool {args.pool_depth} per macro, look-ahead {args.lookahead}")
     print("Rates are granules a cycle of the worst seed, and in percent of the same traffic from a buffer that")
     print("holds every packet at once; waits and underruns are summed over the seeds.")
     print(f"{'case':30} {'rate':>7} {'perfect':>8} {'percent':>8} {'waits':>6} {'underruns':>10}")
