@@ -81,10 +81,10 @@ build-1 build-2 build-3: build-%:
 test: test-1 test-2 test-3
 
 misses: build-2 build-3
-	@status=0; for slots in 2 3; do for name in $(MISSES_2:%=2/%) $(MISSES_3:%=3/%); do \
-	    [ $${name%%/*} = $$slots ] || continue; \
-	    $(MAKE) -s run SLOTS=$$slots NAME=$${name#*/} || status=1; \
-	done; done; exit $$status
+	@status=0; \
+	for name in $(MISSES_2); do $(MAKE) -s run SLOTS=2 NAME=$$name || status=1; done; \
+	for name in $(MISSES_3); do $(MAKE) -s run SLOTS=3 NAME=$$name || status=1; done; \
+	exit $$status
 
 test-1 test-2 test-3: test-%: build-%
 	@status=0; for name in $(CASES_$*); do \
