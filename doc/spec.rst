@@ -231,9 +231,12 @@ Staging
   another reads the other half of its row, and the half swap of odd lanes puts the two on the same macros. Lanes
   served unevenly at start-up stay that way under round robin, and up to five packets of a round then share four
   macros while the other four idle. The buffer therefore reads far ahead of the take: the send queue and the
-  transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, and each
-  macro holds five quarters. The staging model gives full rate for seven and eight lanes a packet apart and 97% for
-  eight lanes at random granules, against 93%, 85% and 71% with eight packets, a walk of three and four quarters.
+  transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, each to
+  sixteen quarters from its first quarter not read, and each macro holds six quarters. The walk records the reads
+  in one cycle and moves the packets on in the next. The staging model gives full rate for seven and eight lanes a
+  packet apart, 97% for eight lanes at random granules and 99.9% for eight lanes of 66 to 306-byte packets at
+  random. With a walk of eight quarters a packet the last figure was 90.5%, because a macro that had read its
+  quarter of a packet waited for the packet's first quarter, often on a macro still busy with the packet before.
 * A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 20 link cycles of its last beat,
   from the edge that samples that beat to the ``clk_half`` edge that takes its descriptor with ``ana_ready`` at 1.
 
