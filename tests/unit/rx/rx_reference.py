@@ -369,6 +369,9 @@ class Model:
                 granules = index - 1 - packet["start"]
                 if granules >= 1:
                     self.terminate_cut_only(packet, granules, index - 1)
+                else:
+                    # Its SDP was the last granule, so not one of its granules is kept.
+                    self.records[packet["lane"]].append({"bytes": b"", "granules": 0, "status": 4, "vcrc": None})
                 packet["stored"] = False
 
             if previous is not None and previous[0][1] and previous[0][0] == SLP:
