@@ -121,12 +121,17 @@ module llx_rx_split
   logic [15:0][4:0]            lost_rank;             // kept starts of the beat before each granule
   logic [LOST_INDEX:0]         lost_taken;            // of the lost beat, as many as the ring takes
   logic [LOST_INDEX:0]         lost_freed;
+  logic                        lost_running;          // started in granule 15 of the beat before
+
+  // A packet whose SDP is in granule 15 has no stored granule before the next beat, so it is
+  // counted as the first start of that beat when the beat is lost.
+  assign lost_running = in_entry.run_stored & (in_entry.run_index == 11'd1);
 
   always_comb begin
     logic [LOST_INDEX:0] room;
     logic [4:0]          starts;
     room = (LOST_INDEX+1)'(LOST) - lost_count;
-    starts = '0;
+    starts = 5'(lost_running);
     for (int g = 0; g < GRANULES; g++) begin
       lost_rank[g] = starts;
       starts = starts + 5'(in_entry.crc_start[g]);
@@ -141,6 +146,9 @@ module llx_rx_split
   end
 
   always_ff @(posedge clk) begin
+    if (lost_running && lost_taken != '0) begin
+      lost_lane[lost_write] <= in_entry.run_lane;
+    end
     for (int g = 0; g < GRANULES; g++) begin
       if (in_entry.crc_start[g] && (LOST_INDEX+1)'(lost_rank[g]) < lost_taken) begin
         lost_lane[lost_write + LOST_INDEX'(lost_rank[g])] <= in_entry.lane[g];
