@@ -424,7 +424,8 @@ holds two beats with one CRC slot and ``RX_SPLIT_DEPTH`` beats with two or three
 dropped and ``RX_OVERFLOW`` counts it. The packet that runs into it is cut at the end of the beat before. Each packet
 that starts in it gets a descriptor with no granule stored, its cut bit set and a packet number, and counts in
 ``RX_CUT``, while no more than 32 such packets wait; a packet that starts in a dropped beat beyond those is lost
-without a descriptor. With two or three slots,
+without a descriptor. A packet whose start symbol is in granule 15 of the beat before has no granule stored either,
+and it is handled as the first packet that starts in the dropped beat. With two or three slots,
 at the PCS's rate of three beats in five the queue never fills. A beat with more ends than ``CRC_SLOTS`` is taken in
 one link cycle for every ``CRC_SLOTS`` packets that it touches, a packet that starts in it counted. With one slot a
 beat that touches three packets therefore fills the queue when beats follow it in the next two link cycles; only
