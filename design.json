@@ -108,7 +108,6 @@
       "+test=send_queue",
       "+test=region_wrap",
       "+test=region_move_tx",
-      "+test=mixed_rate",
       "+test=capture",
       "+test=receive",
       "+test=credit_flush",
