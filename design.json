@@ -115,7 +115,8 @@
       "+test=region_move_rx",
       "+test=overflow",
       "+test=mtu",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=mixed_receive"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2991,6 +2991,18 @@ module llx_port_tb;
     drain(3000);
   endtask
 
+  // Mixed lengths both ways at a beat every cycle on every lane
+  // This run is a known miss, because the receive staging runs out of registers and cuts packets.
+  // Each bank of the receive buffer writes one half-word every other cycle, which is the link rate,
+  // so at 66 to 1026 bytes the bank queues have almost no slack and grow whenever one bank's
+  // half-words come in a run.
+  task automatic test_mixed_receive();
+    watchdog_edges = edge_num + 12000;
+    traffic(8'hFF, 8'hFF, 66, 1026);
+    cycles(4000);
+    drain(4000);
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3688,6 +3700,7 @@ module llx_port_tb;
       "region_wrap": test_region_wrap();
       "region_move_tx": test_region_move_tx();
       "mixed_rate": test_mixed_rate();
+      "mixed_receive": test_mixed_receive();
       "capture": test_capture();
       "receive": test_receive();
       "credit_flush": test_credit_flush();
