@@ -113,37 +113,95 @@ module llx_rx_split
   // Each packet that starts in a lost beat still gets a record, cut with nothing stored. Their
   // lanes wait in a ring, in wire order, and the tail entry counts those that follow it; its parts
   // then go on with parts of such packets before the queue moves on.
+  // The lost beat's start flags and lanes are held for a cycle and written to the ring from there,
+  // because the ranks and the write do not fit in the cycle of the drop. A drop never comes with a
+  // pop, so the count a cycle later still gives the room that the beat found. With a DEPTH of two or
+  // more the entry it follows is not the head, and cannot become the head before the write lands.
   logic [LOST-1:0][2:0]        lost_lane;
   logic [LOST_INDEX-1:0]       lost_write;
   logic [LOST_INDEX-1:0]       lost_read;             // first lost packet of the head entry
   logic [LOST_INDEX:0]         lost_count;
   logic [DEPTH-1:0][LOST_INDEX:0] lost_after;         // lost packets that follow each entry
-  logic [15:0][4:0]            lost_rank;             // kept starts of the beat before each granule
-  logic [LOST_INDEX:0]         lost_taken;            // of the lost beat, as many as the ring takes
+  logic [15:0][4:0]            lost_rank;             // starts of the held beat before each granule
+  logic [LOST_INDEX:0]         lost_taken;            // of the held beat, as many as the ring takes
   logic [LOST_INDEX:0]         lost_freed;
+  logic [LOST_INDEX:0]         lost_starts;
+  logic [LOST_INDEX:0]         lost_room;
+  logic                        lost_pending;          // the held beat adds to its entry this cycle
+  logic [LOST-1:0]             lost_fill;
+  logic [LOST-1:0][2:0]        lost_source;
 
-  always_comb begin
-    logic [LOST_INDEX:0] room;
-    logic [4:0]          starts;
-    room = (LOST_INDEX+1)'(LOST) - lost_count;
-    starts = '0;
-    for (int g = 0; g < GRANULES; g++) begin
-      lost_rank[g] = starts;
-      starts = starts + 5'(in_entry.crc_start[g]);
-    end
-    if (!drop) begin
-      lost_taken = '0;
-    end else if ((LOST_INDEX+1)'(starts) > room) begin
-      lost_taken = room;
+  // Held lost beat
+  logic                        dropped_valid;
+  logic [15:0]                 dropped_start;
+  logic [15:0][2:0]            dropped_lane;
+  logic [INDEX-1:0]            dropped_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_valid <= 1'b0;
     end else begin
-      lost_taken = (LOST_INDEX+1)'(starts);
+      dropped_valid <= drop;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (drop) begin
+      dropped_start <= in_entry.crc_start;
+      dropped_lane <= in_entry.lane;
+      dropped_entry <= tail_pointer;
+    end
+  end
+
+  assign lost_room = (LOST_INDEX+1)'(LOST) - lost_count;
+
+  // Ranks by a log-depth prefix count
+  always_comb begin
+    logic [15:0][4:0] sum;
     for (int g = 0; g < GRANULES; g++) begin
-      if (in_entry.crc_start[g] && (LOST_INDEX+1)'(lost_rank[g]) < lost_taken) begin
-        lost_lane[lost_write + LOST_INDEX'(lost_rank[g])] <= in_entry.lane[g];
+      sum[g] = 5'(dropped_start[g]);
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int g = GRANULES - 1; g >= (1 << level); g--) begin
+        sum[g] = sum[g] + sum[g - (1 << level)];
+      end
+    end
+    for (int g = 0; g < GRANULES; g++) begin
+      lost_rank[g] = (g == 0) ? 5'd0 : sum[g-1];
+    end
+    lost_starts = (LOST_INDEX+1)'(sum[GRANULES-1]);
+    if (!dropped_valid) begin
+      lost_taken = '0;
+    end else if (lost_starts > lost_room) begin
+      lost_taken = lost_room;
+    end else begin
+      lost_taken = lost_starts;
+    end
+  end
+
+  // The room is zero only at a count of LOST, which its top bit shows.
+  assign lost_pending = dropped_valid & |dropped_start & ~lost_count[LOST_INDEX];
+
+  // Ring writes
+  // Each ring entry looks for the start whose rank is its distance from the write pointer.
+  always_comb begin
+    for (int e = 0; e < LOST; e++) begin
+      logic [LOST_INDEX-1:0] offset;
+      offset = LOST_INDEX'(e) - lost_write;
+      lost_fill[e] = dropped_valid & ((LOST_INDEX+1)'(offset) < lost_starts)
+                   & ((LOST_INDEX+1)'(offset) < lost_room);
+      lost_source[e] = 3'd0;
+      for (int g = 0; g < GRANULES; g++) begin
+        lost_source[e] = lost_source[e]
+                       | (dropped_lane[g] & {3{dropped_start[g] & (lost_rank[g] == 5'(offset))}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LOST; e++) begin
+      if (lost_fill[e]) begin
+        lost_lane[e] <= lost_source[e];
       end
     end
   end
@@ -161,7 +219,7 @@ module llx_rx_split
       for (int i = 0; i < DEPTH; i++) begin
         if (push && write_pointer == INDEX'(i)) begin
           lost_after[i] <= '0;
-        end else if (drop && tail_pointer == INDEX'(i)) begin
+        end else if (dropped_valid && dropped_entry == INDEX'(i)) begin
           lost_after[i] <= lost_after[i] + lost_taken;
         end
       end
@@ -187,6 +245,7 @@ module llx_rx_split
   logic [LOST_INDEX:0] next_lost_after;
   logic        next_lost_part;
   logic [LOST_INDEX:0] next_lost_base;
+  logic        next_lost_held;
   logic        next_entry_last;
 
   assign advance = pop | ~head_valid;
@@ -200,8 +259,11 @@ module llx_rx_split
                          : (count >= COUNT_BITS'(2)) ? lost_after[read_pointer + INDEX'(1)] : '0;
   assign next_lost_part = ~advance & (lost_part | real_last);
   assign next_lost_base = lost_part ? lost_done : '0;
+  // The entry after the head can still wait for the held beat's count, which is not yet in lost_after.
+  assign next_lost_held = advance & (count >= COUNT_BITS'(2)) & lost_pending
+                        & (dropped_entry == read_pointer + INDEX'(1));
   assign next_entry_last = next_lost_part ? (next_lost_base + (LOST_INDEX+1)'(CRC_SLOTS) >= head_lost)
-                                          : next_last & (next_lost_after == '0);
+                                          : next_last & (next_lost_after == '0) & ~next_lost_held;
   assign lost_freed = pop ? head_lost : '0;
 
   always_comb begin
