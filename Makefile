@@ -213,7 +213,7 @@ equiv-synth: synth
 
 # Each unit that synthesis keeps against its RTL module, then the top's own
 # wiring with every unit as a box. The clock unit with its first NAND2 turned
-# into an AND2 must fail.
+# into an AND2 (or its first AND2 into an OR2) must fail.
 equiv-units: synth
 	$(EQUIV_UNITS) units $(NETLIST)
 	@mkdir -p build/cases
@@ -223,7 +223,8 @@ equiv-units: synth
 # The final netlist cut back into the synthesized units: each unit against
 # its RTL module, then the top's wiring with the units as boxes. Units that
 # share gates across their border stay in the top's proof. The clock unit
-# with its first NAND2 turned into an AND2 must fail.
+# with its first NAND2 turned into an AND2 (or its first AND2 into an OR2)
+# must fail.
 ROUTED_UNITS := build/equiv_routed
 SLOW_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \

@@ -907,17 +907,22 @@ def replace_module(args):
 
 
 def break_module(args):
-    """One module of the netlist, alone, with its first NAND2 turned into an AND2."""
+    """One module of the netlist, alone, with its first NAND2 turned into an AND2, or where it has no
+    NAND2, its first AND2 into an OR2."""
     modules = read_netlist(args.netlist)
     if args.module not in modules:
         raise SystemExit(f"{args.netlist}: no module {args.module}")
     text = modules[args.module].text
-    match = re.search(r"^(\s*)NAND2\w*?_ASAP7_75t_(\w+)(\s+" + IDENTIFIER + r"\s*\()", text, re.M)
-    if not match:
-        raise SystemExit(f"{args.netlist}: module {args.module} has no NAND2")
-    text = text[:match.start()] + match.group(1) + "AND2x2_ASAP7_75t_" + match.group(2) + match.group(3) \
+    for gate, swap in (("NAND2", "AND2x2"), ("AND2", "OR2x2")):
+        match = re.search(r"^(\s*)" + gate + r"\w*?_ASAP7_75t_(\w+)(\s+" + IDENTIFIER + r"\s*\()", text, re.M)
+        if match:
+            break
+    else:
+        raise SystemExit(f"{args.netlist}: module {args.module} has no NAND2 and no AND2")
+    text = text[:match.start()] + match.group(1) + swap + "_ASAP7_75t_" + match.group(2) + match.group(3) \
         + text[match.end():]
-    header = f"// Written by scripts/equiv_units.py break from {args.netlist}: the first NAND2 is an AND2\n"
+    header = (f"// Written by scripts/equiv_units.py break from {args.netlist}: the first {gate} is an "
+              f"{swap[:-2]}\n")
     Path(args.output).write_text(header + text + "\n")
 
 
@@ -941,7 +946,7 @@ def main():
     command.add_argument("module_file")
     command.add_argument("output")
     command.set_defaults(run=replace_module)
-    command = commands.add_parser("break", help="one module with its first NAND2 turned into an AND2")
+    command = commands.add_parser("break", help="one module with its first NAND2 turned into an AND2, or its first AND2 into an OR2")
     command.add_argument("netlist")
     command.add_argument("module")
     command.add_argument("output")

@@ -96,6 +96,7 @@ module llx_port_tb;
 
   // RUN CONTROL
   string test_name = "workload";
+  string parts[$];                  // parts of a run, in order
   int errors = 0;
   int max_errors = 1;
   int watchdog_edges = 60000;
@@ -3508,7 +3509,7 @@ module llx_port_tb;
   endtask
 
   task automatic test_credit_flush();
-    watchdog_edges = 8000;
+    watchdog_edges = edge_num + 8000;
     credit_flush_case(2);
     relink(0);
     credit_flush_case(1);
@@ -3529,7 +3530,7 @@ module llx_port_tb;
     int entry_total;
     int row;
     int entry;
-    watchdog_edges = 30000;
+    watchdog_edges = edge_num + 30000;
 
     // Default layout
     set_refresh(64);
@@ -3595,7 +3596,7 @@ module llx_port_tb;
   task automatic test_overflow();
     logic [31:0] overflows;
     int saved;
-    watchdog_edges = 20000;
+    watchdog_edges = edge_num + 20000;
     set_refresh(64);
     cycles(200);
 
@@ -3674,7 +3675,19 @@ module llx_port_tb;
     model_link_reset();
     foreach (txreq_history[k]) txreq_history[k] = 1'b0;
     for (int v = 0; v < LANES; v++) dev_grant[v] = 1024;
+    // A run may name several parts, separated by commas, with a link reset between them.
     if ($value$plusargs("test=%0s", text)) test_name = text;
+    begin
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          parts.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+    end
+    test_name = parts[0];
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("max_errors=%d", max_errors)) ;
@@ -3682,34 +3695,38 @@ module llx_port_tb;
     if ($value$plusargs("burst_flush=%d", burst_flush)) ;
     rand_seed(seed + test_name.len() * 7919);
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "lanes": test_lanes();
-      "stress": test_stress();
-      "sync": test_sync();
-      "resets": begin
-        test_reset_link();
-        test_reset_reg();
-      end
-      "reset_outputs": test_reset_outputs();
-      "registers": test_registers();
-      "inject": test_inject();
-      "take": test_take();
-      "credit_2048": test_credit_2048();
-      "send_queue": test_send_queue();
-      "region_wrap": test_region_wrap();
-      "region_move_tx": test_region_move_tx();
-      "mixed_rate": test_mixed_rate();
-      "mixed_receive": test_mixed_receive();
-      "capture": test_capture();
-      "receive": test_receive();
-      "credit_flush": test_credit_flush();
-      "region_move_rx": test_region_move_rx();
-      "overflow": test_overflow();
-      "mtu": test_mtu();
-      "backpressure": test_backpressure();
-      default: fail($sformatf("unknown test %0s", test_name));
-    endcase
+    foreach (parts[p]) begin
+      test_name = parts[p];
+      if (p > 0) relink(0);
+      case (test_name)
+        "workload": test_workload();
+        "lanes": test_lanes();
+        "stress": test_stress();
+        "sync": test_sync();
+        "resets": begin
+          test_reset_link();
+          test_reset_reg();
+        end
+        "reset_outputs": test_reset_outputs();
+        "registers": test_registers();
+        "inject": test_inject();
+        "take": test_take();
+        "credit_2048": test_credit_2048();
+        "send_queue": test_send_queue();
+        "region_wrap": test_region_wrap();
+        "region_move_tx": test_region_move_tx();
+        "mixed_rate": test_mixed_rate();
+        "mixed_receive": test_mixed_receive();
+        "capture": test_capture();
+        "receive": test_receive();
+        "credit_flush": test_credit_flush();
+        "region_move_rx": test_region_move_rx();
+        "overflow": test_overflow();
+        "mtu": test_mtu();
+        "backpressure": test_backpressure();
+        default: fail($sformatf("unknown test %0s", test_name));
+      endcase
+    end
     note($sformatf("%0d register accesses took %0d link cycles on average", reg_accesses,
                    reg_accesses > 0 ? reg_access_cycles / reg_accesses : 0));
     if (errors == 0) begin
