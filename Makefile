@@ -127,8 +127,8 @@ gds: route
 # CHECKS
 check-floorplan: place
 	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_BUILD)/place.def
-	python3 scripts/utilization.py flow/settings.tcl $(FLOW_BUILD)/floorplan.def
-	python3 scripts/utilization.py flow/settings.tcl $(FLOW_BUILD)/place.def --placed
+	python3 scripts/utilization.py flow/settings.tcl $(FLOW_BUILD)/floorplan.def --pending signoff/pending
+	python3 scripts/utilization.py flow/settings.tcl $(FLOW_BUILD)/place.def --placed --pending signoff/pending
 	python3 scripts/vt_mix.py $(FLOW_BUILD)/place.def
 
 # Each check must fail on its bad input.
@@ -140,6 +140,8 @@ check-cases:
 	python3 scripts/expect_failure.py --says 'not on the notch left edge' python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/pin_on_wrong_edge.def
 	python3 scripts/expect_failure.py --says turned python3 scripts/check_floorplan.py $(CASES)/outline.tcl $(CASES)/macro_turned.def
 	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def
+	python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def --pending $(CASES)/pending_utilization
+	python3 scripts/expect_failure.py --says misses python3 scripts/utilization.py $(CASES)/outline.tcl $(CASES)/sparse_outline.def --pending $(CASES)/pending_utilization_other
 	python3 scripts/expect_failure.py --says SLVT python3 scripts/vt_mix.py $(CASES)/slvt_heavy.v
 	python3 scripts/expect_failure.py --says setup_slack python3 scripts/slack_gate.py $(CASES)/finish_negative_setup.log $(CASES)/pending_without_slack
 	python3 scripts/slack_gate.py $(CASES)/finish_setup_listed.log $(CASES)/pending_setup_row

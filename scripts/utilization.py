@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import re
 import sys
 
 import views
@@ -6,6 +7,26 @@ import views
 TARGET = 62.0
 TOLERANCE = 2.0
 REGION_LIMIT = 70.0
+# A miss that signoff/pending lists at its figure, to this many points, is reported and not failed.
+LISTED_WITHIN = 0.2
+
+
+def listed_figures(path, key):
+    """Figures in percent of the pending row KEY, by the words before each, or None without a row."""
+    for line in open(path):
+        words = line.split(maxsplit=1)
+        if words and words[0] == key and not line.startswith("#"):
+            text = words[1] if len(words) > 1 else ""
+            figures = {name.strip().lower(): float(value)
+                       for name, value in re.findall(r"([a-z ]+?) (\d+(?:\.\d+)?)%", text)}
+            if not figures:
+                raise SystemExit(f"the {key} row of {path} gives no figure in percent")
+            return figures
+    return None
+
+
+def is_listed(figures, name, value):
+    return figures is not None and name in figures and abs(figures[name] - value) <= LISTED_WITHIN
 
 
 def clip(box, zone):
@@ -15,11 +36,21 @@ def clip(box, zone):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: utilization.py SETTINGS DEF [--placed]")
-    setting = views.settings(sys.argv[1])
-    layout = views.Layout(sys.argv[2])
-    placed_run = "--placed" in sys.argv[3:]
+    arguments = sys.argv[1:]
+    pending = None
+    if "--pending" in arguments:
+        at = arguments.index("--pending")
+        if at + 1 >= len(arguments):
+            raise SystemExit("--pending needs a file")
+        pending = arguments[at + 1]
+        del arguments[at:at + 2]
+    if len(arguments) not in (2, 3) or arguments[2:] not in ([], ["--placed"]):
+        raise SystemExit("usage: utilization.py SETTINGS DEF [--placed] [--pending PENDING]")
+    setting = views.settings(arguments[0])
+    layout = views.Layout(arguments[1])
+    placed_run = len(arguments) == 3
+    start_listed = listed_figures(pending, "utilization") if pending else None
+    density_listed = listed_figures(pending, "region_density") if pending else None
     sizes = views.lef_sizes()
     for key in ("notch_x", "notch_y", "core_margin"):
         if not isinstance(setting.get(key), float):
@@ -51,7 +82,10 @@ def main():
     print(f"utilization over the L: {total:.1f}% (target {TARGET:.0f}% within {TOLERANCE:.0f} points)")
     faults = []
     if not placed_run and abs(total - TARGET) > TOLERANCE:
-        faults.append(f"utilization {total:.1f}% misses {TARGET:.0f}%")
+        if is_listed(start_listed, "start", round(total, 1)):
+            print(f"utilization {total:.1f}% misses {TARGET:.0f}%, listed in {pending}")
+        else:
+            faults.append(f"utilization {total:.1f}% misses {TARGET:.0f}%")
 
     # REGION DENSITY
     # Standard cells over the room that macros and their halos leave.
@@ -69,7 +103,10 @@ def main():
         density = 100.0 * cells / room if room > 0 else 0.0
         print(f"  {name:10s} {area:8.0f} um2, macros and halos {blocked:7.0f}, cells {cells:7.0f}, density {density:5.1f}%")
         if placed_run and density > REGION_LIMIT:
-            faults.append(f"{name} density {density:.1f}% is above {REGION_LIMIT:.0f}%")
+            if is_listed(density_listed, name, round(density, 1)):
+                print(f"{name} density {density:.1f}% is above {REGION_LIMIT:.0f}%, listed in {pending}")
+            else:
+                faults.append(f"{name} density {density:.1f}% is above {REGION_LIMIT:.0f}%")
     for fault in faults:
         print("FAIL", fault)
     return 1 if faults else 0
