@@ -1292,7 +1292,11 @@ module llx_port_tb;
     end
     cap_pipe_req.push_back(cap_req === 1'b1);
     cap_pipe_addr.push_back(cap_addr);
-    if (cap_pipe_req.size() < 4) return;
+    // Within three quarter edges of a link reset no request can be due.
+    if (cap_pipe_req.size() < 4) begin
+      if (checks_on && cap_valid === 1'b1) fail("cap_valid within three clk_quarter edges of a link reset");
+      return;
+    end
     expected_req = cap_pipe_req.pop_front();
     expected_addr = cap_pipe_addr.pop_front();
     if (!checks_on) return;
@@ -3626,6 +3630,21 @@ module llx_port_tb;
   endtask
 
   // LANE AND ANALYZER BACK-PRESSURE
+  // One lane region of 256 rows that the device fills while the analyzer stalls, so that more than
+  // half of its rows hold packets at once. Its credit must run out before anything is lost.
+  task automatic test_big_region();
+    watchdog_edges = edge_num + 12000;
+    lane_regions(0, 0, 256);
+    dev_starved[0] = 1'b0;
+    ana_mode = 2;
+    traffic(8'h01, 8'h00, 1026, 4122);
+    while (!dev_starved[0] && edge_num < watchdog_edges - 5000) @(tick);
+    if (!dev_starved[0]) fail("lane 0 never ran out of credit in its region of 256 rows");
+    cycles(200);
+    ana_mode = 0;
+    drain(5000);
+  endtask
+
   task automatic test_backpressure();
     int seen_before[LANES];
     int total;
@@ -3723,6 +3742,7 @@ module llx_port_tb;
         "region_move_rx": test_region_move_rx();
         "overflow": test_overflow();
         "mtu": test_mtu();
+        "big_region": test_big_region();
         "backpressure": test_backpressure();
         default: fail($sformatf("unknown test %0s", test_name));
       endcase
