@@ -24,7 +24,7 @@ source $platform/setRC.tcl
 # Routed layouts are extracted, placed ones estimated as the clock tree
 # stage did.
 if {$stage in {route eco}} {
-    if {![extracted $build/${stage}_clocks_$corner.spef $corner]} {
+    if {![extracted $build/${stage}_clocks_${mode}_$corner.spef $corner]} {
         error "no extraction of the routed layout"
     }
 } else {
@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
 if {$mode eq "shift"} {
     puts $report "end"
     close $report
-    return
+    exit
 }
 
 # CROSSINGS
