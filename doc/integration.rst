@@ -7,7 +7,8 @@ specification, and the hand-off views come from ``make handoff``. Figures name t
 from release 1.1 (full pass 6's layout). The release was run twice from clean checkouts with the same layout inputs
 and the same flow figures: a first start on ad4d19e, whose routed database the hand-off read and whose ``ir`` check
 gave the drop below before its machine was replaced, and the release run of 79979e1, whose sign-off was stopped
-before its constraint audit ended (``runs/release_1_1.rst``).
+before its constraint audit ended (``runs/release_1_1.rst``). The clock trees and crossings are those of main's
+layout (full pass 7, ``runs/full_pass_7.rst``), whose views and drop were not rebuilt.
 
 Clocks and the divider sync
 ---------------------------
@@ -248,12 +249,12 @@ Crossing skew and synchronizer MTBF
 
 Both are hand-off items, which ``make handoff`` writes as ``llx_port.clocks.txt`` and ``llx_port.mtbf.txt``.
 
-The crossing report comes from the project's clock script on the routed layout of release 1.1 after its ECO stage
-(the released layout without its filler cells), extracted, at each corner in a session of its own. Skew on a crossing
+The crossing report comes from the project's clock script (``make check-clocks-routed``) on main's routed layout
+of full pass 7 after its ECO stage, extracted, at each corner and mode in a session of its own. Skew on a crossing
 is the spread of nominal clock arrivals, halfway between early and late, between the launching registers of a
 capturing pin and the capturing register, against 60 ps:
 
-.. list-table:: Crossings of release 1.1, routed and extracted
+.. list-table:: Crossings of full pass 7, routed and extracted
    :header-rows: 1
 
    * - corner
@@ -264,48 +265,71 @@ capturing pin and the capturing register, against 60 ps:
    * - SS
      - ``clk_half``
      - ``clk_link``
-     - 66.9 ps, capture later (fails)
+     - 58.3 ps, capture later
      - ``u_txbuf/u_mem_b0_2/u_macro/ce_in``
    * - SS
-     - ``clk_link``
-     - ``clk_half``
-     - 54.8 ps, launch later
-     - ``u_ana/ana_desc[191]``
-   * - SS
-     - ``clk_quarter``
-     - ``clk_link``
-     - 49.1 ps, capture later
-     - ``u_script0/u_apply/is_credit``
-   * - SS
-     - ``clk_link``
-     - ``clk_quarter``
-     - 36.4 ps, launch later
-     - ``u_script0/u_mem_1/u_macro/ce_in``
-   * - FF
-     - ``clk_half``
-     - ``clk_link``
-     - 47.2 ps, capture later
-     - ``u_txbuf/u_mem_b0_2/u_macro/ce_in``
-   * - FF
      - ``clk_link``
      - ``clk_half``
      - 42.8 ps, launch later
-     - ``u_ana/ana_data[110]``
+     - ``u_ana/ana_data[191]``
+   * - SS
+     - ``clk_quarter``
+     - ``clk_link``
+     - 44.4 ps, capture later
+     - ``u_rx/u_decode/decoded[293]``
+   * - SS
+     - ``clk_link``
+     - ``clk_quarter``
+     - 43.2 ps, launch later
+     - ``u_regs/u_file/link_value[17]``
+   * - FF
+     - ``clk_half``
+     - ``clk_link``
+     - 37.5 ps, capture later
+     - ``u_txbuf/u_mem_b0_2/u_macro/wd_in[94]``
+   * - FF
+     - ``clk_link``
+     - ``clk_half``
+     - 26.6 ps, launch later
+     - ``u_ana/ana_data[92]``
    * - FF
      - ``clk_quarter``
      - ``clk_link``
-     - 32.7 ps, capture later
-     - ``u_script1/u_apply/current_mask[30]``
+     - 28.0 ps, capture later
+     - ``u_rx/u_decode/decoded[293]``
    * - FF
      - ``clk_link``
      - ``clk_quarter``
-     - 29.2 ps, launch later
-     - ``u_regs/u_file/link_value[6]``
+     - 30.1 ps, launch later
+     - ``u_regs/u_file/link_value[16]``
 
-The same script failed three limits at SS on this layout: ``clk_link`` insertion 380.1 ps against 380 and its skew
-68.7 ps against 60 (latest at the transmit staging pool's gated registers), besides the crossing above. The clock
-tree stage of the same run, on estimated wires, had read 355.2 ps, 35.5 ps and a worst crossing of 46.4 ps. At FF
-every clock and crossing is within its limit (``clk_link`` 250.4 ps and 45.6 ps).
+Every functional clock is within its limits on this layout:
+
+.. list-table:: Clock trees of full pass 7, routed and extracted
+   :header-rows: 1
+
+   * - clock
+     - insertion SS / FF
+     - skew SS / FF
+   * - ``clk_link``
+     - 375.5 / 244.1 ps
+     - 54.5 / 41.0 ps
+   * - ``clk_half``
+     - 324.7 / 212.0 ps
+     - 11.8 / 12.0 ps
+   * - ``clk_quarter``
+     - 356.8 / 230.9 ps
+     - 52.9 / 38.4 ps
+   * - ``clk_reg``
+     - 192.2 / 124.4 ps
+     - 5.7 / 5.2 ps
+   * - ``scan_clk``, shift mode
+     - 498.0 / 326.4 ps
+     - 71.7 / 51.6 ps
+
+In shift mode ``scan_clk`` drives every tree, and its skew at SS is 71.7 ps against 60 ps (latest against earliest
+between the link trees and the register port's short tree, farthest ``u_regs/u_file/timestamp_high[13]``). The
+shift paths are timed with this skew and 300 ps of setup uncertainty at 100 MHz.
 
 The MTBF of the register port's synchronizers comes from ``scripts/mtbf.py``, whose inputs are constants of the
 script and do not come from a layout:

@@ -229,3 +229,13 @@ routed.
      - 0 after the ECO stage
      - not recorded
      - useful_skew.rst
+   * - full pass 7 (function mends)
+     - 69a6699
+     - GDS
+     - -23.8
+     - -3.21
+     - +4.1
+     - 1,607, none short of tracks
+     - 0
+     - 79,514
+     - full_pass_7.rst
