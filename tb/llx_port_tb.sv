@@ -3630,19 +3630,23 @@ module llx_port_tb;
   endtask
 
   // LANE AND ANALYZER BACK-PRESSURE
-  // One lane region of 256 rows that the device fills while the analyzer stalls, so that more than
-  // half of its rows hold packets at once. Its credit must run out before anything is lost.
+  // Each lane in turn gets a region of 256 rows that the device fills while the analyzer stalls, so
+  // that more than half of its rows hold packets at once. Its credit must run out before anything is
+  // lost, and the lane then goes back to its own region.
   task automatic test_big_region();
-    watchdog_edges = edge_num + 12000;
-    lane_regions(0, 0, 256);
-    dev_starved[0] = 1'b0;
-    ana_mode = 2;
-    traffic(8'h01, 8'h00, 1026, 4122);
-    while (!dev_starved[0] && edge_num < watchdog_edges - 5000) @(tick);
-    if (!dev_starved[0]) fail("lane 0 never ran out of credit in its region of 256 rows");
-    cycles(200);
-    ana_mode = 0;
-    drain(5000);
+    watchdog_edges = edge_num + 60000;
+    for (int v = 0; v < LANES; v++) begin
+      lane_regions(v, 0, 256);
+      dev_starved[v] = 1'b0;
+      ana_mode = 2;
+      traffic(8'(1 << v), 8'h00, 1026, 4122);
+      while (!dev_starved[v] && edge_num < watchdog_edges - 5000) @(tick);
+      if (!dev_starved[v]) fail($sformatf("lane %0d never ran out of credit in its region of 256 rows", v));
+      cycles(200);
+      ana_mode = 0;
+      drain(5000);
+      lane_regions(v, 32 * v, 32);
+    end
   endtask
 
   task automatic test_backpressure();
