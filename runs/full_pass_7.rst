@@ -83,5 +83,12 @@ read -498.8 ps at ``u_rx/u_split/lost_lane`` (depth 46), and synthesis relaxed t
 path went past -220 ps. Writing the ring a cycle later from the held beat took the path to depth 13 in a synthesis
 of the receive path alone, and this run's worst ends are again in the transmit plan and walk.
 
-Not run on this layout: the whole sign-off, the hand-off views, the static IR drop and the crossings check. The
-sign-off's slack and electrical checks alone are in the README.
+The sign-off's slack and electrical checks alone (``signoff run --only slack,electrical -j 2``, 46 minutes) printed::
+
+   PASS  electrical   13 of 13 items passed, 2740 s
+   OPEN  slack        38 of 39 items passed, 2746 s
+           fail setup/func/SS: -0.021067 ns (at least 0), u_tx/u_plan/plan_granules[15]$_DFF_P_/QN to
+           u_txbuf/u_send/read_pointer[43]$_SDFFE_PP0P_/D; 254 of 115051 endpoints miss, by 1.522 ns in all
+   figures: period_ns=0.7407 setup_slack_ns=-0.021067 hold_slack_ns=0.003971
+
+Not run on this layout: the rest of the sign-off, the hand-off views, the static IR drop and the crossings check.
