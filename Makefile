@@ -344,6 +344,7 @@ handoff: gds
 	    --settings flow/settings.tcl --tech $(TECH_LEF) --netlist $(FINAL)/llx_port.v
 	python3 scripts/handoff_scan.py $(FLOW_BUILD)/scan_chains.txt $(FINAL)/llx_port.v $(HANDOFF)/llx_port.scan_chains.txt
 	python3 scripts/handoff_scan.py $(CASES)/scan_shift_chains.txt $(CASES)/scan_shift_good.v build/cases/handoff_scan_good.txt
+	python3 scripts/handoff_scan.py $(CASES)/scan_shift_chains.txt $(CASES)/scan_chains_clock_inverters.v build/cases/handoff_scan_inverters.txt
 	python3 scripts/expect_failure.py --says 'b1/SI comes from' python3 scripts/handoff_scan.py \
 	    $(CASES)/scan_shift_chains.txt $(CASES)/scan_shift_broken.v build/cases/handoff_scan_broken.txt
 	cp $(FINAL)/llx_port.odb $(FINAL)/llx_port.def $(FINAL)/llx_port.gds $(FINAL)/llx_port.v $(HANDOFF)/

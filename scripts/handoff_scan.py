@@ -15,7 +15,7 @@ TREES = {
     "u_clocks/u_mux_reg/u_select": "clk_reg",
 }
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 
 
