@@ -91,4 +91,11 @@ The sign-off's slack and electrical checks alone (``signoff run --only slack,ele
            u_txbuf/u_send/read_pointer[43]$_SDFFE_PP0P_/D; 254 of 115051 endpoints miss, by 1.522 ns in all
    figures: period_ns=0.7407 setup_slack_ns=-0.021067 hold_slack_ns=0.003971
 
-Not run on this layout: the rest of the sign-off, the hand-off views, the static IR drop and the crossings check.
+``make handoff`` on this layout wrote the views and timed the boundary by port group. At SS the least setup slack
+is at the ``pcs_*`` inputs, +3.1 ps by the flow's timer with the hand-off SDC, +1.8 ps flat in the open timer and
++3.3 ps through the timing view, and at the ``pcs_*`` outputs +45.8 ps; every other group has +107 ps or more. At FF
+the least hold slack is +19.8 ps at the ``gen_*`` inputs. The target then fails on the routed clock report, whose
+shift mode misses at SS as above. Its first start stopped at the scan chain list, whose trace took no clock
+inverter (``CKINVDC``) that the repairs had put on chains 0 and 3; the trace now follows them.
+
+Not run on this layout: the rest of the sign-off, the static IR drop and the crossings check.

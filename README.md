@@ -30,7 +30,7 @@ specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 | `clk_link` 740.7 ps, setup slack >= 0 at SS | -23.8 ps by the flow after the ECO stage (TNS -3.21 ns, worst end `u_tx/u_plan/ahead[29]`); -21.1 ps at 254 of 115,051 endpoints, -1.52 ns in all, by the sign-off's slack check (`u_tx/u_plan/plan_granules[15]` to `u_txbuf/u_send/read_pointer[43]`) | full pass 7; sign-off's slack check | open |
 | hold slack >= 0 at FF | +4.1 ps by the flow; +4.0 ps by the sign-off's slack check, whose hold items pass in both modes at SS, TT and FF | full pass 7; sign-off's slack check | met |
 | placed timing within about 5% of the period (WNS about -37 ps) | -49.0 ps on `clk_link`, TNS -0.98 ns | full pass 7, `place` | open |
-| port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | the sign-off's slack check passes output setup (+82.0 ps at `pcs_tx_data` at SS) and output hold (+50.0 ps at FF) against the budgets; the input budgets lie in its setup item, whose 25 worst paths listed start at registers, memories and `rst_link_n`; the hand-off views were not rebuilt on this layout (release 1.1's boundary slack was +13.1 ps at the `pcs_*` inputs, `runs/handoff_release_1_1.rst`) | sign-off's slack check on full pass 7 | outputs met; inputs not broken out |
+| port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS from `make handoff`: `pcs_*` inputs +3.1 ps by the flow's timer (+1.8 ps flat in the open timer, +3.3 ps through the timing view), `pcs_*` outputs +45.8 ps, every other group +107 ps or more; hold at FF +19.8 ps worst (`gen_*` inputs); the sign-off's slack check passes its output items (+82.0 ps setup at SS) | `make handoff` and the sign-off's slack check on full pass 7 | met |
 | transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1` on main's RTL; full pass 7, `bench` | met |
 | about 80,000 cells (the specification's limit: 160,000) | 216,715 synthesized at one CRC slot, above both; the specification's Planned size derives about 205,500 from what the function needed at release 1.1 | full pass 7, `synth`; `doc/spec.rst`, Planned size | missed |
 | utilization over the L 62% at the start | 66.8% at the floorplan, 73.4% placed; placed density 74.8%, 70.1% and 71.2% in the left arm, elbow and bottom arm against 70% | full pass 7, `check-floorplan` | missed |
@@ -59,7 +59,8 @@ mend: receive credit under flushes (`credit_flush`), a credit of 2048 blocks (`c
 `region_move_tx`), packets that start in a dropped beat (`overflow`) and the handshake outputs at a reset's assertion
 (`reset_outputs` and the four-state reset check). The flow reaches GDS in CI with no router violation, sixteen scan
 chains that shift in the final netlist, and every functional clock limit met on the routed layout. The hand-off
-views (`make handoff`) were built and loaded once on release 1.1 (`runs/handoff.rst`). The final netlist is tied to
+views (`make handoff`) were built on main's layout, whose boundary slack meets every port budget, and were loaded
+once as the chip would on release 1.1 (`runs/handoff.rst`). The final netlist is tied to
 the RTL in CI by the equivalence tool's unit proofs and the sign-off's own equiv check. The lock is copied unchanged
 and included. The credit protocol is model-checked (`make model`).
 
