@@ -135,7 +135,8 @@ the sign-off command's early check on the placed layout and the floorplan target
 with an empty home folder it ran through the clock tree stage in 24 minutes before the floorplan check stopped it
 (the utilization miss, since listed), then through the ECO stage in 26 minutes more, reusing the stages before, to
 the slack gate, whose row was then brought to the run's figure; a third start on 60d0e08, reusing every stage,
-passed every part in 15 minutes (`runs/full_pass_7.rst`). Other targets:
+passed every part in 15 minutes (`runs/full_pass_7.rst`). A clean checkout of bc0fd95, with the same flow and bench
+inputs as main, then passed every part in 46 minutes with the same final slack (-23.79 ps). Other targets:
 
 | target | what it does |
 |---|---|
