@@ -18,6 +18,12 @@ Lane positions start at the beginning of each region. In the cases 'apart' each 
 uneven hand-overs leave the lanes, and in the cases 'packet apart' a random set of lanes starts one packet on, as
 lanes served once more at start-up do. With 66-byte packets such a lane reads the other half of its row, so the half
 swap of odd lanes puts it on the same macros as a lane of the other parity.
+
+With lengths at random, several lanes of a round often stand on the same macro, and each of their packets has at least
+as many quarters there as on any other macro. That macro then reads in every slot and still falls behind the take,
+so its pool must already hold what the round needs beyond its read slots. Six quarters a macro left the take short
+in 29 of 24,000 beats of 66 to 306-byte packets on eight lanes, and a walk that reaches every quarter of every packet
+in the send queue still left 22; eight leave none.
 """
 
 import argparse
@@ -224,7 +230,7 @@ def main():
     parser.add_argument('--send-depth', type=int, default=16)
     parser.add_argument('--walk', type=int, default=5, help='packets in the walk')
     parser.add_argument('--window', type=int, default=16, help='quarters from a packet\'s first one not read')
-    parser.add_argument('--pool-depth', type=int, default=6, help='quarters held per macro')
+    parser.add_argument('--pool-depth', type=int, default=8, help='quarters held per macro')
     parser.add_argument('--lookahead', type=int, default=48)
     parser.add_argument('--in-order', action='store_true', help='read quarters strictly in send order')
     parser.add_argument('--delay', type=int, default=8, help='cycles from hand-over to a fair take')
@@ -244,7 +250,7 @@ def main():
         ('66-byte, 8 lanes packet apart', 8, [15], 'packet', None, True),
         ('4122-byte, 1 lane', 1, [1029], False, None, False),
         ('66-194-byte, 8 lanes, 3 in 5', 8, list(range(15, 48)), False, three_in_five, False),
-        ('66-306-byte, 8 lanes', 8, list(range(15, 76)), False, None, False),
+        ('66-306-byte, 8 lanes', 8, list(range(15, 76)), False, None, True),
         ('mixed, 8 lanes', 8, list(range(5, 60)) + [257], False, None, False),
     ]
     print(f"send queue {args.send_depth}, walk {'in order' if args.in_order else args.walk}, "
