@@ -28,6 +28,9 @@ RATE_8_APART := +lanes=8 +length_min=15 +length_max=15 +skew
 # reach full rate: 15.32 granules a cycle from the mean of 45 stored granules in 47 on the wire, less
 # 1% for the mix of each run.
 MIXED_RATE_8 := +lanes=8 +length_min=15 +length_max=75 +min_rate=15.16
+# The same traffic at full rate: no beat may take less than a buffer that holds every packet would,
+# which fills all 16 wire granules of every beat. Seed 1's lengths then give 15.315 granules a cycle.
+MIXED_FULL_8 := +lanes=8 +length_min=15 +length_max=75 +max_waits=0 +min_rate=15.31
 # Lengths of 66 to 194 bytes with beats requested three cycles in five.
 MIXED_8_3IN5 := +lanes=8 +length_min=15 +length_max=47 +request_mode=1
 
@@ -64,7 +67,7 @@ REGION_256 := +lanes=1 +region_rows=256 +region_start=100 +desc_size=256 +desc_s
 REWRITE := +lanes=8 +length_min=5 +length_max=160 +rewrite_at=5000 +cycles=30000
 REWRITE_MOVE := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +drop=3 +rewrite_at=5000 +rewrite_rows=12 \
 	+rewrite_desc=6 +rewrite_shift=20 +cycles=30000
-SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_RATE_8 MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET \
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_RATE_8 MIXED_FULL_8 MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET \
 	SEND_FULL SEND_FULL_200 REGION_WRAP REGION_256 REWRITE REWRITE_MOVE
 
 .PHONY: test build model faults lint walk-proof $(SCENARIOS)
