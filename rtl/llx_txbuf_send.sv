@@ -452,37 +452,40 @@ module llx_txbuf_send
   // in the cycle that moves a packet that left out of the first place.
   // The pools and the walk can hold more than 128 granules ahead of the take. The count
   // present is kept in its own register, so that the take's count leaves a flip-flop.
-  logic [10:0] front_counted;   // granules of the first packet counted
+  // The counts are 9 bits wide, since full pools hold 256 granules. The first packet's
+  // granules counted are taken off a cycle ahead (present_less), so that the sum behind
+  // stream_ahead has three terms.
   logic [10:0] front_reach;
-  logic [7:0]  catch_up;
-  logic [7:0]  left_gain;       // granules of the packets that left in the last read
-  logic [WALK:0][7:0] leave_sum;
-  logic [7:0]  gain;
-  logic [7:0]  present;
-  logic [7:0]  present_next;
+  logic [8:0]  front_term;      // the first packet's granules, while it counts
+  logic [8:0]  left_gain;       // granules of the packets that left in the last read
+  logic [WALK:0][8:0] leave_sum;
+  logic [8:0]  gain;
+  logic [8:0]  present;
+  logic [8:0]  present_less;    // present less the first packet's granules counted
+  logic [8:0]  present_next;
 
   // Lengths of the packets from the first on, summed in a tree.
-  function automatic logic [WALK:0][7:0] length_sums(input run_t [WALK-1:0] item);
-    logic [WALK:0][7:0] sums;
-    logic [7:0] pair;
-    pair = 8'(item[2].length) + 8'(item[3].length);
+  function automatic logic [WALK:0][8:0] length_sums(input run_t [WALK-1:0] item);
+    logic [WALK:0][8:0] sums;
+    logic [8:0] pair;
+    pair = 9'(item[2].length) + 9'(item[3].length);
     sums[0] = '0;
-    sums[1] = 8'(item[0].length);
-    sums[2] = sums[1] + 8'(item[1].length);
-    sums[3] = sums[2] + 8'(item[2].length);
+    sums[1] = 9'(item[0].length);
+    sums[2] = sums[1] + 9'(item[1].length);
+    sums[3] = sums[2] + 9'(item[2].length);
     sums[4] = sums[2] + pair;
-    sums[5] = sums[4] + 8'(item[4].length);
+    sums[5] = sums[4] + 9'(item[4].length);
     return sums;
   endfunction
 
   always_comb begin
-    logic [WALK:0][7:0] sums;
+    logic [WALK:0][8:0] sums;
     front_reach = granules_at(run[0], 4'd0);
-    catch_up = run[0].open ? 8'(front_reach - front_counted) : 8'd0;
+    front_term = (run[0].open && left_count == '0) ? 9'(front_reach) : 9'd0;
     sums = length_sums(run);
     leave_sum[0] = '0;
     for (int k = 1; k <= WALK; k++) begin
-      leave_sum[k] = sums[k] - 8'(front_reach);
+      leave_sum[k] = sums[k] - 9'(front_reach);
     end
     gain = '0;
     for (int k = 1; k <= WALK; k++) begin
@@ -492,25 +495,23 @@ module llx_txbuf_send
     end
   end
 
-  // The first packet's granules counted are none while it is closed, so they are taken off
-  // ahead of its reach.
-  assign present_next = (present - 8'(front_counted) + left_gain)
-                        + ((run[0].open && left_count == '0) ? 8'(front_reach) : 8'd0);
+  assign present_next = present_less + left_gain + front_term;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       present <= '0;
+      present_less <= '0;
       left_gain <= '0;
-      front_counted <= '0;
     end else begin
-      present <= present_next - 8'(stream_take);
-      left_gain <= first_read ? gain : 8'd0;
-      front_counted <= (!run[0].open || left_count != '0 || (first_read && leaving != '0)) ? 11'd0 : front_reach;
+      present <= present_next - 9'(stream_take);
+      present_less <= (first_read && leaving != '0) ? present_next - 9'(stream_take)
+                                                    : present_less + left_gain - 9'(stream_take);
+      left_gain <= first_read ? gain : 9'd0;
     end
   end
 
-  assign stream_count = present[7:6] != 2'd0 ? 6'd63 : present[5:0];
-  assign stream_ahead = present_next[7] ? 7'd127 : present_next[6:0];
+  assign stream_count = present[8:6] != 3'd0 ? 6'd63 : present[5:0];
+  assign stream_ahead = present_next[8:7] != 2'd0 ? 7'd127 : present_next[6:0];
 
   // HEAD AND THE PACKET AFTER IT
   // Both are kept in registers with the head's position and the granules left of it, so that

@@ -579,7 +579,7 @@ module tb_txbuf;
                u_txbuf.u_send.run[0].done, u_txbuf.u_send.run[1].open, u_txbuf.u_send.run[1].quarter,
                u_txbuf.u_send.run[1].left, u_txbuf.u_send.run[1].done, u_txbuf.u_send.run[2].open,
                u_txbuf.u_send.run[2].quarter, u_txbuf.u_send.run[2].left, u_txbuf.u_send.run[2].done,
-               u_txbuf.u_send.leaving, u_txbuf.u_send.left_gain + u_txbuf.u_send.catch_up);
+               u_txbuf.u_send.leaving, u_txbuf.u_send.left_gain + u_txbuf.u_send.front_term);
     end
   end
 
