@@ -400,6 +400,7 @@ module tb_txbuf;
   bit          beat_request;
   int          beat_trailing;
   int          underruns = 0;
+  int          stalled = 0;  // cycles in turn with nothing taken while packets wait
 
   // One beat from a stream head: returns the granules taken, and the wire granules of the two
   // windows. available < 0 stands for all scheduled granules.
@@ -524,6 +525,17 @@ module tb_txbuf;
             $display("%0d WAIT took %0d ideal %0d", cycle, stream_take, ideal);
           end
         end
+      end
+      // A take that stops for good must fail even in runs that set no rate.
+      if (stream_take == '0 && stream_head < stream_lane_of.size()) begin
+        stalled++;
+        if (stalled == 1000) begin
+          $display("ERROR: cycle %0d: nothing taken in 1000 cycles with %0d packets waiting", cycle,
+                   stream_lane_of.size() - stream_head);
+          errors++;
+        end
+      end else begin
+        stalled = 0;
       end
       for (int g = 0; g < int'(stream_take); g++) begin
         int lane;
