@@ -184,6 +184,18 @@ module tb_llx_rxbuf;
       // Mixed lengths from the shortest full-rate packet up on random lanes, with the analyzer
       // always ready: nothing may be cut, and the source never waits.
       23: begin lanes_used = 8; random_lanes = 1; length_high = 400; stall_mode = 0; full_rate = 1; end
+      // 66 to 1026-byte packets on random lanes at a beat every cycle, the analyzer always ready. Lanes
+      // flush between packets, and the partial half-words take more write slots than odd cycles give.
+      24: begin
+        lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 1026; stall_mode = 0;
+        packet_target = 3000;
+      end
+      // The same with ana_ready low at random and divider syncs, so that transfers wait to be issued
+      // again while the read side gives way to the writes
+      25: begin
+        lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 1026; stall_mode = 2; syncs = 1;
+        packet_target = 3000;
+      end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
@@ -555,8 +567,8 @@ module tb_llx_rxbuf;
         make_packet();
         if (made == count_before) break;
       end
-      // A full-rate run must offer a full beat on every cycle until its last packets.
-      if (full_rate && made < packet_target && slots.size() < 16) begin
+      // Cycles with less than a full beat to offer, of which a full-rate run may have none
+      if (made < packet_target && slots.size() < 16) begin
         starved++;
       end
     end
@@ -894,6 +906,22 @@ module tb_llx_rxbuf;
     end
   end
 
+  // MEMORY SLOTS
+  // A row is read only in a read slot. An even cycle may write instead, even with a transfer that
+  // waits to be issued again.
+  longint even_writes = 0;
+  longint even_write_replays = 0;
+
+  always @(posedge clk_link) begin
+    if (!link_reset) begin
+      if (u_rxbuf.row_read && !u_rxbuf.read_slot) fail("row read in a write slot");
+      if (u_rxbuf.even_cycle && !u_rxbuf.read_slot) begin
+        even_writes++;
+        if (u_rxbuf.u_read.pending && !u_rxbuf.u_read.captured) even_write_replays++;
+      end
+    end
+  end
+
   // STAGING OCCUPANCY
   int pool_low = 99;
   longint pool_refusals = 0;
@@ -1007,6 +1035,11 @@ module tb_llx_rxbuf;
              lost, cut_total, credit_waits, pool_low, int'(u_rxbuf.POOL), pool_refusals);
     $display("  peak per lane: %0d rows and %0d descriptor entries in use; descriptor write queue peak %0d",
              rows_peak, entries_peak, desc_queue_peak);
+    $display("  write slots in even cycles %0d, %0d of them with a transfer to issue again",
+             even_writes, even_write_replays);
+    if (beat_every == 1 && !full_rate && !lone_packets) begin
+      $display("  source: %0d cycles with less than a full beat to offer", starved);
+    end
     if (full_rate) begin
       $display("  full rate: %0d cycles with less than a full beat to offer", starved);
       if (starved != 0) fail("the source waited for credit in a full-rate run");
