@@ -48,14 +48,19 @@ module llx_rxbuf
   localparam int DESC_QUEUE = 8;                           // descriptors waiting per file
 
   // SLOTS
-  // The memory operation at the end of a cycle of even phase is a read, and at the end of any other
-  // cycle a write, so the data read is there at the next clk_half edge. After a divider sync stretches
-  // a clk_half cycle, two write slots follow each other; read slots never do.
+  // The memory operation at the end of a cycle of even phase is a read, so the data read is there at
+  // the next clk_half edge, and at the end of any other cycle a write. An even cycle in which the read
+  // side reads no row writes as well. Odd cycles alone write exactly the link rate, and the partial
+  // half-words of flushed words need more, so a staging pool that runs low holds the read side off.
+  // The stored rows then wait in the buffer, where they lower the lanes' credit. After a divider sync
+  // stretches a clk_half cycle, two odd cycles follow each other, and even cycles never do.
   logic even_cycle;
+  logic row_free;
+  logic write_backlog;
   logic read_slot;
 
   assign even_cycle = ~link_phase[0];
-  assign read_slot = even_cycle;
+  assign read_slot = even_cycle & ~row_free;
 
   // CONFIGURATION
   // The quarter-clock registers are copied on every link cycle, so that the paths of the buffer
@@ -133,6 +138,7 @@ module llx_rxbuf
     .seg_empty          (seg_empty),
     .write_slot         (~read_slot),
     .write_next         (even_cycle),
+    .write_backlog      (write_backlog),
     .bank_write         (bank_write),
     .bank_address       (bank_address),
     .bank_data          (bank_data),
@@ -237,6 +243,8 @@ module llx_rxbuf
     .half_clock         (half_clock),
     .half_reset         (half_reset),
     .even_cycle         (even_cycle),
+    .hold               (write_backlog),
+    .row_free           (row_free),
     .restart            (restart),
     .cfg_region_base    (region_base),
     .cfg_region_rows    (region_rows),

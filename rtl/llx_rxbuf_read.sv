@@ -10,6 +10,8 @@ module llx_rxbuf_read
   input  logic                          half_clock,
   input  logic                          half_reset,
   input  logic                          even_cycle,
+  input  logic                          hold,             // the staging asks for the next even cycle's slot
+  output logic                          row_free,         // the memory reads no row in this even cycle
   input  logic [LANES-1:0]              restart,          // the lane starts again at its region's start
   input  logic [LANES-1:0][7:0]         cfg_region_base,
   input  logic [LANES-1:0][8:0]         cfg_region_rows,
@@ -259,9 +261,25 @@ module llx_rxbuf_read
   logic       issue;
   transfer_t  chosen;
 
+  // WRITE BACKLOG
+  // An even cycle held for the staging issues nothing, and its memory slot writes. A transfer that
+  // waits to be issued again waits one more turn. row_free is set a cycle ahead for every even cycle
+  // that cannot read a row.
+  logic held;
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      held <= 1'b0;
+      row_free <= 1'b0;
+    end else if (!even_cycle) begin
+      held <= hold;
+      row_free <= hold | (~(pending & last.word) & ~(choice_any & choice.word));
+    end
+  end
+
   assign taken = even_cycle & pending & captured;
-  assign replay = even_cycle & pending & ~captured;
-  assign fresh = even_cycle & ~replay & selected_any;
+  assign replay = even_cycle & pending & ~captured & ~held;
+  assign fresh = even_cycle & ~held & ~replay & selected_any;
   assign issue = replay | fresh;
   assign chosen = replay ? last : selected;
 
@@ -342,7 +360,7 @@ module llx_rxbuf_read
     end else begin
       presented <= issue;
       if (even_cycle) begin
-        pending <= issue;
+        pending <= issue | (held & pending & ~captured);
       end
       if (fresh) begin
         if (selected.word) begin

@@ -24,6 +24,7 @@ module llx_rxbuf_stage
   input  logic [SEGMENTS-1:0]           seg_empty,      // a packet of a lost beat, stored empty and cut
   input  logic                          write_slot,     // the memory writes at the end of this cycle
   input  logic                          write_next,     // and for certain at the end of the next one
+  output logic                          write_backlog,  // fewer than RESERVE registers are free
   output logic [1:0]                    bank_write,
   output logic [1:0][7:0]               bank_address,
   output logic [1:0][511:0]             bank_data,
@@ -52,6 +53,7 @@ module llx_rxbuf_stage
 );
 
   localparam int INDEX = $clog2(POOL);
+  localparam int RESERVE = 10;                     // free registers below which reads give way
   localparam int COUNT = $clog2(SEGMENTS + 1);   // width of a count of segments
 
   function automatic logic [7:0] next_offset(input logic [7:0] offset, input logic [8:0] size);
@@ -470,7 +472,7 @@ module llx_rxbuf_stage
   // The free count of the next cycle is known early; this beat's allocations, late, pick the row.
   // A register written in a cycle may be picked in that cycle, since the next beat's data
   // reaches it a cycle later, so the next cycle's bank-0 write counts as free where it is certain.
-  // A fetch for bank 1 in the next cycle is not: a divider sync may turn its read slot into a write.
+  // Bank 1's write in that cycle is left out, which only makes the room one smaller.
   logic pop_next;
 
   // The free count is compared with each bound before the certain write of the next cycle,
@@ -765,7 +767,7 @@ module llx_rxbuf_stage
     end
   end
 
-  // The head of each queue is also kept one-hot in a register, for the write port's register mux,
+  // The head of each queue is also kept one-hot in a register, for its bank's register mux,
   // with a copy for each quarter of the word: the head after this cycle's pop is the next entry,
   // or, once the queue runs empty, the first register pushed.
   logic [1:0][3:0][POOL-1:0]          head_hot;
@@ -831,60 +833,46 @@ module llx_rxbuf_stage
   end
 
   // WRITE PORT
-  // One register mux serves both banks: it fetches the bank-1 head into a write register in the
-  // cycle before a write slot, and gives the bank-0 head in the write slot itself. A head is at
-  // least a cycle old, so its register holds its data. A half-word leaves the pool when it is
-  // written to bank 0 or fetched for bank 1; read slots never come twice in a row, so a fetch is
-  // always written in the next cycle. After a divider sync two write slots follow each other, and
-  // the second one writes bank 0 only.
-  logic [511:0]  pool_out;
-  logic [511:0]  bank_1_data;
-  logic          bank_1_ready;
-  logic [7:0]    bank_1_address;
+  // Each bank writes the head of its queue straight from its own register mux, in every cycle in
+  // which the memory does not read. A head is at least a cycle old, so its register holds its data.
+  logic [1:0][511:0] pool_out;
 
   always_comb begin
     pool_out = '0;
-    for (int c = 0; c < 4; c++) begin
-      for (int r = 0; r < POOL; r++) begin
-        if (write_slot ? head_hot[0][c][r] : head_hot[1][c][r]) begin
-          pool_out[128*c +: 128] = pool_out[128*c +: 128] | pool_data[r][4*c +: 4];
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < POOL; r++) begin
+          if (head_hot[b][c][r]) begin
+            pool_out[b][128*c +: 128] = pool_out[b][128*c +: 128] | pool_data[r][4*c +: 4];
+          end
         end
       end
     end
   end
   assign pop[0] = write_slot & head_valid[0];
-  assign pop[1] = ~write_slot & head_valid[1];
+  assign pop[1] = write_slot & head_valid[1];
   assign pop_next = write_next & head_valid_next;
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b] = pop[b];
+      bank_address[b] = '0;
+      for (int r = 0; r < POOL; r++) begin
+        if (head_hot[b][0][r]) begin
+          bank_address[b] = bank_address[b] | pool_row[r];
+        end
+      end
+      bank_data[b] = pool_out[b];
+    end
+  end
+
+  // A pool running low asks the read side to give up its next memory slot.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_1_ready <= 1'b0;
-    end else if (write_slot) begin
-      bank_1_ready <= 1'b0;
+      write_backlog <= 1'b0;
     end else begin
-      bank_1_ready <= head_valid[1];
+      write_backlog <= free_count < (INDEX+1)'(RESERVE);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!write_slot && head_valid[1]) begin
-      bank_1_data <= pool_out;
-      bank_1_address <= 8'(row_lane(head[1], pool_row, pool_lane));
-    end
-  end
-
-  always_comb begin
-    bank_write[0] = pop[0];
-    bank_write[1] = write_slot & bank_1_ready;
-    bank_address[0] = '0;
-    for (int r = 0; r < POOL; r++) begin
-      if (head_hot[0][0][r]) begin
-        bank_address[0] = bank_address[0] | pool_row[r];
-      end
-    end
-    bank_address[1] = bank_1_address;
-    bank_data[0] = pool_out;
-    bank_data[1] = bank_1_data;
   end
 
   // Words written, per lane and row half: each word has one half-word in each half of a row, or a
@@ -900,13 +888,6 @@ module llx_rxbuf_stage
   // The halves written reach the counters a cycle later.
   logic [1:0]       popped;
   logic [1:0][2:0]  popped_lane;
-  logic [2:0]       bank_1_lane;
-
-  always_ff @(posedge clk) begin
-    if (!write_slot && head_valid[1]) begin
-      bank_1_lane <= 3'(row_lane(head[1], pool_row, pool_lane) >> 8);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -917,8 +898,9 @@ module llx_rxbuf_stage
   end
 
   always_ff @(posedge clk) begin
-    popped_lane[0] <= 3'(row_lane(head[0], pool_row, pool_lane) >> 8);
-    popped_lane[1] <= bank_1_lane;
+    for (int b = 0; b < 2; b++) begin
+      popped_lane[b] <= 3'(row_lane(head[b], pool_row, pool_lane) >> 8);
+    end
   end
 
   always_ff @(posedge clk) begin

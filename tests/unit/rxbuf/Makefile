@@ -10,7 +10,7 @@ SLOTS := 1 2 3
 SCENARIOS := $(shell seq 1 25)
 RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
-.PHONY: test lint model mutation mutation-flush $(SLOTS:%=lint-%) $(RUNS)
+.PHONY: test lint model mutation mutation-flush mutation-hold $(SLOTS:%=lint-%) $(RUNS)
 
 test: lint $(RUNS)
 
@@ -70,3 +70,18 @@ mutation-flush:
 	! $(BUILD)/mutation-flush/obj/tb +scenario=10 +seed=10 > $(BUILD)/mutation-flush/run.log 2>&1
 	grep -q "^FAIL scenario 10" $(BUILD)/mutation-flush/run.log
 	grep -m 3 "^ERROR" $(BUILD)/mutation-flush/run.log
+
+# A read side that drops a transfer to be issued again while it gives its slot to the writes must fail.
+mutation-hold:
+	rm -rf $(BUILD)/mutation-hold
+	mkdir -p $(BUILD)/mutation-hold
+	cp -r $(ROOT)/rtl $(BUILD)/mutation-hold/rtl
+	sed -i 's/pending <= issue | (held & pending & ~captured);/pending <= issue;/' \
+		$(BUILD)/mutation-hold/rtl/llx_rxbuf_read.sv
+	! cmp -s $(ROOT)/rtl/llx_rxbuf_read.sv $(BUILD)/mutation-hold/rtl/llx_rxbuf_read.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=1 -Mdir $(BUILD)/mutation-hold/obj -o tb \
+		$(subst $(ROOT)/rtl,$(BUILD)/mutation-hold/rtl,$(SOURCES)) > $(BUILD)/mutation-hold/build.log 2>&1 \
+		|| (cat $(BUILD)/mutation-hold/build.log; false)
+	! $(BUILD)/mutation-hold/obj/tb +scenario=25 +seed=25 > $(BUILD)/mutation-hold/run.log 2>&1
+	grep -q "^FAIL scenario 25" $(BUILD)/mutation-hold/run.log
+	grep -m 3 "^ERROR" $(BUILD)/mutation-hold/run.log
