@@ -2,15 +2,15 @@
 """Cycle model of the receive buffer staging, used to size its pool of half-word registers.
 
 The model follows the RTL's timing. Stage A places the segments of a beat and picks registers for the half-words
-that they open, stage B writes them and queues the half-words that they complete, and a queued half-word leaves
-the pool in a later cycle: to bank 0 in a write slot, to the bank-1 write register in a read slot (written in the
-next cycle). A register that leaves the pool may be picked again in the same cycle. The memory reads at the end of
-each cycle of even divider phase and writes at the end of the others, so a divider sync gives two write slots in a
-row, of which the second writes bank 0 only. Half-word h of a lane goes to bank h ^ (lane & 1). A beat is taken
-only if as many registers are free as it has lanes, else its packets are cut, and a lane that holds a partial
-half-word between its packets is flushed after FLUSH_CYCLES idle cycles. Up to one packet a CRC slot ends in a
-beat. The analyzer takes a row per clk_half edge unless ana_ready is low, and a row may be read once both its
-halves are written.
+that they open, stage B writes them and queues the half-words that they complete, and a queued half-word leaves the
+pool when it is written to its bank in a later cycle, one a bank a cycle. A register that leaves the pool may be
+picked again in the same cycle. The memory reads a word for the analyzer at the end of a cycle of even divider phase
+and writes at the end of every other cycle, including an even cycle in which it reads nothing. While fewer than
+RESERVE registers are free, the read side issues nothing in the next even cycle. Half-word h of a lane goes to bank
+h ^ (lane & 1). A beat is taken only if as many registers are free as it has lanes, else its packets are cut. A lane
+that holds a partial word between its packets is flushed after FLUSH_CYCLES idle cycles, which ends the word, and its
+next packet starts at the next half-word. Up to one packet a CRC slot ends in a beat. The analyzer takes a word per
+clk_half edge unless ana_ready is low, and a word may be read once its halves are written.
 """
 
 import argparse
@@ -22,6 +22,7 @@ ROW = 32                 # granules in a row
 ROWS = 32                # rows of each lane region
 FLUSH_CYCLES = 64
 POOL = {1: 24, 2: 24, 3: 24}     # registers of the RTL at each slot count
+RESERVE = 10             # free registers below which the read side gives way
 
 KNOWN_MISSES = set()
 
@@ -73,6 +74,15 @@ def beats(lengths, lane_order, count, offered, slots_per_beat, rng):
 
 # MODEL
 
+class Word:
+    def __init__(self, first):
+        self.first = first
+        self.halves = 0
+        self.written = 0
+        self.closed = False
+        self.readable_from = None
+
+
 class Staging:
     def __init__(self, pool):
         self.pool = pool
@@ -81,12 +91,11 @@ class Staging:
         self.cut = [False] * 8
         self.idle = [0] * 8
         self.in_use = 0
-        self.pushes = []                 # (bank, lane, row) queued at the end of this cycle
-        self.queue = [deque(), deque()]  # (lane, row, visible from)
-        self.bank_1 = None               # half-word in the bank-1 write register
-        self.halves = [dict() for _ in range(8)]   # row: halves written or skipped
-        self.readable_from = [dict() for _ in range(8)]
-        self.rows_used = [0] * 8
+        self.pushes = []                 # (bank, lane, half) queued at the end of this cycle
+        self.queue = [deque(), deque()]  # (lane, half, visible from)
+        self.words = [deque() for _ in range(8)]
+        self.word_of = {}                # (lane, half): its word
+        self.halves_used = [0] * 8
         self.peak_use = 0
         self.peak_queue = 0
         self.peak_rows = 0
@@ -94,7 +103,11 @@ class Staging:
         self.flushes = 0
         self.packets_cut = 0
 
-    def place(self, segments):
+    def open_word(self, lane):
+        words = self.words[lane]
+        return words[-1] if words and not words[-1].closed else None
+
+    def place(self, cycle, segments):
         active = {lane for lane, *_ in segments}
         admitted = len(active) <= self.pool - self.in_use
         if segments and not admitted:
@@ -114,59 +127,58 @@ class Staging:
 
         # One lane a cycle, idle past the limit
         for lane in range(8):
-            partial = self.position[lane] % HALF != 0
-            if partial and not self.in_packet[lane] and lane not in active and self.idle[lane] >= FLUSH_CYCLES:
-                self.flush(lane)
+            word = self.open_word(lane)
+            if word and not self.in_packet[lane] and lane not in active and self.idle[lane] >= FLUSH_CYCLES:
+                self.flush(cycle, lane, word)
                 break
         self.peak_use = max(self.peak_use, self.in_use)
 
     def write(self, lane, count):
         start = self.position[lane]
         end = start + count
-        if start % HALF == 0 or start % HALF + count > HALF:
-            self.in_use += 1
-        if start % ROW == 0 or start // ROW != (end - 1) // ROW:
-            self.rows_used[lane] += 1
         for half in range(start // HALF, (end - 1) // HALF + 1):
+            if half * HALF >= start:
+                self.in_use += 1
+                self.halves_used[lane] += 1
+                word = self.open_word(lane)
+                if word is None:
+                    word = Word(half)
+                    self.words[lane].append(word)
+                word.halves += 1
+                word.closed = word.halves == 2
+                self.word_of[(lane, half)] = word
             if (half + 1) * HALF <= end:
-                self.pushes.append((half % 2 ^ lane & 1, lane, half // 2))
+                self.pushes.append((half % 2 ^ lane & 1, lane, half))
         self.position[lane] = end
 
-    def flush(self, lane):
+    def flush(self, cycle, lane, word):
         start = self.position[lane]
-        half = start // HALF
-        self.pushes.append((half % 2 ^ lane & 1, lane, half // 2))
-        if half % 2 == 0:
-            self.halves[lane][half // 2] = self.halves[lane].get(half // 2, 0) + 1
-        self.position[lane] = (start // ROW + 1) * ROW
+        if start % HALF:
+            half = start // HALF
+            self.pushes.append((half % 2 ^ lane & 1, lane, half))
+            self.position[lane] = (half + 1) * HALF
+        word.closed = True
+        if word.written == word.halves:
+            word.readable_from = cycle + 3
         self.flushes += 1
 
-    def written(self, cycle, lane, row):
-        self.halves[lane][row] = self.halves[lane].get(row, 0) + 1
-        if self.halves[lane][row] == 2:
-            self.readable_from[lane][row] = cycle + 3
-
-    def memory(self, cycle, write, write_before):
+    def memory(self, cycle):
         # The half-words that leave the pool in this cycle may be picked again in it.
-        if write:
-            if self.queue[0] and self.queue[0][0][2] <= cycle:
-                lane, row, _ = self.queue[0].popleft()
+        for bank in range(2):
+            if self.queue[bank] and self.queue[bank][0][2] <= cycle:
+                lane, half, _ = self.queue[bank].popleft()
                 self.in_use -= 1
-                self.written(cycle, lane, row)
-            if self.bank_1 is not None and not write_before:
-                self.written(cycle, *self.bank_1)
-            self.bank_1 = None
-        elif self.queue[1] and self.queue[1][0][2] <= cycle:
-            lane, row, _ = self.queue[1].popleft()
-            self.in_use -= 1
-            self.bank_1 = (lane, row)
+                word = self.word_of.pop((lane, half))
+                word.written += 1
+                if word.closed and word.written == word.halves:
+                    word.readable_from = cycle + 3
 
     def queue_pushes(self, cycle):
-        for bank, lane, row in self.pushes:
-            self.queue[bank].append((lane, row, cycle + 2))
+        for bank, lane, half in self.pushes:
+            self.queue[bank].append((lane, half, cycle + 2))
         self.pushes = []
         self.peak_queue = max(self.peak_queue, len(self.queue[0]), len(self.queue[1]))
-        self.peak_rows = max(self.peak_rows, max(self.rows_used))
+        self.peak_rows = max(self.peak_rows, (max(self.halves_used) + 1) // 2)
 
 
 def run(lengths, lanes, order, count, rate, stall, sync, pool, crc_slots, seed):
@@ -178,36 +190,44 @@ def run(lengths, lanes, order, count, rate, stall, sync, pool, crc_slots, seed):
     offered = (lambda cycle: True) if rate == "full" else (lambda cycle: cycle % 5 < 3)
 
     staging = Staging(pool)
-    read_row = [0] * 8
-    presented = None                     # row read for the next clk_half edge
-    edge_lost = False                    # a sync put that edge off, so the row is read again
+    presented = None                     # word read for the next clk_half edge
+    edge_lost = False                    # a sync put that edge off, so the word is read again
+    held = False                         # the read side gives this even cycle to the writes
+    backlog = False
     turn = 0
     phase = 0
-    write_before = False
     edges = 0
     for cycle, segments in beats(lengths, lane_order, count, offered, crc_slots, rng):
         even = phase % 2 == 0
-        staging.memory(cycle, not even, write_before)
-        write_before = not even
-        staging.place(segments)
-        staging.queue_pushes(cycle)
 
-        # A cycle of even phase starts with a clk_half edge: the analyzer takes the row read for it, or it is read
-        # again. A new row is read at the end of the even cycle.
+        # A cycle of even phase starts with a clk_half edge: the analyzer takes the word read for it, or it is read
+        # again. A new word is read at the end of the even cycle, unless the read side is held.
+        reading = False
         if even:
             edges += 1
             if presented is not None and not edge_lost and not (stall and edges % stall == 0):
-                staging.rows_used[presented[0]] -= 1
+                staging.halves_used[presented[0]] -= presented[1].halves
                 presented = None
             edge_lost = False
-            if presented is None:
-                for step in range(8):
-                    lane = (turn + step) % 8
-                    if staging.readable_from[lane].get(read_row[lane], cycle + 1) <= cycle:
-                        presented = (lane, read_row[lane])
-                        read_row[lane] += 1
-                        turn = lane + 1
-                        break
+            if not held:
+                if presented is None:
+                    for step in range(8):
+                        lane = (turn + step) % 8
+                        words = staging.words[lane]
+                        if words and words[0].readable_from is not None and words[0].readable_from <= cycle:
+                            presented = (lane, words.popleft())
+                            turn = lane + 1
+                            break
+                reading = presented is not None
+        if not reading:
+            staging.memory(cycle)
+        staging.place(cycle, segments)
+        staging.queue_pushes(cycle)
+
+        # The hold of the next even cycle comes from the free count of the cycle before.
+        if not even:
+            held = backlog
+        backlog = staging.pool - staging.in_use < RESERVE
 
         # A sync makes the next phase 1: after an odd phase, the clk_half edge comes a cycle later.
         synced = sync and cycle % sync == sync - 1
@@ -238,9 +258,10 @@ def main():
         "34": ("pcs", lambda rng: 34),
         "26-300": ("pcs", lambda rng: aligned(rng.randrange(26, 301))),
         f"{shortest}-400": ("full", lambda rng: aligned(rng.randrange(shortest, 401))),
+        "66-1026": ("full", lambda rng: aligned(rng.randrange(66, 1027))),
         "4122": ("pcs", lambda rng: 4122),
     }
-    checked = ("66", f"{shortest}-400")
+    checked = ("66", f"{shortest}-400", "66-1026")
     print(f"CRC slots {arguments.slots}, pool {pool}, beats {arguments.beats}, "
           f"ana_ready low 1 in {arguments.stall}, a sync every {arguments.sync} cycles")
     print(f"{'bytes':>7} {'rate':>4} {'lanes':>5} {'order':>8} | {'peak':>4} {'queue':>5} {'rows':>4} | "
