@@ -402,11 +402,12 @@ condition flushes a lane. A packet that comes sooner is packed behind the lane's
 The receive buffer stages the stored bytes in registers of 64 bytes, a half word each, 24 of them. A beat is taken
 only if as many registers are free as it has lanes with bytes to store; otherwise its packets are cut. The staging
 keeps up with a beat on every link cycle, on any lanes in any order, for packets of 66 bytes and more with one CRC
-slot and of 34 bytes and more with two or three, up to 400 bytes (the receive buffer's unit bench found no cut at
-66 or 34 to 400 bytes on eight lanes at random). Shorter packets at that rate may find it full. With longer packets
-mixed in, the two banks' write slots, which together write exactly the link rate, fall behind, and packets are cut
-(66 to 1026-byte packets on all lanes in the testbench's ``mixed_receive`` run). ``RX_FLUSH_CYCLES`` must be at
-least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away,
+slot and of 34 bytes and more with two or three (the receive buffer's unit bench found no cut at 66 or 34 to 400
+bytes and at 66 to 1026 bytes on eight lanes at random). Shorter packets at that rate may find it full. A partial
+word that a lane flushes between its packets takes a whole memory write and a whole analyzer transfer, so traffic in
+which lanes often flush can need more than the link rate. The buffer then writes ahead of the analyzer reads, and the
+stored rows wait in the lane regions, where they lower the advertised credit. The device under test is then slowed
+by credit, and packets sent within it are stored whole. ``RX_FLUSH_CYCLES`` must be at least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away,
 and the staging was not sized for that. Only one lane flushes in a cycle, so a flush may also come some cycles after its idle count is
 reached.
 

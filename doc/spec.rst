@@ -224,6 +224,15 @@ Staging
   random, a beat every cycle, with 18 at one slot (17 of 20 seeds) and 34 to 400 bytes with 16 at two or three, and
   found no cut with 24, which left at least 5 free. The staging model (tests/unit/rxbuf/staging_model.py) gives the
   same picture.
+* Receive write slots: each bank writes the head of its queue from its own register mux. Odd cycles write, and so
+  does every even cycle in which the read side reads no row, which it tells a cycle ahead. The odd cycles alone
+  write exactly the link rate. A lane's flushed partial half-word takes a whole write, so with 66 to 1026-byte
+  packets on eight lanes at random the writes need a little more than that (in the model about one packet in six
+  follows a flush of its lane). With odd-cycle writes the staging model refused 17 beats in four seeds at one slot,
+  and the unit bench refused 20 at every slot count. While fewer than 10 registers are free, the read side
+  therefore issues nothing in the next even cycle, and the memory writes in it. The stored rows then wait in the
+  buffer and lower the credit. With this, the model peaks at 15 registers for that traffic and the unit bench
+  leaves at least 7 free in all of its cases.
 * Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
   shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
   (tests/unit/txbuf/staging_model.py).
@@ -254,7 +263,8 @@ Register bits
 
 The bits below are the RTL's register widths at one slot, by unit and by kind, counted from an elaboration of the
 RTL of release 1.1. They include the few registers that only assertions read. The receive staging has since grown by
-six half-words (3,072 bits), which the synthesis counts in the README include.
+six half-words (3,072 bits), which the synthesis counts in the README include, and then lost the bank 1 write word
+(512 bits).
 
 .. list-table::
    :header-rows: 1

@@ -2996,11 +2996,8 @@ module llx_port_tb;
     drain(3000);
   endtask
 
-  // Mixed lengths both ways at a beat every cycle on every lane
-  // This run is a known miss, because the receive staging runs out of registers and cuts packets.
-  // Each bank of the receive buffer writes one half-word every other cycle, which is the link rate,
-  // so at 66 to 1026 bytes the bank queues have almost no slack and grow whenever one bank's
-  // half-words come in a run.
+  // Mixed lengths both ways at a beat every cycle on every lane. Lanes flush between packets often
+  // enough that the receive buffer needs more than the odd cycles' write slots.
   task automatic test_mixed_receive();
     watchdog_edges = edge_num + 12000;
     traffic(8'hFF, 8'hFF, 66, 1026);

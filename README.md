@@ -45,7 +45,7 @@ specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | `scripts/mtbf.py` | met |
 | 16 scan chains shift | 16 chains, 54,606 registers, in 7,782 cycles | full pass 7, `scan-shift` | met |
 | four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 7, `reset-check` | met |
-| sustained receive and transmit rate | workload: 100% and 100%; transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); receive of mixed 66 to 1026-byte packets cuts packets (`mixed_receive`); transmit of 34-byte packets at three slots 56.4% | full pass 7, `bench`; the testbench's listed misses; the transmit path bench's listed misses | workload met; three rates missed |
+| sustained receive and transmit rate | workload: 100% and 100%; transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); receive of mixed 66 to 1026-byte packets stored whole (`mixed_receive`), with the device waiting for credit in 405 cycles of the receive buffer bench's case 24; transmit of 34-byte packets at three slots 56.4% | full pass 7, `bench`; the testbench's listed misses; the transmit path bench's listed misses | workload met; three rates missed |
 | bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts), coverage 5 of 5, mutants 2 of 2 items | the test command on e4e8023, reusing full pass 7's stages (no mutant survived) | met |
 | whole sign-off run | not run on this layout; release 1.1's run stopped after four hours with 15 checks passing and slack open, and release 1.0's gave SIGNOFF FAIL with 23 checks passing | `runs/release_1_1.rst`, `runs/release_1_0.rst` | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 7 | met in two steps; the tool's own whole proof open |
@@ -81,10 +81,10 @@ and included. The credit protocol is model-checked (`make model`).
 - `scan_clk` skew in shift mode at SS: 71.7 ps against 60, from the register port's short tree against the link
   trees;
 - rates: transmit of mixed 66 to 306-byte packets at one slot reads 99.91%; receive of mixed 66 to 1026-byte packets
-  at full rate cuts packets, because the receive buffer's two banks write exactly the link rate; transmit of short
-  packets at two and three slots leaves one packet a beat (56.4% at 34 bytes), because the buffer hands over two
-  packets a take. The first two are testbench runs outside the sign-off's list, the third is the transmit path
-  bench's `make misses`;
+  is stored whole but below full rate, because a flushed partial word takes a whole analyzer transfer and the
+  device then waits for credit; transmit of short packets at two and three slots leaves one packet a beat (56.4% at
+  34 bytes), because the buffer hands over two packets a take. The first is a testbench run outside the sign-off's
+  list, the second the receive buffer bench's case 24 and the third the transmit path bench's `make misses`;
 - the whole sign-off: not run on main's layout; release 1.1's run was stopped after four hours
   (`runs/release_1_1.rst`);
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
