@@ -1,6 +1,6 @@
 // Reset synchronizer: asserts at once, releases on the second clock edge.
 module llx_reset_sync #(
-  parameter bit PORT_COPY = 1'b0   // a separate stage for port_reset
+  parameter bit PORT_COPY = 1'b0   // a stage of its own for port_reset
 ) (
   input  logic clk,
   input  logic reset_n,      // asynchronous, active low
@@ -21,15 +21,15 @@ module llx_reset_sync #(
     if (!release_n) begin
       stage <= '0;
     end else begin
-      stage[1:0] <= {stage[0], 1'b1};
-      if (PORT_COPY) stage[STAGES-1] <= stage[0];
+      stage <= STAGES'({stage[STAGES-2:0], 1'b1});
     end
   end
 
   assign reset = ~stage[1] & ~scan_mode;
 
-  // Stage 2 is a copy of stage 1 that drives only the gates on the port outputs, so that the
-  // domain's reset tree is not on their path.
+  // Stage 2 follows stage 1 and drives only the gates on the port outputs, so that the domain's
+  // reset tree is not on their path. It is not fed from stage 0, whose output may still be
+  // settling. The port outputs are released a cycle after the domain, before any beat is due.
   if (PORT_COPY) begin : g_port_copy
     assign port_reset = ~stage[STAGES-1] & ~scan_mode;
   end else begin : g_no_copy
