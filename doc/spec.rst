@@ -241,17 +241,19 @@ Staging
   served unevenly at start-up stay that way under round robin, and up to five packets of a round then share four
   macros while the other four idle. The buffer therefore reads far ahead of the take: the send queue and the
   transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, each to
-  sixteen quarters from its first quarter not read, and each macro holds eight quarters. The walk records the reads
+  sixteen quarters from its first quarter not read, and each macro holds six quarters. The walk records the reads
   in one cycle and moves the packets on in the next. The staging model gives full rate for seven and eight lanes a
   packet apart and 97% for eight lanes at random granules.
 * Transmit with mixed lengths: with lengths at random, several lanes of a round often stand on the same macro, and
   each of their packets has at least as many quarters there as on any other macro. That macro reads in every read
   slot and still falls behind the take, so its pool must already hold what the round needs beyond its read slots.
-  For 66 to 306-byte packets on eight lanes the staging model gives full rate with eight quarters a macro. Six left
-  29 beats short in 24,000 (99.93%), and still 22 with a walk that reaches every packet of the send queue. A walk
+  For 66 to 306-byte packets on eight lanes the staging model gives full rate with eight quarters a macro. Six, which
+  the buffer holds, leave 29 beats short in 24,000 (99.93%), and still 22 with a walk that reaches every packet of
+  the send queue. Eight quarters a macro add about 2,100 registers to the buffer, and with them the first global
+  route of the left arm ran short of tracks around the transmit buffer (full pass 8), so the buffer keeps six. A walk
   of eight quarters a packet gave 90.5%, because a macro that had read its quarter of a packet waited for the
-  packet's first quarter, often on a macro still busy with the packet before. Full pools hold 256 granules, so the
-  buffer counts the granules present in 9 bits.
+  packet's first quarter, often on a macro still busy with the packet before. The buffer counts the granules present in 9 bits, which
+  leaves room for pools of eight quarters.
 * A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 20 link cycles of its last beat,
   from the edge that samples that beat to the ``clk_half`` edge that takes its descriptor with ``ana_ready`` at 1.
 

@@ -3,7 +3,9 @@ package llx_txbuf_pkg;
 
   // SIZES
   localparam int SEND_DEPTH = 16;  // packets handed over and not yet taken whole
-  localparam int POOL_DEPTH = 8;  // quarter rows held per macro
+  // Eight quarters a macro reach full rate with mixed lengths in the staging model, but their
+  // pools left the left arm of the outline short of routing tracks, so the pools hold six.
+  localparam int POOL_DEPTH = 6;  // quarter rows held per macro
   localparam int ENTRY_BITS = $clog2(POOL_DEPTH);
   localparam int GROUP_DEPTH = 6;  // descriptor groups of up to four
   localparam int GROUP_LIMIT = 2;  // groups queued while the generator may send
