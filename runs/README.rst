@@ -239,3 +239,33 @@ routed.
      - 0
      - 79,514
      - full_pass_7.rst
+   * - whole sign-off on full pass 7 (stopped)
+     - 9901576, full pass 7's layout
+     - sign-off until the out-of-memory stop (15 checks pass, crossings fail, slack open, 10 not reached)
+     - -21.1 (sign-off)
+     - -1.52 (sign-off)
+     - 
+     - 
+     - 
+     - 
+     - signoff_full_pass_7.rst
+   * - full pass 8, eight-quarter pools (first two starts)
+     - 541ac30, 7e29d5c
+     - global route, stopped with 882 gcell edges short of tracks
+     - 
+     - 
+     - 
+     - 32,619, 882 short of tracks
+     - 
+     - 
+     - full_pass_8.rst
+   * - full pass 8 (receive write slots, reset synchronizer)
+     - a6177d9
+     - GDS
+     - -43.1
+     - -17.02
+     - +2.5
+     - 21,484, none short of tracks
+     - 0
+     - 80,063
+     - full_pass_8.rst

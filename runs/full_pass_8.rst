@@ -12,11 +12,13 @@ at a time, on the RTL that adds to full pass 7:
 - the transmit buffer counts the granules present in 9 bits, with the first packet's count taken off a cycle ahead.
 
 The first start (541ac30) had the transmit buffer's pools at eight quarters a macro, which took ``mixed_rate`` to
-100%. It placed at 232,423 cells and 79.6% density in the left arm, and its global route ended with 882 gcell edges
-short of tracks, 37,554 of the 39,805 overflowing tracks in the left arm around the transmit buffer's gated clocks
-and macro pins. The pools went back to six quarters (7b5e274), and ``mixed_rate`` is a listed miss again at 99.91%.
-The second start stopped at the floorplan check, whose rows then took the new figures. The third ran through the
-ECO stage and stopped at the slack gate at -43.07 ps, and the fourth, reusing every stage, ran the rest.
+100%. It synthesized 232,423 cells, started at 69.1% utilization and placed at 79.6% density in the left arm, so the
+floorplan check stopped it. The second, with the rows at those figures, reached the global route, which ended with
+882 gcell edges short of tracks, 37,554 of the 39,805 overflowing tracks in the left arm around the transmit
+buffer's gated clocks and macro pins. The pools went back to six quarters (7b5e274), and ``mixed_rate`` is a listed
+miss again at 99.91%. On that RTL the floorplan check stopped the third start after placement until its rows took
+the new figures, the fourth ran through the ECO stage in 46 minutes and stopped at the slack gate at -43.07 ps, and
+the fifth, on a6177d9 with the row at that figure and reusing every stage, passed every part in 14 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,13 @@ growth from the crowd in the left arm.
 insertion 387.0 ps against 380 and skew 62.0 ps against 60 (farthest ``u_txbuf/u_stage/pool[343]``), and the link to
 half crossing at 61.6 ps. ``clk_half`` (29.7 ps), ``clk_quarter`` (36.9 ps), ``clk_reg`` (7.6 ps) and the other
 crossings meet theirs, and every limit is met at FF. The clock routes were not traced.
+
+``make handoff`` on this layout wrote the views and timed the boundary by port group. At SS the ``pcs_*`` inputs
+miss their budget by 34.5 ps by the flow's timer with the hand-off SDC (-35.9 ps flat in the open timer, -34.9 ps
+through the timing view), where full pass 7 had +3.1 ps; the ``pcs_*`` outputs have +14.0 ps and every other group
++97 ps or more. At FF the least hold slack is +9.9 ps at the ``gen_*`` inputs. The target then fails on the routed
+clock report, as above.
+
+The sign-off's crossings check on this layout (``signoff run --only slack,electrical,crossings -j 2``) printed::
+
+   PASS  crossings    9 of 9 items passed, 652 s
