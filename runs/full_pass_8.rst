@@ -90,6 +90,22 @@ through the timing view), where full pass 7 had +3.1 ps; the ``pcs_*`` outputs h
 +97 ps or more. At FF the least hold slack is +9.9 ps at the ``gen_*`` inputs. The target then fails on the routed
 clock report, as above.
 
-The sign-off's crossings check on this layout (``signoff run --only slack,electrical,crossings -j 2``) printed::
+The sign-off's slack, electrical and crossings checks alone on this layout
+(``signoff run --only slack,electrical,crossings -j 2``, 98 minutes, the first hour beside two timer processes left
+over from the stopped whole run) printed::
 
    PASS  crossings    9 of 9 items passed, 652 s
+   FAIL  electrical   11 of 13 items passed, 5883 s
+           fail slew/func/SS: 5 pins over; worst u_clocks/rebuffer103774/A 0.3929 ns (at most 0.32),
+           clone_7_u_clocks_u_mux_reg_u_select/B2 0.3929 ns (at most 0.32)
+           fail slew/shift/SS: 5 pins over; the same pins
+   OPEN  slack        38 of 39 items passed, 5890 s
+           fail setup/func/SS: -0.038705 ns (at least 0), u_txbuf/u_queues/cursor_row[3]$_SDFFE_PP0P_/QN to
+           u_txbuf/u_queues/cursor_row[17]$_SDFFE_PP0P_/D; 811 of 113980 endpoints miss, by 9.218 ns in all
+   figures: period_ns=0.7407 setup_slack_ns=-0.038705 hold_slack_ns=0.002413
+
+The slew failures lie on the register clock select's inverted ``scan_mode`` input (``u_clocks/_034_``), a net that
+is static in each mode. The clock tree stage copied that select nine times in this run, three in full pass 7, and a
+repair inverter (INVx1) drives most of the copies. Nothing was done about it in this run.
+
+Not run on this layout: the rest of the sign-off and the static IR drop.
