@@ -42,5 +42,5 @@ link cycle after the link domain. The testbench's ``resets,reset_outputs``, ``wo
 
 Not reached before the stop: ``sdc``, ``exceptions``, ``constrained``, ``clocks``, ``mutants``, ``ir``, ``lvs``,
 ``drc``, ``routing`` and ``goals``. Two of its timer processes (the func and shift audits at SS, 7 GB each)
-outlived the stop and ran until they were ended by hand at 09:38. The whole run needs the machine's memory to
+outlived the stop and ran on until they were stopped at 09:38. The whole run needs the machine's memory to
 itself.
