@@ -152,7 +152,9 @@ checkout with an empty home folder in five starts (`runs/full_pass_8.rst`). The 
 buffer's eight-quarter pools, and the floorplan check and then the global route stopped them. On the RTL as it is,
 the floorplan check stopped the third after placement until its rows took the new figures, the fourth ran through
 the ECO stage in 46 minutes to the slack gate, whose row then took the run's figure, and the fifth, on a6177d9 and
-reusing every stage, passed every part in 14 minutes. Other targets:
+reusing every stage, passed every part in 14 minutes. A
+clean checkout of 69e0979, with the same flow and bench inputs as main, then passed every part in one start in 59
+minutes with the same final slack (-43.07 ps). Other targets:
 
 | target | what it does |
 |---|---|
