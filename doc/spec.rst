@@ -242,7 +242,9 @@ Staging
   macros while the other four idle. The buffer therefore reads far ahead of the take: the send queue and the
   transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, each to
   sixteen quarters from its first quarter not read, and each macro holds six quarters. The walk records the reads
-  in one cycle and moves the packets on in the next. The staging model gives full rate for seven and eight lanes a
+  in one cycle and moves the packets on in the next. A divider sync gives read slots in turn, as many as the sync
+  is held; the walk reads in at most two of them in turn and moves in the third, so the take keeps its granules
+  through a held sync. The staging model gives full rate for seven and eight lanes a
   packet apart and 97% for eight lanes at random granules.
 * Transmit with mixed lengths: with lengths at random, several lanes of a round often stand on the same macro, and
   each of their packets has at least as many quarters there as on any other macro. That macro reads in every read

@@ -136,7 +136,7 @@ module llx_txbuf_send
 
   // POOL OCCUPANCY
   // Each macro holds up to POOL_DEPTH quarters in read order, in a ring of entries. A read
-  // issued in a read slot is captured at the end of the write slot after it. Each entry keeps
+  // issued in a read slot is captured at the end of the cycle after it. Each entry keeps
   // the send queue place of its packet.
   logic [7:0][HELD-1:0]        held;
   logic [7:0][POOL_DEPTH-1:0]  read_pointer;   // one-hot
@@ -309,21 +309,32 @@ module llx_txbuf_send
   logic [WALK-1:0][15:0] done_next;
   logic [WALK-1:0]       finished;
   logic [LEAVE-1:0]      leaving;
-  logic                  read_before;    // the cycle before was a read slot
-  logic                  first_read;     // a read slot after a write slot
+  logic                  walk_read;      // the walk reads in this cycle, else it moves
+  logic [1:0]            read_before;    // the walk read in the cycle before, and in the one before that
+  logic                  first_read;     // a read after a move
   logic [LEAVE-1:0]      left_count;     // packets that left in the last first read
 
-  assign first_read = read_slot && !read_before;
+  // The walk reads in read slots and moves in the cycles between. Read and write slots alternate
+  // except at a divider sync, which loads phase 1 and so gives two read slots in turn, or any
+  // number while the sync is held. Quarters read count present only after a move, and a packet
+  // reads at most two quarters a macro between moves, so a walk that only read through a held
+  // sync would leave the take without granules. The walk reads in at most two cycles in turn and
+  // moves in the third, where the macros are idle. A move can thus come right before a write
+  // slot, which then moves again: the second move in turn finds no quarter read in turn and no
+  // packet leaving, and only takes in packets. Write slots never come two in turn, since the
+  // phase after an even one is always odd.
+  assign walk_read = read_slot && read_before != 2'b11;
+  assign first_read = walk_read && !read_before[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_before <= 1'b0;
+      read_before <= '0;
       left_count <= '0;
     end else begin
-      read_before <= read_slot;
+      read_before <= {read_before[0], walk_read};
       if (first_read) begin
         left_count <= leaving;
-      end else if (!read_slot) begin
+      end else if (!walk_read) begin
         left_count <= '0;
       end
     end
@@ -373,7 +384,7 @@ module llx_txbuf_send
       ahead_holds = 1'b0;
       read_issue[m] = 1'b0;
       for (int k = 0; k < WALK; k++) begin
-        read_by[k][m] = read_slot && free[m] && !ahead_holds && wants[k][m];
+        read_by[k][m] = walk_read && free[m] && !ahead_holds && wants[k][m];
         read_issue[m] = read_issue[m] || read_by[k][m];
         ahead_holds = ahead_holds || holds[k][m];
       end
@@ -415,16 +426,16 @@ module llx_txbuf_send
     end
   end
 
-  // The quarters read are recorded in the read slot, and the write slot after it moves each
-  // packet on by those read in turn and the walk on by the packets that left, so that neither
-  // step lies behind the other in one cycle. A second read slot in turn (after a divider sync)
-  // goes on with the packets where they stand, takes in none and lets none leave.
+  // The quarters read are recorded in the walk's read, and the move after it moves each packet
+  // on by those read in turn and the walk on by the packets that left, so that neither step lies
+  // behind the other in one cycle. A second read in turn (after a divider sync) goes on with the
+  // packets where they stand, takes in none and lets none leave.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < WALK; k++) begin
         run[k].open <= 1'b0;
       end
-    end else if (read_slot) begin
+    end else if (walk_read) begin
       run <= run_ready;
     end else begin
       run_t [WALK-1:0] moved;

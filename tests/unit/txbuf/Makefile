@@ -47,6 +47,12 @@ SMALL := +lanes=8 +length_min=5 +length_max=9 +new_word=20 +desc_mode=1 +drop=5 
 DESC_15 := +lanes=3 +length_min=5 +length_max=40 +desc_mode=2 +desc_size=15
 DESC_8 := +lanes=2 +length_min=5 +length_max=9 +desc_mode=1 +desc_size=8
 SYNC_8 := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +desc_mode=2 +drop=3 +sync=29 +sync_hold=2
+# Divider syncs held for 3 and 12 link cycles, which give runs of read slots as long: the walk must
+# still move between its reads, or the packet on the wire runs out of granules. Full rate holds
+# across syncs of three cycles.
+SYNC_HELD_3 := +lanes=8 +length_min=5 +length_max=105 +new_word=20 +desc_mode=2 +sync=97 +sync_hold=3
+SYNC_HELD_12 := +lanes=8 +length_min=5 +length_max=105 +new_word=20 +desc_mode=2 +sync=97 +sync_hold=12
+RATE_8_SYNC_HELD := $(RATE_8) +sync=61 +sync_hold=3
 RESET := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3 +reset_at=6000 +region_move
 # Short and long packets, which may wait: a long packet starts only with 48 of its granules in
 # the buffer.
@@ -67,7 +73,7 @@ REGION_256 := +lanes=1 +region_rows=256 +region_start=100 +desc_size=256 +desc_s
 REWRITE := +lanes=8 +length_min=5 +length_max=160 +rewrite_at=5000 +cycles=30000
 REWRITE_MOVE := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +drop=3 +rewrite_at=5000 +rewrite_rows=12 \
 	+rewrite_desc=6 +rewrite_shift=20 +cycles=30000
-SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_RATE_8 MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 RESET \
+SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_RATE_8 MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 SYNC_HELD_3 SYNC_HELD_12 RATE_8_SYNC_HELD RESET \
 	SEND_FULL SEND_FULL_200 REGION_WRAP REGION_256 REWRITE REWRITE_MOVE
 
 # Listed misses: with six quarters a macro, the pools that the outline holds, mixed 66 to 306-byte
