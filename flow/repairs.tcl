@@ -4,26 +4,29 @@
 # the port, and the scan controls, which every mode holds constant.
 set unbuffered_ports {clk_link clk_reg scan_clk scan_en scan_mode}
 
-# The value that each timed mode gives scan_en by case analysis. Before the
-# tree only the functional constraints are read, with no mode of their own
-# (an empty name); time_modes sets both modes.
+# The value that each timed mode gives scan_en and scan_mode by case
+# analysis. Before the tree only the functional constraints are read, with no
+# mode of their own (an empty name); time_modes sets both modes.
 set scan_enable_cases {{} 0}
 
-# Electrical repair. Every mode holds scan_en constant, so the timer gives
-# the scan enable tree no slew that the repair would see, while sign-off
-# judges its slew in each mode. The port is freed while slew, load and
-# fanout are repaired, and held again after.
+# Electrical repair. Every mode holds scan_en and scan_mode constant, so the
+# timer gives their nets no slew that the repair would see, while sign-off
+# judges their slew in each mode: the scan enable tree, and the select nets of
+# the clock muxes, which the tree builder's clones of a select cell load (full
+# pass 8 left 0.393 ns at five pins of the register clock's select). The
+# ports are freed while slew, load and fanout are repaired, and held again
+# after.
 proc repair_limits {} {
     global scan_enable_cases slew_margin cap_margin
-    set port [get_ports scan_en]
+    set ports [get_ports {scan_en scan_mode}]
     dict for {mode value} $scan_enable_cases {
         if {$mode ne ""} { set_mode $mode }
-        unset_case_analysis $port
+        unset_case_analysis $ports
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     dict for {mode value} $scan_enable_cases {
         if {$mode ne ""} { set_mode $mode }
-        set_case_analysis $value $port
+        set_case_analysis $value $ports
     }
     if {[dict exists $scan_enable_cases func]} { set_mode func }
 }
