@@ -1102,6 +1102,7 @@ module llx_port_tb;
   bit [7:0] gen_ready_seen = '0;
   bit [7:0] gen_ready_low = '0;
   int gen_pace = 8;
+  int gen_new_word_pct = 0;  // endless traffic: packets that start a new word
 
   function automatic tx_packet tx_new(int lane, int length, int opcode);
     tx_packet packet;
@@ -1162,9 +1163,12 @@ module llx_port_tb;
       bit endless;
       endless = gen_mode == 1 && gen_lanes[v];
       while (gen_words[v].size() < 3 && gen_desc_q[v].size() < 12) begin
-        if (gen_plan[v].size() == 0 && endless)
-          gen_plan[v].push_back(tx_new(v, gen_length_low + 4 * below((gen_length_high - gen_length_low) / 4 + 1),
-                                       gen_opcode));
+        if (gen_plan[v].size() == 0 && endless) begin
+          tx_packet fresh;
+          fresh = tx_new(v, gen_length_low + 4 * below((gen_length_high - gen_length_low) / 4 + 1), gen_opcode);
+          if (gen_new_word_pct > 0) fresh.new_word = below(100) < gen_new_word_pct;
+          gen_plan[v].push_back(fresh);
+        end
         if (gen_plan[v].size() == 0) break;
         gen_append(v, gen_plan[v].pop_front());
       end
@@ -1997,6 +2001,45 @@ module llx_port_tb;
       end
     join
     drain(2000);
+  endtask
+
+  // HELD DIVIDER SYNCS UNDER TRAFFIC
+  // 300 rounds of mixed traffic both ways with requests in every cycle and receive beats three in five, the
+  // analyzer ready at random and capture reads on quarter edges, each round ended by a sync held for two
+  // to twelve edges, by two single ones a few edges apart, or by a single one beside a register write.
+  task automatic test_sync_held();
+    watchdog_edges = edge_num + 60000;
+    set_refresh(64);
+    cap_dummy = 1'b1;
+    ana_mode = 3;
+    rx_valid_mode = 1;
+    device_credit(1000);
+    traffic(8'hFF, 8'hFF, short_length, 402);
+    gen_length_low = 26;
+    gen_length_high = 426;
+    gen_new_word_pct = 20;
+    for (int round = 0; round < 300; round++) begin
+      cycles(20 + below(100));
+      case (below(5))
+        0, 1, 2: sync_pulse(below(4), 2 + below(11));
+        3: begin
+          sync_pulse(below(4), 1);
+          cycles(1 + below(5));
+          sync_pulse(below(4), 1);
+        end
+        default: begin
+          fork
+            reg_write_ok(A_RX_FLUSH, 64);
+            sync_pulse(below(4), 1);
+          join
+        end
+      endcase
+    end
+    drain(3000);
+    gen_new_word_pct = 0;
+    cap_dummy = 1'b0;
+    ana_mode = 0;
+    rx_valid_mode = 0;
   endtask
 
   // DIVIDER SYNC AND CREDIT SCHEDULE
@@ -3723,6 +3766,7 @@ module llx_port_tb;
         "lanes": test_lanes();
         "stress": test_stress();
         "sync": test_sync();
+        "sync_held": test_sync_held();
         "resets": begin
           test_reset_link();
           test_reset_reg();
