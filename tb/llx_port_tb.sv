@@ -593,6 +593,7 @@ module llx_port_tb;
   int lane_queued_end[LANES];
   int rx_stored_sent = 0;
   int rx_dropped_sent = 0;
+  int dev_burst_left = 0;        // short packets still to send back to back, regardless of credit
   int beats_three_ends = 0;
   bit [15:0] rx_offsets = '0;
   bit [15:0] rx_fc_offsets = '0;
@@ -696,6 +697,35 @@ module llx_port_tb;
     return packet;
   endfunction
 
+  // A data packet below the shortest legal length, with the PktLen that its length gives. The port stores it
+  // with the ICRC good flag clear.
+  function automatic rx_packet rx_short(int lane, int length);
+    rx_packet packet;
+    packet = new();
+    packet.lane = lane;
+    for (int k = 0; k < length; k++) packet.packet.push_back(byte'(rand32()));
+    packet.packet[0] = {4'(lane), 4'h0};
+    packet.packet[1] = {packet.packet[1][7:4], 4'h2};
+    packet.packet[4] = 8'h00;
+    packet.packet[5] = 8'((length - 2) / 4);
+    packet.sent = packet.packet;
+    packet.end_symbol = SYM_EGP;
+    packet.blocks = 1;
+    packet.length_low = (length - 2) / 4;
+    packet.length_high = packet.length_low;
+    packet.compare_bytes = length - 2;
+    packet.check_crc = 1'b1;
+    packet.icrc_good = 1'b0;
+    packet.judge_vcrc = 1'b0;
+    packet.check_vcrc_field = 1'b1;
+    packet.vcrc_field = {packet.packet[length - 1], packet.packet[length - 2]};
+    packet.ignore_credit = 1'b1;
+    packet.cut_allowed = 1'b1;
+    packet.lose_allowed = 1'b1;
+    packet.flush = 2;
+    return packet;
+  endfunction
+
   function automatic int dev_pick_length();
     int span;
     span = (dev_length_high - dev_length_low) / 4;
@@ -750,6 +780,7 @@ module llx_port_tb;
       else packet.flush = 2;
       frame_granules = (packet.sent.size() + 1 + (packet.end_symbol != 0 ? 1 : 0) + 3) / 4;
       lane_queued_end[packet.lane] = edge_num + 1 + (rx_granule + wire_q.size() + frame_granules - 1) / 16;
+      if (packet.lose_allowed) packet.flush = 2;
       rx_expect[packet.lane].push_back(packet);
       rx_stored_sent++;
     end else begin
@@ -785,6 +816,11 @@ module llx_port_tb;
       return;
     end
     if (dev_fc_skip > 0) dev_fc_skip--;
+    if (dev_burst_left > 0) begin
+      dev_send(rx_short(below(LANES), dev_pick_length()));
+      dev_burst_left--;
+      return;
+    end
     if (dev_directed.size() > 0) begin
       if (directed_ready(dev_directed[0])) begin
         rx_packet packet;
@@ -905,6 +941,11 @@ module llx_port_tb;
   int desc_bad_icrc = 0;
   int desc_bad_vcrc = 0;
   int desc_cut = 0;
+  int desc_seen = 0;
+  int desc_last_edge = 0;
+  int rx_lost = 0;               // packets that may be lost and got no descriptor
+  int lossy_numbers[$];          // packet numbers of such packets that did
+  int lane_last_number[LANES];
   int lone_deadline[LANES];      // latest edge for a flushed packet to arrive
   int flush_latency_max = 0;
 
@@ -964,6 +1005,20 @@ module llx_port_tb;
       if (view.desc_valid[i] === 1'b1) ana_descriptor(view.desc[64*i +: 64]);
   endfunction
 
+  // Whether the bytes that a descriptor points at begin with those of the packet. A descriptor whose bytes
+  // have not all arrived is left to the checks that follow.
+  function automatic bit stored_matches(int v, logic [63:0] desc, rx_packet packet);
+    int position;
+    int length;
+    position = ana_pos[v];
+    if (desc[3]) position = round_up(position, WORD_BYTES);
+    length = desc[14:4];
+    if (position + 4 * length > ana_base[v] + ana_words[v] * WORD_BYTES) return 1'b1;
+    for (int k = 0; k < min2(4 * length, packet.compare_bytes); k++)
+      if (ana_bytes[v][position - ana_base[v] + k] != packet.packet[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void ana_descriptor(logic [63:0] desc);
     int v;
     int position;
@@ -979,15 +1034,31 @@ module llx_port_tb;
       fail($sformatf("receive descriptor %h for lane %0d with no packet sent", desc, v));
       return;
     end
+    // Packets that may be lost are passed over up to the one whose bytes the descriptor holds. A
+    // descriptor with no granule goes to the first of them.
+    if (desc[14:4] != 0)
+      while (rx_expect[v].size() > 1 && rx_expect[v][0].lose_allowed && !stored_matches(v, desc, rx_expect[v][0])) begin
+        void'(rx_expect[v].pop_front());
+        rx_lost++;
+      end
     packet = rx_expect[v].pop_front();
     number = desc[63:40];
+    desc_seen++;
+    desc_last_edge = edge_num;
     if (verbose) note($sformatf("descriptor %h", desc));
-    if (number_offset < 0) begin
+    // Lost packets take no number, so a lane's numbers rise and stay at or below the count of packets sent.
+    if (packet.lose_allowed) begin
+      if (number <= lane_last_number[v] || number > packet.number + 1)
+        fail($sformatf("lane %0d descriptor %h carries packet number %0d after %0d, for packet %0d sent", v, desc,
+                       number, lane_last_number[v], packet.number));
+      lane_last_number[v] = number;
+      lossy_numbers.push_back(number);
+    end else if (number_offset < 0) begin
       number_offset = (number - packet.number) & 24'hFFFFFF;
       if (number_offset > 1) fail($sformatf("first packet number %0d for packet %0d since reset", number, packet.number));
       else note($sformatf("receive packet numbers start at %0d", number_offset));
     end
-    if (number != ((packet.number + number_offset) & 24'hFFFFFF))
+    if (!packet.lose_allowed && number != ((packet.number + number_offset) & 24'hFFFFFF))
       fail($sformatf("lane %0d descriptor carries packet number %0d, expected %0d", v, number,
                      packet.number + number_offset));
     if (desc[15] !== 1'b0 || desc[23:20] !== 4'h0) fail($sformatf("receive descriptor %h with reserved bits set", desc));
@@ -1438,6 +1509,11 @@ module llx_port_tb;
     desc_bad_icrc = 0;
     desc_bad_vcrc = 0;
     desc_cut = 0;
+    desc_seen = 0;
+    rx_lost = 0;
+    lossy_numbers.delete();
+    for (int v = 0; v < LANES; v++) lane_last_number[v] = -1;
+    dev_burst_left = 0;
     cap_seen.delete();
     cap_holders.delete();
     cap_matches = 0;
@@ -3626,6 +3702,67 @@ module llx_port_tb;
     dev_fc_period = saved;
   endtask
 
+  // DEVICE PAST OUR CREDIT
+  // Six bursts of 6 and 10-byte packets on random lanes, back to back, from a device that ignores our
+  // credit. Beats that find the split queue full are dropped, and their packets come as empty cut
+  // descriptors, while packets that find their descriptor region full get none, so one lane mixes both.
+  // Any packet may arrive cut or not at all. Three slots take up to three packet ends a link cycle, one
+  // more than the descriptor files write, so the run needs CRC_SLOTS = 3 to load the descriptor write
+  // queues; at fewer slots it checks the same losses at a lower descriptor rate.
+  task automatic test_past_credit();
+    logic [31:0] packets;
+    logic [31:0] cuts;
+    logic [31:0] overflows;
+    int sent;
+    int saved;
+    int lost_after;
+    watchdog_edges = edge_num + 20000;
+    cycles(200);
+    sent = rx_stored_sent;
+    dev_length_low = 6;
+    dev_length_high = 10;
+    for (int b = 0; b < 6; b++) begin
+      dev_burst_left = 300 + below(301);
+      while (dev_burst_left > 0 || wire_q.size() > 0) @(tick);
+      cycles(200 + below(201));
+    end
+    sent = rx_stored_sent - sent;
+
+    // Once the analyzer is quiet, the packets still waiting are lost.
+    while (edge_num - desc_last_edge < 500) @(tick);
+    lost_after = 0;
+    for (int v = 0; v < LANES; v++)
+      while (rx_expect[v].size() > 0 && rx_expect[v][0].lose_allowed) begin
+        void'(rx_expect[v].pop_front());
+        lost_after++;
+      end
+    rx_lost += lost_after;
+    drain(2000);
+
+    // Packet numbers of the stored packets follow each other without a gap.
+    lossy_numbers.sort();
+    foreach (lossy_numbers[k])
+      if (k > 0 && lossy_numbers[k] != lossy_numbers[k - 1] + 1) begin
+        fail($sformatf("packet numbers jump from %0d to %0d", lossy_numbers[k - 1], lossy_numbers[k]));
+        break;
+      end
+
+    // RX_PACKETS counts the descriptors, and RX_CUT the cut ones and some of the lost ones: those that found
+    // their descriptor region full, and not those beyond the 32 packets of dropped beats that wait.
+    quiet_link_packets(saved);
+    reg_read_ok(A_RX_OVERFLOW, overflows);
+    reg_read_ok(A_RX_PACKETS, packets);
+    reg_read_ok(A_RX_CUT, cuts);
+    note($sformatf("past_credit at %0d slots: %0d packets sent, %0d descriptors (%0d cut), %0d lost, %0d beats dropped, RX_CUT %0d",
+                   crc_slots, sent, desc_seen, desc_cut, rx_lost, overflows, cuts));
+    if (packets != desc_seen) fail($sformatf("RX_PACKETS reads %0d for %0d descriptors", packets, desc_seen));
+    if (cuts < desc_cut || cuts > desc_cut + rx_lost)
+      fail($sformatf("RX_CUT reads %0d for %0d cut descriptors and %0d lost packets", cuts, desc_cut, rx_lost));
+    if (desc_seen + rx_lost != sent) fail($sformatf("%0d descriptors and %0d lost for %0d packets", desc_seen, rx_lost, sent));
+    if (overflows == 0) fail("no beat was dropped");
+    dev_fc_period = saved;
+  endtask
+
   // LANE AND ANALYZER BACK-PRESSURE
   // Each lane in turn gets a region of 256 rows that the device fills while the analyzer stalls, so
   // that more than half of its rows hold packets at once. Its credit must run out before anything is
@@ -3742,6 +3879,7 @@ module llx_port_tb;
         "credit_flush": test_credit_flush();
         "region_move_rx": test_region_move_rx();
         "overflow": test_overflow();
+        "past_credit": test_past_credit();
         "mtu": test_mtu();
         "big_region": test_big_region();
         "backpressure": test_backpressure();

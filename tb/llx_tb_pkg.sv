@@ -233,6 +233,7 @@ package llx_tb_pkg;
     bit judge_vcrc;         // 0: only the ICRC flag is judged
     bit cut;
     bit cut_allowed;        // may also arrive cut, anywhere
+    bit lose_allowed;       // may also get no descriptor, and then takes no packet number
     bit ebp;
     bit check_vcrc_field;
     bit [15:0] vcrc_field;
