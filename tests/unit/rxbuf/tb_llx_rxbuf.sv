@@ -196,6 +196,13 @@ module tb_llx_rxbuf;
         lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 1026; stall_mode = 2; syncs = 1;
         packet_target = 3000;
       end
+      // 6 and 10-byte packets on random lanes at a beat every cycle from a source that ignores the
+      // credit, with packets of lost beats among them: lanes mix cut empty packets with packets that
+      // find their descriptor region full.
+      26: begin
+        lanes_used = 8; random_lanes = 1; length_low = 6; length_high = 10; credit_model = 0; stall_mode = 0;
+        allow_loss = 1; empty_percent = 20; packet_target = 6000;
+      end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
