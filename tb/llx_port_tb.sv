@@ -1034,15 +1034,15 @@ module llx_port_tb;
       fail($sformatf("receive descriptor %h for lane %0d with no packet sent", desc, v));
       return;
     end
-    // Packets that may be lost are passed over up to the one whose bytes the descriptor holds. A
-    // descriptor with no granule goes to the first of them.
-    if (desc[14:4] != 0)
-      while (rx_expect[v].size() > 1 && rx_expect[v][0].lose_allowed && !stored_matches(v, desc, rx_expect[v][0])) begin
-        void'(rx_expect[v].pop_front());
-        rx_lost++;
-      end
-    packet = rx_expect[v].pop_front();
+    // Packets that may be lost are passed over up to the first that can carry the descriptor's number
+    // and whose bytes it holds, if it holds any.
     number = desc[63:40];
+    while (rx_expect[v].size() > 1 && rx_expect[v][0].lose_allowed
+           && (rx_expect[v][0].number + 1 < number || (desc[14:4] != 0 && !stored_matches(v, desc, rx_expect[v][0])))) begin
+      void'(rx_expect[v].pop_front());
+      rx_lost++;
+    end
+    packet = rx_expect[v].pop_front();
     desc_seen++;
     desc_last_edge = edge_num;
     if (verbose) note($sformatf("descriptor %h", desc));
