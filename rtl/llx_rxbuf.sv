@@ -45,7 +45,7 @@ module llx_rxbuf
   // of the open and queued half-words, so those slot counts need the larger pool.
   localparam int POOL = 24;                                  // half-word registers, open and waiting
   localparam int PENDING = (CRC_SLOTS == 1) ? 8 : 16;      // packets awaiting their end record
-  localparam int DESC_QUEUE = 8;                           // descriptors waiting per file
+  localparam int DESC_QUEUE = 16;                          // descriptors waiting per file
 
   // SLOTS
   // The memory operation at the end of a cycle of even phase is a read, so the data read is there at
@@ -114,10 +114,14 @@ module llx_rxbuf
   logic [SEGMENTS-1:0]        packet_new_word;
   logic [SEGMENTS-1:0][10:0]  packet_granules;
   logic [SEGMENTS-1:0][7:0]   packet_entry;
+  logic [1:0]                 file_write;
 
+  // With more than one slot the descriptors wait in a queue per file, and the staging gives out
+  // no more entries than a queue holds until they are written.
   llx_rxbuf_stage #(
-    .SEGMENTS (SEGMENTS),
-    .POOL     (POOL)
+    .SEGMENTS    (SEGMENTS),
+    .POOL        (POOL),
+    .WRITE_LIMIT ((CRC_SLOTS == 1) ? 0 : DESC_QUEUE)
   ) u_stage (
     .clk                (link_clock),
     .rst                (link_reset),
@@ -148,6 +152,7 @@ module llx_rxbuf
     .release_desc       (release_desc),
     .release_desc_lane  (release_desc_lane),
     .release_desc_count (release_desc_count),
+    .desc_written       (file_write),
     .written_0          (written_0),
     .written_1          (written_1),
     .marker_valid       (marker_valid),
@@ -171,7 +176,6 @@ module llx_rxbuf
   logic [CRC_SLOTS-1:0][7:0]   desc_entry;
   logic [CRC_SLOTS-1:0][63:0]  desc_data;
   logic [CRC_SLOTS-1:0][2:0]   desc_lane;
-  logic [1:0]                  file_write;
   logic [1:0][6:0]             file_write_address;
   logic [1:0][63:0]            file_write_data;
   logic [1:0][2:0]             file_write_lane;

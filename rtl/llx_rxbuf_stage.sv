@@ -3,7 +3,8 @@ module llx_rxbuf_stage
   import llx_pkg::*;
 #(
   parameter int SEGMENTS = 3,
-  parameter int POOL = 16
+  parameter int POOL = 16,
+  parameter int WRITE_LIMIT = 0                          // descriptors given an entry and not yet written, 0: no limit
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -34,6 +35,7 @@ module llx_rxbuf_stage
   input  logic                          release_desc,
   input  logic [2:0]                    release_desc_lane,
   input  logic [2:0]                    release_desc_count,
+  input  logic [1:0]                    desc_written,   // a descriptor file writes in this cycle
   output logic [LANES-1:0][8:0]         written_0,      // rows of the lane whose first half is written
   output logic [LANES-1:0][8:0]         written_1,      // rows of the lane whose second half is written
   output logic [LANES-1:0]              marker_valid,
@@ -82,6 +84,7 @@ module llx_rxbuf_stage
   logic [LANES-1:0]             half_free;         // halves_used below twice the region size
   logic [LANES-1:0][8:0]        desc_used;
   logic [LANES-1:0][COUNT:0]    entries_free;      // free descriptor entries, up to SEGMENTS
+  logic [COUNT:0]               write_room;        // entries that may still be given before written, up to SEGMENTS
   logic [LANES-1:0]             in_packet;
   logic [LANES-1:0]             packet_drop;
   logic [LANES-1:0]             packet_cut_state;
@@ -158,8 +161,22 @@ module llx_rxbuf_stage
     pool_ok = pool_room[lanes_given];
   end
 
+  // Packet starts of the beat ahead of each segment, over all lanes
+  logic [SEGMENTS-1:0][COUNT-1:0] starts_before;
+
+  always_comb begin
+    logic [COUNT-1:0] starts;
+    starts = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      starts_before[k] = starts;
+      starts = starts + COUNT'(seg_on[k] & seg_sop[k]);
+    end
+  end
+
   // Per lane: its segments, the entries they take and how far they reach. A segment is stored
   // whole when the lane's room takes it and all before it, otherwise its packet is cut there.
+  // A packet gets an entry only while its lane has one free and the descriptor write room holds
+  // it and every start ahead of it in the beat, so the packets of a lane with an entry come first.
   logic [LANES-1:0][SEGMENTS-1:0]      lane_match;
   logic [LANES-1:0][SEGMENTS-1:0]      lane_tracked;
   logic [LANES-1:0][SEGMENTS-1:0]      lane_entry_new;
@@ -181,7 +198,8 @@ module llx_rxbuf_stage
       for (int k = 0; k < SEGMENTS; k++) begin
         lane_match[lane][k] = seg_on[k] & (seg_lane[k] == 3'(lane));
         lane_entry_step[lane][k] = starts;
-        lane_entry_new[lane][k] = lane_match[lane][k] & seg_sop[k] & (entries_free[lane] > (COUNT+1)'(starts));
+        lane_entry_new[lane][k] = lane_match[lane][k] & seg_sop[k] & (entries_free[lane] > (COUNT+1)'(starts))
+                                & (write_room > (COUNT+1)'(starts_before[k]));
         lane_tracked[lane][k] = seg_sop[k] ? lane_entry_new[lane][k]
                                            : lane_match[lane][k] & in_packet[lane] & ~packet_drop[lane];
         request[k] = (lane_tracked[lane][k] & (seg_sop[k] | ~packet_cut_state[lane]) & ~seg_empty[k])
@@ -1028,6 +1046,52 @@ module llx_rxbuf_stage
       for (int lane = 0; lane < LANES; lane++) begin
         ended[lane] <= restart[lane] ? 9'd0 : ended[lane] + 9'(closing[lane]);
         marker_count[lane] <= ended[lane] + 9'(closing[lane]);
+      end
+    end
+  end
+
+  // DESCRIPTOR WRITE ROOM
+  // Each file writes one descriptor a cycle, and with three CRC slots three may be formed, so a
+  // file's write queue could overrun. The entries given and not yet written are therefore counted
+  // per file and held to WRITE_LIMIT, the depth of a queue; a packet that finds no room gets no
+  // entry, as when its descriptor region is full. The file of an entry is known a cycle after it is
+  // given, so the entries of the last beat count against both files until then.
+  if (WRITE_LIMIT == 0) begin : g_write_free
+    assign write_room = (COUNT+1)'(SEGMENTS);
+  end else begin : g_write_limit
+    localparam int UNWRITTEN = $clog2(WRITE_LIMIT + 1);
+    logic [1:0][UNWRITTEN-1:0] unwritten;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        unwritten <= '0;
+        write_room <= (WRITE_LIMIT > SEGMENTS) ? (COUNT+1)'(SEGMENTS) : (COUNT+1)'(WRITE_LIMIT);
+      end else begin
+        logic [COUNT-1:0]                 given;
+        logic [1:0][UNWRITTEN-1:0]        pending;
+        logic [UNWRITTEN:0]               left;
+        logic [(1 << COUNT)-1:0][COUNT:0] room_after;
+        given = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          given = given + lane_entries[lane];
+        end
+        for (int f = 0; f < 2; f++) begin
+          pending[f] = unwritten[f] - UNWRITTEN'(desc_written[f]);
+          for (int k = 0; k < SEGMENTS; k++) begin
+            if (b_on[k] && b_sop[k] && b_tracked[k] && b_entry[k][0] == f[0]) begin
+              pending[f] = pending[f] + UNWRITTEN'(1);
+            end
+          end
+        end
+        // The room after each possible count of this beat's entries is ready before the count.
+        left = (UNWRITTEN+1)'(WRITE_LIMIT) - (UNWRITTEN+1)'((pending[0] > pending[1]) ? pending[0] : pending[1]);
+        for (int e = 0; e < (1 << COUNT); e++) begin
+          logic [UNWRITTEN:0] after;
+          after = left - (UNWRITTEN+1)'(e);
+          room_after[e] = (after > (UNWRITTEN+1)'(SEGMENTS)) ? (COUNT+1)'(SEGMENTS) : (COUNT+1)'(after);
+        end
+        unwritten <= pending;
+        write_room <= room_after[given];
       end
     end
   end
