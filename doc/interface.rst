@@ -388,7 +388,10 @@ A packet is cut, stored only up to the cut and marked bad, at the first of these
 * the receive buffer has no staging register free for the beat that brings it (see below).
 
 A packet that finds its lane's descriptor region full is not stored: it gets no descriptor and no packet number,
-and counts in ``RX_CUT`` only.
+and counts in ``RX_CUT`` only. With two or three CRC slots the same holds for a packet that starts while 16
+descriptors wait to be written to either of the two descriptor files: up to three descriptors are formed a cycle and
+each file writes one. Traffic within the credit at the rated lengths does not reach that; a device that sends short
+packets past its credit can.
 
 A packet whose end symbol is EBP is stored and marked bad. A packet on a lane above 7 is dropped and counted. A packet
 whose end symbol comes before the length that its PktLen gives is stored as received with both CRC good bits clear.
