@@ -905,6 +905,7 @@ module llx_port_tb;
   int desc_bad_icrc = 0;
   int desc_bad_vcrc = 0;
   int desc_cut = 0;
+  int desc_new_word = 0;
   int lone_deadline[LANES];      // latest edge for a flushed packet to arrive
   int flush_latency_max = 0;
 
@@ -1032,6 +1033,7 @@ module llx_port_tb;
     if (!desc[16]) desc_bad_icrc++;
     if (!desc[17]) desc_bad_vcrc++;
     if (desc[18]) desc_cut++;
+    if (desc[3]) desc_new_word++;
     position += 4 * length;
     ana_pos[v] = position;
     while (ana_base[v] + WORD_BYTES <= position && ana_bytes[v].size() >= WORD_BYTES) begin
@@ -3005,6 +3007,61 @@ module llx_port_tb;
     drain(4000);
   endtask
 
+  // Mixed lengths up to 1026 bytes on every lane, receive only, the device sending whenever our credit
+  // allows. Every cycle in which the device has no packet within our credit counts as held back. The
+  // credit loop's start may hold it back in the first START_CYCLES cycles, and nothing may after them.
+  task automatic test_rx_rate_long();
+    localparam int START_CYCLES = 300;
+    int length;
+    int blocked_before;
+    int held_start;
+    int held_after;
+    int new_words_before;
+    int words_before;
+    int words_sent;
+    int log_before;
+    int bytes_stored;
+    int start;
+    length = 24000;
+    if ($value$plusargs("rate_cycles=%d", length)) ;
+    watchdog_edges = edge_num + length + 6000;
+    held_start = 0;
+    held_after = 0;
+    new_words_before = desc_new_word;
+    words_before = 0;
+    for (int v = 0; v < LANES; v++) words_before += ana_base[v] / WORD_BYTES + ana_words[v];
+    log_before = rx_log.size();
+    traffic(8'hFF, 8'h00, short_length, 1026);
+    rx_window = 1'b1;
+    rx_window_blocked = 0;
+    start = edge_num;
+    while (edge_num - start < length) begin
+      blocked_before = rx_window_blocked;
+      @(tick);
+      if (rx_window_blocked != blocked_before) begin
+        if (edge_num - start <= START_CYCLES) held_start++;
+        else held_after++;
+      end
+    end
+    rx_window = 1'b0;
+    drain(4000);
+
+    // Flushes show as packets with new_word set, and the partial words as analyzer words beyond the bytes
+    words_sent = -words_before;
+    for (int v = 0; v < LANES; v++) words_sent += ana_base[v] / WORD_BYTES + ana_words[v];
+    bytes_stored = 0;
+    for (int k = log_before; k < rx_log.size(); k++)
+      if (rx_log[k].stored) bytes_stored += 4 * rx_log[k].length_low;
+    $display("FIGURE rx_held_cycles %0d", held_start + held_after);
+    note($sformatf("long packets: %0d cycles, held back by credit in %0d of the first %0d and %0d after them",
+                   length, held_start, START_CYCLES, held_after));
+    note($sformatf("long packets: %0d packets after a flush, %0d analyzer words for %0d stored bytes (%0d words)",
+                   desc_new_word - new_words_before, words_sent, bytes_stored, bytes_stored / WORD_BYTES));
+    if (held_after > 0)
+      fail($sformatf("the device was held back by credit in %0d cycles after the first %0d", held_after,
+                     START_CYCLES));
+  endtask
+
   // CAPTURE
   function automatic bit [63:0] stamp_of(bit [255:0] upper, bit little);
     bit [63:0] stamp;
@@ -3737,6 +3794,7 @@ module llx_port_tb;
         "region_move_tx": test_region_move_tx();
         "mixed_rate": test_mixed_rate();
         "mixed_receive": test_mixed_receive();
+        "rx_rate_long": test_rx_rate_long();
         "capture": test_capture();
         "receive": test_receive();
         "credit_flush": test_credit_flush();
