@@ -395,19 +395,25 @@ whose end symbol comes before the length that its PktLen gives is stored as rece
 A packet shorter than 26 bytes is stored with both CRC good bits clear and cut clear.
 
 The stored bytes of each lane are packed back to back in 4-byte granules, from the start of the region, wrapping at
-its end. A lane that has received no byte for ``RX_FLUSH_CYCLES`` link cycles flushes its last partial word, and its
-next packet then starts at byte 0 of the next 128-byte word, with ``new_word`` set in its descriptor. No other
-condition flushes a lane. A packet that comes sooner is packed behind the lane's last one, with ``new_word`` clear.
+its end. A lane that has received no byte for ``RX_FLUSH_CYCLES`` link cycles flushes its last partial word as soon
+as the receive buffer has no word waiting for the analyzer port and its staging is not short of registers. While
+either holds, the lane waits, but it flushes at the latest once it has received no byte for four times
+``RX_FLUSH_CYCLES`` link cycles, or 4095 when that is less. Its next packet then starts at byte 0 of the next 128-byte
+word, with ``new_word`` set in its descriptor. No other condition flushes a lane. A packet that comes before the
+flush is packed behind the lane's last one, with ``new_word`` clear.
 
 The receive buffer stages the stored bytes in registers of 64 bytes, a half word each, 24 of them. A beat is taken
 only if as many registers are free as it has lanes with bytes to store; otherwise its packets are cut. The staging
 keeps up with a beat on every link cycle, on any lanes in any order, for packets of 66 bytes and more with one CRC
 slot and of 34 bytes and more with two or three (the receive buffer's unit bench found no cut at 66 or 34 to 400
-bytes and at 66 to 1026 bytes on eight lanes at random). Shorter packets at that rate may find it full. A partial
-word that a lane flushes between its packets takes a whole memory write and a whole analyzer transfer, so traffic in
-which lanes often flush can need more than the link rate. The buffer then writes ahead of the analyzer reads, and the
-stored rows wait in the lane regions, where they lower the advertised credit. The device under test is then slowed
-by credit, and packets sent within it are stored whole. ``RX_FLUSH_CYCLES`` must be at least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away,
+bytes and at 66 to 1026 bytes on eight lanes at random). Shorter packets at that rate may find it full. A flushed
+partial word takes a whole memory write and a whole analyzer transfer, and the analyzer port moves exactly the link
+rate. Because lanes wait with their flushes while the buffer is busy, a device that sends a beat on every link cycle
+within our credit is not held back by it for packets of 66 to 1026 bytes with one CRC slot and of 34 to 1026 bytes
+with two or three, on eight lanes at random. Where flushes still need more than the spare slots (a stalled analyzer,
+or a short ``RX_FLUSH_CYCLES``), the buffer writes ahead of the analyzer reads, and the stored rows wait in the lane
+regions, where they lower the advertised credit. The device under test is then slowed by credit, and packets sent
+within it are stored whole. ``RX_FLUSH_CYCLES`` must be at least 2. At 1 (or 0) a lane flushes after every packet whenever the next one of its lane is a cycle or more away,
 and the staging was not sized for that. Only one lane flushes in a cycle, so a flush may also come some cycles after its idle count is
 reached.
 
@@ -680,8 +686,9 @@ engine, 0 or 1.
      - ``RX_FLUSH_CYCLES``
      - RW
      - ``00000040``
-     - bits 11:0 idle link cycles before a lane flushes its partial word, 2 to 4095; 0 and 1 are taken without
-       ``reg_error`` (see Receive path)
+     - bits 11:0 idle link cycles before a lane flushes its partial word while the receive buffer is not busy, 2
+       to 4095 (four times as many at most while it is busy); 0 and 1 are taken without ``reg_error`` (see Receive
+       path)
    * - ``0x0020 + 4v``
      - ``RX_REGION[v]``
      - RW

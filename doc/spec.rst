@@ -233,6 +233,15 @@ Staging
   therefore issues nothing in the next even cycle, and the memory writes in it. The stored rows then wait in the
   buffer and lower the credit. With this, the model peaks at 15 registers for that traffic and the unit bench
   leaves at least 7 free in all of its cases.
+* Receive flush: a flushed word takes a whole analyzer transfer, and the analyzer port moves exactly the link rate,
+  so the rows that the flushes cost pile up in the lane regions and lower the credit. In the testbench's
+  ``rx_rate_long`` run (66 to 1026-byte packets on eight lanes at random, a beat every cycle, 24,000 cycles, seed
+  1) lanes flushed 1,146 times, the analyzer took 12,161 words for 11,594 words of stored bytes, and the device was
+  held back by credit in 866 cycles at one slot (1,104 flushes and 838 cycles at three). A lane past its flush time
+  therefore waits while the read side has a word to send or the staging pool is low, up to four times the flush
+  time. Most waits end with the lane's next packet, which is packed behind. The same run then has 29 flushes,
+  11,833 words for 11,816 and no cycle held back at one slot (32 flushes and none at three). A quiet port gives the
+  read side nothing to send, so a lone packet there is flushed as before.
 * Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
   shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
   (tests/unit/txbuf/staging_model.py).
@@ -254,8 +263,9 @@ Staging
   of eight quarters a packet gave 90.5%, because a macro that had read its quarter of a packet waited for the
   packet's first quarter, often on a macro still busy with the packet before. The buffer counts the granules present in 9 bits, which
   leaves room for pools of eight quarters.
-* A lone packet on a quiet lane reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 20 link cycles of its last beat,
+* A lone packet on a quiet port reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 20 link cycles of its last beat,
   from the edge that samples that beat to the ``clk_half`` edge that takes its descriptor with ``ana_ready`` at 1.
+  While other lanes keep the read side busy, its flush may wait up to four times ``RX_FLUSH_CYCLES``.
 
 Planned size
 ------------

@@ -138,6 +138,7 @@ module llx_rxbuf
     .seg_empty          (seg_empty),
     .write_slot         (~read_slot),
     .write_next         (even_cycle),
+    .read_busy          (~row_free),
     .write_backlog      (write_backlog),
     .bank_write         (bank_write),
     .bank_address       (bank_address),

@@ -24,6 +24,7 @@ module llx_rxbuf_stage
   input  logic [SEGMENTS-1:0]           seg_empty,      // a packet of a lost beat, stored empty and cut
   input  logic                          write_slot,     // the memory writes at the end of this cycle
   input  logic                          write_next,     // and for certain at the end of the next one
+  input  logic                          read_busy,      // the read side has a word to send
   output logic                          write_backlog,  // fewer than RESERVE registers are free
   output logic [1:0]                    bank_write,
   output logic [1:0][7:0]               bank_address,
@@ -315,14 +316,20 @@ module llx_rxbuf_stage
     end
   end
 
-  // Flush of one lane that ended its packet with a row open, once it has been idle for cfg_flush cycles
+  // Flush of one lane that ended its packet with a row open, once it has been idle for cfg_flush cycles.
+  // While the read side has words to send or the pool runs low, the lane waits up to four times as
+  // long, because a flushed word takes a whole write and a whole analyzer transfer, and with a beat
+  // every cycle those slots are all needed. A packet that comes in the wait is packed behind.
   logic [LANES-1:0] flush_ready;
+  logic [LANES-1:0] flush_late;
   logic             flush;
   logic [2:0]       flush_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      flush_late[lane] = ({2'b00, idle_cycles[lane]} >= {cfg_flush, 2'b00}) | (idle_cycles[lane] == 12'hFFF);
       flush_ready[lane] = (idle_cycles[lane] >= cfg_flush) & ~in_packet[lane] & ~lane_active[lane]
+                        & (~(read_busy | write_backlog) | flush_late[lane])
                         & (write_granule[lane] != 5'd0)
                         & ~((write_granule[lane] <= 5'd16) & skip_pending[lane]);
     end

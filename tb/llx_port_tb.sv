@@ -744,8 +744,10 @@ module llx_port_tb;
       packet.stored = 1'b1;
       packet.number = rx_number++;
       last_end = max2(lane_last_end[packet.lane], lane_queued_end[packet.lane]);
+      // A lane whose read side is busy may wait up to four times the flush time, so new_word is known
+      // only below the flush time and past that bound.
       if (last_end < 0) packet.flush = 2;
-      else if (packet.start_edge - last_end > cfg_flush + 6) packet.flush = 1;
+      else if (packet.start_edge - last_end > min2(4 * cfg_flush, 4095) + 6) packet.flush = 1;
       else if (packet.start_edge - last_end < cfg_flush - 6) packet.flush = 0;
       else packet.flush = 2;
       frame_granules = (packet.sent.size() + 1 + (packet.end_symbol != 0 ? 1 : 0) + 3) / 4;
