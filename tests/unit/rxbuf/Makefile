@@ -7,7 +7,7 @@ SOURCES := $(RTL) $(CURDIR)/tb_llx_rxbuf.sv
 VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	-Wno-BLKSEQ -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module tb_llx_rxbuf
 SLOTS := 1 2 3
-SCENARIOS := $(shell seq 1 25)
+SCENARIOS := $(shell seq 1 26)
 RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
 .PHONY: test lint model mutation mutation-flush mutation-hold $(SLOTS:%=lint-%) $(RUNS)
@@ -71,7 +71,8 @@ mutation-flush:
 	grep -q "^FAIL scenario 10" $(BUILD)/mutation-flush/run.log
 	grep -m 3 "^ERROR" $(BUILD)/mutation-flush/run.log
 
-# A read side that drops a transfer to be issued again while it gives its slot to the writes must fail.
+# A read side that drops a transfer to be issued again while it gives its slot to the writes must fail. Scenario
+# 26 flushes after nearly every packet, because lanes that wait with their flushes seldom fill the write slots.
 mutation-hold:
 	rm -rf $(BUILD)/mutation-hold
 	mkdir -p $(BUILD)/mutation-hold
@@ -82,6 +83,6 @@ mutation-hold:
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=1 -Mdir $(BUILD)/mutation-hold/obj -o tb \
 		$(subst $(ROOT)/rtl,$(BUILD)/mutation-hold/rtl,$(SOURCES)) > $(BUILD)/mutation-hold/build.log 2>&1 \
 		|| (cat $(BUILD)/mutation-hold/build.log; false)
-	! $(BUILD)/mutation-hold/obj/tb +scenario=25 +seed=25 > $(BUILD)/mutation-hold/run.log 2>&1
-	grep -q "^FAIL scenario 25" $(BUILD)/mutation-hold/run.log
+	! $(BUILD)/mutation-hold/obj/tb +scenario=26 +seed=26 > $(BUILD)/mutation-hold/run.log 2>&1
+	grep -q "^FAIL scenario 26" $(BUILD)/mutation-hold/run.log
 	grep -m 3 "^ERROR" $(BUILD)/mutation-hold/run.log

@@ -196,6 +196,12 @@ module tb_llx_rxbuf;
         lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 1026; stall_mode = 2; syncs = 1;
         packet_target = 3000;
       end
+      // The same at the smallest flush time, where lanes flush after nearly every packet and fill the
+      // write slots, so that the read side often gives way with a transfer to issue again
+      26: begin
+        lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 1026; stall_mode = 2; syncs = 1;
+        packet_target = 3000; flush_cycles = 12'd2;
+      end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
         $finish;
