@@ -240,8 +240,10 @@ Staging
   held back by credit in 866 cycles at one slot (1,104 flushes and 838 cycles at three). A lane past its flush time
   therefore waits while the read side has a word to send or the staging pool is low, up to four times the flush
   time. Most waits end with the lane's next packet, which is packed behind. The same run then has 29 flushes,
-  11,833 words for 11,816 and no cycle held back at one slot (32 flushes and none at three). A quiet port gives the
-  read side nothing to send, so a lone packet there is flushed as before.
+  11,833 words for 11,816 and no cycle held back at one slot (32 flushes and none at three). The staging model,
+  with the analyzer always ready, gives 200 flushes in place of 1,556 and a peak of 10 rows a lane in place of 127
+  for the same traffic (four seeds). A quiet port gives the read side nothing to send, so a lone packet there is
+  flushed as before.
 * Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
   shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
   (tests/unit/txbuf/staging_model.py).

@@ -9,7 +9,8 @@ and writes at the end of every other cycle, including an even cycle in which it 
 RESERVE registers are free, the read side issues nothing in the next even cycle. Half-word h of a lane goes to bank
 h ^ (lane & 1). A beat is taken only if as many registers are free as it has lanes, else its packets are cut. A lane
 that holds a partial word between its packets is flushed after FLUSH_CYCLES idle cycles, which ends the word, and its
-next packet starts at the next half-word. Up to one packet a CRC slot ends in a beat. The analyzer takes a word per
+next packet starts at the next half-word. While the read side has a word to send or the pool is low, the flush waits
+up to four times FLUSH_CYCLES. Up to one packet a CRC slot ends in a beat. The analyzer takes a word per
 clk_half edge unless ana_ready is low, and a word may be read once its halves are written.
 """
 
@@ -102,6 +103,7 @@ class Staging:
         self.refused = 0
         self.flushes = 0
         self.packets_cut = 0
+        self.busy = False                # the read side has a word to send, or the pool is low
 
     def open_word(self, lane):
         words = self.words[lane]
@@ -125,10 +127,11 @@ class Staging:
         for lane in range(8):
             self.idle[lane] = 0 if lane in active else self.idle[lane] + 1
 
-        # One lane a cycle, idle past the limit
+        # One lane a cycle, idle past the limit, and past four times it while the buffer is busy
         for lane in range(8):
             word = self.open_word(lane)
-            if word and not self.in_packet[lane] and lane not in active and self.idle[lane] >= FLUSH_CYCLES:
+            due = self.idle[lane] >= (4 * FLUSH_CYCLES if self.busy else FLUSH_CYCLES)
+            if word and not self.in_packet[lane] and lane not in active and due:
                 self.flush(cycle, lane, word)
                 break
         self.peak_use = max(self.peak_use, self.in_use)
@@ -221,6 +224,9 @@ def run(lengths, lanes, order, count, rate, stall, sync, pool, crc_slots, seed):
                 reading = presented is not None
         if not reading:
             staging.memory(cycle)
+        staging.busy = backlog or presented is not None or any(
+            words and words[0].readable_from is not None and words[0].readable_from <= cycle
+            for words in staging.words)
         staging.place(cycle, segments)
         staging.queue_pushes(cycle)
 
