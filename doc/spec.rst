@@ -237,9 +237,9 @@ Staging
   so the rows that the flushes cost pile up in the lane regions and lower the credit. In the testbench's
   ``rx_rate_long`` run (66 to 1026-byte packets on eight lanes at random, a beat every cycle, 24,000 cycles, seed
   1) lanes flushed 1,146 times, the analyzer took 12,161 words for 11,594 words of stored bytes, and the device was
-  held back by credit in 866 cycles at one slot (1,104 flushes and 838 cycles at three). A lane past its flush time
-  therefore waits while the read side has a word to send or the staging pool is low, up to four times the flush
-  time. Most waits end with the lane's next packet, which is packed behind. The same run then has 29 flushes,
+  held back by credit in 866 cycles at one slot (1,104 flushes and 838 cycles at three, from 34 bytes). A lane past
+  its flush time therefore waits while the read side has a word to send or the staging pool is low, up to four
+  times the flush time. Most waits end with the lane's next packet, which is packed behind. The same run then has 29 flushes,
   11,833 words for 11,816 and no cycle held back at one slot (32 flushes and none at three). The staging model,
   with the analyzer always ready, gives 200 flushes in place of 1,556 and a peak of 10 rows a lane in place of 127
   for the same traffic (four seeds). A quiet port gives the read side nothing to send, so a lone packet there is
