@@ -269,3 +269,23 @@ routed.
      - 0
      - 80,063
      - full_pass_8.rst
+   * - full pass 9 trial, without the receive mends (not main's layout)
+     - 35d5527
+     - GDS
+     - -80.9
+     - -32.63
+     - +2.7
+     - 22,452, none short of tracks
+     - 0
+     - 80,138
+     - full_pass_9.rst
+   * - full pass 9 (held syncs, descriptor write limit, flush wait, select slew repair)
+     - 60c794b
+     - GDS
+     - -37.5
+     - -10.96
+     - +6.0
+     - 26,802, none short of tracks
+     - 0
+     - 80,047
+     - full_pass_9.rst
