@@ -7,51 +7,53 @@ each way at the 1.35 GHz link clock and the packet generator and analyzer with 1
 holds a 32 KB packet buffer each way, two script engines and a trigger and capture unit. It is built flat on ASAP7
 in an L-shaped outline with 32 SRAM macros and three ratio clocks made on the block.
 
-![Floorplan of main's layout, full pass 8's: the final layout's cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
+![Floorplan of main's layout, full pass 9's: the final layout's cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
 
-Main's layout is full pass 8's (`runs/full_pass_8.rst`, the test command on a clean checkout of main, whose last
-flow or bench input changed at a6177d9). Its RTL mends the faults found at the ports: receive credit under flushes,
-a credit of 2048 blocks, the transmit send queue count, regions past row 255 and regions written after traffic,
-packets that start in a dropped beat, the handshake outputs at a reset's assertion, the receive staging and
-transmit walk rates, and receive of mixed lengths at a beat every cycle. Main is **not signed off**: setup at SS
-misses by 43.1 ps, three routed clock limits, the shift mode's `scan_clk` skew, the `pcs_*` input budget and five
-slew limits miss at SS, the grown design misses the cell count and the floorplan's utilization targets, three rates
-miss, and no whole sign-off has run on this layout. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout, and **release 1.0** is 63e71da
-(tag `v1.0`); neither is signed off (`runs/release_1_1.rst`). What is open is listed in [Status](#status) and in
-`signoff/pending`.
+Main's layout is full pass 9's (`runs/full_pass_9.rst`, the test command's parts on a clean checkout of 60c794b;
+later commits change no flow or bench input). Its RTL mends the faults found at the ports: receive credit under
+flushes, a credit of 2048 blocks, the transmit send queue count, regions past row 255 and regions written after
+traffic, packets that start in a dropped beat, the handshake outputs at a reset's assertion, the receive staging and
+transmit walk rates, receive of mixed lengths at a beat every cycle, the transmit walk under divider syncs held for
+several edges, descriptors of no packet at three slots from a device past its credit, and the receive rate of long
+packets. Main is **not signed off**: setup at SS misses by 37.5 ps, the routed `clk_link` insertion and skew and the
+shift mode's `scan_clk` skew miss at SS, the `pcs_*` input budget misses by 7.3 ps, placement misses its 5% of the
+period, the grown design misses the cell count and the floorplan's utilization targets, two transmit rates miss, and
+no whole sign-off has run on this layout. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout,
+and **release 1.0** is 63e71da (tag `v1.0`); neither is signed off (`runs/release_1_1.rst`). What is open is listed in
+[Status](#status) and in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from full pass 8 on main's layout unless the row names another run, and from the sign-off's slack,
-electrical and crossings checks alone on that layout (`signoff run --only slack,electrical,crossings`, 98 minutes
-at two jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
+The figures come from full pass 9 on main's layout unless the row names another run, and from the sign-off's slack,
+electrical, crossings and IR checks alone on that layout (`signoff run --only slack,electrical,crossings,ir`, at two
+jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| `clk_link` 740.7 ps, setup slack >= 0 at SS | -43.1 ps by the flow after the ECO stage (TNS -17.0 ns, 1,055 endpoints), -94.1 ps routed before it; -38.7 ps at 811 of 113,980 endpoints, -9.22 ns in all, by the sign-off's slack check (`u_txbuf/u_queues/cursor_row[3]` to `cursor_row[17]`) | full pass 8; sign-off's slack check | open |
-| hold slack >= 0 at FF | +2.5 ps by the flow; +2.4 ps by the sign-off's slack check, whose hold items pass in both modes at SS, TT and FF | full pass 8; sign-off's slack check | met |
-| placed timing within about 5% of the period (WNS about -37 ps) | -34.0 ps on `clk_link`, TNS -0.55 ns | full pass 8, `place` | met |
-| port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS from `make handoff`: `pcs_*` inputs -34.5 ps by the flow's timer (-35.9 ps flat in the open timer, -34.9 ps through the timing view), `pcs_*` outputs +14.0 ps, every other group +97 ps or more; hold at FF +9.9 ps worst (`gen_*` inputs); full pass 7's layout met every budget (`pcs_*` inputs +3.1 ps) | full pass 8, `make handoff` | missed (`pcs_*` inputs) |
-| transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1`; full pass 8, `bench` | met |
-| about 80,000 cells (the specification's limit: 160,000) | 225,535 synthesized at one CRC slot, above both; the specification's Planned size derives about 205,500 from what the function needed at release 1.1 | full pass 8, `synth`; `doc/spec.rst`, Planned size | missed |
-| utilization over the L 62% at the start | 67.8% at the floorplan; placed density 76.0%, 71.7% and 72.5% in the left arm, elbow and bottom arm against 70% | full pass 8, `check-floorplan` | missed |
-| `clk_link` insertion <= 380 ps, skew <= 60 ps | routed: 387.0 ps and 62.0 ps at SS, 244.6 ps and 41.4 ps at FF | full pass 8, `make check-clocks-routed` | missed (SS) |
-| divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 333.2 / 29.7 ps, quarter 347.2 / 36.9 ps at SS | full pass 8, `make check-clocks-routed` | met |
-| `clk_reg` skew <= 60 ps | routed: 7.6 ps at SS, 3.7 ps at FF | full pass 8, `make check-clocks-routed` | met |
-| `scan_clk` skew <= 60 ps in shift mode | routed: 83.5 ps at SS, 49.1 ps at FF | full pass 8, `make check-clocks-routed` | missed (SS) |
-| skew on every crossing among link, half and quarter <= 60 ps | routed: link to half 61.6 ps at SS; half to link 49.0 ps, quarter to link 44.4 ps, link to quarter 42.2 ps | full pass 8, `make check-clocks-routed` | missed (SS, link to half) |
-| clock domain crossings | 9 of 9 items pass in the sign-off's crossings check, the link reset synchronizer mended after it failed on full pass 7's layout | full pass 8, sign-off's crossings check | met |
-| slew, capacitance and fanout limits | 11 of 13 items in the sign-off's electrical check: 5 pins over the 0.32 ns slew limit at SS in both modes, worst 0.393 ns, all on the register clock select's static `scan_mode` net, whose nine copies an INVx1 drives; full pass 7's layout passed 13 of 13 | full pass 8, sign-off's electrical check | missed |
-| SLVT at most 32% of cells | 22.7% of the final netlist's cells | full pass 8 | met |
-| router DRC violations 0 | 0 after detailed routing alone, and 0 after the ECO stage | full pass 8 | met |
-| static IR drop <= 3% per rail | not run on this layout; the sign-off's `ir` check passed on release 1.0 and read 2.45% on VDD and 1.79% on VSS in the first start of release 1.1 | release 1.0 and 1.1 runs | open on this layout |
+| `clk_link` 740.7 ps, setup slack >= 0 at SS | -37.5 ps by the flow after the ECO stage (TNS -11.0 ns, worst at `u_txbuf/u_send/run[119]`), -65.2 ps routed before it; -31.2 ps at 604 of 113,982 endpoints, -5.41 ns in all, by the sign-off's slack check (`u_txbuf/u_queues/cursor_row[48]` to `u_txbuf/u_send/run[119]`) | full pass 9; sign-off's slack check | open |
+| hold slack >= 0 at FF | +6.0 ps by the flow; +5.5 ps by the sign-off's slack check, whose hold items pass in both modes at SS, TT and FF | full pass 9; sign-off's slack check | met |
+| placed timing within about 5% of the period (WNS about -37 ps) | -77.7 ps on `clk_link`, TNS -7.16 ns, at two pins of a transmit buffer memory from its read walk (`make place-endpoints`); -43.7 ps at the clock tree stage; full pass 8 placed at -34.0 ps | full pass 9, `place` | missed |
+| port budgets: PCS 330 ps, generator and analyzer 740 ps, capture readout 1,600 ps, register port 4 ns, divider sync 300 ps | boundary slack by group at SS from `make handoff`: `pcs_*` inputs -7.3 ps by the flow's timer (-7.9 ps flat in the open timer, -7.1 ps through the timing view), `pcs_*` outputs +3.2 ps, every other group +63.6 ps or more; hold at FF +18.2 ps worst (`gen_*` inputs); full pass 8's layout had -34.5 ps at the `pcs_*` inputs | full pass 9, `make handoff` | missed (`pcs_*` inputs) |
+| transmit latency, buffer read to PCS port, at most 12 link cycles | 12 cycles exactly (`TX_BUFFER_LATENCY`), checked on every granule by the transmit path's bench; the top-level bench checks every beat 14 cycles after its request | `make -C tests/unit/tx test-1`; full pass 9, `bench` | met |
+| about 80,000 cells (the specification's limit: 160,000) | 224,607 synthesized at one CRC slot, above both; the specification's Planned size derives about 205,500 from what the function needed at release 1.1 | full pass 9, `synth`; `doc/spec.rst`, Planned size | missed |
+| utilization over the L 62% at the start | 67.8% at the floorplan; placed density 75.9%, 71.9% and 72.5% in the left arm, elbow and bottom arm against 70% | full pass 9, `check-floorplan` | missed |
+| `clk_link` insertion <= 380 ps, skew <= 60 ps | routed: 397.8 ps and 67.8 ps at SS, 247.4 ps and 38.7 ps at FF | full pass 9, `make check-clocks-routed` | missed (SS) |
+| divided clocks insertion <= 450 ps, skew <= 60 ps | routed: half 335.0 / 21.0 ps, quarter 339.6 / 30.6 ps at SS | full pass 9, `make check-clocks-routed` | met |
+| `clk_reg` skew <= 60 ps | routed: 4.4 ps at SS, 4.2 ps at FF | full pass 9, `make check-clocks-routed` | met |
+| `scan_clk` skew <= 60 ps in shift mode | routed: 88.8 ps at SS, 51.7 ps at FF | full pass 9, `make check-clocks-routed` | missed (SS) |
+| skew on every crossing among link, half and quarter <= 60 ps | routed at SS: link to half 41.3 ps, link to quarter 47.0 ps, half to link 56.2 ps, quarter to link 49.4 ps | full pass 9, `make check-clocks-routed` | met |
+| clock domain crossings | 9 of 9 items pass in the sign-off's crossings check | full pass 9, sign-off's crossings check | met |
+| slew, capacitance and fanout limits | every item of the sign-off's electrical check passes in both modes (13 of 14 items, the last failing only on the pending row of full pass 8's slew misses, which is now removed); full pass 8's layout had 5 pins over the 0.32 ns slew limit on the register clock select's static `scan_mode` net | full pass 9, sign-off's electrical check | met |
+| SLVT at most 32% of cells | 18.3% of the final netlist's cells | full pass 9 | met |
+| router DRC violations 0 | 0 after detailed routing alone, and 0 after the ECO stage | full pass 9 | met |
+| static IR drop <= 3% per rail | 2.61% on VDD and 2.10% on VSS by the sign-off's `ir` check (2 of 2 items) | full pass 9, sign-off's `ir` check | met |
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | `scripts/mtbf.py` | met |
-| 16 scan chains shift | 16 chains, 54,088 registers, in 7,702 cycles | full pass 8, `scan-shift` | met |
-| four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 8, `reset-check` | met |
-| sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets stored whole (`mixed_receive`), with the device waiting for credit in 405 cycles of the receive buffer bench's case 24; transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); transmit of 34-byte packets at three slots 56.4% | full pass 8, `bench`; the testbench's listed miss; the unit benches' listed misses | workload met; three rates missed |
-| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `mixed_receive` among them), coverage 5 of 5, mutants 2 of 2 items | full pass 8, the test command (no mutant survived) | met |
+| 16 scan chains shift | 16 chains, 54,089 registers, in 7,702 cycles | full pass 9, `scan-shift` | met |
+| four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 9, `reset-check` | met |
+| sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); transmit of 34-byte packets at three slots 56.4% | full pass 9, `bench`; the testbench's listed miss; the unit benches' listed misses | receive met; two transmit rates missed |
+| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit` and `rx_rate_long` among them), coverage 5 of 5, mutants 2 of 2 items | full pass 9, the test command (no mutant survived) | met |
 | whole sign-off run | not run on this layout; on full pass 7's it was stopped by the out-of-memory killer after 85 minutes with 15 checks passing, crossings failing and slack open (`runs/signoff_full_pass_7.rst`) | `runs/signoff_full_pass_7.rst` | open |
-| netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 8 | met in two steps; the tool's own whole proof open |
+| netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 9 | met in two steps; the tool's own whole proof open |
 
 ## Status
 
@@ -60,48 +62,48 @@ the mutant check in CI. The faults found at the ports are mended, each with a te
 mend: receive credit under flushes (`credit_flush`), a credit of 2048 blocks (`credit_2048`), the send queue count
 (`send_queue`), regions past row 255 (`region_wrap`), regions written after traffic (`region_move_rx`,
 `region_move_tx`), packets that start in a dropped beat (`overflow`), the handshake outputs at a reset's assertion
-(`reset_outputs` and the four-state reset check), and receive of mixed lengths at a beat every cycle
-(`mixed_receive`, with the receive buffer bench's cases 24 and 25). The link reset synchronizer's port copy, which the
-sign-off's crossings check failed on full pass 7's layout, follows the second stage, and the crossings check passes.
-The flow reaches GDS in CI with no router violation and sixteen scan chains that shift in the final netlist. The
-final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the sign-off's own equiv check. The
-lock is copied unchanged and included. The credit protocol is model-checked (`make model`).
+(`reset_outputs` and the four-state reset check), receive of mixed lengths at a beat every cycle (`mixed_receive`,
+with the receive buffer bench's cases 24 and 25), the transmit walk under divider syncs held for several edges
+(`sync_held`, with the transmit buffer bench's `SYNC_HELD_3` and `SYNC_HELD_12`), descriptors of no packet at three
+slots from a device past its credit (`past_credit`, with the receive buffer bench's case 26), and the receive rate of
+long packets, where a lane now waits with its flush while the buffer is busy (`rx_rate_long`, with case 27). The
+link reset synchronizer's port copy follows the second stage, and the crossings check passes. Every crossing among
+the three ratio clocks is within its 60 ps on the routed layout. The slew repair sees the clock multiplexers' select
+nets, and every electrical item of the sign-off passes on this layout. The flow reaches GDS in CI with no router violation and sixteen scan chains that shift in the final
+netlist. The final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the sign-off's own
+equiv check. The lock is copied unchanged and included. The credit protocol is model-checked (`make model`).
 
 **Open**, each listed in `signoff/pending` with its figure:
 
-- setup at SS: -43.1 ps by the flow on main's layout, 5.8% of the period. Routing took placement's -34.0 ps to -94.1
-  ps, with far more global route overflow than full pass 7 in both arms, at the transmit buffer's macro pins in the
-  left arm and around the receive buffer's new write multiplexers in the bottom arm; the ECO stage recovered half.
-  Full pass 7 read -23.8 ps and release 1.1 -21.1 ps. Flow settings (`runs/full_pass_4.rst`), an RTL restructure of
-  the plan (`runs/timing_pass_3.rst`) and the routing fixes (`runs/full_pass_6.rst`) each left it near -21 ps.
-  Useful skew in the ECO stage (`runs/useful_skew.rst`) took release 1.1's layout to -11.4 ps by the flow, but its
-  moves took 81 minutes, which the test command cannot afford. Its patches stay outside the build and CI:
-  `runs/useful_skew_2.patch` and `runs/useful_skew.patch` apply to `flow/eco.tcl` at 79979e1, and
-  `runs/timing_pass_4.patch` (RTL steps of the fourth setup pass) applies with `git am` at 6794a41;
-- routed clocks at SS: `clk_link` insertion 387.0 ps and skew 62.0 ps, the link to half crossing 61.6 ps, and the
-  shift mode's `scan_clk` skew 83.5 ps, all against their limits of 380 and 60 ps; full pass 7 met the first three.
-  `make handoff` writes the views on this layout and then fails on this clock report;
-- the cell count: 225,535 synthesized against about 80,000 and the specification's limit of 160,000;
+- setup at SS: -37.5 ps by the flow on main's layout, 5.1% of the period, with the worst end in the transmit buffer's
+  read walk; full pass 8 read -43.1 ps, full pass 7 -23.8 ps and release 1.1 -21.1 ps. Flow settings
+  (`runs/full_pass_4.rst`), an RTL restructure of the plan (`runs/timing_pass_3.rst`) and the routing fixes
+  (`runs/full_pass_6.rst`) each left it near -21 ps. Useful skew in the ECO stage (`runs/useful_skew.rst`) took
+  release 1.1's layout to -11.4 ps by the flow, but its moves took 81 minutes, which the test command cannot afford.
+  Its patches stay outside the build and CI: `runs/useful_skew_2.patch` and `runs/useful_skew.patch` apply to
+  `flow/eco.tcl` at 79979e1, and `runs/timing_pass_4.patch` (RTL steps of the fourth setup pass) applies with `git am`
+  at 6794a41. A bound on the tree builder's skew left the tree as it was (`runs/full_pass_9.rst`);
+- placement: -77.7 ps against about -37 ps, at the transmit buffer's memory pins from its read walk, which close to
+  -43.7 ps once the tree gives the memories their clock lead; full pass 8 placed at -34.0 ps;
+- routed clocks at SS: `clk_link` insertion 397.8 ps and skew 67.8 ps against 380 and 60 ps, and the shift mode's
+  `scan_clk` skew 88.8 ps against 60 ps; full pass 7 met the first two. `make handoff` writes the views on this
+  layout and then fails on this clock report;
+- the cell count: 224,607 synthesized against about 80,000 and the specification's limit of 160,000;
 - utilization: 67.8% at the start against 62%, and placed densities above 70% in all three parts of the L; the
   outline stays as it was sized for 197,286 cells;
 - rates: transmit of mixed 66 to 306-byte packets at one slot reads 99.91% (`mixed_rate`, run by name, and the
   transmit buffer bench's `make misses`). Eight quarters a macro in the transmit buffer's pools reach 100%, but with
   them the first global route of full pass 8 left 882 gcell edges short of tracks in the left arm, so the pools hold
   six. The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes
-  started apart. Receive of mixed 66 to 1026-byte packets is stored whole but below full rate, because a flushed
-  partial word takes a whole analyzer transfer and the device then waits for credit (the receive buffer bench's
-  case 24). Transmit of short packets at two and three slots leaves one packet a beat (56.4% at 34 bytes), because
-  the scheduler, the descriptor queues, the send queue and the plan's packet list hand over one packet a link
-  cycle; `runs/short_rate.patch` (with `runs/short_rate.rst`, `git am` at 9901576, outside the build and CI) gives
-  the buffer a third send window and the plan three packets a beat, which fill bursts of 34-byte packets but leave
-  the steady rate as it is (the transmit path bench's `make misses`);
+  started apart. Transmit of short packets at two and three slots leaves one packet a beat (56.4% at 34 bytes),
+  because the scheduler, the descriptor queues, the send queue and the plan's packet list hand over one packet a
+  link cycle; `runs/short_rate.patch` (with `runs/short_rate.rst`, `git am` at 9901576, outside the build and CI)
+  gives the buffer a third send window and the plan three packets a beat, which fill bursts of 34-byte packets but
+  leave the steady rate as it is (the transmit path bench's `make misses`);
 - the whole sign-off: not run on main's layout; the run on full pass 7's layout was stopped by the out-of-memory
   killer while a flow ran beside it (`runs/signoff_full_pass_7.rst`), so it needs the machine to itself;
-- the `pcs_*` input budget: -34.5 ps of boundary slack at SS on this layout (`make handoff`), against +3.1 ps on full
-  pass 7's;
-- slew: 5 pins over 0.32 ns at SS (worst 0.393 ns), all on the register clock select's static `scan_mode` net,
-  which the clock tree stage copied nine times; the sign-off's electrical check fails on them;
-- the static IR drop was not run on this layout;
+- the `pcs_*` input budget: -7.3 ps of boundary slack at SS on this layout (`make handoff`), against -34.5 ps on full
+  pass 8's and +3.1 ps on full pass 7's;
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
   so `make equiv` is outside CI; cut back into units (`make equiv-routed`, outside CI, last run on full pass 6's
   netlist) it proved seven of the eleven units.
@@ -111,13 +113,22 @@ lock is copied unchanged and included. The credit protocol is model-checked (`ma
 - the receive split keeps at most 32 packets of dropped beats waiting for their descriptors; a packet beyond them is
   lost without one. Under sustained overload the receive path bench's `overflow`, `split` and `tiny` streams pass
   that limit and stay listed misses (`make -C tests/unit/rx misses`), and the empty descriptors of lost packets take
-  end slots that packets with data would otherwise use;
+  end slots that packets with data would otherwise use. At the ports such a loss looks the same as a packet refused
+  an entry at the descriptor write limit, so `past_credit` checks `RX_CUT` only as a range, and its check of packet
+  numbers without gaps and of that range were not seen to fail on a bad input;
 - a write of a lane's region while the lane still holds packets loses them, and a packet that arrives within about
   two link cycles of the write is corrupted; the interface requires the lane to be empty. A write of
   `TX_DESC_REGION` also restarts the lane's transmit data region;
 - the receive buffer gives an even cycle to the writes while fewer than 10 staging registers are free. That
-  threshold was set on few seeds (4 cost the bench's case 23 its full rate, 12 made it wait), and a transfer that
-  waits to be issued again does so only once or twice in case 25, whose mutant is still caught;
+  threshold was set on few seeds (4 cost the bench's case 23 its full rate, 12 made it wait). With the flush wait,
+  case 25 gives way with a transfer to issue again only once, so the hold mutant is caught in case 27 (case 25 at the
+  smallest flush time) instead;
+- a lane's flush may now wait up to four times `RX_FLUSH_CYCLES` while other lanes keep the buffer busy, so the
+  testbench checks `new_word` only where a gap is shorter than the flush time or longer than four times it; between
+  the two, only the stored bytes' comparison would catch a wrong flag. The delay of a lone packet under load was not
+  measured; the bound of `RX_FLUSH_CYCLES` plus 20 cycles holds on a quiet port (`receive`);
+- the descriptor write queues of two and three slots went from 8 to 16 a file; the unit bench's 34-byte runs reach 9
+  in flight. The staging model does not model the write limit;
 - the scheduler holds its pick while a script engine moves to its next entry, so changes of both engines on
   consecutive packets of one lane land. The price is a pause of 5 to 7 link cycles in transmit after each entry that
   ends (`script_rate` measures 8.00 link cycles per packet with a change on every packet, against the interface's
@@ -127,13 +138,13 @@ lock is copied unchanged and included. The credit protocol is model-checked (`ma
 - the transmit walk's `run[k].open` mutant cannot be caught, because the walk's open packets are always its first
   ones (`make walk-proof` in `tests/unit/txbuf`);
 - full pass 6 had 18,294 hold buffers, 7,147 of them on the scan chains' shift paths, which are stitched by place
-  before the tree (`runs/hold_buffers.rst`); they were not counted in full passes 7 and 8;
+  before the tree (`runs/hold_buffers.rst`); they were not counted in full passes 7 to 9;
 - useful skew (not in main) judges each move with a flat 5 ps allowance for the wire that the moved pin does not yet
   have, and the routing of the moves took 12.6 ps of the gain back in its second trial.
 
 **RTL freeze.** The RTL was frozen at commit 043cd7a, the transmit buffer's setup pass. A later RTL change names, in
 its commit message, the report, testbench case or failing test that calls for it; the function mends of full passes 7
-and 8 name theirs. The outline is the one sized at f4641ff (`flow/settings.tcl`): the die's bounding box is 424.9 um wide
+to 9 name theirs. The outline is the one sized at f4641ff (`flow/settings.tcl`): the die's bounding box is 424.9 um wide
 and 375.6 um high, with the notch cut from its upper right corner above y = 188.1 um and right of x = 138.4 um
 (286.5 by 187.5 um), 105,873 um2 of L, sized for 62% starting utilization at the cell count of that time.
 
@@ -147,14 +158,9 @@ It runs the reference model's tests, the own checks' bad-input cases, the four-s
 command's lock, design, bench, mutant and coverage checks (`make bench`), the flow at full size through detailed
 routing to GDS, the equivalence proofs (`make equiv-units`, `make equiv-final`), the scan shift of the final
 netlist, the gate on negative slack that `signoff/pending` does not list at its figure,
-the sign-off command's early check on the placed layout and the floorplan targets. Full pass 8 ran it on one clean
-checkout with an empty home folder in five starts (`runs/full_pass_8.rst`). The first two had the transmit
-buffer's eight-quarter pools, and the floorplan check and then the global route stopped them. On the RTL as it is,
-the floorplan check stopped the third after placement until its rows took the new figures, the fourth ran through
-the ECO stage in 46 minutes to the slack gate, whose row then took the run's figure, and the fifth, on a6177d9 and
-reusing every stage, passed every part in 14 minutes. A
-clean checkout of 69e0979, with the same flow and bench inputs as main, then passed every part in one start in 59
-minutes with the same final slack (-43.07 ps). Other targets:
+the sign-off command's early check on the placed layout and the floorplan targets. Full pass 9 ran its parts on a
+clean checkout of 60c794b with an empty home folder in 53 minutes and passed every one (`runs/full_pass_9.rst`); a
+first start on 513dbd1 had stopped at the floorplan check until the pending row took the run's region densities. Other targets:
 
 | target | what it does |
 |---|---|
