@@ -8,8 +8,9 @@ from release 1.1 (full pass 6's layout). The release was run twice from clean ch
 and the same flow figures: a first start on ad4d19e, whose routed database the hand-off read and whose ``ir`` check
 gave the drop below before its machine was replaced, and the release run of 79979e1, whose sign-off was stopped
 before its constraint audit ended (``runs/release_1_1.rst``). The clock trees and crossings are those of main's
-layout (full pass 7, ``runs/full_pass_7.rst``), on which ``make handoff`` met every port budget (``pcs_*`` inputs
-+3.1 ps at SS, the least) and whose static drop was not computed.
+layout (full pass 9, ``runs/full_pass_9.rst``), on which ``make handoff`` met every port budget but that of the
+``pcs_*`` inputs, which miss it by 7.3 ps at SS, and whose static drop by the sign-off's ``ir`` check is 2.61% on
+``VDD`` and 2.10% on ``VSS``.
 
 Clocks and the divider sync
 ---------------------------
