@@ -21,7 +21,9 @@ It ran in 53 minutes (17:52 to 18:45) and passed every part: bench 17 of 17 item
 the equivalence proofs (12 units and the top's wiring, and the sign-off's ``equiv``), 16 scan chains of 54,089
 registers shifted in 7,702 cycles, the slack gate, the early check and the floorplan targets. A first start on
 513dbd1 stopped at the floorplan check, whose elbow density of 71.9% lay above the 71.7% that the pending row listed;
-the row took the run's figures (60c794b) and the second start ran through.
+the row took the run's figures (60c794b) and the second start ran through. A clean checkout of ccd8e0b, whose
+later commits change only documents and pending rows, then passed ``.ci/run`` in one start in 50 minutes with an
+empty home folder, with the same final slack (-37.49 ps).
 
 A trial of the flow on 35d5527 (the walk's mend and the repair change, without the two receive mends) ran
 beside it as a probe and is not main's layout: placed -72.9 ps, clock tree -55.1 ps, final -80.9 ps (TNS -32.6 ns),

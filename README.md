@@ -160,7 +160,9 @@ routing to GDS, the equivalence proofs (`make equiv-units`, `make equiv-final`),
 netlist, the gate on negative slack that `signoff/pending` does not list at its figure,
 the sign-off command's early check on the placed layout and the floorplan targets. Full pass 9 ran its parts on a
 clean checkout of 60c794b with an empty home folder in 53 minutes and passed every one (`runs/full_pass_9.rst`); a
-first start on 513dbd1 had stopped at the floorplan check until the pending row took the run's region densities. Other targets:
+first start on 513dbd1 had stopped at the floorplan check until the pending row took the run's region densities. A
+clean checkout of ccd8e0b, with the same flow and bench inputs, then passed `.ci/run` in one start in 50 minutes with
+the same final slack (-37.49 ps). Other targets:
 
 | target | what it does |
 |---|---|
