@@ -51,14 +51,24 @@ CASE_rate34 := $(SHORT_RATE) +min_length=34 +max_length=34 +min_rate=100
 CASE_rate26 := $(SHORT_RATE) +min_length=26 +max_length=26 +min_rate=100
 CASE_rate26_two_ends := $(SHORT_RATE) +min_length=26 +max_length=26 +min_rate=87
 
+# The same packets in the eight beats after a gap of 100 cycles without requests, in which the
+# packet list fills to its 16 entries. The hand-over then stays ahead of the beats, so these cases
+# hold the planner, the take and the stream windows to full rate apart from the hand-over rate.
+BURST := +lanes=8 +packets=4000 +gap_at=2000 +gap_length=100 +measure_gap=1 +measure_beats=8 +stream_delay=4
+CASE_burst34 := $(BURST) +min_length=34 +max_length=34 +min_rate=100
+CASE_burst26 := $(BURST) +min_length=26 +max_length=26 +min_rate=100
+CASE_burst26_two_ends := $(BURST) +min_length=26 +max_length=26 +min_rate=87
+
 CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero credit_2048 refresh reset reset_inject inject inject_random \
 	pack1 pack2 pack8 short refresh_second script_rate
 CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate
 CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate
-# Listed misses: at two and three slots the stream from the transmit buffer carries two packets a take,
-# so short packets leave one a beat, short of full rate. They run with make misses.
-MISSES_2 := rate34 rate26_two_ends
-MISSES_3 := rate34 rate26
+# Listed misses: at two and three slots short packets leave one a beat, short of full rate. The
+# planner lets the stored part of one packet end in a beat, and the scheduler hands over one packet
+# a link cycle, so either limit alone holds the rate cases to one packet a beat. The burst cases
+# meet the planner's limit alone. They run with make misses.
+MISSES_2 := rate34 rate26_two_ends burst34 burst26_two_ends
+MISSES_3 := rate34 rate26 burst34 burst26
 
 # Full rate at 66 bytes with a request on every cycle on 1, 2 and 8 lanes, and the shorter packets
 # that a beat of one CRC slot cannot hold at full rate (figures only).

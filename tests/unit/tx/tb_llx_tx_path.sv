@@ -86,6 +86,7 @@ module tb_llx_tx_path;
   int    reset_at = 0;           // a link reset of five cycles in mid-traffic
   int    gap_at = 0;             // no request from this edge for gap_length cycles
   int    gap_length = 0;
+  int    measure_gap = 0;        // 1 measures from the first beat requested after the gap instead
   string rises = "";             // FCCL steps of 16 blocks, LANE@EDGE, comma separated
   int    expect_first = -1;      // flow control packets that lead the first beat after the gap
   int    expect_second = -1;
@@ -103,6 +104,7 @@ module tb_llx_tx_path;
   longint rate_total;
   longint rate_busy;
   int measured_beats;
+  int window_start;              // requests seen before the first beat measured
   int window_packets;
   int last_handover;
   int pause_min;
@@ -443,7 +445,7 @@ module tb_llx_tx_path;
       logic [3:0] ctrl;
       granule = pcs_tx_data[32*g +: 32];
       ctrl = pcs_tx_ctrl[4*g +: 4];
-      if (measured_beats < measure_beats && requested_beats >= measure_start) begin
+      if (measured_beats < measure_beats && requested_beats >= window_start) begin
         rate_total++;
         if (!(ctrl == 4'hF && granule == {4{SYM_IDLE}})) rate_busy++;
       end
@@ -471,7 +473,7 @@ module tb_llx_tx_path;
         1: begin
           rx_granule++;
           if (ctrl == 4'h8 && (granule[31:24] == SYM_EGP || granule[31:24] == SYM_EBP)) begin
-            if (measured_beats < measure_beats && requested_beats >= measure_start) window_packets++;
+            if (measured_beats < measure_beats && requested_beats >= window_start) window_packets++;
             for (int k = 0; k < 3; k++) rx_bytes.push_back(granule[8*k +: 8]);
             receive_data_end(granule[31:24] == SYM_EBP);
             rx_state = 0;
@@ -577,7 +579,7 @@ module tb_llx_tx_path;
           beat_request_edge = request_edges.pop_front();
         end
         receive_beat();
-        if (requested_beats >= measure_start && measured_beats < measure_beats) measured_beats++;
+        if (requested_beats >= window_start && measured_beats < measure_beats) measured_beats++;
       end
 
       // capture tap: one cycle ahead of the port
@@ -601,7 +603,7 @@ module tb_llx_tx_path;
         int lane;
         int id;
         Packet packet;
-        if (last_handover > 0 && measured_beats < measure_beats && requested_beats >= measure_start) begin
+        if (last_handover > 0 && measured_beats < measure_beats && requested_beats >= window_start) begin
           if (pause_min < 0 || edge_count - last_handover - 1 < pause_min) pause_min = edge_count - last_handover - 1;
           if (edge_count - last_handover - 1 > pause_max) pause_max = edge_count - last_handover - 1;
         end
@@ -781,6 +783,7 @@ module tb_llx_tx_path;
 
       // requests for the next cycle
       in_gap = edge_count >= gap_at && edge_count < gap_at + gap_length;
+      if (measure_gap != 0 && in_gap) window_start = requested_beats + 1;
       case (request_mode)
         1: pcs_tx_req <= (edge_count % 5) < 3 && !requests_stopped && !in_gap;
         2: pcs_tx_req <= $urandom_range(1) == 1 && !requests_stopped && !in_gap;
@@ -962,6 +965,7 @@ module tb_llx_tx_path;
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("gap_at=%d", gap_at));
     void'($value$plusargs("gap_length=%d", gap_length));
+    void'($value$plusargs("measure_gap=%d", measure_gap));
     void'($value$plusargs("rises=%s", rises));
     void'($value$plusargs("arm_delay=%d", arm_delay));
     void'($value$plusargs("max_cycles_per_packet=%d", max_cycles_per_packet));
@@ -1019,6 +1023,7 @@ module tb_llx_tx_path;
     rate_total = 0;
     rate_busy = 0;
     measured_beats = 0;
+    window_start = measure_start;
     generated = 0;
     cut_count = 0;
     lost = 0;
