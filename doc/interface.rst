@@ -468,9 +468,11 @@ beat before fills at most 13 granules of the beat, and one when it fills 14 or 1
 packets and IDLE granules. There is no back-pressure from the PCS.
 
 With one CRC slot and a beat requested in every link cycle, data packets of 66 bytes and more leave at full rate
-when their lanes are backlogged. With two or three slots the transmit buffer hands the path at most two packets a
-beat, so packets shorter than 64 bytes leave one a beat (56% of the granules with 34-byte packets at three slots),
-short of the full rate that the requirements ask for there.
+when their lanes are backlogged. With two or three slots packets shorter than 64 bytes leave one a beat (56% of the
+granules with 34-byte packets at three slots), short of the full rate that the requirements ask for there. Two
+limits each hold them to that rate. The scheduler hands over one packet a link cycle, and the beat planner lets the
+stored part of only one packet end in a beat, with the stored granules of two packets at most, as the transmit
+buffer's send stream shows them.
 
 The buffer read of a beat is the link cycle in which its bytes leave the transmit buffer unit (macros and staging)
 for the transmit path. From the buffer read to the port the latency is fixed at ``TX_BUFFER_LATENCY`` = 12 link
