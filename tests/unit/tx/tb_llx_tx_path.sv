@@ -800,6 +800,7 @@ module tb_llx_tx_path;
   always @(negedge clk) begin
     logic [511:0] placed;
     int head_left;
+    int second_end;
     for (int g = 0; g < GRANULES; g++) begin
       placed[32*g +: 32] = $urandom;
     end
@@ -809,6 +810,13 @@ module tb_llx_tx_path;
         head_left++;
       end
     end
+
+    // the packet after the head, which its window does not run past
+    second_end = head_left;
+    while (second_end < stream_fifo.size() && stream_fifo[second_end].id == stream_fifo[head_left].id) begin
+      second_end++;
+    end
+
     for (int g = 0; g < GRANULES; g++) begin
       int i;
       if (5'(g) >= stream_second) begin
@@ -816,7 +824,7 @@ module tb_llx_tx_path;
       end else begin
         i = g - int'(stream_first);
       end
-      if (g >= int'(stream_first) && i >= 0 && i < stream_fifo.size() && (5'(g) >= stream_second || i < head_left)
+      if (g >= int'(stream_first) && i >= 0 && i < stream_fifo.size() && (5'(g) >= stream_second ? i < second_end : i < head_left)
           && 32'(stream_fifo[i].visible) <= edge_count) begin
         placed[32*g +: 32] = stream_fifo[i].data;
       end
