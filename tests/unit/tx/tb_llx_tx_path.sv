@@ -783,7 +783,10 @@ module tb_llx_tx_path;
 
       // requests for the next cycle
       in_gap = edge_count >= gap_at && edge_count < gap_at + gap_length;
-      if (measure_gap != 0 && in_gap) window_start = requested_beats + 1;
+      if (measure_gap != 0 && in_gap) begin
+        window_start = requested_beats + 1;
+        last_handover = 0;
+      end
       case (request_mode)
         1: pcs_tx_req <= (edge_count % 5) < 3 && !requests_stopped && !in_gap;
         2: pcs_tx_req <= $urandom_range(1) == 1 && !requests_stopped && !in_gap;
@@ -1031,7 +1034,7 @@ module tb_llx_tx_path;
     rate_total = 0;
     rate_busy = 0;
     measured_beats = 0;
-    window_start = measure_start;
+    window_start = (measure_gap != 0) ? 32'h7FFF_FFFF : measure_start;  // set in the gap
     generated = 0;
     cut_count = 0;
     lost = 0;
