@@ -363,7 +363,7 @@ module llx_port
   logic [4:0]               tx_stream_second;
   logic [4:0]               tx_stream_take;
 
-  llx_txbuf u_txbuf (
+  llx_txbuf #(.CRC_SLOTS(CRC_SLOTS)) u_txbuf (
     .link_clock        (link_clock),
     .link_reset        (link_reset),
     .half_clock        (half_clock),
@@ -394,6 +394,7 @@ module llx_port
     .stream_ahead      (tx_stream_ahead),
     .stream_first      (tx_stream_first),
     .stream_second     (tx_stream_second),
+    .stream_third      (5'd16),
     .stream_take       (tx_stream_take)
   );
 

@@ -2,7 +2,9 @@
 module llx_txbuf
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
-(
+#(
+  parameter int CRC_SLOTS = 1
+) (
   input  logic                    link_clock,
   input  logic                    link_reset,
   input  logic                    half_clock,
@@ -41,6 +43,7 @@ module llx_txbuf
   output logic [6:0]              stream_ahead,
   input  logic [3:0]              stream_first,
   input  logic [4:0]              stream_second,
+  input  logic [4:0]              stream_third,
   input  logic [4:0]              stream_take
 );
 
@@ -168,8 +171,16 @@ module llx_txbuf
   logic                   copy_valid;
   logic [1:0]             copy_quarter;
   logic [3:1]             copy_beyond;
+  logic [2:0]             third_lane;
+  logic [3:0]             third_slot;
+  logic                   third_half;
+  logic [3:0]             third_shift;
+  logic [7:0][1:0]        third_rank;
+  logic                   third_rest;
+  logic                   copy_second_valid;
+  logic [1:0]             copy_second_quarter;
 
-  llx_txbuf_send u_send (
+  llx_txbuf_send #(.CRC_SLOTS(CRC_SLOTS)) u_send (
     .clk             (link_clock),
     .rst             (link_reset),
     .read_slot       (link_phase[0]),
@@ -194,6 +205,15 @@ module llx_txbuf
     .copy_valid      (copy_valid),
     .copy_quarter    (copy_quarter),
     .copy_beyond     (copy_beyond),
+    .stream_third    (stream_third),
+    .third_lane      (third_lane),
+    .third_slot      (third_slot),
+    .third_half      (third_half),
+    .third_shift     (third_shift),
+    .third_rank      (third_rank),
+    .third_rest      (third_rest),
+    .copy_second_valid   (copy_second_valid),
+    .copy_second_quarter (copy_second_quarter),
     .stream_count    (stream_count),
     .stream_ahead    (stream_ahead),
     .stream_take     (stream_take),
@@ -289,7 +309,7 @@ module llx_txbuf
   );
 
   // STAGING AND SEND WINDOWS
-  llx_txbuf_stage u_stage (
+  llx_txbuf_stage #(.CRC_SLOTS(CRC_SLOTS)) u_stage (
     .clk           (link_clock),
     .read_data     (bank_read),
     .capture       (capture),
@@ -305,6 +325,15 @@ module llx_txbuf
     .copy_valid    (copy_valid),
     .copy_quarter  (copy_quarter),
     .copy_beyond   (copy_beyond),
+    .stream_third  (stream_third),
+    .third_lane    (third_lane),
+    .third_slot    (third_slot),
+    .third_half    (third_half),
+    .third_shift   (third_shift),
+    .third_rank    (third_rank),
+    .third_rest    (third_rest),
+    .copy_second_valid   (copy_second_valid),
+    .copy_second_quarter (copy_second_quarter),
     .stream_data   (stream_data)
   );
 

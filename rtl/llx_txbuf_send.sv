@@ -1,8 +1,10 @@
-// Send queue of handed-over packets, their quarter reads and the two packet windows of each take.
+// Send queue of handed-over packets, their quarter reads and the packet windows of each take.
 module llx_txbuf_send
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
-(
+#(
+  parameter int CRC_SLOTS = 1
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   read_slot,
@@ -36,6 +38,17 @@ module llx_txbuf_send
   output logic [1:0]             copy_quarter,
   output logic [3:1]             copy_beyond,
 
+  // THIRD WINDOW, WITH TWO OR THREE CRC SLOTS: the packet after the second
+  input  logic [4:0]             stream_third,
+  output logic [2:0]             third_lane,
+  output logic [3:0]             third_slot,
+  output logic                   third_half,
+  output logic [3:0]             third_shift,
+  output logic [7:0][1:0]        third_rank,
+  output logic                   third_rest,
+  output logic                   copy_second_valid,
+  output logic [1:0]             copy_second_quarter,
+
   // TAKE
   output logic [5:0]             stream_count,
   output logic [6:0]             stream_ahead,
@@ -49,6 +62,7 @@ module llx_txbuf_send
 
   localparam int INDEX = $clog2(SEND_DEPTH);
   localparam int HELD = $clog2(POOL_DEPTH + 1);
+  localparam int WINDOWS = (CRC_SLOTS == 1) ? 2 : 3;   // packets with stored granules in a take
 
   // REGION ENDS
   // The last two rows of each region are kept in registers, so that a row step of the walk is
@@ -189,6 +203,11 @@ module llx_txbuf_send
             read_pointer[m] <= {read_pointer[m][POOL_DEPTH-3:0], read_pointer[m][POOL_DEPTH-1:POOL_DEPTH-2]};
           end
         endcase
+        // a take of three windows can pass a quarter of each packet on one macro
+        if (WINDOWS > 2 && pops[m] == 2'd3) begin
+          held[m] <= filled - HELD'(3);
+          read_pointer[m] <= {read_pointer[m][POOL_DEPTH-4:0], read_pointer[m][POOL_DEPTH-1:POOL_DEPTH-3]};
+        end
         write_pointer[m] <= ring_next(write_pointer[m], 2'(issued[m]));
       end
     end
@@ -589,6 +608,10 @@ module llx_txbuf_send
   logic [7:0][5:0] first_reach;          // take that passes the head's quarter on each macro
   logic [7:0]  first_fits;               // that quarter ends within the head
   logic [7:0][6:0] second_reach;
+  logic [7:0]  second_fits;
+  logic [7:0]  third_pops;
+  logic [7:0][1:0] pops_two;             // pops of the head and the second packet
+  logic [10:0] third_taken;              // granules of the third packet in this take
   logic [7:0]  first_last;               // macro of the head's last quarter, when it pops on the end
   logic [7:0]  second_last;
   logic [10:0] second_start;             // the second packet's offset less the head's granules left
@@ -606,6 +629,7 @@ module llx_txbuf_send
       first_fits[m] = first_left >= 11'(first_reach[m]);
       second_reach[m] = {2'b00, second_step, 2'b00} + 7'd4
                         + {4'd0, second_rest, 2'b00} - 7'(second.offset[1:0]) + 7'(first_left[4:0]);
+      second_fits[m] = second_total >= 12'(second_reach[m]);
       first_last[m] = macro_of(first_end[2:0], first.lane) == 3'(m) && ends_inside(first) && !first_shares
                       && first_end >= first_pool;
       second_last[m] = macro_of(second_end[2:0], second.lane) == 3'(m) && ends_inside(second) && !second_shares
@@ -615,25 +639,30 @@ module llx_txbuf_send
 
   always_comb begin
     first_ends = first_open && first_short && stream_take >= first_left[4:0];
-    second_ends = first_ends && second_open && 12'(stream_take) == second_total;
+    second_ends = first_ends && second_open
+                  && (WINDOWS > 2 ? 12'(stream_take) >= second_total : 12'(stream_take) == second_total);
     second_taken = first_ends ? 11'(stream_take) - first_left : 11'd0;
 
     for (int m = 0; m < 8; m++) begin
       first_pops[m] = first_open && ((6'(stream_take) >= first_reach[m] && first_fits[m]) || (first_ends && first_last[m]));
       // A closed second packet pops nothing whatever its register holds, which is unknown until
       // the send queue place behind the head has been written once after power-up.
-      second_pops[m] = first_ends && second_open && (7'(stream_take) >= second_reach[m] || (second_ends && second_last[m]));
-      pops[m] = 2'(first_pops[m]) + 2'(second_pops[m]);
+      second_pops[m] = first_ends && second_open && ((7'(stream_take) >= second_reach[m] && (WINDOWS == 2 || second_fits[m]))
+                                                     || (second_ends && second_last[m]));
+      pops_two[m] = 2'(first_pops[m]) + 2'(second_pops[m]);
     end
 
-    // The rest of an ending packet's last quarter goes to its lane register. The second packet
-    // of a beat never ends in it: its stored part would end after the head's in the same beat.
-    // The rest lies in the head's window up to its sixteenth granule, and beyond that in the
-    // same slots of the other bank.
+    // The rest of an ending packet's last quarter goes to its lane register. With one CRC slot
+    // the second packet of a beat never ends in it: its stored part would end after the head's
+    // in the same beat. The rest lies in the head's window up to its sixteenth granule, and
+    // beyond that in the same slots of the other bank. The second packet's rest always lies in
+    // its window, since it starts on wire granule 3 or later.
     first_copies = first_ends && ends_inside(first) && !first_shares;
     second_copies = second_ends && ends_inside(second) && !second_shares;
     copy_valid = first_copies;
     copy_quarter = first_end[1:0];
+    copy_second_valid = WINDOWS > 2 && second_copies;
+    copy_second_quarter = second_end[1:0];
     for (int o = 1; o < 4; o++) begin
       copy_beyond[o] = {first_end, 2'(o)} >= first_position + 11'd16;
     end
@@ -736,9 +765,84 @@ module llx_txbuf_send
       first_position <= second_start + 11'(stream_take);
       first_left <= 11'(second_total - 12'(stream_take));
     end else begin
-      first_position <= 11'(next[0].offset);
-      first_left <= next[0].length;
+      first_position <= 11'(next[0].offset) + third_taken;
+      first_left <= next[0].length - third_taken;
     end
+  end
+
+  // THIRD WINDOW
+  // With two or three CRC slots a take also places the first granules of the packet after the
+  // second, once the head and the second end in it. That packet never ends in the take. Its
+  // quarters wait behind those of the head and the second on each macro, except for a quarter
+  // that it shares with the second, which waits behind the head's alone.
+  if (WINDOWS > 2) begin : g_third
+    packet_t               third;
+    logic                  third_open;
+    logic [INDEX-1:0]      third_place;
+    logic [7:0][INDEX-1:0] after_owner;   // owner of the entry after the head entry
+    logic [8:0]            third_pool;
+    logic [2:0]            shared;        // macro of the quarter shared with the second packet
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        third_open <= 1'b0;
+      end else begin
+        third_open <= next_open[2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      third <= next[2];
+    end
+
+    always_comb begin
+      third_place = head_after + INDEX'(1);
+      for (int m = 0; m < 8; m++) begin
+        after_owner[m] = '0;
+        for (int e = 0; e < POOL_DEPTH; e++) begin
+          after_owner[m] = after_owner[m] | (owner[m][e] & {INDEX{read_pointer[m][(e + POOL_DEPTH - 1) % POOL_DEPTH]}});
+        end
+        if (read_owner[m] == third_place) begin
+          third_rank[m] = 2'd0;
+        end else begin
+          third_rank[m] = (after_owner[m] == third_place) ? 2'd1 : 2'd2;
+        end
+      end
+      shared = macro_of(third.offset[4:2], third.lane);
+      if (third.follows && third.offset[1:0] != 2'd0) begin
+        third_rank[shared] = (read_owner[shared] == head_after) ? 2'd0 : 2'd1;
+      end
+
+      third_lane = third.lane;
+      third_slot = third.offset[3:0];
+      third_half = third.offset[4];
+      third_shift = third.offset[3:0] - stream_third[3:0];
+      third_rest = third.from_lane;
+
+      third_pool = 9'(third.offset[4:2]) + 9'(third.from_lane);
+      third_taken = (second_ends && third_open) ? 11'(12'(stream_take) - second_total) : 11'd0;
+      for (int m = 0; m < 8; m++) begin
+        logic [2:0]  step;
+        logic [11:0] reach;
+        step = 3'(m) - macro_of(third_pool[2:0], third.lane);
+        reach = second_total + {7'd0, step, 2'b00} + 12'd4 + {9'd0, third.from_lane, 2'b00} - 12'(third.offset[1:0]);
+        third_pops[m] = second_ends && third_open && 12'(stream_take) >= reach;
+      end
+    end
+
+    for (genvar m = 0; m < 8; m++) begin : g_pops
+      assign pops[m] = pops_two[m] + 2'(third_pops[m]);
+    end
+  end else begin : g_two
+    assign third_lane = '0;
+    assign third_slot = '0;
+    assign third_half = 1'b0;
+    assign third_shift = '0;
+    assign third_rank = '0;
+    assign third_rest = 1'b0;
+    assign third_pops = '0;
+    assign third_taken = '0;
+    assign pops = pops_two;
   end
 
   // DONE PACKETS
@@ -757,7 +861,9 @@ module llx_txbuf_send
 
   // CHECKS
   take_present: assert property (@(posedge clk) disable iff (rst) 6'(stream_take) <= stream_count);
-  one_copy: assert property (@(posedge clk) disable iff (rst) !(first_copies && second_copies));
+  if (WINDOWS == 2) begin : g_one_copy
+    one_copy: assert property (@(posedge clk) disable iff (rst) !(first_copies && second_copies));
+  end
 
   for (genvar m = 0; m < 8; m++) begin : g_check
     pool_underflow: assert property (@(posedge clk) disable iff (rst) HELD'(pops[m]) <= held[m]);

@@ -1,8 +1,10 @@
-// Staging of the transmit buffer: quarter pool, lane registers and the two packet windows of a take.
+// Staging of the transmit buffer: quarter pool, lane registers and the packet windows of a take.
 module llx_txbuf_stage
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
-(
+#(
+  parameter int CRC_SLOTS = 1
+) (
   input  logic                   clk,
 
   // MACRO OUTPUTS, HELD FOR THE CYCLE AFTER A READ
@@ -22,6 +24,17 @@ module llx_txbuf_stage
   input  logic                   copy_valid,
   input  logic [1:0]             copy_quarter,
   input  logic [3:1]             copy_beyond,
+
+  // THIRD WINDOW, WITH TWO OR THREE CRC SLOTS
+  input  logic [4:0]             stream_third,
+  input  logic [2:0]             third_lane,
+  input  logic [3:0]             third_slot,
+  input  logic                   third_half,
+  input  logic [3:0]             third_shift,
+  input  logic [7:0][1:0]        third_rank,
+  input  logic                   third_rest,
+  input  logic                   copy_second_valid,
+  input  logic [1:0]             copy_second_quarter,
 
   // SEND STREAM, PLACED ON THE WIRE GRANULES OF THE BEAT
   output logic [511:0]           stream_data
@@ -90,9 +103,11 @@ module llx_txbuf_stage
     );
   end
 
+  logic [15:0][31:0] placed_two;
+
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      stream_data[32*g +: 32] = (g >= 3 && 5'(g) >= stream_second) ? placed[1][g] : placed[0][g];
+      placed_two[g] = (g >= 3 && 5'(g) >= stream_second) ? placed[1][g] : placed[0][g];
     end
   end
 
@@ -113,12 +128,77 @@ module llx_txbuf_stage
     end
   end
 
+  // The second packet's copy is the later one when both packets are of one lane.
+  logic [3:1][31:0] copy_second;
+
+  always_comb begin
+    for (int o = 1; o < 4; o++) begin
+      copy_second[o] = merged[1][4 * copy_second_quarter + 4'(o)];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (copy_valid && window_lane[0] == 3'(lane)) begin
         rest[lane] <= copy;
       end
+      if (CRC_SLOTS > 1 && copy_second_valid && window_lane[1] == 3'(lane)) begin
+        rest[lane] <= copy_second;
+      end
     end
+  end
+
+  // THIRD WINDOW
+  // It takes the rest of its first quarter from the copies of this take when the head or the
+  // second packet of its lane ends in it, since the lane register only loads at the next edge.
+  if (CRC_SLOTS > 1) begin : g_third
+    logic [15:0][31:0] third_merged;
+    logic [15:0][31:0] third_placed;
+    logic [3:1][31:0]  third_rest_data;
+
+    always_comb begin
+      third_rest_data = rest[third_lane];
+      if (copy_valid && window_lane[0] == third_lane) begin
+        third_rest_data = copy;
+      end
+      if (copy_second_valid && window_lane[1] == third_lane) begin
+        third_rest_data = copy_second;
+      end
+      for (int p = 0; p < 16; p++) begin
+        logic       next;
+        logic [2:0] macro;
+        logic [POOL_DEPTH-1:0] entry;
+        next = 4'(p) < third_slot;
+        macro = {third_half ^ next ^ third_lane[0], 2'(p / 4)};
+        entry = head_entry[macro];
+        for (int r = 0; r < 2; r++) begin
+          if (third_rank[macro] > 2'(r)) begin
+            entry = {entry[POOL_DEPTH-2:0], entry[POOL_DEPTH-1]};
+          end
+        end
+        third_merged[p] = '0;
+        for (int e = 0; e < POOL_DEPTH; e++) begin
+          third_merged[p] = third_merged[p] | (pool[macro][e][p % 4] & {32{entry[e]}});
+        end
+        if (third_rest && !next && 2'(p / 4) == third_slot[3:2] && p % 4 != 0) begin
+          third_merged[p] = third_rest_data[p % 4];
+        end
+      end
+    end
+
+    llx_txbuf_rotate #(.WIDTH(32)) u_rotate (
+      .data_in  (third_merged),
+      .amount   (third_shift),
+      .data_out (third_placed)
+    );
+
+    always_comb begin
+      for (int g = 0; g < 16; g++) begin
+        stream_data[32*g +: 32] = (5'(g) >= stream_third) ? third_placed[g] : placed_two[g];
+      end
+    end
+  end else begin : g_two
+    assign stream_data = placed_two;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../../../tools/tools.mk
-# Transmit buffer unit test: make test (every scenario), make faults (the bench must fail), make model, make lint,
-# make walk-proof
+# Transmit buffer unit test: make test (every scenario at one CRC slot, and test-3), make faults (the bench must fail),
+# make model, make lint, make walk-proof
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/txbuf
 SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate.sv llx_txbuf_desc.sv \
@@ -9,6 +9,7 @@ SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	-Wno-TIMESCALEMOD --top-module tb_txbuf
 TB := $(BUILD)/obj/tb
+TB_3 := $(BUILD)/obj3/tb
 
 # Full-rate runs, which must not wait and must take 14.1 granules a cycle (16 wire granules a beat
 # for 15 stored ones of 17): 66-byte packets on 1, 2 and 8 lanes, with flow control packets, divider
@@ -76,16 +77,38 @@ REWRITE_MOVE := +lanes=8 +length_min=5 +length_max=200 +new_word=10 +drop=3 +rew
 SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APART MIXED_RATE_8 MIXED_8_3IN5 LONG_1 SHORT_8 LONG_4 MIXED_1 MIXED_2 MIXED_8 SMALL DESC_15 DESC_8 SYNC_8 SYNC_HELD_3 SYNC_HELD_12 RATE_8_SYNC_HELD RESET \
 	SEND_FULL SEND_FULL_200 REGION_WRAP REGION_256 REWRITE REWRITE_MOVE
 
+# Two and three CRC slots build the same buffer, whose take shows three packets and ends two. Short
+# packets with beats requested three cycles in five back up in the send queue, so that most takes
+# reach the third window: on eight lanes, on three with drops and new_word, and on one lane, whose
+# packets share quarters.
+SHORT_8_3IN5 := +lanes=8 +length_min=5 +length_max=7 +request_mode=1
+SHORT_3_3IN5 := +lanes=3 +length_min=5 +length_max=12 +request_mode=1 +new_word=10 +drop=3 +desc_mode=2
+SHORT_1_3IN5 := +lanes=1 +length_min=5 +length_max=9 +request_mode=1 +region_rows=128
+SCENARIOS_3 := SHORT_8_3IN5 SHORT_3_3IN5 SHORT_1_3IN5 RATE_8 RATE_8_FC MIXED_RATE_8 MIXED_8_3IN5 SHORT_8 MIXED_1 MIXED_2 MIXED_8 \
+	SMALL SYNC_8 RESET SEND_FULL REGION_WRAP REWRITE_MOVE
+
 # Listed misses: with six quarters a macro, the pools that the outline holds, mixed 66 to 306-byte
 # packets on eight lanes fall short of full rate, in the bench and in the staging model. Both fail.
 MISSES := MIXED_FULL_8
 
-.PHONY: test misses build model faults lint walk-proof $(SCENARIOS) $(MISSES)
-
 misses: $(MISSES)
 	python3 staging_model.py --misses
 
-test: $(SCENARIOS)
+.PHONY: test test-3 misses build build-3 model faults lint walk-proof $(SCENARIOS) $(addsuffix _3,$(SCENARIOS_3)) $(MISSES)
+
+test: $(SCENARIOS) test-3
+
+test-3: $(addsuffix _3,$(SCENARIOS_3))
+
+build-3: $(TB_3)
+
+$(TB_3): $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(BUILD)/obj3 -o tb $(SOURCES) > $(BUILD)/build3.log 2>&1 || (cat $(BUILD)/build3.log; false)
+
+$(addsuffix _3,$(SCENARIOS_3)): %_3: build-3
+	@$(TB_3) $($*) +seed=1 > $(BUILD)/$*_3.log 2>&1; status=$$?; grep -h "FIGURE\|PASS\|FAIL\|ERROR" $(BUILD)/$*_3.log | sed 's/^/$*_3: /'; \
+	    exit $$status
 
 build: $(TB)
 

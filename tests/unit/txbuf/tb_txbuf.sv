@@ -5,6 +5,12 @@ module tb_txbuf;
 
   import llx_pkg::*;
 
+  parameter int CRC_SLOTS = 1;
+
+  // With two or three CRC slots a take shows three packets and ends two.
+  localparam int WINDOWS = (CRC_SLOTS == 1) ? 2 : 3;
+  localparam int TAKE_ENDS = (CRC_SLOTS == 1) ? 1 : 2;
+
   // SETTINGS
   int seed = 1;
   int cycles = 20000;
@@ -103,6 +109,7 @@ module tb_txbuf;
   logic [6:0]              stream_ahead;
   logic [3:0]              stream_first = '0;
   logic [4:0]              stream_second = 5'd16;
+  logic [4:0]              stream_third = 5'd16;
   logic [4:0]              stream_take = '0;
 
   llx_gen_if u_gen (
@@ -124,7 +131,7 @@ module tb_txbuf;
     .lane_room      (lane_room)
   );
 
-  llx_txbuf u_txbuf (
+  llx_txbuf #(.CRC_SLOTS(CRC_SLOTS)) u_txbuf (
     .link_clock      (clk_link),
     .link_reset      (link_reset),
     .half_clock      (half_clock),
@@ -155,6 +162,7 @@ module tb_txbuf;
     .stream_ahead      (stream_ahead),
     .stream_first      (stream_first),
     .stream_second     (stream_second),
+    .stream_third      (stream_third),
     .stream_take       (stream_take)
   );
 
@@ -313,6 +321,7 @@ module tb_txbuf;
   int          sched_count = 0;
   int          drop_count = 0;
   int          sched_stalls = 0;
+  int          third_takes = 0;  // takes that reach the third window
   int          errors = 0;
 
   always @(posedge clk_link) begin
@@ -394,6 +403,8 @@ module tb_txbuf;
   longint      measured_granules = 0;
   int          beat_first;
   int          beat_second;
+  int          beat_third;
+  int          beat_second_take;
   int          beat_take;
   int          beat_head_take;
   int          beat_fc;
@@ -402,30 +413,32 @@ module tb_txbuf;
   int          underruns = 0;
   int          stalled = 0;  // cycles in turn with nothing taken while packets wait
 
-  // One beat from a stream head: returns the granules taken, and the wire granules of the two
+  // One beat from a stream head: returns the granules taken, and the wire granules of the
   // windows. available < 0 stands for all scheduled granules.
-  function automatic int plan_beat(int available, int fc, output int first, output int second, output int head_take,
-                                   output int wire_left);
+  function automatic int plan_beat(int available, int fc, output int first, output int second, output int third,
+                                   output int head_take, output int second_take, output int wire_left);
     int place;
     int took;
     int packet;
     int offset;
     int windows;
-    bit ended;
+    int ends;
     place = trailing;
-    ended = 0;
+    ends = 0;
     took = 0;
     packet = stream_head;
     offset = stream_offset;
     windows = 0;
     first = 0;
     second = 16;
+    third = 16;
     head_take = 0;
+    second_take = 0;
     wire_left = 0;
     if (offset == 0 && place + 2 * fc <= 14) begin
       place = place + 2 * fc;
     end
-    while (windows < 2 && packet < stream_length_of.size() && place < 16) begin
+    while (windows < WINDOWS && packet < stream_length_of.size() && place < 16) begin
       int left;
       int part;
       left = stream_length_of[packet] - offset;
@@ -443,7 +456,7 @@ module tb_txbuf;
         end
       end
       part = (left < 16 - place) ? left : 16 - place;
-      if (offset == 0 && ended && part == left) begin
+      if (offset == 0 && ends >= TAKE_ENDS && part == left) begin
         break;
       end
       if (available >= 0 && available - took < part) begin
@@ -458,8 +471,11 @@ module tb_txbuf;
       if (windows == 0) begin
         first = place;
         head_take = part;
-      end else begin
+      end else if (windows == 1) begin
         second = place;
+        second_take = part;
+      end else begin
+        third = place;
       end
       windows++;
       took += part;
@@ -467,7 +483,7 @@ module tb_txbuf;
       if (part < left) begin
         break;
       end
-      ended = 1;
+      ends++;
       // the ICRC and last granules of the packet
       if (place + 2 > 16) begin
         wire_left = place + 2 - 16;
@@ -491,11 +507,12 @@ module tb_txbuf;
       beat_request = request_mode == 0 || (cycle + 1) % 5 < 3;
       if (beat_request) begin
         beat_take = plan_beat(int'(stream_count) == 63 ? 1000 : int'(stream_count), beat_fc, beat_first, beat_second,
-                              beat_head_take, beat_trailing);
+                              beat_third, beat_head_take, beat_second_take, beat_trailing);
       end else begin
         beat_take = 0;
         beat_first = 0;
         beat_second = 16;
+        beat_third = 16;
       end
       if (fault == 3 && !fault_taken && cycle >= warm && int'(stream_count) < 31) begin
         beat_take = int'(stream_count) + 1;
@@ -504,6 +521,7 @@ module tb_txbuf;
       stream_take <= 5'(beat_take);
       stream_first <= 4'(beat_first);
       stream_second <= 5'(beat_second);
+      stream_third <= 5'(beat_third);
     end
   end
 
@@ -511,10 +529,15 @@ module tb_txbuf;
     int ideal;
     int first;
     int second;
+    int third;
     int head_take;
+    int second_take;
     int left;
     if (!link_reset) begin
-      ideal = beat_request ? plan_beat(-1, beat_fc, first, second, head_take, left) : 0;
+      ideal = beat_request ? plan_beat(-1, beat_fc, first, second, third, head_take, second_take, left) : 0;
+      if (int'(stream_take) > beat_head_take + beat_second_take) begin
+        third_takes++;
+      end
       if (cycle >= warm) begin
         measured++;
         measured_granules += stream_take;
@@ -549,7 +572,13 @@ module tb_txbuf;
         end
         lane = stream_lane_of[stream_head];
         packet = stream_packet_of[stream_head];
-        place = (g < beat_head_take) ? beat_first + g : beat_second + g - beat_head_take;
+        if (g < beat_head_take) begin
+          place = beat_first + g;
+        end else if (g < beat_head_take + beat_second_take) begin
+          place = beat_second + g - beat_head_take;
+        end else begin
+          place = beat_third + g - beat_head_take - beat_second_take;
+        end
         expected = granule_value(lane, packet, stream_offset);
         if (fault == 1 && checked_packets == 100 && stream_offset == 1) begin
           expected = ~expected;
@@ -785,6 +814,9 @@ module tb_txbuf;
     $display("FIGURE waits %0d", waits);
     $display("FIGURE lost_granules %0d", lost);
     $display("FIGURE sched_stalls %0d", sched_stalls);
+    if (WINDOWS > 2) begin
+      $display("FIGURE third_window_takes %0d", third_takes);
+    end
     $display("FIGURE scheduled %0d dropped %0d checked %0d granules %0d", sched_count, drop_count, checked_packets, taken);
     $display("FIGURE transfers %0d words %0d descriptors %0d", transfers, words, descriptors);
     if (reset_at > 0) begin
