@@ -361,6 +361,7 @@ module llx_port
   logic [6:0]               tx_stream_ahead;
   logic [3:0]               tx_stream_first;
   logic [4:0]               tx_stream_second;
+  logic [4:0]               tx_stream_third;
   logic [4:0]               tx_stream_take;
 
   llx_txbuf #(.CRC_SLOTS(CRC_SLOTS)) u_txbuf (
@@ -394,7 +395,7 @@ module llx_port
     .stream_ahead      (tx_stream_ahead),
     .stream_first      (tx_stream_first),
     .stream_second     (tx_stream_second),
-    .stream_third      (5'd16),
+    .stream_third      (tx_stream_third),
     .stream_take       (tx_stream_take)
   );
 
@@ -499,6 +500,7 @@ module llx_port
     .stream_ahead     (tx_stream_ahead),
     .stream_first     (tx_stream_first),
     .stream_second    (tx_stream_second),
+    .stream_third     (tx_stream_third),
     .stream_take      (tx_stream_take),
     .dev_fccl         (dev_fccl),
     .dev_fccl_valid   (dev_fccl_valid),

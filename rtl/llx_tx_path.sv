@@ -33,6 +33,7 @@ module llx_tx_path
   input  logic [6:0]                        stream_ahead,
   output logic [3:0]                        stream_first,
   output logic [4:0]                        stream_second,
+  output logic [4:0]                        stream_third,
   output logic [4:0]                        stream_take,
 
   // CREDITS
@@ -252,6 +253,7 @@ module llx_tx_path
     .stream_count              (stream_count),
     .stream_first              (stream_first),
     .stream_second             (stream_second),
+    .stream_third              (stream_third),
     .stream_take               (stream_take),
     .cut                       (cut),
     .commit                    (commit),

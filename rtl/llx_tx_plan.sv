@@ -7,7 +7,9 @@ module llx_tx_plan
   parameter int QUEUE_DEPTH = 8,
   localparam int POINTER = $clog2(QUEUE_DEPTH),
   localparam int MAX_NEW = 2,
-  localparam int LOOKAHEAD = 48
+  localparam int LOOKAHEAD = 48,
+  localparam int WINDOWS = (CRC_SLOTS == 1) ? 2 : 3,   // packets with stored granules in a take
+  localparam int STORED_ENDS = (CRC_SLOTS == 1) ? 1 : 2
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -292,9 +294,9 @@ module llx_tx_plan
   // NEW PACKETS
   // Each packet inserts exactly two granules against its stored granules, so packet j of the
   // beat starts 2j granules after the stored granules before it. The spans of the packets
-  // ahead are summed and turned into bounds apart from the boundary, which comes last. The
-  // transmit buffer shows two packets a beat, so a beat holds the stored granules of two
-  // packets at most, and the stored part of one packet at most ends in it.
+  // ahead are summed and turned into bounds apart from the boundary, which comes last. A
+  // beat holds the stored granules of as many packets as the transmit buffer shows windows,
+  // and as many stored ends as its take can finish.
   logic [4:0]                 boundary;
   logic [MAX_NEW:0][5:0]      span_sum;
   logic [MAX_NEW:0][6:0]      start_bound;
@@ -306,6 +308,7 @@ module llx_tx_plan
   logic [MAX_NEW-1:0]         stored_end;
   logic                       cont_stored;
   logic                       cont_stored_end;
+  logic [MAX_NEW-1:0]         stored_room;
   logic [MAX_NEW-1:0]         start;
   logic [MAX_NEW-1:0][5:0]    icrc_end;
   logic [MAX_NEW-1:0][4:0]    need;
@@ -421,6 +424,16 @@ module llx_tx_plan
 
     cont_stored = cont.data && cont.take != 5'd0;
     cont_stored_end = cont.data && cont_left >= 11'd3 && cont_left <= 11'd18;
+
+    // Every packet that starts ahead of packet j ends its stored part in the beat.
+    for (int j = 0; j < MAX_NEW; j++) begin
+      if (STORED_ENDS == 1) begin
+        stored_room[j] = !((cont_stored_end || j > 0) && stored_end[j]);
+      end else begin
+        stored_room[j] = 32'(cont_stored_end) + j + 32'(stored_end[j]) <= STORED_ENDS;
+      end
+    end
+
     for (int j = 0; j < MAX_NEW; j++) begin
       ends_so_far[j] = 3'(cont.ends) + 3'(ends_in_beat[j]);
       for (int i = 0; i < j; i++) begin
@@ -428,8 +441,8 @@ module llx_tx_plan
       end
       start_other[j] = beat_request && ahead_valid[j] && start_fit[j]
                      && 32'(ends_so_far[j]) <= CRC_SLOTS && 32'(cont.data) + j + 1 <= CRC_SLOTS + 1
-                     && 32'(cont_stored) + j + 1 <= 2
-                     && !((cont_stored_end || j > 0) && stored_end[j]);
+                     && 32'(cont_stored) + j + 1 <= WINDOWS
+                     && stored_room[j];
       if (j > 0) begin
         start_other[j] = start_other[j] && start_other[j-1];
       end

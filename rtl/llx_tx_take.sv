@@ -4,7 +4,8 @@ module llx_tx_take
   import llx_tx_pkg::*;
 #(
   parameter int CRC_SLOTS = 2,
-  localparam int MAX_NEW = 2
+  localparam int MAX_NEW = 2,
+  localparam int WINDOWS = (CRC_SLOTS == 1) ? 2 : 3
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -37,6 +38,7 @@ module llx_tx_take
   input  logic [5:0]                        stream_count,
   output logic [3:0]                        stream_first,
   output logic [4:0]                        stream_second,
+  output logic [4:0]                        stream_third,
   output logic [4:0]                        stream_take,
 
   // FEEDBACK TO THE PLANNER
@@ -138,14 +140,16 @@ module llx_tx_take
     cut = commit & |(plan_start & ~started);
     stream_take = commit ? take_at[commit_count] : 5'd0;
 
-    // The buffer places the stored granules of the first two packets of the beat that have
-    // some, from the plan: a cut leaves those granules IDLE.
+    // The buffer places the stored granules of the first packets of the beat that have some,
+    // one a window, from the plan: a cut leaves those granules IDLE.
     if (plan_cont_take != 5'd0) begin
       stream_first = 4'd0;
       stream_second = plan_start[0] ? {1'b0, plan_position[0]} : 5'd16;
+      stream_third = (WINDOWS > 2 && plan_start[1]) ? {1'b0, plan_position[1]} : 5'd16;
     end else begin
       stream_first = plan_position[0];
       stream_second = plan_start[1] ? {1'b0, plan_position[1]} : 5'd16;
+      stream_third = 5'd16;
     end
   end
 

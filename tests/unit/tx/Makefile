@@ -61,14 +61,14 @@ CASE_burst26_two_ends := $(BURST) +min_length=26 +max_length=26 +min_rate=87
 
 CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero credit_2048 refresh reset reset_inject inject inject_random \
 	pack1 pack2 pack8 short refresh_second script_rate
-CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate
-CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate
-# Listed misses: at two and three slots short packets leave one a beat, short of full rate. The
-# planner lets the stored part of one packet end in a beat, and the scheduler hands over one packet
-# a link cycle, so either limit alone holds the rate cases to one packet a beat. The burst cases
-# meet the planner's limit alone. They run with make misses.
-MISSES_2 := rate34 rate26_two_ends burst34 burst26_two_ends
-MISSES_3 := rate34 rate26 burst34 burst26
+CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate burst34 burst26_two_ends
+CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34
+# Listed misses: at two and three slots the scheduler hands over one packet a link cycle, so short
+# packets leave one a beat, short of full rate. At three slots a beat of 26-byte packets also needs
+# three new packets and three stored ends, where the planner starts two and the buffer's take
+# finishes two. They run with make misses.
+MISSES_2 := rate34 rate26_two_ends
+MISSES_3 := rate34 rate26 burst26
 
 # Full rate at 66 bytes with a request on every cycle on 1, 2 and 8 lanes, and the shorter packets
 # that a beat of one CRC slot cannot hold at full rate (figures only).

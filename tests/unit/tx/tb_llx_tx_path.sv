@@ -30,6 +30,7 @@ module tb_llx_tx_path;
   logic [6:0]                 stream_ahead;
   logic [3:0]                 stream_first;
   logic [4:0]                 stream_second;
+  logic [4:0]                 stream_third;
   logic [4:0]                 stream_take;
   logic [LANES-1:0][11:0]     dev_fccl;
   logic [LANES-1:0]           dev_fccl_valid;
@@ -798,12 +799,13 @@ module tb_llx_tx_path;
 
   // PLACED STREAM
   // The buffer puts the stored granules of the head packet from wire granule stream_first on,
-  // and those of the packet after it from stream_second on. Other granules, and granules that
-  // are not yet present, hold junk.
+  // those of the packet after it from stream_second on and those of the next from stream_third
+  // on. Other granules, and granules that are not yet present, hold junk.
   always @(negedge clk) begin
     logic [511:0] placed;
     int head_left;
     int second_end;
+    int third_end;
     for (int g = 0; g < GRANULES; g++) begin
       placed[32*g +: 32] = $urandom;
     end
@@ -814,20 +816,26 @@ module tb_llx_tx_path;
       end
     end
 
-    // the packet after the head, which its window does not run past
+    // the two packets after the head, which their windows do not run past
     second_end = head_left;
     while (second_end < stream_fifo.size() && stream_fifo[second_end].id == stream_fifo[head_left].id) begin
       second_end++;
     end
+    third_end = second_end;
+    while (third_end < stream_fifo.size() && stream_fifo[third_end].id == stream_fifo[second_end].id) begin
+      third_end++;
+    end
 
     for (int g = 0; g < GRANULES; g++) begin
       int i;
-      if (5'(g) >= stream_second) begin
+      if (5'(g) >= stream_third) begin
+        i = second_end + g - int'(stream_third);
+      end else if (5'(g) >= stream_second) begin
         i = head_left + g - int'(stream_second);
       end else begin
         i = g - int'(stream_first);
       end
-      if (g >= int'(stream_first) && i >= 0 && i < stream_fifo.size() && (5'(g) >= stream_second ? i < second_end : i < head_left)
+      if (g >= int'(stream_first) && i >= 0 && i < stream_fifo.size() && (5'(g) >= stream_third ? i < third_end : 5'(g) >= stream_second ? i < second_end : i < head_left)
           && 32'(stream_fifo[i].visible) <= edge_count) begin
         placed[32*g +: 32] = stream_fifo[i].data;
       end
