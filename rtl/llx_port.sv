@@ -390,6 +390,7 @@ module llx_port
     .sched_ready       (tx_sched_ready),
     .sched_lane        (tx_sched_lane),
     .sched_drop        (tx_sched_drop),
+    .sched_pair        (1'b0),
     .stream_data       (tx_stream_data),
     .stream_count      (tx_stream_count),
     .stream_ahead      (tx_stream_ahead),

@@ -36,6 +36,7 @@ module llx_txbuf
   output logic                    sched_ready,
   input  logic [2:0]              sched_lane,
   input  logic                    sched_drop,
+  input  logic                    sched_pair,
 
   // SEND STREAM
   output logic [511:0]            stream_data,
@@ -87,6 +88,7 @@ module llx_txbuf
   logic [LANES-1:0][8:0]  desc_used;
   logic                   sched_fire;
   packet_t                sched_packet;
+  packet_t                sched_second;
   logic [1:0]             done_valid;
   logic [1:0][2:0]        done_lane;
   logic [1:0][9:0]        done_row;
@@ -100,7 +102,7 @@ module llx_txbuf
 
   assign sched_fire = sched_valid & sched_ready;
 
-  llx_txbuf_desc u_queues (
+  llx_txbuf_desc #(.CRC_SLOTS(CRC_SLOTS)) u_queues (
     .clk                (link_clock),
     .rst                (link_reset),
     .cfg_desc_base      (cfg_desc_base),
@@ -121,7 +123,9 @@ module llx_txbuf
     .sched_fire         (sched_fire),
     .sched_lane         (sched_lane),
     .sched_drop         (sched_drop),
+    .sched_pair         (sched_pair),
     .sched_packet       (sched_packet),
+    .sched_second       (sched_second),
     .done_valid         (done_valid),
     .done_lane          (done_lane),
     .done_row           (done_row),
@@ -188,6 +192,8 @@ module llx_txbuf
     .cfg_region_rows (cfg_region_rows),
     .sched_push      (sched_fire & ~sched_drop),
     .sched_packet    (sched_packet),
+    .sched_pair      (sched_pair),
+    .sched_second    (sched_second),
     .sched_ready     (sched_ready),
     .read_issue      (read_issue),
     .read_row        (read_row),

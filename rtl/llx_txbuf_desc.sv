@@ -2,7 +2,9 @@
 module llx_txbuf_desc
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
-(
+#(
+  parameter int CRC_SLOTS = 1
+) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic [LANES-1:0][7:0]   cfg_desc_base,
@@ -29,7 +31,9 @@ module llx_txbuf_desc
   input  logic                    sched_fire,
   input  logic [2:0]              sched_lane,
   input  logic                    sched_drop,
+  input  logic                    sched_pair,   // the packet behind the head goes too
   output packet_t                 sched_packet,
+  output packet_t                 sched_second,
 
   // PACKETS TAKEN WHOLE, ONE CYCLE LATE
   input  logic [1:0]              done_valid,
@@ -52,6 +56,7 @@ module llx_txbuf_desc
 
   localparam int GROUP_INDEX = $clog2(GROUP_DEPTH);
   localparam int SENDING = $clog2(SEND_DEPTH + 1);  // width of a lane's count in the send queue
+  localparam bit PAIRS = CRC_SLOTS > 1;
 
   // Entry p is held in file p[0] ^ p[5], row p[7:1]. Lanes whose regions start 32 entries
   // apart, and take descriptors in step, so write to both files.
@@ -324,10 +329,12 @@ module llx_txbuf_desc
   // ENTRIES IN USE
   // An entry is taken when its group arrives and given back when its packet is scheduled.
   logic [LANES-1:0]      pop;
+  logic [LANES-1:0]      pop_pair;  // pops the entry behind the head as well
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       pop[lane] = sched_fire && sched_lane == 3'(lane);
+      pop_pair[lane] = PAIRS && pop[lane] && sched_pair;
     end
   end
 
@@ -347,9 +354,9 @@ module llx_txbuf_desc
       end else begin
         case ({group_push, pop[lane]})
           2'b00: desc_used[lane] <= desc_used[lane];
-          2'b01: desc_used[lane] <= desc_used[lane] - 9'd1;
+          2'b01: desc_used[lane] <= desc_used[lane] - 9'd1 - 9'(pop_pair[lane]);
           2'b10: desc_used[lane] <= grown;
-          default: desc_used[lane] <= grown - 9'd1;
+          default: desc_used[lane] <= grown - 9'd1 - 9'(pop_pair[lane]);
         endcase
       end
     end
@@ -374,7 +381,7 @@ module llx_txbuf_desc
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       wanted[lane] = (written_count[lane] != fetched[lane])
-                     && (3'(queue_count[lane]) + 3'(in_flight[lane]) - 3'(pop[lane]) < 3'(PREFETCH));
+                     && (3'(queue_count[lane]) + 3'(in_flight[lane]) - 3'(pop[lane]) - 3'(pop_pair[lane]) < 3'(PREFETCH));
     end
     for (int file = 0; file < 2; file++) begin
       pick_valid[file] = 1'b0;
@@ -448,10 +455,13 @@ module llx_txbuf_desc
           arrive_entry[lane] = file_read_data[file][21:0];
         end
       end
-      kept[lane] = queue_count[lane] - 2'(pop[lane]);
+      kept[lane] = queue_count[lane] - 2'(pop[lane]) - 2'(pop_pair[lane]);
       count_next[lane] = kept[lane] + 2'(arrive[lane]);
       head_next[lane] = pop[lane] ? queue[lane][1] : queue[lane][0];
       behind_next[lane] = pop[lane] ? queue[lane][2] : queue[lane][1];
+      if (pop_pair[lane]) begin
+        head_next[lane] = queue[lane][2];
+      end
       if (arrive[lane] && kept[lane] == 2'd0) begin
         head_next[lane] = arrive_entry[lane];
       end
@@ -466,6 +476,8 @@ module llx_txbuf_desc
       for (int i = 0; i < PREFETCH; i++) begin
         if (arrive[lane] && kept[lane] == 2'(i)) begin
           queue[lane][i] <= arrive_entry[lane];
+        end else if (pop_pair[lane] && i < PREFETCH - 2) begin
+          queue[lane][i] <= queue[lane][(i + 2) % PREFETCH];
         end else if (pop[lane] && i < PREFETCH - 1) begin
           queue[lane][i] <= queue[lane][(i + 1) % PREFETCH];
         end
@@ -569,6 +581,51 @@ module llx_txbuf_desc
     sched_packet.follows = follows;
   end
 
+  // SECOND PACKET OF A PAIR
+  // The packet behind the head is placed from the head's finish, as a hand-over in the next
+  // cycle would place it. It follows the head unless its new_word moves it to the next row, so
+  // the rest of its first quarter never comes from the lane register.
+  logic [14:0] last_finish;      // granule after the last packet handed over
+  logic [7:0]  last_finish_row;
+
+  if (PAIRS) begin : g_pair
+    desc_t       behind;
+    logic        behind_rounded;
+    logic [14:0] behind_start;
+    logic [7:0]  behind_start_row;
+    logic [14:0] behind_finish;
+    logic [8:0]  behind_sum;
+    logic [7:0]  behind_finish_row;
+
+    always_comb begin
+      behind = queue[sched_lane][1];
+      behind_rounded = behind.new_word && finish[4:0] != 5'd0;
+      behind_start = behind_rounded ? {finish[14:5] + 10'd1, 5'd0} : finish;
+      behind_start_row = behind_rounded ? row_after(finish_row, rows) : finish_row;
+      behind_finish = behind_start + 15'(behind.length);
+      behind_sum = 9'(behind_start_row) + 9'(behind_finish[14:5] - behind_start[14:5]);
+      behind_finish_row = (behind_sum >= rows) ? 8'(behind_sum - rows) : behind_sum[7:0];
+
+      sched_second.lane = sched_lane;
+      sched_second.row = cfg_region_base[sched_lane] + behind_start_row;
+      sched_second.offset = behind_start[4:0];
+      sched_second.length = behind.length;
+      sched_second.end_row = behind_finish[14:5];
+      sched_second.from_lane = 1'b0;
+      sched_second.follows = !behind_rounded;
+
+      last_finish = sched_pair ? behind_finish : finish;
+      last_finish_row = sched_pair ? behind_finish_row : finish_row;
+    end
+
+    pair_whole: assert property (@(posedge clk) disable iff (rst)
+                                 sched_fire && sched_pair |-> !sched_drop && queue_count[sched_lane] >= 2'd2);
+  end else begin : g_single
+    assign sched_second = '0;
+    assign last_finish = finish;
+    assign last_finish_row = finish_row;
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst || region_written[lane]) begin
@@ -576,9 +633,9 @@ module llx_txbuf_desc
         cursor_row[lane] <= '0;
         rest_valid[lane] <= 1'b0;
       end else if (pop[lane]) begin
-        cursor[lane] <= finish;
-        cursor_row[lane] <= finish_row;
-        rest_valid[lane] <= !sched_drop && finish[1:0] != 2'd0;
+        cursor[lane] <= last_finish;
+        cursor_row[lane] <= last_finish_row;
+        rest_valid[lane] <= !sched_drop && last_finish[1:0] != 2'd0;
       end
     end
   end
@@ -616,8 +673,8 @@ module llx_txbuf_desc
       logic [14:0] cursor_next;
       logic [9:0]  done_last;
       done_count = 2'(done_valid[0] && done_lane[0] == 3'(lane)) + 2'(done_valid[1] && done_lane[1] == 3'(lane));
-      left = outstanding[lane] + SENDING'(pop[lane] && !sched_drop) - SENDING'(done_count);
-      cursor_next = pop[lane] ? finish : cursor[lane];
+      left = outstanding[lane] + SENDING'(pop[lane] && !sched_drop) + SENDING'(pop_pair[lane]) - SENDING'(done_count);
+      cursor_next = pop[lane] ? last_finish : cursor[lane];
       done_last = (done_valid[1] && done_lane[1] == 3'(lane)) ? done_row[1] : done_row[0];
       if (rst || region_written[lane]) begin
         outstanding[lane] <= '0;

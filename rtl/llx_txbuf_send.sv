@@ -14,6 +14,8 @@ module llx_txbuf_send
   // HAND-OVER
   input  logic                   sched_push,
   input  packet_t                sched_packet,
+  input  logic                   sched_pair,    // sched_second is pushed behind sched_packet
+  input  packet_t                sched_second,
   output logic                   sched_ready,
 
   // QUARTER READS, IN THE READ SLOT
@@ -63,6 +65,7 @@ module llx_txbuf_send
   localparam int INDEX = $clog2(SEND_DEPTH);
   localparam int HELD = $clog2(POOL_DEPTH + 1);
   localparam int WINDOWS = (CRC_SLOTS == 1) ? 2 : 3;   // packets with stored granules in a take
+  localparam bit PAIRS = CRC_SLOTS > 1;                // two packets can be pushed in a cycle
 
   // REGION ENDS
   // The last two rows of each region are kept in registers, so that a row step of the walk is
@@ -123,18 +126,25 @@ module llx_txbuf_send
   logic [INDEX:0]           head;
   logic [INDEX-1:0]         head_after;   // send queue place of the packet after the head
   logic [1:0]               advance;
+  logic                     push_pair;
+
+  assign push_pair = PAIRS && sched_push && sched_pair;
 
   always_ff @(posedge clk) begin
     if (sched_push) begin
       queue[tail[INDEX-1:0]] <= sched_packet;
     end
+    if (push_pair) begin
+      queue[INDEX'(tail[INDEX-1:0] + INDEX'(1))] <= sched_second;
+    end
   end
 
   // An entry freed by this cycle's take raises the ready flag at once. The queue never holds
-  // more than SEND_DEPTH packets, so the late take only reaches the flag's last gate.
+  // more than SEND_DEPTH packets, so the late take only reaches the flag's last gate. With
+  // pairs the flag stands for room for two packets, so that a pair offer is always taken.
   always_ff @(posedge clk) begin
     logic [INDEX:0] tail_next;
-    tail_next = tail + (INDEX+1)'(sched_push);
+    tail_next = tail + (INDEX+1)'(sched_push) + (INDEX+1)'(push_pair);
     if (rst) begin
       tail <= '0;
       head <= '0;
@@ -144,7 +154,12 @@ module llx_txbuf_send
       tail <= tail_next;
       head <= head + (INDEX+1)'(advance);
       head_after <= head_after + INDEX'(advance);
-      sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH) || advance != 2'd0;
+      if (PAIRS) begin
+        sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH - 1) || advance[1]
+                       || (advance[0] && tail_next - head < (INDEX+1)'(SEND_DEPTH));
+      end else begin
+        sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH) || advance != 2'd0;
+      end
     end
   end
 
@@ -247,7 +262,9 @@ module llx_txbuf_send
   // of the packet waits for the packet's first quarter not read, which a macro still busy with
   // the packet before holds back, and packets of 66 to 306 bytes at random reach 90% of full
   // rate.
-  localparam int WALK = 5;
+  // Pairs bring short packets at up to two a cycle, and the walk then reaches seven packets:
+  // with five, 34-byte packets on eight lanes reach 90% of full rate.
+  localparam int WALK = (CRC_SLOTS == 1) ? 5 : 7;
   localparam int LEAVE = $clog2(WALK + 1);
 
   typedef struct packed {
@@ -365,8 +382,10 @@ module llx_txbuf_send
     for (int k = 0; k < WALK; k++) begin
       logic [INDEX:0] place;
       place = walk + (INDEX+1)'(k);
-      entering[k] = run_of((place == tail) ? sched_packet : queue[place[INDEX-1:0]],
-                           (INDEX+1)'(k) < tail - walk || ((INDEX+1)'(k) == tail - walk && sched_push),
+      entering[k] = run_of((push_pair && place == tail + (INDEX+1)'(1)) ? sched_second
+                           : (place == tail) ? sched_packet : queue[place[INDEX-1:0]],
+                           (INDEX+1)'(k) < tail - walk || ((INDEX+1)'(k) == tail - walk && sched_push)
+                           || (push_pair && (INDEX+1)'(k) == tail - walk + (INDEX+1)'(1)),
                            place[INDEX-1:0]);
       run_ready[k] = run[k];
       run_ready[k].done = done_next[k];
@@ -505,6 +524,9 @@ module llx_txbuf_send
     sums[3] = sums[2] + 9'(item[2].length);
     sums[4] = sums[2] + pair;
     sums[5] = sums[4] + 9'(item[4].length);
+    for (int k = 6; k <= WALK; k++) begin
+      sums[k] = sums[k - 1] + 9'(item[k - 1].length);
+    end
     return sums;
   endfunction
 
@@ -723,10 +745,17 @@ module llx_txbuf_send
         ahead[k] = sched_packet;
         ahead_open[k] = 1'b1;
       end
+      if (push_pair && (INDEX+1)'(k) == count + (INDEX+1)'(1)) begin
+        ahead[k] = sched_second;
+        ahead_open[k] = 1'b1;
+      end
     end
     for (int k = 0; k < 4; k++) begin
       if ((INDEX+1)'(k) == count && sched_push) begin
         ahead_end[k] = pushed_end;
+      end
+      if (push_pair && (INDEX+1)'(k) == count + (INDEX+1)'(1)) begin
+        ahead_end[k] = last_quarter(sched_second);
       end
     end
     second_fresh = count == (INDEX+1)'(1) && sched_push;
@@ -861,6 +890,7 @@ module llx_txbuf_send
 
   // CHECKS
   take_present: assert property (@(posedge clk) disable iff (rst) 6'(stream_take) <= stream_count);
+  send_bound: assert property (@(posedge clk) disable iff (rst) tail - head <= (INDEX+1)'(SEND_DEPTH));
   if (WINDOWS == 2) begin : g_one_copy
     one_copy: assert property (@(posedge clk) disable iff (rst) !(first_copies && second_copies));
   end
