@@ -1,5 +1,5 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../../../tools/tools.mk
-# Transmit buffer unit test: make test (every scenario at one CRC slot, and test-3), make faults (the bench must fail),
+# Transmit buffer unit test: make test (every scenario at one CRC slot, test-2 and test-3), make faults (the bench must fail),
 # make model, make lint, make walk-proof
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/txbuf
@@ -9,6 +9,7 @@ SOURCES := $(addprefix $(ROOT)/rtl/,llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_rotate
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	-Wno-TIMESCALEMOD --top-module tb_txbuf
 TB := $(BUILD)/obj/tb
+TB_2 := $(BUILD)/obj2/tb
 TB_3 := $(BUILD)/obj3/tb
 
 # Full-rate runs, which must not wait and must take 14.1 granules a cycle (16 wire granules a beat
@@ -84,8 +85,39 @@ SCENARIOS := RATE_1 RATE_2 RATE_8 RATE_8_FC RATE_1_SYNC RATE_2_APART RATE_8_APAR
 SHORT_8_3IN5 := +lanes=8 +length_min=5 +length_max=7 +request_mode=1
 SHORT_3_3IN5 := +lanes=3 +length_min=5 +length_max=12 +request_mode=1 +new_word=10 +drop=3 +desc_mode=2
 SHORT_1_3IN5 := +lanes=1 +length_min=5 +length_max=9 +request_mode=1 +region_rows=128
+
+# Pair hand-overs, at two and three CRC slots. 34-byte packets (7 stored granules) on eight lanes,
+# with a beat every cycle and a pair at every pick that allows one, must reach full rate: 12.44
+# granules and 1.78 hand-overs a cycle, from 16 wire granules a beat for 9 of each packet. The
+# other runs offer pairs at random or wherever the rule allows, with drops, new_word, lanes whose
+# credit keeps them single, a full send queue, small and wrapping regions, divider syncs, a reset
+# and a region write; each must hand over a set number of pairs.
+PAIRS_34 := +lanes=8 +length_min=7 +length_max=7 +pairs=100 +max_waits=0 +min_rate=12.44 +min_handovers=1.77 \
+	+min_pairs=10000
+PAIRS_34_FC := +lanes=8 +length_min=7 +length_max=7 +pairs=100 +fc=10 +max_waits=0 +min_pairs=10000
+PAIRS_MIXED := +lanes=8 +length_min=5 +length_max=40 +new_word=20 +drop=5 +desc_mode=2 +pairs=50 +min_pairs=500
+PAIRS_TIGHT := +lanes=8 +length_min=5 +length_max=12 +pairs=100 +tight_lanes=55 +min_pairs=5000
+PAIRS_TWO := +lanes=2 +length_min=5 +length_max=9 +region_rows=64 +new_word=10 +desc_mode=2 +pairs=100 +min_pairs=5000
+PAIRS_SEND_FULL := +lanes=2 +length_min=5 +length_max=12 +region_rows=64 +request_mode=1 +pairs=100 +min_pairs=3000
+PAIRS_SHORT_3IN5 := $(SHORT_8_3IN5) +pairs=100 +min_pairs=5000
+PAIRS_SMALL := $(SMALL) +pairs=100 +min_pairs=2000
+PAIRS_WRAP := +lanes=8 +region_rows=24 +region_start=240 +desc_size=24 +desc_start=240 +length_min=5 +length_max=60 \
+	+new_word=10 +pairs=100 +min_pairs=1000
+PAIRS_DESC_8 := $(DESC_8) +pairs=100 +min_pairs=40
+PAIRS_RESET := $(RESET) +pairs=70 +min_pairs=1000
+PAIRS_REWRITE := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +drop=3 +rewrite_at=5000 +rewrite_rows=12 \
+	+rewrite_desc=6 +rewrite_shift=20 +cycles=30000 +pairs=100 +min_pairs=20
+PAIRS_SYNC := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +drop=3 +sync=29 +sync_hold=2 +pairs=100 \
+	+min_pairs=1000
+PAIRS_SYNC_HELD := +lanes=8 +length_min=5 +length_max=12 +new_word=20 +desc_mode=2 +sync=97 +sync_hold=12 +pairs=100 \
+	+min_pairs=3000
+PAIRS_LONG := $(MIXED_8) +pairs=100 +min_pairs=50
+SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
+	PAIRS_WRAP PAIRS_DESC_8 PAIRS_RESET PAIRS_REWRITE PAIRS_SYNC PAIRS_SYNC_HELD PAIRS_LONG
+
 SCENARIOS_3 := SHORT_8_3IN5 SHORT_3_3IN5 SHORT_1_3IN5 RATE_8 RATE_8_FC MIXED_RATE_8 MIXED_8_3IN5 SHORT_8 MIXED_1 MIXED_2 MIXED_8 \
-	SMALL SYNC_8 RESET SEND_FULL REGION_WRAP REWRITE_MOVE
+	SMALL SYNC_8 RESET SEND_FULL REGION_WRAP REWRITE_MOVE $(SCENARIOS_PAIRS)
+SCENARIOS_2 := $(SCENARIOS_PAIRS)
 
 # Listed misses: with six quarters a macro, the pools that the outline holds, mixed 66 to 306-byte
 # packets on eight lanes fall short of full rate, in the bench and in the staging model. Both fail.
@@ -94,11 +126,24 @@ MISSES := MIXED_FULL_8
 misses: $(MISSES)
 	python3 staging_model.py --misses
 
-.PHONY: test test-3 misses build build-3 model faults lint walk-proof $(SCENARIOS) $(addsuffix _3,$(SCENARIOS_3)) $(MISSES)
+.PHONY: test test-2 test-3 misses build build-2 build-3 model faults faults-pairs lint walk-proof $(SCENARIOS) \
+	$(addsuffix _2,$(SCENARIOS_2)) $(addsuffix _3,$(SCENARIOS_3)) $(MISSES)
 
-test: $(SCENARIOS) test-3
+test: $(SCENARIOS) test-2 test-3
+
+test-2: $(addsuffix _2,$(SCENARIOS_2))
 
 test-3: $(addsuffix _3,$(SCENARIOS_3))
+
+build-2: $(TB_2)
+
+$(TB_2): $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=2 -Mdir $(BUILD)/obj2 -o tb $(SOURCES) > $(BUILD)/build2.log 2>&1 || (cat $(BUILD)/build2.log; false)
+
+$(addsuffix _2,$(SCENARIOS_2)): %_2: build-2
+	@$(TB_2) $($*) +seed=1 > $(BUILD)/$*_2.log 2>&1; status=$$?; grep -h "FIGURE\|PASS\|FAIL\|ERROR" $(BUILD)/$*_2.log | sed 's/^/$*_2: /'; \
+	    exit $$status
 
 build-3: $(TB_3)
 
@@ -158,6 +203,46 @@ faults: build
 	! $(DESC_MUTANT)/obj/tb +lanes=1 +length_min=5 +length_max=5 +desc_size=9 > $(BUILD)/fault4.log 2>&1
 	grep -q "descriptor region overflow" $(BUILD)/fault4.log
 	grep -h "FAIL" $(BUILD)/fault1.log $(BUILD)/fault2.log $(BUILD)/fault3.log $(BUILD)/fault4.log
+	$(MAKE) faults-pairs
+
+# With pairs, the bench must fail on a pair offered without the packet behind the head ready
+# (the buffer's pair_whole assertion), on no pairs, on a walk of five packets (90% of full rate),
+# on a send queue ready with room for one packet (its send_bound assertion; the seventeenth
+# packet overwrites only the head's place, whose packet is held in a register), and on a second
+# packet placed as following the head after its new_word.
+WALK_MUTANT := $(MUTANT)/walk
+READY_MUTANT := $(MUTANT)/ready
+PLACE_MUTANT := $(MUTANT)/place
+PAIR_SOURCES := $(filter-out %/llx_txbuf_send.sv %/llx_txbuf_desc.sv,$(SOURCES))
+
+faults-pairs: build-3
+	! $(TB_3) $(PAIRS_34) +seed=2 +fault=4 > $(BUILD)/fault_pair_offer.log 2>&1
+	grep -q "Assertion failed in .*pair_whole" $(BUILD)/fault_pair_offer.log
+	! $(TB_3) $(subst +pairs=100,+pairs=0,$(PAIRS_34)) +seed=2 > $(BUILD)/fault_pair_none.log 2>&1
+	grep -q "pairs handed over" $(BUILD)/fault_pair_none.log
+	grep -q "hand-overs a cycle" $(BUILD)/fault_pair_none.log
+	mkdir -p $(WALK_MUTANT) $(READY_MUTANT) $(PLACE_MUTANT)
+	sed "s/(CRC_SLOTS == 1) ? 5 : 7/(CRC_SLOTS == 1) ? 5 : 5/" $(ROOT)/rtl/llx_txbuf_send.sv > $(WALK_MUTANT)/llx_txbuf_send.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_send.sv $(WALK_MUTANT)/llx_txbuf_send.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(WALK_MUTANT)/obj -o tb $(PAIR_SOURCES) $(ROOT)/rtl/llx_txbuf_desc.sv \
+		$(WALK_MUTANT)/llx_txbuf_send.sv > $(WALK_MUTANT)/build.log 2>&1
+	! $(WALK_MUTANT)/obj/tb $(PAIRS_34) +seed=1 > $(BUILD)/fault_walk.log 2>&1
+	grep -q "granules a cycle" $(BUILD)/fault_walk.log
+	sed "s/(INDEX+1)'(SEND_DEPTH - 1)/(INDEX+1)'(SEND_DEPTH)/" $(ROOT)/rtl/llx_txbuf_send.sv > $(READY_MUTANT)/llx_txbuf_send.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_send.sv $(READY_MUTANT)/llx_txbuf_send.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(READY_MUTANT)/obj -o tb $(PAIR_SOURCES) $(ROOT)/rtl/llx_txbuf_desc.sv \
+		$(READY_MUTANT)/llx_txbuf_send.sv > $(READY_MUTANT)/build.log 2>&1
+	! $(READY_MUTANT)/obj/tb $(PAIRS_SEND_FULL) +seed=1 > $(BUILD)/fault_ready.log 2>&1
+	grep -q "Assertion failed in .*send_bound" $(BUILD)/fault_ready.log
+	sed "s/sched_second.follows = !behind_rounded/sched_second.follows = 1'b1/" $(ROOT)/rtl/llx_txbuf_desc.sv \
+		> $(PLACE_MUTANT)/llx_txbuf_desc.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_desc.sv $(PLACE_MUTANT)/llx_txbuf_desc.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(PLACE_MUTANT)/obj -o tb $(PAIR_SOURCES) $(PLACE_MUTANT)/llx_txbuf_desc.sv \
+		$(ROOT)/rtl/llx_txbuf_send.sv > $(PLACE_MUTANT)/build.log 2>&1
+	! $(PLACE_MUTANT)/obj/tb $(PAIRS_TWO) +seed=1 > $(BUILD)/fault_place.log 2>&1
+	grep -q "expected" $(BUILD)/fault_place.log
+	grep -h "FAIL" $(BUILD)/fault_pair_offer.log $(BUILD)/fault_pair_none.log $(BUILD)/fault_walk.log \
+		$(BUILD)/fault_ready.log $(BUILD)/fault_place.log
 
 # The walk's open packets are always its first ones, so a closed packet's hold on a macro never
 # decides a read: any open packet that reads there lies ahead of it. This is why the sign-off's

@@ -33,7 +33,8 @@ module tb_txbuf;
   int rewrite_desc = 4;  // entries of every descriptor region after the write, one more on odd lanes
   int rewrite_shift = 0;  // rows and entries by which every region moves in the write
   int idle_percent = 0;  // generator transfers left out at random
-  int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready, 3 takes past the window once
+  int fault = 0;  // 1 corrupts one expected granule, 2 ignores gen_ready, 3 takes past the window once,
+                  // 4 offers pairs without the packet behind the head ready
   int trace = 0;  // cycles to trace, up to this one
   int trace_from = 0;  // first cycle to trace
   int ideal_delay = 8;  // cycles from scheduling after which a packet counts in the ideal window
@@ -43,6 +44,10 @@ module tb_txbuf;
   bit skew = 1'b0;  // each lane's first packet has a random length
   bit region_move = 1'b0;  // the reset in mid-traffic is followed by new region bases
   int request_mode = 0;  // 0: a beat in every cycle, 1: three cycles in five
+  int pair_percent = 0;  // pair offers made where the pick rule allows one, with two or three CRC slots
+  logic [7:0] tight_lanes = '0;  // lanes whose credit is never ample, so that they never go in pairs
+  real min_handovers = 0.0;  // packets handed over a cycle required, 0 for none
+  int min_pairs = 0;  // pair hand-overs required
   int sync_period = 0;  // link cycles between divider syncs, 0 for none
   int sync_hold = 1;  // link cycles of each sync
   bit in_reset = 1'b0;  // from a reset in mid-traffic to its release
@@ -104,6 +109,7 @@ module tb_txbuf;
   logic                    sched_ready;
   logic [2:0]              sched_lane = '0;
   logic                    sched_drop = 1'b0;
+  logic                    sched_pair = 1'b0;
   logic [511:0]            stream_data;
   logic [5:0]              stream_count;
   logic [6:0]              stream_ahead;
@@ -157,6 +163,7 @@ module tb_txbuf;
     .sched_ready       (sched_ready),
     .sched_lane        (sched_lane),
     .sched_drop        (sched_drop),
+    .sched_pair        (sched_pair),
     .stream_data       (stream_data),
     .stream_count      (stream_count),
     .stream_ahead      (stream_ahead),
@@ -311,7 +318,11 @@ module tb_txbuf;
   // SCHEDULER
   // Round robin over the lanes with a ready packet, one hand-over a cycle, with the offer held
   // in a register as in the transmit path: the choice made at an edge sees the flags before
-  // it, so the lane whose offer is taken there is judged by the packet behind its head.
+  // it, so the lane whose offer is taken there is judged by the packet behind its head, and
+  // after a pair is not chosen. With two or three CRC slots the pick lane goes as a pair when
+  // its head and the packet behind it are ready, its offer is not the one taken at the edge,
+  // neither packet is dropped and its credit is ample (not one of tight_lanes); pair_percent
+  // stands for the packet list's room and the script engines.
   int          scheduled[LANES];
   int          stream_lane_of[$];
   int          stream_packet_of[$];
@@ -322,6 +333,8 @@ module tb_txbuf;
   int          drop_count = 0;
   int          sched_stalls = 0;
   int          third_takes = 0;  // takes that reach the third window
+  int          pairs = 0;
+  int          measured_handovers = 0;
   int          errors = 0;
 
   always @(posedge clk_link) begin
@@ -336,25 +349,38 @@ module tb_txbuf;
           sched_stalls++;
         end
       end else begin
-        if (scheduled[lane] >= desc_sent[lane] || pkt_granules[lane] != 11'(packet_length[lane][scheduled[lane]])) begin
-          $display("ERROR: lane %0d packet %0d: pkt_granules %0d, expected %0d", lane, scheduled[lane], pkt_granules[lane],
-                 packet_length[lane][scheduled[lane]]);
+        if (sched_pair && (CRC_SLOTS == 1 || sched_drop)) begin
+          $display("ERROR: cycle %0d: pair offer with one CRC slot or a drop", cycle);
           errors++;
         end
-        if (packet_end[lane][scheduled[lane]] > 32 * words_sent[lane]) begin
-          $display("ERROR: lane %0d packet %0d ready before its data was sent", lane, scheduled[lane]);
-          errors++;
+        // the head, and with a pair the packet behind it
+        for (int p = 0; p <= int'(sched_pair); p++) begin
+          logic [10:0] shown;
+          shown = (p == 0) ? pkt_granules[lane] : pkt_next_granules[lane];
+          if (scheduled[lane] >= desc_sent[lane] || shown != 11'(packet_length[lane][scheduled[lane]])) begin
+            $display("ERROR: lane %0d packet %0d: granules shown %0d, expected %0d", lane, scheduled[lane], shown,
+                   packet_length[lane][scheduled[lane]]);
+            errors++;
+          end
+          if (packet_end[lane][scheduled[lane]] > 32 * words_sent[lane]) begin
+            $display("ERROR: lane %0d packet %0d ready before its data was sent", lane, scheduled[lane]);
+            errors++;
+          end
+          if (sched_drop) begin
+            drop_count++;
+          end else begin
+            stream_lane_of.push_back(lane);
+            stream_packet_of.push_back(scheduled[lane]);
+            stream_length_of.push_back(packet_length[lane][scheduled[lane]]);
+            stream_cycle_of.push_back(cycle);
+          end
+          scheduled[lane]++;
+          sched_count++;
+          if (cycle >= warm) begin
+            measured_handovers++;
+          end
         end
-        if (sched_drop) begin
-          drop_count++;
-        end else begin
-          stream_lane_of.push_back(lane);
-          stream_packet_of.push_back(scheduled[lane]);
-          stream_length_of.push_back(packet_length[lane][scheduled[lane]]);
-          stream_cycle_of.push_back(cycle);
-        end
-        scheduled[lane]++;
-        sched_count++;
+        pairs += int'(sched_pair);
         sched_turn = (lane + 1) % lanes_used;
       end
     end
@@ -366,8 +392,8 @@ module tb_txbuf;
         int lane;
         bit ready;
         lane = (sched_turn + i) % lanes_used;
-        ready = (fire && sched_lane == 3'(lane)) ? pkt_next_ready[lane] : pkt_ready[lane];
-        if (fire && sched_lane == 3'(lane) && pkt_next_ready[lane]
+        ready = (fire && sched_lane == 3'(lane)) ? pkt_next_ready[lane] && !sched_pair : pkt_ready[lane];
+        if (fire && sched_lane == 3'(lane) && pkt_next_ready[lane] && !sched_pair
             && (scheduled[lane] >= desc_sent[lane] || pkt_next_granules[lane] != 11'(packet_length[lane][scheduled[lane]]))) begin
           $display("ERROR: lane %0d packet %0d: pkt_next_granules %0d, expected %0d", lane, scheduled[lane],
                    pkt_next_granules[lane], packet_length[lane][scheduled[lane]]);
@@ -379,8 +405,13 @@ module tb_txbuf;
       end
       sched_valid <= choice >= 0 && !link_reset;
       if (choice >= 0) begin
+        bit drop;
+        drop = drop_percent != 0 && $urandom_range(99) < drop_percent;
         sched_lane <= 3'(choice);
-        sched_drop <= drop_percent != 0 && $urandom_range(99) < drop_percent;
+        sched_drop <= drop;
+        sched_pair <= CRC_SLOTS > 1 && !drop && !(fire && sched_lane == 3'(choice)) && pkt_ready[choice]
+                      && (pkt_next_ready[choice] || fault == 4) && !tight_lanes[choice] && pair_percent != 0
+                      && $urandom_range(99) < pair_percent;
       end
     end
   end
@@ -730,6 +761,10 @@ module tb_txbuf;
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("sync=%d", sync_period));
     void'($value$plusargs("request_mode=%d", request_mode));
+    void'($value$plusargs("pairs=%d", pair_percent));
+    void'($value$plusargs("tight_lanes=%h", tight_lanes));
+    void'($value$plusargs("min_handovers=%f", min_handovers));
+    void'($value$plusargs("min_pairs=%d", min_pairs));
     region_move = $test$plusargs("region_move");
     skew = $test$plusargs("skew");
     void'($value$plusargs("sync_hold=%d", sync_hold));
@@ -816,7 +851,9 @@ module tb_txbuf;
     $display("FIGURE sched_stalls %0d", sched_stalls);
     if (WINDOWS > 2) begin
       $display("FIGURE third_window_takes %0d", third_takes);
+      $display("FIGURE pairs %0d", pairs);
     end
+    $display("FIGURE handovers_per_cycle %0.3f", real'(measured_handovers) / real'(measured));
     $display("FIGURE scheduled %0d dropped %0d checked %0d granules %0d", sched_count, drop_count, checked_packets, taken);
     $display("FIGURE transfers %0d words %0d descriptors %0d", transfers, words, descriptors);
     if (reset_at > 0) begin
@@ -828,6 +865,15 @@ module tb_txbuf;
     end
     if (min_rate > 0.0 && real'(measured_granules) / real'(measured) < min_rate) begin
       $display("ERROR: %0.3f granules a cycle, %0.3f required", real'(measured_granules) / real'(measured), min_rate);
+      errors++;
+    end
+    if (min_handovers > 0.0 && real'(measured_handovers) / real'(measured) < min_handovers) begin
+      $display("ERROR: %0.3f hand-overs a cycle, %0.3f required", real'(measured_handovers) / real'(measured),
+               min_handovers);
+      errors++;
+    end
+    if (pairs < min_pairs) begin
+      $display("ERROR: %0d pairs handed over, %0d required", pairs, min_pairs);
       errors++;
     end
     if (max_waits >= 0 && waits > max_waits) begin
