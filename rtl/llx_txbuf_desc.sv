@@ -584,46 +584,61 @@ module llx_txbuf_desc
   // SECOND PACKET OF A PAIR
   // The packet behind the head is placed from the head's finish, as a hand-over in the next
   // cycle would place it. It follows the head unless its new_word moves it to the next row, so
-  // the rest of its first quarter never comes from the lane register.
-  logic [14:0] last_finish;      // granule after the last packet handed over
-  logic [7:0]  last_finish_row;
+  // the rest of its first quarter never comes from the lane register. Each lane's placement is
+  // formed from its registers, so that the late lane choice only selects it.
+  logic [LANES-1:0][14:0] last_finish;      // granule after the lane's last packet handed over
+  logic [LANES-1:0][7:0]  last_finish_row;
 
   if (PAIRS) begin : g_pair
-    desc_t       behind;
-    logic        behind_rounded;
-    logic [14:0] behind_start;
-    logic [7:0]  behind_start_row;
-    logic [14:0] behind_finish;
-    logic [8:0]  behind_sum;
-    logic [7:0]  behind_finish_row;
+    logic [LANES-1:0][14:0] head_finish;
+    logic [LANES-1:0][7:0]  head_finish_row;
+    logic [LANES-1:0]       behind_rounded;
+    logic [LANES-1:0][14:0] behind_start;
+    logic [LANES-1:0][7:0]  behind_start_row;
+    logic [LANES-1:0][7:0]  behind_row;
+    logic [LANES-1:0][14:0] behind_finish;
+    logic [LANES-1:0][7:0]  behind_finish_row;
+
+    function automatic logic [7:0] row_on(input logic [7:0] row, input logic [14:0] first, input logic [14:0] after,
+                                          input logic [8:0] count);
+      logic [8:0] sum;
+      sum = 9'(row) + 9'(after[14:5] - first[14:5]);
+      return (sum >= count) ? 8'(sum - count) : sum[7:0];
+    endfunction
 
     always_comb begin
-      behind = queue[sched_lane][1];
-      behind_rounded = behind.new_word && finish[4:0] != 5'd0;
-      behind_start = behind_rounded ? {finish[14:5] + 10'd1, 5'd0} : finish;
-      behind_start_row = behind_rounded ? row_after(finish_row, rows) : finish_row;
-      behind_finish = behind_start + 15'(behind.length);
-      behind_sum = 9'(behind_start_row) + 9'(behind_finish[14:5] - behind_start[14:5]);
-      behind_finish_row = (behind_sum >= rows) ? 8'(behind_sum - rows) : behind_sum[7:0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_finish[lane] = lane_start[lane] + 15'(queue[lane][0].length);
+        head_finish_row[lane] = row_on(lane_start_row[lane], lane_start[lane], head_finish[lane], cfg_region_rows[lane]);
+        behind_rounded[lane] = queue[lane][1].new_word && head_finish[lane][4:0] != 5'd0;
+        behind_start[lane] = behind_rounded[lane] ? {head_finish[lane][14:5] + 10'd1, 5'd0} : head_finish[lane];
+        behind_start_row[lane] = behind_rounded[lane] ? row_after(head_finish_row[lane], cfg_region_rows[lane])
+                                                      : head_finish_row[lane];
+        behind_row[lane] = cfg_region_base[lane] + behind_start_row[lane];
+        behind_finish[lane] = behind_start[lane] + 15'(queue[lane][1].length);
+        behind_finish_row[lane] = row_on(behind_start_row[lane], behind_start[lane], behind_finish[lane],
+                                         cfg_region_rows[lane]);
+        last_finish[lane] = sched_pair ? behind_finish[lane] : finish;
+        last_finish_row[lane] = sched_pair ? behind_finish_row[lane] : finish_row;
+      end
 
       sched_second.lane = sched_lane;
-      sched_second.row = cfg_region_base[sched_lane] + behind_start_row;
-      sched_second.offset = behind_start[4:0];
-      sched_second.length = behind.length;
-      sched_second.end_row = behind_finish[14:5];
+      sched_second.row = behind_row[sched_lane];
+      sched_second.offset = behind_start[sched_lane][4:0];
+      sched_second.length = queue[sched_lane][1].length;
+      sched_second.end_row = behind_finish[sched_lane][14:5];
       sched_second.from_lane = 1'b0;
-      sched_second.follows = !behind_rounded;
-
-      last_finish = sched_pair ? behind_finish : finish;
-      last_finish_row = sched_pair ? behind_finish_row : finish_row;
+      sched_second.follows = !behind_rounded[sched_lane];
     end
 
     pair_whole: assert property (@(posedge clk) disable iff (rst)
                                  sched_fire && sched_pair |-> !sched_drop && queue_count[sched_lane] >= 2'd2);
   end else begin : g_single
     assign sched_second = '0;
-    assign last_finish = finish;
-    assign last_finish_row = finish_row;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign last_finish[lane] = finish;
+      assign last_finish_row[lane] = finish_row;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -633,9 +648,9 @@ module llx_txbuf_desc
         cursor_row[lane] <= '0;
         rest_valid[lane] <= 1'b0;
       end else if (pop[lane]) begin
-        cursor[lane] <= last_finish;
-        cursor_row[lane] <= last_finish_row;
-        rest_valid[lane] <= !sched_drop && last_finish[1:0] != 2'd0;
+        cursor[lane] <= last_finish[lane];
+        cursor_row[lane] <= last_finish_row[lane];
+        rest_valid[lane] <= !sched_drop && last_finish[lane][1:0] != 2'd0;
       end
     end
   end
@@ -674,7 +689,7 @@ module llx_txbuf_desc
       logic [9:0]  done_last;
       done_count = 2'(done_valid[0] && done_lane[0] == 3'(lane)) + 2'(done_valid[1] && done_lane[1] == 3'(lane));
       left = outstanding[lane] + SENDING'(pop[lane] && !sched_drop) + SENDING'(pop_pair[lane]) - SENDING'(done_count);
-      cursor_next = pop[lane] ? last_finish : cursor[lane];
+      cursor_next = pop[lane] ? last_finish[lane] : cursor[lane];
       done_last = (done_valid[1] && done_lane[1] == 3'(lane)) ? done_row[1] : done_row[0];
       if (rst || region_written[lane]) begin
         outstanding[lane] <= '0;

@@ -234,7 +234,7 @@ faults-pairs: build-3
 		$(READY_MUTANT)/llx_txbuf_send.sv > $(READY_MUTANT)/build.log 2>&1
 	! $(READY_MUTANT)/obj/tb $(PAIRS_SEND_FULL) +seed=1 > $(BUILD)/fault_ready.log 2>&1
 	grep -q "Assertion failed in .*send_bound" $(BUILD)/fault_ready.log
-	sed "s/sched_second.follows = !behind_rounded/sched_second.follows = 1'b1/" $(ROOT)/rtl/llx_txbuf_desc.sv \
+	sed "s/sched_second.follows = !behind_rounded\[sched_lane\]/sched_second.follows = 1'b1/" $(ROOT)/rtl/llx_txbuf_desc.sv \
 		> $(PLACE_MUTANT)/llx_txbuf_desc.sv
 	! cmp -s $(ROOT)/rtl/llx_txbuf_desc.sv $(PLACE_MUTANT)/llx_txbuf_desc.sv
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(PLACE_MUTANT)/obj -o tb $(PAIR_SOURCES) $(PLACE_MUTANT)/llx_txbuf_desc.sv \

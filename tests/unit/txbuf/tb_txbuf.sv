@@ -316,7 +316,7 @@ module tb_txbuf;
   end
 
   // SCHEDULER
-  // Round robin over the lanes with a ready packet, one hand-over a cycle, with the offer held
+  // Round robin over the lanes with a ready packet, one offer a cycle, with the offer held
   // in a register as in the transmit path: the choice made at an edge sees the flags before
   // it, so the lane whose offer is taken there is judged by the packet behind its head, and
   // after a pair is not chosen. With two or three CRC slots the pick lane goes as a pair when
