@@ -474,6 +474,7 @@ module llx_port
 
   // TRANSMIT PATH
   logic                     tx_cap_valid;
+  logic                     sched_pair;
   logic [511:0]             tx_cap_data;
   logic [15:0]              tx_cap_start;
 
@@ -495,6 +496,7 @@ module llx_port
     .sched_ready      (tx_sched_ready),
     .sched_lane       (tx_sched_lane),
     .sched_drop       (tx_sched_drop),
+    .sched_pair       (sched_pair),
     .stream_data      (tx_stream_data),
     .stream_count     (tx_stream_count),
     .stream_ahead     (tx_stream_ahead),

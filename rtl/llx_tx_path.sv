@@ -28,6 +28,7 @@ module llx_tx_path
   input  logic                              sched_ready,
   output logic [2:0]                        sched_lane,
   output logic                              sched_drop,
+  output logic                              sched_pair,
   input  logic [511:0]                      stream_data,
   input  logic [5:0]                        stream_count,
   input  logic [6:0]                        stream_ahead,
@@ -96,13 +97,15 @@ module llx_tx_path
   logic [1:0][1:0]         push_record;
   logic [1:0][3:0]         push_keep;
   logic                    push_bad;
+  logic                    push_pair;
+  logic [10:0]             push_next_granules;
   logic [1:0][3:0][3:0]    record_action;
   logic [1:0][3:0][11:0]   record_offset;
   logic [1:0][3:0][31:0]   record_mask;
   logic [1:0][3:0]         record_release;
   logic                    dropped;
 
-  llx_tx_sched #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_sched (
+  llx_tx_sched #(.QUEUE_DEPTH(QUEUE_DEPTH), .PAIRS(CRC_SLOTS > 1)) u_sched (
     .clk            (clk),
     .rst            (rst),
     .cfg_tx_enable  (cfg_tx_enable),
@@ -114,6 +117,7 @@ module llx_tx_path
     .sched_ready    (sched_ready),
     .sched_lane     (sched_lane),
     .sched_drop     (sched_drop),
+    .sched_pair     (sched_pair),
     .dev_fccl       (dev_fccl),
     .dev_fccl_valid (dev_fccl_valid),
     .tx_credit      (tx_credit),
@@ -125,6 +129,8 @@ module llx_tx_path
     .push_record    (push_record),
     .push_keep      (push_keep),
     .push_bad       (push_bad),
+    .push_pair      (push_pair),
+    .push_next_granules (push_next_granules),
     .inject_valid   (inject_valid),
     .inject_lane    (inject_lane),
     .inject_packet  (inject_packet),
@@ -182,6 +188,8 @@ module llx_tx_path
     .push_record               (push_record),
     .push_keep                 (push_keep),
     .push_bad                  (push_bad),
+    .push_pair                 (push_pair),
+    .push_next_granules        (push_next_granules),
     .queue_count               (queue_count),
     .stream_ahead              (stream_ahead),
     .cut                       (cut),

@@ -26,6 +26,8 @@ module llx_tx_plan
   input  logic [1:0][1:0]                   push_record,
   input  logic [1:0][3:0]                   push_keep,
   input  logic                              push_bad,
+  input  logic                              push_pair,           // a second entry, the packet behind
+  input  logic [10:0]                       push_next_granules,
   output logic [POINTER:0]                  queue_count,
 
   // TAKE STAGE FEEDBACK
@@ -245,7 +247,8 @@ module llx_tx_plan
   // Entries keep the wire length in granules saturated at 18, since a packet of 18 or more
   // granules runs past the beat wherever it starts, and the granules that a packet starting at
   // granule 0 leaves for the next beat (stored granules less 14, negative when none). The first
-  // two waiting entries are held in registers, so that the plan reads no list entry.
+  // two waiting entries are held in registers, so that the plan reads no list entry. At two and
+  // three slots a push can add the packet behind as a second entry, with no target or record.
   typedef struct packed {
     logic [10:0]      granules;
     logic [4:0]       span;
@@ -257,8 +260,11 @@ module llx_tx_plan
     logic             bad;
   } entry_t;
 
+  localparam bit PAIRS = CRC_SLOTS > 1;
+
   entry_t [QUEUE_DEPTH-1:0]     entry;
   entry_t                       push_entry;
+  entry_t                       push_next_entry;
   logic [POINTER:0]             tail;
   logic [POINTER:0]             head;
   logic [POINTER:0]             head_commit;
@@ -276,11 +282,20 @@ module llx_tx_plan
     push_entry.record = push_record;
     push_entry.keep = push_keep;
     push_entry.bad = push_bad;
+
+    push_next_entry = '0;
+    push_next_entry.granules = push_next_granules;
+    push_next_entry.span = (push_next_granules >= 11'd16) ? 5'd18 : 5'(push_next_granules) + 5'd2;
+    push_next_entry.beyond = 12'(push_next_granules) - 12'd14;
+    push_next_entry.lane = push_lane;
   end
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
       entry[tail[POINTER-1:0]] <= push_entry;
+    end
+    if (PAIRS && push_pair) begin
+      entry[POINTER'(tail + 1'b1)] <= push_next_entry;
     end
   end
 
@@ -512,6 +527,13 @@ module llx_tx_plan
       for (int i = 0; i < 2; i++) begin
         ahead_by[n][i] = (push_valid && waiting_by[n] == (POINTER + 1)'(i)) ? push_entry : shifted[i];
         ahead_valid_by[n][i] = waiting_by[n] + (POINTER + 1)'(push_valid) > (POINTER + 1)'(i);
+        if (PAIRS) begin
+          if (push_pair && waiting_by[n] + 1'b1 == (POINTER + 1)'(i)) begin
+            ahead_by[n][i] = push_next_entry;
+          end
+          ahead_valid_by[n][i] = waiting_by[n] + (POINTER + 1)'(push_valid) + (POINTER + 1)'(push_pair)
+                                 > (POINTER + 1)'(i);
+        end
       end
     end
 
@@ -538,7 +560,9 @@ module llx_tx_plan
       head_commit <= '0;
       ahead_valid <= '0;
     end else begin
-      if (push_valid) begin
+      if (PAIRS && push_pair) begin
+        tail <= tail + (POINTER + 1)'(2);
+      end else if (push_valid) begin
         tail <= tail + 1'b1;
       end
       head <= arrived[0] ? (arrived[1] ? head_both : head_first) : head_by[0];

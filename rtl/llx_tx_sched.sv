@@ -2,7 +2,8 @@
 module llx_tx_sched
   import llx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 8,
+  parameter bit PAIRS = 1'b0   // a hand-over may carry the lane's head and the packet behind it
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -17,6 +18,7 @@ module llx_tx_sched
   input  logic                              sched_ready,
   output logic [2:0]                        sched_lane,
   output logic                              sched_drop,
+  output logic                              sched_pair,
 
   // DEVICE CREDITS
   input  logic [LANES-1:0][11:0]            dev_fccl,
@@ -32,6 +34,8 @@ module llx_tx_sched
   output logic [1:0][1:0]                   push_record,
   output logic [1:0][3:0]                   push_keep,
   output logic                              push_bad,
+  output logic                              push_pair,
+  output logic [10:0]                       push_next_granules,
 
   // SCRIPT ENGINES
   input  logic [1:0]                        inject_valid,
@@ -95,12 +99,15 @@ module llx_tx_sched
   logic [7:0]       offer_blocks;
   logic [10:0]      offer_granules;
   logic [1:0]       offer_target;
+  logic             offer_pair;
+  logic [10:0]      offer_next_granules;
   logic             accept;
 
   assign accept = offer_valid & sched_ready;
   assign sched_valid = offer_valid;
   assign sched_lane = offer_lane;
   assign sched_drop = offer_drop;
+  assign sched_pair = offer_pair;
 
   // CREDITS
   // A packet of n blocks fits a credit c when n <= c, that is granules <= 16c - 2. The
@@ -191,6 +198,9 @@ module llx_tx_sched
       end
     end
     offer_count = offer_count + 24'd1;
+    if (PAIRS) begin
+      offer_count = offer_count + 24'(offer_pair);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -272,9 +282,16 @@ module llx_tx_sched
     end
   end
 
+  // A pair taken on the engine's lane moves the head's compare on by two. The compare behind
+  // the head is left one short then, since the pick leaves that lane out while its pair is
+  // taken and so no offer of the lane can be taken in the next cycle.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      at_packet[e] <= (accept && |(offer_hot & armed_hot[e])) ? next_at[e] : now_at[e];
+      if (PAIRS && accept && offer_pair && |(offer_hot & armed_hot[e])) begin
+        at_packet[e] <= later_at[e];
+      end else begin
+        at_packet[e] <= (accept && |(offer_hot & armed_hot[e])) ? next_at[e] : now_at[e];
+      end
       at_behind[e] <= (accept && |(offer_hot & armed_hot[e])) ? later_at[e] : next_at[e];
     end
   end
@@ -323,10 +340,24 @@ module llx_tx_sched
   logic [10:0]      pick_granules;
   logic [1:0]       pick_target;
   logic [LANES-1:0][7:0] lane_blocks;
+  logic             room_pair;
+  logic [LANES-1:0] watched;
+  logic [LANES-1:0] pair_ready;
+  logic [LANES-1:0] pair_lane;
+  logic             pick_pair;
+  logic [10:0]      pick_next_granules;
 
   assign hold = offer_valid & ~sched_ready;
   assign pending_entry = offer_valid & ~offer_drop;
-  assign room = 32'(queue_count) + 32'(pending_entry) < QUEUE_DEPTH;
+
+  // A pair offer counts two entries, and a pair needs room for two.
+  if (PAIRS) begin : g_room_pair
+    assign room = 32'(queue_count) + 32'(pending_entry) + 32'(offer_valid & offer_pair) < QUEUE_DEPTH;
+    assign room_pair = 32'(queue_count) + 32'(pending_entry) + 32'(offer_valid & offer_pair) + 1 < QUEUE_DEPTH;
+  end else begin : g_room_single
+    assign room = 32'(queue_count) + 32'(pending_entry) < QUEUE_DEPTH;
+    assign room_pair = 1'b0;
+  end
 
   logic [LANES-1:0][10:0] lane_granules;
   logic [LANES-1:0]       lane_ready;
@@ -350,6 +381,26 @@ module llx_tx_sched
       lane_fits[lane] = taking[lane] ? (offer_drop ? next_fits : credit_ample[lane]) : head_fits;
       lane_blocks[lane] = taking[lane] ? next_blocks : head_blocks;
       eligible[lane] = cfg_tx_enable & ~held & lane_ready[lane] & (drop_match[lane] | (room & lane_fits[lane]));
+
+      // A lane may hand over its head and the packet behind it together while no engine looks
+      // at it, so that neither packet can be a drop or a target. A lane whose pair is being
+      // taken has no packet in view until the buffer shows its new head.
+      watched[lane] = 1'b0;
+      pair_ready[lane] = 1'b0;
+      pair_lane[lane] = 1'b0;
+      if (PAIRS) begin
+        for (int e = 0; e < 2; e++) begin
+          watched[lane] = watched[lane] | (looking[e] & armed_hot[e][lane]);
+        end
+        pair_ready[lane] = pkt_ready[lane] & pkt_next_ready[lane] & credit_ample[lane] & ~watched[lane] & room_pair;
+        pair_lane[lane] = pair_ready[lane] & ~taking[lane];
+        if (!taking[lane] && pair_ready[lane]) begin
+          lane_blocks[lane] = head_blocks + next_blocks;
+        end
+        if (taking[lane] && offer_pair) begin
+          eligible[lane] = 1'b0;
+        end
+      end
     end
     above = ~((last_hot << 1) - LANES'(1));
     candidates = |(eligible & above) ? eligible & above : eligible;
@@ -366,6 +417,13 @@ module llx_tx_sched
         pick_drop = pick_drop | drop_match[lane];
         pick_blocks = pick_blocks | lane_blocks[lane];
         pick_granules = pick_granules | lane_granules[lane];
+      end
+    end
+    pick_pair = |(pick_hot & pair_lane);
+    pick_next_granules = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pick_hot[lane]) begin
+        pick_next_granules = pick_next_granules | pkt_next_granules[lane];
       end
     end
     for (int e = 0; e < 2; e++) begin
@@ -397,6 +455,18 @@ module llx_tx_sched
     end
   end
 
+  if (PAIRS) begin : g_offer_pair
+    always_ff @(posedge clk) begin
+      if (!hold) begin
+        offer_pair <= pick_pair;
+        offer_next_granules <= pick_next_granules;
+      end
+    end
+  end else begin : g_offer_single
+    assign offer_pair = 1'b0;
+    assign offer_next_granules = '0;
+  end
+
   // PACKET LIST WRITE
   // The mask bytes of an engine that fall within the packet's stored data are found here,
   // where both the length and the offset are at hand.
@@ -419,6 +489,8 @@ module llx_tx_sched
   assign push_target = offer_target;
   assign push_record = free_record;
   assign push_bad = |offer_bad;
+  assign push_pair = accept & offer_pair;
+  assign push_next_granules = offer_next_granules;
 
   // INJECTION ANSWERS
   // Both a drop and a change are answered when the buffer takes the packet. An injection

@@ -59,16 +59,29 @@ CASE_burst34 := $(BURST) +min_length=34 +max_length=34 +min_rate=100
 CASE_burst26 := $(BURST) +min_length=26 +max_length=26 +min_rate=100
 CASE_burst26_two_ends := $(BURST) +min_length=26 +max_length=26 +min_rate=87
 
+# Pair hand-overs at two and three slots: random traffic, engines armed on the packets right
+# behind a waiting pair and at random near each lane's count (drops and changes among pairs on
+# other lanes), lanes whose credit hovers at the bound for a pair, and a packet list and send
+# queue that run full. Each must see pairs.
+CASE_pair_random := +lanes=8 +packets=3000 +min_length=26 +max_length=90 +long_percent=3 +request_mode=2 \
+	+ready_percent=70 +stream_jitter=4 +fccl_mode=1 +min_pairs=200
+CASE_pair_behind := +inject_plan=4 +lanes=2 +packets=2000 +min_length=26 +max_length=66 +ready_percent=50 +min_pairs=200
+CASE_pair_inject := +inject_plan=5 +lanes=4 +packets=1500 +min_length=26 +max_length=66 +request_mode=2 \
+	+ready_percent=60 +min_pairs=100
+CASE_pair_credit := +lanes=4 +packets=1500 +credit_mode=5 +min_length=26 +max_length=130 +min_pairs=50
+CASE_pair_full := +lanes=8 +packets=2000 +min_length=26 +max_length=50 +request_mode=3 +request_period=3 \
+	+ready_percent=40 +min_pairs=200
+
 CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero credit_2048 refresh reset reset_inject inject inject_random \
 	pack1 pack2 pack8 short refresh_second script_rate
-CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate burst34 burst26_two_ends
-CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34
-# Listed misses: at two and three slots the scheduler hands over one packet a link cycle, so short
-# packets leave one a beat, short of full rate. At three slots a beat of 26-byte packets also needs
-# three new packets and three stored ends, where the planner starts two and the buffer's take
-# finishes two. They run with make misses.
-MISSES_2 := rate34 rate26_two_ends
-MISSES_3 := rate34 rate26 burst26
+PAIR_CASES := pair_random pair_behind pair_inject pair_credit pair_full
+CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate burst34 burst26_two_ends \
+	rate34 rate26_two_ends reset $(PAIR_CASES)
+CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34 rate34 reset $(PAIR_CASES)
+# Listed misses: at three slots a beat of 26-byte packets needs three new packets and three stored
+# ends, where the planner starts two and the buffer's take finishes two. They run with make misses.
+MISSES_2 :=
+MISSES_3 := rate26 burst26
 
 # Full rate at 66 bytes with a request on every cycle on 1, 2 and 8 lanes, and the shorter packets
 # that a beat of one CRC slot cannot hold at full rate (figures only).
@@ -118,10 +131,11 @@ rate: build-1
 # Each mutation must end the run with a failure: a buffer that counts granules it does not hold, a
 # changed stream byte, a beat recorded one cycle late, one pad stage too many in the RTL, a turn of
 # flow control packets that does not wrap round past lane 7, a script rate held to one cycle less than
-# its bound, and an engine that arms a cycle later. The count runs with few hand-overs, since a full
-# packet list keeps more than its error in the stream.
+# its bound, an engine that arms a cycle later, a packet list that keeps only the first entry of a
+# pair, and a head compare that a pair moves on by one. The count runs with few hand-overs and a long
+# stream delay, since a full packet list keeps more than its error in the stream.
 mutation: build-2
-	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=20 +stream_jitter=8 +ready_percent=30 \
+	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=40 +stream_jitter=8 +ready_percent=30 \
 	    +seed=2 > $(BUILD)/mutation1.log 2>&1
 	grep -q "stream_underrun\|stream take past the stream\|byte [0-9]* is" $(BUILD)/mutation1.log
 	! $(BUILD)/obj2/tb +test=mutation_byte +lanes=2 +packets=200 +mutate=2 > $(BUILD)/mutation2.log 2>&1
@@ -149,4 +163,19 @@ mutation: build-2
 	! $(BUILD)/obj2/tb +test=mutation_script_arm $(SCRIPT_RATE) +arm_delay=3 +max_cycles_per_packet=8 \
 	    > $(BUILD)/mutation7.log 2>&1
 	grep -q "fewer than one per 8" $(BUILD)/mutation7.log
+	@mkdir -p $(BUILD)/mutant_pair_list
+	sed "s/tail <= tail + (POINTER + 1)'(2);/tail <= tail + 1'b1;/" $(ROOT)/rtl/llx_tx_plan.sv > $(BUILD)/mutant_pair_list/llx_tx_plan.sv
+	! cmp -s $(ROOT)/rtl/llx_tx_plan.sv $(BUILD)/mutant_pair_list/llx_tx_plan.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj_pair_list -o tb $(filter-out %/llx_tx_plan.sv,$(RTL)) \
+	    $(BUILD)/mutant_pair_list/llx_tx_plan.sv $(BENCH) > $(BUILD)/build_pair_list.log
+	! $(BUILD)/obj_pair_list/tb +test=mutation_pair_list $(CASE_pair_random) > $(BUILD)/mutation8.log 2>&1
+	grep -q "received with\|byte [0-9]* is" $(BUILD)/mutation8.log
+	@mkdir -p $(BUILD)/mutant_pair_compare
+	sed "s/at_packet\[e\] <= later_at\[e\];/at_packet[e] <= next_at[e];/" $(ROOT)/rtl/llx_tx_sched.sv \
+	    > $(BUILD)/mutant_pair_compare/llx_tx_sched.sv
+	! cmp -s $(ROOT)/rtl/llx_tx_sched.sv $(BUILD)/mutant_pair_compare/llx_tx_sched.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj_pair_compare -o tb $(filter-out %/llx_tx_sched.sv,$(RTL)) \
+	    $(BUILD)/mutant_pair_compare/llx_tx_sched.sv $(BENCH) > $(BUILD)/build_pair_compare.log
+	! $(BUILD)/obj_pair_compare/tb +test=mutation_pair_compare $(CASE_pair_behind) > $(BUILD)/mutation9.log 2>&1
+	grep -q "action 1: hit 0" $(BUILD)/mutation9.log
 	@echo "mutation: every check failed as it must"

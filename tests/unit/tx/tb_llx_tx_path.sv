@@ -25,6 +25,7 @@ module tb_llx_tx_path;
   logic                       sched_ready;
   logic [2:0]                 sched_lane;
   logic                       sched_drop;
+  logic                       sched_pair;
   logic [511:0]               stream_data;
   logic [5:0]                 stream_count;
   logic [6:0]                 stream_ahead;
@@ -71,7 +72,7 @@ module tb_llx_tx_path;
   int    ready_period = 0;       // 0 ready at random by ready_percent, else one cycle in a period
   int    stream_delay = 4;
   int    stream_jitter = 0;
-  int    credit_mode = 0;        // 0 plenty, 1 three blocks per lane, 2 late, 3 none then plenty, 4 ABR + 2048
+  int    credit_mode = 0;        // 0 plenty, 1 three blocks per lane, 2 late, 3 none then plenty, 4 ABR + 2048, 5 ABR + 140
   int    packet_total = 400;
   int    measure_start = 300;
   int    measure_beats = 0;
@@ -80,7 +81,7 @@ module tb_llx_tx_path;
   int    urgent_bound = 200;
   int    refresh_slack = 400;
   int    enable_after = 0;
-  int    inject_plan = 0;
+  int    inject_plan = 0;         // 4 arms both engines on the packets behind a waiting pair, 5 at random near the lane's count
   int    run_limit = 200000;
   int    min_rate = 0;
   int    mutate = 0;             // 1 count too high, 2 changed stream byte, 3 late request record
@@ -93,6 +94,7 @@ module tb_llx_tx_path;
   int    expect_second = -1;
   int    arm_delay = 1;          // cycles from an answer to the next arm, above 1 with inject_pending meanwhile
   int    max_cycles_per_packet = 0;  // 0 for no check
+  int    min_pairs = 0;          // pair hand-overs the run must see
 
   // COUNTERS
   int errors;
@@ -108,6 +110,7 @@ module tb_llx_tx_path;
   int window_start;              // requests seen before the first beat measured
   int window_packets;
   int last_handover;
+  int pair_count;
   int pause_min;
   int pause_max;
 
@@ -271,6 +274,11 @@ module tb_llx_tx_path;
   int         arm_after [2];
   int         inject_hits;
   int         inject_misses;
+  int         armed_at [2];
+  bit         pair_waiting;
+  int         pair_injections = 40;  // per engine, plans 4 and 5
+  int         pair_armed;
+  int         ready_after;
 
   function automatic void add_injection(int engine, int arm_edge, int lane, int number, int offset, int action,
                                         logic [31:0] mask, int expect_hit);
@@ -530,6 +538,56 @@ module tb_llx_tx_path;
     end
   endfunction
 
+  // HAND-OVER
+  // The buffer pops the packet, numbers it and, unless it is dropped, queues its stored
+  // granules for the stream. The second packet of a pair goes the same way right after it.
+  function automatic void hand_over(int lane, bit drop);
+    int id;
+    Packet packet;
+    id = lane_waiting[lane].pop_front();
+    packet = packets[id];
+    packet.number = lane_handed[lane].size();
+    lane_handed[lane].push_back(id);
+    handed++;
+    if (drop) begin
+      packet.dropped = 1;
+      dropped_count++;
+    end else begin
+      int credit;
+      credit = dev_fccl_valid[lane] ? (32'(dev_fccl[lane]) - lane_used[lane] + 4096) % 4096 : 0;
+      if (packet.blocks() > credit) begin
+        fail($sformatf("lane %0d packet of %0d blocks handed over with credit %0d", lane, packet.blocks(), credit));
+      end
+      if (!cfg_tx_enable) fail("hand-over while transmit is disabled");
+      lane_used[lane] = (lane_used[lane] + packet.blocks()) % 4096;
+      send_order.push_back(id);
+      last_visible = (edge_count + stream_delay + 32'($urandom_range(stream_jitter)) > last_visible)
+                   ? edge_count + stream_delay + 32'($urandom_range(stream_jitter)) : last_visible;
+      for (int j = 0; j < packet.granules(); j++) begin
+        stream_entry_t entry;
+        entry.data = {packet.data[4*j+3], packet.data[4*j+2], packet.data[4*j+1], packet.data[4*j]};
+        if (mutate == 2 && id == 5 && j == 1) entry.data = entry.data ^ 32'h00000100;
+        entry.id = id;
+        entry.index = 16'(j);
+        entry.visible = last_visible;
+        stream_fifo.push_back(entry);
+      end
+    end
+  endfunction
+
+  // Drives an engine's inputs from armed[e] for plans 4 and 5.
+  function automatic void arm_engine(int e);
+    armed_active[e] = 1;
+    armed_at[e] = edge_count;
+    pair_armed++;
+    inject_valid[e] <= 1'b1;
+    inject_lane[e] <= 3'(armed[e].lane);
+    inject_packet[e] <= 24'(armed[e].number);
+    inject_offset[e] <= 12'(armed[e].offset);
+    inject_action[e] <= 4'(armed[e].action);
+    inject_mask[e] <= armed[e].mask;
+  endfunction
+
   // BENCH STEP
   // Every model runs at the rising edge on the values before it and drives the inputs for the
   // next cycle with nonblocking assignments, as registers would.
@@ -602,46 +660,25 @@ module tb_llx_tx_path;
       // hand-over
       if (sched_valid && sched_ready) begin
         int lane;
-        int id;
-        Packet packet;
         if (last_handover > 0 && measured_beats < measure_beats && requested_beats >= window_start) begin
           if (pause_min < 0 || edge_count - last_handover - 1 < pause_min) pause_min = edge_count - last_handover - 1;
           if (edge_count - last_handover - 1 > pause_max) pause_max = edge_count - last_handover - 1;
         end
         last_handover = edge_count;
         lane = 32'(sched_lane);
+        if (sched_pair) begin
+          pair_count++;
+          if (CRC_SLOTS == 1) fail("pair hand-over at one CRC slot");
+          if (sched_drop) fail($sformatf("pair hand-over on lane %0d marked as a drop", lane));
+          if (!pkt_next_ready[lane] || lane_waiting[lane].size() < 2) begin
+            fail($sformatf("pair hand-over on lane %0d without a second ready packet", lane));
+          end
+        end
         if (!pkt_ready[lane] || lane_waiting[lane].size() == 0) begin
           fail($sformatf("hand-over on lane %0d without a ready packet", lane));
         end else begin
-          id = lane_waiting[lane].pop_front();
-          packet = packets[id];
-          packet.number = lane_handed[lane].size();
-          lane_handed[lane].push_back(id);
-          handed++;
-          if (sched_drop) begin
-            packet.dropped = 1;
-            dropped_count++;
-          end else begin
-            int credit;
-            credit = dev_fccl_valid[lane] ? (32'(dev_fccl[lane]) - lane_used[lane] + 4096) % 4096 : 0;
-            if (packet.blocks() > credit) begin
-              fail($sformatf("lane %0d packet of %0d blocks handed over with credit %0d", lane, packet.blocks(), credit));
-            end
-            if (!cfg_tx_enable) fail("hand-over while transmit is disabled");
-            lane_used[lane] = (lane_used[lane] + packet.blocks()) % 4096;
-            send_order.push_back(id);
-            last_visible = (edge_count + stream_delay + 32'($urandom_range(stream_jitter)) > last_visible)
-                         ? edge_count + stream_delay + 32'($urandom_range(stream_jitter)) : last_visible;
-            for (int j = 0; j < packet.granules(); j++) begin
-              stream_entry_t entry;
-              entry.data = {packet.data[4*j+3], packet.data[4*j+2], packet.data[4*j+1], packet.data[4*j]};
-              if (mutate == 2 && id == 5 && j == 1) entry.data = entry.data ^ 32'h00000100;
-              entry.id = id;
-              entry.index = 16'(j);
-              entry.visible = last_visible;
-              stream_fifo.push_back(entry);
-            end
-          end
+          hand_over(lane, sched_drop);
+          if (sched_pair && lane_waiting[lane].size() > 0) hand_over(lane, 1'b0);
         end
       end
 
@@ -661,6 +698,7 @@ module tb_llx_tx_path;
       // At arm_delay 1 the model arms in the cycle after an answer and never sets inject_pending, so a
       // packet can pass between two entries. At 2 it keeps inject_pending and arms as the script engine
       // does when its next entry is already fetched.
+      pair_waiting = sched_valid && sched_pair && !sched_ready;
       for (int e = 0; e < 2; e++) begin
         if (arm_delay > 1 && edge_count == arm_after[e]) begin
           inject_pending[e] <= 1'b0;
@@ -696,6 +734,35 @@ module tb_llx_tx_path;
           inject_offset[e] <= 12'(armed[e].offset);
           inject_action[e] <= 4'(armed[e].action);
           inject_mask[e] <= armed[e].mask;
+        end else if (inject_plan == 4 && !armed_active[e] && edge_count >= arm_after[e] && pair_waiting
+                     && !(armed_active[1-e] && armed[1-e].lane == 32'(sched_lane) && armed_at[1-e] != edge_count)
+                     && pair_armed < 2 * pair_injections) begin
+          // The packets right behind the waiting pair, each engine on its own
+          armed[e].arm_edge = edge_count;
+          armed[e].lane = 32'(sched_lane);
+          armed[e].number = lane_handed[sched_lane].size() + 2 + e;
+          armed[e].offset = 8 + 4 * e;
+          armed[e].action = 1;
+          armed[e].mask = $urandom | 32'h1;
+          armed[e].expect_hit = 1;
+          arm_engine(e);
+          // the pair is taken only once the engine is looked at
+          ready_after = edge_count + 4;
+        end else if (inject_plan == 5 && !armed_active[e] && edge_count >= arm_after[e]
+                     && pair_armed < 2 * pair_injections) begin
+          // Any action on a random lane, on a packet from two to eight behind the last handed over. At
+          // most two packets pass a lane before an engine armed from idle is looked at.
+          armed[e].arm_edge = edge_count;
+          armed[e].lane = 32'($urandom_range(lane_count - 1));
+          armed[e].number = lane_handed[armed[e].lane].size() + 2 + 32'($urandom_range(6));
+          if (armed_active[1-e] && armed[1-e].lane == armed[e].lane && armed[1-e].number == armed[e].number) begin
+            armed[e].number++;
+          end
+          armed[e].offset = 32'($urandom_range(300));
+          armed[e].action = 32'($urandom_range(1, 6));
+          armed[e].mask = $urandom;
+          armed[e].expect_hit = 1;
+          arm_engine(e);
         end
       end
 
@@ -707,7 +774,8 @@ module tb_llx_tx_path;
         pkt_next_ready[lane] <= lane_waiting[lane].size() > 1;
         pkt_next_granules[lane] <= lane_waiting[lane].size() > 1 ? 11'(packets[lane_waiting[lane][1]].granules()) : 11'd0;
       end
-      sched_ready <= (ready_period != 0) ? edge_count % ready_period == 0 : 32'($urandom_range(99)) < ready_percent;
+      sched_ready <= ((ready_period != 0) ? edge_count % ready_period == 0 : 32'($urandom_range(99)) < ready_percent)
+                     && edge_count >= ready_after;
       cfg_tx_enable <= edge_count >= enable_after;
 
       // stream counts for the next cycle and the one after
@@ -744,6 +812,11 @@ module tb_llx_tx_path;
           3: begin
             dev_fccl_valid[lane] <= edge_count > 20;
             dev_fccl[lane] <= edge_count > 800 ? 12'(lane_received_blocks[lane] + 1000) : 12'd0;
+          end
+          // just above the credit that lets a lane hand over a pair
+          5: begin
+            dev_fccl_valid[lane] <= edge_count > 20;
+            dev_fccl[lane] <= 12'(lane_received_blocks[lane] + 140);
           end
           // a device with 2048 blocks or more free
           4: begin
@@ -988,6 +1061,7 @@ module tb_llx_tx_path;
     void'($value$plusargs("rises=%s", rises));
     void'($value$plusargs("arm_delay=%d", arm_delay));
     void'($value$plusargs("max_cycles_per_packet=%d", max_cycles_per_packet));
+    void'($value$plusargs("min_pairs=%d", min_pairs));
     if ($value$plusargs("expect_fcp=%s", expect_text)) begin
       if ($sscanf(expect_text, "%d,%d", expect_first, expect_second) != 2) begin
         $fatal(1, "FAIL %s: expect_fcp is not two lanes", test_name);
@@ -1057,6 +1131,10 @@ module tb_llx_tx_path;
     last_handover = 0;
     pause_min = -1;
     pause_max = 0;
+    pair_count = 0;
+    armed_at = '{-1, -1};
+    pair_armed = 0;
+    ready_after = 0;
 
     if (inject_plan == 1) begin
       for (int i = 0; i < planned_lengths.size(); i++) begin
@@ -1109,6 +1187,11 @@ module tb_llx_tx_path;
 
     $display("test %s: %0d data packets, %0d flow control packets, %0d dropped, %0d changed, %0d hits, %0d misses, %0d cuts",
              test_name, data_received, link_received, dropped_count, corrupted_expect, inject_hits, inject_misses, cut_count);
+    $display("FIGURE %s_pairs %0d (of %0d hand-overs)", test_name, pair_count, handed - pair_count);
+    if (pair_count < min_pairs) fail($sformatf("%0d pair hand-overs, fewer than %0d", pair_count, min_pairs));
+    if (inject_plan >= 4 && pair_armed < 2 * pair_injections) begin
+      fail($sformatf("%0d injections armed behind waiting pairs, fewer than %0d", pair_armed, 2 * pair_injections));
+    end
     if (max_cycles_per_packet > 0 && measure_beats == 0) fail("a bound on cycles per packet needs measure_beats");
     if (reset_at > 0) $display("test %s: %0d packets lost in the reset at edge %0d", test_name, lost, reset_at);
     if (measure_beats > 0) begin
