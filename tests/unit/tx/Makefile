@@ -62,22 +62,23 @@ CASE_burst26_two_ends := $(BURST) +min_length=26 +max_length=26 +min_rate=87
 # Pair hand-overs at two and three slots: random traffic, engines armed on the packets right
 # behind a waiting pair and at random near each lane's count (drops and changes among pairs on
 # other lanes), lanes whose credit hovers at the bound for a pair, and a packet list and send
-# queue that run full. Each must see pairs.
+# queue that run full. Each must see pairs. Lanes of credit_tight never have credit for a pair.
 CASE_pair_random := +lanes=8 +packets=3000 +min_length=26 +max_length=90 +long_percent=3 +request_mode=2 \
 	+ready_percent=70 +stream_jitter=4 +fccl_mode=1 +min_pairs=200
 CASE_pair_behind := +inject_plan=4 +lanes=2 +packets=2000 +min_length=26 +max_length=66 +ready_percent=50 +min_pairs=200
 CASE_pair_inject := +inject_plan=5 +lanes=4 +packets=1500 +min_length=26 +max_length=66 +request_mode=2 \
 	+ready_percent=60 +min_pairs=100
 CASE_pair_credit := +lanes=4 +packets=1500 +credit_mode=5 +min_length=26 +max_length=130 +min_pairs=50
-CASE_pair_full := +lanes=8 +packets=2000 +min_length=26 +max_length=50 +request_mode=3 +request_period=3 \
+CASE_pair_full := +lanes=8 +packets=2000 +min_length=26 +max_length=50 +request_mode=3 +request_period=4 \
 	+ready_percent=40 +min_pairs=200
 
 CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero credit_2048 refresh reset reset_inject inject inject_random \
 	pack1 pack2 pack8 short refresh_second script_rate
 PAIR_CASES := pair_random pair_behind pair_inject pair_credit pair_full
 CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate burst34 burst26_two_ends \
-	rate34 rate26_two_ends reset $(PAIR_CASES)
-CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34 rate34 reset $(PAIR_CASES)
+	rate34 rate26_two_ends reset credit_tight $(PAIR_CASES)
+CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34 rate34 reset credit_tight \
+	$(PAIR_CASES)
 # Listed misses: at three slots a beat of 26-byte packets needs three new packets and three stored
 # ends, where the planner starts two and the buffer's take finishes two. They run with make misses.
 MISSES_2 :=

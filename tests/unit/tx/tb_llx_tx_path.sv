@@ -656,6 +656,7 @@ module tb_llx_tx_path;
       // statistics
       for (int i = 0; i < 4; i++) stat_sum[i] += 32'(stat[i]);
       if (dut.cut) cut_count++;
+      if (32'(dut.queue_count) > 16) fail($sformatf("packet list holds %0d entries, above its 16", dut.queue_count));
 
       // hand-over
       if (sched_valid && sched_ready) begin
