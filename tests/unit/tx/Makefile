@@ -66,7 +66,7 @@ CASE_burst26_two_ends := $(BURST) +min_length=26 +max_length=26 +min_rate=87
 CASE_pair_random := +lanes=8 +packets=3000 +min_length=26 +max_length=90 +long_percent=3 +request_mode=2 \
 	+ready_percent=70 +stream_jitter=4 +fccl_mode=1 +min_pairs=200
 CASE_pair_behind := +inject_plan=4 +lanes=2 +packets=2000 +min_length=26 +max_length=66 +ready_percent=50 +min_pairs=200
-CASE_pair_inject := +inject_plan=5 +lanes=4 +packets=1500 +min_length=26 +max_length=66 +request_mode=2 \
+CASE_pair_inject := +inject_plan=5 +lanes=4 +packets=2000 +min_length=26 +max_length=66 +request_mode=2 \
 	+ready_percent=60 +min_pairs=100
 CASE_pair_credit := +lanes=4 +packets=1500 +credit_mode=5 +min_length=26 +max_length=130 +min_pairs=50
 CASE_pair_full := +lanes=8 +packets=2000 +min_length=26 +max_length=50 +request_mode=3 +request_period=4 \

@@ -750,9 +750,10 @@ module tb_llx_tx_path;
           // the pair is taken only once the engine is looked at
           ready_after = edge_count + 4;
         end else if (inject_plan == 5 && !armed_active[e] && edge_count >= arm_after[e]
-                     && pair_armed < 2 * pair_injections) begin
+                     && pair_armed < 2 * pair_injections && packet_total - generated > 8 * lane_count) begin
           // Any action on a random lane, on a packet from two to eight behind the last handed over. At
-          // most two packets pass a lane before an engine armed from idle is looked at.
+          // most two packets pass a lane before an engine armed from idle is looked at. Arming stops
+          // while every lane still has eight packets to come.
           armed[e].arm_edge = edge_count;
           armed[e].lane = 32'($urandom_range(lane_count - 1));
           armed[e].number = lane_handed[armed[e].lane].size() + 2 + 32'($urandom_range(6));
@@ -1191,7 +1192,7 @@ module tb_llx_tx_path;
     $display("FIGURE %s_pairs %0d (of %0d hand-overs)", test_name, pair_count, handed - pair_count);
     if (pair_count < min_pairs) fail($sformatf("%0d pair hand-overs, fewer than %0d", pair_count, min_pairs));
     if (inject_plan >= 4 && pair_armed < 2 * pair_injections) begin
-      fail($sformatf("%0d injections armed behind waiting pairs, fewer than %0d", pair_armed, 2 * pair_injections));
+      fail($sformatf("%0d injections armed, fewer than %0d", pair_armed, 2 * pair_injections));
     end
     if (max_cycles_per_packet > 0 && measure_beats == 0) fail("a bound on cycles per packet needs measure_beats");
     if (reset_at > 0) $display("test %s: %0d packets lost in the reset at edge %0d", test_name, lost, reset_at);
