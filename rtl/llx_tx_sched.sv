@@ -395,7 +395,7 @@ module llx_tx_sched
         pair_ready[lane] = pkt_ready[lane] & pkt_next_ready[lane] & credit_ample[lane] & ~watched[lane] & room_pair;
         pair_lane[lane] = pair_ready[lane] & ~taking[lane];
         if (!taking[lane] && pair_ready[lane]) begin
-          lane_blocks[lane] = head_blocks + next_blocks;
+          lane_blocks[lane] = head_blocks + next_blocks;  // 130 at most, within the offer's 8 bits
         end
         if (taking[lane] && offer_pair) begin
           eligible[lane] = 1'b0;

@@ -753,7 +753,7 @@ module tb_llx_tx_path;
                      && pair_armed < 2 * pair_injections && packet_total - generated > 8 * lane_count) begin
           // Any action on a random lane, on a packet from two to eight behind the last handed over. At
           // most two packets pass a lane before an engine armed from idle is looked at. Arming stops
-          // while every lane still has eight packets to come.
+          // before a lane can run out of packets ahead of its target.
           armed[e].arm_edge = edge_count;
           armed[e].lane = 32'($urandom_range(lane_count - 1));
           armed[e].number = lane_handed[armed[e].lane].size() + 2 + 32'($urandom_range(6));
