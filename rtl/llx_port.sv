@@ -356,6 +356,7 @@ module llx_port
   logic                     tx_sched_ready;
   logic [2:0]               tx_sched_lane;
   logic                     tx_sched_drop;
+  logic                     tx_sched_pair;
   logic [511:0]             tx_stream_data;
   logic [5:0]               tx_stream_count;
   logic [6:0]               tx_stream_ahead;
@@ -390,7 +391,7 @@ module llx_port
     .sched_ready       (tx_sched_ready),
     .sched_lane        (tx_sched_lane),
     .sched_drop        (tx_sched_drop),
-    .sched_pair        (1'b0),
+    .sched_pair        (tx_sched_pair),
     .stream_data       (tx_stream_data),
     .stream_count      (tx_stream_count),
     .stream_ahead      (tx_stream_ahead),
@@ -475,7 +476,6 @@ module llx_port
 
   // TRANSMIT PATH
   logic                     tx_cap_valid;
-  logic                     sched_pair;
   logic [511:0]             tx_cap_data;
   logic [15:0]              tx_cap_start;
 
@@ -497,7 +497,7 @@ module llx_port
     .sched_ready      (tx_sched_ready),
     .sched_lane       (tx_sched_lane),
     .sched_drop       (tx_sched_drop),
-    .sched_pair       (sched_pair),
+    .sched_pair       (tx_sched_pair),
     .stream_data      (tx_stream_data),
     .stream_count     (tx_stream_count),
     .stream_ahead     (tx_stream_ahead),
