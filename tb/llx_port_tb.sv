@@ -193,6 +193,7 @@ module llx_port_tb;
   int half_since_release = 0;
   int quarter_since_release = 0;
   bit gen_ready_pending = 1'b0;
+  bit [7:0] gen_ready_risen = '0;
   int reset_settle_edges = 4;  // synchronizer allowance, in cycles of each domain
 
   function automatic void reset_state_checks();
@@ -208,9 +209,13 @@ module llx_port_tb;
     end
     if (half_edge) half_since_release++;
     if (quarter_edge) quarter_since_release++;
+    // Traffic resumes as soon as a lane is ready, and a lane may then drop gen_ready again while its
+    // descriptor groups wait, so each lane must only have risen once by then.
+    if (gen_ready_pending && half_edge) gen_ready_risen |= gen_ready;
     if (gen_ready_pending && half_since_release > 16) begin
       gen_ready_pending = 1'b0;
-      if (gen_ready !== 8'hFF) fail($sformatf("gen_ready is %b 16 half cycles after the link reset ended", gen_ready));
+      if (gen_ready_risen !== 8'hFF)
+        fail($sformatf("gen_ready rose on lanes %b only within 16 half cycles after the link reset ended", gen_ready_risen));
     end
   endfunction
 
@@ -1545,6 +1550,7 @@ module llx_port_tb;
     half_since_release = 0;
     quarter_since_release = 0;
     gen_ready_pending = 1'b1;
+    gen_ready_risen = '0;
     cap_lenient = 1'b1;
     dev_fc_all_beats = 8;
   endtask
@@ -1992,6 +1998,7 @@ module llx_port_tb;
     drain(2000);
     $display("FIGURE rx_rate_pct %0.2f", rx_rate());
     $display("FIGURE tx_rate_pct %0.2f", tx_rate());
+    expect_rates("workload", 1'b1, 1'b1);
     note($sformatf("workload: %0d packets offered, %0d delivered, %0d granules blocked by credit",
                    rx_window_offered, rx_window_delivered, rx_window_blocked));
     note($sformatf("workload: %0d packets transmitted, %0d of %0d granules busy, %0d receive beats with three ends",
