@@ -937,6 +937,7 @@ module tb_llx_rxbuf;
 
   // STAGING OCCUPANCY
   int pool_low = 99;
+  int pool_top = -1;                 // highest register ever allocated
   longint pool_refusals = 0;
   int rows_peak = 0;
   int entries_peak = 0;
@@ -948,6 +949,11 @@ module tb_llx_rxbuf;
       free_now = int'(u_rxbuf.u_stage.free_count) - int'(u_rxbuf.u_stage.b_alloc_count);
       if (free_now < pool_low) pool_low = free_now;
       if (beat_valid && !u_rxbuf.u_stage.pool_ok) pool_refusals++;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (u_rxbuf.u_stage.b_alloc[k] && int'(u_rxbuf.u_stage.b_pick[k]) > pool_top) begin
+          pool_top = int'(u_rxbuf.u_stage.b_pick[k]);
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         int rows_in_use;
         int entries_in_use;
@@ -1044,8 +1050,8 @@ module tb_llx_rxbuf;
 
     $display("scenario %0d: %0d packets made, %0d descriptors, %0d transfers (%0d words), %0d stalled",
              scenario, made, desc_total, transfers, words, stalls);
-    $display("  lost %0d, cut %0d, credit waits %0d, pool low %0d of %0d, pool refusals %0d",
-             lost, cut_total, credit_waits, pool_low, int'(u_rxbuf.POOL), pool_refusals);
+    $display("  lost %0d, cut %0d, credit waits %0d, pool low %0d of %0d, pool refusals %0d, highest register %0d",
+             lost, cut_total, credit_waits, pool_low, int'(u_rxbuf.POOL), pool_refusals, pool_top);
     $display("  peak per lane: %0d rows and %0d descriptor entries in use; descriptor write queue peak %0d",
              rows_peak, entries_peak, desc_queue_peak);
     $display("  write slots in even cycles %0d, %0d of them with a transfer to issue again",
