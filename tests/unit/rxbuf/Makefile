@@ -7,7 +7,7 @@ SOURCES := $(RTL) $(CURDIR)/tb_llx_rxbuf.sv
 VERILATOR_FLAGS := --binary --timing -j 4 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME \
 	-Wno-BLKSEQ -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module tb_llx_rxbuf
 SLOTS := 1 2 3
-SCENARIOS := $(shell seq 1 27)
+SCENARIOS := $(shell seq 1 28)
 RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
 .PHONY: test lint model mutation mutation-flush mutation-hold $(SLOTS:%=lint-%) $(RUNS)

@@ -29,6 +29,7 @@ module tb_llx_rxbuf;
   int          lone_gap_high;
   int          directed[$];         // wire lengths in turn, in place of random ones
   int          move_at;             // packets made before the regions are written again, 0: never
+  int          deep_register;       // a staging register that bank 0 must write, -1: none
   logic [11:0] flush_cycles;
   logic [LANES-1:0][7:0] region_base;
   logic [LANES-1:0][8:0] region_rows;
@@ -84,6 +85,7 @@ module tb_llx_rxbuf;
     lone_gap_low = -1;
     lone_gap_high = -1;
     move_at = 0;
+    deep_register = -1;
     flush_cycles = 12'd64;
     for (int lane = 0; lane < LANES; lane++) begin
       region_base[lane] = 8'(32 * lane);
@@ -208,6 +210,16 @@ module tb_llx_rxbuf;
       27: begin
         lanes_used = 8; random_lanes = 1; length_low = 66; length_high = 1026; stall_mode = 2; syncs = 1;
         packet_target = 3000; flush_cycles = 12'd2;
+      end
+      // 70 to 78-byte packets, a full half-word and one to three granules each, on random lanes at a beat
+      // every cycle with the smallest legal flush time, so that lanes flush between packets and beats
+      // allocate two registers while the reads still take the even cycles. The pool runs down to 4 free and
+      // register 19 is allocated, in about one run in a hundred of this traffic. The traffic seed, 364, is one
+      // of two in 321 tried whose run has bank 0 write register 19 at every slot count.
+      28: begin
+        lanes_used = 8; random_lanes = 1; length_low = 70; length_high = 78; stall_mode = 2; flush_cycles = 12'd2;
+        random_state = 32'(364) * 32'h2545F491 + 32'd12345;
+        deep_register = 19;
       end
       default: begin
         $display("FAIL unknown scenario %0d", scenario);
@@ -938,6 +950,7 @@ module tb_llx_rxbuf;
   // STAGING OCCUPANCY
   int pool_low = 99;
   int pool_top = -1;                 // highest register ever allocated
+  longint deep_writes = 0;           // bank 0 writes of deep_register
   longint pool_refusals = 0;
   int rows_peak = 0;
   int entries_peak = 0;
@@ -949,6 +962,7 @@ module tb_llx_rxbuf;
       free_now = int'(u_rxbuf.u_stage.free_count) - int'(u_rxbuf.u_stage.b_alloc_count);
       if (free_now < pool_low) pool_low = free_now;
       if (beat_valid && !u_rxbuf.u_stage.pool_ok) pool_refusals++;
+      if (u_rxbuf.u_stage.pop[0] && int'(u_rxbuf.u_stage.head[0]) == deep_register) deep_writes++;
       for (int k = 0; k < SEGMENTS; k++) begin
         if (u_rxbuf.u_stage.b_alloc[k] && int'(u_rxbuf.u_stage.b_pick[k]) > pool_top) begin
           pool_top = int'(u_rxbuf.u_stage.b_pick[k]);
@@ -1056,6 +1070,10 @@ module tb_llx_rxbuf;
              rows_peak, entries_peak, desc_queue_peak);
     $display("  write slots in even cycles %0d, %0d of them with a transfer to issue again",
              even_writes, even_write_replays);
+    if (deep_register >= 0) begin
+      $display("  register %0d written by bank 0 %0d times", deep_register, deep_writes);
+      if (deep_writes == 0) fail($sformatf("register %0d never written by bank 0", deep_register));
+    end
     if (beat_every == 1 && !full_rate && !lone_packets) begin
       $display("  source: %0d cycles with less than a full beat to offer", starved);
     end
