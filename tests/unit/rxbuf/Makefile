@@ -10,7 +10,7 @@ SLOTS := 1 2 3
 SCENARIOS := $(shell seq 1 28)
 RUNS := $(foreach slots,$(SLOTS),$(SCENARIOS:%=run-$(slots)-%))
 
-.PHONY: test lint model mutation mutation-flush mutation-hold $(SLOTS:%=lint-%) $(RUNS)
+.PHONY: test lint model mutation mutation-flush mutation-hold mutation-pool $(SLOTS:%=lint-%) $(RUNS)
 
 test: lint $(RUNS)
 
@@ -86,3 +86,19 @@ mutation-hold:
 	! $(BUILD)/mutation-hold/obj/tb +scenario=27 +seed=26 > $(BUILD)/mutation-hold/run.log 2>&1
 	grep -q "^FAIL scenario 27" $(BUILD)/mutation-hold/run.log
 	grep -m 3 "^ERROR" $(BUILD)/mutation-hold/run.log
+
+# Bit 5 of quarter 3 of bank 0's write word stuck at 1 while staging register 19 is the head must fail. Only
+# scenario 28 of the bench has bank 0 write register 19.
+mutation-pool:
+	rm -rf $(BUILD)/mutation-pool
+	mkdir -p $(BUILD)/mutation-pool
+	cp -r $(ROOT)/rtl $(BUILD)/mutation-pool/rtl
+	sed -i "s/| pool_data\[r\]\[4\*c +: 4\];/| pool_data[r][4*c +: 4] | ((b == 0 \&\& c == 3 \&\& r == 19) ? 128'd32 : 128'd0);/" \
+		$(BUILD)/mutation-pool/rtl/llx_rxbuf_stage.sv
+	! cmp -s $(ROOT)/rtl/llx_rxbuf_stage.sv $(BUILD)/mutation-pool/rtl/llx_rxbuf_stage.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=1 -Mdir $(BUILD)/mutation-pool/obj -o tb \
+		$(subst $(ROOT)/rtl,$(BUILD)/mutation-pool/rtl,$(SOURCES)) > $(BUILD)/mutation-pool/build.log 2>&1 \
+		|| (cat $(BUILD)/mutation-pool/build.log; false)
+	! $(BUILD)/mutation-pool/obj/tb +scenario=28 +seed=28 > $(BUILD)/mutation-pool/run.log 2>&1
+	grep -q "^FAIL scenario 28" $(BUILD)/mutation-pool/run.log
+	grep -m 3 "^ERROR" $(BUILD)/mutation-pool/run.log
