@@ -63,9 +63,9 @@ module llx_tx_path
   output logic [3:0][3:0]                   stat
 );
 
-  // The packet list keeps up with the transmit buffer's send queue, which reads up to sixteen
-  // packets ahead of the wire.
-  localparam int QUEUE_DEPTH = 16;
+  // The packet list keeps up with the transmit buffer's send queue, which holds sixteen packets
+  // ahead of the wire, or 32 with pairs.
+  localparam int QUEUE_DEPTH = (CRC_SLOTS == 1) ? 16 : 32;
   localparam int POINTER = $clog2(QUEUE_DEPTH);
   localparam int MAX_NEW = 2;
 

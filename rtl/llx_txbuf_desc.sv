@@ -55,7 +55,8 @@ module llx_txbuf_desc
 );
 
   localparam int GROUP_INDEX = $clog2(GROUP_DEPTH);
-  localparam int SENDING = $clog2(SEND_DEPTH + 1);  // width of a lane's count in the send queue
+  localparam int SEND_PLACES = (CRC_SLOTS == 1) ? SEND_DEPTH : SEND_DEPTH_PAIRS;
+  localparam int SENDING = $clog2(SEND_PLACES + 1);  // width of a lane's count in the send queue
   localparam bit PAIRS = CRC_SLOTS > 1;
 
   // Entry p is held in file p[0] ^ p[5], row p[7:1]. Lanes whose regions start 32 entries

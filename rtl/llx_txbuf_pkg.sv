@@ -3,6 +3,7 @@ package llx_txbuf_pkg;
 
   // SIZES
   localparam int SEND_DEPTH = 16;  // packets handed over and not yet taken whole
+  localparam int SEND_DEPTH_PAIRS = 32;  // the same with pairs, at two and three CRC slots
   // Eight quarters a macro reach full rate with mixed lengths in the staging model, but their
   // pools left the left arm of the outline short of routing tracks, so the pools hold six.
   localparam int POOL_DEPTH = 6;  // quarter rows held per macro

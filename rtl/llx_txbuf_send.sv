@@ -62,7 +62,8 @@ module llx_txbuf_send
   output logic [1:0][9:0]        done_row
 );
 
-  localparam int INDEX = $clog2(SEND_DEPTH);
+  localparam int SEND_PLACES = (CRC_SLOTS == 1) ? SEND_DEPTH : SEND_DEPTH_PAIRS;
+  localparam int INDEX = $clog2(SEND_PLACES);
   localparam int HELD = $clog2(POOL_DEPTH + 1);
   localparam int WINDOWS = (CRC_SLOTS == 1) ? 2 : 3;   // packets with stored granules in a take
   localparam bit PAIRS = CRC_SLOTS > 1;                // two packets can be pushed in a cycle
@@ -120,7 +121,7 @@ module llx_txbuf_send
   endfunction
 
   // SEND QUEUE
-  packet_t [SEND_DEPTH-1:0] queue;
+  packet_t [SEND_PLACES-1:0] queue;
   logic [INDEX:0]           tail;
   logic [INDEX:0]           walk;
   logic [INDEX:0]           head;
@@ -140,7 +141,7 @@ module llx_txbuf_send
   end
 
   // An entry freed by this cycle's take raises the ready flag at once. The queue never holds
-  // more than SEND_DEPTH packets, so the late take only reaches the flag's last gate. With
+  // more than SEND_PLACES packets, so the late take only reaches the flag's last gate. With
   // pairs the flag stands for room for two packets, so that a pair offer is always taken.
   always_ff @(posedge clk) begin
     logic [INDEX:0] tail_next;
@@ -155,10 +156,10 @@ module llx_txbuf_send
       head <= head + (INDEX+1)'(advance);
       head_after <= head_after + INDEX'(advance);
       if (PAIRS) begin
-        sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH - 1) || advance[1]
-                       || (advance[0] && tail_next - head < (INDEX+1)'(SEND_DEPTH));
+        sched_ready <= tail_next - head < (INDEX+1)'(SEND_PLACES - 1) || advance[1]
+                       || (advance[0] && tail_next - head < (INDEX+1)'(SEND_PLACES));
       end else begin
-        sched_ready <= tail_next - head < (INDEX+1)'(SEND_DEPTH) || advance != 2'd0;
+        sched_ready <= tail_next - head < (INDEX+1)'(SEND_PLACES) || advance != 2'd0;
       end
     end
   end
@@ -262,9 +263,12 @@ module llx_txbuf_send
   // of the packet waits for the packet's first quarter not read, which a macro still busy with
   // the packet before holds back, and packets of 66 to 306 bytes at random reach 90% of full
   // rate.
-  // Pairs bring short packets at up to two a cycle, and the walk then reaches seven packets:
-  // with five, 34-byte packets on eight lanes reach 90% of full rate.
-  localparam int WALK = (CRC_SLOTS == 1) ? 5 : 7;
+  // Pairs bring short packets at up to two a cycle, and the walk then reaches eleven packets.
+  // Single hand-overs among the pairs leave each lane's packets at its own distance from the
+  // others' in the macros, so a round no longer meets the macros in turn. With one hand-over in
+  // ten single, 34-byte packets on eight lanes reach 92% of full rate with a walk of seven and a
+  // send queue of 16, and 99.9% with eleven and 32, which keep the reads far enough ahead.
+  localparam int WALK = (CRC_SLOTS == 1) ? 5 : 11;
   localparam int LEAVE = $clog2(WALK + 1);
 
   typedef struct packed {
@@ -890,7 +894,7 @@ module llx_txbuf_send
 
   // CHECKS
   take_present: assert property (@(posedge clk) disable iff (rst) 6'(stream_take) <= stream_count);
-  send_bound: assert property (@(posedge clk) disable iff (rst) tail - head <= (INDEX+1)'(SEND_DEPTH));
+  send_bound: assert property (@(posedge clk) disable iff (rst) tail - head <= (INDEX+1)'(SEND_PLACES));
   if (WINDOWS == 2) begin : g_one_copy
     one_copy: assert property (@(posedge clk) disable iff (rst) !(first_copies && second_copies));
   end
