@@ -6,6 +6,7 @@ module tb_llx_tx_path;
   parameter int CRC_SLOTS = 2;
 
   localparam int MAX_PACKETS = 1 << 20;
+  localparam int LIST_DEPTH = (CRC_SLOTS == 1) ? 16 : 32;  // entries of the packet list
 
   // DESIGN UNDER TEST
   logic                       clk;
@@ -656,7 +657,8 @@ module tb_llx_tx_path;
       // statistics
       for (int i = 0; i < 4; i++) stat_sum[i] += 32'(stat[i]);
       if (dut.cut) cut_count++;
-      if (32'(dut.queue_count) > 16) fail($sformatf("packet list holds %0d entries, above its 16", dut.queue_count));
+      if (32'(dut.queue_count) > LIST_DEPTH)
+        fail($sformatf("packet list holds %0d entries, above its %0d", dut.queue_count, LIST_DEPTH));
 
       // hand-over
       if (sched_valid && sched_ready) begin
@@ -728,6 +730,14 @@ module tb_llx_tx_path;
         end else if (!armed_active[e] && plan_queue[e].size() > 0 && plan_queue[e][0].arm_edge <= edge_count
                      && edge_count >= arm_after[e]) begin
           armed[e] = plan_queue[e].pop_front();
+          // A packet list of 32 lets one lane run that far ahead of another, past a random target
+          // set twelve packets on, so such a target moves to the second packet after the lane's last.
+          if (inject_plan == 2 && armed[e].number < lane_handed[armed[e].lane].size() + 2) begin
+            armed[e].number = lane_handed[armed[e].lane].size() + 2;
+            if (armed_active[1-e] && armed[1-e].lane == armed[e].lane && armed[1-e].number == armed[e].number) begin
+              armed[e].number++;
+            end
+          end
           armed_active[e] = 1;
           inject_valid[e] <= 1'b1;
           inject_lane[e] <= 3'(armed[e].lane);
@@ -815,10 +825,11 @@ module tb_llx_tx_path;
             dev_fccl_valid[lane] <= edge_count > 20;
             dev_fccl[lane] <= edge_count > 800 ? 12'(lane_received_blocks[lane] + 1000) : 12'd0;
           end
-          // just above the credit that lets a lane hand over a pair
+          // just above the credit that lets a lane hand over a pair, with a few packets of the lane in
+          // the packet list of 32
           5: begin
             dev_fccl_valid[lane] <= edge_count > 20;
-            dev_fccl[lane] <= 12'(lane_received_blocks[lane] + 140);
+            dev_fccl[lane] <= 12'(lane_received_blocks[lane] + 150);
           end
           // a device with 2048 blocks or more free
           4: begin
