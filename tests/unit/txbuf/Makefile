@@ -95,6 +95,11 @@ SHORT_1_3IN5 := +lanes=1 +length_min=5 +length_max=9 +request_mode=1 +region_row
 PAIRS_34 := +lanes=8 +length_min=7 +length_max=7 +pairs=100 +max_waits=0 +min_rate=12.44 +min_handovers=1.77 \
 	+min_pairs=10000
 PAIRS_34_FC := +lanes=8 +length_min=7 +length_max=7 +pairs=100 +fc=10 +max_waits=0 +min_pairs=10000
+# One hand-over in ten single, as when the packet list has room for one packet only: the lanes no
+# longer meet the macros in turn, and the walk of eleven packets and send queue of 32 give 12.43 to
+# 12.44 granules a cycle (seeds 1 to 3), where seven and 16 gave 11.51.
+PAIRS_34_SINGLES := +lanes=8 +length_min=7 +length_max=7 +pairs=90 +min_rate=12.40 +min_handovers=1.77 \
+	+min_pairs=15000
 PAIRS_MIXED := +lanes=8 +length_min=5 +length_max=40 +new_word=20 +drop=5 +desc_mode=2 +pairs=50 +min_pairs=500
 PAIRS_TIGHT := +lanes=8 +length_min=5 +length_max=12 +pairs=100 +tight_lanes=55 +min_pairs=5000
 PAIRS_TWO := +lanes=2 +length_min=5 +length_max=9 +region_rows=64 +new_word=10 +desc_mode=2 +pairs=100 +min_pairs=5000
@@ -112,7 +117,7 @@ PAIRS_SYNC := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +d
 PAIRS_SYNC_HELD := +lanes=8 +length_min=5 +length_max=12 +new_word=20 +desc_mode=2 +sync=97 +sync_hold=12 +pairs=100 \
 	+min_pairs=3000
 PAIRS_LONG := $(MIXED_8) +pairs=100 +min_pairs=50
-SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
+SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_34_SINGLES PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
 	PAIRS_WRAP PAIRS_DESC_8 PAIRS_RESET PAIRS_REWRITE PAIRS_SYNC PAIRS_SYNC_HELD PAIRS_LONG
 
 SCENARIOS_3 := SHORT_8_3IN5 SHORT_3_3IN5 SHORT_1_3IN5 RATE_8 RATE_8_FC MIXED_RATE_8 MIXED_8_3IN5 SHORT_8 MIXED_1 MIXED_2 MIXED_8 \
@@ -207,10 +212,13 @@ faults: build
 
 # With pairs, the bench must fail on a pair offered without the packet behind the head ready
 # (the buffer's pair_whole assertion), on no pairs, on a walk of five packets (90% of full rate),
+# on a walk of seven and on a send queue of 16 with one hand-over in ten single,
 # on a send queue ready with room for one packet (its send_bound assertion; the seventeenth
 # packet overwrites only the head's place, whose packet is held in a register), and on a second
 # packet placed as following the head after its new_word.
 WALK_MUTANT := $(MUTANT)/walk
+WALK_7_MUTANT := $(MUTANT)/walk7
+SEND_16_MUTANT := $(MUTANT)/send16
 READY_MUTANT := $(MUTANT)/ready
 PLACE_MUTANT := $(MUTANT)/place
 PAIR_SOURCES := $(filter-out %/llx_txbuf_send.sv %/llx_txbuf_desc.sv,$(SOURCES))
@@ -222,13 +230,27 @@ faults-pairs: build-3
 	grep -q "pairs handed over" $(BUILD)/fault_pair_none.log
 	grep -q "hand-overs a cycle" $(BUILD)/fault_pair_none.log
 	mkdir -p $(WALK_MUTANT) $(READY_MUTANT) $(PLACE_MUTANT)
-	sed "s/(CRC_SLOTS == 1) ? 5 : 7/(CRC_SLOTS == 1) ? 5 : 5/" $(ROOT)/rtl/llx_txbuf_send.sv > $(WALK_MUTANT)/llx_txbuf_send.sv
+	sed "s/(CRC_SLOTS == 1) ? 5 : 11/(CRC_SLOTS == 1) ? 5 : 5/" $(ROOT)/rtl/llx_txbuf_send.sv > $(WALK_MUTANT)/llx_txbuf_send.sv
 	! cmp -s $(ROOT)/rtl/llx_txbuf_send.sv $(WALK_MUTANT)/llx_txbuf_send.sv
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(WALK_MUTANT)/obj -o tb $(PAIR_SOURCES) $(ROOT)/rtl/llx_txbuf_desc.sv \
 		$(WALK_MUTANT)/llx_txbuf_send.sv > $(WALK_MUTANT)/build.log 2>&1
 	! $(WALK_MUTANT)/obj/tb $(PAIRS_34) +seed=1 > $(BUILD)/fault_walk.log 2>&1
 	grep -q "granules a cycle" $(BUILD)/fault_walk.log
-	sed "s/(INDEX+1)'(SEND_DEPTH - 1)/(INDEX+1)'(SEND_DEPTH)/" $(ROOT)/rtl/llx_txbuf_send.sv > $(READY_MUTANT)/llx_txbuf_send.sv
+	mkdir -p $(WALK_7_MUTANT) $(SEND_16_MUTANT)
+	sed "s/(CRC_SLOTS == 1) ? 5 : 11/(CRC_SLOTS == 1) ? 5 : 7/" $(ROOT)/rtl/llx_txbuf_send.sv > $(WALK_7_MUTANT)/llx_txbuf_send.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_send.sv $(WALK_7_MUTANT)/llx_txbuf_send.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(WALK_7_MUTANT)/obj -o tb $(PAIR_SOURCES) $(ROOT)/rtl/llx_txbuf_desc.sv \
+		$(WALK_7_MUTANT)/llx_txbuf_send.sv > $(WALK_7_MUTANT)/build.log 2>&1
+	! $(WALK_7_MUTANT)/obj/tb $(PAIRS_34_SINGLES) +seed=1 > $(BUILD)/fault_walk_7.log 2>&1
+	grep -q "granules a cycle" $(BUILD)/fault_walk_7.log
+	sed "s/SEND_DEPTH_PAIRS = 32/SEND_DEPTH_PAIRS = 16/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(SEND_16_MUTANT)/llx_txbuf_pkg.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_pkg.sv $(SEND_16_MUTANT)/llx_txbuf_pkg.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(SEND_16_MUTANT)/obj -o tb $(ROOT)/rtl/llx_pkg.sv \
+		$(SEND_16_MUTANT)/llx_txbuf_pkg.sv $(filter-out %/llx_pkg.sv %/llx_txbuf_pkg.sv,$(SOURCES)) \
+		> $(SEND_16_MUTANT)/build.log 2>&1
+	! $(SEND_16_MUTANT)/obj/tb $(PAIRS_34_SINGLES) +seed=1 > $(BUILD)/fault_send_16.log 2>&1
+	grep -q "granules a cycle" $(BUILD)/fault_send_16.log
+	sed "s/(INDEX+1)'(SEND_PLACES - 1)/(INDEX+1)'(SEND_PLACES)/" $(ROOT)/rtl/llx_txbuf_send.sv > $(READY_MUTANT)/llx_txbuf_send.sv
 	! cmp -s $(ROOT)/rtl/llx_txbuf_send.sv $(READY_MUTANT)/llx_txbuf_send.sv
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(READY_MUTANT)/obj -o tb $(PAIR_SOURCES) $(ROOT)/rtl/llx_txbuf_desc.sv \
 		$(READY_MUTANT)/llx_txbuf_send.sv > $(READY_MUTANT)/build.log 2>&1
@@ -242,7 +264,7 @@ faults-pairs: build-3
 	! $(PLACE_MUTANT)/obj/tb $(PAIRS_TWO) +seed=1 > $(BUILD)/fault_place.log 2>&1
 	grep -q "expected" $(BUILD)/fault_place.log
 	grep -h "FAIL" $(BUILD)/fault_pair_offer.log $(BUILD)/fault_pair_none.log $(BUILD)/fault_walk.log \
-		$(BUILD)/fault_ready.log $(BUILD)/fault_place.log
+		$(BUILD)/fault_walk_7.log $(BUILD)/fault_send_16.log $(BUILD)/fault_ready.log $(BUILD)/fault_place.log
 
 # The walk's open packets are always its first ones, so a closed packet's hold on a macro never
 # decides a read: any open packet that reads there lies ahead of it. This is why the sign-off's
