@@ -134,9 +134,10 @@ rate: build-1
 # flow control packets that does not wrap round past lane 7, a script rate held to one cycle less than
 # its bound, an engine that arms a cycle later, a packet list that keeps only the first entry of a
 # pair, and a head compare that a pair moves on by one. The count runs with few hand-overs and a long
-# stream delay, since a full packet list keeps more than its error in the stream.
+# stream delay, since a full packet list keeps more than its error in the stream: the list of 32 at two
+# slots hid it with a hand-over offered in 30% of cycles, so it runs at 15%.
 mutation: build-2
-	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=40 +stream_jitter=8 +ready_percent=30 \
+	! $(BUILD)/obj2/tb +test=mutation_count +lanes=2 +packets=200 +mutate=1 +stream_delay=40 +stream_jitter=8 +ready_percent=15 \
 	    +seed=2 > $(BUILD)/mutation1.log 2>&1
 	grep -q "stream_underrun\|stream take past the stream\|byte [0-9]* is" $(BUILD)/mutation1.log
 	! $(BUILD)/obj2/tb +test=mutation_byte +lanes=2 +packets=200 +mutate=2 > $(BUILD)/mutation2.log 2>&1
