@@ -269,7 +269,10 @@ faults-pairs: build-3
 # The walk's open packets are always its first ones, so a closed packet's hold on a macro never
 # decides a read: any open packet that reads there lies ahead of it. This is why the sign-off's
 # control mutant on run[k].open in the walk's hold (stuck at 1) survives every bench. The proof must
-# fail with the implication turned round.
+# fail with the implication turned round. It runs on the walk of five packets (one slot) and of eleven
+# (three slots).
 walk-proof:
 	python3 $(CURDIR)/walk_proof.py $(BUILD)/walk_proof
 	! python3 $(CURDIR)/walk_proof.py --reverse $(BUILD)/walk_proof_reverse
+	python3 $(CURDIR)/walk_proof.py --slots 3 $(BUILD)/walk_proof_3
+	! python3 $(CURDIR)/walk_proof.py --slots 3 --reverse $(BUILD)/walk_proof_reverse_3

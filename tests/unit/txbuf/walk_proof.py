@@ -26,7 +26,7 @@ depth 4
 abc pdr
 
 [script]
-read_slang llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_send.sv --top llx_txbuf_send
+read_slang llx_pkg.sv llx_txbuf_pkg.sv llx_txbuf_send.sv --top llx_txbuf_send -G CRC_SLOTS={slots}
 prep -top llx_txbuf_send
 async2sync
 
@@ -41,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--reverse", action="store_true")
+    parser.add_argument("--slots", type=int, default=1)
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
@@ -57,7 +58,7 @@ def main():
         sys.exit("walk proof: no CHECKS section in llx_txbuf_send.sv")
     check = "!run[k-1].open || run[k].open" if args.reverse else "!run[k].open || run[k-1].open"
     (folder / "llx_txbuf_send.sv").write_text(text[:checks] + ASSERTION.format(check=check) + text[end:])
-    (folder / "walk.sby").write_text(SBY)
+    (folder / "walk.sby").write_text(SBY.format(slots=args.slots))
 
     result = subprocess.run(["sby", "-f", "walk.sby"], cwd=folder, capture_output=True, text=True, timeout=900)
     (folder / "walk.log").write_text(result.stdout + result.stderr)
