@@ -449,8 +449,9 @@ Transmit path
 The generator writes each lane's packets into the lane's region of the transmit buffer, back to back in 4-byte
 granules, with the LRH, BTH and payload of each packet and without ICRC and VCRC. A descriptor gives each packet's
 lane and length. A packet is scheduled only when all its bytes and its descriptor are in, and its lane has enough
-credit from the device under test. Lanes with a packet ready are served round robin. The block computes both CRCs,
-adds the delimiters and sends the packet, unless a script changes it.
+credit from the device under test. Lanes with a packet ready are served round robin, and at two and three slots a
+lane's turn may hand over its next two packets. The block computes both CRCs, adds the delimiters and sends the
+packet, unless a script changes it.
 
 Our credits per lane are ``FCCL - FCTBS`` modulo 4096 from the device's latest good flow control packet; they are 0
 after reset until the first one arrives. A difference above 2048 blocks is no credit, because the device has then
@@ -468,11 +469,11 @@ beat before fills at most 13 granules of the beat, and one when it fills 14 or 1
 packets and IDLE granules. There is no back-pressure from the PCS.
 
 With one CRC slot and a beat requested in every link cycle, data packets of 66 bytes and more leave at full rate
-when their lanes are backlogged. With two or three slots packets shorter than 64 bytes leave one a beat (56% of the
-granules with 34-byte packets at three slots), short of the full rate that the requirements ask for there. Two
-limits each hold them to that rate. The scheduler hands over one packet a link cycle, and the beat planner lets the
-stored part of only one packet end in a beat, with the stored granules of two packets at most, as the transmit
-buffer's send stream shows them.
+when their lanes are backlogged. With two or three slots a beat holds the stored granules of three packets and the
+ends of two, and a lane's turn at the scheduler can hand over two packets, so 34-byte packets leave at full rate
+from three lanes or more. A lane whose two packets are being handed over waits for the next pick, so 34-byte
+packets from a single lane leave at 58.8% of the granules and from two lanes at 86.2%. At three slots 26-byte
+packets leave at 87.6% from eight lanes, because a beat then needs three new packets and the planner starts two.
 
 The buffer read of a beat is the link cycle in which its bytes leave the transmit buffer unit (macros and staging)
 for the transmit path. From the buffer read to the port the latency is fixed at ``TX_BUFFER_LATENCY`` = 12 link
@@ -608,14 +609,15 @@ synchronizer only delays ``reg_ack``.
 
 Clearing the transmit enable stops the hand-over of data packets from the link cycle in which the write takes
 effect, but the packets handed over before are still sent. A packet's buffer read comes at least two link cycles
-after its hand-over, later by the beats of the packets ahead of it in the packet list, which holds 16, and its start
-symbol reaches the port ``TX_BUFFER_LATENCY`` = 12 link cycles after that. The last hand-over is the offer that the
-scheduler made before the write took effect, which waits while the transmit buffer's send queue is full. With
-66-byte packets on all lanes and a beat requested in every link cycle, the 15 packets ahead and the flow control
-packets between them fill at most 17 beats. The last data packet therefore starts at most 31 link cycles after the
-write takes effect, before ``reg_ack`` rises. Simulation gave 26 or 27 link cycles after the write took effect and 9
-or more before ``reg_ack``. Longer packets ahead of the last one delay it by their beats, and it can then start well
-after ``reg_ack`` rises.
+after its hand-over, later by the beats of the packets ahead of it in the packet list, which holds 16 (32 at two and
+three slots), and its start symbol reaches the port ``TX_BUFFER_LATENCY`` = 12 link cycles after that. The last
+hand-over is the offer that the scheduler made before the write took effect, which waits while the transmit buffer's
+send queue is full. With 66-byte packets on all lanes and a beat requested in every link cycle, the 15 packets ahead
+and the flow control packets between them fill at most 17 beats. The last data packet therefore starts at most 31
+link cycles after the write takes effect, before ``reg_ack`` rises. Simulation gave 26 or 27 link cycles after the
+write took effect and 9 or more before ``reg_ack``. Longer packets ahead of the last one delay it by their beats,
+and it can then start well after ``reg_ack`` rises. These figures are for one slot. At two and three slots the
+packet list holds 32 packets, and the bound was not worked out or measured there.
 
 ``reg_error`` is 1 when:
 

@@ -146,8 +146,12 @@ Transmit path
 
 The scheduler hands packets from the transmit buffer to the send stream in round-robin order of the lanes that have a
 complete packet and enough credit, up to 16 packets ahead of the wire, and an injection matches a packet at its
-hand-over. The beat assembly takes granules from the stream when the PCS asks for a beat, places the start symbol, the
-stored bytes shifted by one byte, room for both CRCs and the end symbol of up to ``CRC_SLOTS + 1`` packets, and the
+hand-over. At two and three slots a lane's turn may hand over its head and the packet behind it together, as a
+pair, because back-to-back 34-byte packets need 1.78 hand-overs a link cycle. A pair is taken when both packets are
+complete, the lane's credit holds two packets of the longest length, no script engine is looking at the lane, the
+lane's last offer is not being taken in that cycle, and the packet list and the send queue have room for two. The
+buffer places the second packet where it would stand one cycle later. The beat assembly takes granules from the
+stream when the PCS asks for a beat, places the start symbol, the stored bytes shifted by one byte, room for both CRCs and the end symbol of up to ``CRC_SLOTS + 1`` packets, and the
 flow control packets that are due. The CRC engine and the insertion of both CRCs follow at fixed latency, so the beat
 that a request asks for leaves the port 14 link cycles after it, and the bytes of a beat leave the transmit buffer
 unit 12 link cycles before the port. Scripts count on these figures.
@@ -231,8 +235,11 @@ Staging
   follows a flush of its lane). With odd-cycle writes the staging model refused 17 beats in four seeds at one slot,
   and the unit bench refused 20 at every slot count. While fewer than 10 registers are free, the read side
   therefore issues nothing in the next even cycle, and the memory writes in it. The stored rows then wait in the
-  buffer and lower the credit. With this, the model peaks at 15 registers for that traffic and the unit bench
-  leaves at least 7 free in all of its cases.
+  buffer and lower the credit. With this, the model peaks at 15 registers for that traffic, and the unit bench
+  leaves at least 6 free in its first 27 cases. Its case 28 (70 to 78-byte packets on eight lanes at random,
+  ``RX_FLUSH_CYCLES`` = 2, the analyzer dropping ready now and then) flushes between packets and leaves 4 free, and
+  no beat is refused. The staging takes the lowest free register, so register 19 is the highest that any case
+  reached.
 * Receive flush: a flushed word takes a whole analyzer transfer, and the analyzer port moves exactly the link rate,
   so the rows that the flushes cost pile up in the lane regions and lower the credit. In the testbench's
   ``rx_rate_long`` run (66 to 1026-byte packets on eight lanes at random, a beat every cycle, 24,000 cycles, seed
@@ -257,6 +264,16 @@ Staging
   is held; the walk reads in at most two of them in turn and moves in the third, so the take keeps its granules
   through a held sync. The staging model gives full rate for seven and eight lanes a
   packet apart and 97% for eight lanes at random granules.
+* Transmit at two and three slots: 34-byte packets need 1.78 hand-overs a link cycle, which pairs give. The
+  scheduler still hands over single packets among them, mostly while the packet list has room for one only, and
+  each single leaves its lane at its own distance from the others in the macros, so a round no longer spreads
+  over the eight macros in turn. With a walk of seven packets and a send queue of 16, the top-level ``workload``
+  run reached 94.5%: the walk was full in 83% of cycles and read 5.74 quarters a read slot where 6.22 are needed,
+  while half of the send queue held packets already read. At two and three slots the send queue and the packet
+  list therefore hold 32 packets and the walk covers eleven. The transmit buffer bench gives 12.443 granules a
+  cycle with one hand-over in ten single, and ``workload``, ``stress`` and ``backpressure`` run at full rate.
+  One lane cannot pair, because a lane whose pair is being taken is left out of the next pick, and two lanes pair
+  only every other turn (see the interface's transmit path).
 * Transmit with mixed lengths: with lengths at random, several lanes of a round often stand on the same macro, and
   each of their packets has at least as many quarters there as on any other macro. That macro reads in every read
   slot and still falls behind the take, so its pool must already hold what the round needs beyond its read slots.

@@ -1,49 +1,78 @@
-Short packets at two and three CRC slots
-========================================
+Short packets at two and three slots
+====================================
 
-At two and three slots the block must carry 34-byte packets at full rate, and back-to-back they put three packets'
-stored granules and two ends in one beat. The transmit path bench's ``rate34`` and ``rate26`` runs read 56.4% and
-43.8% of the granules, one packet a beat. ``short_rate.patch`` (seven commits, ``git am`` at 9901576) takes the
-part of the mend that lies in the transmit buffer and the plan:
+At two and three CRC slots the block must carry 34-byte packets at full rate. Back to back they put three
+packets' stored granules and two ends in one beat, and they need 1.78 packet hand-overs a link cycle. Before this
+work the transmit path bench's ``rate34`` read 56.4% and the testbench built at three slots read 58.48% in
+``workload``, one packet a beat. None of the changes below acts at one slot: synthesis at one slot gave a netlist
+byte for byte the same as full pass 9's after each step, so main's layout stands.
 
-- the buffer's take gets a third send window at two and three slots, so that a take can end the stored parts of the
-  head and the packet after it;
-- the plan and the take place three packets' stored granules and two stored ends in a beat, and the assembly takes
-  the third window through the port;
-- the transmit path bench gets burst cases, eight beats after a 100-cycle request gap while the packet list is full,
-  and the transmit buffer bench 17 scenarios at three slots.
+Third window and three packets a beat
+-------------------------------------
 
-Results of its unit benches, run on its own branch:
+The buffer's take got a third send window, so that a take can end the stored parts of the head and the packet after
+it, and the plan places three packets' stored granules and two stored ends in a beat. Bursts of 34-byte packets
+after a request gap, with the packet list full, then ran at full rate (``burst34``, 57.81% before), but the steady
+rate stayed at one packet a beat, because the scheduler, the descriptor queues, the send queue and the plan's packet
+list each hand over one packet a link cycle.
+
+Pair hand-over
+--------------
+
+A lane's turn may now hand over its head and the packet behind it together, when both are complete, its credit holds
+two packets of the longest length, no script engine looks at the lane, its last offer is not being taken, and the
+packet list and send queue have room for two. The descriptor queues pop both and place the second where a hand-over
+a cycle later would, and the send queue and packet list take two entries a cycle. The unit benches then read full
+rate: ``rate34`` 100% at two and three slots, and 12.444 granules and 1.778 hand-overs a cycle in the transmit
+buffer bench with pairs offered at every pick.
+
+The testbench at three slots read 94.48% in ``workload``. Counters in a copy of the testbench (seed 1, 4,000
+cycles) gave 3,796 hand-overs, 2,761 of them pairs; the packet list held 12 to 15 packets at almost every planned
+beat, yet 1,239 beats started fewer than two packets while they waited for the first packet's granules. The single
+hand-overs among the pairs, mostly while the packet list had room for one only, leave each lane at its own distance
+from the others in the macros, so a round no longer spreads over the eight macros in turn. The walk of seven packets
+was full in 83% of cycles and read 5.74 quarters a read slot where 6.22 are needed, while half of the send queue held
+packets already read. The buffer bench, which had offered a pair at every pick, gave 92.5% with one hand-over in ten
+single. At two and three slots the send queue and packet list now hold 32 packets and the walk covers eleven.
 
 .. list-table::
    :header-rows: 1
 
-   * - case
+   * - testbench run at three slots, seed 1
      - before
-     - with the patch
-   * - ``burst34``, two and three slots
-     - 57.81%
+     - pairs, walk of seven
+     - queues of 32, walk of eleven
+   * - ``workload``
+     - 58.48%
+     - 94.48%
      - 100%
-   * - ``burst26_two_ends``, two slots
-     - 45.31%
-     - passes at its bar
-   * - ``rate34``, two and three slots
-     - 56.4%
-     - 56.35%
-   * - ``rate26``, three slots
-     - 43.8%
-     - 43.85%
+   * - ``stress``, lanes rotating
+     - 58.29%
+     - 93.96%
+     - 100%
+   * - ``backpressure``, lane 0 without credit
+     - 57.81%
+     - 99.41%
+     - 100%
+   * - ``lanes``, single lane
+     - 58.78%
+     - 58.78%
+     - 58.78%
+   * - ``lanes``, two lanes
+     - not reached
+     - not reached
+     - 86.17%
 
-The steady-state rate does not move, because the scheduler hands over one packet a link cycle, and so do the
-descriptor queues, the send queue and the plan's packet list. Full rate at 34 bytes needs 1.78 packets a cycle, so
-the rest of the mend is two hand-overs a cycle through that chain. ``rate26`` at three slots needs 2.29 packets a
-cycle and three new packets in a beat, more than the generator port's two descriptors a link cycle can feed.
+At two slots the last column reads the same, and ``workload``, ``stress`` and ``backpressure`` also ran at full rate
+at seeds 2 to 4 at both slot counts. Every other run of the sign-off's list passes at two and three slots, and all
+twelve pass at one.
 
-The patch does not change the logic at one slot: a Yosys census of ``llx_tx_path`` and ``llx_txbuf`` at one slot
-before and after is the same, and a Yosys equivalence proof of each (``equiv_induct``, macros cut out as ports)
-passed. After technology mapping the cell counts differ by 79 and 171 cells in 61,000 and 86,000, so applying it
-changes the synthesized netlist and needs a new layout. It is therefore kept out of main until the scheduler part
-is done, and both can go into one layout. On main it conflicts only in ``tests/unit/txbuf/Makefile`` (the listed
-misses of the pools) and in the README. Its unit benches passed at one, two and three slots, its mutants were
-caught, and the top-level testbench's twelve sign-off runs passed at one slot. At three slots the timing of the
-third window, a 16-way rotator and a multiplexer level after the take, was not examined.
+Open
+----
+
+A single lane cannot pair, because the lane whose pair is being handed over sits out the next pick, and two lanes
+pair only on alternate turns. Picking such a lane again needs the buffer to show its third and fourth packets (a
+descriptor prefetch of five and two fetches a cycle for one lane, with entries 31 and 32 in the same file), a credit
+flag for four packets of the longest length and engine compares that move on by three or four. At three slots
+26-byte packets, below the required 32 bytes, read 87.6% (``rate26``), because a beat then needs three new packets
+and the planner starts two. Timing and size at two and three slots were not examined.

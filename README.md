@@ -10,15 +10,17 @@ in an L-shaped outline with 32 SRAM macros and three ratio clocks made on the bl
 ![Floorplan of main's layout, full pass 9's: the final layout's cells coloured by unit, the 32 memories, the L outline and the empty notch, drawn by `make floorplan-picture`](doc/floorplan.png)
 
 Main's layout is full pass 9's (`runs/full_pass_9.rst`, the test command's parts on a clean checkout of 60c794b;
-later commits change no flow or bench input). Its RTL mends the faults found at the ports: receive credit under
+later commits change no flow input, and their RTL changes act only at two and three CRC slots: synthesis at one
+slot gives a netlist byte for byte the same as full pass 9's). Its RTL mends the faults found at the ports: receive credit under
 flushes, a credit of 2048 blocks, the transmit send queue count, regions past row 255 and regions written after
 traffic, packets that start in a dropped beat, the handshake outputs at a reset's assertion, the receive staging and
 transmit walk rates, receive of mixed lengths at a beat every cycle, the transmit walk under divider syncs held for
-several edges, descriptors of no packet at three slots from a device past its credit, and the receive rate of long
-packets. Main is **not signed off**: setup at SS misses by 37.5 ps, the routed `clk_link` insertion and skew and the
+several edges, descriptors of no packet at three slots from a device past its credit, the receive rate of long
+packets, and the transmit rate of 34-byte packets at two and three slots. Main is **not signed off**: setup at SS misses by 37.5 ps, the routed `clk_link` insertion and skew and the
 shift mode's `scan_clk` skew miss at SS, the `pcs_*` input budget misses by 7.3 ps, placement misses its 5% of the
-period, the grown design misses the cell count and the floorplan's utilization targets, two transmit rates miss, and
-no whole sign-off has run on this layout. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout,
+period, the grown design misses the cell count and the floorplan's utilization targets, two transmit rates miss (mixed
+lengths at one slot, and short packets from one or two lanes at two and three slots), and no whole sign-off has run
+on this layout. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout,
 and **release 1.0** is 63e71da (tag `v1.0`); neither is signed off (`runs/release_1_1.rst`). What is open is listed in
 [Status](#status) and in `signoff/pending`.
 
@@ -50,8 +52,8 @@ jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at 
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | `scripts/mtbf.py` | met |
 | 16 scan chains shift | 16 chains, 54,089 registers, in 7,702 cycles | full pass 9, `scan-shift` | met |
 | four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 9, `reset-check` | met |
-| sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); transmit of 34-byte packets at three slots 56.4% | full pass 9, `bench`; the testbench's listed miss; the unit benches' listed misses | receive met; two transmit rates missed |
-| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit` and `rx_rate_long` among them), coverage 5 of 5, mutants 2 of 2 items | full pass 9, the test command (no mutant survived) | met |
+| sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); transmit of 34-byte packets at two and three slots 100% in `workload`, `stress` and `backpressure` (57.8% to 58.5% before the pair hand-over), but 58.8% from a single lane and 86.2% from two (`lanes`) | full pass 9, `bench`; the testbench's listed miss; the testbench built at two and three slots, seed 1 (`runs/short_rate.rst`) | receive met; two transmit rates missed |
+| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit` and `rx_rate_long` among them), coverage 5 of 5, mutants 2 of 2 items | full pass 9, the test command; one mutant survives the top-level bench (a staging register that its traffic never reaches) and is caught by the receive buffer bench's case 28 (`make -C tests/unit/rxbuf mutation-pool`) | met |
 | whole sign-off run | not run on this layout; on full pass 7's it was stopped by the out-of-memory killer after 85 minutes with 15 checks passing, crossings failing and slack open (`runs/signoff_full_pass_7.rst`) | `runs/signoff_full_pass_7.rst` | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 9 | met in two steps; the tool's own whole proof open |
 
@@ -66,8 +68,10 @@ mend: receive credit under flushes (`credit_flush`), a credit of 2048 blocks (`c
 with the receive buffer bench's cases 24 and 25), the transmit walk under divider syncs held for several edges
 (`sync_held`, with the transmit buffer bench's `SYNC_HELD_3` and `SYNC_HELD_12`), descriptors of no packet at three
 slots from a device past its credit (`past_credit`, with the receive buffer bench's case 26), and the receive rate of
-long packets, where a lane now waits with its flush while the buffer is busy (`rx_rate_long`, with case 27). The
-link reset synchronizer's port copy follows the second stage, and the crossings check passes. Every crossing among
+long packets, where a lane now waits with its flush while the buffer is busy (`rx_rate_long`, with case 27), and
+the transmit rate of 34-byte packets at two and three slots, where a lane's turn hands over its next two packets
+and the send queue, packet list and read walk grew (`workload` now requires full rate, and read 58.48% before at
+three slots; the transmit path bench's `rate34` and the transmit buffer bench's pair cases). The link reset synchronizer's port copy follows the second stage, and the crossings check passes. Every crossing among
 the three ratio clocks is within its 60 ps on the routed layout. The slew repair sees the clock multiplexers' select
 nets, and every electrical item of the sign-off passes on this layout. The flow reaches GDS in CI with no router violation and sixteen scan chains that shift in the final
 netlist. The final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the sign-off's own
@@ -95,11 +99,14 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   transmit buffer bench's `make misses`). Eight quarters a macro in the transmit buffer's pools reach 100%, but with
   them the first global route of full pass 8 left 882 gcell edges short of tracks in the left arm, so the pools hold
   six. The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes
-  started apart. Transmit of short packets at two and three slots leaves one packet a beat (56.4% at 34 bytes),
-  because the scheduler, the descriptor queues, the send queue and the plan's packet list hand over one packet a
-  link cycle; `runs/short_rate.patch` (with `runs/short_rate.rst`, `git am` at 9901576, outside the build and CI)
-  gives the buffer a third send window and the plan three packets a beat, which fill bursts of 34-byte packets but
-  leave the steady rate as it is (the transmit path bench's `make misses`);
+  started apart. Two shared quarters for the two macros of each quarter position (`runs/shared_pool.patch`, with
+  `runs/shared_pool.rst`, `git am` at 644255f, outside the build and CI) left 12 waits in eight seeds of the transmit
+  buffer bench where six a macro leave 320 and eight none, for 1,400 more flip-flops. At two and three slots,
+  34-byte packets from a single lane leave at 58.8% and from two lanes at 86.2% (`lanes` in the testbench built at
+  those slots), because a lane whose pair is being handed over sits out the next pick; it would need the buffer to
+  show each lane's third and fourth packets, two descriptor fetches a cycle for one lane, and a credit flag for four
+  packets (`runs/short_rate.rst`). At three slots 26-byte packets, below the required 32 bytes, leave at 87.6%
+  (the transmit path bench's `make misses`);
 - the whole sign-off: not run on main's layout; the run on full pass 7's layout was stopped by the out-of-memory
   killer while a flow ran beside it (`runs/signoff_full_pass_7.rst`), so it needs the machine to itself;
 - the `pcs_*` input budget: -7.3 ps of boundary slack at SS on this layout (`make handoff`), against -34.5 ps on full
@@ -114,8 +121,9 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   lost without one. Under sustained overload the receive path bench's `overflow`, `split` and `tiny` streams pass
   that limit and stay listed misses (`make -C tests/unit/rx misses`), and the empty descriptors of lost packets take
   end slots that packets with data would otherwise use. At the ports such a loss looks the same as a packet refused
-  an entry at the descriptor write limit, so `past_credit` checks `RX_CUT` only as a range, and its check of packet
-  numbers without gaps and of that range were not seen to fail on a bad input;
+  an entry at the descriptor write limit, so `past_credit` checks `RX_CUT` only as a range. Its gap check and the
+  range's lower bound were seen to fail on planted faults, but a double count of cut packets stays within the range
+  and is caught only by `receive`'s exact count (`tb/README.rst`);
 - a write of a lane's region while the lane still holds packets loses them, and a packet that arrives within about
   two link cycles of the write is corrupted; the interface requires the lane to be empty. A write of
   `TX_DESC_REGION` also restarts the lane's transmit data region;
@@ -135,6 +143,18 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   bound of 8), and an engine armed with a fifth change in flight stops transmit until one of its four records frees;
 - `RX_FLUSH_CYCLES` of 0 or 1 is outside the interface's range of 2 to 4095, and the staging was not sized for a
   flush after every packet;
+- one mutant survives the sign-off's mutant check on the top-level bench: bit 5 of one quarter of the receive
+  staging's bank 0 write word stuck at 1 while staging register 19 is written. The staging takes the lowest free
+  register, and the testbench's receive runs leave at least 6 of 24 free. The receive buffer bench's case 28
+  (70 to 78-byte packets on eight lanes, `RX_FLUSH_CYCLES` = 2, the analyzer dropping ready now and then) reaches
+  it with one chosen seed, about one run in a hundred doing so, and `make -C tests/unit/rxbuf mutation-pool` sees
+  it caught there; no case reached registers 20 to 23;
+- at two and three slots the transmit path's timing and size were not examined: the read walk of eleven packets
+  has a longer chain of holds, and the send queue, packet list and walk add about 1,800 registers there; the staging
+  model was not updated to those sizes, and the transmit buffer bench with one hand-over in ten single still
+  shows 2 to 37 waits in 19,000 cycles (its case requires 12.40 granules a cycle, not full rate);
+- an engine armed from idle can see two packets of its lane pass at two and three slots before it is looked at (one
+  at one slot), since a pair may be taken in the cycle it arms;
 - the transmit walk's `run[k].open` mutant cannot be caught, because the walk's open packets are always its first
   ones (`make walk-proof` in `tests/unit/txbuf`);
 - full pass 6 had 18,294 hold buffers, 7,147 of them on the scan chains' shift paths, which are stitched by place
