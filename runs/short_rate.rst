@@ -76,3 +76,15 @@ descriptor prefetch of five and two fetches a cycle for one lane, with entries 3
 flag for four packets of the longest length and engine compares that move on by three or four. At three slots
 26-byte packets, below the required 32 bytes, read 87.6% (``rate26``), because a beat then needs three new packets
 and the planner starts two. Timing and size at two and three slots were not examined.
+
+``pair_lanes.patch`` (``git apply`` at 6b0fb69, outside the build and CI) tries the one- and two-lane case. Each lane
+keeps six descriptors at two and three slots and shows four; a file with no read of its own reads the entry after
+the other file's read for the same lane, unless the two lie in one file; and a lane whose offer is being taken is
+judged by the packet after that offer, going again single or as a pair with credit for four packets of the longest
+length (260 blocks). Synthesis at one slot stays byte for byte the same. The testbench at three slots then passes
+``lanes`` at full rate for one and two lanes, but ``workload`` falls to 99.98% at seed 1 (99.94% at seed 2 and
+99.97% at seed 4). The deeper prefetch alone costs seed 2 its 0.06%, and picking the taken lane again costs seeds
+1 and 4 theirs; favouring lanes that hold fewer than three descriptors in the reads, or allowing the new pick only
+with two lanes or fewer ready, did not change either figure. Five descriptors a lane gave one lane 11.67 granules a
+cycle in the transmit buffer bench, where 12.44 are needed. The patch is kept out of main until ``workload`` holds
+full rate with it.

@@ -98,15 +98,16 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
 - rates: transmit of mixed 66 to 306-byte packets at one slot reads 99.91% (`mixed_rate`, run by name, and the
   transmit buffer bench's `make misses`). Eight quarters a macro in the transmit buffer's pools reach 100%, but with
   them the first global route of full pass 8 left 882 gcell edges short of tracks in the left arm, so the pools hold
-  six. The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes
-  started apart. Two shared quarters for the two macros of each quarter position (`runs/shared_pool.patch`, with
-  `runs/shared_pool.rst`, `git am` at 644255f, outside the build and CI) left 12 waits in eight seeds of the transmit
-  buffer bench where six a macro leave 320 and eight none, for 1,400 more flip-flops. At two and three slots,
-  34-byte packets from a single lane leave at 58.8% and from two lanes at 86.2% (`lanes` in the testbench built at
-  those slots), because a lane whose pair is being handed over sits out the next pick; it would need the buffer to
-  show each lane's third and fourth packets, two descriptor fetches a cycle for one lane, and a credit flag for four
-  packets (`runs/short_rate.rst`). At three slots 26-byte packets, below the required 32 bytes, leave at 87.6%
-  (the transmit path bench's `make misses`);
+  six. The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes started
+  apart. Two shared quarters for the two macros of each quarter position (`runs/shared_pool.patch`, with
+  `runs/shared_pool.rst`, `git am` at 644255f, outside the build and CI) left 12 waits in eight seeds of the
+  transmit buffer bench where six a macro leave 320 and eight none, for 1,400 more flip-flops. At two and three
+  slots, 34-byte packets from a single lane leave at 58.8% and from two lanes at 86.2% (`lanes` in the testbench
+  built at those slots), because a lane whose pair is being handed over sits out the next pick; it would need the
+  buffer to show each lane's third and fourth packets, two descriptor fetches a cycle for one lane, and a credit
+  flag for four packets (`runs/short_rate.rst`, whose `runs/pair_lanes.patch` reaches it but costs `workload` 0.02%
+  to 0.06%). At three slots 26-byte packets, below the required 32 bytes, leave at 87.6% (the transmit path bench's
+  `make misses`);
 - the whole sign-off: not run on main's layout; the run on full pass 7's layout was stopped by the out-of-memory
   killer while a flow ran beside it (`runs/signoff_full_pass_7.rst`), so it needs the machine to itself;
 - the `pcs_*` input budget: -7.3 ps of boundary slack at SS on this layout (`make handoff`), against -34.5 ps on full
