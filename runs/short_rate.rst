@@ -63,7 +63,8 @@ single. At two and three slots the send queue and packet list now hold 32 packet
      - not reached
      - 86.17%
 
-At two slots the last column reads the same, and ``workload``, ``stress`` and ``backpressure`` also ran at full rate
+The test command passed on a clean checkout of 6b0fb69 in 51 minutes with the same synthesized netlist and final
+slack as full pass 9. At two slots the last column reads the same, and ``workload``, ``stress`` and ``backpressure`` also ran at full rate
 at seeds 2 to 4 at both slot counts. Every other run of the sign-off's list passes at two and three slots, and all
 twelve pass at one.
 
