@@ -94,7 +94,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=lanes,send_queue", "+test=stress", "+test=sync,sync_held", "+test=resets,reset_outputs", "+test=registers,region_move_rx,region_move_tx", "+test=inject", "+test=take", "+test=capture", "+test=receive,credit_flush,overflow,past_credit", "+test=mtu,region_wrap,big_region", "+test=backpressure,credit_2048,mixed_receive,rx_rate_long"]
+    "plusargs": ["+test=workload", "+test=lanes,send_queue", "+test=stress", "+test=sync,sync_held", "+test=resets,reset_outputs", "+test=registers,region_move_rx,region_move_tx,disable_bound", "+test=inject", "+test=take", "+test=capture", "+test=receive,credit_flush,overflow,past_credit,lone", "+test=mtu,region_wrap,big_region", "+test=backpressure,credit_2048,mixed_receive,rx_rate_long"]
   },
   "spec": "doc/spec.rst",
   "model": "model/llx_model.py",

@@ -609,15 +609,24 @@ synchronizer only delays ``reg_ack``.
 
 Clearing the transmit enable stops the hand-over of data packets from the link cycle in which the write takes
 effect, but the packets handed over before are still sent. A packet's buffer read comes at least two link cycles
-after its hand-over, later by the beats of the packets ahead of it in the packet list, which holds 16 (32 at two and
-three slots), and its start symbol reaches the port ``TX_BUFFER_LATENCY`` = 12 link cycles after that. The last
-hand-over is the offer that the scheduler made before the write took effect, which waits while the transmit buffer's
-send queue is full. With 66-byte packets on all lanes and a beat requested in every link cycle, the 15 packets ahead
-and the flow control packets between them fill at most 17 beats. The last data packet therefore starts at most 31
-link cycles after the write takes effect, before ``reg_ack`` rises. Simulation gave 26 or 27 link cycles after the
-write took effect and 9 or more before ``reg_ack``. Longer packets ahead of the last one delay it by their beats,
-and it can then start well after ``reg_ack`` rises. These figures are for one slot. At two and three slots the
-packet list holds 32 packets, and the bound was not worked out or measured there.
+after its hand-over, later by the beats of the packets ahead of it in the packet list, and its start symbol reaches
+the port ``TX_BUFFER_LATENCY`` = 12 link cycles after that. The last hand-over is the offer that the scheduler made
+before the write took effect, which waits while the transmit buffer's send queue is full. A beat requested in every
+link cycle carries, besides the packets ahead, at most one flow control packet of each lane in that time (two
+granules each, ``FC_REFRESH_CYCLES`` being 64 or more):
+
+* at one slot the packet list holds 16 packets. With 66-byte packets on all lanes, the 15 packets ahead (17
+  granules each) and the flow control packets fill at most 17 beats, so the last data packet starts at most 31 link
+  cycles after the write takes effect, before ``reg_ack`` rises;
+* at two and three slots the packet list holds 32 packets, and a pair may be the last hand-over. With 34-byte
+  packets on all lanes, the 31 packets ahead (9 granules each) and the flow control packets fill at most 19 beats,
+  so the last data packet starts at most 33 link cycles after the write takes effect, before ``reg_ack`` rises. With
+  66-byte packets they fill at most 34 beats, so it starts at most 48 link cycles after, which can be after
+  ``reg_ack`` rises.
+
+Longer packets ahead of the last one delay it by their beats, and it can then start well after ``reg_ack`` rises.
+The testbench's ``disable_bound`` run checks these bounds over 12 writes a length. At seed 1 it gave at most 29 link
+cycles at one slot (66 bytes) and at least 16 before ``reg_ack``; at three slots 29 (34 bytes) and 45 (66 bytes).
 
 ``reg_error`` is 1 when:
 

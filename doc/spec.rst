@@ -249,8 +249,7 @@ Staging
   times the flush time. Most waits end with the lane's next packet, which is packed behind. The same run then has 29 flushes,
   11,833 words for 11,816 and no cycle held back at one slot (32 flushes and none at three). The staging model,
   with the analyzer always ready, gives 200 flushes in place of 1,556 and a peak of 10 rows a lane in place of 127
-  for the same traffic (four seeds). A quiet port gives the read side nothing to send, so a lone packet there is
-  flushed as before.
+  for the same traffic (four seeds).
 * Transmit: the buffer reads quarters of a row out of order across the macros and in order within each macro, and
   shows the packet behind each lane's head, so one lane hands over in back-to-back cycles
   (tests/unit/txbuf/staging_model.py).
@@ -284,9 +283,16 @@ Staging
   of eight quarters a packet gave 90.5%, because a macro that had read its quarter of a packet waited for the
   packet's first quarter, often on a macro still busy with the packet before. The buffer counts the granules present in 9 bits, which
   leaves room for pools of eight quarters.
-* A lone packet on a quiet port reaches the analyzer within ``RX_FLUSH_CYCLES`` plus 20 link cycles of its last beat,
-  from the edge that samples that beat to the ``clk_half`` edge that takes its descriptor with ``ana_ready`` at 1.
-  While other lanes keep the read side busy, its flush may wait up to four times ``RX_FLUSH_CYCLES``.
+* A lone packet on a quiet port keeps the read side busy with its own full words after its last beat, up to 9 link
+  cycles in every case measured, so its lane flushes once the last of them is on its way to the analyzer, at the
+  earliest after ``RX_FLUSH_CYCLES`` and at the latest after four times that, and its descriptor follows 18 link
+  cycles after the flush. Counted from the edge
+  that samples its last beat to the ``clk_half`` edge that takes its descriptor with ``ana_ready`` at 1, it reaches
+  the analyzer within 27 link cycles, or ``RX_FLUSH_CYCLES`` plus 18 where that is more. The testbench's ``lone``
+  run (34 to 1026-byte packets, flush times of 2 to 64) checks that bound. Over seeds 1 to 3 at one slot the worst
+  were 26 at a flush time of 2, 27 at 3 to 9, and the flush time plus 18 at 10, 16 and 64; a packet whose bytes end
+  on a word boundary needs no flush and took 16 or 17. While other lanes keep the read side busy, its flush may wait up to four times
+  ``RX_FLUSH_CYCLES``.
 
 Planned size
 ------------

@@ -502,6 +502,7 @@ module llx_port_tb;
     if (!cfg_tx_enable && tx_disable_strict) fail("data packet sent while transmit is disabled");
     dev_abr[lane] += blocks;
     tx_data_seen++;
+    tx_last_start_edge = edge_num;
     tx_lane_seen[lane]++;
     tx_max_beats = max2(tx_max_beats, (tx_need + 2 + 63) / 64);
     if (tx_window) tx_window_packets++;
@@ -956,6 +957,7 @@ module llx_port_tb;
   int desc_new_word = 0;
   int lone_deadline[LANES];      // latest edge for a flushed packet to arrive
   int flush_latency_max = 0;
+  int tx_last_start_edge = 0;      // edge of the last data packet's start
 
   function automatic ana_view_t ana_now();
     ana_view_t view;
@@ -3811,6 +3813,107 @@ module llx_port_tb;
     dev_fc_period = saved;
   endtask
 
+  // LONE PACKET DELAY AND THE TRANSMIT DISABLE BOUND
+  // A lone packet on a quiet port, at each flush time: from the edge that samples its last beat to the edge that
+  // takes its descriptor, at most 27 link cycles or RX_FLUSH_CYCLES + 18 where that is more (the specification's
+  // staging). A packet whose bytes end on a word boundary needs no flush. +bound_margin=N moves both bounds.
+  task automatic test_lone();
+    int saved;
+    int margin;
+    int worst;
+    int flushes[10] = '{2, 3, 4, 5, 6, 8, 9, 10, 16, 64};
+    int lengths[8] = '{34, 66, 98, 182, 482, 514, 778, 1026};
+    rx_packet packet;
+    margin = 0;
+    if ($value$plusargs("bound_margin=%d", margin)) ;
+    watchdog_edges = edge_num + 120000;
+    ana_mode = 0;
+    quiet_link_packets(saved);
+    foreach (flushes[f]) begin
+      reg_write_ok(A_RX_FLUSH, flushes[f]);
+      cfg_flush = flushes[f];
+      worst = 0;
+      for (int r = 0; r < 2; r++) begin
+        foreach (lengths[i]) begin
+          cycles(200 + below(4));
+          packet = rx_good(below(LANES), lengths[i], -1);
+          dev_directed.push_back(packet);
+          wait_directed();
+          flush_latency_max = 0;
+          lone_deadline[packet.lane] = packet.end_edge + max2(27, cfg_flush + 18) + margin;
+          cycles(cfg_flush + 60);
+          if (!packet.delivered) fail($sformatf("lone packet of %0d bytes not delivered", lengths[i]));
+          worst = max2(worst, flush_latency_max);
+        end
+      end
+      note($sformatf("lone packets at a flush time of %0d: at most %0d link cycles", cfg_flush, worst));
+    end
+    reg_write_ok(A_RX_FLUSH, 32'h40);
+    cfg_flush = 64;
+    dev_fc_period = saved;
+    drain(1000);
+  endtask
+
+  // Clearing the transmit enable with every lane at full rate. The last data packet starts at most
+  // 2 + B + TX_BUFFER_LATENCY link cycles after the write takes effect, where B beats hold the packets ahead of it in
+  // the packet list (15 at one slot, 31 at two and three) and one flow control packet of each lane (the
+  // interface's register port). Runs the shortest full-rate length and 66 bytes.
+  task automatic test_disable_bound();
+    int effect;
+    int ack_edge;
+    int margin;
+    int ahead;
+    int bound;
+    int worst;
+    int least;
+    int lengths[$];
+    logic [31:0] rdata;
+    bit error;
+    margin = 0;
+    if ($value$plusargs("bound_margin=%d", margin)) ;
+    watchdog_edges = edge_num + 40000;
+    set_refresh(64);
+    ahead = crc_slots == 1 ? 15 : 31;
+    lengths.push_back(short_length);
+    if (short_length != 66) lengths.push_back(66);
+    foreach (lengths[i]) begin
+      bound = 2 + (ahead * (lengths[i] + 2) / 4 + 2 * LANES + 15) / 16 + 12 + margin;
+      worst = 0;
+      least = 1 << 30;
+      traffic(8'h00, 8'hFF, lengths[i], lengths[i]);
+      cycles(500);
+      for (int k = 0; k < 12; k++) begin
+        cycles(100 + below(8));
+        fork
+          begin
+            reg_raise(1'b1, A_CONTROL, 32'h1);
+            reg_wait_ack(rdata, error);
+            ack_edge = edge_num;
+            @(negedge clk_reg);
+            reg_lower();
+          end
+          begin
+            @(negedge dut.cfg_tx_enable);
+            effect = edge_num;
+          end
+        join
+        cfg_tx_enable = 1'b0;
+        cycles(100);
+        worst = max2(worst, tx_last_start_edge - effect);
+        least = min2(least, ack_edge - tx_last_start_edge);
+        reg_write_ok(A_CONTROL, 32'h3);
+        cfg_tx_enable = 1'b1;
+        cycles(100);
+      end
+      note($sformatf("transmit disabled at full rate, %0d-byte packets: last start at most %0d link cycles after the write took effect (bound %0d), at least %0d before reg_ack",
+                     lengths[i], worst, bound, least));
+      if (worst > bound)
+        fail($sformatf("%0d-byte packets: a data packet started %0d link cycles after transmit was disabled, bound %0d",
+                       lengths[i], worst, bound));
+      drain(3000);
+    end
+  endtask
+
   // DEVICE PAST OUR CREDIT
   // Six bursts of 6 and 10-byte packets on random lanes, back to back, from a device that ignores our
   // credit. Beats that find the split queue full are dropped, and their packets come as empty cut
@@ -3991,6 +4094,8 @@ module llx_port_tb;
         "region_move_rx": test_region_move_rx();
         "overflow": test_overflow();
         "past_credit": test_past_credit();
+        "lone": test_lone();
+        "disable_bound": test_disable_bound();
         "mtu": test_mtu();
         "big_region": test_big_region();
         "backpressure": test_backpressure();

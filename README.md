@@ -135,7 +135,7 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
 - a lane's flush may now wait up to four times `RX_FLUSH_CYCLES` while other lanes keep the buffer busy, so the
   testbench checks `new_word` only where a gap is shorter than the flush time or longer than four times it; between
   the two, only the stored bytes' comparison would catch a wrong flag. The delay of a lone packet under load was not
-  measured; the bound of `RX_FLUSH_CYCLES` plus 20 cycles holds on a quiet port (`receive`);
+  measured; on a quiet port it is at most 27 link cycles, or `RX_FLUSH_CYCLES` plus 18 where that is more (`lone`);
 - the descriptor write queues of two and three slots went from 8 to 16 a file; the unit bench's 34-byte runs reach 9
   in flight. The staging model does not model the write limit;
 - the scheduler holds its pick while a script engine moves to its next entry, so changes of both engines on
