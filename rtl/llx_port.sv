@@ -350,8 +350,8 @@ module llx_port
 
   logic [LANES-1:0]         tx_pkt_ready;
   logic [LANES-1:0][10:0]   tx_pkt_granules;
-  logic [LANES-1:0]         tx_pkt_next_ready;
-  logic [LANES-1:0][10:0]   tx_pkt_next_granules;
+  logic [LANES-1:0][(CRC_SLOTS > 1 ? 3 : 1)-1:0]       tx_pkt_next_ready;
+  logic [LANES-1:0][(CRC_SLOTS > 1 ? 3 : 1)-1:0][10:0] tx_pkt_next_granules;
   logic                     tx_sched_valid;
   logic                     tx_sched_ready;
   logic [2:0]               tx_sched_lane;

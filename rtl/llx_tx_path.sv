@@ -22,8 +22,9 @@ module llx_tx_path
   // TRANSMIT BUFFER
   input  logic [LANES-1:0]                  pkt_ready,
   input  logic [LANES-1:0][10:0]            pkt_granules,
-  input  logic [LANES-1:0]                  pkt_next_ready,
-  input  logic [LANES-1:0][10:0]            pkt_next_granules,
+  // the packets behind the head: the next one, and at two and three slots also the third and fourth
+  input  logic [LANES-1:0][(CRC_SLOTS > 1 ? 3 : 1)-1:0]       pkt_next_ready,
+  input  logic [LANES-1:0][(CRC_SLOTS > 1 ? 3 : 1)-1:0][10:0] pkt_next_granules,
   output logic                              sched_valid,
   input  logic                              sched_ready,
   output logic [2:0]                        sched_lane,
@@ -105,14 +106,41 @@ module llx_tx_path
   logic [1:0][3:0]         record_release;
   logic                    dropped;
 
+  logic [LANES-1:0]        next_ready;
+  logic [LANES-1:0][10:0]  next_granules;
+  logic [LANES-1:0]        third_ready;
+  logic [LANES-1:0][10:0]  third_granules;
+  logic [LANES-1:0]        fourth_ready;
+  logic [LANES-1:0][10:0]  fourth_granules;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_shown
+    assign next_ready[lane] = pkt_next_ready[lane][0];
+    assign next_granules[lane] = pkt_next_granules[lane][0];
+    if (CRC_SLOTS > 1) begin : g_deep
+      assign third_ready[lane] = pkt_next_ready[lane][1];
+      assign third_granules[lane] = pkt_next_granules[lane][1];
+      assign fourth_ready[lane] = pkt_next_ready[lane][2];
+      assign fourth_granules[lane] = pkt_next_granules[lane][2];
+    end else begin : g_next
+      assign third_ready[lane] = 1'b0;
+      assign third_granules[lane] = '0;
+      assign fourth_ready[lane] = 1'b0;
+      assign fourth_granules[lane] = '0;
+    end
+  end
+
   llx_tx_sched #(.QUEUE_DEPTH(QUEUE_DEPTH), .PAIRS(CRC_SLOTS > 1)) u_sched (
     .clk            (clk),
     .rst            (rst),
     .cfg_tx_enable  (cfg_tx_enable),
     .pkt_ready      (pkt_ready),
     .pkt_granules   (pkt_granules),
-    .pkt_next_ready    (pkt_next_ready),
-    .pkt_next_granules (pkt_next_granules),
+    .pkt_next_ready    (next_ready),
+    .pkt_next_granules (next_granules),
+    .pkt_third_ready     (third_ready),
+    .pkt_third_granules  (third_granules),
+    .pkt_fourth_ready    (fourth_ready),
+    .pkt_fourth_granules (fourth_granules),
     .sched_valid    (sched_valid),
     .sched_ready    (sched_ready),
     .sched_lane     (sched_lane),

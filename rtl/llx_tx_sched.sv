@@ -14,6 +14,10 @@ module llx_tx_sched
   input  logic [LANES-1:0][10:0]            pkt_granules,
   input  logic [LANES-1:0]                  pkt_next_ready,
   input  logic [LANES-1:0][10:0]            pkt_next_granules,
+  input  logic [LANES-1:0]                  pkt_third_ready,
+  input  logic [LANES-1:0][10:0]            pkt_third_granules,
+  input  logic [LANES-1:0]                  pkt_fourth_ready,
+  input  logic [LANES-1:0][10:0]            pkt_fourth_granules,
   output logic                              sched_valid,
   input  logic                              sched_ready,
   output logic [2:0]                        sched_lane,
@@ -124,6 +128,7 @@ module llx_tx_sched
   logic [LANES-1:0]       credit_none;
   logic [LANES-1:0][10:0] credit_limit;
   logic [LANES-1:0]       credit_ample;  // two packets of the longest fit
+  logic [LANES-1:0]       credit_four;   // four packets of the longest fit
 
   function automatic logic [10:0] granule_limit(logic [11:0] credit);
     if (|credit[11:7]) begin
@@ -160,6 +165,7 @@ module llx_tx_sched
   // A lane whose offer is taken may be picked again at once only with ample credit, since the
   // bound after the packet being taken would need a second subtraction in the pick.
   localparam logic [11:0] AMPLE = 12'd130;
+  localparam logic [11:0] AMPLE_FOUR = 12'd260;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,6 +190,26 @@ module llx_tx_sched
         end
       end
     end
+  end
+
+  // A lane whose pair is being taken, or whose single is taken with a pair behind it, needs
+  // credit for four packets of the longest length to be picked again.
+  if (PAIRS) begin : g_credit_four
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit_four <= '0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (accept && !offer_drop && offer_hot[lane]) begin
+            credit_four[lane] <= !offer_none && offer_credit >= AMPLE_FOUR;
+          end else begin
+            credit_four[lane] <= !none_now[lane] && credit_now[lane] >= AMPLE_FOUR;
+          end
+        end
+      end
+    end
+  end else begin : g_credit_two
+    assign credit_four = '0;
   end
 
   // PACKET NUMBERS
@@ -239,6 +265,7 @@ module llx_tx_sched
   logic [1:0][1:0]  free_record;
   logic [LANES-1:0] drop_match;
   logic [LANES-1:0] taking;
+  logic [LANES-1:0] pair_taken;  // the lane's pair was taken in the last cycle
 
   // The count of the engine's lane is read a cycle ahead, from the counts after this cycle's
   // hand-over, and kept in a register beside the engine's own.
@@ -283,8 +310,8 @@ module llx_tx_sched
   end
 
   // A pair taken on the engine's lane moves the head's compare on by two. The compare behind
-  // the head is left one short then, since the pick leaves that lane out while its pair is
-  // taken and so no offer of the lane can be taken in the next cycle.
+  // the head is left one short then, so in the next cycle a lane that an engine looks at is
+  // left out of the pick while its offer is taken.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (PAIRS && accept && offer_pair && |(offer_hot & armed_hot[e])) begin
@@ -346,6 +373,19 @@ module llx_tx_sched
   logic [LANES-1:0] pair_lane;
   logic             pick_pair;
   logic [10:0]      pick_next_granules;
+  logic [LANES-1:0][10:0] lane_behind_granules;
+
+  if (PAIRS) begin : g_pair_taken
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pair_taken <= '0;
+      end else begin
+        pair_taken <= {LANES{accept & offer_pair}} & offer_hot;
+      end
+    end
+  end else begin : g_pair_never
+    assign pair_taken = '0;
+  end
 
   assign hold = offer_valid & ~sched_ready;
   assign pending_entry = offer_valid & ~offer_drop;
@@ -372,6 +412,11 @@ module llx_tx_sched
       logic       next_fits;
       logic [7:0] head_blocks;
       logic [7:0] next_blocks;
+      logic       view_ready;
+      logic [10:0] view_granules;
+      logic       behind_ready;
+      logic [7:0] view_blocks;
+      logic [7:0] behind_blocks;
       head_fits = !credit_none[lane] && pkt_granules[lane] <= credit_limit[lane];
       next_fits = !credit_none[lane] && pkt_next_granules[lane] <= credit_limit[lane];
       head_blocks = 8'((12'(pkt_granules[lane]) + 12'd17) >> 4);
@@ -383,11 +428,16 @@ module llx_tx_sched
       eligible[lane] = cfg_tx_enable & ~held & lane_ready[lane] & (drop_match[lane] | (room & lane_fits[lane]));
 
       // A lane may hand over its head and the packet behind it together while no engine looks
-      // at it, so that neither packet can be a drop or a target. A lane whose pair is being
-      // taken has no packet in view until the buffer shows its new head.
+      // at it, so that neither packet can be a drop or a target.
       watched[lane] = 1'b0;
       pair_ready[lane] = 1'b0;
       pair_lane[lane] = 1'b0;
+      lane_behind_granules[lane] = pkt_next_granules[lane];
+      view_ready = 1'b0;
+      view_granules = '0;
+      behind_ready = 1'b0;
+      view_blocks = '0;
+      behind_blocks = '0;
       if (PAIRS) begin
         for (int e = 0; e < 2; e++) begin
           watched[lane] = watched[lane] | (looking[e] & armed_hot[e][lane]);
@@ -397,8 +447,30 @@ module llx_tx_sched
         if (!taking[lane] && pair_ready[lane]) begin
           lane_blocks[lane] = head_blocks + next_blocks;  // 130 at most, within the offer's 8 bits
         end
-        if (taking[lane] && offer_pair) begin
-          eligible[lane] = 1'b0;
+
+        // A lane whose offer is taken is seen from the packet after that offer, the third
+        // packet when a pair is taken. Its pair then needs the packet after that as well, and
+        // credit for four packets. It may be picked again in the cycle after its pair only
+        // while no engine looks at it, since the compares behind its head are stale.
+        view_ready = offer_pair ? pkt_third_ready[lane] : pkt_next_ready[lane];
+        view_granules = offer_pair ? pkt_third_granules[lane] : pkt_next_granules[lane];
+        behind_ready = offer_pair ? pkt_fourth_ready[lane] : pkt_third_ready[lane];
+        view_blocks = 8'((12'(view_granules) + 12'd17) >> 4);
+        behind_blocks = 8'((12'(offer_pair ? pkt_fourth_granules[lane] : pkt_third_granules[lane]) + 12'd17) >> 4);
+        if (taking[lane]) begin
+          lane_behind_granules[lane] = offer_pair ? pkt_fourth_granules[lane] : pkt_third_granules[lane];
+          if (offer_pair || pair_taken[lane]) begin
+            lane_ready[lane] = view_ready;
+            lane_granules[lane] = view_granules;
+            lane_blocks[lane] = view_blocks;
+            lane_fits[lane] = offer_pair ? credit_four[lane] : credit_ample[lane];
+            eligible[lane] = cfg_tx_enable & ~held & ~watched[lane] & view_ready & room & lane_fits[lane];
+          end
+          pair_ready[lane] = view_ready & behind_ready & credit_four[lane] & ~watched[lane] & room_pair;
+          pair_lane[lane] = pair_ready[lane];
+          if (pair_ready[lane]) begin
+            lane_blocks[lane] = view_blocks + behind_blocks;
+          end
         end
       end
     end
@@ -423,7 +495,7 @@ module llx_tx_sched
     pick_next_granules = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (pick_hot[lane]) begin
-        pick_next_granules = pick_next_granules | pkt_next_granules[lane];
+        pick_next_granules = pick_next_granules | (PAIRS ? lane_behind_granules[lane] : pkt_next_granules[lane]);
       end
     end
     for (int e = 0; e < 2; e++) begin

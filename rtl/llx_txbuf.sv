@@ -30,8 +30,9 @@ module llx_txbuf
   // SCHEDULER
   output logic [LANES-1:0]        pkt_ready,
   output logic [LANES-1:0][10:0]  pkt_granules,
-  output logic [LANES-1:0]        pkt_next_ready,
-  output logic [LANES-1:0][10:0]  pkt_next_granules,
+  // the packets behind the head: the next one, and at two and three slots also the third and fourth
+  output logic [LANES-1:0][(CRC_SLOTS > 1 ? 3 : 1)-1:0]       pkt_next_ready,
+  output logic [LANES-1:0][(CRC_SLOTS > 1 ? 3 : 1)-1:0][10:0] pkt_next_granules,
   input  logic                    sched_valid,
   output logic                    sched_ready,
   input  logic [2:0]              sched_lane,
@@ -102,6 +103,23 @@ module llx_txbuf
 
   assign sched_fire = sched_valid & sched_ready;
 
+  logic [LANES-1:0]       next_ready;
+  logic [LANES-1:0][10:0] next_granules;
+  logic [LANES-1:0]       third_ready;
+  logic [LANES-1:0][10:0] third_granules;
+  logic [LANES-1:0]       fourth_ready;
+  logic [LANES-1:0][10:0] fourth_granules;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_shown
+    if (CRC_SLOTS > 1) begin : g_deep
+      assign pkt_next_ready[lane] = {fourth_ready[lane], third_ready[lane], next_ready[lane]};
+      assign pkt_next_granules[lane] = {fourth_granules[lane], third_granules[lane], next_granules[lane]};
+    end else begin : g_next
+      assign pkt_next_ready[lane] = next_ready[lane];
+      assign pkt_next_granules[lane] = next_granules[lane];
+    end
+  end
+
   llx_txbuf_desc #(.CRC_SLOTS(CRC_SLOTS)) u_queues (
     .clk                (link_clock),
     .rst                (link_reset),
@@ -118,8 +136,12 @@ module llx_txbuf
     .written_rows       (written_rows),
     .pkt_ready          (pkt_ready),
     .pkt_granules       (pkt_granules),
-    .pkt_next_ready     (pkt_next_ready),
-    .pkt_next_granules  (pkt_next_granules),
+    .pkt_next_ready     (next_ready),
+    .pkt_next_granules  (next_granules),
+    .pkt_third_ready    (third_ready),
+    .pkt_third_granules (third_granules),
+    .pkt_fourth_ready   (fourth_ready),
+    .pkt_fourth_granules (fourth_granules),
     .sched_fire         (sched_fire),
     .sched_lane         (sched_lane),
     .sched_drop         (sched_drop),

@@ -28,6 +28,10 @@ module llx_txbuf_desc
   output logic [LANES-1:0][10:0]  pkt_granules,
   output logic [LANES-1:0]        pkt_next_ready,
   output logic [LANES-1:0][10:0]  pkt_next_granules,
+  output logic [LANES-1:0]        pkt_third_ready,
+  output logic [LANES-1:0][10:0]  pkt_third_granules,
+  output logic [LANES-1:0]        pkt_fourth_ready,
+  output logic [LANES-1:0][10:0]  pkt_fourth_granules,
   input  logic                    sched_fire,
   input  logic [2:0]              sched_lane,
   input  logic                    sched_drop,
@@ -58,6 +62,8 @@ module llx_txbuf_desc
   localparam int SEND_PLACES = (CRC_SLOTS == 1) ? SEND_DEPTH : SEND_DEPTH_PAIRS;
   localparam int SENDING = $clog2(SEND_PLACES + 1);  // width of a lane's count in the send queue
   localparam bit PAIRS = CRC_SLOTS > 1;
+  localparam int DEPTH = PAIRS ? PREFETCH_PAIRS : PREFETCH;  // descriptors kept per lane
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Entry p is held in file p[0] ^ p[5], row p[7:1]. Lanes whose regions start 32 entries
   // apart, and take descriptors in step, so write to both files.
@@ -366,9 +372,11 @@ module llx_txbuf_desc
   // PREFETCH READS
   // Each lane keeps up to three descriptors in registers. With the one behind the head shown
   // to the scheduler, a lane can be handed over in back to back cycles although a read takes
-  // one cycle and is issued in the cycle of the hand-over.
-  desc_t [LANES-1:0][PREFETCH-1:0]  queue;  // entry 0 is the head
-  logic [LANES-1:0][1:0]            queue_count;
+  // one cycle and is issued in the cycle of the hand-over. At two and three slots a lane keeps
+  // six and shows four, so that it can hand over pairs in back to back cycles, and it may read
+  // two entries in a cycle, one from each file.
+  desc_t [LANES-1:0][DEPTH-1:0]     queue;  // entry 0 is the head
+  logic [LANES-1:0][COUNT_BITS-1:0] queue_count;
   logic [LANES-1:0][7:0]            fetch_offset;
   logic [LANES-1:0][7:0]            fetch_place;
   logic [LANES-1:0][8:0]            fetched;
@@ -378,11 +386,22 @@ module llx_txbuf_desc
   logic [1:0][2:0]                  pick_lane;
   logic [1:0]                       arriving_valid;
   logic [1:0][2:0]                  arriving_lane;
+  logic [LANES-1:0]                 in_flight_second;  // the lane's second read is in flight
+  logic [LANES-1:0]                 wanted_deep;
+  logic [LANES-1:0]                 wanted_two;
+  logic [LANES-1:0]                 wanted_short;  // holds fewer than three, so reads first
+  logic [LANES-1:0][7:0]            fetch_after;
+  logic [1:0]                       second_read;  // the entry after the other file's read
+  logic [LANES-1:0]                 fetch_two;
+  logic [1:0]                       arriving_second;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       wanted[lane] = (written_count[lane] != fetched[lane])
                      && (3'(queue_count[lane]) + 3'(in_flight[lane]) - 3'(pop[lane]) - 3'(pop_pair[lane]) < 3'(PREFETCH));
+      if (PAIRS) begin
+        wanted[lane] = wanted_deep[lane];
+      end
     end
     for (int file = 0; file < 2; file++) begin
       pick_valid[file] = 1'b0;
@@ -393,9 +412,73 @@ module llx_txbuf_desc
           pick_lane[file] = 3'(lane);
         end
       end
+      if (PAIRS) begin
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
+          if (wanted_short[lane] && file_of(fetch_place[lane]) == file[0]) begin
+            pick_lane[file] = 3'(lane);
+          end
+        end
+      end
       file_read[file] = pick_valid[file];
       file_read_address[file] = fetch_place[pick_lane[file]][7:1];
     end
+
+    // A file left idle reads the entry after the other file's read, if that entry is in it
+    second_read = '0;
+    fetch_two = '0;
+    if (PAIRS) begin
+      for (int file = 0; file < 2; file++) begin
+        second_read[file] = !pick_valid[file] && pick_valid[1 - file] && wanted_two[pick_lane[1 - file]];
+        if (second_read[file]) begin
+          file_read[file] = 1'b1;
+          file_read_address[file] = fetch_after[pick_lane[1 - file]][7:1];
+          fetch_two[pick_lane[1 - file]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Entries 31 and 32 (and 63 and 64, and so on) lie in one file, as may the first entry of a
+  // region after its last, so a second read is only wanted where the next entry is in the other file.
+  // A lane that holds fewer than three reads before the others, as all lanes did with a prefetch of
+  // three; otherwise the low lanes, refilling to six, keep the files from a high lane running dry.
+  if (PAIRS) begin : g_fetch_two
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [3:0] held;
+        logic [8:0] waiting;
+        held = 4'(queue_count[lane]) + 4'(in_flight[lane]) + 4'(in_flight_second[lane]) - 4'(pop[lane])
+               - 4'(pop_pair[lane]);
+        waiting = written_count[lane] - fetched[lane];
+        fetch_after[lane] = entry_next(fetch_place[lane], fetch_offset[lane], lane);
+        wanted_deep[lane] = waiting != 9'd0 && held < 4'(DEPTH);
+        wanted_short[lane] = waiting != 9'd0 && held < 4'(PREFETCH);
+        wanted_two[lane] = waiting > 9'd1 && held + 4'd1 < 4'(DEPTH)
+                           && file_of(fetch_after[lane]) != file_of(fetch_place[lane]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rst || region_written[lane]) begin
+          in_flight_second[lane] <= 1'b0;
+        end else begin
+          in_flight_second[lane] <= fetch_two[lane];
+        end
+      end
+      if (rst) begin
+        arriving_second <= '0;
+      end else begin
+        arriving_second <= second_read;
+      end
+    end
+  end else begin : g_fetch_one
+    assign in_flight_second = '0;
+    assign wanted_deep = '0;
+    assign wanted_two = '0;
+    assign wanted_short = '0;
+    assign fetch_after = '0;
+    assign arriving_second = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -403,11 +486,18 @@ module llx_txbuf_desc
       arriving_valid <= '0;
     end else begin
       arriving_valid <= pick_valid;
+      if (PAIRS) begin
+        arriving_valid <= pick_valid | second_read;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     arriving_lane <= pick_lane;
+    if (PAIRS) begin
+      arriving_lane[0] <= second_read[0] ? pick_lane[1] : pick_lane[0];
+      arriving_lane[1] <= second_read[1] ? pick_lane[0] : pick_lane[1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -430,6 +520,11 @@ module llx_txbuf_desc
             fetch_offset[lane] <= fetch_offset[lane] + 8'd1;
             fetch_place[lane] <= fetch_place[lane] + 8'd1;
           end
+          if (PAIRS && fetch_two[lane]) begin
+            fetched[lane] <= fetched[lane] + 9'd2;
+            fetch_offset[lane] <= offset_skip(fetch_offset[lane], lane);
+            fetch_place[lane] <= entry_skip(fetch_place[lane], fetch_offset[lane], lane);
+          end
         end else begin
           fetch_place[lane] <= cfg_desc_base[lane] + fetch_offset[lane];
         end
@@ -441,23 +536,26 @@ module llx_txbuf_desc
   // A descriptor read lands behind the ones kept, after this cycle's hand-over.
   logic [LANES-1:0]                 arrive;
   desc_t [LANES-1:0]                arrive_entry;
-  logic [LANES-1:0][1:0]            kept;
-  logic [LANES-1:0][1:0]            count_next;
+  logic [LANES-1:0][COUNT_BITS-1:0] kept;
+  logic [LANES-1:0][COUNT_BITS-1:0] count_next;
   desc_t [LANES-1:0]                head_next;
   desc_t [LANES-1:0]                behind_next;
+  logic [LANES-1:0]                 arrive_second;
+  desc_t [LANES-1:0]                arrive_second_entry;
+  desc_t [LANES-1:0][DEPTH-1:0]     queue_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       arrive[lane] = 1'b0;
       arrive_entry[lane] = file_read_data[0][21:0];
       for (int file = 0; file < 2; file++) begin
-        if (arriving_valid[file] && arriving_lane[file] == 3'(lane)) begin
+        if (arriving_valid[file] && arriving_lane[file] == 3'(lane) && !(PAIRS && arriving_second[file])) begin
           arrive[lane] = 1'b1;
           arrive_entry[lane] = file_read_data[file][21:0];
         end
       end
-      kept[lane] = queue_count[lane] - 2'(pop[lane]) - 2'(pop_pair[lane]);
-      count_next[lane] = kept[lane] + 2'(arrive[lane]);
+      kept[lane] = queue_count[lane] - COUNT_BITS'(pop[lane]) - COUNT_BITS'(pop_pair[lane]);
+      count_next[lane] = kept[lane] + COUNT_BITS'(arrive[lane]);
       head_next[lane] = pop[lane] ? queue[lane][1] : queue[lane][0];
       behind_next[lane] = pop[lane] ? queue[lane][2] : queue[lane][1];
       if (pop_pair[lane]) begin
@@ -469,7 +567,50 @@ module llx_txbuf_desc
       if (arrive[lane] && kept[lane] == 2'd1) begin
         behind_next[lane] = arrive_entry[lane];
       end
+      if (PAIRS) begin
+        count_next[lane] = kept[lane] + COUNT_BITS'(arrive[lane]) + COUNT_BITS'(arrive_second[lane]);
+        head_next[lane] = queue_next[lane][0];
+        behind_next[lane] = queue_next[lane][1];
+      end
     end
+  end
+
+  // The second read of a lane arrives beside its first and lands behind it.
+  if (PAIRS) begin : g_queue_deep
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        arrive_second[lane] = 1'b0;
+        arrive_second_entry[lane] = file_read_data[0][21:0];
+        for (int file = 0; file < 2; file++) begin
+          if (arriving_valid[file] && arriving_second[file] && arriving_lane[file] == 3'(lane)) begin
+            arrive_second[lane] = 1'b1;
+            arrive_second_entry[lane] = file_read_data[file][21:0];
+          end
+        end
+        for (int i = 0; i < DEPTH; i++) begin
+          queue_next[lane][i] = queue[lane][i];
+          if (pop_pair[lane]) begin
+            queue_next[lane][i] = queue[lane][(i + 2) % DEPTH];
+          end else if (pop[lane]) begin
+            queue_next[lane][i] = queue[lane][(i + 1) % DEPTH];
+          end
+          if (arrive[lane] && kept[lane] == COUNT_BITS'(i)) begin
+            queue_next[lane][i] = arrive_entry[lane];
+          end
+          if (arrive_second[lane] && kept[lane] + COUNT_BITS'(1) == COUNT_BITS'(i)) begin
+            queue_next[lane][i] = arrive_second_entry[lane];
+          end
+        end
+      end
+    end
+
+    second_read_after: assert property (@(posedge clk) disable iff (rst)
+                                        arriving_valid[0] && arriving_valid[1] && arriving_second[0] != arriving_second[1]
+                                        |-> arriving_lane[0] == arriving_lane[1]);
+  end else begin : g_queue_shallow
+    assign arrive_second = '0;
+    assign arrive_second_entry = '0;
+    assign queue_next = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -482,6 +623,9 @@ module llx_txbuf_desc
         end else if (pop[lane] && i < PREFETCH - 1) begin
           queue[lane][i] <= queue[lane][(i + 1) % PREFETCH];
         end
+      end
+      if (PAIRS) begin
+        queue[lane] <= queue_next[lane];
       end
     end
   end
@@ -522,6 +666,33 @@ module llx_txbuf_desc
       pkt_granules[lane] = queue[lane][0].length;
       pkt_next_granules[lane] = queue[lane][1].length;
     end
+  end
+
+  // Third and fourth packets, for a lane picked again while its pair is taken
+  if (PAIRS) begin : g_view_deep
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rst) begin
+          pkt_third_ready[lane] <= 1'b0;
+          pkt_fourth_ready[lane] <= 1'b0;
+        end else begin
+          pkt_third_ready[lane] <= count_next[lane] >= COUNT_BITS'(3) && complete(written_rows[lane], queue_next[lane][2].need);
+          pkt_fourth_ready[lane] <= count_next[lane] >= COUNT_BITS'(4) && complete(written_rows[lane], queue_next[lane][3].need);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pkt_third_granules[lane] = queue[lane][2].length;
+        pkt_fourth_granules[lane] = queue[lane][3].length;
+      end
+    end
+  end else begin : g_view_shallow
+    assign pkt_third_ready = '0;
+    assign pkt_third_granules = '0;
+    assign pkt_fourth_ready = '0;
+    assign pkt_fourth_granules = '0;
   end
 
   // PLACEMENT OF THE HANDED-OVER PACKET

@@ -11,6 +11,7 @@ package llx_txbuf_pkg;
   localparam int GROUP_DEPTH = 6;  // descriptor groups of up to four
   localparam int GROUP_LIMIT = 2;  // groups queued while the generator may send
   localparam int PREFETCH = 3;  // descriptors per lane
+  localparam int PREFETCH_PAIRS = 6;  // the same with pairs, at two and three CRC slots
   localparam int DESC_PER_TRANSFER = 4;  // descriptors of one lane in a generator transfer
   localparam int LOOKAHEAD = 48;  // granules of a packet present before it starts
 

@@ -50,6 +50,9 @@ SHORT_RATE := +lanes=8 +packets=20000 +measure_start=300 +measure_beats=4000 +st
 CASE_rate34 := $(SHORT_RATE) +min_length=34 +max_length=34 +min_rate=100
 CASE_rate26 := $(SHORT_RATE) +min_length=26 +max_length=26 +min_rate=100
 CASE_rate26_two_ends := $(SHORT_RATE) +min_length=26 +max_length=26 +min_rate=87
+# One and two lanes reach full rate only if a lane whose pair is taken may be picked again.
+CASE_rate34_one := $(subst +lanes=8,+lanes=1,$(SHORT_RATE)) +min_length=34 +max_length=34 +min_rate=100 +min_pairs=1000
+CASE_rate34_two := $(subst +lanes=8,+lanes=2,$(SHORT_RATE)) +min_length=34 +max_length=34 +min_rate=100 +min_pairs=1000
 
 # The same packets in the eight beats after a gap of 100 cycles without requests, in which the
 # packet list fills to its 16 entries. The hand-over then stays ahead of the beats, so these cases
@@ -76,8 +79,8 @@ CASES_1 := smoke random8 random3 long credit_tight credit_late credit_zero credi
 	pack1 pack2 pack8 short refresh_second script_rate
 PAIR_CASES := pair_random pair_behind pair_inject pair_credit pair_full
 CASES_2 := smoke random8 random3 long inject inject_random pack8 short refresh_second script_rate burst34 burst26_two_ends \
-	rate34 rate26_two_ends reset credit_tight $(PAIR_CASES)
-CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34 rate34 reset credit_tight \
+	rate34 rate34_one rate34_two rate26_two_ends reset credit_tight $(PAIR_CASES)
+CASES_3 := smoke random8 random3 inject pack8 short refresh_second script_rate burst34 rate34 rate34_one rate34_two reset credit_tight \
 	$(PAIR_CASES)
 # Listed misses: at three slots a beat of 26-byte packets needs three new packets and three stored
 # ends, where the planner starts two and the buffer's take finishes two. They run with make misses.

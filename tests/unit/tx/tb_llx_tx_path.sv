@@ -22,6 +22,10 @@ module tb_llx_tx_path;
   logic [LANES-1:0][10:0]     pkt_granules;
   logic [LANES-1:0]           pkt_next_ready;
   logic [LANES-1:0][10:0]     pkt_next_granules;
+  logic [LANES-1:0]           pkt_third_ready;
+  logic [LANES-1:0][10:0]     pkt_third_granules;
+  logic [LANES-1:0]           pkt_fourth_ready;
+  logic [LANES-1:0][10:0]     pkt_fourth_granules;
   logic                       sched_valid;
   logic                       sched_ready;
   logic [2:0]                 sched_lane;
@@ -55,7 +59,23 @@ module tb_llx_tx_path;
 
   assign port_reset = rst;
 
-  llx_tx_path #(.CRC_SLOTS(CRC_SLOTS)) dut (.*);
+  // The buffer shows the packets behind the head on one port: the next one, and at two and
+  // three slots also the third and fourth.
+  localparam int SHOWN = (CRC_SLOTS > 1) ? 3 : 1;
+  logic [LANES-1:0][SHOWN-1:0]       shown_ready;
+  logic [LANES-1:0][SHOWN-1:0][10:0] shown_granules;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_shown
+    if (CRC_SLOTS > 1) begin : g_deep
+      assign shown_ready[lane] = {pkt_fourth_ready[lane], pkt_third_ready[lane], pkt_next_ready[lane]};
+      assign shown_granules[lane] = {pkt_fourth_granules[lane], pkt_third_granules[lane], pkt_next_granules[lane]};
+    end else begin : g_next
+      assign shown_ready[lane] = pkt_next_ready[lane];
+      assign shown_granules[lane] = pkt_next_granules[lane];
+    end
+  end
+
+  llx_tx_path #(.CRC_SLOTS(CRC_SLOTS)) dut (.*, .pkt_next_ready(shown_ready), .pkt_next_granules(shown_granules));
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
@@ -785,6 +805,10 @@ module tb_llx_tx_path;
         pkt_granules[lane] <= lane_waiting[lane].size() > 0 ? 11'(packets[lane_waiting[lane][0]].granules()) : 11'd0;
         pkt_next_ready[lane] <= lane_waiting[lane].size() > 1;
         pkt_next_granules[lane] <= lane_waiting[lane].size() > 1 ? 11'(packets[lane_waiting[lane][1]].granules()) : 11'd0;
+        pkt_third_ready[lane] <= lane_waiting[lane].size() > 2;
+        pkt_third_granules[lane] <= lane_waiting[lane].size() > 2 ? 11'(packets[lane_waiting[lane][2]].granules()) : 11'd0;
+        pkt_fourth_ready[lane] <= lane_waiting[lane].size() > 3;
+        pkt_fourth_granules[lane] <= lane_waiting[lane].size() > 3 ? 11'(packets[lane_waiting[lane][3]].granules()) : 11'd0;
       end
       sched_ready <= ((ready_period != 0) ? edge_count % ready_period == 0 : 32'($urandom_range(99)) < ready_percent)
                      && edge_count >= ready_after;
@@ -1095,6 +1119,10 @@ module tb_llx_tx_path;
     pkt_granules = '0;
     pkt_next_ready = '0;
     pkt_next_granules = '0;
+    pkt_third_ready = '0;
+    pkt_third_granules = '0;
+    pkt_fourth_ready = '0;
+    pkt_fourth_granules = '0;
     sched_ready = 1'b0;
     stream_count = '0;
     stream_ahead = '0;

@@ -100,6 +100,12 @@ PAIRS_34_FC := +lanes=8 +length_min=7 +length_max=7 +pairs=100 +fc=10 +max_waits
 # 12.44 granules a cycle (seeds 1 to 3), where seven and 16 gave 11.51.
 PAIRS_34_SINGLES := +lanes=8 +length_min=7 +length_max=7 +pairs=90 +min_rate=12.40 +min_handovers=1.77 \
 	+min_pairs=15000
+# One and two lanes, whose pairs follow each other on the lane: the buffer shows four packets a lane,
+# keeps six and reads two a cycle for one lane.
+PAIRS_34_ONE := +lanes=1 +length_min=7 +length_max=7 +pairs=100 +max_waits=0 +min_rate=12.44 +min_handovers=1.77 \
+	+min_pairs=10000
+PAIRS_34_TWO := +lanes=2 +length_min=7 +length_max=7 +pairs=100 +max_waits=0 +min_rate=12.44 +min_handovers=1.77 \
+	+min_pairs=10000
 PAIRS_MIXED := +lanes=8 +length_min=5 +length_max=40 +new_word=20 +drop=5 +desc_mode=2 +pairs=50 +min_pairs=500
 PAIRS_TIGHT := +lanes=8 +length_min=5 +length_max=12 +pairs=100 +tight_lanes=55 +min_pairs=5000
 PAIRS_TWO := +lanes=2 +length_min=5 +length_max=9 +region_rows=64 +new_word=10 +desc_mode=2 +pairs=100 +min_pairs=5000
@@ -117,7 +123,7 @@ PAIRS_SYNC := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +d
 PAIRS_SYNC_HELD := +lanes=8 +length_min=5 +length_max=12 +new_word=20 +desc_mode=2 +sync=97 +sync_hold=12 +pairs=100 \
 	+min_pairs=3000
 PAIRS_LONG := $(MIXED_8) +pairs=100 +min_pairs=50
-SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_34_SINGLES PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
+SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_34_SINGLES PAIRS_34_ONE PAIRS_34_TWO PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
 	PAIRS_WRAP PAIRS_DESC_8 PAIRS_RESET PAIRS_REWRITE PAIRS_SYNC PAIRS_SYNC_HELD PAIRS_LONG
 
 SCENARIOS_3 := SHORT_8_3IN5 SHORT_3_3IN5 SHORT_1_3IN5 RATE_8 RATE_8_FC MIXED_RATE_8 MIXED_8_3IN5 SHORT_8 MIXED_1 MIXED_2 MIXED_8 \
@@ -211,8 +217,10 @@ faults: build
 	$(MAKE) faults-pairs
 
 # With pairs, the bench must fail on a pair offered without the packet behind the head ready
-# (the buffer's pair_whole assertion), on no pairs, on a walk of five packets (90% of full rate),
-# on a walk of seven and on a send queue of 16 with one hand-over in ten single,
+# (the buffer's pair_whole assertion), on no pairs, on a walk of five packets, of seven and on
+# a send queue of 16 with one hand-over in ten single (a walk of five reads 83.6% there; with a
+# pair at every pick it now reaches full rate, since lanes picked again while their pairs are
+# taken hand over longer runs of one lane),
 # on a send queue ready with room for one packet (its send_bound assertion; the seventeenth
 # packet overwrites only the head's place, whose packet is held in a register), and on a second
 # packet placed as following the head after its new_word.
@@ -234,7 +242,7 @@ faults-pairs: build-3
 	! cmp -s $(ROOT)/rtl/llx_txbuf_send.sv $(WALK_MUTANT)/llx_txbuf_send.sv
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(WALK_MUTANT)/obj -o tb $(PAIR_SOURCES) $(ROOT)/rtl/llx_txbuf_desc.sv \
 		$(WALK_MUTANT)/llx_txbuf_send.sv > $(WALK_MUTANT)/build.log 2>&1
-	! $(WALK_MUTANT)/obj/tb $(PAIRS_34) +seed=1 > $(BUILD)/fault_walk.log 2>&1
+	! $(WALK_MUTANT)/obj/tb $(PAIRS_34_SINGLES) +seed=1 > $(BUILD)/fault_walk.log 2>&1
 	grep -q "granules a cycle" $(BUILD)/fault_walk.log
 	mkdir -p $(WALK_7_MUTANT) $(SEND_16_MUTANT)
 	sed "s/(CRC_SLOTS == 1) ? 5 : 11/(CRC_SLOTS == 1) ? 5 : 7/" $(ROOT)/rtl/llx_txbuf_send.sv > $(WALK_7_MUTANT)/llx_txbuf_send.sv

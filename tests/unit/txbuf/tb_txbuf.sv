@@ -105,6 +105,10 @@ module tb_txbuf;
   logic [LANES-1:0][10:0]  pkt_granules;
   logic [LANES-1:0]        pkt_next_ready;
   logic [LANES-1:0][10:0]  pkt_next_granules;
+  logic [LANES-1:0]        pkt_third_ready;
+  logic [LANES-1:0][10:0]  pkt_third_granules;
+  logic [LANES-1:0]        pkt_fourth_ready;
+  logic [LANES-1:0][10:0]  pkt_fourth_granules;
   logic                    sched_valid = 1'b0;
   logic                    sched_ready;
   logic [2:0]              sched_lane = '0;
@@ -137,6 +141,28 @@ module tb_txbuf;
     .lane_room      (lane_room)
   );
 
+  // The buffer shows the packets behind the head on one port: the next one, and at two and
+  // three slots also the third and fourth.
+  localparam int SHOWN = (CRC_SLOTS > 1) ? 3 : 1;
+  logic [LANES-1:0][SHOWN-1:0]       shown_ready;
+  logic [LANES-1:0][SHOWN-1:0][10:0] shown_granules;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_shown
+    assign pkt_next_ready[lane] = shown_ready[lane][0];
+    assign pkt_next_granules[lane] = shown_granules[lane][0];
+    if (CRC_SLOTS > 1) begin : g_deep
+      assign pkt_third_ready[lane] = shown_ready[lane][1];
+      assign pkt_third_granules[lane] = shown_granules[lane][1];
+      assign pkt_fourth_ready[lane] = shown_ready[lane][2];
+      assign pkt_fourth_granules[lane] = shown_granules[lane][2];
+    end else begin : g_next
+      assign pkt_third_ready[lane] = 1'b0;
+      assign pkt_third_granules[lane] = '0;
+      assign pkt_fourth_ready[lane] = 1'b0;
+      assign pkt_fourth_granules[lane] = '0;
+    end
+  end
+
   llx_txbuf #(.CRC_SLOTS(CRC_SLOTS)) u_txbuf (
     .link_clock      (clk_link),
     .link_reset      (link_reset),
@@ -157,8 +183,8 @@ module tb_txbuf;
     .lane_room       (lane_room),
     .pkt_ready         (pkt_ready),
     .pkt_granules      (pkt_granules),
-    .pkt_next_ready    (pkt_next_ready),
-    .pkt_next_granules (pkt_next_granules),
+    .pkt_next_ready    (shown_ready),
+    .pkt_next_granules (shown_granules),
     .sched_valid       (sched_valid),
     .sched_ready       (sched_ready),
     .sched_lane        (sched_lane),
@@ -318,11 +344,11 @@ module tb_txbuf;
   // SCHEDULER
   // Round robin over the lanes with a ready packet, one offer a cycle, with the offer held
   // in a register as in the transmit path: the choice made at an edge sees the flags before
-  // it, so the lane whose offer is taken there is judged by the packet behind its head, and
-  // after a pair is not chosen. With two or three CRC slots the pick lane goes as a pair when
-  // its head and the packet behind it are ready, its offer is not the one taken at the edge,
-  // neither packet is dropped and its credit is ample (not one of tight_lanes); pair_percent
-  // stands for the packet list's room and the script engines.
+  // it, so the lane whose offer is taken there is judged by the packet after that offer, the
+  // third packet after a pair. With two or three CRC slots the pick lane goes as a pair when
+  // the packet in view and the one behind it are ready, neither is dropped and its credit is
+  // ample (not one of tight_lanes); pair_percent stands for the packet list's room and the
+  // script engines.
   int          scheduled[LANES];
   int          stream_lane_of[$];
   int          stream_packet_of[$];
@@ -387,19 +413,34 @@ module tb_txbuf;
     if (link_reset) begin
       sched_valid <= 1'b0;
     end else if (!(sched_valid && !sched_ready)) begin
+      bit view_ready[LANES];
+      bit behind_ready[LANES];
       choice = -1;
       for (int i = 0; i < lanes_used; i++) begin
         int lane;
-        bit ready;
+        bit taken;
+        logic [10:0] view_granules;
+        logic [10:0] behind_granules;
         lane = (sched_turn + i) % lanes_used;
-        ready = (fire && sched_lane == 3'(lane)) ? pkt_next_ready[lane] && !sched_pair : pkt_ready[lane];
-        if (fire && sched_lane == 3'(lane) && pkt_next_ready[lane] && !sched_pair
-            && (scheduled[lane] >= desc_sent[lane] || pkt_next_granules[lane] != 11'(packet_length[lane][scheduled[lane]]))) begin
-          $display("ERROR: lane %0d packet %0d: pkt_next_granules %0d, expected %0d", lane, scheduled[lane],
-                   pkt_next_granules[lane], packet_length[lane][scheduled[lane]]);
+        taken = fire && sched_lane == 3'(lane);
+        view_ready[lane] = taken ? (sched_pair ? pkt_third_ready[lane] : pkt_next_ready[lane]) : pkt_ready[lane];
+        behind_ready[lane] = taken ? (sched_pair ? pkt_fourth_ready[lane] : pkt_third_ready[lane]) : pkt_next_ready[lane];
+        view_granules = sched_pair ? pkt_third_granules[lane] : pkt_next_granules[lane];
+        behind_granules = sched_pair ? pkt_fourth_granules[lane] : pkt_third_granules[lane];
+        if (taken && view_ready[lane]
+            && (scheduled[lane] >= desc_sent[lane] || view_granules != 11'(packet_length[lane][scheduled[lane]]))) begin
+          $display("ERROR: lane %0d packet %0d: granules in view %0d, expected %0d", lane, scheduled[lane],
+                   view_granules, packet_length[lane][scheduled[lane]]);
           errors++;
         end
-        if (choice < 0 && ready) begin
+        if (taken && view_ready[lane] && behind_ready[lane]
+            && (scheduled[lane] + 1 >= desc_sent[lane]
+                || behind_granules != 11'(packet_length[lane][scheduled[lane] + 1]))) begin
+          $display("ERROR: lane %0d packet %0d: granules behind the view %0d, expected %0d", lane, scheduled[lane] + 1,
+                   behind_granules, packet_length[lane][scheduled[lane] + 1]);
+          errors++;
+        end
+        if (choice < 0 && view_ready[lane]) begin
           choice = lane;
         end
       end
@@ -409,8 +450,8 @@ module tb_txbuf;
         drop = drop_percent != 0 && $urandom_range(99) < drop_percent;
         sched_lane <= 3'(choice);
         sched_drop <= drop;
-        sched_pair <= CRC_SLOTS > 1 && !drop && !(fire && sched_lane == 3'(choice)) && pkt_ready[choice]
-                      && (pkt_next_ready[choice] || fault == 4) && !tight_lanes[choice] && pair_percent != 0
+        sched_pair <= CRC_SLOTS > 1 && !drop && view_ready[choice]
+                      && (behind_ready[choice] || fault == 4) && !tight_lanes[choice] && pair_percent != 0
                       && $urandom_range(99) < pair_percent;
       end
     end
