@@ -48,6 +48,9 @@ module llx_txbuf
   input  logic [4:0]              stream_take
 );
 
+  localparam int POOL_DEPTH = pool_depth(CRC_SLOTS);
+  localparam int ENTRY_BITS = $clog2(POOL_DEPTH);
+
   // WRITE SLOT
   // A transfer is taken in the link cycle that follows the half edge which brought it, and its
   // word is written there, straight from the generator port's second stage.

@@ -4,15 +4,18 @@ package llx_txbuf_pkg;
   // SIZES
   localparam int SEND_DEPTH = 16;  // packets handed over and not yet taken whole
   localparam int SEND_DEPTH_PAIRS = 32;  // the same with pairs, at two and three CRC slots
-  // Eight quarters a macro reach full rate with mixed lengths in the staging model, but their
-  // pools left the left arm of the outline short of routing tracks, so the pools hold six.
-  localparam int POOL_DEPTH = 6;  // quarter rows held per macro
-  localparam int ENTRY_BITS = $clog2(POOL_DEPTH);
   localparam int GROUP_DEPTH = 6;  // descriptor groups of up to four
   localparam int GROUP_LIMIT = 2;  // groups queued while the generator may send
   localparam int PREFETCH = 3;  // descriptors per lane
   localparam int DESC_PER_TRANSFER = 4;  // descriptors of one lane in a generator transfer
   localparam int LOOKAHEAD = 48;  // granules of a packet present before it starts
+
+  // Quarter rows held per macro. Eight reach full rate with mixed lengths in the staging model,
+  // but at one CRC slot their pools left the left arm of the outline short of routing tracks,
+  // so the pools hold six there.
+  function automatic int pool_depth(input int crc_slots);
+    return (crc_slots == 1) ? 6 : 8;
+  endfunction
 
   // A quarter is the 128-bit word of one macro: four granules of a row. Quarter q of a row
   // lies in macro 4 * (q[2] ^ lane[0]) + q[1:0], so the quarters of a lane visit the eight

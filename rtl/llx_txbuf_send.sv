@@ -3,7 +3,9 @@ module llx_txbuf_send
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
 #(
-  parameter int CRC_SLOTS = 1
+  parameter int CRC_SLOTS = 1,
+  localparam int POOL_DEPTH = pool_depth(CRC_SLOTS),
+  localparam int ENTRY_BITS = $clog2(POOL_DEPTH)
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -505,9 +507,9 @@ module llx_txbuf_send
   // in the cycle that moves a packet that left out of the first place.
   // The pools and the walk can hold more than 128 granules ahead of the take. The count
   // present is kept in its own register, so that the take's count leaves a flip-flop.
-  // The counts are 9 bits wide, since full pools hold 256 granules. The first packet's
-  // granules counted are taken off a cycle ahead (present_less), so that the sum behind
-  // stream_ahead has three terms.
+  // The counts are 9 bits wide, since full pools of eight quarters a macro hold 256 granules
+  // and the lane registers 24 more. The first packet's granules counted are taken off a cycle
+  // ahead (present_less), so that the sum behind stream_ahead has three terms.
   logic [10:0] front_reach;
   logic [8:0]  front_term;      // the first packet's granules, while it counts
   logic [8:0]  left_gain;       // granules of the packets that left in the last read

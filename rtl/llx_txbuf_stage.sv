@@ -3,7 +3,9 @@ module llx_txbuf_stage
   import llx_pkg::*;
   import llx_txbuf_pkg::*;
 #(
-  parameter int CRC_SLOTS = 1
+  parameter int CRC_SLOTS = 1,
+  localparam int POOL_DEPTH = pool_depth(CRC_SLOTS),
+  localparam int ENTRY_BITS = $clog2(POOL_DEPTH)
 ) (
   input  logic                   clk,
 
