@@ -117,8 +117,12 @@ PAIRS_SYNC := +lanes=8 +length_min=5 +length_max=40 +new_word=10 +desc_mode=2 +d
 PAIRS_SYNC_HELD := +lanes=8 +length_min=5 +length_max=12 +new_word=20 +desc_mode=2 +sync=97 +sync_hold=12 +pairs=100 \
 	+min_pairs=3000
 PAIRS_LONG := $(MIXED_8) +pairs=100 +min_pairs=50
+# Lengths of 34 to 306 bytes at random on eight lanes, with a pair at every pick that allows one,
+# must not wait. Pools of six quarters a macro waited 4 to 10 times a seed (seeds 1 to 8), and the
+# eight that the pools hold at two and three slots wait in none.
+PAIRS_MIXED_FULL := +lanes=8 +length_min=7 +length_max=75 +pairs=100 +max_waits=0 +min_pairs=3000
 SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_34_SINGLES PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
-	PAIRS_WRAP PAIRS_DESC_8 PAIRS_RESET PAIRS_REWRITE PAIRS_SYNC PAIRS_SYNC_HELD PAIRS_LONG
+	PAIRS_WRAP PAIRS_DESC_8 PAIRS_RESET PAIRS_REWRITE PAIRS_SYNC PAIRS_SYNC_HELD PAIRS_LONG PAIRS_MIXED_FULL
 
 SCENARIOS_3 := SHORT_8_3IN5 SHORT_3_3IN5 SHORT_1_3IN5 RATE_8 RATE_8_FC MIXED_RATE_8 MIXED_8_3IN5 SHORT_8 MIXED_1 MIXED_2 MIXED_8 \
 	SMALL SYNC_8 RESET SEND_FULL REGION_WRAP REWRITE_MOVE $(SCENARIOS_PAIRS)
@@ -214,13 +218,15 @@ faults: build
 # (the buffer's pair_whole assertion), on no pairs, on a walk of five packets (90% of full rate),
 # on a walk of seven and on a send queue of 16 with one hand-over in ten single,
 # on a send queue ready with room for one packet (its send_bound assertion; the seventeenth
-# packet overwrites only the head's place, whose packet is held in a register), and on a second
-# packet placed as following the head after its new_word.
+# packet overwrites only the head's place, whose packet is held in a register), on a second
+# packet placed as following the head after its new_word, and on pools of six quarters a macro
+# with mixed lengths.
 WALK_MUTANT := $(MUTANT)/walk
 WALK_7_MUTANT := $(MUTANT)/walk7
 SEND_16_MUTANT := $(MUTANT)/send16
 READY_MUTANT := $(MUTANT)/ready
 PLACE_MUTANT := $(MUTANT)/place
+POOL_MUTANT := $(MUTANT)/pool
 PAIR_SOURCES := $(filter-out %/llx_txbuf_send.sv %/llx_txbuf_desc.sv,$(SOURCES))
 
 faults-pairs: build-3
@@ -263,8 +269,17 @@ faults-pairs: build-3
 		$(ROOT)/rtl/llx_txbuf_send.sv > $(PLACE_MUTANT)/build.log 2>&1
 	! $(PLACE_MUTANT)/obj/tb $(PAIRS_TWO) +seed=1 > $(BUILD)/fault_place.log 2>&1
 	grep -q "expected" $(BUILD)/fault_place.log
+	mkdir -p $(POOL_MUTANT)
+	sed "s/(crc_slots == 1) ? 6 : 8/(crc_slots == 1) ? 6 : 6/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(POOL_MUTANT)/llx_txbuf_pkg.sv
+	! cmp -s $(ROOT)/rtl/llx_txbuf_pkg.sv $(POOL_MUTANT)/llx_txbuf_pkg.sv
+	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(POOL_MUTANT)/obj -o tb $(ROOT)/rtl/llx_pkg.sv \
+		$(POOL_MUTANT)/llx_txbuf_pkg.sv $(filter-out %/llx_pkg.sv %/llx_txbuf_pkg.sv,$(SOURCES)) \
+		> $(POOL_MUTANT)/build.log 2>&1
+	! $(POOL_MUTANT)/obj/tb $(PAIRS_MIXED_FULL) +seed=1 > $(BUILD)/fault_pool.log 2>&1
+	grep -q "waits, 0 allowed" $(BUILD)/fault_pool.log
 	grep -h "FAIL" $(BUILD)/fault_pair_offer.log $(BUILD)/fault_pair_none.log $(BUILD)/fault_walk.log \
-		$(BUILD)/fault_walk_7.log $(BUILD)/fault_send_16.log $(BUILD)/fault_ready.log $(BUILD)/fault_place.log
+		$(BUILD)/fault_walk_7.log $(BUILD)/fault_send_16.log $(BUILD)/fault_ready.log $(BUILD)/fault_place.log \
+		$(BUILD)/fault_pool.log
 
 # The walk's open packets are always its first ones, so a closed packet's hold on a macro never
 # decides a read: any open packet that reads there lies ahead of it. This is why the sign-off's
