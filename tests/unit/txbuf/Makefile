@@ -175,6 +175,7 @@ $(SCENARIOS) $(MISSES): build
 
 model:
 	python3 staging_model.py
+	python3 staging_model.py --slots 3
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module llx_txbuf $(filter-out %tb_txbuf.sv %llx_gen_if.sv,$(SOURCES))

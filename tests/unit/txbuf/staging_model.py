@@ -14,6 +14,10 @@ The take follows the transmit path: a beat of 16 wire granules holds the rest of
 next one, a packet takes two more wire granules than stored ones, the stored part of at most one packet ends in a
 beat, and a packet starts only with LOOKAHEAD granules of it, or all of it, present.
 
+With two or three CRC slots (--slots) the send queue holds 32 packets, the walk reaches eleven, a beat shows three
+packets and ends two, and every hand-over is a pair: two packets of one lane in a cycle, made while the send queue
+has room for both. The pools hold as many quarters a macro as the RTL at that slot count.
+
 Lane positions start at the beginning of each region. In the cases 'apart' each lane starts at a random granule, as
 uneven hand-overs leave the lanes, and in the cases 'packet apart' a random set of lanes starts one packet on, as
 lanes served once more at start-up do. With 66-byte packets such a lane reads the other half of its row, so the half
@@ -24,11 +28,19 @@ as many quarters there as on any other macro. That macro then reads in every slo
 so its pool must already hold what the round needs beyond its read slots. Six quarters a macro left the take short
 in 29 of 24,000 beats of 66 to 306-byte packets on eight lanes, and a walk that reaches every quarter of every packet
 in the send queue still left 22; eight leave none.
+
+With pairs at three slots, six quarters a macro leave 1 beat of 34 to 306-byte packets short and 3 of 66 to 306-byte
+packets, and seven or eight none. The transmit buffer bench still waits at seven, so the model is the more lenient of
+the two there.
 """
 
 import argparse
 import random
 import sys
+
+SEND_DEPTH = {1: 16, 2: 32, 3: 32}
+WALK = {1: 5, 2: 11, 3: 11}
+POOL = {1: 6, 2: 8, 3: 8}  # quarters a macro of the RTL at each slot count
 
 
 def macro_of(lane, quarter):
@@ -80,18 +92,18 @@ def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, req
         place = trailing
         took = 0
         windows = 0
-        ended = False
+        ends = 0
         packet = head
         done = offset
         left_over = 0
-        while windows < 2 and packet < len(send) and place < 16:
+        while windows < args.windows and packet < len(send) and place < 16:
             left = send[packet].length - done
             if done == 0 and available is not None and available - took < min(left, args.lookahead):
                 break
             if done == 0 and available is None and send[packet].ready > cycle:
                 break
             part = min(left, 16 - place)
-            if done == 0 and ended and part == left:
+            if done == 0 and ends >= args.ends and part == left:
                 break
             short = available is not None and available - took < part
             if short:
@@ -102,7 +114,7 @@ def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, req
             place += part
             if part < left:
                 break
-            ended = True
+            ends += 1
             if place + 2 > 16:
                 left_over = place + 2 - 16
                 place = 16
@@ -113,29 +125,30 @@ def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, req
         return took, left_over, any(shorts)
 
     for cycle in range(cycles + warm):
-        # hand-over, one packet a cycle while the send queue has room
-        if len(send) - head < args.send_depth:
+        # hand-over, one packet or a pair a cycle while the send queue has room
+        if len(send) - head + args.pairs < args.send_depth:
             lane = turn % lanes if order == 'rr' else rng.randrange(lanes)
             turn += 1
-            packet = Packet()
-            packet.lane = lane
-            packet.length = rng.choice(lengths)
-            packet.start = position[lane]
-            packet.end = packet.start + packet.length
-            packet.ready = cycle + args.delay
-            position[lane] = packet.end
-            follows = last is not None and last.lane == lane and last.end == packet.start
-            index = len(send)
-            first = packet.start // 4
-            if packet.start % 4 and (follows or rest[lane]):
-                quarters.append(Quarter(index, None, min(4 - packet.start % 4, packet.length)))
-                first += 1
-            for quarter in range(first, (packet.end - 1) // 4 + 1):
-                granules = min((quarter + 1) * 4, packet.end) - max(quarter * 4, packet.start)
-                quarters.append(Quarter(index, macro_of(lane, quarter), granules))
-            rest[lane] = packet.end % 4 != 0
-            send.append(packet)
-            last = packet
+            for _ in range(1 + args.pairs):
+                packet = Packet()
+                packet.lane = lane
+                packet.length = rng.choice(lengths)
+                packet.start = position[lane]
+                packet.end = packet.start + packet.length
+                packet.ready = cycle + args.delay
+                position[lane] = packet.end
+                follows = last is not None and last.lane == lane and last.end == packet.start
+                index = len(send)
+                first = packet.start // 4
+                if packet.start % 4 and (follows or rest[lane]):
+                    quarters.append(Quarter(index, None, min(4 - packet.start % 4, packet.length)))
+                    first += 1
+                for quarter in range(first, (packet.end - 1) // 4 + 1):
+                    granules = min((quarter + 1) * 4, packet.end) - max(quarter * 4, packet.start)
+                    quarters.append(Quarter(index, macro_of(lane, quarter), granules))
+                rest[lane] = packet.end % 4 != 0
+                send.append(packet)
+                last = packet
 
         # reads in the read slot; a perfect buffer has every quarter at once
         if perfect:
@@ -227,19 +240,27 @@ def run(lanes, lengths, args, seed, skew, order='rr', cycles=3000, warm=400, req
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--send-depth', type=int, default=16)
-    parser.add_argument('--walk', type=int, default=5, help='packets in the walk')
+    parser.add_argument('--slots', type=int, choices=(1, 2, 3), default=1, help='CRC slots')
+    parser.add_argument('--send-depth', type=int, help='packets in the send queue (the RTL\'s by default)')
+    parser.add_argument('--walk', type=int, help='packets in the walk (the RTL\'s by default)')
     parser.add_argument('--window', type=int, default=16, help='quarters from a packet\'s first one not read')
-    parser.add_argument('--pool-depth', type=int, default=6, help='quarters held per macro')
+    parser.add_argument('--pool-depth', type=int, help='quarters held per macro (the RTL\'s by default)')
     parser.add_argument('--lookahead', type=int, default=48)
     parser.add_argument('--in-order', action='store_true', help='read quarters strictly in send order')
     parser.add_argument('--delay', type=int, default=8, help='cycles from hand-over to a fair take')
     parser.add_argument('--seeds', type=int, default=8)
     parser.add_argument('--misses', action='store_true', help='hold the listed misses to their bar too')
     args = parser.parse_args()
+    args.send_depth = args.send_depth or SEND_DEPTH[args.slots]
+    args.walk = args.walk or WALK[args.slots]
+    args.pool_depth = args.pool_depth or POOL[args.slots]
+    args.windows = 2 if args.slots == 1 else 3
+    args.ends = 1 if args.slots == 1 else 2
+    args.pairs = 0 if args.slots == 1 else 1
 
     three_in_five = lambda cycle: cycle % 5 < 3
-    # name, lanes, stored lengths, skew, requests, must not wait ('listed': a listed miss at six quarters)
+    # name, lanes, stored lengths, skew, requests, must not wait ('listed': a listed miss at six quarters,
+    # 'waits': no wait, with the rate a figure only)
     cases = [
         ('66-byte, 1 lane', 1, [15], False, None, True),
         ('66-byte, 2 lanes', 2, [15], False, None, True),
@@ -254,7 +275,15 @@ def main():
         ('66-306-byte, 8 lanes', 8, list(range(15, 76)), False, None, 'listed'),
         ('mixed, 8 lanes', 8, list(range(5, 60)) + [257], False, None, False),
     ]
-    print(f"send queue {args.send_depth}, walk {'in order' if args.in_order else args.walk}, "
+    # With pairs the perfect buffer comes out a few hundredths of a percent ahead even where the buffer never waits,
+    # so these runs are held to no wait alone.
+    if args.slots > 1:
+        cases = [
+            ('34-byte, 8 lanes, pairs', 8, [7], False, None, 'waits'),
+            ('34-306-byte, 8 lanes, pairs', 8, list(range(7, 76)), False, None, 'waits'),
+            ('66-306-byte, 8 lanes, pairs', 8, list(range(15, 76)), False, None, 'waits'),
+        ]
+    print(f"{args.slots} CRC slot{'s' if args.slots > 1 else ''}, send queue {args.send_depth}, walk {'in order' if args.in_order else args.walk}, "
           f"window {args.window}, pool {args.pool_depth} per macro, look-ahead {args.lookahead}")
     print("Rates are granules a cycle of the worst seed, and in percent of the same traffic from a buffer that")
     print("holds every packet at once; waits and underruns are summed over the seeds.")
@@ -273,7 +302,7 @@ def main():
                 worst = (rate, perfect)
         percent = 100.0 * worst[0] / worst[1]
         print(f"{name:30} {worst[0]:7.3f} {worst[1]:8.3f} {percent:8.2f} {waits:6d} {underruns:10d}")
-        short = waits != 0 or percent < 99.99
+        short = waits != 0 or (percent < 99.99 and required != 'waits')
         if required == 'listed' and short:
             print(f"{'':30} listed miss: waits at {args.pool_depth} quarters a macro")
         if required == 'listed':
