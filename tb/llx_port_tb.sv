@@ -3101,18 +3101,18 @@ module llx_port_tb;
     watchdog_edges = edge_num + 12000;
     device_credit(2000);
     tx_mode = 2;
-    traffic(8'h00, 8'hFF, 66, 306);
+    traffic(8'h00, 8'hFF, short_length, 306);
     cycles(800);
     tx_mode = 0;
     for (int v = 0; v < LANES; v++) last_fc_edge[v] = edge_num;
 
-    // The bar is the workload's 100% of granules, because the requirements ask a beat every cycle at one slot
-    // for every packet of 64 bytes and up, not only for the shortest.
+    // The bar is the workload's 100% of granules, because the requirements ask a beat every cycle for every
+    // packet from the shortest full-rate length up (66 bytes at one slot, 34 at two and three), not only for it.
     fewest = 1 << 30;
     fork
       begin
         wait_window(100, 4000);
-        expect_rates("mixed lengths, 66 to 306 bytes", 1'b0, 1'b1);
+        expect_rates($sformatf("mixed lengths, %0d to 306 bytes", short_length), 1'b0, 1'b1);
       end
       begin
         wait (tx_window);
