@@ -11,11 +11,12 @@ package llx_txbuf_pkg;
   localparam int DESC_PER_TRANSFER = 4;  // descriptors of one lane in a generator transfer
   localparam int LOOKAHEAD = 48;  // granules of a packet present before it starts
 
-  // Quarter rows held per macro. Eight reach full rate with mixed lengths in the staging model,
-  // but at one CRC slot their pools left the left arm of the outline short of routing tracks,
-  // so the pools hold six there.
+  // Quarter rows held per macro. Eight reach full rate with mixed lengths at one CRC slot in the
+  // staging model, but their pools left the left arm of the outline short of routing tracks, so
+  // the pools hold six there. At two and three slots eight still let long runs of the transmit
+  // buffer bench wait a few times, and ten did not.
   function automatic int pool_depth(input int crc_slots);
-    return (crc_slots == 1) ? 6 : 8;
+    return (crc_slots == 1) ? 6 : 10;
   endfunction
 
   // A quarter is the 128-bit word of one macro: four granules of a row. Quarter q of a row

@@ -124,8 +124,9 @@ PAIRS_SYNC_HELD := +lanes=8 +length_min=5 +length_max=12 +new_word=20 +desc_mode
 	+min_pairs=3000
 PAIRS_LONG := $(MIXED_8) +pairs=100 +min_pairs=50
 # Lengths of 34 to 306 bytes at random on eight lanes, with a pair at every pick that allows one,
-# must not wait. Pools of six quarters a macro waited 4 to 10 times a seed (seeds 1 to 8), and the
-# eight that the pools hold at two and three slots wait in none.
+# must not wait. Pools of six quarters a macro waited 4 to 10 times a seed (seeds 1 to 8), eight in
+# none of these but now and then in longer runs, and the ten that the pools hold at two and three
+# slots in none.
 PAIRS_MIXED_FULL := +lanes=8 +length_min=7 +length_max=75 +pairs=100 +max_waits=0 +min_pairs=3000
 SCENARIOS_PAIRS := PAIRS_34 PAIRS_34_FC PAIRS_34_SINGLES PAIRS_34_ONE PAIRS_34_TWO PAIRS_MIXED PAIRS_TIGHT PAIRS_TWO PAIRS_SEND_FULL PAIRS_SHORT_3IN5 PAIRS_SMALL \
 	PAIRS_WRAP PAIRS_DESC_8 PAIRS_RESET PAIRS_REWRITE PAIRS_SYNC PAIRS_SYNC_HELD PAIRS_LONG PAIRS_MIXED_FULL
@@ -279,7 +280,7 @@ faults-pairs: build-3
 	! $(PLACE_MUTANT)/obj/tb $(PAIRS_TWO) +seed=1 > $(BUILD)/fault_place.log 2>&1
 	grep -q "expected" $(BUILD)/fault_place.log
 	mkdir -p $(POOL_MUTANT)
-	sed "s/(crc_slots == 1) ? 6 : 8/(crc_slots == 1) ? 6 : 6/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(POOL_MUTANT)/llx_txbuf_pkg.sv
+	sed "s/(crc_slots == 1) ? 6 : 10/(crc_slots == 1) ? 6 : 6/" $(ROOT)/rtl/llx_txbuf_pkg.sv > $(POOL_MUTANT)/llx_txbuf_pkg.sv
 	! cmp -s $(ROOT)/rtl/llx_txbuf_pkg.sv $(POOL_MUTANT)/llx_txbuf_pkg.sv
 	verilator $(VERILATOR_FLAGS) -GCRC_SLOTS=3 -Mdir $(POOL_MUTANT)/obj -o tb $(ROOT)/rtl/llx_pkg.sv \
 		$(POOL_MUTANT)/llx_txbuf_pkg.sv $(filter-out %/llx_pkg.sv %/llx_txbuf_pkg.sv,$(SOURCES)) \

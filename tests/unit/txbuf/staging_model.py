@@ -40,7 +40,7 @@ import sys
 
 SEND_DEPTH = {1: 16, 2: 32, 3: 32}
 WALK = {1: 5, 2: 11, 3: 11}
-POOL = {1: 6, 2: 8, 3: 8}  # quarters a macro of the RTL at each slot count
+POOL = {1: 6, 2: 10, 3: 10}  # quarters a macro of the RTL at each slot count
 
 
 def macro_of(lane, quarter):
