@@ -469,10 +469,11 @@ beat before fills at most 13 granules of the beat, and one when it fills 14 or 1
 packets and IDLE granules. There is no back-pressure from the PCS.
 
 With one CRC slot and a beat requested in every link cycle, data packets of 66 bytes and more leave at full rate
-when their lanes are backlogged. With two or three slots a beat holds the stored granules of three packets and the
-ends of two, and a lane's turn at the scheduler can hand over two packets, so 34-byte packets leave at full rate
-from three lanes or more. A lane whose two packets are being handed over waits for the next pick, so 34-byte
-packets from a single lane leave at 58.8% of the granules and from two lanes at 86.2%. At three slots 26-byte
+when their lanes are backlogged, from any number of lanes, but a mix of lengths on eight lanes leaves a few granules
+IDLE (99.91% for 66 to 306-byte packets), because the transmit buffer's pools hold six quarters a macro. With two or
+three slots a beat holds the stored granules of three packets and the ends of two, a lane's turn at the scheduler
+can hand over two packets, and a lane may go again while its last offer is being taken, so 34-byte packets leave at
+full rate from one lane or more, and so do mixed lengths of 34 to 306 bytes on eight lanes. At three slots 26-byte
 packets leave at 87.6% from eight lanes, because a beat then needs three new packets and the planner starts two.
 
 The buffer read of a beat is the link cycle in which its bytes leave the transmit buffer unit (macros and staging)
@@ -625,8 +626,9 @@ granules each, ``FC_REFRESH_CYCLES`` being 64 or more):
   ``reg_ack`` rises.
 
 Longer packets ahead of the last one delay it by their beats, and it can then start well after ``reg_ack`` rises.
-The testbench's ``disable_bound`` run checks these bounds over 12 writes a length. At seed 1 it gave at most 29 link
-cycles at one slot (66 bytes) and at least 16 before ``reg_ack``; at three slots 29 (34 bytes) and 45 (66 bytes).
+The testbench's ``disable_bound`` run checks these bounds over 12 writes a length. At seeds 1 and 2 it gave at most
+29 link cycles at one slot (66 bytes), at least 15 before ``reg_ack``; at three slots 29 (34 bytes, at least 15
+before ``reg_ack``) and 46 (66 bytes, up to 2 after ``reg_ack``).
 
 ``reg_error`` is 1 when:
 

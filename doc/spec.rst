@@ -148,9 +148,11 @@ The scheduler hands packets from the transmit buffer to the send stream in round
 complete packet and enough credit, up to 16 packets ahead of the wire, and an injection matches a packet at its
 hand-over. At two and three slots a lane's turn may hand over its head and the packet behind it together, as a
 pair, because back-to-back 34-byte packets need 1.78 hand-overs a link cycle. A pair is taken when both packets are
-complete, the lane's credit holds two packets of the longest length, no script engine is looking at the lane, the
-lane's last offer is not being taken in that cycle, and the packet list and the send queue have room for two. The
-buffer places the second packet where it would stand one cycle later. The beat assembly takes granules from the
+complete, the lane's credit holds two packets of the longest length, no script engine is looking at the lane, and
+the packet list and the send queue have room for two. The buffer places the second packet where it would stand one
+cycle later. It keeps six descriptors a lane and shows the scheduler four, so a lane whose offer is being taken is
+judged by the packet after that offer (the third after a pair) and may go again in the next cycle, single or as a
+pair with credit for four packets of the longest length; one and two lanes therefore hand over pairs back to back. The beat assembly takes granules from the
 stream when the PCS asks for a beat, places the start symbol, the stored bytes shifted by one byte, room for both CRCs and the end symbol of up to ``CRC_SLOTS + 1`` packets, and the
 flow control packets that are due. The CRC engine and the insertion of both CRCs follow at fixed latency, so the beat
 that a request asks for leaves the port 14 link cycles after it, and the bytes of a beat leave the transmit buffer
@@ -258,7 +260,8 @@ Staging
   served unevenly at start-up stay that way under round robin, and up to five packets of a round then share four
   macros while the other four idle. The buffer therefore reads far ahead of the take: the send queue and the
   transmit path's packet list hold 16 packets, the read walk covers the next five packets not read whole, each to
-  sixteen quarters from its first quarter not read, and each macro holds six quarters. The walk records the reads
+  sixteen quarters from its first quarter not read, and each macro holds six quarters (ten at two and three
+  slots). The walk records the reads
   in one cycle and moves the packets on in the next. A divider sync gives read slots in turn, as many as the sync
   is held; the walk reads in at most two of them in turn and moves in the third, so the take keeps its granules
   through a held sync. The staging model gives full rate for seven and eight lanes a
@@ -270,19 +273,24 @@ Staging
   run reached 94.5%: the walk was full in 83% of cycles and read 5.74 quarters a read slot where 6.22 are needed,
   while half of the send queue held packets already read. At two and three slots the send queue and the packet
   list therefore hold 32 packets and the walk covers eleven. The transmit buffer bench gives 12.443 granules a
-  cycle with one hand-over in ten single, and ``workload``, ``stress`` and ``backpressure`` run at full rate.
-  One lane cannot pair, because a lane whose pair is being taken is left out of the next pick, and two lanes pair
-  only every other turn (see the interface's transmit path).
+  cycle with one hand-over in ten single, and ``workload``, ``stress`` and ``backpressure`` run at full rate. One
+  and two lanes pair back to back because a lane is picked again while its offer is taken (see Transmit path).
+  Picked again with six quarters a macro, it changed the order of the lanes enough for ``workload`` to lose 0.02%
+  to 0.06% of its granules at seeds 1 to 4, where the planner found the buffer short of a packet's granules; with
+  the ten quarters a macro below, seeds 1 to 8 run at full rate.
 * Transmit with mixed lengths: with lengths at random, several lanes of a round often stand on the same macro, and
   each of their packets has at least as many quarters there as on any other macro. That macro reads in every read
   slot and still falls behind the take, so its pool must already hold what the round needs beyond its read slots.
-  For 66 to 306-byte packets on eight lanes the staging model gives full rate with eight quarters a macro. Six, which
-  the buffer holds, leave 29 beats short in 24,000 (99.93%), and still 22 with a walk that reaches every packet of
-  the send queue. Eight quarters a macro add about 2,100 registers to the buffer, and with them the first global
-  route of the left arm ran short of tracks around the transmit buffer (full pass 8), so the buffer keeps six. A walk
-  of eight quarters a packet gave 90.5%, because a macro that had read its quarter of a packet waited for the
-  packet's first quarter, often on a macro still busy with the packet before. The buffer counts the granules present in 9 bits, which
-  leaves room for pools of eight quarters.
+  For 66 to 306-byte packets on eight lanes the staging model gives full rate with eight quarters a macro. Six
+  leave 29 beats short in 24,000 (99.93%), and still 22 with a walk that reaches every packet of the send queue.
+  At two and three slots each macro holds ten quarters, and 34 to 306-byte packets run at full rate: the transmit
+  buffer bench's ``PAIRS_MIXED_FULL`` waited 4 to 10 times a seed with six (seeds 1 to 8), and in 60,000-cycle runs
+  eight still waited once in 48 seeds with pairs and 16 times in 24 with singles only, where ten never did
+  (``runs/short_rate.rst``). At one slot the buffer keeps six: eight add about 2,100 registers, and with them the
+  first global route of the left arm ran short of tracks around the transmit buffer (full pass 8). A walk of eight
+  quarters a packet gave 90.5%, because a macro that had read its quarter of a packet waited for the packet's first
+  quarter, often on a macro still busy with the packet before. The buffer counts the granules present in 9 bits,
+  which leaves room for pools of up to fifteen quarters.
 * A lone packet on a quiet port keeps the read side busy with its own full words after its last beat, up to 9 link
   cycles in every case measured, so its lane flushes once the last of them is on its way to the analyzer, at the
   earliest after ``RX_FLUSH_CYCLES`` and at the latest after four times that, and its descriptor follows 18 link

@@ -507,7 +507,7 @@ module llx_txbuf_send
   // in the cycle that moves a packet that left out of the first place.
   // The pools and the walk can hold more than 128 granules ahead of the take. The count
   // present is kept in its own register, so that the take's count leaves a flip-flop.
-  // The counts are 9 bits wide, since full pools of eight quarters a macro hold 256 granules
+  // The counts are 9 bits wide, since full pools of ten quarters a macro hold 320 granules
   // and the lane registers 24 more. The first packet's granules counted are taken off a cycle
   // ahead (present_less), so that the sum behind stream_ahead has three terms.
   logic [10:0] front_reach;

@@ -68,24 +68,81 @@ slack as full pass 9. At two slots the last column reads the same, and ``workloa
 at seeds 2 to 4 at both slot counts. Every other run of the sign-off's list passes at two and three slots, and all
 twelve pass at one.
 
+One and two lanes
+-----------------
+
+A single lane could not pair, because the lane whose pair was being handed over sat out the next pick, and two lanes
+paired only on alternate turns: the testbench at three slots read 58.78% from a single lane and 86.17% from two in
+``lanes``. At two and three slots each lane now keeps six descriptors and shows the scheduler four, a descriptor
+file with no read of its own reads the entry after the other file's read for the same lane (unless both lie in one
+file), and a lane whose offer is being taken is judged by the packet after that offer, going again single or as a
+pair with credit for four packets of the longest length (260 blocks). The transmit path bench's ``rate34_one`` and
+``rate34_two`` and the transmit buffer bench's ``PAIRS_34_ONE`` and ``PAIRS_34_TWO`` run at full rate.
+
+With the buffer's six quarters a macro this cost ``workload`` at three slots 0.02%, 0.06%, 0.04% and 0.03% of its
+granules at seeds 1 to 4 (full rate at 5 and 6). A monitor on the take in a copy of the testbench (seeds 1, 2 and 4) found no cut: each short beat
+was one in which the planner started no packet while the packet list held 28 or 29, because the buffer did not yet
+hold enough of the next packet's granules. The deeper prefetch and the new picks change the order of the lanes in
+the send queue, and the read side had no margin for it. Allowing the new picks only while two lanes or fewer were
+ready did not change the figures.
+
+Pools at two and three slots
+----------------------------
+
+Mixed 34 to 306-byte packets on eight backlogged lanes, the testbench's ``mixed_rate`` now running from the
+shortest full-rate length, read 99.91%, 100%, 99.99% and 99.995% at seeds 1 to 4 on main's RTL at three slots. The
+transmit buffer bench's new ``PAIRS_MIXED_FULL`` (34 to 306 bytes, a pair at every pick that allows one, 20,000
+cycles) waited 5, 7, 10, 10, 6, 8, 4 and 8 times at seeds 1 to 8 with six quarters a macro and never with eight.
+Longer runs of the bench, 60,000 cycles a seed on the RTL with the one- and two-lane picks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, three slots
+     - eight quarters a macro
+     - ten quarters a macro
+   * - 34 to 306 bytes with pairs, seeds 1 to 48
+     - 1 wait
+     - none
+   * - 34 to 306 bytes, singles only, seeds 1 to 24
+     - 16 waits
+     - none
+   * - 66 to 306 bytes with pairs, seeds 1 to 24
+     - none
+     - none
+
+At two slots the first run also shows no wait over seeds 1 to 24 with ten. The pools therefore hold ten quarters a
+macro at two and three slots (package function ``pool_depth``), and six at one, where eight did not route (full pass
+8). Synthesis at three slots gave 2,152 more flip-flops for eight quarters than for six; ten add about as many
+again, and no synthesis was run at ten. Synthesis at one slot gave full pass 9's netlist byte for byte, so main's
+layout stands.
+
+The testbench built at three slots then passed all twelve runs of the sign-off's list and ``mixed_rate`` at seeds 1
+and 2, and ``workload``, ``lanes``, ``stress``, ``backpressure`` and ``mixed_rate`` at seeds 3 to 8, with full rate in
+each rate check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench run at three slots, seed 1
+     - main before
+     - one- and two-lane picks with ten quarters a macro
+   * - ``workload``
+     - 100%
+     - 100% (seeds 1 to 8)
+   * - ``lanes``, single lane
+     - 58.78%
+     - 100%
+   * - ``lanes``, two lanes
+     - 86.17%
+     - 100%
+   * - ``mixed_rate``, 34 to 306 bytes
+     - 99.91%
+     - 100% (seeds 1 to 8)
+
 Open
 ----
 
-A single lane cannot pair, because the lane whose pair is being handed over sits out the next pick, and two lanes
-pair only on alternate turns. Picking such a lane again needs the buffer to show its third and fourth packets (a
-descriptor prefetch of five and two fetches a cycle for one lane, with entries 31 and 32 in the same file), a credit
-flag for four packets of the longest length and engine compares that move on by three or four. At three slots
-26-byte packets, below the required 32 bytes, read 87.6% (``rate26``), because a beat then needs three new packets
-and the planner starts two. Timing and size at two and three slots were not examined.
-
-``pair_lanes.patch`` (``git apply`` at 6b0fb69, outside the build and CI) tries the one- and two-lane case. Each lane
-keeps six descriptors at two and three slots and shows four; a file with no read of its own reads the entry after
-the other file's read for the same lane, unless the two lie in one file; and a lane whose offer is being taken is
-judged by the packet after that offer, going again single or as a pair with credit for four packets of the longest
-length (260 blocks). Synthesis at one slot stays byte for byte the same. The testbench at three slots then passes
-``lanes`` at full rate for one and two lanes, but ``workload`` falls to 99.98% at seed 1 (99.94% at seed 2 and
-99.97% at seed 4). The deeper prefetch alone costs seed 2 its 0.06%, and picking the taken lane again costs seeds
-1 and 4 theirs; favouring lanes that hold fewer than three descriptors in the reads, or allowing the new pick only
-with two lanes or fewer ready, did not change either figure. Five descriptors a lane gave one lane 11.67 granules a
-cycle in the transmit buffer bench, where 12.44 are needed. The patch is kept out of main until ``workload`` holds
-full rate with it.
+At three slots 26-byte packets, below the required 32 bytes, read 87.6% (``rate26``), because a beat then needs three
+new packets and the planner starts two. Timing and size at two and three slots were not examined. At one slot mixed
+66 to 306-byte packets still read 99.91% (``runs/shared_pool.rst``).

@@ -16,10 +16,11 @@ flushes, a credit of 2048 blocks, the transmit send queue count, regions past ro
 traffic, packets that start in a dropped beat, the handshake outputs at a reset's assertion, the receive staging and
 transmit walk rates, receive of mixed lengths at a beat every cycle, the transmit walk under divider syncs held for
 several edges, descriptors of no packet at three slots from a device past its credit, the receive rate of long
-packets, and the transmit rate of 34-byte packets at two and three slots. Main is **not signed off**: setup at SS misses by 37.5 ps, the routed `clk_link` insertion and skew and the
+packets, the transmit rate of 34-byte packets at two and three slots from any number of lanes, and the transmit
+rate of mixed lengths at two and three slots. Main is **not signed off**: setup at SS misses by 37.5 ps, the routed `clk_link` insertion and skew and the
 shift mode's `scan_clk` skew miss at SS, the `pcs_*` input budget misses by 7.3 ps, placement misses its 5% of the
-period, the grown design misses the cell count and the floorplan's utilization targets, two transmit rates miss (mixed
-lengths at one slot, and short packets from one or two lanes at two and three slots), and no whole sign-off has run
+period, the grown design misses the cell count and the floorplan's utilization targets, the transmit rate of mixed
+lengths misses at one slot, and no whole sign-off has run
 on this layout. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout,
 and **release 1.0** is 63e71da (tag `v1.0`); neither is signed off (`runs/release_1_1.rst`). What is open is listed in
 [Status](#status) and in `signoff/pending`.
@@ -52,7 +53,7 @@ jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at 
 | register port synchronizers, MTBF | 1e42.8 years for the block, 1e42.2 years for four ports, against 1e9 | `scripts/mtbf.py` | met |
 | 16 scan chains shift | 16 chains, 54,089 registers, in 7,702 cycles | full pass 9, `scan-shift` | met |
 | four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 9, `reset-check` | met |
-| sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); transmit of 34-byte packets at two and three slots 100% in `workload`, `stress` and `backpressure` (57.8% to 58.5% before the pair hand-over), but 58.8% from a single lane and 86.2% from two (`lanes`) | full pass 9, `bench`; the testbench's listed miss; the testbench built at two and three slots, seed 1 (`runs/short_rate.rst`) | receive met; two transmit rates missed |
+| sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); at three slots 100% for 34-byte packets from one, two and eight lanes (`lanes`, `workload`; 58.8% and 86.2% from one and two lanes before) and for mixed 34 to 306-byte packets (`mixed_rate`, 99.91% before), seeds 1 to 8 | full pass 9, `bench`; the testbench's listed miss; the testbench built at three slots on the merge of this round's RTL (`runs/short_rate.rst`) | receive met; transmit met at two and three slots, missed at one slot (mixed lengths) |
 | bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit` and `rx_rate_long` among them), coverage 5 of 5, mutants 2 of 2 items | the test command on 6b0fb69; one mutant survives the top-level bench (a staging register that its traffic never reaches) and is caught by the receive buffer bench's case 28 (`make -C tests/unit/rxbuf mutation-pool`) | met |
 | whole sign-off run | not run on this layout; on full pass 7's it was stopped by the out-of-memory killer after 85 minutes with 15 checks passing, crossings failing and slack open (`runs/signoff_full_pass_7.rst`) | `runs/signoff_full_pass_7.rst` | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 9 | met in two steps; the tool's own whole proof open |
@@ -69,9 +70,12 @@ with the receive buffer bench's cases 24 and 25), the transmit walk under divide
 (`sync_held`, with the transmit buffer bench's `SYNC_HELD_3` and `SYNC_HELD_12`), descriptors of no packet at three
 slots from a device past its credit (`past_credit`, with the receive buffer bench's case 26), and the receive rate of
 long packets, where a lane now waits with its flush while the buffer is busy (`rx_rate_long`, with case 27), and
-the transmit rate of 34-byte packets at two and three slots, where a lane's turn hands over its next two packets
-and the send queue, packet list and read walk grew (`workload` now requires full rate, and read 58.48% before at
-three slots; the transmit path bench's `rate34` and the transmit buffer bench's pair cases). The link reset synchronizer's port copy follows the second stage, and the crossings check passes. Every crossing among
+the transmit rate of 34-byte packets at two and three slots, where a lane's turn hands over its next two packets,
+the send queue, packet list and read walk grew, and a lane whose offer is being taken may go again (`workload` now
+requires full rate, and read 58.48% before at three slots; `lanes` read 58.8% from one lane and 86.2% from two;
+the transmit path bench's `rate34`, `rate34_one` and `rate34_two` and the transmit buffer bench's pair cases), and
+mixed lengths at two and three slots, where the transmit buffer's pools hold ten quarters a macro (`mixed_rate`
+from 34 bytes, 99.91% before at three slots; the buffer bench's `PAIRS_MIXED_FULL`). The link reset synchronizer's port copy follows the second stage, and the crossings check passes. Every crossing among
 the three ratio clocks is within its 60 ps on the routed layout. The slew repair sees the clock multiplexers' select
 nets, and every electrical item of the sign-off passes on this layout. The flow reaches GDS in CI with no router violation and sixteen scan chains that shift in the final
 netlist. The final netlist is tied to the RTL in CI by the equivalence tool's unit proofs and the sign-off's own
@@ -98,15 +102,12 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
 - rates: transmit of mixed 66 to 306-byte packets at one slot reads 99.91% (`mixed_rate`, run by name, and the
   transmit buffer bench's `make misses`). Eight quarters a macro in the transmit buffer's pools reach 100%, but with
   them the first global route of full pass 8 left 882 gcell edges short of tracks in the left arm, so the pools hold
-  six. The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes started
-  apart. Two shared quarters for the two macros of each quarter position (`runs/shared_pool.patch`, with
-  `runs/shared_pool.rst`, `git am` at 644255f, outside the build and CI) left 12 waits in eight seeds of the
-  transmit buffer bench where six a macro leave 320 and eight none, for 1,400 more flip-flops. At two and three
-  slots, 34-byte packets from a single lane leave at 58.8% and from two lanes at 86.2% (`lanes` in the testbench
-  built at those slots), because a lane whose pair is being handed over sits out the next pick; it would need the
-  buffer to show each lane's third and fourth packets, two descriptor fetches a cycle for one lane, and a credit
-  flag for four packets (`runs/short_rate.rst`, whose `runs/pair_lanes.patch` reaches it but costs `workload` 0.02%
-  to 0.06%). At three slots 26-byte packets, below the required 32 bytes, leave at 87.6% (the transmit path bench's
+  six at one slot (ten at two and three, where no layout is built). A walk that reaches every packet of the send
+  queue, a walk of eight quarters a packet, and two shared quarters for the two macros of each quarter position
+  (`runs/shared_pool.patch`, with `runs/shared_pool.rst`, `git am` at 644255f, outside the build and CI: 12 waits
+  in eight seeds of the transmit buffer bench where six a macro leave 320, for 1,400 more flip-flops) each missed.
+  The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes started
+  apart. At three slots 26-byte packets, below the required 32 bytes, leave at 87.6% (the transmit path bench's
   `make misses`);
 - the whole sign-off: not run on main's layout; the run on full pass 7's layout was stopped by the out-of-memory
   killer while a flow ran beside it (`runs/signoff_full_pass_7.rst`), so it needs the machine to itself;
@@ -151,9 +152,10 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   it with one chosen seed, about one run in a hundred doing so, and `make -C tests/unit/rxbuf mutation-pool` sees
   it caught there; no case reached registers 20 to 23;
 - at two and three slots the transmit path's timing and size were not examined: the read walk of eleven packets
-  has a longer chain of holds, and the send queue, packet list and walk add about 1,800 registers there; the staging
-  model was not updated to those sizes, and the transmit buffer bench with one hand-over in ten single still
-  shows 2 to 37 waits in 19,000 cycles (its case requires 12.40 granules a cycle, not full rate);
+  has a longer chain of holds, and the send queue, packet list and walk, six descriptors a lane and pools of ten
+  quarters a macro add about 6,600 registers there by count (synthesis at three slots was run with eight quarters
+  only, 2,152 flip-flops more than six); the transmit buffer bench's case with one hand-over in ten single now reads
+  12.444 granules a cycle with no wait at seed 1, but requires only 12.40;
 - an engine armed from idle can see two packets of its lane pass at two and three slots before it is looked at (one
   at one slot), since a pair may be taken in the cycle it arms;
 - the transmit walk's `run[k].open` mutant cannot be caught, because the walk's open packets are always its first
