@@ -626,9 +626,11 @@ granules each, ``FC_REFRESH_CYCLES`` being 64 or more):
   ``reg_ack`` rises.
 
 Longer packets ahead of the last one delay it by their beats, and it can then start well after ``reg_ack`` rises.
-The testbench's ``disable_bound`` run checks these bounds over 12 writes a length. At seeds 1 and 2 it gave at most
-29 link cycles at one slot (66 bytes), at least 15 before ``reg_ack``; at three slots 29 (34 bytes, at least 15
-before ``reg_ack``) and 46 (66 bytes, up to 2 after ``reg_ack``).
+The testbench's ``disable_bound`` run checks these bounds from the ports over 12 writes a length: it counts from the
+first ``clk_link`` edge after the ``clk_reg`` edge that samples ``reg_req`` and allows the write's latest effect, 31
+link cycles, on top of the bound. At seeds 1 to 3 the last data packet started at most 59 link cycles after that
+edge at one slot (66 bytes), at least 16 before ``reg_ack``; at three slots at most 59 (34 bytes, at least 15
+before ``reg_ack``) and 76 (66 bytes, up to 2 after ``reg_ack``).
 
 ``reg_error`` is 1 when:
 

@@ -3857,9 +3857,11 @@ module llx_port_tb;
   // Clearing the transmit enable with every lane at full rate. The last data packet starts at most
   // 2 + B + TX_BUFFER_LATENCY link cycles after the write takes effect, where B beats hold the packets ahead of it in
   // the packet list (15 at one slot, 31 at two and three) and one flow control packet of each lane (the
-  // interface's register port). Runs the shortest full-rate length and 66 bytes.
+  // interface's register port). The bench sees only the ports, so it counts from the first link edge after the
+  // clk_reg edge that samples reg_req, where the write takes effect 27 to 31 link cycles later. Runs the shortest
+  // full-rate length and 66 bytes.
   task automatic test_disable_bound();
-    int effect;
+    int sampled;
     int ack_edge;
     int margin;
     int ahead;
@@ -3884,31 +3886,27 @@ module llx_port_tb;
       cycles(500);
       for (int k = 0; k < 12; k++) begin
         cycles(100 + below(8));
-        fork
-          begin
-            reg_raise(1'b1, A_CONTROL, 32'h1);
-            reg_wait_ack(rdata, error);
-            ack_edge = edge_num;
-            @(negedge clk_reg);
-            reg_lower();
-          end
-          begin
-            @(negedge dut.cfg_tx_enable);
-            effect = edge_num;
-          end
-        join
+        reg_raise(1'b1, A_CONTROL, 32'h1);
+        @(posedge clk_reg);
+        @(posedge clk_link);
+        sampled = edge_num;
+        reg_wait_ack(rdata, error);
+        ack_edge = edge_num;
+        @(negedge clk_reg);
+        reg_lower();
+        if (error) fail("the write that clears the transmit enable returned reg_error");
         cfg_tx_enable = 1'b0;
         cycles(100);
-        worst = max2(worst, tx_last_start_edge - effect);
+        worst = max2(worst, tx_last_start_edge - sampled);
         least = min2(least, ack_edge - tx_last_start_edge);
         reg_write_ok(A_CONTROL, 32'h3);
         cfg_tx_enable = 1'b1;
         cycles(100);
       end
-      note($sformatf("transmit disabled at full rate, %0d-byte packets: last start at most %0d link cycles after the write took effect (bound %0d), at least %0d before reg_ack",
+      note($sformatf("transmit disabled at full rate, %0d-byte packets: last start at most %0d link cycles after the edge that follows reg_req's sampling (bound 31 + %0d), at least %0d before reg_ack",
                      lengths[i], worst, bound, least));
-      if (worst > bound)
-        fail($sformatf("%0d-byte packets: a data packet started %0d link cycles after transmit was disabled, bound %0d",
+      if (worst > 31 + bound)
+        fail($sformatf("%0d-byte packets: a data packet started %0d link cycles after the write was sampled, bound 31 + %0d",
                        lengths[i], worst, bound));
       drain(3000);
     end
