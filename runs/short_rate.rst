@@ -119,7 +119,8 @@ layout stands.
 
 The testbench built at three slots then passed all twelve runs of the sign-off's list and ``mixed_rate`` at seeds 1
 and 2, and ``workload``, ``lanes``, ``stress``, ``backpressure`` and ``mixed_rate`` at seeds 3 to 8, with full rate in
-each rate check:
+each rate check. Built at two slots it passed the twelve and ``mixed_rate`` at seed 1, and ``workload``, ``lanes`` and
+``mixed_rate`` at seeds 2 to 4:
 
 .. list-table::
    :header-rows: 1

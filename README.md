@@ -54,7 +54,7 @@ jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at 
 | 16 scan chains shift | 16 chains, 54,089 registers, in 7,702 cycles | full pass 9, `scan-shift` | met |
 | four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 9, `reset-check` | met |
 | sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); at three slots 100% for 34-byte packets from one, two and eight lanes (`lanes`, `workload`; 58.8% and 86.2% from one and two lanes before) and for mixed 34 to 306-byte packets (`mixed_rate`, 99.91% before), seeds 1 to 8 | full pass 9, `bench`; the testbench's listed miss; the testbench built at three slots on the merge of this round's RTL (`runs/short_rate.rst`) | receive met; transmit met at two and three slots, missed at one slot (mixed lengths) |
-| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit` and `rx_rate_long` among them), coverage 5 of 5, mutants 2 of 2 items | the test command on 6b0fb69; one mutant survives the top-level bench (a staging register that its traffic never reaches) and is caught by the receive buffer bench's case 28 (`make -C tests/unit/rxbuf mutation-pool`) | met |
+| bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit`, `rx_rate_long`, `lone` and `disable_bound` among them), coverage 5 of 5, mutants 2 of 2 items | the test command on 7c7a870; one mutant survives the top-level bench (a staging register that its traffic never reaches) and is caught by the receive buffer bench's case 28 (`make -C tests/unit/rxbuf mutation-pool`) | met |
 | whole sign-off run | not run on this layout; on full pass 7's it was stopped by the out-of-memory killer after 85 minutes with 15 checks passing, crossings failing and slack open (`runs/signoff_full_pass_7.rst`) | `runs/signoff_full_pass_7.rst` | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 9 | met in two steps; the tool's own whole proof open |
 
@@ -186,9 +186,13 @@ clean checkout of 60c794b with an empty home folder in 53 minutes and passed eve
 first start on 513dbd1 had stopped at the floorplan check until the pending row took the run's region densities. A
 clean checkout of ccd8e0b, with the same flow and bench inputs, then passed `.ci/run` in one start in 50 minutes with
 the same final slack (-37.49 ps). A clean checkout of 6b0fb69, whose RTL changes act only at two and three slots and
-whose testbench checks more, passed `.ci/run` with an empty home folder in one start in 51 minutes: synthesis gave
-the same netlist byte for byte, the final slack read -37.49 ps again, and the bench, coverage and mutant checks
-passed. Later commits change only documents. Other targets:
+whose testbench checks more, passed `.ci/run` with an empty home folder in one start in 51 minutes. A clean checkout
+of 7c7a870, with the one- and two-lane picks, the pools of ten at two and three slots and the `lone` and
+`disable_bound` runs in the bench list, passed `.ci/run` with an empty home folder in 39 minutes: synthesis gave full
+pass 9's netlist byte for byte, the final slack read -37.49 ps again, the bench (17 of 17 items), coverage (5 of 5)
+and mutant (2 of 2, the one survivor that the receive buffer bench's case 28 catches) checks passed, and 16 scan
+chains shifted 54,089 registers in 7,702 cycles. A first start on 0e942f1 had failed the sign-off's design check,
+because `disable_bound` then looked at a signal inside the block. Later commits change only documents. Other targets:
 
 | target | what it does |
 |---|---|
