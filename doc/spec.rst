@@ -275,18 +275,16 @@ Staging
   list therefore hold 32 packets and the walk covers eleven. The transmit buffer bench gives 12.443 granules a
   cycle with one hand-over in ten single, and ``workload``, ``stress`` and ``backpressure`` run at full rate. One
   and two lanes pair back to back because a lane is picked again while its offer is taken (see Transmit path).
-  Picked again with six quarters a macro, it changed the order of the lanes enough for ``workload`` to lose 0.02%
-  to 0.06% of its granules at seeds 1 to 4, where the planner found the buffer short of a packet's granules; with
-  the ten quarters a macro below, seeds 1 to 8 run at full rate.
+  That changes the order of the lanes in the send queue, which six quarters a macro did not absorb; the pools of
+  ten below do (run record *Short packets at two and three slots*).
 * Transmit with mixed lengths: with lengths at random, several lanes of a round often stand on the same macro, and
   each of their packets has at least as many quarters there as on any other macro. That macro reads in every read
   slot and still falls behind the take, so its pool must already hold what the round needs beyond its read slots.
   For 66 to 306-byte packets on eight lanes the staging model gives full rate with eight quarters a macro. Six
   leave 29 beats short in 24,000 (99.93%), and still 22 with a walk that reaches every packet of the send queue.
-  At two and three slots each macro holds ten quarters, and 34 to 306-byte packets run at full rate: the transmit
-  buffer bench's ``PAIRS_MIXED_FULL`` waited 4 to 10 times a seed with six (seeds 1 to 8), and in 60,000-cycle runs
-  eight still waited once in 48 seeds with pairs and 16 times in 24 with singles only, where ten never did
-  (``runs/short_rate.rst``). At one slot the buffer keeps six: eight add about 2,100 registers, and with them the
+  At two and three slots each macro holds ten quarters, and 34 to 306-byte packets run at full rate (the transmit
+  buffer bench's ``PAIRS_MIXED_FULL``); eight still let long runs of that bench wait (run record *Short packets at two and three slots*). At
+  one slot the buffer keeps six: eight add about 2,100 registers, and with them the
   first global route of the left arm ran short of tracks around the transmit buffer (full pass 8). A walk of eight
   quarters a packet gave 90.5%, because a macro that had read its quarter of a packet waited for the packet's first
   quarter, often on a macro still busy with the packet before. The buffer counts the granules present in 9 bits,
