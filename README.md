@@ -151,11 +151,12 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   (70 to 78-byte packets on eight lanes, `RX_FLUSH_CYCLES` = 2, the analyzer dropping ready now and then) reaches
   it with one chosen seed, about one run in a hundred doing so, and `make -C tests/unit/rxbuf mutation-pool` sees
   it caught there; no case reached registers 20 to 23;
-- at two and three slots the transmit path's timing and size were not examined: the read walk of eleven packets
-  has a longer chain of holds, and the send queue, packet list and walk, six descriptors a lane and pools of ten
-  quarters a macro add about 6,600 registers there by count (synthesis at three slots was run with eight quarters
-  only, 2,152 flip-flops more than six); the transmit buffer bench's case with one hand-over in ten single now reads
-  12.444 granules a cycle with no wait at seed 1, but requires only 12.40;
+- at two and three slots timing and size were not examined beyond synthesis: `make synth CRC_SLOTS=3` on 7c7a870's
+  RTL gives 334,060 cells and 67,438 registers (314,888 and 62,556 at 543997b, before the one- and two-lane picks and
+  the pools of ten), and its estimate misses the 741 ps clock by 767 ps, with the latest path from the receive split
+  to the receive staging; the read walk of eleven packets has a longer chain of holds than at one slot. The transmit
+  buffer bench's case with one hand-over in ten single now reads 12.444 granules a cycle with no wait at seed 1, but
+  requires only 12.40;
 - an engine armed from idle can see two packets of its lane pass at two and three slots before it is looked at (one
   at one slot), since a pair may be taken in the cycle it arms;
 - the transmit walk's `run[k].open` mutant cannot be caught, because the walk's open packets are always its first
