@@ -66,3 +66,25 @@ Open
   insertion 380.1 ps against 380, skew 68.7 ps against 60, half to link 66.9 ps against 60 at SS. FF meets
   every limit (250.4 ps, 45.6 ps, 47.2 ps).
 - Placing the staging pool's gated registers together, or gating them in smaller groups, was not tried.
+
+Clock gates with distant registers
+----------------------------------
+
+Synthesis gives registers that share an enable clock gates of 3 to 15 registers each, in runs of consecutive bits
+(``pool[4382]`` to ``pool[4395]`` behind one gate, for example). On full pass 9's
+placement, as the test command rebuilt it on a clean checkout of 7c7a870, 295 of the 2,529 gates outside the
+dividers drive registers spread over more than 40 um (3,941 registers), 75 over more than 80 um, 57 of these in the
+transmit staging pool, and 126 gates stand more than 40 um from the median of their registers.
+
+The routed layout's latest ``clk_link`` pin, ``u_txbuf/u_stage/pool[4266]``, shows the pattern. It lies at (106.5,
+196.0) um, while its gate ``clockgate$_318`` stands at (20.0, 280.3) um with two of its fourteen registers, 170 um
+away. Bits 30 and 31 of many pool entries are placed together beside the read walk's pointers, the other bits of
+those entries elsewhere, and the gate stands by its enable's driver: within the bounding box of its gated net its
+place changes no wire length that the placer counts. The tree builder then runs each such gated net across the left arm.
+
+``runs/split_gates.tcl`` (outside the build and CI; it reads and writes the databases that ``SPLIT_FROM`` and
+``SPLIT_TO`` name, and runs between the scan stitch and the tree stage) gives such a gate a copy for each further
+group of its registers, splitting a group while it spreads over more than 40 um, at most twice, and moves every gate
+to the median of its registers. On full pass 9's stitched database it split 296 gates with 305 copies, and the
+legalizer moved no cell more than 2.2 um. Its tree stage was stopped twice, since it needs 9 GB and the whole
+sign-off ran beside it, so its effect on the routed clocks is not measured.
