@@ -86,5 +86,27 @@ place changes no wire length that the placer counts. The tree builder then runs 
 ``SPLIT_TO`` name, and runs between the scan stitch and the tree stage) gives such a gate a copy for each further
 group of its registers, splitting a group while it spreads over more than 40 um, at most twice, and moves every gate
 to the median of its registers. On full pass 9's stitched database it split 296 gates with 305 copies, and the
-legalizer moved no cell more than 2.2 um. Its tree stage was stopped twice, since it needs 9 GB and the whole
-sign-off ran beside it, so its effect on the routed clocks is not measured.
+legalizer moved no cell more than 2.2 um. The tree stage on it, at eight threads, gave at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - full pass 9
+     - with the split gates
+   * - ``clk_link`` insertion / skew
+     - 374.3 / 36.1 ps
+     - 353.9 / 35.8 ps
+   * - worst crossing
+     - quarter to link 41.3 ps
+     - quarter to link 54.5 ps
+   * - ``clk_link`` WNS / TNS, failing ends
+     - -43.7 ps / -4.96 ns, 559
+     - -72.5 ps / -5.35 ns, 182
+   * - ``pcs_*`` inputs
+     - +4.5 ps
+     - +9.1 ps
+
+The insertion fell by 20 ps, but the worst setup path grew and its end was not traced. The routing of the trial was
+stopped by a guard on free memory while the whole sign-off ran beside it, so its effect on the routed clocks, where
+the limits are missed, is not measured, and the flow does not run the script.
