@@ -107,6 +107,9 @@ legalizer moved no cell more than 2.2 um. The tree stage on it, at eight threads
      - +4.5 ps
      - +9.1 ps
 
-The insertion fell by 20 ps, but the worst setup path grew and its end was not traced. The routing of the trial was
+The insertion fell by 20 ps, but the worst setup grew. Its worst ends were the walk's present count
+(``u_txbuf/u_send/left_gain[8]``, -72.5 ps), the receive staging's ``half_free[1]`` (-67.0 ps) and the queues'
+``cursor_row[56]`` (-65.1 ps), ends that placement already showed among its worst; the paths were not compared
+clock pin by clock pin with full pass 9's. The routing of the trial was
 stopped by a guard on free memory while the whole sign-off ran beside it, so its effect on the routed clocks, where
 the limits are missed, is not measured, and the flow does not run the script.
