@@ -289,3 +289,23 @@ routed.
      - 0
      - 80,047
      - full_pass_9.rst
+   * - whole sign-off on full pass 9 (stopped)
+     - 8ac41a6, full pass 9's layout
+     - sign-off until the stop (19 checks pass, slack open, the constraint audit and 7 more checks not reported)
+     - -31.2 (sign-off)
+     - -5.41 (sign-off)
+     - 
+     - 
+     - 
+     - 
+     - signoff_full_pass_9.rst
+   * - split clock gates on full pass 9's stitched database
+     - 7b13e11, runs/split_gates.tcl
+     - tree stage (routing stopped)
+     - -72.5 (tree stage)
+     - -5.35 (tree stage)
+     - 
+     - 
+     - 
+     - 
+     - clock_routed.rst

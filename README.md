@@ -20,8 +20,7 @@ packets, the transmit rate of 34-byte packets at two and three slots from any nu
 rate of mixed lengths at two and three slots. Main is **not signed off**: setup at SS misses by 37.5 ps, the routed `clk_link` insertion and skew and the
 shift mode's `scan_clk` skew miss at SS, the `pcs_*` input budget misses by 7.3 ps, placement misses its 5% of the
 period, the grown design misses the cell count and the floorplan's utilization targets, the transmit rate of mixed
-lengths misses at one slot, and no whole sign-off has run
-on this layout. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout,
+lengths misses at one slot, and the whole sign-off on this layout was stopped before its constraint audit ended. **Release 1.1** is commit 79979e1 (tag `v1.1`), with full pass 6's layout,
 and **release 1.0** is 63e71da (tag `v1.0`); neither is signed off (`runs/release_1_1.rst`). What is open is listed in
 [Status](#status) and in `signoff/pending`.
 
@@ -29,7 +28,7 @@ and **release 1.0** is 63e71da (tag `v1.0`); neither is signed off (`runs/releas
 
 The figures come from full pass 9 on main's layout unless the row names another run, and from the sign-off's slack,
 electrical, crossings and IR checks alone on that layout (`signoff run --only slack,electrical,crossings,ir`, at two
-jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
+jobs); the whole sign-off's run on it gave the same slack, electrical and crossings results. Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. `runs/README.rst` has every run.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
@@ -55,7 +54,7 @@ jobs). Timing is at SS with 5% OCV and the specification's uncertainty, hold at 
 | four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 9, `reset-check` | met |
 | sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); at three slots 100% for 34-byte packets from one, two and eight lanes (`lanes`, `workload`; 58.8% and 86.2% from one and two lanes before) and for mixed 34 to 306-byte packets (`mixed_rate`, 99.91% before), seeds 1 to 8 | full pass 9, `bench`; the testbench's listed miss; the testbench built at three slots on the merge of this round's RTL (`runs/short_rate.rst`) | receive met; transmit met at two and three slots, missed at one slot (mixed lengths) |
 | bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit`, `rx_rate_long`, `lone` and `disable_bound` among them), coverage 5 of 5, mutants 2 of 2 items | the test command on 7c7a870; one mutant survives the top-level bench (a staging register that its traffic never reaches) and is caught by the receive buffer bench's case 28 (`make -C tests/unit/rxbuf mutation-pool`) | met |
-| whole sign-off run | not run on this layout; on full pass 7's it was stopped by the out-of-memory killer after 85 minutes with 15 checks passing, crossings failing and slack open (`runs/signoff_full_pass_7.rst`) | `runs/signoff_full_pass_7.rst` | open |
+| whole sign-off run | `make signoff` on this layout: 19 checks pass (lock, size, structure, design, grid, placement, bench, coverage, equiv, rtl, crossings, power, electrical, parasitics, corners, macros, gatesim, mutants, drc) and slack is open on its pending row; it was stopped unfinished while the constraint audit (sdc, exceptions, constrained, clocks) was still walking the ports, so VSS's IR drop, routing, lvs, goals, faults and record did not report and no verdict was given | the whole sign-off on full pass 9 (`runs/signoff_full_pass_9.rst`) | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 9 | met in two steps; the tool's own whole proof open |
 
 ## Status
@@ -95,7 +94,10 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   -43.7 ps once the tree gives the memories their clock lead; full pass 8 placed at -34.0 ps;
 - routed clocks at SS: `clk_link` insertion 397.8 ps and skew 67.8 ps against 380 and 60 ps, and the shift mode's
   `scan_clk` skew 88.8 ps against 60 ps; full pass 7 met the first two. `make handoff` writes the views on this
-  layout and then fails on this clock report;
+  layout and then fails on this clock report. The latest pins hang behind clock gates that stand far from most of
+  their registers; a script that copies such gates for each group of registers (`runs/split_gates.tcl`, outside the
+  build and CI) took the tree stage's insertion from 374.3 to 353.9 ps, but its worst setup from -43.7 to -72.5 ps,
+  and its routing has not run (`runs/clock_routed.rst`);
 - the cell count: 224,607 synthesized against about 80,000 and the specification's limit of 160,000;
 - utilization: 67.8% at the start against 62%, and placed densities above 70% in all three parts of the L; the
   outline stays as it was sized for 197,286 cells;
@@ -109,8 +111,10 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   The staging model also gives 99.13% for 66 to 1026-byte packets and about 97% for eight 66-byte lanes started
   apart. At three slots 26-byte packets, below the required 32 bytes, leave at 87.6% (the transmit path bench's
   `make misses`);
-- the whole sign-off: not run on main's layout; the run on full pass 7's layout was stopped by the out-of-memory
-  killer while a flow ran beside it (`runs/signoff_full_pass_7.rst`), so it needs the machine to itself;
+- the whole sign-off: on main's layout 19 checks pass and slack is open, but the run was stopped unfinished while
+  the constraint audit that four checks share walked the layout's ports for the second time; the whole run needs
+  about eight hours with the machine to itself (`runs/signoff_full_pass_9.rst`); the sdc, exceptions, constrained,
+  clocks, routing and lvs checks, VSS's IR drop and the record of figures therefore have no result on this layout;
 - the `pcs_*` input budget: -7.3 ps of boundary slack at SS on this layout (`make handoff`), against -34.5 ps on full
   pass 8's and +3.1 ps on full pass 7's;
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
