@@ -301,11 +301,11 @@ routed.
      - signoff_full_pass_9.rst
    * - split clock gates on full pass 9's stitched database
      - 7b13e11, runs/split_gates.tcl
-     - tree stage (routing stopped)
-     - -72.5 (tree stage)
-     - -5.35 (tree stage)
-     - 
-     - 
-     - 
+     - ECO stage, not to GDS
+     - -236.5
+     - -32.49
+     - +8.0
+     - 20,011, 18 short of tracks
+     - not read
      - 
      - clock_routed.rst

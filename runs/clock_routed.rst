@@ -109,7 +109,32 @@ legalizer moved no cell more than 2.2 um. The tree stage on it, at eight threads
 
 The insertion fell by 20 ps, but the worst setup grew. Its worst ends were the walk's present count
 (``u_txbuf/u_send/left_gain[8]``, -72.5 ps), the receive staging's ``half_free[1]`` (-67.0 ps) and the queues'
-``cursor_row[56]`` (-65.1 ps), ends that placement already showed among its worst; the paths were not compared
-clock pin by clock pin with full pass 9's. The routing of the trial was
-stopped by a guard on free memory while the whole sign-off ran beside it, so its effect on the routed clocks, where
-the limits are missed, is not measured, and the flow does not run the script.
+``cursor_row[56]`` (-65.1 ps), ends that placement already showed among its worst.
+
+Routed at eight threads, with the ECO stage, the trial gave at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, after the ECO stage
+     - full pass 9
+     - with the split gates
+   * - ``clk_link`` insertion / skew
+     - 397.8 / 67.8 ps
+     - 377.4 / 61.4 ps
+   * - half to link / quarter to link crossing
+     - 56.2 / 49.4 ps
+     - 75.2 / 63.4 ps
+   * - global route at its end
+     - 26,802 gcell edges over, none short of tracks
+     - 20,011 gcell edges over, 18 short of tracks
+   * - setup before / after the ECO stage (the stages' own reports)
+     - -41.6 / -37.5 ps
+     - -121.9 / -236.5 ps
+
+The split gates meet the insertion limit and bring the skew within 1.4 ps of its limit, but the crossings of the
+divided clocks into ``clk_link`` now miss, and setup is far worse. Neither cause was traced: the setup paths of the
+routed trial were not read, and the crossings' worst pins (a transmit memory's write data, ``u_rx/max_index``) were
+not compared with full pass 9's. The shift mode and FF were not measured. The script stays out of the flow; a version
+that keeps the gated groups within one crossing's reach of the divided trees, or splits only the transmit staging's
+gates, was not tried.

@@ -96,8 +96,9 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   `scan_clk` skew 88.8 ps against 60 ps; full pass 7 met the first two. `make handoff` writes the views on this
   layout and then fails on this clock report. The latest pins hang behind clock gates that stand far from most of
   their registers; a script that copies such gates for each group of registers (`runs/split_gates.tcl`, outside the
-  build and CI) took the tree stage's insertion from 374.3 to 353.9 ps, but its worst setup from -43.7 to -72.5 ps,
-  and its routing has not run (`runs/clock_routed.rst`);
+  build and CI) met the routed insertion (377.4 ps) and took the skew to 61.4 ps, but the divided clocks' crossings
+  into `clk_link` then missed (75.2 ps) and setup fell to -236.5 ps, so it stays out of the flow
+  (`runs/clock_routed.rst`);
 - the cell count: 224,607 synthesized against about 80,000 and the specification's limit of 160,000;
 - utilization: 67.8% at the start against 62%, and placed densities above 70% in all three parts of the L; the
   outline stays as it was sized for 197,286 cells;
