@@ -304,7 +304,7 @@ routed.
      - ECO stage, not to GDS
      - -236.5
      - -32.49
-     - +8.0
+     - 
      - 20,011, 18 short of tracks
      - not read
      - 

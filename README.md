@@ -198,7 +198,9 @@ of 7c7a870, with the one- and two-lane picks, the pools of ten at two and three 
 pass 9's netlist byte for byte, the final slack read -37.49 ps again, the bench (17 of 17 items), coverage (5 of 5)
 and mutant (2 of 2, the one survivor that the receive buffer bench's case 28 catches) checks passed, and 16 scan
 chains shifted 54,089 registers in 7,702 cycles. A first start on 0e942f1 had failed the sign-off's design check,
-because `disable_bound` then looked at a signal inside the block. Later commits change only documents. Other targets:
+because `disable_bound` then looked at a signal inside the block. A clean checkout of 3372353, whose changes since
+are documents, run records and a script outside the build, passed `.ci/run` with an empty home folder in 47 minutes
+with the same final slack. Later commits change only documents and run records. Other targets:
 
 | target | what it does |
 |---|---|
