@@ -309,3 +309,13 @@ routed.
      - not read
      - 
      - clock_routed.rst
+   * - split clock gates, trial C (staging pools only, gates stay), on full pass 9's stitched database
+     - ef83c1d's flow, runs/split_gates.tcl with trial C's settings
+     - finish stage, not to GDS
+     - -39.6
+     - -10.08
+     - +7.5
+     - 31,919, none short of tracks
+     - 0
+     - 
+     - clock_routed.rst

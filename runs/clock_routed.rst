@@ -133,8 +133,100 @@ Routed at eight threads, with the ECO stage, the trial gave at SS:
      - -121.9 / -236.5 ps
 
 The split gates meet the insertion limit and bring the skew within 1.4 ps of its limit, but the crossings of the
-divided clocks into ``clk_link`` now miss, and setup is far worse. Neither cause was traced: the setup paths of the
-routed trial were not read, and the crossings' worst pins (a transmit memory's write data, ``u_rx/max_index``) were
-not compared with full pass 9's. The shift mode and FF were not measured. The script stays out of the flow; a version
-that keeps the gated groups within one crossing's reach of the divided trees, or splits only the transmit staging's
-gates, was not tried.
+divided clocks into ``clk_link`` now miss, and setup is far worse.
+
+Three trials of split gates
+---------------------------
+
+``runs/split_gates.tcl`` now takes three settings from the environment, so that each trial below is made again from
+full pass 9's stitched database: ``SPLIT_SPREAD`` (the spread above which a gate is split, 40 um by default),
+``SPLIT_UNITS`` (name fragments, one of which a gate's registers must hold) and ``SPLIT_KEEP`` (1: a split gate keeps
+the group nearest to it and stays where it is, and only its copies move; by default every gate moves to its
+registers' median). Run on the stitched database that the test command rebuilt on a clean checkout of 3372353 (the
+same as full pass 9's), each gave a database identical, cell for cell and place for place, to the one its trial used.
+A setting that splits no gate stops the script with an error (seen with ``SPLIT_UNITS=no_such_unit``). Every stage ran
+at eight threads, as in the flow, from the same stitched database.
+
+- Trial A, the defaults: the trial above, run again. The routed database before the ECO stage gave -121.3 ps and the
+  ECO stage -236.5 ps again. Its worst end after the ECO stage, read on the ECO stage's own extraction at SS, is
+  ``u_tx/u_assemble/beat_placed[114]`` from ``u_txbuf/u_send/first_position[4]``. Two things make it:
+
+  - a net rerouted by the ECO stage, from ``u_txbuf/load_slew512475`` at (85.9, 267.3) um to two loads at
+    (84.0, 233.3) um, 34 um away, is routed over 311 um. It carries 54 fF, and the buffer and the cell after it take
+    104 and 211 ps;
+  - the launch register's clock comes at 397.8 ps and the capture register's at 321.7 ps.
+
+  So the split moved the routing in the crowded left arm, and a detour of the ECO stage's rerouting decides the
+  figure.
+- Trial B, ``SPLIT_KEEP=1``: the same 296 gates split with 305 copies, but the gates themselves stay beside their
+  enables' drivers (placed wire length 2,751,017 um against 2,766,462 um for trial A). At the tree stage, SS:
+  ``clk_link`` insertion 360.1 ps, skew 43.8 ps, link to half crossing 65.6 ps and half to link 62.4 ps. The ``pcs_*``
+  inputs missed by 75.9 ps at 410 ends. It was stopped before routing.
+- Trial C, ``SPLIT_KEEP=1 SPLIT_SPREAD=80 SPLIT_UNITS=u_stage/pool``: only the gates of the transmit and receive
+  staging pools whose registers spread over more than 80 um are split (61 gates, 61 copies; 57 of them in the
+  transmit staging), and the gates stay where they are. Legalization moved no cell more than 1.8 um.
+
+.. list-table:: Trial C against full pass 9, at SS unless named
+   :header-rows: 1
+
+   * - figure
+     - full pass 9
+     - trial C
+   * - tree stage: ``clk_link`` insertion / skew
+     - 374.3 / 36.1 ps
+     - 355.2 / 40.7 ps
+   * - tree stage: worst crossing
+     - 41.9 ps (link to half)
+     - 49.0 ps (link to half)
+   * - tree stage: ``clk_link`` WNS / TNS, failing ends
+     - -43.7 ps / -4.96 ns, 559
+     - -44.2 ps / -4.75 ns, 219
+   * - hold buffers after the tree
+     - 5,975
+     - 6,496
+   * - global route at its end
+     - 26,802 gcell edges over, none short
+     - 31,919 gcell edges over, none short
+   * - setup before / after the ECO stage
+     - -41.6 / -37.5 ps
+     - -51.7 / -39.6 ps (finish stage -39.63 ps, TNS -10.08 ns)
+   * - hold after the ECO stage; router violations
+     - +6.0 ps; 0
+     - +7.5 ps; 0
+   * - routed ``clk_link`` insertion / skew
+     - 397.8 / 67.8 ps
+     - 360.8 / 56.1 ps
+   * - routed half to link / quarter to link crossing
+     - 56.2 / 49.4 ps
+     - 61.7 / 52.7 ps (worst pin ``u_txbuf/written_rows[49]``)
+   * - routed ``clk_quarter`` skew
+     - within 60 ps
+     - 54.2 ps
+   * - routed ``scan_clk`` skew (shift mode)
+     - 88.8 ps
+     - 79.6 ps
+   * - FF: ``clk_link`` insertion / skew, worst crossing
+     - all limits met
+     - 232.8 / 42.4 ps, 42.3 ps; all limits met
+   * - ``pcs_*`` inputs / outputs, flat on the ECO stage's extraction
+     - -11.5 / +17.8 ps
+     - -13.1 / -13.2 ps
+
+The port figures of the last row come from the flow's timing report read on the ECO stage's extraction in place of
+its estimate, with the project's SDC (budgets from the mean clock arrival in the session). That is not the hand-off's
+measure (-7.3 ps for the inputs on full pass 9), but both layouts were read the same way. Shift mode at FF was not
+measured.
+
+Trial C meets the routed ``clk_link`` insertion and skew, which full pass 9 misses. But:
+
+- the half to link crossing misses by 1.7 ps, where full pass 9 meets it;
+- setup is 2.1 ps worse;
+- ``scan_clk`` still misses;
+- the ``pcs_*`` outputs lose 31 ps against their budget.
+
+The output budget counts from the mean ``clk_link`` arrival. The mean nominal arrival of the ``clk_link``
+registers fell from 355.4 to 331.3 ps (the routed clock reports of both layouts), so the likely cause is that the
+output registers' own clocks came earlier by less; that was not traced. The trial therefore trades the two
+``clk_link`` limits for a crossing, the output budget and setup, and it is not in the flow. Splitting gates, in three forms, has now missed
+the routed clock limits as a whole, alongside the three earlier attempts above. The limits stay in
+``signoff/pending`` with full pass 9's figures.

@@ -2,7 +2,21 @@ set from_db $::env(SPLIT_FROM)
 source [file dirname [info script]]/../flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set split_spread 40.0
+# The trials of the routed clock record: SPLIT_SPREAD (microns, width plus
+# height of a gate's registers' box, 40 by default), SPLIT_UNITS (name
+# fragments, one of which a gate's registers must hold for it to be split;
+# empty by default, every gate) and SPLIT_KEEP (1: a split gate keeps the
+# group nearest to it and stays where it is, and only its copies move;
+# 0 by default: every gate, split or not, moves to its registers' median).
+# Trial A: the defaults. Trial B: SPLIT_KEEP=1. Trial C: SPLIT_KEEP=1,
+# SPLIT_SPREAD=80 and SPLIT_UNITS=u_stage/pool.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set split_spread [setting SPLIT_SPREAD 40.0]
+set split_units [setting SPLIT_UNITS {}]
+set split_keep [setting SPLIT_KEEP 0]
 set split_depth 2
 
 proc spread {points} {
@@ -64,6 +78,24 @@ proc parts_of {points depth} {
     concat [parts_of $group_a [expr {$depth + 1}]] [parts_of $group_b [expr {$depth + 1}]]
 }
 
+proc nearer {here a b} {
+    set distance_a [distance $here [median_point $a]]
+    set distance_b [distance $here [median_point $b]]
+    expr {$distance_a < $distance_b ? -1 : ($distance_a > $distance_b ? 1 : 0)}
+}
+
+proc in_units {points} {
+    global split_units
+    if {[llength $split_units] == 0} { return 1 }
+    foreach p $points {
+        set name [string map {\\ {}} [[[lindex $p 0] getInst] getName]]
+        foreach unit $split_units {
+            if {[string first $unit $name] >= 0} { return 1 }
+        }
+    }
+    return 0
+}
+
 # CLOCK GATES
 # The divider gates are clock roots and stay as they are.
 set gates {}
@@ -87,8 +119,15 @@ foreach gate $gates {
         lassign [[$iterm getInst] getLocation] x y
         lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    if {[llength $points] == 0} continue
+    if {[llength $points] == 0 || ![in_units $points]} continue
     set parts [parts_of $points 0]
+    if {$split_keep} {
+        if {[llength $parts] < 2} continue
+        # The group nearest the gate stays with it, and the gate stays where it is.
+        lassign [$gate getLocation] gate_x gate_y
+        set here [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+        set parts [lsort -command [list nearer $here] $parts]
+    }
     set index 0
     foreach part $parts {
         if {$index == 0} {
@@ -107,9 +146,11 @@ foreach gate $gates {
             }
             incr added
         }
-        lassign [median_point $part] x y
-        $target setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $target setPlacementStatus PLACED
+        if {!$split_keep || $index > 0} {
+            lassign [median_point $part] x y
+            $target setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $target setPlacementStatus PLACED
+        }
         incr index
     }
     if {[llength $parts] > 1} {
@@ -117,6 +158,9 @@ foreach gate $gates {
     }
 }
 puts "clock gates: [llength $gates], split $split, copies added $added"
+if {$split == 0} {
+    error "no clock gate was split: no gate's registers match '$split_units' and span more than $split_spread um"
+}
 
 global_connect
 detailed_placement

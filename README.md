@@ -95,9 +95,12 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
 - routed clocks at SS: `clk_link` insertion 397.8 ps and skew 67.8 ps against 380 and 60 ps, and the shift mode's
   `scan_clk` skew 88.8 ps against 60 ps; full pass 7 met the first two. `make handoff` writes the views on this
   layout and then fails on this clock report. The latest pins hang behind clock gates that stand far from most of
-  their registers; a script that copies such gates for each group of registers (`runs/split_gates.tcl`, outside the
-  build and CI) met the routed insertion (377.4 ps) and took the skew to 61.4 ps, but the divided clocks' crossings
-  into `clk_link` then missed (75.2 ps) and setup fell to -236.5 ps, so it stays out of the flow
+  their registers. A script that copies such gates for each group of registers (`runs/split_gates.tcl`, outside the
+  build and CI) was tried three ways. Copies of every far-spread gate met the routed insertion (377.4 ps), but the
+  divided clocks' crossings into `clk_link` missed (75.2 ps), and a detour of the ECO stage's rerouting took setup
+  to -236.5 ps. Copies of the staging pools' gates alone, with the gates left in place, met the `clk_link`
+  insertion and skew (360.8 and 56.1 ps). But then the half to link crossing missed at 61.7 ps, setup read
+  -39.6 ps, and the `pcs_*` outputs fell 31 ps against their budget, so it stays out of the flow
   (`runs/clock_routed.rst`);
 - the cell count: 224,607 synthesized against about 80,000 and the specification's limit of 160,000;
 - utilization: 67.8% at the start against 62%, and placed densities above 70% in all three parts of the L; the
