@@ -183,3 +183,71 @@ Open
 - Signoff was not run on the restitched layout beyond the crossings check.
 - The fixed end of the register side's chain and the class report are in main (``make hold-buffers``); the
   scan output crossing entry names ``u_regs.u_port.u_sync_answer.stage[1]``.
+
+Full pass 9
+-----------
+
+``make hold-buffers`` on full pass 9's final layout, as the test command rebuilt it on a clean checkout of ef83c1d
+(the same layout: the final slack read -37.49 ps again), counted 12,881 hold buffers in 7,242 chains, against
+20,275 in full pass 5's baseline above. The scan chains are still stitched by place before the tree.
+
+.. list-table:: Hold buffers of full pass 9's final layout by class
+   :header-rows: 1
+
+   * - class
+     - chains
+     - buffers
+     - mean skew (ps)
+   * - scan shift
+     - 3,825
+     - 4,754
+     - 34.3
+   * - input port
+     - 1,482
+     - 3,935
+     - 16.1
+   * - within ``clk_link``
+     - 902
+     - 2,077
+     - 33.3
+   * - ``clk_quarter`` to ``clk_link``
+     - 596
+     - 1,534
+     - 47.4
+   * - memory input
+     - 326
+     - 461
+     - 30.1
+   * - ``clk_half`` to ``clk_link``
+     - 48
+     - 59
+     - 42.3
+   * - output port
+     - 36
+     - 36
+     - 18.2
+   * - ``clk_reg`` to ``clk_quarter``
+     - 16
+     - 16
+     - 70.7
+   * - within ``clk_half``
+     - 7
+     - 17
+     - 17.6
+   * - ``clk_quarter`` to ``clk_reg``
+     - 2
+     - 2
+     - -20.8
+   * - ``clk_link`` to ``clk_half``
+     - 2
+     - 2
+     - 29.3
+   * - total
+     - 7,242
+     - 12,881
+     -
+
+By padded pin, 4,784 buffers stand before 3,839 scan inputs, 6,674 before 2,563 register data pins, 1,363 before
+783 pins of other cells, 261 before 204 memory pins and 36 before 36 output ports. The scan class fell from 8,971
+to 4,754 buffers and the memory inputs from 2,052 to 461 since full pass 5. Which later change brought each fall
+was not separated. The classes again take their arrivals from the clock tree stage's estimate at FF.

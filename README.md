@@ -169,8 +169,8 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   at one slot), since a pair may be taken in the cycle it arms;
 - the transmit walk's `run[k].open` mutant cannot be caught, because the walk's open packets are always its first
   ones (`make walk-proof` in `tests/unit/txbuf`);
-- full pass 6 had 18,294 hold buffers, 7,147 of them on the scan chains' shift paths, which are stitched by place
-  before the tree (`runs/hold_buffers.rst`); they were not counted in full passes 7 to 9;
+- full pass 9 has 12,881 hold buffers (18,294 in full pass 6), 4,754 of them on the scan chains' shift paths, which
+  are stitched by place before the tree (`make hold-buffers`, `runs/hold_buffers.rst`);
 - useful skew (not in main) judges each move with a flat 5 ps allowance for the wire that the moved pin does not yet
   have, and the routing of the moves took 12.6 ps of the gain back in its second trial.
 
