@@ -203,7 +203,11 @@ and mutant (2 of 2, the one survivor that the receive buffer bench's case 28 cat
 chains shifted 54,089 registers in 7,702 cycles. A first start on 0e942f1 had failed the sign-off's design check,
 because `disable_bound` then looked at a signal inside the block. A clean checkout of 3372353, whose changes since
 are documents, run records and a script outside the build, passed `.ci/run` with an empty home folder in 47 minutes
-with the same final slack. Later commits change only documents and run records. Other targets:
+with the same final slack. `.ci/run` now first requires 20 GB free in `build/`, since a later run on this machine
+failed when the disk filled while the ECO stage wrote its parasitics; a clean checkout of ef83c1d, which adds that
+test, passed `.ci/run` with an empty home folder in one start in 51 minutes with the same final slack (-37.49 ps),
+and the test was seen to stop a checkout on a 200 MB disk. Later commits change only documents, run records and a
+script outside the build. Other targets:
 
 | target | what it does |
 |---|---|
