@@ -200,7 +200,7 @@ at eight threads, as in the flow, from the same stitched database.
      - 56.2 / 49.4 ps
      - 61.7 / 52.7 ps (worst pin ``u_txbuf/written_rows[49]``)
    * - routed ``clk_quarter`` skew
-     - within 60 ps
+     - 30.6 ps
      - 54.2 ps
    * - routed ``scan_clk`` skew (shift mode)
      - 88.8 ps
