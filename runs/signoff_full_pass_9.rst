@@ -52,6 +52,31 @@ missed as the pending rows say (``clk_link`` insertion 397.8 ps and skew 67.8 ps
 The four-state reset check passed, 16 scan chains shifted 54,089 registers in 7,702 cycles, and the MTBF estimate
 gave 1e42.8 years for the block.
 
+Checks run apart
+----------------
+
+Three of the checks that did not report in the whole run were run on their own on the same layout, as the test
+command rebuilt it on a clean checkout of ef83c1d (the final slack read -37.49 ps again), with
+``signoff run signoff/llx_port.toml --only ir,routing,lvs -j 3 --out build/signoff/part17`` from 16:37 to 17:46, beside
+flow trials at eight threads:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 645 s
+   PASS  ir           2 of 2 items passed, 3166 s
+   PASS  routing      5 of 5 items passed, 4082 s
+   SIGNOFF PARTIAL llx_port (not signed off): 3 passed; not run: ...
+
+Its report gives VDD 2.61% (16.4 mV) and VSS 2.10% (13.2 mV) of drop against 3%, 0 of 291,952 signal nets open,
+0 shorts, 0 rule violations, no net above M7, and 3,250,636 um of wire with 3,606,586 vias. The notes say that the
+memories were taken as their LEF pins and that no device was extracted, since the kit has no LVS deck; that the IR
+analysis is static with ideal supplies; and that nets with a non-default rule were held to the LEF's spacing. The
+run's figures are not recorded in ``runs/signoff.csv``, since a run with ``--only`` is no sign-off. Of the whole
+run's checks, the constraint audit's four (sdc, exceptions, constrained, clocks), goals, faults and record still have
+no result on this layout. The test command's early run passes the sdc (22 of 22 items), constrained (19 of 19) and
+exceptions (3 of 3) checks on the stitched layout with ideal clocks, and ``make check-clocks-routed`` reads the
+routed clocks (which miss as ``signoff/pending`` lists); neither stands for the audit of the routed layout.
+
 Against the earlier whole runs
 ------------------------------
 

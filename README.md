@@ -54,7 +54,7 @@ jobs); the whole sign-off's run on it gave the same slack, electrical and crossi
 | four-state reset check | passes, with the handshake outputs at 0 from each reset's assertion | full pass 9, `reset-check` | met |
 | sustained receive and transmit rate | workload: 100% and 100%; receive of mixed 66 to 1026-byte packets at a beat every cycle within credit with the device never held back after the credit loop's first 300 cycles (`rx_rate_long`, 24,000 cycles, at one and three slots); transmit of mixed 66 to 306-byte packets at one slot 99.91% (`mixed_rate`); at three slots 100% for 34-byte packets from one, two and eight lanes (`lanes`, `workload`; 58.8% and 86.2% from one and two lanes before) and for mixed 34 to 306-byte packets (`mixed_rate`, 99.91% before), seeds 1 to 8 | full pass 9, `bench`; the testbench's listed miss; the testbench built at three slots on the merge of this round's RTL (`runs/short_rate.rst`) | receive met; transmit met at two and three slots, missed at one slot (mixed lengths) |
 | bench: every run passes, coverage >= 90%, mutants caught | bench 17 of 17 items (twelve runs, some of several parts, `sync_held`, `past_credit`, `rx_rate_long`, `lone` and `disable_bound` among them), coverage 5 of 5, mutants 2 of 2 items | the test command on 7c7a870; one mutant survives the top-level bench (a staging register that its traffic never reaches) and is caught by the receive buffer bench's case 28 (`make -C tests/unit/rxbuf mutation-pool`) | met |
-| whole sign-off run | `make signoff` on this layout: 19 checks pass (lock, size, structure, design, grid, placement, bench, coverage, equiv, rtl, crossings, power, electrical, parasitics, corners, macros, gatesim, mutants, drc) and slack is open on its pending row; it was stopped unfinished while the constraint audit (sdc, exceptions, constrained, clocks) was still walking the ports, so VSS's IR drop, routing, lvs, goals, faults and record did not report and no verdict was given | the whole sign-off on full pass 9 (`runs/signoff_full_pass_9.rst`) | open |
+| whole sign-off run | `make signoff` on this layout: 19 checks pass (lock, size, structure, design, grid, placement, bench, coverage, equiv, rtl, crossings, power, electrical, parasitics, corners, macros, gatesim, mutants, drc) and slack is open on its pending row; it was stopped unfinished while the constraint audit (sdc, exceptions, constrained, clocks) was still walking the ports, so no verdict was given. Run apart on the same layout, lvs (7 of 7), ir (VDD 2.61%, VSS 2.10%) and routing (5 of 5, 0 opens, 0 shorts) pass; the audit's four checks, goals, faults and record have no result | the whole sign-off on full pass 9 and `--only ir,routing,lvs` on the layout rebuilt from ef83c1d (`runs/signoff_full_pass_9.rst`) | open |
 | netlist equivalent to the RTL | proved in two steps: each synthesized unit and the top's wiring against the RTL (`make equiv-units`, 12 passed), and the final netlist against the synthesized one by the sign-off's `equiv` check (6 of 6 items); the equivalence tool alone gives no answer on the whole routed netlist (`tools/equiv_runs.rst`) | full pass 9 | met in two steps; the tool's own whole proof open |
 
 ## Status
@@ -117,8 +117,11 @@ equiv check. The lock is copied unchanged and included. The credit protocol is m
   `make misses`);
 - the whole sign-off: on main's layout 19 checks pass and slack is open, but the run was stopped unfinished while
   the constraint audit that four checks share walked the layout's ports for the second time; the whole run needs
-  about eight hours with the machine to itself (`runs/signoff_full_pass_9.rst`); the sdc, exceptions, constrained,
-  clocks, routing and lvs checks, VSS's IR drop and the record of figures therefore have no result on this layout;
+  about eight hours with the machine to itself (`runs/signoff_full_pass_9.rst`). Run apart on the same layout, the
+  lvs, ir and routing checks pass; the sdc, exceptions, constrained and clocks checks and the record of figures
+  have no result on this layout. The test command's early run passes sdc, constrained and exceptions on the
+  stitched layout with ideal clocks, and `make check-clocks-routed` reads the routed clocks, but neither stands for
+  the audit of the routed layout;
 - the `pcs_*` input budget: -7.3 ps of boundary slack at SS on this layout (`make handoff`), against -34.5 ps on full
   pass 8's and +3.1 ps on full pass 7's;
 - equivalence: the equivalence tool alone ends without an answer on the whole routed netlist (`tools/equiv_runs.rst`),
