@@ -309,6 +309,26 @@ routed.
      - not read
      - 
      - clock_routed.rst
+   * - lvs, ir and routing checks apart, on full pass 9's layout
+     - ef83c1d, full pass 9's layout
+     - sign-off's lvs, ir and routing checks (all pass)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - signoff_full_pass_9.rst
+   * - ECO stage with -area_per_period 20, on full pass 9's routed database
+     - ef83c1d's flow, a copy of the ECO hook
+     - ECO stage
+     - -37.5
+     - -11.02
+     - +6.0
+     - 
+     - 
+     - 
+     - full_pass_9.rst
    * - split clock gates, trial C (staging pools only, gates stay), on full pass 9's stitched database
      - ef83c1d's flow, runs/split_gates.tcl with trial C's settings
      - finish stage, not to GDS

@@ -120,3 +120,13 @@ miss, which is removed. The static IR drop reads 2.61% on VDD and 2.10% on VSS a
 (``llx_port:slack``); its hold items and the other modes and corners pass.
 
 Not run on this layout: the rest of the sign-off.
+
+ECO stage with a higher price of area
+-------------------------------------
+
+The ECO stage's setup repair ends with a note that its miss is over 4% of the period and that a higher price of
+area goes further where cell area counts for little. The stage was run again on full pass 9's routed database (as the
+test command rebuilt it on a clean checkout of ef83c1d), at the flow's eight threads, with ``set_opt_config
+-area_per_period 20`` added to a copy of the ECO hook, once alone and once with ``-close_reachable 1``. Both ended at
+-37.50 ps and TNS -11.02 ns (the flow: -37.49 ps and -10.96 ns), with hold +6.0 ps. The repair then reported that at
+this slack 1% of the period is worth 17.4% of area, so it found nothing more to buy. The hook is as it was.
