@@ -209,8 +209,9 @@ are documents, run records and a script outside the build, passed `.ci/run` with
 with the same final slack. `.ci/run` now first requires 20 GB free in `build/`, since a later run on this machine
 failed when the disk filled while the ECO stage wrote its parasitics; a clean checkout of ef83c1d, which adds that
 test, passed `.ci/run` with an empty home folder in one start in 51 minutes with the same final slack (-37.49 ps),
-and the test was seen to stop a checkout on a 200 MB disk. Later commits change only documents, run records and a
-script outside the build. Other targets:
+and the test was seen to stop a checkout on a 200 MB disk. A clean checkout of f0248e5, whose changes since are
+documents, run records and a script outside the build, passed `.ci/run` with an empty home folder in 40 minutes with
+the same final slack and 16 chains shifted. Later commits change only the README. Other targets:
 
 | target | what it does |
 |---|---|
